@@ -1,0 +1,471 @@
+EVB interface
+=============
+
+The EVB takes time-stamped pulse records from four front-end boards over
+4-bit DDR links and sends one time-ordered stream of 64-bit records to the
+DAQ over a 16-bit SDR link with a forwarded clock. This document gives
+everything that can be seen at the pins: the pins and their pads, the record
+formats, the registers and the pixel map, the status records, and the outcome
+wherever two requests meet on one resource. The internal pipeline and its
+budgets are in the EVB specification.
+
+Pins
+----
+
+All signal pins are 3.3 V pad-ring I/O. Inputs use ``sg13g2_IOPadIn``, and
+every output uses ``sg13g2_IOPadOut16mA`` so that data and the forwarded clock
+see the same pad delay. Pins are listed in the order in which they are placed
+along each side (west from north to south, east from south to north, north and
+south from west to east).
+
+.. list-table::
+   :header-rows: 1
+
+   * - side
+     - pin
+     - dir
+     - pad
+     - function
+   * - west
+     - ``rx_data0[3:0]``, ``rx_clk0``, ``rx_frame0``
+     - in
+     - IOPadIn
+     - port 0 link, clock in the middle of its group
+   * - west
+     - ``rx_data1[3:0]``, ``rx_clk1``, ``rx_frame1``
+     - in
+     - IOPadIn
+     - port 1 link
+   * - west
+     - ``rx_data2[3:0]``, ``rx_clk2``, ``rx_frame2``
+     - in
+     - IOPadIn
+     - port 2 link
+   * - west
+     - ``rx_data3[3:0]``, ``rx_clk3``, ``rx_frame3``
+     - in
+     - IOPadIn
+     - port 3 link
+   * - east
+     - ``tx_data[15:0]``, ``tx_valid``, ``tx_clk``
+     - out
+     - IOPadOut16mA
+     - DAQ link, ``tx_clk`` in the middle
+   * - north
+     - ``rst_n``, ``clk_core``, ``test_mode``, ``scan_en``
+     - in
+     - IOPadIn
+     - ``clk_core`` in the middle
+   * - south
+     - ``scan_in[3:0]``
+     - in
+     - IOPadIn
+     - scan chain inputs
+   * - south
+     - ``scan_out[3:0]``, ``stat_link[3:0]``, ``stat_drop``, ``stat_error``
+     - out
+     - IOPadOut16mA
+     - scan chain outputs, status pins
+
+Each side also carries core supply pads (``sg13g2_IOPadVdd``,
+``sg13g2_IOPadVss``) and pad-ring supply pads (``sg13g2_IOPadIOVdd``,
+``sg13g2_IOPadIOVss``), with I/O fillers in every gap.
+
+Receive links
+~~~~~~~~~~~~~
+
+Each board forwards its own 50 MHz clock ``rx_clkN`` and sends one nibble on
+each clock edge, center-aligned: data and frame are valid from 3.0 ns before
+to 3.0 ns after every edge. A record is sent as 16 nibbles, most significant
+nibble first, starting on a rising edge, so one record takes 8 ``rx_clkN``
+cycles (160 ns). ``rx_frameN`` is high with the first nibble of a record and
+low with the other fifteen. Between records the board holds ``rx_frameN`` low,
+and the data nibbles are ignored.
+
+.. list-table:: Receive errors
+   :header-rows: 1
+
+   * - case
+     - outcome
+   * - even parity over bits 63:0 fails
+     - record dropped, parity error counted
+   * - ``rx_frameN`` high on a falling-edge nibble
+     - nibble ignored and frame error counted; a record in progress is dropped with it
+   * - ``rx_frameN`` high again before a record has its 16 nibbles
+     - partial record dropped, frame error counted, a new record starts
+   * - ``rx_frameN`` high on any nibble but the first of a record
+     - same as above
+   * - reserved bits 3:1 not zero
+     - record dropped, format error counted
+   * - type 2 or 3 (configuration) on ports 1 to 3
+     - record dropped, format error counted
+   * - queue full (512 records held)
+     - record dropped, overflow counted (markers are dropped uncounted)
+   * - port in port reset
+     - record refused; a pulse or configuration record is added to the flush count
+
+A board that stops its clock in the middle of a record leaves the partial
+record in the deserializer. It is counted as a frame error when the board
+starts its next record.
+
+Output link
+~~~~~~~~~~~
+
+Every output record is sent as four 16-bit beats, bits 63:48 first, with
+``tx_valid`` high on all four. ``tx_data`` and ``tx_valid`` change on the
+falling edge of ``tx_clk`` and the DAQ captures them on its rising edge.
+``tx_clk`` runs at 100 MHz whenever ``clk_core`` runs. Records follow each
+other with no gap, and ``tx_valid`` is low between records only while the
+EVB has nothing to send, which happens only when a status record cannot start
+because an event record falls due within 4 cycles.
+
+Status pins
+~~~~~~~~~~~
+
+``stat_link[N]`` is high while port N takes part in the merge (enabled, not
+timed out and not in port reset). ``stat_drop`` is a sticky flag, set by any
+counted drop. ``stat_error`` is a sticky flag, set by a parity, frame or
+format error or a refused configuration write. Both flags are cleared by
+``rst_n`` and by a write to ``FLAG_CLEAR``. The status pins change at most
+once every core cycle and are meant to be read by slow logic, so they are
+timed as asynchronous outputs.
+
+Test pins
+~~~~~~~~~
+
+``test_mode`` is low in normal operation. With ``test_mode`` high every
+receive clock is taken from ``clk_core``, the reset synchronizers are
+bypassed and every flop resets straight from ``rst_n``. ``scan_en`` shifts
+the four scan chains from ``scan_in[N]`` to ``scan_out[N]`` at up to 25 MHz,
+and opens every clock gate. Both must be held low in normal operation.
+
+Records
+-------
+
+Every record is 64 bits. Bit 0 is even parity over bits 63:0, so the
+exclusive OR of all 64 bits is zero.
+
+.. list-table:: Input records
+   :header-rows: 1
+
+   * - bits
+     - pulse (type 0) or time marker (type 1)
+     - register write (type 2) or map write (type 3), port 0 only
+   * - 63:32
+     - timestamp
+     - write data
+   * - 31:22
+     - channel (pixel 0 to 1023)
+     - register address, or pixel for a map write
+   * - 21:6
+     - pulse height (unsigned)
+     - unused, any value
+   * - 5:4
+     - type
+     - type
+   * - 3:1
+     - reserved, zero
+     - reserved, zero
+   * - 0
+     - even parity
+     - even parity
+
+.. list-table:: Output records
+   :header-rows: 1
+
+   * - bits
+     - event record
+     - status record
+   * - 63:32
+     - timestamp of the pulse
+     - time of the status record (see below)
+   * - 31:22
+     - channel
+     - status word index (0 to 39)
+   * - 21:6
+     - pulse height
+     - status word
+   * - 5:2
+     - coincidence number (1 to 15, 0 for none)
+     - bit 2 high when the record has no time, bits 5:3 zero
+   * - 1
+     - 0
+     - 1
+   * - 0
+     - even parity
+     - even parity
+
+Timestamps count a 100 MHz board time base (one tick is 10 ns) and wrap at
+2^32. Times are compared by serial-number arithmetic: a is earlier than b when
+(b - a) mod 2^32 lies in 1 to 2^31 - 1. Each board must send its records in
+timestamp order and must send a time marker at least once every
+``LINK_TIMEOUT`` core cycles while it has no pulses to send.
+
+Merge rules
+-----------
+
+The EVB releases pulses in timestamp order across the ports that take part in
+the merge. A port takes part while it is enabled, not in port reset, not timed
+out and not behind (see below).
+
+* Every record taken from a port's queue (pulse or marker) loads that port's
+  time floor. Markers go no further.
+* A pulse at the head of port N is released when its timestamp is not after
+  the head of every other port in the merge, or, for a port whose queue is
+  empty, not after that port's time floor. A port that has no floor yet and an
+  empty queue holds the merge.
+* Pulses with equal timestamps on several ports are released in port order,
+  port 0 first.
+* The time reference is the latest timestamp released, with a valid bit that
+  only ``rst_n`` clears. It also moves forward, never back, to the earliest
+  head or floor over the ports in the merge, so that markers keep it within
+  half the timestamp range of the boards' time.
+* A pulse whose timestamp is before a valid reference is dropped and counted
+  as late. The port is then behind: it does not hold the merge while its
+  queue is empty, until it delivers a record or marker at or after the
+  reference.
+* While the reference is not valid, the first pulse released sets it without
+  a late check.
+* A port whose queue has stayed empty for ``LINK_TIMEOUT`` core cycles is
+  timed out and leaves the merge. It rejoins when its queue is no longer
+  empty.
+* Pulses from a disabled port are taken from its queue and counted as dropped
+  by a disabled port. A disabled port does not hold the merge.
+* A configuration record at port 0's head is consumed in the first cycle in
+  which the merger releases nothing, whether or not port 0 is enabled. It
+  takes no part in the minimum or the late check and leaves the floor and the
+  reference alone. After ``rst_n``, configuration records wait at port 0's
+  head until the map sweep has finished.
+
+The host must apply ``rst_n`` when the boards restart their time base, and
+after all links have been down for more than 2^31 ticks (about 21 s).
+
+Window rules
+------------
+
+Each released pulse looks up its pixel in the map. A pulse from a disabled
+pixel is dropped and counted. Every other pulse enters the window, a
+timed buffer of ``WINDOW_DEPTH`` entries (16), and leaves it for the output
+exactly ``WINDOW_TIME`` core cycles later, unless it is vetoed.
+
+* A pulse entering the window is compared with every entry that has not yet
+  been released, and with released entries whose storage has not been reused.
+* Two pulses are readout neighbors when the map gives either one the other's
+  pixel as its readout neighbor (with the neighbor-valid bit set). If their
+  timestamps differ by no more than ``CROSSTALK_TIME`` ticks, the one with
+  the smaller pulse height is vetoed: it is never sent and is counted once.
+  With equal heights the newer pulse is vetoed. A released entry can only
+  veto the newer pulse, since it has already been sent.
+* Two pulses are physical neighbors when their map coordinates differ by at
+  most one in x and in y and their pixels differ. If their timestamps differ
+  by no more than ``COINCIDENCE_TIME`` ticks and neither is vetoed, they belong
+  to one coincidence. The new pulse takes the number of the oldest matching
+  entry that has one. If none has a number, the next free number (1 to 15,
+  wrapping and skipping 0) is given to the new pulse and to every matching
+  entry that is still in the window. Released entries take no part in
+  coincidences.
+* A veto or coincidence number aimed at the entry that leaves the window in
+  the same cycle is applied to the framer's copy, so the record leaves
+  vetoed (not sent, counted once) or with its number.
+
+``WINDOW_TIME`` is in core cycles. A new value takes effect only once the
+window is empty: the merger releases nothing after the write until every entry
+under the old value has left.
+
+Status records
+--------------
+
+When the output link would otherwise be idle, the framer sends status
+records, cycling through the status words in index order. A status record
+starts only when no window entry falls due within the next 4 core cycles, so
+it never delays an event record.
+
+The time of a status record is the timestamp of the oldest entry still in the
+window, or the time reference when the window is empty, so the output
+timestamps never decrease. While the reference is not valid the time is zero
+and bit 2 is set.
+
+.. list-table:: Status words (16 bits, counters wrap at 2^16)
+   :header-rows: 1
+
+   * - index
+     - content
+   * - 0
+     - bits 3:0 ``stat_link``, bits 7:4 port enables, bit 8 reference valid,
+       bit 9 map sweep done, bits 15:10 zero
+   * - 1
+     - event records sent
+   * - 2
+     - pulses vetoed as crosstalk
+   * - 3
+     - pulses dropped for a disabled pixel
+   * - 4
+     - coincidence numbers given out
+   * - 5
+     - configuration writes done
+   * - 6
+     - configuration writes refused
+   * - 7
+     - ``WINDOW_TIME`` in effect
+   * - 8 + 8N
+     - port N: pulses taken from the queue
+   * - 9 + 8N
+     - port N: records dropped for a full queue
+   * - 10 + 8N
+     - port N: parity errors
+   * - 11 + 8N
+     - port N: frame errors
+   * - 12 + 8N
+     - port N: format errors
+   * - 13 + 8N
+     - port N: late pulses
+   * - 14 + 8N
+     - port N: pulses dropped by a disabled port
+   * - 15 + 8N
+     - port N: pulses and configuration records flushed by a port reset
+
+All counters are in the core clock domain, are cleared by ``rst_n`` alone and
+are never cleared by a port reset. Every pulse that a board sends is either
+sent as an event record or counted in exactly one of: full queue, parity
+error, frame error, format error, late, disabled port, disabled pixel,
+crosstalk veto or flush.
+
+Registers
+---------
+
+Registers are written by type 2 records on port 0 (address in bits 31:22,
+data in bits 63:32). They cannot be read back except through the status
+words. A write to an unknown address, or with a value outside the allowed
+range, changes nothing and is counted as refused.
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - bits
+     - reset
+     - allowed values and effect
+   * - 0x000
+     - ``CONTROL``
+     - 3:0 ``PORT_ENABLE``, 11:8 ``PORT_RESET``
+     - 0x00F
+     - ``PORT_RESET`` bits clear themselves: writing 1 starts one reset of that port
+   * - 0x001
+     - ``WINDOW_TIME``
+     - 7:0
+     - 64
+     - ``CROSSTALK_TIME`` + 40 to 4 x ``WINDOW_DEPTH`` core cycles
+   * - 0x002
+     - ``CROSSTALK_TIME``
+     - 7:0
+     - 8
+     - 0 to ``WINDOW_TIME`` - 40 ticks
+   * - 0x003
+     - ``COINCIDENCE_TIME``
+     - 7:0
+     - 16
+     - 0 to 255 ticks
+   * - 0x004
+     - ``LINK_TIMEOUT``
+     - 23:0
+     - 100,000
+     - 64 to 2^24 - 1 core cycles
+   * - 0x005
+     - ``FLAG_CLEAR``
+     - none
+     - none
+     - any write clears ``stat_drop`` and ``stat_error``
+
+The lower bound on ``WINDOW_TIME`` keeps a readout neighbor in reach when one
+other record of the same board is sent between the two: two record times of
+16 core cycles each, 4 cycles of crossing jitter and 4 cycles of merge wait.
+
+Pixel map
+---------
+
+The map holds one 32-bit word per pixel, written by type 3 records on port 0
+(pixel in bits 31:22, word in bits 63:32).
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+     - default after ``rst_n``
+   * - 4:0
+     - x coordinate
+     - pixel bits 4:0
+   * - 9:5
+     - y coordinate
+     - pixel bits 9:5
+   * - 19:10
+     - readout neighbor pixel
+     - 0
+   * - 20
+     - readout neighbor valid
+     - 0
+   * - 21
+     - pixel enable
+     - 1
+   * - 31:22
+     - unused, stored
+     - 0
+
+After ``rst_n`` a sweep writes the default into all 1,024 words, one a core
+cycle. No pulse is looked up and no configuration record is consumed before
+the sweep has finished.
+
+Resets
+------
+
+``rst_n`` is asserted asynchronously and released through one synchronizer
+in each clock domain. It must be held low for at least 1 us (100 core cycles
+and 50 cycles of every receive clock that runs). It clears every register,
+counter, queue and the time reference, and starts the map sweep. A receive
+clock that is stopped while ``rst_n`` is released leaves its port empty until
+the clock runs.
+
+A port reset, started by a ``PORT_RESET`` bit, resets one port alone. The
+receive side refuses records from the next record boundary on. The core side
+takes every record still in the queue, its head and prefetch registers, and
+adds each pulse and configuration record among them to the port's flush
+count. Both sides then clear their pointers through a request and
+acknowledge across the synchronizers, and the receive side writes again only
+once the core side reports that it is out of reset. The port is out of the
+merge during the reset and rejoins like a port that returns from a time-out.
+A pulse that has already left the queue is not affected. A port reset takes
+at most 560 core cycles plus 8 cycles of the port's receive clock. Writing
+``PORT_RESET`` for a port that is still in reset has no further effect.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - requests
+     - outcome
+   * - map lookup and map write in one slot
+     - the write takes the cycle of the slot without a lookup; pulses released
+       after the configuration record see the new word, those released before
+       it see the old one
+   * - configuration record and traffic on other ports
+     - the configuration record is consumed in a cycle in which no pulse is
+       released; its order against pulses of other ports is free
+   * - configuration record and later records on port 0
+     - port 0's records behind it see the new setting
+   * - window release and a veto or coincidence aimed at that entry
+     - applied to the framer's copy
+   * - two heads with one timestamp
+     - lower port number first
+   * - equal pulse heights in a crosstalk pair
+     - the newer pulse is vetoed
+   * - status record and an event record falling due
+     - the status record does not start; the event record is never delayed
+   * - ``WINDOW_TIME`` write under traffic
+     - new value after the window has emptied; records wait in the merger
+   * - port reset and a pop of the same head
+     - the pop wins; the popped pulse is not flushed
+   * - ``FLAG_CLEAR`` and a new error in the same cycle
+     - the flag stays set
