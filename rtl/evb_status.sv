@@ -1,0 +1,147 @@
+// Status counters, the status word read by the framer and the status pins.
+// Every count request is registered once on arrival, then added to its
+// 16-bit wrapping counter behind a clock gate of its own. The framer names
+// the next status word it will send, and the word is registered here a cycle
+// ahead of its use.
+
+module evb_status (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        scan_en,
+  input  logic        sent_inc,
+  input  logic        veto_inc,
+  input  logic        pixel_off_inc,
+  input  logic        coincidence_inc,
+  input  logic        write_done_inc,
+  input  logic        write_refused_inc,
+  input  logic [3:0]  taken_inc,
+  input  logic [3:0]  overflow_inc,
+  input  logic [3:0]  parity_inc,
+  input  logic [3:0]  frame_inc,
+  input  logic [3:0]  format_inc,
+  input  logic [3:0]  late_inc,
+  input  logic [3:0]  disabled_inc,
+  input  logic [3:0]  flush_inc,
+  input  logic [3:0]  refused_inc,
+  input  logic [3:0]  port_active,
+  input  logic [3:0]  port_enable,
+  input  logic        ref_valid,
+  input  logic        sweep_done,
+  input  logic [7:0]  window_time,
+  input  logic        flag_clear,
+  input  logic [5:0]  status_index,
+  output logic [15:0] status_word,
+  output logic [3:0]  stat_link,
+  output logic        stat_drop,
+  output logic        stat_error
+);
+
+  import evb_pkg::*;
+
+  // Words whose counts also set stat_drop (drops of every kind) and
+  // stat_error (receive errors and refused writes)
+  localparam logic [STATUS_WORDS-1:0] DROP_WORDS = 40'hfe_fe_fe_fe_0c;
+  localparam logic [STATUS_WORDS-1:0] ERROR_WORDS = 40'h1c_1c_1c_1c_40;
+
+  logic [STATUS_WORDS-1:0] count_request;
+  logic [STATUS_WORDS-1:0] count_inc;
+  logic [3:0]              flush_double;
+  logic [15:0]             word [STATUS_WORDS];
+  logic                    drop_seen;
+  logic                    error_seen;
+
+  // Requests by word index
+  always_comb begin
+    count_request = '0;
+    count_request[1] = sent_inc;
+    count_request[2] = veto_inc;
+    count_request[3] = pixel_off_inc;
+    count_request[4] = coincidence_inc;
+    count_request[5] = write_done_inc;
+    count_request[6] = write_refused_inc;
+    for (int port = 0; port < 4; port++) begin
+      count_request[8 + 8 * port] = taken_inc[port];
+      count_request[9 + 8 * port] = overflow_inc[port];
+      count_request[10 + 8 * port] = parity_inc[port];
+      count_request[11 + 8 * port] = frame_inc[port];
+      count_request[12 + 8 * port] = format_inc[port];
+      count_request[13 + 8 * port] = late_inc[port];
+      count_request[14 + 8 * port] = disabled_inc[port];
+      count_request[15 + 8 * port] = flush_inc[port] || refused_inc[port];
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      count_inc <= '0;
+      flush_double <= '0;
+    end else begin
+      count_inc <= count_request;
+      flush_double <= flush_inc & refused_inc;
+    end
+  end
+
+  // Counters
+  for (genvar index = 0; index < STATUS_WORDS; index++) begin : g_word
+    if (index == 0) begin : g_summary
+      assign word[index] = {6'd0, sweep_done, ref_valid, port_enable, stat_link};
+    end else if (index == 7) begin : g_window_time
+      assign word[index] = {8'd0, window_time};
+    end else begin : g_counter
+      logic        counter_clk;
+      logic [15:0] counter;
+      logic [15:0] step;
+
+      evb_clock_gate u_gate (
+        .clk(clk),
+        .enable(count_inc[index]),
+        .scan_en(scan_en),
+        .gated_clk(counter_clk)
+      );
+
+      if (index % 8 == 7) begin : g_flush_step
+        assign step = flush_double[(index - 15) / 8] ? 16'd2 : 16'd1;
+      end else begin : g_unit_step
+        assign step = 16'd1;
+      end
+
+      always_ff @(posedge counter_clk or negedge rst_n) begin
+        if (!rst_n) begin
+          counter <= '0;
+        end else begin
+          counter <= counter + step;
+        end
+      end
+
+      assign word[index] = counter;
+    end
+  end
+
+  // Word for the framer
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      status_word <= '0;
+    end else if (int'(status_index) < STATUS_WORDS) begin
+      status_word <= word[status_index];
+    end else begin
+      status_word <= '0;
+    end
+  end
+
+  // Status pins
+  assign drop_seen = |(count_inc & DROP_WORDS);
+  assign error_seen = |(count_inc & ERROR_WORDS);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stat_link <= '0;
+      stat_drop <= 1'b0;
+      stat_error <= 1'b0;
+    end else begin
+      stat_link <= port_active;
+      stat_drop <= drop_seen || (stat_drop && !flag_clear);
+      stat_error <= error_seen || (stat_error && !flag_clear);
+    end
+  end
+
+endmodule
