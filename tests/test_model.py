@@ -1,0 +1,357 @@
+import random
+import sys
+from pathlib import Path
+
+import pytest
+
+sys.path.insert(0, str(Path(__file__).resolve().parents[1] / "model"))
+
+import evb_model as m  # noqa: E402
+
+BOARDS = [m.Board(50, 0.0), m.Board(-30, 3.1), m.Board(20, 7.7), m.Board(-50, 12.9)]
+BASE = 0x9000_0000
+START = 12_000.0
+
+
+def stamp_at(time_ns):
+    return (BASE + int(time_ns // 10)) & m.MASK32
+
+
+def opening(config=()):
+    sends = [m.Send(0, word, 0.0) for word in config]
+    for port in range(4):
+        sends.append(m.Send(port, m.marker(stamp_at(0)), 200.0))
+    return sends
+
+
+def run(sends, end_ns, timing=m.NOMINAL):
+    return m.simulate(sends, BOARDS, end_ns, timing)
+
+
+def accounting(result, sends):
+    pulses = sum(1 for item in sends if item.kind == m.PULSE)
+    extra = sum(1 for item in sends if item.kind != m.PULSE and result.fates.get(sends.index(item)) in
+                ("parity", "frame", "format", "full", "flush"))
+    drops = sum(result.status[m.port_word(port, offset)] for port in range(4) for offset in m.PORT_DROPS)
+    drops += sum(result.status[offset] for offset in m.CHIP_DROPS)
+    return pulses + extra, result.status[m.ST_SENT] + drops
+
+
+# record coding
+
+def test_parity_makes_even_records():
+    word = m.pulse(0x1234_5678, 1023, 0xFFFF)
+    assert m.parity_ok(word)
+    assert not m.parity_ok(word ^ 1 << 40)
+    info = m.fields(word)
+    assert (info["stamp"], info["channel"], info["height"], info["kind"]) == (0x1234_5678, 1023, 0xFFFF, 0)
+
+
+def test_output_records():
+    event = m.event_record(5, 7, 9, 3)
+    assert m.parity_ok(event)
+    assert (event >> 2) & 0xF == 3 and (event >> 1) & 1 == 0
+    status = m.status_record(0, 12, 0xABCD, True)
+    assert m.parity_ok(status)
+    assert (status >> 1) & 1 == 1 and (status >> 2) & 1 == 1
+
+
+def test_serial_order_across_wrap():
+    assert m.before(0xFFFF_FFF0, 0x0000_0010)
+    assert not m.before(0x0000_0010, 0xFFFF_FFF0)
+    assert m.not_after(7, 7)
+    assert not m.before(0, 1 << 31) and not m.before(1 << 31, 0)
+    assert m.distance(0xFFFF_FFFF, 3) == 4
+
+
+def test_default_map():
+    word = m.map_default(0x3A5)
+    assert word & 31 == 0x05 and (word >> 5) & 31 == 0x1D and (word >> 21) & 1 == 1 and (word >> 20) & 1 == 0
+
+
+# merge
+
+def random_traffic(seed, count=60):
+    rng = random.Random(seed)
+    sends = opening()
+    for port in range(4):
+        time = START
+        for _ in range(count):
+            time += rng.choice([160, 160, 320, 700])
+            sends.append(m.Send(port, m.pulse(stamp_at(time - 300) + port, 64 * port + rng.randrange(8) * 2,
+                                              rng.randrange(1, 1000)), time))
+        for extra in range(6):
+            sends.append(m.Send(port, m.marker(stamp_at(time + 2000 * extra)), time + 2000 * extra + 300))
+    return sends
+
+
+@pytest.mark.parametrize("seed", [1, 2, 3])
+def test_merge_releases_in_time_order(seed):
+    sends = random_traffic(seed)
+    result = run(sends, START + 80_000)
+    stamps = [event["stamp"] for event in result.events]
+    assert len(stamps) == 240
+    for first, second in zip(stamps, stamps[1:]):
+        assert m.not_after(first, second)
+    assert all(fate in ("sent", "marker") for fate in result.fates.values())
+
+
+def test_equal_stamps_go_in_port_order():
+    sends = opening()
+    for port in (3, 1, 2, 0):
+        sends.append(m.Send(port, m.pulse(stamp_at(5000), 100 + 200 * port, 50), START))
+    for port in range(4):
+        sends.append(m.Send(port, m.marker(stamp_at(9000)), START + 500))
+    result = run(sends, START + 3000)
+    assert [event["port"] for event in result.events] == [0, 1, 2, 3]
+
+
+def test_marker_floor_releases_and_empty_port_holds():
+    sends = [m.Send(port, m.marker(stamp_at(0)), 200.0) for port in range(3)]
+    sends.append(m.Send(0, m.pulse(stamp_at(3000), 10, 5), START))
+    early = run(sends, START + 3000)
+    assert early.events == []
+    sends.append(m.Send(3, m.marker(stamp_at(4000)), START + 5000))
+    sends += [m.Send(port, m.marker(stamp_at(4000)), START + 5000) for port in (1, 2)]
+    later = run(sends, START + 8000)
+    assert len(later.events) == 1
+
+
+def test_timed_out_port_returns_late():
+    config = [m.register_write(m.LINK_TIMEOUT, 2000)]
+    sends = opening(config)
+    for step in range(40):
+        time = START + 1000 * step
+        for port in range(3):
+            sends.append(m.Send(port, m.pulse(stamp_at(time), 10 + 100 * port, 7), time))
+    sends.append(m.Send(3, m.pulse(stamp_at(START), 500, 9), START + 30_000))
+    sends.append(m.Send(3, m.pulse(stamp_at(START + 35_000), 502, 9), START + 36_000))
+    for port in range(4):
+        sends.append(m.Send(port, m.marker(stamp_at(START + 60_000)), START + 60_000))
+    result = run(sends, START + 70_000)
+    assert result.status[m.port_word(3, m.ST_LATE)] == 1
+    assert result.status[m.port_word(3, m.ST_TAKEN)] == 2
+    stamps = [event["stamp"] for event in result.events]
+    assert all(m.not_after(a, b) for a, b in zip(stamps, stamps[1:]))
+    assert len(stamps) == 121
+
+
+def test_reference_follows_markers_across_half_range():
+    sends = opening()
+    first = stamp_at(1000)
+    sends.append(m.Send(2, m.pulse(first, 3, 3), START))
+    time = START
+    stamp = first
+    for step in range(4):
+        time += 2000
+        stamp = (first + (step + 1) * (1 << 29) - 1000 * (step == 3)) & m.MASK32
+        for port in range(4):
+            sends.append(m.Send(port, m.marker(stamp), time))
+    late = (first + (1 << 31) + 2000) & m.MASK32
+    sends.append(m.Send(0, m.pulse(late, 3, 3), time + 1000))
+    for port in (1, 2, 3):
+        sends.append(m.Send(port, m.marker(late + 50), time + 1000))
+    sends.append(m.Send(1, m.pulse(late - 100, 4, 3), time + 2500))
+    for port in range(4):
+        sends.append(m.Send(port, m.marker((stamp + 10_000) & m.MASK32), time + 3000))
+    result = run(sends, time + 8000)
+    assert result.status[m.port_word(0, m.ST_LATE)] == 0
+    assert result.status[m.port_word(1, m.ST_LATE)] == 1
+    assert [event["stamp"] for event in result.events] == [first, late]
+
+
+def test_configuration_is_outside_the_merge():
+    sends = opening()
+    for port in range(4):
+        sends.append(m.Send(port, m.pulse(stamp_at(2000) + port, 8 * port, 10), START))
+    sends.append(m.Send(0, m.map_write(3, 0x4000_0000 | m.map_entry(3, 0)), START + 200))
+    sends.append(m.Send(0, m.register_write(0x7, 1), START + 400))
+    sends.append(m.Send(0, m.register_write(m.COINCIDENCE_TIME, 0x8000_0010), START + 600))
+    for port in range(4):
+        sends.append(m.Send(port, m.marker(stamp_at(4000)), START + 1000))
+    result = run(sends, START + 4000)
+    assert result.status[m.ST_SENT] == 4
+    assert result.status[m.ST_WRITES] == 1
+    assert result.status[m.ST_REFUSED] == 2
+    assert result.flags["error"]
+
+
+# window
+
+def pair_case(first_height, second_height, gap_ticks, crosstalk=8):
+    config = [m.register_write(m.CROSSTALK_TIME, crosstalk),
+              m.map_write(100, m.map_entry(0, 10, neighbor=101, neighbor_valid=True)),
+              m.map_write(101, m.map_entry(20, 10))]
+    sends = opening(config)
+    sends.append(m.Send(1, m.pulse(stamp_at(2000), 100, first_height), START))
+    sends.append(m.Send(2, m.pulse(stamp_at(2000) + gap_ticks, 101, second_height), START + 40))
+    for port in range(4):
+        sends.append(m.Send(port, m.marker(stamp_at(3000)), START + 500))
+    return run(sends, START + 3000)
+
+
+def test_veto_takes_the_smaller_height():
+    result = pair_case(500, 200, 3)
+    assert [m.fields(event["word"])["height"] for event in result.events] == [500]
+    assert result.status[m.ST_VETO] == 1
+    result = pair_case(200, 500, 3)
+    assert [m.fields(event["word"])["height"] for event in result.events] == [500]
+
+
+def test_equal_heights_veto_the_newer():
+    result = pair_case(300, 300, 2)
+    assert [event["port"] for event in result.events] == [1]
+
+
+def test_crosstalk_limit_is_inclusive():
+    assert len(pair_case(300, 200, 8).events) == 1
+    assert len(pair_case(300, 200, 9).events) == 2
+
+
+def test_coincidence_numbers():
+    sends = opening()
+    pixels = [40, 41, 73, 200, 201]
+    for index, pixel in enumerate(pixels):
+        time = START + 40 * index
+        sends.append(m.Send(index % 4, m.pulse(stamp_at(2000) + (0 if index < 3 else 100) + index, pixel, 50),
+                            time))
+    for port in range(4):
+        sends.append(m.Send(port, m.marker(stamp_at(5000)), START + 800))
+    result = run(sends, START + 3000)
+    numbers = {event["word"] >> 22 & 0x3FF: event["number"] for event in result.events}
+    assert numbers == {40: 1, 41: 1, 73: 1, 200: 2, 201: 2}
+    assert result.status[m.ST_NUMBERS] == 2
+
+
+def test_disabled_pixel_and_port():
+    config = [m.map_write(5, m.map_entry(5, 0, enable=False)), m.register_write(m.CONTROL, 0x00B)]
+    sends = opening(config)
+    sends.append(m.Send(1, m.pulse(stamp_at(2000), 5, 1), START))
+    sends.append(m.Send(2, m.pulse(stamp_at(2001), 300, 1), START))
+    sends.append(m.Send(3, m.pulse(stamp_at(2002), 600, 1), START))
+    for port in range(4):
+        sends.append(m.Send(port, m.marker(stamp_at(3000)), START + 500))
+    result = run(sends, START + 3000)
+    assert result.status[m.ST_PIXEL] == 1
+    assert result.status[m.port_word(2, m.ST_DISABLED)] == 1
+    assert result.status[m.ST_SENT] == 1
+    assert result.status[m.ST_LINKS] & 0xFF == 0xBB
+
+
+def test_window_time_applies_on_an_empty_window():
+    config = [m.register_write(m.WINDOW_TIME, 48)]
+    sends = opening(config)
+    for step in range(30):
+        time = START + 160 * step
+        for port in range(4):
+            sends.append(m.Send(port, m.pulse(stamp_at(time) + port, 300 * port + step % 2, 9), time))
+    sends.append(m.Send(0, m.register_write(m.WINDOW_TIME, 64), START + 160 * 15))
+    for port in range(4):
+        sends.append(m.Send(port, m.marker(stamp_at(START + 9000)), START + 9000))
+    result = run(sends, START + 12_000)
+    assert result.status[m.ST_WINDOW] == 64
+    assert {time for _, time in result.windows} == {48, 64}
+    assert result.status[m.ST_SENT] == 120
+
+
+@pytest.mark.parametrize("window", [48, 64])
+def test_pairs_a_quarter_window_apart(window):
+    """At full rate a record W/4 slots behind an entry decides in its release cycle."""
+    config = [m.register_write(m.WINDOW_TIME, window),
+              m.map_write(7, m.map_entry(0, 0, neighbor=900, neighbor_valid=True))]
+    sends = opening(config)
+    count = 40
+    for step in range(count):
+        time = 1000.0 + 160 * step
+        for port in range(4):
+            channel = 200 + 4 * port + 100 * (step % 3)
+            height = 100
+            if port == 1 and step == 20:
+                channel, height = 7, 50
+            sends.append(m.Send(port, m.pulse(stamp_at(1000) + step, channel, height), time))
+    # the neighbor is exactly window/4 records after pixel 7 in merge order, 3 ticks later
+    order = sorted((m.fields(s.word)["stamp"], s.port, i) for i, s in enumerate(sends) if s.kind == m.PULSE)
+    target = [i for i, s in enumerate(sends) if s.kind == m.PULSE and m.fields(s.word)["channel"] == 7][0]
+    position = [i for i, (_, _, index) in enumerate(order) if index == target][0]
+    stamp, port, index = order[position + window // 4]
+    sends[index].word = m.pulse(stamp, 900, 60)
+    for port in range(4):
+        sends.append(m.Send(port, m.marker(stamp_at(1000 + 160 * count + 500)), 1000 + 160 * count + 500))
+    result = run(sends, 1000 + 160 * count + 10_000)
+    assert result.fates[target] == "veto"
+    assert result.status[m.ST_VETO] == 1
+    gathers = {event["send"]: event["cycle"] - window for event in result.events}
+    assert gathers[index] - (result.events[0]["cycle"] - window) >= 0
+
+
+# receive errors and accounting
+
+def test_link_errors_are_counted():
+    sends = opening()
+    good = m.pulse(stamp_at(2000), 1, 1)
+    sends.append(m.Send(1, good ^ 1 << 9, START))
+    sends.append(m.Send(1, m.pack(stamp_at(2001), 1, 1, m.PULSE, reserved=2), START))
+    sends.append(m.Send(2, m.register_write(m.CONTROL, 0xF), START))
+    sends.append(m.Send(3, m.pulse(stamp_at(2002), 1, 1), START, nibbles=9))
+    sends.append(m.Send(3, m.pulse(stamp_at(2003), 1, 1), START, frame_fall=5))
+    sends.append(m.Send(3, m.pulse(stamp_at(2004), 2, 1), START))
+    for port in range(4):
+        sends.append(m.Send(port, m.marker(stamp_at(3000)), START + 2000))
+    result = run(sends, START + 6000)
+    assert result.status[m.port_word(1, m.ST_PARITY)] == 1
+    assert result.status[m.port_word(1, m.ST_FORMAT)] == 1
+    assert result.status[m.port_word(2, m.ST_FORMAT)] == 1
+    assert result.status[m.port_word(3, m.ST_FRAME)] == 2
+    assert result.status[m.ST_SENT] == 1
+    assert result.flags == {"drop": True, "error": True}
+
+
+def test_full_queue_drops_pulses():
+    sends = [m.Send(port, m.marker(stamp_at(0)), 200.0) for port in range(3)]
+    for step in range(530):
+        sends.append(m.Send(1, m.pulse(stamp_at(1000 + 160 * step), 9, 1), 1000.0))
+    sends.append(m.Send(1, m.marker(stamp_at(200_000)), 1000.0))
+    sends.append(m.Send(3, m.marker(stamp_at(200_000)), 90_000.0))
+    for port in (0, 2):
+        sends.append(m.Send(port, m.marker(stamp_at(200_000)), 90_000.0))
+    result = run(sends, 140_000)
+    assert result.status[m.port_word(1, m.ST_FULL)] == 530 - m.QUEUE_RECORDS
+    assert result.status[m.ST_SENT] == m.QUEUE_RECORDS
+    found, counted = accounting(result, sends)
+    assert found == counted
+
+
+def test_port_reset_flushes_and_refuses():
+    sends = opening()
+    for step in range(60):
+        time = START + 160 * step
+        sends.append(m.Send(2, m.pulse(stamp_at(time), 300, 1), time))
+    sends.append(m.Send(0, m.register_write(m.CONTROL, 0x40F), START + 3000))
+    for port in range(4):
+        sends.append(m.Send(port, m.marker(stamp_at(START + 20_000)), START + 20_000))
+    result = run(sends, START + 25_000)
+    flushed = result.status[m.port_word(2, m.ST_FLUSH)]
+    assert flushed > 0
+    assert flushed + result.status[m.ST_SENT] == 60
+    assert result.status[m.port_word(2, m.ST_TAKEN)] == result.status[m.ST_SENT]
+
+
+@pytest.mark.parametrize("seed", [4, 5])
+def test_accounting_holds_under_errors(seed):
+    rng = random.Random(seed)
+    sends = random_traffic(seed, 40)
+    for item in sends:
+        if item.kind == m.PULSE and rng.random() < 0.1:
+            item.word ^= 1 << rng.randrange(1, 64)
+    result = run(sends, START + 80_000)
+    found, counted = accounting(result, sends)
+    assert found == counted
+
+
+def test_ordered_traffic_does_not_depend_on_timing():
+    sends = random_traffic(9, 30)
+    outcomes = []
+    for timing in m.timing_variants():
+        result = run(sends, START + 80_000, timing)
+        outcomes.append(([event["word"] for event in result.events], result.status[1:]))
+    assert all(outcome == outcomes[0] for outcome in outcomes)
