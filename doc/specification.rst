@@ -1,0 +1,1024 @@
+EVB specification
+=================
+
+The EVB is a four-port event builder and coincidence sorter for the readout
+of a transition-edge-sensor array. Four front-end boards, each reading one
+multiplexed column of the 1,024-pixel array, send time-stamped pulse records
+over 4-bit DDR links with forwarded clocks. The chip writes each port's
+records into its own SRAM queue on the board's clock, merges the four queues
+in timestamp order on the 100 MHz core clock, looks up every pulse's pixel in
+a map, and passes it through a window that vetoes crosstalk between readout
+neighbors and numbers coincidences between physical neighbors. The result
+leaves as one ordered stream of 64-bit records on a 16-bit SDR link with a
+forwarded clock, and status records fill the link when it would be idle.
+
+The chip is built flat on IHP SG13G2 as one level, ``evb``, with its own pad
+ring. The RTL top ``evb_chip`` holds the pads and the edge-balancing stages,
+and the core ``evb_core`` holds everything else. At about 31,000 cells and
+nine SRAM macros a flat run takes minutes, and the receive logic must sit at
+its pads anyway, so a partition edge would only add budgets.
+
+Everything that can be seen at the pins (pins, record formats, registers,
+the pixel map, status words and the outcome where requests meet) is given in
+the EVB interface. This document gives the internal plan: units and
+pipelines, the budgets, the reasons behind the rules, resets, clocking, test,
+floorplan and power. Where the two seem to differ, the EVB interface is the
+contract and this document is corrected.
+
+Records
+-------
+
+Every record is 64 bits and travels most significant nibble or beat first.
+The bit tables are in the EVB interface, section Records. Inside the chip a
+record keeps that layout from the deserializer to the output register, so no
+unit reorders fields. The queue stores bits 63:32 in ``u_ram_hi`` and bits
+31:0 in ``u_ram_lo`` at the same address.
+
+Three facts about records shape the design:
+
+* Timestamps count 10 ns ticks, the same period as the core clock, so a
+  time in ticks and a delay in core cycles can be added directly. They wrap
+  at 2^32 and are compared by serial-number arithmetic.
+* A time marker carries only a time. It advances its port in the merge and
+  never reaches the output.
+* A configuration record (type 2 or 3, port 0 only) carries data where a
+  pulse carries its timestamp, so it must never be ordered or late-checked by
+  that field.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit (module)
+     - clock
+     - job
+     - planned cells
+   * - ``evb_rx`` x4
+     - rx_clkN
+     - DDR capture at the pads, frame alignment, deserializer, parity and type
+       check, queue write, error and overflow events
+     - 1,200 each
+   * - ``evb_queue`` x4
+     - rx_clkN and clk_core
+     - two 512x32 two-port SRAMs, Gray pointers with two-stage
+       synchronizers, read side with head and prefetch registers, port reset
+       handshake
+     - 1,300 each
+   * - ``evb_merger``
+     - clk_core
+     - four-way timestamp minimum, floors, time reference, marker and
+       configuration consumption, late and disabled-port drops, link timeout
+     - 3,000
+   * - ``evb_config``
+     - clk_core
+     - decodes configuration records, checks ranges, writes registers and
+       the map
+     - 2,000
+   * - ``evb_map``
+     - clk_core
+     - 1024x32 single-port map SRAM, reset sweep, lookup by channel
+     - 600
+   * - ``evb_window``, ``evb_window_entry`` x ``WINDOW_DEPTH``
+     - clk_core
+     - broadcast, per-entry compare, gather, veto, coincidence numbering,
+       timed release
+     - 1,400 plus 600 an entry
+   * - ``evb_framer``, ``evb_status``
+     - clk_core
+     - four-beat output, status records, counters, status pins
+     - 3,800
+   * - ``evb_clocks`` and the cell wrappers
+     - all
+     - clock muxes, reset synchronizers, clock gates, tx_clk driver
+     - 600
+
+With ``WINDOW_DEPTH`` at 16 the plan adds to 31,000 cells. The depth is the
+sizing parameter. It may lie between 12 and 24, moves the count by about 600
+cells an entry, and changes only the coincidence reach. After the first
+synthesis it is set within that range to bring the count nearest 31,000, the
+netlist is synthesized again, and the core is derived from that netlist (see
+Floorplan).
+
+Kit cells are used only behind wrappers: ``evb_queue_ram`` and
+``evb_map_ram`` for the SRAMs, ``evb_sync`` for every two-stage
+synchronizer, ``evb_reset_sync`` for the reset synchronizers,
+``evb_clock_gate`` (``sg13g2_slgcp_1``), ``evb_clock_mux``,
+``evb_clock_inv`` and ``evb_edge_balance``.
+
+evb_rx
+~~~~~~
+
+Each port captures its nibbles in flops next to its pads, four data bits and
+the frame bit on each edge of ``rx_clkN``. The falling-edge nibble is taken
+into the rising-edge domain at the next rising edge, so from there on the
+port works on one byte a cycle. A 64-bit shift register collects the eight
+bytes of a record, aligned by the frame bit on the first nibble. The frame
+errors are those of the EVB interface, Receive links.
+
+Once a record is complete, its parity and type are checked in one register
+stage and it is written to both queue SRAMs in the next cycle. Errors,
+overflows and refused records are sent to the core as single-cycle events
+through a small event FIFO crossing, so every counter sits in the core domain.
+A marker that finds the queue full is dropped without a count, because a
+later marker carries the same information.
+
+evb_queue
+~~~~~~~~~
+
+The queue holds 512 records in two ``RM_IHPSG13_2P_512x32_c2_bm_bist``
+macros. Port A writes on ``rx_clkN`` and port B reads on ``clk_core``. The
+write and read pointers are 10-bit binary counters with Gray copies, and each
+Gray copy crosses to the other side through an ``evb_sync``. The write side
+sees the queue full at 512 records by its synchronized read pointer, so it
+can only under-estimate free space.
+
+The read side keeps a head register and a prefetch register. The SRAM output
+is registered beside the macro with no logic in front of the register, then
+moves into prefetch and head. A pop of the head refills it from prefetch in
+the next cycle, and the prefetch refills from the SRAM. Markers are absorbed
+here, one a cycle, and pulses of a disabled port are taken here too, so
+neither uses a merge decision (see Merge rules).
+
+The port reset handshake also lives here (see Resets).
+
+evb_merger
+~~~~~~~~~~
+
+The merger compares one key for each port: the head's timestamp when the
+head holds a pulse, or the port's floor when the queue is empty or the head
+holds a configuration record. It registers the four keys, makes the six
+pairwise serial-number compares, and in the next cycle selects the winner,
+applies the late check and drives the winner's channel onto the map address.
+The pop goes back to the winning port, whose head refills from prefetch,
+reaches the merger input registers and is compared again. That loop takes 4
+cycles, so the merger makes at most one decision every 4 cycles, which is the
+window's slot. A decision can start in any cycle once the previous one has
+ended, so a lone record never waits for a slot boundary.
+
+The merger also keeps the time reference, the floors, the behind flags and a
+timeout counter for each port, and hands configuration records to
+``evb_config``.
+
+evb_config
+~~~~~~~~~~
+
+``evb_config`` takes a configuration record from the merger, checks the
+address and the value range given in the EVB interface, Registers, and either
+writes or refuses it and counts it. Range checks use the last value written
+to each register, including a ``WINDOW_TIME`` that is still waiting for the
+window to empty. A map write goes to ``evb_map`` and takes a free cycle of
+the current slot. ``PORT_RESET`` bits start one port reset each and clear
+themselves.
+
+evb_map
+~~~~~~~
+
+``evb_map`` holds one ``RM_IHPSG13_1P_1024x32_c2_bm_bist``. Lookups and
+configuration writes share its single port. The winner's channel is applied
+in merger cycle 3 and the word is registered beside the macro in cycle 4.
+After ``rst_n`` a sweep writes the default word of the EVB interface, Pixel
+map, into all 1,024 words, one a core cycle, because the SRAM powers up with
+unknown contents. No lookup is made and no configuration record is consumed
+before the sweep has finished.
+
+evb_window and evb_window_entry
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The window holds ``WINDOW_DEPTH`` entries written in turn as a ring. The
+record and its map word sit in a broadcast register (cycle 4), every entry
+registers its compare flags against it (cycle 5), and the window gathers the
+flags, decides veto and coincidence, and writes the record into the next
+entry (cycle 6). Each entry counts down its own release time, so it goes to
+the framer exactly ``WINDOW_TIME`` cycles after it was written. Entries are
+written at most once a slot, so releases are also at most one a slot and the
+framer needs no back-pressure.
+
+evb_framer and evb_status
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The framer copies a released entry into its output register and sends it as
+four 16-bit beats. When no entry falls due within the next 4 cycles it sends
+a status record instead, cycling through the 40 status words of the EVB
+interface, Status records. ``evb_status`` holds the counters, the sticky
+flags and the status pins.
+
+evb_clocks
+~~~~~~~~~~
+
+``evb_clocks`` holds the four receive clock muxes, one reset synchronizer per
+clock domain, and the test controls that select the clock and reset sources in
+shift mode (see Clocks and modes). The tx_clk driver is an ``evb_clock_inv``
+on the output register's clock leaf.
+
+Latency and throughput
+----------------------
+
+Receive latency
+~~~~~~~~~~~~~~~
+
+The limit is 6 ``rx_clkN`` cycles from the last input beat to the queue
+write. The plan takes 3.
+
+.. list-table::
+   :header-rows: 1
+
+   * - rx_clk edge
+     - stage
+   * - 0 (falling)
+     - last nibble in the falling-edge capture flops
+   * - 1
+     - last byte in the deserializer, record complete
+   * - 2
+     - parity, type and reserved-bit checks registered
+   * - 3
+     - both SRAM halves written, write pointer and its Gray copy advanced
+
+The Gray pointer then needs two or three core cycles to cross, one more to
+read the SRAM and one to register its output, so a record reaches an empty
+port's head about 5 core cycles after its write. That crossing lies outside
+both latency limits, but its variation between two records of one board
+enters the ``WINDOW_TIME`` bound below as crossing jitter.
+
+Core latency
+~~~~~~~~~~~~
+
+The limit is 8 core cycles plus ``WINDOW_TIME`` (W) from the queue head to
+the first output beat. The plan takes 7 + W.
+
+.. list-table::
+   :header-rows: 1
+
+   * - core cycle
+     - stage
+   * - 0
+     - the port's head register holds a valid record
+   * - 1
+     - merger input registers, after the transport from the port's channel
+   * - 2
+     - six pairwise timestamp compares registered
+   * - 3
+     - winner selected, late check, channel applied to the map SRAM address
+   * - 4
+     - map word and record in the broadcast register
+   * - 5
+     - compare flags registered in every entry
+   * - 6
+     - gather, veto and coincidence decided, record written, release timer
+       started
+   * - 6 + W
+     - entry released into the framer
+   * - 7 + W
+     - first beat in the output register
+
+The SRAM read times set the register placement. At the slow corner the
+queue macro gives data 6.62 ns after its clock and the map macro 7.32 ns
+(kit datasheets), which leaves no room for logic in the same 10 ns cycle, so
+both outputs are registered beside their macros. The spare cycle (8 + W
+against 7 + W) may be spent on one added stage, and only where the routed
+design shows that it is needed. The DAQ aligns records at a fixed offset, so
+the latency must never vary with load. That is why a status record never
+delays an event record (see Status records).
+
+Throughput
+~~~~~~~~~~
+
+A board at full rate sends one record every 8 ``rx_clkN`` cycles (160 ns,
+16 core cycles). Four such boards give one record every 4 core cycles, which
+is 25 M records/s. Every stage of the core runs at that rate: the merger
+makes one decision every 4 cycles, the window takes one record a slot, and
+the output link carries four 16-bit beats a record at 100 MHz. The figure is
+the sum over the ports, so one port alone can never use more than a quarter
+of it.
+
+Marker absorption takes no decision. A port whose board is idle sends
+markers, which its read side absorbs into the floor at one a cycle, so an
+idle board never takes capacity from three busy ones.
+
+Note that the output link's capacity is exactly the sum of four boards at
+full rate on nominal clocks. A board oscillator that runs faster than the
+core clock by 100 ppm sends that much more than the output can carry, so a
+port held at full rate without a gap will fill its 512-record queue after
+about 0.8 s and then count overflows. Real traffic has gaps and markers, and
+the queues absorb the difference. The sustained testbench run
+(``test=workload``) drives all four ports at full rate on nominal clocks and
+must report ``FIGURE cycles_per_record`` of 4.0 or less.
+
+Merge rules
+-----------
+
+The rules themselves are in the EVB interface, Merge rules. This section
+gives the reason for each and how the merger carries it out.
+
+Order
+~~~~~
+
+A pulse is released when its timestamp is not after any other port's key in
+the merge. Each board sends in timestamp order, so a port's key is a lower
+bound on everything that port will still deliver. That is why an empty port
+with no floor holds the merge: nothing is known about its next record. Equal
+timestamps go in port order, so the output is the same on every run.
+
+Floors
+~~~~~~
+
+Every pulse or marker taken from a queue loads that port's floor, whether it
+is released, dropped as late, dropped by a disabled port, absorbed as a
+marker or flushed by a port reset. A floor loaded only by markers would go
+stale on a busy port. For example, port 1 sends a marker at 0 and then pulses
+without a gap. Once the other ports reach 2^31 + 100, the old floor 0 compares
+as later than them, so the merger releases port 0's pulse at 2^31 + 100 while
+port 1's pulse at 2^31 + 90 is still on its way, and that pulse is then
+dropped as late. With every record loading the floor, the floor is never
+older than the port's last record.
+
+Time reference
+~~~~~~~~~~~~~~
+
+The reference is the latest time released, with a valid bit. Only ``rst_n``
+clears the valid bit. While it is clear, the first pulse released sets the
+reference without a late check, so boards may start at any time. Once valid,
+the reference moves only forward, to the released pulse or, in every
+decision, to the earliest key over the ports in the merge when that is later.
+Without that forward move, a long spell of markers would leave the reference
+at the last pulse (say 1000) while the boards' time runs on, and a pulse at
+2^31 + 2000 would then compare as earlier than 1000 and be dropped as late.
+The earliest key never passes a record still to come from a port in the
+merge, so the move costs nothing.
+
+Only ``rst_n`` clears the valid bit, because clearing it when every link
+times out would let output time go backwards: with the reference at 5000, all
+links down and a board returning with a held pulse at 3001, that pulse would
+set a new reference and leave after 5000. The host must apply ``rst_n``
+instead when the boards restart their time base, or after all links have been
+down for more than 2^31 ticks (about 21 s), since the serial-number compare
+can no longer tell earlier from later after that.
+
+Late records and ports that are behind
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A pulse before a valid reference would break the output order, so it is
+dropped and counted as late. This happens to a board that returns behind the
+others after a time-out or a port reset. Its port is then behind, and it does
+not hold the merge while its queue is empty, until it delivers a record or
+marker at or after the reference. Without that rule each of its late heads
+would win, be dropped, and leave the merge waiting on its empty queue while
+the other queues overflow. A late drop uses one decision and no window slot.
+
+Link timeout
+~~~~~~~~~~~~
+
+A port whose queue stays empty for ``LINK_TIMEOUT`` core cycles is timed out
+and leaves the merge, so a board that stops cannot stop the other three. It
+rejoins as soon as its queue holds a record. Boards must send a marker at
+least once every ``LINK_TIMEOUT`` cycles while idle, so a live board never
+times out.
+
+Disabled ports
+~~~~~~~~~~~~~~
+
+A disabled port's pulses are taken at its read side, one a cycle, and
+counted. The port holds no merge and uses no decision.
+
+Configuration records
+~~~~~~~~~~~~~~~~~~~~~
+
+A configuration record at port 0's head is consumed in the first cycle in
+which the merger releases nothing. It takes no part in the minimum or the
+late check, and leaves the floor and the reference alone, because its top 32
+bits are data. A write with data 0x40 would otherwise beat heads at
+0x1234_0000 and then be dropped as late, and data 0x5000_0000 would block
+port 0 until its queue overflowed. While a configuration record waits at the
+head, port 0's key is its floor.
+
+After ``rst_n`` configuration records wait at port 0's head until the map
+sweep has finished. Otherwise a map write consumed early (say to word 1000 at
+cycle 40) would be overwritten when the sweep reaches word 1000 at cycle
+1000.
+
+Window rules
+------------
+
+The rules are in the EVB interface, Window rules. This section gives the
+reasons and the bound on ``WINDOW_TIME``.
+
+Which entries a record meets
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A record entering the window is compared with every entry whose release comes
+after its gather cycle, and with released entries whose storage has not yet
+been reused. The ring writes one entry a slot, so released entries stay
+comparable for ``4 x WINDOW_DEPTH - WINDOW_TIME`` cycles at full rate and
+longer at lower rates. A released entry has already been sent, so it can
+veto only the newer pulse and takes no part in coincidences.
+
+Readout-neighbor veto
+~~~~~~~~~~~~~~~~~~~~~
+
+Crosstalk appears on the pixel that shares a readout line, with a smaller
+height and within ``CROSSTALK_TIME``. The smaller pulse of such a pair is
+vetoed, and with equal heights the newer one, so the outcome never depends on
+arrival order within a slot. A vetoed pulse is never sent and is counted
+once.
+
+Coincidence numbering
+~~~~~~~~~~~~~~~~~~~~~
+
+A photon that spreads over neighboring pixels gives pulses with nearby
+coordinates and times. The new pulse takes the number of the oldest matching
+entry that has one, so a growing cluster keeps one number. Otherwise it takes
+the next free number, 1 to 15 with 0 skipped, and gives it to the matching
+entries still in the window. Numbers wrap, and the DAQ tells clusters apart by
+time.
+
+Timed release and the release-versus-update case
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each entry leaves exactly ``WINDOW_TIME`` cycles after it was written, so the
+latency is fixed. At full rate, a record that arrives W/4 slots after entry A
+decides its veto of A, or A's number, in the cycle in which A goes to the
+framer. That happens at every W that is a multiple of 4. The decision is then
+applied to the framer's copy, so A leaves vetoed (not sent, counted once) or
+with its number, never both sent and counted.
+
+Changing WINDOW_TIME
+~~~~~~~~~~~~~~~~~~~~
+
+A new ``WINDOW_TIME`` applies only once the window is empty. The merger
+releases nothing after the write until the last entry under the old value has
+left. Lowering the value in traffic would otherwise make an old and a new
+entry fall due in one slot, losing one of them uncounted, and release newer
+records ahead of older ones.
+
+Smallest WINDOW_TIME
+~~~~~~~~~~~~~~~~~~~~
+
+Readout neighbors are read by the same board, so their records reach the
+window at least one record time (16 cycles) apart, and further apart when
+other pulses of that board come between them. The window must still hold the
+first when the second arrives. We size it for one record of the same board
+between the two. Take pulses A, B and C on one board, A and C readout
+neighbors with C at most ``CROSSTALK_TIME`` ticks after A. The board sends
+each record once its pulse is seen and the link is free, so C's record starts
+at most ``CROSSTALK_TIME`` plus two record times after A's. Adding the
+crossing jitter between the two records and the merge wait of C at its head,
+C reaches the window at most this long after A:
+
+.. list-table::
+   :header-rows: 1
+
+   * - term
+     - core cycles
+   * - pulse time between A and C (ticks are 10 ns, one core cycle each)
+     - ``CROSSTALK_TIME``
+   * - two record times (A's record, then B's, ahead of C's)
+     - 32
+   * - crossing jitter (synchronizer sampling and write phase)
+     - 4
+   * - merge wait (one decision)
+     - 4
+   * - smallest ``WINDOW_TIME``
+     - ``CROSSTALK_TIME`` + 40
+
+The register refuses a smaller value. With the reset values
+(``CROSSTALK_TIME`` 8, ``WINDOW_TIME`` 64) the margin is 16 cycles, and the
+largest ``CROSSTALK_TIME`` that depth 16 allows is 24 ticks.
+
+This gives full reach for a neighbor pair with at most one record of the same
+board between them, at any rate. It does not cover two or more such records
+between them at full rate. With A, B1, B2 and C on one board within the
+crosstalk time, C can arrive 48 cycles plus jitter after A. By then A has been
+released, because the window keeps a record only ``WINDOW_TIME`` cycles. A
+may still be compared while its storage is not reused, but only to veto C,
+so the pair is missed whenever A is the smaller pulse. At lower rates the
+storage lasts longer and the released entry still catches C when C is the
+smaller.
+
+Status records
+--------------
+
+The framer starts a status record only when no window entry falls due within
+the next 4 cycles, so an event record is never delayed and the latency stays
+fixed. Without that condition a lone record reaching its head just after a
+status record started would wait up to 3 cycles.
+
+A status record's time is the timestamp of the oldest record between the
+merger and the framer, whether it is still in cycles 4 to 6 of the pipeline
+or waiting in the window for its release. When there is none, the time is the
+reference. Every later output is at or after either, so output timestamps
+never decrease. While the reference is not valid, the time is zero and bit 2
+is set. The status words are listed in the EVB interface, Status records.
+
+Drop accounting
+---------------
+
+Every pulse that a board sends either leaves as an event record or is counted
+in exactly one counter. The testbench checks the following equations on the
+status words once traffic has stopped and the EVB is idle (queues, pipeline
+and window empty). Counters wrap at 2^16, so every sum is compared modulo
+2^16. Status word indices are those of the EVB interface, Status records.
+
+For each port N, with S(N) the pulses that board N sent after the port's
+receive side was ready, and ``w[8+8N]`` counting the pulses that the read
+side hands to the merger or drops for a disabled port (flushed pulses are
+counted only in ``w[15+8N]``):
+
+.. code-block:: text
+
+   S(N) = w[8+8N] + P(N)
+
+where P(N) is the pulses among the records counted in ``w[9+8N]`` (full
+queue), ``w[10+8N]`` (parity), ``w[11+8N]`` (frame), ``w[12+8N]`` (format)
+and ``w[15+8N]`` (flush). The testbench knows P(N) because it makes every
+error and overflow itself. A run that puts errors only on pulses and sends no
+configuration record during overflow or a port reset has P(N) equal to the
+sum of those five counters.
+
+For the chip, every pulse taken from a queue is released or dropped there:
+
+.. code-block:: text
+
+   sum over N of ( w[8+8N] - w[13+8N] - w[14+8N] ) = w[1] + w[2] + w[3]
+
+that is, event records sent, vetoed pulses and pulses dropped for a disabled
+pixel. ``w[14+8N]`` counts pulses of a disabled port, which are taken from
+the queue and so are part of ``w[8+8N]``. Markers appear in no counter, and
+configuration records appear in ``w[5]`` or ``w[6]`` when consumed.
+
+Resets
+------
+
+There are two resets: ``rst_n`` for the whole chip and a port reset for one
+port. No clock domain is reset alone in any other way. The tx_clk output has
+no reset of its own, since it is the inverted core clock.
+
+rst_n
+~~~~~
+
+``rst_n`` is asserted asynchronously into every flop and released through one
+``evb_reset_sync`` in each clock domain (core and each ``rx_clkN``). It clears
+every register, counter, pointer, floor and behind flag, the time reference
+and its valid bit, and it starts the map sweep. The SRAMs are not reset. Their
+enables are low during reset, the pointers make the queues empty, and the
+sweep rewrites the map.
+
+The minimum length is 1 us, which is 100 core cycles and 50 cycles of every
+receive clock that runs. Every flop clears at assertion, so the length is set
+by what has to settle while reset is held: an SRAM access in flight when
+reset arrives completes at the next edge of its clock, and each two-stage
+synchronizer and reset synchronizer is cleared at once. 1 us covers each of
+these many times over at every clock, and also filters a glitch on the pin.
+
+The domains leave reset in any order. Each receive side waits until it sees,
+through an ``evb_sync``, that the core side of its queue is out of reset, and
+only then accepts a record. A record that begins before that is ignored and
+counted nowhere, because the counters themselves are being reset. The
+receive side is ready at most 6 receive cycles after ``rst_n`` rises (two to
+release its own synchronizer, one for the core side to leave reset, and three
+to bring that across). Accounting starts with the first record that begins
+after that, and the first such record is accepted whole. A receive clock that
+is stopped while ``rst_n`` is released leaves its port in reset, and so empty,
+until the clock runs.
+
+After release the core needs 1,024 cycles for the map sweep, and only then
+does it release pulses and consume configuration records.
+
+Port reset
+~~~~~~~~~~
+
+A write of 1 to ``PORT_RESET`` bit N starts one reset of port N, and the bit
+clears itself, so port 0 can reset itself without locking itself out. The
+port reset covers the receive side (``rx_clkN`` domain) and the read side of
+queue N, because the two share the queue pointers. It leaves every counter,
+the floor, the reference and the other ports alone. The sequence is:
+
+1. The core side leaves the merge (``stat_link[N]`` low) and sends a bar
+   request across to the receive side.
+2. The receive side finishes the record in progress and refuses every record
+   from the next record boundary on. Each refused pulse or configuration
+   record is added to the flush count, markers are not.
+3. Once the bar is acknowledged, the core side takes every record still in
+   the queue, the SRAM output register, prefetch and head, one a cycle, and
+   adds each pulse and configuration record to the flush count.
+4. Both sides clear their pointers through a request and acknowledge, and the
+   receive side writes again only once the core side reports that it is out
+   of reset.
+5. The port rejoins the merge like a port returning from a time-out, as soon
+   as its queue holds a record.
+
+A port reset takes at most 560 core cycles plus 8 receive cycles. The drain
+takes at most 515 core cycles (512 records, the SRAM output register, the
+prefetch and the head), the record in progress at most 8 receive cycles, and
+the four synchronizer crossings of the handshake at most 3 cycles of the
+slower clock each, 24 core cycles at 50 MHz. That is 539 core cycles, and the
+remaining 21 cover the SRAM read latency and the register stages of the
+handshake. A testbench must hold ``rst_n`` inactive for at least that long to
+see the port back. A second write to a port still in reset does nothing. When
+a pop and the reset meet on the same head, the pop wins and the pulse is not
+flushed. A pulse already past the head is not affected.
+
+A board that stops its clock leaves its port empty, and the port times out.
+The partial record left in the deserializer is counted as a frame error when
+the board starts its next record.
+
+Test mode
+~~~~~~~~~
+
+With ``test_mode`` high every asynchronous reset comes straight from
+``rst_n``, bypassing the reset synchronizers and the port reset logic, so no
+port-reset or handshake flop drives a reset during shift.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - source
+     - period
+     - contents
+   * - ``clk_core``
+     - pad ``clk_core``, through its edge-balancing stage
+     - 10 ns in func, 40 ns in shift
+     - all logic except the receive front ends
+   * - ``rx_clk0`` to ``rx_clk3``
+     - pad ``rx_clkN``, edge-balancing stage, ``evb_clock_mux``
+     - 20 ns, data on both edges
+     - capture, deserializer, queue write side
+   * - ``tx_clk``
+     - generated from ``clk_core`` by ``evb_clock_inv``, on port ``tx_clk``
+     - 10 ns
+     - forwarded with the output data
+
+The receive clocks are asynchronous to ``clk_core`` and to each other. Every
+path between them passes through an ``evb_sync``, a Gray pointer or the event
+FIFO, and is constrained as asynchronous with a bounded maximum delay of one
+destination period, so a Gray code still changes one bit at a time at the
+far end. Setup uncertainty is 0.3 ns and hold uncertainty 50 ps.
+
+There are two modes. Mode ``func`` has ``test_mode`` and ``scan_en`` low.
+Mode ``shift`` has ``test_mode`` high, every receive clock mux selecting
+``clk_core``, the reset synchronizers bypassed and ``clk_core`` at 25 MHz.
+``scan_en`` is timed as an input in shift, not held by case analysis. In
+shift the receive trees and the core tree carry one clock, so paths between
+them are timed. Scan paths across them go through a lockup latch, and the
+few functional crossing paths get hold buffers where they need them, which
+costs nothing in func, where those paths are asynchronous.
+
+The corners are ``slow_1p08V_125C``, ``typ_1p20V_25C`` and
+``fast_1p32V_m40C``. Setup is checked at slow and hold at slow and fast,
+with 5% OCV. The kit gives the SRAMs a fast view only at -55 C
+(``fast_1p32V_m55C``), so the fast corner uses that view for the nine
+macros. Their hold figures at the fast corner therefore rest on a colder
+characterization than the standard cells'.
+
+Clock tree targets
+~~~~~~~~~~~~~~~~~~
+
+``clk_core`` must have skew of at most 0.6 ns and insertion delay of at most
+3.5 ns from the pad. Each receive clock must have skew of at most 0.5 ns and
+insertion of at most 3.5 ns. The ``clk_core`` pad sits at the middle of the
+north side. Its pad and balancing stage take about 1.25 ns at slow, which
+leaves about 2.2 ns for a tree that spans the 2.26 mm core height. Each
+receive clock enters at its port's group in the west strip. The capture flops
+hang on a short branch right at the pads, and the deserializer and the queue
+write side hang on the rest of the port's tree along its channel.
+
+The tx_clk driver and the output register share one clock leaf, so that the
+output budget below sees only the difference between one flop and one
+inverter.
+
+Scan and clock gating
+---------------------
+
+Every flop is a scan flop, in four chains. Chain N starts at ``scan_in[N]``,
+runs through port N's falling-edge capture flops, then its rising-edge
+receive flops, then a lockup latch (``sg13g2_dllrq_1``, transparent while the
+receive clock is low), then a quarter of the core flops, and ends at
+``scan_out[N]``. The falling-edge flops come first, because a chain that ran
+from rising-edge flops into falling-edge flops would shift two places in one
+cycle. The lockup latch covers the skew between the receive tree and the
+core tree, which carry the same clock in shift. No chain ends on the first
+stage of a synchronizer. With about 5,000 flops the chains are near 1,300
+flops each, about 52 us a load at 25 MHz.
+
+Clock gates are ``sg13g2_slgcp_1`` behind ``evb_clock_gate``, with the test
+enable on ``scan_en``, so every gate is open during shift. They gate every
+register group that does not load every cycle: the window entries, the
+configuration registers, the framer and the status counters.
+
+Floorplan
+---------
+
+Core size
+~~~~~~~~~
+
+The core is a rectangle 1 wide by 1.4 tall at 52% utilization. Utilization
+counts the synthesized standard cells (every flop at its scan flop's area)
+plus the macros, over the core area. The macro sizes come from the kit's LEF
+views:
+
+.. list-table::
+   :header-rows: 1
+
+   * - macro
+     - count
+     - size (um)
+     - area (um2)
+   * - ``RM_IHPSG13_2P_512x32_c2_bm_bist``
+     - 8
+     - 685.49 x 219.77
+     - 1,205,201
+   * - ``RM_IHPSG13_1P_1024x32_c2_bm_bist``
+     - 1
+     - 416.64 x 336.46
+     - 140,183
+   * - total
+     -
+     -
+     - 1,345,384
+
+The cell count is not measured yet. The planned figures below assume 31,000
+cells at 18 um2 on average (about 5,000 scan flops at 63.5 um2 each and
+26,000 other cells averaging about 9.3 um2), which is 560,000 um2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - rule
+     - planned
+     - from the synthesized netlist
+   * - standard cells
+     - synthesized area, flops at scan area
+     - 31,000 cells, 560,000 um2
+     - not yet synthesized
+   * - core area
+     - (cells + 1,345,384) / 0.52
+     - 3,664,200 um2
+     - not yet synthesized
+   * - core width
+     - sqrt(area / 1.4), down to the 0.48 um site
+     - 1,617.60 um
+     - not yet synthesized
+   * - core height
+     - 1.4 x width, down to the 3.78 um row
+     - 2,264.22 um
+     - not yet synthesized
+   * - utilization
+     - (cells + macros) / core
+     - 52.0%
+     - not yet synthesized
+
+The last column is filled in from the synthesis run that sets
+``WINDOW_DEPTH``, with that run's name.
+
+The queue column puts a floor under the core height. Each of the four bands
+holds two queue SRAMs (439.54 um) and the channel between them (100 um),
+539.54 um in all, against a band of 566.06 um in the planned core, leaving
+26.5 um for halos. Below a core height of about 2,200 um the column no
+longer fits, so a much smaller netlist would give a lower utilization
+instead of a smaller core.
+
+Placement
+~~~~~~~~~
+
+The data flow runs west to east. The core height is split into four bands,
+port 0 at the top. In each band the upper queue SRAM is placed in R0 and the
+lower one in MX, so that both pin edges (all pins lie on the bottom edge in
+the LEF) face a channel of about 100 um between them. The channel carries the
+write data from the west and the read data to the head register at its east
+end. A strip of 70 um between the west core edge and the SRAM column holds
+each port's capture flops, balancing stages and clock mux, level with its
+pads.
+
+East of the SRAM column the merger sits at mid-height, about equally far from
+the four heads. The map SRAM lies north of the center in R0, so its pins face
+south, and the window lies below it. The framer, with its output register,
+sits against the east edge beside the tx pads.
+
+Signals route on Metal1 to Metal5. TopMetal1 and TopMetal2 carry only the
+supply grid.
+
+Pad ring
+~~~~~~~~
+
+Every pad cell is 80 um wide and 180 um deep. Outside it lies the 70 um bond
+pad and then the 70 um seal-ring offset, and a 60 um gap between the pads'
+inner edge and the core holds the core ring. The die is therefore the core
+plus 380 um on each side, about 2,378 x 3,028 um planned.
+
+.. list-table::
+   :header-rows: 1
+
+   * - side
+     - signal pads
+     - supply pads
+     - pad places (row length / 80 um)
+   * - west
+     - 24
+     - 1 each of Vdd, Vss, IOVdd, IOVss
+     - 29 (2,384 um)
+   * - east
+     - 18
+     - 1 Vdd, 1 Vss, 2 IOVdd, 2 IOVss
+     - 29 (2,384 um)
+   * - north
+     - 4
+     - 2 Vdd, 2 Vss, 1 IOVdd, 1 IOVss
+     - 21 (1,738 um)
+   * - south
+     - 14
+     - 2 Vdd, 2 Vss, 1 IOVdd, 1 IOVss
+     - 21 (1,738 um)
+
+The west side decides whether the die is pad-limited. Its 28 pads fit in 29
+places, so the planned die is set by the core, with 144 um to spare on that
+side. It would become pad-limited below a core height of about 2,120 um,
+which the queue column already prevents. The east side carries two pad-ring
+supply pairs because its 18 outputs switch 16 mA each into 10 pF. I/O fillers
+close every gap, so the ring's rails run unbroken.
+
+On the west side each port's six pads form one group centered on the
+channel of its band, from north to south ``rx_dataN[3]``, ``rx_dataN[2]``,
+``rx_clkN``, ``rx_dataN[1]``, ``rx_dataN[0]``, ``rx_frameN``, so no data pad
+is more than 240 um from its clock pad. The supply pads take the gaps
+between and beside the groups, one a gap. The east side carries, from south
+to north, ``tx_data[15]`` to ``tx_data[0]`` and ``tx_valid`` with ``tx_clk``
+in the middle. The north side carries ``rst_n``, ``clk_core``,
+``test_mode`` and ``scan_en`` from west to east, and the south side the scan
+and status pins.
+
+Power grid and IR drop
+----------------------
+
+The grid has a core ring and straps on TopMetal1 and TopMetal2 (6 um wide at
+a 100 um pitch), Metal1 rails along the rows, and Metal5 straps over each
+SRAM down to its Metal4 supply pins (``VDD!``, ``VDDARRAY!``, ``VSS!``). It is
+fed only from the supply pads.
+
+The design is flat, so the whole static IR-drop limit of 3% per rail belongs
+to this level, and no share is kept for a parent. By the same token, the
+check of flat timing across a hierarchy does not apply. At the slow corner 3%
+is 32 mV on VDD and 32 mV on VSS.
+
+We plan the grid for 40 mA, about twice a rough estimate from the flop count
+and the SRAM accesses at full rate (a derived figure, not a measurement). Six
+Vdd and six Vss pads share it. Spread evenly over the core, it drops about
+2.4 mV along the TopMetal1 straps to the core center (0.021 ohm/sq, 6 um
+wide, 100 um pitch), well inside the limit. The sign-off IR check, run with
+the activity of the sustained workload, gives the real figure.
+
+Input timing budget
+-------------------
+
+Every capture bit of a port must meet the input window (valid 3.0 ns on each
+side of every ``rx_clkN`` edge), and data pad-to-D minus clock pad-to-CK must
+spread by no more than 0.6 ns at each corner. The spread counts rising and
+falling data separately, and the falling-edge capture flops against the
+falling clock edge.
+
+The input pad passes a rising edge much faster than a falling one (0.13
+against 0.68 ns at slow, 0.05 against 0.30 ns at fast, for a sharp edge at the
+pad, from the kit's Liberty tables). Left alone, that 0.55 ns uses the whole
+spread on one data bit, and it also delays the falling-edge capture clock.
+Every receive data, frame and clock pad, and the ``clk_core`` pad, is
+therefore followed by ``evb_edge_balance``, a short chain of standard cells
+whose rising path is slower than its falling path by about the pad's
+difference at every corner. Its derivation from the Liberty tables leaves
+0.02 to 0.03 ns per path at slow and fast. Every input of each of its gates
+is tied to one net, and timing takes the slowest of those inputs for a late
+path and the fastest for an early one, which adds a few tens of picoseconds
+to each path. Pad and stage together take about 1.2 to 1.3 ns at slow (0.5
+ns at fast), so 5% OCV on them becomes the largest term.
+
+.. list-table:: Input spread budget per port, ns (derived from the Liberty tables, not yet from a run)
+   :header-rows: 1
+
+   * - term
+     - slow
+     - fast
+   * - pad and balancing stage, rise against fall and the spread between
+       tied inputs, data and clock
+     - 0.10
+     - 0.06
+   * - routing, pad to capture flop
+     - 0.04
+     - 0.02
+   * - clock mux, rise against fall
+     - 0.03
+     - 0.02
+   * - tree branch, across the port's capture flops and between the rising
+       and inverted branches
+     - 0.10
+     - 0.05
+   * - OCV, 5% late and early on the data path (1.29 ns slow, 0.53 ns fast)
+       and the clock path (1.79 ns slow, 0.77 ns fast)
+     - 0.31
+     - 0.13
+   * - total
+     - 0.58
+     - 0.28
+   * - limit
+     - 0.60
+     - 0.60
+
+The budget assumes board edges (10 to 90%) of 0.12 to 0.24 ns at the pad, the
+range of the sign-off driver (``sg13g2_buf_8`` into the pad gives 0.17 ns at
+slow). The pad's falling delay grows with a slower edge, by about 0.43 ns per
+ns of fall time at slow and 0.12 at fast, and that growth adds to the spread.
+The slow corner has only 0.02 ns to spare, so the budget holds for edges up
+to about 0.24 ns, and the clock path from the pad to the capture flops must
+stay as short as the table assumes (one mux and one buffer level). A board
+with slower edges needs a balancing stage set for its own edge rate.
+
+The clock path is longer than the data path (clock mux and branch), so the
+capture flops sample about 0.5 ns after the middle of the data eye at slow.
+That uses part of the 3.0 ns on the hold side and returns it on the setup
+side, and is inside the spread budget, which counts only the variation.
+
+Output timing budget
+--------------------
+
+``tx_data`` and ``tx_valid`` must change within ±1.5 ns of the falling edge of
+``tx_clk`` at the pins, into 10 pF. That leaves the DAQ 3.5 ns on each side
+of its rising-edge capture, provided ``tx_clk`` keeps a 50% duty cycle.
+
+Every output uses ``sg13g2_IOPadOut16mA``, so data and clock see the same
+pad. 10 pF is above the pad's ``max_capacitance`` (2.1 pF at slow, 6.5 pF at
+fast) but inside its delay tables, which reach 15 pF. The 4 mA tables end at
+exactly 10 pF and would leave nothing for the wire. Each output pad's outside
+pin is listed under ``[[timing.macro_pin]]`` in the sign-off configuration,
+with that reason, so that sign-off holds the load to the tables' range.
+
+The output register and the tx_clk driver (``evb_clock_inv``) share one
+clock leaf, so the clock tree is common to both and OCV on it cancels. What
+is left is one flop against one inverter, and one pad's rising edge against
+another's falling edge. At 10 pF the pad rises in 4.24 ns and falls in 4.05
+ns at slow (1.81 and 1.49 ns at fast), so rising data lags tx_clk's falling
+edge by the difference.
+
+.. list-table:: Output budget, data change after tx_clk's falling edge at the pin, ns (derived from the Liberty tables)
+   :header-rows: 1
+
+   * - term
+     - slow
+     - fast
+   * - clock-to-Q (0.55) against the inverter (0.11), and wires
+     - +0.45
+     - +0.19
+   * - pad, rising data against falling clock
+     - +0.19
+     - +0.33
+   * - OCV, 5% on both paths, latest data
+     - +0.44
+     - +0.18
+   * - leaf skew between output register and driver
+     - ±0.05
+     - ±0.05
+   * - latest change
+     - +1.13
+     - +0.75
+   * - earliest change (falling data, OCV the other way)
+     - -0.06
+     - -0.04
+   * - limit
+     - ±1.5
+     - ±1.5
+
+The window sits about 0.5 ns late of center, with 0.37 ns to spare at slow.
+If the routed design needs more, a delay in the tx_clk driver moves the
+window toward the center.
+
+The rising edge of ``tx_clk`` at the pin comes from the falling edge of
+``clk_core`` in the core, so ``tx_clk``'s duty cycle follows ``clk_core``'s.
+Without the balancing stage on the ``clk_core`` pad, ``clk_core`` would be
+high for about 5.55 ns at slow and the DAQ's hold side would shrink to about
+2.7 ns. With it, the duty error at the leaf is below 0.1 ns, and the pad's
+own rise against fall makes ``tx_clk`` low about 5.2 ns and high about 4.8 ns
+at the pin at slow (5.3 and 4.7 at fast). The DAQ then has about 4.0 ns
+(setup) and 4.7 ns (hold) at slow, and 4.5 and 4.5 ns at fast, against 3.5
+ns. These figures take ``clk_core`` at 50% at its pin. A duty error of the
+source passes to ``tx_clk`` one for one. The output skew table reports the
+pin window, ``tx_clk``'s high and low times and the DAQ's margin on each
+side, at both corners.
+
+Status pins
+~~~~~~~~~~~
+
+``stat_link``, ``stat_drop`` and ``stat_error`` are quasi-static. They change
+at most once a core cycle, and are read by slow logic on the board, so they
+are timed as asynchronous outputs with a bounded maximum delay of one core
+period and no clock relation.
+
+Sign-off names
+--------------
+
+The level is ``evb`` and the top module ``evb_chip``. The modes are ``func``
+(first) and ``shift``, and the corners ``slow_1p08V_125C``,
+``typ_1p20V_25C`` and ``fast_1p32V_m40C``. The sign-off limits are those of
+this specification. Skew, insertion delay, the per-port and output tables,
+utilization and the two latencies are measured by the project's own scripts,
+and every other check by the sign-off command.
