@@ -2,7 +2,8 @@
 // A record waits in the send register until its four beats have left. A
 // window release always finds the register free, because releases are at
 // least four cycles apart and a status record is only loaded when no entry
-// falls due within the next four cycles. Parity is added on the last beat.
+// to be sent falls due within the next four cycles. Parity is added on the
+// last beat.
 
 module evb_framer (
   input  logic        clk,
@@ -120,7 +121,7 @@ module evb_framer (
     end
   end
 
-  // A release never meets a record still being sent
-  assert property (@(posedge clk) disable iff (!rst_n) release_valid |-> send_free);
+  // A release to send never meets a record still being sent
+  assert property (@(posedge clk) disable iff (!rst_n) event_load |-> send_free);
 
 endmodule

@@ -1,15 +1,15 @@
 // Status counters, the status word read by the framer and the status pins.
 // Every count request is registered once on arrival, then added to its
 // 16-bit wrapping counter behind a clock gate of its own. The framer names
-// the next status word it will send, and the word is registered here a cycle
-// ahead of its use.
+// the status word it will send next and takes it from here when it starts the
+// status record.
 
 module evb_status (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        scan_en,
   input  logic        sent_inc,
-  input  logic        veto_inc,
+  input  logic [4:0]  veto_count,
   input  logic        pixel_off_inc,
   input  logic        coincidence_inc,
   input  logic        write_done_inc,
@@ -46,6 +46,7 @@ module evb_status (
   logic [STATUS_WORDS-1:0] count_request;
   logic [STATUS_WORDS-1:0] count_inc;
   logic [3:0]              flush_double;
+  logic [4:0]              veto_step;
   logic [15:0]             word [STATUS_WORDS];
   logic                    drop_seen;
   logic                    error_seen;
@@ -54,7 +55,7 @@ module evb_status (
   always_comb begin
     count_request = '0;
     count_request[1] = sent_inc;
-    count_request[2] = veto_inc;
+    count_request[2] = (veto_count != 5'd0);
     count_request[3] = pixel_off_inc;
     count_request[4] = coincidence_inc;
     count_request[5] = write_done_inc;
@@ -75,9 +76,11 @@ module evb_status (
     if (!rst_n) begin
       count_inc <= '0;
       flush_double <= '0;
+      veto_step <= '0;
     end else begin
       count_inc <= count_request;
       flush_double <= flush_inc & refused_inc;
+      veto_step <= veto_count;
     end
   end
 
@@ -99,7 +102,10 @@ module evb_status (
         .gated_clk(counter_clk)
       );
 
-      if (index % 8 == 7) begin : g_flush_step
+      // One pulse can veto several entries in one gather
+      if (index == 2) begin : g_veto_step
+        assign step = {11'd0, veto_step};
+      end else if (index % 8 == 7) begin : g_flush_step
         assign step = flush_double[(index - 15) / 8] ? 16'd2 : 16'd1;
       end else begin : g_unit_step
         assign step = 16'd1;
@@ -118,15 +124,7 @@ module evb_status (
   end
 
   // Word for the framer
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      status_word <= '0;
-    end else if (int'(status_index) < STATUS_WORDS) begin
-      status_word <= word[status_index];
-    end else begin
-      status_word <= '0;
-    end
-  end
+  assign status_word = (int'(status_index) < STATUS_WORDS) ? word[status_index] : 16'd0;
 
   // Status pins
   assign drop_seen = |(count_inc & DROP_WORDS);
