@@ -101,7 +101,7 @@ synthesis it is set within that range to bring the count nearest 31,000, the
 netlist is synthesized again, and the core is derived from that netlist (see
 Floorplan).
 
-Kit cells are used only behind wrappers: ``evb_queue_ram`` and
+Apart from the pads in ``evb_chip`` and the lockup latches that scan insertion adds, kit cells are used only behind wrappers: ``evb_queue_ram`` and
 ``evb_map_ram`` for the SRAMs, ``evb_sync`` for every two-stage
 synchronizer, ``evb_reset_sync`` for the reset synchronizers,
 ``evb_clock_gate`` (``sg13g2_slgcp_1``), ``evb_clock_mux``,
@@ -119,8 +119,8 @@ errors are those of the EVB interface, Receive links.
 
 Once a record is complete, its parity and type are checked in one register
 stage and it is written to both queue SRAMs in the next cycle. Errors,
-overflows and refused records are sent to the core as single-cycle events
-through a small event FIFO crossing, so every counter sits in the core domain.
+overflows and refused records cross to the core as events, so every counter
+sits in the core domain.
 A marker that finds the queue full is dropped without a count, because a
 later marker carries the same information.
 
@@ -653,10 +653,11 @@ Clocks and modes
      - forwarded with the output data
 
 The receive clocks are asynchronous to ``clk_core`` and to each other. Every
-path between them passes through an ``evb_sync``, a Gray pointer or the event
-FIFO, and is constrained as asynchronous with a bounded maximum delay of one
-destination period, so a Gray code still changes one bit at a time at the
-far end. Setup uncertainty is 0.3 ns and hold uncertainty 50 ps.
+path between them passes through an ``evb_sync`` (Gray pointers, handshakes
+and error events all cross this way) and is constrained as asynchronous with
+a maximum delay of 10 ns, one core period. A Gray pointer can change once a
+core cycle while a queue is flushed, so that bound keeps its bits from
+arriving out of order at the far end. Setup uncertainty is 0.3 ns and hold uncertainty 50 ps.
 
 There are two modes. Mode ``func`` has ``test_mode`` and ``scan_en`` low.
 Mode ``shift`` has ``test_mode`` high, every receive clock mux selecting
@@ -680,8 +681,8 @@ Clock tree targets
 ``clk_core`` must have skew of at most 0.6 ns and insertion delay of at most
 3.5 ns from the pad. Each receive clock must have skew of at most 0.5 ns and
 insertion of at most 3.5 ns. The ``clk_core`` pad sits at the middle of the
-north side. Its pad and balancing stage take about 1.25 ns at slow, which
-leaves about 2.2 ns for a tree that spans the 2.26 mm core height. Each
+north side. Its pad and balancing stage take about 1.2 ns at slow, which
+leaves about 2.3 ns for a tree that spans the 2.26 mm core height. Each
 receive clock enters at its port's group in the west strip. The capture flops
 hang on a short branch right at the pads, and the deserializer and the queue
 write side hang on the rest of the port's tree along its channel.
@@ -887,57 +888,69 @@ spread on one data bit, and it also delays the falling-edge capture clock.
 Every receive data, frame and clock pad, and the ``clk_core`` pad, is
 therefore followed by ``evb_edge_balance``, a short chain of standard cells
 whose rising path is slower than its falling path by about the pad's
-difference at every corner. Its derivation from the Liberty tables leaves
-0.02 to 0.03 ns per path at slow and fast. Every input of each of its gates
-is tied to one net, and timing takes the slowest of those inputs for a late
-path and the fastest for an early one, which adds a few tens of picoseconds
-to each path. Pad and stage together take about 1.2 to 1.3 ns at slow (0.5
-ns at fast), so 5% OCV on them becomes the largest term.
+difference at every corner. NAND and NOR gates do this, since their series
+stacks pull one way slower than their parallel transistors pull the other.
 
-.. list-table:: Input spread budget per port, ns (derived from the Liberty tables, not yet from a run)
+Each gate of the stage must have exactly one switching input, with its other
+inputs tied to constants. Timing models a gate by one arc per input, and for
+a gate whose inputs are all tied to one net it takes the slowest arc for a
+late path and the fastest for an early one. For a chain of NAND4, NOR4, NAND3
+and an inverter with every input tied, that range is 0.28 ns on the rising
+path at slow, and the port's spread comes to 0.59 ns before OCV and 0.85 ns
+with it. With one switching input per gate (NAND4, NOR4, NAND4, NOR4 on input
+D, then two inverters), the same calculation gives 0.24 ns before OCV and
+0.50 ns with it. The table below is built on such a stage. Pad and stage
+together then take 1.1 to 1.2 ns at slow and about 0.45 ns at fast, so 5% OCV
+on the data and clock paths is the largest term.
+
+.. list-table:: Input spread budget per port, ns (derived by static timing of the pad, stage, clock mux and one buffer level on the kit's Liberty tables, without wires, not yet from a placed run)
    :header-rows: 1
 
    * - term
      - slow
      - fast
-   * - pad and balancing stage, rise against fall and the spread between
-       tied inputs, data and clock
-     - 0.10
-     - 0.06
+   * - data path, pad and stage, rising against falling data, early against
+       late arcs
+     - 0.12
+     - 0.05
+   * - clock path, pad, stage, clock mux and one buffer or inverter level,
+       rising against falling clock edge
+     - 0.12
+     - 0.05
+   * - OCV, 5% late and early on both paths
+     - 0.26
+     - 0.11
    * - routing, pad to capture flop
      - 0.04
      - 0.02
-   * - clock mux, rise against fall
-     - 0.03
-     - 0.02
-   * - tree branch, across the port's capture flops and between the rising
-       and inverted branches
-     - 0.10
+   * - tree branch, across the port's capture flops
      - 0.05
-   * - OCV, 5% late and early on the data path (1.29 ns slow, 0.53 ns fast)
-       and the clock path (1.79 ns slow, 0.77 ns fast)
-     - 0.31
-     - 0.13
+     - 0.03
    * - total
-     - 0.58
-     - 0.28
+     - 0.59
+     - 0.26
    * - limit
      - 0.60
      - 0.60
 
+The slow corner closes with almost nothing to spare, so the input spread is
+the tightest target of the chip. The capture flops must sit in the west
+strip within about 100 um of their pads, and the clock path from the pad to
+them must stay at the mux and one buffer or inverter level. A shorter stage
+with the same rise and fall difference would lower the OCV term, which is the
+main lever left.
+
 The budget assumes board edges (10 to 90%) of 0.12 to 0.24 ns at the pad, the
 range of the sign-off driver (``sg13g2_buf_8`` into the pad gives 0.17 ns at
 slow). The pad's falling delay grows with a slower edge, by about 0.43 ns per
-ns of fall time at slow and 0.12 at fast, and that growth adds to the spread.
-The slow corner has only 0.02 ns to spare, so the budget holds for edges up
-to about 0.24 ns, and the clock path from the pad to the capture flops must
-stay as short as the table assumes (one mux and one buffer level). A board
-with slower edges needs a balancing stage set for its own edge rate.
+ns of fall time at slow and 0.12 at fast, and that growth adds to the spread
+one for one. A board with slower edges needs a stage set for its own edge
+rate.
 
-The clock path is longer than the data path (clock mux and branch), so the
-capture flops sample about 0.5 ns after the middle of the data eye at slow.
-That uses part of the 3.0 ns on the hold side and returns it on the setup
-side, and is inside the spread budget, which counts only the variation.
+The clock path is longer than the data path by the clock mux and the buffer
+level, so the capture flops sample about 0.3 ns after the middle of the data
+eye at slow. That moves margin from the hold side to the setup side of the
+3.0 ns window and does not enter the spread, which counts only variation.
 
 Output timing budget
 --------------------
