@@ -26,9 +26,11 @@ Bench runs are named by their plusarg and layout runs by their record in
        0.55 ns by itself, and the falling-edge capture flops see their clock
        0.55 ns late, about 1.1 ns per port against 0.6 ns.
      - high
-     - An edge-balancing stage after every receive and ``clk_core`` pad, a
-       per-corner spread budget with the assumed board edge rate, and a skew
-       table that counts rising and falling data apart.
+     - An edge-balancing stage after every receive and ``clk_core`` pad,
+       with one switching input per gate so that timing sees one arc, a
+       per-corner spread budget with the assumed board edge rate (0.59 ns at
+       slow, 0.26 ns at fast), and a skew table that counts rising and
+       falling data apart.
      - per-port skew table at slow and fast, first placement run and first
        full sign-off run (planned)
    * - R2
