@@ -16,7 +16,9 @@ All signal pins are 3.3 V pad-ring I/O. Inputs use ``sg13g2_IOPadIn``, and
 every output uses ``sg13g2_IOPadOut16mA`` so that data and the forwarded clock
 see the same pad delay. Pins are listed in the order in which they are placed
 along each side (west from north to south, east from south to north, north and
-south from west to east).
+south from west to east). Each west group runs ``rx_dataN[3]``,
+``rx_dataN[2]``, ``rx_clkN``, ``rx_dataN[1]``, ``rx_dataN[0]``,
+``rx_frameN``, so the clock sits in the middle of its group.
 
 .. list-table::
    :header-rows: 1
@@ -27,22 +29,22 @@ south from west to east).
      - pad
      - function
    * - west
-     - ``rx_data0[3:0]``, ``rx_clk0``, ``rx_frame0``
+     - ``rx_data0[3:2]``, ``rx_clk0``, ``rx_data0[1:0]``, ``rx_frame0``
      - in
      - IOPadIn
      - port 0 link, clock in the middle of its group
    * - west
-     - ``rx_data1[3:0]``, ``rx_clk1``, ``rx_frame1``
+     - ``rx_data1[3:2]``, ``rx_clk1``, ``rx_data1[1:0]``, ``rx_frame1``
      - in
      - IOPadIn
      - port 1 link
    * - west
-     - ``rx_data2[3:0]``, ``rx_clk2``, ``rx_frame2``
+     - ``rx_data2[3:2]``, ``rx_clk2``, ``rx_data2[1:0]``, ``rx_frame2``
      - in
      - IOPadIn
      - port 2 link
    * - west
-     - ``rx_data3[3:0]``, ``rx_clk3``, ``rx_frame3``
+     - ``rx_data3[3:2]``, ``rx_clk3``, ``rx_data3[1:0]``, ``rx_frame3``
      - in
      - IOPadIn
      - port 3 link
