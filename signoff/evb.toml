@@ -1,0 +1,74 @@
+include = "signoff/evb.limits.toml"
+design = "design.json"
+
+# The final layout's paths stand in until the layout flow writes them.
+[files]
+synth = "build/flow/1_synth.v"
+def = "build/flow/final.def"
+gds = "build/flow/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+# Pads
+[[corner]]
+name = "slow_1p08V_125C"
+extra_lib = ["$FLOW_HOME/platforms/ihp-sg13g2/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib"]
+
+[[corner]]
+name = "typ_1p20V_25C"
+extra_lib = ["$FLOW_HOME/platforms/ihp-sg13g2/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib"]
+
+# The kit has the SRAMs' fast view only at -55 C, and that view serves this
+# corner.
+[[corner]]
+name = "fast_1p32V_m40C"
+extra_lib = ["$FLOW_HOME/platforms/ihp-sg13g2/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib"]
+
+# SRAMs
+[[macro]]
+name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_1024x32_c2_bm_bist"
+
+# Board loads
+[[timing.macro_pin]]
+name = ["u_pad_tx_*/pad", "u_pad_scan_out_*/pad", "u_pad_stat_*/pad"]
+reason = "every output drives 10 pF on the board, above the 16 mA pad's max_capacitance of 2.1 pF at slow but inside its delay tables, which reach 15 pF"
+
+# Crossings between the board clocks and clk_core
+[[crossing]]
+scheme = "synchronizer"
+from = ["u_core.u_queue*.write_gray*", "u_core.u_queue*.event_gray*", "u_core.u_queue*.reset_ack"]
+reason = "Gray write pointer, Gray error-event counts and the port reset acknowledge, each into a two-stage synchronizer on clk_core"
+
+[[crossing]]
+scheme = "synchronizer"
+from = ["u_core.u_queue*.pop_gray*", "u_core.u_queue*.reset_request"]
+reason = "Gray read pointer and the port reset request, each into a two-stage synchronizer on the port clock"
+
+# Reset
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "an outside pin, asserted asynchronously and released through one synchronizer in each domain"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["shift"]
+reason = "in test mode the reset synchronizers are bypassed, so rst_n clears every flop directly and the tester changes it only with the clock stopped"
+
+# Scan
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the scan swap and the chains are added after synthesis, and scan_en is low in normal operation"
