@@ -39,16 +39,17 @@ endef
 # real build folder with its inputs one level below.
 EQUIV_DIR = $(realpath $(FLOW_DIR))/eqcheck
 define equivalence
-	rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)/in
-	cp $(FLOW_DIR)/synth/reference.v $(FLOW_DIR)/synth/reference.v.boxes $(EQUIV_DIR)/in/
-	cp $(1) $(EQUIV_DIR)/in/netlist.v
-	cp -r $(FLOW_DIR)/synth/stages $(EQUIV_DIR)/in/stages
-	{ echo "input_paths:"; \
+	@echo "equivalence: $(1)"
+	@rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)/in
+	@cp $(FLOW_DIR)/synth/reference.v $(FLOW_DIR)/synth/reference.v.boxes $(EQUIV_DIR)/in/
+	@cp $(1) $(EQUIV_DIR)/in/netlist.v
+	@cp -r $(FLOW_DIR)/synth/stages $(EQUIV_DIR)/in/stages
+	@{ echo "input_paths:"; \
 	  echo "  - ['in/reference.v', 'in/reference.v.boxes']"; \
 	  echo "  - ['in/netlist.v', 'in/reference.v.boxes']"; \
 	  echo "verilog_design1_top: '$(DESIGN_TOP)'"; \
 	  echo "verilog_design2_top: '$(DESIGN_TOP)'"; \
-	  echo "liberty_files: [$(subst $(space),$(comma) ,$(foreach lib,$(SLOW_LIB),'$(lib)'))]"; \
+	  echo "liberty_files: [$(subst $(space),$(comma) ,$(foreach lib,$(EQUIV_LIB),'$(lib)'))]"; \
 	  echo "mode: replace"; \
 	  echo "golden_x: free"; \
 	  echo "coarse_cells: true"; \
@@ -61,10 +62,11 @@ define equivalence
 	  echo "budget_wall_s: $(EQUIV_WALL)"; \
 	  echo "report_json: 'report.json'"; \
 	  echo "log_file: 'eqcheck.log'"; } > $(EQUIV_DIR)/job.yaml
-	cd $(EQUIV_DIR) && $(EQUIV_TOOL) --config job.yaml > run.log 2>&1; status=$$?; \
+	@cd $(EQUIV_DIR) && $(EQUIV_TOOL) --config job.yaml > run.log 2>&1; status=$$?; \
 	  tail -n 20 run.log; exit $$status
 endef
 
+EQUIV_LIB = $(filter-out %/sg13g2_io_slow_1p08V_3p0V_125C.lib,$(SLOW_LIB)) $(CURDIR)/tools/equiv_pads.lib
 comma := ,
 space := $(empty) $(empty)
 EQUIV_IGNORED_CELLS = sg13g2_Corner sg13g2_Filler10000 sg13g2_Filler4000 sg13g2_Filler2000 \
