@@ -1,0 +1,105 @@
+# EVB build: synthesis, layout stages and checks
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
+
+include flow/config.mk
+include tools/tools.mk
+
+FLOW_DIR ?= build/flow
+export FLOW_DIR
+export FLOW_SCRIPTS = flow
+STAMPS = $(FLOW_DIR)/stamps
+LOGS = $(FLOW_DIR)/logs
+
+design = $(shell python3 -c 'import json, sys; d = json.load(open("design.json")); print(" ".join($(1)))')
+RTL_FILES ?= $(call design,d["files"])
+RTL_INCLUDES ?= $(call design,d["inc"])
+EQUIV_CLOCKS ?= $(call design,c["port"] for c in d["clocks"])
+
+# Until the constraints land, a file of the same name in the build folder
+# stands in for them.
+FLOW_SDC ?= $(or $(wildcard constraints/func.sdc),$(FLOW_DIR)/func.sdc)
+export FLOW_SDC
+SDC_HELPER_DIR = /opt/signoff
+
+.PHONY: all synth floorplan scan pdn place picture ci-flow eqcheck model clean-flow FORCE
+all: place
+
+synth: $(FLOW_DIR)/1_synth.v
+floorplan: $(FLOW_DIR)/2_floorplan.odb
+scan: $(FLOW_DIR)/3_scan.odb
+pdn: $(FLOW_DIR)/4_pdn.odb
+place: $(FLOW_DIR)/6_dplace.odb
+picture: $(FLOW_DIR)/6_dplace.png
+ci-flow: $(FLOW_DIR)/reports/checks.txt
+
+# A stage is redone when the content of its inputs or the value of its
+# settings changes, not their dates. Each stamp holds a hash of both and is
+# written only when that hash differs from the one that it holds.
+define stamp
+	@mkdir -p $(@D) $(LOGS)
+	@{ sha256sum $(1); $(foreach name,$(2),echo '$(name)=$($(name))';) } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(@F): inputs changed"; fi
+endef
+
+# Synthesis
+$(FLOW_DIR)/rtl.f: FORCE
+	@mkdir -p $(@D)
+	@printf '%s\n' $(RTL_FILES) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(STAMPS)/synth: $(FLOW_DIR)/rtl.f FORCE
+	$(call stamp,$(RTL_FILES) $(FLOW_DIR)/rtl.f $(FLOW_SDC) tools/synth.tcl tools/tools.mk,$(SYNTH_VARS))
+
+$(FLOW_DIR)/1_synth.v: $(STAMPS)/synth
+	$(call synthesize,$@,$(FLOW_DIR)/rtl.f,$(FLOW_DIR)/synth,$(LOGS)/1_synth.log)
+	cp $(FLOW_DIR)/synth/synth_cells.txt $(FLOW_DIR)/1_synth.stat
+
+# Layout
+LAYOUT_COMMON = flow/setup.tcl flow/config.mk $(FLOW_SDC)
+
+$(STAMPS)/floorplan: FORCE
+	$(call stamp,$(FLOW_DIR)/1_synth.v flow/floorplan.tcl flow/pads.tcl $(LAYOUT_COMMON),$(FLOORPLAN_VARS))
+$(FLOW_DIR)/2_floorplan.odb: $(STAMPS)/floorplan $(FLOW_DIR)/1_synth.v
+	$(call layout,flow/floorplan.tcl,$(LOGS)/2_floorplan.log)
+
+$(STAMPS)/scan: FORCE
+	$(call stamp,$(FLOW_DIR)/2_floorplan.odb flow/scan.tcl $(LAYOUT_COMMON),$(SCAN_VARS))
+$(FLOW_DIR)/3_scan.odb: $(STAMPS)/scan $(FLOW_DIR)/2_floorplan.odb
+	$(call layout,flow/scan.tcl,$(LOGS)/3_scan.log)
+
+$(STAMPS)/pdn: FORCE
+	$(call stamp,$(FLOW_DIR)/3_scan.odb flow/pdn.tcl $(LAYOUT_COMMON),$(PDN_VARS))
+$(FLOW_DIR)/4_pdn.odb: $(STAMPS)/pdn $(FLOW_DIR)/3_scan.odb
+	$(call layout,flow/pdn.tcl,$(LOGS)/4_pdn.log)
+
+$(STAMPS)/gplace: FORCE
+	$(call stamp,$(FLOW_DIR)/4_pdn.odb flow/place.tcl $(LAYOUT_COMMON),$(PLACE_VARS))
+$(FLOW_DIR)/5_gplace.odb: $(STAMPS)/gplace $(FLOW_DIR)/4_pdn.odb
+	$(call layout,flow/place.tcl,$(LOGS)/5_gplace.log)
+
+$(STAMPS)/dplace: FORCE
+	$(call stamp,$(FLOW_DIR)/5_gplace.odb flow/detail.tcl $(LAYOUT_COMMON),$(PLACE_VARS))
+$(FLOW_DIR)/6_dplace.odb: $(STAMPS)/dplace $(FLOW_DIR)/5_gplace.odb
+	$(call layout,flow/detail.tcl,$(LOGS)/6_dplace.log)
+
+$(FLOW_DIR)/%.png: $(FLOW_DIR)/%.odb flow/picture.tcl
+	$(call picture,$(FLOW_DIR)/$*.def,$@,$(LOGS)/$*.picture.log)
+
+# Checks that CI holds the placed design to
+$(STAMPS)/checks: FORCE
+	$(call stamp,$(FLOW_DIR)/6_dplace.odb flow/checks.tcl $(LAYOUT_COMMON),)
+$(FLOW_DIR)/reports/checks.txt: $(STAMPS)/checks $(FLOW_DIR)/6_dplace.odb
+	$(call layout,flow/checks.tcl,$(LOGS)/checks.log)
+
+# Equivalence of the placed netlist with the RTL
+eqcheck: $(FLOW_DIR)/6_dplace.odb
+	$(call equivalence,$(FLOW_DIR)/6_dplace.v)
+
+model:
+	bash model/murphi/run_models.sh
+
+clean-flow:
+	rm -rf $(FLOW_DIR)

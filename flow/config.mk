@@ -1,0 +1,82 @@
+# EVB layout settings, by stage
+
+export DESIGN_NAME = evb
+export DESIGN_TOP = evb_chip
+export FLOW_THREADS ?= 6
+
+# Kit views
+export PLATFORM_DIR ?= $(FLOW_HOME)/platforms/ihp-sg13g2
+export SRAM_DIR ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+export QUEUE_RAM = RM_IHPSG13_2P_512x32_c2_bm_bist
+export MAP_RAM = RM_IHPSG13_1P_1024x32_c2_bm_bist
+export TECH_LEF = $(PLATFORM_DIR)/lef/sg13g2_tech.lef
+export CELL_LEF = $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
+export PAD_LEF = $(PLATFORM_DIR)/lef/sg13g2_io.lef $(PLATFORM_DIR)/lef/bondpad_70x70.lef
+export MACRO_LEF = $(SRAM_DIR)/lef/$(QUEUE_RAM).lef $(SRAM_DIR)/lef/$(MAP_RAM).lef
+export SLOW_LIB = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+                  $(PLATFORM_DIR)/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib \
+                  $(SRAM_DIR)/lib/$(QUEUE_RAM)_slow_1p08V_125C.lib \
+                  $(SRAM_DIR)/lib/$(MAP_RAM)_slow_1p08V_125C.lib
+# The kit has the SRAMs' fast view at -55 C only, which serves the fast corner.
+export FAST_LIB = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+                  $(PLATFORM_DIR)/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib \
+                  $(SRAM_DIR)/lib/$(QUEUE_RAM)_fast_1p32V_m55C.lib \
+                  $(SRAM_DIR)/lib/$(MAP_RAM)_fast_1p32V_m55C.lib
+export WIRE_RC = $(PLATFORM_DIR)/setRC.tcl
+
+# Synthesis
+export SYNTH_DONT_USE = sg13g2_IOPad* sg13g2_Filler* sg13g2_Corner sg13g2_sdf* \
+                        sg13g2_slgcp_1 sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 \
+                        sg13g2_antennanp sg13g2_fill_* sg13g2_decap_* \
+                        sg13g2_ebufn_* sg13g2_einvn_*
+# Pads, clock gates and the cells of the edge-balancing stages are
+# instantiated in the RTL and must come through as written.
+export SYNTH_KEEP_MASTERS = sg13g2_IOPad* sg13g2_slgcp_1 sg13g2_dllrq_1
+export SYNTH_KEEP_INSTANCES = *u_balance*
+
+# Floorplan
+export SITE = CoreSite
+export CORE_WIDTH = 1617.60
+export CORE_HEIGHT = 2264.22
+export PAD_RING_OFFSET = 140
+export CORE_TO_PADS = 60
+export MACRO_HALO = 10
+export QUEUE_STRIP = 70
+export QUEUE_CHANNEL = 100
+export MAP_OFFSET = 150
+
+# Supply pads fill the gaps between the signal groups of each side, in the
+# order in which that side is placed (west north to south, east south to
+# north, north and south west to east). Each gets a filler on both sides.
+export PADS_WEST = IOVdd Vdd | Vss IOVss | Vdd | Vss IOVdd | IOVss
+export PADS_EAST = Vdd Vss IOVdd IOVss | IOVss IOVdd Vss Vdd
+export PADS_NORTH = Vdd Vss IOVdd IOVss | IOVss IOVdd Vss Vdd
+export PADS_SOUTH = Vdd Vss IOVdd IOVss | IOVss IOVdd Vss Vdd
+export PAD_SUPPLY_SPACE = 5
+
+# Scan
+export SCAN_ENABLE_PORT = scan_en
+
+# Power grid
+export RING_WIDTH = 10
+export RING_SPACING = 4
+export STRAP_WIDTH = 6
+export STRAP_PITCH = 100
+export SRAM_STRAP_WIDTH = 2
+export SRAM_STRAP_PITCH = 20
+
+# Placement
+export LAYOUT_DONT_USE = sg13g2_IOPad* sg13g2_sdfbbp_1 sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold \
+                         sg13g2_dfrbp_2 sg13g2_antennanp sg13g2_ebufn_* sg13g2_einvn_*
+export PHYSICAL_CELLS = sg13g2_Corner sg13g2_Filler10000 sg13g2_Filler4000 sg13g2_Filler2000 \
+                        sg13g2_Filler1000 sg13g2_Filler400 sg13g2_Filler200 bondpad_70x70
+export PLACE_DENSITY = 0.62
+export PLACE_SEED = 1
+
+# Settings that each stage hashes
+SYNTH_VARS = DESIGN_TOP SLOW_LIB TECH_LEF CELL_LEF SYNTH_DONT_USE SYNTH_KEEP_MASTERS SYNTH_KEEP_INSTANCES
+FLOORPLAN_VARS = TECH_LEF CELL_LEF PAD_LEF MACRO_LEF SITE CORE_WIDTH CORE_HEIGHT PAD_RING_OFFSET CORE_TO_PADS \
+                 MACRO_HALO QUEUE_STRIP QUEUE_CHANNEL MAP_OFFSET PADS_WEST PADS_EAST PADS_NORTH PADS_SOUTH PAD_SUPPLY_SPACE
+SCAN_VARS = SCAN_ENABLE_PORT
+PDN_VARS = RING_WIDTH RING_SPACING STRAP_WIDTH STRAP_PITCH SRAM_STRAP_WIDTH SRAM_STRAP_PITCH
+PLACE_VARS = SLOW_LIB WIRE_RC LAYOUT_DONT_USE PHYSICAL_CELLS PLACE_DENSITY PLACE_SEED

@@ -1,0 +1,25 @@
+# Design repair and detailed placement
+
+source $::env(FLOW_SCRIPTS)/setup.tcl
+load_stage 5_gplace
+read_constraints
+set_dont_touch [get_nets -of_objects [get_ports *]]
+set_dont_use $::env(LAYOUT_DONT_USE)
+
+estimate_parasitics -placement
+repair_design
+detailed_placement
+check_placement -verbose -report_file_name $report_dir/6_dplace_placement.txt
+
+# Timing at the slow corner
+estimate_parasitics -placement
+report_wns -digits 3 > $report_dir/6_dplace_wns.txt
+report_tns -digits 3 > $report_dir/6_dplace_tns.txt
+report_checks -path_delay max -group_path_count 20 -fields {slew capacitance fanout} \
+    -digits 3 > $report_dir/6_dplace_setup.txt
+report_checks -path_delay min -group_path_count 5 -digits 3 > $report_dir/6_dplace_hold.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/6_dplace_electrical.txt
+report_design_area > $report_dir/6_dplace_area.txt
+
+write_verilog -remove_cells $::env(PHYSICAL_CELLS) $flow_dir/6_dplace.v
+save_stage 6_dplace
