@@ -27,7 +27,7 @@ module evb_rx #(
   logic        rise_frame;
   logic [3:0]  fall_data;
   logic        fall_frame;
-  logic [63:0] shift;
+  logic [71:0] shift;
   logic [2:0]  pair_count;
   logic        active;
   logic        complete;
@@ -94,31 +94,30 @@ module evb_rx #(
   end
 
   // Deserializer
-  // It shifts every cycle with no enable. Only the last 8 pairs before
-  // complete matter, and the links carry markers whenever they are idle.
+  // It shifts every cycle with no enable, since only the last 8 pairs before
+  // complete matter. Eight more bits keep the record whole in the cycle of
+  // record_valid, when the next record may already be shifting in.
   always_ff @(posedge rx_clk or negedge rx_rst_n) begin
     if (!rx_rst_n) begin
       shift <= '0;
     end else begin
-      shift <= {shift[55:0], rise_data, fall_data};
+      shift <= {shift[63:0], rise_data, fall_data};
     end
   end
 
+  assign record = shift[71:8];
+
   // Record checks
-  assign parity_ok = ~^shift;
+  assign parity_ok = ~^shift[63:0];
   assign reserved_ok = shift[3:1] == 3'd0;
   assign type_ok = (PORT == 0) || !shift[5];
 
-  // The record register also loads every cycle and holds the record in the
-  // cycle of record_valid, which is all the queue needs.
   always_ff @(posedge rx_clk or negedge rx_rst_n) begin
     if (!rx_rst_n) begin
-      record <= '0;
       record_valid <= 1'b0;
       parity_error <= 1'b0;
       format_error <= 1'b0;
     end else begin
-      record <= shift;
       record_valid <= complete & parity_ok & reserved_ok & type_ok;
       parity_error <= complete & !parity_ok;
       format_error <= complete & parity_ok & !(reserved_ok & type_ok);
