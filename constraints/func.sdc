@@ -81,9 +81,11 @@ set_multicycle_path -hold -1 -to $daq
 set_max_delay 10.0 -ignore_clock_latency -to [get_ports [list stat_link* stat_drop stat_error]]
 
 # Scan inputs
-# scan_in reaches only the scan data pins of the first flop of each chain,
-# which take it only while scan_en is high. The shift mode times it.
-set_false_path -from [get_ports scan_in*]
+# scan_in reaches only the scan data pin of each chain's first flop, which
+# ignores it while scan_en is low. The shift mode times it, and here it is
+# bounded like an asynchronous input, so that no endpoint is left untimed.
+set_max_delay 10.0 -ignore_clock_latency -from [get_ports scan_in*]
+set_false_path -hold -from [get_ports scan_in*]
 
 # Scan outputs
 # scan_out shows the last flop of each chain, which only the tester reads, and
