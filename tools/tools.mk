@@ -15,7 +15,7 @@ define synthesize
 	SYNTH_LIBERTY="$(SLOW_LIB)" SYNTH_LEF="$(TECH_LEF) $(CELL_LEF)" \
 	SYNTH_SDC="$(FLOW_SDC)" SYNTH_SDC_DIRS="$(SDC_HELPER_DIR)" \
 	SYNTH_DONT_USE="$(SYNTH_DONT_USE)" SYNTH_KEEP_MASTERS="$(SYNTH_KEEP_MASTERS)" \
-	SYNTH_KEEP_INSTANCES="$(SYNTH_KEEP_INSTANCES)" SYNTH_NETLIST=$(1) \
+	SYNTH_KEEP_INSTANCES="$(KEEP_INSTANCES)" SYNTH_NETLIST=$(1) \
 	$(SYNTH_TOOL) --run-record $(3)/synth.run.json tools/synth.tcl > $(4) 2>&1 \
 	  || { tail -n 20 $(4); exit 1; }
 endef
