@@ -40,7 +40,7 @@ ci-flow: $(FLOW_DIR)/reports/checks.txt
 # written only when that hash differs from the one that it holds.
 define stamp
 	@mkdir -p $(@D) $(LOGS)
-	@{ sha256sum $(1); $(foreach name,$(2),echo '$(name)=$($(name))';) } | sha256sum > $@.new
+	@{ sha256sum $(1) && $(foreach name,$(2),echo '$(name)=$($(name))' &&) true; } | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(@F): inputs changed"; fi
 endef
 
@@ -60,38 +60,38 @@ $(FLOW_DIR)/1_synth.v: $(STAMPS)/synth
 # Layout
 LAYOUT_COMMON = flow/setup.tcl flow/config.mk $(FLOW_SDC)
 
-$(STAMPS)/floorplan: FORCE
+$(STAMPS)/floorplan: $(FLOW_DIR)/1_synth.v FORCE
 	$(call stamp,$(FLOW_DIR)/1_synth.v flow/floorplan.tcl flow/pads.tcl $(LAYOUT_COMMON),$(FLOORPLAN_VARS))
-$(FLOW_DIR)/2_floorplan.odb: $(STAMPS)/floorplan $(FLOW_DIR)/1_synth.v
+$(FLOW_DIR)/2_floorplan.odb: $(STAMPS)/floorplan
 	$(call layout,flow/floorplan.tcl,$(LOGS)/2_floorplan.log)
 
-$(STAMPS)/scan: FORCE
+$(STAMPS)/scan: $(FLOW_DIR)/2_floorplan.odb FORCE
 	$(call stamp,$(FLOW_DIR)/2_floorplan.odb flow/scan.tcl $(LAYOUT_COMMON),$(SCAN_VARS))
-$(FLOW_DIR)/3_scan.odb: $(STAMPS)/scan $(FLOW_DIR)/2_floorplan.odb
+$(FLOW_DIR)/3_scan.odb: $(STAMPS)/scan
 	$(call layout,flow/scan.tcl,$(LOGS)/3_scan.log)
 
-$(STAMPS)/pdn: FORCE
+$(STAMPS)/pdn: $(FLOW_DIR)/3_scan.odb FORCE
 	$(call stamp,$(FLOW_DIR)/3_scan.odb flow/pdn.tcl $(LAYOUT_COMMON),$(PDN_VARS))
-$(FLOW_DIR)/4_pdn.odb: $(STAMPS)/pdn $(FLOW_DIR)/3_scan.odb
+$(FLOW_DIR)/4_pdn.odb: $(STAMPS)/pdn
 	$(call layout,flow/pdn.tcl,$(LOGS)/4_pdn.log)
 
-$(STAMPS)/gplace: FORCE
+$(STAMPS)/gplace: $(FLOW_DIR)/4_pdn.odb FORCE
 	$(call stamp,$(FLOW_DIR)/4_pdn.odb flow/place.tcl $(LAYOUT_COMMON),$(PLACE_VARS))
-$(FLOW_DIR)/5_gplace.odb: $(STAMPS)/gplace $(FLOW_DIR)/4_pdn.odb
+$(FLOW_DIR)/5_gplace.odb: $(STAMPS)/gplace
 	$(call layout,flow/place.tcl,$(LOGS)/5_gplace.log)
 
-$(STAMPS)/dplace: FORCE
+$(STAMPS)/dplace: $(FLOW_DIR)/5_gplace.odb FORCE
 	$(call stamp,$(FLOW_DIR)/5_gplace.odb flow/detail.tcl $(LAYOUT_COMMON),$(PLACE_VARS))
-$(FLOW_DIR)/6_dplace.odb: $(STAMPS)/dplace $(FLOW_DIR)/5_gplace.odb
+$(FLOW_DIR)/6_dplace.odb: $(STAMPS)/dplace
 	$(call layout,flow/detail.tcl,$(LOGS)/6_dplace.log)
 
 $(FLOW_DIR)/%.png: $(FLOW_DIR)/%.odb flow/picture.tcl
 	$(call picture,$(FLOW_DIR)/$*.def,$@,$(LOGS)/$*.picture.log)
 
 # Checks that CI holds the placed design to
-$(STAMPS)/checks: FORCE
+$(STAMPS)/checks: $(FLOW_DIR)/6_dplace.odb FORCE
 	$(call stamp,$(FLOW_DIR)/6_dplace.odb flow/checks.tcl $(LAYOUT_COMMON),)
-$(FLOW_DIR)/reports/checks.txt: $(STAMPS)/checks $(FLOW_DIR)/6_dplace.odb
+$(FLOW_DIR)/reports/checks.txt: $(STAMPS)/checks
 	$(call layout,flow/checks.tcl,$(LOGS)/checks.log)
 
 # Equivalence of the placed netlist with the RTL

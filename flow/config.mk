@@ -24,15 +24,21 @@ export FAST_LIB = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
                   $(SRAM_DIR)/lib/$(MAP_RAM)_fast_1p32V_m55C.lib
 export WIRE_RC = $(PLATFORM_DIR)/setRC.tcl
 
+# Constraints
+# The DAQ window compares setup and hold with one edge of tx_clk, by
+# multicycles of 0 and -1, and the router warns of both while it reads them.
+export SDC_ALLOWED_WARNINGS = STA-9737 STA-9740
+
 # Synthesis
-export SYNTH_DONT_USE = sg13g2_IOPad* sg13g2_Filler* sg13g2_Corner sg13g2_sdf* \
+export SYNTH_DONT_USE = sg13g2_IOPad* sg13g2_sdf* \
                         sg13g2_slgcp_1 sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 \
                         sg13g2_antennanp sg13g2_fill_* sg13g2_decap_* \
                         sg13g2_ebufn_* sg13g2_einvn_*
 # Pads, clock gates and the cells of the edge-balancing stages are
-# instantiated in the RTL and must come through as written.
+# instantiated in the RTL and must come through as written. Layout keeps the
+# balancing stages and their nets too, since their delays are matched.
 export SYNTH_KEEP_MASTERS = sg13g2_IOPad* sg13g2_slgcp_1 sg13g2_dllrq_1
-export SYNTH_KEEP_INSTANCES = *u_balance*
+export KEEP_INSTANCES = u_balance_*
 
 # Floorplan
 export SITE = CoreSite
@@ -74,9 +80,9 @@ export PLACE_DENSITY = 0.62
 export PLACE_SEED = 1
 
 # Settings that each stage hashes
-SYNTH_VARS = DESIGN_TOP SLOW_LIB TECH_LEF CELL_LEF SYNTH_DONT_USE SYNTH_KEEP_MASTERS SYNTH_KEEP_INSTANCES
+SYNTH_VARS = DESIGN_TOP SLOW_LIB TECH_LEF CELL_LEF SYNTH_DONT_USE SYNTH_KEEP_MASTERS KEEP_INSTANCES
 FLOORPLAN_VARS = TECH_LEF CELL_LEF PAD_LEF MACRO_LEF SITE CORE_WIDTH CORE_HEIGHT PAD_RING_OFFSET CORE_TO_PADS \
                  MACRO_HALO QUEUE_STRIP QUEUE_CHANNEL MAP_OFFSET PADS_WEST PADS_EAST PADS_NORTH PADS_SOUTH PAD_SUPPLY_SPACE
 SCAN_VARS = SCAN_ENABLE_PORT
 PDN_VARS = RING_WIDTH RING_SPACING STRAP_WIDTH STRAP_PITCH SRAM_STRAP_WIDTH SRAM_STRAP_PITCH
-PLACE_VARS = SLOW_LIB WIRE_RC LAYOUT_DONT_USE PHYSICAL_CELLS PLACE_DENSITY PLACE_SEED
+PLACE_VARS = SLOW_LIB WIRE_RC KEEP_INSTANCES LAYOUT_DONT_USE PHYSICAL_CELLS PLACE_DENSITY PLACE_SEED

@@ -4,10 +4,13 @@ source $::env(FLOW_SCRIPTS)/setup.tcl
 load_stage 5_gplace
 read_constraints
 set_dont_touch [get_nets -of_objects [get_ports *]]
+set_dont_touch [get_cells $::env(KEEP_INSTANCES)]
 set_dont_use $::env(LAYOUT_DONT_USE)
 
 estimate_parasitics -placement
-repair_design
+# scan_en and test_mode are held by case analysis in the constraints, and
+# still need their buffer trees.
+repair_design -case_ports
 detailed_placement
 check_placement -verbose -report_file_name $report_dir/6_dplace_placement.txt
 
@@ -15,7 +18,8 @@ check_placement -verbose -report_file_name $report_dir/6_dplace_placement.txt
 estimate_parasitics -placement
 report_wns -digits 3 > $report_dir/6_dplace_wns.txt
 report_tns -digits 3 > $report_dir/6_dplace_tns.txt
-report_checks -path_delay max -group_path_count 20 -fields {slew capacitance fanout} \
+report_checks -path_delay max -group_path_count 5 -format end > $report_dir/6_dplace_groups.txt
+report_checks -path_delay max -group_path_count 20 -sort_by_slack -fields {slew capacitance fanout} \
     -digits 3 > $report_dir/6_dplace_setup.txt
 report_checks -path_delay min -group_path_count 5 -digits 3 > $report_dir/6_dplace_hold.txt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/6_dplace_electrical.txt

@@ -59,7 +59,7 @@ set queue_x [snap [expr {$core_x + $::env(QUEUE_STRIP)}] $site_width]
 set channel $::env(QUEUE_CHANNEL)
 foreach inst [get_cells -hierarchical -filter "ref_name == $::env(QUEUE_RAM)"] {
     set name [get_full_name $inst]
-    if {![regexp {u_queue(\d+)\.u_ram_(hi|lo)$} $name -> port half]} {
+    if {![regexp {u_queue(\d+)\.u_ram_(hi|lo)(\.|$)} $name -> port half]} {
         utl::error FLW 20 "queue SRAM $name is not named by port and half"
     }
     set master [$db findMaster $::env(QUEUE_RAM)]

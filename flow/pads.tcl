@@ -235,5 +235,11 @@ foreach inst [$block getInsts] {
 place_bondpad -bond bondpad_70x70 -offset [list [expr {($pad_width - 70) / 2.0}] -70] {*}$pads
 remove_io_rows
 
-# Ports sit on their pads' bond pins
-place_io_terminals [get_pins */pad]
+# Ports sit on their bond pads
+set bond_pins {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "bondpad_70x70"} {
+        lappend bond_pins [get_pins [$inst getName]/pad]
+    }
+}
+place_io_terminals $bond_pins

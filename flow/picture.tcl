@@ -5,9 +5,5 @@ foreach lef [concat $::env(TECH_LEF) $::env(CELL_LEF) $::env(PAD_LEF) $::env(MAC
 }
 read_def $::env(PICTURE_DEF)
 
-gui::set_display_controls "Misc/Instances/*" visible true
-gui::set_display_controls "Layers/*" visible false
-gui::set_display_controls "Layers/TopMetal1" visible true
-gui::set_display_controls "Layers/TopMetal2" visible true
-gui::set_display_controls "Instances/Physical/*" visible true
-save_image -resolution 4 $::env(PICTURE_PNG)
+save_image -width 1000 -display_option {Layers/TopMetal1 false} -display_option {Layers/TopMetal2 false} \
+    -display_option {Layers/Metal5 false} $::env(PICTURE_PNG)

@@ -5,8 +5,10 @@ load_stage 4_pdn
 read_constraints
 
 # The nets between ports and pads carry the board's load, which no buffer
-# in the core can drive; repair must leave them as they are.
+# in the core can drive, and the balancing stages have matched delays, so
+# repair leaves both as they are.
 set_dont_touch [get_nets -of_objects [get_ports *]]
+set_dont_touch [get_cells $::env(KEEP_INSTANCES)]
 set_dont_use $::env(LAYOUT_DONT_USE)
 
 global_placement -timing_driven -density $::env(PLACE_DENSITY) -random_seed $::env(PLACE_SEED)

@@ -28,14 +28,20 @@ proc save_stage {name} {
 }
 
 # Constraints. A warning while they are read (a name that matches nothing,
-# an unknown option) fails the stage, as does any gap that check_setup finds.
+# an unknown option) fails the stage, but for the codes that the settings
+# allow, as does any gap that check_setup finds.
 proc read_constraints {} {
     utl::teeStringBegin
     foreach sdc $::env(FLOW_SDC) {
         read_sdc $sdc
     }
     set text [utl::teeStringEnd]
-    set warnings [regexp -all -inline -line {^.*(?:WARNING|Warning|ERROR|Error).*$} $text]
+    set warnings {}
+    foreach line [regexp -all -inline -line {^.*(?:WARNING|Warning|ERROR|Error).*$} $text] {
+        if {![regexp {\[WARNING (\S+)\]} $line -> code] || $code ni $::env(SDC_ALLOWED_WARNINGS)} {
+            lappend warnings $line
+        }
+    }
     if {[llength $warnings] > 0} {
         utl::error FLW 1 "constraints read with [llength $warnings] warnings"
     }
