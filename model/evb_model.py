@@ -170,7 +170,11 @@ class Board:
         return self.phase_ns + index * self.period / 4
 
     def first_cycle_at(self, time_ns):
-        return max(0, math.ceil((time_ns - self.phase_ns) / self.period - 1e-9))
+        """First cycle whose rising-edge nibble is driven at or after time_ns."""
+        cycle = max(0, math.ceil((time_ns - self.phase_ns) / self.period) - 1)
+        while self.quarter(4 * cycle) < time_ns - 1e-6:
+            cycle += 1
+        return cycle
 
 
 @dataclass
@@ -200,6 +204,8 @@ class Timing:
     reset_cycles: int = 300
     marker_each_cycle: bool = True
     stale_compare: bool = True
+    store_vetoed: bool = True
+    queue_records: int = QUEUE_RECORDS
 
 
 NOMINAL = Timing()
@@ -214,9 +220,11 @@ def timing_variants():
         Timing(rx_ns=(fast,) * 4, decide_cycles=2, gather_cycles=3, config_cycles=0,
                reset_refuse_ns=0.0, reset_cycles=100),
         Timing(rx_ns=(slow,) * 4, decide_cycles=5, gather_cycles=4, config_cycles=3,
-               reset_refuse_ns=160.0, reset_cycles=560),
-        Timing(rx_ns=(fast, slow, fast, slow), decide_cycles=3, config_cycles=1, reset_cycles=450),
-        Timing(rx_ns=(slow, fast, slow, fast), decide_cycles=4, config_cycles=2, reset_cycles=200),
+               reset_refuse_ns=160.0, reset_cycles=576),
+        Timing(rx_ns=(fast, slow, fast, slow), decide_cycles=3, config_cycles=1, reset_cycles=450,
+               store_vetoed=False, queue_records=QUEUE_RECORDS + 3),
+        Timing(rx_ns=(slow, fast, slow, fast), decide_cycles=4, config_cycles=2, reset_cycles=200,
+               queue_records=QUEUE_RECORDS + 3),
     ]
 
 
@@ -324,6 +332,7 @@ class Result:
     cycles: int
     notes: list
     configs: list
+    model: object = None
 
 
 class Evb:
@@ -343,7 +352,7 @@ class Evb:
 
     def register_allowed(self, address, data):
         if address == CONTROL:
-            return data & ~0xF0F == 0
+            return True
         if address == WINDOW_TIME:
             return self.regs[CROSSTALK_TIME] + 40 <= data <= 4 * self.depth
         if address == CROSSTALK_TIME:
@@ -388,12 +397,13 @@ class Evb:
         state.in_reset = True
         state.reset_end = cycle + self.timing.reset_cycles
         state.refuse_from_ns = self.time_of(cycle) + self.timing.reset_refuse_ns
-        state.floor = None
-        state.behind = False
 
-    def flush_record(self, port, record):
+    def flush_record(self, port, record, taken=True):
         _, word, send = record
-        if (word >> 4) & 3 != MARKER:
+        kind = (word >> 4) & 3
+        if taken and kind in (PULSE, MARKER):
+            self.ports[port].floor = (word >> 32) & MASK32
+        if kind != MARKER:
             self.count[port_word(port, ST_FLUSH)] += 1
             self.flags["drop"] = True
             self.fates[send] = "flush"
@@ -415,9 +425,9 @@ class Evb:
             return
         kind = (arrival.word >> 4) & 3
         if state.in_reset and arrival.time_ns >= state.refuse_from_ns:
-            self.flush_record(port, (0, arrival.word, arrival.send))
+            self.flush_record(port, (0, arrival.word, arrival.send), taken=False)
             return
-        if len(state.queue) >= QUEUE_RECORDS:
+        if len(state.queue) >= self.timing.queue_records:
             if kind != MARKER:
                 self.count[port_word(port, ST_FULL)] += 1
                 self.flags["drop"] = True
@@ -610,17 +620,18 @@ class Evb:
         live = [other for other in self.window if other.release >= cycle]
         stale = []
         if self.timing.stale_compare:
-            stale = [other for slot, other in self.stale_entries.items() if slot != entry.slot]
+            stale = [other for other in self.storage
+                     if other is not None and other.release < cycle and other.slot != entry.slot]
 
         # crosstalk veto
         crosstalk = self.regs[CROSSTALK_TIME]
         pairs = [other for other in live + stale if self.readout_neighbors(entry, other)
                  and distance(entry.stamp, other.stamp) <= crosstalk]
         if len(pairs) > 1:
-            self.notes.append(f"send {send}: {len(pairs)} crosstalk partners")
+            self.notes.append((send, f"{len(pairs)} crosstalk partners"))
         for other in pairs:
             if other.vetoed:
-                self.notes.append(f"send {send}: crosstalk partner already vetoed")
+                self.notes.append((send, "crosstalk partner already vetoed"))
             if other in live and other.height < entry.height:
                 if not other.vetoed:
                     other.vetoed = True
@@ -640,7 +651,7 @@ class Evb:
                        and distance(entry.stamp, other.stamp) <= window]
             numbered = [other for other in matches if other.number]
             if len({other.number for other in numbered}) > 1:
-                self.notes.append(f"send {send}: matches carry different numbers")
+                self.notes.append((send, "matches carry different numbers"))
             if numbered:
                 entry.number = numbered[0].number
             elif matches:
@@ -651,7 +662,10 @@ class Evb:
                     other.number = self.last_number
 
         # storage of the new entry replaces any released one in its slot
-        self.stale_entries.pop(entry.slot, None)
+        if entry.vetoed and not self.timing.store_vetoed:
+            self.next_storage = entry.slot
+            return
+        self.storage[entry.slot] = entry
         self.window.append(entry)
 
     @staticmethod
@@ -669,7 +683,6 @@ class Evb:
     def release(self, cycle):
         while self.window and self.window[0].release <= cycle:
             entry = self.window.pop(0)
-            self.stale_entries[entry.slot] = entry
             if entry.vetoed:
                 continue
             self.count[ST_SENT] += 1
@@ -681,6 +694,24 @@ class Evb:
             })
 
     # status
+
+    def pins(self):
+        """stat_error, stat_drop and stat_link as one value."""
+        links = 0
+        for port in range(4):
+            state = self.ports[port]
+            if self.enabled(port) and not state.in_reset and not state.timed_out:
+                links |= 1 << port
+        return links | int(self.flags["drop"]) << 4 | int(self.flags["error"]) << 5
+
+    def pins_at(self, time_ns):
+        cycle = self.cycle_of(time_ns)
+        value = 0
+        for changed, pins in self.pin_history:
+            if changed > cycle:
+                break
+            value = pins
+        return value
 
     def status_words(self):
         words = [value & 0xFFFF for value in self.count]
@@ -708,8 +739,9 @@ class Evb:
         self.windows = []
         self.pipeline = deque()
         self.window = []
-        self.stale_entries = {}
+        self.storage = [None] * self.depth
         self.notes = []
+        self.pin_history = []
         self.next_storage = 0
         self.window_time = RESET_VALUES[WINDOW_TIME]
         self.window_pending = None
@@ -733,12 +765,15 @@ class Evb:
             self.release(cycle)
             self.pop_markers(cycle)
             self.merge(cycle)
+            pins = self.pins()
+            if not self.pin_history or self.pin_history[-1][1] != pins:
+                self.pin_history.append((cycle, pins))
 
         for index, item in enumerate(sends):
             if index not in self.fates:
                 self.fates[index] = "pending" if item.kind != MARKER or item.nibbles < 16 else "marker"
         return Result(self.events, self.fates, self.status_words(), dict(self.flags),
-                      self.windows, last, self.notes, self.configs)
+                      self.windows, last, self.notes, self.configs, self)
 
 
 def simulate(sends, boards, end_ns, timing=NOMINAL, core_period_ns=10.0):

@@ -254,9 +254,11 @@ def test_window_time_applies_on_an_empty_window():
     assert result.status[m.ST_SENT] == 120
 
 
-@pytest.mark.parametrize("window", [48, 64])
-def test_pairs_a_quarter_window_apart(window):
-    """At full rate a record W/4 slots behind an entry decides in its release cycle."""
+@pytest.mark.parametrize("window,apart,vetoed", [(48, 12, True), (64, 16, True), (64, 17, False),
+                                                  (48, 13, False)])
+def test_pairs_a_quarter_window_apart(window, apart, vetoed):
+    """At full rate a record W/4 slots behind an entry decides in its release cycle; later ones
+    meet it only as a released entry, which cannot veto an older pulse."""
     config = [m.register_write(m.WINDOW_TIME, window),
               m.map_write(7, m.map_entry(0, 0, neighbor=900, neighbor_valid=True))]
     sends = opening(config)
@@ -273,13 +275,13 @@ def test_pairs_a_quarter_window_apart(window):
     order = sorted((m.fields(s.word)["stamp"], s.port, i) for i, s in enumerate(sends) if s.kind == m.PULSE)
     target = [i for i, s in enumerate(sends) if s.kind == m.PULSE and m.fields(s.word)["channel"] == 7][0]
     position = [i for i, (_, _, index) in enumerate(order) if index == target][0]
-    stamp, port, index = order[position + window // 4]
+    stamp, port, index = order[position + apart]
     sends[index].word = m.pulse(stamp, 900, 60)
     for port in range(4):
         sends.append(m.Send(port, m.marker(stamp_at(1000 + 160 * count + 500)), 1000 + 160 * count + 500))
     result = run(sends, 1000 + 160 * count + 10_000)
-    assert result.fates[target] == "veto"
-    assert result.status[m.ST_VETO] == 1
+    assert result.fates[target] == ("veto" if vetoed else "sent")
+    assert result.status[m.ST_VETO] == int(vetoed)
     gathers = {event["send"]: event["cycle"] - window for event in result.events}
     assert gathers[index] - (result.events[0]["cycle"] - window) >= 0
 
