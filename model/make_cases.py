@@ -1,0 +1,622 @@
+#!/usr/bin/env python3
+"""Writes the top-level testbench's cases into tests/cases."""
+
+import argparse
+import sys
+from pathlib import Path
+
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+
+import evb_model as m  # noqa: E402
+from evb_stimulus import Ambiguous, Case, EXPECT_OPTIONAL, build_expected, write_case  # noqa: E402
+
+BUILDERS = {}
+
+
+def case(function):
+    BUILDERS[function.__name__.replace("case_", "")] = function
+    return function
+
+
+SWEEP_NS = 10_500.0
+LINK_TIMEOUT = 20_000
+
+
+
+def after_sweep(test):
+    return test.ready_ns + SWEEP_NS
+
+
+@case
+def case_workload():
+    """All four boards at full rate, back to back, for the throughput figure."""
+    test = Case("workload", seed=11)
+    rng = test.rng
+    test.opening([m.register_write(m.LINK_TIMEOUT, LINK_TIMEOUT)])
+    count = 1200
+    for step in range(count):
+        for port in range(4):
+            test.pulse_now(port, rng.randrange(1024), rng.randrange(1, 1 << 16))
+    test.finish()
+    test.measure = (400, 4 * count - 400)
+    return test
+
+
+# Pixel plan for random traffic. Lone pulses use rows that no other board's lone
+# pulses touch, crosstalk pairs sit in rows 16 and 18, clusters in rows 22 to 29.
+LONE_ROWS = [(0, 4, 8, 12), (2, 6, 10, 14), (0, 4, 8, 12), (2, 6, 10, 14)]
+CROSSTALK_PIXELS = [32 * row + 4 * column for row in (16, 18) for column in range(7)]
+
+
+def lone_pixel(rng, port):
+    return 32 * rng.choice(LONE_ROWS[port]) + 4 * rng.randrange(8) + port
+
+
+def random_events(test, rng, start_ns, stop_ns, spacing_ns, crosstalk=8, coincidence=16):
+    """Board events: lone pulses, crosstalk pairs, coincidences across boards and ties."""
+    events = [[] for _ in range(4)]
+    time = start_ns
+    number = 0
+    while time < stop_ns:
+        time += rng.expovariate(1.0 / spacing_ns)
+        stamp = test.stamp(time)
+        kind = rng.random()
+        port = rng.randrange(4)
+        number += 1
+        if kind < 0.12:
+            pixel = rng.choice(CROSSTALK_PIXELS) + port
+            big = rng.randrange(2000, 60000)
+            events[port].append((stamp, pixel, big, number))
+            events[port].append(((stamp + rng.randrange(crosstalk + 1)) & m.MASK32, pixel + 4,
+                                 rng.choice([big, rng.randrange(1, big)]), number))
+        elif kind < 0.24:
+            pixel = 32 * rng.randrange(22, 29) + 4 * rng.randrange(1, 7) + port
+            other = pixel + rng.choice([-1, 1, 31, 32, 33])
+            events[port].append((stamp, pixel, rng.randrange(1, 60000), number))
+            events[other % 4].append(((stamp + rng.randrange(coincidence + 1)) & m.MASK32, other,
+                                      rng.randrange(1, 60000), number))
+        elif kind < 0.32:
+            first = rng.randrange(4)
+            second = (first + rng.randrange(1, 4)) % 4
+            for board in (first, second):
+                events[board].append((stamp, lone_pixel(rng, board), rng.randrange(1, 60000), number))
+        else:
+            events[port].append((stamp, lone_pixel(rng, port), rng.randrange(1, 60000), number))
+    return events
+
+
+def play_events(test, events, ports=range(4), delay_ns=300.0, marker_ns=1000.0, skip=()):
+    """Each board sends its pulses in time order once seen, and a marker when idle."""
+    for port in ports:
+        pulses = sorted(events[port], key=lambda event: (event[0] - test.base) & m.MASK32)
+        previous = None
+        for stamp, pixel, height, number in pulses:
+            if number in skip:
+                continue
+            if previous is not None and not m.before(previous, stamp):
+                stamp = (previous + 1) & m.MASK32
+            seen_ns = ((stamp - test.base) & m.MASK32) * 10.0 + delay_ns
+            while test.link_free[port] + marker_ns < seen_ns:
+                test.marker(port, test.link_free[port] + marker_ns)
+            test.pulse(port, stamp, pixel, height, seen_ns, label=str(number))
+            previous = stamp
+
+
+def without_ambiguity(build, tries=40):
+    """Random cases drop each event whose outcome the specification leaves to timing."""
+    skip = set()
+    for _ in range(tries):
+        test = build(skip)
+        try:
+            build_expected(test)
+            return test
+        except Ambiguous as problem:
+            if not problem.label:
+                raise
+            skip.add(int(problem.label))
+    raise Ambiguous(f"{test.name}: still ambiguous after {tries} events removed")
+
+
+def crosstalk_map(test, pixels):
+    for pixel in pixels:
+        test.config(m.map_write(pixel, m.map_entry(pixel & 31, pixel >> 5, pixel + 4, True)))
+
+
+@case
+def case_random():
+    """Random traffic across the timestamp wrap, with crosstalk pairs, coincidences and ties."""
+    def build(skip):
+        test = Case("random", seed=21, base=(1 << 32) - 4000)
+        rng = test.rng
+        start = after_sweep(test)
+        events = random_events(test, rng, start, start + 60_000.0, 110.0)
+        pixels = [pixel + port for pixel in CROSSTALK_PIXELS for port in range(4)]
+        test.opening([m.register_write(m.LINK_TIMEOUT, LINK_TIMEOUT)])
+        crosstalk_map(test, pixels)
+        play_events(test, events, skip=skip)
+        test.finish()
+        return test
+    return without_ambiguity(build)
+
+
+RESET_MIN_NS = 1001.0
+
+# Filler pixels with even x and y in rows 0 to 14 never neighbor each other.
+FILLERS = [32 * row + column for row in range(0, 16, 2) for column in range(0, 32, 2)]
+
+
+def filler(index):
+    return FILLERS[index % len(FILLERS)]
+
+
+def traffic(test, ports, start_ns, stop_ns, pixel=None, height=None):
+    """Pulses back to back on each port until stop_ns."""
+    rng = test.rng
+    for port in ports:
+        at = start_ns
+        while test.begin_ns(port, at) < stop_ns:
+            channel = pixel(port) if pixel else lone_pixel(rng, port)
+            test.pulse_now(port, channel, height or rng.randrange(1, 60000), at)
+            at = None
+
+
+def burst(test, ports, count, first_stamp, special, start_ns=None, fill=0):
+    """Dense timestamps: record k of every port has first_stamp + k, so merge slot = len(ports) * k + rank."""
+    for step in range(count):
+        for port in ports:
+            pixel, height = special.get((port, step), (filler(fill), 1000 + step))
+            fill += 1
+            test.pulse(port, (first_stamp + step) & m.MASK32, pixel, height,
+                       start_ns if step == 0 and start_ns is not None else test.link_free[port])
+    return fill
+
+
+def readout_pair(test, first, second):
+    test.config(m.map_write(first, m.map_entry(first & 31, first >> 5, second, True)))
+
+
+@case
+def case_resets():
+    """rst_n at every receive cycle of a record and its crossing, port resets alone and together."""
+    test = Case("resets", seed=51)
+    test.resets = [(0.0, RESET_MIN_NS)]
+    rng = test.rng
+
+    def epoch_start():
+        start = test.ready_ns
+        test.config(m.register_write(m.LINK_TIMEOUT, LINK_TIMEOUT), start)
+        for port in (1, 2, 3):
+            test.pulse_now(port, lone_pixel(rng, port), 77, start)
+        for port in range(4):
+            test.marker(port, start + 200)
+        return start
+
+    # rst_n stepped across port 2's record k and the cycles of its queue write
+    for step in range(11):
+        start = epoch_start()
+        busy = start + SWEEP_NS - 2000
+        traffic(test, range(4), busy, busy + 3000)
+        target = [item for item in test.sends if item.port == 2 and item.begin_ns >= busy + 2500][0]
+        board = test.boards[2]
+        reset_at = target.begin_ns + step * board.period + 0.25 * board.period
+        if step == 10:
+            # a port reset in progress when rst_n arrives
+            test.config(m.register_write(m.CONTROL, 0x20F), busy)
+            reset_at = busy + 1200
+        test.link_free = [min(free, reset_at) for free in test.link_free]
+        test.reset(reset_at, RESET_MIN_NS)
+
+    # final epoch: each port reset alone, then all four together, each followed by a record right after
+    start = epoch_start()
+    at = start + SWEEP_NS
+    traffic(test, range(4), at, at + 1000)
+    at += 1500
+    for bits in (0x1, 0x2, 0x4, 0x8, 0xF):
+        write = test.config(m.register_write(m.CONTROL, bits << 8 | 0xF), at)
+        traffic(test, range(1, 4), at - 600, at + 1500)
+        done = write.begin_ns + 7.5 * test.boards[0].period + PORT_RESET_NS
+        for port in range(4):
+            if bits >> port & 1:
+                test.pulse_now(port, lone_pixel(rng, port), 99, done + 300 * port, back=10)
+        test.markers(done + 2000, 500.0, start_ns=at + 1600)
+        at = done + 2500
+    test.finish()
+    return test
+
+
+# slowest end of a port reset after its write's last beat: crossing and decision,
+# then 560 core cycles and 8 receive cycles
+PORT_RESET_NS = 200.0 + 80.0 + 5600.0 + 8 * 20.002 + 20.0
+
+
+@case
+def case_port_reset():
+    """Port resets with queued, refused and returning records, and port 0 resetting itself."""
+    test = Case("port_reset", seed=61)
+    rng = test.rng
+    test.opening([m.register_write(m.LINK_TIMEOUT, LINK_TIMEOUT)])
+    start = test.ready_ns + 400
+
+    # queues filled during the sweep; port 2 mixes in markers, which are never counted
+    stop = start + SWEEP_NS + 9000
+    for port in (1, 3):
+        traffic(test, [port], start, stop)
+    at = start
+    while test.begin_ns(2, at) < stop:
+        if rng.random() < 0.25:
+            test.marker(2, at)
+        else:
+            test.pulse_now(2, lone_pixel(rng, 2), rng.randrange(1, 60000), at)
+        at = None
+
+    # port 0 carries the write into the middle of its own full queue, then a second one
+    traffic(test, [0], start, start + 4000)
+    test.config(m.register_write(m.CONTROL, 0x40F), None)
+    test.config(m.register_write(m.CONTROL, 0x40F), None)
+    traffic(test, [0], test.link_free[0], stop)
+
+    # port 0 resets itself with an empty queue, with pulses and a map write behind the write
+    quiet = stop + 12_000
+    test.markers(quiet, 400.0, ports=[0, 1, 2, 3])
+    write = test.config(m.register_write(m.CONTROL, 0x10F), quiet)
+    test.pulse_now(0, lone_pixel(rng, 0), 5, None)
+    test.pulse_now(0, lone_pixel(rng, 0), 6, None)
+    test.config(m.map_write(808, m.map_entry(8, 25, enable=False)), None)
+    for _ in range(4):
+        test.pulse_now(0, lone_pixel(rng, 0), 7, None)
+    test.markers(quiet + 4000, 400.0, ports=[1, 2, 3], start_ns=quiet)
+    done = write.begin_ns + 7.5 * test.boards[0].period + PORT_RESET_NS
+    test.config(m.map_write(812, m.map_entry(12, 25, enable=False)), done)
+    test.markers(done + 1000, 400.0, ports=[0, 1, 2, 3], start_ns=quiet + 4000)
+    for pixel in (808, 812):
+        test.pulse_now(0, pixel, 11, done + 1500)
+        test.markers(done + 3000, 400.0, ports=[0, 1, 2, 3], start_ns=done + 1700)
+    test.finish()
+    return test
+
+
+@case
+def case_window():
+    """Window reach at the smallest and largest WINDOW_TIME, veto, equal heights and numbering."""
+    test = Case("window", seed=71, base=0x2000_0000)
+    rng = test.rng
+    test.opening([m.register_write(m.LINK_TIMEOUT, LINK_TIMEOUT)])
+
+    # readout neighbors and physical neighbors, well away from the fillers and each other
+    for first in (600, 610, 620, 700, 710, 720, 730, 800, 810, 820, 830, 900, 910):
+        readout_pair(test, first, first + 4)
+    physical = [(660, 661), (740, 772), (840, 841), (870, 902)]
+    start = test.ready_ns + 600
+
+    # WINDOW_TIME 64 (reset value), four ports saturated from the sweep: slot = 4k + port
+    special = {
+        (1, 10): (600, 50), (1, 14): (604, 80),      # 16 slots: veto on the framer's copy
+        (2, 20): (660, 70), (2, 24): (661, 70),      # 16 slots: number on the framer's copy
+        (0, 30): (610, 90), (1, 34): (614, 40),      # 17 slots: storage reused, both leave
+    }
+    fill = burst(test, range(4), 60, test.stamp(start, 30), special, start)
+
+    # WINDOW_TIME 48 under full traffic
+    test.config(m.register_write(m.WINDOW_TIME, 48), None)
+    fill = burst(test, range(4), 20, test.stamp(test.link_free[0], 30), {}, fill=fill)
+
+    # hold the merge on port 3, queue up ports 0 to 2, then release: slot = 3k + port
+    held = max(test.link_free) + 200
+    special = {
+        (0, 10): (620, 50), (0, 14): (624, 80),      # 12 slots: veto on the framer's copy
+        (1, 20): (740, 60), (1, 24): (772, 60),      # 12 slots: number on the framer's copy
+        (0, 30): (700, 900), (1, 34): (704, 40),     # 13 slots: released entry vetoes the newer
+        (0, 40): (710, 40), (1, 44): (714, 900),     # 13 slots: released entry cannot veto
+        (0, 50): (720, 500), (2, 55): (724, 30),     # 17 slots: storage reused, both leave
+    }
+    first = test.stamp(held, 30)
+    fill = burst(test, range(3), 70, first, special, held, fill)
+    test.marker(3, held + 4000, (first + 70) & m.MASK32)
+
+    # one pulse at a time on a quiet link
+    quiet = max(test.link_free) + 2000
+    test.markers(quiet, 500.0, start_ns=held + 4200)
+
+    def pair(port, first_pixel, second_pixel, first_height, second_height, gap, between=0):
+        nonlocal quiet
+        stamp = test.stamp(quiet, 30)
+        test.pulse(port, stamp, first_pixel, first_height, quiet)
+        for index in range(between):
+            test.pulse(port, (stamp + 1 + index) & m.MASK32, filler(index), 10, None)
+        test.pulse(port, (stamp + gap) & m.MASK32, second_pixel, second_height, None)
+        quiet = max(test.link_free) + 1500
+        test.markers(quiet, 500.0, start_ns=quiet - 1400)
+
+    pair(1, 800, 804, 90, 30, 8)                    # at the crosstalk limit
+    pair(2, 810, 814, 90, 30, 9)                    # one tick past it
+    pair(3, 820, 824, 45, 45, 3)                    # equal heights, the newer goes
+    pair(0, 830, 834, 20, 70, 8, between=1)         # A-B-C: the older is smaller
+    pair(1, 900, 904, 20, 70, 8, between=1)         # A-B-C again on another board
+    pair(2, 910, 914, 80, 35, 8, between=2)         # two between: the released entry vetoes
+    for number in range(17):
+        one, two = physical[number % len(physical)]
+        pair(number % 4, one, two, 10 + number, 20 + number, rng.randrange(17))
+    test.finish()
+    return test
+
+
+@case
+def case_merge():
+    """Time order across markers, late ports, configuration data and the timestamp half range."""
+    test = Case("merge", seed=81, base=0x9000_0000, core_ppm=50.0,
+                boards=[m.Board(-50, 0.0), m.Board(-50, 4.3), m.Board(-50, 9.1), m.Board(-50, 15.6)])
+    rng = test.rng
+    test.opening([m.register_write(m.LINK_TIMEOUT, 500)])
+    start = test.ready_ns + SWEEP_NS
+
+    # configuration data with every pattern in its top bits, between pulses on every port
+    traffic(test, range(4), start - 2000, start + 3000)
+    for data in (0x40, 0x5000_0000, 0x9000_0040, 0xC000_0000):
+        test.config(m.map_write(1000 + (data >> 30), data | m.map_entry(8, 31)), None)
+        test.pulse_now(0, lone_pixel(rng, 0), 3, None)
+    for data in (0x10, 0x4000_0010, 0x8000_0010, 0xC000_0010):
+        test.config(m.register_write(m.COINCIDENCE_TIME, data), None)
+        test.pulse_now(0, lone_pixel(rng, 0), 4, None)
+    test.config(m.register_write(m.WINDOW_TIME, 0x40), None)
+    traffic(test, range(4), test.link_free[0], start + 6000)
+
+    # one port with markers only, three full ones, boards fast and the core slow
+    at = max(test.link_free) + 100
+    stop = at + 12_000
+    while test.begin_ns(0, at) < stop:
+        test.marker(0, at)
+        at = None
+    traffic(test, range(1, 4), max(test.link_free[1:]), stop)
+
+    # port 3 goes quiet, times out, and returns behind with old pulses
+    at = max(test.link_free) + 200
+    test.markers(at + 9000, 600.0, ports=[0, 1, 2], start_ns=at)
+    old = test.stamp(at, 60)
+    test.markers(at + 9000, 600.0, ports=[0, 1, 2], start_ns=at + 9000)
+    test.pins_quiet = at + 8000
+    test.pin_checks.append((at + 8000, 0x07, 0x0F))
+    for index in range(3):
+        test.pulse(3, (old + index) & m.MASK32, lone_pixel(rng, 3), 5, at + 9000)
+    test.marker(3, at + 9600)
+    traffic(test, range(4), at + 10_500, at + 12_000)
+
+    # a long spell of markers that carries the board time past half the range
+    at = max(test.link_free) + 500
+    last = test.last_stamp[0]
+    for step in range(1, 9):
+        stamp = (last + step * (1 << 28) - (1000 if step == 8 else 0)) & m.MASK32
+        for port in range(4):
+            test.marker(port, at, stamp)
+        at += 400
+    test.pulse(1, (last + (1 << 31) + 2000) & m.MASK32, lone_pixel(rng, 1), 8, at)
+    for port in range(4):
+        test.marker(port, at + 300, (last + (1 << 31) + 3000) & m.MASK32)
+
+    # a busy port after a single marker: its floor follows its pulses
+    at += 1000
+    base = (last + (1 << 31) + 3000) & m.MASK32
+    test.marker(1, at, base)
+    for step in range(1, 4):
+        at += 1000
+        test.pulse(1, (base + step * (1 << 29) - 10) & m.MASK32, lone_pixel(rng, 1), 9, at)
+        for port in (0, 2, 3):
+            test.marker(port, at + 500, (base + step * (1 << 29)) & m.MASK32)
+    at += 1500
+    test.pulse(0, (base + (1 << 31) + 100) & m.MASK32, lone_pixel(rng, 0), 9, at)
+    for port in (2, 3):
+        test.marker(port, at, (base + (1 << 31) + 110) & m.MASK32)
+    test.pulse(1, (base + (1 << 31) + 90) & m.MASK32, lone_pixel(rng, 1), 9, at + 300)
+    for port in range(4):
+        test.marker(port, at + 1000, (base + (1 << 31) + 200) & m.MASK32)
+    test.base = (base + (1 << 31) + 300 - int((at + 1200) // 10)) & m.MASK32
+
+    # every link times out, then one board returns with a pulse older than the reference
+    at = max(test.link_free) + 200
+    old = test.stamp(at, 200)
+    test.pin_checks.append((at + 7000, 0x00, 0x0F))
+    test.pulse(2, old, lone_pixel(rng, 2), 12, at + 8000)
+    test.markers(at + 9000, 500.0, start_ns=at + 8500)
+    test.finish()
+    return test
+
+
+@case
+def case_status_phase():
+    """A lone record's latency against the status stream, and status record times."""
+    test = Case("status_phase", seed=91)
+    rng = test.rng
+    test.opening([m.register_write(m.LINK_TIMEOUT, LINK_TIMEOUT)])
+    at = test.ready_ns + SWEEP_NS + 2000
+    test.markers(at, 500.0)
+    for probe in range(24):
+        port = (0, 3, 1, 2)[probe % 4]
+        # other boards step their floors past the probe first, so it never waits in the merge
+        send_at = at + 2500 + rng.randrange(8) * 10
+        test.markers(send_at, 500.0, ports=[other for other in range(4) if other != port], start_ns=at)
+        stamp = test.stamp(send_at, 200)
+        test.pulse(port, stamp, lone_pixel(rng, port), 100 + probe, send_at, probe=True)
+        at = send_at + 500
+    test.markers(at + 2000, 500.0, start_ns=at)
+    test.probe = (64, 10_500, 120_000 + 80_000 + (8 + 64) * 10_000)
+    test.finish()
+    return test
+
+
+@case
+def case_link_stop():
+    """A board clock stopped in a record, link timeouts, returns in time and behind."""
+    test = Case("link_stop", seed=101)
+    rng = test.rng
+    test.opening([m.register_write(m.LINK_TIMEOUT, 300)])
+    at = test.ready_ns + SWEEP_NS
+    test.markers(at, 500.0)
+
+    def busy(until):
+        for port in range(4):
+            while test.link_free[port] < until:
+                gap = rng.choice([0, 160, 500])
+                test.pulse_now(port, lone_pixel(rng, port), rng.randrange(1, 60000), test.link_free[port] + gap)
+
+    busy(at + 3000)
+    # port 1 stops its clock nine nibbles into a record
+    cut_at = test.link_free[1] + 100
+    test.pulse_now(1, lone_pixel(rng, 1), 1, cut_at, nibbles=9, stop_cycles=400)
+    for port in (0, 2, 3):
+        test.markers(cut_at + 8000, 500.0, ports=[port], start_ns=cut_at)
+    test.pin_checks.append((cut_at + 6000, 0x0D, 0x0F))
+    test.pulse_now(1, lone_pixel(rng, 1), 2, None)
+    at = max(test.link_free) + 200
+    busy(at + 3000)
+
+    # port 2 stops between records and returns with a pulse held from before
+    at = max(test.link_free) + 200
+    held = test.stamp(at, 30)
+    test.marker(2, at, (held - 1) & m.MASK32)
+    test.link_free[2] += 200 * test.boards[2].period
+    test.sends[-1].stop_cycles = 200
+    test.markers(at + 6000, 500.0, ports=[0, 1, 3], start_ns=at)
+    test.pulse(2, held, lone_pixel(rng, 2), 3, at + 6000)
+    test.markers(at + 8000, 500.0, start_ns=at + 6200)
+
+    # every clock stops, then port 3 returns first with a pulse older than the reference
+    at = max(test.link_free) + 200
+    for port in range(4):
+        test.marker(port, at)
+        test.sends[-1].stop_cycles = 300 + 20 * port
+        test.link_free[port] += (300 + 20 * port) * test.boards[port].period
+    test.pin_checks.append((at + 5500, 0x00, 0x0F))
+    test.pulse(3, test.stamp(at, 150), lone_pixel(rng, 3), 4, at + 7000)
+    test.markers(at + 12_000, 500.0, start_ns=at + 7500)
+    test.finish()
+    return test
+
+
+@case
+def case_config():
+    """Defaults before the map is loaded, a map write right after reset, refused values, FLAG_CLEAR."""
+    test = Case("config", seed=111)
+    rng = test.rng
+    test.config(m.map_write(1023, m.map_entry(31, 31, enable=False)))
+    test.config(m.register_write(m.LINK_TIMEOUT, LINK_TIMEOUT))
+    test.opening()
+    at = test.ready_ns + SWEEP_NS
+
+    # default map: pixels 100 and 101 are physical neighbors, then 101 moves away
+    stamp = test.stamp(at, 30)
+    test.pulse(0, stamp, 100, 40, at)
+    test.pulse(0, (stamp + 5) & m.MASK32, 101, 50, None)
+    test.config(m.map_write(101, m.map_entry(20, 20)), None)
+    test.pulse(0, (stamp + 30) & m.MASK32, 100, 40, None)
+    test.pulse(0, (stamp + 35) & m.MASK32, 101, 50, None)
+    test.pulse(1, (stamp + 60) & m.MASK32, 1023, 50, at + 1200)
+    test.markers(at + 3000, 400.0, start_ns=at + 200)
+
+    # refused values, and checks against a WINDOW_TIME that still waits for the window
+    writes = [
+        (m.WINDOW_TIME, 47), (m.WINDOW_TIME, 65), (m.WINDOW_TIME, 0x8000_0030), (m.CROSSTALK_TIME, 25),
+        (m.COINCIDENCE_TIME, 256), (m.LINK_TIMEOUT, 63), (m.LINK_TIMEOUT, 1 << 24), (0x006, 1),
+        (0x3FF, 0), (m.WINDOW_TIME, 48), (m.CROSSTALK_TIME, 16), (m.CROSSTALK_TIME, 8),
+        (m.COINCIDENCE_TIME, 0),
+    ]
+    at = max(test.link_free) + 200
+    for address, data in writes:
+        test.config(m.register_write(address, data), at)
+    traffic(test, range(1, 4), at, at + 2000)
+    at = max(test.link_free) + 300
+    test.markers(at, 400.0, start_ns=at - 300)
+
+    # COINCIDENCE_TIME 0: only equal times are numbered
+    stamp = test.stamp(at, 30)
+    test.pulse(2, stamp, 300, 10, at)
+    test.pulse(3, stamp, 301, 10, at)
+    test.pulse(2, (stamp + 20) & m.MASK32, 400, 10, None)
+    test.pulse(3, (stamp + 21) & m.MASK32, 401, 10, None)
+    at += 2000
+    test.markers(at, 400.0, start_ns=at - 1600)
+
+    # a link error raises both flags, FLAG_CLEAR drops them, a refused write raises one
+    test.send(2, m.pulse(test.stamp(at, 30), 9, 9) ^ 1 << 20, at)
+    test.markers(at + 2000, 400.0, start_ns=at + 200)
+    test.pin_checks.append((at + 1800, 0x3F, 0x3F))
+    test.config(m.register_write(m.FLAG_CLEAR, 0), at + 2000)
+    test.markers(at + 4000, 400.0, start_ns=at + 2200)
+    test.pin_checks.append((at + 3800, 0x0F, 0x3F))
+    test.config(m.register_write(m.WINDOW_TIME, 3), at + 4000)
+    test.markers(at + 6000, 400.0, start_ns=at + 4200)
+    test.pin_checks.append((at + 5800, 0x2F, 0x3F))
+
+    # a disabled port drops its pulses and holds no merge
+    at += 6000
+    test.config(m.register_write(m.CONTROL, 0x00B), at)
+    test.markers(at + 2000, 400.0, ports=[0, 1, 3], start_ns=at)
+    test.markers(at + 1000, 400.0, ports=[2], start_ns=at)
+    for index in range(5):
+        test.pulse_now(2, lone_pixel(rng, 2), 20 + index, at + 1000)
+    test.markers(at + 3000, 400.0, ports=[2], start_ns=at + 1000)
+    test.pin_checks.append((at + 2800, 0x1B, 0x1F))
+    test.config(m.register_write(m.CONTROL, 0x00F), at + 3000)
+    test.markers(at + 5000, 400.0, start_ns=at + 3200)
+    traffic(test, range(4), at + 5000, at + 6000)
+    test.finish()
+    return test
+
+
+@case
+def case_errors():
+    """Parity, frame, format and full-queue drops with their counts."""
+    test = Case("errors", seed=121)
+    rng = test.rng
+    test.opening(first_marker=False)
+    start = test.ready_ns + 200
+    for port in (0, 2):
+        test.marker(port, start)
+
+    # port 3 stays silent, so it holds the merge while port 1 fills its queue
+    at = start
+    for index in range(530):
+        test.pulse_now(1, lone_pixel(rng, 1), 1 + index, at)
+        at = None
+        if index in (515, 520):
+            test.marker(1, None)
+    test.markers(test.link_free[1], 2000.0, ports=[0, 2], start_ns=start + 2000)
+    test.marker(3, test.link_free[1] + 200, test.stamp(test.link_free[1], 0))
+    at = max(test.link_free) + 24_000
+    test.markers(at, 1000.0, start_ns=test.link_free[1] + 400)
+
+    # link errors on every port
+    def good(port):
+        return m.pulse(test.stamp(test.link_free[port], 30), lone_pixel(rng, port), 500)
+
+    test.send(1, good(1) ^ 1 << 33, at)
+    test.send(2, good(2) ^ 1 << 7, at)
+    test.send(0, m.register_write(m.COINCIDENCE_TIME, 20) ^ 1 << 50, at, counted=True)
+    test.send(3, m.marker(test.stamp(at, 40)) ^ 1 << 40, at, counted=True)
+    test.pulse_now(1, lone_pixel(rng, 1), 9, None, nibbles=9)
+    test.pulse_now(1, lone_pixel(rng, 1), 10, None)
+    test.pulse_now(2, lone_pixel(rng, 2), 11, None, frame_fall=5)
+    test.pulse_now(2, lone_pixel(rng, 2), 12, None)
+    test.pulse_now(3, lone_pixel(rng, 3), 13, None, nibbles=6)
+    test.pulse_now(3, lone_pixel(rng, 3), 14, None)
+    test.send(3, m.pack(test.stamp(test.link_free[3], 30), lone_pixel(rng, 3), 15, m.PULSE, reserved=4), None)
+    test.send(2, m.register_write(m.WINDOW_TIME, 48), None, counted=True)
+    test.send(1, m.pack(test.stamp(test.link_free[1], 40), 0, 0, m.MARKER, reserved=1), None, counted=True)
+    test.pulse_now(0, lone_pixel(rng, 0), 16, None)
+    traffic(test, range(4), max(test.link_free) + 200, max(test.link_free) + 1500)
+    test.finish()
+    return test
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("names", nargs="*", help="cases to write (default: all)")
+    arguments = parser.parse_args()
+    for name in arguments.names or list(BUILDERS):
+        built = BUILDERS[name]()
+        events, status, nominal = write_case(built)
+        optional = sum(1 for event in events if event[0] & EXPECT_OPTIONAL)
+        print(f"{name}: {len(built.sends)} records sent, {len(events)} expected ({optional} optional), "
+              f"{built.end_ns / 1000:.1f} us")
+
+
+if __name__ == "__main__":
+    main()
