@@ -2,8 +2,9 @@
 // A record waits in the send register until its four beats have left. A
 // window release always finds the register free, because releases are at
 // least four cycles apart and a status record is only loaded when no entry
-// to be sent falls due within the next four cycles. Parity is added on the
-// last beat.
+// to be sent falls due within the next four cycles (due_soon covers the three
+// cycles after this one, and the release of this cycle is seen directly).
+// Parity is added on the last beat.
 
 module evb_framer (
   input  logic        clk,
@@ -45,7 +46,11 @@ module evb_framer (
   assign last_beat = (beat == 2'd3);
   assign send_free = !sending || last_beat;
   assign event_load = release_valid && !release_vetoed;
-  assign status_load = !release_valid && send_free && !due_soon;
+
+  // A release that the window vetoed in its last cycle leaves the slot free,
+  // and a status record takes it so the link does not go idle
+  assign status_load = !event_load && send_free && !due_soon;
+
   assign send_load = event_load || status_load;
 
   // Status record
