@@ -26,8 +26,9 @@ export WIRE_RC = $(PLATFORM_DIR)/setRC.tcl
 
 # Constraints
 # The DAQ window compares setup and hold with one edge of tx_clk, by
-# multicycles of 0 and -1, and the router warns of both while it reads them.
-export SDC_ALLOWED_WARNINGS = STA-9737 STA-9740
+# multicycles of 0 and -1 and an output delay whose -min lies above its -max,
+# and the router warns of all three.
+export SDC_ALLOWED_WARNINGS = STA-9737 STA-9740 STA-3438
 
 # Synthesis
 export SYNTH_DONT_USE = sg13g2_IOPad* sg13g2_sdf* \
@@ -56,8 +57,8 @@ export MAP_OFFSET = 150
 # north, north and south west to east). Each gets a filler on both sides.
 export PADS_WEST = IOVdd Vdd | Vss IOVss | Vdd | Vss IOVdd | IOVss
 export PADS_EAST = Vdd Vss IOVdd IOVss | IOVss IOVdd Vss Vdd
-export PADS_NORTH = Vdd Vss IOVdd IOVss | IOVss IOVdd Vss Vdd
-export PADS_SOUTH = Vdd Vss IOVdd IOVss | IOVss IOVdd Vss Vdd
+export PADS_NORTH = IOVdd IOVss Vdd Vss | Vss Vdd IOVss IOVdd
+export PADS_SOUTH = IOVdd IOVss Vdd Vss | Vss Vdd IOVss IOVdd
 export PAD_SUPPLY_SPACE = 5
 
 # Scan
@@ -70,6 +71,7 @@ export STRAP_WIDTH = 6
 export STRAP_PITCH = 100
 export SRAM_STRAP_WIDTH = 2
 export SRAM_STRAP_PITCH = 20
+export PAD_STRAP_WIDTH = 30
 
 # Placement
 export LAYOUT_DONT_USE = sg13g2_IOPad* sg13g2_sdfbbp_1 sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold \
@@ -84,5 +86,5 @@ SYNTH_VARS = DESIGN_TOP SLOW_LIB TECH_LEF CELL_LEF SYNTH_DONT_USE SYNTH_KEEP_MAS
 FLOORPLAN_VARS = TECH_LEF CELL_LEF PAD_LEF MACRO_LEF SITE CORE_WIDTH CORE_HEIGHT PAD_RING_OFFSET CORE_TO_PADS \
                  MACRO_HALO QUEUE_STRIP QUEUE_CHANNEL MAP_OFFSET PADS_WEST PADS_EAST PADS_NORTH PADS_SOUTH PAD_SUPPLY_SPACE
 SCAN_VARS = SCAN_ENABLE_PORT
-PDN_VARS = RING_WIDTH RING_SPACING STRAP_WIDTH STRAP_PITCH SRAM_STRAP_WIDTH SRAM_STRAP_PITCH
+PDN_VARS = RING_WIDTH RING_SPACING STRAP_WIDTH STRAP_PITCH SRAM_STRAP_WIDTH SRAM_STRAP_PITCH PAD_STRAP_WIDTH
 PLACE_VARS = SLOW_LIB WIRE_RC KEEP_INSTANCES LAYOUT_DONT_USE PHYSICAL_CELLS PLACE_DENSITY PLACE_SEED

@@ -48,14 +48,76 @@ proc read_constraints {} {
     source $::env(WIRE_RC)
 }
 
+proc quiet_text {script} {
+    utl::redirectStringBegin
+    catch {uplevel 1 $script}
+    return [utl::redirectStringEnd]
+}
+
+# check_setup lists ports without a delay and endpoints without a check.
+# A port is still constrained where a bound (set_max_delay) times paths
+# through it, and an output that carries a generated clock has none. An
+# input that drives nothing yet (scan_in before the chains are stitched) is
+# listed apart.
+set unread_inputs {}
+proc drives_nothing {port} {
+    foreach pin [get_pins -of_objects [get_nets -of_objects [get_ports $port]]] {
+        set pad [get_full_name [get_cells -of_objects $pin]]
+        set output [get_pins -quiet $pad/p2c]
+        if {$output eq ""} {
+            continue
+        }
+        set net [get_nets -quiet -of_objects $output]
+        return [expr {$net eq "" || [llength [get_pins -quiet -of_objects $net -filter "direction == input"]] == 0}]
+    }
+    return 0
+}
 proc check_constraints {report} {
-    utl::teeStringBegin
-    check_setup -verbose
-    set text [utl::teeStringEnd]
+    set text [quiet_text {check_setup -verbose}]
+    set clock_ports {}
+    foreach clock [all_clocks] {
+        foreach source [get_property $clock sources] {
+            lappend clock_ports [get_full_name $source]
+        }
+    }
+    set gaps {}
+    set section ""
+    foreach line [split $text "\n"] {
+        if {[regexp {^\[WARNING (\S+)\]} $line -> code]} {
+            if {$code ni $::env(SDC_ALLOWED_WARNINGS)} {
+                lappend gaps $line
+            }
+            set section ""
+        } elseif {[regexp {^Warning: (.*)$} $line -> title]} {
+            set section $title
+        } elseif {[regexp {^\s+(\S+)$} $line -> name] && $section ne ""} {
+            set bounded 0
+            if {[string match "*input ports missing*" $section]} {
+                set bounded [regexp {Slack} [quiet_text {report_checks -from [get_ports $name] -format end}]]
+                if {!$bounded && [drives_nothing $name]} {
+                    lappend ::unread_inputs $name
+                    set bounded 1
+                }
+            } elseif {[string match "*output ports missing*" $section] || [string match "*unconstrained endpoint*" $section]} {
+                set bounded [expr {$name in $clock_ports
+                                   || [regexp {Slack} [quiet_text {report_checks -to [get_ports $name] -format end}]]}]
+            }
+            if {!$bounded} {
+                lappend gaps "$section: $name"
+            }
+        } elseif {[string trim $line] ne ""} {
+            lappend gaps $line
+        }
+    }
     set file [open $report w]
     puts $file $text
+    puts $file "inputs that drive nothing yet: [join $::unread_inputs {, }]"
+    puts $file "gaps: [llength $gaps]"
+    foreach gap $gaps {
+        puts $file "  $gap"
+    }
     close $file
-    if {[string trim $text] ne ""} {
-        utl::error FLW 2 "check_setup found gaps in the constraints, see $report"
+    if {[llength $gaps] > 0} {
+        utl::error FLW 2 "check_setup found [llength $gaps] gaps in the constraints, see $report"
     }
 }
