@@ -64,3 +64,30 @@ report_results > $out/synth_results.txt
 report_cell_usage -flat > $out/synth_cells.txt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/synth_checks.txt
 report_checks -path_count 20 > $out/synth_paths.txt
+
+# Standard cells as the floorplan counts them, every flop at its scan twin
+set count 0
+set flops 0
+set area 0.0
+set scan_area 0.0
+foreach cell [get_cells *] {
+    set master [get_property $cell ref_name]
+    if {[string match sg13g2_IOPad* $master] || [string match RM_IHPSG13_* $master]} {
+        continue
+    }
+    set cell_area [get_property $cell area]
+    incr count
+    set area [expr {$area + $cell_area}]
+    if {[string match sg13g2_df* $master]} {
+        incr flops
+        set twin [get_lib_cells -quiet */[regsub {^sg13g2_df} $master sg13g2_sdf]]
+        if {[llength $twin] > 0} {
+            set cell_area [get_property [lindex $twin 0] area]
+        }
+    }
+    set scan_area [expr {$scan_area + $cell_area}]
+}
+set summary [open $out/synth_summary.txt w]
+puts $summary [format "standard cells %d, of them flops %d" $count $flops]
+puts $summary [format "standard cell area %.0f um2, with scan flops %.0f um2" $area $scan_area]
+close $summary
