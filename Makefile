@@ -55,7 +55,8 @@ $(STAMPS)/synth: $(FLOW_DIR)/rtl.f FORCE
 
 $(FLOW_DIR)/1_synth.v: $(STAMPS)/synth
 	$(call synthesize,$@,$(FLOW_DIR)/rtl.f,$(FLOW_DIR)/synth,$(LOGS)/1_synth.log)
-	cp $(FLOW_DIR)/synth/synth_cells.txt $(FLOW_DIR)/1_synth.stat
+	@cat $(FLOW_DIR)/synth/synth_summary.txt $(FLOW_DIR)/synth/synth_cells.txt > $(FLOW_DIR)/1_synth.stat
+	@cat $(FLOW_DIR)/synth/synth_summary.txt
 
 # Layout
 LAYOUT_COMMON = flow/setup.tcl flow/config.mk $(FLOW_SDC)
