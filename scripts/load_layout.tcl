@@ -92,10 +92,14 @@ proc arrival_of {found clock edge transition what} {
     return $pair
 }
 
-# The pad's own pin on the net of a top-level port
+# The I/O pad's own pin on the net of a top-level port (the bond pad beside
+# it has no timing)
 proc pad_pin {port} {
-    set pins [get_pins -quiet -of_objects [get_nets $port]]
-    if {[llength $pins] != 1} { error "port $port reaches [llength $pins] pins, not one pad" }
+    set pins {}
+    foreach pin [get_pins -quiet -of_objects [get_nets $port]] {
+        if {[string match sg13g2_IOPad* [get_property [$pin instance] ref_name]]} { lappend pins $pin }
+    }
+    if {[llength $pins] != 1} { error "port $port reaches [llength $pins] I/O pad pins, not one" }
     return [lindex $pins 0]
 }
 

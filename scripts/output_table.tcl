@@ -37,7 +37,6 @@ if {[llength $rows] == 0} { error "no DAQ outputs" }
 
 # tx_clk at its pin
 set clock [sta::find_clock tx_clk]
-set at_pin [arrivals [pad_pin tx_clk]]
 lassign [lmap time [$clock waveform] { sta::time_sta_ui $time }] rise_edge fall_edge
 set period [sta::time_sta_ui [$clock period]]
 lassign [arrival_of [arrivals [get_ports tx_clk]] tx_clk rise rise tx_clk] rise_early rise_late
