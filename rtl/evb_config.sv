@@ -72,9 +72,12 @@ module evb_config #(
     end
   end
 
+  // Every clock gate also opens while rst_n is low, so the registers behind
+  // it are cleared on a clock edge even in a simulation that starts without
+  // a reset edge
   evb_clock_gate u_record_gate (
     .clk(clk),
-    .enable(config_valid),
+    .enable(config_valid || !rst_n),
     .scan_en(scan_en),
     .gated_clk(record_clk)
   );
@@ -124,7 +127,7 @@ module evb_config #(
   // CONTROL
   evb_clock_gate u_control_gate (
     .clk(clk),
-    .enable(register_write && control_ok),
+    .enable((register_write && control_ok) || !rst_n),
     .scan_en(scan_en),
     .gated_clk(control_clk)
   );
@@ -140,7 +143,7 @@ module evb_config #(
   // WINDOW_TIME, written value and value in effect
   evb_clock_gate u_window_time_next_gate (
     .clk(clk),
-    .enable(register_write && window_time_ok),
+    .enable((register_write && window_time_ok) || !rst_n),
     .scan_en(scan_en),
     .gated_clk(window_time_next_clk)
   );
@@ -167,7 +170,7 @@ module evb_config #(
 
   evb_clock_gate u_window_time_gate (
     .clk(clk),
-    .enable(window_time_apply),
+    .enable(window_time_apply || !rst_n),
     .scan_en(scan_en),
     .gated_clk(window_time_clk)
   );
@@ -183,7 +186,7 @@ module evb_config #(
   // CROSSTALK_TIME
   evb_clock_gate u_crosstalk_time_gate (
     .clk(clk),
-    .enable(register_write && crosstalk_time_ok),
+    .enable((register_write && crosstalk_time_ok) || !rst_n),
     .scan_en(scan_en),
     .gated_clk(crosstalk_time_clk)
   );
@@ -199,7 +202,7 @@ module evb_config #(
   // COINCIDENCE_TIME
   evb_clock_gate u_coincidence_time_gate (
     .clk(clk),
-    .enable(register_write && coincidence_time_ok),
+    .enable((register_write && coincidence_time_ok) || !rst_n),
     .scan_en(scan_en),
     .gated_clk(coincidence_time_clk)
   );
@@ -215,7 +218,7 @@ module evb_config #(
   // LINK_TIMEOUT
   evb_clock_gate u_link_timeout_gate (
     .clk(clk),
-    .enable(register_write && link_timeout_ok),
+    .enable((register_write && link_timeout_ok) || !rst_n),
     .scan_en(scan_en),
     .gated_clk(link_timeout_clk)
   );

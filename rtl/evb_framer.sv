@@ -67,10 +67,10 @@ module evb_framer (
   assign status_record = {status_time, 4'd0, status_index, status_word, 3'd0, !ref_valid, 1'b1, 1'b0};
   assign load_record = event_load ? release_record : status_record;
 
-  // Send register
+  // Send register, its gate also open during reset
   evb_clock_gate u_send_gate (
     .clk(clk),
-    .enable(send_load),
+    .enable(send_load || !rst_n),
     .scan_en(scan_en),
     .gated_clk(send_clk)
   );

@@ -95,9 +95,11 @@ module evb_status (
       logic [15:0] counter;
       logic [15:0] step;
 
+      // The gate also opens during reset, so the counter clears on a clock
+      // edge in a simulation that starts without a reset edge
       evb_clock_gate u_gate (
         .clk(clk),
-        .enable(count_inc[index]),
+        .enable(count_inc[index] || !rst_n),
         .scan_en(scan_en),
         .gated_clk(counter_clk)
       );
