@@ -8,37 +8,55 @@ module evb_edge_balance (
   logic stage1;
   logic stage2;
   logic stage3;
+  logic stage4;
+  logic stage5;
 
   // The pad passes a rising edge about 0.55 ns (slow) and 0.26 ns (fast)
-  // faster than a falling one. Every input of each gate is tied to the same
-  // net, so the series NMOS of the NANDs and the series PMOS of the NOR delay
-  // the rising path and the stage cancels the pad's difference.
-  // Pad plus stage, fall minus rise, into two flop inputs: -0.020 ns slow, +0.026 ns fast
+  // sooner than a falling one. The series stacks of the NANDs and NORs slow
+  // the rising path by about as much. Each gate has one switching input and
+  // its other inputs tied off, so timing sees one arc per gate and no range
+  // between its early and late paths.
+  // Pad and stage into two flop inputs, fall minus rise, 0.12 ns board edge:
+  // -0.022 ns slow, +0.024 ns fast (+0.008 and +0.040 ns into the clock mux).
   sg13g2_nand4_1 u_nand1 (
-    .A(in),
-    .B(in),
-    .C(in),
+    .A(1'b1),
+    .B(1'b1),
+    .C(1'b1),
     .D(in),
     .Y(stage1)
   );
 
-  sg13g2_nor4_1 u_nor (
+  sg13g2_nor4_1 u_nor1 (
     .A(stage1),
-    .B(stage1),
-    .C(stage1),
-    .D(stage1),
+    .B(1'b0),
+    .C(1'b0),
+    .D(1'b0),
     .Y(stage2)
   );
 
-  sg13g2_nand3_1 u_nand2 (
+  sg13g2_nand4_1 u_nand2 (
     .A(stage2),
-    .B(stage2),
-    .C(stage2),
+    .B(1'b1),
+    .C(1'b1),
+    .D(1'b1),
     .Y(stage3)
   );
 
-  sg13g2_inv_2 u_driver (
+  sg13g2_nor4_1 u_nor2 (
     .A(stage3),
+    .B(1'b0),
+    .C(1'b0),
+    .D(1'b0),
+    .Y(stage4)
+  );
+
+  sg13g2_inv_1 u_inv1 (
+    .A(stage4),
+    .Y(stage5)
+  );
+
+  sg13g2_inv_1 u_inv2 (
+    .A(stage5),
     .Y(out)
   );
 

@@ -42,6 +42,13 @@ module sg13g2_slgcp_1 (
   assign GCLK = CLK & enable_latched;
 endmodule
 
+module sg13g2_inv_1 (
+  input  wire A,
+  output wire Y
+);
+  assign Y = ~A;
+endmodule
+
 module sg13g2_inv_2 (
   input  wire A,
   output wire Y
@@ -56,15 +63,6 @@ module sg13g2_mux2_2 (
   output wire X
 );
   assign X = S ? A1 : A0;
-endmodule
-
-module sg13g2_nand3_1 (
-  input  wire A,
-  input  wire B,
-  input  wire C,
-  output wire Y
-);
-  assign Y = ~(A & B & C);
 endmodule
 
 module sg13g2_nand4_1 (
