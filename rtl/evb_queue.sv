@@ -62,6 +62,9 @@ module evb_queue (
   logic [9:0]  pop_gray_rx;
   logic [9:0]  pop_pointer_rx;
   logic        request_rx;
+  logic        ready_rx;
+  logic [3:0]  ready_count;
+  logic        record_accept;
   logic        reset_ack;
   logic        rx_cleared;
   logic        clear_wait;
@@ -87,6 +90,7 @@ module evb_queue (
   logic [9:0]  pop_pointer;
   logic [9:0]  pop_gray;
   logic        reset_request;
+  logic        core_ready;
   logic        ack_core;
   logic [1:0]  ack_delay;
   logic        ack_seen;
@@ -132,6 +136,13 @@ module evb_queue (
     .q(request_rx)
   );
 
+  evb_sync u_ready_sync (
+    .clk(rx_clk),
+    .rst_n(rx_rst_n),
+    .d(core_ready),
+    .q(ready_rx)
+  );
+
   always_ff @(posedge rx_clk or negedge rx_rst_n) begin
     if (!rx_rst_n) begin
       pop_pointer_rx <= '0;
@@ -140,13 +151,27 @@ module evb_queue (
     end
   end
 
+  // Start after rst_n
+  // The receive side takes records only once the core side is out of reset.
+  // A record_valid comes 9 cycles after its frame nibble, so records that
+  // began before the core side was seen ready are ignored and counted nowhere.
+  assign record_accept = ready_count == 4'd9;
+
+  always_ff @(posedge rx_clk or negedge rx_rst_n) begin
+    if (!rx_rst_n) begin
+      ready_count <= '0;
+    end else if (ready_rx && !record_accept) begin
+      ready_count <= ready_count + 4'd1;
+    end
+  end
+
   // Write decision
   assign record_marker = record[5:4] == TYPE_MARKER;
   assign write_blocked = request_rx | reset_ack | clear_wait;
   assign queue_full = (write_pointer[9] != pop_pointer_rx[9]) && (write_pointer[8:0] == pop_pointer_rx[8:0]);
-  assign write_record = record_valid & !write_blocked & !queue_full;
-  assign refuse_record = record_valid & write_blocked & !record_marker;
-  assign overflow_record = record_valid & !write_blocked & queue_full & !record_marker;
+  assign write_record = record_valid & record_accept & !write_blocked & !queue_full;
+  assign refuse_record = record_valid & record_accept & write_blocked & !record_marker;
+  assign overflow_record = record_valid & record_accept & !write_blocked & queue_full & !record_marker;
 
   // Port reset handshake, receive side
   // The acknowledge rises one cycle after writes stop and falls one cycle
@@ -189,7 +214,11 @@ module evb_queue (
   end
 
   // Event counters, receive side
-  assign rx_event = {refuse_record, overflow_record, format_error, frame_error, parity_error};
+  assign rx_event[0] = parity_error & record_accept;
+  assign rx_event[1] = frame_error & ready_rx;
+  assign rx_event[2] = format_error & record_accept;
+  assign rx_event[3] = overflow_record;
+  assign rx_event[4] = refuse_record;
 
   for (genvar e = 0; e < EVENTS; e++) begin : g_rx_event
     always_ff @(posedge rx_clk or negedge rx_rst_n) begin
@@ -366,6 +395,14 @@ module evb_queue (
       second_record <= '0;
     end else begin
       second_record <= read_data;
+    end
+  end
+
+  always_ff @(posedge clk_core or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      core_ready <= 1'b0;
+    end else begin
+      core_ready <= 1'b1;
     end
   end
 
