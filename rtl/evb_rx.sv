@@ -5,8 +5,8 @@
 // are taken as a pair on the next rising edge. A record starts with rx_frame
 // high on a rising nibble and is shifted in over 8 pairs. The complete record
 // is checked for parity, reserved bits and type, and leaves as a one-cycle
-// record_valid or as an error pulse. Frame errors follow the receive error
-// rules of the interface, with at most one pulse a cycle.
+// record_valid or as an error pulse. A misplaced frame bit or a record cut
+// short gives a frame_error pulse, at most one a cycle.
 
 module evb_rx #(
   parameter int PORT = 0
