@@ -106,6 +106,10 @@ and the data nibbles are ignored.
    * - port in port reset
      - record refused; a pulse or configuration record is added to the flush count
 
+A record with several faults is counted once, under the first that applies
+in the table's order (a parity error with a nonzero reserved field counts as a
+parity error).
+
 A board that stops its clock in the middle of a record leaves the partial
 record in the deserializer. It is counted as a frame error when the board
 starts its next record.
