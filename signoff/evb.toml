@@ -58,8 +58,8 @@ reason = "Gray write pointer, Gray error-event counts and the port reset acknowl
 
 [[crossing]]
 scheme = "synchronizer"
-from = ["u_core.u_queue*.pop_gray*", "u_core.u_queue*.reset_request"]
-reason = "Gray read pointer and the port reset request, each into a two-stage synchronizer on the port clock"
+from = ["u_core.u_queue*.pop_gray*", "u_core.u_queue*.reset_request", "u_core.u_queue*.core_ready"]
+reason = "Gray read pointer, the port reset request and the core side's out-of-reset flag, each into a two-stage synchronizer on the port clock"
 
 # Reset
 [[crossing]]
