@@ -259,6 +259,9 @@ module evb_merger (
   end
 
   // Floors, time-outs and counts of each port
+  // A floor survives a time-out and a port reset. A configuration record that
+  // reaches port 0 first after either then finds the old floor, which is
+  // normally behind the reference, and does not hold the merge.
   for (genvar port = 0; port < PORTS; port++) begin : g_port
     logic floor_clk;
 
