@@ -219,7 +219,13 @@ out and not behind (see below).
 * A pulse at the head of port N is released when its timestamp is not after
   the head of every other port in the merge, or, for a port whose queue is
   empty, not after that port's time floor. A port that has no floor yet and an
-  empty queue holds the merge.
+  empty queue holds the merge. A port whose queue is empty takes part through
+  its floor only while the floor is not before the time reference; with an
+  older floor it holds nothing, so an old marker from a returning board never
+  stalls the merge.
+* While a configuration record is at port 0's head, port 0 holds the merge
+  by its floor, so no other port overtakes the pulses queued behind that
+  record.
 * Pulses with equal timestamps on several ports are released in port order,
   port 0 first.
 * The time reference is the latest timestamp released, with a valid bit that
@@ -233,8 +239,9 @@ out and not behind (see below).
 * While the reference is not valid, the first pulse released sets it without
   a late check.
 * A port whose queue has stayed empty for ``LINK_TIMEOUT`` core cycles is
-  timed out and leaves the merge. It rejoins when its queue is no longer
-  empty.
+  timed out and leaves the merge, and its floor is cleared. It rejoins when
+  its queue is no longer empty. A port rejoins in the same way at the end of
+  a port reset.
 * Pulses from a disabled port are taken from its queue and counted as dropped
   by a disabled port. A disabled port does not hold the merge.
 * A configuration record at port 0's head is consumed in the first cycle in
