@@ -13,12 +13,15 @@
     "rtl/evb_framer.sv",
     "rtl/evb_map.sv",
     "rtl/evb_map_ram.sv",
+    "rtl/evb_merger.sv",
     "rtl/evb_queue.sv",
     "rtl/evb_queue_ram.sv",
     "rtl/evb_reset_sync.sv",
     "rtl/evb_rx.sv",
     "rtl/evb_status.sv",
-    "rtl/evb_sync.sv"
+    "rtl/evb_sync.sv",
+    "rtl/evb_window.sv",
+    "rtl/evb_window_entry.sv"
   ],
   "inc": [],
   "clocks": [
