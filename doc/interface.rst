@@ -239,9 +239,10 @@ out and not behind (see below).
 * While the reference is not valid, the first pulse released sets it without
   a late check.
 * A port whose queue has stayed empty for ``LINK_TIMEOUT`` core cycles is
-  timed out and leaves the merge, and its floor is cleared. It rejoins when
-  its queue is no longer empty. A port rejoins in the same way at the end of
-  a port reset.
+  timed out and leaves the merge. It rejoins when its queue is no longer
+  empty. A port rejoins in the same way at the end of a port reset. Both keep
+  their floor, which by the rule above holds nothing once it is before the
+  reference.
 * Pulses from a disabled port are taken from its queue and counted as dropped
   by a disabled port. A disabled port does not hold the merge.
 * A configuration record at port 0's head is consumed in the first cycle in
