@@ -1,7 +1,7 @@
 // EVB core: receive ports, queues, merge, map, window and output
 
 module evb_core #(
-  parameter int WINDOW_DEPTH = 16
+  parameter int WINDOW_DEPTH = 24
 ) (
   input  logic        clk_core,
   input  logic        rst_n,
