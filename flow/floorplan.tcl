@@ -8,9 +8,13 @@ read_constraints
 #
 # The core is 1 wide by 1.4 tall at 52% utilization, counted as the
 # synthesized standard cells, with every flop at its scan twin's area, plus
-# the SRAMs, over the core area. CORE_WIDTH and CORE_HEIGHT in config.mk come
-# from that rule on the netlist at the chosen window depth; this stage
-# reports the utilization that the current netlist gives.
+# the SRAMs, over the core area. At WINDOW_DEPTH 24 synthesis gives 26,991
+# standard cells, 6,407 of them flops, with 613,770 um2 at scan area. The
+# SRAMs take 1,345,384 um2 (8 x 685.49 x 219.77 plus 416.64 x 336.46). The
+# core is then (613,770 + 1,345,384) / 0.52 = 3,767,604 um2, or 1640.5 x
+# 2296.7 um, and on the site grid 3,417 sites by 608 rows, 1640.16 x
+# 2298.24 um (CORE_WIDTH and CORE_HEIGHT), at 51.97% and a ratio of 1.401.
+# This stage reports the utilization that the current netlist gives.
 
 set block [ord::get_db_block]
 set db [ord::get_db]
