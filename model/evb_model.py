@@ -11,8 +11,8 @@ from dataclasses import dataclass, field
 from collections import deque
 import math
 
-# sizes and encodings
-WINDOW_DEPTH = 16
+# sizes and encodings (window depth as set for the chip after its first synthesis)
+WINDOW_DEPTH = 24
 QUEUE_RECORDS = 512
 MAP_WORDS = 1024
 STATUS_WORDS = 40
@@ -218,7 +218,7 @@ def timing_variants():
     return [
         Timing(),
         Timing(rx_ns=(fast,) * 4, decide_cycles=2, gather_cycles=3, config_cycles=0,
-               reset_refuse_ns=0.0, reset_cycles=100),
+               reset_refuse_ns=0.0, reset_cycles=10),
         Timing(rx_ns=(slow,) * 4, decide_cycles=5, gather_cycles=4, config_cycles=3,
                reset_refuse_ns=160.0, reset_cycles=576),
         Timing(rx_ns=(fast, slow, fast, slow), decide_cycles=3, config_cycles=1, reset_cycles=450,

@@ -103,10 +103,7 @@ class Case:
     # sending
 
     def send(self, port, word, at_ns, counted=None, probe=False, **options):
-        # start times are whole nanoseconds in the stimulus files; None means right after the last record
-        if at_ns is None:
-            at_ns = self.link_free[port]
-        at_ns = float(math.ceil(at_ns - 1e-6))
+        at_ns = self.whole_ns(port, at_ns)
         item = m.Send(port, word, at_ns, **options)
         self.sends.append(item)
         board = self.boards[port]
@@ -131,8 +128,15 @@ class Case:
     def begin_ns(self, port, at_ns=None):
         """When a record asked for at at_ns would start on the link."""
         board = self.boards[port]
-        at_ns = self.link_free[port] if at_ns is None else float(math.ceil(at_ns - 1e-6))
+        at_ns = self.whole_ns(port, at_ns)
         return max(self.link_free[port], board.quarter(4 * board.first_cycle_at(at_ns)))
+
+    def whole_ns(self, port, at_ns):
+        """Start times are whole nanoseconds in the case files. A time at or before the end of
+        the previous record rounds down, so the record still follows it without a gap."""
+        if at_ns is None or at_ns <= self.link_free[port] + 1e-6:
+            return float(math.floor(self.link_free[port] + 1e-6))
+        return float(math.ceil(at_ns - 1e-6))
 
     def pulse_now(self, port, channel, height, at_ns=None, back=30, **options):
         """A pulse seen back ticks before its record starts on the link."""
@@ -140,7 +144,7 @@ class Case:
         stamp = self.stamp(begin, back)
         if self.last_stamp[port] is not None and not m.before(self.last_stamp[port], stamp):
             stamp = (self.last_stamp[port] + 1) & m.MASK32
-        return self.pulse(port, stamp, channel, height, begin, **options)
+        return self.pulse(port, stamp, channel, height, at_ns, **options)
 
     def config(self, word, at_ns=None):
         return self.send(0, word, max(self.ready_ns, self.link_free[0]) if at_ns is None else at_ns)
@@ -265,13 +269,22 @@ def expect_epoch(case, number, sends, start_ns, end_ns, final):
     verdict = classify(case, sends, runs, final)
     nominal = runs[0]
 
+    # non-pulse records that land in a drop counter enter the accounting as P(N)
+    if final:
+        for index, tag in verdict.items():
+            if tag[0] in ("flush", "full", "parity", "frame", "format") and sends[index].kind != m.PULSE:
+                case.flags[id(sends[index])] |= SEND_COUNTED
+
+    # before a reset, only records that leave well ahead of it at every timing are required
+    early = set()
+    if not final:
+        for index in verdict:
+            cycles = [event["cycle"] for result in runs for event in result.events if event["send"] == index]
+            if len(cycles) == len(runs) and all(cycle <= result.cycles - 40 for cycle, result in zip(cycles, runs)):
+                early.add(index)
+
     # expected stream in release order, with its optional records
     events = []
-    port_index = {}
-    counts = [0] * 4
-    for index, item in enumerate(sends):
-        port_index[index] = counts[item.port]
-        counts[item.port] += 1
     order = release_order(runs, [index for index in verdict if verdict[index][0] in ("sent", "optional")])
     for index in order:
         item = sends[index]
@@ -281,7 +294,7 @@ def expect_epoch(case, number, sends, start_ns, end_ns, final):
         if tag[0] == "optional":
             flags |= EXPECT_OPTIONAL
             group = 2 * item.port + tag[2]
-        if not final:
+        if not final and index not in early:
             flags |= EXPECT_PREFIX
         if case.flags[id(item)] & SEND_PROBE:
             flags |= EXPECT_PROBE
@@ -290,7 +303,7 @@ def expect_epoch(case, number, sends, start_ns, end_ns, final):
     for result in runs:
         sent = [index for index in order if verdict[index][0] == "sent"]
         seen = [event["send"] for event in result.events if verdict.get(event["send"], ("",))[0] == "sent"]
-        if final and seen != sent:
+        if final and seen != sent or not final and seen != sent[:len(seen)] and sent != seen[:len(sent)]:
             raise Ambiguous(f"{case.name}: release order depends on timing")
 
     status = None

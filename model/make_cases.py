@@ -195,14 +195,17 @@ def case_resets():
     for step in range(11):
         start = epoch_start()
         busy = start + SWEEP_NS - 2000
-        traffic(test, range(4), busy, busy + 3000)
-        target = [item for item in test.sends if item.port == 2 and item.begin_ns >= busy + 2500][0]
-        board = test.boards[2]
-        reset_at = target.begin_ns + step * board.period + 0.25 * board.period
-        if step == 10:
-            # a port reset in progress when rst_n arrives
-            test.config(m.register_write(m.CONTROL, 0x20F), busy)
-            reset_at = busy + 1200
+        if step < 10:
+            traffic(test, range(4), busy, busy + 4500)
+            target = [item for item in test.sends if item.port == 2 and item.begin_ns >= busy + 4000][0]
+            board = test.boards[2]
+            reset_at = target.begin_ns + step * board.period + 0.25 * board.period
+        else:
+            # rst_n while a port reset is in progress
+            reset_at = busy + 3200
+            traffic(test, range(4), busy, busy + 2000)
+            test.config(m.register_write(m.CONTROL, 0x20F), None)
+            traffic(test, range(4), busy + 2000, reset_at)
         test.link_free = [min(free, reset_at) for free in test.link_free]
         test.reset(reset_at, RESET_MIN_NS)
 
@@ -255,22 +258,25 @@ def case_port_reset():
     test.config(m.register_write(m.CONTROL, 0x40F), None)
     traffic(test, [0], test.link_free[0], stop)
 
-    # port 0 resets itself with an empty queue, with pulses and a map write behind the write
+    # port 0 resets itself behind a queue that port 3 holds up, with pulses and a map write behind the write
     quiet = stop + 12_000
-    test.markers(quiet, 400.0, ports=[0, 1, 2, 3])
-    write = test.config(m.register_write(m.CONTROL, 0x10F), quiet)
+    test.markers(quiet - 3000, 400.0, ports=[0, 1, 2, 3])
+    test.markers(quiet, 400.0, ports=[0, 1, 2], start_ns=quiet - 3000)
+    for _ in range(3):
+        test.pulse_now(0, lone_pixel(rng, 0), 4, quiet)
+    write = test.config(m.register_write(m.CONTROL, 0x10F), None)
     test.pulse_now(0, lone_pixel(rng, 0), 5, None)
     test.pulse_now(0, lone_pixel(rng, 0), 6, None)
     test.config(m.map_write(808, m.map_entry(8, 25, enable=False)), None)
-    for _ in range(4):
-        test.pulse_now(0, lone_pixel(rng, 0), 7, None)
-    test.markers(quiet + 4000, 400.0, ports=[1, 2, 3], start_ns=quiet)
-    done = write.begin_ns + 7.5 * test.boards[0].period + PORT_RESET_NS
+    test.pulse_now(0, lone_pixel(rng, 0), 7, None)
+    test.markers(quiet + 4000, 400.0, ports=[1, 2, 3], start_ns=quiet + 1600)
+    released = min(item.begin_ns for item in test.sends if item.port == 3 and item.begin_ns >= quiet + 1600)
+    done = max(write.begin_ns, released + 200) + 7.5 * test.boards[0].period + PORT_RESET_NS
     test.config(m.map_write(812, m.map_entry(12, 25, enable=False)), done)
     test.markers(done + 1000, 400.0, ports=[0, 1, 2, 3], start_ns=quiet + 4000)
     for pixel in (808, 812):
         test.pulse_now(0, pixel, 11, done + 1500)
-        test.markers(done + 3000, 400.0, ports=[0, 1, 2, 3], start_ns=done + 1700)
+    test.markers(done + 3000, 400.0, ports=[0, 1, 2, 3], start_ns=done + 1700)
     test.finish()
     return test
 
@@ -288,15 +294,18 @@ def case_window():
     physical = [(660, 661), (740, 772), (840, 841), (870, 902)]
     start = test.ready_ns + 600
 
-    # WINDOW_TIME 64 (reset value), four ports saturated from the sweep: slot = 4k + port
+    # the largest WINDOW_TIME, four ports saturated from the sweep: slot = 4k + port
+    largest = 4 * m.WINDOW_DEPTH
+    test.config(m.register_write(m.WINDOW_TIME, largest), None)
+    reach = largest // 16
     special = {
-        (1, 10): (600, 50), (1, 14): (604, 80),      # 16 slots: veto on the framer's copy
-        (2, 20): (660, 70), (2, 24): (661, 70),      # 16 slots: number on the framer's copy
-        (0, 30): (610, 90), (1, 34): (614, 40),      # 17 slots: storage reused, both leave
+        (1, 10): (600, 50), (1, 10 + reach): (604, 80),     # W/4 slots: veto on the framer's copy
+        (2, 20): (660, 70), (2, 20 + reach): (661, 70),     # W/4 slots: number on the framer's copy
+        (0, 30): (610, 90), (1, 30 + reach): (614, 40),     # one more: storage reused, both leave
     }
     fill = burst(test, range(4), 60, test.stamp(start, 30), special, start)
 
-    # WINDOW_TIME 48 under full traffic
+    # the smallest WINDOW_TIME under full traffic
     test.config(m.register_write(m.WINDOW_TIME, 48), None)
     fill = burst(test, range(4), 20, test.stamp(test.link_free[0], 30), {}, fill=fill)
 
@@ -307,7 +316,7 @@ def case_window():
         (1, 20): (740, 60), (1, 24): (772, 60),      # 12 slots: number on the framer's copy
         (0, 30): (700, 900), (1, 34): (704, 40),     # 13 slots: released entry vetoes the newer
         (0, 40): (710, 40), (1, 44): (714, 900),     # 13 slots: released entry cannot veto
-        (0, 50): (720, 500), (2, 55): (724, 30),     # 17 slots: storage reused, both leave
+        (0, 50): (720, 500), (1, 58): (724, 30),     # 25 slots: storage reused, both leave
     }
     first = test.stamp(held, 30)
     fill = burst(test, range(3), 70, first, special, held, fill)
@@ -513,7 +522,7 @@ def case_config():
 
     # refused values, and checks against a WINDOW_TIME that still waits for the window
     writes = [
-        (m.WINDOW_TIME, 47), (m.WINDOW_TIME, 65), (m.WINDOW_TIME, 0x8000_0030), (m.CROSSTALK_TIME, 25),
+        (m.WINDOW_TIME, 47), (m.WINDOW_TIME, 4 * m.WINDOW_DEPTH + 1), (m.WINDOW_TIME, 0x8000_0030), (m.CROSSTALK_TIME, 25),
         (m.COINCIDENCE_TIME, 256), (m.LINK_TIMEOUT, 63), (m.LINK_TIMEOUT, 1 << 24), (0x006, 1),
         (0x3FF, 0), (m.WINDOW_TIME, 48), (m.CROSSTALK_TIME, 16), (m.CROSSTALK_TIME, 8),
         (m.COINCIDENCE_TIME, 0),

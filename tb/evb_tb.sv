@@ -86,6 +86,7 @@ module evb_tb;
   real         probe_latency_ns;
 
   // run state
+  int          verbose;
   int          errors;
   int          epoch;
   int          final_epoch;
@@ -141,6 +142,7 @@ module evb_tb;
     $timeformat(-9, 1, " ns", 0);
     if (!$value$plusargs("test=%s", test)) test = "workload";
     if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 10.0;
+    if (!$value$plusargs("verbose=%d", verbose)) verbose = 0;
     folder = {"tests/cases/", test};
     for (int i = 0; i < CONTROLS; i++) controls[i] = '0;
     for (int i = 0; i < EXPECTED; i++) expected[i] = '0;
@@ -290,7 +292,16 @@ module evb_tb;
       got[i] = 0;
     end
     for (int i = 0; i < STATUS_WORDS; i++) status_settled[i] = 1'b0;
-    while (next_expected < expected_count && int'(expected[next_expected][111:104]) < epoch) next_expected++;
+    skip_earlier();
+  endtask
+
+  // Records of an earlier epoch that a reset may have cut are flagged; any other is missing
+  task automatic skip_earlier();
+    while (next_expected < expected_count && int'(expected[next_expected][111:104]) < epoch) begin
+      if (expected[next_expected][121:120] == 2'b00)
+        fail($sformatf("event record %h missing before reset %0d", expected[next_expected][63:0], epoch));
+      next_expected++;
+    end
   endtask
 
   always @(posedge tx_clk) begin
@@ -321,6 +332,8 @@ module evb_tb;
 
   task automatic take_record(logic [63:0] word, bit after_gap);
     logic [31:0] stamp;
+
+    if (verbose && (!word[1] || verbose > 1)) $display("%t record %h", first_beat_ns, word);
 
     stamp = word[63:32];
     if (^word !== 1'b0) fail($sformatf("output record %h has odd parity", word));
@@ -368,7 +381,7 @@ module evb_tb;
     logic [127:0] entry;
     int           group;
 
-    while (next_expected < expected_count && int'(expected[next_expected][111:104]) < epoch) next_expected++;
+    skip_earlier();
     forever begin
       if (next_expected >= expected_count || int'(expected[next_expected][111:104]) != epoch) begin
         fail($sformatf("unexpected event record %h", word));

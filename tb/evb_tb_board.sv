@@ -16,6 +16,7 @@ module evb_tb_board #(
   logic [143:0] items [ITEMS];
   logic [127:0] controls [CONTROLS];
   realtime last_beat [ITEMS];
+  realtime latest_beat;
 
   int      count;
   real     period_ns;
@@ -81,6 +82,7 @@ module evb_tb_board #(
     rx_data = 4'h0;
     pulses_sent = 0;
     others_counted = 0;
+    latest_beat = 0.0;
 
     for (cycle = 0; ; cycle++) begin
       if (!sending && stopped == 0 && index < count &&
@@ -126,6 +128,7 @@ module evb_tb_board #(
         nibble += 2;
         if (nibble >= nibbles) begin
           last_beat[index] = quarter(4 * cycle + 3);
+          latest_beat = last_beat[index];
           sending = 0;
           index++;
         end
