@@ -56,7 +56,26 @@
     "active": "low",
     "sync": false
   },
-  "bench": null,
+  "bench": {
+    "top": "evb_tb",
+    "files": ["tb/evb_tb_board.sv", "tb/evb_tb.sv"],
+    "inc": [],
+    "data": ["tests/cases"],
+    "seconds": 10,
+    "plusargs": [
+      "+test=workload",
+      "+test=random",
+      "+test=resets +verilator+rand+reset+2 +verilator+seed+7",
+      "+test=port_reset",
+      "+test=window",
+      "+test=merge",
+      "+test=status_phase",
+      "+test=link_stop",
+      "+test=config",
+      "+test=errors"
+    ],
+    "timescale": "1ns/1ps"
+  },
   "spec": "doc/specification.rst",
   "model": "model/evb_model.py",
   "macros": [
