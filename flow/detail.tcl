@@ -3,7 +3,11 @@
 source $::env(FLOW_SCRIPTS)/setup.tcl
 load_stage 5_gplace
 read_constraints
-set_dont_touch [get_nets -of_objects [get_ports *]]
+foreach term [[ord::get_db_block] getBTerms] {
+    if {[$term getSigType] eq "SIGNAL"} {
+        [$term getNet] setDoNotTouch 1
+    }
+}
 set_dont_touch [get_cells $::env(KEEP_INSTANCES)]
 set_dont_use $::env(LAYOUT_DONT_USE)
 
@@ -12,6 +16,7 @@ estimate_parasitics -placement
 # still need their buffer trees.
 repair_design -case_ports
 detailed_placement
+global_connect
 check_placement -verbose -report_file_name $report_dir/6_dplace_placement.txt
 
 # Timing at the slow corner

@@ -7,7 +7,11 @@ read_constraints
 # The nets between ports and pads carry the board's load, which no buffer
 # in the core can drive, and the balancing stages have matched delays, so
 # repair leaves both as they are.
-set_dont_touch [get_nets -of_objects [get_ports *]]
+foreach term [[ord::get_db_block] getBTerms] {
+    if {[$term getSigType] eq "SIGNAL"} {
+        [$term getNet] setDoNotTouch 1
+    }
+}
 set_dont_touch [get_cells $::env(KEEP_INSTANCES)]
 set_dont_use $::env(LAYOUT_DONT_USE)
 
