@@ -73,7 +73,7 @@ export STRAP_WIDTH = 6
 export STRAP_PITCH = 100
 export SRAM_STRAP_WIDTH = 2
 export SRAM_STRAP_PITCH = 20
-export PAD_STRAP_WIDTH = 30
+export PAD_STRAP_WIDTH = 20
 
 # Placement
 export LAYOUT_DONT_USE = sg13g2_IOPad* sg13g2_sdfbbp_1 sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold \
