@@ -1,6 +1,5 @@
 # EVB layout settings, by stage
 
-export DESIGN_NAME = evb
 export DESIGN_TOP = evb_chip
 export FLOW_THREADS ?= 6
 
@@ -17,11 +16,6 @@ export SLOW_LIB = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
                   $(PLATFORM_DIR)/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib \
                   $(SRAM_DIR)/lib/$(QUEUE_RAM)_slow_1p08V_125C.lib \
                   $(SRAM_DIR)/lib/$(MAP_RAM)_slow_1p08V_125C.lib
-# The kit has the SRAMs' fast view at -55 C only, which serves the fast corner.
-export FAST_LIB = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
-                  $(PLATFORM_DIR)/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib \
-                  $(SRAM_DIR)/lib/$(QUEUE_RAM)_fast_1p32V_m55C.lib \
-                  $(SRAM_DIR)/lib/$(MAP_RAM)_fast_1p32V_m55C.lib
 export WIRE_RC = $(PLATFORM_DIR)/setRC.tcl
 
 # Constraints
@@ -37,7 +31,7 @@ export SYNTH_DONT_USE = sg13g2_IOPad* sg13g2_sdf* \
                         sg13g2_ebufn_* sg13g2_einvn_*
 # Pads, clock gates and the cells of the edge-balancing stages are
 # instantiated in the RTL and must come through as written. Layout keeps the
-# balancing stages and their nets too, since their delays are matched.
+# balancing cells too, since their delays are matched.
 export SYNTH_KEEP_MASTERS = sg13g2_IOPad* sg13g2_slgcp_1 sg13g2_dllrq_1
 export KEEP_INSTANCES = u_balance_*
 
