@@ -5,5 +5,6 @@ foreach lef [concat $::env(TECH_LEF) $::env(CELL_LEF) $::env(PAD_LEF) $::env(MAC
 }
 read_def $::env(PICTURE_DEF)
 
-save_image -width 1000 -display_option {Layers/TopMetal1 false} -display_option {Layers/TopMetal2 false} \
-    -display_option {Layers/Metal5 false} $::env(PICTURE_PNG)
+# Cells and macros show best with the supply wiring hidden
+save_image -width 720 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+    $::env(PICTURE_PNG)
