@@ -76,6 +76,13 @@ set_output_delay -clock tx_clk -clock_fall -min 1.5 $daq
 set_multicycle_path -setup 0 -to $daq
 set_multicycle_path -hold -1 -to $daq
 
+# Scan inputs
+# scan_in reaches only the scan data pin of each chain's first flop, which
+# ignores it while scan_en is low. The shift mode times it, and here it is
+# bounded like an asynchronous input, so that no endpoint is left untimed.
+set_max_delay 10.0 -ignore_clock_latency -from [get_ports scan_in*]
+set_false_path -hold -from [get_ports scan_in*]
+
 # Status and scan outputs
 # stat_link, stat_drop and stat_error are quasi-static flags read by slow
 # logic on the board, with no clock beside them. scan_out shows the last flop
