@@ -51,10 +51,10 @@ export MAP_OFFSET = 150
 # Supply pads fill the gaps between the signal groups of each side, in the
 # order in which that side is placed (west north to south, east south to
 # north, north and south west to east). Each gets a filler on both sides.
-export PADS_WEST = IOVdd Vdd | Vss IOVss | Vdd | Vss IOVdd | IOVss
+export PADS_WEST = IOVdd | Vdd | | Vss | IOVss
 export PADS_EAST = Vdd Vss IOVdd IOVss | IOVss IOVdd Vss Vdd
 export PADS_NORTH = IOVdd IOVss Vdd Vss | Vss Vdd IOVss IOVdd
-export PADS_SOUTH = IOVdd IOVss Vdd Vss | Vss Vdd IOVss IOVdd
+export PADS_SOUTH = IOVdd Vdd | Vss IOVss
 export PAD_SUPPLY_SPACE = 5
 
 # Scan

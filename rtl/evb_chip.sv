@@ -139,21 +139,13 @@ module evb_chip (
   (* keep *) sg13g2_IOPadIOVss u_pad_iovss_east0 ();
   (* keep *) sg13g2_IOPadIOVss u_pad_iovss_east1 ();
   (* keep *) sg13g2_IOPadVdd u_pad_vdd_south0 ();
-  (* keep *) sg13g2_IOPadVdd u_pad_vdd_south1 ();
   (* keep *) sg13g2_IOPadVss u_pad_vss_south0 ();
-  (* keep *) sg13g2_IOPadVss u_pad_vss_south1 ();
   (* keep *) sg13g2_IOPadIOVdd u_pad_iovdd_south0 ();
-  (* keep *) sg13g2_IOPadIOVdd u_pad_iovdd_south1 ();
   (* keep *) sg13g2_IOPadIOVss u_pad_iovss_south0 ();
-  (* keep *) sg13g2_IOPadIOVss u_pad_iovss_south1 ();
   (* keep *) sg13g2_IOPadVdd u_pad_vdd_west0 ();
-  (* keep *) sg13g2_IOPadVdd u_pad_vdd_west1 ();
   (* keep *) sg13g2_IOPadVss u_pad_vss_west0 ();
-  (* keep *) sg13g2_IOPadVss u_pad_vss_west1 ();
   (* keep *) sg13g2_IOPadIOVdd u_pad_iovdd_west0 ();
-  (* keep *) sg13g2_IOPadIOVdd u_pad_iovdd_west1 ();
   (* keep *) sg13g2_IOPadIOVss u_pad_iovss_west0 ();
-  (* keep *) sg13g2_IOPadIOVss u_pad_iovss_west1 ();
 
   // Edge balancing
   evb_edge_balance u_balance_rx_data0_0 (.in(rx_data0_pad[0]), .out(rx_data0_in[0]));
