@@ -16,7 +16,7 @@ set targets {
 set flop_clocks {}
 set macro_clocks {}
 foreach pin [all_registers -edge_triggered -clock_pins] {
-    if {[get_property [$pin instance] is_macro]} {
+    if {[get_property [$pin instance] ref_name] in $srams} {
         lappend macro_clocks $pin
     } else {
         lappend flop_clocks $pin
