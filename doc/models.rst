@@ -155,6 +155,15 @@ The interface document left these open, and the model fixes them:
   valid. Floors alone never make it valid.
 * A link timeout and the end of a port reset clear the port's floor. The port
   rejoins only with a record at its head, and that record reloads the floor.
+  The RTL and the interface document keep the floor instead, because a
+  cleared floor lets a returning port 0 whose first record is a
+  configuration record hold the merge until it times out again. Since a
+  rejoining port always has a record at its head, and a kept floor older than
+  the reference holds nothing, the two differ only in that case. A copy of
+  the merge model with the floor kept (the two ``undefine`` lines removed)
+  explored 5.33 million states in 253 s with no error, but its liveness proof
+  had not finished when the 400 s limit stopped it, so the committed model
+  keeps the cleared floor and that case rests on the testbench.
 * A pulse at the head of a disabled port is counted as dropped by a disabled
   port, never as late, and still loads the floor.
 * A late pulse is dropped as soon as it is at its head. The RTL drops it when it
