@@ -10,6 +10,8 @@ module evb_edge_balance (
   logic stage3;
   logic stage4;
   logic stage5;
+  logic high;
+  logic low;
 
   // The pad passes a rising edge about 0.55 ns (slow) and 0.26 ns (fast)
   // sooner than a falling one. The series stacks of the NANDs and NORs slow
@@ -18,35 +20,45 @@ module evb_edge_balance (
   // between its early and late paths.
   // Pad and stage into two flop inputs, fall minus rise, 0.12 ns board edge:
   // -0.022 ns slow, +0.024 ns fast (+0.008 and +0.040 ns into the clock mux).
+  // Own tie cells, so that the tied inputs see a sharp level and not the
+  // slow slew of one tie net shared across the chip
+  sg13g2_tiehi u_tie_high (
+    .L_HI(high)
+  );
+
+  sg13g2_tielo u_tie_low (
+    .L_LO(low)
+  );
+
   sg13g2_nand4_1 u_nand1 (
-    .A(1'b1),
-    .B(1'b1),
-    .C(1'b1),
+    .A(high),
+    .B(high),
+    .C(high),
     .D(in),
     .Y(stage1)
   );
 
   sg13g2_nor4_1 u_nor1 (
     .A(stage1),
-    .B(1'b0),
-    .C(1'b0),
-    .D(1'b0),
+    .B(low),
+    .C(low),
+    .D(low),
     .Y(stage2)
   );
 
   sg13g2_nand4_1 u_nand2 (
     .A(stage2),
-    .B(1'b1),
-    .C(1'b1),
-    .D(1'b1),
+    .B(high),
+    .C(high),
+    .D(high),
     .Y(stage3)
   );
 
   sg13g2_nor4_1 u_nor2 (
     .A(stage3),
-    .B(1'b0),
-    .C(1'b0),
-    .D(1'b0),
+    .B(low),
+    .C(low),
+    .D(low),
     .Y(stage4)
   );
 

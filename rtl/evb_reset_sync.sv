@@ -20,7 +20,14 @@ module evb_reset_sync (
     end
   end
 
-  // In test mode the reset comes straight from the pin, so scan can control it
-  assign rst_sync_n = test_mode ? rst_n : released;
+  // In test mode the reset comes straight from the pin, so scan can control
+  // it. The bypass is a kept cell, so synthesis cannot fold rst_n into the
+  // released path and let the raw reset reach the flops in normal mode.
+  sg13g2_mux2_1 u_bypass (
+    .A0(released),
+    .A1(rst_n),
+    .S(test_mode),
+    .X(rst_sync_n)
+  );
 
 endmodule
