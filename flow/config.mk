@@ -32,7 +32,7 @@ export SYNTH_DONT_USE = sg13g2_IOPad* sg13g2_sdf* \
 # Pads, clock gates and the cells of the edge-balancing stages are
 # instantiated in the RTL and must come through as written. Layout keeps the
 # balancing cells too, since their delays are matched.
-export SYNTH_KEEP_MASTERS = sg13g2_IOPad* sg13g2_slgcp_1 sg13g2_dllrq_1
+export SYNTH_KEEP_MASTERS = sg13g2_IOPad* sg13g2_slgcp_1 sg13g2_dllrq_1 sg13g2_mux2_1
 export KEEP_INSTANCES = u_balance_*
 
 # Floorplan

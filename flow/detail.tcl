@@ -3,12 +3,7 @@
 source $::env(FLOW_SCRIPTS)/setup.tcl
 load_stage 5_gplace
 read_constraints
-foreach term [[ord::get_db_block] getBTerms] {
-    if {[$term getSigType] eq "SIGNAL"} {
-        [$term getNet] setDoNotTouch 1
-    }
-}
-set_dont_touch [get_cells $::env(KEEP_INSTANCES)]
+protect_pad_paths
 set_dont_use $::env(LAYOUT_DONT_USE)
 
 estimate_parasitics -placement

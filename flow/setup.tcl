@@ -121,3 +121,24 @@ proc check_constraints {report} {
         utl::error FLW 2 "check_setup found [llength $gaps] gaps in the constraints, see $report"
     }
 }
+
+# The nets between ports and pads carry the board's load, which no buffer in
+# the core can drive, and the balancing stages have matched delays, so repair
+# and the tree builder leave both as they are, wires inside the stages too.
+proc protect_pad_paths {} {
+    foreach term [[ord::get_db_block] getBTerms] {
+        if {[$term getSigType] eq "SIGNAL"} {
+            [$term getNet] setDoNotTouch 1
+        }
+    }
+    set stages [get_cells $::env(KEEP_INSTANCES)]
+    set_dont_touch $stages
+    foreach inst $stages {
+        foreach iterm [[sta::sta_to_db_inst $inst] getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+                $net setDoNotTouch 1
+            }
+        }
+    }
+}
