@@ -63,19 +63,19 @@ def random_events(test, rng, start_ns, stop_ns, spacing_ns, crosstalk=8, coincid
         kind = rng.random()
         port = rng.randrange(4)
         number += 1
-        if kind < 0.12:
+        if kind < 0.25:
             pixel = rng.choice(CROSSTALK_PIXELS) + port
             big = rng.randrange(2000, 60000)
             events[port].append((stamp, pixel, big, number))
             events[port].append(((stamp + rng.randrange(crosstalk + 1)) & m.MASK32, pixel + 4,
                                  rng.choice([big, rng.randrange(1, big)]), number))
-        elif kind < 0.24:
+        elif kind < 0.37:
             pixel = 32 * rng.randrange(22, 29) + 4 * rng.randrange(1, 7) + port
             other = pixel + rng.choice([-1, 1, 31, 32, 33])
             events[port].append((stamp, pixel, rng.randrange(1, 60000), number))
             events[other % 4].append(((stamp + rng.randrange(coincidence + 1)) & m.MASK32, other,
                                       rng.randrange(1, 60000), number))
-        elif kind < 0.32:
+        elif kind < 0.45:
             first = rng.randrange(4)
             second = (first + rng.randrange(1, 4)) % 4
             for board in (first, second):
@@ -359,15 +359,18 @@ def case_merge():
     start = test.ready_ns + SWEEP_NS
 
     # configuration data with every pattern in its top bits, between pulses on every port
-    traffic(test, range(4), start - 2000, start + 3000)
+    # Port 0's pulses behind them were seen long before they could be sent, so every
+    # other port must wait for them at port 0's floor.
+    traffic(test, range(1, 4), start - 2000, start + 6000)
+    traffic(test, [0], start - 2000, start + 2000)
     for data in (0x40, 0x5000_0000, 0x9000_0040, 0xC000_0000):
         test.config(m.map_write(1000 + (data >> 30), data | m.map_entry(8, 31)), None)
-        test.pulse_now(0, lone_pixel(rng, 0), 3, None)
+        test.pulse_now(0, lone_pixel(rng, 0), 3, None, back=300)
     for data in (0x10, 0x4000_0010, 0x8000_0010, 0xC000_0010):
         test.config(m.register_write(m.COINCIDENCE_TIME, data), None)
-        test.pulse_now(0, lone_pixel(rng, 0), 4, None)
+        test.pulse_now(0, lone_pixel(rng, 0), 4, None, back=300)
     test.config(m.register_write(m.WINDOW_TIME, 0x40), None)
-    traffic(test, range(4), test.link_free[0], start + 6000)
+    traffic(test, [0], test.link_free[0], start + 6000)
 
     # one port with markers only, three full ones, boards fast and the core slow
     at = max(test.link_free) + 100
@@ -494,8 +497,9 @@ def case_link_stop():
         test.sends[-1].stop_cycles = 300 + 20 * port
         test.link_free[port] += (300 + 20 * port) * test.boards[port].period
     test.pin_checks.append((at + 5500, 0x00, 0x0F))
-    test.pulse(3, test.stamp(at, 150), lone_pixel(rng, 3), 4, at + 7000)
-    test.markers(at + 12_000, 500.0, start_ns=at + 7500)
+    for order, port in enumerate((3, 0, 1)):
+        test.pulse(port, test.stamp(at, 150 - order), lone_pixel(rng, port), 4, at + 7000 + 400 * order)
+    test.markers(at + 12_000, 500.0, start_ns=at + 8500)
     test.finish()
     return test
 
@@ -505,10 +509,19 @@ def case_config():
     """Defaults before the map is loaded, a map write right after reset, refused values, FLAG_CLEAR."""
     test = Case("config", seed=111)
     rng = test.rng
+    test.base = (-int((test.ready_ns + SWEEP_NS + 400) // 10)) & m.MASK32
     test.config(m.map_write(1023, m.map_entry(31, 31, enable=False)))
+    test.config(m.map_write(36, m.map_entry(4, 1, neighbor=0, neighbor_valid=True)))
     test.config(m.register_write(m.LINK_TIMEOUT, LINK_TIMEOUT))
     test.opening()
     at = test.ready_ns + SWEEP_NS
+
+    # Pulses near time 0 next to pixel 0, with its readout neighbor and equal zero heights,
+    # would meet an unwritten window entry as if it held a record.
+    test.pulse(2, 2, 33, 0, at)
+    test.pulse(3, 3, 36, 0, at)
+    at += 1000
+    test.markers(at, 400.0, start_ns=at - 1000)
 
     # default map: pixels 100 and 101 are physical neighbors, then 101 moves away
     stamp = test.stamp(at, 30)
@@ -563,9 +576,17 @@ def case_config():
         test.pulse_now(2, lone_pixel(rng, 2), 20 + index, at + 1000)
     test.markers(at + 3000, 400.0, ports=[2], start_ns=at + 1000)
     test.pin_checks.append((at + 2800, 0x1B, 0x1F))
-    test.config(m.register_write(m.CONTROL, 0x00F), at + 3000)
-    test.markers(at + 5000, 400.0, start_ns=at + 3200)
-    traffic(test, range(4), at + 5000, at + 6000)
+    test.config(m.register_write(m.CONTROL, 0x004), at + 3000)
+    test.markers(at + 5000, 400.0, ports=[2], start_ns=at + 3000)
+    test.markers(at + 4000, 400.0, ports=[0, 1, 3], start_ns=at + 3000)
+    for port in (0, 1, 3):
+        for index in range(3):
+            test.pulse_now(port, lone_pixel(rng, port), 30 + index, at + 4000)
+    test.markers(at + 6000, 400.0, ports=[0, 1, 3], start_ns=at + 4000)
+    test.pin_checks.append((at + 5800, 0x14, 0x1F))
+    test.config(m.register_write(m.CONTROL, 0x00F), at + 6000)
+    test.markers(at + 8000, 400.0, start_ns=at + 5000)
+    traffic(test, range(4), at + 8000, at + 9000)
     test.finish()
     return test
 
@@ -580,26 +601,39 @@ def case_errors():
     for port in (0, 2):
         test.marker(port, start)
 
-    # port 3 stays silent, so it holds the merge while port 1 fills its queue
-    at = start
+    # port 3 stays silent, so it holds the merge while ports 0 to 2 fill their queues
+    for port in range(3):
+        at = start + 400
+        for index in range(530):
+            test.pulse_now(port, lone_pixel(rng, port), 1 + index, at)
+            at = None
+            if index in (515, 520):
+                test.marker(port, None)
+    full = max(test.link_free)
+    test.marker(3, full + 200, test.stamp(full, 0))
+    at = full + 66_000
+    test.markers(at, 1000.0, start_ns=full + 400)
+
+    # then port 0 goes quiet, and its old floor holds the merge while port 3 fills
+    quiet = test.link_free[0] + 100
+    at = quiet + 200
     for index in range(530):
-        test.pulse_now(1, lone_pixel(rng, 1), 1 + index, at)
+        test.pulse_now(3, lone_pixel(rng, 3), 1 + index, at)
         at = None
-        if index in (515, 520):
-            test.marker(1, None)
-    test.markers(test.link_free[1], 2000.0, ports=[0, 2], start_ns=start + 2000)
-    test.marker(3, test.link_free[1] + 200, test.stamp(test.link_free[1], 0))
-    at = max(test.link_free) + 24_000
-    test.markers(at, 1000.0, start_ns=test.link_free[1] + 400)
+    full = test.link_free[3]
+    test.markers(full, 1000.0, ports=[1, 2], start_ns=quiet)
+    test.marker(0, full + 200, test.stamp(full, 0))
+    at = full + 24_000
+    test.markers(at, 1000.0, start_ns=full + 400)
 
     # link errors on every port
     def good(port):
         return m.pulse(test.stamp(test.link_free[port], 30), lone_pixel(rng, port), 500)
 
-    test.send(1, good(1) ^ 1 << 33, at)
+    test.send(1, good(1) ^ 1 << 23, at)
     test.send(2, good(2) ^ 1 << 7, at)
     test.send(0, m.register_write(m.COINCIDENCE_TIME, 20) ^ 1 << 50, at, counted=True)
-    test.send(3, m.marker(test.stamp(at, 40)) ^ 1 << 40, at, counted=True)
+    test.send(3, m.marker(test.stamp(at, 40)) ^ 1 << 12, at, counted=True)
     test.pulse_now(1, lone_pixel(rng, 1), 9, None, nibbles=9)
     test.pulse_now(1, lone_pixel(rng, 1), 10, None)
     test.pulse_now(2, lone_pixel(rng, 2), 11, None, frame_fall=5)
@@ -609,7 +643,9 @@ def case_errors():
     test.send(3, m.pack(test.stamp(test.link_free[3], 30), lone_pixel(rng, 3), 15, m.PULSE, reserved=4), None)
     test.send(2, m.register_write(m.WINDOW_TIME, 48), None, counted=True)
     test.send(1, m.pack(test.stamp(test.link_free[1], 40), 0, 0, m.MARKER, reserved=1), None, counted=True)
-    test.pulse_now(0, lone_pixel(rng, 0), 16, None)
+    test.pulse_now(0, lone_pixel(rng, 0), 16, None, nibbles=11)
+    test.pulse_now(0, lone_pixel(rng, 0), 17, None)
+    test.send(0, m.pack(test.stamp(test.link_free[0], 30), lone_pixel(rng, 0), 18, m.PULSE, reserved=2), None)
     traffic(test, range(4), max(test.link_free) + 200, max(test.link_free) + 1500)
     test.finish()
     return test
