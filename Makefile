@@ -24,7 +24,7 @@ FLOW_SDC ?= $(or $(wildcard constraints/func.sdc),$(FLOW_DIR)/func.sdc)
 export FLOW_SDC
 SDC_HELPER_DIR = /opt/signoff
 
-.PHONY: all synth floorplan scan pdn place picture ci-flow eqcheck model clean-flow FORCE
+.PHONY: all synth floorplan scan pdn place picture ci-flow eqcheck model ci clean-flow FORCE
 all: place
 
 synth: $(FLOW_DIR)/1_synth.v
@@ -101,6 +101,10 @@ eqcheck: $(FLOW_DIR)/6_dplace.odb
 
 model:
 	bash model/murphi/run_models.sh
+
+# Landing checks, as CI runs them
+ci:
+	bash scripts/ci.sh
 
 clean-flow:
 	rm -rf $(FLOW_DIR)

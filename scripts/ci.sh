@@ -1,0 +1,52 @@
+#!/usr/bin/env bash
+# Landing checks: function, flow through placement, equivalence, early
+# sign-off and the floorplan rules. Every step runs; the last line counts them.
+set -u
+cd "$(dirname "$0")/.."
+
+flow=${FLOW_DIR:-build/flow}
+out=build/signoff
+mkdir -p "$out" build/ci
+passed=0
+failed=0
+failures=()
+
+step() {
+    local name=$1
+    shift
+    local log=build/ci/$name.log
+    local start=$(date +%s)
+    echo "== $name: $*"
+    if "$@" > "$log" 2>&1; then
+        passed=$((passed + 1))
+        echo "   pass ($(( $(date +%s) - start )) s)"
+    else
+        failed=$((failed + 1))
+        failures+=("$name")
+        echo "   FAIL ($(( $(date +%s) - start )) s), last lines of $log:"
+        tail -n 25 "$log" | sed 's/^/   | /'
+    fi
+}
+
+# reference model
+step model_tests python3 -m pytest -q tests
+
+# RTL, bench and mutants
+step function signoff run signoff/evb.toml --only lock,design,bench,mutants --out "$out/ci-function"
+
+# flow through placement with its own checks, then equivalence
+step flow make FLOW_DIR="$flow" ci-flow
+step equivalence make FLOW_DIR="$flow" eqcheck
+
+# constraints on the placed design
+step early signoff run signoff/evb.toml --early "$flow/6_dplace.def" --out "$out/ci-early"
+
+# floorplan and scan targets, and that the check still fails on bad input
+step floorplan python3 scripts/check_floorplan.py --def "$flow/6_dplace.def" --netlist "$flow/1_synth.v"
+step floorplan_bad_input python3 tests/cases/checks/bad_floorplan.py --def "$flow/6_dplace.def" --netlist "$flow/1_synth.v"
+
+if [ "$failed" -gt 0 ]; then
+    echo "failed: ${failures[*]}"
+fi
+echo "ci: $passed passed, $failed failed"
+[ "$failed" -eq 0 ]
