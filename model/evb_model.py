@@ -222,9 +222,8 @@ def timing_variants():
         Timing(rx_ns=(slow,) * 4, decide_cycles=5, gather_cycles=4, config_cycles=3,
                reset_refuse_ns=160.0, reset_cycles=576),
         Timing(rx_ns=(fast, slow, fast, slow), decide_cycles=3, config_cycles=1, reset_cycles=450,
-               store_vetoed=False, queue_records=QUEUE_RECORDS + 3),
-        Timing(rx_ns=(slow, fast, slow, fast), decide_cycles=4, config_cycles=2, reset_cycles=200,
-               queue_records=QUEUE_RECORDS + 3),
+               store_vetoed=False),
+        Timing(rx_ns=(slow, fast, slow, fast), decide_cycles=4, config_cycles=2, reset_cycles=200),
     ]
 
 
