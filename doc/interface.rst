@@ -259,7 +259,7 @@ Window rules
 
 Each released pulse looks up its pixel in the map. A pulse from a disabled
 pixel is dropped and counted. Every other pulse enters the window, a
-timed buffer of ``WINDOW_DEPTH`` entries (16), and leaves it for the output
+timed buffer of ``WINDOW_DEPTH`` entries (24), and leaves it for the output
 exactly ``WINDOW_TIME`` core cycles later, unless it is vetoed.
 
 * A pulse entering the window is compared with every entry that has not yet
