@@ -6,6 +6,10 @@ EQUIV_TOOL ?= eqcheck
 SIM_TOOL ?= poppy
 PICTURE_TOOL ?= openroad
 
+# Check benches, four-state: $(SIMULATE) [--gates] [--define NAME] FILES.f TOP SEED [+PLUSARG]
+SIMULATE ?= tools/simulate.sh
+export SIM_TOOL SIMULATE
+
 # Synthesis: $(call synthesize,netlist,file list,out folder,log)
 define synthesize
 	@echo "synthesis: $(1)"
