@@ -1,0 +1,73 @@
+#!/usr/bin/env python3
+"""Copies of the design with the reset taken off a register behind an output, and the reset check run on them."""
+
+import argparse
+import re
+import subprocess
+import sys
+from pathlib import Path
+
+ROOT = Path(__file__).resolve().parents[3]
+OUT = ROOT / "build/checks/bad_reset"
+
+
+def drop_line(text, line):
+    """The text without the one line that holds exactly this statement."""
+    pattern = rf"^[ \t]*{re.escape(line)}[ \t]*\n"
+    if len(re.findall(pattern, text, re.M)) != 1:
+        sys.exit(f"bad_reset: '{line}' is not there exactly once")
+    return re.sub(pattern, "", text, flags=re.M)
+
+
+def tie_reset_high(text, instance):
+    """The netlist with the reset pin of one flop tied inactive."""
+    start = text.find(f"{instance} (")
+    end = text.find(");", start)
+    if start < 0 or end < 0:
+        sys.exit(f"bad_reset: no flop {instance} in the netlist")
+    cell, count = re.subn(r"\.RESET_B\([^()]*\)", ".RESET_B(1'b1)", text[start:end])
+    if count != 1:
+        sys.exit(f"bad_reset: {instance} has no single RESET_B pin")
+    return text[:start] + cell + text[end:]
+
+
+# Each bad copy must fail the check on the output behind the register
+CASES = {
+    "framer_sending": ("rtl/evb_framer.sv", lambda text: drop_line(text, "sending <= 1'b0;"), "tx_valid"),
+    "status_stat_error": ("rtl/evb_status.sv", lambda text: drop_line(text, "stat_error <= 1'b0;"), "stat_error"),
+    "netlist_stat_error": (None, lambda text: tie_reset_high(text, r"\u_core.u_status.stat_error$_DFF_PP0_ "),
+                           "stat_error"),
+}
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--netlist", default=str(ROOT / "build/flow/1_synth.v"))
+    arguments = parser.parse_args()
+
+    OUT.mkdir(parents=True, exist_ok=True)
+    misses = 0
+    for name, (source, make, output) in CASES.items():
+        if source:
+            bad = OUT / name / Path(source).name
+            options = ["--replace", f"{source}={bad}"]
+            original = ROOT / source
+        else:
+            bad = OUT / name / Path(arguments.netlist).name
+            options = ["--netlist", str(bad)]
+            original = Path(arguments.netlist)
+        bad.parent.mkdir(parents=True, exist_ok=True)
+        bad.write_text(make(original.read_text()))
+        run = subprocess.run([sys.executable, str(ROOT / "scripts/reset_x.py"), *options, "--out", str(OUT / name)],
+                             capture_output=True, text=True)
+        (OUT / f"{name}.log").write_text(run.stdout + run.stderr)
+        seen = run.returncode != 0 and re.search(rf"^reset_x: {re.escape(output)} unknown at", run.stdout, re.M)
+        print(f"{name}: {'fails as it should' if seen else 'MISSED the planted fault'} "
+              f"(exit {run.returncode}, log {OUT / name}.log)")
+        misses += not seen
+    print(f"{len(CASES) - misses} passed, {misses} failed")
+    return 1 if misses else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
