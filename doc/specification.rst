@@ -14,9 +14,9 @@ forwarded clock, and status records fill the link when it would be idle.
 
 The chip is built flat on IHP SG13G2 as one level, ``evb``, with its own pad
 ring. The RTL top ``evb_chip`` holds the pads and the edge-balancing stages,
-and the core ``evb_core`` holds everything else. At about 31,000 cells and
-nine SRAM macros a flat run takes minutes, and the receive logic must sit at
-its pads anyway, so a partition edge would only add budgets.
+and the core ``evb_core`` holds everything else. At about 27,000 standard
+cells and nine SRAM macros a flat run takes minutes, and the receive logic
+must sit at its pads anyway, so a partition edge would only add budgets.
 
 Everything that can be seen at the pins (pins, record formats, registers,
 the pixel map, status words and the outcome where requests meet) is given in
@@ -94,12 +94,19 @@ Units
      - clock muxes, reset synchronizers, clock gates, tx_clk driver
      - 600
 
-With ``WINDOW_DEPTH`` at 16 the plan adds to 31,000 cells. The depth is the
-sizing parameter. It may lie between 12 and 24, moves the count by about 600
-cells an entry, and changes only the coincidence reach. After the first
-synthesis it is set within that range to bring the count nearest 31,000, the
-netlist is synthesized again, and the core is derived from that netlist (see
-Floorplan).
+The planned counts add to 31,000 cells with ``WINDOW_DEPTH`` at 16. The
+depth is the sizing parameter. It may lie between 12 and 24, moves the count
+by about 600 cells an entry, and changes only the coincidence reach. The
+first synthesis (run 001) gave 22,422 standard cells at depth 16 and 26,991
+at depth 24, about 570 cells an entry. Depth 24 comes nearest to 31,000
+within the allowed range, so ``WINDOW_DEPTH`` is 24, and the core is derived
+from the depth-24 netlist (see Floorplan). The count stays about 4,000 cells
+under the plan because ``evb_config`` (249 cells against 2,000) and the
+receive front ends (180 cells each against 1,200) came out far smaller than
+planned. Nothing was added to make up the difference.
+
+At full rate the window takes one record a slot of 40 ns, so its 24 entries
+span 960 ns, and ``WINDOW_TIME`` can be set up to 4 x 24 = 96 core cycles.
 
 Apart from the pads in ``evb_chip`` and the lockup latches that scan insertion adds, kit cells are used only behind wrappers: ``evb_queue_ram`` and
 ``evb_map_ram`` for the SRAMs, ``evb_sync`` for every two-stage
@@ -482,18 +489,25 @@ C reaches the window at most this long after A:
      - ``CROSSTALK_TIME`` + 40
 
 The register refuses a smaller value. With the reset values
-(``CROSSTALK_TIME`` 8, ``WINDOW_TIME`` 64) the margin is 16 cycles, and the
-largest ``CROSSTALK_TIME`` that depth 16 allows is 24 ticks.
+(``CROSSTALK_TIME`` 8, ``WINDOW_TIME`` 64) the margin is 16 cycles. The
+largest ``WINDOW_TIME`` is 96 at depth 24, so the largest ``CROSSTALK_TIME``
+is 96 - 40 = 56 ticks.
 
-This gives full reach for a neighbor pair with at most one record of the same
-board between them, at any rate. It does not cover two or more such records
-between them at full rate. With A, B1, B2 and C on one board within the
-crosstalk time, C can arrive 48 cycles plus jitter after A. By then A has been
-released, because the window keeps a record only ``WINDOW_TIME`` cycles. A
-may still be compared while its storage is not reused, but only to veto C,
-so the pair is missed whenever A is the smaller pulse. At lower rates the
-storage lasts longer and the released entry still catches C when C is the
-smaller.
+At the smallest ``WINDOW_TIME`` this gives full reach for a neighbor pair
+with at most one record of the same board between them, at any rate. It does
+not cover two or more such records between them at full rate. With A, B1, B2
+and C on one board within the crosstalk time, C can arrive 48 cycles plus
+jitter after A. By then A has been released, because the window keeps a
+record only ``WINDOW_TIME`` cycles. A may still be compared while its storage
+is not reused, but only to veto C, so the pair is missed whenever A is the
+smaller pulse. At lower rates the storage lasts longer and the released entry
+still catches C when C is the smaller.
+
+Every 16 cycles of ``WINDOW_TIME`` above the smallest value add one more
+record of reach. With k records of the same board between the pair, full
+reach needs ``WINDOW_TIME`` of at least ``CROSSTALK_TIME`` + 16 (k + 1) + 8.
+With ``CROSSTALK_TIME`` at 8 that is two records between the pair at the reset
+value of 64, and four at the largest value of 96.
 
 Status records
 --------------
@@ -682,7 +696,7 @@ Clock tree targets
 3.5 ns from the pad. Each receive clock must have skew of at most 0.5 ns and
 insertion of at most 3.5 ns. The ``clk_core`` pad sits at the middle of the
 north side. Its pad and balancing stage take about 1.2 ns at slow, which
-leaves about 2.3 ns for a tree that spans the 2.26 mm core height. Each
+leaves about 2.3 ns for a tree that spans the 2.30 mm core height. Each
 receive clock enters at its port's group in the west strip. The capture flops
 hang on a short branch right at the pads, and the deserializer and the queue
 write side hang on the rest of the port's tree along its channel.
@@ -702,8 +716,8 @@ receive clock is low), then a quarter of the core flops, and ends at
 from rising-edge flops into falling-edge flops would shift two places in one
 cycle. The lockup latch covers the skew between the receive tree and the
 core tree, which carry the same clock in shift. No chain ends on the first
-stage of a synchronizer. With about 5,000 flops the chains are near 1,300
-flops each, about 52 us a load at 25 MHz.
+stage of a synchronizer. With 6,407 flops (run 002) the chains are near
+1,600 flops each, about 64 us a load at 25 MHz.
 
 Clock gates are ``sg13g2_slgcp_1`` behind ``evb_clock_gate``, with the test
 enable on ``scan_en``, so every gate is open during shift. They gate every
@@ -741,9 +755,10 @@ views:
      -
      - 1,345,384
 
-The cell count is not measured yet. The planned figures below assume 31,000
-cells at 18 um2 on average (about 5,000 scan flops at 63.5 um2 each and
-26,000 other cells averaging about 9.3 um2), which is 560,000 um2.
+The planned figures below assume 31,000 cells at 18 um2 on average (about
+5,000 scan flops at 63.5 um2 each and 26,000 other cells averaging about 9.3
+um2), which is 560,000 um2. The synthesized netlist has fewer cells than
+planned but more flops, and averages about 22.7 um2 a cell.
 
 .. list-table::
    :header-rows: 1
@@ -751,35 +766,39 @@ cells at 18 um2 on average (about 5,000 scan flops at 63.5 um2 each and
    * - quantity
      - rule
      - planned
-     - from the synthesized netlist
+     - built (run 002)
    * - standard cells
      - synthesized area, flops at scan area
      - 31,000 cells, 560,000 um2
-     - not yet synthesized
+     - 26,969 cells (6,407 flops), 613,027 um2
    * - core area
      - (cells + 1,345,384) / 0.52
      - 3,664,200 um2
-     - not yet synthesized
+     - 3,769,481 um2
    * - core width
      - sqrt(area / 1.4), down to the 0.48 um site
      - 1,617.60 um
-     - not yet synthesized
+     - 1,640.16 um (3,417 sites)
    * - core height
-     - 1.4 x width, down to the 3.78 um row
+     - area / width, to the nearest 3.78 um row
      - 2,264.22 um
-     - not yet synthesized
+     - 2,298.24 um (608 rows, 1:1.401)
    * - utilization
      - (cells + macros) / core
      - 52.0%
-     - not yet synthesized
+     - 51.97%
 
-The last column is filled in from the synthesis run that sets
-``WINDOW_DEPTH``, with that run's name.
+The outline was derived from the depth-24 netlist of run 001 (613,770 um2 at
+scan area), which gives 3,767,604 um2, 1,640.5 x 2,296.7 um, and on the grid
+3,417 sites by 608 rows. The netlist of run 002, synthesized again after the
+supply pads were cut, is 22 cells and 743 um2 smaller, which does not move
+the outline. The utilization is the one that run 002 reports for the placed
+design, counted as above.
 
 The queue column puts a floor under the core height. Each of the four bands
 holds two queue SRAMs (439.54 um) and the channel between them (100 um),
-539.54 um in all, against a band of 566.06 um in the planned core, leaving
-26.5 um for halos. Below a core height of about 2,200 um the column no
+539.54 um in all, against a band of 574.56 um in the built core, leaving
+35.0 um for halos. Below a core height of about 2,200 um the column no
 longer fits, so a much smaller netlist would give a lower utilization
 instead of a smaller core.
 
@@ -809,44 +828,58 @@ Pad ring
 Every pad cell is 80 um wide and 180 um deep. Outside it lies the 70 um bond
 pad and then the 70 um seal-ring offset, and a 60 um gap between the pads'
 inner edge and the core holds the core ring. The die is therefore the core
-plus 380 um on each side, about 2,378 x 3,028 um planned.
+plus 380 um on each side. That was 2,378 x 3,028 um planned, and is 2,401 x
+3,059 um built (run 002). Each side's pad row is the die edge less 320 um at
+each corner. A signal pad takes 80 um, and a supply pad 90 um, because it has
+a 5 um filler on each side (some supply pads break the kit's spacing rules
+where they touch another pad).
 
-.. list-table::
+.. list-table:: Pad ring as built (run 002)
    :header-rows: 1
 
    * - side
      - signal pads
      - supply pads
-     - pad places (row length / 80 um)
+     - length needed
+     - pad row
    * - west
      - 24
      - 1 each of Vdd, Vss, IOVdd, IOVss
-     - 29 (2,384 um)
+     - 2,280 um
+     - 2,419 um
    * - east
      - 18
-     - 1 Vdd, 1 Vss, 2 IOVdd, 2 IOVss
-     - 29 (2,384 um)
+     - 2 each of Vdd, Vss, IOVdd, IOVss
+     - 2,160 um
+     - 2,419 um
    * - north
      - 4
-     - 2 Vdd, 2 Vss, 1 IOVdd, 1 IOVss
-     - 21 (1,738 um)
+     - 2 each of Vdd, Vss, IOVdd, IOVss
+     - 1,040 um
+     - 1,761 um
    * - south
      - 14
-     - 2 Vdd, 2 Vss, 1 IOVdd, 1 IOVss
-     - 21 (1,738 um)
+     - 1 each of Vdd, Vss, IOVdd, IOVss
+     - 1,480 um
+     - 1,761 um
 
-The west side decides whether the die is pad-limited. Its 28 pads fit in 29
-places, so the planned die is set by the core, with 144 um to spare on that
-side. It would become pad-limited below a core height of about 2,120 um,
-which the queue column already prevents. The east side carries two pad-ring
-supply pairs because its 18 outputs switch 16 mA each into 10 pF. I/O fillers
-close every gap, so the ring's rails run unbroken.
+The west side decides whether the die is pad-limited. With one supply pad of
+each kind its 28 pads leave 139 um of its row to spare, and it would set the
+die below a core height of about 2,160 um, which the queue column already
+prevents. Run 002 first placed two supply pads of each kind on every side.
+The west and south sides then needed 2,640 and 1,840 um and set the die at
+2,480 x 3,280 um, so those two sides were cut to one of each. The north and
+east sides keep two of each, and the core supply still has six Vdd and six
+Vss pads. The east side needs its two pad-ring supply pairs because its 18
+outputs switch 16 mA each into 10 pF. I/O fillers close every gap, so the
+ring's rails run unbroken.
 
 On the west side each port's six pads form one group centered on the
 channel of its band, from north to south ``rx_dataN[3]``, ``rx_dataN[2]``,
 ``rx_clkN``, ``rx_dataN[1]``, ``rx_dataN[0]``, ``rx_frameN``, so no data pad
 is more than 240 um from its clock pad. The supply pads take the gaps
-between and beside the groups, one a gap. The east side carries, from south
+between and beside the groups, one a gap, and the gap between ports 1 and 2
+stays empty. The east side carries, from south
 to north, ``tx_data[15]`` to ``tx_data[0]`` and ``tx_valid`` with ``tx_clk``
 in the middle. The north side carries ``rst_n``, ``clk_core``,
 ``test_mode`` and ``scan_en`` from west to east, and the south side the scan
