@@ -63,8 +63,8 @@ Units
    * - ``evb_queue`` x4
      - rx_clkN and clk_core
      - two 512x32 two-port SRAMs, Gray pointers with two-stage
-       synchronizers, read side with head and prefetch registers, port reset
-       handshake
+       synchronizers, read side with the SRAM output register, two prefetch
+       registers and the head, port reset drain and handshake
      - 1,300 each
    * - ``evb_merger``
      - clk_core
@@ -141,12 +141,17 @@ Gray copy crosses to the other side through an ``evb_sync``. The write side
 sees the queue full at 512 records by its synchronized read pointer, so it
 can only under-estimate free space.
 
-The read side keeps a head register and a prefetch register. The SRAM output
-is registered beside the macro with no logic in front of the register, then
-moves into prefetch and head. A pop of the head refills it from prefetch in
-the next cycle, and the prefetch refills from the SRAM. Markers are absorbed
-here, one a cycle, and pulses of a disabled port are taken here too, so
-neither uses a merge decision (see Merge rules).
+The read side keeps the oldest record in the head register and reads up to
+two more ahead into two prefetch registers. The SRAM output is registered
+beside the macro with no logic in front of the register, and from there each
+record goes to the first free place of head, first prefetch and second
+prefetch. A pop moves every held record one place towards the head, so the
+head shows a new record in the next cycle. The SRAM read and its output
+register take two cycles, so a pop every cycle needs both prefetch registers.
+A read is issued only when its data will find a free register, counting the
+reads still in flight. The 512 records of a full queue include those held in
+the registers, because the pop pointer, not the read pointer, goes back to
+the write side.
 
 The port reset handshake also lives here (see Resets).
 
@@ -164,9 +169,14 @@ cycles, so the merger makes at most one decision every 4 cycles, which is the
 window's slot. A decision can start in any cycle once the previous one has
 ended, so a lone record never waits for a slot boundary.
 
-The merger also keeps the time reference, the floors, the behind flags and a
-timeout counter for each port, and hands configuration records to
-``evb_config``.
+The merger's input registers take markers and the pulses of a disabled port
+as soon as they arrive, so neither uses a merge decision (see Merge rules).
+The copy of a head that was just taken is dropped for one cycle while the
+head refills, so this runs at one record every two cycles, eight times a
+board's full rate.
+
+The merger also keeps the time reference, the floors and a timeout counter
+for each port, and hands configuration records to ``evb_config``.
 
 evb_config
 ~~~~~~~~~~
@@ -607,30 +617,79 @@ port reset covers the receive side (``rx_clkN`` domain) and the read side of
 queue N, because the two share the queue pointers. It leaves every counter,
 the floor, the reference and the other ports alone. The sequence is:
 
-1. The core side leaves the merge (``stat_link[N]`` low) and sends a bar
-   request across to the receive side.
-2. The receive side finishes the record in progress and refuses every record
-   from the next record boundary on. Each refused pulse or configuration
-   record is added to the flush count, markers are not.
-3. Once the bar is acknowledged, the core side takes every record still in
-   the queue, the SRAM output register, prefetch and head, one a cycle, and
-   adds each pulse and configuration record to the flush count.
-4. Both sides clear their pointers through a request and acknowledge, and the
-   receive side writes again only once the core side reports that it is out
-   of reset.
-5. The port rejoins the merge like a port returning from a time-out, as soon
-   as its queue holds a record.
+1. The core side leaves the merge (``stat_link[N]`` low), starts to drain
+   the queue and sends a request across to the receive side. A pop in the
+   cycle of the write still goes to the merger.
+2. From the cycle in which the receive side sees the request it writes
+   nothing. Every record completed from then on is refused, including one
+   that was being received when the request arrived, and each refused pulse
+   or configuration record is counted through the refused event that crosses
+   to the core. Markers are not counted. The receive side acknowledges in
+   the next cycle.
+3. Meanwhile the core side takes the queue from the head, one record a cycle,
+   through the prefetch registers and the SRAM output register, and counts
+   each pulse and configuration record among them. It also takes the records
+   written before the receive side saw the request. Once the acknowledge is
+   seen and the queue is empty, the core side clears its pointers and drops
+   the request.
+4. The receive side sees the request fall, clears its write pointer and drops
+   the acknowledge. It writes again once its copy of the pop pointer also
+   reads zero, because a Gray pointer that jumps to zero may pass through
+   other values on the way.
+5. The core side ends the port reset when it sees the acknowledge fall. The
+   port rejoins the merge like a port returning from a time-out, as soon as
+   its queue holds a record.
 
-A port reset takes at most 560 core cycles plus 8 receive cycles. The drain
-takes at most 515 core cycles (512 records, the SRAM output register, the
-prefetch and the head), the record in progress at most 8 receive cycles, and
-the four synchronizer crossings of the handshake at most 3 cycles of the
-slower clock each, 24 core cycles at 50 MHz. That is 539 core cycles, and the
-remaining 21 cover the SRAM read latency and the register stages of the
-handshake. A testbench must hold ``rst_n`` inactive for at least that long to
-see the port back. A second write to a port still in reset does nothing. When
-a pop and the reset meet on the same head, the pop wins and the pulse is not
-flushed. A pulse already past the head is not affected.
+Refused and drained records both go to the flush count ``w[15+8N]``, so the
+count is the same whichever path a record takes. The core side sees the
+acknowledge two cycles later than its synchronizer gives it. We delay it so
+that the write pointer, which stopped one receive cycle before the
+acknowledge rose, has passed its own synchronizer and conversion register by
+then.
+
+A port reset takes at most 560 core cycles plus 8 receive cycles. The longest
+case is a full queue:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - core cycles
+     - receive cycles
+   * - from the reset bit to the first drain pop
+     - 1
+     -
+   * - drain, 512 records one a cycle
+     - 512
+     -
+   * - end of the drain, core pointers cleared
+     - 1
+     -
+   * - request fall across the synchronizer
+     -
+     - 3
+   * - write pointer cleared, acknowledge falls
+     -
+     - 2
+   * - acknowledge fall across the synchronizer and the two delay stages
+     - 5
+     -
+   * - end of the port reset
+     - 1
+     -
+   * - total
+     - 520
+     - 5
+
+That is 530 core cycles with a 50 MHz receive clock. The request's rise and
+its acknowledge (about 4 receive cycles and 5 core cycles) overlap the drain,
+so they lengthen the reset only when the queue is nearly empty, and it is
+then far shorter. A unit simulation of the queue on the simulator, outside
+the committed testbench, measured 526 core cycles for a port reset of a full
+queue. A testbench must hold ``rst_n`` inactive for at least the stated limit
+to see the port back. A second write to a port still in reset does nothing.
+When a pop and the reset meet on the same head, the pop wins and the pulse
+is not flushed. A pulse already past the head is not affected.
 
 A board that stops its clock leaves its port empty, and the port times out.
 The partial record left in the deserializer is counted as a frame error when
@@ -640,8 +699,12 @@ Test mode
 ~~~~~~~~~
 
 With ``test_mode`` high every asynchronous reset comes straight from
-``rst_n``, bypassing the reset synchronizers and the port reset logic, so no
-port-reset or handshake flop drives a reset during shift.
+``rst_n``, bypassing the reset synchronizers. A port reset drives no
+asynchronous reset at all, since it drains the queue and clears its pointers
+as ordinary logic, so no port-reset or handshake flop can reset anything
+during shift. The bypass in ``evb_reset_sync`` is a kept mux cell, because
+synthesis otherwise folded it so that the raw ``rst_n`` reached the flops in
+normal mode as well.
 
 Clocks and modes
 ----------------
