@@ -310,8 +310,9 @@ the sum over the ports, so one port alone can never use more than a quarter
 of it.
 
 Marker absorption takes no decision. A port whose board is idle sends
-markers, which its read side absorbs into the floor at one a cycle, so an
-idle board never takes capacity from three busy ones.
+markers, which the merger's input registers absorb into the floor at one
+every two cycles, so an idle board never takes capacity from three busy
+ones.
 
 Note that the output link's capacity is exactly the sum of four boards at
 full rate on nominal clocks. A board oscillator that runs faster than the
@@ -340,15 +341,26 @@ timestamps go in port order, so the output is the same on every run.
 Floors
 ~~~~~~
 
-Every pulse or marker taken from a queue loads that port's floor, whether it
-is released, dropped as late, dropped by a disabled port, absorbed as a
-marker or flushed by a port reset. A floor loaded only by markers would go
-stale on a busy port. For example, port 1 sends a marker at 0 and then pulses
+Every pulse or marker that the merger takes from a queue loads that port's
+floor, whether it is released, dropped as late, dropped by a disabled port
+or absorbed as a marker. A floor loaded only by markers would go stale on a
+busy port. For example, port 1 sends a marker at 0 and then pulses
 without a gap. Once the other ports reach 2^31 + 100, the old floor 0 compares
 as later than them, so the merger releases port 0's pulse at 2^31 + 100 while
 port 1's pulse at 2^31 + 90 is still on its way, and that pulse is then
 dropped as late. With every record loading the floor, the floor is never
 older than the port's last record.
+
+Records flushed by a port reset are drained inside the queue and never reach
+the merger, so they do not load the floor. A port reset and a time-out both
+leave the floor as it was. A kept floor does no harm, because a floor before
+the reference holds nothing (see Late records and ports that are behind),
+and a rejoining port always has a record at its head, which loads the floor
+again once it is taken. Clearing the floor instead would let a returning
+port 0 whose first record is a configuration record hold the merge, with no
+key at all, until it timed out again. The merge model clears the floor at a
+time-out where the RTL keeps it. Protocol models, Merge model, Decisions,
+says where the two differ and what rests on the testbench for that case.
 
 Time reference
 ~~~~~~~~~~~~~~
@@ -356,8 +368,9 @@ Time reference
 The reference is the latest time released, with a valid bit. Only ``rst_n``
 clears the valid bit. While it is clear, the first pulse released sets the
 reference without a late check, so boards may start at any time. Once valid,
-the reference moves only forward, to the released pulse or, in every
-decision, to the earliest key over the ports in the merge when that is later.
+the reference moves only forward, to the released pulse or, in every cycle
+in which nothing is released, to the earliest key over the ports in the merge
+when that is later.
 Without that forward move, a long spell of markers would leave the reference
 at the last pulse (say 1000) while the boards' time runs on, and a pulse at
 2^31 + 2000 would then compare as earlier than 1000 and be dropped as late.
@@ -383,20 +396,49 @@ marker at or after the reference. Without that rule each of its late heads
 would win, be dropped, and leave the merge waiting on its empty queue while
 the other queues overflow. A late drop uses one decision and no window slot.
 
+The merger keeps no behind flag. A late pulse loads the floor with its own
+timestamp, and an empty port takes part through its floor only while that
+floor is not before the reference. In every cycle the merger marks a port's
+key as stale when the key is a floor before the reference, and a stale port
+neither holds a release nor counts in the forward move of the reference. A
+floor equal to the reference still holds the merge.
+
+Two rules from the merge model
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The merge model (Protocol models, Merge model) gave two counterexamples
+against the first reading of the merge rules. Its traces are in Protocol
+models, Counterexamples, and both fixes are now rules of the EVB interface,
+Merge rules.
+
+* An empty port takes part through its floor only while the floor is not
+  before the reference. Under the first reading a port was behind only after
+  it dropped a late pulse. A board that came back from a time-out with a
+  marker one tick before the reference was therefore not behind, and its
+  floor held the pulses waiting at the reference on the other ports until it
+  timed out again. A board that kept sending old markers could stall the
+  merge for up to ``LINK_TIMEOUT`` each time.
+* While a configuration record is at port 0's head, port 0 holds the merge by
+  its floor. If the record took port 0 out of the merge instead, another port
+  could release a pulse later than port 0's floor and move the reference past
+  it. Port 0's next pulse, queued behind the record, would then be dropped as
+  late although port 0 never left the merge.
+
 Link timeout
 ~~~~~~~~~~~~
 
 A port whose queue stays empty for ``LINK_TIMEOUT`` core cycles is timed out
 and leaves the merge, so a board that stops cannot stop the other three. It
-rejoins as soon as its queue holds a record. Boards must send a marker at
+rejoins as soon as its queue holds a record, and keeps its floor meanwhile
+(see Floors). Boards must send a marker at
 least once every ``LINK_TIMEOUT`` cycles while idle, so a live board never
 times out.
 
 Disabled ports
 ~~~~~~~~~~~~~~
 
-A disabled port's pulses are taken at its read side, one a cycle, and
-counted. The port holds no merge and uses no decision.
+A disabled port's pulses are taken at the merger's input registers, one
+every two cycles, and counted. The port holds no merge and uses no decision.
 
 Configuration records
 ~~~~~~~~~~~~~~~~~~~~~
@@ -407,7 +449,8 @@ late check, and leaves the floor and the reference alone, because its top 32
 bits are data. A write with data 0x40 would otherwise beat heads at
 0x1234_0000 and then be dropped as late, and data 0x5000_0000 would block
 port 0 until its queue overflowed. While a configuration record waits at the
-head, port 0's key is its floor.
+head, port 0's key is its floor, and port 0 holds the merge by it (see Two
+rules from the merge model).
 
 After ``rst_n`` configuration records wait at port 0's head until the map
 sweep has finished. Otherwise a map write consumed early (say to word 1000 at
@@ -582,7 +625,7 @@ rst_n
 
 ``rst_n`` is asserted asynchronously into every flop and released through one
 ``evb_reset_sync`` in each clock domain (core and each ``rx_clkN``). It clears
-every register, counter, pointer, floor and behind flag, the time reference
+every register, counter, pointer and floor, the time reference
 and its valid bit, and it starts the map sweep. The SRAMs are not reset. Their
 enables are low during reset, the pointers make the queues empty, and the
 sweep rewrites the map.
