@@ -160,9 +160,10 @@ evb_merger
 
 The merger compares one key for each port: the head's timestamp when the
 head holds a pulse, or the port's floor when the queue is empty or the head
-holds a configuration record. It registers the four keys, makes the six
-pairwise serial-number compares, and in the next cycle selects the winner,
-applies the late check and drives the winner's channel onto the map address.
+holds a configuration record. It registers the four keys together with the
+six pairwise serial-number compares made from them, and in the next cycle
+selects the winner, applies the late check and drives the winner's channel
+onto the map address.
 The pop goes back to the winning port, whose head refills from prefetch,
 reaches the merger input registers and is compared again. That loop takes 4
 cycles, so the merger makes at most one decision every 4 cycles, which is the
@@ -185,8 +186,9 @@ evb_config
 address and the value range given in the EVB interface, Registers, and either
 writes or refuses it and counts it. Range checks use the last value written
 to each register, including a ``WINDOW_TIME`` that is still waiting for the
-window to empty. A map write goes to ``evb_map`` and takes a free cycle of
-the current slot. ``PORT_RESET`` bits start one port reset each and clear
+window to empty. A map write goes to ``evb_map`` in the cycle in which the
+merger consumes the record. That is always a cycle without a release, so a
+map write never meets a lookup. ``PORT_RESET`` bits start one port reset each and clear
 themselves.
 
 evb_map
@@ -194,7 +196,8 @@ evb_map
 
 ``evb_map`` holds one ``RM_IHPSG13_1P_1024x32_c2_bm_bist``. Lookups and
 configuration writes share its single port. The winner's channel is applied
-in merger cycle 3 and the word is registered beside the macro in cycle 4.
+to the address in cycle 2, the macro reads in cycle 3, and the word is in the
+register beside the macro in cycle 4 (see Core latency).
 After ``rst_n`` a sweep writes the default word of the EVB interface, Pixel
 map, into all 1,024 words, one a core cycle, because the SRAM powers up with
 unknown contents. No lookup is made and no configuration record is consumed
@@ -204,21 +207,24 @@ evb_window and evb_window_entry
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The window holds ``WINDOW_DEPTH`` entries written in turn as a ring. The
-record and its map word sit in a broadcast register (cycle 4), every entry
-registers its compare flags against it (cycle 5), and the window gathers the
-flags, decides veto and coincidence, and writes the record into the next
-entry (cycle 6). Each entry counts down its own release time, so it goes to
-the framer exactly ``WINDOW_TIME`` cycles after it was written. Entries are
+record sits in a broadcast register beside the map word (cycle 4), and every
+entry registers its compare flags against it. In cycle 5 the window gathers
+the flags, decides veto and coincidence, and writes the record into the next
+entry with its release time on a free-running cycle counter. The oldest entry
+leaves when the counter reaches its time, so every entry goes to the framer
+exactly ``WINDOW_TIME`` cycles after it was written. Entries are
 written at most once a slot, so releases are also at most one a slot and the
 framer needs no back-pressure.
 
 evb_framer and evb_status
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The framer copies a released entry into its output register and sends it as
-four 16-bit beats. When no entry falls due within the next 4 cycles it sends
-a status record instead, cycling through the 40 status words of the EVB
-interface, Status records. ``evb_status`` holds the counters, the sticky
+The framer copies a released entry into its send register and sends it as
+four 16-bit beats through the output register. When no entry falls due
+within the next 4 cycles it sends a status record instead, cycling through
+the 40 status words of the EVB interface, Status records. A veto that reaches
+the framer's copy in the release cycle cancels the load, and a status record
+takes that slot, so the link does not go idle for it. ``evb_status`` holds the counters, the sticky
 flags and the status pins.
 
 evb_clocks
@@ -226,8 +232,8 @@ evb_clocks
 
 ``evb_clocks`` holds the four receive clock muxes, one reset synchronizer per
 clock domain, and the test controls that select the clock and reset sources in
-shift mode (see Clocks and modes). The tx_clk driver is an ``evb_clock_inv``
-on the output register's clock leaf.
+shift mode (see Clocks and modes). The tx_clk driver is an
+``evb_clock_inv`` in ``evb_core``, on the output register's clock leaf.
 
 Latency and throughput
 ----------------------
@@ -236,7 +242,9 @@ Receive latency
 ~~~~~~~~~~~~~~~
 
 The limit is 6 ``rx_clkN`` cycles from the last input beat to the queue
-write. The plan takes 3.
+write. The plan takes 3, and the latency probe bench (``scripts/latency.py``)
+measured 3 on the RTL. It counts whole receive cycles, and the write edge
+comes 2.5 cycles after the falling edge that takes the last nibble.
 
 .. list-table::
    :header-rows: 1
@@ -252,9 +260,10 @@ write. The plan takes 3.
    * - 3
      - both SRAM halves written, write pointer and its Gray copy advanced
 
-The Gray pointer then needs two or three core cycles to cross, one more to
-read the SRAM and one to register its output, so a record reaches an empty
-port's head about 5 core cycles after its write. That crossing lies outside
+The Gray pointer then needs two or three core cycles to cross, one to be
+converted, one for the SRAM read and one for its output register, and the
+head loads on the next edge, so a record reaches an empty port's head 6 to 7
+core cycles after its write. That crossing lies outside
 both latency limits, but its variation between two records of one board
 enters the ``WINDOW_TIME`` bound below as crossing jitter.
 
@@ -262,7 +271,10 @@ Core latency
 ~~~~~~~~~~~~
 
 The limit is 8 core cycles plus ``WINDOW_TIME`` (W) from the queue head to
-the first output beat. The plan takes 7 + W.
+the first output beat. The RTL takes 7 + W, and the latency probe bench
+measured 71 core cycles at a ``WINDOW_TIME`` of 64, on the 24 lone pulses of
+the ``status_phase`` case. The table gives the cycle in which each register
+holds the record.
 
 .. list-table::
    :header-rows: 1
@@ -274,18 +286,20 @@ the first output beat. The plan takes 7 + W.
    * - 1
      - merger input registers, after the transport from the port's channel
    * - 2
-     - six pairwise timestamp compares registered
+     - keys and six pairwise timestamp compares registered, winner selected,
+       late check, channel applied to the map SRAM address
    * - 3
-     - winner selected, late check, channel applied to the map SRAM address
+     - record in the merger output register, map SRAM read
    * - 4
-     - map word and record in the broadcast register
+     - map word in its register beside the macro, record in the broadcast
+       register, every entry compares
    * - 5
-     - compare flags registered in every entry
-   * - 6
-     - gather, veto and coincidence decided, record written, release timer
-       started
-   * - 6 + W
+     - compare flags registered, gather, veto and coincidence decided, record
+       written with its release time
+   * - 5 + W
      - entry released into the framer
+   * - 6 + W
+     - record in the framer's send register
    * - 7 + W
      - first beat in the output register
 
@@ -321,7 +335,8 @@ port held at full rate without a gap will fill its 512-record queue after
 about 0.8 s and then count overflows. Real traffic has gaps and markers, and
 the queues absorb the difference. The sustained testbench run
 (``test=workload``) drives all four ports at full rate on nominal clocks and
-must report ``FIGURE cycles_per_record`` of 4.0 or less.
+must report ``FIGURE cycles_per_record`` of 4.0 or less. It reports 4.0 on
+the RTL in the sign-off bench check.
 
 Merge rules
 -----------
@@ -571,7 +586,7 @@ fixed. Without that condition a lone record reaching its head just after a
 status record started would wait up to 3 cycles.
 
 A status record's time is the timestamp of the oldest record between the
-merger and the framer, whether it is still in cycles 4 to 6 of the pipeline
+merger and the framer, whether it is still in cycles 3 to 5 of the pipeline
 or waiting in the window for its release. When there is none, the time is the
 reference. Every later output is at or after either, so output timestamps
 never decrease. While the reference is not valid, the time is zero and bit 2
