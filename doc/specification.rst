@@ -108,8 +108,9 @@ planned. Nothing was added to make up the difference.
 At full rate the window takes one record a slot of 40 ns, so its 24 entries
 span 960 ns, and ``WINDOW_TIME`` can be set up to 4 x 24 = 96 core cycles.
 
-Apart from the pads in ``evb_chip`` and the lockup latches that scan insertion adds, kit cells are used only behind wrappers: ``evb_queue_ram`` and
-``evb_map_ram`` for the SRAMs, ``evb_sync`` for every two-stage
+Apart from the pads in ``evb_chip`` and the lockup latches that scan
+insertion adds, kit cells are used only behind wrappers: ``evb_queue_ram``
+and ``evb_map_ram`` for the SRAMs, ``evb_sync`` for every two-stage
 synchronizer, ``evb_reset_sync`` for the reset synchronizers,
 ``evb_clock_gate`` (``sg13g2_slgcp_1``), ``evb_clock_mux``,
 ``evb_clock_inv`` and ``evb_edge_balance``.
@@ -120,14 +121,16 @@ evb_rx
 Each port captures its nibbles in flops next to its pads, four data bits and
 the frame bit on each edge of ``rx_clkN``. The falling-edge nibble is taken
 into the rising-edge domain at the next rising edge, so from there on the
-port works on one byte a cycle. A 64-bit shift register collects the eight
-bytes of a record, aligned by the frame bit on the first nibble. The frame
+port works on one byte a cycle. A shift register collects the eight bytes
+of a record, aligned by the frame bit on the first nibble. It shifts every
+cycle and is eight bits longer than a record, so the record stays whole in
+the cycle after it completes while the next one shifts in. The frame
 errors are those of the EVB interface, Receive links.
 
 Once a record is complete, its parity and type are checked in one register
 stage and it is written to both queue SRAMs in the next cycle. Errors,
-overflows and refused records cross to the core as events, so every counter
-sits in the core domain.
+overflows and refused records cross to the core as small Gray counters
+through an ``evb_sync``, so every counter sits in the core domain.
 A marker that finds the queue full is dropped without a count, because a
 later marker carries the same information.
 
@@ -136,10 +139,11 @@ evb_queue
 
 The queue holds 512 records in two ``RM_IHPSG13_2P_512x32_c2_bm_bist``
 macros. Port A writes on ``rx_clkN`` and port B reads on ``clk_core``. The
-write and read pointers are 10-bit binary counters with Gray copies, and each
-Gray copy crosses to the other side through an ``evb_sync``. The write side
-sees the queue full at 512 records by its synchronized read pointer, so it
-can only under-estimate free space.
+write pointer and the pop pointer are 10-bit binary counters with Gray
+copies, and each Gray copy crosses to the other side through an
+``evb_sync``. The core side keeps a third pointer for its SRAM reads. The
+write side sees the queue full at 512 records by its synchronized pop
+pointer, so it can only under-estimate free space.
 
 The read side keeps the oldest record in the head register and reads up to
 two more ahead into two prefetch registers. The SRAM output is registered
@@ -640,17 +644,19 @@ rst_n
 
 ``rst_n`` is asserted asynchronously into every flop and released through one
 ``evb_reset_sync`` in each clock domain (core and each ``rx_clkN``). It clears
-every register, counter, pointer and floor, the time reference
-and its valid bit, and it starts the map sweep. The SRAMs are not reset. Their
-enables are low during reset, the pointers make the queues empty, and the
-sweep rewrites the map.
+every register, counter, pointer and floor, the time reference and its
+valid bit, and it starts the map sweep. The SRAMs are not reset. The queue
+SRAM enables are low during reset and the pointers make the queues empty.
+The map sweep is already active while reset is held, so the map SRAM writes
+word 0 until the release and then rewrites every word.
 
 The minimum length is 1 us, which is 100 core cycles and 50 cycles of every
 receive clock that runs. Every flop clears at assertion, so the length is set
 by what has to settle while reset is held: an SRAM access in flight when
 reset arrives completes at the next edge of its clock, and each two-stage
 synchronizer and reset synchronizer is cleared at once. 1 us covers each of
-these many times over at every clock, and also filters a glitch on the pin.
+these many times over at every clock. Note that nothing filters the pin, so
+a glitch on ``rst_n`` starts a reset.
 
 The domains leave reset in any order. Each receive side waits until it sees,
 through an ``evb_sync``, that the core side of its queue is out of reset, and
