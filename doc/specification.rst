@@ -901,7 +901,7 @@ planned but more flops, and averages about 22.7 um2 a cell.
    * - core area
      - (cells + 1,345,384) / 0.52
      - 3,664,200 um2
-     - 3,769,481 um2
+     - 3,769,481 um2 on the grid
    * - core width
      - sqrt(area / 1.4), down to the 0.48 um site
      - 1,617.60 um
@@ -993,9 +993,9 @@ where they touch another pad).
 The west side decides whether the die is pad-limited. With one supply pad of
 each kind its 28 pads leave 139 um of its row to spare, and it would set the
 die below a core height of about 2,160 um, which the queue column already
-prevents. Run 002 first placed two supply pads of each kind on every side.
-The west and south sides then needed 2,640 and 1,840 um and set the die at
-2,480 x 3,280 um, so those two sides were cut to one of each. The north and
+prevents. With two supply pads of each kind on every side, the west and
+south sides would need 2,640 and 1,840 um and set the die at 2,480 x 3,280 um
+(run 002), so those two sides were cut to one of each. The north and
 east sides keep two of each, and the core supply still has six Vdd and six
 Vss pads. The east side needs its two pad-ring supply pairs because its 18
 outputs switch 16 mA each into 10 pF. I/O fillers close every gap, so the
@@ -1006,9 +1006,8 @@ channel of its band, from north to south ``rx_dataN[3]``, ``rx_dataN[2]``,
 ``rx_clkN``, ``rx_dataN[1]``, ``rx_dataN[0]``, ``rx_frameN``, so no data pad
 is more than 240 um from its clock pad. The supply pads take the gaps
 between and beside the groups, one a gap, and the gap between ports 1 and 2
-stays empty. The east side carries, from south
-to north, ``tx_data[15]`` to ``tx_data[0]`` and ``tx_valid`` with ``tx_clk``
-in the middle. The north side carries ``rst_n``, ``clk_core``,
+stays empty. The east side carries, from south to north, ``tx_data[15]`` to
+``tx_data[0]`` and ``tx_valid`` with ``tx_clk`` in the middle. The north side carries ``rst_n``, ``clk_core``,
 ``test_mode`` and ``scan_en`` from west to east, and the south side the scan
 and status pins.
 
@@ -1025,8 +1024,8 @@ to this level, and no share is kept for a parent. By the same token, the
 check of flat timing across a hierarchy does not apply. At the slow corner 3%
 is 32 mV on VDD and 32 mV on VSS.
 
-We plan the grid for 40 mA, about twice a rough estimate from the flop count
-and the SRAM accesses at full rate (a derived figure, not a measurement). Six
+We plan the grid for 40 mA, about twice a rough estimate from the planned
+flop count and the SRAM accesses at full rate (a derived figure, not a measurement). Six
 Vdd and six Vss pads share it. Spread evenly over the core, it drops about
 2.4 mV along the TopMetal1 straps to the core center (0.021 ohm/sq, 6 um
 wide, 100 um pitch), well inside the limit. The sign-off IR check, run with
@@ -1059,7 +1058,9 @@ and an inverter with every input tied, that range is 0.28 ns on the rising
 path at slow, and the port's spread comes to 0.59 ns before OCV and 0.85 ns
 with it. With one switching input per gate (NAND4, NOR4, NAND4, NOR4 on input
 D, then two inverters), the same calculation gives 0.24 ns before OCV and
-0.50 ns with it. The table below is built on such a stage. Pad and stage
+0.50 ns with it. The table below is built on such a stage. Each stage also
+has its own tie cells, because one tie net shared across the chip had 3.4 ns
+of slew and set the late slew of every stage output. Pad and stage
 together then take 1.1 to 1.2 ns at slow and about 0.45 ns at fast, so 5% OCV
 on the data and clock paths is the largest term.
 
@@ -1092,6 +1093,11 @@ on the data and clock paths is the largest term.
    * - limit
      - 0.60
      - 0.60
+
+Run 002 ran the per-port skew table on the placed design before any clock
+tree existed. Each receive clock mux then drives its whole domain (168 sinks)
+with 2.9 ns of slew, so the spread read 1.17 to 1.34 ns at slow, which says
+nothing about this budget. The table is judged from the clock tree stage on.
 
 The slow corner closes with almost nothing to spare, so the input spread is
 the tightest target of the chip. The capture flops must sit in the west
