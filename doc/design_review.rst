@@ -1,19 +1,30 @@
 EVB design review
 =================
 
-The plan was read against the requirements by people who had no part in it.
-They worked concrete cases through it (area and pin counts, timing budgets
-across boundaries and corners, clock and power plans, and the design's own
-hazards) and reported only faults that they could show with a failing case.
-R19 to R24 came from a second such reading of the fixed plan. Nothing was run
-for either reading, so every case below was worked by hand, and every test or
-run named in the last column is still planned until its record exists.
-Bench runs are named by their plusarg and layout runs by their record in
-``runs/``.
+The plan was read against the requirements alone, and only faults that could
+be shown with a failing case were kept. The readings worked concrete cases
+through the plan (area and pin counts, timing budgets across boundaries and
+corners, clock and power plans, and the design's own hazards). R19 to R24
+came from a second reading of the fixed plan. Nothing was run for either
+reading, so every failing case below was worked by hand.
+
+The last column names what covers each finding now. Bench runs are named by
+their plusarg and the case inside them, the protocol models by their names
+in Protocol models, and layout runs by their record in ``runs/``. All ten
+bench runs pass on the RTL in the sign-off bench check, and the workload run
+gives 4.0 cycles per record. The bench reaches 100% of lines and branches,
+and the mutant runs pass their bars, with 27 of 30 mutants caught overall
+and 17 of 20 in control logic. Every finding that rests on a bench run rests
+on those figures as well. A check that has not run yet is marked planned,
+with the stage that will run it.
+
+The fixes of R1 to R4, R17 and R18 are in the plan. The fixes of R5 to R16
+and R19 to R24 were settled in the EVB interface before the RTL was written,
+and a row says so where the RTL needed nothing beyond that.
 
 .. list-table::
    :header-rows: 1
-   :widths: 5 38 8 30 19
+   :widths: 4 28 7 28 33
 
    * - id
      - failing case
@@ -30,9 +41,12 @@ Bench runs are named by their plusarg and layout runs by their record in
        with one switching input per gate so that timing sees one arc, a
        per-corner spread budget with the assumed board edge rate (0.59 ns at
        slow, 0.26 ns at fast), and a skew table that counts rising and
-       falling data apart.
-     - per-port skew table at slow and fast, first placement run and first
-       full sign-off run (planned)
+       falling data apart. Each stage also has its own tie cells, because a
+       tie net shared across the chip set the late slew of every stage.
+     - Per-port skew table at slow and fast. Run 002 (first placement) ran
+       it before any clock tree and read 1.17 to 1.34 ns at slow, which is
+       not a reading of the budget. Judged at the clock tree stage and in
+       the first full sign-off run (both planned).
    * - R2
      - Every output drives 10 pF, above ``max_capacitance`` of every output
        pad (2.1 pF for the 16 mA pad at slow, 6.5 pF at fast), so the
@@ -41,7 +55,8 @@ Bench runs are named by their plusarg and layout runs by their record in
      - Every output uses the 16 mA pad, whose tables reach 15 pF (the 4 mA
        tables stop at exactly 10 pF), and each outside pin is listed under
        ``[[timing.macro_pin]]`` with that reason.
-     - electrical check, first full sign-off run (planned)
+     - Electrical check of the first full sign-off run (planned). Run 002
+       did not check the outside pins.
    * - R3
      - ``clk_core`` is high for about 5.55 ns inside the chip at slow, and
        ``tx_clk`` rises at the pin on ``clk_core``'s falling edge, so the
@@ -50,13 +65,18 @@ Bench runs are named by their plusarg and layout runs by their record in
      - The edge-balancing stage on the ``clk_core`` pad as well, and an
        output table that reports ``tx_clk``'s high and low times and the
        DAQ's margin on each side.
-     - output skew table at slow and fast, first full sign-off run (planned)
+     - Output skew table at slow and fast, at the clock tree stage and in
+       the first full sign-off run (both planned). Run 002 timed the outputs
+       with ideal clocks, where ``tx_clk`` carries none of its own delay, so
+       its -3.75 ns on the DAQ outputs was not judged.
    * - R4
      - A core sized from the depth-16 netlist reaches 53 to 54% once
        ``WINDOW_DEPTH`` moves to 20 or 24.
      - low
      - Set ``WINDOW_DEPTH`` first, synthesize again, then derive the core.
-     - floorplan check in CI, utilization 52% (planned)
+     - Run 001 (first synthesis) set the depth to 24, and the core was
+       derived from that netlist. Run 002 and the floorplan check in CI give
+       51.97%, within the 52% target.
    * - R5
      - At full rate a record that arrives W/4 slots after entry A decides its
        veto of A, or A's number, in the cycle in which A leaves, so A goes out
@@ -65,9 +85,14 @@ Bench runs are named by their plusarg and layout runs by their record in
      - medium
      - A decision aimed at the entry being released is applied to the
        framer's copy, and the specification states which entries a record is
-       compared with.
-     - window pipeline model, ``test=window`` with pairs exactly W/4 slots
-       apart at W = 40 and W = 64 (planned)
+       compared with. Beyond the interface, the framer lets a status record
+       take the slot of a release vetoed in its last cycle, so that the link
+       does not go idle for it.
+     - Window model (no error, pairs exactly ``WINDOW_TIME`` / 4 slots apart
+       at ``WINDOW_TIME`` 4 and 8). ``test=window``, a veto and a
+       coincidence number aimed at the entry leaving in the gather cycle, at
+       ``WINDOW_TIME`` 96 with four saturated ports (24 slots) and at 48
+       with three (12 slots). Passes.
    * - R6
      - A board that restarts behind the others rejoins the merge. Each of its
        heads wins and is dropped as late, and the merge then waits on its
@@ -75,26 +100,33 @@ Bench runs are named by their plusarg and layout runs by their record in
      - high
      - A port whose last head failed the late check does not hold the merge
        while its queue is empty, until it delivers a record at or after the
-       reference.
-     - merge model, ``test=merge`` with a port returning behind (planned)
+       reference. Settled in the interface before the RTL.
+     - Merge model (a port behind the reference never holds the merge, and
+       liveness). ``test=merge``, port 3 times out and returns behind with
+       old pulses while the other ports run. ``test=link_stop``, port 2
+       returns from a stopped clock with a pulse held from before. Passes.
    * - R7
      - Lowering ``WINDOW_TIME`` from 64 to 48 under traffic makes an old and a
        new entry fall due in one slot, so one record is lost uncounted, and
        newer records leave ahead of older ones.
      - high
      - A new value takes effect only on an empty window, and the merger holds
-       records until then.
-     - window pipeline model, ``test=config`` writing ``WINDOW_TIME`` under
-       full traffic (planned)
+       records until then. Settled in the interface before the RTL.
+     - Window model (a write waits for an empty window, records leave once
+       and in order). ``test=window``, ``WINDOW_TIME`` lowered from 96 to 48
+       while all four ports are saturated. Passes.
    * - R8
      - With a reference that resets to 0 and boards starting at
        0x9000_0000, every record compares as late. A returning port's late
        record can also pull the reference back, so that a later record passes.
      - high
      - A valid bit cleared by ``rst_n``, a reference that only moves forward,
-       and status records flagged as timeless while the bit is clear.
-     - merge model, ``test=random`` from random board times and across the
-       wrap (planned)
+       and status records flagged as timeless while the bit is clear. Settled
+       in the interface before the RTL.
+     - Merge model (output timestamps never decrease, the reference is never
+       before the last output). ``test=merge`` with the boards starting at
+       0x9000_0000, and ``test=random`` starting 4,000 ticks before the wrap
+       and crossing it. Every run checks timeless status records. Passes.
    * - R9
      - A port reset discards 200 queued records and the port's counters
        without a count, and a reset bit that holds port 0 in reset can only be
@@ -102,78 +134,101 @@ Bench runs are named by their plusarg and layout runs by their record in
      - medium
      - A self-clearing reset bit, the flushed records added to a per-port
        flush count, and every counter in the core domain, untouched by port
-       resets.
-     - ``test=port_reset``, each port in mid-traffic, with the accounting
-       equations (planned)
+       resets. Settled in the interface before the RTL.
+     - ``test=port_reset``, port 2 reset while the queues are backed up from
+       the map sweep, with a second write during its reset, and port 0 resetting itself while port 3
+       holds the merge, with pulses and a map write behind the write.
+       ``test=resets``, each port reset alone and all four together, each
+       with a record right after. Both check the equations of the
+       specification, Drop accounting. Passes.
    * - R10
      - On an idle link a status record fills every empty slot, so a lone
        record that reaches its head just after one starts waits up to 3
        cycles, and the latency varies from 7 + W to 10 + W.
      - high
      - Slots start in any cycle, and a status record starts only when no
-       entry falls due within 4 cycles.
-     - ``test=status_phase``, a lone record at each of the four phases of a
-       status stream (planned)
+       entry falls due within 4 cycles. Settled in the interface before the
+       RTL.
+     - ``test=status_phase``, 24 lone pulses that meet all four phases of
+       the status stream, 815.5 to 824.9 ns from last input beat to first
+       output beat against a 10.5 ns spread limit. The latency probe bench
+       on the same case, 71 core cycles at ``WINDOW_TIME`` 64 against 72.
+       Passes.
    * - R11
      - A register write with data 0x40 beats heads at 0x1234_0000 and is
        dropped as late, and data 0x5000_0000 blocks port 0 until its queue
        overflows.
      - high
      - A configuration record is consumed at port 0's head, outside the
-       minimum, the late check and the reference.
-     - ``test=config`` with data of every top-bit pattern in mid-traffic
-       (planned)
+       minimum, the late check and the reference. Settled in the interface
+       before the RTL.
+     - ``test=merge``, map writes with data 0x40, 0x5000_0000, 0x9000_0040
+       and 0xC000_0000 and register writes with each top-bit pattern, between
+       pulses of port 0 while every port carries traffic. Passes.
    * - R12
      - The merge loop takes 4 cycles a decision. With markers taking
        decisions, one idle board's markers and three busy ports exceed the
        capacity once the boards run 50 ppm fast and the core 50 ppm slow.
      - medium
-     - Markers are absorbed into their port's floor at the read side and
-       take no decision.
-     - merge model, ``test=merge`` with one marker-only port, three full
-       ports and offset clock rates (planned)
+     - Markers are absorbed into their port's floor at the merger's input
+       registers and take no decision. Settled in the interface before the RTL.
+     - Merge model (liveness). ``test=merge``, one port with markers only
+       and three full ports, the boards 50 ppm fast and the core 50 ppm
+       slow. Passes.
    * - R13
      - Readout neighbors come from one board at least 16 cycles apart, so with
        ``WINDOW_TIME`` at 8 the first leaves before the second is compared.
      - medium
      - The specification derives the smallest ``WINDOW_TIME`` from
        ``CROSSTALK_TIME``, the record time, the crossing jitter and the merge
-       wait, and the register refuses a smaller value.
-     - ``test=window`` at the smallest value with pairs at the crosstalk
-       limit (planned)
+       wait, and the register refuses a smaller value. Settled in the
+       interface before the RTL.
+     - ``test=window`` at ``WINDOW_TIME`` 48, a readout pair at the
+       crosstalk limit and one a tick past it. ``test=config``, values of
+       ``WINDOW_TIME`` and ``CROSSTALK_TIME`` just outside the bound refused,
+       also against a ``WINDOW_TIME`` still waiting for the window. Passes.
    * - R14
      - The map SRAM powers up unknown, so pixel-enable and neighbor bits are
        random until port 0 has written all 1,024 words.
      - low
      - A sweep after ``rst_n`` writes the default into every word before the
-       first lookup.
-     - four-state simulation after reset, ``test=resets`` with pulses before
-       any map write (planned)
+       first lookup. Settled in the interface before the RTL.
+     - ``test=config``, pulses on pixels 100 and 101 before their map words
+       are written, numbered as physical neighbors by the default word.
+       Passes. The four-state simulation after reset is planned with the
+       sign-off scripts.
    * - R15
      - In test mode only the synchronizers were bypassed, so port-reset and
        handshake flops could reset logic during shift.
      - low
-     - In test mode every asynchronous reset comes from ``rst_n``.
-     - scan shift simulation through every chain (planned)
+     - In test mode every asynchronous reset comes from ``rst_n``. Beyond the
+       interface, the bypass is a kept mux cell, because synthesis had folded
+       it so that the raw ``rst_n`` reached 6,484 reset pins in normal mode.
+     - Scan shift simulation through every chain, planned with the sign-off
+       scripts once scan is stitched. The bench does not see this path: a
+       mutant that inverts ``test_mode`` at a receive reset bypass survives.
    * - R16
      - A record whose last beat arrives less than three edges before the board
        stops its clock is neither written nor counted.
      - low
      - The partial record is counted as a frame error when the clock returns.
-     - ``test=link_stop`` stopping a receive clock mid-record (planned)
+       Settled in the interface before the RTL.
+     - ``test=link_stop``, port 1 stops its clock nine nibbles into a record
+       for 400 cycles and then sends its next record. Passes.
    * - R17
      - Fillers only between supply pads leave gaps in which the pad ring's
        rails are open.
      - low
      - I/O fillers in every gap.
-     - grid check and LVS, first full sign-off run (planned)
+     - Grid check and LVS of the first full sign-off run (planned).
    * - R18
      - The kit has SRAM fast views only at -55 C, while the fast corner is
        ``fast_1p32V_m40C``.
      - low
      - None is possible in the design. The specification states that the
        fast corner uses the -55 C view.
-     - corner listing of the first full sign-off run (planned)
+     - Corner listing of the first full sign-off run (planned). The layout
+       settings already take the -55 C SRAM views for the fast corner.
    * - R19
      - After a long spell with only markers the reference stays at the last
        pulse (1000) while markers keep the links up. A pulse at 2^31 + 2000
@@ -181,9 +236,12 @@ Bench runs are named by their plusarg and layout runs by their record in
        late.
      - high
      - The reference also moves forward to the earliest head or floor of the
-       ports in the merge.
-     - merge model, ``test=merge`` with markers that step the board time past
-       2^31 (planned)
+       ports in the merge. Already handled by the interface, with no RTL
+       change.
+     - Merge model (stamps cross the wrap, a caught-up port never drops a
+       pulse as late). ``test=merge``, markers that step the board time past
+       2^31 in steps of 2^28, then a pulse 2^31 + 2000 after the last pulse,
+       which is sent. Passes.
    * - R20
      - Port 1 sends a marker at 0, then pulses without a gap. At 2^31 + 100
        its floor 0 compares as later, so port 0 releases its pulse at
@@ -191,16 +249,20 @@ Bench runs are named by their plusarg and layout runs by their record in
        as late.
      - high
      - Every record taken from a queue, pulse or marker, loads the floor.
-     - merge model, ``test=merge`` with a busy port crossing 2^31 after one
-       marker (planned)
+       Already handled by the interface, with no RTL change.
+     - Merge model. ``test=merge``, port 1 sends one marker and then pulses
+       across 2^31, and its pulse at 2^31 + 90 leaves ahead of port 0's at
+       2^31 + 100. Passes.
    * - R21
      - The map sweep after reset overwrote early map writes: a write to word
        1000 consumed at cycle 40 is lost when the sweep reaches word 1000 at
        cycle 1000.
      - medium
      - Configuration records wait at port 0's head until the sweep ends.
-     - ``test=config`` with a write to map word 1023 right after reset
-       (planned)
+       Already handled by the interface, with no RTL change.
+     - ``test=config``, a write that disables pixel 1023 sent during the
+       sweep right after reset, then a pulse on pixel 1023, which is dropped
+       for a disabled pixel. Passes.
    * - R22
      - The smallest ``WINDOW_TIME`` missed crosstalk when another pulse of the
        same board lies between the neighbors: with A, B and C within the
@@ -209,10 +271,15 @@ Bench runs are named by their plusarg and layout runs by their record in
      - medium
      - The bound counts one record between the pair (``CROSSTALK_TIME`` +
        40), and released entries stay in the comparison until their storage
-       is reused. A pair with two or more records between them may still be
-       missed at full rate, as the specification states.
-     - ``test=window`` with one record between the pair, and with two as the
-       stated limit (planned)
+       is reused. At the smallest value a pair with two or more records
+       between them may still be missed at full rate, as the specification
+       states. Already handled by the interface, with no RTL change.
+     - ``test=window`` at ``WINDOW_TIME`` 48, two readout pairs with one
+       record of the same board between them and the older pulse smaller,
+       and a pair with two records between, where only the released entry
+       can veto the newer. With three ports held, released entries that veto
+       the newer pulse, that cannot veto the older, and whose storage is
+       reused. Passes.
    * - R23
      - Output time could go backwards after every link timed out: the valid
        bit cleared, and a returning board's held pulse at 3001 left after
@@ -220,12 +287,22 @@ Bench runs are named by their plusarg and layout runs by their record in
      - high
      - Only ``rst_n`` clears the valid bit. The host resets when the boards
        restart their time, or after the links have been down for 2^31 ticks.
-     - merge model, ``test=link_stop`` with all links timed out and a board
-       returning behind (planned)
+       Already handled by the interface, with no RTL change.
+     - Merge model (output timestamps never decrease, with every port timed
+       out). ``test=merge``, every link times out and one board returns with
+       a pulse older than the reference. ``test=link_stop``, every clock
+       stops and port 3 returns first with a pulse older than the reference.
+       Passes.
    * - R24
      - The port-reset flush count included markers and missed the pulses
        refused while the receive side was barred.
      - medium
      - The flush count takes only pulses and configuration records, both
-       those drained from the queue and those refused.
-     - ``test=port_reset`` with the accounting equations (planned)
+       those drained from the queue and those refused. Already handled by the
+       interface, with no RTL change. A record still arriving when the reset
+       starts is refused rather than drained, which gives the same count.
+     - Merge model (a ledger of every pulse and configuration record,
+       refused during a port reset or flushed), whose planted error that
+       counts markers is found. ``test=port_reset``, backed-up queues and
+       markers mixed into port 2's traffic during its reset, with the equations of
+       the specification, Drop accounting. Passes.
