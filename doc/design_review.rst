@@ -32,21 +32,21 @@ and a row says so where the RTL needed nothing beyond that.
      - fix
      - covered by
    * - R1
-     - The input pad passes a rising edge in 0.13 ns and a falling one in
-       0.68 ns at slow (0.05 and 0.30 ns at fast). One data bit then spreads
-       0.55 ns by itself, and the falling-edge capture flops see their clock
-       0.55 ns late, about 1.1 ns per port against 0.6 ns.
+     - The input pad passes a rising edge in 0.13 ns and a falling one in 0.68
+       ns at slow (0.05 and 0.30 ns at fast). One data bit then spreads 0.55
+       ns by itself, and the falling-edge capture flops see their clock 0.55
+       ns late, about 1.1 ns per port against 0.6 ns.
      - high
-     - An edge-balancing stage after every receive and ``clk_core`` pad,
-       with one switching input per gate so that timing sees one arc, a
-       per-corner spread budget with the assumed board edge rate (0.59 ns at
-       slow, 0.26 ns at fast), and a skew table that counts rising and
-       falling data apart. Each stage also has its own tie cells, because a
-       tie net shared across the chip set the late slew of every stage.
-     - Per-port skew table at slow and fast. Run 002 (first placement) ran
-       it before any clock tree and read 1.17 to 1.34 ns at slow, which is
-       not a reading of the budget. Judged at the clock tree stage and in
-       the first full sign-off run (both planned).
+     - An edge-balancing stage after every receive and ``clk_core`` pad, with
+       one switching input per gate so that timing sees one arc, a per-corner
+       spread budget with the assumed board edge rate (0.59 ns at slow, 0.26
+       ns at fast), and a skew table that counts rising and falling data
+       apart. Each stage also has its own tie cells, because a tie net shared
+       across the chip set the late slew of every stage.
+     - Per-port skew table at slow and fast. Run 002 (first placement) ran it
+       before any clock tree and read 1.17 to 1.34 ns at slow, which is not a
+       reading of the budget. Judged at the clock tree stage and in the first
+       full sign-off run (both planned).
    * - R2
      - Every output drives 10 pF, above ``max_capacitance`` of every output
        pad (2.1 pF for the 16 mA pad at slow, 6.5 pF at fast), so the
@@ -55,44 +55,44 @@ and a row says so where the RTL needed nothing beyond that.
      - Every output uses the 16 mA pad, whose tables reach 15 pF (the 4 mA
        tables stop at exactly 10 pF), and each outside pin is listed under
        ``[[timing.macro_pin]]`` with that reason.
-     - Electrical check of the first full sign-off run (planned). Run 002
-       did not check the outside pins.
+     - Electrical check of the first full sign-off run (planned). Run 002 did
+       not check the outside pins.
    * - R3
      - ``clk_core`` is high for about 5.55 ns inside the chip at slow, and
        ``tx_clk`` rises at the pin on ``clk_core``'s falling edge, so the
        DAQ's hold side shrinks to about 2.7 ns against 3.5 ns.
      - medium
-     - The edge-balancing stage on the ``clk_core`` pad as well, and an
-       output table that reports ``tx_clk``'s high and low times and the
-       DAQ's margin on each side.
-     - Output skew table at slow and fast, at the clock tree stage and in
-       the first full sign-off run (both planned). Run 002 timed the outputs
-       with ideal clocks, where ``tx_clk`` carries none of its own delay, so
-       its -3.75 ns on the DAQ outputs was not judged.
+     - The edge-balancing stage on the ``clk_core`` pad as well, and an output
+       table that reports ``tx_clk``'s high and low times and the DAQ's margin
+       on each side.
+     - Output skew table at slow and fast, at the clock tree stage and in the
+       first full sign-off run (both planned). Run 002 timed the outputs with
+       ideal clocks, where ``tx_clk`` carries none of its own delay, so its
+       -3.75 ns on the DAQ outputs was not judged.
    * - R4
      - A core sized from the depth-16 netlist reaches 53 to 54% once
        ``WINDOW_DEPTH`` moves to 20 or 24.
      - low
      - Set ``WINDOW_DEPTH`` first, synthesize again, then derive the core.
-     - Run 001 (first synthesis) set the depth to 24, and the core was
-       derived from that netlist. Run 002 and the floorplan check in CI give
-       51.97%, within the 52% target.
+     - Run 001 (first synthesis) set the depth to 24, and the core was derived
+       from that netlist. Run 002 and the floorplan check in CI give 51.97%,
+       within the 52% target.
    * - R5
      - At full rate a record that arrives W/4 slots after entry A decides its
        veto of A, or A's number, in the cycle in which A leaves, so A goes out
        unvetoed, or is both sent and counted, or loses its number. It happens
        at every W that is a multiple of 4.
      - medium
-     - A decision aimed at the entry being released is applied to the
-       framer's copy, and the specification states which entries a record is
-       compared with. Beyond the interface, the framer lets a status record
-       take the slot of a release vetoed in its last cycle, so that the link
-       does not go idle for it.
+     - A decision aimed at the entry being released is applied to the framer's
+       copy, and the specification states which entries a record is compared
+       with. Beyond the interface, the framer lets a status record take the
+       slot of a release vetoed in its last cycle, so that the link does not
+       go idle for it.
      - Window model (no error, pairs exactly ``WINDOW_TIME`` / 4 slots apart
-       at ``WINDOW_TIME`` 4 and 8). ``test=window``, a veto and a
-       coincidence number aimed at the entry leaving in the gather cycle, at
-       ``WINDOW_TIME`` 96 with four saturated ports (24 slots) and at 48
-       with three (12 slots). Passes.
+       at ``WINDOW_TIME`` 4 and 8). ``test=window``, a veto and a coincidence
+       number aimed at the entry leaving in the gather cycle, at
+       ``WINDOW_TIME`` 96 with four saturated ports (24 slots) and at 48 with
+       three (12 slots). Passes.
    * - R6
      - A board that restarts behind the others rejoins the merge. Each of its
        heads wins and is dropped as late, and the merge then waits on its
@@ -102,9 +102,9 @@ and a row says so where the RTL needed nothing beyond that.
        while its queue is empty, until it delivers a record at or after the
        reference. Settled in the interface before the RTL.
      - Merge model (a port behind the reference never holds the merge, and
-       liveness). ``test=merge``, port 3 times out and returns behind with
-       old pulses while the other ports run. ``test=link_stop``, port 2
-       returns from a stopped clock with a pulse held from before. Passes.
+       liveness). ``test=merge``, port 3 times out and returns behind with old
+       pulses while the other ports run. ``test=link_stop``, port 2 returns
+       from a stopped clock with a pulse held from before. Passes.
    * - R7
      - Lowering ``WINDOW_TIME`` from 64 to 48 under traffic makes an old and a
        new entry fall due in one slot, so one record is lost uncounted, and
@@ -112,13 +112,13 @@ and a row says so where the RTL needed nothing beyond that.
      - high
      - A new value takes effect only on an empty window, and the merger holds
        records until then. Settled in the interface before the RTL.
-     - Window model (a write waits for an empty window, records leave once
-       and in order). ``test=window``, ``WINDOW_TIME`` lowered from 96 to 48
-       while all four ports are saturated. Passes.
+     - Window model (a write waits for an empty window, records leave once and
+       in order). ``test=window``, ``WINDOW_TIME`` lowered from 96 to 48 while
+       all four ports are saturated. Passes.
    * - R8
-     - With a reference that resets to 0 and boards starting at
-       0x9000_0000, every record compares as late. A returning port's late
-       record can also pull the reference back, so that a later record passes.
+     - With a reference that resets to 0 and boards starting at 0x9000_0000,
+       every record compares as late. A returning port's late record can also
+       pull the reference back, so that a later record passes.
      - high
      - A valid bit cleared by ``rst_n``, a reference that only moves forward,
        and status records flagged as timeless while the bit is clear. Settled
@@ -136,24 +136,22 @@ and a row says so where the RTL needed nothing beyond that.
        flush count, and every counter in the core domain, untouched by port
        resets. Settled in the interface before the RTL.
      - ``test=port_reset``, port 2 reset while the queues are backed up from
-       the map sweep, with a second write during its reset, and port 0 resetting itself while port 3
-       holds the merge, with pulses and a map write behind the write.
-       ``test=resets``, each port reset alone and all four together, each
-       with a record right after. Both check the equations of the
-       specification, Drop accounting. Passes.
+       the map sweep, with a second write during its reset, and port 0
+       resetting itself while port 3 holds the merge, with pulses and a map
+       write behind the write. ``test=resets``, each port reset alone and all
+       four together, each with a record right after. Both check the equations
+       of the specification, Drop accounting. Passes.
    * - R10
      - On an idle link a status record fills every empty slot, so a lone
        record that reaches its head just after one starts waits up to 3
        cycles, and the latency varies from 7 + W to 10 + W.
      - high
-     - Slots start in any cycle, and a status record starts only when no
-       entry falls due within 4 cycles. Settled in the interface before the
-       RTL.
-     - ``test=status_phase``, 24 lone pulses that meet all four phases of
-       the status stream, 815.5 to 824.9 ns from last input beat to first
-       output beat against a 10.5 ns spread limit. The latency probe bench
-       on the same case, 71 core cycles at ``WINDOW_TIME`` 64 against 72.
-       Passes.
+     - Slots start in any cycle, and a status record starts only when no entry
+       falls due within 4 cycles. Settled in the interface before the RTL.
+     - ``test=status_phase``, 24 lone pulses that meet all four phases of the
+       status stream, 815.5 to 824.9 ns from last input beat to first output
+       beat against a 10.5 ns spread limit. The latency probe bench on the
+       same case, 71 core cycles at ``WINDOW_TIME`` 64 against 72. Passes.
    * - R11
      - A register write with data 0x40 beats heads at 0x1234_0000 and is
        dropped as late, and data 0x5000_0000 blocks port 0 until its queue
@@ -162,8 +160,8 @@ and a row says so where the RTL needed nothing beyond that.
      - A configuration record is consumed at port 0's head, outside the
        minimum, the late check and the reference. Settled in the interface
        before the RTL.
-     - ``test=merge``, map writes with data 0x40, 0x5000_0000, 0x9000_0040
-       and 0xC000_0000 and register writes with each top-bit pattern, between
+     - ``test=merge``, map writes with data 0x40, 0x5000_0000, 0x9000_0040 and
+       0xC000_0000 and register writes with each top-bit pattern, between
        pulses of port 0 while every port carries traffic. Passes.
    * - R12
      - The merge loop takes 4 cycles a decision. With markers taking
@@ -171,10 +169,11 @@ and a row says so where the RTL needed nothing beyond that.
        capacity once the boards run 50 ppm fast and the core 50 ppm slow.
      - medium
      - Markers are absorbed into their port's floor at the merger's input
-       registers and take no decision. Settled in the interface before the RTL.
-     - Merge model (liveness). ``test=merge``, one port with markers only
-       and three full ports, the boards 50 ppm fast and the core 50 ppm
-       slow. Passes.
+       registers and take no decision. Settled in the interface before the
+       RTL.
+     - Merge model (liveness). ``test=merge``, one port with markers only and
+       three full ports, the boards 50 ppm fast and the core 50 ppm slow.
+       Passes.
    * - R13
      - Readout neighbors come from one board at least 16 cycles apart, so with
        ``WINDOW_TIME`` at 8 the first leaves before the second is compared.
@@ -183,8 +182,8 @@ and a row says so where the RTL needed nothing beyond that.
        ``CROSSTALK_TIME``, the record time, the crossing jitter and the merge
        wait, and the register refuses a smaller value. Settled in the
        interface before the RTL.
-     - ``test=window`` at ``WINDOW_TIME`` 48, a readout pair at the
-       crosstalk limit and one a tick past it. ``test=config``, values of
+     - ``test=window`` at ``WINDOW_TIME`` 48, a readout pair at the crosstalk
+       limit and one a tick past it. ``test=config``, values of
        ``WINDOW_TIME`` and ``CROSSTALK_TIME`` just outside the bound refused,
        also against a ``WINDOW_TIME`` still waiting for the window. Passes.
    * - R14
@@ -225,8 +224,8 @@ and a row says so where the RTL needed nothing beyond that.
      - The kit has SRAM fast views only at -55 C, while the fast corner is
        ``fast_1p32V_m40C``.
      - low
-     - None is possible in the design. The specification states that the
-       fast corner uses the -55 C view.
+     - None is possible in the design. The specification states that the fast
+       corner uses the -55 C view.
      - Corner listing of the first full sign-off run (planned). The layout
        settings already take the -55 C SRAM views for the fast corner.
    * - R19
@@ -244,9 +243,9 @@ and a row says so where the RTL needed nothing beyond that.
        which is sent. Passes.
    * - R20
      - Port 1 sends a marker at 0, then pulses without a gap. At 2^31 + 100
-       its floor 0 compares as later, so port 0 releases its pulse at
-       2^31 + 100 ahead of port 1's pulse at 2^31 + 90, which is then dropped
-       as late.
+       its floor 0 compares as later, so port 0 releases its pulse at 2^31 +
+       100 ahead of port 1's pulse at 2^31 + 90, which is then dropped as
+       late.
      - high
      - Every record taken from a queue, pulse or marker, loads the floor.
        Already handled by the interface, with no RTL change.
@@ -260,49 +259,47 @@ and a row says so where the RTL needed nothing beyond that.
      - medium
      - Configuration records wait at port 0's head until the sweep ends.
        Already handled by the interface, with no RTL change.
-     - ``test=config``, a write that disables pixel 1023 sent during the
-       sweep right after reset, then a pulse on pixel 1023, which is dropped
-       for a disabled pixel. Passes.
+     - ``test=config``, a write that disables pixel 1023 sent during the sweep
+       right after reset, then a pulse on pixel 1023, which is dropped for a
+       disabled pixel. Passes.
    * - R22
      - The smallest ``WINDOW_TIME`` missed crosstalk when another pulse of the
        same board lies between the neighbors: with A, B and C within the
        crosstalk time, C reaches the window 32 cycles after A, past a bound
        built on one record time.
      - medium
-     - The bound counts one record between the pair (``CROSSTALK_TIME`` +
-       40), and released entries stay in the comparison until their storage
-       is reused. At the smallest value a pair with two or more records
-       between them may still be missed at full rate, as the specification
-       states. Already handled by the interface, with no RTL change.
+     - The bound counts one record between the pair (``CROSSTALK_TIME`` + 40),
+       and released entries stay in the comparison until their storage is
+       reused. At the smallest value a pair with two or more records between
+       them may still be missed at full rate, as the specification states.
+       Already handled by the interface, with no RTL change.
      - ``test=window`` at ``WINDOW_TIME`` 48, two readout pairs with one
-       record of the same board between them and the older pulse smaller,
-       and a pair with two records between, where only the released entry
-       can veto the newer. With three ports held, released entries that veto
-       the newer pulse, that cannot veto the older, and whose storage is
-       reused. Passes.
+       record of the same board between them and the older pulse smaller, and
+       a pair with two records between, where only the released entry can veto
+       the newer. With three ports held, released entries that veto the newer
+       pulse, that cannot veto the older, and whose storage is reused. Passes.
    * - R23
      - Output time could go backwards after every link timed out: the valid
-       bit cleared, and a returning board's held pulse at 3001 left after
-       one at 5000.
+       bit cleared, and a returning board's held pulse at 3001 left after one
+       at 5000.
      - high
      - Only ``rst_n`` clears the valid bit. The host resets when the boards
        restart their time, or after the links have been down for 2^31 ticks.
        Already handled by the interface, with no RTL change.
      - Merge model (output timestamps never decrease, with every port timed
-       out). ``test=merge``, every link times out and one board returns with
-       a pulse older than the reference. ``test=link_stop``, every clock
-       stops and port 3 returns first with a pulse older than the reference.
-       Passes.
+       out). ``test=merge``, every link times out and one board returns with a
+       pulse older than the reference. ``test=link_stop``, every clock stops
+       and port 3 returns first with a pulse older than the reference. Passes.
    * - R24
      - The port-reset flush count included markers and missed the pulses
        refused while the receive side was barred.
      - medium
-     - The flush count takes only pulses and configuration records, both
-       those drained from the queue and those refused. Already handled by the
+     - The flush count takes only pulses and configuration records, both those
+       drained from the queue and those refused. Already handled by the
        interface, with no RTL change. A record still arriving when the reset
        starts is refused rather than drained, which gives the same count.
-     - Merge model (a ledger of every pulse and configuration record,
-       refused during a port reset or flushed), whose planted error that
-       counts markers is found. ``test=port_reset``, backed-up queues and
-       markers mixed into port 2's traffic during its reset, with the equations of
-       the specification, Drop accounting. Passes.
+     - Merge model (a ledger of every pulse and configuration record, refused
+       during a port reset or flushed), whose planted error that counts
+       markers is found. ``test=port_reset``, backed-up queues and markers
+       mixed into port 2's traffic during its reset, with the equations of the
+       specification, Drop accounting. Passes.

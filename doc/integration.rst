@@ -131,13 +131,13 @@ test and can be left open or taken to a test header.
 DAQ link
 --------
 
-Every output is specified into 10 pF, board trace and DAQ input together. ``tx_data`` and ``tx_valid`` change within 1.5 ns of the
-falling edge of ``tx_clk`` at the pins, and the DAQ captures them on the
-rising edge of ``tx_clk``, which leaves it 3.5 ns on each side. These limits
-hold at the chip's pins, so any skew that the board adds between ``tx_clk``
-and the data lines comes out of the DAQ's margin. Run 002 did not judge this
-window, since it had no clock tree (EVB specification, Output timing
-budget).
+Every output is specified into 10 pF, board trace and DAQ input together.
+``tx_data`` and ``tx_valid`` change within 1.5 ns of the falling edge of
+``tx_clk`` at the pins, and the DAQ captures them on the rising edge of
+``tx_clk``, which leaves it 3.5 ns on each side. These limits hold at the
+chip's pins, so any skew that the board adds between ``tx_clk`` and the data
+lines comes out of the DAQ's margin. Run 002 did not judge this window, since
+it had no clock tree (EVB specification, Output timing budget).
 
 The latency from the queue head to the first output beat is fixed at 7 +
 ``WINDOW_TIME`` core cycles, so the DAQ can align records at a fixed offset.

@@ -188,12 +188,12 @@ evb_config
 
 ``evb_config`` takes a configuration record from the merger, checks the
 address and the value range given in the EVB interface, Registers, and either
-writes or refuses it and counts it. Range checks use the last value written
-to each register, including a ``WINDOW_TIME`` that is still waiting for the
+writes or refuses it and counts it. Range checks use the last value written to
+each register, including a ``WINDOW_TIME`` that is still waiting for the
 window to empty. A map write goes to ``evb_map`` in the cycle in which the
-merger consumes the record. That is always a cycle without a release, so a
-map write never meets a lookup. ``PORT_RESET`` bits start one port reset each and clear
-themselves.
+merger consumes the record. That is always a cycle without a release, so a map
+write never meets a lookup. ``PORT_RESET`` bits start one port reset each and
+clear themselves.
 
 evb_map
 ~~~~~~~
@@ -223,13 +223,13 @@ framer needs no back-pressure.
 evb_framer and evb_status
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The framer copies a released entry into its send register and sends it as
-four 16-bit beats through the output register. When no entry falls due
-within the next 4 cycles it sends a status record instead, cycling through
-the 40 status words of the EVB interface, Status records. A veto that reaches
-the framer's copy in the release cycle cancels the load, and a status record
-takes that slot, so the link does not go idle for it. ``evb_status`` holds the counters, the sticky
-flags and the status pins.
+The framer copies a released entry into its send register and sends it as four
+16-bit beats through the output register. When no entry falls due within the
+next 4 cycles it sends a status record instead, cycling through the 40 status
+words of the EVB interface, Status records. A veto that reaches the framer's
+copy in the release cycle cancels the load, and a status record takes that
+slot, so the link does not go idle for it. ``evb_status`` holds the counters,
+the sticky flags and the status pins.
 
 evb_clocks
 ~~~~~~~~~~
@@ -683,7 +683,7 @@ the floor, the reference and the other ports alone. The sequence is:
 
 1. The core side leaves the merge (``stat_link[N]`` low), starts to drain
    the queue and sends a request across to the receive side. A pop in the
-   cycle of the write still goes to the merger.
+   cycle in which the reset starts still goes to the merger.
 2. From the cycle in which the receive side sees the request it writes
    nothing. Every record completed from then on is refused, including one
    that was being received when the request arrived, and each refused pulse
@@ -795,10 +795,11 @@ Clocks and modes
 
 The receive clocks are asynchronous to ``clk_core`` and to each other. Every
 path between them passes through an ``evb_sync`` (Gray pointers, handshakes
-and error events all cross this way) and is constrained as asynchronous with
-a maximum delay of 10 ns, one core period. A Gray pointer can change once a
-core cycle while a queue is flushed, so that bound keeps its bits from
-arriving out of order at the far end. Setup uncertainty is 0.3 ns and hold uncertainty 50 ps.
+and error events all cross this way) and is constrained as asynchronous with a
+maximum delay of 10 ns, one core period. A Gray pointer can change once a core
+cycle while a queue is flushed, so that bound keeps its bits from arriving out
+of order at the far end. Setup uncertainty is 0.3 ns and hold uncertainty 50
+ps.
 
 There are two modes. Mode ``func`` has ``test_mode`` and ``scan_en`` low.
 Mode ``shift`` has ``test_mode`` high, every receive clock mux selecting
@@ -1001,15 +1002,15 @@ Vss pads. The east side needs its two pad-ring supply pairs because its 18
 outputs switch 16 mA each into 10 pF. I/O fillers close every gap, so the
 ring's rails run unbroken.
 
-On the west side each port's six pads form one group centered on the
-channel of its band, from north to south ``rx_dataN[3]``, ``rx_dataN[2]``,
+On the west side each port's six pads form one group centered on the channel
+of its band, from north to south ``rx_dataN[3]``, ``rx_dataN[2]``,
 ``rx_clkN``, ``rx_dataN[1]``, ``rx_dataN[0]``, ``rx_frameN``, so no data pad
-is more than 240 um from its clock pad. The supply pads take the gaps
-between and beside the groups, one a gap, and the gap between ports 1 and 2
-stays empty. The east side carries, from south to north, ``tx_data[15]`` to
-``tx_data[0]`` and ``tx_valid`` with ``tx_clk`` in the middle. The north side carries ``rst_n``, ``clk_core``,
-``test_mode`` and ``scan_en`` from west to east, and the south side the scan
-and status pins.
+is more than 240 um from its clock pad. The supply pads take the gaps between
+and beside the groups, one a gap, and the gap between ports 1 and 2 stays
+empty. The east side carries, from south to north, ``tx_data[15]`` to
+``tx_data[0]`` and ``tx_valid`` with ``tx_clk`` in the middle. The north side
+carries ``rst_n``, ``clk_core``, ``test_mode`` and ``scan_en`` from west to
+east, and the south side the scan and status pins.
 
 Power grid and IR drop
 ----------------------
@@ -1024,12 +1025,12 @@ to this level, and no share is kept for a parent. By the same token, the
 check of flat timing across a hierarchy does not apply. At the slow corner 3%
 is 32 mV on VDD and 32 mV on VSS.
 
-We plan the grid for 40 mA, about twice a rough estimate from the planned
-flop count and the SRAM accesses at full rate (a derived figure, not a measurement). Six
-Vdd and six Vss pads share it. Spread evenly over the core, it drops about
-2.4 mV along the TopMetal1 straps to the core center (0.021 ohm/sq, 6 um
-wide, 100 um pitch), well inside the limit. The sign-off IR check, run with
-the activity of the sustained workload, gives the real figure.
+We plan the grid for 40 mA, about twice a rough estimate from the planned flop
+count and the SRAM accesses at full rate (a derived figure, not a
+measurement). Six Vdd and six Vss pads share it. Spread evenly over the core,
+it drops about 2.4 mV along the TopMetal1 straps to the core center (0.021
+ohm/sq, 6 um wide, 100 um pitch), well inside the limit. The sign-off IR
+check, run with the activity of the sustained workload, gives the real figure.
 
 Input timing budget
 -------------------
