@@ -19,15 +19,16 @@ def drop_line(text, line):
     return re.sub(pattern, "", text, flags=re.M)
 
 
-def tie_reset_high(text, instance):
-    """The netlist with the reset pin of one flop tied inactive."""
-    start = text.find(f"{instance} (")
-    end = text.find(");", start)
-    if start < 0 or end < 0:
-        sys.exit(f"bad_reset: no flop {instance} in the netlist")
+def tie_reset_high(text, register):
+    """The netlist with the reset pin of the register's flop tied inactive."""
+    match = re.search(rf"^\s*\w+\s+\\{re.escape(register)}\$\S*\s+\(", text, re.M)
+    if not match:
+        sys.exit(f"bad_reset: no flop of {register} in the netlist")
+    start = match.start()
+    end = text.index(");", start)
     cell, count = re.subn(r"\.RESET_B\([^()]*\)", ".RESET_B(1'b1)", text[start:end])
     if count != 1:
-        sys.exit(f"bad_reset: {instance} has no single RESET_B pin")
+        sys.exit(f"bad_reset: the flop of {register} has no single RESET_B pin")
     return text[:start] + cell + text[end:]
 
 
@@ -35,8 +36,7 @@ def tie_reset_high(text, instance):
 CASES = {
     "framer_sending": ("rtl/evb_framer.sv", lambda text: drop_line(text, "sending <= 1'b0;"), "tx_valid"),
     "status_stat_error": ("rtl/evb_status.sv", lambda text: drop_line(text, "stat_error <= 1'b0;"), "stat_error"),
-    "netlist_stat_error": (None, lambda text: tie_reset_high(text, r"\u_core.u_status.stat_error$_DFF_PP0_ "),
-                           "stat_error"),
+    "netlist_stat_error": (None, lambda text: tie_reset_high(text, "u_core.u_status.stat_error"), "stat_error"),
 }
 
 
