@@ -194,8 +194,10 @@ and a row says so where the RTL needed nothing beyond that.
        first lookup. Settled in the interface before the RTL.
      - ``test=config``, pulses on pixels 100 and 101 before their map words
        are written, numbered as physical neighbors by the default word.
-       Passes. The four-state simulation after reset is planned with the
-       sign-off scripts.
+       Passes. The four-state reset check (``scripts/reset_x.py``) passes on
+       the RTL, with no control output unknown after reset and every map word
+       defined after the sweep. Its runs on the netlists are not recorded
+       here.
    * - R15
      - In test mode only the synchronizers were bypassed, so port-reset and
        handshake flops could reset logic during shift.
@@ -203,9 +205,12 @@ and a row says so where the RTL needed nothing beyond that.
      - In test mode every asynchronous reset comes from ``rst_n``. Beyond the
        interface, the bypass is a kept mux cell, because synthesis had folded
        it so that the raw ``rst_n`` reached 6,484 reset pins in normal mode.
-     - Scan shift simulation through every chain, planned with the sign-off
-       scripts once scan is stitched. The bench does not see this path: a
-       mutant that inverts ``test_mode`` at a receive reset bypass survives.
+     - Scan shift check (``scripts/scan_shift.py``), which shifts every chain
+       and traces every asynchronous set and reset pin back to ``rst_n``. It
+       needs the stitched netlist, which the committed flow does not build
+       yet, so its run is planned with the scan stitching stage. The bench
+       does not see this path: a mutant that inverts ``test_mode`` at a
+       receive reset bypass survives.
    * - R16
      - A record whose last beat arrives less than three edges before the board
        stops its clock is neither written nor counted.
