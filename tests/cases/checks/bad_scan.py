@@ -77,6 +77,17 @@ def reset_from_flop(text, chains):
     return set_pin(text, chains[1][1200], "RESET_B", pin_net(text, chains[1][100], "Q"))
 
 
+def bypass_inverted(text, chains):
+    # The receive reset bypass of port 0 with its select inverted, so that the
+    # synchronizer's own flop drives the port's resets in test mode
+    bypass = "u_core.u_clocks.u_rx_reset0.u_bypass"
+    select = pin_net(text, bypass, "S")
+    text = set_pin(text, bypass, "S", "bad_scan_select")
+    cell = f" sg13g2_inv_1 bad_scan_select_inverter (.A({select}), .Y(bad_scan_select));\n"
+    end = text.rindex("endmodule")
+    return text[:end] + " wire bad_scan_select;\n" + cell + text[end:]
+
+
 # Each bad copy must fail the check on the fault that it holds
 CASES = {
     "swapped_across": (swapped_across, r"^scan_shift: chain 1, .*: (pattern not found|pattern back after)"),
@@ -84,6 +95,7 @@ CASES = {
     "cut": (cut, r"^scan_shift: chain 3, .*: scan_out stays at 0"),
     "inverted": (inverted, r"^scan_shift: chain 2, .*: pattern back inverted after"),
     "reset_from_flop": (reset_from_flop, r"^scan_shift: reset fault: .*/RESET_B comes from"),
+    "bypass_inverted": (bypass_inverted, r"^scan_shift: reset fault: .*/RESET_B comes from u_core\.u_clocks\.u_rx_reset0\."),
 }
 
 
