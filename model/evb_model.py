@@ -397,11 +397,9 @@ class Evb:
         state.reset_end = cycle + self.timing.reset_cycles
         state.refuse_from_ns = self.time_of(cycle) + self.timing.reset_refuse_ns
 
-    def flush_record(self, port, record, taken=True):
+    def flush_record(self, port, record):
         _, word, send = record
         kind = (word >> 4) & 3
-        if taken and kind in (PULSE, MARKER):
-            self.ports[port].floor = (word >> 32) & MASK32
         if kind != MARKER:
             self.count[port_word(port, ST_FLUSH)] += 1
             self.flags["drop"] = True
@@ -424,7 +422,7 @@ class Evb:
             return
         kind = (arrival.word >> 4) & 3
         if state.in_reset and arrival.time_ns >= state.refuse_from_ns:
-            self.flush_record(port, (0, arrival.word, arrival.send), taken=False)
+            self.flush_record(port, (0, arrival.word, arrival.send))
             return
         if len(state.queue) >= self.timing.queue_records:
             if kind != MARKER:
