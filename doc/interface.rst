@@ -294,9 +294,10 @@ records, cycling through the status words in index order. A status record
 starts only when no window entry falls due within the next 4 core cycles, so
 it never delays an event record.
 
-The time of a status record is the timestamp of the oldest entry still in the
-window, or the time reference when the window is empty, so the output
-timestamps never decrease. While the reference is not valid the time is zero
+The time of a status record is the timestamp of the oldest pulse that the
+merger has released and the framer has not yet sent (in the window or in the
+pipeline ahead of it), or the time reference when there is none, so the
+output timestamps never decrease. While the reference is not valid the time is zero
 and bit 2 is set.
 
 .. list-table:: Status words (16 bits, counters wrap at 2^16)
@@ -440,8 +441,8 @@ counter, queue and the time reference, and starts the map sweep. A receive
 clock that is stopped while ``rst_n`` is released leaves its port empty until
 the clock runs.
 
-A port reset, started by a ``PORT_RESET`` bit, resets one port alone. The
-receive side refuses records from the next record boundary on. The core side
+A port reset, started by a ``PORT_RESET`` bit, resets one port alone. The receive side refuses every record not yet written when the reset starts,
+including one still arriving. The core side
 takes every record still in the queue, its head and prefetch registers, and
 adds each pulse and configuration record among them to the port's flush
 count. Both sides then clear their pointers through a request and
