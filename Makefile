@@ -24,7 +24,7 @@ FLOW_SDC ?= $(or $(wildcard constraints/func.sdc),$(FLOW_DIR)/func.sdc)
 export FLOW_SDC
 SDC_HELPER_DIR = /opt/signoff
 
-.PHONY: all synth floorplan scan pdn place picture ci-flow eqcheck model ci clean-flow FORCE
+.PHONY: all synth floorplan scan pdn place picture ci-flow stitch eqcheck model ci clean-flow FORCE
 all: place
 
 synth: $(FLOW_DIR)/1_synth.v
@@ -34,6 +34,7 @@ pdn: $(FLOW_DIR)/4_pdn.odb
 place: $(FLOW_DIR)/6_dplace.odb
 picture: $(FLOW_DIR)/6_dplace.png
 ci-flow: $(FLOW_DIR)/reports/checks.txt
+stitch: $(FLOW_DIR)/7_stitch.odb
 
 # A stage is redone when the content of its inputs or the value of its
 # settings changes, not their dates. Each stamp holds a hash of both and is
@@ -85,6 +86,12 @@ $(STAMPS)/dplace: $(FLOW_DIR)/5_gplace.odb FORCE
 	$(call stamp,$(FLOW_DIR)/5_gplace.odb flow/detail.tcl $(LAYOUT_COMMON),$(PLACE_VARS))
 $(FLOW_DIR)/6_dplace.odb: $(STAMPS)/dplace
 	$(call layout,flow/detail.tcl,$(LOGS)/6_dplace.log)
+
+# Scan chains
+$(STAMPS)/stitch: $(FLOW_DIR)/6_dplace.odb FORCE
+	$(call stamp,$(FLOW_DIR)/6_dplace.odb flow/stitch.tcl $(LAYOUT_COMMON),$(STITCH_VARS))
+$(FLOW_DIR)/7_stitch.odb: $(STAMPS)/stitch
+	$(call layout,flow/stitch.tcl,$(LOGS)/7_stitch.log)
 
 $(FLOW_DIR)/%.png: $(FLOW_DIR)/%.odb flow/picture.tcl
 	$(call picture,$(FLOW_DIR)/$*.def,$@,$(LOGS)/$*.picture.log)

@@ -22,6 +22,16 @@ proc load_stage {name} {
     read_db $::flow_dir/$name.odb
 }
 
+# The output pin on a net, or "" where it has none
+proc driver_of {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return ""
+}
+
 proc save_stage {name} {
     write_db $::flow_dir/$name.odb
     write_def $::flow_dir/$name.def
