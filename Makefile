@@ -22,9 +22,11 @@ EQUIV_CLOCKS ?= $(call design,c["port"] for c in d["clocks"])
 # stands in for them.
 FLOW_SDC ?= $(or $(wildcard constraints/func.sdc),$(FLOW_DIR)/func.sdc)
 export FLOW_SDC
+SHIFT_SDC ?= constraints/shift.sdc
+export SHIFT_SDC
 SDC_HELPER_DIR = /opt/signoff
 
-.PHONY: all synth floorplan scan pdn place picture ci-flow stitch eqcheck model ci clean-flow FORCE
+.PHONY: all synth floorplan scan pdn place picture ci-flow stitch cts eqcheck model ci clean-flow FORCE
 all: place
 
 synth: $(FLOW_DIR)/1_synth.v
@@ -35,6 +37,7 @@ place: $(FLOW_DIR)/6_dplace.odb
 picture: $(FLOW_DIR)/6_dplace.png
 ci-flow: $(FLOW_DIR)/reports/checks.txt
 stitch: $(FLOW_DIR)/7_stitch.odb
+cts: $(FLOW_DIR)/8_cts.odb
 
 # A stage is redone when the content of its inputs or the value of its
 # settings changes, not their dates. Each stamp holds a hash of both and is
@@ -87,11 +90,18 @@ $(STAMPS)/dplace: $(FLOW_DIR)/5_gplace.odb FORCE
 $(FLOW_DIR)/6_dplace.odb: $(STAMPS)/dplace
 	$(call layout,flow/detail.tcl,$(LOGS)/6_dplace.log)
 
-# Scan chains
+# Scan chains, clock trees, routing and the last repairs
+ROUTE_COMMON = $(LAYOUT_COMMON) $(SHIFT_SDC)
+
 $(STAMPS)/stitch: $(FLOW_DIR)/6_dplace.odb FORCE
 	$(call stamp,$(FLOW_DIR)/6_dplace.odb flow/stitch.tcl $(LAYOUT_COMMON),$(STITCH_VARS))
 $(FLOW_DIR)/7_stitch.odb: $(STAMPS)/stitch
 	$(call layout,flow/stitch.tcl,$(LOGS)/7_stitch.log)
+
+$(STAMPS)/cts: $(FLOW_DIR)/7_stitch.odb FORCE
+	$(call stamp,$(FLOW_DIR)/7_stitch.odb flow/cts.tcl $(ROUTE_COMMON),$(CTS_VARS))
+$(FLOW_DIR)/8_cts.odb: $(STAMPS)/cts
+	$(call layout,flow/cts.tcl,$(LOGS)/8_cts.log)
 
 $(FLOW_DIR)/%.png: $(FLOW_DIR)/%.odb flow/picture.tcl
 	$(call picture,$(FLOW_DIR)/$*.def,$@,$(LOGS)/$*.picture.log)

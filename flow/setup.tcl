@@ -9,8 +9,19 @@ set_thread_count $::env(FLOW_THREADS)
 foreach lef [concat $::env(TECH_LEF) $::env(CELL_LEF) $::env(PAD_LEF) $::env(MACRO_LEF)] {
     read_lef $lef
 }
-foreach lib $::env(SLOW_LIB) {
-    read_liberty $lib
+# Stages from the clock tree on time both corners. The kit has the SRAMs'
+# fast view only at -55 C, and that view serves the fast corner.
+if {[info exists ::timing_corners]} {
+    define_corners {*}$::timing_corners
+    foreach corner $::timing_corners {
+        foreach lib $::env([string toupper $corner]_LIB) {
+            read_liberty -corner $corner $lib
+        }
+    }
+} else {
+    foreach lib $::env(SLOW_LIB) {
+        read_liberty $lib
+    }
 }
 
 proc load_netlist {netlist} {
@@ -40,9 +51,12 @@ proc save_stage {name} {
 # Constraints. A warning while they are read (a name that matches nothing,
 # an unknown option) fails the stage, but for the codes that the settings
 # allow, as does any gap that check_setup finds.
-proc read_constraints {} {
+proc read_constraints {{files ""}} {
+    if {$files eq ""} {
+        set files $::env(FLOW_SDC)
+    }
     utl::teeStringBegin
-    foreach sdc $::env(FLOW_SDC) {
+    foreach sdc $files {
         read_sdc $sdc
     }
     set text [utl::teeStringEnd]
@@ -56,6 +70,68 @@ proc read_constraints {} {
         utl::error FLW 1 "constraints read with [llength $warnings] warnings"
     }
     source $::env(WIRE_RC)
+}
+
+# Both modes, each at every corner: func keeps the corners' own scenes, and
+# shift gets one scene a corner
+proc read_modes {} {
+    set_mode func
+    read_constraints
+    set_mode shift
+    read_constraints $::env(SHIFT_SDC)
+    set scenes [lmap scene [get_scenes] { get_name $scene }]
+    foreach corner $::timing_corners {
+        if {"shift_$corner" ni $scenes} {
+            define_scene shift_$corner -mode shift -liberty $::env([string toupper $corner]_LIB)
+        }
+    }
+    set_mode func
+}
+
+# Setup and hold of every scene, one line each: the worst slack and the sum
+# over the failing endpoints
+proc timing_summary {file} {
+    set handle [open $file w]
+    puts $handle [format "%-12s %10s %10s %10s %10s %8s %8s" scene setup_wns setup_tns hold_wns hold_tns setup_n hold_n]
+    foreach scene [lmap scene [get_scenes] { get_name $scene }] {
+        set figures {}
+        set counts {}
+        foreach side {max min} {
+            set worst [find_timing_paths -path_delay $side -scenes $scene -sort_by_slack -group_path_count 1]
+            if {[llength $worst] == 0} {
+                utl::error FLW 3 "no $side path at $scene"
+            }
+            set worst_slack [tcl::mathfunc::min {*}[lmap path $worst { get_property $path slack }]]
+            set failing [find_timing_paths -path_delay $side -scenes $scene -slack_max 0 \
+                -group_path_count 100000 -endpoint_path_count 1]
+            set total 0.0
+            foreach path $failing {
+                set total [expr {$total + [get_property $path slack]}]
+            }
+            lappend figures [format %.3f $worst_slack] [format %.3f $total]
+            lappend counts [llength $failing]
+        }
+        puts $handle [format "%-12s %10s %10s %10s %10s %8s %8s" $scene {*}$figures {*}$counts]
+    }
+    close $handle
+}
+
+# Reports of a stage from the clock tree on
+proc stage_reports {stage} {
+    set dir $::report_dir
+    timing_summary $dir/${stage}_timing.txt
+    foreach scene [lmap scene [get_scenes] { get_name $scene }] {
+        report_checks -path_delay max -scenes $scene -group_path_count 5 -format end > $dir/${stage}_${scene}_groups.txt
+        report_checks -path_delay max -scenes $scene -group_path_count 10 -sort_by_slack \
+            -fields {slew capacitance fanout} -digits 3 > $dir/${stage}_${scene}_setup.txt
+        report_checks -path_delay min -scenes $scene -group_path_count 10 -sort_by_slack \
+            -fields {slew capacitance fanout} -digits 3 > $dir/${stage}_${scene}_hold.txt
+    }
+    foreach scene [lmap scene [get_scenes] { get_name $scene }] {
+        report_clock_latency -scenes $scene -digits 3 > $dir/${stage}_${scene}_clock_latency.txt
+    }
+    report_check_types -max_slew -max_capacitance -max_fanout -violators > $dir/${stage}_electrical.txt
+    report_design_area > $dir/${stage}_area.txt
 }
 
 proc quiet_text {script} {
@@ -135,6 +211,8 @@ proc check_constraints {report} {
 # The nets between ports and pads carry the board's load, which no buffer in
 # the core can drive, and the balancing stages have matched delays, so repair
 # and the tree builder leave both as they are, wires inside the stages too.
+# The output of a stage that roots a clock tree (TREE_ROOT_STAGES) stays
+# free, since the tree's first buffer goes there.
 proc protect_pad_paths {} {
     foreach term [[ord::get_db_block] getBTerms] {
         if {[$term getSigType] eq "SIGNAL"} {
@@ -144,11 +222,26 @@ proc protect_pad_paths {} {
     set stages [get_cells $::env(KEEP_INSTANCES)]
     set_dont_touch $stages
     foreach inst $stages {
-        foreach iterm [[sta::sta_to_db_inst $inst] getITerms] {
+        set db_inst [sta::sta_to_db_inst $inst]
+        set stage [lindex [split [$db_inst getName] .] 0]
+        foreach iterm [$db_inst getITerms] {
             set net [$iterm getNet]
-            if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
-                $net setDoNotTouch 1
+            if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+                continue
             }
+            if {[$iterm isOutputSignal] && $stage in $::env(TREE_ROOT_STAGES)} {
+                set outside 0
+                foreach load [$net getITerms] {
+                    if {![string match $stage.* [[$load getInst] getName]]} {
+                        set outside 1
+                    }
+                }
+                if {$outside} {
+                    $net setDoNotTouch 0
+                    continue
+                }
+            }
+            $net setDoNotTouch 1
         }
     }
 }
