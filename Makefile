@@ -26,7 +26,7 @@ SHIFT_SDC ?= constraints/shift.sdc
 export SHIFT_SDC
 SDC_HELPER_DIR = /opt/signoff
 
-.PHONY: all synth floorplan scan pdn place picture ci-flow stitch cts eqcheck model ci clean-flow FORCE
+.PHONY: all synth floorplan scan pdn place picture ci-flow stitch cts groute route eqcheck model ci clean-flow FORCE
 all: place
 
 synth: $(FLOW_DIR)/1_synth.v
@@ -38,6 +38,8 @@ picture: $(FLOW_DIR)/6_dplace.png
 ci-flow: $(FLOW_DIR)/reports/checks.txt
 stitch: $(FLOW_DIR)/7_stitch.odb
 cts: $(FLOW_DIR)/8_cts.odb
+groute: $(FLOW_DIR)/9_groute.odb
+route: $(FLOW_DIR)/10_route.odb
 
 # A stage is redone when the content of its inputs or the value of its
 # settings changes, not their dates. Each stamp holds a hash of both and is
@@ -102,6 +104,16 @@ $(STAMPS)/cts: $(FLOW_DIR)/7_stitch.odb FORCE
 	$(call stamp,$(FLOW_DIR)/7_stitch.odb flow/cts.tcl $(ROUTE_COMMON),$(CTS_VARS))
 $(FLOW_DIR)/8_cts.odb: $(STAMPS)/cts
 	$(call layout,flow/cts.tcl,$(LOGS)/8_cts.log)
+
+$(STAMPS)/groute: $(FLOW_DIR)/8_cts.odb FORCE
+	$(call stamp,$(FLOW_DIR)/8_cts.odb flow/groute.tcl $(ROUTE_COMMON),$(GROUTE_VARS))
+$(FLOW_DIR)/9_groute.odb: $(STAMPS)/groute
+	$(call layout,flow/groute.tcl,$(LOGS)/9_groute.log)
+
+$(STAMPS)/route: $(FLOW_DIR)/9_groute.odb FORCE
+	$(call stamp,$(FLOW_DIR)/9_groute.odb flow/route.tcl $(ROUTE_COMMON),$(ROUTE_VARS))
+$(FLOW_DIR)/10_route.odb: $(STAMPS)/route
+	$(call layout,flow/route.tcl,$(LOGS)/10_route.log)
 
 $(FLOW_DIR)/%.png: $(FLOW_DIR)/%.odb flow/picture.tcl
 	$(call picture,$(FLOW_DIR)/$*.def,$@,$(LOGS)/$*.picture.log)
