@@ -105,6 +105,38 @@ foreach inst [$block getInsts] {
 
 # Keep-outs: rows are cut around each SRAM, and slivers between bands go
 cut_rows -halo_width_x $::env(MACRO_HALO) -halo_width_y $::env(MACRO_HALO) -row_min_height 20
+
+# Every pin of the map SRAM lies on its south edge, and global routing found
+# the tracks along that edge over-full with the cells packed up to the
+# normal halo. Rows within MAP_HALO of the map are cut as well.
+set map_box [[$block findInst [get_full_name $map_inst]] getBBox]
+set halo [expr {round($::env(MAP_HALO) * $dbu)}]
+set keep_x0 [expr {[$map_box xMin] - $halo}]
+set keep_x1 [expr {[$map_box xMax] + $halo}]
+set keep_y0 [expr {[$map_box yMin] - $halo}]
+set keep_y1 [expr {[$map_box yMax] + $halo}]
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMax] <= $keep_y0 || [$box yMin] >= $keep_y1 || [$box xMax] <= $keep_x0 || [$box xMin] >= $keep_x1} {
+        continue
+    }
+    set site [$row getSite]
+    set step [$row getSpacing]
+    lassign [$row getOrigin] x y
+    set name [$row getName]
+    set orient [$row getOrient]
+    set count [$row getSiteCount]
+    odb::dbRow_destroy $row
+    set left [expr {($keep_x0 - $x) / $step}]
+    if {$left > 0} {
+        odb::dbRow_create $block ${name}_west $site $x $y $orient HORIZONTAL $left $step
+    }
+    set start [expr {$x + int(ceil(($keep_x1 - $x) / double($step))) * $step}]
+    set right [expr {$count - ($start - $x) / $step}]
+    if {$right > 0} {
+        odb::dbRow_create $block ${name}_east $site $start $y $orient HORIZONTAL $right $step
+    }
+}
 global_connect
 
 # Utilization as the floorplan rule counts it
