@@ -26,7 +26,7 @@ SHIFT_SDC ?= constraints/shift.sdc
 export SHIFT_SDC
 SDC_HELPER_DIR = /opt/signoff
 
-.PHONY: all synth floorplan scan pdn place picture ci-flow stitch cts groute route eqcheck model ci clean-flow FORCE
+.PHONY: all synth floorplan scan pdn place picture ci-flow stitch cts groute route final eqcheck model ci clean-flow FORCE
 all: place
 
 synth: $(FLOW_DIR)/1_synth.v
@@ -40,6 +40,7 @@ stitch: $(FLOW_DIR)/7_stitch.odb
 cts: $(FLOW_DIR)/8_cts.odb
 groute: $(FLOW_DIR)/9_groute.odb
 route: $(FLOW_DIR)/10_route.odb
+final: $(FLOW_DIR)/final.odb
 
 # A stage is redone when the content of its inputs or the value of its
 # settings changes, not their dates. Each stamp holds a hash of both and is
@@ -114,6 +115,15 @@ $(STAMPS)/route: $(FLOW_DIR)/9_groute.odb FORCE
 	$(call stamp,$(FLOW_DIR)/9_groute.odb flow/route.tcl $(ROUTE_COMMON),$(ROUTE_VARS))
 $(FLOW_DIR)/10_route.odb: $(STAMPS)/route
 	$(call layout,flow/route.tcl,$(LOGS)/10_route.log)
+
+# The final files come from the ECO stage, which reads sign-off's
+# parasitics where a run has left them (ECO_SPEF_DIR)
+ECO_SPEF_DIR ?=
+export ECO_SPEF_DIR
+$(STAMPS)/final: $(FLOW_DIR)/10_route.odb FORCE
+	$(call stamp,$(FLOW_DIR)/10_route.odb flow/eco.tcl $(ROUTE_COMMON) $(wildcard $(ECO_SPEF_DIR)/*.spef),$(ECO_VARS))
+$(FLOW_DIR)/final.odb: $(STAMPS)/final
+	$(call layout,flow/eco.tcl,$(LOGS)/final.log)
 
 $(FLOW_DIR)/%.png: $(FLOW_DIR)/%.odb flow/picture.tcl
 	$(call picture,$(FLOW_DIR)/$*.def,$@,$(LOGS)/$*.picture.log)

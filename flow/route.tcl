@@ -32,6 +32,5 @@ close $file
 # The database and DEF are written ahead of extraction, which drops the
 # router's patches.
 save_stage 10_route
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $flow_dir/10_route.spef
+extract_wires $flow_dir/10_route.spef
 stage_reports 10_route

@@ -33,6 +33,14 @@ proc load_stage {name} {
     read_db $::flow_dir/$name.odb
 }
 
+# Routed wires, extracted with the kit's rules and handed to the timer
+# through a SPEF file, for every corner alike
+proc extract_wires {spef} {
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
+    write_spef $spef
+    read_spef $spef
+}
+
 # The output pin on a net, or "" where it has none
 proc driver_of {net} {
     foreach iterm [$net getITerms] {
