@@ -35,8 +35,13 @@ proc read_parasitics {} {
         extract_wires $::flow_dir/11_eco.spef
         return "extracted with $::env(RCX_RULES)"
     }
+    set scenes [lmap scene [get_scenes] { get_name $scene }]
     dict for {corner file} $files {
-        read_spef -corner $corner $file
+        foreach scene $scenes {
+            if {$scene eq $corner || [string match *_$corner $scene]} {
+                read_spef -corner $scene $file
+            }
+        }
     }
     return "read from $::env(ECO_SPEF_DIR)"
 }
