@@ -20,6 +20,10 @@ export FAST_LIB = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
                   $(PLATFORM_DIR)/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib \
                   $(SRAM_DIR)/lib/$(QUEUE_RAM)_fast_1p32V_m55C.lib \
                   $(SRAM_DIR)/lib/$(MAP_RAM)_fast_1p32V_m55C.lib
+export TYP_LIB = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+                 $(PLATFORM_DIR)/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib \
+                 $(SRAM_DIR)/lib/$(QUEUE_RAM)_typ_1p20V_25C.lib \
+                 $(SRAM_DIR)/lib/$(MAP_RAM)_typ_1p20V_25C.lib
 export WIRE_RC = $(PLATFORM_DIR)/setRC.tcl
 
 # Constraints
@@ -114,6 +118,15 @@ export RCX_RULES = $(PLATFORM_DIR)/rcx_patterns.rules
 export ECO_HOLD_MARGIN = 0.05
 export ECO_ANTENNA_ROUNDS = 3
 export SIGNOFF_CORNERS = slow slow_1p08V_125C fast fast_1p32V_m40C
+
+# Hand-off views, the first corner also writing the LEF and the SDC
+export VIEW_CORNERS = slow typ fast
+
+# GDS
+export CELL_GDS = $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds
+export PAD_GDS = $(PLATFORM_DIR)/gds/sg13g2_io.gds $(PLATFORM_DIR)/gds/bondpad_70x70.gds
+export MACRO_GDS = $(SRAM_DIR)/gds/$(QUEUE_RAM).gds $(SRAM_DIR)/gds/$(MAP_RAM).gds
+export GDS_LAYER_MAP = $(PLATFORM_DIR)/sg13g2.map
 
 # Settings that each stage hashes
 SYNTH_VARS = DESIGN_TOP SLOW_LIB TECH_LEF CELL_LEF SYNTH_DONT_USE SYNTH_KEEP_MASTERS KEEP_INSTANCES
