@@ -1,0 +1,71 @@
+#!/usr/bin/env bash
+# The project's own checks beside sign-off, on the final layout. Every check
+# runs; the last line counts them.
+set -u
+cd "$(dirname "$0")/.."
+
+flow=${FLOW_DIR:-build/flow}
+report=${SIGNOFF_OUT:-build/signoff/evb}
+out=build/checks/signoff
+mkdir -p "$out"
+passed=0
+failed=0
+failures=()
+
+step() {
+    local name=$1
+    shift
+    local log=$out/$name.log
+    echo "== $name: $*"
+    if "$@" > "$log" 2>&1; then
+        passed=$((passed + 1))
+        echo "   pass"
+    else
+        failed=$((failed + 1))
+        failures+=("$name")
+        echo "   FAIL, last lines of $log:"
+        tail -n 15 "$log" | sed 's/^/   | /'
+    fi
+}
+
+# timing tables on the final layout with sign-off's parasitics
+tables() {
+    local script=$1 corner=$2 spef=$3
+    EVB_LAYOUT=$flow/final.def EVB_CORNER=$corner EVB_SPEF=$spef EVB_OUT=$out/tables \
+        openroad -exit -no_init -no_splash -threads 4 "scripts/$script.tcl"
+}
+spef() {
+    ls "$report"/parasitics/*"$1"*.spef 2>/dev/null | head -n 1
+}
+for corner in slow fast; do
+    parasitics=$(spef "$corner")
+    if [ -z "$parasitics" ]; then
+        echo "== tables at $corner: no sign-off parasitics under $report/parasitics"
+        failed=$((failed + 1))
+        failures+=("parasitics_$corner")
+        continue
+    fi
+    step "port_skew_$corner" tables port_skew "$corner" "$parasitics"
+    step "output_table_$corner" tables output_table "$corner" "$parasitics"
+    step "clock_tree_$corner" tables clock_tree "$corner" "$parasitics"
+done
+
+# scan shift through every chain, and X after reset
+step scan_shift python3 scripts/scan_shift.py --netlist "$flow/final.v" --chains "$flow/reports/scan_chains.txt"
+step scan_shift_bad_input python3 tests/cases/checks/bad_scan.py --netlist "$flow/final.v"
+step reset_x_rtl python3 scripts/reset_x.py
+step reset_x_final python3 scripts/reset_x.py --netlist "$flow/final.v"
+step reset_x_bad_input python3 tests/cases/checks/bad_reset.py --netlist "$flow/1_synth.v"
+
+# latencies, utilization and the floorplan rules
+step latency python3 scripts/latency.py
+step floorplan python3 scripts/check_floorplan.py --def "$flow/final.def" --netlist "$flow/1_synth.v"
+
+# static drop per rail, as sign-off reports it, against the specification's 3%
+step ir_drop python3 scripts/ir_drop.py "$report/report.json" --limit 3.0
+
+if [ "$failed" -gt 0 ]; then
+    echo "failed: ${failures[*]}"
+fi
+echo "checks: $passed passed, $failed failed"
+[ "$failed" -eq 0 ]
