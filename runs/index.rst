@@ -32,3 +32,27 @@ corners where both were timed.
      - 0.0999 (placement)
      - not run
      - 2,008,454
+   * - `003 <003-map-pin-edge.rst>`_
+     - global route
+     - +0.153
+     - 0
+     - +0.100
+     - 36 edges over the kept capacity, none short of tracks
+     - not run
+     - 2,048,398
+   * - `004 <004-clock-trees.rst>`_
+     - clock tree
+     - +0.128
+     - 0
+     - +0.100 (func), -0.19 (shift, rx pins)
+     - not routed
+     - not run
+     - 2,034,669
+   * - `005 <005-routed-timing.rst>`_
+     - final layout and GDS, sign-off slack and electrical
+     - +0.165 (sign-off)
+     - 0
+     - +0.063 (sign-off)
+     - as 003
+     - 0 router violations; decks not run
+     - 2,048,398

@@ -1,4 +1,4 @@
-Run 002: crowded tracks at the map SRAM's pin edge
+Run 003: crowded tracks at the map SRAM's pin edge
 ==================================================
 
 The first run through the new stages (stitch, clock tree, global route)
