@@ -26,7 +26,7 @@ SHIFT_SDC ?= constraints/shift.sdc
 export SHIFT_SDC
 SDC_HELPER_DIR = /opt/signoff
 
-.PHONY: all synth floorplan scan pdn place picture ci-flow stitch cts groute route final gds views eqcheck model ci clean-flow FORCE
+.PHONY: all synth floorplan scan pdn place picture ci-flow stitch cts groute route final gds views eqcheck model ci signoff clean-flow FORCE
 all: place
 
 synth: $(FLOW_DIR)/1_synth.v
@@ -188,6 +188,16 @@ model:
 # Landing checks, as CI runs them
 ci:
 	bash scripts/ci.sh
+
+# Whole sign-off: the layout to GDS and the views, the sign-off run on
+# build/flow, then the project's own checks on the same layout. Both parts
+# always run, and either failing fails the target.
+SIGNOFF_OUT = build/signoff/evb
+signoff:
+	$(MAKE) FLOW_DIR=build/flow gds views
+	signoff run signoff/evb.toml --out $(SIGNOFF_OUT); status=$$?; \
+	FLOW_DIR=build/flow SIGNOFF_OUT=$(SIGNOFF_OUT) bash scripts/signoff_checks.sh || status=1; \
+	exit $$status
 
 clean-flow:
 	rm -rf $(FLOW_DIR)

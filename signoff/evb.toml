@@ -80,3 +80,9 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the scan swap and the chains are added after synthesis, and scan_en is low in normal operation"
+
+# Lockup latches
+[[allow]]
+what = "latch"
+names = ["u_scan_lockup_*"]
+reason = "one lockup latch in each scan chain, between the port's receive flops and the core flops, transparent while its clock is low, so that the hand-over holds in shift"
