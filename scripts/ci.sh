@@ -31,8 +31,8 @@ step() {
 # reference model
 step model_tests python3 -m pytest -q tests
 
-# RTL, bench and mutants
-step function signoff run signoff/evb.toml --only lock,design,bench,mutants --out "$out/ci-function"
+# RTL, bench, coverage and mutants
+step function signoff run signoff/evb.toml --only lock,design,bench,coverage,mutants --out "$out/ci-function"
 
 # flow through placement with its own checks, then equivalence
 step flow make FLOW_DIR="$flow" ci-flow
