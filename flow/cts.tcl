@@ -93,8 +93,10 @@ foreach sink $sinks {
     }
 }
 
+# The buffer and its output net get different names, since a netlist reader
+# refuses a cell and a net of one name.
 proc clock_buffer {name master x y input} {
-    set inst [odb::dbInst_create $::block [$::db findMaster $master] $name]
+    set inst [odb::dbInst_create $::block [$::db findMaster $master] ${name}_buffer]
     set output [odb::dbNet_create $::block $name]
     $output setSigType CLOCK
     [$inst findITerm A] connect $input

@@ -243,3 +243,19 @@ foreach inst [$block getInsts] {
     }
 }
 place_io_terminals $bond_pins
+
+# The bond pad carries its pin on every layer from Metal2 up. Its terminal
+# moves from TopMetal2 to the highest signal layer, so that no signal has a
+# shape on the two layers that carry the grid.
+set signal_top [[ord::get_db_tech] findLayer $::env(MAX_ROUTING_LAYER)]
+foreach term [$block getBTerms] {
+    foreach pin [$term getBPins] {
+        foreach box [$pin getBoxes] {
+            if {[[$box getTechLayer] getRoutingLevel] > [$signal_top getRoutingLevel]} {
+                set rect [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+                odb::dbBox_destroy $box
+                odb::dbBox_create $pin $signal_top {*}$rect
+            }
+        }
+    }
+}
