@@ -195,7 +195,7 @@ ci:
 SIGNOFF_OUT = build/signoff/evb
 signoff:
 	$(MAKE) FLOW_DIR=build/flow gds views
-	signoff run signoff/evb.toml --out $(SIGNOFF_OUT); status=$$?; \
+	signoff run signoff/evb.toml --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS); status=$$?; \
 	FLOW_DIR=build/flow SIGNOFF_OUT=$(SIGNOFF_OUT) bash scripts/signoff_checks.sh || status=1; \
 	exit $$status
 

@@ -3,6 +3,7 @@
 
 import argparse
 import json
+import re
 import sys
 
 
@@ -26,10 +27,10 @@ def main():
     rows = []
     for item in check["items"]:
         text = item.get("text", "")
-        numbers = [word.rstrip("%,;") for word in text.split() if word.endswith("%") or word.endswith("%,")]
-        if not numbers:
+        match = re.match(r"\s*([0-9.]+)\s*%", text)
+        if not match:
             sys.exit(f"ir_drop: no percentage in the item {item.get('name')!r}: {text!r}")
-        rows.append((item.get("name", "?"), float(numbers[0]), text))
+        rows.append((item.get("name", "?"), float(match[1]), text))
 
     failed = 0
     print(f"{'rail':24} {'drop %':>8} {'limit %':>8}  result")

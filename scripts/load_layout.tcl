@@ -69,12 +69,21 @@ if {[info exists ::env(EVB_SPEF)] && $::env(EVB_SPEF) ne ""} {
     set parasitics "estimated from placement"
 }
 
+# Time the design once here, so that the timer's messages on reading the
+# parasitics come out now and not inside a report that is parsed below
+report_worst_slack -max
+
 # {CLOCK EDGE} -> {rise {early late} fall {early late}}, from the timer's own report
 proc arrivals {pin} {
     with_output_to_variable text [list report_arrival -digits 6 $pin]
     set found {}
     foreach line [split $text "\n"] {
         if {[string trim $line] eq ""} continue
+        # a message of the timer's is passed on to the log, not read
+        if {[regexp {^\[(INFO|WARNING) [A-Z]+-[0-9]+\]} [string trim $line]]} {
+            puts $line
+            continue
+        }
         if {![regexp {^\((\S+) ([\^v])\) r (\S+):(\S+) f (\S+):(\S+)$} [string trim $line] -> clock mark re rl fe fl]} {
             error "unread arrival line at [get_full_name $pin]: $line"
         }
