@@ -43,10 +43,11 @@ and a row says so where the RTL needed nothing beyond that.
        ns at fast), and a skew table that counts rising and falling data
        apart. Each stage also has its own tie cells, because a tie net shared
        across the chip set the late slew of every stage.
-     - Per-port skew table at slow and fast. Run 002 (first placement) ran it
-       before any clock tree and read 1.17 to 1.34 ns at slow, which is not a
-       reading of the budget. Judged at the clock tree stage and in the first
-       full sign-off run (both planned).
+     - Per-port skew table at slow and fast on the final layout with
+       sign-off's parasitics, run 006 (first whole sign-off): worst port
+       0.547 ns at slow and 0.206 ns at fast, every port within 0.6 ns. Run
+       002 read 1.17 to 1.34 ns before any clock tree, which was not a
+       reading of the budget.
    * - R2
      - Every output drives 10 pF, above ``max_capacitance`` of every output
        pad (2.1 pF for the 16 mA pad at slow, 6.5 pF at fast), so the
@@ -55,8 +56,8 @@ and a row says so where the RTL needed nothing beyond that.
      - Every output uses the 16 mA pad, whose tables reach 15 pF (the 4 mA
        tables stop at exactly 10 pF), and each outside pin is listed under
        ``[[timing.macro_pin]]`` with that reason.
-     - Electrical check of the first full sign-off run (planned). Run 002 did
-       not check the outside pins.
+     - Electrical check of run 006 (first whole sign-off), 19 of 19 items
+       passed with the outside pins held to their tables' range.
    * - R3
      - ``clk_core`` is high for about 5.55 ns inside the chip at slow, and
        ``tx_clk`` rises at the pin on ``clk_core``'s falling edge, so the
@@ -65,10 +66,12 @@ and a row says so where the RTL needed nothing beyond that.
      - The edge-balancing stage on the ``clk_core`` pad as well, and an output
        table that reports ``tx_clk``'s high and low times and the DAQ's margin
        on each side.
-     - Output skew table at slow and fast, at the clock tree stage and in the
-       first full sign-off run (both planned). Run 002 timed the outputs with
-       ideal clocks, where ``tx_clk`` carries none of its own delay, so its
-       -3.75 ns on the DAQ outputs was not judged.
+     - Output table at slow and fast, run 006 (first whole sign-off): every
+       output within -0.113 to +1.023 ns of ``tx_clk``'s falling edge,
+       ``tx_clk`` high 4.837 ns and low 5.163 ns at slow, DAQ margins 4.128
+       and 4.725 ns at slow and 4.653 and 4.648 ns at fast. Run 002 timed
+       the outputs with ideal clocks, which was not a reading of the
+       window.
    * - R4
      - A core sized from the depth-16 netlist reaches 53 to 54% once
        ``WINDOW_DEPTH`` moves to 20 or 24.
@@ -206,9 +209,10 @@ and a row says so where the RTL needed nothing beyond that.
        interface, the bypass is a kept mux cell, because synthesis had folded
        it so that the raw ``rst_n`` reached 6,484 reset pins in normal mode.
      - Scan shift check (``scripts/scan_shift.py``), which shifts every chain
-       and traces every asynchronous set and reset pin back to ``rst_n``. It
-       needs the stitched netlist, which the committed flow does not build
-       yet, so its run is planned with the scan stitching stage. The bench
+       and traces every asynchronous set and reset pin back to ``rst_n``,
+       passed on the final netlist in run 006: four chains of 1,602, 1,602,
+       1,602 and 1,601 flops, 6,407 reset pins from ``rst_n`` and the four
+       lockup latches tied. Its seven bad netlists all fail it. The bench
        does not see this path: a mutant that inverts ``test_mode`` at a
        receive reset bypass survives.
    * - R16
@@ -224,15 +228,16 @@ and a row says so where the RTL needed nothing beyond that.
        rails are open.
      - low
      - I/O fillers in every gap.
-     - Grid check and LVS of the first full sign-off run (planned).
+     - Grid check (11 of 11) and LVS (25 of 25) of run 006 (first whole
+       sign-off), and DRC of the same run (3 of 3).
    * - R18
      - The kit has SRAM fast views only at -55 C, while the fast corner is
        ``fast_1p32V_m40C``.
      - low
      - None is possible in the design. The specification states that the fast
        corner uses the -55 C view.
-     - Corner listing of the first full sign-off run (planned). The layout
-       settings already take the -55 C SRAM views for the fast corner.
+     - Corners check of run 006 (first whole sign-off), 12 of 12 items. The
+       layout settings take the -55 C SRAM views for the fast corner too.
    * - R19
      - After a long spell with only markers the reference stays at the last
        pulse (1000) while markers keep the links up. A pulse at 2^31 + 2000
