@@ -1202,3 +1202,34 @@ The level is ``evb`` and the top module ``evb_chip``. The modes are ``func``
 this specification. Skew, insertion delay, the per-port and output tables,
 utilization and the two latencies are measured by the project's own scripts,
 and every other check by the sign-off command.
+
+The design is flat, so the whole 3% IR budget belongs to this level, and
+flat timing across a hierarchy does not apply.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 57fe4c6 ("Give each balancing stage its own tie
+cells and keep the reset bypass a cell"). The first whole sign-off run (run
+006) and the review cases called for no further RTL change, and the bench
+reaches every line and branch of it. From here on an RTL change needs a
+reason from a report, a review or a failing test, written in its commit and
+in a run record.
+
+The frozen outline is the one of run 002 and later runs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - outline
+     - width (um)
+     - height (um)
+     - area (mm2)
+   * - die
+     - 2401.00
+     - 3059.00
+     - 7.345
+   * - core
+     - 1640.16
+     - 2298.24
+     - 3.770
