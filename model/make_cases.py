@@ -358,6 +358,11 @@ def case_merge():
     test.opening([m.register_write(m.LINK_TIMEOUT, 500)])
     start = test.ready_ns + SWEEP_NS
 
+    # Port 0 has no floor while its first configuration record waits for the
+    # sweep, and its first pulse is older than every other port's. The board
+    # time lies in the half before 0, so a floor of 0 would not hold the others.
+    test.pulse(0, test.stamp(start - 2600, 30), 32 * 4, 2, start - 2600)
+
     # configuration data with every pattern in its top bits, between pulses on every port
     # Port 0's pulses behind them were seen long before they could be sent, so every
     # other port must wait for them at port 0's floor.

@@ -117,6 +117,17 @@ def test_marker_floor_releases_and_empty_port_holds():
     assert len(later.events) == 1
 
 
+def test_port_without_floor_holds_behind_configuration():
+    # BASE lies in the half before 0, so a floor of 0 would not hold the other ports
+    sends = [m.Send(0, m.register_write(m.LINK_TIMEOUT, 5000), 0.0)]
+    sends += [m.Send(port, m.pulse(stamp_at(2000), 8 * port, 10), 200.0) for port in (1, 2, 3)]
+    sends.append(m.Send(0, m.pulse(stamp_at(1000), 0, 10), START + 2000))
+    sends += [m.Send(port, m.marker(stamp_at(9000)), START + 3000) for port in range(4)]
+    result = run(sends, START + 6000)
+    assert [event["port"] for event in result.events] == [0, 1, 2, 3]
+    assert result.status[m.ST_WRITES] == 1
+
+
 def test_timed_out_port_returns_late():
     config = [m.register_write(m.LINK_TIMEOUT, 2000)]
     sends = opening(config)
