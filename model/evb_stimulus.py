@@ -83,6 +83,7 @@ class Case:
         self.rng = random.Random(self.seed)
         if self.boards is None:
             self.boards = [m.Board(50, 0.0), m.Board(-30, 3.1), m.Board(20, 7.7), m.Board(-50, 12.9)]
+        self.ignored = set()
         self.resets = [(0.0, RESET_NS)]
         self.link_free = [0.0] * 4
         self.last_stamp = [None] * 4
@@ -137,6 +138,25 @@ class Case:
         if at_ns is None or at_ns <= self.link_free[port] + 1e-6:
             return float(math.floor(self.link_free[port] + 1e-6))
         return float(math.ceil(at_ns - 1e-6))
+
+    def held_frame(self, port, word):
+        """The first two nibbles of word, framed, on the second rising edge after rst_n rises.
+        That is the last edge at which the reset synchronizer still holds the receive side,
+        so the port must ignore them, and the model never sees them."""
+        start, length = self.resets[-1]
+        release = float(round(start) + round(length))
+        board = self.boards[port]
+        cycle = max(0, board.first_cycle_at(release) - 1)
+        while board.quarter(4 * cycle + 1) <= release:
+            cycle += 1
+        margin = board.quarter(4 * cycle + 1) - release
+        if margin < 0.1 or board.period - margin < 0.1:
+            raise Ambiguous(f"{self.name}: port {port} edge {margin:.2f} ns from the rst_n release")
+        at_ns = math.floor(board.quarter(4 * (cycle + 1)) + 1e-6)
+        assert self.link_free[port] <= at_ns and board.first_cycle_at(at_ns) == cycle + 1
+        item = self.send(port, word, at_ns, nibbles=2)
+        self.ignored.add(id(item))
+        return item
 
     def pulse_now(self, port, channel, height, at_ns=None, back=30, **options):
         """A pulse seen back ticks before its record starts on the link."""
@@ -204,6 +224,8 @@ def epoch_of(case, item):
 def split_epochs(case):
     epochs = [[] for _ in case.resets]
     for item in case.sends:
+        if id(item) in case.ignored:
+            continue
         number = epoch_of(case, item)
         start, length = case.resets[number]
         if start + length <= item.begin_ns < start + length + READY_NS:

@@ -184,6 +184,10 @@ def case_resets():
 
     def epoch_start():
         start = test.ready_ns
+        # A framed nibble pair on the last edge that the reset holds must leave no
+        # partial record behind, or the first record would count a frame error.
+        for port in range(4):
+            test.held_frame(port, m.pulse(test.stamp(start), 32 * LONE_ROWS[port][0] + port, 3))
         test.config(m.register_write(m.LINK_TIMEOUT, LINK_TIMEOUT), start)
         for port in (1, 2, 3):
             test.pulse_now(port, lone_pixel(rng, port), 77, start)
