@@ -72,7 +72,8 @@
       "+test=status_phase",
       "+test=link_stop",
       "+test=config",
-      "+test=errors"
+      "+test=errors",
+      "+test=test_mode"
     ],
     "timescale": "1ns/1ps"
   },

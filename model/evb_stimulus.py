@@ -39,6 +39,7 @@ CTL_END = 5
 CTL_MEASURE = 6
 CTL_PROBE = 7
 CTL_PINS = 8
+CTL_TEST = 9
 
 SEND_PULSE = 1
 SEND_COUNTED = 2
@@ -78,9 +79,14 @@ class Case:
     measure: tuple = (0, 0)
     probe: tuple = (0, 0, 0)
     pin_checks: list = field(default_factory=list)
+    test_mode: bool = False
 
     def __post_init__(self):
         self.rng = random.Random(self.seed)
+        if self.test_mode:
+            # every port runs on clk_core, whose rising edges the testbench puts at 5 ns + 10k ns
+            assert self.boards is None and self.core_ppm == 0.0
+            self.boards = [m.Board(0.0, 2.5, 10.0) for _ in range(4)]
         if self.boards is None:
             self.boards = [m.Board(50, 0.0), m.Board(-30, 3.1), m.Board(20, 7.7), m.Board(-50, 12.9)]
         self.ignored = set()
@@ -469,8 +475,11 @@ def write_case(case, directory=CASES):
     def control(op, a=0, b=0, c=0):
         text.append(f"{op << 120 | (a & 0xFFFFFF) << 96 | (b & m.MASK32) << 64 | (c & (1 << 64) - 1):032x}\n")
 
-    for port, board in enumerate(case.boards):
-        control(CTL_BOARD, port, int(round(board.phase_ns * 1000)), int(round(board.ppm * 1000)))
+    if case.test_mode:
+        control(CTL_TEST, 1)
+    else:
+        for port, board in enumerate(case.boards):
+            control(CTL_BOARD, port, int(round(board.phase_ns * 1000)), int(round(board.ppm * 1000)))
     control(CTL_CORE, 0, 0, int(round(case.core_ppm * 1000)))
     for start, length in case.resets:
         control(CTL_RESET, 0, int(round(start)), int(round(length)))

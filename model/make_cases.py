@@ -601,6 +601,18 @@ def case_config():
 
 
 @case
+def case_test_mode():
+    """Records through every port with test_mode high and scan_en low."""
+    test = Case("test_mode", seed=131, test_mode=True)
+    test.opening([m.register_write(m.LINK_TIMEOUT, LINK_TIMEOUT)])
+    at = test.ready_ns + SWEEP_NS
+    test.markers(at, 500.0)
+    traffic(test, range(4), at, at + 1500)
+    test.finish()
+    return test
+
+
+@case
 def case_errors():
     """Parity, frame, format and full-queue drops with their counts."""
     test = Case("errors", seed=121)

@@ -73,6 +73,7 @@ module evb_tb;
   string       folder;
   real         period_ns;
   real         core_ppm;
+  bit          test_mode_run;
   logic [127:0] controls [CONTROLS];
   logic [127:0] expected [EXPECTED];
   logic [63:0]  status_expected [STATUS_WORDS + 1];
@@ -174,6 +175,7 @@ module evb_tb;
       status_settled[i] = 1'b0;
     end
     core_ppm = 0.0;
+    test_mode_run = 1'b0;
     final_epoch = -1;
     measure_first = 0;
     measure_last = 0;
@@ -196,6 +198,7 @@ module evb_tb;
           probe_spread_ns = real'(controls[i][95:64]) / 1000.0;
           probe_latency_ns = real'(controls[i][63:0]) / 1000.0;
         end
+        8'd9: test_mode_run = 1'b1;
         default: ;
       endcase
     end
@@ -232,6 +235,7 @@ module evb_tb;
     scan_en = 1'b0;
     scan_in = 4'h0;
     #0.001;
+    test_mode = test_mode_run;
     for (int i = 0; i < CONTROLS; i++) begin
       op = controls[i][127:120];
       if (op != 8'd1) continue;

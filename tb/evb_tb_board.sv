@@ -38,11 +38,13 @@ module evb_tb_board #(
     logic [7:0] op;
     longint     ppm_milli;
     realtime    reset_end;
+    real        core_ns;
 
     for (int i = 0; i < ITEMS; i++) items[i] = '0;
     for (int i = 0; i < CONTROLS; i++) controls[i] = '0;
     $readmemh({folder, "/rx", 8'(48 + PORT), ".hex"}, items);
     $readmemh({folder, "/ctl.hex"}, controls);
+    if (!$value$plusargs("period_ns=%f", core_ns)) core_ns = 10.0;
 
     count = 0;
     while (count < ITEMS && items[count][127:120] != 8'd0) count++;
@@ -57,6 +59,14 @@ module evb_tb_board #(
         phase_ns = real'(controls[i][95:64]) / 1000.0;
         period_ns = 20.0 * (1.0 + real'(ppm_milli) * 1.0e-9);
       end
+
+      // In test mode the chip clocks every port from clk_core, so the board
+      // sends in step with it, each nibble a quarter period before its edge.
+      if (op == 8'd9) begin
+        period_ns = core_ns;
+        phase_ns = core_ns / 4.0;
+      end
+
       if (op == 8'd1) reset_end = real'(controls[i][95:64]) + real'(controls[i][63:0]);
     end
     ready_ns = reset_end + 6.0 * period_ns;
