@@ -660,8 +660,10 @@ a glitch on ``rst_n`` starts a reset.
 
 The domains leave reset in any order. Each receive side waits until it sees,
 through an ``evb_sync``, that the core side of its queue is out of reset, and
-only then accepts a record. A record that begins before that is ignored and
-counted nowhere, because the counters themselves are being reset. The
+only then accepts a record. A record that begins before that is never
+written. It is counted nowhere if it ends before the receive side is ready,
+and as one frame error if the first real record cuts it short after that
+(a board that sends during the reset, for example). The
 receive side is ready at most 6 receive cycles after ``rst_n`` rises (two to
 release its own synchronizer, one for the core side to leave reset, and three
 to bring that across). Accounting starts with the first record that begins
