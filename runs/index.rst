@@ -56,3 +56,27 @@ corners where both were timed.
      - as 003
      - 0 router violations; decks not run
      - 2,048,398
+   * - `006 <006-first-signoff.rst>`_
+     - whole sign-off, FAIL (netlist name clash, terminals on TopMetal2, no record)
+     - +0.165
+     - 0
+     - +0.063
+     - as 003
+     - 0 (DRC and LVS clean)
+     - 2,048,398
+   * - `007 <007-signoff-pass.rst>`_
+     - whole sign-off, SIGNOFF PASS, own checks 14 of 14
+     - +0.158
+     - 0
+     - +0.080
+     - as 003
+     - 0 (DRC and LVS clean)
+     - 2,048,337
+   * - `008 <008-final-function.rst>`_
+     - function checks on the final bench, all passed
+     - as 007
+     - as 007
+     - as 007
+     - as 007
+     - as 007
+     - as 007

@@ -86,3 +86,9 @@ reason = "the scan swap and the chains are added after synthesis, and scan_en is
 what = "latch"
 names = ["u_scan_lockup_*"]
 reason = "one lockup latch in each scan chain, between the port's receive flops and the core flops, transparent while its clock is low, so that the hand-over holds in shift"
+
+# The testbench's assertion that the DAQ outputs change only with a falling
+# tx_clk, which the multicycles of the DAQ constraints rest on
+[[fault]]
+patch = "tests/cases/checks/daq_launch_edge.patch"
+fails = "bench"

@@ -279,6 +279,15 @@ module evb_tb;
     $finish;
   end
 
+  // Output changes against tx_clk
+  // The DAQ constraints time each output change against the falling edge of
+  // tx_clk that the same clk_core edge makes (multicycle 0 for setup and -1
+  // for hold). That holds only if no output ever changes while tx_clk is
+  // high, which this check asserts in every run.
+  always @(tx_data or tx_valid) begin
+    if (rst_n === 1'b1 && tx_clk !== 1'b0) fail("DAQ output changed while tx_clk was not low");
+  end
+
   // Output link, sampled on tx_clk's rising edge
 
   task automatic start_epoch();
