@@ -69,7 +69,8 @@ set_false_path -hold -from [get_ports rst_n]
 # tx_clk at the pins. Setup and hold both compare with the falling edge that
 # the data's own clk_core edge makes (multicycle 0 and -1). Setup then
 # checks against that edge instead of the next one, which is tighter, and hold
-# stays where it is with no multicycle, so no path is relaxed.
+# stays where it is with no multicycle, so no path is relaxed. The testbench
+# asserts in every run that no DAQ output changes while tx_clk is high.
 set daq [get_ports [list tx_data* tx_valid]]
 set_output_delay -clock tx_clk -clock_fall -max -1.5 $daq
 set_output_delay -clock tx_clk -clock_fall -min 1.5 $daq
