@@ -160,28 +160,31 @@ behind them come out in the status records on the DAQ link.
 Hand-off views
 --------------
 
-The Makefile will build the hand-off views from the routed design. None of
-them is built yet, because the flow ends at detailed placement today.
+``make views`` builds the hand-off views from the final layout into
+``build/flow/views``. They were built by ``make signoff`` in run 007, whose
+layout passed sign-off. None of them is committed.
 
 .. list-table::
    :header-rows: 1
 
    * - view
-     - state
-   * - GDS
-     - not built yet
-   * - LEF
-     - not built yet
-   * - Liberty
-     - not built yet
+     - file
+   * - GDS, with seal ring and metal fill
+     - ``evb_chip.gds``
+   * - LEF abstract
+     - ``evb_chip.lef``
+   * - Liberty, one for each corner
+     - ``evb_chip_slow.lib``, ``evb_chip_typ.lib``, ``evb_chip_fast.lib``
    * - netlist
-     - not built yet as a hand-off view (synthesis and placement write
-       netlists into the build folder)
-   * - SPEF
-     - not built yet, needs routing
-   * - SDC
-     - not built yet, the constraints of both modes (``func`` and
-       ``shift``) are in the ``constraints`` folder
+     - ``evb_chip.v``
+   * - SPEF, one for each corner
+     - ``evb_chip_slow.spef``, ``evb_chip_typ.spef``, ``evb_chip_fast.spef``
+   * - SDC, one for each mode
+     - ``evb_chip_func.sdc``, ``evb_chip_shift.sdc``
+
+The kit has one set of extraction rules, so the three SPEF files hold the
+same nominal extraction. Sign-off scales its capacitance by 1.12 and 0.88
+for the slow and fast corners itself.
 
 The fast corner is ``fast_1p32V_m40C``, but the kit gives the SRAMs a fast
 view only at -55 C, so the SRAM timing of the fast corner comes from that
