@@ -237,7 +237,8 @@ evb_clocks
 ``evb_clocks`` holds the four receive clock muxes, one reset synchronizer per
 clock domain, and the test controls that select the clock and reset sources in
 shift mode (see Clocks and modes). The tx_clk driver is an
-``evb_clock_inv`` in ``evb_core``, on the output register's clock leaf.
+``evb_clock_inv`` in ``evb_core``, on the output register's clock branch
+(see Clock trees).
 
 Latency and throughput
 ----------------------
@@ -819,21 +820,92 @@ with 5% OCV. The kit gives the SRAMs a fast view only at -55 C
 macros. Their hold figures at the fast corner therefore rest on a colder
 characterization than the standard cells'.
 
-Clock tree targets
-~~~~~~~~~~~~~~~~~~
+Clock trees
+~~~~~~~~~~~
 
 ``clk_core`` must have skew of at most 0.6 ns and insertion delay of at most
 3.5 ns from the pad. Each receive clock must have skew of at most 0.5 ns and
 insertion of at most 3.5 ns. The ``clk_core`` pad sits at the middle of the
-north side. Its pad and balancing stage take about 1.2 ns at slow, which
-leaves about 2.3 ns for a tree that spans the 2.30 mm core height. Each
-receive clock enters at its port's group in the west strip. The capture flops
-hang on a short branch right at the pads, and the deserializer and the queue
-write side hang on the rest of the port's tree along its channel.
+north side, and each receive clock enters at its port's group in the west
+strip.
 
-The tx_clk driver and the output register share one clock leaf, so that the
-output budget below sees only the difference between one flop and one
-inverter.
+We planned about 1.2 ns at slow for the ``clk_core`` pad and its balancing
+stage, which left about 2.3 ns for a tree that spans the 2.30 mm core height.
+The first tree put pad and stage at 1.76 ns and the latest flop at 3.94 ns,
+because placement had drawn the stage's last two inverters up to 162 um
+toward the 6,400 sinks on its output. The clock tree stage now sets every
+balancing stage out in one row from its first gate before the tree is built,
+and pad and stage take 1.27 ns (run 004). The output of the ``clk_core``
+stage is left free for the tree builder, while the stage's own wires stay
+protected.
+
+The tree builder follows ``clk_core`` through the four receive clock muxes
+whatever their select, so the chip has one tree. The receive flops hang below
+their muxes and are balanced against the core flops, which is what shift
+needs, and each receive tree below its mux is balanced in itself for its
+board clock. Receive trees built apart left the receive flops about 0.8 ns
+ahead of the core flops in shift (run 004).
+
+.. list-table:: Clock trees as signed off (run 007, sign-off's parasitics), insertion from the clock's own pad pin, ns
+   :header-rows: 1
+
+   * - clock
+     - flops
+     - skew, slow
+     - insertion, slow
+     - skew, fast
+     - insertion, fast
+     - limit, skew and insertion
+   * - ``clk_core``
+     - 5,727
+     - 0.167
+     - 2.964 to 3.131
+     - 0.085
+     - 1.225 to 1.311
+     - 0.6, 3.5
+   * - ``rx_clk0``
+     - 170
+     - 0.100
+     - 1.978 to 2.079
+     - 0.037
+     - 0.810 to 0.847
+     - 0.5, 3.5
+   * - ``rx_clk1``
+     - 170
+     - 0.033
+     - 1.990 to 2.023
+     - 0.014
+     - 0.812 to 0.826
+     - 0.5, 3.5
+   * - ``rx_clk2``
+     - 170
+     - 0.088
+     - 2.063 to 2.151
+     - 0.032
+     - 0.836 to 0.868
+     - 0.5, 3.5
+   * - ``rx_clk3``
+     - 170
+     - 0.065
+     - 1.972 to 2.037
+     - 0.029
+     - 0.807 to 0.836
+     - 0.5, 3.5
+
+The falling-edge capture flops count from the falling clock edge. The latest
+``clk_core`` flop is 3.131 ns from its pad at slow, so the tree used about
+1.86 ns of the 2.3 ns planned for it.
+
+The ``tx_data`` and ``tx_valid`` flops and the tx_clk driver (18 clock pins)
+hang on one branch of their own, so the output window sees the tree only
+below the branch's root. The plan put them on one leaf, but the kit's fanout
+limit of 8 keeps one buffer from driving 18 pins. The branch is therefore one
+``sg13g2_buf_8`` driving three ``sg13g2_buf_4`` leaves of six pins each,
+split by height along the east pads (run 004). It is dont_touch, and the tree
+builder balances the rest of the tree against it. Its buffers are named
+``tx_clock_root_buffer`` and ``tx_clock_leaf_0_buffer`` to
+``tx_clock_leaf_2_buffer``, apart from the nets that they drive, because a
+netlist reader refuses a cell and a net of one name (run 006).
 
 Scan and clock gating
 ---------------------
@@ -1067,7 +1139,7 @@ of slew and set the late slew of every stage output. Pad and stage
 together then take 1.1 to 1.2 ns at slow and about 0.45 ns at fast, so 5% OCV
 on the data and clock paths is the largest term.
 
-.. list-table:: Input spread budget per port, ns (derived by static timing of the pad, stage, clock mux and one buffer level on the kit's Liberty tables, without wires, not yet from a placed run)
+.. list-table:: Input spread budget per port as planned, ns (derived by static timing of the pad, stage, clock mux and one buffer level on the kit's Liberty tables, without wires)
    :header-rows: 1
 
    * - term
@@ -1097,13 +1169,44 @@ on the data and clock paths is the largest term.
      - 0.60
      - 0.60
 
-Run 002 ran the per-port skew table on the placed design before any clock
-tree existed. Each receive clock mux then drives its whole domain (168 sinks)
-with 2.9 ns of slew, so the spread read 1.17 to 1.34 ns at slow, which says
-nothing about this budget. The table is judged from the clock tree stage on.
+The per-port skew table measures the spread on the layout. On the signed-off
+layout it gives:
 
-The slow corner closes with almost nothing to spare, so the input spread is
-the tightest target of the chip. The capture flops must sit in the west
+.. list-table:: Input spread per port as measured (run 007, sign-off's parasitics, 5% derates), ns
+   :header-rows: 1
+
+   * - port
+     - slow
+     - fast
+   * - 0
+     - 0.508
+     - 0.191
+   * - 1
+     - 0.472
+     - 0.181
+   * - 2
+     - 0.540
+     - 0.204
+   * - 3
+     - 0.485
+     - 0.187
+   * - budget
+     - 0.59
+     - 0.26
+   * - limit
+     - 0.60
+     - 0.60
+
+Every port is inside the budget, and port 2 comes nearest, with 0.06 ns to
+spare at slow. On the clock tree's estimated wires the spread was 0.36 to
+0.40 ns at slow (run 004), so routed wires and sign-off's parasitics added
+about 0.1 ns. The table is judged from the clock tree stage on. Run 002 ran
+it on the placed design before any tree existed, when each receive clock mux
+drove its whole domain (168 sinks) with 2.9 ns of slew, and its 1.17 to 1.34
+ns at slow said nothing about this budget.
+
+The slow corner closes with little to spare, so the input spread is the
+tightest target of the chip. The capture flops must sit in the west
 strip within about 100 um of their pads, and the clock path from the pad to
 them must stay at the mux and one buffer or inverter level. A shorter stage
 with the same rise and fall difference would lower the OCV term, which is the
@@ -1115,6 +1218,14 @@ slow). The pad's falling delay grows with a slower edge, by about 0.43 ns per
 ns of fall time at slow and 0.12 at fast, and that growth adds to the spread
 one for one. A board with slower edges needs a stage set for its own edge
 rate.
+
+Note that sign-off's extraction gives the port nets no wire parasitics, only
+their pins' capacitance, so the measured spread holds for board edges as fast
+as the sign-off driver makes them. The layout flow's own extraction puts
+about 1.6 pF of pad and bond pad pin shapes on every port net, which slows the
+edge at the pad to 1.2 to 1.6 ns, and the spread then reads 1.7 ns at slow
+(run 006). A board trace with a slow edge would use more of the budget than
+the table shows.
 
 The clock path is longer than the data path by the clock mux and the buffer
 level, so the capture flops sample about 0.3 ns after the middle of the data
@@ -1136,13 +1247,14 @@ pin is listed under ``[[timing.macro_pin]]`` in the sign-off configuration,
 with that reason, so that sign-off holds the load to the tables' range.
 
 The output register and the tx_clk driver (``evb_clock_inv``) share one
-clock leaf, so the clock tree is common to both and OCV on it cancels. What
-is left is one flop against one inverter, and one pad's rising edge against
+clock branch, so the tree down to the branch's root buffer is common to both
+and OCV on it cancels. What is left is one flop against one inverter, the
+three leaf buffers against each other, and one pad's rising edge against
 another's falling edge. At 10 pF the pad rises in 4.24 ns and falls in 4.05
 ns at slow (1.81 and 1.49 ns at fast), so rising data lags tx_clk's falling
 edge by the difference.
 
-.. list-table:: Output budget, data change after tx_clk's falling edge at the pin, ns (derived from the Liberty tables)
+.. list-table:: Output budget as planned, data change after tx_clk's falling edge at the pin, ns (derived from the Liberty tables)
    :header-rows: 1
 
    * - term
@@ -1157,7 +1269,7 @@ edge by the difference.
    * - OCV, 5% on both paths, latest data
      - +0.44
      - +0.18
-   * - leaf skew between output register and driver
+   * - skew between the branch's leaves
      - ±0.05
      - ±0.05
    * - latest change
@@ -1170,9 +1282,9 @@ edge by the difference.
      - ±1.5
      - ±1.5
 
-The window sits about 0.5 ns late of center, with 0.37 ns to spare at slow.
-If the routed design needs more, a delay in the tx_clk driver moves the
-window toward the center.
+The planned window sits about 0.5 ns late of center, with 0.37 ns to spare
+at slow. A delay in the tx_clk driver would move it toward the center, but
+the signed-off layout did not need one (see the measured figures below).
 
 The rising edge of ``tx_clk`` at the pin comes from the falling edge of
 ``clk_core`` in the core, so ``tx_clk``'s duty cycle follows ``clk_core``'s.
@@ -1183,9 +1295,51 @@ own rise against fall makes ``tx_clk`` low about 5.2 ns and high about 4.8 ns
 at the pin at slow (5.3 and 4.7 at fast). The DAQ then has about 4.0 ns
 (setup) and 4.7 ns (hold) at slow, and 4.5 and 4.5 ns at fast, against 3.5
 ns. These figures take ``clk_core`` at 50% at its pin. A duty error of the
-source passes to ``tx_clk`` one for one. The output skew table reports the
-pin window, ``tx_clk``'s high and low times and the DAQ's margin on each
-side, at both corners.
+source passes to ``tx_clk`` one for one.
+
+The output table reports the pin window, ``tx_clk``'s high and low times and
+the DAQ's margin on each side, at both corners. On the signed-off layout it
+gives the following, into 10 pF with 5% derates:
+
+.. list-table:: Output window, planned and measured (run 007, sign-off's parasitics), ns
+   :header-rows: 1
+
+   * - figure
+     - planned, slow
+     - measured, slow
+     - planned, fast
+     - measured, fast
+     - limit
+   * - latest change after tx_clk's falling edge
+     - +1.13
+     - +1.042
+     - +0.75
+     - +0.667
+     - +1.5
+   * - earliest change
+     - -0.06
+     - -0.142
+     - -0.04
+     - -0.046
+     - -1.5
+   * - ``tx_clk`` high / low at the pin
+     - 4.8 / 5.2
+     - 4.862 / 5.138
+     - 4.7 / 5.3
+     - 4.695 / 5.305
+     -
+   * - DAQ margin before / after its capture edge
+     - 4.0 / 4.7
+     - 4.096 / 4.720
+     - 4.5 / 4.5
+     - 4.638 / 4.649
+     - 3.5
+
+At slow the measured window is centered about 0.45 ns late and has 0.458 ns
+to spare, a little more than planned. The earliest change came out 0.08 ns
+earlier than the budget at slow, which the margin on that side absorbs
+easily. The figures before routing were close to these (-0.14 to +1.07 ns at
+slow on the clock tree's estimated wires, run 004).
 
 Status pins
 ~~~~~~~~~~~
