@@ -26,7 +26,7 @@ SHIFT_SDC ?= constraints/shift.sdc
 export SHIFT_SDC
 SDC_HELPER_DIR = /opt/signoff
 
-.PHONY: all synth floorplan scan pdn place picture ci-flow stitch cts groute route final gds views eqcheck model ci signoff clean-flow FORCE
+.PHONY: all synth floorplan scan pdn place picture ci-flow stitch cts groute route final gds views equivalence model ci signoff clean-flow FORCE
 all: place
 
 synth: $(FLOW_DIR)/1_synth.v
@@ -179,7 +179,7 @@ $(FLOW_DIR)/reports/checks.txt: $(STAMPS)/checks
 	$(call layout,flow/checks.tcl,$(LOGS)/checks.log)
 
 # Equivalence of the placed netlist with the RTL
-eqcheck: $(FLOW_DIR)/6_dplace.odb
+equivalence: $(FLOW_DIR)/6_dplace.odb
 	$(call equivalence,$(FLOW_DIR)/6_dplace.v)
 
 model:

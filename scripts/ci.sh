@@ -36,7 +36,7 @@ step function signoff run signoff/evb.toml --only lock,design,bench,coverage,mut
 
 # flow through placement with its own checks, then equivalence
 step flow make FLOW_DIR="$flow" ci-flow
-step equivalence make FLOW_DIR="$flow" eqcheck
+step equivalence make FLOW_DIR="$flow" equivalence
 
 # constraints on the placed design
 step early signoff run signoff/evb.toml --early "$flow/6_dplace.def" --out "$out/ci-early"
