@@ -103,7 +103,8 @@ within the allowed range, so ``WINDOW_DEPTH`` is 24, and the core is derived
 from the depth-24 netlist (see Floorplan). The count stays about 4,000 cells
 under the plan because ``evb_config`` (249 cells against 2,000) and the
 receive front ends (180 cells each against 1,200) came out far smaller than
-planned. Nothing was added to make up the difference.
+planned. Nothing was added to make up the difference. The netlist that was
+signed off has 27,283 cells, 25,979 of them logic cells (run 007).
 
 At full rate the window takes one record a slot of 40 ns, so its 24 entries
 span 960 ns, and ``WINDOW_TIME`` can be set up to 4 x 24 = 96 core cycles.
@@ -248,7 +249,7 @@ Receive latency
 
 The limit is 6 ``rx_clkN`` cycles from the last input beat to the queue
 write. The plan takes 3, and the latency probe bench (``scripts/latency.py``)
-measured 3 on the RTL. It counts whole receive cycles, and the write edge
+measured 3 on the RTL (run 007). It counts whole receive cycles, and the write edge
 comes 2.5 cycles after the falling edge that takes the last nibble.
 
 .. list-table::
@@ -278,7 +279,7 @@ Core latency
 The limit is 8 core cycles plus ``WINDOW_TIME`` (W) from the queue head to
 the first output beat. The RTL takes 7 + W, and the latency probe bench
 measured 71 core cycles at a ``WINDOW_TIME`` of 64, on the 24 lone pulses of
-the ``status_phase`` case. The table gives the cycle in which each register
+the ``status_phase`` case (run 007). The table gives the cycle in which each register
 holds the record.
 
 .. list-table::
@@ -312,8 +313,9 @@ The SRAM read times set the register placement. At the slow corner the
 queue macro gives data 6.62 ns after its clock and the map macro 7.32 ns
 (kit datasheets), which leaves no room for logic in the same 10 ns cycle, so
 both outputs are registered beside their macros. The spare cycle (8 + W
-against 7 + W) may be spent on one added stage, and only where the routed
-design shows that it is needed. The DAQ aligns records at a fixed offset, so
+against 7 + W) was kept for one added stage where the routed design might
+need it. It was not needed, since the worst register-to-register setup path
+at slow has 0.71 ns to spare on routed wires (run 005), so the RTL keeps 7 + W. The DAQ aligns records at a fixed offset, so
 the latency must never vary with load. That is why a status record never
 delays an event record (see Status records).
 
@@ -340,8 +342,8 @@ port held at full rate without a gap will fill its 512-record queue after
 about 0.8 s and then count overflows. Real traffic has gaps and markers, and
 the queues absorb the difference. The sustained testbench run
 (``test=workload``) drives all four ports at full rate on nominal clocks and
-must report ``FIGURE cycles_per_record`` of 4.0 or less. It reports 4.0 on
-the RTL in the sign-off bench check.
+must report ``FIGURE cycles_per_record`` of 4.0 or less. It reported 4.0 on
+the RTL in runs 007 and 008.
 
 Merge rules
 -----------
@@ -773,6 +775,13 @@ during shift. The bypass in ``evb_reset_sync`` is a kept mux cell, because
 synthesis otherwise folded it so that the raw ``rst_n`` reached the flops in
 normal mode as well.
 
+The testbench run ``test=test_mode`` holds ``test_mode`` high and
+``scan_en`` low from the start, so every receive clock comes from
+``clk_core`` through its mux and every reset bypasses its synchronizer. The
+boards send in step with ``clk_core``, and the run checks that the records of
+every port pass the merge and the window as in normal operation. It passed in
+run 008.
+
 Clocks and modes
 ----------------
 
@@ -918,8 +927,11 @@ receive clock is low), then a quarter of the core flops, and ends at
 from rising-edge flops into falling-edge flops would shift two places in one
 cycle. The lockup latch covers the skew between the receive tree and the
 core tree, which carry the same clock in shift. No chain ends on the first
-stage of a synchronizer. With 6,407 flops (run 002) the chains are near
-1,600 flops each, about 64 us a load at 25 MHz.
+stage of a synchronizer. As stitched, the four chains hold 1,602, 1,602,
+1,602 and 1,601 of the 6,407 flops, about 64 us a load at 25 MHz. The scan
+shift check passed on all four chains of the final netlist and failed on each
+of its seven bad netlists (run 007). In shift at slow the setup slack is
++2.373 ns and the hold slack +0.080 ns (run 007).
 
 Clock gates are ``sg13g2_slgcp_1`` behind ``evb_clock_gate``, with the test
 enable on ``scan_en``, so every gate is open during shift. They gate every
@@ -997,6 +1009,29 @@ supply pads were cut, is 22 cells and 743 um2 smaller, which does not move
 the outline. The utilization is the one that run 002 reports for the placed
 design, counted as above.
 
+The clock trees, timing repair and tie cells then add cells, so the design
+that was signed off fills more of the same core:
+
+.. list-table:: Placed and routed design (run 007)
+   :header-rows: 1
+
+   * - quantity
+     - value
+   * - cells placed, as sign-off counts them
+     - 36,267
+   * - cell area
+     - 702,953 um2
+   * - cells and SRAMs over the core
+     - 2,048,337 um2, 54.3%
+   * - wire length, vias
+     - 2.218 m, 271,929
+   * - router violations
+     - 0
+
+The utilization of 54.3% against 51.97% at the floorplan is the growth from
+placement to the final layout. The routed design still has no router
+violation.
+
 The queue column puts a floor under the core height. Each of the four bands
 holds two queue SRAMs (439.54 um) and the channel between them (100 um),
 539.54 um in all, against a band of 574.56 um in the built core, leaving
@@ -1021,8 +1056,37 @@ the four heads. The map SRAM lies north of the center in R0, so its pins face
 south, and the window lies below it. The framer, with its output register,
 sits against the east edge beside the tx pads.
 
+Every macro has a halo of 10 um, and the map SRAM has 40 um, with rows cut
+within that distance. The placement density is 0.55. Both come from run 003,
+where the first global route had 158 gcell edges over the capacity kept for
+the detailed router, almost all of them at the mouth of the map SRAM's pin
+edge, where the merger and configuration logic had packed up to the normal
+halo:
+
+.. list-table:: Global route at the map SRAM's pin edge (run 003)
+   :header-rows: 1
+
+   * - density, map halo
+     - edges over the kept capacity (tracks)
+     - tightest area
+   * - 0.62, 10 um
+     - 158 (192)
+     - 98%, at the map's pin edge
+   * - 0.62, 40 um
+     - 72 (78)
+     - 97%, at the map's pin edge
+   * - 0.55, 40 um
+     - 36 (38)
+     - 98%, on a TopMetal1 strap column
+
+The 36 edges that are left each lie one or two tracks over, under the via
+stacks of the TopMetal1 straps, and none is short of real tracks. The
+detailed router finishes them with no violation.
+
 Signals route on Metal1 to Metal5. TopMetal1 and TopMetal2 carry only the
-supply grid.
+supply grid. The port terminals at the bond pads are drawn on Metal5, since
+on TopMetal2 they counted as signals on a grid layer (run 006), and the
+routing check of run 007 found no signal above Metal5.
 
 Pad ring
 ~~~~~~~~
@@ -1099,12 +1163,36 @@ to this level, and no share is kept for a parent. By the same token, the
 check of flat timing across a hierarchy does not apply. At the slow corner 3%
 is 32 mV on VDD and 32 mV on VSS.
 
-We plan the grid for 40 mA, about twice a rough estimate from the planned flop
-count and the SRAM accesses at full rate (a derived figure, not a
-measurement). Six Vdd and six Vss pads share it. Spread evenly over the core,
-it drops about 2.4 mV along the TopMetal1 straps to the core center (0.021
-ohm/sq, 6 um wide, 100 um pitch), well inside the limit. The sign-off IR
-check, run with the activity of the sustained workload, gives the real figure.
+We planned the grid for 40 mA, about twice a rough estimate from the planned
+flop count and the SRAM accesses at full rate. Six Vdd and six Vss pads share
+it. Spread evenly over the core, it drops about 2.4 mV along the TopMetal1
+straps to the core center (0.021 ohm/sq, 6 um wide, 100 um pitch).
+
+Sign-off's static IR check, with the activity of the sustained workload
+(``test=workload``), gives these figures on the signed-off layout:
+
+.. list-table:: Power and static IR drop (run 007)
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - power on the workload, at the typical corner
+     - 77.8 mW
+   * - of which in the pads
+     - 59.6 mW
+   * - drop on VDD
+     - 1.34 mV (0.112%)
+   * - drop on VSS
+     - 1.50 mV (0.125%)
+   * - limit per rail
+     - 3%
+
+The core takes the remaining 18.2 mW, about 15 mA at 1.2 V, which is below
+the 40 mA of the plan, and the drop came out below the planned 2.4 mV. The
+check is static with ideal supplies at the six pad pins of each rail, and it
+leaves out the pads' own current and IOVdd and IOVss, which feed no logic
+cell or macro. The activity comes from a simulation without cell delays, so
+glitch power is not in the figure.
 
 Input timing budget
 -------------------
@@ -1348,6 +1436,75 @@ Status pins
 at most once a core cycle, and are read by slow logic on the board, so they
 are timed as asynchronous outputs with a bounded maximum delay of one core
 period and no clock relation.
+
+Verification
+------------
+
+The testbench has eleven runs, each named by its plusarg:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - what it drives
+   * - ``test=workload``
+     - all four ports at full rate on nominal clocks, for throughput and the
+       power activity
+   * - ``test=random``
+     - random traffic from board times 4,000 ticks before the timestamp wrap
+       and across it
+   * - ``test=resets``
+     - ``rst_n`` and port resets from a random start state, alone and
+       together
+   * - ``test=port_reset``
+     - port resets on backed-up queues and port 0 resetting itself
+   * - ``test=window``
+     - vetoes and coincidence numbers at the release cycle, and
+       ``WINDOW_TIME`` changes under saturated ports
+   * - ``test=merge``
+     - time-outs, late ports, markers only, configuration data of every
+       top-bit pattern, and offset board and core clock rates
+   * - ``test=status_phase``
+     - lone pulses at every phase of the status stream, for the fixed latency
+   * - ``test=link_stop``
+     - board clocks stopped mid-record and returning
+   * - ``test=config``
+     - register and map writes, refused values and writes during the map sweep
+   * - ``test=errors``
+     - parity, frame, format and full-queue drops with their counts
+   * - ``test=test_mode``
+     - every port with ``test_mode`` high and ``scan_en`` low (see Test mode)
+
+Every run compares the output with its expected records and status words,
+and asserts that no DAQ output changes while ``tx_clk`` is high. In run 008, on the final bench, all eleven runs
+passed on the RTL, and the gate simulation passed 22 of 22 on the synthesized
+and final netlists:
+
+.. list-table:: Function checks on the final bench (run 008)
+   :header-rows: 1
+
+   * - figure
+     - value
+     - the specification's limit
+   * - line coverage
+     - 100% (629 of 629)
+     - 90%
+   * - branch coverage
+     - 100% (225 of 225)
+     - 90%
+   * - mutants caught, all
+     - 29 of 30
+     - 85%
+   * - mutants caught, control logic
+     - 19 of 20
+     - 70%
+   * - planted faults caught
+     - 1 of 1 (DAQ launch edge)
+     -
+
+The two survivors are a lost reset on ``u_core.u_window.broadcast_height``,
+which is always loaded before it is read, and bit 14 of the coincidence
+counter, which needs more than 32,000 pulses and no short run reaches.
 
 Sign-off names
 --------------
