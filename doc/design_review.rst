@@ -10,13 +10,13 @@ reading, so every failing case below was worked by hand.
 
 The last column names what covers each finding now. Bench runs are named by
 their plusarg and the case inside them, the protocol models by their names
-in Protocol models, and layout runs by their record in ``runs/``. All ten
-bench runs pass on the RTL in the sign-off bench check, and the workload run
-gives 4.0 cycles per record. The bench reaches 100% of lines and branches,
-and the mutant runs pass their bars, with 27 of 30 mutants caught overall
-and 17 of 20 in control logic. Every finding that rests on a bench run rests
-on those figures as well. A check that has not run yet is marked planned,
-with the stage that will run it.
+in Protocol models, and layout runs by their record in ``runs/``. All eleven
+bench runs pass on the RTL in run 008, on the final bench, and the workload
+run gives 4.0 cycles per record. The bench reaches 100% of lines and
+branches, and the mutant runs pass their bars, with 29 of 30 mutants caught
+overall and 19 of 20 in control logic (run 008). Every finding that rests on
+a bench run rests on those figures as well. Every covering check has now
+run, so no row is marked planned.
 
 The fixes of R1 to R4, R17 and R18 are in the plan. The fixes of R5 to R16
 and R19 to R24 were settled in the EVB interface before the RTL was written,
@@ -43,11 +43,12 @@ and a row says so where the RTL needed nothing beyond that.
        ns at fast), and a skew table that counts rising and falling data
        apart. Each stage also has its own tie cells, because a tie net shared
        across the chip set the late slew of every stage.
-     - Per-port skew table at slow and fast on the final layout with
-       sign-off's parasitics, run 006 (first whole sign-off): worst port
-       0.547 ns at slow and 0.206 ns at fast, every port within 0.6 ns. Run
-       002 read 1.17 to 1.34 ns before any clock tree, which was not a
-       reading of the budget.
+     - Per-port skew table at slow and fast on the signed-off layout with
+       sign-off's parasitics, run 007: worst port 0.540 ns at slow and 0.204
+       ns at fast, every port within 0.6 ns (0.547 and 0.206 ns in run 006).
+       Run 004 read 0.36 to 0.40 ns at slow on the clock tree's estimated
+       wires. Run 002 read 1.17 to 1.34 ns before any clock tree, which was
+       not a reading of the budget.
    * - R2
      - Every output drives 10 pF, above ``max_capacitance`` of every output
        pad (2.1 pF for the 16 mA pad at slow, 6.5 pF at fast), so the
@@ -56,8 +57,9 @@ and a row says so where the RTL needed nothing beyond that.
      - Every output uses the 16 mA pad, whose tables reach 15 pF (the 4 mA
        tables stop at exactly 10 pF), and each outside pin is listed under
        ``[[timing.macro_pin]]`` with that reason.
-     - Electrical check of run 006 (first whole sign-off), 19 of 19 items
-       passed with the outside pins held to their tables' range.
+     - Electrical check of runs 005, 006 and 007, no slew, capacitance or
+       fanout violation, and 19 of 19 items in run 007 with the outside pins
+       held to their tables' range.
    * - R3
      - ``clk_core`` is high for about 5.55 ns inside the chip at slow, and
        ``tx_clk`` rises at the pin on ``clk_core``'s falling edge, so the
@@ -66,12 +68,12 @@ and a row says so where the RTL needed nothing beyond that.
      - The edge-balancing stage on the ``clk_core`` pad as well, and an output
        table that reports ``tx_clk``'s high and low times and the DAQ's margin
        on each side.
-     - Output table at slow and fast, run 006 (first whole sign-off): every
-       output within -0.113 to +1.023 ns of ``tx_clk``'s falling edge,
-       ``tx_clk`` high 4.837 ns and low 5.163 ns at slow, DAQ margins 4.128
-       and 4.725 ns at slow and 4.653 and 4.648 ns at fast. Run 002 timed
-       the outputs with ideal clocks, which was not a reading of the
-       window.
+     - Output table at slow and fast on the signed-off layout, run 007:
+       every output within -0.142 to +1.042 ns of ``tx_clk``'s falling edge
+       at slow, ``tx_clk`` high 4.862 ns and low 5.138 ns at slow, DAQ
+       margins 4.096 and 4.720 ns at slow and 4.638 and 4.649 ns at fast.
+       Run 004 first read the window on a built tree. Run 002 timed the
+       outputs with ideal clocks, which was not a reading of the window.
    * - R4
      - A core sized from the depth-16 netlist reaches 53 to 54% once
        ``WINDOW_DEPTH`` moves to 20 or 24.
@@ -79,7 +81,9 @@ and a row says so where the RTL needed nothing beyond that.
      - Set ``WINDOW_DEPTH`` first, synthesize again, then derive the core.
      - Run 001 (first synthesis) set the depth to 24, and the core was derived
        from that netlist. Run 002 and the floorplan check in CI give 51.97%,
-       within the 52% target.
+       within the 52% target. The placed and routed design fills 54% of the
+       core with the map halo of run 003, and 54.3% in run 007, which
+       routes with no violation.
    * - R5
      - At full rate a record that arrives W/4 slots after entry A decides its
        veto of A, or A's number, in the cycle in which A leaves, so A goes out
@@ -154,7 +158,8 @@ and a row says so where the RTL needed nothing beyond that.
      - ``test=status_phase``, 24 lone pulses that meet all four phases of the
        status stream, 815.5 to 824.9 ns from last input beat to first output
        beat against a 10.5 ns spread limit. The latency probe bench on the
-       same case, 71 core cycles at ``WINDOW_TIME`` 64 against 72. Passes.
+       same case, 71 core cycles at ``WINDOW_TIME`` 64 against 72 (run 007).
+       Passes.
    * - R11
      - A register write with data 0x40 beats heads at 0x1234_0000 and is
        dropped as late, and data 0x5000_0000 blocks port 0 until its queue
@@ -199,8 +204,8 @@ and a row says so where the RTL needed nothing beyond that.
        are written, numbered as physical neighbors by the default word.
        Passes. The four-state reset check (``scripts/reset_x.py``) passes on
        the RTL, with no control output unknown after reset and every map word
-       defined after the sweep. Its runs on the netlists are not recorded
-       here.
+       defined after the sweep. In runs 006 and 007 it also passed on the
+       final netlist and failed on its bad copies.
    * - R15
      - In test mode only the synchronizers were bypassed, so port-reset and
        handshake flops could reset logic during shift.
@@ -210,11 +215,14 @@ and a row says so where the RTL needed nothing beyond that.
        it so that the raw ``rst_n`` reached 6,484 reset pins in normal mode.
      - Scan shift check (``scripts/scan_shift.py``), which shifts every chain
        and traces every asynchronous set and reset pin back to ``rst_n``,
-       passed on the final netlist in run 006: four chains of 1,602, 1,602,
-       1,602 and 1,601 flops, 6,407 reset pins from ``rst_n`` and the four
-       lockup latches tied. Its seven bad netlists all fail it. The bench
-       does not see this path: a mutant that inverts ``test_mode`` at a
-       receive reset bypass survives.
+       passed on the final netlist in runs 006 and 007: four chains of 1,602,
+       1,602, 1,602 and 1,601 flops, 6,407 reset pins from ``rst_n`` and the
+       four lockup latches tied. Its seven bad netlists all fail it.
+       ``test=test_mode`` runs every port with ``test_mode`` high and
+       ``scan_en`` low and passes (run 008). In run 008 the mutant that
+       inverts ``test_mode`` at a receive reset bypass, which survived run
+       007, is caught by ``test=resets``, and ``test=test_mode`` catches a
+       receive clock mux whose ``clk_core`` input is stuck.
    * - R16
      - A record whose last beat arrives less than three edges before the board
        stops its clock is neither written nor counted.
@@ -228,16 +236,17 @@ and a row says so where the RTL needed nothing beyond that.
        rails are open.
      - low
      - I/O fillers in every gap.
-     - Grid check (11 of 11) and LVS (25 of 25) of run 006 (first whole
-       sign-off), and DRC of the same run (3 of 3).
+     - Grid check (11 of 11), LVS (25 of 25) and DRC (3 of 3) of run 007,
+       the passing sign-off, as in run 006.
    * - R18
      - The kit has SRAM fast views only at -55 C, while the fast corner is
        ``fast_1p32V_m40C``.
      - low
      - None is possible in the design. The specification states that the fast
        corner uses the -55 C view.
-     - Corners check of run 006 (first whole sign-off), 12 of 12 items. The
-       layout settings take the -55 C SRAM views for the fast corner too.
+     - Corners check of runs 006 and 007, 12 of 12 items. The layout
+       settings take the -55 C SRAM views for the fast corner too, and the
+       hold figures at fast of runs 005 to 007 rest on them.
    * - R19
      - After a long spell with only markers the reference stays at the last
        pulse (1000) while markers keep the links up. A pulse at 2^31 + 2000
