@@ -7,8 +7,8 @@ time-ordered stream to the DAQ on a 16-bit SDR link with a forwarded clock.
 These notes are for whoever places it on a board and connects the boards and
 the DAQ. Every pin, record and register is given in the EVB interface, and
 the budgets behind the figures here are in the EVB specification. The chip
-is placed but not yet routed or signed off, so timing at the pins is still
-the specification's budget and not a measurement.
+is routed and signed off (run 007), and the timing figures at the pins below
+are from that layout with sign-off's parasitics.
 
 Supplies and pads
 -----------------
@@ -52,10 +52,12 @@ and 3.0 to 3.6 V on the ring.
      - 1
      - 1
 
-The core grid is planned with every supply pad bonded, six Vdd and six Vss
-pads sharing the load, and the east side's two pad-ring pairs feed
-its 18 outputs, which switch 16 mA each into 10 pF. The pin order along each
-side is in the EVB interface, Pins. Static IR drop has not been run yet.
+The core grid assumes every supply pad bonded, six Vdd and six Vss pads
+sharing the load, and the east side's two pad-ring pairs feed its 18
+outputs, which switch 16 mA each into 10 pF. The pin order along each side is
+in the EVB interface, Pins. On the sustained workload the chip takes 77.8 mW
+at the typical corner, 59.6 mW of it in the pads, and the static drop in the
+core is 1.34 mV on VDD and 1.50 mV on VSS (0.112% and 0.125%, run 007).
 
 Clocks
 ------
@@ -84,9 +86,11 @@ Clocks
      - ``clk_core`` inverted, forwarded with the data
 
 The receive clocks are asynchronous to ``clk_core`` and to each other. The
-input spread budget holds only for the board edge rates above, and a board
-with slower edges needs a balancing stage set for its own edge rate (EVB
-specification, Input timing budget). The output link carries exactly four
+input spread is at most 0.540 ns at slow and 0.204 ns at fast on the
+signed-off layout (run 007), against 0.6 ns. It holds only for the board edge
+rates above, because sign-off gives the port nets only their pins'
+capacitance, and a board with slower edges needs a balancing stage set for
+its own edge rate (EVB specification, Input timing budget). The output link carries exactly four
 boards at full rate on nominal clocks. A board whose oscillator runs 100 ppm
 faster than ``clk_core`` and sends at full rate with no gap fills its queue
 after about 0.8 s and then loses records as overflows, so full-rate traffic
@@ -136,8 +140,27 @@ Every output is specified into 10 pF, board trace and DAQ input together.
 ``tx_clk`` at the pins, and the DAQ captures them on the rising edge of
 ``tx_clk``, which leaves it 3.5 ns on each side. These limits hold at the
 chip's pins, so any skew that the board adds between ``tx_clk`` and the data
-lines comes out of the DAQ's margin. Run 002 did not judge this window, since
-it had no clock tree (EVB specification, Output timing budget).
+lines comes out of the DAQ's margin. On the signed-off layout (run 007) the
+outputs change as follows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - slow
+     - fast
+   * - change after ``tx_clk``'s falling edge
+     - -0.142 to +1.042 ns
+     - -0.046 to +0.667 ns
+   * - ``tx_clk`` high / low at the pin
+     - 4.862 / 5.138 ns
+     - 4.695 / 5.305 ns
+   * - DAQ margin before / after its capture edge
+     - 4.096 / 4.720 ns
+     - 4.638 / 4.649 ns
+
+These take ``clk_core`` at a 50% duty cycle at its pin (EVB specification,
+Output timing budget).
 
 The latency from the queue head to the first output beat is fixed at 7 +
 ``WINDOW_TIME`` core cycles, so the DAQ can align records at a fixed offset.
