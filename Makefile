@@ -126,48 +126,8 @@ $(STAMPS)/final: $(FLOW_DIR)/10_route.odb FORCE
 $(FLOW_DIR)/final.odb: $(STAMPS)/final
 	$(call layout,flow/eco.tcl,$(LOGS)/final.log)
 
-# GDS: the routed DEF merged with the kit's cell, pad and SRAM layouts, the
-# kit's seal ring around the die and the kit's metal fill. The seal ring's
-# script takes the die's height for its width and its width for its height,
-# and gds.py checks that the ring fits the die. Activ and GatPoly fill are
-# left out (no_activ), since on a die of this size that step runs for more
-# than half an hour.
-GDS_TOOL ?= klayout
-KIT_KLAYOUT = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
-KIT_SCRIPT = KLAYOUT_PATH=$(KIT_KLAYOUT) PDK=ihp-sg13g2 $(GDS_TOOL) -n sg13g2 -zz -r $(KIT_KLAYOUT)/tech/scripts
-$(FLOW_DIR)/sealring.gds: $(FLOW_DIR)/2_floorplan.odb
-	@echo "seal ring: $@"
-	@read width height < <(awk '/^DIEAREA/ { print ($$7 - $$3) / 1000, ($$8 - $$4) / 1000 }' $(FLOW_DIR)/2_floorplan.def) && \
-	  $(KIT_SCRIPT)/sealring.py -rd width=$$height -rd height=$$width -rd output=$@ > $(LOGS)/sealring.log 2>&1 \
-	  || { tail -n 20 $(LOGS)/sealring.log; exit 1; }
-$(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.odb $(FLOW_DIR)/sealring.gds flow/gds.py flow/fill.py
-	@echo "gds: $@"
-	@$(GDS_TOOL) -b -r flow/gds.py -rd def_file=$(FLOW_DIR)/final.def -rd out=$(FLOW_DIR)/merged.gds \
-	  -rd lefs="$(TECH_LEF) $(CELL_LEF) $(PAD_LEF) $(MACRO_LEF)" \
-	  -rd gds="$(CELL_GDS) $(PAD_GDS) $(MACRO_GDS)" -rd layer_map=$(GDS_LAYER_MAP) \
-	  -rd seal_ring=$(FLOW_DIR)/sealring.gds \
-	  > $(LOGS)/final.gds.log 2>&1 || { tail -n 20 $(LOGS)/final.gds.log; exit 1; }
-	@$(KIT_SCRIPT)/filler.py -rd output_file=$(FLOW_DIR)/filled.gds -rd no_activ $(FLOW_DIR)/merged.gds \
-	  >> $(LOGS)/final.gds.log 2>&1 || { tail -n 20 $(LOGS)/final.gds.log; exit 1; }
-	@$(GDS_TOOL) -b -r flow/fill.py -rd filled=$(FLOW_DIR)/filled.gds -rd out=$@ \
-	  >> $(LOGS)/final.gds.log 2>&1 || { tail -n 20 $(LOGS)/final.gds.log; exit 1; }
-	@rm -f $(FLOW_DIR)/merged.gds $(FLOW_DIR)/filled.gds
-
-# Hand-off views: GDS, LEF, netlist, Liberty and SPEF at each corner, SDC
-# of each mode. Each corner's timing model is written in a session of its
-# own, since with several corners loaded the model mixes them.
-VIEWS = $(FLOW_DIR)/views
-views: $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(DESIGN_TOP)_$(corner).lib) $(VIEWS)/$(DESIGN_TOP).gds $(VIEWS)/$(DESIGN_TOP).v
-$(VIEWS)/$(DESIGN_TOP)_%.lib: export VIEW_CORNER = $*
-$(VIEWS)/$(DESIGN_TOP)_%.lib: $(FLOW_DIR)/final.odb flow/views.tcl
-	@mkdir -p $(@D)
-	$(call layout,flow/views.tcl,$(LOGS)/views_$*.log)
-$(VIEWS)/$(DESIGN_TOP).gds: $(FLOW_DIR)/final.gds
-	@mkdir -p $(@D)
-	cp $< $@
-$(VIEWS)/$(DESIGN_TOP).v: $(FLOW_DIR)/final.odb
-	@mkdir -p $(@D)
-	cp $(FLOW_DIR)/final.v $@
+include flow/gds.mk
+include flow/views.mk
 
 $(FLOW_DIR)/%.png: $(FLOW_DIR)/%.odb flow/picture.tcl
 	$(call picture,$(FLOW_DIR)/$*.def,$@,$(LOGS)/$*.picture.log)

@@ -25,6 +25,10 @@ ir_drop_pct = 3
 top_layer = "Metal5"
 top_supply_layer = "TopMetal2"
 
+# a whole chip with its pad ring and fill, so the kit's density rules apply
+[decks]
+density = true
+
 [timing]
 max_delay_ns = 10
 
@@ -77,13 +81,20 @@ input_ns = [2.0, 10.0]
 output_ns = [0.0, 10.0]
 against = "pin"
 
-# board drivers and loads
+# board drivers and loads; a board edge at the pad of about 0.7 ns at slow
+# and 0.3 ns at fast into the pad's 0.22 pF, where the buf_8 gave the 0.12 ns
+# floor of the pad's delay tables
 [[timing.port]]
 name = ["*"]
-driver = "sg13g2_buf_8"
+driver = "sg13g2_buf_2"
 load_ff = 10000
 
 # one record every 4 core cycles, all four ports at full rate
 [[goal]]
 figure = "bench_cycles_per_record"
 max = 4.0
+
+# the outline at RTL freeze, die 2401.00 x 3059.00 um, core 1640.16 x 2298.24 um
+[[goal]]
+figure = "die_area_um2"
+max = 7345000

@@ -1,0 +1,27 @@
+# GDS: the routed DEF merged with the kit's cell, pad and SRAM layouts, the
+# kit's seal ring around the die and the kit's metal fill. The seal ring's
+# script takes the die's height for its width and its width for its height,
+# and gds.py checks that the ring fits the die. Activ and GatPoly fill are
+# left out (no_activ), since on a die of this size that step runs for more
+# than half an hour.
+GDS_TOOL ?= klayout
+KIT_KLAYOUT = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
+KIT_SCRIPT = KLAYOUT_PATH=$(KIT_KLAYOUT) PDK=ihp-sg13g2 $(GDS_TOOL) -n sg13g2 -zz -r $(KIT_KLAYOUT)/tech/scripts
+$(FLOW_DIR)/sealring.gds: $(FLOW_DIR)/2_floorplan.odb
+	@echo "seal ring: $@"
+	@read width height < <(awk '/^DIEAREA/ { print ($$7 - $$3) / 1000, ($$8 - $$4) / 1000 }' $(FLOW_DIR)/2_floorplan.def) && \
+	  $(KIT_SCRIPT)/sealring.py -rd width=$$height -rd height=$$width -rd output=$@ > $(LOGS)/sealring.log 2>&1 \
+	  || { tail -n 20 $(LOGS)/sealring.log; exit 1; }
+$(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.odb $(FLOW_DIR)/sealring.gds flow/gds.py flow/fill.py
+	@echo "gds: $@"
+	@$(GDS_TOOL) -b -r flow/gds.py -rd def_file=$(FLOW_DIR)/final.def -rd out=$(FLOW_DIR)/merged.gds \
+	  -rd lefs="$(TECH_LEF) $(CELL_LEF) $(PAD_LEF) $(MACRO_LEF)" \
+	  -rd gds="$(CELL_GDS) $(PAD_GDS) $(MACRO_GDS)" -rd layer_map=$(GDS_LAYER_MAP) \
+	  -rd seal_ring=$(FLOW_DIR)/sealring.gds \
+	  > $(LOGS)/final.gds.log 2>&1 || { tail -n 20 $(LOGS)/final.gds.log; exit 1; }
+	@$(KIT_SCRIPT)/filler.py -rd output_file=$(FLOW_DIR)/filled.gds -rd no_activ $(FLOW_DIR)/merged.gds \
+	  >> $(LOGS)/final.gds.log 2>&1 || { tail -n 20 $(LOGS)/final.gds.log; exit 1; }
+	@$(GDS_TOOL) -b -r flow/fill.py -rd filled=$(FLOW_DIR)/filled.gds -rd out=$@ \
+	  >> $(LOGS)/final.gds.log 2>&1 || { tail -n 20 $(LOGS)/final.gds.log; exit 1; }
+	@rm -f $(FLOW_DIR)/merged.gds $(FLOW_DIR)/filled.gds
+
