@@ -29,7 +29,11 @@ set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
 # Board drivers and loads
-set_driving_cell -lib_cell sg13g2_buf_8 -pin X [all_inputs]
+# A buf_2 into the pad's 0.22 pF gives an edge of about 0.7 ns at slow and
+# 0.3 ns at fast, inside what a 3.3 V board driver makes through a connector.
+# The receive path is balanced for this edge (specification, Input timing
+# budget).
+set_driving_cell -lib_cell sg13g2_buf_2 -pin X [all_inputs]
 set_load 10.0 [all_outputs]
 
 # Receive links

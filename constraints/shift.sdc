@@ -24,7 +24,7 @@ set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
 # Tester drivers and loads
-set_driving_cell -lib_cell sg13g2_buf_8 -pin X [all_inputs]
+set_driving_cell -lib_cell sg13g2_buf_2 -pin X [all_inputs]
 set_load 10.0 [all_outputs]
 
 # Tester inputs
