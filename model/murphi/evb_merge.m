@@ -1,10 +1,11 @@
 -- EVB merger: merge order, time reference, floors and drop accounting
 
 const
-  PORTS: 3;
+  PORTS: 2;
   DEPTH: 2;
   STAMPS: 8;
   REACH: 1;
+  ANCIENT: STAMPS - REACH - 1;
 
 type
   Port: 0..PORTS-1;
@@ -303,14 +304,14 @@ ruleset p: Port; k: Kind; t: Stamp do
 end;
 
 ruleset p: Port do
-  -- any empty port may time out, which covers a board that stops its clock
+  -- Any empty port may time out, which covers a board that stops its clock.
+  -- The floor is kept. Once it is before the reference it holds nothing.
   rule "link timeout"
     empty(p) & !link[p].timedOut & !link[p].resetting
   ==>
   begin
     link[p].timedOut := true;
     link[p].caughtUp := false;
-    undefine link[p].floor;
     advanceReference();
   end;
 end;
@@ -321,6 +322,22 @@ end;
 function staysInReach(a: Stamp): boolean;
 begin
   return isundefined(a) | inReach(olderStamp(a));
+end;
+
+-- A kept floor that falls out of reach stops at ANCIENT, one tick beyond
+-- REACH. It still compares before every live stamp, as the real floor does,
+-- and it must not be undefined because an undefined floor holds the merge.
+function floorKeepsUp(p: Port): boolean;
+begin
+  return link[p].timedOut | link[p].resetting | isundefined(link[p].floor)
+         | link[p].floor = ANCIENT | inReach(olderStamp(link[p].floor));
+end;
+
+procedure ageFloor(p: Port);
+begin
+  if !isundefined(link[p].floor) & link[p].floor != ANCIENT then
+    link[p].floor := olderStamp(link[p].floor);
+  end;
 end;
 
 procedure age(var a: Stamp);
@@ -340,7 +357,7 @@ rule "board time advances"
          s >= link[p].queue.fill | link[p].queue.entry[s].kind = CONFIG
          | inReach(olderStamp(link[p].queue.entry[s].time))
        endforall)
-      & (link[p].timedOut | link[p].resetting | staysInReach(link[p].floor))
+      & floorKeepsUp(p)
     endforall
 ==>
 begin
@@ -350,7 +367,7 @@ begin
         link[p].queue.entry[s].time := olderStamp(link[p].queue.entry[s].time);
       end;
     end;
-    age(link[p].floor);
+    ageFloor(p);
   end;
   age(reference);
   age(lastOut);
@@ -410,19 +427,15 @@ ruleset p: Port do
     link[p].resetting := false;
     link[p].timedOut := true;
     link[p].caughtUp := false;
-    undefine link[p].floor;
     advanceReference();
   end;
 end;
 
--- Port resets go to ports 0 and 1 and enable changes to port 2 alone, which
--- keeps the state count inside the time limit.
+-- configuration records on port 0
 ruleset target: Port; setting: Setting do
   rule "configuration record consumed"
     !link[0].resetting & !empty(0) & headKind(0) = CONFIG
-    & (setting = RESET_PORT & target != PORTS - 1
-       | setting = ENABLE_TOGGLE & target = PORTS - 1
-       | setting = OTHER_REGISTER & target = 0)
+    & (setting != OTHER_REGISTER | target = 0)
   ==>
   begin
     pop(0);
