@@ -4,12 +4,12 @@ set -u
 
 here=$(cd "$(dirname "$0")" && pwd)
 root=$(cd "$here/../.." && pwd)
-out="$root/build/murphi"
+out="${MODEL_OUT:-$root/build/murphi}"
 limit=300
 threads=2
 mkdir -p "$out"
 
-for tool in rumur cc timeout python3; do
+for tool in rumur cc timeout stdbuf python3; do
   if ! command -v "$tool" > /dev/null; then
     echo "FAIL: $tool not found"
     exit 1
@@ -27,11 +27,13 @@ build() {
     > "$out/$name.cc.log" 2>&1 || return 1
 }
 
-# run a verifier under the time limit, keeping the log without progress lines
+# Run a verifier under the time limit, keeping the log without progress lines.
+# A liveness proof still open at the limit ends with exit 124, never a pass.
+# Line buffering keeps the log of a stopped run, which shows the phase it was in.
 run() {
   local name=$1 start end status
   start=$(date +%s)
-  timeout "$limit" "$out/$name" 2>&1 | grep -v '^[[:space:]]*thread [0-9]*:' \
+  timeout "$limit" stdbuf -oL "$out/$name" 2>&1 | grep -v '^[[:space:]]*thread [0-9]*:' \
     | grep -v 'further liveness constraints proved' > "$out/$name.log"
   status=${PIPESTATUS[0]}
   end=$(date +%s)
@@ -93,6 +95,21 @@ planted evb_merge merge_floor_ignored \
   '  return before(link[q].floor, t);' \
   '  return false;' \
   'a pulse from a caught-up port is dropped as late'
+
+planted evb_merge merge_config_head_leaves \
+  '  if timedHead(q) then
+    if headKind(q) = PULSE' \
+  '  if !empty(q) & headKind(q) = CONFIG then
+    return false;
+  end;
+  if timedHead(q) then
+    if headKind(q) = PULSE' \
+  'a pulse from a caught-up port is dropped as late'
+
+planted evb_merge merge_config_waits_for_enable \
+  '    !link[0].resetting & !empty(0) & headKind(0) = CONFIG' \
+  '    link[0].enabled & !link[0].resetting & !empty(0) & headKind(0) = CONFIG' \
+  'liveness property "queues can always drain" violated'
 
 planted evb_merge merge_flush_counts_markers \
   '    if headKind(p) != MARKER then
