@@ -73,7 +73,8 @@
       "+test=link_stop",
       "+test=config",
       "+test=errors",
-      "+test=test_mode"
+      "+test=test_mode",
+      "+test=coincidences"
     ],
     "timescale": "1ns/1ps"
   },

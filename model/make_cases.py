@@ -601,6 +601,29 @@ def case_config():
 
 
 @case
+def case_coincidences():
+    """Physical-neighbor pairs at full rate until status word 4 has counted past 2^14."""
+    test = Case("coincidences", seed=141)
+    rng = test.rng
+    test.opening([m.register_write(m.LINK_TIMEOUT, LINK_TIMEOUT), m.register_write(m.COINCIDENCE_TIME, 0)])
+
+    # With COINCIDENCE_TIME 0 only equal timestamps meet. Record k of every
+    # port carries first + k, so ports 0 and 1 form one pair and ports 2 and 3
+    # another, and each pair gives out one number. Rows 0 to 7 and 16 to 23
+    # keep the two pairs of a step apart.
+    steps = 8300
+    first = test.stamp(test.ready_ns + 400)
+    for step in range(steps):
+        stamp = (first + step) & m.MASK32
+        for pair, rows in ((0, range(0, 8)), (2, range(16, 24))):
+            pixel = 32 * rng.choice(rows) + 2 * rng.randrange(16)
+            for port, channel in ((pair, pixel), (pair + 1, pixel + 1)):
+                test.pulse(port, stamp, channel, rng.randrange(1, 60000), test.link_free[port])
+    test.finish()
+    return test
+
+
+@case
 def case_test_mode():
     """Records through every port with test_mode high and scan_en low."""
     test = Case("test_mode", seed=131, test_mode=True)

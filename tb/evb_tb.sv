@@ -5,7 +5,7 @@
 module evb_tb;
 
   localparam int CONTROLS = 256;
-  localparam int EXPECTED = 32768;
+  localparam int EXPECTED = 40960;
   localparam int STATUS_WORDS = 40;
   localparam int HISTORY = 64;
   localparam int ERROR_LIMIT = 20;
