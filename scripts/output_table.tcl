@@ -63,6 +63,7 @@ close $csv
 set text [open $stem.txt w]
 puts $text "DAQ outputs at $corner ([file tail $layout], parasitics $parasitics, 5% derates, 10 pF)"
 puts $text "change = output edge at its pin minus the falling edge of tx_clk at its pin, window +-$window ns"
+puts $text "input nets, clk_core included: the pad's Liberty pin capacitance and the wires read, $port_nets"
 puts $text ""
 puts $text [format "%-6s %-12s %-5s %10s %10s  %s" corner output edge earliest latest result]
 foreach row $rows { puts $text [format "%-6s %-12s %-5s %10s %10s  %s" {*}$row] }
