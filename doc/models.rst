@@ -14,11 +14,16 @@ Running the models
 
 The script turns each model into C with ``rumur --threads 2 --pack-state off``,
 compiles it with ``cc -O2 -mcx16`` and runs it under a limit of 300 s. All
-output goes to ``build/murphi`` (one log per model, with the trace of any
-error). The script then checks that each planted error below is found. It
-exits non-zero when a tool is missing, a model does not build, runs past the
-limit, reports an error or does not report "No error found", or when a planted
-error is missed or no longer applies.
+output goes to ``build/murphi``, or to the folder named by ``MODEL_OUT`` (one
+log per model, with the trace of any error). The script then checks that each
+planted error below is found. It exits non-zero when a tool is missing, a
+model does not build, runs past the limit, reports an error or does not report
+"No error found", or when a planted error is missed or no longer applies.
+
+A liveness proof that is still open when the limit stops the verifier is a
+failure, never a pass. A copy of the script with the limit set to 7 s was run
+once to see this. It reported ``FAIL: evb_merge ran past 7 s``, and the
+merge log ended in the liveness phase with 201,077 constraints remaining.
 
 .. list-table:: Results of ``model/murphi/run_models.sh`` (2 threads)
    :header-rows: 1
@@ -29,9 +34,9 @@ error is missed or no longer applies.
      - run time
      - result
    * - ``evb_merge.m``
-     - 2,074,371
-     - 25,733,601
-     - 236 s
+     - 208,201
+     - 1,963,580
+     - 10 s
      - no error, liveness proved
    * - ``evb_window.m``
      - 154,421
@@ -40,13 +45,14 @@ error is missed or no longer applies.
      - no error
 
 Fields that no rule reads again are undefined (queue slots past the fill
-level, the floor of a timed-out port, a released entry's timer), since
-otherwise they multiply the state count without adding behavior.
+level, the last output's stamp once it is out of reach, a released entry's
+timer), since otherwise they multiply the state count without adding
+behavior.
 
 Merge model
 -----------
 
-``evb_merge.m`` is a message model of three ports, each with a queue of two
+``evb_merge.m`` is a message model of two ports, each with a queue of two
 records, and of the merger read side. A step is one message: a board sends a
 pulse, marker or (port 0 only) configuration record, a marker is taken, a
 pulse is released or dropped, a configuration record is consumed, a link times
@@ -65,8 +71,19 @@ Boards send in timestamp order, held to the newest stamp in their queue or
 else their floor, and a timed-out board may come back at any stamp in reach,
 so a port can return behind the reference.
 
+A port keeps its floor through a link timeout and a port reset, as the
+interface document states and the RTL does. The port rejoins with a record at
+its head, and a kept floor before the reference holds nothing. A port 0 that
+returns with a configuration record at its head therefore holds the merge only
+while its kept floor is not before the reference. A cleared floor would hold
+every pulse from the moment that record is consumed until port 0's next record
+or time-out. When board time moves on past a kept floor, the floor stops at 6
+(two ticks old). That value still compares before both live stamps, as a real
+floor of that age does, so it is stale once the reference is valid and holds
+every pulse while the reference is not valid.
+
 A configuration record on port 0 changes a register with no merge effect,
-starts a port reset of port 0 or port 1, or toggles the enable of port 2.
+starts a port reset of either port, or toggles the enable of either port.
 A port reset flushes the queue when it starts, adds each pulse and
 configuration record to the flush count, refuses records until it ends, and
 leaves the port out of the merge until a record arrives.
@@ -94,49 +111,99 @@ leaves the port out of the merge until a record arrives.
        gets a record, a marker or a time-out
      - liveness, together with Rumur's deadlock check
 
+Model size
+~~~~~~~~~~
+
+The model is cut to the smallest size at which requests still collide. Each
+cut is listed below with the reason that it keeps the collisions.
+
+.. list-table:: Cuts of the merge model
+   :header-rows: 1
+
+   * - quantity
+     - RTL
+     - model
+     - reason
+   * - ports
+     - 4
+     - 2
+     - Two heads are the fewest that compete for a release. Each merge rule
+       weighs one port against one other (a head against a head or a floor,
+       a tie in port order, a late pulse against the reference that the other
+       port set, a port that returns behind the reference while the other
+       holds pulses). Port 0's configuration records can reset or disable
+       either port, port 0 included.
+   * - queue depth
+     - 512 records
+     - 2 records
+     - A pulse queued behind a configuration record at port 0's head needs
+       two places, and a full queue of two then shows the overflow count.
+   * - timestamp
+     - 32 bits
+     - 3 bits, live stamps at most one tick apart
+     - Two live stamps one tick apart give every compare outcome (before,
+       equal, after), and with 8 values the comparisons cross the wrap. The
+       state count depends on the live values, not on the width.
+   * - ``LINK_TIMEOUT``
+     - 24-bit count
+     - any empty port may time out in any step
+     - Every count is covered, including a board that stops its clock.
+   * - merger pipeline
+     - one decision in 4 cycles
+     - one atomic step per message
+     - The checks depend on the order of decisions, not on their timing.
+
+The run in the results table above made the figures of the cut model:
+208,201 states and 10 s, liveness included. Before the cut, the three-port
+model with the floor kept (port resets on ports 0 and 1, enable changes on
+port 2) had explored 8.4 million states in 337 s, with about 1.4 million
+still queued, when it was stopped, so its liveness proof could not start
+within the limit.
+
 Counterexamples
 ~~~~~~~~~~~~~~~
 
 Two readings of the interface document fail, and the model holds the rules
-that fixed them. Both traces below came from copies of the model changed to
-the failing reading, shortened to the lines that matter.
+that fixed them. Both traces below came from copies of the two-port model
+changed to the failing reading, shortened to the lines that matter.
 
-The behind rule. The interface document makes a port behind only when it drops
-a late pulse. A port that returns from a time-out with a marker before the
+The behind rule. An earlier version of the merge rules made a port behind only
+when it dropped a late pulse. A port that returns from a time-out with a marker before the
 reference is not behind, so its floor holds the merge. The trace (stamps as
 the model holds them, so 7 is one tick before 0):
 
-#. Ports 0 and 2 queue pulses (port 0 at 0, port 2 at 7 and 0). Port 1 times
-   out.
-#. Port 2's pulse at 7 is released. The reference moves to the earliest head,
-   0.
-#. Board 1 comes back with a marker at 7, which is taken and loads port 1's
-   floor.
+#. Board 0 queues two pulses at 0. Board 1 sends a marker at 7, which is
+   taken and loads port 1's floor, and port 1 times out.
+#. Port 0's first pulse is released, and the reference moves to 0.
+#. Board 1 comes back with another marker at 7, which is taken and loads port
+   1's floor.
 #. Port 1 is in the merge with an empty queue and a floor one tick before the
-   reference. The pulses at 0 on ports 0 and 2 wait until port 1 times out
-   again, and a board that keeps sending old markers stalls the merge for up
-   to ``LINK_TIMEOUT`` each time.
+   reference. Port 0's second pulse waits until port 1 times out again, and a
+   board that keeps sending old markers stalls the merge for up to
+   ``LINK_TIMEOUT`` each time.
 
-The model uses this rule instead, which is the proposed change to the merge
-rules: a port whose queue is empty, or whose head is a configuration record,
-stands in the merge by its floor only while the floor is not before the
-reference. A late pulse loads the floor with its own stamp, so the documented
-case is covered as well.
+The model uses this rule instead, and the merge rules now state it: a port
+whose queue is empty, or whose head is a configuration record, stands in the
+merge by its floor only while the floor is not before the reference. A late
+pulse loads the floor with its own stamp, so the documented case is covered
+as well.
 
 The configuration head. If a configuration record at port 0's head took port 0
 out of the merge ("keeps it out of the minimum"), another port could pass port
 0's later pulses:
 
-#. Board 0 sends a pulse at 7, a register write and a pulse at 7. Ports 1 and
-   2 queue pulses at 0.
-#. Port 0's first pulse is released. The register write is now port 0's head.
+#. Board 0 sends a pulse at 7 and a register write. Port 1 queues a pulse at
+   0.
+#. Port 0's pulse is released, and the register write is now port 0's head.
+   Board 0 sends a second pulse at 7.
 #. Port 1's pulse at 0 is released while port 0 is out of the merge, and the
    reference moves to 0.
 #. The register write is consumed, and port 0's second pulse at 7 is dropped as
    late although port 0 never left the merge.
 
 The model keeps port 0 in the merge by its floor while a configuration record
-is at its head. That decision belongs in the merge rules.
+is at its head, and the merge rules now state it. Every model run repeats this
+reading as a planted error.
 
 Each trace becomes a bench test: a port that returns from a time-out with a
 marker one tick behind the reference while the other ports hold pulses (no
@@ -153,17 +220,6 @@ The interface document left these open, and the model fixes them:
   as if the queue were empty.
 * The reference moves forward to the earliest head or floor only while it is
   valid. Floors alone never make it valid.
-* A link timeout and the end of a port reset clear the port's floor. The port
-  rejoins only with a record at its head, and that record reloads the floor.
-  The RTL and the interface document keep the floor instead, because a
-  cleared floor lets a returning port 0 whose first record is a
-  configuration record hold the merge until it times out again. Since a
-  rejoining port always has a record at its head, and a kept floor older than
-  the reference holds nothing, the two differ only in that case. A copy of
-  the merge model with the floor kept (the two ``undefine`` lines removed)
-  explored 5.33 million states in 253 s with no error, but its liveness proof
-  had not finished when the 400 s limit stopped it, so the committed model
-  keeps the cleared floor and that case rests on the testbench.
 * A pulse at the head of a disabled port is counted as dropped by a disabled
   port, never as late, and still loads the floor.
 * A late pulse is dropped as soon as it is at its head. The RTL drops it when it
@@ -174,8 +230,15 @@ The interface document left these open, and the model fixes them:
 What the merge model leaves out
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-* The fourth port, queues of 512 records, and stamps more than one tick apart.
-  With two ticks in reach the model did not finish within 250 s.
+* The third and fourth port. Three-way ties, a reference that moves to the
+  earliest of three heads or floors, and a time-out of one port while two
+  others compare are never explored.
+* Queues of more than two records, so a configuration record with two records
+  behind it, and overflow at 512 records.
+* Stamps more than one tick apart, so three different live times (such as a
+  floor between the reference and a pulse) never occur. A copy with two ticks
+  in reach was run once and found no error in 1,307,315 states and 83 s,
+  liveness included. ``make model`` keeps the smaller size.
 * The merger's 4-cycle pipeline and the rule that a configuration record is
   consumed in a cycle without a release. Each step of the model is atomic.
 * ``LINK_TIMEOUT`` as a count. Any empty port may time out at any time.
@@ -184,8 +247,6 @@ What the merge model leaves out
   queue.
 * The exact order of a board's records that were dropped on the way. The
   model holds a board only to the stamps still in its queue or floor.
-* Port resets of port 2 and enable changes of ports 0 and 1, left out to stay
-  within the time limit.
 * Counter values. The model keeps one ledger per port, the difference between
   records sent and records counted or consumed.
 
@@ -285,6 +346,12 @@ it to fail on the named check:
    * - ``merge_floor_ignored``
      - an empty port in the merge no longer holds a later pulse by its floor
      - a pulse from a caught-up port is dropped as late
+   * - ``merge_config_head_leaves``
+     - a configuration record at port 0's head takes port 0 out of the merge
+     - a pulse from a caught-up port is dropped as late
+   * - ``merge_config_waits_for_enable``
+     - a configuration record is consumed only while port 0 is enabled
+     - liveness (queues can always drain)
    * - ``merge_flush_counts_markers``
      - a port reset adds markers to the flush count
      - every pulse and configuration record is sent or counted once
