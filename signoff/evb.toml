@@ -92,3 +92,10 @@ reason = "one lockup latch in each scan chain, between the port's receive flops 
 [[fault]]
 patch = "tests/cases/checks/daq_launch_edge.patch"
 fails = "bench"
+
+# The four-state reset check's reading of every register while rst_n is held,
+# which finds a lost reset that no output shows
+[[fault]]
+patch = "tests/cases/checks/window_broadcast_reset.patch"
+command = "python3 scripts/reset_x.py --out build/checks/reset_x_fault"
+says = "register u_core.u_window.broadcast_height unknown"

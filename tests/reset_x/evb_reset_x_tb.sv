@@ -1,4 +1,4 @@
-// Four-state run through rst_n: no control output may be unknown once the reset has acted
+// Four-state run through rst_n: no register may be unknown while it is held, and no control output once it has acted
 
 `timescale 1ns/1ps
 
@@ -129,11 +129,17 @@ module evb_reset_x_tb;
     return count;
   endfunction
 
+  // Registers of the RTL, listed by the check script
+  evb_reset_x_registers u_registers ();
+
   // Reset and run
   // rst_n starts unknown and falls at 1 ns, so the reset edge reaches every
-  // flop as it would from power-up. The checks start one core cycle later,
-  // since every flop clears at assertion.
+  // flop as it would from power-up. Every flop clears at assertion, so the
+  // registers are read 1 ns later, before the first clock edge at 5 ns, when
+  // a register that lost its reset still holds X. The output checks start one
+  // core cycle after the fall.
   int      cycles;
+  int      registers_unknown;
   realtime release_ns;
   int      map_unknown;
 
@@ -148,7 +154,14 @@ module evb_reset_x_tb;
              tx_valid, stat_link, stat_drop, stat_error);
     #0.5;
     rst_n = 1'b0;
-    #(CORE_NS);
+    #1.0;
+    registers_unknown = u_registers.unknown_registers();
+    $display("RESET_X registers unknown %0d of %0d at %0.3f ns, before the first clock edge", registers_unknown,
+             u_registers.REGISTERS, $realtime);
+    if (registers_unknown > 0) begin
+      $error("RESET_X %0d registers unknown while rst_n is held", registers_unknown);
+    end
+    #(CORE_NS - 1.0);
     armed_ns = $realtime;
     armed = 1'b1;
     #(RESET_NS - CORE_NS + 0.3);

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Copies of the design with the reset taken off a register behind an output, and the reset check run on them."""
+"""Copies of the design with the reset taken off a register, and the reset check run on them."""
 
 import argparse
 import re
@@ -32,10 +32,13 @@ def tie_reset_high(text, register):
     return text[:start] + cell + text[end:]
 
 
-# Each bad copy must fail the check on the output behind the register
+# Each bad copy must fail the check on the output behind the register, or on
+# the register itself where no output shows it
 CASES = {
     "framer_sending": ("rtl/evb_framer.sv", lambda text: drop_line(text, "sending <= 1'b0;"), "tx_valid"),
     "status_stat_error": ("rtl/evb_status.sv", lambda text: drop_line(text, "stat_error <= 1'b0;"), "stat_error"),
+    "window_broadcast_height": ("rtl/evb_window.sv", lambda text: drop_line(text, "broadcast_height <= '0;"),
+                                "register u_core.u_window.broadcast_height"),
     "netlist_stat_error": (None, lambda text: tie_reset_high(text, "u_core.u_status.stat_error"), "stat_error"),
 }
 
@@ -43,27 +46,29 @@ CASES = {
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--netlist", default=str(ROOT / "build/flow/1_synth.v"))
+    parser.add_argument("--out", default=str(OUT))
     arguments = parser.parse_args()
+    out = Path(arguments.out)
 
-    OUT.mkdir(parents=True, exist_ok=True)
+    out.mkdir(parents=True, exist_ok=True)
     misses = 0
     for name, (source, make, output) in CASES.items():
         if source:
-            bad = OUT / name / Path(source).name
+            bad = out / name / Path(source).name
             options = ["--replace", f"{source}={bad}"]
             original = ROOT / source
         else:
-            bad = OUT / name / Path(arguments.netlist).name
+            bad = out / name / Path(arguments.netlist).name
             options = ["--netlist", str(bad)]
             original = Path(arguments.netlist)
         bad.parent.mkdir(parents=True, exist_ok=True)
         bad.write_text(make(original.read_text()))
-        run = subprocess.run([sys.executable, str(ROOT / "scripts/reset_x.py"), *options, "--out", str(OUT / name)],
+        run = subprocess.run([sys.executable, str(ROOT / "scripts/reset_x.py"), *options, "--out", str(out / name)],
                              capture_output=True, text=True)
-        (OUT / f"{name}.log").write_text(run.stdout + run.stderr)
+        (out / f"{name}.log").write_text(run.stdout + run.stderr)
         seen = run.returncode != 0 and re.search(rf"^reset_x: {re.escape(output)} unknown at", run.stdout, re.M)
         print(f"{name}: {'fails as it should' if seen else 'MISSED the planted fault'} "
-              f"(exit {run.returncode}, log {OUT / name}.log)")
+              f"(exit {run.returncode}, log {out / name}.log)")
         misses += not seen
     print(f"{len(CASES) - misses} passed, {misses} failed")
     return 1 if misses else 0
