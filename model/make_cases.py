@@ -2,13 +2,14 @@
 """Writes the top-level testbench's cases into tests/cases."""
 
 import argparse
+import math
 import sys
 from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 
 import evb_model as m  # noqa: E402
-from evb_stimulus import Ambiguous, Case, EXPECT_OPTIONAL, build_expected, write_case  # noqa: E402
+from evb_stimulus import CASES, Ambiguous, Case, EXPECT_OPTIONAL, build_expected, write_case  # noqa: E402
 
 BUILDERS = {}
 
@@ -21,6 +22,33 @@ def case(function):
 SWEEP_NS = 10_500.0
 LINK_TIMEOUT = 20_000
 
+
+
+# Board flag, beside the codes in evb_stimulus: a record that the board
+# counts in P(N) although it begins before the port is ready
+SEND_EARLY_COUNTED = 8
+
+
+def early(test, port, word, edge, nibbles=16):
+    """A record whose frame nibble is taken at the given rising edge of the port's clock after rst_n rises
+    (edge 1 is the first). The receive side's own reset holds edges 1 and 2, and edge 4 is the first whose
+    record can be written, so a record framed at edge 3 or earlier is never written. The model refuses a
+    record that begins before the port is ready, so it never sees these."""
+    start, length = test.resets[-1]
+    release = float(round(start) + round(length))
+    board = test.boards[port]
+    cycle = max(0, board.first_cycle_at(release) - 1)
+    while board.quarter(4 * cycle + 1) <= release:
+        cycle += 1
+    margin = board.quarter(4 * cycle + 1) - release
+    if margin < 0.1 or board.period - margin < 0.1:
+        raise Ambiguous(f"{test.name}: port {port} edge {margin:.2f} ns from the rst_n release")
+    cycle += edge - 1
+    at_ns = math.floor(board.quarter(4 * cycle) + 1e-6)
+    assert test.link_free[port] <= at_ns and board.first_cycle_at(at_ns) == cycle
+    item = test.send(port, word, at_ns, nibbles=nibbles)
+    test.ignored.add(id(item))
+    return item
 
 
 def after_sweep(test):
@@ -641,6 +669,20 @@ def case_errors():
     test = Case("errors", seed=121)
     rng = test.rng
     test.opening(first_marker=False)
+
+    # Records begun before the receive side is ready. None of them is written.
+    # A register write and a pulse framed at the first edge after the receive
+    # side's own reset count nowhere, and neither does a pulse that began in
+    # the reset. A fragment framed there and cut short by the first real
+    # record, right at the ready point, is one frame error, and that record
+    # is taken whole.
+    early(test, 0, m.register_write(m.WINDOW_TIME, 4 * m.WINDOW_DEPTH), 3)
+    early(test, 1, m.pulse(test.stamp(test.ready_ns, 200), lone_pixel(rng, 1), 21), 3)
+    fragment = early(test, 2, m.pulse(test.stamp(test.ready_ns, 200), lone_pixel(rng, 2), 22), 3, nibbles=6)
+    test.flags[id(fragment)] |= SEND_EARLY_COUNTED
+    test.extra_counts = {m.port_word(2, m.ST_FRAME): 1}
+    early(test, 3, m.pulse(test.stamp(test.ready_ns, 200), lone_pixel(rng, 3), 23), -3)
+    test.pulse_now(2, lone_pixel(rng, 2), 24, test.ready_ns)
     start = test.ready_ns + 200
     for port in (0, 2):
         test.marker(port, start)
@@ -695,6 +737,21 @@ def case_errors():
     return test
 
 
+def add_counts(test):
+    """Counts of records that the model never sees, added to the expected status words."""
+    extra = getattr(test, "extra_counts", {})
+    if not extra:
+        return
+    path = CASES / test.name / "status.hex"
+    lines = path.read_text().splitlines(keepends=True)
+    header = sum(1 for line in lines if line.startswith("//"))
+    for index, count in extra.items():
+        value = int(lines[header + index], 16)
+        value = value & ~0xFFFF | (value + count) & 0xFFFF
+        lines[header + index] = f"{value:016x}\n"
+    path.write_text("".join(lines))
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("names", nargs="*", help="cases to write (default: all)")
@@ -702,6 +759,7 @@ def main():
     for name in arguments.names or list(BUILDERS):
         built = BUILDERS[name]()
         events, status, nominal = write_case(built)
+        add_counts(built)
         optional = sum(1 for event in events if event[0] & EXPECT_OPTIONAL)
         print(f"{name}: {len(built.sends)} records sent, {len(events)} expected ({optional} optional), "
               f"{built.end_ns / 1000:.1f} us")

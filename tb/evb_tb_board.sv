@@ -108,6 +108,10 @@ module evb_tb_board #(
           if (flags[0]) pulses_sent++;
           if (flags[1]) others_counted++;
         end
+
+        // A fragment begun before the port was ready and cut short after it
+        // is counted as a frame error, although no pulse of it is accounted.
+        if (flags[3]) others_counted++;
       end
 
       // rising-edge nibble
