@@ -1,0 +1,590 @@
+# Read-back of the hand-off views, one part a session (VIEW_READBACK)
+
+set part $::env(VIEW_READBACK)
+set views $::env(VIEW_DIR)
+set out_dir $::env(READBACK_OUT)
+set signoff $::env(SIGNOFF_OUT)
+set top $::env(DESIGN_TOP)
+file mkdir $out_dir
+set lines {}
+set differ 0
+
+proc note {text} {
+    lappend ::lines "  $text"
+}
+
+proc agree {ok text} {
+    if {$ok} {
+        note "agrees: $text"
+    } else {
+        note "DIFFERS: $text"
+        incr ::differ
+    }
+}
+
+proc finish {} {
+    lappend ::lines "$::part: [expr {$::differ ? "FAIL, $::differ disagreements" : "pass"}]"
+    set file [open $::out_dir/$::part.txt w]
+    puts $file [join $::lines "\n"]
+    close $file
+    puts [join $::lines "\n"]
+    exit [expr {$::differ ? 1 : 0}]
+}
+
+proc existing {path} {
+    if {![file readable $path]} {
+        error "missing file $path"
+    }
+    return $path
+}
+
+proc sha256 {path} {
+    lindex [exec sha256sum [existing $path]] 0
+}
+
+# One value of sign-off's report, by its key, read as text since the
+# layout tool has no JSON reader
+proc signoff_value {key} {
+    set file [open [existing $::signoff/report.json]]
+    set text [read $file]
+    close $file
+    if {![regexp "\"[string map {. \\.} $key]\": *(\"\[^\"\]*\"|\[-0-9.eE+\]+)" $text -> value]} {
+        return ""
+    }
+    return [string trim $value \"]
+}
+
+# Sign-off's name of a view corner
+proc signoff_corner {corner} {
+    foreach pair $::env(VIEW_CORNER_NAMES) {
+        lassign [split $pair :] short name
+        if {$short eq $corner} {
+            return $name
+        }
+    }
+    error "no sign-off corner for $corner"
+}
+
+proc matches_any {name patterns} {
+    foreach pattern $patterns {
+        if {[string match $pattern $name]} {
+            return 1
+        }
+    }
+    return 0
+}
+
+# Instances and their signal connections, one line each, sorted
+proc listing {block} {
+    set instances {}
+    set pins {}
+    foreach inst [$block getInsts] {
+        set name [string map {\\ {}} [$inst getName]]
+        lappend instances "$name [[$inst getMaster] getName]"
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$iterm getSigType] in {POWER GROUND}} {
+                continue
+            }
+            lappend pins "$name [[$iterm getMTerm] getName] [string map {\\ {}} [$net getName]]"
+        }
+    }
+    return [list [lsort $instances] [lsort $pins]]
+}
+
+proc compare_lists {what expected found} {
+    set missing {}
+    set extra {}
+    set wanted [dict create]
+    foreach item $expected {
+        dict set wanted $item 1
+    }
+    set seen [dict create]
+    foreach item $found {
+        dict set seen $item 1
+        if {![dict exists $wanted $item]} {
+            lappend extra $item
+        }
+    }
+    foreach item $expected {
+        if {![dict exists $seen $item]} {
+            lappend missing $item
+        }
+    }
+    set ok [expr {[llength $missing] == 0 && [llength $extra] == 0}]
+    agree $ok "$what: [llength $found] in the view, [llength $expected] in the database, [llength $missing] missing, [llength $extra] extra"
+    foreach item [lrange $missing 0 4] {
+        note "  missing: $item"
+    }
+    foreach item [lrange $extra 0 4] {
+        note "  extra: $item"
+    }
+}
+
+# Worst slack at each port of the board links and the DAQ link, from the
+# timer of this session
+proc port_slacks {ports} {
+    set found {}
+    foreach port $ports {
+        set through [expr {[string match rx_* $port] ? "-from" : "-to"}]
+        foreach {check side} {setup max hold min} {
+            set paths [find_timing_paths -path_delay $side $through [get_ports $port] -group_path_count 1 -sort_by_slack]
+            if {[llength $paths] > 0} {
+                dict set found [list $port $check] [tcl::mathfunc::min {*}[lmap path $paths { get_property $path slack }]]
+            }
+        }
+    }
+    return $found
+}
+
+proc link_ports {} {
+    lmap port [get_ports {rx_data* rx_frame* tx_data* tx_valid}] { get_name $port }
+}
+
+lappend lines "$part:"
+
+# Database: abstract, constraints and the instance listing
+if {$part eq "database"} {
+    source $::env(FLOW_SCRIPTS)/setup.tcl
+    load_stage final
+    set block [ord::get_db_block]
+    set die [$block getDieArea]
+    lassign [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] die_x0 die_y0 die_x1 die_y1
+    set unit [$block getDbUnitsPerMicron]
+    note "database: $::flow_dir/final.odb"
+
+    # Abstract
+    set lef [existing $views/$top.lef]
+    read_lef -library $lef
+    set master [[ord::get_db] findMaster $top]
+    if {$master eq "NULL"} {
+        error "$lef defines no macro $top"
+    }
+    note "abstract: $lef"
+    agree [expr {[$master getWidth] == $die_x1 - $die_x0 && [$master getHeight] == $die_y1 - $die_y0}] \
+        "size [expr {[$master getWidth] / double($unit)}] x [expr {[$master getHeight] / double($unit)}] um against the die"
+
+    proc side_of {x0 y0 x1 y1} {
+        set x [expr {($x0 + $x1) / 2.0}]
+        set y [expr {($y0 + $y1) / 2.0}]
+        set distances [list west [expr {$x - $::die_x0}] east [expr {$::die_x1 - $x}] \
+                           south [expr {$y - $::die_y0}] north [expr {$::die_y1 - $y}]]
+        set best ""
+        foreach {side distance} $distances {
+            if {$best eq "" || $distance < $nearest} {
+                set best $side
+                set nearest $distance
+            }
+        }
+        return $best
+    }
+
+    set def_pins {}
+    set def_shapes {}
+    foreach bterm [$block getBTerms] {
+        dict set def_pins [$bterm getName] [list [$bterm getSigType] [$bterm getIoType]]
+        foreach bpin [$bterm getBPins] {
+            foreach box [$bpin getBoxes] {
+                set rect [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+                lappend def_shapes [list [$bterm getName] [[$box getTechLayer] getName] {*}$rect [side_of {*}$rect]]
+            }
+        }
+    }
+    set lef_pins {}
+    set lef_shapes {}
+    foreach mterm [$master getMTerms] {
+        dict set lef_pins [$mterm getName] [list [$mterm getSigType] [$mterm getIoType]]
+        foreach mpin [$mterm getMPins] {
+            foreach box [$mpin getGeometry] {
+                set rect [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+                lappend lef_shapes [list [$mterm getName] [[$box getTechLayer] getName] {*}$rect [side_of {*}$rect]]
+            }
+        }
+    }
+    compare_lists "pin names" [lsort [dict keys $def_pins]] [lsort [dict keys $lef_pins]]
+    set kinds_differ {}
+    dict for {name kind} $def_pins {
+        if {[dict exists $lef_pins $name] && [dict get $lef_pins $name] ne $kind} {
+            lappend kinds_differ "$name [dict get $lef_pins $name] against $kind"
+        }
+    }
+    agree [expr {[llength $kinds_differ] == 0}] "use and direction of every pin ([llength $kinds_differ] differ)"
+    foreach item [lrange $kinds_differ 0 4] {
+        note "  $item"
+    }
+    compare_lists "pin shapes (name, layer, rectangle, side)" [lsort $def_shapes] [lsort $lef_shapes]
+    set sides {}
+    foreach shape $lef_shapes {
+        dict incr sides [lindex $shape end]
+    }
+    note "pin shapes by side: [join [lmap {side count} $sides { list $side $count }] {, }]"
+
+    # Every bond pad is one pin shape, and every supply pad's bond pad a
+    # power or ground pin of its rail
+    set pads {}
+    foreach inst [$block getInsts] {
+        set name [[$inst getMaster] getName]
+        if {$name eq "bondpad_70x70"} {
+            set box [$inst getBBox]
+            dict set pads [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] 1
+        }
+    }
+    set on_pads 0
+    set covered_pads {}
+    foreach shape $lef_shapes {
+        if {[dict exists $pads [lrange $shape 2 5]]} {
+            incr on_pads
+            dict set covered_pads [lrange $shape 2 5] 1
+        }
+    }
+    agree [expr {$on_pads == [llength $lef_shapes] && [dict size $covered_pads] == [dict size $pads]}] \
+        "[dict size $pads] bond pads, [llength $lef_shapes] pin shapes, $on_pads of them exactly on a bond pad, [dict size $covered_pads] pads covered"
+    foreach {pad rail use} {sg13g2_IOPadIOVdd IOVDD POWER sg13g2_IOPadIOVss IOVSS GROUND
+                            sg13g2_IOPadVdd VDD POWER sg13g2_IOPadVss VSS GROUND} {
+        set count [llength [lsearch -all -inline [lmap inst [$block getInsts] { [$inst getMaster] getName }] $pad]]
+        set shapes [llength [lsearch -all -inline -index 0 $lef_shapes $rail]]
+        set kind [expr {[dict exists $lef_pins $rail] ? [lindex [dict get $lef_pins $rail] 0] : "none"}]
+        agree [expr {$count > 0 && $count == $shapes && $kind eq $use}] "$rail: $count $pad pads, $shapes pin shapes, use $kind"
+    }
+
+    # No obstruction may cover a pin on its own layer
+    set covered 0
+    foreach box [$master getObstructions] {
+        set layer [[$box getTechLayer] getName]
+        foreach shape $lef_shapes {
+            lassign $shape name pin_layer x0 y0 x1 y1
+            if {$pin_layer eq $layer && [$box xMin] < $x1 && [$box xMax] > $x0 && [$box yMin] < $y1 && [$box yMax] > $y0} {
+                incr covered
+            }
+        }
+    }
+    agree [expr {$covered == 0}] "obstructions over a pin on its layer: $covered"
+
+    # Constraints, against the files that sign-off read
+    foreach pair $::env(SIGNOFF_SDC) {
+        lassign [split $pair :] mode source
+        set view $views/${top}_$mode.sdc
+        note "constraints: $view"
+        set digest [sha256 $view]
+        set signed [signoff_value $source]
+        agree [expr {$digest eq $signed}] "sha256 $digest, sign-off read $source as $signed"
+        set_mode $mode
+        read_constraints $view
+        set clocks [lsort [lmap clock [all_clocks] { format "%s %.3f" [get_name $clock] [get_property $clock period] }]]
+        set tsv [existing $signoff/timing/$mode/[signoff_corner [lindex $::env(VIEW_CORNERS) 0]]/sta.tsv]
+        set file [open $tsv]
+        set signed_clocks {}
+        foreach line [split [read $file] "\n"] {
+            set fields [split $line "\t"]
+            if {[lindex $fields 0] eq "clock"} {
+                lappend signed_clocks [format "%s %.3f" [lindex $fields 1] [lindex $fields 2]]
+            }
+        }
+        close $file
+        agree [expr {$clocks eq [lsort $signed_clocks]}] "$mode clocks [join $clocks {, }] (ns), as sign-off timed them"
+    }
+
+    # Listing for the netlist parts
+    lassign [listing $block] instances pins
+    set file [open $out_dir/database_instances.txt w]
+    puts $file [join $instances "\n"]
+    close $file
+    set file [open $out_dir/database_pins.txt w]
+    puts $file [join $pins "\n"]
+    close $file
+    note "database listing: [llength $instances] instances, [llength $pins] signal connections"
+    finish
+}
+
+# Netlists, linked on their own and held to the database's listing
+if {$part in {netlist netlist_sim}} {
+    source $::env(FLOW_SCRIPTS)/setup.tcl
+    set removed [concat $::env(PHYSICAL_CELLS) $::env(FILL_CELLS)]
+    set view $views/$top.v
+    if {$part eq "netlist_sim"} {
+        lappend removed {*}$::env(SIM_REMOVED_CELLS)
+        set view $views/${top}_sim.v
+    }
+    note "netlist: $view, linked against the kit's views"
+    load_netlist [existing $view]
+    lassign [listing [ord::get_db_block]] instances pins
+
+    set file [open [existing $out_dir/database_instances.txt]]
+    set kept {}
+    set left_out {}
+    set expected_instances {}
+    foreach line [split [string trim [read $file]] "\n"] {
+        lassign $line name master
+        if {[matches_any $master $removed]} {
+            dict incr left_out $master
+        } else {
+            lappend expected_instances $line
+            dict set kept $name 1
+        }
+    }
+    close $file
+    set file [open [existing $out_dir/database_pins.txt]]
+    set expected_pins {}
+    foreach line [split [string trim [read $file]] "\n"] {
+        if {[dict exists $kept [lindex $line 0]]} {
+            lappend expected_pins $line
+        }
+    }
+    close $file
+    note "left out of the view as the database holds them: [join [lmap {master count} $left_out { list $master $count }] {, }]"
+    compare_lists "instances and masters" $expected_instances $instances
+    compare_lists "signal connections" $expected_pins $pins
+    if {$part eq "netlist"} {
+        set digest [sha256 $view]
+        agree [expr {$digest eq [sha256 $::flow_dir/final.v]}] "sha256 $digest, the same as $::flow_dir/final.v"
+    }
+    finish
+}
+
+# Parasitics beside the database
+if {[regexp {^parasitics_(\S+)$} $part -> corner]} {
+    set timing_corners [list $corner]
+    source $::env(FLOW_SCRIPTS)/setup.tcl
+    load_stage final
+    set block [ord::get_db_block]
+    set name [signoff_corner $corner]
+    set view $views/${top}_$corner.spef
+    note "parasitics: $view"
+    set digest [sha256 $view]
+    set signed [sha256 $signoff/parasitics/$name.spef]
+    agree [expr {$digest eq $signed}] "sha256 $digest, sign-off's $name.spef $signed"
+
+    utl::teeStringBegin
+    read_spef $view
+    report_parasitic_annotation
+    set text [utl::teeStringEnd]
+    set warnings [regexp -all -line {WARNING|Error|ERROR} $text]
+    agree [expr {$warnings == 0}] "read by the timer beside the database with $warnings warnings"
+    regexp {Found (\d+) unannotated drivers} $text -> unannotated
+
+    # Nets of the file against the routed nets of the database
+    set file [open $view]
+    set names {}
+    set nets {}
+    set scale ""
+    set total 0.0
+    while {[gets $file line] >= 0} {
+        if {[regexp {^\*C_UNIT (\S+) PF} $line -> scale]} {
+        } elseif {[regexp {^\*(\d+) (\S+)$} $line -> index net]} {
+            dict set names $index $net
+        } elseif {[regexp {^\*D_NET \*(\d+) (\S+)} $line -> index cap]} {
+            lappend nets [string map {\\ {}} [dict get $names $index]]
+            set total [expr {$total + $cap}]
+        }
+    }
+    close $file
+    if {$scale eq ""} {
+        error "$view has no C_UNIT in pF"
+    }
+    set in_file [dict create]
+    set unknown 0
+    foreach net $nets {
+        dict set in_file $net 1
+        if {[$block findNet $net] eq "NULL"} {
+            incr unknown
+        }
+    }
+    set routed 0
+    set unextracted {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} {
+            continue
+        }
+        incr routed
+        if {![dict exists $in_file [string map {\\ {}} [$net getName]]]} {
+            lappend unextracted [$net getName]
+        }
+    }
+    agree [expr {$unknown == 0}] "[llength $nets] nets in the file, $unknown not in the database"
+    agree [expr {[llength $unextracted] == 0}] "$routed routed signal nets in the database, [llength $unextracted] not in the file"
+    foreach net [lrange $unextracted 0 4] {
+        note "  not in the file: $net"
+    }
+    note "drivers without parasitics: $unannotated (unrouted pin-to-pin nets and unloaded SRAM outputs)"
+
+    set tsv [existing $signoff/timing/func/$name/sta.tsv]
+    set file [open $tsv]
+    set loaded ""
+    foreach line [split [read $file] "\n"] {
+        if {[regexp {^loaded\t(\d+)$} $line -> loaded]} {
+            break
+        }
+    }
+    close $file
+    agree [expr {$loaded eq [llength $nets]}] "sign-off loaded $loaded nets at $name"
+    set wire [expr {$total * $scale}]
+    set figure [signoff_value wire_capacitance_${name}_pf]
+    if {$figure eq ""} {
+        error "sign-off's report has no wire capacitance at $name"
+    }
+    agree [expr {abs($wire - $figure) <= 0.001 * $figure}] \
+        [format "wire capacitance %.3f pF (%s x %.3f), sign-off %.3f pF, within 0.1%%" $wire $scale $total $figure]
+    finish
+}
+
+# The database timed by this session's timer at one corner, on the views'
+# constraints and parasitics, for the model's read-back
+if {[regexp {^timing_(\S+)$} $part -> corner]} {
+    set timing_corners [list $corner]
+    source $::env(FLOW_SCRIPTS)/setup.tcl
+    load_stage final
+    set ::clock_tree_built 1
+    set sdc $views/${top}_func.sdc
+    note "database: $::flow_dir/final.odb, with [existing $sdc] and [existing $views/${top}_$corner.spef]"
+    set_mode func
+    read_constraints $sdc
+    define_scene func_$corner -mode func -liberty $::env([string toupper $corner]_LIB)
+    set_propagated_clock [all_clocks]
+    read_spef $views/${top}_$corner.spef
+    set slacks [port_slacks [link_ports]]
+    set file [open $out_dir/database_ports_$corner.txt w]
+    dict for {key slack} $slacks {
+        puts $file "$key $slack"
+    }
+    close $file
+    note "[dict size $slacks] port slacks written for the model's read-back"
+    finish
+}
+
+# Timing model, in a board of its own at one corner, against sign-off's
+# timing of the database at the ports
+if {[regexp {^liberty_(\S+)$} $part -> corner]} {
+    set name [signoff_corner $corner]
+    set model $views/${top}_$corner.lib
+    set sdc $views/${top}_func.sdc
+    note "timing model: $model, with $sdc and the view's abstract"
+    read_lef $::env(TECH_LEF)
+    read_lef $::env(CELL_LEF)
+    read_lef [existing $views/$top.lef]
+    read_liberty [existing [lindex $::env([string toupper $corner]_LIB) 0]]
+    read_liberty [existing $model]
+    set library [get_name [lindex [get_libs ${top}_$corner] 0]]
+
+    # Board: the model as one cell, its pins on the ports of the same names
+    set master [[ord::get_db] findMaster $top]
+    set buses {}
+    set missing {}
+    foreach mterm [$master getMTerms] {
+        if {[$mterm getSigType] in {POWER GROUND}} {
+            continue
+        }
+        set pin [$mterm getName]
+        if {[llength [get_lib_pins -quiet $library/$top/$pin]] == 0} {
+            lappend missing $pin
+        }
+        set direction [string map {INPUT input OUTPUT output INOUT inout} [$mterm getIoType]]
+        if {[regexp {^(\S+)\[(\d+)\]$} $pin -> bus bit]} {
+            dict lappend buses $bus $bit
+            dict set directions $bus $direction
+        } else {
+            dict set buses $pin {}
+            dict set directions $pin $direction
+        }
+    }
+    agree [expr {[llength $missing] == 0}] "every signal pin of the abstract is a pin of the model ([llength $missing] not)"
+    set board $out_dir/board_$corner.v
+    set file [open $board w]
+    puts $file "module ${top}_board ([join [dict keys $buses] {, }]);"
+    dict for {bus bits} $buses {
+        set range [expr {[llength $bits] ? "\[[tcl::mathfunc::max {*}$bits]:[tcl::mathfunc::min {*}$bits]\] " : ""}]
+        puts $file "  [dict get $directions $bus] $range$bus;"
+    }
+    puts $file "  $top u_chip ([join [lmap bus [dict keys $buses] { format ".%s(%s)" $bus $bus }] {, }]);"
+    puts $file "endmodule"
+    close $file
+    read_verilog $board
+    link_design ${top}_board
+    read_sdc [existing $sdc]
+    set_propagated_clock [all_clocks]
+
+    # Sign-off's worst slack at each port of the board links and the DAQ link
+    set tsv [existing $signoff/timing/func/$name/sta.tsv]
+    set file [open $tsv]
+    set signed {}
+    foreach line [split [read $file] "\n"] {
+        set fields [split $line "\t"]
+        if {[lindex $fields 0] ne "slack"} {
+            continue
+        }
+        lassign $fields - side kind - slack end start
+        if {$kind in {setup hold} && [regexp {^rx_(data|frame)} $start]} {
+            set key [list $start $kind]
+        } elseif {$kind in {{output setup} {output hold}} && [regexp {^tx_(data|valid)} $end]} {
+            set key [list $end [lindex $kind 1]]
+        } else {
+            continue
+        }
+        if {![dict exists $signed $key] || $slack < [dict get $signed $key]} {
+            dict set signed $key $slack
+        }
+    }
+    close $file
+
+    # The model interpolates its tables between slews and loads, so it is
+    # held to sign-off within 10 ps at every port. The functional mode's 5%
+    # derates apply to the model's arcs as they would at a parent, which
+    # cannot credit the clock path that data and tx_clk share inside.
+    set tolerance 0.010
+    set model_slacks [port_slacks [lsort -unique [lmap key [dict keys $signed] { lindex $key 0 }]]]
+    set file [open [existing $out_dir/database_ports_$corner.txt]]
+    set database_slacks {}
+    foreach line [split [string trim [read $file]] "\n"] {
+        dict set database_slacks [lrange $line 0 1] [lindex $line 2]
+    }
+    close $file
+    set worst_difference {}
+    set worst_database {}
+    set window {}
+    set off 0
+    dict for {key slack} $signed {
+        lassign $key port check
+        if {![dict exists $model_slacks $key]} {
+            note "  $port $check: no path through the model"
+            incr off
+            continue
+        }
+        set found [dict get $model_slacks $key]
+        set difference [expr {$found - $slack}]
+        set group "[string range $port 0 1] $check"
+        if {![dict exists $worst_difference $group] || abs($difference) > abs([dict get $worst_difference $group])} {
+            dict set worst_difference $group $difference
+        }
+        if {[dict exists $database_slacks $key]} {
+            set own [expr {$found - [dict get $database_slacks $key]}]
+            if {![dict exists $worst_database $group] || abs($own) > abs([dict get $worst_database $group])} {
+                dict set worst_database $group $own
+            }
+        }
+        if {abs($difference) > $tolerance} {
+            incr off
+            note [format "  %s %s: model %.4f ns, sign-off %.4f ns" $port $check $found $slack]
+        }
+        dict lappend window "$group model" $found
+        dict lappend window "$group signoff" $slack
+    }
+    agree [expr {$off == 0}] "[dict size $signed] port slacks within [expr {$tolerance * 1000}] ps of sign-off's, $off not"
+    dict for {group difference} $worst_difference {
+        set model [tcl::mathfunc::min {*}[dict get $window "$group model"]]
+        set signed_worst [tcl::mathfunc::min {*}[dict get $window "$group signoff"]]
+        set own [expr {[dict exists $worst_database $group] ? [format %+.1f [expr {[dict get $worst_database $group] * 1000}]] : "none"}]
+        note [format "%s: worst slack %.3f ns in the model, %.3f ns at sign-off, largest difference %+.1f ps (%s ps against the layout tool's timing of the database)" \
+                  $group $model $signed_worst [expr {$difference * 1000}] $own]
+    }
+
+    # The DAQ window at the pins, from the output checks (1.5 ns either side
+    # of tx_clk's falling edge, less the setup and hold uncertainty)
+    foreach source {model signoff} {
+        set latest [expr {1.5 - 0.3 - [tcl::mathfunc::min {*}[dict get $window "tx setup $source"]]}]
+        set earliest [expr {[tcl::mathfunc::min {*}[dict get $window "tx hold $source"]] - 1.5 + 0.05}]
+        note [format "DAQ outputs change %+.3f to %+.3f ns about tx_clk's falling edge (%s)" $earliest $latest $source]
+    }
+    note "not compared: rst_n, scan_in, test_mode, scan_en and the status and scan outputs, which the functional mode bounds by set_max_delay or holds by case analysis, and which the model leaves out"
+    finish
+}
+
+error "VIEW_READBACK is database, netlist, netlist_sim, parasitics_CORNER, timing_CORNER or liberty_CORNER, not $part"
