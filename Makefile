@@ -154,8 +154,9 @@ ci:
 # always run, and either failing fails the target.
 SIGNOFF_OUT = build/signoff/evb
 signoff:
-	$(MAKE) FLOW_DIR=build/flow gds views
+	$(MAKE) FLOW_DIR=build/flow gds
 	signoff run signoff/evb.toml --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS); status=$$?; \
+	$(MAKE) FLOW_DIR=build/flow SIGNOFF_OUT=$(SIGNOFF_OUT) views || status=1; \
 	FLOW_DIR=build/flow SIGNOFF_OUT=$(SIGNOFF_OUT) bash scripts/signoff_checks.sh || status=1; \
 	exit $$status
 
