@@ -205,7 +205,7 @@ def readout_pair(test, first, second):
 
 @case
 def case_resets():
-    """rst_n at every receive cycle of a record and its crossing, port resets alone and together."""
+    """rst_n at every cycle of a record, its crossings and a port reset handshake, port resets alone and together."""
     test = Case("resets", seed=51)
     test.resets = [(0.0, RESET_MIN_NS)]
     rng = test.rng
@@ -241,6 +241,31 @@ def case_resets():
         test.link_free = [min(free, reset_at) for free in test.link_free]
         test.reset(reset_at, RESET_MIN_NS)
 
+    # rst_n stepped by one core cycle from the write of port 2's record through
+    # the write pointer's crossing, the head load and the pop pointer's way back
+    for step in range(18):
+        start = epoch_start()
+        busy = start + SWEEP_NS - 2000
+        traffic(test, range(4), busy, busy + 4500)
+        target = [item for item in test.sends if item.port == 2 and item.begin_ns >= busy + 4000][0]
+        reset_at = clear_release(test, target.begin_ns + (9.75 + 0.5 * step) * test.boards[2].period)
+        test.link_free = [min(free, reset_at) for free in test.link_free]
+        test.reset(reset_at, RESET_MIN_NS)
+
+    # rst_n stepped by one core cycle through the request and acknowledge of
+    # port 0's reset by its own write, with only a marker queued. The write
+    # waits for the map sweep, so it is consumed within a few cycles of the
+    # sweep's end at every timing, and the steps start once it has been
+    # consumed at all of them.
+    for step in range(HANDSHAKE_STEPS):
+        start = epoch_start()
+        write = test.config(m.register_write(m.CONTROL, 0x10F), test.link_free[0])
+        release = test.resets[-1][0] + test.resets[-1][1]
+        reset_at = clear_release(test, release + SWEEP_END_NS + 10 * step)
+        test.markers(reset_at - 200, 300.0, start_ns=write.begin_ns)
+        test.link_free = [min(free, reset_at) for free in test.link_free]
+        test.reset(reset_at, RESET_MIN_NS)
+
     # final epoch: each port reset alone, then all four together, each followed by a record right after
     start = epoch_start()
     at = start + SWEEP_NS
@@ -255,8 +280,43 @@ def case_resets():
                 test.pulse_now(port, lone_pixel(rng, port), 99, done + 300 * port, back=10)
         test.markers(done + 2000, 500.0, start_ns=at + 1600)
         at = done + 2500
+
+    # then port 2 reset eight times under its own back-to-back traffic, which
+    # starts one receive cycle later against the write each time, so that
+    # every cycle of a record meets the start and the end of the reset
+    for shift in range(8):
+        base = max(test.link_free) + 1000
+        test.markers(base + 2500, 400.0, ports=[1, 3], start_ns=base - 800)
+        traffic(test, [2], base - 600 + shift * test.boards[2].period, base + 1500)
+        write = test.config(m.register_write(m.CONTROL, 0x40F), base)
+        test.markers(base + 2500, 400.0, ports=[0], start_ns=write.begin_ns + 200)
+        test.markers(base + 3500, 400.0, start_ns=base + 1600)
     test.finish()
     return test
+
+
+# The handshake steps start 10,340 ns after the release before them, where
+# every timing has consumed the write, and 48 steps reach past the end of the
+# port reset.
+SWEEP_END_NS = 10_340.0
+HANDSHAKE_STEPS = 48
+
+
+def clear_release(test, reset_at):
+    """A whole-nanosecond reset start whose release lies at least 0.1 ns from every board's rising edge."""
+    start = float(round(reset_at))
+    for _ in range(10):
+        release = start + round(RESET_MIN_NS)
+        margins = []
+        for board in test.boards:
+            cycle = max(0, board.first_cycle_at(release) - 1)
+            while board.quarter(4 * cycle + 1) <= release:
+                cycle += 1
+            margins.append(board.quarter(4 * cycle + 1) - release)
+        if all(0.1 <= margin <= board.period - 0.1 for margin, board in zip(margins, test.boards)):
+            return start
+        start += 1.0
+    raise Ambiguous(f"{test.name}: no clear release near {reset_at:.1f} ns")
 
 
 # slowest end of a port reset after its write's last beat: crossing and decision,
