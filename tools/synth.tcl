@@ -54,6 +54,15 @@ foreach pattern [env_list SYNTH_KEEP_INSTANCES] {
 puts "kept instances: [llength $kept]"
 if {[llength $kept] > 0} { set_dont_touch $kept }
 
+# The nets inside a kept instance get no buffers either, since the balancing
+# stages rely on the loads that the RTL gives each gate.
+set kept_nets {}
+foreach pattern [env_list SYNTH_KEEP_INSTANCES] {
+    foreach net [get_nets -quiet -hierarchical $pattern.*] { lappend kept_nets $net }
+}
+puts "kept nets: [llength $kept_nets]"
+if {[llength $kept_nets] > 0} { set_dont_touch $kept_nets }
+
 synthesize -stages $out/stages
 
 # Results
