@@ -99,3 +99,13 @@ fails = "bench"
 patch = "tests/cases/checks/window_broadcast_reset.patch"
 command = "python3 scripts/reset_x.py --out build/checks/reset_x_fault"
 says = "register u_core.u_window.broadcast_height unknown"
+
+# The errors run's records begun before the receive side is ready: one that is
+# written, and a cut fragment that goes uncounted
+[[fault]]
+patch = "tests/cases/checks/early_record_written.patch"
+fails = "bench:run/test=errors"
+
+[[fault]]
+patch = "tests/cases/checks/early_fragment_uncounted.patch"
+fails = "bench:run/test=errors"
