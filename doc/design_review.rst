@@ -322,3 +322,125 @@ and a row says so where the RTL needed nothing beyond that.
        markers is found. ``test=port_reset``, backed-up queues and markers
        mixed into port 2's traffic during its reset, with the equations of the
        specification, Drop accounting. Passes.
+
+Reset coverage
+--------------
+
+R9, R15 and R24 rest on the bench's reset cases, which the table below
+lists by reset, by the first access after it, and by the crossing cycle in
+which it lands. The specification's two resets are ``rst_n`` and the port
+reset, and ``rst_n`` also acts in test mode, where it bypasses the reset
+synchronizers. Every ``rst_n`` of ``test=resets`` lasts 1,001 ns, the 1 us
+minimum rounded up to a whole nanosecond, and that run starts from random
+register values (``+verilator+rand+reset+2``). A port reset has no length to
+set, since the chip times it. The bench waits for the specification's longest
+port reset (560 core cycles plus 8 receive cycles) before it counts on the
+port again. Records that meet a port reset boundary are expected as sent or
+flushed, and the flush count must then take every one that did not leave.
+All rows pass on the RTL, with the bench of commit b97afa0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 12 60
+
+   * - reset and what meets it
+     - run
+     - case
+   * - ``rst_n`` alone, 77 times after the opening one
+     - ``test=resets``
+     - each ``rst_n`` lands in traffic, on all four ports for the first 29
+       and on port 0's configuration records and the markers of every port
+       for the other 48
+   * - each port reset alone
+     - ``test=resets``
+     - final epoch, ``PORT_RESET`` of port 0, 1, 2 and 3 in turn while ports
+       1 to 3 carry traffic, and eight resets of port 2 under its own traffic
+   * - each port reset alone, full queue and self-reset
+     - ``test=port_reset``
+     - port 2 reset on a backed-up queue with a second write during it, and
+       port 0 resetting itself with pulses and a map write behind the write
+   * - all four port resets together
+     - ``test=resets``
+     - final epoch, one write of ``PORT_RESET`` 0xF
+   * - ``rst_n`` during a port reset
+     - ``test=resets``
+     - the 11th ``rst_n`` after the opening one, while port 1 drains a queue
+       of records, and the 48 handshake steps below
+   * - ``rst_n`` in test mode
+     - ``test=test_mode``
+     - the opening ``rst_n`` with every synchronizer bypassed, then records
+       through every port
+   * - record in, first cycle after ``rst_n``
+     - ``test=resets``
+     - every epoch, a framed nibble pair on the last receive edge that the
+       reset holds, which must leave nothing behind, then a pulse on ports 1
+       to 3 that starts at the ready point and must be taken whole
+   * - record in, begun before the receive side is ready
+     - ``test=errors``
+     - after the opening ``rst_n``, a register write (port 0) and a pulse
+       (port 1) framed at the first edge after the receive side's own reset,
+       and a pulse begun during the reset (port 3), none of them written or
+       counted, and a fragment (port 2) cut short by the first real record,
+       which counts as one frame error while that record is taken whole
+   * - register write, first cycle after ``rst_n``
+     - ``test=resets``, ``test=config``
+     - every epoch sends a ``LINK_TIMEOUT`` write at the ready point, which
+       waits for the map sweep, and ``test=config`` sends a map write during
+       the sweep right after reset (R21)
+   * - record out, first cycle after ``rst_n``
+     - every run, and the four-state reset check
+     - the output link is checked from the release on, timeless status
+       records included, and ``scripts/reset_x.py`` finds every control output
+       known from one core cycle after ``rst_n`` falls
+   * - record in and out, first cycle after a port reset
+     - ``test=resets``
+     - final epoch, port 2 reset eight times under its own back-to-back
+       traffic, which starts one receive cycle later against the write each
+       time, so that a record completes in each receive cycle after the end
+       of the reset and is the first that the port sends again
+   * - ``rst_n`` in each cycle of a Gray write pointer step
+     - ``test=resets``
+     - the 1st to 10th ``rst_n`` after the opening one are stepped by one
+       receive cycle across a record of port 2, and the 12th to 29th by one
+       core cycle from the write of its record through the pointer's
+       crossing and the head load
+   * - ``rst_n`` in each cycle of a Gray pop pointer step
+     - ``test=resets``
+     - the 12th to 29th ``rst_n``, which reach past the pop of that record
+       and its pop pointer's crossing to the receive side
+   * - ``rst_n`` in each cycle of the port reset request and acknowledge
+     - ``test=resets``
+     - the 30th to 77th ``rst_n`` are stepped by one core cycle from just
+       before port 0's own reset begins, through the request, the drain, the
+       acknowledge and the request's fall, to after the acknowledge falls
+   * - port reset in each receive cycle of a record and its write
+     - ``test=resets``
+     - final epoch, the same eight resets of port 2, whose start falls in a
+       different receive cycle of port 2's record each time
+
+Two cases are not covered. A register write in the first cycle after a port
+reset of port 0 is not stepped, because such a record is either taken or
+flushed by timing that the specification leaves free, and the case generator
+takes that choice only for pulses. The map write after port 0's own reset in
+``test=port_reset`` is sent at the longest reset time instead. The start of a
+port reset is stepped only by receive cycles, not by core cycles, since it
+follows the merge's decision for port 0's write.
+
+A lost reset on a register that no output shows is found by the four-state
+reset check alone. It reads every register of the RTL (758 registers, 6,527
+bits) 1 ns after ``rst_n`` falls and before the first clock edge, and fails on
+a copy without the reset of ``u_core.u_window.broadcast_height``, both in
+``tests/cases/checks/bad_reset.py`` and as a planted fault of sign-off. That
+mutant (number 7 of sign-off's draw) still survives the mutant check, which
+counts only the bench runs. No output can change under it with ``scan_en``
+low, as sign-off's mutant check holds it. The register is read only by the
+window entries, into their ``smaller`` flags every cycle and into their
+stored height on a write. Both matter only in a cycle with ``accept``, which
+needs ``gather_valid``, which follows ``broadcast_valid`` and ``merged_valid``
+by one cycle each, and all three are reset. The edge at which
+``merged_valid`` raises ``broadcast_valid`` also loads the register through
+its clock gate, so after any reset the register is loaded before its first
+use, and both copies hold the same value from then on. With ``clk_core``
+running, the gate also opens while ``rst_n`` is low and loads the reset
+value of ``merged_record``, so the two copies agree again within one clock
+edge of any reset.
