@@ -50,10 +50,12 @@ foreach port {0 1 2 3} {
 
 # Queue crossings
 # The board clocks are free-running oscillators, unrelated to clk_core and to
-# each other. Every path between them ends in a two-stage synchronizer (Gray
-# pointers, the port reset handshake, error events), so it gets a bound and no
-# hold check. A read pointer can step every core cycle during a flush, and one
-# core period keeps its bits from arriving out of order.
+# each other. Every functional path between them ends in a two-stage
+# synchronizer (Gray pointers, the port reset handshake, error events), so it
+# gets a bound and no hold check. The same lines cover the scan path out of
+# each chain's lockup latch, which is timed in shift. A read pointer can step
+# every core cycle during a flush, and one core period keeps its bits from
+# arriving out of order.
 foreach port {0 1 2 3} {
     set_max_delay 10.0 -ignore_clock_latency -from [get_clocks rx_clk$port] -to [get_clocks clk_core]
     set_max_delay 10.0 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks rx_clk$port]

@@ -40,7 +40,8 @@ set_output_delay -clock clk_core -min 0.0 $tester_out
 # Reset
 # In test mode rst_n reaches every flop's clear directly, and the tester
 # changes it only while the clock is stopped. The bound keeps its assertion
-# within a quarter of the shift period of every flop.
+# within a quarter of the shift period of every flop, and of the enables of
+# the clock gates, which open while rst_n is low.
 set_max_delay 10.0 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 

@@ -380,9 +380,9 @@ the reference holds nothing (see Late records and ports that are behind),
 and a rejoining port always has a record at its head, which loads the floor
 again once it is taken. Clearing the floor instead would let a returning
 port 0 whose first record is a configuration record hold the merge, with no
-key at all, until it timed out again. The merge model clears the floor at a
-time-out where the RTL keeps it. Protocol models, Merge model, Decisions,
-says where the two differ and what rests on the testbench for that case.
+key at all, until it timed out again. The merge model keeps the floor at a
+time-out and at a port reset, as the RTL does (Protocol models, Merge
+model).
 
 Time reference
 ~~~~~~~~~~~~~~

@@ -80,3 +80,11 @@ corners where both were timed.
      - as 007
      - as 007
      - as 007
+   * - `009 <009-exceptions.rst>`_
+     - timing exceptions counted on the run 007 layout, 0 faults, none narrowed; early sign-off passed
+     - as 007
+     - as 007
+     - as 007
+     - as 007
+     - as 007
+     - as 007
