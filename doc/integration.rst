@@ -14,15 +14,30 @@ Supplies and pads
 -----------------
 
 The die is 2,401 x 3,059 um (run 002). Every pad cell carries a 70 x 70 um
-bond pad on its outside. The core supply is 1.2 V nominal and the pad ring
-3.3 V. Timing is checked at corners that cover 1.08 to 1.32 V on the core
-and 3.0 to 3.6 V on the ring.
+bond pad on its outside edge, and the abstract's pins are those bond pads.
+The core supply is 1.2 V nominal and the pad ring 3.3 V. Timing is checked
+at corners that cover 1.08 to 1.32 V on the core and 3.0 to 3.6 V on the
+ring.
+
+The core grid assumes every supply pad bonded, six Vdd and six Vss pads
+sharing the load, and the east side's two pad-ring pairs feed its 18
+outputs, which switch 16 mA each into 10 pF. On the sustained workload the
+chip takes 77.8 mW at the typical corner, 59.6 mW of it in the pads, and the
+static drop in the core is 1.34 mV on VDD and 1.50 mV on VSS (0.112% and
+0.125%, run 007).
+
+Pads
+----
+
+The ring holds 84 pads: 60 signal pads and 24 supply pads, with four
+corner cells and I/O fillers in the gaps. The supply pads are spread over
+the sides as follows.
 
 .. list-table::
    :header-rows: 1
 
    * - side
-     - signal pins
+     - signal pads
      - Vdd
      - Vss
      - IOVdd
@@ -52,12 +67,19 @@ and 3.0 to 3.6 V on the ring.
      - 1
      - 1
 
-The core grid assumes every supply pad bonded, six Vdd and six Vss pads
-sharing the load, and the east side's two pad-ring pairs feed its 18
-outputs, which switch 16 mA each into 10 pF. The pin order along each side is
-in the EVB interface, Pins. On the sustained workload the chip takes 77.8 mW
-at the typical corner, 59.6 mW of it in the pads, and the static drop in the
-core is 1.34 mV on VDD and 1.50 mV on VSS (0.112% and 0.125%, run 007).
+On the west side the pad-ring pair sits at the two ends and the core pair
+between ports 0 and 1 (Vdd) and between ports 2 and 3 (Vss). The east and
+south sides start and end with their supply pads, and the north side has one
+group of four at each end of its signal pads.
+
+The list below gives every pad in the order of the EVB interface, Pins (west
+from north to south, east from south to north, north and south from west to
+east), with the center of its bond pad in die coordinates. It is written by
+``scripts/pad_table.py`` from the final DEF of run 007, and the floorplan
+and the pad ring have not changed since.
+
+.. include:: tables/pad_list.txt
+   :literal:
 
 Clocks
 ------
@@ -183,32 +205,131 @@ behind them come out in the status records on the DAQ link.
 Hand-off views
 --------------
 
-``make views`` builds the hand-off views from the final layout into
-``build/flow/views``. They were built by ``make signoff`` in run 007, whose
-layout passed sign-off. None of them is committed.
+``make views`` builds the hand-off views into ``build/flow/views``. It runs
+after the sign-off run, because it takes the signed-off database and
+sign-off's own extraction, and ``make signoff`` calls it between the
+sign-off command and the project's own checks. It then reads
+every view back beside the source that it came from and writes the result
+to ``readback.txt`` in the same folder. Any disagreement fails the target.
+None of the views is committed.
 
 .. list-table::
    :header-rows: 1
 
    * - view
      - file
-   * - GDS, with seal ring and metal fill
-     - ``evb_chip.gds``
+     - made from
+     - read back against
+   * - GDS, with seal ring and fill (metal fill only in run 007)
+     - ``evb_chip.gds``, ``evb_chip.gds.sha256``
+     - the final GDS, copied
+     - its checksum against the GDS that sign-off checked, the top cell,
+       unit and outline against the DEF, the seal ring's layers and the
+       fill shapes of every layer
    * - LEF abstract
      - ``evb_chip.lef``
-   * - Liberty, one for each corner
-     - ``evb_chip_slow.lib``, ``evb_chip_typ.lib``, ``evb_chip_fast.lib``
+     - the database, with the pin shapes cut out of the bond pads'
+       obstructions
+     - the die size, every pin's name, use, direction, shapes and side, one
+       pin shape on each bond pad, one rail shape for each supply pad, and
+       no obstruction over a pin
    * - netlist
      - ``evb_chip.v``
+     - the final netlist that sign-off read, copied
+     - its instances and connections against the database, physical cells
+       left out
+   * - netlist for simulation
+     - ``evb_chip_sim.v``
+     - the database, without physical cells, fill, decaps and antenna
+       diodes
+     - its instances and connections against the database
    * - SPEF, one for each corner
      - ``evb_chip_slow.spef``, ``evb_chip_typ.spef``, ``evb_chip_fast.spef``
+     - sign-off's own parasitics, copied
+     - their checksums, their nets against the routed nets, the nets that
+       sign-off loaded and the wire capacitance that it reported
+   * - Liberty, one for each corner
+     - ``evb_chip_slow.lib``, ``evb_chip_typ.lib``, ``evb_chip_fast.lib``
+     - the database in the functional mode on that corner's SPEF, without
+       the board's driving cell
+     - the worst setup and hold slack at every ``rx_data``, ``rx_frame``,
+       ``tx_data`` and ``tx_valid`` pin, with the model as one cell on a
+       board, against sign-off's, within the bounds below
    * - SDC, one for each mode
      - ``evb_chip_func.sdc``, ``evb_chip_shift.sdc``
+     - the constraints that sign-off read, copied
+     - their checksums against sign-off's record, and each mode's clocks
+       and periods against the clocks that sign-off timed
 
-The kit has one set of extraction rules, so the three SPEF files hold the
-same nominal extraction. Sign-off scales its capacitance by 1.12 and 0.88
-for the slow and fast corners itself.
+The kit has one set of extraction rules, so sign-off extracts once and
+scales the capacitance by 1.12 for the slow corner and 0.88 for the fast one.
+The three SPEF files are those scaled files. In run 007 they hold 345.221,
+308.233 and 271.245 pF of wire at slow, typical and fast.
 
-The fast corner is ``fast_1p32V_m40C``, but the kit gives the SRAMs a fast
-view only at -55 C, so the SRAM timing of the fast corner comes from that
-view (EVB specification, Clocks and modes).
+The timing models cannot match sign-off exactly, so the read-back bounds the
+difference by pin class and by sign. A model may be pessimistic, which is
+safe, by more than it may be optimistic.
+
+.. list-table:: Timing model against sign-off, slack difference (run 007)
+   :header-rows: 1
+
+   * - pins
+     - pessimistic bound
+     - optimistic bound
+     - slow
+     - typical
+     - fast
+   * - ``tx_data``, ``tx_valid``
+     - 400 ps
+     - 10 ps
+     - 328 ps pessimistic
+     - 204 ps pessimistic
+     - 134 ps pessimistic
+   * - ``rx_data``, ``rx_frame``
+     - 10 ps
+     - 75 ps
+     - 60 ps optimistic
+     - 30 ps optimistic
+     - 14 ps optimistic
+
+The output arcs of a model start at the ``clk_core`` pin, so a parent puts
+the 5% derate on the whole arc and cannot credit the clock path that the
+output flops and ``tx_clk`` share. Sign-off credits 0.308 ns on that path
+at slow. A parent that times with the slow model therefore sees a setup
+slack of -0.145 ns on ``tx_data[10]``, where sign-off found +0.158 ns, and
+the outputs change -0.446 to +1.345 ns about ``tx_clk``'s falling edge
+instead of -0.142 to +1.042 ns. That setup miss is pessimism of the model
+and not a fault of the chip. The figures in DAQ link above are sign-off's.
+
+The input arcs are optimistic by up to 60 ps at slow (52 ps on setup, 60 ps
+on hold). The router's timer, which writes the models, gives the nets inside
+the receive balancing stages a different slew from the one that sign-off's
+timer gives them, and the models follow the router's timer within 4 ps. The
+75 ps bound keeps a quarter above the measured figure. A parent that times
+the board links with the models will see up to that much more slack on the
+input window than sign-off found, so the input spread and window figures
+above must be taken from sign-off and not from the models.
+
+The read-back of run 007's views passes for the abstract, the netlists, the
+SPEF files, the SDC files and all three timing models. It fails on the GDS,
+which holds fill on the seven metal layers and none on Activ and GatPoly,
+where the read-back expects fill on every layer. Run 007 passed sign-off
+before the kit's density rules were added to its limits, so its GDS has not
+been checked against them.
+
+What the views do not model
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- Glitch power. The power figures take their switching activity from a
+  zero-delay simulation of the sustained workload.
+- SRAM timing at -40 C. The kit gives the SRAMs a fast view only at -55 C,
+  so the fast corner (``fast_1p32V_m40C``) takes its SRAM timing from that
+  view (EVB specification, Clocks and modes).
+- Crosstalk. No signal-integrity analysis was run, and the window's long
+  broadcast and gather wires across its 24 entries were not checked for
+  coupling.
+- The insides of the pads and the SRAMs. Timing, the abstract and the
+  netlists take them from the kit's own views, and nothing inside them was
+  checked here.
+- The common-path credit of the clock tree, in the Liberty models, as
+  described above.
