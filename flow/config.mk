@@ -119,7 +119,7 @@ export ECO_HOLD_MARGIN = 0.05
 export ECO_ANTENNA_ROUNDS = 3
 export SIGNOFF_CORNERS = slow slow_1p08V_125C fast fast_1p32V_m40C
 
-# Hand-off views, the first corner also writing the LEF and the SDC
+# Hand-off view corners, each with its own timing model and sign-off's SPEF
 export VIEW_CORNERS = slow typ fast
 
 # GDS

@@ -1,9 +1,12 @@
 # GDS: the routed DEF merged with the kit's cell, pad and SRAM layouts, the
-# kit's seal ring around the die and the kit's metal fill. The seal ring's
-# script takes the die's height for its width and its width for its height,
-# and gds.py checks that the ring fits the die. Activ and GatPoly fill are
-# left out (no_activ), since on a die of this size that step runs for more
-# than half an hour.
+# kit's seal ring around the die, and fill. The seal ring's script takes the
+# die's height for its width and its width for its height, and gds.py checks
+# that the ring fits the die. The kit's filler draws only the metal fill
+# (no_activ), since on a die of this size its Activ and GatPoly step had not
+# ended after 27 minutes and 14 GB. fill.py then draws our own Activ and
+# GatPoly fill clear of every cell, adds metal fill in the gaps that the
+# kit's filler leaves in the routed logic, and moves all fill into the top
+# cell.
 GDS_TOOL ?= klayout
 KIT_KLAYOUT = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
 KIT_SCRIPT = KLAYOUT_PATH=$(KIT_KLAYOUT) PDK=ihp-sg13g2 $(GDS_TOOL) -n sg13g2 -zz -r $(KIT_KLAYOUT)/tech/scripts
