@@ -149,9 +149,10 @@ model:
 ci:
 	bash scripts/ci.sh
 
-# Whole sign-off: the layout to GDS and the views, the sign-off run on
-# build/flow, then the project's own checks on the same layout. Both parts
-# always run, and either failing fails the target.
+# Whole sign-off: the layout to GDS, the sign-off run on build/flow, the
+# hand-off views from its database and sign-off's extraction, then the
+# project's own checks on the same layout. Once the GDS is built the other
+# three always run, and any of them failing fails the target.
 SIGNOFF_OUT = build/signoff/evb
 signoff:
 	$(MAKE) FLOW_DIR=build/flow gds
