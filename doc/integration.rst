@@ -314,8 +314,7 @@ The read-back of run 007's views passes for the abstract, the netlists, the
 SPEF files, the SDC files and all three timing models. It fails on the GDS,
 which holds fill on the seven metal layers and none on Activ and GatPoly,
 where the read-back expects fill on every layer. Run 007 passed sign-off
-before the kit's density rules were added to its limits, so its GDS has not
-been checked against them.
+before the kit's density rules were added to its limits.
 
 What the views do not model
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
