@@ -27,7 +27,7 @@ endef
 # Options of the router's own that the layout scripts pass on: a bound on
 # the tree's skew (without it the tree builder spends skew on timing), and a
 # wall-time limit on detailed routing
-export LAYOUT_CTS_ARGS = -max_skew $(CTS_MAX_SKEW)
+export LAYOUT_CTS_ARGS = -max_skew $(CTS_MAX_SKEW) -no_inverters
 export LAYOUT_ROUTE_ARGS = -droute_time_limit $(ROUTE_TIME_LIMIT)
 
 # Layout stage: $(call layout,script,log)
