@@ -148,30 +148,30 @@ module evb_chip (
   (* keep *) sg13g2_IOPadIOVss u_pad_iovss_west0 ();
 
   // Edge balancing
-  evb_edge_balance u_balance_rx_data0_0 (.in(rx_data0_pad[0]), .out(rx_data0_in[0]));
-  evb_edge_balance u_balance_rx_data0_1 (.in(rx_data0_pad[1]), .out(rx_data0_in[1]));
-  evb_edge_balance u_balance_rx_data0_2 (.in(rx_data0_pad[2]), .out(rx_data0_in[2]));
-  evb_edge_balance u_balance_rx_data0_3 (.in(rx_data0_pad[3]), .out(rx_data0_in[3]));
-  evb_edge_balance u_balance_rx_clk0 (.in(rx_clk_pad[0]), .out(rx_clk_in[0]));
-  evb_edge_balance u_balance_rx_frame0 (.in(rx_frame_pad[0]), .out(rx_frame_in[0]));
-  evb_edge_balance u_balance_rx_data1_0 (.in(rx_data1_pad[0]), .out(rx_data1_in[0]));
-  evb_edge_balance u_balance_rx_data1_1 (.in(rx_data1_pad[1]), .out(rx_data1_in[1]));
-  evb_edge_balance u_balance_rx_data1_2 (.in(rx_data1_pad[2]), .out(rx_data1_in[2]));
-  evb_edge_balance u_balance_rx_data1_3 (.in(rx_data1_pad[3]), .out(rx_data1_in[3]));
-  evb_edge_balance u_balance_rx_clk1 (.in(rx_clk_pad[1]), .out(rx_clk_in[1]));
-  evb_edge_balance u_balance_rx_frame1 (.in(rx_frame_pad[1]), .out(rx_frame_in[1]));
-  evb_edge_balance u_balance_rx_data2_0 (.in(rx_data2_pad[0]), .out(rx_data2_in[0]));
-  evb_edge_balance u_balance_rx_data2_1 (.in(rx_data2_pad[1]), .out(rx_data2_in[1]));
-  evb_edge_balance u_balance_rx_data2_2 (.in(rx_data2_pad[2]), .out(rx_data2_in[2]));
-  evb_edge_balance u_balance_rx_data2_3 (.in(rx_data2_pad[3]), .out(rx_data2_in[3]));
-  evb_edge_balance u_balance_rx_clk2 (.in(rx_clk_pad[2]), .out(rx_clk_in[2]));
-  evb_edge_balance u_balance_rx_frame2 (.in(rx_frame_pad[2]), .out(rx_frame_in[2]));
-  evb_edge_balance u_balance_rx_data3_0 (.in(rx_data3_pad[0]), .out(rx_data3_in[0]));
-  evb_edge_balance u_balance_rx_data3_1 (.in(rx_data3_pad[1]), .out(rx_data3_in[1]));
-  evb_edge_balance u_balance_rx_data3_2 (.in(rx_data3_pad[2]), .out(rx_data3_in[2]));
-  evb_edge_balance u_balance_rx_data3_3 (.in(rx_data3_pad[3]), .out(rx_data3_in[3]));
-  evb_edge_balance u_balance_rx_clk3 (.in(rx_clk_pad[3]), .out(rx_clk_in[3]));
-  evb_edge_balance u_balance_rx_frame3 (.in(rx_frame_pad[3]), .out(rx_frame_in[3]));
+  evb_edge_balance #(.KIND("data")) u_balance_rx_data0_0 (.in(rx_data0_pad[0]), .out(rx_data0_in[0]));
+  evb_edge_balance #(.KIND("data")) u_balance_rx_data0_1 (.in(rx_data0_pad[1]), .out(rx_data0_in[1]));
+  evb_edge_balance #(.KIND("data")) u_balance_rx_data0_2 (.in(rx_data0_pad[2]), .out(rx_data0_in[2]));
+  evb_edge_balance #(.KIND("data")) u_balance_rx_data0_3 (.in(rx_data0_pad[3]), .out(rx_data0_in[3]));
+  evb_edge_balance #(.KIND("clock")) u_balance_rx_clk0 (.in(rx_clk_pad[0]), .out(rx_clk_in[0]));
+  evb_edge_balance #(.KIND("data")) u_balance_rx_frame0 (.in(rx_frame_pad[0]), .out(rx_frame_in[0]));
+  evb_edge_balance #(.KIND("data")) u_balance_rx_data1_0 (.in(rx_data1_pad[0]), .out(rx_data1_in[0]));
+  evb_edge_balance #(.KIND("data")) u_balance_rx_data1_1 (.in(rx_data1_pad[1]), .out(rx_data1_in[1]));
+  evb_edge_balance #(.KIND("data")) u_balance_rx_data1_2 (.in(rx_data1_pad[2]), .out(rx_data1_in[2]));
+  evb_edge_balance #(.KIND("data")) u_balance_rx_data1_3 (.in(rx_data1_pad[3]), .out(rx_data1_in[3]));
+  evb_edge_balance #(.KIND("clock")) u_balance_rx_clk1 (.in(rx_clk_pad[1]), .out(rx_clk_in[1]));
+  evb_edge_balance #(.KIND("data")) u_balance_rx_frame1 (.in(rx_frame_pad[1]), .out(rx_frame_in[1]));
+  evb_edge_balance #(.KIND("data")) u_balance_rx_data2_0 (.in(rx_data2_pad[0]), .out(rx_data2_in[0]));
+  evb_edge_balance #(.KIND("data")) u_balance_rx_data2_1 (.in(rx_data2_pad[1]), .out(rx_data2_in[1]));
+  evb_edge_balance #(.KIND("data")) u_balance_rx_data2_2 (.in(rx_data2_pad[2]), .out(rx_data2_in[2]));
+  evb_edge_balance #(.KIND("data")) u_balance_rx_data2_3 (.in(rx_data2_pad[3]), .out(rx_data2_in[3]));
+  evb_edge_balance #(.KIND("clock")) u_balance_rx_clk2 (.in(rx_clk_pad[2]), .out(rx_clk_in[2]));
+  evb_edge_balance #(.KIND("data")) u_balance_rx_frame2 (.in(rx_frame_pad[2]), .out(rx_frame_in[2]));
+  evb_edge_balance #(.KIND("data")) u_balance_rx_data3_0 (.in(rx_data3_pad[0]), .out(rx_data3_in[0]));
+  evb_edge_balance #(.KIND("data")) u_balance_rx_data3_1 (.in(rx_data3_pad[1]), .out(rx_data3_in[1]));
+  evb_edge_balance #(.KIND("data")) u_balance_rx_data3_2 (.in(rx_data3_pad[2]), .out(rx_data3_in[2]));
+  evb_edge_balance #(.KIND("data")) u_balance_rx_data3_3 (.in(rx_data3_pad[3]), .out(rx_data3_in[3]));
+  evb_edge_balance #(.KIND("clock")) u_balance_rx_clk3 (.in(rx_clk_pad[3]), .out(rx_clk_in[3]));
+  evb_edge_balance #(.KIND("data")) u_balance_rx_frame3 (.in(rx_frame_pad[3]), .out(rx_frame_in[3]));
   evb_edge_balance u_balance_clk_core (.in(clk_core_pad), .out(clk_core_in));
 
   evb_core u_core (

@@ -56,6 +56,20 @@ module sg13g2_inv_2 (
   assign Y = ~A;
 endmodule
 
+module sg13g2_inv_4 (
+  input  wire A,
+  output wire Y
+);
+  assign Y = ~A;
+endmodule
+
+module sg13g2_inv_16 (
+  input  wire A,
+  output wire Y
+);
+  assign Y = ~A;
+endmodule
+
 module sg13g2_mux2_2 (
   input  wire A0,
   input  wire A1,
