@@ -16,14 +16,61 @@ set db [ord::get_db]
 # of sinks on its output, and the stage then drives long wires with its
 # small cells (about 0.4 ns lost at slow). Each stage is set out in one row
 # from its first gate, in signal order, before the tree is built.
-foreach stage [lsort -unique [lmap inst [get_cells $::env(KEEP_INSTANCES)] { lindex [split [get_full_name $inst] .] 0 }]] {
-    set first [$block findInst $stage.u_nand1]
-    if {$first eq "NULL"} {
-        utl::error FLW 70 "balancing stage $stage has no first gate u_nand1"
+proc stage_in_order {stage} {
+    set cells [lmap inst [get_cells $stage.*] { sta::sta_to_db_inst $inst }]
+    set ties [lsort [lmap inst $cells { expr {[string match sg13g2_tie* [[$inst getMaster] getName]] ? $inst : [continue]} }]]
+    set gates [lmap inst $cells { expr {[string match sg13g2_tie* [[$inst getMaster] getName]] ? [continue] : $inst} }]
+    set ordered {}
+    foreach gate $gates {
+        foreach iterm [$gate getITerms] {
+            if {[$iterm isInputSignal] && [[driver_of [$iterm getNet]] getInst] ni $cells} { set first $gate }
+        }
     }
-    lassign [$first getLocation] x y
-    foreach name {u_tie_high u_tie_low u_nand1 u_nor1 u_nand2 u_nor2 u_inv1 u_inv2} {
-        set inst [$block findInst $stage.$name]
+    if {![info exists first]} {
+        utl::error FLW 70 "balancing stage $stage has no gate driven from outside it"
+    }
+    set gate $first
+    while {$gate ne ""} {
+        lappend ordered $gate
+        set output ""
+        foreach iterm [$gate getITerms] {
+            if {[$iterm isOutputSignal]} { set output [$iterm getNet] }
+        }
+        set gate ""
+        foreach load [$output getITerms] {
+            if {[$load isInputSignal] && [$load getInst] in $gates} { set gate [$load getInst] }
+        }
+    }
+    if {[llength $ordered] != [llength $gates]} {
+        utl::error FLW 77 "balancing stage $stage is not one chain of gates"
+    }
+    return [concat $ties $ordered]
+}
+
+#
+# A receive stage's last gate is a NOR, whose slow rising output is what
+# balances the pad, and its delay follows the wire that it drives. Those
+# stages end next to their loads (the two capture flops or the clock mux),
+# and the pad drives the longer wire to the first gate instead.
+foreach stage [lsort -unique [lmap inst [get_cells $::env(KEEP_INSTANCES)] { lindex [split [get_full_name $inst] .] 0 }]] {
+    set cells [stage_in_order $stage]
+    set ties [llength [lsearch -all -glob [lmap inst $cells { [$inst getMaster] getName }] sg13g2_tie*]]
+    set width 0
+    foreach inst $cells { incr width [[$inst getMaster] getWidth] }
+    if {$stage in $::env(TREE_ROOT_STAGES)} {
+        lassign [[lindex $cells $ties] getLocation] x y
+    } else {
+        set loads {}
+        foreach iterm [[$block findNet $stage.out] getITerms] {
+            if {[$iterm isInputSignal]} { lappend loads [[$iterm getInst] getLocation] }
+        }
+        if {[llength $loads] == 0} {
+            utl::error FLW 82 "balancing stage $stage drives nothing"
+        }
+        set x [expr {round([tcl::mathop::+ {*}[lmap load $loads { lindex $load 0 }]] / [llength $loads]) - $width}]
+        set y [expr {round([tcl::mathop::+ {*}[lmap load $loads { lindex $load 1 }]] / [llength $loads])}]
+    }
+    foreach inst $cells {
         $inst setLocation $x $y
         incr x [[$inst getMaster] getWidth]
     }

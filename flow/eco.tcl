@@ -48,6 +48,60 @@ proc read_parasitics {} {
 set source [read_parasitics]
 stage_reports 11_eco_before
 
+# Capture edge trim
+#
+# The tree builder hangs each port's falling-edge clock inverter at a level
+# of its own choosing, so the rising-edge and falling-edge capture clocks
+# differ below the clock mux by 0 to 0.09 ns from port to port, and the
+# per-port spread takes that in full. Each port's inverter gets the size that
+# brings that difference nearest CAPTURE_SKEW_TARGET at slow, the figure of
+# the layout whose ports all met the spread.
+proc mean_arrival {pin edge transition} {
+    set text [quiet_text [list report_arrival -scene slow -digits 4 [get_pins $pin]]]
+    foreach line [split $text "\n"] {
+        if {[regexp {^\((\S+) ([\^v])\) r (\S+):(\S+) f (\S+):(\S+)$} [string trim $line] -> clock mark rise_early rise_late fall_early fall_late]
+            && ($mark eq "^") == ($edge eq "rise")} {
+            set pair [expr {$transition eq "rise" ? [list $rise_early $rise_late] : [list $fall_early $fall_late]}]
+            if {"---" in $pair} { break }
+            return [expr {([lindex $pair 0] + [lindex $pair 1]) / 2.0}]
+        }
+    }
+    utl::error FLW 83 "$pin has no $transition arrival from the $edge edge of its receive clock"
+}
+proc capture_difference {port} {
+    set mux u_core.u_clocks.u_rx_clock_mux$port.u_cell/X
+    set total 0.0
+    foreach bit {0 1 2 3} {
+        set rise [mean_arrival "u_core.u_rx$port.rise_data\[$bit\]\$_DFF_PN0_/CLK" rise rise]
+        set fall [mean_arrival "u_core.u_rx$port.fall_data\[$bit\]\$_DFF_PN0_/CLK" fall rise]
+        set total [expr {$total + ($rise - [mean_arrival $mux rise rise]) - ($fall - [mean_arrival $mux fall fall])}]
+    }
+    return [expr {$total / 4.0}]
+}
+set trims {}
+set trim_report [open $report_dir/11_eco_capture_trim.txt w]
+puts $trim_report [format "%-5s %-16s %10s %-16s %10s" port "inverter before" "diff (ns)" "inverter after" "diff (ns)"]
+foreach port {0 1 2 3} {
+    set name u_core.u_rx$port.u_fall_clock.u_cell
+    set inverter [$block findInst $name]
+    set before [[$inverter getMaster] getName]
+    set measured {}
+    foreach master $::env(CAPTURE_INVERTERS) {
+        replace_cell $name $master
+        dict set measured $master [capture_difference $port]
+    }
+    set best $before
+    dict for {master difference} $measured {
+        if {abs($difference - $::env(CAPTURE_SKEW_TARGET)) < abs([dict get $measured $best] - $::env(CAPTURE_SKEW_TARGET))} {
+            set best $master
+        }
+    }
+    replace_cell $name $best
+    if {$best ne $before} { lappend trims $name }
+    puts $trim_report [format "%-5s %-16s %+10.3f %-16s %+10.3f" $port $before [dict get $measured $before] $best [dict get $measured $best]]
+}
+close $trim_report
+
 # What is left to mend: setup and hold in any scene, and slew, load and
 # fanout at any pin but a pad's board side, which the sign-off configuration
 # holds to the pad's tables
@@ -73,15 +127,19 @@ set before [list [failing_ends max] [failing_ends min] [limit_faults]]
 lassign $before setup_ends hold_ends limits
 set rounds 0
 set router "unchanged since 10_route"
-if {$setup_ends + $hold_ends + $limits > 0} {
+if {$setup_ends + $hold_ends + $limits + [llength $trims] > 0} {
     remove_fillers
     global_route -start_incremental
 
     # Only the repairs that something needs, and only new and resized cells
-    # move: the others are locked while the rows are legalized.
+    # move: the others are locked while the rows are legalized. The trimmed
+    # inverters count as resized.
     set cells {}
     foreach inst [$block getInsts] {
         dict set cells [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+    }
+    foreach name $trims {
+        dict set cells $name [list trimmed]
     }
     if {$limits > 0} {
         repair_design
@@ -151,6 +209,7 @@ check_placement -verbose -report_file_name $report_dir/final_placement.txt
 set file [open $report_dir/final.txt w]
 puts $file "parasitics $source"
 puts $file "before: $setup_ends setup ends, $hold_ends hold ends, $limits limit faults (over all scenes)"
+puts $file "capture inverters trimmed: [llength $trims]"
 puts $file "router violations: $router"
 puts $file "antenna violations: [check_antennas -report_file $report_dir/final_antennas.txt]"
 puts $file "antenna repair rounds: $rounds"

@@ -35,10 +35,40 @@ proc load_stage {name} {
 
 # Routed wires, extracted with the kit's rules and handed to the timer
 # through a SPEF file, for every corner alike
+#
+# The extraction takes the pin shapes and obstructions of the I/O pad and
+# its bond pad as wires and gives every port net about 1.6 pF, which is not
+# physical (specification, Port-net capacitance). The timer reads a copy
+# without those nets, so that it sees the pins alone, as sign-off does.
 proc extract_wires {spef} {
     extract_parasitics -ext_model_file $::env(RCX_RULES)
     write_spef $spef
-    read_spef $spef
+
+    set ports {}
+    foreach term [[ord::get_db_block] getBTerms] {
+        if {[$term getSigType] eq "SIGNAL"} { dict set ports [[$term getNet] getName] 1 }
+    }
+    set input [open $spef]
+    set output [open [file rootname $spef].timed.spef w]
+    set ids {}
+    set dropped 0
+    set skip 0
+    while {[gets $input line] >= 0} {
+        if {[regexp {^\*([0-9]+) (\S+)$} $line -> id name] && [dict exists $ports [string map {\\ ""} $name]]} {
+            dict set ids *$id 1
+        } elseif {[regexp {^\*D_NET (\S+) } $line -> net]} {
+            set skip [expr {[dict exists $ids $net] || [dict exists $ports [string map {\\ ""} $net]]}]
+            incr dropped $skip
+        }
+        if {!$skip} { puts $output $line }
+        if {$skip && $line eq "*END"} { set skip 0 }
+    }
+    close $input
+    close $output
+    if {$dropped != [dict size $ports]} {
+        utl::warn FLW 80 "$dropped of [dict size $ports] port nets were found in $spef"
+    }
+    read_spef [file rootname $spef].timed.spef
 }
 
 # The output pin on a net, or "" where it has none

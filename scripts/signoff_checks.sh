@@ -37,7 +37,7 @@ tables() {
 spef() {
     ls "$report"/parasitics/*"$1"*.spef 2>/dev/null | head -n 1
 }
-for corner in slow fast; do
+for corner in slow typ fast; do
     parasitics=$(spef "$corner")
     if [ -z "$parasitics" ]; then
         echo "== tables at $corner: no sign-off parasitics under $report/parasitics"
