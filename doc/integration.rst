@@ -280,7 +280,7 @@ safe, by more than it may be optimistic.
      - typical
      - fast
    * - ``tx_data``, ``tx_valid``
-     - 400 ps
+     - 460 ps
      - 10 ps
      - 328 ps pessimistic
      - 204 ps pessimistic

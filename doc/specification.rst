@@ -843,10 +843,14 @@ stage, which left about 2.3 ns for a tree that spans the 2.30 mm core height.
 The first tree put pad and stage at 1.76 ns and the latest flop at 3.94 ns,
 because placement had drawn the stage's last two inverters up to 162 um
 toward the 6,400 sinks on its output. The clock tree stage now sets every
-balancing stage out in one row from its first gate before the tree is built,
-and pad and stage take 1.27 ns (run 004). The output of the ``clk_core``
-stage is left free for the tree builder, while the stage's own wires stay
-protected.
+balancing stage out in one row before the tree is built, the ``clk_core``
+stage from its first gate, and pad and stage took 1.27 ns (run 004). The
+receive stages end next to their loads instead (run 010), because the last
+gate of a receive stage is a NOR whose slow rising output follows the wire
+that it drives. The output of the ``clk_core`` stage is left free for the
+tree builder, while the stages' own wires stay protected. Since run 010 the
+``clk_core`` stage has one NAND4 and NOR4 pair instead of two, which takes
+about 0.45 ns off every core clock path at slow.
 
 The tree builder follows ``clk_core`` through the four receive clock muxes
 whatever their select, so the chip has one tree. The receive flops hang below
@@ -854,6 +858,19 @@ their muxes and are balanced against the core flops, which is what shift
 needs, and each receive tree below its mux is balanced in itself for its
 board clock. Receive trees built apart left the receive flops about 0.8 ns
 ahead of the core flops in shift (run 004).
+
+The tree is built from buffers only and with a skew bound of 0.2 ns. With
+inverters in the tree, the rising and the falling edge of a board clock
+passed through it by different transitions, and with the bound at 0.4 ns the
+leaves of the capture flops differed more from port to port. Either showed
+in the per-port spread (run 010). The tree builder also hangs each port's
+falling-edge capture inverter (``u_core.u_rxN.u_fall_clock``) at a level of
+its own choosing, so the ECO stage sizes that inverter per port. It times
+the difference between the rising-edge and the falling-edge capture clocks
+below the clock mux for each of ``sg13g2_inv_1`` to ``sg13g2_inv_16``, and
+keeps the size that comes nearest -0.010 ns at slow, the figure of the
+trial whose ports all met the spread. The choice is written to
+``reports/11_eco_capture_trim.txt``.
 
 .. list-table:: Clock trees as signed off (run 007, sign-off's parasitics), insertion from the clock's own pad pin, ns
    :header-rows: 1

@@ -88,3 +88,11 @@ corners where both were timed.
      - as 007
      - as 007
      - as 007
+   * - `010 <010-board-edge.rst>`_
+     - routed trials of the receive stages and capture clocking at the buf_2 board edge; best 0.588 to 0.612 ns spread at slow
+     - +0.15
+     - 0
+     - +0.04
+     - none
+     - not run
+     - as 007

@@ -532,10 +532,12 @@ if {[regexp {^liberty_(\S+)$} $part -> corner]} {
     # tx pessimism: the model's output arcs start at the clk_core pin, so a
     # parent derates the whole arc by 5% and cannot credit the clock path
     # that the output flops and tx_clk share. Sign-off credits 0.308 ns on
-    # that path at slow (10% of it, clock reconvergence on tx_data[10]),
-    # and the path lies inside the 3.5 ns clk_core insertion limit, so the
-    # lost credit stays below 0.35 ns. The other 50 ps cover the model's
-    # table interpolation. Run 007 measured up to 328 ps.
+    # that path at slow (10% of it, clock reconvergence on tx_data[10]).
+    # The path lies inside the 3.5 ns clk_core insertion limit from the pad,
+    # plus the board driver's own delay at the clk_core pin, about 0.57 ns for
+    # the sg13g2_buf_2 at slow, so the lost credit stays below 0.41 ns. The
+    # other 50 ps cover the model's table interpolation. Run 007 measured up
+    # to 328 ps with the sg13g2_buf_8, and run 011 419 ps with the buf_2.
     #
     # rx optimism: the layout tool's timer, which writes the model, puts a
     # different slew than sign-off's timer on the nets inside the receive
@@ -544,7 +546,7 @@ if {[regexp {^liberty_(\S+)$} $part -> corner]} {
     #
     # tx optimism and rx pessimism have no known cause and are held to the
     # 10 ps of table interpolation.
-    set pessimism_bound {rx 0.010 tx 0.400}
+    set pessimism_bound {rx 0.010 tx 0.460}
     set optimism_bound {rx 0.075 tx 0.010}
     set model_slacks [port_slacks [lsort -unique [lmap key [dict keys $signed] { lindex $key 0 }]]]
     set file [open [existing $out_dir/database_ports_$corner.txt]]
