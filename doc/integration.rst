@@ -6,9 +6,10 @@ front-end boards on 4-bit DDR links with forwarded clocks and sends one
 time-ordered stream to the DAQ on a 16-bit SDR link with a forwarded clock.
 These notes are for whoever places it on a board and connects the boards and
 the DAQ. Every pin, record and register is given in the EVB interface, and
-the budgets behind the figures here are in the EVB specification. The chip
-is routed and signed off (run 007), and the timing figures at the pins below
-are from that layout with sign-off's parasitics.
+the budgets behind the figures here are in the EVB specification. The
+figures at the pins below are from release 1.0 (run 012, commit b8484e8),
+which passed sign-off, with sign-off's parasitics. One of the project's own
+checks misses there: the per-port input spread at slow (see Clocks).
 
 Supplies and pads
 -----------------
@@ -22,9 +23,9 @@ ring.
 The core grid assumes every supply pad bonded, six Vdd and six Vss pads
 sharing the load, and the east side's two pad-ring pairs feed its 18
 outputs, which switch 16 mA each into 10 pF. On the sustained workload the
-chip takes 77.8 mW at the typical corner, 59.6 mW of it in the pads, and the
-static drop in the core is 1.34 mV on VDD and 1.50 mV on VSS (0.112% and
-0.125%, run 007).
+chip takes 74.2 mW at the typical corner, 55.2 mW of it in the pads, and the
+static drop in the core is 1.43 mV on VDD and 1.40 mV on VSS (0.119% and
+0.117%, run 012).
 
 Pads
 ----
@@ -100,19 +101,47 @@ Clocks
      - in
      - 50 MHz, data on both edges
      - one clock per board from its own oscillator, data and frame valid
-       from 3.0 ns before to 3.0 ns after every edge, edges of 0.12 to 0.24
-       ns (10 to 90%) at the pin
+       from 3.0 ns before to 3.0 ns after every edge, at the board edge
+       below
    * - ``tx_clk``
      - out
      - 100 MHz whenever ``clk_core`` runs
      - ``clk_core`` inverted, forwarded with the data
 
 The receive clocks are asynchronous to ``clk_core`` and to each other. The
-input spread is at most 0.540 ns at slow and 0.204 ns at fast on the
-signed-off layout (run 007), against 0.6 ns. It holds only for the board edge
-rates above, because sign-off gives the port nets only their pins'
-capacitance, and a board with slower edges needs a balancing stage set for
-its own edge rate (EVB specification, Input timing budget). The output link carries exactly four
+receive path is balanced for the edge that a board driver with its trace,
+connector and package gives at the pad pin, modelled by an ``sg13g2_buf_2``
+into the pad and its bond pad: 1.54 ns rising and 1.20 ns falling at slow,
+0.96 and 0.70 ns at typical, 0.59 and 0.46 ns at fast (10 to 90%). Board
+designers should aim at that edge.
+
+.. list-table:: Input spread, worst port, against 0.6 ns (run 011 layout, the same as run 012)
+   :header-rows: 1
+
+   * - edge at the pad, slow, rising / falling
+     - slow
+     - typical
+     - fast
+   * - 1.22 / 0.94 ns (sharper end measured)
+     - 0.804
+     - 0.548
+     - 0.337
+   * - 1.54 / 1.20 ns (the design edge)
+     - 0.612
+     - 0.444
+     - 0.257
+   * - 2.20 / 1.72 ns (slower end measured)
+     - 1.154
+     - 0.576
+     - 0.371
+
+At typical and fast the spread stays within 0.6 ns over the whole range from
+the sharper to the slower end. At slow it meets the limit only at the design
+edge, and there on ports 1 and 3 (0.588 and 0.594 ns) but not on ports 0 and
+2 (0.609 and 0.612 ns). The input window of 3.0 ns on each side is met with
+at least 2.47 ns of setup slack and 1.53 ns of hold slack at slow (sign-off,
+run 012), so the spread limit is the tighter one (EVB specification, Input
+timing budget). The output link carries exactly four
 boards at full rate on nominal clocks. A board whose oscillator runs 100 ppm
 faster than ``clk_core`` and sends at full rate with no gap fills its queue
 after about 0.8 s and then loses records as overflows, so full-rate traffic
@@ -162,7 +191,7 @@ Every output is specified into 10 pF, board trace and DAQ input together.
 ``tx_clk`` at the pins, and the DAQ captures them on the rising edge of
 ``tx_clk``, which leaves it 3.5 ns on each side. These limits hold at the
 chip's pins, so any skew that the board adds between ``tx_clk`` and the data
-lines comes out of the DAQ's margin. On the signed-off layout (run 007) the
+lines comes out of the DAQ's margin. In release 1.0 (run 012) the
 outputs change as follows:
 
 .. list-table::
@@ -170,16 +199,20 @@ outputs change as follows:
 
    * - figure
      - slow
+     - typical
      - fast
    * - change after ``tx_clk``'s falling edge
-     - -0.142 to +1.042 ns
-     - -0.046 to +0.667 ns
+     - -0.112 to +1.048 ns
+     - -0.050 to +0.832 ns
+     - -0.037 to +0.667 ns
    * - ``tx_clk`` high / low at the pin
-     - 4.862 / 5.138 ns
-     - 4.695 / 5.305 ns
+     - 4.177 / 5.823 ns
+     - 4.323 / 5.677 ns
+     - 4.428 / 5.572 ns
    * - DAQ margin before / after its capture edge
-     - 4.096 / 4.720 ns
-     - 4.638 / 4.649 ns
+     - 4.775 / 4.065 ns
+     - 4.846 / 4.273 ns
+     - 4.905 / 4.391 ns
 
 These take ``clk_core`` at a 50% duty cycle at its pin (EVB specification,
 Output timing budget).
@@ -220,7 +253,7 @@ None of the views is committed.
      - file
      - made from
      - read back against
-   * - GDS, with seal ring and fill (metal fill only in run 007)
+   * - GDS, with seal ring and fill on every layer
      - ``evb_chip.gds``, ``evb_chip.gds.sha256``
      - the final GDS, copied
      - its checksum against the GDS that sign-off checked, the top cell,
@@ -263,14 +296,14 @@ None of the views is committed.
 
 The kit has one set of extraction rules, so sign-off extracts once and
 scales the capacitance by 1.12 for the slow corner and 0.88 for the fast one.
-The three SPEF files are those scaled files. In run 007 they hold 345.221,
-308.233 and 271.245 pF of wire at slow, typical and fast.
+The three SPEF files are those scaled files. In release 1.0 (run 012) they
+hold 337.652, 301.475 and 265.298 pF of wire at slow, typical and fast.
 
 The timing models cannot match sign-off exactly, so the read-back bounds the
 difference by pin class and by sign. A model may be pessimistic, which is
 safe, by more than it may be optimistic.
 
-.. list-table:: Timing model against sign-off, slack difference (run 007)
+.. list-table:: Timing model against sign-off, slack difference (run 012)
    :header-rows: 1
 
    * - pins
@@ -282,39 +315,41 @@ safe, by more than it may be optimistic.
    * - ``tx_data``, ``tx_valid``
      - 460 ps
      - 10 ps
-     - 328 ps pessimistic
-     - 204 ps pessimistic
-     - 134 ps pessimistic
+     - 419 ps pessimistic
+     - 258 ps pessimistic
+     - 168 ps pessimistic
    * - ``rx_data``, ``rx_frame``
      - 10 ps
      - 75 ps
-     - 60 ps optimistic
-     - 30 ps optimistic
-     - 14 ps optimistic
+     - 25 ps optimistic
+     - 9 ps optimistic
+     - 7 ps optimistic
 
 The output arcs of a model start at the ``clk_core`` pin, so a parent puts
 the 5% derate on the whole arc and cannot credit the clock path that the
-output flops and ``tx_clk`` share. Sign-off credits 0.308 ns on that path
+output flops and ``tx_clk`` share, and with the ``sg13g2_buf_2`` at the
+``clk_core`` pin that shared path also holds the board driver's own 0.57 ns
 at slow. A parent that times with the slow model therefore sees a setup
-slack of -0.145 ns on ``tx_data[10]``, where sign-off found +0.158 ns, and
-the outputs change -0.446 to +1.345 ns about ``tx_clk``'s falling edge
-instead of -0.142 to +1.042 ns. That setup miss is pessimism of the model
+slack of -0.243 ns on the DAQ outputs, where sign-off found +0.152 ns, and
+the outputs change -0.516 to +1.443 ns about ``tx_clk``'s falling edge
+instead of -0.112 to +1.048 ns. That setup miss is pessimism of the model
 and not a fault of the chip. The figures in DAQ link above are sign-off's.
 
-The input arcs are optimistic by up to 60 ps at slow (52 ps on setup, 60 ps
-on hold). The router's timer, which writes the models, gives the nets inside
-the receive balancing stages a different slew from the one that sign-off's
-timer gives them, and the models follow the router's timer within 4 ps. The
-75 ps bound keeps a quarter above the measured figure. A parent that times
-the board links with the models will see up to that much more slack on the
-input window than sign-off found, so the input spread and window figures
-above must be taken from sign-off and not from the models.
+The input arcs were up to 60 ps optimistic at slow in run 007 and are up
+to 25 ps optimistic in run 012. The router's timer, which writes the models,
+gives the nets inside the receive balancing stages a different slew from the
+one that sign-off's timer gives them, and the models follow the router's
+timer within 5 ps. The 75 ps bound keeps a quarter above the largest figure
+measured. A parent that times the board links with the models will see up
+to that much more slack on the input window than sign-off found, so the
+input spread and window figures above must be taken from sign-off and not
+from the models.
 
-The read-back of run 007's views passes for the abstract, the netlists, the
-SPEF files, the SDC files and all three timing models. It fails on the GDS,
-which holds fill on the seven metal layers and none on Activ and GatPoly,
-where the read-back expects fill on every layer. Run 007 passed sign-off
-before the kit's density rules were added to its limits.
+The read-back of release 1.0's views (run 012) passes for every view: the
+GDS (its checksum is that of the GDS that sign-off passed, 92948acf...de232,
+with fill on every layer), the abstract, both netlists, the three SPEF files,
+the two SDC files and all three timing models. Its last line reads
+``READBACK PASS: every view agrees with its source``.
 
 What the views do not model
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~

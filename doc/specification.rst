@@ -872,7 +872,7 @@ keeps the size that comes nearest -0.010 ns at slow, the figure of the
 trial whose ports all met the spread. The choice is written to
 ``reports/11_eco_capture_trim.txt``.
 
-.. list-table:: Clock trees as signed off (run 007, sign-off's parasitics), insertion from the clock's own pad pin, ns
+.. list-table:: Clock trees as signed off (run 012, sign-off's parasitics), insertion from the clock's own pad pin, ns
    :header-rows: 1
 
    * - clock
@@ -884,43 +884,45 @@ trial whose ports all met the spread. The choice is written to
      - limit, skew and insertion
    * - ``clk_core``
      - 5,727
-     - 0.167
-     - 2.964 to 3.131
-     - 0.085
-     - 1.225 to 1.311
+     - 0.290
+     - 2.696 to 2.986
+     - 0.147
+     - 1.124 to 1.271
      - 0.6, 3.5
    * - ``rx_clk0``
      - 170
-     - 0.100
-     - 1.978 to 2.079
-     - 0.037
-     - 0.810 to 0.847
+     - 0.158
+     - 2.626 to 2.784
+     - 0.064
+     - 1.089 to 1.153
      - 0.5, 3.5
    * - ``rx_clk1``
      - 170
-     - 0.033
-     - 1.990 to 2.023
-     - 0.014
-     - 0.812 to 0.826
+     - 0.130
+     - 2.466 to 2.596
+     - 0.043
+     - 1.033 to 1.076
      - 0.5, 3.5
    * - ``rx_clk2``
      - 170
-     - 0.088
-     - 2.063 to 2.151
-     - 0.032
-     - 0.836 to 0.868
+     - 0.134
+     - 2.742 to 2.877
+     - 0.043
+     - 1.137 to 1.180
      - 0.5, 3.5
    * - ``rx_clk3``
      - 170
-     - 0.065
-     - 1.972 to 2.037
-     - 0.029
-     - 0.807 to 0.836
+     - 0.112
+     - 2.622 to 2.734
+     - 0.046
+     - 1.087 to 1.133
      - 0.5, 3.5
 
 The falling-edge capture flops count from the falling clock edge. The latest
-``clk_core`` flop is 3.131 ns from its pad at slow, so the tree used about
-1.86 ns of the 2.3 ns planned for it.
+``clk_core`` flop is 2.986 ns from its pad at slow, 0.15 ns earlier than in
+run 007 although the board edge is slower, because the ``clk_core`` stage
+lost one gate pair. The receive trees are later by about 0.6 ns, the rising
+path of their new stages.
 
 The ``tx_data`` and ``tx_valid`` flops and the tx_clk driver (18 clock pins)
 hang on one branch of their own, so the output window sees the tree only
@@ -1220,122 +1222,196 @@ spread by no more than 0.6 ns at each corner. The spread counts rising and
 falling data separately, and the falling-edge capture flops against the
 falling clock edge.
 
-The input pad passes a rising edge much faster than a falling one (0.13
-against 0.68 ns at slow, 0.05 against 0.30 ns at fast, for a sharp edge at the
-pad, from the kit's Liberty tables). Left alone, that 0.55 ns uses the whole
-spread on one data bit, and it also delays the falling-edge capture clock.
-Every receive data, frame and clock pad, and the ``clk_core`` pad, is
-therefore followed by ``evb_edge_balance``, a short chain of standard cells
-whose rising path is slower than its falling path by about the pad's
-difference at every corner. NAND and NOR gates do this, since their series
-stacks pull one way slower than their parallel transistors pull the other.
+Board edge
+~~~~~~~~~~
 
-Each gate of the stage must have exactly one switching input, with its other
-inputs tied to constants. Timing models a gate by one arc per input, and for
-a gate whose inputs are all tied to one net it takes the slowest arc for a
-late path and the fastest for an early one. For a chain of NAND4, NOR4, NAND3
-and an inverter with every input tied, that range is 0.28 ns on the rising
-path at slow, and the port's spread comes to 0.59 ns before OCV and 0.85 ns
-with it. With one switching input per gate (NAND4, NOR4, NAND4, NOR4 on input
-D, then two inverters), the same calculation gives 0.24 ns before OCV and
-0.50 ns with it. The table below is built on such a stage. Each stage also
-has its own tie cells, because one tie net shared across the chip had 3.4 ns
-of slew and set the late slew of every stage output. Pad and stage
-together then take 1.1 to 1.2 ns at slow and about 0.45 ns at fast, so 5% OCV
-on the data and clock paths is the largest term.
+The receive path is balanced for the edge that an ``sg13g2_buf_2`` gives at
+the pad pin through the pad's own 0.22 pF and the bond pad's 0.12 pF: 1.54
+ns rising and 1.20 ns falling at slow, 0.96 and 0.70 ns at typical, 0.59
+and 0.46 ns at fast (10 to 90%, late). A 3.3 V board driver reaches the pin
+through a connector, a trace and the package pin and bond wire, and gives 0.5
+to 1.5 ns there. The buf_2 stands for that driver with everything in front of
+the pin, and the bond pad is the one load on the die that sign-off's
+extraction leaves out (see Port-net capacitance). The constraints set the
+buf_2 as the driving cell of every input in both modes.
 
-.. list-table:: Input spread budget per port as planned, ns (derived by static timing of the pad, stage, clock mux and one buffer level on the kit's Liberty tables, without wires)
+The input pad passes a rising edge much faster than a falling one, and the
+falling delay grows with the edge: at slow it is about 0.68 ns for a sharp
+edge and 1.0 to 1.16 ns, early to late, at this one. Every receive data,
+frame and clock pad is therefore followed by ``evb_edge_balance``, whose
+rising path is slower than its falling path by about the pad's difference.
+Each gate has exactly one switching input, with its other inputs tied to
+constants by the stage's own tie cells, so timing sees one arc per gate.
+
+.. list-table:: Edge-balancing stages (run 010)
    :header-rows: 1
 
-   * - term
-     - slow
-     - fast
-   * - data path, pad and stage, rising against falling data, early against
-       late arcs
-     - 0.12
-     - 0.05
-   * - clock path, pad, stage, clock mux and one buffer or inverter level,
-       rising against falling clock edge
-     - 0.12
-     - 0.05
-   * - OCV, 5% late and early on both paths
-     - 0.26
-     - 0.11
-   * - routing, pad to capture flop
-     - 0.04
-     - 0.02
-   * - tree branch, across the port's capture flops
-     - 0.05
-     - 0.03
-   * - total
-     - 0.59
-     - 0.26
-   * - limit
-     - 0.60
-     - 0.60
+   * - kind
+     - pads
+     - gates in signal order
+   * - ``data``
+     - ``rx_dataN``, ``rx_frameN``
+     - ``inv_1``, ``nor4_1`` into an ``inv_16``, ``nor4_1``, ``inv_1``, ``inv_4``
+   * - ``clock``
+     - ``rx_clkN``
+     - ``inv_1``, ``nor4_1`` into an ``inv_16``, ``nor4_1``
+   * - ``core``
+     - ``clk_core``
+     - ``nand4_1``, ``nor4_1``, ``inv_1``, ``inv_1``
 
-The per-port skew table measures the spread on the layout. On the signed-off
-layout it gives:
+The first NOR4 of a receive stage drives a large inverter, so one slow rising
+output carries most of the balance (about 0.9 ns at slow) while the falling
+path stays near 0.3 ns. The data stage ends in an inverter pair that drives
+its two capture flops, so that the wire to them does not slow the last NOR,
+and every receive stage is set out next to its loads. The ``clk_core`` stage
+sets ``tx_clk``'s duty cycle and starts every core clock path. It keeps one
+NAND4 and NOR4 pair, which leaves the tester inputs' hold in shift 0.17 ns at
+slow and ``tx_clk`` high for 4.18 ns of its 10 ns at the pin (see Output
+timing budget).
 
-.. list-table:: Input spread per port as measured (run 007, sign-off's parasitics, 5% derates), ns
+Spread
+~~~~~~
+
+At slow the spread is set by falling data against the falling-edge capture
+clock. Both pass the pad's falling delay, whose early and late values differ
+by 0.17 ns (the 5% derates, and the early and late board edges that the pad
+pin's capacitance range of 0.195 to 0.244 pF gives the buf_2), so the pads
+alone take 0.34 ns. Stage, clock mux, tree and the falling-edge inverter add
+on-chip variation on about 1.2 ns of clock path, which brings the best layout
+to 0.59 ns (run 010). That floor does not move with the stage. The tree
+balances the receive flops against the core for shift, which fixes the
+length of the receive clock path, and a capture branch of its own fails
+sign-off's clock check once the clock stage is set for it (run 010).
+
+.. list-table:: Input spread per port, sign-off's parasitics and the bond pad, 5% derates, ns (run 012)
    :header-rows: 1
 
    * - port
      - slow
+     - typical
      - fast
    * - 0
-     - 0.508
-     - 0.191
+     - 0.609
+     - 0.418
+     - 0.246
    * - 1
-     - 0.472
-     - 0.181
+     - 0.588
+     - 0.424
+     - 0.247
    * - 2
-     - 0.540
-     - 0.204
+     - 0.612
+     - 0.435
+     - 0.257
    * - 3
-     - 0.485
-     - 0.187
-   * - budget
-     - 0.59
-     - 0.26
+     - 0.594
+     - 0.444
+     - 0.256
    * - limit
      - 0.60
      - 0.60
+     - 0.60
 
-Every port is inside the budget, and port 2 comes nearest, with 0.06 ns to
-spare at slow. On the clock tree's estimated wires the spread was 0.36 to
-0.40 ns at slow (run 004), so routed wires and sign-off's parasitics added
-about 0.1 ns. The table is judged from the clock tree stage on. Run 002 ran
-it on the placed design before any tree existed, when each receive clock mux
-drove its whole domain (168 sinks) with 2.9 ns of slew, and its 1.17 to 1.34
-ns at slow said nothing about this budget.
+Ports 0 and 2 miss the limit at slow, by 9 and 12 ps. Typical and fast meet
+it with 0.16 and 0.34 ns to spare.
 
-The slow corner closes with little to spare, so the input spread is the
-tightest target of the chip. The capture flops must sit in the west
-strip within about 100 um of their pads, and the clock path from the pad to
-them must stay at the mux and one buffer or inverter level. A shorter stage
-with the same rise and fall difference would lower the OCV term, which is the
-main lever left.
+The spread was also measured at two other edges, by changing the capacitance
+that the table scripts add to each input net (``EVB_BOND_PAD_PF``). With
+0.04 pF in place of the bond pad's 0.11 pF at nominal, the edge at the pad is
+0.77 and 0.56 ns at typical, and with 0.25 pF it is 1.34 and 0.98 ns. The
+spread stays within 0.6 ns at typical and fast from the one end to the other
+(worst 0.548 and 0.576 ns at typical, 0.337 and 0.371 ns at fast), and for a
+sharper edge than the first it reaches 0.62 ns at typical. At slow it stays
+above 0.6 ns at both ends (0.80 and 1.15 ns), so the slow corner meets the
+limit only at the stated edge, and there only on two ports.
 
-The budget assumes board edges (10 to 90%) of 0.12 to 0.24 ns at the pad, the
-range of the sign-off driver (``sg13g2_buf_8`` into the pad gives 0.17 ns at
-slow). The pad's falling delay grows with a slower edge, by about 0.43 ns per
-ns of fall time at slow and 0.12 at fast, and that growth adds to the spread
-one for one. A board with slower edges needs a stage set for its own edge
-rate.
+.. list-table:: Worst port at three board edges, ns (run 011 layout, sign-off's parasitics)
+   :header-rows: 1
 
-Note that sign-off's extraction gives the port nets no wire parasitics, only
-their pins' capacitance, so the measured spread holds for board edges as fast
-as the sign-off driver makes them. The layout flow's own extraction puts
-about 1.6 pF of pad and bond pad pin shapes on every port net, which slows the
-edge at the pad to 1.2 to 1.6 ns, and the spread then reads 1.7 ns at slow
-(run 006). A board trace with a slow edge would use more of the budget than
-the table shows.
+   * - capacitance added to each input net at nominal
+     - 0.04 pF
+     - 0.11 pF (bond pad)
+     - 0.25 pF
+   * - edge at the pad, slow, rising / falling
+     - 1.22 / 0.94
+     - 1.54 / 1.20
+     - 2.20 / 1.72
+   * - spread, slow
+     - 0.804
+     - 0.612
+     - 1.154
+   * - spread, typical
+     - 0.548
+     - 0.444
+     - 0.576
+   * - spread, fast
+     - 0.337
+     - 0.257
+     - 0.371
 
-The clock path is longer than the data path by the clock mux and the buffer
-level, so the capture flops sample about 0.3 ns after the middle of the data
-eye at slow. That moves margin from the hold side to the setup side of the
-3.0 ns window and does not enter the spread, which counts only variation.
+The clock path is longer than the data path by the clock mux and the tree,
+so the capture flops sample about 0.8 ns after the middle of the data eye at
+slow. That moves margin from the hold side to the setup side of the 3.0 ns
+window and does not enter the spread, which counts only variation.
+
+Port-net capacitance
+~~~~~~~~~~~~~~~~~~~~
+
+Every receive port net runs from the board through a bond pad
+(``bondpad_70x70``) to the ``pad`` pin of its ``sg13g2_IOPadIn``. The terminal
+sits on the bond pad and the pad pin abuts it, so the net has no routed wire.
+The bond pad is one net from Metal2 to TopMetal2, 70 x 70 um on each layer,
+with no Metal1 and nothing beneath it in the GDS. Layers tied together shield
+one another, so the stack counts once, as its lowest plate to the substrate
+plus the fringe at its edge. The pad's Liberty pin capacitance already holds
+the pad cell's ESD diodes and its own pad metal.
+
+.. list-table:: Capacitance of one receive port net at nominal, pF
+   :header-rows: 1
+
+   * - part
+     - derivation
+     - pF
+   * - pad cell devices (ESD diodes, input stage)
+     - the kit's netlist of the cell in a small-signal simulation, typical
+       corner, pad biased from 0 to 3.3 V
+     - 0.105 to 0.124
+   * - pad cell metal on the pad net
+     - Metal2 bus of 1,206 um2 over Metal1 of other nets, under the Metal3
+       supply rails and over the substrate, and 795 um of edge
+     - 0.10 to 0.15
+   * - pad pin in Liberty (the two rows above)
+     - ``sg13g2_IOPadIn`` pin ``pad``, range over the bias
+     - 0.195 to 0.244
+   * - bond pad
+     - Metal2 plate, 4,900 um2 at 18.1 aF/um2 (0.089), and edge, 280 um at
+       44.7 aF/um for Metal2 and 41.8 aF/um for TopMetal2 (0.024)
+     - 0.11
+   * - terminal, routed wire, neighbours
+     - the terminal is the bond pad's own Metal5, there is no wire, and the
+       neighbouring bond pads couple below 1 fF
+     - 0
+   * - on the die
+     -
+     - 0.33
+
+The plate and edge figures are the kit's technology LEF's. The Liberty
+figure exceeds the devices alone by about 0.1 pF, which is what the cell's
+pad metal gives, so we read the pin capacitance as including that metal. The
+package and the board lie in front of the pin, inside the buf_2's edge.
+
+Sign-off's extraction gives the port nets the pin alone (0.22 pF). The table
+scripts therefore add the bond pad to every input net that the parasitics
+leave bare, as a small SPEF of their own, at 0.11 pF scaled by the corner
+factor of the SPEF that is read (0.123 pF at slow, 0.097 pF at fast),
+because the timer does not count ``set_load`` on a port for its own driving
+cell. The layout flow's extraction gives every port net 1.62 pF, which is not
+physical: it takes the LEF pin shapes and obstructions as wires, so each
+layer of the bond pad counts as a plate of its own (0.31 pF), the Metal5
+terminal as a plate over the bond pad's own obstruction (0.38 pF), and the
+pad cell's 70 x 3 um pin strips, which lie inside the cell's obstruction on
+every layer, get 0.93 pF. The flow's routed stages therefore time a copy of
+their SPEF without the port nets, as sign-off does. Both figures are listed
+per net in the second table of the per-port skew tables.
 
 Output timing budget
 --------------------
@@ -1393,58 +1469,61 @@ the signed-off layout did not need one (see the measured figures below).
 
 The rising edge of ``tx_clk`` at the pin comes from the falling edge of
 ``clk_core`` in the core, so ``tx_clk``'s duty cycle follows ``clk_core``'s.
-Without the balancing stage on the ``clk_core`` pad, ``clk_core`` would be
-high for about 5.55 ns at slow and the DAQ's hold side would shrink to about
-2.7 ns. With it, the duty error at the leaf is below 0.1 ns, and the pad's
-own rise against fall makes ``tx_clk`` low about 5.2 ns and high about 4.8 ns
-at the pin at slow (5.3 and 4.7 at fast). The DAQ then has about 4.0 ns
-(setup) and 4.7 ns (hold) at slow, and 4.5 and 4.5 ns at fast, against 3.5
-ns. These figures take ``clk_core`` at 50% at its pin. A duty error of the
+The ``clk_core`` stage was first set for a sharp board edge, and gave
+``tx_clk`` 4.86 ns high at slow (run 007). With the buf_2 edge the pad's
+falling delay grew, and the stage was cut to one NAND4 and NOR4 pair to give
+the tester inputs hold in shift (run 010), so ``tx_clk`` is now high for
+about 4.2 ns at slow and 4.4 ns at fast. The DAQ keeps more than 4.0 ns on
+each side of its capture edge at every corner, against the 3.5 ns derived
+above. These figures take ``clk_core`` at 50% at its pin. A duty error of the
 source passes to ``tx_clk`` one for one.
 
 The output table reports the pin window, ``tx_clk``'s high and low times and
-the DAQ's margin on each side, at both corners. On the signed-off layout it
+the DAQ's margin on each side, at every corner. On the signed-off layout it
 gives the following, into 10 pF with 5% derates:
 
-.. list-table:: Output window, planned and measured (run 007, sign-off's parasitics), ns
+.. list-table:: Output window, planned and measured (run 012, sign-off's parasitics), ns
    :header-rows: 1
 
    * - figure
      - planned, slow
-     - measured, slow
+     - slow
+     - typical
      - planned, fast
-     - measured, fast
+     - fast
      - limit
    * - latest change after tx_clk's falling edge
      - +1.13
-     - +1.042
+     - +1.048
+     - +0.832
      - +0.75
      - +0.667
      - +1.5
    * - earliest change
      - -0.06
-     - -0.142
+     - -0.112
+     - -0.050
      - -0.04
-     - -0.046
+     - -0.037
      - -1.5
    * - ``tx_clk`` high / low at the pin
      - 4.8 / 5.2
-     - 4.862 / 5.138
+     - 4.177 / 5.823
+     - 4.323 / 5.677
      - 4.7 / 5.3
-     - 4.695 / 5.305
+     - 4.428 / 5.572
      -
    * - DAQ margin before / after its capture edge
      - 4.0 / 4.7
-     - 4.096 / 4.720
+     - 4.775 / 4.065
+     - 4.846 / 4.273
      - 4.5 / 4.5
-     - 4.638 / 4.649
+     - 4.905 / 4.391
      - 3.5
 
-At slow the measured window is centered about 0.45 ns late and has 0.458 ns
-to spare, a little more than planned. The earliest change came out 0.08 ns
-earlier than the budget at slow, which the margin on that side absorbs
-easily. The figures before routing were close to these (-0.14 to +1.07 ns at
-slow on the clock tree's estimated wires, run 004).
+At slow the measured window is centered about 0.47 ns late and has 0.452 ns
+to spare. The board driver does not enter it, since ``tx_clk`` and the data
+leave through the same kind of pad from the same clock branch.
 
 Status pins
 ~~~~~~~~~~~
@@ -1457,7 +1536,7 @@ period and no clock relation.
 Verification
 ------------
 
-The testbench has eleven runs, each named by its plusarg:
+The testbench has twelve runs, each named by its plusarg:
 
 .. list-table::
    :header-rows: 1
@@ -1491,13 +1570,15 @@ The testbench has eleven runs, each named by its plusarg:
      - parity, frame, format and full-queue drops with their counts
    * - ``test=test_mode``
      - every port with ``test_mode`` high and ``scan_en`` low (see Test mode)
+   * - ``test=coincidences``
+     - neighbor pairs at full rate, enough to carry status word 4 past 2^14
 
 Every run compares the output with its expected records and status words,
-and asserts that no DAQ output changes while ``tx_clk`` is high. In run 008, on the final bench, all eleven runs
-passed on the RTL, and the gate simulation passed 22 of 22 on the synthesized
-and final netlists:
+and asserts that no DAQ output changes while ``tx_clk`` is high. In the
+release run (run 012) all twelve runs passed on the RTL in 6.2 s, and the
+gate simulation passed 24 of 24 on the synthesized and final netlists:
 
-.. list-table:: Function checks on the final bench (run 008)
+.. list-table:: Function checks on the final bench (run 012)
    :header-rows: 1
 
    * - figure
@@ -1513,15 +1594,17 @@ and final netlists:
      - 29 of 30
      - 85%
    * - mutants caught, control logic
-     - 19 of 20
+     - 20 of 20
      - 70%
    * - planted faults caught
-     - 1 of 1 (DAQ launch edge)
+     - 4 of 4
      -
 
-The two survivors are a lost reset on ``u_core.u_window.broadcast_height``,
-which is always loaded before it is read, and bit 14 of the coincidence
-counter, which needs more than 32,000 pulses and no short run reaches.
+The one survivor is a lost reset on ``u_core.u_window.broadcast_height``,
+which is always loaded before it is read. The four-state reset check reads
+every register while ``rst_n`` is held and fails on that mutant, but sign-off
+counts only the testbench, and the written proof that it changes no output
+with ``scan_en`` low is in the design review.
 
 Sign-off names
 --------------
@@ -1539,12 +1622,17 @@ flat timing across a hierarchy does not apply.
 RTL freeze
 ----------
 
-The RTL is frozen at commit 57fe4c6 ("Give each balancing stage its own tie
-cells and keep the reset bypass a cell"). The first whole sign-off run (run
-006) and the review cases called for no further RTL change, and the bench
-reaches every line and branch of it. From here on an RTL change needs a
+The RTL was frozen at commit 57fe4c6 ("Give each balancing stage its own tie
+cells and keep the reset bypass a cell"). From there on an RTL change needs a
 reason from a report, a review or a failing test, written in its commit and
 in a run record.
+
+One change has been made since. With the board driver at ``sg13g2_buf_2``
+and the bond pad on every port net, the frozen stages gave a per-port spread
+of 1.25 to 1.31 ns at slow on the run 007 layout, so ``evb_edge_balance``
+was retuned and takes its kind as a parameter (commit f76a5f4, run 010).
+Nothing else in the RTL changed, and the bench reaches every line and branch
+of it.
 
 The frozen outline is the one of run 002 and later runs:
 

@@ -96,3 +96,19 @@ corners where both were timed.
      - none
      - not run
      - as 007
+   * - `011 <011-closure.rst>`_
+     - whole sign-off at the revised limits; all checks but record, which the release run rewrote; spread misses at slow on two ports
+     - +0.152
+     - 0
+     - +0.051
+     - none
+     - 0 (density included)
+     - 2,047,620
+   * - `012 <012-release.rst>`_
+     - release 1.0 from a fresh clone, SIGNOFF PASS; 16 of 17 own checks, spread at slow 0.612 ns
+     - +0.152
+     - 0
+     - +0.051
+     - none
+     - 0 (density included)
+     - 2,047,620
