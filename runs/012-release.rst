@@ -23,9 +23,9 @@ one that this run wrote.
    failed: port_skew_slow
    checks: 16 passed, 1 failed
 
-Sign-off found no ``../shared/lock`` beside the clone and marked ``lock``
-not applicable. The same check passed in run 011 in the working copy, where
-the lock was found and matched.
+In the fresh clone sign-off had no locked limits to compare with and marked
+``lock`` not applicable. The same check passed in run 011 in the working
+copy, where the locked limits were found and matched.
 
 .. list-table:: Before and after, sign-off's parasitics, worst of four ports where a port is named
    :header-rows: 1
