@@ -104,7 +104,7 @@ from the depth-24 netlist (see Floorplan). The count stays about 4,000 cells
 under the plan because ``evb_config`` (249 cells against 2,000) and the
 receive front ends (180 cells each against 1,200) came out far smaller than
 planned. Nothing was added to make up the difference. The netlist that was
-signed off has 27,283 cells, 25,979 of them logic cells (run 007).
+of release 1.0 has 26,927 cells, 25,353 of them logic cells (run 012).
 
 At full rate the window takes one record a slot of 40 ns, so its 24 entries
 span 960 ns, and ``WINDOW_TIME`` can be set up to 4 x 24 = 96 core cycles.
@@ -249,7 +249,7 @@ Receive latency
 
 The limit is 6 ``rx_clkN`` cycles from the last input beat to the queue
 write. The plan takes 3, and the latency probe bench (``scripts/latency.py``)
-measured 3 on the RTL (run 007). It counts whole receive cycles, and the write edge
+measured 3 on the RTL (runs 007 and 012). It counts whole receive cycles, and the write edge
 comes 2.5 cycles after the falling edge that takes the last nibble.
 
 .. list-table::
@@ -279,7 +279,7 @@ Core latency
 The limit is 8 core cycles plus ``WINDOW_TIME`` (W) from the queue head to
 the first output beat. The RTL takes 7 + W, and the latency probe bench
 measured 71 core cycles at a ``WINDOW_TIME`` of 64, on the 24 lone pulses of
-the ``status_phase`` case (run 007). The table gives the cycle in which each register
+the ``status_phase`` case (runs 007 and 012). The table gives the cycle in which each register
 holds the record.
 
 .. list-table::
@@ -949,8 +949,8 @@ core tree, which carry the same clock in shift. No chain ends on the first
 stage of a synchronizer. As stitched, the four chains hold 1,602, 1,602,
 1,602 and 1,601 of the 6,407 flops, about 64 us a load at 25 MHz. The scan
 shift check passed on all four chains of the final netlist and failed on each
-of its seven bad netlists (run 007). In shift at slow the setup slack is
-+2.373 ns and the hold slack +0.080 ns (run 007).
+of its seven bad netlists (run 012). In shift at slow the setup slack is
++3.851 ns and the hold slack +0.170 ns (run 012).
 
 Clock gates are ``sg13g2_slgcp_1`` behind ``evb_clock_gate``, with the test
 enable on ``scan_en``, so every gate is open during shift. They gate every
@@ -1031,19 +1031,19 @@ design, counted as above.
 The clock trees, timing repair and tie cells then add cells, so the design
 that was signed off fills more of the same core:
 
-.. list-table:: Placed and routed design (run 007)
+.. list-table:: Placed and routed design (run 012)
    :header-rows: 1
 
    * - quantity
      - value
    * - cells placed, as sign-off counts them
-     - 36,267
+     - 35,495
    * - cell area
-     - 702,953 um2
+     - 702,236 um2
    * - cells and SRAMs over the core
-     - 2,048,337 um2, 54.3%
+     - 2,047,620 um2, 54.3%
    * - wire length, vias
-     - 2.218 m, 271,929
+     - 2.202 m, 265,330
    * - router violations
      - 0
 
@@ -1105,7 +1105,7 @@ detailed router finishes them with no violation.
 Signals route on Metal1 to Metal5. TopMetal1 and TopMetal2 carry only the
 supply grid. The port terminals at the bond pads are drawn on Metal5, since
 on TopMetal2 they counted as signals on a grid layer (run 006), and the
-routing check of run 007 found no signal above Metal5.
+routing check of run 012 found no signal above Metal5.
 
 Pad ring
 ~~~~~~~~
@@ -1190,23 +1190,23 @@ straps to the core center (0.021 ohm/sq, 6 um wide, 100 um pitch).
 Sign-off's static IR check, with the activity of the sustained workload
 (``test=workload``), gives these figures on the signed-off layout:
 
-.. list-table:: Power and static IR drop (run 007)
+.. list-table:: Power and static IR drop (run 012)
    :header-rows: 1
 
    * - figure
      - value
    * - power on the workload, at the typical corner
-     - 77.8 mW
+     - 74.2 mW
    * - of which in the pads
-     - 59.6 mW
+     - 55.2 mW
    * - drop on VDD
-     - 1.34 mV (0.112%)
+     - 1.43 mV (0.119%)
    * - drop on VSS
-     - 1.50 mV (0.125%)
+     - 1.40 mV (0.117%)
    * - limit per rail
      - 3%
 
-The core takes the remaining 18.2 mW, about 15 mA at 1.2 V, which is below
+The core takes the remaining 19.0 mW, about 16 mA at 1.2 V, which is below
 the 40 mA of the plan, and the drop came out below the planned 2.4 mV. The
 check is static with ideal supplies at the six pad pins of each rail, and it
 leaves out the pads' own current and IOVdd and IOVss, which feed no logic
