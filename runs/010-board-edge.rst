@@ -152,5 +152,9 @@ path would, but the tree balances the receive flops against the core for
 shift, and a capture branch of its own fails sign-off's clock check once the
 stage is set for it.
 
-The closing run is run 011 on the final commit. The trials' databases are
-not kept.
+After the release run, one more trial left ``sg13g2_inv_1`` out of the trim's
+choices, since its slow edge widens the falling-edge clock's early to late
+range. Ports 2 and 3 then came out at +0.061 and +0.091 ns from the target
+and read 0.632 and 0.653 ns, so the trim keeps all five sizes. The closing
+runs are run 011 and the release run 012, on the same layout. The trials'
+databases are not kept.
