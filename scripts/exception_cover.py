@@ -133,6 +133,8 @@ def main():
     parser.add_argument("--out", default="build/exc/cover")
     parser.add_argument("--timer", default="openroad")
     parser.add_argument("--jobs", type=int, default=2)
+    parser.add_argument("--endpoints", action="store_true",
+                        help="write the endpoints that each line covers to LINE/covered.tsv")
     args = parser.parse_args()
     sdc = args.sdc or f"constraints/{args.mode}.sdc"
     out = os.path.join(args.out, args.mode)
@@ -180,6 +182,10 @@ def main():
     for number, text in exceptions:
         covered = covered_by(full, timed[f"line{number}"])
         excepted |= set(covered)
+        if args.endpoints:
+            with open(os.path.join(out, f"line{number}", "covered.tsv"), "w") as listing:
+                for end in sorted(covered):
+                    listing.write(f"{end}\t{','.join(sorted(covered[end]))}\n")
         setup = sum(1 for sides in covered.values() if "max" in sides)
         hold = sum(1 for sides in covered.values() if "min" in sides)
         print(f"\n{sdc}:{number}: {text}")
