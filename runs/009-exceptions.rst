@@ -233,3 +233,100 @@ exception points, as sign-off's does. The multicycle pair rests on a bench
 assertion, not on a formal proof, and the synchronizers themselves were
 judged by sign-off's crossings check of run 007, not here. No constraint was
 changed, so no whole sign-off was run.
+
+Recount on the release layout
+-----------------------------
+
+Sign-off of run 012 reports 13,380 excepted endpoints, two fewer than run
+007, and 46,141 timed ones, one fewer. We counted every exception again on
+both layouts and compared the endpoints line by line. The two missing counts
+are one pin, the input ``A`` of the antenna diode ``ANTENNA_1`` in run 007's
+layout. It lies on the scan input net of chain 0, so both scan input lines
+reach it (``set_max_delay`` and ``set_false_path -hold`` from ``scan_in*``),
+and sign-off adds up each line's reach. Every other path exception covers as
+many endpoints on both layouts, in both modes.
+
+The diode was placed by the router's antenna repair after global routing,
+which in run 007 found one violation and inserted this one diode on the net
+from the ``scan_in[0]`` pad (``u_pad_scan_in_0/p2c``) to the slew buffer
+``load_slew10125``, about 1.2 mm of Metal4 and Metal5 from the south pad to
+the west side. It was the only diode in run 007's layout. In run 012 the
+same net runs from the pad to a slew buffer at nearly the same spot
+(``load_slew9440``), the same repair step found two violations and inserted
+no diode, and no ``sg13g2_antennanp`` is left in the global-route DEF, the
+final DEF or the final netlist. The ECO ran no antenna round in either run.
+The diode's pin has no check, so the timer ends the scan input bound there,
+as it does on the four bond pads.
+
+Nothing in the scan input path itself changed. Those pads have no
+edge-balancing stage, and the exception text is the same. The netlist and
+placement differ throughout after the retuned edge-balancing stages of
+commit f76a5f4 (27,283 against 26,927 synthesized cells, so the nets and
+buffers are numbered anew) and the flow changes of run 010 (receive stages
+next to their loads, a tighter skew bound for the clock trees). The global
+routes differ with them, and so do the nets that cross the antenna limit.
+The tx output branch and the ECO stages change no count. The 17 DAQ pins
+keep their multicycle pair and the status and scan outputs their bound.
+
+.. code-block:: text
+
+   run 007, sign-off's timing facts, func, slow (each run's own line numbers)
+   timed   ANTENNA_1/A
+   covers  set_max_delay   constraints/func.sdc:83   9
+   covers  set_false_path  constraints/func.sdc:84   9
+   run 012
+   covers  set_max_delay   constraints/func.sdc:90   8
+   covers  set_false_path  constraints/func.sdc:91   8
+
+   run 007, this recount
+   constraints/func.sdc:90: set_max_delay 10.0 -ignore_clock_latency -from [get_ports scan_in*]
+     covers 9 endpoints (9 setup, 0 hold)
+   run 012
+     covers 8 endpoints (8 setup, 0 hold)
+
+.. list-table:: Run 007 and run 012 layouts, constraints of the work tree, slow
+   :header-rows: 1
+
+   * - figure
+     - run 007
+     - run 012
+   * - timed endpoints, func setup / hold
+     - 19,824 / 19,633
+     - 19,823 / 19,633
+   * - scan input bound and hold false path (func.sdc 90 and 91)
+     - 9 and 9
+     - 8 and 8
+   * - excepted endpoints summed over lines, func / shift / both
+     - 406 / 12,976 / 13,382
+     - 404 / 12,976 / 13,380
+   * - distinct endpoints, path exceptions
+     - 6,699
+     - 6,698
+   * - faults, func / shift
+     - 0 / 0
+     - 0 / 0
+
+The constraints are those of the work tree, whose exception text is the same
+as that of 189a409. Comments added since move the func lines down by 2 and
+the shift lines by 1 against the tables above. Sign-off's count and ours
+differ only in the way this record already gives. The hold false paths
+change no worst path, so the script counts none for them, and sign-off gives
+them the count of their bound.
+
+Two lists differ without a change in count. The crossing lines from each
+``rx_clkN`` reach the scan data pin of the first core flop of each chain,
+and all four flops are others in run 012, because the chains are stitched by
+location. The shift case analysis on ``test_mode``, which sign-off does not
+count among the excepted endpoints, moves from 6,458 to 6,462 endpoints by
+the script's worst-path rule, all of the change in clock-gate enables.
+
+What was run: ``scripts/exception_cover.py`` with its new ``--endpoints``
+option, which writes each line's endpoints to ``covered.tsv``, in both modes
+at the slow corner, on run 007's final DEF with run 007's sign-off SPEF and
+on run 012's with its own, pinned to two cores (about 4.5 minutes a layout).
+The final DEF and GDS of each layout have the checksums that its sign-off
+report lists. We diffed the lists and read sign-off's timing facts of both
+runs, whose timed endpoints in func differ by ``ANTENNA_1/A`` alone. The
+typical and fast corners were not counted. No layout was rebuilt, so we did
+not find which of the changes since run 007 moved that net's route, and the
+router's log does not name the nets of the two violations in run 012.
