@@ -70,7 +70,7 @@ $(VIEWS)/$(DESIGN_TOP)_shift.sdc: $(SHIFT_SDC)
 READBACK = $(VIEW_WORK)/readback
 READBACK_PARTS = gds database netlist netlist_sim $(foreach corner,$(VIEW_CORNERS),parasitics_$(corner) timing_$(corner) liberty_$(corner))
 views: $(READBACK)/all.ok
-$(READBACK)/all.ok: $(VIEW_FILES) $(SIGNOFF_OUT)/report.json scripts/views_readback.tcl scripts/views_gds.py
+$(READBACK)/all.ok: $(VIEW_FILES) $(SIGNOFF_OUT)/report.json scripts/views_readback.tcl flow/view_timing.tcl scripts/views_gds.py
 	@mkdir -p $(@D)
 	@rm -f $(VIEWS)/readback.txt
 	@$(MAKE) --no-print-directory -k -o $(FLOW_DIR)/final.odb -o $(FLOW_DIR)/final.gds \
@@ -94,7 +94,7 @@ $(READBACK)/all.ok: $(VIEW_FILES) $(SIGNOFF_OUT)/report.json scripts/views_readb
 $(READBACK)/%.ok: export VIEW_READBACK = $*
 $(READBACK)/%.ok: export READBACK_OUT = $(READBACK)
 $(READBACK)/%.ok: export SIGNOFF_OUT := $(SIGNOFF_OUT)
-$(READBACK)/%.ok: $(VIEW_FILES) $(SIGNOFF_OUT)/report.json scripts/views_readback.tcl
+$(READBACK)/%.ok: $(VIEW_FILES) $(SIGNOFF_OUT)/report.json scripts/views_readback.tcl flow/view_timing.tcl
 	@mkdir -p $(@D) $(LOGS)
 	@rm -f $@ $(READBACK)/$*.txt
 	$(call layout,scripts/views_readback.tcl,$(LOGS)/readback_$*.log)

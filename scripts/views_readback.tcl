@@ -8,6 +8,7 @@ set top $::env(DESIGN_TOP)
 file mkdir $out_dir
 set lines {}
 set differ 0
+source $::env(FLOW_SCRIPTS)/view_timing.tcl
 
 proc note {text} {
     lappend ::lines "  $text"
@@ -465,42 +466,8 @@ if {[regexp {^liberty_(\S+)$} $part -> corner]} {
     read_liberty [existing $model]
     set library [get_name [lindex [get_libs ${top}_$corner] 0]]
 
-    # Board: the model as one cell, its pins on the ports of the same names
-    set master [[ord::get_db] findMaster $top]
-    set buses {}
-    set missing {}
-    foreach mterm [$master getMTerms] {
-        if {[$mterm getSigType] in {POWER GROUND}} {
-            continue
-        }
-        set pin [$mterm getName]
-        if {[llength [get_lib_pins -quiet $library/$top/$pin]] == 0} {
-            lappend missing $pin
-        }
-        set direction [string map {INPUT input OUTPUT output INOUT inout} [$mterm getIoType]]
-        if {[regexp {^(\S+)\[(\d+)\]$} $pin -> bus bit]} {
-            dict lappend buses $bus $bit
-            dict set directions $bus $direction
-        } else {
-            dict set buses $pin {}
-            dict set directions $pin $direction
-        }
-    }
+    set missing [load_model_board $top $library $out_dir/board_$corner.v [existing $sdc]]
     agree [expr {[llength $missing] == 0}] "every signal pin of the abstract is a pin of the model ([llength $missing] not)"
-    set board $out_dir/board_$corner.v
-    set file [open $board w]
-    puts $file "module ${top}_board ([join [dict keys $buses] {, }]);"
-    dict for {bus bits} $buses {
-        set range [expr {[llength $bits] ? "\[[tcl::mathfunc::max {*}$bits]:[tcl::mathfunc::min {*}$bits]\] " : ""}]
-        puts $file "  [dict get $directions $bus] $range$bus;"
-    }
-    puts $file "  $top u_chip ([join [lmap bus [dict keys $buses] { format ".%s(%s)" $bus $bus }] {, }]);"
-    puts $file "endmodule"
-    close $file
-    read_verilog $board
-    link_design ${top}_board
-    read_sdc [existing $sdc]
-    set_propagated_clock [all_clocks]
 
     # Sign-off's worst slack at each port of the board links and the DAQ link
     set tsv [existing $signoff/timing/func/$name/sta.tsv]
