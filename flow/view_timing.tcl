@@ -45,3 +45,11 @@ proc load_model_board {top library board sdc} {
     set_propagated_clock [all_clocks]
     return $missing
 }
+
+# The board clock that captures a receive port (rx_data2[1] on rx_clk2)
+proc receive_clock {port} {
+    if {![regexp {^rx_(?:data|frame)(\d+)} $port -> index]} {
+        error "$port is no receive port"
+    }
+    return rx_clk$index
+}

@@ -1,7 +1,8 @@
 # Hand-off views of the signed-off layout: GDS, LEF, netlist, Liberty and
 # SPEF at each corner, SDC of each mode, and their read-back. The SPEF files
-# and the timing models come from sign-off's own extraction, so the views
-# follow a sign-off run on the same layout (SIGNOFF_OUT).
+# and the timing models come from sign-off's own extraction, and the models'
+# receive arcs are padded to its timing, so the views follow a sign-off run
+# on the same layout (SIGNOFF_OUT).
 SIGNOFF_OUT ?= build/signoff/evb
 VIEWS = $(FLOW_DIR)/views
 VIEW_WORK = $(FLOW_DIR)/views_work
@@ -47,13 +48,26 @@ $(VIEWS)/$(DESIGN_TOP)_%.spef: FORCE
 	  || cp $(SIGNOFF_OUT)/parasitics/$(call signoff_corner,$*).spef $@
 
 # Timing model, in a session of its own corner, since with several corners
-# loaded the model mixes them
-$(VIEWS)/$(DESIGN_TOP)_%.lib: export VIEW_PART = liberty
-$(VIEWS)/$(DESIGN_TOP)_%.lib: export VIEW_CORNER = $*
-$(VIEWS)/$(DESIGN_TOP)_%.lib: export VIEW_SPEF = $(VIEWS)/$(DESIGN_TOP)_$*.spef
-$(VIEWS)/$(DESIGN_TOP)_%.lib: $(FLOW_DIR)/final.odb $(VIEWS)/$(DESIGN_TOP)_%.spef $(FLOW_SDC) flow/views.tcl
+# loaded the model mixes them, with sign-off's slack on each receive arc
+RAW_MODEL_FILES = $(VIEW_WORK)/$(DESIGN_TOP)_%.raw.lib $(VIEW_WORK)/signoff_arcs_%.txt
+$(RAW_MODEL_FILES): export VIEW_PART = liberty
+$(RAW_MODEL_FILES): export VIEW_CORNER = $*
+$(RAW_MODEL_FILES): export VIEW_SPEF = $(VIEWS)/$(DESIGN_TOP)_$*.spef
+$(RAW_MODEL_FILES): export SIGNOFF_OUT := $(SIGNOFF_OUT)
+$(RAW_MODEL_FILES): $(FLOW_DIR)/final.odb $(VIEWS)/$(DESIGN_TOP)_%.spef $(FLOW_SDC) $(SIGNOFF_OUT)/report.json \
+                    flow/views.tcl flow/view_timing.tcl
 	@mkdir -p $(@D) $(LOGS)
 	$(call layout,flow/views.tcl,$(LOGS)/views_$*.log)
+
+# The raw models stay beside the padded ones, for comparison
+.SECONDARY: $(foreach corner,$(VIEW_CORNERS),$(VIEW_WORK)/$(DESIGN_TOP)_$(corner).raw.lib $(VIEW_WORK)/signoff_arcs_$(corner).txt)
+
+# The model with its receive arcs padded to sign-off's slack
+$(VIEWS)/$(DESIGN_TOP)_%.lib: export VIEW_PART = padding
+$(VIEWS)/$(DESIGN_TOP)_%.lib: export VIEW_CORNER = $*
+$(VIEWS)/$(DESIGN_TOP)_%.lib: $(RAW_MODEL_FILES) $(VIEWS)/$(DESIGN_TOP).lef $(FLOW_SDC) flow/views.tcl flow/view_timing.tcl
+	@mkdir -p $(@D) $(LOGS)
+	$(call layout,flow/views.tcl,$(LOGS)/views_padding_$*.log)
 
 # Constraints of each mode
 $(VIEWS)/$(DESIGN_TOP)_func.sdc: $(FLOW_SDC)
