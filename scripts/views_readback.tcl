@@ -122,16 +122,29 @@ proc compare_lists {what expected found} {
     }
 }
 
-# Worst slack at each port of the board links and the DAQ link, from the
-# timer of this session
-proc port_slacks {ports} {
+# Worst slack on each arc of the board links and the DAQ link, from the
+# timer of this session, with the endpoints that the arc ends on. An rx arc
+# is a port with one edge of its clock that captures it (rx_data0[1] setup
+# rise), and a tx arc is a port with one check (tx_valid hold -), since
+# sign-off gives no finer figure for the outputs.
+proc arc_slacks {ports} {
     set found {}
     foreach port $ports {
-        set through [expr {[string match rx_* $port] ? "-from" : "-to"}]
+        if {[string match rx_* $port]} {
+            set clock [get_clocks [receive_clock $port]]
+            set arcs [list rise [list -from [get_ports $port] -rise_to $clock] fall [list -from [get_ports $port] -fall_to $clock]]
+        } else {
+            set arcs [list - [list -to [get_ports $port]]]
+        }
         foreach {check side} {setup max hold min} {
-            set paths [find_timing_paths -path_delay $side $through [get_ports $port] -group_path_count 1 -sort_by_slack]
-            if {[llength $paths] > 0} {
-                dict set found [list $port $check] [tcl::mathfunc::min {*}[lmap path $paths { get_property $path slack }]]
+            dict for {edge selection} $arcs {
+                set paths [find_timing_paths -path_delay $side {*}$selection -group_path_count 1000 -endpoint_path_count 1]
+                if {[llength $paths] == 0} {
+                    continue
+                }
+                set slack [tcl::mathfunc::min {*}[lmap path $paths { get_property $path slack }]]
+                set ends [lsort -unique [lmap path $paths { string map {\\ {}} [get_full_name [get_property $path endpoint]] }]]
+                dict set found [list $port $check $edge] [list $slack $ends]
             }
         }
     }
@@ -442,13 +455,13 @@ if {[regexp {^timing_(\S+)$} $part -> corner]} {
     define_scene func_$corner -mode func -liberty $::env([string toupper $corner]_LIB)
     set_propagated_clock [all_clocks]
     read_spef $views/${top}_$corner.spef
-    set slacks [port_slacks [link_ports]]
-    set file [open $out_dir/database_ports_$corner.txt w]
-    dict for {key slack} $slacks {
-        puts $file "$key $slack"
+    set arcs [arc_slacks [link_ports]]
+    set file [open $out_dir/database_arcs_$corner.txt w]
+    dict for {key found} $arcs {
+        puts $file [concat $key $found]
     }
     close $file
-    note "[dict size $slacks] port slacks written for the model's read-back"
+    note "[dict size $arcs] arcs and their endpoints written for the model's read-back"
     finish
 }
 
@@ -465,11 +478,11 @@ if {[regexp {^liberty_(\S+)$} $part -> corner]} {
     read_liberty [existing [lindex $::env([string toupper $corner]_LIB) 0]]
     read_liberty [existing $model]
     set library [get_name [lindex [get_libs ${top}_$corner] 0]]
-
     set missing [load_model_board $top $library $out_dir/board_$corner.v [existing $sdc]]
     agree [expr {[llength $missing] == 0}] "every signal pin of the abstract is a pin of the model ([llength $missing] not)"
 
-    # Sign-off's worst slack at each port of the board links and the DAQ link
+    # Sign-off's slack at each endpoint of the board links and the DAQ link,
+    # by port, check and endpoint (an output's endpoint is its port)
     set tsv [existing $signoff/timing/func/$name/sta.tsv]
     set file [open $tsv]
     set signed {}
@@ -479,10 +492,11 @@ if {[regexp {^liberty_(\S+)$} $part -> corner]} {
             continue
         }
         lassign $fields - side kind - slack end start
+        set end [string map {\\ {}} $end]
         if {$kind in {setup hold} && [regexp {^rx_(data|frame)} $start]} {
-            set key [list $start $kind]
+            set key [list $start $kind $end]
         } elseif {$kind in {{output setup} {output hold}} && [regexp {^tx_(data|valid)} $end]} {
-            set key [list $end [lindex $kind 1]]
+            set key [list $end [lindex $kind 1] $end]
         } else {
             continue
         }
@@ -492,9 +506,52 @@ if {[regexp {^liberty_(\S+)$} $part -> corner]} {
     }
     close $file
 
-    # Bounds on model slack minus sign-off slack, in ns, by pin class. A
-    # negative difference is pessimism, which is safe for the parent, and a
-    # positive one is optimism. Any other pin class fails.
+    # Sign-off's slack on each arc, over the endpoints that the layout
+    # tool's timing of the database puts on that arc
+    set file [open [existing $out_dir/database_arcs_$corner.txt]]
+    set database_slacks {}
+    set signed_arcs {}
+    set used {}
+    set off 0
+    foreach line [split [string trim [read $file]] "\n"] {
+        lassign $line port check edge slack ends
+        set key [list $port $check $edge]
+        dict set database_slacks $key $slack
+        set slacks {}
+        foreach end $ends {
+            if {[dict exists $signed [list $port $check $end]]} {
+                lappend slacks [dict get $signed [list $port $check $end]]
+                dict set used [list $port $check $end] 1
+            } else {
+                note "  $port $check $edge: sign-off has no slack at $end"
+                incr off
+            }
+        }
+        if {[llength $slacks] > 0} {
+            dict set signed_arcs $key [tcl::mathfunc::min {*}$slacks]
+        }
+    }
+    close $file
+    dict for {key slack} $signed {
+        if {![dict exists $used $key]} {
+            note "  [join $key { }]: sign-off's slack lies on no arc of the database"
+            incr off
+        }
+    }
+
+    # Padding that the model states for its receive arcs
+    set padding {}
+    set file [open $model]
+    while {[gets $file line] >= 0} {
+        if {[regexp {^\s*/\* padded (\S+) \S+ (setup|hold)_\S+ (\d+) ps \*/} $line -> port check value]} {
+            dict lappend padding "[string range $port 0 1] $check" $value
+        }
+    }
+    close $file
+
+    # Model slack minus sign-off slack, in ns, on every arc. A negative
+    # difference is pessimism, which is safe for the parent, and a positive
+    # one is optimism, which no arc may have. Any other pin class fails.
     #
     # tx pessimism: the model's output arcs start at the clk_core pin, so a
     # parent derates the whole arc by 5% and cannot credit the clock path
@@ -506,29 +563,16 @@ if {[regexp {^liberty_(\S+)$} $part -> corner]} {
     # other 50 ps cover the model's table interpolation. Run 007 measured up
     # to 328 ps with the sg13g2_buf_8, and run 011 419 ps with the buf_2.
     #
-    # rx optimism: the layout tool's timer, which writes the model, puts a
-    # different slew than sign-off's timer on the nets inside the receive
-    # balancing stages, and the model follows its own timer within 4 ps.
-    # Run 007 measured up to 60 ps at slow, and 75 ps keeps a quarter in hand.
-    #
-    # tx optimism and rx pessimism have no known cause and are held to the
-    # 10 ps of table interpolation.
+    # rx pessimism: the build pads every rx arc to between 0.5 and 1.5 ps
+    # below sign-off's slack, and an arc that was already pessimistic keeps
+    # its own figure. The bound is the 10 ps of table interpolation.
     set pessimism_bound {rx 0.010 tx 0.460}
-    set optimism_bound {rx 0.075 tx 0.010}
-    set model_slacks [port_slacks [lsort -unique [lmap key [dict keys $signed] { lindex $key 0 }]]]
-    set file [open [existing $out_dir/database_ports_$corner.txt]]
-    set database_slacks {}
-    foreach line [split [string trim [read $file]] "\n"] {
-        dict set database_slacks [lrange $line 0 1] [lindex $line 2]
-    }
-    close $file
-    set pessimism {}
-    set optimism {}
-    set worst_database {}
+    set model_slacks [arc_slacks [lsort -unique [lmap key [dict keys $signed_arcs] { lindex $key 0 }]]]
+    set differences {}
+    set own_differences {}
     set window {}
-    set off 0
-    dict for {key slack} $signed {
-        lassign $key port check
+    dict for {key slack} $signed_arcs {
+        lassign $key port check edge
         set class [string range $port 0 1]
         if {![dict exists $pessimism_bound $class]} {
             note "  $port $check: no bound for pin class $class"
@@ -536,50 +580,55 @@ if {[regexp {^liberty_(\S+)$} $part -> corner]} {
             continue
         }
         if {![dict exists $model_slacks $key]} {
-            note "  $port $check: no path through the model"
+            note "  [join $key { }]: no path through the model"
             incr off
             continue
         }
-        set found [dict get $model_slacks $key]
+        set found [lindex [dict get $model_slacks $key] 0]
         set difference [expr {$found - $slack}]
         set group "$class $check"
-        if {$difference < 0 && (![dict exists $pessimism $group] || $difference < [dict get $pessimism $group])} {
-            dict set pessimism $group $difference
-        }
-        if {$difference >= 0 && (![dict exists $optimism $group] || $difference > [dict get $optimism $group])} {
-            dict set optimism $group $difference
-        }
-        if {[dict exists $database_slacks $key]} {
-            set own [expr {$found - [dict get $database_slacks $key]}]
-            if {![dict exists $worst_database $group] || abs($own) > abs([dict get $worst_database $group])} {
-                dict set worst_database $group $own
-            }
-        }
-        if {$difference < -[dict get $pessimism_bound $class] || $difference > [dict get $optimism_bound $class]} {
+        dict lappend differences $group $difference
+        dict lappend own_differences $group [expr {$found - [dict get $database_slacks $key]}]
+        if {$difference > 0 || $difference < -[dict get $pessimism_bound $class]} {
             incr off
-            note [format "  %s %s: model %.4f ns, sign-off %.4f ns, %+.1f ps" $port $check $found $slack [expr {$difference * 1000}]]
+            note [format "  %s: model %.4f ns, sign-off %.4f ns, %s by %.1f ps" [join $key { }] $found $slack \
+                      [expr {$difference > 0 ? "OPTIMISTIC" : "pessimistic"}] [expr {abs($difference) * 1000}]]
         }
         dict lappend window "$group model" $found
         dict lappend window "$group signoff" $slack
     }
+    dict for {key found} $model_slacks {
+        if {![dict exists $signed_arcs $key]} {
+            note "  [join $key { }]: an arc of the model without sign-off's slack"
+            incr off
+        }
+    }
     set bounds [join [lmap class [dict keys $pessimism_bound] {
-        format "%s %.0f ps pessimistic, %.0f ps optimistic" $class \
-            [expr {[dict get $pessimism_bound $class] * 1000}] [expr {[dict get $optimism_bound $class] * 1000}]
+        format "%s up to %.0f ps pessimistic" $class [expr {[dict get $pessimism_bound $class] * 1000}]
     }] {, }]
-    agree [expr {$off == 0}] "[dict size $signed] port slacks within their bounds of sign-off's ($bounds), $off not"
-    foreach group [lsort [dict keys [dict merge $pessimism $optimism]]] {
+    agree [expr {$off == 0}] "[dict size $signed_arcs] arcs none optimistic against sign-off and within their bounds ($bounds), $off not"
+    foreach group [lsort [dict keys $differences]] {
         set model [tcl::mathfunc::min {*}[dict get $window "$group model"]]
         set signed_worst [tcl::mathfunc::min {*}[dict get $window "$group signoff"]]
-        set low [expr {[dict exists $pessimism $group] ? [format %+.1f [expr {[dict get $pessimism $group] * 1000}]] : "none"}]
-        set high [expr {[dict exists $optimism $group] ? [format %+.1f [expr {[dict get $optimism $group] * 1000}]] : "none"}]
-        set own [expr {[dict exists $worst_database $group] ? [format %+.1f [expr {[dict get $worst_database $group] * 1000}]] : "none"}]
-        note [format "%s: worst slack %.3f ns in the model, %.3f ns at sign-off, differences %s to %s ps (%s ps against the layout tool's timing of the database)" \
-                  $group $model $signed_worst $low $high $own]
+        set values [dict get $differences $group]
+        set own [dict get $own_differences $group]
+        set padded [expr {[dict exists $padding $group] ? [dict get $padding $group] : {}}]
+        set pads [expr {[llength $padded] ? "[llength $padded] arcs padded by [tcl::mathfunc::min {*}$padded] to [tcl::mathfunc::max {*}$padded] ps" : "no arc padded"}]
+        set least [expr {-[tcl::mathfunc::max {*}$values] * 1000}]
+        set most [expr {-[tcl::mathfunc::min {*}$values] * 1000}]
+        set spread [expr {$least < 0 ? [format "OPTIMISTIC by up to %.1f ps" [expr {-$least}]] : [format "pessimism %.1f to %.1f ps" $least $most]}]
+        note [format "%s: %d arcs, worst slack %.3f ns in the model, %.3f ns at sign-off, %s, %s (%+.1f to %+.1f ps against the layout tool's timing of the database)" \
+                  $group [llength $values] $model $signed_worst $spread $pads \
+                  [expr {[tcl::mathfunc::min {*}$own] * 1000}] [expr {[tcl::mathfunc::max {*}$own] * 1000}]]
     }
 
     # The DAQ window at the pins, from the output checks (1.5 ns either side
     # of tx_clk's falling edge, less the setup and hold uncertainty)
     foreach source {model signoff} {
+        if {![dict exists $window "tx setup $source"] || ![dict exists $window "tx hold $source"]} {
+            agree 0 "DAQ window from the output checks ($source has none)"
+            continue
+        }
         set latest [expr {1.5 - 0.3 - [tcl::mathfunc::min {*}[dict get $window "tx setup $source"]]}]
         set earliest [expr {[tcl::mathfunc::min {*}[dict get $window "tx hold $source"]] - 1.5 + 0.05}]
         note [format "DAQ outputs change %+.3f to %+.3f ns about tx_clk's falling edge (%s)" $earliest $latest $source]
