@@ -92,13 +92,20 @@ export PLACE_SEED = 1
 # IHP's Liberty allows a fanout of 8, on clock nets too, which bounds the
 # clusters at the leaves.
 export CTS_CLUSTER_SIZE = 8
-# A tighter bound than the tree needs for timing keeps the leaves of the
-# receive capture flops level, which the per-port spread takes in full
-# (0.62 to 0.66 ns at slow with 0.4, 0.59 to 0.61 with 0.2, run 010)
-export CTS_MAX_SKEW = 0.2
+# The receive capture flops hang on branches of their own beside the trees
+# (clock tree stage), so the bound serves timing alone. At 0.2 ns the tree
+# builder levelled the receive trees with delay buffers.
+export CTS_MAX_SKEW = 0.4
 export TX_LEAVES = 3
 export TX_ROOT_BUFFER = sg13g2_buf_8
 export TX_LEAF_BUFFER = sg13g2_buf_4
+# Each port's capture flops hang on a short branch at the mux output: a
+# chain long enough to keep the falling-edge flops within sign-off's 0.6 ns
+# of their clock's mean arrival, then the falling-edge inverter beside a
+# buffer for the rising-edge flops
+export CAPTURE_BUFFERS = sg13g2_buf_2 sg13g2_buf_2
+export CAPTURE_RISE_BUFFER = sg13g2_buf_4
+export MUX_CORE_BUFFER = sg13g2_buf_4
 # Hold into the SRAMs needs a margin of 0.1 ns to survive routing.
 export HOLD_SLACK_MARGIN = 0.1
 
@@ -120,11 +127,12 @@ export RCX_RULES = $(PLATFORM_DIR)/rcx_patterns.rules
 # ECO
 export ECO_HOLD_MARGIN = 0.05
 export ECO_ANTENNA_ROUNDS = 3
-# Falling-edge capture inverters to choose from, and the difference of the
-# rising-edge and falling-edge capture clocks below the mux that the choice
-# aims at, from the layout whose ports all met the spread (run 010)
+# Falling-edge capture inverters that the trim chooses from, and the bond
+# pad's capacitance at slow that it times them with (specification,
+# Port-net capacitance)
 export CAPTURE_INVERTERS = sg13g2_inv_1 sg13g2_inv_2 sg13g2_inv_4 sg13g2_inv_8 sg13g2_inv_16
-export CAPTURE_SKEW_TARGET = -0.010
+export CAPTURE_RISE_BUFFERS = sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
+export BOND_PAD_SLOW_PF = 0.123
 export SIGNOFF_CORNERS = slow slow_1p08V_125C fast fast_1p32V_m40C
 
 # Hand-off view corners, each with its own timing model and sign-off's SPEF
@@ -145,7 +153,7 @@ STITCH_VARS = SCAN_CHAINS $(PLACE_VARS)
 PDN_VARS = RING_WIDTH RING_SPACING STRAP_WIDTH STRAP_PITCH SRAM_STRAP_WIDTH SRAM_STRAP_PITCH PAD_STRAP_WIDTH
 PLACE_VARS = SLOW_LIB WIRE_RC KEEP_INSTANCES TREE_ROOT_STAGES LAYOUT_DONT_USE PHYSICAL_CELLS PLACE_DENSITY PLACE_SEED
 LATE_VARS = SLOW_LIB FAST_LIB WIRE_RC KEEP_INSTANCES TREE_ROOT_STAGES LAYOUT_DONT_USE
-CTS_VARS = $(LATE_VARS) LAYOUT_CTS_ARGS CTS_CLUSTER_SIZE CTS_MAX_SKEW TX_LEAVES TX_ROOT_BUFFER TX_LEAF_BUFFER HOLD_SLACK_MARGIN TREE_ROOT_STAGES
+CTS_VARS = $(LATE_VARS) LAYOUT_CTS_ARGS CTS_CLUSTER_SIZE CTS_MAX_SKEW TX_LEAVES TX_ROOT_BUFFER TX_LEAF_BUFFER CAPTURE_BUFFERS CAPTURE_RISE_BUFFER MUX_CORE_BUFFER HOLD_SLACK_MARGIN TREE_ROOT_STAGES
 GROUTE_VARS = $(LATE_VARS) ROUTE_LAYER_ADJUSTMENTS GROUTE_ITERATIONS ANTENNA_CELL ANTENNA_MARGIN HOLD_SLACK_MARGIN MIN_ROUTING_LAYER MAX_ROUTING_LAYER
 ROUTE_VARS = $(LATE_VARS) LAYOUT_ROUTE_ARGS FILL_CELLS ROUTE_ITERATIONS ROUTE_TIME_LIMIT RCX_RULES MIN_ROUTING_LAYER MAX_ROUTING_LAYER
-ECO_VARS = $(ROUTE_VARS) ECO_HOLD_MARGIN ECO_ANTENNA_ROUNDS CAPTURE_INVERTERS CAPTURE_SKEW_TARGET SIGNOFF_CORNERS ECO_SPEF_DIR ANTENNA_CELL ANTENNA_MARGIN PHYSICAL_CELLS
+ECO_VARS = $(ROUTE_VARS) ECO_HOLD_MARGIN ECO_ANTENNA_ROUNDS CAPTURE_INVERTERS CAPTURE_RISE_BUFFERS BOND_PAD_SLOW_PF SIGNOFF_CORNERS ECO_SPEF_DIR ANTENNA_CELL ANTENNA_MARGIN PHYSICAL_CELLS

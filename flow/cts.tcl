@@ -47,32 +47,80 @@ proc stage_in_order {stage} {
     return [concat $ties $ordered]
 }
 
+# Receive stages, clock muxes and capture flops by their pads
 #
-# A receive stage's last gate is a NOR, whose slow rising output is what
-# balances the pad, and its delay follows the wire that it drives. Those
-# stages end next to their loads (the two capture flops or the clock mux),
-# and the pad drives the longer wire to the first gate instead.
-foreach stage [lsort -unique [lmap inst [get_cells $::env(KEEP_INSTANCES)] { lindex [split [get_full_name $inst] .] 0 }]] {
-    set cells [stage_in_order $stage]
-    set ties [llength [lsearch -all -glob [lmap inst $cells { [$inst getMaster] getName }] sg13g2_tie*]]
-    set width 0
-    foreach inst $cells { incr width [[$inst getMaster] getWidth] }
-    if {$stage in $::env(TREE_ROOT_STAGES)} {
-        lassign [[lindex $cells $ties] getLocation] x y
-    } else {
-        set loads {}
-        foreach iterm [[$block findNet $stage.out] getITerms] {
-            if {[$iterm isInputSignal]} { lappend loads [[$iterm getInst] getLocation] }
+# The pad's falling delay grows with the wire that it drives, and it lies in
+# both the data and the capture clock path, where the 5% derates take it
+# twice. Each receive stage therefore starts at the core edge level with its
+# own pad, the clock mux follows its port's clock stage in the same row, and
+# the port's ten capture flops sit in a block at the core edge among the
+# port's pads. The last cell of a data stage is an inv_4 that drives the wire
+# to its two flops.
+set core [$block getCoreArea]
+set core_x [$core xMin]
+set core_y [$core yMin]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+proc row_y {y} {
+    return [expr {$::core_y + round(double($y - $::core_y) / $::row_height) * $::row_height}]
+}
+proc pad_level {stage_cells} {
+    foreach inst $stage_cells {
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+            set driver [driver_of [$iterm getNet]]
+            if {$driver ne "" && [string match sg13g2_IOPad* [[[$driver getInst] getMaster] getName]]} {
+                set box [$driver getBBox]
+                return [row_y [expr {([$box yMin] + [$box yMax]) / 2}]]
+            }
         }
-        if {[llength $loads] == 0} {
-            utl::error FLW 82 "balancing stage $stage drives nothing"
-        }
-        set x [expr {round([tcl::mathop::+ {*}[lmap load $loads { lindex $load 0 }]] / [llength $loads]) - $width}]
-        set y [expr {round([tcl::mathop::+ {*}[lmap load $loads { lindex $load 1 }]] / [llength $loads])}]
     }
+    utl::error FLW 84 "no pad drives [[lindex $stage_cells 0] getName]"
+}
+proc place_row {cells x y} {
     foreach inst $cells {
         $inst setLocation $x $y
         incr x [[$inst getMaster] getWidth]
+    }
+    return $x
+}
+
+set capture_flops {}
+set pad_levels {}
+foreach stage [lsort -unique [lmap inst [get_cells $::env(KEEP_INSTANCES)] { lindex [split [get_full_name $inst] .] 0 }]] {
+    set cells [stage_in_order $stage]
+    if {$stage in $::env(TREE_ROOT_STAGES)} {
+        lassign [[lindex $cells [llength [lsearch -all -glob [lmap inst $cells { [$inst getMaster] getName }] sg13g2_tie*]]] getLocation] x y
+        place_row $cells $x $y
+        continue
+    }
+    set y [pad_level $cells]
+    set x [place_row $cells $core_x $y]
+    if {![regexp {^u_balance_rx_(clk|data|frame)(\d)} $stage -> kind port]} {
+        utl::error FLW 85 "balancing stage $stage belongs to no receive port"
+    }
+    dict lappend pad_levels $port $y
+    foreach iterm [[$block findNet $stage.out] getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set load [$iterm getInst]
+        if {$kind eq "clk"} {
+            if {![string match *u_rx_clock_mux* [$load getName]]} {
+                utl::error FLW 86 "clock stage $stage drives [$load getName], not its clock mux"
+            }
+            place_row [list $load] $x $y
+        } else {
+            dict lappend capture_flops $port $load
+        }
+    }
+}
+dict for {port flops} $capture_flops {
+    if {[llength $flops] != 10} {
+        utl::error FLW 87 "port $port has [llength $flops] capture flops, not 10"
+    }
+    set levels [dict get $pad_levels $port]
+    set y [row_y [expr {[tcl::mathop::+ {*}$levels] / [llength $levels] - 2 * $row_height}]]
+    foreach {first second} [lsort -command {apply {{a b} { string compare [$a getName] [$b getName] }}} $flops] {
+        place_row [list $first $second] $core_x $y
+        incr y $row_height
     }
 }
 detailed_placement
@@ -178,15 +226,106 @@ foreach object $tx_branch {
 }
 detailed_placement
 
+# Capture branches, off the tree
+#
+# The capture clock's whole path from the pad counts twice in the per-port
+# spread, through the derates, and a tree across the port's 170 sinks spends
+# about 0.7 ns below the mux at slow. Each port's rising-edge capture flops
+# and its falling-edge clock inverter are taken off the mux output while the
+# tree is built, and then hang on a branch of their own at the mux output.
+# The branch starts with a chain of CAPTURE_BUFFERS, which keeps the
+# falling-edge flops within sign-off's 0.6 ns of their clock's mean arrival,
+# and then splits into the inverter and a buffer for the rising-edge flops.
+set capture_branches {}
+set inverters {}
+dict for {port flops} $capture_flops {
+    set mux [$block findInst u_core.u_clocks.u_rx_clock_mux$port.u_cell]
+    set root [[$mux findITerm X] getNet]
+    set pins {}
+    foreach flop $flops {
+        set clock [[$flop findITerm CLK] getNet]
+        if {$clock eq $root} {
+            lappend pins [$flop findITerm CLK]
+            continue
+        }
+        set inverter [[driver_of $clock] getInst]
+        if {![string match sg13g2_inv_* [[$inverter getMaster] getName]] || [[$inverter findITerm A] getNet] ne $root} {
+            utl::error FLW 88 "capture flop [$flop getName] is clocked neither by its mux nor by an inverter on it"
+        }
+        dict set inverters $port [$inverter findITerm A]
+    }
+    lappend pins [dict get $inverters $port]
+    foreach pin $pins { $pin disconnect }
+    dict set capture_branches $port [list $root $pins]
+}
+
 # Trees
 #
-# The tree builder follows clk_core through the receive clock muxes whatever
-# their select, so it builds one tree. The receive flops hang below their
-# muxes and are balanced against the core flops, as shift needs, and each
-# receive tree below its mux is balanced in itself for its board clock.
+# With the capture flops off, each receive tree is rooted at its mux output
+# and spans its port's deserializer and queue write side. The tree builder
+# follows clk_core through the muxes and hangs each mux's clk_core input at
+# the level that balances the receive flops against the core flops in shift,
+# which adds nothing to the board clock's path.
 estimate_parasitics -placement
 clock_tree_synthesis -sink_clustering_size $::env(CTS_CLUSTER_SIZE) {*}$::env(LAYOUT_CTS_ARGS)
 report_cts -out_file $report_dir/8_cts_tree.txt
+
+# Each mux's clk_core input gets a buffer of its own where the tree builder
+# hung it on a leaf with other loads, so that shift timing of one port does
+# not move with another's wiring
+foreach port {0 1 2 3} {
+    set pin [[$block findInst u_core.u_clocks.u_rx_clock_mux$port.u_cell] findITerm A1]
+    if {[llength [[$pin getNet] getITerms]] > 2} {
+        lassign [[$pin getInst] getLocation] x y
+        insert_buffer -buffer_cell $::env(MUX_CORE_BUFFER) -load_pins [get_pins u_core.u_clocks.u_rx_clock_mux$port.u_cell/A1] \
+            -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] -buffer_name rx_clock_mux${port}_core -net_name rx_clock_mux${port}_core
+    }
+}
+
+set branch_objects {}
+dict for {port branch} $capture_branches {
+    lassign $branch root pins
+    set xs {}
+    set ys {}
+    foreach pin $pins {
+        lassign [[$pin getInst] getLocation] x y
+        lappend xs $x
+        lappend ys $y
+    }
+    set x [expr {round([tcl::mathop::+ {*}$xs] / [llength $xs])}]
+    set y [expr {round([tcl::mathop::+ {*}$ys] / [llength $ys])}]
+    set input $root
+    set stage 0
+    foreach master $::env(CAPTURE_BUFFERS) {
+        set net [odb::dbNet_create $block rx_capture_clock${port}_$stage]
+        $net setSigType CLOCK
+        set buffer [odb::dbInst_create $block [$db findMaster $master] rx_capture_clock${port}_${stage}_buffer]
+        [$buffer findITerm A] connect $input
+        [$buffer findITerm X] connect $net
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        lappend branch_objects $buffer $net
+        set input $net
+        incr stage
+    }
+
+    # The ECO stage sizes the inverter and the rising-edge buffer
+    set inverter_pin [lindex $pins end]
+    $inverter_pin connect $input
+    set net [odb::dbNet_create $block rx_capture_clock${port}_rise]
+    $net setSigType CLOCK
+    set buffer [odb::dbInst_create $block [$db findMaster $::env(CAPTURE_RISE_BUFFER)] rx_capture_clock${port}_rise_buffer]
+    [$buffer findITerm A] connect $input
+    [$buffer findITerm X] connect $net
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    lappend branch_objects $buffer $net
+    foreach pin [lrange $pins 0 end-1] { $pin connect $net }
+}
+foreach object $branch_objects {
+    $object setDoNotTouch 1
+}
+detailed_placement
 
 # The tree builder can leave a clock of ten registers or fewer with no
 # buffer, which sign-off refuses: such a net gets one.

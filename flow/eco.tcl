@@ -50,55 +50,110 @@ stage_reports 11_eco_before
 
 # Capture edge trim
 #
-# The tree builder hangs each port's falling-edge clock inverter at a level
-# of its own choosing, so the rising-edge and falling-edge capture clocks
-# differ below the clock mux by 0 to 0.09 ns from port to port, and the
-# per-port spread takes that in full. Each port's inverter gets the size that
-# brings that difference nearest CAPTURE_SKEW_TARGET at slow, the figure of
-# the layout whose ports all met the spread.
-proc mean_arrival {pin edge transition} {
+# The falling-edge capture inverter and the rising-edge capture buffer of
+# each port set where its two capture windows lie against each other, and
+# the per-port spread takes any offset between them in full. Each port gets
+# the pair of sizes that gives the smallest spread at slow, timed as the specification's
+# per-port table times it: data pad to D against clock pad to CK, early data
+# against the late clock and late data against the early clock.
+# The per-port spread depends on the board edge at each pad pin, which the
+# bond pad in front of the pad slows (specification, Port-net capacitance).
+# Both extractions leave the port nets bare, so each receive input gets its
+# bond pad at slow from a small SPEF of its own.
+set bond_spef $report_dir/11_eco_bond_pads.spef
+set handle [open $bond_spef w]
+puts $handle "*SPEF \"IEEE 1481-1998\"\n*DESIGN \"$::env(DESIGN_TOP)\"\n*DATE \"\"\n*VENDOR \"\"\n*PROGRAM \"eco.tcl\"\n*VERSION \"\""
+puts $handle "*DESIGN_FLOW \"NAME_SCOPE LOCAL\" \"PIN_CAP NONE\"\n*DIVIDER /\n*DELIMITER :\n*BUS_DELIMITER \[ \]"
+puts $handle "*T_UNIT 1 NS\n*C_UNIT 1 PF\n*R_UNIT 1 OHM\n*L_UNIT 1 HENRY\n"
+foreach port [get_ports [list rx_data* rx_frame* rx_clk*]] {
+    set name [get_full_name $port]
+    set pins {}
+    foreach iterm [[[$block findBTerm $name] getNet] getITerms] {
+        set master [[[$iterm getInst] getMaster] getName]
+        set pin "[[$iterm getInst] getName]:[[$iterm getMTerm] getName]"
+        if {$master eq "bondpad_70x70"} { set bond $pin } else { lappend pins $pin }
+    }
+    puts $handle "*D_NET $name $::env(BOND_PAD_SLOW_PF)\n*CONN\n*P $name I\n*I $bond I"
+    foreach pin $pins { puts $handle "*I $pin I" }
+    puts $handle "*CAP\n1 $bond $::env(BOND_PAD_SLOW_PF)\n*RES\n1 $name $bond 0.01"
+    set index 1
+    foreach pin $pins { puts $handle "[incr index] $bond $pin 0.1" }
+    puts $handle "*END\n"
+}
+close $handle
+foreach scene {slow shift_slow} {
+    read_spef -corner $scene $bond_spef
+}
+
+proc edge_arrival {pin clock edge transition} {
     set text [quiet_text [list report_arrival -scene slow -digits 4 [get_pins $pin]]]
     foreach line [split $text "\n"] {
-        if {[regexp {^\((\S+) ([\^v])\) r (\S+):(\S+) f (\S+):(\S+)$} [string trim $line] -> clock mark rise_early rise_late fall_early fall_late]
-            && ($mark eq "^") == ($edge eq "rise")} {
+        if {[regexp {^\((\S+) ([\^v])\) r (\S+):(\S+) f (\S+):(\S+)$} [string trim $line] -> name mark rise_early rise_late fall_early fall_late]
+            && $name eq $clock && ($mark eq "^") == ($edge eq "rise")} {
             set pair [expr {$transition eq "rise" ? [list $rise_early $rise_late] : [list $fall_early $fall_late]}]
             if {"---" in $pair} { break }
-            return [expr {([lindex $pair 0] + [lindex $pair 1]) / 2.0}]
+            return $pair
         }
     }
-    utl::error FLW 83 "$pin has no $transition arrival from the $edge edge of its receive clock"
+    utl::error FLW 83 "$pin has no $transition arrival from the $edge edge of $clock"
 }
-proc capture_difference {port} {
-    set mux u_core.u_clocks.u_rx_clock_mux$port.u_cell/X
-    set total 0.0
-    foreach bit {0 1 2 3} {
-        set rise [mean_arrival "u_core.u_rx$port.rise_data\[$bit\]\$_DFF_PN0_/CLK" rise rise]
-        set fall [mean_arrival "u_core.u_rx$port.fall_data\[$bit\]\$_DFF_PN0_/CLK" fall rise]
-        set total [expr {$total + ($rise - [mean_arrival $mux rise rise]) - ($fall - [mean_arrival $mux fall fall])}]
+proc port_spread {port} {
+    set clock rx_clk$port
+    set lows {}
+    set highs {}
+    foreach {stage pad} [list u_balance_rx_frame$port u_pad_rx_frame$port/pad \
+                             u_balance_rx_data${port}_0 u_pad_rx_data${port}_0/pad u_balance_rx_data${port}_1 u_pad_rx_data${port}_1/pad \
+                             u_balance_rx_data${port}_2 u_pad_rx_data${port}_2/pad u_balance_rx_data${port}_3 u_pad_rx_data${port}_3/pad] {
+        foreach iterm [[$::block findNet $stage.out] getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set flop [[$iterm getInst] getName]
+            set edge [expr {[string match *.fall_* $flop] ? "fall" : "rise"}]
+            lassign [edge_arrival $flop/CLK $clock $edge rise] clock_early clock_late
+            lassign [edge_arrival u_pad_rx_clk$port/pad $clock $edge $edge] pad_early pad_late
+            set clock_early [expr {$clock_early - $pad_early}]
+            set clock_late [expr {$clock_late - $pad_late}]
+            foreach transition {rise fall} {
+                lassign [edge_arrival $flop/D $clock rise $transition] data_early data_late
+                lassign [edge_arrival $pad $clock rise $transition] pad_early pad_late
+                lappend lows [expr {$data_early - $pad_early - $clock_late}]
+                lappend highs [expr {$data_late - $pad_late - $clock_early}]
+            }
+        }
     }
-    return [expr {$total / 4.0}]
+    if {[llength $lows] != 20} {
+        utl::error FLW 89 "port $port has [expr {[llength $lows] / 2}] capture flop and edge pairs, not 10"
+    }
+    return [expr {[tcl::mathfunc::max {*}$highs] - [tcl::mathfunc::min {*}$lows]}]
 }
 set trims {}
 set trim_report [open $report_dir/11_eco_capture_trim.txt w]
-puts $trim_report [format "%-5s %-16s %10s %-16s %10s" port "inverter before" "diff (ns)" "inverter after" "diff (ns)"]
+puts $trim_report "per-port spread at slow for each falling-edge capture inverter (rows) and rising-edge capture buffer (columns), ns, bond pads added"
 foreach port {0 1 2 3} {
-    set name u_core.u_rx$port.u_fall_clock.u_cell
-    set inverter [$block findInst $name]
-    set before [[$inverter getMaster] getName]
+    set names [list u_core.u_rx$port.u_fall_clock.u_cell rx_capture_clock${port}_rise_buffer]
+    set before [lmap name $names { [[$block findInst $name] getMaster] getName }]
+    [$block findInst [lindex $names 1]] setDoNotTouch 0
     set measured {}
-    foreach master $::env(CAPTURE_INVERTERS) {
-        replace_cell $name $master
-        dict set measured $master [capture_difference $port]
-    }
-    set best $before
-    dict for {master difference} $measured {
-        if {abs($difference - $::env(CAPTURE_SKEW_TARGET)) < abs([dict get $measured $best] - $::env(CAPTURE_SKEW_TARGET))} {
-            set best $master
+    foreach inverter $::env(CAPTURE_INVERTERS) {
+        replace_cell [lindex $names 0] $inverter
+        foreach buffer $::env(CAPTURE_RISE_BUFFERS) {
+            replace_cell [lindex $names 1] $buffer
+            dict set measured [list $inverter $buffer] [port_spread $port]
         }
     }
-    replace_cell $name $best
-    if {$best ne $before} { lappend trims $name }
-    puts $trim_report [format "%-5s %-16s %+10.3f %-16s %+10.3f" $port $before [dict get $measured $before] $best [dict get $measured $best]]
+    set best [lindex [dict keys $measured] 0]
+    dict for {choice spread} $measured {
+        if {$spread < [dict get $measured $best]} { set best $choice }
+    }
+    foreach name $names master $best old $before {
+        replace_cell $name $master
+        if {$master ne $old} { lappend trims $name }
+    }
+    [$block findInst [lindex $names 1]] setDoNotTouch 1
+    puts $trim_report "\nport $port: [join $before { and }] before, [join $best { and }] chosen"
+    puts $trim_report [format "%-14s %s" "" [join [lmap buffer $::env(CAPTURE_RISE_BUFFERS) { format %-14s $buffer }] ""]]
+    foreach inverter $::env(CAPTURE_INVERTERS) {
+        puts $trim_report [format "%-14s %s" $inverter [join [lmap buffer $::env(CAPTURE_RISE_BUFFERS) { format %-14.3f [dict get $measured [list $inverter $buffer]] }] ""]]
+    }
 }
 close $trim_report
 
