@@ -9,9 +9,17 @@
 # cell.
 GDS_TOOL ?= klayout
 KIT_KLAYOUT = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
-KIT_SCRIPT = KLAYOUT_PATH=$(KIT_KLAYOUT) PDK=ihp-sg13g2 $(GDS_TOOL) -n sg13g2 -zz -r $(KIT_KLAYOUT)/tech/scripts
+
+# The kit's cell library writes its preprocessed modules into the temporary
+# folder under fixed names and deletes them after loading, so two runs of
+# the kit at the same time break each other. Each build folder gives the kit
+# a temporary folder of its own.
+KIT_TMP = $(abspath $(FLOW_DIR))/kit_tmp
+KIT_SCRIPT = TMPDIR=$(KIT_TMP) KLAYOUT_PATH=$(KIT_KLAYOUT) PDK=ihp-sg13g2 $(GDS_TOOL) -n sg13g2 -zz -r $(KIT_KLAYOUT)/tech/scripts
+
 $(FLOW_DIR)/sealring.gds: $(FLOW_DIR)/2_floorplan.odb
 	@echo "seal ring: $@"
+	@mkdir -p $(KIT_TMP)
 	@read width height < <(awk '/^DIEAREA/ { print ($$7 - $$3) / 1000, ($$8 - $$4) / 1000 }' $(FLOW_DIR)/2_floorplan.def) && \
 	  $(KIT_SCRIPT)/sealring.py -rd width=$$height -rd height=$$width -rd output=$@ > $(LOGS)/sealring.log 2>&1 \
 	  || { tail -n 20 $(LOGS)/sealring.log; exit 1; }
@@ -22,6 +30,7 @@ $(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.odb $(FLOW_DIR)/sealring.gds flow/gds.p
 	  -rd gds="$(CELL_GDS) $(PAD_GDS) $(MACRO_GDS)" -rd layer_map=$(GDS_LAYER_MAP) \
 	  -rd seal_ring=$(FLOW_DIR)/sealring.gds \
 	  > $(LOGS)/final.gds.log 2>&1 || { tail -n 20 $(LOGS)/final.gds.log; exit 1; }
+	@mkdir -p $(KIT_TMP)
 	@$(KIT_SCRIPT)/filler.py -rd output_file=$(FLOW_DIR)/filled.gds -rd no_activ $(FLOW_DIR)/merged.gds \
 	  >> $(LOGS)/final.gds.log 2>&1 || { tail -n 20 $(LOGS)/final.gds.log; exit 1; }
 	@$(GDS_TOOL) -b -r flow/fill.py -rd filled=$(FLOW_DIR)/filled.gds -rd out=$@ \
