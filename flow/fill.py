@@ -128,7 +128,7 @@ count = 0
 for index in layout.layer_indexes():
     walk = top.begin_shapes_rec(index)
     walk.unselect_all_cells()
-    walk.select_cells(list(fill_cells))
+    walk.select_cells(sorted(fill_cells))
     target = top.shapes(index)
     while not walk.at_end():
         if walk.cell_index() in fill_cells:
@@ -136,8 +136,11 @@ for index in layout.layer_indexes():
             count += 1
         walk.next()
 
-for index in fill_cells:
+for index in sorted(fill_cells):
     layout.delete_cell(index)
 
-layout.write(out)
+# No date records, so that the same layout always gives the same file
+save = pya.SaveLayoutOptions()
+save.gds2_write_timestamps = False
+layout.write(out, save)
 print(f"fill: wrote {out}, {count + added} fill shapes in {top.name}, {time.time() - start:.0f} s")

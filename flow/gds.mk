@@ -6,8 +6,10 @@
 # ended after 27 minutes and 14 GB. fill.py then draws our own Activ and
 # GatPoly fill clear of every cell, adds metal fill in the gaps that the
 # kit's filler leaves in the routed logic, and moves all fill into the top
-# cell.
+# cell. Every GDS that the flow keeps has its date records zeroed, so that
+# a rebuild of the same layout gives the same bytes.
 GDS_TOOL ?= klayout
+GDS_COPY ?= strm2gds
 KIT_KLAYOUT = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
 
 # The kit's cell library writes its preprocessed modules into the temporary
@@ -17,12 +19,18 @@ KIT_KLAYOUT = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
 KIT_TMP = $(abspath $(FLOW_DIR))/kit_tmp
 KIT_SCRIPT = TMPDIR=$(KIT_TMP) KLAYOUT_PATH=$(KIT_KLAYOUT) PDK=ihp-sg13g2 $(GDS_TOOL) -n sg13g2 -zz -r $(KIT_KLAYOUT)/tech/scripts
 
+# The kit's seal ring script writes the current time into the file, so its
+# output is copied once more without dates.
 $(FLOW_DIR)/sealring.gds: $(FLOW_DIR)/2_floorplan.odb
 	@echo "seal ring: $@"
 	@mkdir -p $(KIT_TMP)
 	@read width height < <(awk '/^DIEAREA/ { print ($$7 - $$3) / 1000, ($$8 - $$4) / 1000 }' $(FLOW_DIR)/2_floorplan.def) && \
-	  $(KIT_SCRIPT)/sealring.py -rd width=$$height -rd height=$$width -rd output=$@ > $(LOGS)/sealring.log 2>&1 \
+	  $(KIT_SCRIPT)/sealring.py -rd width=$$height -rd height=$$width -rd output=$(FLOW_DIR)/sealring_kit.gds > $(LOGS)/sealring.log 2>&1 \
 	  || { tail -n 20 $(LOGS)/sealring.log; exit 1; }
+	@$(GDS_COPY) --no-timestamps $(FLOW_DIR)/sealring_kit.gds $@ >> $(LOGS)/sealring.log 2>&1 \
+	  || { tail -n 20 $(LOGS)/sealring.log; exit 1; }
+	@rm -f $(FLOW_DIR)/sealring_kit.gds
+
 $(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.odb $(FLOW_DIR)/sealring.gds flow/gds.py flow/fill.py
 	@echo "gds: $@"
 	@$(GDS_TOOL) -b -r flow/gds.py -rd def_file=$(FLOW_DIR)/final.def -rd out=$(FLOW_DIR)/merged.gds \

@@ -59,5 +59,8 @@ if empty:
     print(f"gds: no layout for {len(empty)} cells: {', '.join(empty[:20])}")
     sys.exit(1)
 
-chip.write(out)
+# No date records, so that the same layout always gives the same file
+save = pya.SaveLayoutOptions()
+save.gds2_write_timestamps = False
+chip.write(out, save)
 print(f"gds: wrote {out}, top cell {top.name}, {len(list(top.each_inst()))} instances")
