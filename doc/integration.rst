@@ -349,7 +349,19 @@ The read-back of release 1.0's views (run 012) passes for every view: the
 GDS (its checksum is that of the GDS that sign-off passed, 92948acf...de232,
 with fill on every layer), the abstract, both netlists, the three SPEF files,
 the two SDC files and all three timing models. Its last line reads
-``READBACK PASS: every view agrees with its source``.
+``READBACK PASS: every view agrees with its source``. The release GDS holds
+the time at which it was written in its library and structure date records,
+so every rebuild of release 1.0 gave another checksum. The flow now writes
+those records as zeros, and two builds from run 012's final DEF in two
+folders gave the same file, 16055a9e...4cbef. That file is the release GDS
+exactly, with its 439 date records zeroed, and KLayout's ``strmcmp`` and an
+XOR of the two find no difference, so DRC and LVS hold for it without a new
+run. To check the release GDS against a rebuild, compare the two with
+``strmcmp`` or an XOR, or zero the date fields of every BGNLIB and BGNSTR
+record and compare the checksums. A rebuild with another installation of
+the kit can still differ in one text label of the seal ring, which names
+the kit's git commit (``Unknown`` here, because the installed kit is not a
+git checkout).
 
 What the views do not model
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
