@@ -11,10 +11,10 @@ reading, so every failing case below was worked by hand.
 The last column names what covers each finding now. Bench runs are named by
 their plusarg and the case inside them, the protocol models by their names
 in Protocol models, and layout runs by their record in ``runs/``. All twelve
-bench runs pass on the RTL in the release run (run 012), and the workload
+bench runs pass on the RTL in the release 1.1 run (run 014), and the workload
 run gives 4.0 cycles per record. The bench reaches 100% of lines and
 branches, and the mutant runs pass their bars, with 29 of 30 mutants caught
-overall and 20 of 20 in control logic (run 012). Every finding that rests on
+overall and 20 of 20 in control logic (run 014). Every finding that rests on
 a bench run rests on those figures as well. Every covering check has now
 run, so no row is marked planned.
 
@@ -44,12 +44,12 @@ and a row says so where the RTL needed nothing beyond that.
        apart. Each stage also has its own tie cells, because a tie net shared
        across the chip set the late slew of every stage.
      - Per-port skew table at slow, typical and fast with sign-off's
-       parasitics and the bond pad, release run 012 at the buf_2 board edge:
-       0.588 to 0.612 ns at slow, so ports 0 and 2 miss by 9 and 12 ps and
-       stay a listed miss, 0.444 ns at typical and 0.257 ns at fast. Run 010
-       records the retuned stages and three attempts on the capture clock. At
-       the former buf_8 edge run 007 read 0.540 ns at slow and 0.204 ns at
-       fast.
+       parasitics and the bond pad, release run 014 at the buf_2 board edge:
+       0.570 to 0.585 ns at slow, 0.439 ns at typical and 0.264 ns at fast,
+       every port within 0.6 ns. Run 013 records the capture branches and
+       the trim that closed it; release 1.0 (run 012) missed on ports 0 and
+       2 by 9 and 12 ps. At the former buf_8 edge run 007 read 0.540 ns at
+       slow and 0.204 ns at fast.
    * - R2
      - Every output drives 10 pF, above ``max_capacitance`` of every output
        pad (2.1 pF for the 16 mA pad at slow, 6.5 pF at fast), so the
@@ -70,9 +70,9 @@ and a row says so where the RTL needed nothing beyond that.
        table that reports ``tx_clk``'s high and low times and the DAQ's margin
        on each side.
      - Output table at slow, typical and fast on the signed-off layout,
-       run 012: every output within -0.112 to +1.048 ns of ``tx_clk``'s
-       falling edge at slow, ``tx_clk`` high 4.177 ns and low 5.823 ns at
-       slow, DAQ margins 4.775 and 4.065 ns at slow and 4.905 and 4.391 ns
+       run 014: every output within -0.119 to +1.045 ns of ``tx_clk``'s
+       falling edge at slow, ``tx_clk`` high 4.178 ns and low 5.822 ns at
+       slow, DAQ margins 4.777 and 4.059 ns at slow and 4.900 and 4.394 ns
        at fast.
        Run 004 first read the window on a built tree. Run 002 timed the
        outputs with ideal clocks, which was not a reading of the window.
@@ -84,7 +84,7 @@ and a row says so where the RTL needed nothing beyond that.
      - Run 001 (first synthesis) set the depth to 24, and the core was derived
        from that netlist. Run 002 and the floorplan check in CI give 51.97%,
        within the 52% target. The placed and routed design fills 54% of the
-       core with the map halo of run 003, and 54.3% in run 012, which
+       core with the map halo of run 003, and 54.1% in run 014, which
        routes with no violation.
    * - R5
      - At full rate a record that arrives W/4 slots after entry A decides its
@@ -239,7 +239,7 @@ and a row says so where the RTL needed nothing beyond that.
      - low
      - I/O fillers in every gap.
      - Grid check (11 of 11), LVS (25 of 25) and DRC (3 of 3, the kit's
-       density rules included) of release run 012.
+       density rules included) of release runs 012 and 014.
    * - R18
      - The kit has SRAM fast views only at -55 C, while the fast corner is
        ``fast_1p32V_m40C``.

@@ -7,9 +7,9 @@ time-ordered stream to the DAQ on a 16-bit SDR link with a forwarded clock.
 These notes are for whoever places it on a board and connects the boards and
 the DAQ. Every pin, record and register is given in the EVB interface, and
 the budgets behind the figures here are in the EVB specification. The
-figures at the pins below are from release 1.0 (run 012, commit b8484e8),
-which passed sign-off, with sign-off's parasitics. One of the project's own
-checks misses there: the per-port input spread at slow (see Clocks).
+figures at the pins below are from release 1.1 (run 014, commit 714177f),
+which passed sign-off and every one of the project's own checks, with
+sign-off's parasitics.
 
 Supplies and pads
 -----------------
@@ -23,9 +23,9 @@ ring.
 The core grid assumes every supply pad bonded, six Vdd and six Vss pads
 sharing the load, and the east side's two pad-ring pairs feed its 18
 outputs, which switch 16 mA each into 10 pF. On the sustained workload the
-chip takes 74.2 mW at the typical corner, 55.2 mW of it in the pads, and the
-static drop in the core is 1.43 mV on VDD and 1.40 mV on VSS (0.119% and
-0.117%, run 012).
+chip takes 73.0 mW at the typical corner, 55.2 mW of it in the pads, and the
+static drop in the core is 1.25 mV on VDD and 1.52 mV on VSS (0.104% and
+0.126%, run 014).
 
 Pads
 ----
@@ -115,7 +115,7 @@ into the pad and its bond pad: 1.54 ns rising and 1.20 ns falling at slow,
 0.96 and 0.70 ns at typical, 0.59 and 0.46 ns at fast (10 to 90%). Board
 designers should aim at that edge.
 
-.. list-table:: Input spread, worst port, against 0.6 ns (run 011 layout, the same as run 012)
+.. list-table:: Input spread, worst port, against 0.6 ns (release 1.1, run 014)
    :header-rows: 1
 
    * - edge at the pad, slow, rising / falling
@@ -123,24 +123,26 @@ designers should aim at that edge.
      - typical
      - fast
    * - 1.22 / 0.94 ns (sharper end measured)
-     - 0.804
-     - 0.548
-     - 0.337
+     - 0.776
+     - 0.544
+     - 0.344
    * - 1.54 / 1.20 ns (the design edge)
-     - 0.612
-     - 0.444
-     - 0.257
+     - 0.585
+     - 0.439
+     - 0.264
    * - 2.20 / 1.72 ns (slower end measured)
-     - 1.154
-     - 0.576
-     - 0.371
+     - 1.091
+     - 0.525
+     - 0.332
 
 At typical and fast the spread stays within 0.6 ns over the whole range from
-the sharper to the slower end. At slow it meets the limit only at the design
-edge, and there on ports 1 and 3 (0.588 and 0.594 ns) but not on ports 0 and
-2 (0.609 and 0.612 ns). The input window of 3.0 ns on each side is met with
-at least 2.47 ns of setup slack and 1.53 ns of hold slack at slow (sign-off,
-run 012), so the spread limit is the tighter one (EVB specification, Input
+the sharper to the slower end. At slow it meets the limit only near the
+design edge, where every port meets it (0.570 to 0.585 ns). The ends of the
+range were measured on the same layout by changing the capacitance that the
+table scripts add at each pad pin, 0.04 and 0.25 pF in place of the bond
+pad's 0.11 pF (run 013). The input window of 3.0 ns on each side is met with
+at least 2.19 ns of setup slack and 1.98 ns of hold slack at slow (sign-off,
+run 014), so the spread limit is the tighter one (EVB specification, Input
 timing budget). The output link carries exactly four
 boards at full rate on nominal clocks. A board whose oscillator runs 100 ppm
 faster than ``clk_core`` and sends at full rate with no gap fills its queue
@@ -191,7 +193,7 @@ Every output is specified into 10 pF, board trace and DAQ input together.
 ``tx_clk`` at the pins, and the DAQ captures them on the rising edge of
 ``tx_clk``, which leaves it 3.5 ns on each side. These limits hold at the
 chip's pins, so any skew that the board adds between ``tx_clk`` and the data
-lines comes out of the DAQ's margin. In release 1.0 (run 012) the
+lines comes out of the DAQ's margin. In release 1.1 (run 014) the
 outputs change as follows:
 
 .. list-table::
@@ -202,17 +204,17 @@ outputs change as follows:
      - typical
      - fast
    * - change after ``tx_clk``'s falling edge
-     - -0.112 to +1.048 ns
-     - -0.050 to +0.832 ns
-     - -0.037 to +0.667 ns
+     - -0.119 to +1.045 ns
+     - -0.054 to +0.831 ns
+     - -0.039 to +0.667 ns
    * - ``tx_clk`` high / low at the pin
-     - 4.177 / 5.823 ns
-     - 4.323 / 5.677 ns
-     - 4.428 / 5.572 ns
+     - 4.178 / 5.822 ns
+     - 4.330 / 5.670 ns
+     - 4.433 / 5.567 ns
    * - DAQ margin before / after its capture edge
-     - 4.775 / 4.065 ns
-     - 4.846 / 4.273 ns
-     - 4.905 / 4.391 ns
+     - 4.777 / 4.059 ns
+     - 4.839 / 4.277 ns
+     - 4.900 / 4.394 ns
 
 These take ``clk_core`` at a 50% duty cycle at its pin (EVB specification,
 Output timing budget).
@@ -284,10 +286,12 @@ None of the views is committed.
    * - Liberty, one for each corner
      - ``evb_chip_slow.lib``, ``evb_chip_typ.lib``, ``evb_chip_fast.lib``
      - the database in the functional mode on that corner's SPEF, without
-       the board's driving cell
-     - the worst setup and hold slack at every ``rx_data``, ``rx_frame``,
-       ``tx_data`` and ``tx_valid`` pin, with the model as one cell on a
-       board, against sign-off's, within the bounds below
+       the board's driving cell, with each rx setup and hold arc padded to
+       sign-off's slack
+     - the setup and hold slack of every rx arc (port and capture edge) and
+       every ``tx_data`` and ``tx_valid`` pin, with the model as one cell on
+       a board, against sign-off's, never optimistic and within the bounds
+       below
    * - SDC, one for each mode
      - ``evb_chip_func.sdc``, ``evb_chip_shift.sdc``
      - the constraints that sign-off read, copied
@@ -296,14 +300,14 @@ None of the views is committed.
 
 The kit has one set of extraction rules, so sign-off extracts once and
 scales the capacitance by 1.12 for the slow corner and 0.88 for the fast one.
-The three SPEF files are those scaled files. In release 1.0 (run 012) they
-hold 337.652, 301.475 and 265.298 pF of wire at slow, typical and fast.
+The three SPEF files are those scaled files. In release 1.1 (run 014) they
+hold 333.125, 297.433 and 261.741 pF of wire at slow, typical and fast.
 
-The timing models cannot match sign-off exactly, so the read-back bounds the
-difference by pin class and by sign. A model may be pessimistic, which is
-safe, by more than it may be optimistic.
+The timing models cannot match sign-off exactly. The read-back therefore
+allows a model to be pessimistic, within a bound for each pin class, and
+never optimistic, arc by arc at every corner.
 
-.. list-table:: Timing model against sign-off, slack difference (run 012)
+.. list-table:: Timing model against sign-off, slack difference (release 1.1, run 014)
    :header-rows: 1
 
    * - pins
@@ -314,16 +318,16 @@ safe, by more than it may be optimistic.
      - fast
    * - ``tx_data``, ``tx_valid``
      - 460 ps
+     - none allowed
+     - 365 to 390 ps pessimistic
+     - 226 to 241 ps pessimistic
+     - 146 to 157 ps pessimistic
+   * - ``rx_data``, ``rx_frame``, each capture edge
      - 10 ps
-     - 419 ps pessimistic
-     - 258 ps pessimistic
-     - 168 ps pessimistic
-   * - ``rx_data``, ``rx_frame``
-     - 10 ps
-     - 75 ps
-     - 25 ps optimistic
-     - 9 ps optimistic
-     - 7 ps optimistic
+     - none allowed
+     - 0.5 to 1.5 ps pessimistic
+     - 0.5 to 1.4 ps pessimistic
+     - 0.5 to 1.5 ps pessimistic
 
 The output arcs of a model start at the ``clk_core`` pin, so a parent puts
 the 5% derate on the whole arc and cannot credit the clock path that the
@@ -335,33 +339,41 @@ the outputs change -0.516 to +1.443 ns about ``tx_clk``'s falling edge
 instead of -0.112 to +1.048 ns. That setup miss is pessimism of the model
 and not a fault of the chip. The figures in DAQ link above are sign-off's.
 
-The input arcs were up to 60 ps optimistic at slow in run 007 and are up
-to 25 ps optimistic in run 012. The router's timer, which writes the models,
-gives the nets inside the receive balancing stages a different slew from the
-one that sign-off's timer gives them, and the models follow the router's
-timer within 5 ps. The 75 ps bound keeps a quarter above the largest figure
-measured. A parent that times the board links with the models will see up
-to that much more slack on the input window than sign-off found, so the
-input spread and window figures above must be taken from sign-off and not
-from the models.
+The router's timer, which writes the models, gives the RC-loaded nets
+inside the receive balancing stages a different slew from sign-off's timer.
+A raw model therefore reads the input window optimistic by an amount that
+differs from arc to arc: up to 24.5 ps at slow, 15.3 ps at typical and
+6.7 ps at fast on the release 1.0 layout. ``make views`` times each rx setup
+and hold arc (one port and one edge of its clock) against sign-off's slack
+on the same layout and corner. It raises that arc's constraint tables by the
+optimism plus half a picosecond, rounded up to whole picoseconds, and lists
+the padding at the head of the model. The padding is measured at every
+build, so it follows the layout. On release 1.1 it comes to 16 to 25 ps on
+hold and 3 to 16 ps on setup at slow, 7 to 16 and 3 to 7 ps at typical, and
+7 to 8 and 4 to 7 ps at fast (run 014). The read-back allows no optimism on
+any arc, so a parent that times the board links with the models sees at
+most 1.5 ps less slack than sign-off found. Sign-off gives one slack per
+endpoint, so the two data edges of an arc are padded alike, and the padding
+is measured at the buf_2 board edge only.
 
-The read-back of release 1.0's views (run 012) passes for every view: the
-GDS (its checksum is that of the GDS that sign-off passed, 92948acf...de232,
+The read-back of release 1.1's views (run 014) passes for every view: the
+GDS (its checksum is that of the GDS that sign-off passed, 7b85816f...442d0,
 with fill on every layer), the abstract, both netlists, the three SPEF files,
 the two SDC files and all three timing models. Its last line reads
-``READBACK PASS: every view agrees with its source``. The release GDS holds
-the time at which it was written in its library and structure date records,
-so every rebuild of release 1.0 gave another checksum. The flow now writes
-those records as zeros, and two builds from run 012's final DEF in two
-folders gave the same file, 16055a9e...4cbef. That file is the release GDS
-exactly, with its 439 date records zeroed, and KLayout's ``strmcmp`` and an
-XOR of the two find no difference, so DRC and LVS hold for it without a new
-run. To check the release GDS against a rebuild, compare the two with
-``strmcmp`` or an XOR, or zero the date fields of every BGNLIB and BGNSTR
-record and compare the checksums. A rebuild with another installation of
-the kit can still differ in one text label of the seal ring, which names
-the kit's git commit (``Unknown`` here, because the installed kit is not a
-git checkout).
+``READBACK PASS: every view agrees with its source``.
+
+The flow writes the GDS library and structure date records as zeros, so two
+builds of one layout give the same file byte for byte. Two builds from run
+012's final DEF in two folders gave the same file, 16055a9e...4cbef, which is
+the release 1.0 GDS exactly with its 439 date records zeroed; KLayout's
+``strmcmp`` and an XOR of the two find no difference. The release 1.0 file
+(92948acf...de232) still holds the time at which it was written, so every
+rebuild of b8484e8 gives another checksum. To check that file against a
+rebuild, compare the two with ``strmcmp`` or an XOR, or zero the date fields
+of every BGNLIB and BGNSTR record and compare the checksums. A rebuild with
+another installation of the kit can still differ in one text label of the
+seal ring, which names the kit's git commit (``Unknown`` here, because the
+installed kit is not a git checkout).
 
 What the views do not model
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -104,7 +104,8 @@ from the depth-24 netlist (see Floorplan). The count stays about 4,000 cells
 under the plan because ``evb_config`` (249 cells against 2,000) and the
 receive front ends (180 cells each against 1,200) came out far smaller than
 planned. Nothing was added to make up the difference. The netlist that was
-of release 1.0 has 26,927 cells, 25,353 of them logic cells (run 012).
+of releases 1.0 and 1.1 has 26,927 cells, 25,353 of them logic cells (runs 012
+and 014).
 
 At full rate the window takes one record a slot of 40 ns, so its 24 entries
 span 960 ns, and ``WINDOW_TIME`` can be set up to 4 x 24 = 96 core cycles.
@@ -845,34 +846,48 @@ because placement had drawn the stage's last two inverters up to 162 um
 toward the 6,400 sinks on its output. The clock tree stage now sets every
 balancing stage out in one row before the tree is built, the ``clk_core``
 stage from its first gate, and pad and stage took 1.27 ns (run 004). The
-receive stages end next to their loads instead (run 010), because the last
-gate of a receive stage is a NOR whose slow rising output follows the wire
-that it drives. The output of the ``clk_core`` stage is left free for the
+receive stages start at the core edge level with their own pads, with the
+clock mux right after each clock stage and the capture flops among the
+port's pads, because the pad's falling delay grows with the wire that it
+drives (run 013). The output of the ``clk_core`` stage is left free for the
 tree builder, while the stages' own wires stay protected. Since run 010 the
 ``clk_core`` stage has one NAND4 and NOR4 pair instead of two, which takes
 about 0.45 ns off every core clock path at slow.
 
 The tree builder follows ``clk_core`` through the four receive clock muxes
-whatever their select, so the chip has one tree. The receive flops hang below
-their muxes and are balanced against the core flops, which is what shift
-needs, and each receive tree below its mux is balanced in itself for its
-board clock. Receive trees built apart left the receive flops about 0.8 ns
-ahead of the core flops in shift (run 004).
+whatever their select, so the chip has one tree. Each receive tree is rooted
+at its mux output and spans its port's deserializer and queue write side.
+The tree builder balances the receive flops against the core flops for
+shift on the ``clk_core`` side, by the level at which it hangs each mux's
+``clk_core`` input, so the balance adds nothing to a board clock's path. A
+mux input that shares a leaf with other loads gets a buffer of its own.
 
-The tree is built from buffers only and with a skew bound of 0.2 ns. With
-inverters in the tree, the rising and the falling edge of a board clock
-passed through it by different transitions, and with the bound at 0.4 ns the
-leaves of the capture flops differed more from port to port. Either showed
-in the per-port spread (run 010). The tree builder also hangs each port's
-falling-edge capture inverter (``u_core.u_rxN.u_fall_clock``) at a level of
-its own choosing, so the ECO stage sizes that inverter per port. It times
-the difference between the rising-edge and the falling-edge capture clocks
-below the clock mux for each of ``sg13g2_inv_1`` to ``sg13g2_inv_16``, and
-keeps the size that comes nearest -0.010 ns at slow, the figure of the
-trial whose ports all met the spread. The choice is written to
+Each port's ten capture flops hang on a branch of their own beside the
+receive tree, because the capture clock's whole path from the pad counts
+twice in the per-port spread through the derates (run 013). The clock tree
+stage takes them off the mux output while the tree is built and then hangs
+them on two ``sg13g2_buf_2`` at the mux output, followed by the
+falling-edge capture inverter (``u_core.u_rxN.u_fall_clock``) beside a
+buffer for the five rising-edge flops. At slow the branch takes about 0.4 ns
+below the mux where the tree takes about 0.7 ns. It cannot be shorter,
+because sign-off's clock check holds the falling-edge capture flops within
+0.6 ns of their clock's mean arrival, and at the mux the falling edge comes
+about 0.35 ns before the rising one that clocks the other 160 flops.
+
+The ECO stage sizes the inverter and the rising-edge buffer of each port,
+which set the two capture windows against each other. It times the per-port
+spread at slow, as the specification's table does and with the bond pads
+added, for each of five sizes of both, and keeps the pair with the smallest
+spread. The choice and the spread of every pair are written to
 ``reports/11_eco_capture_trim.txt``.
 
-.. list-table:: Clock trees as signed off (run 012, sign-off's parasitics), insertion from the clock's own pad pin, ns
+The tree is built from buffers only, because with inverters the rising and
+the falling edge of a board clock passed the tree by different transitions
+(run 010), and with a skew bound of 0.4 ns. Under 0.2 ns the tree builder
+levelled the receive trees with delay cells, which the capture branches no
+longer need.
+
+.. list-table:: Clock trees as signed off (run 014, sign-off's parasitics), insertion from the clock's own pad pin, ns
    :header-rows: 1
 
    * - clock
@@ -884,45 +899,45 @@ trial whose ports all met the spread. The choice is written to
      - limit, skew and insertion
    * - ``clk_core``
      - 5,727
-     - 0.290
-     - 2.696 to 2.986
-     - 0.147
-     - 1.124 to 1.271
+     - 0.288
+     - 2.390 to 2.679
+     - 0.104
+     - 1.008 to 1.112
      - 0.6, 3.5
    * - ``rx_clk0``
      - 170
-     - 0.158
-     - 2.626 to 2.784
-     - 0.064
-     - 1.089 to 1.153
+     - 0.303
+     - 2.322 to 2.625
+     - 0.143
+     - 0.944 to 1.087
      - 0.5, 3.5
    * - ``rx_clk1``
      - 170
-     - 0.130
-     - 2.466 to 2.596
-     - 0.043
-     - 1.033 to 1.076
+     - 0.326
+     - 2.345 to 2.672
+     - 0.168
+     - 0.946 to 1.114
      - 0.5, 3.5
    * - ``rx_clk2``
      - 170
-     - 0.134
-     - 2.742 to 2.877
-     - 0.043
-     - 1.137 to 1.180
+     - 0.254
+     - 2.332 to 2.586
+     - 0.119
+     - 0.942 to 1.061
      - 0.5, 3.5
    * - ``rx_clk3``
      - 170
-     - 0.112
-     - 2.622 to 2.734
-     - 0.046
-     - 1.087 to 1.133
+     - 0.331
+     - 2.283 to 2.614
+     - 0.165
+     - 0.926 to 1.091
      - 0.5, 3.5
 
-The falling-edge capture flops count from the falling clock edge. The latest
-``clk_core`` flop is 2.986 ns from its pad at slow, 0.15 ns earlier than in
-run 007 although the board edge is slower, because the ``clk_core`` stage
-lost one gate pair. The receive trees are later by about 0.6 ns, the rising
-path of their new stages.
+The falling-edge capture flops count from the falling clock edge. Each
+receive clock's earliest flops are its capture flops, on their branch about
+0.3 ns ahead of the rest of the tree at slow. The latest ``clk_core`` flop
+is 2.679 ns from its pad at slow, 0.31 ns earlier than in release 1.0,
+because the tree bound went from 0.2 to 0.4 ns (run 013).
 
 The ``tx_data`` and ``tx_valid`` flops and the tx_clk driver (18 clock pins)
 hang on one branch of their own, so the output window sees the tree only
@@ -949,8 +964,9 @@ core tree, which carry the same clock in shift. No chain ends on the first
 stage of a synchronizer. As stitched, the four chains hold 1,602, 1,602,
 1,602 and 1,601 of the 6,407 flops, about 64 us a load at 25 MHz. The scan
 shift check passed on all four chains of the final netlist and failed on each
-of its seven bad netlists (run 012). In shift at slow the setup slack is
-+3.851 ns and the hold slack +0.170 ns (run 012).
+of its seven bad netlists (run 014). In shift at slow the setup slack is
++3.818 ns and the hold slack +0.174 ns, and at fast the hold slack is +0.020
+ns, into a queue SRAM's address from its write pointer (run 014).
 
 Clock gates are ``sg13g2_slgcp_1`` behind ``evb_clock_gate``, with the test
 enable on ``scan_en``, so every gate is open during shift. They gate every
@@ -1031,19 +1047,19 @@ design, counted as above.
 The clock trees, timing repair and tie cells then add cells, so the design
 that was signed off fills more of the same core:
 
-.. list-table:: Placed and routed design (run 012)
+.. list-table:: Placed and routed design (run 014)
    :header-rows: 1
 
    * - quantity
      - value
    * - cells placed, as sign-off counts them
-     - 35,495
+     - 35,125
    * - cell area
-     - 702,236 um2
+     - 692,437 um2
    * - cells and SRAMs over the core
-     - 2,047,620 um2, 54.3%
+     - 2,037,821 um2, 54.1%
    * - wire length, vias
-     - 2.202 m, 265,330
+     - 2.178 m, 263,174
    * - router violations
      - 0
 
@@ -1105,7 +1121,7 @@ detailed router finishes them with no violation.
 Signals route on Metal1 to Metal5. TopMetal1 and TopMetal2 carry only the
 supply grid. The port terminals at the bond pads are drawn on Metal5, since
 on TopMetal2 they counted as signals on a grid layer (run 006), and the
-routing check of run 012 found no signal above Metal5.
+routing check of run 014 found no signal above Metal5.
 
 Pad ring
 ~~~~~~~~
@@ -1190,23 +1206,23 @@ straps to the core center (0.021 ohm/sq, 6 um wide, 100 um pitch).
 Sign-off's static IR check, with the activity of the sustained workload
 (``test=workload``), gives these figures on the signed-off layout:
 
-.. list-table:: Power and static IR drop (run 012)
+.. list-table:: Power and static IR drop (run 014)
    :header-rows: 1
 
    * - figure
      - value
    * - power on the workload, at the typical corner
-     - 74.2 mW
+     - 73.0 mW
    * - of which in the pads
      - 55.2 mW
    * - drop on VDD
-     - 1.43 mV (0.119%)
+     - 1.25 mV (0.104%)
    * - drop on VSS
-     - 1.40 mV (0.117%)
+     - 1.52 mV (0.126%)
    * - limit per rail
      - 3%
 
-The core takes the remaining 19.0 mW, about 16 mA at 1.2 V, which is below
+The core takes the remaining 17.8 mW, about 15 mA at 1.2 V, which is below
 the 40 mA of the plan, and the drop came out below the planned 2.4 mV. The
 check is static with ideal supplies at the six pad pins of each rail, and it
 leaves out the pads' own current and IOVdd and IOVss, which feed no logic
@@ -1263,7 +1279,7 @@ The first NOR4 of a receive stage drives a large inverter, so one slow rising
 output carries most of the balance (about 0.9 ns at slow) while the falling
 path stays near 0.3 ns. The data stage ends in an inverter pair that drives
 its two capture flops, so that the wire to them does not slow the last NOR,
-and every receive stage is set out next to its loads. The ``clk_core`` stage
+and every receive stage starts next to its own pad. The ``clk_core`` stage
 sets ``tx_clk``'s duty cycle and starts every core clock path. It keeps one
 NAND4 and NOR4 pair, which leaves the tester inputs' hold in shift 0.17 ns at
 slow and ``tx_clk`` high for 4.18 ns of its 10 ns at the pin (see Output
@@ -1276,14 +1292,15 @@ At slow the spread is set by falling data against the falling-edge capture
 clock. Both pass the pad's falling delay, whose early and late values differ
 by 0.17 ns (the 5% derates, and the early and late board edges that the pad
 pin's capacitance range of 0.195 to 0.244 pF gives the buf_2), so the pads
-alone take 0.34 ns. Stage, clock mux, tree and the falling-edge inverter add
-on-chip variation on about 1.2 ns of clock path, which brings the best layout
-to 0.59 ns (run 010). That floor does not move with the stage. The tree
-balances the receive flops against the core for shift, which fixes the
-length of the receive clock path, and a capture branch of its own fails
-sign-off's clock check once the clock stage is set for it (run 010).
+alone take 0.34 ns. The stages, the clock mux, the capture branch and the
+falling-edge inverter add on-chip variation on the rest of the paths. With
+the capture flops on the receive tree, about 1.2 ns of clock path below the
+pad held the spread at 0.59 to 0.61 ns (runs 010 and 012). The capture
+branches of their own take about 0.4 ns off that path (Clock trees), and
+every receive stage now starts at its own pad, so that each pad drives a
+short wire (run 013).
 
-.. list-table:: Input spread per port, sign-off's parasitics and the bond pad, 5% derates, ns (run 012)
+.. list-table:: Input spread per port, sign-off's parasitics and the bond pad, 5% derates, ns (run 014)
    :header-rows: 1
 
    * - port
@@ -1291,40 +1308,41 @@ sign-off's clock check once the clock stage is set for it (run 010).
      - typical
      - fast
    * - 0
-     - 0.609
-     - 0.418
-     - 0.246
+     - 0.581
+     - 0.427
+     - 0.255
    * - 1
-     - 0.588
-     - 0.424
-     - 0.247
+     - 0.570
+     - 0.434
+     - 0.259
    * - 2
-     - 0.612
-     - 0.435
-     - 0.257
+     - 0.585
+     - 0.439
+     - 0.264
    * - 3
-     - 0.594
-     - 0.444
-     - 0.256
+     - 0.571
+     - 0.435
+     - 0.261
    * - limit
      - 0.60
      - 0.60
      - 0.60
 
-Ports 0 and 2 miss the limit at slow, by 9 and 12 ps. Typical and fast meet
-it with 0.16 and 0.34 ns to spare.
+Every port meets the limit at every corner, with 15 ps to spare at slow,
+0.16 ns at typical and 0.34 ns at fast. In release 1.0 ports 0 and 2 missed
+it at slow by 9 and 12 ps (run 012).
 
-The spread was also measured at two other edges, by changing the capacitance
+The spread was also measured at other edges, by changing the capacitance
 that the table scripts add to each input net (``EVB_BOND_PAD_PF``). With
 0.04 pF in place of the bond pad's 0.11 pF at nominal, the edge at the pad is
 0.77 and 0.56 ns at typical, and with 0.25 pF it is 1.34 and 0.98 ns. The
 spread stays within 0.6 ns at typical and fast from the one end to the other
-(worst 0.548 and 0.576 ns at typical, 0.337 and 0.371 ns at fast), and for a
-sharper edge than the first it reaches 0.62 ns at typical. At slow it stays
-above 0.6 ns at both ends (0.80 and 1.15 ns), so the slow corner meets the
-limit only at the stated edge, and there only on two ports.
+(worst 0.544 and 0.525 ns at typical, 0.344 and 0.332 ns at fast), and with
+no capacitance added it reaches 0.617 ns at typical. At slow it stays above
+0.6 ns at both ends (0.78 and 1.09 ns), so the slow corner meets the limit
+only near the stated edge (run 013).
 
-.. list-table:: Worst port at three board edges, ns (run 011 layout, sign-off's parasitics)
+.. list-table:: Worst port at three board edges, ns (release 1.1 layout, sign-off's parasitics)
    :header-rows: 1
 
    * - capacitance added to each input net at nominal
@@ -1336,17 +1354,17 @@ limit only at the stated edge, and there only on two ports.
      - 1.54 / 1.20
      - 2.20 / 1.72
    * - spread, slow
-     - 0.804
-     - 0.612
-     - 1.154
+     - 0.776
+     - 0.585
+     - 1.091
    * - spread, typical
-     - 0.548
-     - 0.444
-     - 0.576
+     - 0.544
+     - 0.439
+     - 0.525
    * - spread, fast
-     - 0.337
-     - 0.257
-     - 0.371
+     - 0.344
+     - 0.264
+     - 0.332
 
 The clock path is longer than the data path by the clock mux and the tree,
 so the capture flops sample about 0.8 ns after the middle of the data eye at
@@ -1482,7 +1500,7 @@ The output table reports the pin window, ``tx_clk``'s high and low times and
 the DAQ's margin on each side, at every corner. On the signed-off layout it
 gives the following, into 10 pF with 5% derates:
 
-.. list-table:: Output window, planned and measured (run 012, sign-off's parasitics), ns
+.. list-table:: Output window, planned and measured (run 014, sign-off's parasitics), ns
    :header-rows: 1
 
    * - figure
@@ -1494,34 +1512,34 @@ gives the following, into 10 pF with 5% derates:
      - limit
    * - latest change after tx_clk's falling edge
      - +1.13
-     - +1.048
-     - +0.832
+     - +1.045
+     - +0.831
      - +0.75
      - +0.667
      - +1.5
    * - earliest change
      - -0.06
-     - -0.112
-     - -0.050
+     - -0.119
+     - -0.054
      - -0.04
      - -0.037
      - -1.5
    * - ``tx_clk`` high / low at the pin
      - 4.8 / 5.2
-     - 4.177 / 5.823
-     - 4.323 / 5.677
+     - 4.178 / 5.822
+     - 4.330 / 5.670
      - 4.7 / 5.3
-     - 4.428 / 5.572
+     - 4.433 / 5.567
      -
    * - DAQ margin before / after its capture edge
      - 4.0 / 4.7
-     - 4.775 / 4.065
-     - 4.846 / 4.273
+     - 4.777 / 4.059
+     - 4.839 / 4.277
      - 4.5 / 4.5
-     - 4.905 / 4.391
+     - 4.900 / 4.394
      - 3.5
 
-At slow the measured window is centered about 0.47 ns late and has 0.452 ns
+At slow the measured window is centered about 0.46 ns late and has 0.455 ns
 to spare. The board driver does not enter it, since ``tx_clk`` and the data
 leave through the same kind of pad from the same clock branch.
 
@@ -1575,10 +1593,10 @@ The testbench has twelve runs, each named by its plusarg:
 
 Every run compares the output with its expected records and status words,
 and asserts that no DAQ output changes while ``tx_clk`` is high. In the
-release run (run 012) all twelve runs passed on the RTL in 6.2 s, and the
+release 1.1 run (run 014) all twelve runs passed on the RTL in 10.5 s, and the
 gate simulation passed 24 of 24 on the synthesized and final netlists:
 
-.. list-table:: Function checks on the final bench (run 012)
+.. list-table:: Function checks on the final bench (run 014)
    :header-rows: 1
 
    * - figure

@@ -1,7 +1,7 @@
 Run 012: release 1.0
 ====================
 
-Release 1.0 is commit b8484e8, tagged ``v1.0``. ``make signoff
+Release 1.0 is commit b8484e8. ``make signoff
 SIGNOFF_ARGS=--record`` ran on a fresh clone of that commit with an empty
 build folder, synthesis included, and took 36 min 24 s. The layout came out
 the same as run 011's to the picosecond in every table, as the flow repeats
@@ -138,3 +138,24 @@ path. It cannot stand in ``signoff/pending``, which takes only rows on the
 sign-off command itself. Exceptions are as counted in run 009; this run
 excepts 13,380 endpoints, two fewer than run 007, and was not counted line
 by line again.
+
+Corrections
+-----------
+
+Four statements above were wrong or incomplete and are corrected here, as of release
+1.1 (run 014).
+
+- The landed repository holds no ``v1.0`` tag, since tags do not travel with
+  it. A release is named by its commit and its release run (runs index,
+  Releases).
+- The project's copy of ``signoff/pending`` may carry rows of its own, under
+  keys without a colon, beside the ``tool:`` rows that the lock allows on
+  the command's own checks. ``signoff lock`` passes with such a row, and
+  sign-off reads it as the project's own. The spread miss could therefore
+  have stood there.
+- The clone of this run had no locked limits beside it, so ``lock`` was not
+  applicable. Run 014 ran in a clone beside the working checkout, where
+  ``lock`` is checked.
+- The two endpoints that this run excepts fewer than run 007 are one pin
+  counted twice, the input of run 007's only antenna diode (exception
+  record, Recount on the release layout).

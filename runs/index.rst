@@ -5,6 +5,32 @@ One row per run that decided something. Timing is at the slow corner with
 5% derates and 0.3 ns setup uncertainty; hold is the worst over both
 corners where both were timed.
 
+Releases
+--------
+
+A release is named by its commit and its release run. The repository holds
+no tags.
+
+.. list-table::
+   :header-rows: 1
+
+   * - release
+     - commit
+     - release run
+     - result
+   * - 1.0
+     - b8484e8
+     - `012 <012-release.rst>`_
+     - SIGNOFF PASS; own checks 16 of 17, per-port spread at slow 0.612 ns
+   * - 1.1
+     - 714177f
+     - `014 <014-release-1.1.rst>`_
+     - SIGNOFF PASS with ``lock`` checked; own checks 17 of 17, spread at
+       slow 0.585 ns
+
+Run records
+-----------
+
 .. list-table::
    :header-rows: 1
 
@@ -112,3 +138,19 @@ corners where both were timed.
      - none
      - 0 (density included)
      - 2,047,620
+   * - `013 <013-capture-branches.rst>`_
+     - routed trials of capture branches of their own and a trim by the spread; trial 9 meets 0.6 ns on every port (0.570 to 0.585 ns at slow)
+     - +0.155
+     - 0
+     - +0.020
+     - none
+     - not run
+     - 2,037,821
+   * - `014 <014-release-1.1.rst>`_
+     - release 1.1 from a fresh clone beside the working checkout, SIGNOFF PASS with ``lock``; own checks 17 of 17
+     - +0.155
+     - 0
+     - +0.020
+     - none
+     - 0 (density included)
+     - 2,037,821
