@@ -360,7 +360,8 @@ The read-back of release 1.1's views (run 014) passes for every view: the
 GDS (its checksum is that of the GDS that sign-off passed, 7b85816f...442d0,
 with fill on every layer), the abstract, both netlists, the three SPEF files,
 the two SDC files and all three timing models. Its last line reads
-``READBACK PASS: every view agrees with its source``.
+``READBACK PASS: every view agrees with its source``. A second build of
+release 1.1 from a fresh clone (run 015) gave the same GDS byte for byte.
 
 The flow writes the GDS library and structure date records as zeros, so two
 builds of one layout give the same file byte for byte. Two builds from run

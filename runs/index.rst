@@ -154,3 +154,11 @@ Run records
      - none
      - 0 (density included)
      - 2,037,821
+   * - `015 <015-reproduction.rst>`_
+     - release 1.1 rebuilt from a fresh clone, SIGNOFF PASS with ``lock`` and ``record``; same GDS checksum and tables as run 014
+     - +0.155
+     - 0
+     - +0.020
+     - none
+     - 0 (density included)
+     - 2,037,821
