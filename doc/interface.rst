@@ -131,10 +131,103 @@ Status pins
 ``stat_link[N]`` is high while port N takes part in the merge (enabled, not
 timed out and not in port reset). ``stat_drop`` is a sticky flag, set by any
 counted drop. ``stat_error`` is a sticky flag, set by a parity, frame or
-format error or a refused configuration write. Both flags are cleared by
-``rst_n`` and by a write to ``FLAG_CLEAR``. The status pins change at most
-once every core cycle and are meant to be read by slow logic, so they are
-timed as asynchronous outputs.
+format error or a refused configuration write, and from revision 1 also by a
+link time-out (see below). Both flags are cleared by ``rst_n`` and by a write
+to ``FLAG_CLEAR``. The status pins change at most once every core cycle and
+are meant to be read by slow logic, so they are timed as asynchronous
+outputs. The design revision stands in bits 15:10 of status word 0, so the
+DAQ software can tell which rule for ``stat_error`` a chip follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - revision
+     - releases
+     - ``stat_error`` is set by
+   * - 0
+     - 1.0, 1.1
+     - parity, frame and format errors, refused configuration writes
+   * - 1
+     - 1.2
+     - the same, and a time-out of a port that is enabled and not in port
+       reset (the condition that ``stat_link`` shows)
+
+Link time-out flag (revision 1)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A board that drops out and comes back between two reads of the status pins
+leaves no trace on ``stat_link``, so from revision 1 a time-out also sets
+``stat_error``. The flag is set whenever ``stat_link[N]`` falls because port N
+timed out, and never when it falls for another reason. ``stat_link[N]`` and
+``stat_error`` are driven by flops on the same ``clk_core`` edge through
+identical output pads, so the flag rises at the pins in the same core cycle
+as ``stat_link[N]`` falls, two core cycles after the edge at which the port
+times out. It stays set when the board returns, until ``rst_n`` or a
+``FLAG_CLEAR``.
+
+* A port times out when no record has reached its queue head for
+  ``LINK_TIMEOUT`` core cycles. It sets the flag if it was enabled, not in
+  port reset and not timed out in the cycle before, however short that time
+  was. A port that is behind (see Merge rules) counts as in the merge here,
+  as it does for ``stat_link``. A disabled port that is enabled while its
+  count, which runs while it is disabled, is close to ``LINK_TIMEOUT`` sets
+  the flag when the count runs out.
+* A ``LINK_TIMEOUT`` write at or below a port's present count times it out at
+  the next edge, and that sets the flag too.
+* Leaving the merge by a ``CONTROL`` write that disables the port, or by a
+  port reset, does not set the flag. A disabled port still times out but
+  sets nothing, and enabling a port that is already timed out sets nothing.
+* A port reset leaves its port timed out until the board sends again, so a
+  board that stays silent after a port reset does not set the flag.
+  ``stat_link[N]`` stays low and shows it.
+* After ``rst_n`` no port is timed out, so an enabled port whose board never
+  sends sets the flag about ``LINK_TIMEOUT`` + 6 core cycles after ``rst_n``
+  rises (the core reset is released through its synchronizer first). The
+  DAQ software should disable unused ports before it clears the flags.
+
+At the pins, the outcome for a record near the time-out is given by the
+interval between the last nibbles of two successive records of port N, the
+first of them a time marker (taken from the queue as soon as it reaches the
+head), captured by falling ``rx_clkN`` edges Δ apart. With Δ in core cycles
+of 10 ns, the port does not time out for Δ ≤ ``LINK_TIMEOUT`` + 1, and it
+times out, sets the flag and drops ``stat_link[N]`` for Δ ≥
+``LINK_TIMEOUT`` + 5. In between either outcome is allowed, because each of
+the two records crosses into the core clock with up to two cycles of
+uncertainty (the synchronizer's cycle and the phase of ``rx_clkN`` against
+``clk_core``). Whenever the port times out, the flag rises in the cycle in
+which ``stat_link[N]`` falls, and ``stat_link[N]`` rises again when the next
+record reaches the head, so a record just inside the window gives a drop of
+one cycle. A board must therefore send its markers at most
+``LINK_TIMEOUT`` + 1 core cycles apart, measured on ``clk_core``, and the DAQ
+sets ``LINK_TIMEOUT`` above the boards' marker interval by their oscillator
+tolerance.
+
+Where a ``CONTROL`` write or a ``FLAG_CLEAR`` meets a time-out, the outcome
+is fixed by the core clock edges at which each shows at the pins. Let F be
+the edge at which ``stat_link[N]`` falls for the time-out, D the edge at
+which it would fall for a disable or for the start of a port reset, and C
+the edge at which a ``FLAG_CLEAR`` acts on ``stat_error``. A write reaches
+the pins two core cycles after the configuration record is consumed, and the
+consumption waits for a cycle in which the merger releases nothing, so a
+record's arrival on port 0 does not fix these edges to the cycle. The rows
+of Where requests meet give the outcome for each order, and each order shows
+at the pins:
+
+* D before F: ``stat_link[N]`` falls at D and the flag stays as it was.
+* D at F or later: ``stat_link[N]`` falls at F and the flag rises with it.
+* C before F, with the flag already set by an earlier error: ``stat_error``
+  falls at C and rises again at F.
+* C at F: ``stat_error`` rises at F and stays set.
+* C one edge after F: ``stat_error`` is high for the one cycle F and low
+  from C on.
+
+Software written for revision 0 must change in three places. It must read
+status word 0 bits 9:0 for the old fields and bits 15:10 for the revision,
+where revision 0 had zeros. It must disable unused ports before it clears
+the flags, or their first time-out sets ``stat_error``. And a ``stat_error``
+without a change of the error counters (status words 6, and 10 to 12 of each
+port) means a time-out; the flag does not say which port timed out, but
+``stat_link`` does while the board stays away.
 
 Test pins
 ~~~~~~~~~
@@ -205,7 +298,8 @@ Timestamps count a 100 MHz board time base (one tick is 10 ns) and wrap at
 2^32. Times are compared by serial-number arithmetic: a is earlier than b when
 (b - a) mod 2^32 lies in 1 to 2^31 - 1. Each board must send its records in
 timestamp order and must send a time marker at least once every
-``LINK_TIMEOUT`` core cycles while it has no pulses to send.
+``LINK_TIMEOUT`` + 1 core cycles, measured on ``clk_core``, while it has no
+pulses to send (see Link time-out flag for the window behind that bound).
 
 Merge rules
 -----------
@@ -307,7 +401,8 @@ and bit 2 is set.
      - content
    * - 0
      - bits 3:0 ``stat_link``, bits 7:4 port enables, bit 8 reference valid,
-       bit 9 map sweep done, bits 15:10 zero
+       bit 9 map sweep done, bits 15:10 design revision (0 in releases 1.0
+       and 1.1, 1 in release 1.2)
    * - 1
      - event records sent
    * - 2
@@ -484,3 +579,17 @@ Where requests meet
      - the pop wins; the popped pulse is not flushed
    * - ``FLAG_CLEAR`` and a new error in the same cycle
      - the flag stays set
+   * - time-out of port N and a ``CONTROL`` write that disables it
+       (revision 1)
+     - the flag is set if ``stat_link[N]`` falls for the time-out no later
+       than it would for the disable, else not (see Link time-out flag)
+   * - time-out of port N and the start of its port reset (revision 1)
+     - as for a disable: the flag is set if the time-out shows no later than
+       the reset
+   * - time-out of port N and ``FLAG_CLEAR`` (revision 1)
+     - a clear that acts at the edge at which ``stat_error`` rises for the
+       time-out leaves the flag set, and one an edge later clears it
+   * - record arriving near a time-out (revision 1)
+     - either outcome within the window of Link time-out flag; the flag rises
+       in the cycle in which ``stat_link[N]`` falls if and only if the port
+       times out
