@@ -6,6 +6,7 @@ SHELL := /bin/bash
 
 include flow/config.mk
 include tools/tools.mk
+include eco/rev1.mk
 
 FLOW_DIR ?= build/flow
 export FLOW_DIR
@@ -52,6 +53,10 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(@F): inputs changed"; fi
 endef
 
+# A revision's build folder takes its final database from its own ECO
+# stage, so the stages of release 1.1 stand only in the others.
+ifneq ($(FLOW_DIR),$(REV1_FLOW))
+
 # Synthesis
 $(FLOW_DIR)/rtl.f: FORCE
 	@mkdir -p $(@D)
@@ -68,6 +73,8 @@ $(FLOW_DIR)/1_synth.v: $(STAMPS)/synth
 
 # Layout
 LAYOUT_COMMON = flow/setup.tcl flow/config.mk $(FLOW_SDC)
+ROUTE_COMMON = $(LAYOUT_COMMON) $(SHIFT_SDC)
+
 
 $(STAMPS)/floorplan: $(FLOW_DIR)/1_synth.v FORCE
 	$(call stamp,$(FLOW_DIR)/1_synth.v flow/floorplan.tcl flow/pads.tcl $(LAYOUT_COMMON),$(FLOORPLAN_VARS))
@@ -95,7 +102,6 @@ $(FLOW_DIR)/6_dplace.odb: $(STAMPS)/dplace
 	$(call layout,flow/detail.tcl,$(LOGS)/6_dplace.log)
 
 # Scan chains, clock trees, routing and the last repairs
-ROUTE_COMMON = $(LAYOUT_COMMON) $(SHIFT_SDC)
 
 $(STAMPS)/stitch: $(FLOW_DIR)/6_dplace.odb FORCE
 	$(call stamp,$(FLOW_DIR)/6_dplace.odb flow/stitch.tcl $(LAYOUT_COMMON),$(STITCH_VARS))
@@ -125,6 +131,7 @@ $(STAMPS)/final: $(FLOW_DIR)/10_route.odb FORCE
 	$(call stamp,$(FLOW_DIR)/10_route.odb flow/eco.tcl $(ROUTE_COMMON) $(wildcard $(ECO_SPEF_DIR)/*.spef),$(ECO_VARS))
 $(FLOW_DIR)/final.odb: $(STAMPS)/final
 	$(call layout,flow/eco.tcl,$(LOGS)/final.log)
+endif
 
 include flow/gds.mk
 include flow/views.mk

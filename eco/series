@@ -1,0 +1,2 @@
+rtl-timeout-flag.patch
+rtl-revision.patch
