@@ -1,2 +1,3 @@
 rtl-timeout-flag.patch
 rtl-revision.patch
+model-timeout-flag.patch
