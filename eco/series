@@ -1,3 +1,4 @@
 rtl-timeout-flag.patch
 rtl-revision.patch
 model-timeout-flag.patch
+bench-timeout-flag.patch
