@@ -13,8 +13,7 @@ REV1_SIGNOFF_OUT = build/signoff/evb_rev1
 .PHONY: rev1-sources rev1-synth rev1-final rev1-gds
 rev1-sources: $(REV1_DIR)/design.json
 rev1-synth: $(REV1_FLOW)/1_synth.v
-rev1-final: $(REV1_FLOW)/final.odb
-rev1-gds:
+rev1-gds: rev1-final
 	$(MAKE) FLOW_DIR=$(REV1_FLOW) $(REV1_FLOW)/final.gds
 
 # Patched copy of the sources and its design file
@@ -42,18 +41,35 @@ $(REV1_FLOW)/1_synth.v: $(REV1_FLOW)/stamps/synth
 	@cat $(REV1_FLOW)/synth/synth_summary.txt $(REV1_FLOW)/synth/synth_cells.txt > $(REV1_FLOW)/1_synth.stat
 
 # The gate patch on release 1.1's final database, then the repairs, routing
-# and final files of the changed nets
-export ECO_START = $(REV1_START)
-$(REV1_FLOW)/stamps/final: $(REV1_START) $(REV1_FLOW)/1_synth.v FORCE
-	$(call stamp,$(REV1_START) $(REV1_FLOW)/1_synth.v flow/eco_rev1.tcl $(ROUTE_COMMON),$(ECO_VARS))
+# and final files of the changed nets. These stages run in a make of their
+# own with the revision's build folder as FLOW_DIR, where release 1.1's
+# stages are not defined.
+rev1-final: $(REV1_START) $(REV1_FLOW)/1_synth.v
+	$(MAKE) FLOW_DIR=$(REV1_FLOW) $(REV1_FLOW)/final.odb
 
-$(REV1_FLOW)/final.odb: export FLOW_DIR = $(REV1_FLOW)
-$(REV1_FLOW)/final.odb: $(REV1_FLOW)/stamps/final
-	@mkdir -p $(REV1_FLOW)/reports
-	@cp build/flow/reports/scan_chains.txt $(REV1_FLOW)/reports/scan_chains_start.txt
-	$(call layout,flow/eco_rev1.tcl,$(REV1_FLOW)/logs/final.log)
+ifeq ($(FLOW_DIR),$(REV1_FLOW))
+export ECO_START = $(REV1_START)
+$(STAMPS)/final: FORCE
+	$(call stamp,$(REV1_START) $(REV1_FLOW)/1_synth.v build/flow/reports/scan_chains.txt flow/eco_rev1.tcl $(ROUTE_COMMON),$(ECO_VARS) $(REV1_ECO_VARS))
+
+$(FLOW_DIR)/final.odb: $(STAMPS)/final
+	@mkdir -p $(FLOW_DIR)/reports
+	@cp build/flow/reports/scan_chains.txt $(FLOW_DIR)/reports/scan_chains_start.txt
+	$(call layout,flow/eco_rev1.tcl,$(LOGS)/final.log)
 
 # The die and seal ring are those of release 1.1
-$(REV1_FLOW)/sealring.gds: build/flow/sealring.gds
+$(FLOW_DIR)/sealring.gds: build/flow/sealring.gds
 	@mkdir -p $(@D)
 	cp $< $@
+endif
+
+# Settings of the revision's ECO stage: the reference netlist that names the
+# new register, the kit's fanout limit, which the clock, reset and scan
+# enable branches of the new register must keep, the delay cell for hold
+# padding, and the name prefix of fillers that close the runs that the new
+# cells leave
+export ECO_REFERENCE = $(REV1_FLOW)/1_synth.v
+export ECO_MAX_FANOUT = 8
+export ECO_DELAY_CELL = sg13g2_dlygate4sd3_1
+export ECO_FILLER_PREFIX = ECO_FILLER_
+REV1_ECO_VARS = ECO_START ECO_REFERENCE ECO_MAX_FANOUT ECO_DELAY_CELL ECO_FILLER_PREFIX
