@@ -156,16 +156,20 @@ model:
 ci:
 	bash scripts/ci.sh
 
-# Whole sign-off: the layout to GDS, the sign-off run on build/flow, the
-# hand-off views from its database and sign-off's extraction, then the
-# project's own checks on the same layout. Once the GDS is built the other
-# three always run, and any of them failing fails the target.
+# Whole sign-off: release 1.1's layout to GDS and its sign-off run, then
+# revision 1's ECO to GDS and its sign-off run, the hand-off views from the
+# revision's database and sign-off's extraction, and the project's own checks
+# on the revision's layout. Once release 1.1's GDS is built every later step
+# runs, and any of them failing fails the target.
 SIGNOFF_OUT = build/signoff/evb
 signoff:
 	$(MAKE) FLOW_DIR=build/flow gds
 	signoff run signoff/evb.toml --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS); status=$$?; \
-	$(MAKE) FLOW_DIR=build/flow SIGNOFF_OUT=$(SIGNOFF_OUT) views || status=1; \
-	FLOW_DIR=build/flow SIGNOFF_OUT=$(SIGNOFF_OUT) bash scripts/signoff_checks.sh || status=1; \
+	$(MAKE) rev1-gds || status=1; \
+	signoff run signoff/evb_rev1.toml --out $(REV1_SIGNOFF_OUT) $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) FLOW_DIR=$(REV1_FLOW) SIGNOFF_OUT=$(REV1_SIGNOFF_OUT) views || status=1; \
+	FLOW_DIR=$(REV1_FLOW) SIGNOFF_OUT=$(REV1_SIGNOFF_OUT) EVB_DESIGN=$(REV1_DIR)/design.json \
+	  CHECKS_OUT=build/checks/signoff_rev1 ECO_START_DEF=build/flow/final.def bash scripts/signoff_checks.sh || status=1; \
 	exit $$status
 
 clean-flow:

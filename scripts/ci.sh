@@ -34,6 +34,10 @@ step model_tests python3 -m pytest -q tests
 # RTL, bench, coverage and mutants
 step function signoff run signoff/evb.toml --only lock,design,bench,coverage,mutants --out "$out/ci-function"
 
+# revision 1's patches still apply, and its bench passes
+step rev1_sources make rev1-sources
+step rev1_function signoff run signoff/evb_rev1.toml --only lock,design,bench --out "$out/ci-rev1-function"
+
 # flow through placement with its own checks, then equivalence
 step flow make FLOW_DIR="$flow" ci-flow
 step equivalence make FLOW_DIR="$flow" equivalence

@@ -31,7 +31,7 @@ def main():
     parser.add_argument("--window", type=int, default=64, help="WINDOW_TIME of the case")
     arguments = parser.parse_args()
 
-    design = json.loads((ROOT / "design.json").read_text())
+    design = json.loads((ROOT / os.environ.get("EVB_DESIGN", "design.json")).read_text())
     sources = [str(ROOT / name) for name in design["files"]]
     sources += [str(SRAM / name) for name in SRAM_FILES]
     sources += [str(ROOT / "tb/cells/kit_cells.sv"), str(ROOT / "tb/evb_tb_board.sv"),

@@ -24,6 +24,8 @@ CELL_FILES = [
     "sg13g2_io/verilog/sg13g2_io.v",
 ]
 BENCH = ROOT / "tests/reset_x/evb_reset_x_tb.sv"
+# A revision's design file names its patched copy of the RTL
+DESIGN = ROOT / os.environ.get("EVB_DESIGN", "design.json")
 REGISTER_CELLS = ("$aldff", "$adff", "$adffe", "$dff", "$dffe", "$sdff", "$sdffe", "$dffsr", "$dffsre", "$aldffe")
 TOP = "evb_reset_x_tb"
 SIMULATE = os.environ.get("SIMULATE", str(ROOT / "tools/simulate.sh"))
@@ -34,7 +36,7 @@ def sources(netlist, replacements):
     if netlist:
         design = [netlist] + [KIT / name for name in CELL_FILES]
     else:
-        design = [ROOT / name for name in json.loads((ROOT / "design.json").read_text())["files"]]
+        design = [ROOT / name for name in json.loads(DESIGN.read_text())["files"]]
         design = [replacements.get(str(path.relative_to(ROOT)), path) for path in design]
         design.append(ROOT / "tb/cells/kit_cells.sv")
     return design + [KIT / name for name in SRAM_FILES] + [BENCH]

@@ -6,7 +6,7 @@ cd "$(dirname "$0")/.."
 
 flow=${FLOW_DIR:-build/flow}
 report=${SIGNOFF_OUT:-build/signoff/evb}
-out=build/checks/signoff
+out=${CHECKS_OUT:-build/checks/signoff}
 mkdir -p "$out"
 passed=0
 failed=0
@@ -60,6 +60,15 @@ step reset_x_bad_input python3 tests/cases/checks/bad_reset.py --netlist "$flow/
 # latencies, utilization and the floorplan rules
 step latency python3 scripts/latency.py
 step floorplan python3 scripts/check_floorplan.py --def "$flow/final.def" --netlist "$flow/1_synth.v"
+
+# an ECO's held wires against its start layout, and that the check still
+# fails on a moved wire
+if [ -n "${ECO_START_DEF:-}" ]; then
+    step held_wires python3 scripts/compare_wires.py --start "$ECO_START_DEF" --final "$flow/final.def" \
+        --changed "$flow/reports/eco_rev1.txt" --report "$out/held_wires.txt"
+    step held_wires_bad_input python3 tests/cases/checks/bad_wires.py --start "$ECO_START_DEF" \
+        --final "$flow/final.def" --changed "$flow/reports/eco_rev1.txt"
+fi
 
 # static drop per rail, as sign-off reports it, against the specification's 3%
 step ir_drop python3 scripts/ir_drop.py "$report/report.json" --limit 3.0
