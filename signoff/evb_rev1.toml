@@ -152,9 +152,9 @@ fails = "bench"
 [[fault]]
 patch = "tests/cases/checks/early_record_written.patch"
 build = "make rev1-sources"
-fails = "bench:run/test=errors"
+fails = "bench:run/test=errors,cases=cases"
 
 [[fault]]
 patch = "tests/cases/checks/early_fragment_uncounted.patch"
 build = "make rev1-sources"
-fails = "bench:run/test=errors"
+fails = "bench:run/test=errors,cases=cases"
