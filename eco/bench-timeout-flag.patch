@@ -2,10 +2,10 @@ Revision 1 testbench: case folder from +cases, the design revision in every stat
 status pins watched every core cycle for the link time-out flag and its sweeps.
 
 diff --git a/tb/evb_tb.sv b/tb/evb_tb.sv
-index e66af52..10676f7 100644
+index e66af52..5bac3d1 100644
 --- a/tb/evb_tb.sv
 +++ b/tb/evb_tb.sv
-@@ -4,11 +4,28 @@
+@@ -4,11 +4,33 @@
  
  module evb_tb;
  
@@ -27,15 +27,20 @@ index e66af52..10676f7 100644
 +  localparam int TRIAL_PORT_RESET = 2;
 +  localparam int TRIAL_FLAG_CLEAR = 3;
 +  localparam int TRIAL_ARRIVAL = 4;
++  localparam int TRIAL_CLEAR_SET = 5;
++  localparam int TRIAL_TIMEOUT_WRITE = 6;
++  localparam int TRIAL_FIRST = 7;
 +
-+  // The interface's window for a record arriving near a time-out, in core
-+  // cycles from the last nibble's capture to the time-out edge
-+  localparam real ALWAYS_PREVENTS = 14.0;
-+  localparam real NEVER_PREVENTS = 11.0;
++  // The interface's window for a record arriving near a time-out: with the
++  // last nibbles of a marker and the next record of its port DELTA core
++  // cycles apart, no time-out up to LINK_TIMEOUT + 1 and a time-out from
++  // LINK_TIMEOUT + 5
++  localparam int NEVER_TIMES_OUT = 1;
++  localparam int ALWAYS_TIMES_OUT = 5;
  
    // pins
    logic [3:0]  rx_data0;
-@@ -70,6 +87,7 @@ module evb_tb;
+@@ -70,6 +92,7 @@ module evb_tb;
  
    // case files
    string       test;
@@ -43,7 +48,7 @@ index e66af52..10676f7 100644
    string       folder;
    real         period_ns;
    real         core_ppm;
-@@ -85,6 +103,30 @@ module evb_tb;
+@@ -85,6 +108,35 @@ module evb_tb;
    int          probe_window;
    real         probe_spread_ns;
    real         probe_latency_ns;
@@ -69,12 +74,17 @@ index e66af52..10676f7 100644
 +  bit          trial_flag [TRIALS];
 +  realtime     trial_clear [TRIALS];
 +  realtime     trial_return [TRIALS];
++  realtime     trial_error_fall [TRIALS];
++  int          trial_fall_edge [TRIALS];
++  realtime     release_ns;
++  int          release_edges;
++  int          disable_edge [4];
 +  logic [5:0]  pins_before;
 +  bit          pins_known;
  
    // run state
    int          verbose;
-@@ -144,7 +186,8 @@ module evb_tb;
+@@ -144,7 +196,8 @@ module evb_tb;
      if (!$value$plusargs("test=%s", test)) test = "workload";
      if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 10.0;
      if (!$value$plusargs("verbose=%d", verbose)) verbose = 0;
@@ -84,7 +94,7 @@ index e66af52..10676f7 100644
      for (int i = 0; i < CONTROLS; i++) controls[i] = '0;
      for (int i = 0; i < EXPECTED; i++) expected[i] = '0;
      for (int i = 0; i <= STATUS_WORDS; i++) status_expected[i] = '0;
-@@ -182,6 +225,9 @@ module evb_tb;
+@@ -182,6 +235,9 @@ module evb_tb;
      probe_window = 0;
      settle_ns = 0.0;
      end_ns = 0.0;
@@ -94,7 +104,7 @@ index e66af52..10676f7 100644
      for (int i = 0; i < CONTROLS; i++) begin
        op = controls[i][127:120];
        case (op)
-@@ -199,9 +245,42 @@ module evb_tb;
+@@ -199,9 +255,43 @@ module evb_tb;
            probe_latency_ns = real'(controls[i][63:0]) / 1000.0;
          end
          8'd9: test_mode_run = 1'b1;
@@ -122,6 +132,7 @@ index e66af52..10676f7 100644
 +            trial_flag[trial_count] = 1'b0;
 +            trial_clear[trial_count] = -1.0;
 +            trial_return[trial_count] = -1.0;
++            trial_error_fall[trial_count] = -1.0;
 +          end
 +          trial_count++;
 +        end
@@ -137,10 +148,22 @@ index e66af52..10676f7 100644
      expected_count = 0;
      while (expected_count < EXPECTED && expected[expected_count] != '0) expected_count++;
      if (end_ns == 0.0 || final_epoch < 0) begin
-@@ -288,6 +367,60 @@ module evb_tb;
+@@ -246,6 +336,8 @@ module evb_tb;
+       running = 1'b0;
+       wait_until(start_ns + length_ns);
+       rst_n = 1'b1;
++      release_ns = $realtime;
++      release_edges = 0;
+       epoch++;
+       start_epoch();
+     end
+@@ -288,6 +380,65 @@ module evb_tb;
      if (rst_n === 1'b1 && tx_clk !== 1'b0) fail("DAQ output changed while tx_clk was not low");
    end
  
++  // Core clock edges since rst_n rose
++  always @(posedge clk_core) release_edges++;
++
 +  // Status pins once a core cycle, half a cycle after the edge that moves them
 +  always @(negedge clk_core) begin
 +    logic [3:0] fell;
@@ -187,9 +210,11 @@ index e66af52..10676f7 100644
 +      port = trial_port[t];
 +      if (fell[port] === 1'b1 && trial_fall[t] < 0.0) begin
 +        trial_fall[t] = $realtime;
++        trial_fall_edge[t] = release_edges;
 +        trial_flag[t] = rose;
 +      end
 +      if (cleared && trial_fall[t] >= 0.0 && trial_clear[t] < 0.0) trial_clear[t] = $realtime;
++      if (cleared && trial_error_fall[t] < 0.0) trial_error_fall[t] = $realtime;
 +      if (pins_before[port] === 1'b0 && stat_link[port] === 1'b1 && trial_fall[t] >= 0.0 && trial_return[t] < 0.0)
 +        trial_return[t] = $realtime;
 +    end
@@ -198,7 +223,7 @@ index e66af52..10676f7 100644
    // Output link, sampled on tx_clk's rising edge
  
    task automatic start_epoch();
-@@ -386,6 +519,8 @@ module evb_tb;
+@@ -386,6 +537,8 @@ module evb_tb;
      status_time[status_count % HISTORY] = word[2] ? 32'hFFFF_FFFF : word[63:32];
      status_count++;
      status_seen[index] = word[21:6];
@@ -207,7 +232,7 @@ index e66af52..10676f7 100644
      if (epoch == final_epoch && $realtime >= settle_ns) status_settled[index] = 1'b1;
    endtask
  
-@@ -481,6 +616,223 @@ module evb_tb;
+@@ -481,6 +634,343 @@ module evb_tb;
      end
    endtask
  
@@ -248,10 +273,15 @@ index e66af52..10676f7 100644
 +    int members [$];
 +
 +    groups = 0;
++    for (int port = 0; port < 4; port++) disable_edge[port] = -1;
 +    for (int t = 0; t < trial_count; t++) if (trial_group[t] >= groups) groups = trial_group[t] + 1;
 +    for (int group = 0; group < groups; group++) begin
 +      members.delete();
 +      for (int t = 0; t < trial_count; t++) if (trial_group[t] == group) members.push_back(t);
++      if (members.size() == 1 && trial_kind[members[0]] == TRIAL_FIRST) begin
++        check_first(members[0]);
++        continue;
++      end
 +      if (members.size() < 3) begin
 +        fail($sformatf("sweep %0d has %0d trials", group, members.size()));
 +        continue;
@@ -265,6 +295,8 @@ index e66af52..10676f7 100644
 +        TRIAL_DISABLE, TRIAL_PORT_RESET: check_meet(members);
 +        TRIAL_FLAG_CLEAR: check_clear(members);
 +        TRIAL_ARRIVAL: check_arrival(members);
++        TRIAL_CLEAR_SET: check_clear_set(members);
++        TRIAL_TIMEOUT_WRITE: check_timeout_write(members);
 +        default: fail($sformatf("sweep %0d of kind %0d", group, trial_kind[members[0]]));
 +      endcase
 +    end
@@ -313,6 +345,7 @@ index e66af52..10676f7 100644
 +    end else if (first_stay == 1) begin
 +      fail($sformatf("%s sweep on port %0d starts with both at one edge", what, port));
 +    end else begin
++      if (trial_kind[members[0]] == TRIAL_DISABLE) disable_edge[port] = fall[first_stay];
 +      $display("%s sweep on port %0d: time-out and %s at one edge with LINK_TIMEOUT %0d, flag %s; %s one edge earlier with %0d, flag %s",
 +               what, port, what, trial_step[members[first_stay - 1]], flag_word(trial_flag[members[first_stay - 1]]),
 +               what, trial_step[members[first_stay]], flag_word(trial_flag[members[first_stay]]));
@@ -367,71 +400,183 @@ index e66af52..10676f7 100644
 +    end
 +  endtask
 +
-+  // A record arriving near the time-out: each trial's time-out edge follows
-+  // from the trials that timed out, since it moves with LINK_TIMEOUT alone
++  // A marker and the next record of its port, their last nibbles DELTA core
++  // cycles apart: the sweep keeps DELTA and raises LINK_TIMEOUT, so
++  // DELTA - LINK_TIMEOUT steps down by one from trial to trial
 +  task automatic check_arrival(int members [$]);
 +    int      port;
-+    bit      known;
-+    realtime offset;
-+    realtime edge_ns;
-+    real     before_cycles;
-+    real     latest_timeout;
-+    real     earliest_prevented;
++    int      record;
++    real     delta;
++    real     margin;
 +    bit      timed_out;
++    real     kept_up_to;
++    real     lost_from;
 +
 +    port = trial_port[members[0]];
-+    known = 1'b0;
-+    offset = 0.0;
++    kept_up_to = -1.0e9;
++    lost_from = 1.0e9;
 +    foreach (members[i]) begin
-+      if (trial_fall[members[i]] < 0.0) continue;
-+      edge_ns = trial_fall[members[i]] - 2.5 * period_ns - trial_start[members[i]] - trial_step[members[i]] * period_ns;
-+      if (!known) begin
-+        offset = edge_ns;
-+        known = 1'b1;
-+      end else if (edge_ns - offset > 0.01 || offset - edge_ns > 0.01) begin
-+        fail($sformatf("arrival sweep, LINK_TIMEOUT %0d: time-out edge %.2f ns off the other trials'",
-+                       trial_step[members[i]], edge_ns - offset));
-+      end
-+    end
-+    if (!known) begin
-+      fail($sformatf("arrival sweep on port %0d: no trial timed out", port));
-+      return;
-+    end
-+
-+    latest_timeout = -1.0e9;
-+    earliest_prevented = 1.0e9;
-+    foreach (members[i]) begin
-+      edge_ns = trial_start[members[i]] + trial_step[members[i]] * period_ns + offset;
-+      before_cycles = (edge_ns - capture_ns(port, trial_record[members[i]])) / period_ns;
++      record = trial_record[members[i]];
++      delta = (capture_ns(port, record) - capture_ns(port, record - 1)) / period_ns;
++      margin = delta - real'(trial_step[members[i]]);
 +      timed_out = trial_fall[members[i]] >= 0.0;
 +      if (verbose)
-+        $display("arrival port %0d, LINK_TIMEOUT %0d: last nibble %.2f cycles before the time-out edge, %s", port,
-+                 trial_step[members[i]], before_cycles, timed_out
++        $display("arrival port %0d, LINK_TIMEOUT %0d: last nibbles %.2f cycles apart (LINK_TIMEOUT %s %.2f), %s", port,
++                 trial_step[members[i]], delta, margin < 0.0 ? string'("-") : string'("+"), margin < 0.0 ? -margin : margin, timed_out
 +                 ? $sformatf("timed out, stat_link low for %0d cycles",
 +                             cycles_between(trial_fall[members[i]], trial_return[members[i]]))
-+                 : string'("prevented"));
-+      if (timed_out && before_cycles > latest_timeout) latest_timeout = before_cycles;
-+      if (!timed_out && before_cycles < earliest_prevented) earliest_prevented = before_cycles;
-+      if (timed_out && before_cycles >= ALWAYS_PREVENTS)
-+        fail($sformatf("arrival sweep on port %0d: a record %.2f cycles before the time-out did not prevent it",
-+                       port, before_cycles));
-+      if (!timed_out && before_cycles <= NEVER_PREVENTS)
-+        fail($sformatf("arrival sweep on port %0d: a record %.2f cycles before the time-out prevented it",
-+                       port, before_cycles));
++                 : string'("no time-out"));
++      if (!timed_out && margin > kept_up_to) kept_up_to = margin;
++      if (timed_out && margin < lost_from) lost_from = margin;
++      if (timed_out && margin <= real'(NEVER_TIMES_OUT) + 0.001)
++        fail($sformatf("arrival sweep on port %0d: timed out with the last nibbles LINK_TIMEOUT + %.2f cycles apart",
++                       port, margin));
++      if (!timed_out && margin >= real'(ALWAYS_TIMES_OUT) - 0.001)
++        fail($sformatf("arrival sweep on port %0d: no time-out with the last nibbles LINK_TIMEOUT + %.2f cycles apart",
++                       port, margin));
++      if (timed_out && trial_return[members[i]] < 0.0)
++        fail($sformatf("arrival sweep on port %0d, LINK_TIMEOUT %0d: stat_link did not rise again with the record",
++                       port, trial_step[members[i]]));
 +    end
-+    if (earliest_prevented > 1.0e8) fail($sformatf("arrival sweep on port %0d: no trial was prevented", port));
-+    else if (earliest_prevented < latest_timeout)
-+      fail($sformatf("arrival sweep on port %0d: prevented at %.2f cycles but timed out at %.2f", port,
-+                     earliest_prevented, latest_timeout));
++    if (kept_up_to < -1.0e8 || lost_from > 1.0e8)
++      fail($sformatf("arrival sweep on port %0d does not reach both outcomes", port));
 +    else
-+      $display("arrival sweep on port %0d: timed out with the last nibble up to %.2f cycles before the edge, prevented from %.2f",
-+               port, latest_timeout, earliest_prevented);
++      $display("arrival sweep on port %0d: no time-out with the last nibbles up to LINK_TIMEOUT %s %.2f cycles apart, time-out from LINK_TIMEOUT %s %.2f",
++               port, kept_up_to < 0.0 ? string'("-") : string'("+"), kept_up_to < 0.0 ? -kept_up_to : kept_up_to,
++               lost_from < 0.0 ? string'("-") : string'("+"), lost_from < 0.0 ? -lost_from : lost_from);
++  endtask
++
++  // FLAG_CLEAR with the flag already set by a refused write: while the
++  // time-out comes later, stat_error falls at the clear's edge, which every
++  // trial keeps, and rises again with the fall of stat_link; at the clear's
++  // edge the time-out leaves it set, and before it the clear takes both
++  task automatic check_clear_set(int members [$]);
++    int port;
++    int clear;
++    int fall;
++    int cleared;
++    int at_clear;
++    int later;
++    int errors_before;
++
++    port = trial_port[members[0]];
++    errors_before = errors;
++    clear = -1;
++    foreach (members[i]) begin
++      if (trial_error_fall[members[i]] < 0.0) continue;
++      cleared = cycles_between(trial_start[members[i]], trial_error_fall[members[i]]);
++      if (clear < 0) clear = cleared;
++      else if (cleared != clear)
++        fail($sformatf("flag-set FLAG_CLEAR sweep, LINK_TIMEOUT %0d: stat_error fell in cycle %0d of the trial, not %0d",
++                       trial_step[members[i]], cleared, clear));
++    end
++    if (clear < 0) begin
++      fail($sformatf("flag-set FLAG_CLEAR sweep on port %0d: stat_error never fell", port));
++      return;
++    end
++    at_clear = -1;
++    later = 0;
++    foreach (members[i]) begin
++      if (trial_fall[members[i]] < 0.0) begin
++        fail($sformatf("flag-set FLAG_CLEAR sweep, LINK_TIMEOUT %0d: stat_link[%0d] never fell", trial_step[members[i]], port));
++        continue;
++      end
++      fall = cycles_between(trial_start[members[i]], trial_fall[members[i]]);
++      if (verbose)
++        $display("flag-set FLAG_CLEAR port %0d, LINK_TIMEOUT %0d: time-out in cycle %0d of the trial, clear in cycle %0d, stat_error %s",
++                 port, trial_step[members[i]], fall, clear, trial_error_fall[members[i]] < 0.0 ? string'("left set")
++                 : trial_flag[members[i]] ? string'("fell and rose again") : string'("fell"));
++      if (fall > clear) begin
++        later++;
++        if (trial_error_fall[members[i]] < 0.0 || !trial_flag[members[i]])
++          fail($sformatf("flag-set FLAG_CLEAR sweep, LINK_TIMEOUT %0d: clear before the time-out, stat_error %s",
++                         trial_step[members[i]], trial_error_fall[members[i]] < 0.0 ? string'("never fell")
++                         : string'("did not rise again with stat_link")));
++      end else if (fall == clear) begin
++        at_clear = i;
++        if (trial_error_fall[members[i]] >= 0.0)
++          fail($sformatf("flag-set FLAG_CLEAR sweep, LINK_TIMEOUT %0d: clear at the time-out's edge cleared the flag",
++                         trial_step[members[i]]));
++      end else if (trial_error_fall[members[i]] < 0.0) begin
++        fail($sformatf("flag-set FLAG_CLEAR sweep, LINK_TIMEOUT %0d: clear after the time-out left the flag set",
++                       trial_step[members[i]]));
++      end
++    end
++    if (at_clear < 0 || later == 0)
++      fail($sformatf("flag-set FLAG_CLEAR sweep on port %0d has %s", port, at_clear < 0
++                     ? string'("no trial with the clear at the time-out's edge") : string'("no trial with the clear first")));
++    else if (errors == errors_before)
++      $display("flag-set FLAG_CLEAR sweep on port %0d: stat_error falls at the clear and rises with the time-out in %0d trials; at one edge with LINK_TIMEOUT %0d it stays set",
++               port, later, trial_step[members[at_clear]]);
++  endtask
++
++  // LINK_TIMEOUT written with the swept value at the time of the disable
++  // sweep's request on the same port: every value at or below the count
++  // times the port out at one edge, and each larger value one edge later
++  task automatic check_timeout_write(int members [$]);
++    int fall [$];
++    int port;
++    int first_move;
++
++    port = trial_port[members[0]];
++    foreach (members[i]) begin
++      if (trial_fall[members[i]] < 0.0) begin
++        fail($sformatf("LINK_TIMEOUT write sweep, value %0d: stat_link[%0d] never fell", trial_step[members[i]], port));
++        return;
++      end
++      fall.push_back(cycles_between(trial_start[members[i]], trial_fall[members[i]]));
++      if (verbose)
++        $display("LINK_TIMEOUT write port %0d, value %0d: stat_link fell in cycle %0d of the trial, flag %s", port,
++                 trial_step[members[i]], fall[i], flag_word(trial_flag[members[i]]));
++      if (!trial_flag[members[i]])
++        fail($sformatf("LINK_TIMEOUT write sweep, value %0d: time-out without the flag", trial_step[members[i]]));
++    end
++    first_move = -1;
++    for (int i = 1; i < members.size(); i++) begin
++      if (fall[i] == fall[i - 1] && first_move < 0) continue;
++      if (fall[i] == fall[i - 1] + 1) begin
++        if (first_move < 0) first_move = i;
++        continue;
++      end
++      fail($sformatf("LINK_TIMEOUT write sweep, value %0d: stat_link[%0d] fell %0d cycles after the trial before",
++                     trial_step[members[i]], port, fall[i] - fall[i - 1]));
++    end
++    if (first_move < 2) begin
++      fail($sformatf("LINK_TIMEOUT write sweep on port %0d: %s", port, first_move < 0
++                     ? string'("the time-out never moved with the value") : string'("one value at most gave the write's edge")));
++    end else if (disable_edge[port] < 0) begin
++      fail($sformatf("LINK_TIMEOUT write sweep on port %0d: no disable sweep on the port to compare with", port));
++    end else begin
++      if (fall[0] != disable_edge[port] + 1)
++        fail($sformatf("LINK_TIMEOUT write sweep on port %0d: time-out %0d edges after a disable written at the same time, not at the next edge",
++                       port, fall[0] - disable_edge[port]));
++      $display("LINK_TIMEOUT write sweep on port %0d: values up to %0d time the port out %0d edge%s after a disable written at the same time would show, %0d and up one edge later for each",
++               port, trial_step[members[first_move - 1]], fall[0] - disable_edge[port],  fall[0] - disable_edge[port] == 1
++               ? string'("") : string'("s"), trial_step[members[first_move]]);
++    end
++  endtask
++
++  // An enabled port whose board never sends after rst_n: about LINK_TIMEOUT
++  // + 6 core cycles, taken here as one edge either side, since rst_n rises
++  // at any phase of the core clock
++  task automatic check_first(int trial);
++    int edges;
++
++    if (trial_fall[trial] < 0.0 || !trial_flag[trial]) begin
++      fail($sformatf("port %0d did not time out with the flag after rst_n", trial_port[trial]));
++      return;
++    end
++    edges = trial_fall_edge[trial] - trial_step[trial];
++    $display("first time-out after rst_n: stat_link[%0d] fell with stat_error at core clock edge LINK_TIMEOUT + %0d after rst_n rose (LINK_TIMEOUT %0d), %.2f cycles after it",
++             trial_port[trial], edges, trial_step[trial], (trial_fall[trial] - 0.5 * period_ns - release_ns) / period_ns);
++    if (edges < 5 || edges > 7)
++      fail($sformatf("first time-out after rst_n at core clock edge LINK_TIMEOUT + %0d, not about LINK_TIMEOUT + 6", edges));
 +  endtask
 +
    // Counters through the status words, the accounting equations and the status pins
    task automatic finish_run();
      logic [15:0] word;
-@@ -555,6 +907,9 @@ module evb_tb;
+@@ -555,6 +1045,9 @@ module evb_tb;
      if ((pins & pins_mask) != (status_expected[STATUS_WORDS][7:0] & pins_mask))
        fail($sformatf("status pins %b, expected %b", pins[5:0], status_expected[STATUS_WORDS][5:0]));
  
