@@ -61,14 +61,19 @@ proc attach {inst pin net} {
     dict set ::pending [$net getName] 1
 }
 
+# Sign-off reads the netlist flat, where a cell and a net must not share a
+# name
 proc new_net {name} {
-    if {[$::block findNet $name] ne "NULL"} {
-        utl::error FLW 102 "net $name exists already"
+    if {[$::block findNet $name] ne "NULL" || [$::block findInst $name] ne "NULL"} {
+        utl::error FLW 102 "net $name would share its name"
     }
     return [odb::dbNet_create $::block $name]
 }
 
 proc new_cell {master name} {
+    if {[$::block findNet $name] ne "NULL" || [$::block findInst $name] ne "NULL"} {
+        utl::error FLW 114 "cell $name would share its name"
+    }
     set cell [odb::dbInst_create $::block [$::db findMaster $master] $name]
     if {$cell eq "NULL"} {
         utl::error FLW 103 "cell $name of $master could not be made"
@@ -312,7 +317,7 @@ regexp {^(.*)\$_} $register_name -> register_net_name
 set pairs {}
 foreach first {0 2} {
     set second [expr {$first + 1}]
-    set pair [new_cell sg13g2_a22oi_1 eco_timeout_none_$first$second]
+    set pair [new_cell sg13g2_a22oi_1 eco_timeout_pair_$first$second]
     attach $pair A1 [lindex $active $first]
     attach $pair A2 [lindex $timed $first]
     attach $pair B1 [lindex $active $second]
@@ -322,7 +327,7 @@ foreach first {0 2} {
     lappend pairs $pair
     lappend patch_cells $pair
 }
-set any [new_cell sg13g2_nand2_1 eco_timeout_any]
+set any [new_cell sg13g2_nand2_1 eco_timeout_gather]
 attach $any A [pin_net [lindex $pairs 0] Y]
 attach $any B [pin_net [lindex $pairs 1] Y]
 attach $any Y [new_net eco_timeout_any]
