@@ -172,8 +172,10 @@ times out. It stays set when the board returns, until ``rst_n`` or a
   as it does for ``stat_link``. A disabled port that is enabled while its
   count, which runs while it is disabled, is close to ``LINK_TIMEOUT`` sets
   the flag when the count runs out.
-* A ``LINK_TIMEOUT`` write at or below a port's present count times it out at
-  the next edge, and that sets the flag too.
+* A ``LINK_TIMEOUT`` write at or below a port's present count times it out
+  one edge after the write takes effect, so ``stat_link[N]`` falls one cycle
+  after it would for a disable written at the same time, and the flag is set
+  too.
 * Leaving the merge by a ``CONTROL`` write that disables the port, or by a
   port reset, does not set the flag. A disabled port still times out but
   sets nothing, and enabling a port that is already timed out sets nothing.
@@ -181,9 +183,10 @@ times out. It stays set when the board returns, until ``rst_n`` or a
   board that stays silent after a port reset does not set the flag.
   ``stat_link[N]`` stays low and shows it.
 * After ``rst_n`` no port is timed out, so an enabled port whose board never
-  sends sets the flag about ``LINK_TIMEOUT`` + 6 core cycles after ``rst_n``
-  rises (the core reset is released through its synchronizer first). The
-  DAQ software should disable unused ports before it clears the flags.
+  sends sets the flag at the ``LINK_TIMEOUT`` + 5th or + 6th core clock edge
+  after ``rst_n`` rises (the core reset is released through its
+  synchronizer first, with one edge of uncertainty). The DAQ software should
+  disable unused ports before it clears the flags.
 
 At the pins, the outcome for a record near the time-out is given by the
 interval between the last nibbles of two successive records of port N, the
