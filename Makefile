@@ -169,7 +169,8 @@ signoff:
 	signoff run signoff/evb_rev1.toml --out $(REV1_SIGNOFF_OUT) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) FLOW_DIR=$(REV1_FLOW) SIGNOFF_OUT=$(REV1_SIGNOFF_OUT) views || status=1; \
 	FLOW_DIR=$(REV1_FLOW) SIGNOFF_OUT=$(REV1_SIGNOFF_OUT) EVB_DESIGN=$(REV1_DIR)/design.json \
-	  CHECKS_OUT=build/checks/signoff_rev1 ECO_START_DEF=build/flow/final.def bash scripts/signoff_checks.sh || status=1; \
+	  CHECKS_OUT=build/checks/signoff_rev1 ECO_START_DEF=build/flow/final.def UNSTITCHED=build/flow/6_dplace.v \
+	  UNSTITCHED_CHAINS=build/flow/reports/scan_chains.txt bash scripts/signoff_checks.sh || status=1; \
 	exit $$status
 
 clean-flow:

@@ -446,3 +446,115 @@ use, and both copies hold the same value from then on. With ``clk_core``
 running, the gate also opens while ``rst_n`` is low and loads the reset
 value of ``merged_record``, so the two copies agree again within one clock
 edge of any reset.
+
+Revision 1
+----------
+
+The change of revision 1 (a link time-out also sets ``stat_error``, and
+status word 0 carries the design revision) was read before its RTL patch was
+written, against the change and the EVB interface alone, and the reading
+worked the time-out against a disable, a port reset, a ``FLAG_CLEAR`` and
+``rst_n``, the sticky flag across a board's return, and word 0 on both
+revisions. Nothing was run for it. Its ten findings were fixed in the
+interface before the patch, and the revision 1 bench (``test=link_stop`` of
+the patched cases) covers them. All twelve runs of that bench pass on the
+patched RTL, with 100% of lines and branches and 28 of 30 mutants caught (20
+of 20 in control logic).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 27 32
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - V1
+     - A board that sends a marker every ``LINK_TIMEOUT`` cycles, as Records
+       allowed, reaches the merger inside the time-out window, and with a
+       slightly slow oscillator it times out for sure. Revision 1 turns that
+       into a sticky error.
+     - high
+     - The marker rule is now every ``LINK_TIMEOUT`` + 1 core cycles measured
+       on ``clk_core``, the window's lower bound, and the DAQ sets
+       ``LINK_TIMEOUT`` above the boards' interval by their oscillator
+       tolerance.
+     - ``test=link_stop``, the arrival sweep on every port: no time-out up to
+       Δ = ``LINK_TIMEOUT`` + 2 on the RTL.
+   * - V2
+     - The window was keyed to the edge T at which the port would time out,
+       which no pin shows when the record does prevent the time-out.
+     - high
+     - The window is stated on the interval Δ between the last nibbles of a
+       marker and the next record: no time-out up to ``LINK_TIMEOUT`` + 1,
+       a time-out from ``LINK_TIMEOUT`` + 5.
+     - ``test=link_stop``, Δ from ``LINK_TIMEOUT`` - 3 to + 8 on every port;
+       the outcome changes between + 2 and + 3.
+   * - V3
+     - The ``FLAG_CLEAR`` row named the edge at which ``stat_error`` rises at
+       the pins, two edges after the time-out, while the text set the flag at
+       the time-out edge, so a clear between the two had no stated outcome.
+     - high
+     - Every order is stated on the pin edges F (``stat_link[N]`` falls) and
+       C (the clear acts), with what each shows at the pins.
+     - ``test=link_stop``, clear sweeps on port 3 (C at F stays set, C one
+       edge later gives one high cycle) and on port 2 with the flag already
+       set by a refused write (falls at C, rises at F).
+   * - V4
+     - The disable and port-reset rows gave outcomes at internal edges that a
+       write through port 0's queue cannot aim at.
+     - high
+     - The rows compare the edge D at which the disable or reset would drop
+       ``stat_link[N]`` with F, and each order shows at the pins.
+     - ``test=link_stop``, disable sweep on port 1 and port reset sweep on
+       port 2: at one edge the flag is set, one edge earlier it is not.
+   * - V5
+     - A port that is behind counts as out of the merge by Merge rules but as
+       in it by ``stat_link``, so its time-out had two outcomes.
+     - medium
+     - The flag follows ``stat_link``'s condition: a behind port's time-out
+       sets it.
+     - ``test=link_stop``, port 2 returns behind and goes silent.
+   * - V6
+     - A disabled silent port enabled shortly before its count runs out
+       times out having been in the merge only briefly.
+     - medium
+     - It sets the flag, however short its time in the merge.
+     - ``test=link_stop``, port 1 enabled about 45 cycles before its count
+       runs out.
+   * - V7
+     - "The queue has stayed empty" did not fit the window's bounds, and the
+       bounds mixed core cycles with the asynchronous capture edge.
+     - medium
+     - The time-out counts from the queue head, Δ is in core cycles of 10 ns,
+       and the uncertainty is stated with its causes.
+     - ``test=link_stop``, the Δ sweep.
+   * - V8
+     - "In the same cycle" had no pin timing, and the row "the flag is set
+       exactly when ``stat_link[N]`` falls" was wrong for a disable.
+     - medium
+     - Both pins come from flops on one ``clk_core`` edge through identical
+       pads, and the row reads "if and only if the port times out".
+     - Every run: the status pins are compared every core cycle.
+   * - V9
+     - Revision 0 software compares the whole of word 0, never disables
+       unused ports, and reads every ``stat_error`` as a data error.
+     - medium
+     - The interface says what such software must change.
+     - Every run: bits 15:10 of every word 0 read 1. The software itself is
+       not tested here.
+   * - V10
+     - The first time-out after ``rst_n``, a ``LINK_TIMEOUT`` write equal to
+       the count and the length of a ``stat_link`` drop were left loose.
+     - low
+     - Each is stated: the ``LINK_TIMEOUT`` + 5th or + 6th edge after
+       ``rst_n``, a write at or below the count, and a drop from one cycle
+       up.
+     - ``test=link_stop``: + 5 edges measured, a sweep of the written
+       ``LINK_TIMEOUT`` across the count, drops of 1 to 6 cycles.
+
+Two cases stay open. A disable before the time-out is checked only with the
+flag clear beforehand, and the boards of ``test=link_stop`` run at 0 ppm, so
+the window's crossing uncertainty does not show and the outcome changes at
+the same Δ on every port.

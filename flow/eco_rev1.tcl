@@ -174,7 +174,8 @@ proc place_beside {inst x y} {
 # The leaf of a buffered net (clock, reset or scan enable) nearest to a
 # place that can take one more load within the kit's fanout limit. The trees
 # hold buffers and inverters, so a leaf must have the net's own polarity, and
-# only a leaf gives a new register the insertion delay of its neighbours.
+# only a leaf as many stages deep as the net's own gives a new register the
+# insertion delay of its neighbours.
 proc repeater {inst} {
     set master [[$inst getMaster] getName]
     if {[string match sg13g2_buf_* $master]} {
@@ -188,18 +189,20 @@ proc repeater {inst} {
 proc nearest_branch {net x y} {
     set root $net
     set polarity 0
+    set depth 0
     while {1} {
         set driver [driver_of $root]
         if {$driver eq "" || [repeater [$driver getInst]] eq ""} {
             break
         }
         set polarity [expr {$polarity ^ [repeater [$driver getInst]]}]
+        incr depth
         set root [[[$driver getInst] findITerm A] getNet]
     }
     set best ""
-    set pending [list $root 0]
+    set pending [list $root 0 0]
     while {[llength $pending] > 0} {
-        set pending [lassign $pending branch branch_polarity]
+        set pending [lassign $pending branch branch_polarity branch_depth]
         set loads 0
         set leaf 1
         foreach iterm [$branch getITerms] {
@@ -213,13 +216,14 @@ proc nearest_branch {net x y} {
                 set leaf 0
                 foreach out [$load getITerms] {
                     if {[$out isOutputSignal]} {
-                        lappend pending [$out getNet] [expr {$branch_polarity ^ $kind}]
+                        lappend pending [$out getNet] [expr {$branch_polarity ^ $kind}] [expr {$branch_depth + 1}]
                     }
                 }
             }
         }
         set driver [driver_of $branch]
-        if {$driver eq "" || !$leaf || $loads >= $::env(ECO_MAX_FANOUT) || $branch_polarity != $polarity} {
+        if {$driver eq "" || !$leaf || $loads >= $::env(ECO_MAX_FANOUT) || $branch_polarity != $polarity
+            || $branch_depth != $depth} {
             continue
         }
         lassign [center_of [$driver getInst]] dx dy

@@ -52,7 +52,8 @@ done
 
 # scan shift through every chain, and X after reset
 step scan_shift python3 scripts/scan_shift.py --netlist "$flow/final.v" --chains "$flow/reports/scan_chains.txt"
-step scan_shift_bad_input python3 tests/cases/checks/bad_scan.py --netlist "$flow/final.v"
+step scan_shift_bad_input python3 tests/cases/checks/bad_scan.py --netlist "$flow/final.v" \
+    --unstitched "${UNSTITCHED:-$flow/6_dplace.v}" --unstitched-chains "${UNSTITCHED_CHAINS:-$flow/reports/scan_chains.txt}"
 step reset_x_rtl python3 scripts/reset_x.py
 step reset_x_final python3 scripts/reset_x.py --netlist "$flow/final.v"
 step reset_x_bad_input python3 tests/cases/checks/bad_reset.py --netlist "$flow/1_synth.v"

@@ -2,6 +2,8 @@
 """Copies of the design with the reset taken off a register, and the reset check run on them."""
 
 import argparse
+import json
+import os
 import re
 import subprocess
 import sys
@@ -43,6 +45,15 @@ CASES = {
 }
 
 
+def design_file(name):
+    """The design file's own path of an RTL file, which a revision keeps in its patched copy."""
+    design = json.loads((ROOT / os.environ.get("EVB_DESIGN", "design.json")).read_text())
+    matches = [path for path in design["files"] if path == name or path.endswith("/" + name)]
+    if len(matches) != 1:
+        sys.exit(f"bad_reset: {name} is not one file of the design")
+    return matches[0]
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--netlist", default=str(ROOT / "build/flow/1_synth.v"))
@@ -55,6 +66,7 @@ def main():
     for name, (source, make, output) in CASES.items():
         if source:
             bad = out / name / Path(source).name
+            source = design_file(source)
             options = ["--replace", f"{source}={bad}"]
             original = ROOT / source
         else:

@@ -104,6 +104,8 @@ def main():
     parser.add_argument("--netlist", default=str(ROOT / "build/flow/final.v"), help="stitched netlist")
     parser.add_argument("--chains", help="chain file (default: reports/scan_chains.txt beside the netlist)")
     parser.add_argument("--unstitched", help="netlist before stitching (default: 6_dplace.v beside the netlist)")
+    parser.add_argument("--unstitched-chains",
+                        help="chain file of the stitched netlist that the unstitched one comes from (default: --chains)")
     arguments = parser.parse_args()
 
     netlist = Path(arguments.netlist)
@@ -113,17 +115,19 @@ def main():
     text = netlist.read_text()
 
     OUT.mkdir(parents=True, exist_ok=True)
-    runs = {"unstitched": (unstitched, r"^scan_shift: chain 0, .*: scan_out stays at 0")}
+    # After an ECO the unstitched netlist is the start's, with the start's chains
+    unstitched_chains = Path(arguments.unstitched_chains) if arguments.unstitched_chains else chain_file
+    runs = {"unstitched": (unstitched, unstitched_chains, r"^scan_shift: chain 0, .*: scan_out stays at 0")}
     for name, (make, pattern) in CASES.items():
         bad = OUT / name / netlist.name
         bad.parent.mkdir(parents=True, exist_ok=True)
         bad.write_text(make(text, chains))
-        runs[name] = (bad, pattern)
+        runs[name] = (bad, chain_file, pattern)
 
     misses = 0
-    for name, (bad, pattern) in runs.items():
+    for name, (bad, bad_chains, pattern) in runs.items():
         run = subprocess.run([sys.executable, str(ROOT / "scripts/scan_shift.py"), "--netlist", str(bad),
-                              "--chains", str(chain_file), "--out", str(OUT / name)], capture_output=True, text=True)
+                              "--chains", str(bad_chains), "--out", str(OUT / name)], capture_output=True, text=True)
         (OUT / f"{name}.log").write_text(run.stdout + run.stderr)
         seen = run.returncode != 0 and re.search(pattern, run.stdout, re.M)
         print(f"{name}: {'fails as it should' if seen else 'MISSED the planted fault'} "
