@@ -454,8 +454,9 @@ A port whose queue stays empty for ``LINK_TIMEOUT`` core cycles is timed out
 and leaves the merge, so a board that stops cannot stop the other three. It
 rejoins as soon as its queue holds a record, and keeps its floor meanwhile
 (see Floors). Boards must send a marker at
-least once every ``LINK_TIMEOUT`` cycles while idle, so a live board never
-times out.
+least once every ``LINK_TIMEOUT`` + 1 cycles while idle, so a live board never
+times out. The interface derives that bound from the crossing (EVB interface,
+Link time-out flag), and from revision 1 a time-out also sets ``stat_error``.
 
 Disabled ports
 ~~~~~~~~~~~~~~
@@ -1669,3 +1670,72 @@ The frozen outline is the one of run 002 and later runs:
      - 1640.16
      - 2298.24
      - 3.770
+
+Revision 1
+----------
+
+Revision 1 (release 1.2) adds one rule to the status pins: a link time-out
+of a port in the merge also sets ``stat_error``, and status word 0 bits 15:10
+carry the design revision, 1 from now on. The EVB interface gives the rule at
+the pins (Link time-out flag). It needs no new register in the register map,
+and every other behaviour of release 1.1 stays as it was.
+
+RTL
+~~~
+
+In the merger a port that was in the merge in the last cycle
+(``port_active``, which also drives ``stat_link``) and is timed out now has
+just timed out, so ``timeout_inc = port_active & timed_out`` is high for
+exactly that cycle. A port reset or a disable takes the port out of
+``port_active`` before ``timed_out`` can rise, so neither reaches it. The
+status block registers the OR of the four ports once (``timeout_seen``), as
+it registers every count request, and takes it into ``stat_error`` beside the
+receive errors. ``timeout_seen`` then sets ``stat_error`` at the same edge
+at which ``stat_link`` falls, two edges after the time-out, and a
+``FLAG_CLEAR`` of that cycle loses against it as against any other error.
+The revision is a package constant in the top six bits of word 0.
+
+Release 1.1's RTL, constraints and layout scripts are not edited. The RTL
+change is two patches in ``eco/`` (the flag and the revision), and the model
+and testbench changes two more, which make applies in the order of
+``eco/series`` to a copy of the sources in ``build/rev1/src``. That copy is
+synthesized with release 1.1's settings, and its netlist is the reference of
+sign-off's equivalence check on the patched layout.
+
+Gate patch
+~~~~~~~~~~
+
+The ECO starts from release 1.1's final database (``final.odb`` of the last
+repair stage), so the capture trims and repairs of release 1.1 are kept, and
+``flow/eco_rev1.tcl`` adds the patch to it by hand rather than by copying the
+resynthesized cones. The flag takes four gates and the register: two
+AND-OR-inverts on the Q nets of ``port_active`` and ``timed_out`` of two
+ports each, a NAND that gathers them, the register, and an OR in front of
+``stat_error``'s D pin. The revision takes one gate. Bit 10 of the selected
+status word reaches ``send_record[16]`` inverted, as input A1 of the o21ai
+that picks it or the event record's bit, so an AND of A1 with the existing
+decode of a status index other than 0 sets the bit in word 0 alone. The
+script finds that decode by evaluating the cells behind the index register.
+
+Every gate takes the run of filler cells nearest to the registers it taps,
+and only those fillers go; new fillers close what is left of the run. The
+new register joins scan chain 2 right after ``stat_error``. Its clock comes
+from a leaf of the clk_core tree with room for one more load (the kit's
+fanout limit is 8) that lies as many stages deep as ``stat_error``'s own and
+clocks no SRAM, the one whose sinks lie nearest to the gates that feed the
+register, and the register sits among those sinks so that its clock wire
+stays short. Its reset and scan enable come from the nearest leaves of their
+trees by the same rule. Two earlier tries show why. The nearest clock leaf
+of any depth, three stages shallower, clocked the register 0.36 ns early and
+raised clk_core's skew to 0.646 ns at slow. The nearest leaf of the right
+depth beside ``stat_error`` clocked two queue 2 SRAMs 1 mm away, and the
+wire to the register slowed it enough to miss hold into their address pins
+by 0.163 ns at slow and left a clock slew of 198 ps at the register.
+
+From the patch on every start cell is locked and ``dont_touch``, so repairs
+can only add cells. A register pin of the patch that misses the hold margin
+would get a delay cell in front of it; none does. Only the nets whose pins
+changed lose their wires and are routed again. The stage then times the
+whole design on its own extraction and stops on any failing end, and the
+wires of every clock, receive-band and DAQ output net are compared with the
+start (``scripts/compare_wires.py``).

@@ -171,11 +171,12 @@ proc place_beside {inst x y} {
     $inst setPlacementStatus PLACED
 }
 
-# The leaf of a buffered net (clock, reset or scan enable) nearest to a
-# place that can take one more load within the kit's fanout limit. The trees
-# hold buffers and inverters, so a leaf must have the net's own polarity, and
-# only a leaf as many stages deep as the net's own gives a new register the
-# insertion delay of its neighbours.
+# The leaf of a buffered net (clock, reset or scan enable) whose sinks lie
+# nearest to a place and that can take one more load within the kit's fanout
+# limit. The trees hold buffers and inverters, so a leaf must have the net's
+# own polarity, and only a leaf as many stages deep as the net's own gives a
+# new register the insertion delay of its neighbours. Leaves that clock an
+# SRAM are left alone, since their hold margins into the macro are small.
 proc repeater {inst} {
     set master [[$inst getMaster] getName]
     if {[string match sg13g2_buf_* $master]} {
@@ -226,7 +227,20 @@ proc nearest_branch {net x y} {
             || $branch_depth != $depth} {
             continue
         }
-        lassign [center_of [$driver getInst]] dx dy
+        set sinks {}
+        set block_sink 0
+        foreach iterm [$branch getITerms] {
+            if {![$iterm isOutputSignal]} {
+                lappend sinks [$iterm getInst]
+                if {[[[$iterm getInst] getMaster] isBlock]} {
+                    set block_sink 1
+                }
+            }
+        }
+        if {$block_sink} {
+            continue
+        }
+        lassign [cells_center $sinks] dx dy
         set distance [expr {abs($dx - $x) + abs($dy - $y)}]
         if {$best eq "" || $distance < [lindex $best 0]} {
             set best [list $distance $branch]
@@ -363,12 +377,21 @@ if {$next_chain ne $chain} {
 }
 set next_flop [$block findInst $next_name]
 
+# The register sits among the sinks of its clock leaf, the free leaf of
+# stat_error's depth nearest to the gates that feed it, so that its clock
+# wire stays short; its output runs to stat_error instead.
 set register [new_cell [[$error_flop getMaster] getName] $register_name]
-lassign [center_of $error_flop] x y
-place_beside $register $x $y
+set clock_leaf [nearest_branch [pin_net $error_flop CLK] {*}[center_of $any]]
+set leaf_sinks {}
+foreach iterm [$clock_leaf getITerms] {
+    if {![$iterm isOutputSignal]} {
+        lappend leaf_sinks [$iterm getInst]
+    }
+}
+place_beside $register {*}[cells_center $leaf_sinks]
 lassign [center_of $register] x y
 attach $register D [pin_net $any Y]
-attach $register CLK [nearest_branch [pin_net $error_flop CLK] $x $y]
+attach $register CLK $clock_leaf
 attach $register RESET_B [nearest_branch [pin_net $error_flop RESET_B] $x $y]
 attach $register SCE [nearest_branch [pin_net $error_flop SCE] $x $y]
 attach $register SCD [pin_net $next_flop SCD]
@@ -647,3 +670,21 @@ save_stage final
 
 extract_wires $flow_dir/final.spef
 stage_reports final
+
+# The patch may only add ends that meet timing: a changed leaf can move the
+# clock of every sink on it
+set failing {}
+foreach side {max min} {
+    set count 0
+    foreach scene [lmap scene [get_scenes] { get_name $scene }] {
+        incr count [llength [find_timing_paths -path_delay $side -scenes $scene -slack_max 0 \
+            -group_path_count 100000 -endpoint_path_count 1]]
+    }
+    lappend failing $count
+}
+set file [open $report_dir/eco_rev1.txt a]
+puts $file "failing ends after the ECO (own extraction, all scenes): [lindex $failing 0] setup, [lindex $failing 1] hold"
+close $file
+if {[lindex $failing 0] + [lindex $failing 1] > 0} {
+    utl::error FLW 115 "the patched layout has failing ends: [lindex $failing 0] setup, [lindex $failing 1] hold"
+}
