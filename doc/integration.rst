@@ -7,9 +7,43 @@ time-ordered stream to the DAQ on a 16-bit SDR link with a forwarded clock.
 These notes are for whoever places it on a board and connects the boards and
 the DAQ. Every pin, record and register is given in the EVB interface, and
 the budgets behind the figures here are in the EVB specification. The
-figures at the pins below are from release 1.1 (run 014, commit 714177f),
-which passed sign-off and every one of the project's own checks, with
-sign-off's parasitics.
+figures at the pins below name their run. Most are from release 1.1 (run
+014, commit 714177f); release 1.2 (run 017, commit 69bfd62), the revision 1
+layout, gave the same per-port, output and clock tables, power and IR drop,
+as the next section says, and both passed sign-off and every one of the
+project's own checks, with sign-off's parasitics.
+
+Release 1.2
+-----------
+
+Release 1.2 is revision 1 of the chip, made as an ECO of six cells on
+release 1.1's layout. The integrator takes its views from
+``build/rev1/flow/views`` (``make signoff``, or ``make rev1-gds`` and
+``make FLOW_DIR=build/rev1/flow views`` after a revision 1 sign-off run).
+
+Nothing changes at the pins physically. The pad ring, pad order, bond pads,
+die, abstract and supply pads are release 1.1's, and sign-off's ``frozen``
+check found no change of ports, pins, pin order, outline or placement. The
+per-port input tables, the DAQ output tables and the clock trees are equal
+to release 1.1's line for line (``doc/tables``, run 017), but for one more
+flop on clk_core and 1 ps on its earliest SRAM clock pin. Power (73.0 mW)
+and IR drop (0.104% and 0.126%) are unchanged to the figures given here.
+The GDS differs (sha256 ab30596b...5c8f5), as do the netlists, the timing
+models and the SPEF, by the six cells and the 28 nets that were routed again.
+
+The behaviour at the pins changes in two places, both in the EVB interface:
+
+- ``stat_error`` is also set when a port in the merge times out, in the
+  cycle in which its ``stat_link`` falls (Link time-out flag). An enabled
+  port with no board sets it ``LINK_TIMEOUT`` cycles after ``rst_n``, so the
+  DAQ software should disable unused ports before it clears the flags.
+- Bits 15:10 of status word 0 carry the design revision: 0 in releases 1.0
+  and 1.1, 1 in release 1.2. Software that compared the whole word must mask
+  those bits.
+
+The boards' marker interval is now stated against the time-out window:
+at most ``LINK_TIMEOUT`` + 1 core cycles between markers, measured on
+``clk_core`` (EVB interface, Records).
 
 Supplies and pads
 -----------------
@@ -240,7 +274,9 @@ behind them come out in the status records on the DAQ link.
 Hand-off views
 --------------
 
-``make views`` builds the hand-off views into ``build/flow/views``. It runs
+``make views`` builds the hand-off views into ``build/flow/views``, or for
+release 1.2 with ``FLOW_DIR=build/rev1/flow`` into ``build/rev1/flow/views``
+from the revision 1 database and its sign-off run. It runs
 after the sign-off run, because it takes the signed-off database and
 sign-off's own extraction, and ``make signoff`` calls it between the
 sign-off command and the project's own checks. It then reads
@@ -362,6 +398,10 @@ with fill on every layer), the abstract, both netlists, the three SPEF files,
 the two SDC files and all three timing models. Its last line reads
 ``READBACK PASS: every view agrees with its source``. A second build of
 release 1.1 from a fresh clone (run 015) gave the same GDS byte for byte.
+The read-back of release 1.2's views, built from the revision 1 database
+(run 017), passes for every view as well, with the revision 1 GDS of sha256
+ab30596b...5c8f5. Its timing-model padding was not tabled against sign-off
+as above.
 
 The flow writes the GDS library and structure date records as zeros, so two
 builds of one layout give the same file byte for byte. Two builds from run

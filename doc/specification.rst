@@ -1739,3 +1739,19 @@ changed lose their wires and are routed again. The stage then times the
 whole design on its own extraction and stops on any failing end, and the
 wires of every clock, receive-band and DAQ output net are compared with the
 start (``scripts/compare_wires.py``).
+
+Result
+~~~~~~
+
+The release 1.2 run (run 017) signed off both configurations from one
+``make signoff``: release 1.1 as before, and revision 1 with its ``frozen``
+table (no start cell moved, resized or removed, the clock tree changed only
+by the new sink) and its goals (6 cells added against at most 10, 28 nets
+rerouted against at most 28, 21 of them whose pins changed and 7 that the
+router moved). Equivalence with the patched RTL's synthesis is proved
+register by register. Setup, hold and every per-port, output and clock table
+are those of release 1.1, but for 0.38 ns less shift-mode slack on the
+``stat_error`` pin, whose net now also reaches the new register, and one
+more flop on clk_core. The revision 1 bench adds its cases to
+``test=link_stop`` and stays at twelve runs; the design review lists what
+it covers (Revision 1).

@@ -27,6 +27,12 @@ no tags.
      - `014 <014-release-1.1.rst>`_
      - SIGNOFF PASS with ``lock`` checked; own checks 17 of 17, spread at
        slow 0.585 ns
+   * - 1.2
+     - 69bfd62
+     - `017 <017-release-1.2.rst>`_
+     - revision 1 as an ECO on release 1.1's database; SIGNOFF PASS for
+       release 1.1 (31 checks) and for revision 1 (32 checks, ``frozen``,
+       ``goals`` and ``record`` included); own checks 19 of 19 on revision 1
 
 Run records
 -----------
@@ -162,3 +168,19 @@ Run records
      - none
      - 0 (density included)
      - 2,037,821
+   * - `016 <016-revision-1-eco.rst>`_
+     - revision 1 ECO trials on release 1.1's final database; the clock leaf of the new register decided skew (0.646 ns, trial 1) and hold into queue 2's SRAMs (-0.163 ns, trial 2); trial 3 passes
+     - +0.155
+     - 0
+     - +0.020 (trial 3)
+     - none
+     - 0 (trial 1)
+     - 2,037,931 (trial 3)
+   * - `017 <017-release-1.2.rst>`_
+     - release 1.2 from a fresh clone: release 1.1 and revision 1 each SIGNOFF PASS, views read back, own checks 19 of 19 on revision 1
+     - +0.155
+     - 0
+     - +0.020
+     - none
+     - 0 (density included)
+     - 2,037,931
