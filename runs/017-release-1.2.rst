@@ -159,9 +159,9 @@ The configuration's bound on rerouted nets (28) was derived as 23 nets of
 the patch, two of them for hold cells that trial 1 needed, and five that the
 router may move. The final patch has no hold cells and 21 nets, and the
 router moved seven, so the count meets the bound exactly but with a
-different split than the derivation in the configuration gives. That
-comment is out of date, and the bound should be derived again at the next
-change of the configuration.
+different split than the derivation in the configuration gives. The
+comment in the release commit's configuration is out of date; a later
+commit corrects the comment and leaves the bound as it was.
 
 The revision's mutant draw catches 28 of 30. Both survivors are lost resets
 of release 1.1's window registers (``broadcast_height``, number 7 as before,

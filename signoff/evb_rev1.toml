@@ -119,13 +119,14 @@ max = 0
 figure = "cells_removed"
 max = 0
 
-# Nets whose pins the patch changes: the 8 new nets (six of the patch, two of
-# the hold cells), the 8 time-out register outputs, stat_error with its new
-# scan load, the old data nets of stat_error and of the status bit, the index
-# decode, and the clock, reset and scan-enable leaves of the new register, 23
-# in all. The router may also move a few wires beside the new
-# pins; the held-wire check keeps every clock, receive-band and DAQ output
-# net out of those, and five more are allowed.
+# Nets whose pins the patch changes: the 6 new nets, the 8 time-out register
+# outputs, stat_error with its new scan load, the old data nets of stat_error
+# and of the status bit, the index decode, and the clock, reset and
+# scan-enable leaves of the new register, 21 in all. The router may also move
+# a few wires beside the new pins; the held-wire check keeps every clock,
+# receive-band and DAQ output net out of those. The bound of 28 was set while
+# the patch still had two hold cells (23 nets and five moved wires); the
+# final patch has none, and the router moved seven nets in the release run.
 [[goal]]
 figure = "nets_rerouted"
 max = 28
