@@ -17,6 +17,7 @@ QUEUE_RECORDS = 512
 MAP_WORDS = 1024
 STATUS_WORDS = 40
 SLOT_CYCLES = 4
+REVISION = 1
 
 PULSE = 0
 MARKER = 1
@@ -372,12 +373,11 @@ class Evb:
             return
         if not self.register_allowed(address, data):
             self.count[ST_REFUSED] += 1
-            self.flags["error"] = True
+            self.raise_flag("error")
             return
         self.count[ST_WRITES] += 1
         if address == FLAG_CLEAR:
-            self.flags["drop"] = False
-            self.flags["error"] = False
+            self.flags = dict(self.raised)
             return
         if address == CONTROL:
             self.regs[CONTROL] = data & 0x00F
@@ -388,6 +388,11 @@ class Evb:
         self.regs[address] = data
         if address == WINDOW_TIME:
             self.window_pending = data
+
+    def raise_flag(self, name):
+        """A flag raised in a cycle outlasts a FLAG_CLEAR of the same cycle."""
+        self.flags[name] = True
+        self.raised[name] = True
 
     def start_port_reset(self, port, cycle):
         state = self.ports[port]
@@ -402,7 +407,7 @@ class Evb:
         kind = (word >> 4) & 3
         if kind != MARKER:
             self.count[port_word(port, ST_FLUSH)] += 1
-            self.flags["drop"] = True
+            self.raise_flag("drop")
             self.fates[send] = "flush"
         else:
             self.fates[send] = "marker"
@@ -415,8 +420,8 @@ class Evb:
         if arrival.what != "record":
             offset = {"parity": ST_PARITY, "frame": ST_FRAME, "format": ST_FORMAT}[arrival.what]
             self.count[port_word(port, offset)] += 1
-            self.flags["drop"] = True
-            self.flags["error"] = True
+            self.raise_flag("drop")
+            self.raise_flag("error")
             if arrival.send >= 0:
                 self.fates[arrival.send] = arrival.what
             return
@@ -427,7 +432,7 @@ class Evb:
         if len(state.queue) >= self.timing.queue_records:
             if kind != MARKER:
                 self.count[port_word(port, ST_FULL)] += 1
-                self.flags["drop"] = True
+                self.raise_flag("drop")
                 self.fates[arrival.send] = "full"
             else:
                 self.fates[arrival.send] = "marker"
@@ -478,7 +483,7 @@ class Evb:
                     self.take(port)
                     self.count[port_word(port, ST_TAKEN)] += 1
                     self.count[port_word(port, ST_DISABLED)] += 1
-                    self.flags["drop"] = True
+                    self.raise_flag("drop")
                     self.fates[record[2]] = "disabled"
                 else:
                     break
@@ -501,7 +506,12 @@ class Evb:
                 state.timed_out = False
             else:
                 state.empty_cycles += 1
-                if state.empty_cycles >= self.regs[LINK_TIMEOUT]:
+                if state.empty_cycles >= self.regs[LINK_TIMEOUT] and not state.timed_out:
+                    # From revision 1 a port that leaves the merge by a time-out sets
+                    # stat_error. Configuration applied in the cycle before has already
+                    # taken effect here, so a disable or port reset of that cycle wins.
+                    if REVISION >= 1 and self.enabled(port) and not state.in_reset:
+                        self.raise_flag("error")
                     state.timed_out = True
 
     def merge_bound(self, port, cycle):
@@ -578,7 +588,7 @@ class Evb:
                 released = True
                 if self.reference_valid and before(stamp, self.reference):
                     self.count[port_word(port, ST_LATE)] += 1
-                    self.flags["drop"] = True
+                    self.raise_flag("drop")
                     self.fates[send] = "late"
                     state.behind = True
                 else:
@@ -607,7 +617,7 @@ class Evb:
         info = fields(word)
         if not (pixel_word >> 21) & 1:
             self.count[ST_PIXEL] += 1
-            self.flags["drop"] = True
+            self.raise_flag("drop")
             self.fates[send] = "pixel"
             return
         entry = Entry(word, port, send, info["stamp"], info["channel"], info["height"], pixel_word,
@@ -633,12 +643,12 @@ class Evb:
                 if not other.vetoed:
                     other.vetoed = True
                     self.count[ST_VETO] += 1
-                    self.flags["drop"] = True
+                    self.raise_flag("drop")
                     self.fates[other.send] = "veto"
             elif other.height >= entry.height and not entry.vetoed:
                 entry.vetoed = True
                 self.count[ST_VETO] += 1
-                self.flags["drop"] = True
+                self.raise_flag("drop")
                 self.fates[entry.send] = "veto"
 
         # coincidence numbering
@@ -718,6 +728,7 @@ class Evb:
             if self.enabled(port) and not state.in_reset and not state.timed_out:
                 links |= 1 << port
         words[ST_LINKS] = links | (self.regs[CONTROL] & 0xF) << 4 | int(self.reference_valid) << 8 | 1 << 9
+        words[ST_LINKS] |= REVISION << 10
         words[ST_WINDOW] = self.window_time
         return words
 
@@ -729,6 +740,7 @@ class Evb:
         self.ports = [PortState() for _ in range(4)]
         self.count = [0] * STATUS_WORDS
         self.flags = {"drop": False, "error": False}
+        self.raised = dict(self.flags)
         self.fates = {}
         self.events = []
         self.released = []
@@ -753,6 +765,7 @@ class Evb:
         last = self.cycle_of(end_ns)
         for cycle in range(last + 1):
             now = self.time_of(cycle)
+            self.raised = {"drop": False, "error": False}
             while arrivals and arrivals[0].time_ns <= now:
                 self.accept(arrivals.popleft())
             self.update_links(cycle)

@@ -40,6 +40,21 @@ CTL_MEASURE = 6
 CTL_PROBE = 7
 CTL_PINS = 8
 CTL_TEST = 9
+CTL_WATCH = 10
+CTL_TRIAL = 11
+
+WATCH_TIMEOUT = 1
+WATCH_QUIET = 2
+WATCH_AT_FALL = 3
+WATCH_ANY = 0xFF
+
+TRIAL_DISABLE = 1
+TRIAL_PORT_RESET = 2
+TRIAL_FLAG_CLEAR = 3
+TRIAL_ARRIVAL = 4
+TRIAL_CLEAR_SET = 5
+TRIAL_TIMEOUT_WRITE = 6
+TRIAL_FIRST = 7
 
 SEND_PULSE = 1
 SEND_COUNTED = 2
@@ -79,6 +94,8 @@ class Case:
     measure: tuple = (0, 0)
     probe: tuple = (0, 0, 0)
     pin_checks: list = field(default_factory=list)
+    watches: list = field(default_factory=list)
+    trials: list = field(default_factory=list)
     test_mode: bool = False
 
     def __post_init__(self):
@@ -196,6 +213,22 @@ class Case:
             while time < until_ns:
                 self.marker(port, time)
                 time = max(self.link_free[port], time + every_ns)
+
+    def watch(self, mode, ports, start_ns, end_ns, falls=WATCH_ANY):
+        """Status pins watched every core cycle: under WATCH_TIMEOUT each fall of a
+        watched stat_link comes with a rise of stat_error and no other rise does,
+        under WATCH_AT_FALL stat_error rises only with such a fall, and under
+        WATCH_QUIET it never rises. falls is the number of falls of the watched
+        stat_link bits."""
+        self.watches.append((mode, ports, falls, start_ns, end_ns))
+
+    def trial(self, kind, group, port, start_ns, end_ns, step, record=None):
+        """One trial of a sweep, for the testbench's checks across the group. Where the flag
+        may already be set or may fall for another request, only its rises are watched."""
+        only_rises = kind in (TRIAL_DISABLE, TRIAL_PORT_RESET, TRIAL_CLEAR_SET)
+        self.watch(WATCH_AT_FALL if only_rises else WATCH_TIMEOUT, 1 << port, start_ns, end_ns,
+                   1 if kind != TRIAL_ARRIVAL else WATCH_ANY)
+        self.trials.append((kind, group, port, start_ns, end_ns, step, record))
 
     def opening(self, config=(), first_marker=True):
         for word in config:
@@ -342,7 +375,35 @@ def expect_epoch(case, number, sends, start_ns, end_ns, final):
                 found = result.model.pins_at(time_ns - start_ns)
                 if found & mask != value & mask:
                     raise Ambiguous(f"{case.name}: pins at {time_ns} ns are {found:06b}, case says {value:06b}")
+        for result in runs:
+            check_watches(case, result.model, start_ns)
     return events, status, nominal
+
+
+def check_watches(case, model, start_ns):
+    """The case's pin watches must hold on the model, as the testbench checks them on the chip."""
+    for mode, ports, falls, watch_start, watch_end in case.watches:
+        first = model.cycle_of(watch_start - start_ns)
+        last = model.cycle_of(watch_end - start_ns)
+        before = model.pins_at(watch_start - start_ns - model.period)
+        seen = 0
+        for cycle, pins in model.pin_history:
+            if cycle < first or cycle >= last:
+                continue
+            fell = before & ~pins & ports
+            rose = not before & 0x20 and pins & 0x20
+            seen += bin(fell).count("1")
+            if mode == WATCH_TIMEOUT and bool(fell) != bool(rose):
+                raise Ambiguous(f"{case.name}: at {model.time_of(cycle) + start_ns:.0f} ns stat_link "
+                                f"{before & 15:04b} to {pins & 15:04b} and stat_error {before >> 5} to {pins >> 5}")
+            if mode == WATCH_AT_FALL and rose and not fell:
+                raise Ambiguous(f"{case.name}: stat_error rises at {model.time_of(cycle) + start_ns:.0f} ns "
+                                f"with no fall of stat_link")
+            if mode == WATCH_QUIET and rose:
+                raise Ambiguous(f"{case.name}: stat_error rises at {model.time_of(cycle) + start_ns:.0f} ns")
+            before = pins
+        if falls != WATCH_ANY and seen != falls:
+            raise Ambiguous(f"{case.name}: {seen} falls of stat_link from {watch_start:.0f} ns, case says {falls}")
 
 
 def release_order(runs, wanted):
@@ -489,6 +550,11 @@ def write_case(case, directory=CASES):
         control(CTL_PROBE, *case.probe)
     for time_ns, value, mask in case.pin_checks:
         control(CTL_PINS, mask << 8 | value, int(time_ns))
+    for mode, ports, falls, start, end in case.watches:
+        control(CTL_WATCH, mode << 16 | falls << 8 | ports, int(start), int(end))
+    for kind, group, port, start, end, step, record in case.trials:
+        index = port_index[record.global_index] if record is not None else 0
+        control(CTL_TRIAL, kind << 16 | group << 8 | port, int(start), index << 48 | step << 32 | int(end))
     control(CTL_SETTLE, 0, int(case.settle_ns))
     control(CTL_END, 0, int(case.end_ns))
     (folder / "ctl.hex").write_text("".join(text))

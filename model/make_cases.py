@@ -10,6 +10,8 @@ sys.path.insert(0, str(Path(__file__).resolve().parent))
 
 import evb_model as m  # noqa: E402
 from evb_stimulus import CASES, Ambiguous, Case, EXPECT_OPTIONAL, build_expected, write_case  # noqa: E402
+from evb_stimulus import (TRIAL_ARRIVAL, TRIAL_CLEAR_SET, TRIAL_DISABLE, TRIAL_FIRST,  # noqa: E402
+                          TRIAL_FLAG_CLEAR, TRIAL_PORT_RESET, TRIAL_TIMEOUT_WRITE, WATCH_QUIET, WATCH_TIMEOUT)
 
 BUILDERS = {}
 
@@ -551,14 +553,37 @@ def case_status_phase():
     return test
 
 
+# Boards without a frequency offset, so that every trial of a sweep meets
+# every clock at the same phase. Their edges fall 1.3, 3.8, 6.3 and 8.8 ns
+# after a core clock edge.
+FLAG_BOARDS = [m.Board(0.0, 1.3), m.Board(0.0, 3.8), m.Board(0.0, 6.3), m.Board(0.0, 8.8)]
+STOP_TIMEOUT = 300
+
+
+def flag_clear(test, at_ns=None):
+    return test.config(m.register_write(m.FLAG_CLEAR, 0), at_ns)
+
+
 @case
 def case_link_stop():
-    """A board clock stopped in a record, link timeouts, returns in time and behind."""
-    test = Case("link_stop", seed=101)
+    """A board clock stopped in a record, link timeouts, returns in time and behind, and the time-out flag."""
+    test = Case("link_stop", seed=101, boards=FLAG_BOARDS)
     rng = test.rng
-    test.opening([m.register_write(m.LINK_TIMEOUT, 300)])
-    at = test.ready_ns + SWEEP_NS
-    test.markers(at, 500.0)
+
+    # after rst_n, port 3's board stays silent until it times out
+    first_timeout = 2500
+    test.opening([m.register_write(m.LINK_TIMEOUT, first_timeout)], first_marker=False)
+    release = test.resets[-1][0] + test.resets[-1][1]
+    timeout_ns = release + first_timeout * 10.0
+    alive(test, [0, 1, 2], timeout_ns + 1800, start_ns=test.ready_ns + 200)
+    test.watch(WATCH_TIMEOUT, 0xF, test.ready_ns + 1000, timeout_ns + 1500, falls=1)
+    test.trial(TRIAL_FIRST, FIRST_GROUP, 3, release, timeout_ns + 1500, first_timeout)
+    test.pin_checks += [(timeout_ns - 1000, 0x0F, 0x2F), (timeout_ns + 1000, 0x27, 0x2F)]
+    alive(test, [3], timeout_ns + 3000, start_ns=timeout_ns + 1600)
+    flag_clear(test, timeout_ns + 2000)
+    test.config(m.register_write(m.LINK_TIMEOUT, STOP_TIMEOUT), None)
+    at = max(test.link_free) + 200
+    alive(test, range(4), at, start_ns=timeout_ns + 1800)
 
     def busy(until):
         for port in range(4):
@@ -597,8 +622,266 @@ def case_link_stop():
     for order, port in enumerate((3, 0, 1)):
         test.pulse(port, test.stamp(at, 150 - order), lone_pixel(rng, port), 4, at + 7000 + 400 * order)
     test.markers(at + 12_000, 500.0, start_ns=at + 8500)
+
+    for port in range(4):
+        timeout_in_traffic(test, port)
+    leave_without_flag(test)
+    timeout_behind(test, 2)
+    enable_before_timeout(test, 1)
+    timeout_write(test)
+
+    # exact-cycle meetings and a record's arrival across the time-out window
+    meet_sweep(test, TRIAL_DISABLE, 0, 1, DISABLE_SWEEP)
+    meet_sweep(test, TRIAL_PORT_RESET, 1, 2, RESET_SWEEP)
+    meet_sweep(test, TRIAL_FLAG_CLEAR, 2, 3, CLEAR_SWEEP)
+    for port in range(4):
+        arrival_sweep(test, 3 + port, port, ARRIVAL_SWEEP[port])
+    meet_sweep(test, TRIAL_CLEAR_SET, 7, 2, CLEAR_SET_SWEEP)
+    meet_sweep(test, TRIAL_TIMEOUT_WRITE, 8, 1, TIMEOUT_WRITE_SWEEP)
+
+    at = max(test.link_free) + 400
+    test.config(m.register_write(m.LINK_TIMEOUT, STOP_TIMEOUT), at)
+    flag_clear(test)
+    test.markers(at + 2000, 400.0, start_ns=at)
     test.finish()
     return test
+
+
+def alive(test, ports, until_ns, start_ns=None):
+    test.markers(until_ns, 400.0, ports=ports, start_ns=start_ns)
+
+
+def timeout_in_traffic(test, port):
+    """The board of one port stops in the middle of traffic, times out, and returns."""
+    others = [other for other in range(4) if other != port]
+    at = max(test.link_free) + 200
+    clear = flag_clear(test, at)
+    alive(test, range(4), clear.begin_ns + 1000, start_ns=at)
+    start = max(test.link_free) + 100
+    traffic(test, range(4), start, start + 2000)
+    quiet = test.link_free[port]
+    traffic(test, others, start, quiet + 1500)
+    back = quiet + STOP_TIMEOUT * 10.0 + 2000
+    alive(test, others, back + 3000, start_ns=max(test.link_free[other] for other in others))
+    test.watch(WATCH_TIMEOUT, 0xF, start, back - 200, falls=1)
+    test.pin_checks.append((back - 600, 0x20 | 0xF & ~(1 << port), 0x2F))
+    alive(test, [port], back + 3000, start_ns=back)
+    test.pin_checks.append((back + 1500, 0x2F, 0x2F))
+    traffic(test, range(4), back + 3000, back + 4000)
+
+
+def leave_without_flag(test):
+    """A disable, a port reset under traffic, and silent boards after a port reset set no flag."""
+
+    # port 1 disabled under traffic, timed out while disabled, enabled while timed out
+    at = max(test.link_free) + 200
+    flag_clear(test, at)
+    start = max(test.link_free) + 1000
+    alive(test, range(4), start, start_ns=at)
+    traffic(test, range(4), start, start + 1000)
+    test.config(m.register_write(m.CONTROL, 0x00D), None)
+    traffic(test, range(4), start + 1000, start + 2500)
+    quiet = max(test.link_free)
+    enable_at = quiet + 3 * STOP_TIMEOUT * 10.0
+    alive(test, [0, 2, 3], enable_at - 200, start_ns=quiet)
+    test.pin_checks.append((enable_at - 1000, 0x0D, 0x2F))
+    enable = test.config(m.register_write(m.CONTROL, 0x00F), enable_at)
+    alive(test, [0, 2, 3], enable.begin_ns + 4000, start_ns=enable.begin_ns + 200)
+    test.pin_checks.append((enable.begin_ns + 1500, 0x0D, 0x2F))
+    alive(test, [1], enable.begin_ns + 4000, start_ns=enable.begin_ns + 2000)
+    test.pin_checks.append((enable.begin_ns + 3500, 0x0F, 0x2F))
+    test.watch(WATCH_QUIET, 0xF, start, enable.begin_ns + 4000, falls=1)
+
+    # port 2 reset under traffic, its board sending on
+    start = max(test.link_free) + 200
+    traffic(test, range(4), start, start + 1000)
+    test.config(m.register_write(m.CONTROL, 0x40F), None)
+    traffic(test, range(4), start + 1000, start + 8000)
+    end = max(test.link_free) + 300
+    alive(test, range(4), end + 1000, start_ns=end - 300)
+    test.pin_checks.append((end + 500, 0x0F, 0x2F))
+    test.watch(WATCH_QUIET, 0xF, start, end + 1000, falls=1)
+
+    # ports 3 and then 0 reset with their boards silent for four time-outs after the reset
+    for port, control in ((3, 0x80F), (0, 0x10F)):
+        others = [other for other in range(4) if other != port]
+        start = max(test.link_free) + 200
+        alive(test, range(4), start + 1000, start_ns=start)
+        quiet = test.link_free[port]
+        write = test.config(m.register_write(m.CONTROL, control), max(test.link_free[0], quiet + 300))
+        back = write.begin_ns + PORT_RESET_NS + 4 * STOP_TIMEOUT * 10.0
+        alive(test, others, back + 2000, start_ns=start + 1000)
+        test.pin_checks.append((back - 1000, 0xF & ~(1 << port), 0x2F))
+        alive(test, [port], back + 2000, start_ns=back)
+        test.pin_checks.append((back + 1500, 0x0F, 0x2F))
+        test.watch(WATCH_QUIET, 0xF, start + 200, back + 2000, falls=1)
+
+
+def timeout_behind(test, port):
+    """A port that returns from a time-out with a pulse older than the reference is behind, and its
+    board's next silence times it out and sets the flag while it is still behind."""
+    others = [other for other in range(4) if other != port]
+    at = max(test.link_free) + 200
+    flag_clear(test, at)
+    alive(test, range(4), at + 1000, start_ns=at)
+    quiet = test.link_free[port]
+    held = test.stamp(quiet + 500)
+    back = quiet + STOP_TIMEOUT * 10.0 + 3000
+    alive(test, others, back + 600, start_ns=quiet)
+    test.watch(WATCH_TIMEOUT, 0xF, quiet, back - 200, falls=1)
+    test.pulse(port, held, lone_pixel(test.rng, port), 5, back)
+    clear = flag_clear(test, back + 600)
+    alive(test, others, back + 6000, start_ns=clear.begin_ns)
+    test.pin_checks.append((clear.begin_ns + 1000, 0x0F, 0x2F))
+    test.watch(WATCH_TIMEOUT, 0xF, clear.begin_ns + 600, back + 5800, falls=1)
+    test.pin_checks.append((back + 5500, 0x2F & ~(1 << port), 0x2F))
+    alive(test, range(4), back + 8000, start_ns=back + 6000)
+    test.pin_checks.append((back + 7500, 0x2F, 0x2F))
+
+
+def enable_before_timeout(test, port):
+    """A silent port disabled before its count runs out, and enabled again shortly before it would,
+    times out while enabled and sets the flag."""
+    others = [other for other in range(4) if other != port]
+    at = max(test.link_free) + 200
+    flag_clear(test, at)
+    alive(test, range(4), at + 1000, start_ns=at)
+    quiet = test.link_free[port]
+    disable = test.config(m.register_write(m.CONTROL, 0x00F & ~(1 << port)), quiet + 200)
+    enable_at = quiet + STOP_TIMEOUT * 10.0 - 700
+    alive(test, others, enable_at - 200, start_ns=disable.begin_ns + 400)
+    enable = test.config(m.register_write(m.CONTROL, 0x00F), enable_at)
+    end = quiet + STOP_TIMEOUT * 10.0 + 2000
+    alive(test, others, end, start_ns=enable.begin_ns + 200)
+    test.watch(WATCH_QUIET, 0xF, at, disable.begin_ns + 800, falls=1)
+    test.pin_checks.append((disable.begin_ns + 1000, 0x0F & ~(1 << port), 0x2F))
+    test.pin_checks.append((enable.begin_ns + 450, 0x0F, 0x2F))
+    test.watch(WATCH_TIMEOUT, 0xF, disable.begin_ns + 800, end - 200, falls=1)
+    test.pin_checks.append((end - 300, 0x2F & ~(1 << port), 0x2F))
+    alive(test, range(4), end + 2000, start_ns=end)
+
+
+def timeout_write(test):
+    """A LINK_TIMEOUT write below port 2's empty count times it out at once."""
+    at = max(test.link_free) + 200
+    flag_clear(test, at)
+    test.config(m.register_write(m.LINK_TIMEOUT, 3000), None)
+    alive(test, range(4), at + 1500, start_ns=at)
+    quiet = test.link_free[2]
+    write_at = quiet + 15_000
+    alive(test, [0, 1, 3], write_at - 200, start_ns=quiet)
+    write = test.config(m.register_write(m.LINK_TIMEOUT, 200), write_at)
+    test.pin_checks.append((write.begin_ns, 0x0F, 0x2F))
+    test.pin_checks.append((write.begin_ns + 160 + 600, 0x2B, 0x2F))
+    back = write.begin_ns + 2500
+    alive(test, [0, 1, 3], back + 2000, start_ns=write.begin_ns + 200)
+    test.watch(WATCH_TIMEOUT, 0xF, quiet, back - 200, falls=1)
+    alive(test, [2], back + 2000, start_ns=back)
+
+
+# Sweeps: the first LINK_TIMEOUT, the number of trials, when the other request
+# starts on port 0's link and how long a trial lasts, in ns from its start
+DISABLE_SWEEP = (94, 12, 2200, 4000)
+RESET_SWEEP = (94, 12, 2200, 9400)
+CLEAR_SWEEP = (94, 12, 2200, 4000)
+CLEAR_SET_SWEEP = (94, 12, 2200, 4000)
+
+# The LINK_TIMEOUT write sweep writes the swept value at the time of the
+# disable sweep's request, on the same port, after a first value that lets
+# no port time out before it
+TIMEOUT_WRITE_SWEEP = (94, 12, 2200, 4000)
+WRITE_FIRST_TIMEOUT = 1000
+FIRST_GROUP = 9
+
+# A refused write sets stat_error before the FLAG_CLEAR of the flag-set
+# sweep, and that sweep's pins are watched from after its rise
+REFUSED = m.register_write(0x3FF, 0)
+CLEAR_SET_WATCH_NS = 2200
+
+# Arrival sweeps: the first LINK_TIMEOUT, the number of trials, when the
+# second record starts on the port's link and how long a trial lasts. The
+# first, a marker, starts 1200 ns before it, so the last nibbles are 120
+# core cycles apart and the trials take that interval from LINK_TIMEOUT + 8
+# down to LINK_TIMEOUT - 3.
+ARRIVAL_SWEEP = [(112, 12, 1800, 3000)] * 4
+
+
+def trial_start(test):
+    return math.ceil((max(test.link_free) + 400) / 20.0) * 20.0
+
+
+def on_time(test, port, word, at_ns):
+    """A record that starts exactly when asked, so that every trial keeps its phase."""
+    if test.begin_ns(port, at_ns) >= at_ns + 20:
+        raise Ambiguous(f"{test.name}: port {port} busy at {at_ns:.0f} ns")
+    if (word >> 4) & 3 == m.MARKER:
+        return test.marker(port, at_ns)
+    return test.send(port, word, at_ns)
+
+
+def markers_at(test, port, first_ns, stop_ns):
+    at = first_ns
+    while at < stop_ns:
+        on_time(test, port, m.marker(0), at)
+        at += 400.0
+
+
+def meet_sweep(test, kind, group, port, sweep):
+    """Port N times out LINK_TIMEOUT cycles after its last marker, one cycle later in each trial,
+    against a disable, a port reset or a FLAG_CLEAR that takes effect at the same edge in every trial."""
+    first_timeout, count, request_ns, length_ns = sweep
+    for step in range(count):
+        request = {
+            TRIAL_DISABLE: m.register_write(m.CONTROL, 0x00F & ~(1 << port)),
+            TRIAL_PORT_RESET: m.register_write(m.CONTROL, 0x00F | 1 << (8 + port)),
+            TRIAL_FLAG_CLEAR: m.register_write(m.FLAG_CLEAR, 0),
+            TRIAL_CLEAR_SET: m.register_write(m.FLAG_CLEAR, 0),
+            TRIAL_TIMEOUT_WRITE: m.register_write(m.LINK_TIMEOUT, first_timeout + step),
+        }[kind]
+        start = trial_start(test)
+        timeout = WRITE_FIRST_TIMEOUT if kind == TRIAL_TIMEOUT_WRITE else first_timeout + step
+        writes = [m.register_write(m.LINK_TIMEOUT, timeout), m.register_write(m.FLAG_CLEAR, 0)]
+        if kind in (TRIAL_DISABLE, TRIAL_PORT_RESET, TRIAL_TIMEOUT_WRITE):
+            writes.insert(0, m.register_write(m.CONTROL, 0x00F))
+        for index, word in enumerate(writes):
+            on_time(test, 0, word, start + 200 * index)
+        watch_from = 1400
+        if kind == TRIAL_CLEAR_SET:
+            markers_at(test, 0, start + 600, start + request_ns - 1000)
+            on_time(test, 0, REFUSED, start + request_ns - 800)
+            watch_from = CLEAR_SET_WATCH_NS
+        else:
+            markers_at(test, 0, start + 600, start + request_ns - 200)
+        on_time(test, 0, request, start + request_ns)
+        markers_at(test, 0, start + request_ns + 400, start + length_ns - 200)
+        markers_at(test, port, start + 100, start + 1000)
+        on_time(test, port, m.marker(0), start + 1200)
+        for other in (1, 2, 3):
+            if other != port:
+                markers_at(test, other, start + 100, start + length_ns - 200)
+        test.trial(kind, group, port, start + watch_from, start + length_ns, first_timeout + step)
+
+
+def arrival_sweep(test, group, port, sweep):
+    """Port N's queue empties, and one record arrives at the same time in every trial while the
+    time-out edge moves one cycle later from trial to trial."""
+    first_timeout, count, arrival_ns, length_ns = sweep
+    for step in range(count):
+        start = trial_start(test)
+        on_time(test, 0, m.register_write(m.LINK_TIMEOUT, first_timeout + step), start)
+        on_time(test, 0, m.register_write(m.FLAG_CLEAR, 0), start + 200)
+        if port != 0:
+            on_time(test, port, m.marker(0), start + 100)
+        first = on_time(test, port, m.marker(0), start + 600)
+        record = on_time(test, port, m.marker(0), start + arrival_ns)
+        between = [item for item in test.sends if item.port == port][-2]
+        if between is not first:
+            raise Ambiguous(f"{test.name}: port {port} sends between the two records of an arrival trial")
+        markers_at(test, port, start + arrival_ns + 400, start + length_ns - 200)
+        for other in range(4):
+            if other != port:
+                markers_at(test, other, start + (600 if other == 0 else 100), start + length_ns - 200)
+        test.trial(TRIAL_ARRIVAL, group, port, start + 1000, start + length_ns, first_timeout + step, record)
 
 
 @case

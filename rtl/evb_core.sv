@@ -66,6 +66,7 @@ module evb_core #(
   logic              ref_valid;
   logic [31:0]       ref_time;
   logic [3:0]        port_active;
+  logic [3:0]        timeout_inc;
   logic [3:0]        taken_inc;
   logic [3:0]        late_inc;
   logic [3:0]        disabled_inc;
@@ -270,6 +271,7 @@ module evb_core #(
     .ref_valid(ref_valid),
     .ref_time(ref_time),
     .port_active(port_active),
+    .timeout_inc(timeout_inc),
     .taken_inc(taken_inc),
     .late_inc(late_inc),
     .disabled_inc(disabled_inc)
@@ -382,6 +384,7 @@ module evb_core #(
     .flush_inc(flush_inc),
     .refused_inc(refused_inc),
     .port_active(port_active),
+    .timeout_inc(timeout_inc),
     .port_enable(port_enable),
     .ref_valid(ref_valid),
     .sweep_done(sweep_done),

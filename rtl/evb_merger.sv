@@ -30,6 +30,7 @@ module evb_merger (
   output logic             ref_valid,
   output logic [31:0]      ref_time,
   output logic [3:0]       port_active,
+  output logic [3:0]       timeout_inc,
   output logic [3:0]       taken_inc,
   output logic [3:0]       late_inc,
   output logic [3:0]       disabled_inc
@@ -316,6 +317,10 @@ module evb_merger (
       end
     end
   end
+
+  // A port that was in the merge in the last cycle and is timed out now has
+  // just timed out: a port reset or a disable takes it out of the merge first.
+  assign timeout_inc = port_active & timed_out;
 
   // Checks
   assert property (@(posedge clk) disable iff (!rst_n) (head_pop & ~head_valid) == '0);

@@ -30,5 +30,6 @@ package evb_pkg;
 
   // Status words
   localparam int STATUS_WORDS = 40;
+  localparam logic [5:0] DESIGN_REVISION = 6'd1;
 
 endpackage

@@ -24,6 +24,7 @@ module evb_status (
   input  logic [3:0]  flush_inc,
   input  logic [3:0]  refused_inc,
   input  logic [3:0]  port_active,
+  input  logic [3:0]  timeout_inc,
   input  logic [3:0]  port_enable,
   input  logic        ref_valid,
   input  logic        sweep_done,
@@ -50,6 +51,7 @@ module evb_status (
   logic [15:0]             word [STATUS_WORDS];
   logic                    drop_seen;
   logic                    error_seen;
+  logic                    timeout_seen;
 
   // Requests by word index
   always_comb begin
@@ -87,7 +89,7 @@ module evb_status (
   // Counters
   for (genvar index = 0; index < STATUS_WORDS; index++) begin : g_word
     if (index == 0) begin : g_summary
-      assign word[index] = {6'd0, sweep_done, ref_valid, port_enable, stat_link};
+      assign word[index] = {DESIGN_REVISION, sweep_done, ref_valid, port_enable, stat_link};
     end else if (index == 7) begin : g_window_time
       assign word[index] = {8'd0, window_time};
     end else begin : g_counter
@@ -129,6 +131,16 @@ module evb_status (
   assign status_word = (int'(status_index) < STATUS_WORDS) ? word[status_index] : 16'd0;
 
   // Status pins
+  // A time-out is registered once, as the count requests are, so that
+  // stat_error rises in the cycle in which stat_link falls for it.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      timeout_seen <= 1'b0;
+    end else begin
+      timeout_seen <= |timeout_inc;
+    end
+  end
+
   assign drop_seen = |(count_inc & DROP_WORDS);
   assign error_seen = |(count_inc & ERROR_WORDS);
 
@@ -140,7 +152,7 @@ module evb_status (
     end else begin
       stat_link <= port_active;
       stat_drop <= drop_seen || (stat_drop && !flag_clear);
-      stat_error <= error_seen || (stat_error && !flag_clear);
+      stat_error <= error_seen || timeout_seen || (stat_error && !flag_clear);
     end
   end
 

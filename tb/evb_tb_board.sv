@@ -11,7 +11,7 @@ module evb_tb_board #(
 );
 
   localparam int ITEMS = 16384;
-  localparam int CONTROLS = 256;
+  localparam int CONTROLS = 512;
 
   logic [143:0] items [ITEMS];
   logic [127:0] controls [CONTROLS];
@@ -154,9 +154,11 @@ module evb_tb_board #(
 
   initial begin
     string test;
+    string cases;
 
     if (!$value$plusargs("test=%s", test)) test = "workload";
-    load({"tests/cases/", test});
+    if (!$value$plusargs("cases=%s", cases)) cases = "tests/cases";
+    load({cases, "/", test});
     play();
   end
 

@@ -368,3 +368,80 @@ def test_ordered_traffic_does_not_depend_on_timing():
         result = run(sends, START + 80_000, timing)
         outcomes.append(([event["word"] for event in result.events], result.status[1:]))
     assert all(outcome == outcomes[0] for outcome in outcomes)
+
+
+# link time-out flag (revision 1)
+
+def idle_model(timeout):
+    """A model after its first cycle, with empty queues and LINK_TIMEOUT set."""
+    model = m.Evb()
+    model.run([], BOARDS, 0.0)
+    model.regs[m.LINK_TIMEOUT] = timeout
+    return model
+
+
+def run_cycles(model, cycles, writes=None):
+    """Time-outs first in each cycle, then the register writes applied in it."""
+    for cycle in range(1, cycles):
+        model.raised = {"drop": False, "error": False}
+        model.update_links(cycle)
+        for word in (writes or {}).get(cycle, []):
+            model.apply_config(word, cycle)
+
+
+def test_design_revision_in_status_word_0():
+    assert m.REVISION == 1
+    assert idle_model(100).status_words()[m.ST_LINKS] >> 10 == 1
+
+
+def test_timeout_sets_error_flag():
+    model = idle_model(10)
+    run_cycles(model, 9)
+    assert model.pins() == 0x0F
+    run_cycles(model, 11)
+    assert model.pins() == 0x20
+
+
+@pytest.mark.parametrize("control", [0x000, 0xF0F])
+@pytest.mark.parametrize("cycle, flagged", [(8, False), (9, True)])
+def test_timeout_against_disable_and_port_reset(control, cycle, flagged):
+    # every port times out in cycle 9; the write leaves the merge in cycle 8 or 9
+    model = idle_model(10)
+    run_cycles(model, 12, {cycle: [m.register_write(m.CONTROL, control)]})
+    assert model.flags["error"] == flagged
+    assert model.pins() & 0x0F == 0
+
+
+@pytest.mark.parametrize("cycle, flagged", [(8, True), (9, True), (10, False)])
+def test_timeout_against_flag_clear(cycle, flagged):
+    model = idle_model(10)
+    run_cycles(model, 12, {cycle: [m.register_write(m.FLAG_CLEAR, 0)]})
+    assert model.flags["error"] == flagged
+
+
+def test_timeout_write_below_empty_count():
+    model = idle_model(1000)
+    run_cycles(model, 80, {79: [m.register_write(m.LINK_TIMEOUT, 64)]})
+    assert model.pins() == 0x0F
+    run_cycles(model, 81, {79: [m.register_write(m.LINK_TIMEOUT, 64)]})
+    assert model.pins() == 0x20
+
+
+def test_disabled_port_and_port_reset_set_no_flag():
+    model = idle_model(10)
+    run_cycles(model, 400, {2: [m.register_write(m.CONTROL, 0x303)], 200: [m.register_write(m.CONTROL, 0x00F)]})
+    assert not model.ports[0].in_reset and all(state.timed_out for state in model.ports)
+    assert model.pins() == 0x00
+    assert not model.flags["error"]
+
+
+def test_timeout_flag_stays_after_return():
+    config = [m.register_write(m.LINK_TIMEOUT, 300)]
+    sends = opening(config)
+    for step in range(20):
+        for port in range(3):
+            sends.append(m.Send(port, m.marker(stamp_at(START + 400 * step)), START + 400 * step))
+    sends.append(m.Send(3, m.marker(stamp_at(START + 8000)), START + 8000))
+    result = run(sends, START + 9000)
+    assert result.model.pins_at(START + 7000) == 0x27
+    assert result.model.pins_at(START + 9000) == 0x2F
