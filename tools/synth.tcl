@@ -35,6 +35,7 @@ close $list
 set options [list -top $top]
 foreach dir [env_list SYNTH_INCLUDES] { lappend options -include $dir }
 foreach parameter [env_list SYNTH_PARAMETERS] { lappend options -parameter $parameter }
+foreach define [env_list SYNTH_DEFINES] { lappend options -define $define }
 read_rtl {*}$options {*}$sources
 link_design $top
 
