@@ -17,6 +17,7 @@
     "rtl/evb_queue.sv",
     "rtl/evb_queue_ram.sv",
     "rtl/evb_reset_sync.sv",
+    "rtl/evb_revision.sv",
     "rtl/evb_rx.sv",
     "rtl/evb_status.sv",
     "rtl/evb_sync.sv",
@@ -58,9 +59,14 @@
   },
   "bench": {
     "top": "evb_tb",
-    "files": ["tb/evb_tb_board.sv", "tb/evb_tb.sv"],
+    "files": [
+      "tb/evb_tb_board.sv",
+      "tb/evb_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 10,
     "plusargs": [
       "+test=workload",

@@ -136,7 +136,9 @@ link time-out (see below). Both flags are cleared by ``rst_n`` and by a write
 to ``FLAG_CLEAR``. The status pins change at most once every core cycle and
 are meant to be read by slow logic, so they are timed as asynchronous
 outputs. The design revision stands in bits 15:10 of status word 0, so the
-DAQ software can tell which rule for ``stat_error`` a chip follows.
+DAQ software can tell which rule for ``stat_error`` a chip follows. Software
+reads it from the status record whose bits 31:22 are 0, where it lies in
+bits 21:16 (a release 2.0 chip sends 0b000010 there).
 
 .. list-table::
    :header-rows: 1
@@ -151,9 +153,26 @@ DAQ software can tell which rule for ``stat_error`` a chip follows.
      - 1.2
      - the same, and a time-out of a port that is enabled and not in port
        reset (the condition that ``stat_link`` shows)
+   * - 2
+     - 2.0
+     - as in revision 1
+   * - 3 and on
+     - metal revisions of 2.0
+     - as in revision 1, unless the integration notes list a change for
+       that revision
+
+Release 2.0 is a new base layout with exactly the function of revision 1.
+Its revision comes from tie cells that a change of the metal layers alone
+can swap, so later fixes of release 2.0 read 3 and on. Every rule marked
+revision 1 in this document holds for revision 2, and for later revisions
+unless the integration notes say otherwise. Software should therefore enable
+its handling of the time-out flag for any revision of 1 or more, and never
+test for revision 1 alone.
 
 Link time-out flag (revision 1)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Revision 2 (release 2.0) behaves exactly as described here.
 
 A board that drops out and comes back between two reads of the status pins
 leaves no trace on ``stat_link``, so from revision 1 a time-out also sets
@@ -404,8 +423,7 @@ and bit 2 is set.
      - content
    * - 0
      - bits 3:0 ``stat_link``, bits 7:4 port enables, bit 8 reference valid,
-       bit 9 map sweep done, bits 15:10 design revision (0 in releases 1.0
-       and 1.1, 1 in release 1.2)
+       bit 9 map sweep done, bits 15:10 design revision (see Status pins)
    * - 1
      - event records sent
    * - 2

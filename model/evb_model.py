@@ -17,7 +17,9 @@ QUEUE_RECORDS = 512
 MAP_WORDS = 1024
 STATUS_WORDS = 40
 SLOT_CYCLES = 4
-REVISION = 1
+
+# Release 2.0 is revision 2, with revision 1's function
+REVISION = 2
 
 PULSE = 0
 MARKER = 1

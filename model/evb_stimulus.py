@@ -55,6 +55,7 @@ TRIAL_ARRIVAL = 4
 TRIAL_CLEAR_SET = 5
 TRIAL_TIMEOUT_WRITE = 6
 TRIAL_FIRST = 7
+TRIAL_DISABLE_SET = 8
 
 SEND_PULSE = 1
 SEND_COUNTED = 2
@@ -108,6 +109,7 @@ class Case:
             self.boards = [m.Board(50, 0.0), m.Board(-30, 3.1), m.Board(20, 7.7), m.Board(-50, 12.9)]
         self.ignored = set()
         self.resets = [(0.0, RESET_NS)]
+        self.clocks = [(self.boards, self.core_ppm)]
         self.link_free = [0.0] * 4
         self.last_stamp = [None] * 4
 
@@ -121,8 +123,14 @@ class Case:
         start, length = self.resets[-1]
         return start + length + READY_NS
 
-    def reset(self, start_ns, length_ns=RESET_NS):
+    def reset(self, start_ns, length_ns=RESET_NS, boards=None, core_ppm=None):
+        """rst_n from start_ns. New board or core clock settings take over as it falls."""
         self.resets.append((start_ns, length_ns))
+        if boards is not None:
+            self.boards = boards
+        if core_ppm is not None:
+            self.core_ppm = core_ppm
+        self.clocks.append((self.boards, self.core_ppm))
 
     # sending
 
@@ -225,9 +233,12 @@ class Case:
     def trial(self, kind, group, port, start_ns, end_ns, step, record=None):
         """One trial of a sweep, for the testbench's checks across the group. Where the flag
         may already be set or may fall for another request, only its rises are watched."""
-        only_rises = kind in (TRIAL_DISABLE, TRIAL_PORT_RESET, TRIAL_CLEAR_SET)
-        self.watch(WATCH_AT_FALL if only_rises else WATCH_TIMEOUT, 1 << port, start_ns, end_ns,
-                   1 if kind != TRIAL_ARRIVAL else WATCH_ANY)
+        mode = WATCH_TIMEOUT
+        if kind in (TRIAL_DISABLE, TRIAL_PORT_RESET, TRIAL_CLEAR_SET):
+            mode = WATCH_AT_FALL
+        elif kind == TRIAL_DISABLE_SET:
+            mode = WATCH_QUIET
+        self.watch(mode, 1 << port, start_ns, end_ns, 1 if kind != TRIAL_ARRIVAL else WATCH_ANY)
         self.trials.append((kind, group, port, start_ns, end_ns, step, record))
 
     def opening(self, config=(), first_marker=True):
@@ -273,17 +284,18 @@ def split_epochs(case):
     return epochs
 
 
-def run_epoch(case, sends, start_ns, end_ns, timing):
+def run_epoch(case, number, sends, start_ns, end_ns, timing):
     shifted = []
     for item in sends:
         copy = m.Send(item.port, item.word, item.start_ns - start_ns, item.nibbles, item.frame_fall,
                       item.stop_cycles, item.label)
         shifted.append(copy)
+    epoch_boards, core_ppm = case.clocks[number]
     boards = []
-    for board in case.boards:
+    for board in epoch_boards:
         # the board's clock keeps running through reset, so its edges shift with the epoch
         boards.append(m.Board(board.ppm, board.phase_ns - start_ns, board.period_ns))
-    period = 10.0 * (1 + case.core_ppm * 1e-6)
+    period = 10.0 * (1 + core_ppm * 1e-6)
     phase = (-start_ns) % period
     model = m.Evb(timing, core_period_ns=period, core_phase_ns=phase - period)
     return model.run(shifted, boards, end_ns - start_ns), shifted
@@ -322,7 +334,7 @@ def classify(case, sends, results, final):
 
 def expect_epoch(case, number, sends, start_ns, end_ns, final):
     variants = m.timing_variants()
-    runs = [run_epoch(case, sends, start_ns, end_ns, timing)[0] for timing in variants]
+    runs = [run_epoch(case, number, sends, start_ns, end_ns, timing)[0] for timing in variants]
     for result in runs:
         if result.notes and final:
             send, text = result.notes[0]
@@ -370,19 +382,23 @@ def expect_epoch(case, number, sends, start_ns, end_ns, final):
     status = None
     if final:
         status = expect_status(case, sends, runs, verdict)
-        for time_ns, value, mask in case.pin_checks:
-            for result in runs:
-                found = result.model.pins_at(time_ns - start_ns)
-                if found & mask != value & mask:
-                    raise Ambiguous(f"{case.name}: pins at {time_ns} ns are {found:06b}, case says {value:06b}")
+    for time_ns, value, mask in case.pin_checks:
+        if not start_ns <= time_ns < end_ns:
+            continue
         for result in runs:
-            check_watches(case, result.model, start_ns)
+            found = result.model.pins_at(time_ns - start_ns)
+            if found & mask != value & mask:
+                raise Ambiguous(f"{case.name}: pins at {time_ns} ns are {found:06b}, case says {value:06b}")
+    for result in runs:
+        check_watches(case, result.model, start_ns, end_ns)
     return events, status, nominal
 
 
-def check_watches(case, model, start_ns):
-    """The case's pin watches must hold on the model, as the testbench checks them on the chip."""
+def check_watches(case, model, start_ns, end_ns):
+    """The case's pin watches in one epoch must hold on the model, as the testbench checks them on the chip."""
     for mode, ports, falls, watch_start, watch_end in case.watches:
+        if not start_ns <= watch_start < end_ns:
+            continue
         first = model.cycle_of(watch_start - start_ns)
         last = model.cycle_of(watch_end - start_ns)
         before = model.pins_at(watch_start - start_ns - model.period)
@@ -536,19 +552,26 @@ def write_case(case, directory=CASES):
     def control(op, a=0, b=0, c=0):
         text.append(f"{op << 120 | (a & 0xFFFFFF) << 96 | (b & m.MASK32) << 64 | (c & (1 << 64) - 1):032x}\n")
 
-    if case.test_mode:
-        control(CTL_TEST, 1)
-    else:
-        for port, board in enumerate(case.boards):
-            control(CTL_BOARD, port, int(round(board.phase_ns * 1000)), int(round(board.ppm * 1000)))
-    control(CTL_CORE, 0, 0, int(round(case.core_ppm * 1000)))
+    # clock settings, each from the start of its epoch's reset
+    previous = None
+    for epoch, clocks in enumerate(case.clocks):
+        if clocks == previous:
+            continue
+        previous = clocks
+        boards, core_ppm = clocks
+        if case.test_mode:
+            control(CTL_TEST, 1)
+        else:
+            for port, board in enumerate(boards):
+                control(CTL_BOARD, epoch << 8 | port, int(round(board.phase_ns * 1000)), int(round(board.ppm * 1000)))
+        control(CTL_CORE, epoch, 0, int(round(core_ppm * 1000)))
     for start, length in case.resets:
         control(CTL_RESET, 0, int(round(start)), int(round(length)))
     if case.measure != (0, 0):
         control(CTL_MEASURE, 0, case.measure[0], case.measure[1])
     if case.probe != (0, 0, 0):
         control(CTL_PROBE, *case.probe)
-    for time_ns, value, mask in case.pin_checks:
+    for time_ns, value, mask in sorted(case.pin_checks, key=lambda check: check[0]):
         control(CTL_PINS, mask << 8 | value, int(time_ns))
     for mode, ports, falls, start, end in case.watches:
         control(CTL_WATCH, mode << 16 | falls << 8 | ports, int(start), int(end))

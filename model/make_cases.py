@@ -10,8 +10,9 @@ sys.path.insert(0, str(Path(__file__).resolve().parent))
 
 import evb_model as m  # noqa: E402
 from evb_stimulus import CASES, Ambiguous, Case, EXPECT_OPTIONAL, build_expected, write_case  # noqa: E402
-from evb_stimulus import (TRIAL_ARRIVAL, TRIAL_CLEAR_SET, TRIAL_DISABLE, TRIAL_FIRST,  # noqa: E402
-                          TRIAL_FLAG_CLEAR, TRIAL_PORT_RESET, TRIAL_TIMEOUT_WRITE, WATCH_QUIET, WATCH_TIMEOUT)
+from evb_stimulus import (RESET_NS, TRIAL_ARRIVAL, TRIAL_CLEAR_SET, TRIAL_DISABLE, TRIAL_DISABLE_SET,  # noqa: E402
+                          TRIAL_FIRST, TRIAL_FLAG_CLEAR, TRIAL_PORT_RESET, TRIAL_TIMEOUT_WRITE, WATCH_QUIET,
+                          WATCH_TIMEOUT)
 
 BUILDERS = {}
 
@@ -567,8 +568,13 @@ def flag_clear(test, at_ns=None):
 @case
 def case_link_stop():
     """A board clock stopped in a record, link timeouts, returns in time and behind, and the time-out flag."""
-    test = Case("link_stop", seed=101, boards=FLAG_BOARDS)
+    test = Case("link_stop", seed=101, boards=DRIFT_BOARDS, core_ppm=DRIFT_CORE_PPM)
     rng = test.rng
+
+    # off-nominal clocks first, then rst_n and the exact sweeps on nominal ones
+    drift_section(test)
+    at = math.ceil((max(test.link_free) + 400) / 20.0) * 20.0
+    test.reset(at, RESET_NS, boards=FLAG_BOARDS, core_ppm=0.0)
 
     # after rst_n, port 3's board stays silent until it times out
     first_timeout = 2500
@@ -637,6 +643,7 @@ def case_link_stop():
     for port in range(4):
         arrival_sweep(test, 3 + port, port, ARRIVAL_SWEEP[port])
     meet_sweep(test, TRIAL_CLEAR_SET, 7, 2, CLEAR_SET_SWEEP)
+    meet_sweep(test, TRIAL_DISABLE_SET, DISABLE_SET_GROUP, 3, DISABLE_SET_SWEEP)
     meet_sweep(test, TRIAL_TIMEOUT_WRITE, 8, 1, TIMEOUT_WRITE_SWEEP)
 
     at = max(test.link_free) + 400
@@ -798,6 +805,12 @@ FIRST_GROUP = 9
 REFUSED = m.register_write(0x3FF, 0)
 CLEAR_SET_WATCH_NS = 2200
 
+# The disable sweep with the flag already set by a refused write, and a
+# FLAG_CLEAR written right behind the disable. It runs until the disabled
+# port's time-out comes a few cycles after the clear.
+DISABLE_SET_SWEEP = (97, 28, 2200, 4000)
+DISABLE_SET_GROUP = 14
+
 # Arrival sweeps: the first LINK_TIMEOUT, the number of trials, when the
 # second record starts on the port's link and how long a trial lasts. The
 # first, a marker, starts 1200 ns before it, so the last nibbles are 120
@@ -819,11 +832,11 @@ def on_time(test, port, word, at_ns):
     return test.send(port, word, at_ns)
 
 
-def markers_at(test, port, first_ns, stop_ns):
+def markers_at(test, port, first_ns, stop_ns, every_ns=400.0):
     at = first_ns
     while at < stop_ns:
         on_time(test, port, m.marker(0), at)
-        at += 400.0
+        at += every_ns
 
 
 def meet_sweep(test, kind, group, port, sweep):
@@ -833,6 +846,7 @@ def meet_sweep(test, kind, group, port, sweep):
     for step in range(count):
         request = {
             TRIAL_DISABLE: m.register_write(m.CONTROL, 0x00F & ~(1 << port)),
+            TRIAL_DISABLE_SET: m.register_write(m.CONTROL, 0x00F & ~(1 << port)),
             TRIAL_PORT_RESET: m.register_write(m.CONTROL, 0x00F | 1 << (8 + port)),
             TRIAL_FLAG_CLEAR: m.register_write(m.FLAG_CLEAR, 0),
             TRIAL_CLEAR_SET: m.register_write(m.FLAG_CLEAR, 0),
@@ -841,8 +855,10 @@ def meet_sweep(test, kind, group, port, sweep):
         start = trial_start(test)
         timeout = WRITE_FIRST_TIMEOUT if kind == TRIAL_TIMEOUT_WRITE else first_timeout + step
         writes = [m.register_write(m.LINK_TIMEOUT, timeout), m.register_write(m.FLAG_CLEAR, 0)]
-        if kind in (TRIAL_DISABLE, TRIAL_PORT_RESET, TRIAL_TIMEOUT_WRITE):
+        if kind in (TRIAL_DISABLE, TRIAL_PORT_RESET, TRIAL_TIMEOUT_WRITE, TRIAL_DISABLE_SET):
             writes.insert(0, m.register_write(m.CONTROL, 0x00F))
+        if kind == TRIAL_DISABLE_SET:
+            writes[-1] = REFUSED
         for index, word in enumerate(writes):
             on_time(test, 0, word, start + 200 * index)
         watch_from = 1400
@@ -853,13 +869,67 @@ def meet_sweep(test, kind, group, port, sweep):
         else:
             markers_at(test, 0, start + 600, start + request_ns - 200)
         on_time(test, 0, request, start + request_ns)
-        markers_at(test, 0, start + request_ns + 400, start + length_ns - 200)
+        after = start + request_ns + 400
+        if kind == TRIAL_DISABLE_SET:
+            on_time(test, 0, m.register_write(m.FLAG_CLEAR, 0), start + request_ns + 200)
+            after += 200
+            test.pin_checks.append((start + watch_from, 0x20, 0x20))
+        markers_at(test, 0, after, start + length_ns - 200)
         markers_at(test, port, start + 100, start + 1000)
         on_time(test, port, m.marker(0), start + 1200)
         for other in (1, 2, 3):
             if other != port:
                 markers_at(test, other, start + 100, start + length_ns - 200)
         test.trial(kind, group, port, start + watch_from, start + length_ns, first_timeout + step)
+
+
+# Boards 50 ppm fast and the core 50 ppm slow, as in the merge case. A marker
+# and the next record DRIFT_RECORDS board cycles apart are then 2,499.75 core
+# cycles apart, so the record meets clk_core a quarter cycle earlier in phase
+# than the marker did, and the phases move by about 2.7 ns from one trial to
+# the next.
+DRIFT_BOARDS = [m.Board(-50, 0.0), m.Board(-50, 4.3), m.Board(-50, 9.1), m.Board(-50, 15.6)]
+DRIFT_CORE_PPM = 50.0
+DRIFT_RECORDS = 1250
+DRIFT_MARKER_NS = 1000.0
+DRIFT_TRIALS = 6
+DRIFT_GROUP = 10
+
+
+def drift_section(test):
+    """Arrival trials on every port with both crossings moving against clk_core."""
+    test.opening()
+    alive(test, range(4), after_sweep(test) + 1000, start_ns=test.ready_ns + 600)
+    core_period = 10.0 * (1 + test.core_ppm * 1e-6)
+    for port in range(4):
+        board = test.boards[port]
+        apart = DRIFT_RECORDS * board.period / core_period
+        drift_sweep(test, DRIFT_GROUP + port, port, math.floor(apart) - DRIFT_TRIALS + 1)
+
+
+def drift_sweep(test, group, port, first_timeout):
+    """The margin of the record over LINK_TIMEOUT steps down by one cycle from trial to trial,
+    from above the window's upper bound to below its lower one."""
+    board = test.boards[port]
+    length_ns = 600 + DRIFT_RECORDS * board.period + 1400
+    for step in range(DRIFT_TRIALS):
+        start = trial_start(test)
+        on_time(test, 0, m.register_write(m.LINK_TIMEOUT, first_timeout + step), start)
+        on_time(test, 0, m.register_write(m.FLAG_CLEAR, 0), start + 200)
+        if port != 0:
+            on_time(test, port, m.marker(0), start + 100)
+        first = on_time(test, port, m.marker(0), start + 600)
+
+        # a whole nanosecond just before the edge, so the record starts on it
+        record = on_time(test, port, m.marker(0), math.floor(first.begin_ns + DRIFT_RECORDS * board.period))
+        if abs(record.begin_ns - first.begin_ns - DRIFT_RECORDS * board.period) > 1e-6:
+            raise Ambiguous(f"{test.name}: port {port} drift trial record off its edge")
+        markers_at(test, port, record.begin_ns + 400, start + length_ns - 200)
+        for other in range(4):
+            if other != port:
+                markers_at(test, other, start + (600 if other == 0 else 100), start + length_ns - 200,
+                           DRIFT_MARKER_NS)
+        test.trial(TRIAL_ARRIVAL, group, port, start + 1000, start + length_ns, first_timeout + step, record)
 
 
 def arrival_sweep(test, group, port, sweep):

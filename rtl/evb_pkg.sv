@@ -30,6 +30,13 @@ package evb_pkg;
 
   // Status words
   localparam int STATUS_WORDS = 40;
-  localparam logic [5:0] DESIGN_REVISION = 6'd1;
+
+  // Design revision, read in status word 0. A metal change can re-tie its
+  // bits (evb_revision), and the RTL of such a change sets EVB_DESIGN_REVISION.
+`ifdef EVB_DESIGN_REVISION
+  localparam logic [5:0] DESIGN_REVISION = 6'(`EVB_DESIGN_REVISION);
+`else
+  localparam logic [5:0] DESIGN_REVISION = 6'd2;
+`endif
 
 endpackage

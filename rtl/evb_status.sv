@@ -52,6 +52,7 @@ module evb_status (
   logic                    drop_seen;
   logic                    error_seen;
   logic                    timeout_seen;
+  logic [5:0]              revision;
 
   // Requests by word index
   always_comb begin
@@ -86,10 +87,14 @@ module evb_status (
     end
   end
 
+  evb_revision u_revision (
+    .revision(revision)
+  );
+
   // Counters
   for (genvar index = 0; index < STATUS_WORDS; index++) begin : g_word
     if (index == 0) begin : g_summary
-      assign word[index] = {DESIGN_REVISION, sweep_done, ref_valid, port_enable, stat_link};
+      assign word[index] = {revision, sweep_done, ref_valid, port_enable, stat_link};
     end else if (index == 7) begin : g_window_time
       assign word[index] = {8'd0, window_time};
     end else begin : g_counter

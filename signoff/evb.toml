@@ -100,6 +100,12 @@ patch = "tests/cases/checks/window_broadcast_reset.patch"
 command = "python3 scripts/reset_x.py --out build/checks/reset_x_fault"
 says = "register u_core.u_window.broadcast_height unknown"
 
+# A link time-out of a port in the merge sets stat_error (revision 1's flag,
+# which release 2.0 keeps)
+[[fault]]
+patch = "tests/cases/checks/timeout_flag_lost.patch"
+fails = "bench"
+
 # The errors run's records begun before the receive side is ready: one that is
 # written, and a cut fragment that goes uncounted
 [[fault]]

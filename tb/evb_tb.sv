@@ -4,13 +4,13 @@
 
 module evb_tb;
 
-  localparam int CONTROLS = 512;
+  localparam int CONTROLS = 1024;
   localparam int EXPECTED = 40960;
   localparam int STATUS_WORDS = 40;
   localparam int HISTORY = 64;
   localparam int ERROR_LIMIT = 20;
   localparam int WATCHES = 256;
-  localparam int TRIALS = 128;
+  localparam int TRIALS = 256;
 
   // watch modes and trial kinds of the case files
   localparam int WATCH_TIMEOUT = 1;
@@ -24,6 +24,7 @@ module evb_tb;
   localparam int TRIAL_CLEAR_SET = 5;
   localparam int TRIAL_TIMEOUT_WRITE = 6;
   localparam int TRIAL_FIRST = 7;
+  localparam int TRIAL_DISABLE_SET = 8;
 
   // The interface's window for a record arriving near a time-out: with the
   // last nibbles of a marker and the next record of its port DELTA core
@@ -95,7 +96,9 @@ module evb_tb;
   string       cases;
   string       folder;
   real         period_ns;
-  real         core_ppm;
+  real         core_ppm [CONTROLS];
+  realtime     reset_start [CONTROLS];
+  int          resets;
   bit          test_mode_run;
   logic [127:0] controls [CONTROLS];
   logic [127:0] expected [EXPECTED];
@@ -109,6 +112,7 @@ module evb_tb;
   real         probe_spread_ns;
   real         probe_latency_ns;
   logic [5:0]  revision;
+  int          revision_arg;
 
   // status pin watches and sweep trials
   int          watch_count;
@@ -175,7 +179,7 @@ module evb_tb;
 
   task automatic fail(string message);
     errors++;
-    if (errors <= ERROR_LIMIT) $display("BENCH FAIL %0t: %s", $realtime, message);
+    if (errors <= ERROR_LIMIT || verbose) $display("BENCH FAIL %0t: %s", $realtime, message);
   endtask
 
   task automatic wait_until(realtime time_ns);
@@ -227,7 +231,8 @@ module evb_tb;
       status_seen[i] = 16'd0;
       status_settled[i] = 1'b0;
     end
-    core_ppm = 0.0;
+    for (int i = 0; i < CONTROLS; i++) core_ppm[i] = 0.0;
+    resets = 0;
     test_mode_run = 1'b0;
     final_epoch = -1;
     measure_first = 0;
@@ -241,8 +246,12 @@ module evb_tb;
     for (int i = 0; i < CONTROLS; i++) begin
       op = controls[i][127:120];
       case (op)
-        8'd1: final_epoch++;
-        8'd3: core_ppm = real'(longint'(controls[i][63:0])) * 1.0e-3;
+        8'd1: begin
+          final_epoch++;
+          reset_start[resets] = real'(controls[i][95:64]);
+          resets++;
+        end
+        8'd3: core_ppm[int'(controls[i][119:96]) % CONTROLS] = real'(longint'(controls[i][63:0])) * 1.0e-3;
         8'd4: settle_ns = real'(controls[i][95:64]);
         8'd5: end_ns = real'(controls[i][95:64]);
         8'd6: begin
@@ -286,7 +295,25 @@ module evb_tb;
         default: ;
       endcase
     end
-    revision = status_expected[0][15:10];
+
+    // Design revision: the case's status word 0, unless +revision names another
+    if ($value$plusargs("revision=%d", revision_arg)) begin
+      if (revision_arg < 0 || revision_arg > 63) begin
+        $display("BENCH FAIL +revision=%0d is not a 6-bit revision", revision_arg);
+        $finish;
+      end
+      revision = 6'(revision_arg);
+    end else begin
+      revision = status_expected[0][15:10];
+    end
+
+    // An epoch without a core setting keeps the one before
+    for (int e = 1; e < resets; e++) begin
+      bit set;
+      set = 1'b0;
+      for (int i = 0; i < CONTROLS; i++) if (controls[i][127:120] == 8'd3 && int'(controls[i][119:96]) == e) set = 1'b1;
+      if (!set) core_ppm[e] = core_ppm[e - 1];
+    end
     if (watch_count > WATCHES || trial_count > TRIALS) begin
       $display("BENCH FAIL %0d watches and %0d trials, room for %0d and %0d", watch_count, trial_count,
                WATCHES, TRIALS);
@@ -300,19 +327,41 @@ module evb_tb;
     end
   end
 
-  // Core clock, from +period_ns with the case's frequency offset
+  // Core clock, from +period_ns with each epoch's frequency offset
+  // Rising edges fall at odd multiples of the half period from time 0, as the
+  // model has them. A new offset takes over 1 ns after rst_n falls for its
+  // epoch, so the odd pulse at the change reaches no logic out of reset.
   initial begin
     real     half_ns;
     longint  edge_count;
+    int      next_epoch;
 
     clk_core = 1'b0;
     #0.001;
-    half_ns = period_ns * (1.0 + core_ppm * 1.0e-6) / 2.0;
+    half_ns = period_ns * (1.0 + core_ppm[0] * 1.0e-6) / 2.0;
+    next_epoch = 1;
     for (edge_count = 1; ; edge_count++) begin
+      while (next_epoch < resets && edge_count * half_ns >= reset_start[next_epoch]) begin
+        if (core_ppm[next_epoch] != core_ppm[next_epoch - 1]) begin
+          wait_until(reset_start[next_epoch] + 1.0);
+          half_ns = period_ns * (1.0 + core_ppm[next_epoch] * 1.0e-6) / 2.0;
+          edge_count = longint'($floor($realtime / half_ns)) + 1;
+          if ((edge_count % 2 == 1) != (clk_core == 1'b0)) edge_count++;
+        end
+        next_epoch++;
+      end
       wait_until(edge_count * half_ns);
       clk_core = ~clk_core;
     end
   end
+
+  function automatic real core_period_at(realtime time_ns);
+    int epoch_at;
+
+    epoch_at = 0;
+    for (int e = 1; e < resets; e++) if (reset_start[e] <= time_ns) epoch_at = e;
+    return period_ns * (1.0 + core_ppm[epoch_at] * 1.0e-6);
+  endfunction
 
   // Resets and the end of the run
   initial begin
@@ -389,7 +438,7 @@ module evb_tb;
     bit         rose;
     bit         cleared;
 
-    if (rst_n !== 1'b1 || !running || epoch != final_epoch) begin
+    if (rst_n !== 1'b1 || !running) begin
       pins_known = 1'b0;
     end else begin
       if (pins_known) begin
@@ -691,6 +740,7 @@ module evb_tb;
       end
       case (trial_kind[members[0]])
         TRIAL_DISABLE, TRIAL_PORT_RESET: check_meet(members);
+        TRIAL_DISABLE_SET: check_disable_set(members);
         TRIAL_FLAG_CLEAR: check_clear(members);
         TRIAL_ARRIVAL: check_arrival(members);
         TRIAL_CLEAR_SET: check_clear_set(members);
@@ -800,12 +850,16 @@ module evb_tb;
 
   // A marker and the next record of its port, their last nibbles DELTA core
   // cycles apart: the sweep keeps DELTA and raises LINK_TIMEOUT, so
-  // DELTA - LINK_TIMEOUT steps down by one from trial to trial
+  // DELTA - LINK_TIMEOUT steps down by one from trial to trial. DELTA is
+  // counted in cycles of the clk_core that the chip gets. Between the two
+  // bounds either outcome passes, but a time-out must show on both pins.
   task automatic check_arrival(int members [$]);
     int      port;
     int      record;
+    real     core_ns;
     real     delta;
     real     margin;
+    real     phase;
     bit      timed_out;
     real     kept_up_to;
     real     lost_from;
@@ -815,15 +869,23 @@ module evb_tb;
     lost_from = 1.0e9;
     foreach (members[i]) begin
       record = trial_record[members[i]];
-      delta = (capture_ns(port, record) - capture_ns(port, record - 1)) / period_ns;
+      core_ns = core_period_at(trial_start[members[i]]);
+      delta = (capture_ns(port, record) - capture_ns(port, record - 1)) / core_ns;
       margin = delta - real'(trial_step[members[i]]);
       timed_out = trial_fall[members[i]] >= 0.0;
+
+      // capture edge after the last rising clk_core edge, in ns
+      phase = capture_ns(port, record) / core_ns - 0.5;
+      phase = (phase - $floor(phase)) * core_ns;
       if (verbose)
-        $display("arrival port %0d, LINK_TIMEOUT %0d: last nibbles %.2f cycles apart (LINK_TIMEOUT %s %.2f), %s", port,
-                 trial_step[members[i]], delta, margin < 0.0 ? string'("-") : string'("+"), margin < 0.0 ? -margin : margin, timed_out
-                 ? $sformatf("timed out, stat_link low for %0d cycles",
-                             cycles_between(trial_fall[members[i]], trial_return[members[i]]))
-                 : string'("no time-out"));
+        $display("arrival port %0d, LINK_TIMEOUT %0d: last nibbles %.2f cycles apart (LINK_TIMEOUT %s %.2f), record captured %.2f ns after a clk_core edge, %s",
+                 port, trial_step[members[i]], delta, margin < 0.0 ? string'("-") : string'("+"), margin < 0.0 ? -margin : margin,
+                 phase, timed_out ? $sformatf("timed out, stat_link low for %0d cycles",
+                                              cycles_between(trial_fall[members[i]], trial_return[members[i]]))
+                                  : string'("no time-out"));
+      if (timed_out && !trial_flag[members[i]])
+        fail($sformatf("arrival sweep on port %0d, LINK_TIMEOUT %0d: stat_link fell without stat_error", port,
+                       trial_step[members[i]]));
       if (!timed_out && margin > kept_up_to) kept_up_to = margin;
       if (timed_out && margin < lost_from) lost_from = margin;
       if (timed_out && margin <= real'(NEVER_TIMES_OUT) + 0.001)
@@ -839,9 +901,71 @@ module evb_tb;
     if (kept_up_to < -1.0e8 || lost_from > 1.0e8)
       fail($sformatf("arrival sweep on port %0d does not reach both outcomes", port));
     else
-      $display("arrival sweep on port %0d: no time-out with the last nibbles up to LINK_TIMEOUT %s %.2f cycles apart, time-out from LINK_TIMEOUT %s %.2f",
-               port, kept_up_to < 0.0 ? string'("-") : string'("+"), kept_up_to < 0.0 ? -kept_up_to : kept_up_to,
-               lost_from < 0.0 ? string'("-") : string'("+"), lost_from < 0.0 ? -lost_from : lost_from);
+      $display("arrival sweep on port %0d%s: no time-out with the last nibbles up to LINK_TIMEOUT %s %.2f cycles apart, time-out from LINK_TIMEOUT %s %.2f%s",
+               port, core_period_at(trial_start[members[0]]) != period_ns ? string'(" (clocks off nominal)") : string'(""),
+               kept_up_to < 0.0 ? string'("-") : string'("+"), kept_up_to < 0.0 ? -kept_up_to : kept_up_to,
+               lost_from < 0.0 ? string'("-") : string'("+"), lost_from < 0.0 ? -lost_from : lost_from,
+               kept_up_to > lost_from ? string'(", both outcomes between them") : string'(""));
+  endtask
+
+  // Disable against the time-out with stat_error already set by a refused
+  // write, and a FLAG_CLEAR right behind the disable. stat_link[N] falls as
+  // in the disable sweep, stat_error stays set through both and falls at the
+  // clear's edge in every trial, and the watch holds it low from there to the
+  // end of the trial, also where the disabled port times out after the clear.
+  task automatic check_disable_set(int members [$]);
+    int fall [$];
+    int port;
+    int clear;
+    int first_stay;
+    int moved;
+    int late;
+    int errors_before;
+
+    port = trial_port[members[0]];
+    errors_before = errors;
+    clear = -1;
+    foreach (members[i]) begin
+      if (trial_fall[members[i]] < 0.0 || trial_error_fall[members[i]] < 0.0) begin
+        fail($sformatf("flag-set disable sweep, LINK_TIMEOUT %0d: %s never fell", trial_step[members[i]],
+                       trial_fall[members[i]] < 0.0 ? $sformatf("stat_link[%0d]", port) : string'("stat_error")));
+        return;
+      end
+      fall.push_back(cycles_between(trial_start[members[i]], trial_fall[members[i]]));
+      if (clear < 0) clear = cycles_between(trial_start[members[i]], trial_error_fall[members[i]]);
+      if (verbose)
+        $display("flag-set disable port %0d, LINK_TIMEOUT %0d: stat_link fell in cycle %0d of the trial, stat_error in cycle %0d",
+                 port, trial_step[members[i]], fall[i], cycles_between(trial_start[members[i]], trial_error_fall[members[i]]));
+      if (cycles_between(trial_start[members[i]], trial_error_fall[members[i]]) != clear)
+        fail($sformatf("flag-set disable sweep, LINK_TIMEOUT %0d: stat_error fell in cycle %0d of the trial, not at the clear in %0d",
+                       trial_step[members[i]], cycles_between(trial_start[members[i]], trial_error_fall[members[i]]), clear));
+      if (trial_error_fall[members[i]] <= trial_fall[members[i]])
+        fail($sformatf("flag-set disable sweep, LINK_TIMEOUT %0d: stat_error fell before stat_link[%0d]", trial_step[members[i]],
+                       port));
+    end
+    first_stay = -1;
+    for (int i = 1; i < members.size(); i++) begin
+      moved = fall[i] - fall[i - 1];
+      if (moved != 0 && moved != 1)
+        fail($sformatf("flag-set disable sweep, LINK_TIMEOUT %0d: stat_link[%0d] fell %0d cycles after the trial before",
+                       trial_step[members[i]], port, moved));
+      if (moved == 0 && first_stay < 0) first_stay = i;
+      if (moved == 1 && first_stay >= 0)
+        fail($sformatf("flag-set disable sweep, LINK_TIMEOUT %0d: the time-out came first again", trial_step[members[i]]));
+    end
+    if (first_stay < 2) begin
+      fail($sformatf("flag-set disable sweep on port %0d %s", port, first_stay < 0 ? string'("never had the disable first")
+                                                                                  : string'("starts with both at one edge")));
+      return;
+    end
+
+    // the disabled port times out LINK_TIMEOUT steps after the meeting edge
+    late = trial_step[members[members.size() - 1]] - trial_step[members[first_stay - 1]] - (clear - fall[first_stay]);
+    if (late <= 0)
+      fail($sformatf("flag-set disable sweep on port %0d never times the disabled port out after the clear", port));
+    else if (errors == errors_before)
+      $display("flag-set disable sweep on port %0d: stat_error stays set through the disable and the time-out, falls at the clear %0d cycles after the disable and stays low, also with the disabled port timing out up to %0d cycles after the clear; time-out and disable at one edge with LINK_TIMEOUT %0d",
+               port, clear - fall[first_stay], late, trial_step[members[first_stay - 1]]);
   endtask
 
   // FLAG_CLEAR with the flag already set by a refused write: while the
@@ -1011,6 +1135,7 @@ module evb_tb;
       if (adjust[1]) value += 16'(missed[2 * port + 1]);
       if (adjust[2]) value += 16'(got[2 * port] + got[2 * port + 1]);
       if (adjust[3]) for (int g = 0; g < 8; g++) value += 16'(got[g]);
+      if (index == 0) value[15:10] = revision;
       word = status_seen[index];
       if ((word & mask) != (value & mask))
         fail($sformatf("status word %0d is %h, expected %h", index, word, value));

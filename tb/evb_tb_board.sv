@@ -11,7 +11,7 @@ module evb_tb_board #(
 );
 
   localparam int ITEMS = 16384;
-  localparam int CONTROLS = 512;
+  localparam int CONTROLS = 1024;
 
   logic [143:0] items [ITEMS];
   logic [127:0] controls [CONTROLS];
@@ -24,6 +24,13 @@ module evb_tb_board #(
   realtime ready_ns;
   int      pulses_sent;
   int      others_counted;
+
+  // clock settings of later epochs, each from the fall of rst_n that starts it
+  int      settings;
+  int      next_setting;
+  realtime setting_from [CONTROLS];
+  real     setting_period [CONTROLS];
+  real     setting_phase [CONTROLS];
 
   function automatic realtime quarter(longint index);
     return phase_ns + index * period_ns / 4.0;
@@ -39,6 +46,8 @@ module evb_tb_board #(
     longint     ppm_milli;
     realtime    reset_end;
     real        core_ns;
+    int         epoch;
+    realtime    reset_start [$];
 
     for (int i = 0; i < ITEMS; i++) items[i] = '0;
     for (int i = 0; i < CONTROLS; i++) controls[i] = '0;
@@ -52,12 +61,28 @@ module evb_tb_board #(
     period_ns = 20.0;
     phase_ns = 0.0;
     reset_end = 0.0;
+    settings = 0;
+    next_setting = 0;
     for (int i = 0; i < CONTROLS; i++) begin
       op = controls[i][127:120];
-      if (op == 8'd2 && controls[i][119:96] == 24'(PORT)) begin
+      if (op == 8'd1) reset_start.push_back(real'(controls[i][95:64]));
+    end
+    for (int i = 0; i < CONTROLS; i++) begin
+      op = controls[i][127:120];
+      if (op == 8'd2 && controls[i][103:96] == 8'(PORT)) begin
         ppm_milli = longint'(controls[i][63:0]);
-        phase_ns = real'(controls[i][95:64]) / 1000.0;
-        period_ns = 20.0 * (1.0 + real'(ppm_milli) * 1.0e-9);
+        epoch = int'(controls[i][119:104]);
+        if (epoch == 0) begin
+          phase_ns = real'(controls[i][95:64]) / 1000.0;
+          period_ns = 20.0 * (1.0 + real'(ppm_milli) * 1.0e-9);
+        end else if (epoch < reset_start.size()) begin
+          setting_from[settings] = reset_start[epoch];
+          setting_phase[settings] = real'(controls[i][95:64]) / 1000.0;
+          setting_period[settings] = 20.0 * (1.0 + real'(ppm_milli) * 1.0e-9);
+          settings++;
+        end else begin
+          $display("BENCH FAIL board %0d: clock setting for epoch %0d of %0d", PORT, epoch, reset_start.size());
+        end
       end
 
       // In test mode the chip clocks every port from clk_core, so the board
@@ -69,7 +94,7 @@ module evb_tb_board #(
 
       if (op == 8'd1) reset_end = real'(controls[i][95:64]) + real'(controls[i][63:0]);
     end
-    ready_ns = reset_end + 6.0 * period_ns;
+    ready_ns = reset_end + 6.0 * (settings > 0 ? setting_period[settings - 1] : period_ns);
   endtask
 
   // One record or idle cycle per loop, data set a quarter period before each edge
@@ -95,6 +120,18 @@ module evb_tb_board #(
     latest_beat = 0.0;
 
     for (cycle = 0; ; cycle++) begin
+
+      // A new setting takes over from its first cycle after rst_n falls. The
+      // case keeps the link idle there, and the longer low phase at the change
+      // reaches no logic out of reset.
+      if (next_setting < settings && quarter(4 * cycle) >= setting_from[next_setting]) begin
+        phase_ns = setting_phase[next_setting];
+        period_ns = setting_period[next_setting];
+        cycle = longint'($floor((setting_from[next_setting] - phase_ns) / period_ns));
+        while (quarter(4 * cycle) < setting_from[next_setting]) cycle++;
+        next_setting++;
+      end
+
       if (!sending && stopped == 0 && index < count &&
           quarter(4 * cycle) >= real'(items[index][95:64]) - 1.0e-6) begin
         record = items[index][63:0];

@@ -390,8 +390,8 @@ def run_cycles(model, cycles, writes=None):
 
 
 def test_design_revision_in_status_word_0():
-    assert m.REVISION == 1
-    assert idle_model(100).status_words()[m.ST_LINKS] >> 10 == 1
+    assert m.REVISION == 2
+    assert idle_model(100).status_words()[m.ST_LINKS] >> 10 == 2
 
 
 def test_timeout_sets_error_flag():
@@ -445,3 +445,18 @@ def test_timeout_flag_stays_after_return():
     result = run(sends, START + 9000)
     assert result.model.pins_at(START + 7000) == 0x27
     assert result.model.pins_at(START + 9000) == 0x2F
+
+
+@pytest.mark.parametrize("clear_cycle", [7, 12])
+def test_disable_keeps_a_set_flag_and_sets_nothing_after_a_clear(clear_cycle):
+    # every port times out in cycle 9; a refused write sets the flag, the disable comes first
+    refused = m.register_write(0x3FF, 0)
+    writes = {2: [refused], 5: [m.register_write(m.CONTROL, 0x000)]}
+    model = idle_model(10)
+    run_cycles(model, clear_cycle, writes)
+    assert model.pins() == 0x20
+    writes[clear_cycle] = [m.register_write(m.FLAG_CLEAR, 0)]
+    model = idle_model(10)
+    run_cycles(model, 20, writes)
+    assert all(state.timed_out for state in model.ports)
+    assert model.pins() == 0x00

@@ -1,4 +1,0 @@
-rtl-timeout-flag.patch
-rtl-revision.patch
-model-timeout-flag.patch
-bench-timeout-flag.patch

@@ -1,0 +1,84 @@
+#!/usr/bin/env python3
+"""Copies of a placed DEF with a spare group taken out or cut short, and the spare list run on them."""
+
+import argparse
+import re
+import subprocess
+import sys
+from pathlib import Path
+
+ROOT = Path(__file__).resolve().parents[3]
+OUT = ROOT / "build/checks/bad_spares"
+sys.path.insert(0, str(ROOT / "scripts"))
+
+from check_floorplan import read_settings  # noqa: E402
+
+
+def spare_list(layout, settings, limit, name):
+    run = subprocess.run([sys.executable, str(ROOT / "scripts/spare_list.py"), "--def", str(layout), "--settings", str(settings),
+                          "--max-distance", str(limit), "--out", str(OUT / f"{name}.txt")],
+                         capture_output=True, text=True)
+    (OUT / f"{name}.log").write_text(run.stdout + run.stderr)
+    return run
+
+
+def without(text, names):
+    """The DEF without the named components and their pins on nets."""
+    start = text.index("\nCOMPONENTS ")
+    end = text.index("\nEND COMPONENTS", start)
+    entries = text[start:end].split(";")
+    kept = [entry for entry in entries if not (entry.split()[:1] == ["-"] and entry.split()[1] in names)]
+    text = text[:start] + ";".join(kept) + text[end:]
+    for name in names:
+        text = re.sub(rf"\s*\(\s*{re.escape(name)}\s+\S+\s*\)", "", text)
+    return text
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--def", dest="layout", default=str(ROOT / "build/flow/6_dplace.def"))
+    parser.add_argument("--settings", default=str(ROOT / "flow/config.mk"))
+    args = parser.parse_args()
+    OUT.mkdir(parents=True, exist_ok=True)
+    settings = read_settings(args.settings)
+    limit = float(settings["SPARE_MAX_DISTANCE"])
+    prefix = settings["SPARE_PREFIX"]
+    flop = settings["SPARE_FLOPS"].split()[0]
+
+    # The layout as placed must pass, and names the group that serves its
+    # farthest register
+    good = spare_list(args.layout, args.settings, limit, "as_placed")
+    match = re.search(r"farthest clk_core register .*\(group (\d+)\)", good.stdout)
+    if good.returncode != 0 or not match:
+        print(f"bad_spares: the layout as placed does not pass the spare list (exit {good.returncode}), see {OUT / 'as_placed.log'}")
+        print("0 passed, 1 failed")
+        return 1
+    group = int(match[1])
+    text = Path(args.layout).read_text()
+    components = text[text.index("\nCOMPONENTS "):text.index("\nEND COMPONENTS")]
+    cells = re.findall(rf"^\s*-\s+({re.escape(prefix)}_{group:02d}_\S+)\s+(\S+)", components, re.M)
+    members = [name for name, _ in cells]
+    flops = [name for name, master in cells if master == flop]
+    if not members or not flops:
+        print(f"bad_spares: group {group} has no cells or no flop in {args.layout}")
+        print("0 passed, 1 failed")
+        return 1
+
+    # Each bad copy must take the farthest register over the limit
+    cases = {"group_removed": members, "flop_removed": flops[:1]}
+    misses = 0
+    for name, removed in cases.items():
+        bad = OUT / f"{name}.def"
+        bad.write_text(without(text, removed))
+        run = spare_list(bad, args.settings, limit, name)
+        caught = run.returncode == 1 and re.search(r"^FAIL: .* over ", run.stdout, re.M)
+        print(f"{name} (group {group}, {len(removed)} cells): {'fails as it should' if caught else 'MISSED'} "
+              f"(exit {run.returncode}, log {OUT / name}.log)")
+        misses += not caught
+        bad.unlink()
+    print(f"{len(cases) - misses} passed, {misses} failed")
+    return 1 if misses else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
