@@ -29,6 +29,10 @@ endef
 # wall-time limit on detailed routing
 export LAYOUT_CTS_ARGS = -max_skew $(CTS_MAX_SKEW) -no_inverters
 export LAYOUT_ROUTE_ARGS = -droute_time_limit $(ROUTE_TIME_LIMIT)
+# Hold repair in the last stage pads only the ends that miss its margin;
+# without this it also pads ends that meet it narrowly (1,118 buffers
+# against 13 on release 1.1's routed layout)
+export LAYOUT_HOLD_ARGS = -hold_missed_only
 
 # Layout stage: $(call layout,script,log)
 define layout
