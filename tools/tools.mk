@@ -5,6 +5,7 @@ LAYOUT_TOOL ?= laypnr
 EQUIV_TOOL ?= eqcheck
 SIM_TOOL ?= poppy
 PICTURE_TOOL ?= openroad
+RCX_TOOL ?= openroad
 
 # Check benches, four-state: $(SIMULATE) [--gates] [--define NAME] FILES.f TOP SEED [+PLUSARG]
 SIMULATE ?= tools/simulate.sh
