@@ -6,7 +6,7 @@ SHELL := /bin/bash
 
 include flow/config.mk
 include tools/tools.mk
-include eco/rev1.mk
+include eco/revision.mk
 
 FLOW_DIR ?= build/flow
 export FLOW_DIR
@@ -54,8 +54,8 @@ define stamp
 endef
 
 # A revision's build folder takes its final database from its own ECO
-# stage, so the stages of release 1.1 stand only in the others.
-ifneq ($(FLOW_DIR),$(REV1_FLOW))
+# stage, so the base layout's stages stand only in the others.
+ifneq ($(FLOW_DIR),$(REV3_FLOW))
 
 # Synthesis
 $(FLOW_DIR)/rtl.f: FORCE
@@ -97,7 +97,7 @@ $(FLOW_DIR)/5_gplace.odb: $(STAMPS)/gplace
 	$(call layout,flow/place.tcl,$(LOGS)/5_gplace.log)
 
 $(STAMPS)/dplace: $(FLOW_DIR)/5_gplace.odb FORCE
-	$(call stamp,$(FLOW_DIR)/5_gplace.odb flow/detail.tcl $(LAYOUT_COMMON),$(PLACE_VARS))
+	$(call stamp,$(FLOW_DIR)/5_gplace.odb flow/detail.tcl flow/spares.tcl $(LAYOUT_COMMON),$(PLACE_VARS) $(SPARE_VARS))
 $(FLOW_DIR)/6_dplace.odb: $(STAMPS)/dplace
 	$(call layout,flow/detail.tcl,$(LOGS)/6_dplace.log)
 
@@ -123,12 +123,25 @@ $(STAMPS)/route: $(FLOW_DIR)/9_groute.odb FORCE
 $(FLOW_DIR)/10_route.odb: $(STAMPS)/route
 	$(call layout,flow/route.tcl,$(LOGS)/10_route.log)
 
-# The final files come from the ECO stage, which reads sign-off's
-# parasitics where a run has left them (ECO_SPEF_DIR)
-ECO_SPEF_DIR ?=
+# Parasitics of the routed layout for the last stage, extracted by the open
+# tool and scaled for the RC corners as sign-off scales its own (capacitance
+# by RC_CORNER_SCALES at each of SIGNOFF_CORNERS)
+RCX_DIR = $(FLOW_DIR)/rcx
+$(RCX_DIR)/nominal.spef: $(FLOW_DIR)/10_route.odb flow/extract.tcl
+	@mkdir -p $(@D) $(LOGS)
+	@echo "extraction: $@"
+	@EXTRACT_DEF=$(FLOW_DIR)/10_route.def EXTRACT_SPEF=$@ $(RCX_TOOL) -exit -no_init -no_splash -threads $(FLOW_THREADS) \
+	  flow/extract.tcl > $(LOGS)/10_route.rcx.log 2>&1 || { tail -n 20 $(LOGS)/10_route.rcx.log; exit 1; }
+$(RCX_DIR)/%.spef: $(RCX_DIR)/nominal.spef
+	@scale=$(patsubst $*:%,%,$(filter $*:%,$(RC_CORNER_SCALES))); test -n "$$scale" || { echo "no RC scale for $*"; exit 1; }; \
+	  sed '0,/^\*C_UNIT 1 PF$$/s//*C_UNIT '"$$scale"' PF/' $< > $@; grep -q "^\*C_UNIT $$scale PF$$" $@
+
+# The final files come from the ECO stage, which reads those parasitics
+ECO_SPEF_DIR ?= $(RCX_DIR)
 export ECO_SPEF_DIR
-$(STAMPS)/final: $(FLOW_DIR)/10_route.odb FORCE
-	$(call stamp,$(FLOW_DIR)/10_route.odb flow/eco.tcl $(ROUTE_COMMON) $(wildcard $(ECO_SPEF_DIR)/*.spef),$(ECO_VARS))
+ECO_SPEFS = $(foreach corner,$(filter-out slow fast typ,$(SIGNOFF_CORNERS)),$(ECO_SPEF_DIR)/$(corner).spef)
+$(STAMPS)/final: $(FLOW_DIR)/10_route.odb $(ECO_SPEFS) FORCE
+	$(call stamp,$(FLOW_DIR)/10_route.odb flow/eco.tcl $(ROUTE_COMMON) $(ECO_SPEFS),$(ECO_VARS))
 $(FLOW_DIR)/final.odb: $(STAMPS)/final
 	$(call layout,flow/eco.tcl,$(LOGS)/final.log)
 endif
@@ -156,21 +169,25 @@ model:
 ci:
 	bash scripts/ci.sh
 
-# Whole sign-off: release 1.1's layout to GDS and its sign-off run, then
-# revision 1's ECO to GDS and its sign-off run, the hand-off views from the
-# revision's database and sign-off's extraction, and the project's own checks
-# on the revision's layout. Once release 1.1's GDS is built every later step
-# runs, and any of them failing fails the target.
+# Whole sign-off: release 2.0's layout to GDS, its sign-off run, its hand-off
+# views from sign-off's extraction and the project's own checks, then the
+# metal-only revision trial to GDS, its sign-off run and the own checks on
+# it, with its held wires and tables against release 2.0's. Once release
+# 2.0's GDS is built every later step runs, and any of them failing fails the
+# target.
 SIGNOFF_OUT = build/signoff/evb
 signoff:
 	$(MAKE) FLOW_DIR=build/flow gds
 	signoff run signoff/evb.toml --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS); status=$$?; \
-	$(MAKE) rev1-gds || status=1; \
-	signoff run signoff/evb_rev1.toml --out $(REV1_SIGNOFF_OUT) $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) FLOW_DIR=$(REV1_FLOW) SIGNOFF_OUT=$(REV1_SIGNOFF_OUT) views || status=1; \
-	FLOW_DIR=$(REV1_FLOW) SIGNOFF_OUT=$(REV1_SIGNOFF_OUT) EVB_DESIGN=$(REV1_DIR)/design.json \
-	  CHECKS_OUT=build/checks/signoff_rev1 ECO_START_DEF=build/flow/final.def UNSTITCHED=build/flow/6_dplace.v \
-	  UNSTITCHED_CHAINS=build/flow/reports/scan_chains.txt bash scripts/signoff_checks.sh || status=1; \
+	$(MAKE) FLOW_DIR=build/flow SIGNOFF_OUT=$(SIGNOFF_OUT) views || status=1; \
+	FLOW_DIR=build/flow SIGNOFF_OUT=$(SIGNOFF_OUT) CHECKS_OUT=build/checks/signoff bash scripts/signoff_checks.sh || status=1; \
+	$(MAKE) rev3-gds || status=1; \
+	signoff run signoff/evb_rev3.toml --out $(REV3_SIGNOFF_OUT) $(SIGNOFF_ARGS) || status=1; \
+	FLOW_DIR=$(REV3_FLOW) SIGNOFF_OUT=$(REV3_SIGNOFF_OUT) EVB_DESIGN=$(REV3_DIR)/design.json \
+	  CHECKS_OUT=build/checks/signoff_rev3 ECO_START_DEF=build/flow/final.def \
+	  ECO_CHANGED=$(REV3_FLOW)/reports/eco_revision.txt TABLES_REFERENCE=build/checks/signoff/tables \
+	  UNSTITCHED=build/flow/6_dplace.v UNSTITCHED_CHAINS=build/flow/reports/scan_chains.txt \
+	  bash scripts/signoff_checks.sh || status=1; \
 	exit $$status
 
 clean-flow:

@@ -37,10 +37,10 @@ export SYNTH_DONT_USE = sg13g2_IOPad* sg13g2_sdf* \
                         sg13g2_slgcp_1 sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 \
                         sg13g2_antennanp sg13g2_fill_* sg13g2_decap_* \
                         sg13g2_ebufn_* sg13g2_einvn_*
-# Pads, clock gates and the cells of the edge-balancing stages are
+# Pads, clock gates, the revision ties and the cells of the edge-balancing stages are
 # instantiated in the RTL and must come through as written. Layout keeps the
 # balancing cells too, since their delays are matched.
-export SYNTH_KEEP_MASTERS = sg13g2_IOPad* sg13g2_slgcp_1 sg13g2_dllrq_1 sg13g2_mux2_1
+export SYNTH_KEEP_MASTERS = sg13g2_IOPad* sg13g2_slgcp_1 sg13g2_dllrq_1 sg13g2_mux2_1 sg13g2_tiehi sg13g2_tielo
 export KEEP_INSTANCES = u_balance_*
 export TREE_ROOT_STAGES = u_balance_clk_core
 
@@ -88,6 +88,35 @@ export PHYSICAL_CELLS = sg13g2_Corner sg13g2_Filler10000 sg13g2_Filler4000 sg13g
 export PLACE_DENSITY = 0.55
 export PLACE_SEED = 1
 
+# Spare cells
+# Each group holds the gates of a typical metal fix at the drives that the
+# synthesized logic uses most, a hold delay cell, an antenna diode and two of
+# the design's scan flops, with every input tied low. One group goes into
+# each cell of a grid over the core (SPARE_GRID columns and rows) that holds
+# clk_core registers, SPARE_MARGIN (um) clear of the receive bands, the
+# output band and the clock muxes. The queue registers that placement puts
+# beside the capture strip lie farthest from a group, up to about 490 um,
+# which SPARE_MAX_DISTANCE (um) bounds.
+export SPARE_CELLS = sg13g2_a22oi_1 sg13g2_a22oi_1 sg13g2_a21oi_1 sg13g2_nand2_1 sg13g2_nand2_1 sg13g2_nor2_1 \
+                     sg13g2_or2_1 sg13g2_and2_1 sg13g2_xor2_1 sg13g2_mux2_1 sg13g2_inv_1 sg13g2_inv_2 sg13g2_buf_2 \
+                     sg13g2_dlygate4sd3_1 sg13g2_antennanp
+export SPARE_FLOPS = sg13g2_sdfrbpq_1 sg13g2_sdfrbpq_1
+export SPARE_TIE = sg13g2_tielo
+export SPARE_TIE_LOADS = 8
+export SPARE_ROWS = 3
+export SPARE_GRID = 6 7
+export SPARE_MARGIN = 20
+export SPARE_MAX_DISTANCE = 500
+export SPARE_PREFIX = u_spare
+export SPARE_KEEPOUT = u_core.u_rx* u_balance_rx_* u_core.u_clocks.*mux*
+export SPARE_BANDS = output u_core.u_framer.tx_*,u_core.u_tx_*,u_core.u_clocks.u_tx_*,u_pad_tx_*
+export SPARE_UNITS = u_core.u_queue0 u_core.u_queue1 u_core.u_queue2 u_core.u_queue3 u_core.u_merger u_core.u_map \
+                     u_core.u_window u_core.u_framer u_core.u_status
+# Each bit of the design revision has a tie-high and a tie-low cell side by
+# side, so that a metal change can re-tie it.
+export REVISION_TIES = u_core.u_status.u_revision.g_bit
+export REVISION_BITS = 6
+
 # Clock tree
 # IHP's Liberty allows a fanout of 8, on clock nets too, which bounds the
 # clusters at the leaves.
@@ -102,8 +131,10 @@ export TX_LEAF_BUFFER = sg13g2_buf_4
 # Each port's capture flops hang on a short branch at the mux output: a
 # chain long enough to keep the falling-edge flops within sign-off's 0.6 ns
 # of their clock's mean arrival, then the falling-edge inverter beside a
-# buffer for the rising-edge flops
-export CAPTURE_BUFFERS = sg13g2_buf_2 sg13g2_buf_2
+# buffer for the rising-edge flops. A stronger second buffer leaves port 2
+# both margins of the trim above 15 ps, where two buf_2 left 14.6 ps of
+# spread margin on release 1.1's layout.
+export CAPTURE_BUFFERS = sg13g2_buf_2 sg13g2_buf_8
 export CAPTURE_RISE_BUFFER = sg13g2_buf_4
 export MUX_CORE_BUFFER = sg13g2_buf_4
 # Hold into the SRAMs needs a margin of 0.1 ns to survive routing.
@@ -125,15 +156,42 @@ export ROUTE_TIME_LIMIT = 1200
 export RCX_RULES = $(PLATFORM_DIR)/rcx_patterns.rules
 
 # ECO
-export ECO_HOLD_MARGIN = 0.05
+# Every register or macro hold end under this margin is padded. Sign-off
+# is to read 0.05 ns at least, and on release 1.1 the stage's own extraction
+# read hold up to 0.038 ns better than sign-off at the register and macro
+# ends that sign-off put under 0.3 ns.
+export ECO_HOLD_MARGIN = 0.09
 export ECO_ANTENNA_ROUNDS = 3
-# Falling-edge capture inverters that the trim chooses from, and the bond
-# pad's capacitance at slow that it times them with (specification,
-# Port-net capacitance)
+# Register ends under this setup margin at slow are repaired, for release
+# 1.1's func setup of +0.155 ns with room for the changes that hold padding
+# and the trim bring
+export ECO_SETUP_MARGIN = 0.2
+# Falling-edge capture inverters and rising-edge capture buffers that the
+# trim chooses from, and the bond pad's capacitance at slow that it times
+# them with (specification, Port-net capacitance)
 export CAPTURE_INVERTERS = sg13g2_inv_1 sg13g2_inv_2 sg13g2_inv_4 sg13g2_inv_8 sg13g2_inv_16
 export CAPTURE_RISE_BUFFERS = sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
+export CAPTURE_CHAIN_BUFFERS = sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8
 export BOND_PAD_SLOW_PF = 0.123
+# The trim weighs the specification's per-port spread against sign-off's
+# bound on the capture flops' distance from their clock's mean arrival (3%
+# of the 20 ns period, with macros in the design), and wants both margins
+# at least this large
+export CAPTURE_SPREAD_LIMIT = 0.6
+export CAPTURE_CLOCK_LIMIT = 0.6
+export CAPTURE_MARGIN = 0.015
+# The router's timer passes the falling edges of the edge-balancing stages
+# faster than the timer of sign-off and of the per-port table, so both
+# figures come out low. On release 1.1's final layout with sign-off's
+# parasitics, over the 25 pairs of every port, the latter read the spread
+# 0.018 to 0.038 ns higher (median 0.034) and the distance 0.007 to 0.009 ns
+# higher (median 0.008). The trim adds the medians.
+export CAPTURE_SPREAD_OFFSET = 0.034
+export CAPTURE_CLOCK_OFFSET = 0.008
 export SIGNOFF_CORNERS = slow slow_1p08V_125C fast fast_1p32V_m40C
+# The kit has one set of extraction rules, and the corners scale its
+# capacitance (integration notes, Hand-off views)
+export RC_CORNER_SCALES = slow_1p08V_125C:1.12 fast_1p32V_m40C:0.88
 
 # Hand-off view corners, each with its own timing model and sign-off's SPEF
 export VIEW_CORNERS = slow typ fast
@@ -145,15 +203,17 @@ export MACRO_GDS = $(SRAM_DIR)/gds/$(QUEUE_RAM).gds $(SRAM_DIR)/gds/$(MAP_RAM).g
 export GDS_LAYER_MAP = $(PLATFORM_DIR)/sg13g2.map
 
 # Settings that each stage hashes
-SYNTH_VARS = DESIGN_TOP SLOW_LIB TECH_LEF CELL_LEF SYNTH_DONT_USE SYNTH_KEEP_MASTERS KEEP_INSTANCES
+SYNTH_VARS = DESIGN_TOP SYNTH_DEFINES SLOW_LIB TECH_LEF CELL_LEF SYNTH_DONT_USE SYNTH_KEEP_MASTERS KEEP_INSTANCES
 FLOORPLAN_VARS = TECH_LEF CELL_LEF PAD_LEF MACRO_LEF SITE MIN_ROUTING_LAYER MAX_ROUTING_LAYER CORE_WIDTH CORE_HEIGHT PAD_RING_OFFSET CORE_TO_PADS \
                  MACRO_HALO MAP_HALO QUEUE_STRIP QUEUE_CHANNEL MAP_OFFSET PADS_WEST PADS_EAST PADS_NORTH PADS_SOUTH PAD_SUPPLY_SPACE
 SCAN_VARS = SCAN_ENABLE_PORT
 STITCH_VARS = SCAN_CHAINS $(PLACE_VARS)
 PDN_VARS = RING_WIDTH RING_SPACING STRAP_WIDTH STRAP_PITCH SRAM_STRAP_WIDTH SRAM_STRAP_PITCH PAD_STRAP_WIDTH
 PLACE_VARS = SLOW_LIB WIRE_RC KEEP_INSTANCES TREE_ROOT_STAGES LAYOUT_DONT_USE PHYSICAL_CELLS PLACE_DENSITY PLACE_SEED
+SPARE_VARS = SPARE_CELLS SPARE_FLOPS SPARE_TIE SPARE_TIE_LOADS SPARE_ROWS SPARE_GRID SPARE_MARGIN SPARE_MAX_DISTANCE SPARE_PREFIX \
+             SPARE_KEEPOUT SPARE_BANDS SPARE_UNITS REVISION_TIES REVISION_BITS QUEUE_RAM SCAN_ENABLE_PORT
 LATE_VARS = SLOW_LIB FAST_LIB WIRE_RC KEEP_INSTANCES TREE_ROOT_STAGES LAYOUT_DONT_USE
-CTS_VARS = $(LATE_VARS) LAYOUT_CTS_ARGS CTS_CLUSTER_SIZE CTS_MAX_SKEW TX_LEAVES TX_ROOT_BUFFER TX_LEAF_BUFFER CAPTURE_BUFFERS CAPTURE_RISE_BUFFER MUX_CORE_BUFFER HOLD_SLACK_MARGIN TREE_ROOT_STAGES
+CTS_VARS = $(LATE_VARS) SPARE_PREFIX SPARE_FLOPS LAYOUT_CTS_ARGS CTS_CLUSTER_SIZE CTS_MAX_SKEW TX_LEAVES TX_ROOT_BUFFER TX_LEAF_BUFFER CAPTURE_BUFFERS CAPTURE_RISE_BUFFER MUX_CORE_BUFFER HOLD_SLACK_MARGIN TREE_ROOT_STAGES
 GROUTE_VARS = $(LATE_VARS) ROUTE_LAYER_ADJUSTMENTS GROUTE_ITERATIONS ANTENNA_CELL ANTENNA_MARGIN HOLD_SLACK_MARGIN MIN_ROUTING_LAYER MAX_ROUTING_LAYER
 ROUTE_VARS = $(LATE_VARS) LAYOUT_ROUTE_ARGS FILL_CELLS ROUTE_ITERATIONS ROUTE_TIME_LIMIT RCX_RULES MIN_ROUTING_LAYER MAX_ROUTING_LAYER
-ECO_VARS = $(ROUTE_VARS) ECO_HOLD_MARGIN ECO_ANTENNA_ROUNDS CAPTURE_INVERTERS CAPTURE_RISE_BUFFERS BOND_PAD_SLOW_PF SIGNOFF_CORNERS ECO_SPEF_DIR ANTENNA_CELL ANTENNA_MARGIN PHYSICAL_CELLS
+ECO_VARS = $(ROUTE_VARS) ECO_HOLD_MARGIN ECO_SETUP_MARGIN ECO_ANTENNA_ROUNDS CAPTURE_INVERTERS CAPTURE_RISE_BUFFERS CAPTURE_CHAIN_BUFFERS BOND_PAD_SLOW_PF CAPTURE_SPREAD_LIMIT CAPTURE_CLOCK_LIMIT CAPTURE_MARGIN CAPTURE_SPREAD_OFFSET CAPTURE_CLOCK_OFFSET LAYOUT_HOLD_ARGS SIGNOFF_CORNERS RC_CORNER_SCALES ANTENNA_CELL ANTENNA_MARGIN PHYSICAL_CELLS

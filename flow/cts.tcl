@@ -282,6 +282,23 @@ foreach port {0 1 2 3} {
     }
 }
 
+# The tree's first buffers on each mux output go beside the mux, so that
+# the mux drives a short wire and the capture branch, which hangs on the
+# same net, starts from a sharp edge. The tree builder puts them at their
+# sinks' centre, which was 250 um from the mux on port 1 and added 0.09 ns
+# to that port's capture clock.
+foreach port {0 1 2 3} {
+    set mux [$block findInst u_core.u_clocks.u_rx_clock_mux$port.u_cell]
+    lassign [$mux getLocation] x y
+    set x [expr {$x + [[$mux getMaster] getWidth]}]
+    foreach iterm [[[$mux findITerm X] getNet] getITerms] {
+        set inst [$iterm getInst]
+        if {$inst ne $mux && [string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+            $inst setLocation $x $y
+        }
+    }
+}
+
 set branch_objects {}
 dict for {port branch} $capture_branches {
     lassign $branch root pins
@@ -367,6 +384,13 @@ repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 detailed_placement
 global_connect
 check_placement -verbose -report_file_name $report_dir/8_cts_placement.txt
+
+# Spare flops hang on the tree now, and stay as they are from here on
+foreach inst [$block getInsts] {
+    if {[string match $::env(SPARE_PREFIX)_* [$inst getName]] && [[$inst getMaster] getName] in $::env(SPARE_FLOPS)} {
+        $inst setDoNotTouch 1
+    }
+}
 
 estimate_parasitics -placement
 stage_reports 8_cts

@@ -6,6 +6,9 @@ read_constraints
 protect_pad_paths
 set_dont_use $::env(LAYOUT_DONT_USE)
 
+# Spare cells and revision ties, fixed in place before legalization
+source $::env(FLOW_SCRIPTS)/spares.tcl
+
 estimate_parasitics -placement
 # scan_en and test_mode are held by case analysis in the constraints, and
 # still need their buffer trees.

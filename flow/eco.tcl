@@ -4,6 +4,16 @@ set timing_corners {slow fast}
 source $::env(FLOW_SCRIPTS)/setup.tcl
 load_stage 10_route
 set ::clock_tree_built 1
+
+# Cells that the database holds as dont_touch, spare cells among them, must
+# come out as they went in. Only the capture trim below resizes two of them.
+set held {}
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst isDoNotTouch]} {
+        dict set held [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getPlacementStatus]]
+    }
+}
+
 read_modes
 foreach mode {shift func} {
     set_mode $mode
@@ -48,18 +58,213 @@ proc read_parasitics {} {
 set source [read_parasitics]
 stage_reports 11_eco_before
 
+# Hold at register and macro ends, and setup, in each scene. Paths from and
+# to board ports keep the budgets of their constraints and are left out.
+proc register_hold_ends {scene bound} {
+    set ends {}
+    foreach path [find_timing_paths -path_delay min -scenes $scene -slack_max $bound \
+                      -group_path_count 100000 -endpoint_path_count 1] {
+        if {[[get_property $path startpoint] is_top_level_port] || [[get_property $path endpoint] is_top_level_port]} {
+            continue
+        }
+        lappend ends [list [get_property $path slack] [get_full_name [get_property $path endpoint]]]
+    }
+    return [lsort -real -index 0 $ends]
+}
+proc register_setup_ends {scene bound} {
+    set ends {}
+    foreach path [find_timing_paths -path_delay max -scenes $scene -slack_max $bound \
+                      -group_path_count 100000 -endpoint_path_count 1] {
+        if {[[get_property $path startpoint] is_top_level_port] || [[get_property $path endpoint] is_top_level_port]} {
+            continue
+        }
+        lappend ends [list [get_property $path slack] [get_full_name [get_property $path endpoint]]]
+    }
+    return $ends
+}
+proc worst_setup {scene} {
+    tcl::mathfunc::min {*}[lmap path [find_timing_paths -path_delay max -scenes $scene -group_path_count 1] {
+        get_property $path slack
+    }]
+}
+proc scene_timing {} {
+    set figures {}
+    foreach scene [lmap scene [get_scenes] { get_name $scene }] {
+        set ends [register_hold_ends $scene 1.0]
+        set under 0
+        foreach end $ends {
+            if {[lindex $end 0] < $::env(ECO_HOLD_MARGIN)} { incr under }
+        }
+        dict set figures $scene [list [lindex $ends 0] $under [worst_setup $scene] \
+            [llength [register_setup_ends $scene $::env(ECO_SETUP_MARGIN)]]]
+    }
+    return $figures
+}
+set timing_before [scene_timing]
+
 # Capture edge trim
 #
 # The falling-edge capture inverter and the rising-edge capture buffer of
 # each port set where its two capture windows lie against each other, and
-# the per-port spread takes any offset between them in full. Each port gets
-# the pair of sizes that gives the smallest spread at slow, timed as the specification's
-# per-port table times it: data pad to D against clock pad to CK, early data
-# against the late clock and late data against the early clock.
-# The per-port spread depends on the board edge at each pad pin, which the
-# bond pad in front of the pad slows (specification, Port-net capacitance).
-# Both extractions leave the port nets bare, so each receive input gets its
-# bond pad at slow from a small SPEF of its own.
+# the per-port spread takes any offset between them in full. Sign-off's clock
+# check holds the same ten flops within a bound of their clock's mean
+# arrival, and the falling-edge flops sit furthest from that mean, so a size
+# that narrows the spread can push them out of it. Each port gets the sizes,
+# the chain's last buffer included, whose smaller margin is the largest, at
+# slow. The router's timer reads both figures low against sign-off's, and the
+# trim adds the measured
+# offsets before it compares them.
+#
+# The spread is timed as the specification's per-port table times it: data
+# pad to D against clock pad to CK, early data against the late clock and
+# late data against the early clock. It depends on the board edge at each
+# pad pin, which the bond pad in front of the pad slows (specification,
+# Port-net capacitance). Both extractions leave the port nets bare, so each
+# receive input gets its bond pad at slow from a small SPEF of its own. The
+# clock check sees bare port nets, so the distances are timed first.
+
+# {early late} of one transition at a pin from one edge of a clock at slow,
+# or an empty list where the timer has none
+proc edge_times {pin clock edge transition} {
+    set text [quiet_text [list report_arrival -scene slow -digits 6 [get_pins $pin]]]
+    foreach line [split $text "\n"] {
+        if {[regexp {^\((\S+) ([\^v])\) r (\S+):(\S+) f (\S+):(\S+)$} [string trim $line] -> name mark rise_early rise_late fall_early fall_late]
+            && $name eq $clock && ($mark eq "^") == ($edge eq "rise")} {
+            set pair [expr {$transition eq "rise" ? [list $rise_early $rise_late] : [list $fall_early $fall_late]}]
+            if {"---" in $pair} { return {} }
+            return $pair
+        }
+    }
+    return {}
+}
+proc edge_arrival {pin clock edge transition} {
+    set pair [edge_times $pin $clock $edge $transition]
+    if {$pair eq ""} {
+        utl::error FLW 83 "$pin has no $transition arrival from the $edge edge of $clock"
+    }
+    return $pair
+}
+
+# Capture flops of a port, each with the pad of its data input
+proc capture_flops {port} {
+    set flops {}
+    foreach {stage pad} [list u_balance_rx_frame$port u_pad_rx_frame$port/pad \
+                             u_balance_rx_data${port}_0 u_pad_rx_data${port}_0/pad u_balance_rx_data${port}_1 u_pad_rx_data${port}_1/pad \
+                             u_balance_rx_data${port}_2 u_pad_rx_data${port}_2/pad u_balance_rx_data${port}_3 u_pad_rx_data${port}_3/pad] {
+        foreach iterm [[$::block findNet $stage.out] getITerms] {
+            if {[$iterm isInputSignal]} {
+                lappend flops [[$iterm getInst] getName] $pad
+            }
+        }
+    }
+    if {[llength $flops] != 20} {
+        utl::error FLW 89 "port $port has [expr {[llength $flops] / 2}] capture flop and edge pairs, not 10"
+    }
+    return $flops
+}
+
+proc port_spread {port} {
+    set clock rx_clk$port
+    set lows {}
+    set highs {}
+    foreach {flop pad} [capture_flops $port] {
+        set edge [expr {[string match *.fall_* $flop] ? "fall" : "rise"}]
+        lassign [edge_arrival $flop/CLK $clock $edge rise] clock_early clock_late
+        lassign [edge_arrival u_pad_rx_clk$port/pad $clock $edge $edge] pad_early pad_late
+        set clock_early [expr {$clock_early - $pad_early}]
+        set clock_late [expr {$clock_late - $pad_late}]
+        foreach transition {rise fall} {
+            lassign [edge_arrival $flop/D $clock rise $transition] data_early data_late
+            lassign [edge_arrival $pad $clock rise $transition] pad_early pad_late
+            lappend lows [expr {$data_early - $pad_early - $clock_late}]
+            lappend highs [expr {$data_late - $pad_late - $clock_early}]
+        }
+    }
+    return [expr {[tcl::mathfunc::max {*}$highs] - [tcl::mathfunc::min {*}$lows]}]
+}
+
+# Register clock pins of a clock in func, each with the clock edge that makes
+# its active edge. Macros and clock gates are no sinks of the tree.
+proc clock_sinks {clock} {
+    set sinks {}
+    foreach {edge option} {rise -rise_clock fall -fall_clock} {
+        foreach pin [all_registers $option [get_clocks $clock] -clock_pins] {
+            set cell [$pin instance]
+            if {[[[sta::sta_to_db_inst $cell] getMaster] isBlock]} continue
+            set gate 0
+            foreach output [get_pins -of_objects $cell -filter "direction == output"] {
+                if {[sta::is_clock $output]} { set gate 1 }
+            }
+            if {!$gate} {
+                dict set sinks [get_full_name $pin] $edge
+            }
+        }
+    }
+    return $sinks
+}
+
+# Largest distance of a capture flop's clock arrival from the mean over the
+# clock's sinks. As in sign-off's check, each arrival lies midway between
+# early and late and counts from its own clock edge.
+proc clock_distance {sinks port} {
+    set clock rx_clk$port
+    set half_period [expr {[get_property [get_clocks $clock] period] / 2.0}]
+    set arrivals {}
+    dict for {pin edge} $sinks {
+        set pair [edge_times $pin $clock $edge rise]
+        if {$pair eq ""} {
+            set pair [edge_arrival $pin $clock $edge fall]
+        }
+        dict set arrivals $pin [expr {[tcl::mathop::+ {*}$pair] / 2.0 - ($edge eq "fall" ? $half_period : 0.0)}]
+    }
+    set mean [expr {[tcl::mathop::+ {*}[dict values $arrivals]] / [dict size $arrivals]}]
+    set distance 0.0
+    foreach {flop pad} [capture_flops $port] {
+        set arrival [dict get $arrivals [get_full_name [get_pins $flop/CLK]]]
+        set distance [expr {max($distance, abs($arrival - $mean))}]
+    }
+    return $distance
+}
+
+# Cells of a port's capture branch that the trim sizes: the falling-edge
+# inverter, the rising-edge buffer and the chain's last buffer
+proc trim_cells {port} {
+    set last [expr {[llength $::env(CAPTURE_BUFFERS)] - 1}]
+    return [list u_core.u_rx$port.u_fall_clock.u_cell rx_capture_clock${port}_rise_buffer rx_capture_clock${port}_${last}_buffer]
+}
+
+# One figure of a port for every choice of sizes, which are then put back
+proc sweep_pairs {port measure} {
+    set names [trim_cells $port]
+    set before [lmap name $names { [[$::block findInst $name] getMaster] getName }]
+    foreach name [lrange $names 1 end] {
+        [$::block findInst $name] setDoNotTouch 0
+    }
+    set measured {}
+    foreach chain $::env(CAPTURE_CHAIN_BUFFERS) {
+        replace_cell [lindex $names 2] $chain
+        foreach inverter $::env(CAPTURE_INVERTERS) {
+            replace_cell [lindex $names 0] $inverter
+            foreach buffer $::env(CAPTURE_RISE_BUFFERS) {
+                replace_cell [lindex $names 1] $buffer
+                dict set measured [list $inverter $buffer $chain] [{*}$measure $port]
+            }
+        }
+    }
+    foreach name $names master $before {
+        replace_cell $name $master
+    }
+    foreach name [lrange $names 1 end] {
+        [$::block findInst $name] setDoNotTouch 1
+    }
+    return $measured
+}
+
+set distances {}
+foreach port {0 1 2 3} {
+    dict set distances $port [sweep_pairs $port [list clock_distance [clock_sinks rx_clk$port]]]
+}
+
 set bond_spef $report_dir/11_eco_bond_pads.spef
 set handle [open $bond_spef w]
 puts $handle "*SPEF \"IEEE 1481-1998\"\n*DESIGN \"$::env(DESIGN_TOP)\"\n*DATE \"\"\n*VENDOR \"\"\n*PROGRAM \"eco.tcl\"\n*VERSION \"\""
@@ -85,74 +290,62 @@ foreach scene {slow shift_slow} {
     read_spef -corner $scene $bond_spef
 }
 
-proc edge_arrival {pin clock edge transition} {
-    set text [quiet_text [list report_arrival -scene slow -digits 4 [get_pins $pin]]]
-    foreach line [split $text "\n"] {
-        if {[regexp {^\((\S+) ([\^v])\) r (\S+):(\S+) f (\S+):(\S+)$} [string trim $line] -> name mark rise_early rise_late fall_early fall_late]
-            && $name eq $clock && ($mark eq "^") == ($edge eq "rise")} {
-            set pair [expr {$transition eq "rise" ? [list $rise_early $rise_late] : [list $fall_early $fall_late]}]
-            if {"---" in $pair} { break }
-            return $pair
-        }
-    }
-    utl::error FLW 83 "$pin has no $transition arrival from the $edge edge of $clock"
-}
-proc port_spread {port} {
-    set clock rx_clk$port
-    set lows {}
-    set highs {}
-    foreach {stage pad} [list u_balance_rx_frame$port u_pad_rx_frame$port/pad \
-                             u_balance_rx_data${port}_0 u_pad_rx_data${port}_0/pad u_balance_rx_data${port}_1 u_pad_rx_data${port}_1/pad \
-                             u_balance_rx_data${port}_2 u_pad_rx_data${port}_2/pad u_balance_rx_data${port}_3 u_pad_rx_data${port}_3/pad] {
-        foreach iterm [[$::block findNet $stage.out] getITerms] {
-            if {![$iterm isInputSignal]} continue
-            set flop [[$iterm getInst] getName]
-            set edge [expr {[string match *.fall_* $flop] ? "fall" : "rise"}]
-            lassign [edge_arrival $flop/CLK $clock $edge rise] clock_early clock_late
-            lassign [edge_arrival u_pad_rx_clk$port/pad $clock $edge $edge] pad_early pad_late
-            set clock_early [expr {$clock_early - $pad_early}]
-            set clock_late [expr {$clock_late - $pad_late}]
-            foreach transition {rise fall} {
-                lassign [edge_arrival $flop/D $clock rise $transition] data_early data_late
-                lassign [edge_arrival $pad $clock rise $transition] pad_early pad_late
-                lappend lows [expr {$data_early - $pad_early - $clock_late}]
-                lappend highs [expr {$data_late - $pad_late - $clock_early}]
-            }
-        }
-    }
-    if {[llength $lows] != 20} {
-        utl::error FLW 89 "port $port has [expr {[llength $lows] / 2}] capture flop and edge pairs, not 10"
-    }
-    return [expr {[tcl::mathfunc::max {*}$highs] - [tcl::mathfunc::min {*}$lows]}]
-}
 set trims {}
+set branch_cells {}
+set short_ports {}
 set trim_report [open $report_dir/11_eco_capture_trim.txt w]
-puts $trim_report "per-port spread at slow for each falling-edge capture inverter (rows) and rising-edge capture buffer (columns), ns, bond pads added"
+puts $trim_report "Margins at slow for each last chain buffer, falling-edge capture inverter (rows) and rising-edge capture buffer (columns), ns:"
+puts $trim_report "per-port spread (bond pads added) against $::env(CAPTURE_SPREAD_LIMIT), then the capture flops' distance"
+puts $trim_report "from their clock's mean arrival against $::env(CAPTURE_CLOCK_LIMIT), with $::env(CAPTURE_SPREAD_OFFSET) and $::env(CAPTURE_CLOCK_OFFSET) added"
+puts $trim_report "to the timed figures. The choice with the largest smaller margin is taken."
 foreach port {0 1 2 3} {
-    set names [list u_core.u_rx$port.u_fall_clock.u_cell rx_capture_clock${port}_rise_buffer]
+    set names [trim_cells $port]
     set before [lmap name $names { [[$block findInst $name] getMaster] getName }]
-    [$block findInst [lindex $names 1]] setDoNotTouch 0
-    set measured {}
-    foreach inverter $::env(CAPTURE_INVERTERS) {
-        replace_cell [lindex $names 0] $inverter
-        foreach buffer $::env(CAPTURE_RISE_BUFFERS) {
-            replace_cell [lindex $names 1] $buffer
-            dict set measured [list $inverter $buffer] [port_spread $port]
+    set spreads [sweep_pairs $port port_spread]
+    set margins {}
+    set best ""
+    dict for {choice spread} $spreads {
+        set spread_margin [expr {$::env(CAPTURE_SPREAD_LIMIT) - $spread - $::env(CAPTURE_SPREAD_OFFSET)}]
+        set clock_margin [expr {$::env(CAPTURE_CLOCK_LIMIT) - [dict get $distances $port $choice] - $::env(CAPTURE_CLOCK_OFFSET)}]
+        dict set margins $choice [list $spread_margin $clock_margin]
+        if {$best eq "" || min($spread_margin, $clock_margin) > [tcl::mathfunc::min {*}[dict get $margins $best]]} {
+            set best $choice
         }
     }
-    set best [lindex [dict keys $measured] 0]
-    dict for {choice spread} $measured {
-        if {$spread < [dict get $measured $best]} { set best $choice }
+    foreach name [lrange $names 1 end] {
+        [$block findInst $name] setDoNotTouch 0
     }
     foreach name $names master $best old $before {
         replace_cell $name $master
         if {$master ne $old} { lappend trims $name }
     }
-    [$block findInst [lindex $names 1]] setDoNotTouch 1
-    puts $trim_report "\nport $port: [join $before { and }] before, [join $best { and }] chosen"
-    puts $trim_report [format "%-14s %s" "" [join [lmap buffer $::env(CAPTURE_RISE_BUFFERS) { format %-14s $buffer }] ""]]
-    foreach inverter $::env(CAPTURE_INVERTERS) {
-        puts $trim_report [format "%-14s %s" $inverter [join [lmap buffer $::env(CAPTURE_RISE_BUFFERS) { format %-14.3f [dict get $measured [list $inverter $buffer]] }] ""]]
+    foreach name [lrange $names 1 end] {
+        [$block findInst $name] setDoNotTouch 1
+    }
+    # A trimmed cell that grows can push a chain buffer beside it aside when
+    # the rows are legalized
+    if {[llength [lmap name $names { expr {$name in $trims ? $name : [continue]} }]] > 0} {
+        foreach inst [$block getInsts] {
+            if {[string match rx_capture_clock${port}_*_buffer [$inst getName]]} {
+                lappend branch_cells [$inst getName]
+            }
+        }
+    }
+
+    lassign [dict get $margins $best] spread_margin clock_margin
+    puts $trim_report "\nport $port: [join $before { and }] before, [join $best { and }] chosen, margins [format %.3f $spread_margin] (spread) and [format %.3f $clock_margin] (clock)"
+    if {min($spread_margin, $clock_margin) < $::env(CAPTURE_MARGIN)} {
+        lappend short_ports $port
+        puts $trim_report "port $port: no choice leaves $::env(CAPTURE_MARGIN) on both margins"
+        utl::warn FLW 81 "port $port: no capture trim leaves $::env(CAPTURE_MARGIN) ns on both the spread and the clock check"
+    }
+    foreach chain $::env(CAPTURE_CHAIN_BUFFERS) {
+        puts $trim_report "chain ending in $chain"
+        puts $trim_report [format "%-14s %s" "" [join [lmap buffer $::env(CAPTURE_RISE_BUFFERS) { format %-16s $buffer }] ""]]
+        foreach inverter $::env(CAPTURE_INVERTERS) {
+            set cells [lmap buffer $::env(CAPTURE_RISE_BUFFERS) { format "%-16s" [format "%.3f %.3f" {*}[dict get $margins [list $inverter $buffer $chain]]] }]
+            puts $trim_report [format "%-14s %s" $inverter [join $cells ""]]
+        }
     }
 }
 close $trim_report
@@ -180,30 +373,41 @@ proc limit_faults {} {
 
 set before [list [failing_ends max] [failing_ends min] [limit_faults]]
 lassign $before setup_ends hold_ends limits
+set short_holds 0
+set short_setups 0
+dict for {scene figures} [scene_timing] {
+    incr short_holds [lindex $figures 1]
+    incr short_setups [lindex $figures 3]
+}
+set cells {}
+foreach inst [$block getInsts] {
+    dict set cells [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+}
 set rounds 0
 set router "unchanged since 10_route"
-if {$setup_ends + $hold_ends + $limits + [llength $trims] > 0} {
+if {$setup_ends + $short_setups + $short_holds + $limits + [llength $trims] > 0} {
     remove_fillers
     global_route -start_incremental
 
     # Only the repairs that something needs, and only new and resized cells
     # move: the others are locked while the rows are legalized. The trimmed
-    # inverters count as resized.
-    set cells {}
-    foreach inst [$block getInsts] {
-        dict set cells [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-    }
+    # cells count as resized.
     foreach name $trims {
         dict set cells $name [list trimmed]
     }
     if {$limits > 0} {
         repair_design
     }
-    if {$setup_ends > 0} {
-        repair_timing -setup
+    # Register ends under the setup margin too, since the repairs of the
+    # earlier stages timed the wires by estimate
+    if {$setup_ends + $short_setups > 0} {
+        repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
     }
-    if {$hold_ends > 0} {
-        repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+    # Ends that already meet the margin get no padding (LAYOUT_HOLD_ARGS).
+    # Without that the router also pads every end that meets it narrowly,
+    # which on release 1.1 took 1,118 buffers where 13 cells mended every end.
+    if {$short_holds > 0} {
+        repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) {*}$::env(LAYOUT_HOLD_ARGS)
     }
     set locked {}
     foreach inst [$block getInsts] {
@@ -260,11 +464,49 @@ if {$setup_ends + $hold_ends + $limits + [llength $trims] > 0} {
 }
 check_placement -verbose -report_file_name $report_dir/final_placement.txt
 
+# dont_touch cells as they came in
+set changed {}
+dict for {name state} $held {
+    set inst [$block findInst $name]
+    if {$name ni $trims && $name ni $branch_cells && ($inst eq "NULL"
+        || [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getPlacementStatus]] ne $state)} {
+        lappend changed $name
+        puts "dont_touch cell $name: [dict get $held $name] before, [expr {$inst eq "NULL" ? "removed" : [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getPlacementStatus]]}] now"
+    }
+}
+if {[llength $changed] > 0} {
+    utl::error FLW 82 "[llength $changed] dont_touch cells were changed or moved, [lindex $changed 0] first"
+}
+
+# Cells that the repairs added, resized and removed, fill aside
+set added {}
+set resized 0
+set kept {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set master [[$inst getMaster] getName]
+    if {$master in $::env(FILL_CELLS)} continue
+    dict set kept $name 1
+    if {![dict exists $cells $name]} {
+        dict incr added $master
+    } elseif {$name ni $trims && [lindex [dict get $cells $name] 0] ne $master} {
+        incr resized
+    }
+}
+set removed 0
+dict for {name cell} $cells {
+    if {![dict exists $kept $name] && [lindex $cell 0] ni $::env(FILL_CELLS)} { incr removed }
+}
+
 # Final files, written ahead of extraction, which drops the router's patches
 set file [open $report_dir/final.txt w]
 puts $file "parasitics $source"
 puts $file "before: $setup_ends setup ends, $hold_ends hold ends, $limits limit faults (over all scenes)"
-puts $file "capture inverters trimmed: [llength $trims]"
+puts $file "capture cells trimmed: [llength $trims]"
+puts $file "capture ports short of the margin: [expr {[llength $short_ports] > 0 ? [join $short_ports {, }] : "none"}]"
+puts $file "register and macro hold ends under $::env(ECO_HOLD_MARGIN) ns: $short_holds (over all scenes)"
+puts $file "cells added: [tcl::mathop::+ 0 {*}[dict values $added]] ([join [lmap {master count} $added { list $master $count }] {, }])"
+puts $file "cells resized: $resized, removed: $removed"
 puts $file "router violations: $router"
 puts $file "antenna violations: [check_antennas -report_file $report_dir/final_antennas.txt]"
 puts $file "antenna repair rounds: $rounds"
@@ -279,4 +521,21 @@ extract_wires $flow_dir/final.spef
 stage_reports final
 set file [open $report_dir/final.txt a]
 puts $file "after: [failing_ends max] setup ends, [failing_ends min] hold ends, [limit_faults] limit faults (own extraction)"
+close $file
+
+set file [open $report_dir/11_eco_hold.txt w]
+puts $file "Worst hold slack at a register or macro end and worst setup slack, ns, on the parasitics $source before"
+puts $file "and on the final layout's own extraction after. Ends under the margin of $::env(ECO_HOLD_MARGIN) ns are counted."
+puts $file ""
+puts $file [format "%-12s %8s %8s %6s %6s %8s %8s  %s" scene hold hold under under setup setup "worst hold end after"]
+puts $file [format "%-12s %8s %8s %6s %6s %8s %8s" "" before after before after before after]
+proc slack_text {end} {
+    expr {$end eq "" ? "over 1" : [format %.3f [lindex $end 0]]}
+}
+dict for {scene after} [scene_timing] {
+    lassign [dict get $timing_before $scene] hold_before under_before setup_before
+    lassign $after hold_after under_after setup_after
+    puts $file [format "%-12s %8s %8s %6d %6d %8.3f %8.3f  %s" $scene [slack_text $hold_before] [slack_text $hold_after] \
+        $under_before $under_after $setup_before $setup_after [lindex $hold_after 1]]
+}
 close $file

@@ -19,7 +19,7 @@ KIT_KLAYOUT = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
 KIT_TMP = $(abspath $(FLOW_DIR))/kit_tmp
 KIT_SCRIPT = TMPDIR=$(KIT_TMP) KLAYOUT_PATH=$(KIT_KLAYOUT) PDK=ihp-sg13g2 $(GDS_TOOL) -n sg13g2 -zz -r $(KIT_KLAYOUT)/tech/scripts
 
-ifneq ($(FLOW_DIR),$(REV1_FLOW))
+ifneq ($(FLOW_DIR),$(REV3_FLOW))
 # The kit's seal ring script writes the current time into the file, so its
 # output is copied once more without dates.
 $(FLOW_DIR)/sealring.gds: $(FLOW_DIR)/2_floorplan.odb

@@ -21,7 +21,12 @@ export SIM_REMOVED_CELLS = sg13g2_decap_* sg13g2_antennanp
 VIEW_FILES = $(VIEWS)/$(DESIGN_TOP).gds $(VIEWS)/$(DESIGN_TOP).gds.sha256 $(VIEWS)/$(DESIGN_TOP).lef \
              $(VIEWS)/$(DESIGN_TOP).v $(VIEWS)/$(DESIGN_TOP)_sim.v \
              $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(DESIGN_TOP)_$(corner).lib $(VIEWS)/$(DESIGN_TOP)_$(corner).spef) \
-             $(VIEWS)/$(DESIGN_TOP)_func.sdc $(VIEWS)/$(DESIGN_TOP)_shift.sdc
+             $(VIEWS)/$(DESIGN_TOP)_func.sdc $(VIEWS)/$(DESIGN_TOP)_shift.sdc $(VIEWS)/$(DESIGN_TOP)_spares.txt
+
+# Spare cells of the signed-off layout, for later metal fixes
+$(VIEWS)/$(DESIGN_TOP)_spares.txt: $(FLOW_DIR)/final.odb scripts/spare_list.py
+	@mkdir -p $(@D)
+	python3 scripts/spare_list.py --def $(FLOW_DIR)/final.def --out $@
 
 # GDS and netlist, as sign-off read them
 $(VIEWS)/$(DESIGN_TOP).gds: $(FLOW_DIR)/final.gds

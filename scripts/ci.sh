@@ -34,9 +34,9 @@ step model_tests python3 -m pytest -q tests
 # RTL, bench, coverage and mutants
 step function signoff run signoff/evb.toml --only lock,design,bench,coverage,mutants --out "$out/ci-function"
 
-# revision 1's patches still apply, and its bench passes
-step rev1_sources make rev1-sources
-step rev1_function signoff run signoff/evb_rev1.toml --only lock,design,bench --out "$out/ci-rev1-function"
+# the metal-only revision's design file, and the bench at its revision
+step rev3_design make rev3-design
+step rev3_function signoff run signoff/evb_rev3.toml --only lock,design,bench --out "$out/ci-rev3-function"
 
 # flow through placement with its own checks, then equivalence
 step flow make FLOW_DIR="$flow" ci-flow
@@ -44,6 +44,11 @@ step equivalence make FLOW_DIR="$flow" equivalence
 
 # constraints on the placed design
 step early signoff run signoff/evb.toml --early "$flow/6_dplace.def" --out "$out/ci-early"
+
+# spare groups on the placed design, and that their check still fails on a
+# group taken out
+step spares python3 scripts/spare_list.py --def "$flow/6_dplace.def" --max-distance 500
+step spares_bad_input python3 tests/cases/checks/bad_spares.py --def "$flow/6_dplace.def"
 
 # floorplan and scan targets, and that the check still fails on bad input
 step floorplan python3 scripts/check_floorplan.py --def "$flow/6_dplace.def" --netlist "$flow/1_synth.v"

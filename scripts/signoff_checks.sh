@@ -62,13 +62,27 @@ step reset_x_bad_input python3 tests/cases/checks/bad_reset.py --netlist "$flow/
 step latency python3 scripts/latency.py
 step floorplan python3 scripts/check_floorplan.py --def "$flow/final.def" --netlist "$flow/1_synth.v"
 
+# spare groups within reach of every clk_core register and unmoved since
+# placement, and that the check still fails on a group taken out
+step spares python3 scripts/spare_list.py --def "$flow/final.def" --max-distance "${SPARE_MAX_DISTANCE:-500}" \
+    --placed-as "${SPARES_PLACED:-$flow/6_dplace.def}" --out "$out/spares.txt"
+step spares_bad_input python3 tests/cases/checks/bad_spares.py --def "$flow/final.def"
+
 # an ECO's held wires against its start layout, and that the check still
 # fails on a moved wire
 if [ -n "${ECO_START_DEF:-}" ]; then
     step held_wires python3 scripts/compare_wires.py --start "$ECO_START_DEF" --final "$flow/final.def" \
-        --changed "$flow/reports/eco_rev1.txt" --report "$out/held_wires.txt"
+        --changed "$ECO_CHANGED" --report "$out/held_wires.txt"
     step held_wires_bad_input python3 tests/cases/checks/bad_wires.py --start "$ECO_START_DEF" \
-        --final "$flow/final.def" --changed "$flow/reports/eco_rev1.txt"
+        --final "$flow/final.def" --changed "$ECO_CHANGED"
+fi
+
+# an ECO's tables, line by line against its start layout's, and that the
+# comparison still fails on a changed line
+if [ -n "${TABLES_REFERENCE:-}" ]; then
+    step tables_unchanged python3 scripts/compare_tables.py --reference "$TABLES_REFERENCE" --tables "$out/tables"
+    step tables_unchanged_bad_input python3 tests/cases/checks/bad_tables.py --reference "$TABLES_REFERENCE" \
+        --tables "$out/tables"
 fi
 
 # static drop per rail, as sign-off reports it, against the specification's 3%

@@ -11,12 +11,12 @@ ROOT = Path(__file__).resolve().parents[3]
 OUT = ROOT / "build/checks/bad_spares"
 sys.path.insert(0, str(ROOT / "scripts"))
 
-from check_floorplan import read_settings  # noqa: E402
+from spare_list import read_settings  # noqa: E402
 
 
-def spare_list(layout, settings, limit, name):
+def spare_list(layout, settings, limit, name, *extra):
     run = subprocess.run([sys.executable, str(ROOT / "scripts/spare_list.py"), "--def", str(layout), "--settings", str(settings),
-                          "--max-distance", str(limit), "--out", str(OUT / f"{name}.txt")],
+                          "--max-distance", str(limit), "--out", str(OUT / f"{name}.txt"), *extra],
                          capture_output=True, text=True)
     (OUT / f"{name}.log").write_text(run.stdout + run.stderr)
     return run
@@ -34,6 +34,12 @@ def without(text, names):
     return text
 
 
+def moved(text, name):
+    """The DEF with one component shifted by a site."""
+    match = re.search(rf"^(\s*-\s+{re.escape(name)}\s+\S+\s+\+\s+\w+\s+\(\s*)(-?\d+)", text, re.M)
+    return text[:match.start(2)] + str(int(match[2]) + 480) + text[match.end(2):]
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="layout", default=str(ROOT / "build/flow/6_dplace.def"))
@@ -45,15 +51,16 @@ def main():
     prefix = settings["SPARE_PREFIX"]
     flop = settings["SPARE_FLOPS"].split()[0]
 
-    # The layout as placed must pass, and names the group that serves its
-    # farthest register
+    # The layout as placed must pass, and names its farthest register's
+    # distance and the group that serves it. The bad copies are held to that
+    # distance, so that taking out this group must fail them.
     good = spare_list(args.layout, args.settings, limit, "as_placed")
-    match = re.search(r"farthest clk_core register .*\(group (\d+)\)", good.stdout)
+    match = re.search(r"farthest clk_core register from a complete group: ([\d.]+) um, .*\(group (\d+)\)", good.stdout)
     if good.returncode != 0 or not match:
         print(f"bad_spares: the layout as placed does not pass the spare list (exit {good.returncode}), see {OUT / 'as_placed.log'}")
         print("0 passed, 1 failed")
         return 1
-    group = int(match[1])
+    reach, group = float(match[1]) + 1.0, int(match[2])
     text = Path(args.layout).read_text()
     components = text[text.index("\nCOMPONENTS "):text.index("\nEND COMPONENTS")]
     cells = re.findall(rf"^\s*-\s+({re.escape(prefix)}_{group:02d}_\S+)\s+(\S+)", components, re.M)
@@ -64,19 +71,27 @@ def main():
         print("0 passed, 1 failed")
         return 1
 
-    # Each bad copy must take the farthest register over the limit
     cases = {"group_removed": members, "flop_removed": flops[:1]}
     misses = 0
     for name, removed in cases.items():
         bad = OUT / f"{name}.def"
         bad.write_text(without(text, removed))
-        run = spare_list(bad, args.settings, limit, name)
+        run = spare_list(bad, args.settings, reach, name)
         caught = run.returncode == 1 and re.search(r"^FAIL: .* over ", run.stdout, re.M)
-        print(f"{name} (group {group}, {len(removed)} cells): {'fails as it should' if caught else 'MISSED'} "
+        print(f"{name} (group {group}, {len(removed)} cells, limit {reach:.1f} um): {'fails as it should' if caught else 'MISSED'} "
               f"(exit {run.returncode}, log {OUT / name}.log)")
         misses += not caught
         bad.unlink()
-    print(f"{len(cases) - misses} passed, {misses} failed")
+
+    # A spare cell moved by one site against the layout as placed
+    bad = OUT / "cell_moved.def"
+    bad.write_text(moved(text, members[0]))
+    run = spare_list(bad, args.settings, limit, "cell_moved", "--placed-as", args.layout)
+    caught = run.returncode == 1 and re.search(r"^FAIL: the spare cells are not where they were placed", run.stdout, re.M)
+    print(f"cell_moved ({members[0]}): {'fails as it should' if caught else 'MISSED'} (exit {run.returncode}, log {OUT / 'cell_moved'}.log)")
+    misses += not caught
+    bad.unlink()
+    print(f"{len(cases) + 1 - misses} passed, {misses} failed")
     return 1 if misses else 0
 
 

@@ -1,0 +1,205 @@
+#!/usr/bin/env python3
+"""Spare-cell list of a placed DEF, with each group's reach to the clk_core registers."""
+
+import argparse
+import heapq
+import math
+import os
+import re
+import sys
+from collections import Counter
+from pathlib import Path
+
+from check_floorplan import MAP_RAM, QUEUE_RAM, read_def, read_lef
+
+NEAREST_REGISTERS = 8
+PHYSICAL = re.compile(r"sg13g2_(fill|decap)_")
+
+
+def read_settings(path):
+    """Settings of a make include, with continued lines joined."""
+    settings = {}
+    for line in Path(path).read_text().replace("\\\n", " ").splitlines():
+        match = re.match(r"\s*(?:export\s+)?(\w+)\s*\??=\s*(.*?)\s*$", line)
+        if match and not line.lstrip().startswith("#"):
+            settings[match[1]] = match[2]
+    return settings
+
+
+def clock_root(flop, components, net_of, driver, roots):
+    """'core' or 'receive' for a register, by its clock pin's path back through buffers, inverters and clock gates."""
+    net = net_of.get((flop, "CLK"))
+    while net in driver:
+        inst, _ = driver[net]
+        if inst.split(".")[0] in roots:
+            return "core"
+        if re.search(r"u_rx_clock_mux\d+\.", inst):
+            return "receive"
+        master = components[inst]["master"]
+        if re.match(r"sg13g2_(buf|inv)_", master):
+            net = net_of.get((inst, "A"))
+        elif master == "sg13g2_slgcp_1":
+            net = net_of.get((inst, "CLK"))
+        else:
+            return None
+    return None
+
+
+def center(component, masters, units):
+    width, height = masters[component["master"]][:2]
+    if component["orient"] in ("E", "W", "FE", "FW"):
+        width, height = height, width
+    x, y = component["at"]
+    return (x / units + width / 2, y / units + height / 2)
+
+
+def unit_of(name):
+    return ".".join(name.split(".")[:2])
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--def", dest="layout", required=True)
+    parser.add_argument("--settings", default="flow/config.mk")
+    parser.add_argument("--out", help="list file (standard output if not given)")
+    parser.add_argument("--max-distance", type=float, help="fail when a clk_core register lies farther (um) from a complete group")
+    parser.add_argument("--placed-as", help="an earlier DEF of the same layout: fail when a spare cell has moved since, or is gone")
+    args = parser.parse_args()
+
+    platform = Path(os.environ["FLOW_HOME"]) / "platforms/ihp-sg13g2/lef"
+    srams = Path(os.environ["PDK_ROOT"]) / "ihp-sg13g2/libs.ref/sg13g2_sram/lef"
+    masters = read_lef([platform / "sg13g2_stdcell.lef", platform / "sg13g2_io.lef", platform / "bondpad_70x70.lef",
+                        srams / f"{QUEUE_RAM}.lef", srams / f"{MAP_RAM}.lef"])
+    settings = read_settings(args.settings)
+    design = read_def(args.layout)
+    components, units = design["components"], design["units"]
+    unknown = sorted({component["master"] for component in components.values()} - masters.keys())
+    if unknown:
+        sys.exit(f"spare_list: no LEF view of {', '.join(unknown)}")
+
+    prefix = settings["SPARE_PREFIX"]
+    content = Counter(settings["SPARE_CELLS"].split() + settings["SPARE_FLOPS"].split())
+    flops = set(settings["SPARE_FLOPS"].split())
+    tie = settings["SPARE_TIE"]
+    roots = settings["TREE_ROOT_STAGES"].split()
+
+    net_of, driver = {}, {}
+    for net, connections in design["nets"].items():
+        for inst, pin in connections:
+            net_of[inst, pin] = net
+            if inst in components and masters[components[inst]["master"]][3].get(pin) == "OUTPUT":
+                driver[net] = (inst, pin)
+
+    # Groups, and whether each is complete: every cell of the list, placed,
+    # with every input of its gates and the flops' D on a tie cell
+    spares = {}
+    for name, component in components.items():
+        match = re.match(rf"{re.escape(prefix)}_(\d+)_", name)
+        if match:
+            spares[name] = int(match[1])
+    if not spares:
+        sys.exit(f"spare_list: no cell named {prefix}_* in {args.layout}")
+    groups = {}
+    for name, group in spares.items():
+        groups.setdefault(group, []).append(name)
+    complete = {}
+    for group, names in sorted(groups.items()):
+        found = Counter(components[name]["master"] for name in names)
+        missing = content - found
+        untied = []
+        for name in names:
+            master = components[name]["master"]
+            directions = masters[master][3]
+            if master == tie or "OUTPUT" not in directions.values():
+                continue
+            pins = ["D"] if master in flops else [pin for pin, direction in directions.items() if direction == "INPUT"]
+            for pin in pins:
+                source = driver.get(net_of.get((name, pin)))
+                if not source or components[source[0]]["master"] != tie:
+                    untied.append(f"{name}/{pin}")
+        unplaced = [name for name in names if components[name]["at"] is None]
+        if not missing and not untied and not unplaced:
+            boxes = []
+            for name in names:
+                x, y = components[name]["at"]
+                width, height = masters[components[name]["master"]][:2]
+                boxes.append((x / units, y / units, x / units + width, y / units + height))
+            complete[group] = ((min(box[0] for box in boxes) + max(box[2] for box in boxes)) / 2,
+                               (min(box[1] for box in boxes) + max(box[3] for box in boxes)) / 2)
+        else:
+            faults = [f"missing {', '.join(sorted(missing.elements()))}" if missing else "",
+                      f"untied {', '.join(untied[:3])}" if untied else "", f"unplaced {', '.join(unplaced[:3])}" if unplaced else ""]
+            print(f"spare_list: group {group} is incomplete: {'; '.join(filter(None, faults))}", file=sys.stderr)
+
+    # clk_core registers, spares aside
+    registers = {}
+    for name, component in components.items():
+        if name in spares or component["at"] is None or not component["master"].startswith("sg13g2_sdf"):
+            continue
+        if clock_root(name, components, net_of, driver, roots) == "core":
+            registers[name] = center(component, masters, units)
+    if not registers:
+        sys.exit(f"spare_list: no clk_core register found in {args.layout}")
+    if not complete:
+        sys.exit(f"spare_list: no complete spare group in {args.layout}")
+
+    # Reach of the complete groups
+    worst, worst_register, worst_group = -1.0, None, None
+    distances = []
+    for name, (x, y) in registers.items():
+        distance, group = min((math.hypot(x - gx, y - gy), group) for group, (gx, gy) in complete.items())
+        distances.append(distance)
+        if distance > worst:
+            worst, worst_register, worst_group = distance, name, group
+    typical = sorted(distances)[int(0.95 * (len(distances) - 1))]
+
+    # Nearest unit of each spare cell, by the prefixes of its nearest registers
+    lines = [f"# Spare cells of {args.layout}, written by scripts/spare_list.py",
+             "# cell type x_um y_um group unit (location is the cell's lower-left corner)"]
+    register_items = list(registers.items())
+    for name in sorted(spares, key=lambda name: (spares[name], name)):
+        component = components[name]
+        x, y = center(component, masters, units)
+        nearest = heapq.nsmallest(NEAREST_REGISTERS, register_items, key=lambda item: (item[1][0] - x) ** 2 + (item[1][1] - y) ** 2)
+        unit = Counter(unit_of(register) for register, _ in nearest).most_common(1)[0][0]
+        at_x, at_y = (value / units for value in component["at"])
+        lines.append(f"{name} {component['master']} {at_x:.2f} {at_y:.2f} {spares[name]} {unit}")
+
+    placed = sum(1 for component in components.values()
+                 if component["at"] is not None and masters[component["master"]][2] == "CORE" and not PHYSICAL.match(component["master"]))
+    ties = sum(1 for name in spares if components[name]["master"] == tie)
+    summary = [f"groups {len(groups)} ({len(complete)} complete), cells {len(spares)} ({len(spares) - ties} spares and {ties} ties)",
+               f"placed standard cells {placed}, spares {100.0 * len(spares) / placed:.2f}% of them "
+               f"({100.0 * (len(spares) - ties) / placed:.2f}% without the ties)",
+               f"farthest clk_core register from a complete group: {worst:.1f} um, {worst_register} (group {worst_group}), "
+               f"over {len(registers)} registers, 95% of them within {typical:.1f} um"]
+    lines += [f"# {line}" for line in summary]
+    text = "\n".join(lines) + "\n"
+    if args.out:
+        Path(args.out).write_text(text)
+        for line in summary:
+            print(line)
+    else:
+        sys.stdout.write(text)
+
+    failed = False
+    if args.placed_as:
+        earlier = read_def(args.placed_as)["components"]
+        before = {name for name in earlier if re.match(rf"{re.escape(prefix)}_\d+_", name)}
+        moved = sorted(name for name in before & spares.keys()
+                       if (earlier[name]["at"], earlier[name]["orient"]) != (components[name]["at"], components[name]["orient"]))
+        gone = sorted(before - spares.keys())
+        added = sorted(spares.keys() - before)
+        print(f"since {args.placed_as}: {len(moved)} of {len(before)} spare cells moved, {len(gone)} gone, {len(added)} added"
+              + (f", such as {(moved + gone + added)[0]}" if moved or gone or added else ""))
+        if moved or gone or added:
+            print("FAIL: the spare cells are not where they were placed")
+            failed = True
+    if args.max_distance is not None and worst > args.max_distance:
+        print(f"FAIL: {worst_register} lies {worst:.1f} um from the nearest complete spare group, over {args.max_distance:g} um")
+        failed = True
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
