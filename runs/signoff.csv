@@ -1,31 +1,31 @@
 name,figure,value
 evb,bench_cycles_per_record,4
-evb,cell_area_um2,692437
+evb,cell_area_um2,706237
 evb,core_area_um2,3.76948e+06
 evb,die_area_um2,7.34466e+06
-evb,excepted_endpoints,13380
+evb,excepted_endpoints,13506
 evb,exceptions,17
-evb,hold_slack_ns,0.019616
+evb,hold_slack_ns,0.09106
 evb,max_delays_ns,10
 evb,multicycles,-1
 evb,period_ns,10
-evb,power_mw,73.0071
-evb,setup_slack_ns,0.155487
-evb,synth_cells,26927
-evb,timed_endpoints,46141
-evb,wire_length_um,2.1781e+06
-evb_rev1,bench_cycles_per_record,4
-evb_rev1,cell_area_um2,692580
-evb_rev1,core_area_um2,3.76948e+06
-evb_rev1,die_area_um2,7.34466e+06
-evb_rev1,excepted_endpoints,13382
-evb_rev1,exceptions,17
-evb_rev1,hold_slack_ns,0.019616
-evb_rev1,max_delays_ns,10
-evb_rev1,multicycles,-1
-evb_rev1,period_ns,10
-evb_rev1,power_mw,73.0141
-evb_rev1,setup_slack_ns,0.155487
-evb_rev1,synth_cells,26728
-evb_rev1,timed_endpoints,46148
-evb_rev1,wire_length_um,2.18103e+06
+evb,power_mw,74.3981
+evb,setup_slack_ns,0.158131
+evb,synth_cells,26784
+evb,timed_endpoints,46458
+evb,wire_length_um,2.15208e+06
+evb_rev3,bench_cycles_per_record,4
+evb_rev3,cell_area_um2,706237
+evb_rev3,core_area_um2,3.76948e+06
+evb_rev3,die_area_um2,7.34466e+06
+evb_rev3,excepted_endpoints,13506
+evb_rev3,exceptions,17
+evb_rev3,hold_slack_ns,0.09106
+evb_rev3,max_delays_ns,10
+evb_rev3,multicycles,-1
+evb_rev3,period_ns,10
+evb_rev3,power_mw,74.3963
+evb_rev3,setup_slack_ns,0.158131
+evb_rev3,synth_cells,26800
+evb_rev3,timed_endpoints,46458
+evb_rev3,wire_length_um,2.15207e+06

@@ -91,7 +91,7 @@ def bypass_inverted(text, chains):
 # Each bad copy must fail the check on the fault that it holds
 CASES = {
     "swapped_across": (swapped_across, r"^scan_shift: chain 1, .*: (pattern not found|pattern back after)"),
-    "swapped_within": (swapped_within, r"^scan_shift: chain 0, .*: pattern back after 1601 cycles"),
+    "swapped_within": (swapped_within, r"^scan_shift: chain 0, .*: pattern back after \d+ cycles, not \d+$"),
     "cut": (cut, r"^scan_shift: chain 3, .*: scan_out stays at 0"),
     "inverted": (inverted, r"^scan_shift: chain 2, .*: pattern back inverted after"),
     "reset_from_flop": (reset_from_flop, r"^scan_shift: reset fault: .*/RESET_B comes from"),
