@@ -1,7 +1,7 @@
 # EVB layout settings, by stage
 
 export DESIGN_TOP = evb_chip
-export FLOW_THREADS ?= 6
+export FLOW_THREADS ?= 8
 
 # Kit views
 export PLATFORM_DIR ?= $(FLOW_HOME)/platforms/ihp-sg13g2
