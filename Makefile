@@ -187,7 +187,7 @@ signoff:
 	  CHECKS_OUT=build/checks/signoff_rev3 ECO_START_DEF=build/flow/final.def \
 	  ECO_CHANGED=$(REV3_FLOW)/reports/eco_revision.txt TABLES_REFERENCE=build/checks/signoff/tables \
 	  UNSTITCHED=build/flow/6_dplace.v UNSTITCHED_CHAINS=build/flow/reports/scan_chains.txt \
-	  bash scripts/signoff_checks.sh || status=1; \
+	  SPARES_PLACED=build/flow/6_dplace.def bash scripts/signoff_checks.sh || status=1; \
 	exit $$status
 
 clean-flow:
