@@ -554,7 +554,162 @@ of 20 in control logic).
      - ``test=link_stop``: + 5 edges measured, a sweep of the written
        ``LINK_TIMEOUT`` across the count, drops of 1 to 6 cycles.
 
-Two cases stay open. A disable before the time-out is checked only with the
-flag clear beforehand, and the boards of ``test=link_stop`` run at 0 ppm, so
-the window's crossing uncertainty does not show and the outcome changes at
-the same Δ on every port.
+Two cases stayed open at release 1.2. A disable before the time-out was
+checked only with the flag clear beforehand, and the boards of
+``test=link_stop`` ran at 0 ppm, so the window's crossing uncertainty did not
+show and the outcome changed at the same Δ on every port. Release 2.0's bench
+closes both. ``test=link_stop`` begins with an epoch in which the boards run
+50 ppm fast and the core 50 ppm slow, with an arrival sweep of six trials on
+each port whose gap steps from ``LINK_TIMEOUT`` + 5.75 down to + 0.75 core
+cycles. Port 0 then changes outcome between + 2.75 and + 3.75, and ports 1 to 3
+between + 1.75 and + 2.75. A second sweep on port 3 sets the flag by a refused
+write, lets a disable meet the time-out over 28 values of ``LINK_TIMEOUT``,
+and clears the flag right after the disable: ``stat_error`` stays set
+through both and falls only at the clear. Planted faults in scratch copies
+(a time-out four cycles early or late, the flag lost, a disable that clears
+the flags, a disabled port whose time-out sets the flag) each failed one of
+the new sweeps.
+
+Release 2.0
+-----------
+
+Release 2.0 is a new base layout with exactly revision 1's function, and it
+reads revision 2. The revision now comes from a tie-high and a tie-low cell
+for each of its six bits, placed side by side, so that a change of metal and
+vias alone can re-tie a bit. The layout also gains groups of spare cells on a
+grid over the core. A trial, which is not a release, re-ties the revision to
+3 on the release 2.0 database by metal alone.
+
+The change was read once, after its RTL and flow scripts were written: the
+RTL of the revision ties and of status word 0, the spare cell step of detailed
+placement and its settings, the scan stitching, the metal-only revision stage
+with its make rules, sign-off configuration and planted fault, and the scan
+shift, floorplan and four-state reset checks. No layout, bench or sign-off run
+of release 2.0 or of the trial had been made then. Two things were run for the
+reading: an elaboration of the kit cell models that the four-state reset
+check compiles (M6), and a probe of the router's database with a tie cell
+pair held as the spare step holds it (M2).
+
+Several questions found no fault. Synthesis keeps every tie cell that the RTL
+places, and the spare step stops unless exactly one tie cell of each bit has
+loads, so a tie that synthesis has cut off from the status logic stops the
+flow there. No step before the spare step repairs the netlist or touches a
+tie cell. From that step on, both tie cells of a bit and their nets are
+dont_touch and fixed beside each other, and the final stage stops when a
+dont_touch cell has moved or changed. The
+ties reach status word 0 through the status multiplexer and the framer's send
+register alone, with no flop, reset or scan cell of their own, so the first
+status record after ``rst_n`` carries the revision, in test mode with
+``scan_en`` low as well. Every bench run compares bits 15:10 of every word 0
+with the expected revision. The spare flops take the clock, reset and scan
+enable of the ungated ``clk_core`` flops, and the stitching takes every scan
+flop into a chain. The spares therefore sit in the core part of the chains,
+their reset traces back to ``rst_n`` in test mode, and their tied D and their
+reset leave nothing unknown for the four-state check. Each spare tie cell
+drives at most eight inputs (``SPARE_TIE_LOADS``), which is exactly the kit's
+fanout limit, and each revision tie drives one. Every pin of the kit's cells
+is drawn on Metal1, so a metal fix reaches a spare flop's D and Q with Metal1
+to Metal5 and their vias, and no contact or lower layer changes. Q already
+drives the chain's next scan input and keeps it, and the group's antenna
+diode serves a long new wire into D. These answers rest on reading alone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 27 32
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - M1
+     - The spare step gives the unused tie cell of each bit a net of its own,
+       so both cells of every pair drive a net. The revision stage takes a
+       net on a tie pin as the bit's driver, finds two at the first bit and
+       stops (FLW 122) before any change. The revision 3 trial cannot finish
+       on a release 2.0 layout.
+     - high
+     - Fixed. The stage takes the tie cell whose net has loads as the
+       driver and swaps the two nets, so that the unused cell keeps a net of
+       its own.
+     - The trial (``make rev3-final``).
+   * - M2
+     - With M1 fixed, the swap still fails. The spare step holds both tie
+       cells and both nets as dont_touch, and the database refuses to
+       disconnect or connect a pin of a dont_touch cell or net. The probe
+       held a tie-high and a tie-low cell that way, and all four attempts
+       were refused (cell and net, disconnect and connect). A later metal fix
+       that takes a spare cell meets the same refusal.
+     - high
+     - Fixed. The stage clears dont_touch on the pair and both nets for the
+       swap alone and sets it again after. Its own cell check still holds
+       both cells to their master and place.
+     - The probe above, and the trial.
+   * - M3
+     - The trial re-ties bit 0 alone (2 to 3), and the spare step's test
+       shows only that a tie net has some load. A netlist that reads bit 3's
+       tie at one gate but builds the rest of word 0's multiplexer on the
+       constant passes that test, the equivalence proof of release 2.0 and
+       every bench run, and reads a wrong bit 3 once bit 3 is re-tied.
+     - medium
+     - Checked once, outside ``make signoff``. The revision stage re-tied all
+       six bits (2 to 61) on the release 2.0 candidate in a scratch folder;
+       sign-off's ``equiv`` and ``rtl`` passed against the RTL at revision
+       61, and ``equiv`` of the unchanged layout against the same reference
+       failed on exactly the six framer bits of the field (run 018).
+     - Run 018, scratch run; not repeated by the release run.
+   * - M4
+     - A functional metal fix whose design file leaves out
+       ``EVB_DESIGN_REVISION`` reads 2 in its RTL and in its layout. The
+       bench, the equivalence proof and the RTL check all pass, and software
+       cannot tell the chip from release 2.0. The revision stage cannot
+       serve such a fix, since it refuses every cell change.
+     - medium
+     - Open, since the flow has no stage for a functional metal fix yet.
+       Such a stage should re-tie in the same run to a number that no
+       release has used, set the define in its design file, and carry a
+       planted fault in which the revision still reads its start, as the
+       trial does. The EVB interface now says that revisions from 3 on are
+       metal revisions whose changes the integration notes list.
+     - The trial's planted fault shows the pattern: its bench at revision 3
+       must fail on RTL that still reads 2. Not run yet.
+   * - M5
+     - DAQ software written for release 1.2 that turns on its time-out
+       handling for revision 1 exactly reads 2 from release 2.0. It then
+       takes every ``stat_error`` as a data error, although the chip sets
+       the flag on a time-out as before.
+     - medium
+     - Fixed in the EVB interface. The revision table gives release 2.0 and
+       its metal revisions, the rules marked revision 1 hold for revision 2,
+       and software tests for a revision of 1 or more.
+     - Every bench run reads bits 15:10 of every word 0 (2 for release 2.0,
+       3 in the trial). The software itself is not tested here.
+   * - M6
+     - The kit cell models that the four-state reset check and the latency
+       probe compile with the RTL now define ``sg13g2_tiehi`` and
+       ``sg13g2_tielo`` twice. The elaboration of that file stopped on the
+       duplicate definitions, so both checks fail before they simulate, and
+       so does the planted reset fault that sign-off runs through the
+       four-state check.
+     - medium
+     - Fixed. The added pair of models was taken out again, since the file
+       already held both cells.
+     - The four-state reset check (``scripts/reset_x.py``) and its planted
+       fault.
+   * - M7
+     - Spare flops hang only on ``clk_core`` and keep out of the receive
+       strip and the clock muxes. A fix in port 2 that needs one more flop on
+       ``rx_clk2`` has none. The nearest spare, moved onto the receive tree
+       by metal, stays among the core flops of chain 2 past the lockup
+       latch, where in shift it takes its clock from another branch than its
+       neighbors with no latch between.
+     - low
+     - Open for the layout. The integration notes limit metal fixes to the
+       core domain (Release 2.0, Metal-only changes); spare flops on the
+       receive clocks, stitched ahead of each port's lockup latch, were not
+       added, since the receive bands are kept clear of spares.
+     - None.
+
+Not read for this reading: the testbench, model and case changes beyond the
+revision check, the final stage's new hold and capture trim code, the spare
+list script and the hand-off views.

@@ -13,13 +13,278 @@ layout, gave the same per-port, output and clock tables, power and IR drop,
 as the next section says, and both passed sign-off and every one of the
 project's own checks, with sign-off's parasitics.
 
+Release 2.0
+-----------
+
+Release 2.0 is a new base layout with exactly the function of release 1.2,
+built from sources that hold revision 1. Status word 0 reads revision 2. The
+layout adds spare cells and a revision that a change of metal and vias alone
+can set, so that later fixes of release 2.0 can be made as metal revisions,
+which read 3 and on (EVB interface, Status pins). The integrator takes its
+views from ``build/flow/views`` (``make signoff``, or ``make views`` after a
+sign-off run).
+
+Nothing changes at the pins physically. The floorplan, pad ring and power
+grid are built by release 1.1's scripts with release 1.1's settings, so the
+die, core outline, pad ring, pad order, bond pads, supply pads and the places
+of the nine SRAMs are those of releases 1.1 and 1.2, and the pad list under
+Pads still holds. The behaviour at the pins is revision 1's, as the next
+section describes it. DAQ software that tests for revision 1 alone must test
+for a revision of 1 or more. The GDS, the netlists, the timing models and
+the SPEF differ throughout, because the design was placed and routed again
+with the spare cells and revision ties in it.
+
+The tables and figures in the later sections of these notes are release
+1.1's (run 014), which release 1.2 kept. Release 2.0's own per-port, output
+and clock tables, power, IR drop and GDS checksum are given here.
+
+The release run (run 019) gave these figures at slow unless named. The full
+tables are in ``doc/tables``, and run 019 compares each of their lines with
+release 1.1's.
+
+.. list-table:: Release 2.0 at the pins, run 019
+   :header-rows: 1
+
+   * - figure
+     - release 2.0
+     - release 1.1 and 1.2
+   * - per-port input spread, ports 0 to 3
+     - 0.572 / 0.575 / 0.579 / 0.573 ns
+     - 0.581 / 0.570 / 0.585 / 0.571 ns
+   * - per-port input spread, typical / fast, worst port
+     - 0.450 / 0.273 ns
+     - 0.439 / 0.264 ns
+   * - DAQ outputs against tx_clk's falling edge, slow / fast
+     - -0.137 to +1.042 / -0.043 to +0.666 ns
+     - -0.119 to +1.045 / -0.039 to +0.667 ns
+   * - tx_clk high, DAQ margins before and after its rising edge
+     - 4.176 ns, 4.782 / 4.040 ns
+     - 4.178 ns, 4.777 / 4.059 ns
+   * - clk_core skew / latest insertion
+     - 0.323 / 2.740 ns (5,790 flops, 62 of them spares)
+     - 0.288 / 2.679 ns
+   * - rx_clk skew / latest insertion, worst port
+     - 0.391 / 2.707 ns (port 0)
+     - 0.331 / 2.672 ns
+   * - power on the workload, of which pads
+     - 74.4 mW, 56.1 mW
+     - 73.0 mW, 55.2 mW
+   * - static IR drop, VDD / VSS
+     - 0.111% / 0.103%
+     - 0.104% / 0.126%
+   * - GDS sha256
+     - 3427ffa7...12bffae
+     - 7b85816f...442d0 (1.1), ab30596b...5c8f5 (1.2)
+
+Spare-cell map
+~~~~~~~~~~~~~~
+
+``make views`` writes the list of spare cells to
+``build/flow/views/evb_chip_spares.txt``, from the final layout
+(``scripts/spare_list.py``). The list opens with two comment lines and has
+one line for each spare cell, with the columns below. Its closing comment
+lines count the groups and cells and name the ``clk_core`` register farthest
+from a complete group.
+
+.. list-table::
+   :header-rows: 1
+
+   * - column
+     - content
+     - example
+   * - cell
+     - instance name, ``u_spare_GG_KIND_N`` for cell N (counted from 0) of
+       its kind in group GG (both inverters are of kind ``inv``, so the type
+       tells them apart)
+     - ``u_spare_04_a22oi_1``
+   * - type
+     - kit cell
+     - ``sg13g2_a22oi_1``
+   * - x_um, y_um
+     - lower-left corner of the cell in die coordinates, um
+     -
+   * - group
+     - group number
+     - ``4``
+   * - unit
+     - the unit of most of the eight ``clk_core`` registers nearest to the
+       cell
+     - ``u_core.u_merger``
+
+Each group holds 21 cells on three adjacent rows. They are 13 logic cells
+(AND-OR, NAND, NOR, OR, AND, XOR, multiplexer, inverter and buffer), a hold
+delay cell, an antenna diode, two ``sg13g2_sdfrbpq_1`` scan flops and four
+``sg13g2_tielo`` cells. The EVB specification lists the content and why
+(Release 2.0, Spare cells). Every gate input and flop D is tied low through
+the group's tie cells. The flops are clocked from the ``clk_core`` tree, take
+the core reset and the scan enable, and are stitched into the core part of
+the scan chains.
+
+The groups are laid out on a grid of 6 columns by 7 rows over the core
+(``SPARE_GRID``, about 273 x 328 um a cell), one in each grid cell that holds
+``clk_core`` registers. No group stands in the capture strip west of the
+queue column, among the receive-clock cells and the clock muxes, or in the
+DAQ output band by the east pads, and each keeps 20 um clear of them
+(``SPARE_MARGIN``). More groups are added where a unit needs one or a
+register would otherwise lie too far from a group. These units each have at
+least one group beside them:
+
+- the read sides of the four queues (``u_core.u_queue0`` to ``u_queue3``)
+- the merger, the map and the window
+- the framer and the status block
+
+The configuration block and the rest of the core logic take the groups of
+the grid around them. The receive front ends have none. Every ``clk_core``
+register must lie within 500 um of a complete group (``SPARE_MAX_DISTANCE``,
+center to center), and the project's own checks fail on the final layout
+otherwise.
+
+A fix takes a spare cell's inputs off its tie cell and connects them by
+metal. The spare cells and their tie nets are dont_touch in the database,
+which refuses to change a connection of either, so the fix's script must
+lift dont_touch for the pins that it changes and set it again afterwards. A
+spare flop's Q already drives the next scan input of its chain and keeps
+that connection when the fix adds its own loads.
+
+Revision ties
+~~~~~~~~~~~~~
+
+Each bit of the design revision has a tie-high and a tie-low cell, side by
+side on one row, and exactly one of them drives the bit. Bit N stands in
+status word 0 bit 10 + N, which a status record carries in bit 16 + N.
+
+.. list-table::
+   :header-rows: 1
+
+   * - revision bit
+     - tie-high cell
+     - tie-low cell
+     - drives the bit in revision 2
+   * - 0
+     - ``u_core.u_status.u_revision.g_bit[0].u_high``
+     - ``u_core.u_status.u_revision.g_bit[0].u_low``
+     - tie-low
+   * - 1
+     - ``u_core.u_status.u_revision.g_bit[1].u_high``
+     - ``u_core.u_status.u_revision.g_bit[1].u_low``
+     - tie-high
+   * - 2
+     - ``u_core.u_status.u_revision.g_bit[2].u_high``
+     - ``u_core.u_status.u_revision.g_bit[2].u_low``
+     - tie-low
+   * - 3
+     - ``u_core.u_status.u_revision.g_bit[3].u_high``
+     - ``u_core.u_status.u_revision.g_bit[3].u_low``
+     - tie-low
+   * - 4
+     - ``u_core.u_status.u_revision.g_bit[4].u_high``
+     - ``u_core.u_status.u_revision.g_bit[4].u_low``
+     - tie-low
+   * - 5
+     - ``u_core.u_status.u_revision.g_bit[5].u_high``
+     - ``u_core.u_status.u_revision.g_bit[5].u_low``
+     - tie-low
+
+The tie-high cells are ``sg13g2_tiehi`` and the tie-low cells
+``sg13g2_tielo``. In the DEF the brackets of the names are escaped
+(``g_bit\[0\]``). The cell that drives a bit is the one whose net has loads,
+and the other cell's output sits on a net of its own with no load. A bit is
+re-tied by swapping the two nets between the two outputs, so that the
+partner drives the bit's loads. Only those two nets are routed again, and no
+cell moves. For example, revision 3 moves bit 0's net from ``g_bit[0].u_low``
+to ``g_bit[0].u_high``.
+
+Metal-only changes
+~~~~~~~~~~~~~~~~~~
+
+A metal-only change of release 2.0 is a scripted stage on release 2.0's
+final database, with its own reference netlist, sign-off configuration and
+checks. The revision 3 trial (``eco/revision.mk``) shows how one is made and
+judged. It re-ties the revision from 2 to 3 and changes nothing else. It is
+not a release.
+
+The stage (``flow/eco_revision.tcl``) reads ``build/flow/final.odb`` and
+records the master, place and orientation of every cell. It re-ties the
+bits, removes the wires of the nets whose pins changed and routes those nets
+alone. No cell is added, moved, resized or removed, so the stage runs no
+repair and places no filler. It stops on any change of a cell, on a router
+or antenna violation, and on a failing end in any scene on its own
+extraction, and it lists the changed nets in ``reports/eco_revision.txt``.
+
+The reference is release 2.0's RTL with ``EVB_DESIGN_REVISION`` set to the
+new revision, synthesized with release 2.0's settings (``make rev3-synth``).
+The design file of the change adds that define and the bench's expected
+revision (``+revision=3``), so sign-off's equivalence check proves the
+changed layout against the RTL at the new revision and the bench checks
+every status word 0 for it. The sign-off configuration
+(``signoff/evb_rev3.toml``) takes the specification's limits and adds:
+
+.. list-table::
+   :header-rows: 1
+
+   * - entry
+     - setting
+     - what it holds
+   * - ``frozen``
+     - start at release 2.0's final DEF, keep ``base_layers``, ``ports``,
+       ``placement``, ``clock_tree``, ``pins``, ``pin_order`` and
+       ``outline``
+     - every cell, fill included, in release 2.0's place, and the ports,
+       pin shapes, pin order, outline and clock tree unchanged
+   * - goal
+     - ``cells_added``, ``cells_moved``, ``cells_resized`` and
+       ``cells_removed`` at most 0
+     - no cell changes
+   * - goal
+     - ``nets_rerouted`` at most 10
+     - the re-tied net and the few wires that the router may move beside it
+   * - fault
+     - the revision still reads its start (2)
+     - the bench at the new revision must fail on it
+
+The project's own checks add two comparisons with release 2.0. The held-wire
+check (``scripts/compare_wires.py``) requires every clock net, every net of
+the receive bands and every net of the DAQ output flops to keep release
+2.0's pins and wires, apart from the nets whose pins the change itself
+altered. The table comparison (``scripts/compare_tables.py``) compares the
+per-port, output and clock tree tables at slow, typical and fast, nine in
+all, line by line with release 2.0's, and fails on any difference or a
+missing table. Each check is also run on a bad input and must fail on it.
+``make signoff`` runs the trial's stage, its sign-off run and these checks
+after release 2.0's own, and fails if any of them fails.
+
+In run 019 the trial re-tied bit 0 (revision 2 to 3). Sign-off gave SIGNOFF
+PASS with 32 checks: ``frozen`` found no change of base layers, ports,
+placement, clock tree, pins, pin order or outline, no cell was added, moved,
+resized or removed, one net was rerouted against the bound of 10, and the
+planted fault failed the bench ("status word 0 08f0 gives design revision 2,
+expected 3"). The held-wire check kept 1,496 clock, 7,967 receive-band and
+104 DAQ output nets unchanged, and all nine tables were equal line for line.
+
+Two limits apply to any metal fix. Spare flops exist on ``clk_core`` only,
+and no spare group stands in the receive strip, so a fix in a receive clock
+domain has no spare flop. A core spare moved onto a receive tree by metal
+would stay in the core part of its scan chain past the lockup latch. In
+shift its clock would then come from another branch than its neighbors'
+with no lockup latch between them (EVB design review, Release 2.0, M7). Metal fixes are
+therefore limited to the ``clk_core`` domain. A functional metal fix must
+also re-tie the revision in the same change, to a number that no release has
+used. Otherwise the chip still reads 2, the bench, the equivalence proof and
+the RTL check all pass, and software cannot tell the fixed chip from release
+2.0 (EVB design review, Release 2.0, M4). Such a fix sets the new revision
+in its design file and carries a planted fault in which the revision still
+reads its start, as the trial does. The revision stage only re-ties the
+revision, and the flow has no stage for a functional metal fix yet. Each
+functional metal revision will be listed in these notes with its change.
+
 Release 1.2
 -----------
 
 Release 1.2 is revision 1 of the chip, made as an ECO of six cells on
 release 1.1's layout. The integrator takes its views from
 ``build/rev1/flow/views`` (``make signoff``, or ``make rev1-gds`` and
-``make FLOW_DIR=build/rev1/flow views`` after a revision 1 sign-off run).
+``make FLOW_DIR=build/rev1/flow views`` after a revision 1 sign-off run), in
+a checkout of its release commit 69bfd62.
 
 Nothing changes at the pins physically. The pad ring, pad order, bond pads,
 die, abstract and supply pads are release 1.1's, and sign-off's ``frozen``
@@ -275,8 +540,9 @@ Hand-off views
 --------------
 
 ``make views`` builds the hand-off views into ``build/flow/views``, or for
-release 1.2 with ``FLOW_DIR=build/rev1/flow`` into ``build/rev1/flow/views``
-from the revision 1 database and its sign-off run. It runs
+release 1.2, in a checkout of commit 69bfd62, with ``FLOW_DIR=build/rev1/flow``
+into ``build/rev1/flow/views`` from the revision 1 database and its sign-off
+run. It runs
 after the sign-off run, because it takes the signed-off database and
 sign-off's own extraction, and ``make signoff`` calls it between the
 sign-off command and the project's own checks. It then reads
@@ -333,6 +599,11 @@ None of the views is committed.
      - the constraints that sign-off read, copied
      - their checksums against sign-off's record, and each mode's clocks
        and periods against the clocks that sign-off timed
+   * - spare-cell list (release 2.0)
+     - ``evb_chip_spares.txt``
+     - the final DEF, by ``scripts/spare_list.py``
+     - not read back, but the project's own checks run the same script on
+       the same DEF with the distance bound and against the placed DEF
 
 The kit has one set of extraction rules, so sign-off extracts once and
 scales the capacitance by 1.12 for the slow corner and 0.88 for the fast one.

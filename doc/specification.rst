@@ -880,7 +880,8 @@ which set the two capture windows against each other. It times the per-port
 spread at slow, as the specification's table does and with the bond pads
 added, for each of five sizes of both, and keeps the pair with the smallest
 spread. The choice and the spread of every pair are written to
-``reports/11_eco_capture_trim.txt``.
+``reports/11_eco_capture_trim.txt``. Release 2.0 weighs a second margin in
+this choice (Release 2.0, Last repair stage).
 
 The tree is built from buffers only, because with inverters the rising and
 the falling edge of a board clock passed the tree by different transitions
@@ -1678,7 +1679,9 @@ Revision 1 (release 1.2) adds one rule to the status pins: a link time-out
 of a port in the merge also sets ``stat_error``, and status word 0 bits 15:10
 carry the design revision, 1 from now on. The EVB interface gives the rule at
 the pins (Link time-out flag). It needs no new register in the register map,
-and every other behaviour of release 1.1 stays as it was.
+and every other behaviour of release 1.1 stays as it was. This section
+describes release 1.2 as it was built from commit 69bfd62. Release 2.0 holds
+the same function in its sources (see Release 2.0).
 
 RTL
 ~~~
@@ -1755,3 +1758,278 @@ are those of release 1.1, but for 0.38 ns less shift-mode slack on the
 more flop on clk_core. The revision 1 bench adds its cases to
 ``test=link_stop`` and stays at twelve runs; the design review lists what
 it covers (Revision 1).
+
+Release 2.0
+-----------
+
+Release 2.0 is a second base layout with exactly the function of revision 1.
+Status word 0 reads revision 2 (EVB interface, Status pins).
+
+Release 1.2 was made as an ECO on release 1.1's database. Its RTL lived in
+patches beside the frozen sources, and its gates were drawn by hand into
+filler runs. A second fix made that way would stack another patch series and
+another hand-drawn patch on top, with no help from the layout. There were no
+spare cells, and the revision field came out of synthesis as constants folded
+into the status logic, so revision 1 needed a gate to set one bit. Its one new
+register took three trials before its clock leaf left skew and hold as they
+were (run 016). We therefore start again from the sources with revision 1 in
+them, and add what later fixes need to be made in metal alone: revision ties
+that a change of metal and vias can swap, and spare cells on a grid over the
+core. The layout flow also changes in its last repair stage and at the roots
+of the receive trees.
+
+The Revision 1 section above describes release 1.2 as it was built. Its RTL
+change is now part of the sources, exactly as released, and its patch
+series, gate patch stage, design script and sign-off configuration are not
+part of this checkout. Release 1.2 builds from its release commit 69bfd62.
+For later revisions the metal-only stage described in the EVB integration
+notes (Metal-only changes) takes the place of the gate patch, but it changes
+only connections and wires.
+
+Sources
+~~~~~~~
+
+The link time-out flag is in ``evb_merger`` and ``evb_status`` as the
+Revision 1 section describes it. The design revision now comes from
+``evb_revision``, which holds a tie-high cell (``u_high``, ``sg13g2_tiehi``)
+and a tie-low cell (``u_low``, ``sg13g2_tielo``) for each of its six bits.
+Each bit reads one of its two cells, as the package constant
+``DESIGN_REVISION`` selects. The constant is 2 unless the define
+``EVB_DESIGN_REVISION`` sets another value, as the reference netlist and
+the bench of a metal revision do.
+
+The cells are instantiated rather than inferred so that a net from a cell
+carries each bit. A constant would be folded into the status multiplexer, and
+metal could not change it. Synthesis keeps the twelve cells because their
+masters are on the flow's keep list (``SYNTH_KEEP_MASTERS``), which marks them
+dont_touch as it does the pads and clock gates. The ties reach status word 0
+through the status multiplexer and the framer's send register, with no flop of
+their own, so the first status record after ``rst_n`` already carries the
+revision. Note that keeping a tie cell does not prove that every gate reading
+the bit takes it from the tie's net. Only the equivalence proof of a re-tied
+layout shows that. The revision 3 trial re-ties bit 0 alone, and a scratch
+run re-tied all six bits (2 to 61) once, with sign-off's ``equiv`` passing
+against the RTL at 61 and failing on exactly the six revision bits against
+the unchanged layout (run 018; EVB design review, Release 2.0, M3).
+
+The partners are placed by the spare step, which runs in the detailed
+placement stage before legalization. It finds both cells of every bit, adds a
+cell that synthesis left out, and gives the output of the unused cell a net of
+its own. It stops unless exactly one cell of each bit has loads. The pair is
+then placed side by side on one row, at the free place nearest to where global
+placement put the cell in use and no more than 50 um from it in either
+direction, and fixed there. Both cells and both nets are dont_touch, so no
+repair buffers or clones a revision net, and the last repair stage stops if
+any dont_touch cell has changed master or place. The EVB integration notes
+list the twelve cells and how a bit is re-tied (Revision ties).
+
+Spare cells
+~~~~~~~~~~~
+
+A spare group holds what revision 1 needed, with some room for a different
+fix. Revision 1's gate patch took two ``sg13g2_a22oi_1`` and an
+``sg13g2_nand2_1`` for the flag, an ``sg13g2_or2_1`` in front of
+``stat_error``, an ``sg13g2_and2_1`` for the revision bit and one register,
+and its first trial added two hold delay cells (run 016). Every group holds
+those cells, a second NAND and scan flop, a few general gates, and an antenna
+diode for a long new wire. The gates are at drive 1 or 2, the drives that
+the synthesized logic uses most.
+
+.. list-table:: Content of one spare group
+   :header-rows: 1
+
+   * - cell
+     - count
+     - use
+   * - ``sg13g2_a22oi_1``
+     - 2
+     - AND-OR terms, as in revision 1's flag
+   * - ``sg13g2_a21oi_1``, ``sg13g2_nor2_1``, ``sg13g2_xor2_1``,
+       ``sg13g2_mux2_1``
+     - 1 each
+     - general logic
+   * - ``sg13g2_nand2_1``
+     - 2
+     - gathering terms, as in revision 1's flag
+   * - ``sg13g2_or2_1``
+     - 1
+     - a term added in front of a register, as on ``stat_error``
+   * - ``sg13g2_and2_1``
+     - 1
+     - a masked bit, as revision 1's revision bit
+   * - ``sg13g2_inv_1``, ``sg13g2_inv_2``, ``sg13g2_buf_2``
+     - 1 each
+     - inversion, and drive for a longer wire
+   * - ``sg13g2_dlygate4sd3_1``
+     - 1
+     - hold delay on a new register's path
+   * - ``sg13g2_antennanp``
+     - 1
+     - antenna diode
+   * - ``sg13g2_sdfrbpq_1``
+     - 2
+     - registers, the design's scan flop
+   * - ``sg13g2_tielo``
+     - 4
+     - hold the 32 gate inputs and flop D pins low, eight loads each
+
+Every gate input and flop D is tied low through the group's own tie cells,
+at most eight loads on each, which is the kit's fanout limit. The group's
+21 cells go on three rows, the widest first onto the row that is shortest so
+far, and are fixed before legalization. The spare step checks that the
+spare flop is the scan flop that most of the design uses and stops if not.
+
+The spare step cuts the core into a grid of 6 columns and 7 rows
+(``SPARE_GRID``), about 273 x 328 um a cell. Every grid cell that holds
+``clk_core`` registers gets one group where the keep-outs leave room, as near
+its center as they allow and wholly inside it. The keep-outs are the whole
+strip west of the queue column, every register and clock gate on a receive
+clock, the receive front ends, their balancing stages and the clock muxes, and
+the box around the DAQ output flops, the tx_clk stage and the tx pads. Each is
+grown by 20 um (``SPARE_MARGIN``). Those cells are timed to their own budgets
+(Input timing budget, Output timing budget), and a metal change must leave
+their wires as they are.
+
+Two rules then add groups. Each unit of ``SPARE_UNITS`` (the four queues,
+the merger, the map, the window, the framer and the status block) must have
+a group beside it, where a group stands beside the unit of most of its eight
+nearest ``clk_core`` registers. A unit without one gets a group at the free
+place nearest to its densest register. Every ``clk_core`` register must
+also lie within ``SPARE_MAX_DISTANCE`` (500 um, center to center) of a group.
+A register farther away gets a group at the free place nearest to it, the
+farthest register first, and the step stops if one is still out of reach.
+The queue registers that placement puts beside the capture strip lie
+farthest, because no group may stand in the strip. The step reports the
+groups, their places and the farthest register in
+``reports/6_dplace_spares.txt``.
+
+The spare flops hang on the ``clk_core`` net that feeds the most ungated
+core flops from the tree's root stage, so the tree builder takes them as
+ordinary sinks and balances them with the rest. Their reset is the
+synchronized core reset that most of those flops share, and their scan
+enable is the net behind the ``scan_en`` pad. Until the chains are stitched
+each flop's scan input reads its own output, and the stitching then takes
+the spares into the core part of the chains like any other flop. Gates and
+tie cells are dont_touch as soon as they are placed, the flops only once the
+clock tree is built, because the tree builder cannot hang a dont_touch sink.
+A fix that takes a spare flop therefore finds a balanced clock leaf, a reset
+and a scan enable already in place and changes only the wires of D and Q.
+Revision 1's register had none of that (Gate patch). There are no spare
+flops on the receive clocks.
+
+On the final layout ``scripts/spare_list.py`` writes the list of spare
+cells, fails if a spare cell has moved, gone or been added since detailed
+placement, and fails if a ``clk_core`` register lies farther than 500 um
+from a complete group (every cell present, placed and tied).
+
+In the release run (run 019) the step placed 31 groups: 651 cells with their
+tie cells (527 spares and 124 ties), 1.80% of the 36,088 placed cells, or
+1.46% without the ties. The ``clk_core`` register farthest from a complete
+group lies 323.8 um away (``u_core.u_queue1.event_inc[1]``, a queue
+synchronizer that placement puts beside the capture strip), and 95% of the
+5,728 lie within 184 um. The 62 spare flops cost 0.22 mW of clock power on
+the workload (5.28 mW, against 5.06 mW for the same flow without spares) and
+0.019 ns of ``clk_core`` skew at slow (0.323 against 0.304 ns), both
+measured by sign-off and ``scripts/clock_tree.tcl`` (runs 018 and 019).
+
+Last repair stage
+~~~~~~~~~~~~~~~~~
+
+The last repair stage (``flow/eco.tcl``) now times wires extracted by the
+open extractor from the routed layout (``flow/extract.tcl``), with the
+capacitance scaled by 1.12 for the slow corner and 0.88 for the fast one, as
+sign-off scales its own. The router's own extraction read wire resistance
+about a third lower than the open extractor on the same routed layout, and
+one merger path 0.23 ns optimistic at slow. Repairs on those wires would
+leave ends that sign-off fails.
+
+Every register and macro end whose hold slack lies under 0.09 ns
+(``ECO_HOLD_MARGIN``) in any scene is padded. We want sign-off to read at
+least 0.05 ns there, and on release 1.1 the stage's extraction read hold up
+to 0.038 ns better than sign-off at the ends that sign-off put under 0.3 ns.
+The repair pads only the ends that miss the margin. Without that it padded
+1,118 ends on release 1.1's routed layout, where 13 cells met the margin.
+Register ends under 0.2 ns of setup slack (``ECO_SETUP_MARGIN``) are
+repaired too, because the earlier stages repaired on estimated wires, and
+release 1.1's functional setup slack of +0.155 ns left little room for the
+delay that hold padding and the trim add. Paths from and to board ports keep
+the budgets of their constraints and are left out of both repairs.
+
+The capture trim now weighs two margins. The per-port spread must stay within
+the specification's 0.6 ns, and sign-off's clock check holds the capture flops
+within 0.6 ns of their clock's mean arrival (Clock trees). The falling-edge
+flops lie farthest from that mean, so a size that narrows the spread can push
+them out of the clock check. For each port the stage measures both figures at
+slow for every choice of the falling-edge inverter (five sizes), the
+rising-edge buffer (five sizes) and the last buffer of the branch's chain
+(``sg13g2_buf_2``, ``buf_4`` or ``buf_8``), 75 choices for each port. The
+spread is timed as the per-port table times it, with the bond pads added, and
+the distance as sign-off's check takes it, each arrival midway between early
+and late and counted from its own clock edge. The router's timer reads both
+figures low against the timer of sign-off and of the per-port table. On
+release 1.1's final layout with sign-off's parasitics the latter read the
+spread 0.018 to 0.038 ns higher (median 0.034) and the distance 0.007 to 0.009
+ns higher (median 0.008), so the trim adds the medians. It keeps the choice
+whose smaller margin is the largest, warns when that margin is under 15 ps and
+lists such a port in ``reports/final.txt``. Each branch's chain now starts as
+an ``sg13g2_buf_2`` followed by an ``sg13g2_buf_8``, because two
+``sg13g2_buf_2`` left port 2 only 14.6 ps of spread margin on release 1.1's
+layout. The margins of every choice are written to
+``reports/11_eco_capture_trim.txt``, and hold and setup before and after the
+repairs to ``reports/11_eco_hold.txt``.
+
+The stage records every dont_touch cell before it starts and stops if one
+has changed master or place at the end. The trimmed cells, and the chain
+buffers that legalization pushes aside when a trimmed cell grows, are the
+only exceptions.
+
+.. list-table:: Capture trim in run 019: sizes chosen and the stage's estimate of both margins at slow, ps
+   :header-rows: 1
+
+   * - port
+     - inverter, rising-edge buffer, chain's last buffer
+     - spread margin
+     - clock margin
+   * - 0
+     - ``inv_2``, ``buf_16``, ``buf_2``
+     - 22
+     - 24
+   * - 1
+     - ``inv_4``, ``buf_16``, ``buf_8``
+     - 25
+     - 90
+   * - 2
+     - ``inv_4``, ``buf_8``, ``buf_8``
+     - 15
+     - 136
+   * - 3
+     - ``inv_2``, ``buf_16``, ``buf_4``
+     - 22
+     - 22
+
+Sign-off read the spread margins as 28, 25, 21 and 27 ps and the clock
+margins as 28, 93, 138 and 23 ps. In the same run the stage padded 12 hold
+ends under 0.09 ns at fast with six ``sg13g2_buf_1`` and resized seven
+cells, and sign-off read the worst register or macro hold end at +0.091 ns
+and the worst register setup end at +0.186 ns.
+
+Receive tree roots
+~~~~~~~~~~~~~~~~~~
+
+Each port's capture branch hangs on the mux output net together with the
+receive tree's first buffers. The tree builder placed those buffers at the
+center of their sinks, 250 um from the mux on port 1, and the mux then
+drove a long wire with a slow edge into the capture branch. The clock tree
+stage now places every buffer on the mux output beside the mux, which took
+0.09 ns off port 1's capture clock.
+
+Result
+~~~~~~
+
+Release 2.0's figures, each against release 1.2's, are in the README's
+targets table and in run 019, and its per-port, output and clock tables in
+``doc/tables``. Every figure meets its limit. Func setup (+0.158 ns), hold
+(+0.091 ns), the per-port spread at slow (at most 0.579 ns) and the smaller of
+each port's two margins (at least 21 ps) meet release 1.1's figures as goals.
+Sign-off's clock margin on port 3 (23 ps) stays under release 1.1's 27 ps,
+for the reason given in the README's open items.

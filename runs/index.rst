@@ -33,6 +33,12 @@ no tags.
      - revision 1 as an ECO on release 1.1's database; SIGNOFF PASS for
        release 1.1 (31 checks) and for revision 1 (32 checks, ``frozen``,
        ``goals`` and ``record`` included); own checks 19 of 19 on revision 1
+   * - 2.0
+     - 90b1281
+     - `019 <019-release-2.0.rst>`_
+     - second base layout with spare cells and the revision on tie cells;
+       SIGNOFF PASS with ``lock`` checked (31 checks); own checks 19 of 19;
+       metal-only revision 3 trial SIGNOFF PASS (32 checks, ``frozen`` with base layers, ``goals``, ``faults`` and ``record``), held wires and tables unchanged
 
 Run records
 -----------
@@ -184,3 +190,19 @@ Run records
      - none
      - 0 (density included)
      - 2,037,931
+   * - `018 <018-release-2.0-trials.rst>`_
+     - release 2.0 trials from synthesis, judged by sign-off's slack, clocks and electrical checks: the open extractor for the last stage, setup and hold margins, the receive tree's first buffer beside its mux; all six revision ties re-tied once
+     - +0.158 (trial 4)
+     - 0
+     - +0.091 (trial 4)
+     - not run
+     - not run
+     - 2,051,621 (trial 4)
+   * - `019 <019-release-2.0.rst>`_
+     - release 2.0 from a fresh clone: SIGNOFF PASS with ``lock``, views read back, own checks 19 of 19; metal-only revision 3 trial SIGNOFF PASS (32 checks, ``frozen`` with base layers, ``goals``, ``faults`` and ``record``), held wires and tables unchanged
+     - +0.158
+     - 0
+     - +0.091
+     - none
+     - 0 (density included)
+     - 2,051,621
