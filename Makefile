@@ -6,7 +6,6 @@ SHELL := /bin/bash
 
 include flow/config.mk
 include tools/tools.mk
-include eco/rev3.mk
 
 FLOW_DIR ?= build/flow
 export FLOW_DIR
@@ -52,10 +51,6 @@ define stamp
 	@{ sha256sum $(1) && $(foreach name,$(2),echo '$(name)=$($(name))' &&) true; } | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(@F): inputs changed"; fi
 endef
-
-# A revision's build folder takes its final database from its own ECO
-# stage, so the base layout's stages stand only in the others.
-ifneq ($(FLOW_DIR),$(REV3_FLOW))
 
 # Synthesis
 $(FLOW_DIR)/rtl.f: FORCE
@@ -144,7 +139,6 @@ $(STAMPS)/final: $(FLOW_DIR)/10_route.odb $(ECO_SPEFS) FORCE
 	$(call stamp,$(FLOW_DIR)/10_route.odb flow/eco.tcl $(ROUTE_COMMON) $(ECO_SPEFS),$(ECO_VARS))
 $(FLOW_DIR)/final.odb: $(STAMPS)/final
 	$(call layout,flow/eco.tcl,$(LOGS)/final.log)
-endif
 
 include flow/gds.mk
 include flow/views.mk
@@ -176,27 +170,15 @@ model:
 ci:
 	bash scripts/ci.sh
 
-# Whole sign-off: release 2.0's layout to GDS, its sign-off run, its hand-off
-# views from sign-off's extraction and the project's own checks, then the
-# metal-only revision trial to GDS, its sign-off run and the own checks on
-# it, with its held wires and tables against release 2.0's. Once release
-# 2.0's GDS is built every later step runs, and any of them failing fails the
-# target.
+# Whole sign-off: the layout to GDS, its sign-off run, its hand-off views
+# from sign-off's extraction and the project's own checks. Once the GDS is
+# built every later step runs, and any of them failing fails the target.
 SIGNOFF_OUT = build/signoff/evb
 signoff:
 	$(MAKE) FLOW_DIR=build/flow gds spare-list
 	signoff run signoff/evb.toml --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS); status=$$?; \
 	$(MAKE) FLOW_DIR=build/flow SIGNOFF_OUT=$(SIGNOFF_OUT) views || status=1; \
 	FLOW_DIR=build/flow SIGNOFF_OUT=$(SIGNOFF_OUT) CHECKS_OUT=build/checks/signoff bash scripts/signoff_checks.sh || status=1; \
-	$(MAKE) rev3-gds || status=1; \
-	signoff run signoff/evb_rev3.toml --out $(REV3_SIGNOFF_OUT) $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) FLOW_DIR=$(REV3_FLOW) SIGNOFF_OUT=$(REV3_SIGNOFF_OUT) views || status=1; \
-	FLOW_DIR=$(REV3_FLOW) SIGNOFF_OUT=$(REV3_SIGNOFF_OUT) EVB_DESIGN=$(REV3_DIR)/design.json \
-	  CHECKS_OUT=build/checks/signoff_rev3 ECO_START_DEF=build/flow/final.def \
-	  ECO_CHANGED=$(REV3_FLOW)/reports/eco_revision.txt TABLES_REFERENCE=build/checks/signoff/tables \
-	  UNSTITCHED=build/flow/6_dplace.v UNSTITCHED_CHAINS=build/flow/reports/scan_chains.txt \
-	  SPARES_PLACED=build/flow/6_dplace.def SPARES_USED=$(REV3_FLOW)/reports/spares_used.txt \
-	  bash scripts/signoff_checks.sh || status=1; \
 	exit $$status
 
 clean-flow:

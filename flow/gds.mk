@@ -19,7 +19,6 @@ KIT_KLAYOUT = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
 KIT_TMP = $(abspath $(FLOW_DIR))/kit_tmp
 KIT_SCRIPT = TMPDIR=$(KIT_TMP) KLAYOUT_PATH=$(KIT_KLAYOUT) PDK=ihp-sg13g2 $(GDS_TOOL) -n sg13g2 -zz -r $(KIT_KLAYOUT)/tech/scripts
 
-ifneq ($(FLOW_DIR),$(REV3_FLOW))
 # The kit's seal ring script writes the current time into the file, so its
 # output is copied once more without dates.
 $(FLOW_DIR)/sealring.gds: $(FLOW_DIR)/2_floorplan.odb
@@ -31,7 +30,6 @@ $(FLOW_DIR)/sealring.gds: $(FLOW_DIR)/2_floorplan.odb
 	@$(GDS_COPY) --no-timestamps $(FLOW_DIR)/sealring_kit.gds $@ >> $(LOGS)/sealring.log 2>&1 \
 	  || { tail -n 20 $(LOGS)/sealring.log; exit 1; }
 	@rm -f $(FLOW_DIR)/sealring_kit.gds
-endif
 
 $(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.odb $(FLOW_DIR)/sealring.gds flow/gds.py flow/fill.py
 	@echo "gds: $@"

@@ -18,8 +18,9 @@ MAP_WORDS = 1024
 STATUS_WORDS = 40
 SLOT_CYCLES = 4
 
-# Release 2.0 is revision 2, with revision 1's function
-REVISION = 2
+# Revision 3, a metal revision of release 2.0, with revision 1's function but
+# for the drop flag
+REVISION = 3
 
 PULSE = 0
 MARKER = 1
@@ -63,8 +64,9 @@ ST_FLUSH = 15
 PORT_DROPS = (ST_FULL, ST_PARITY, ST_FRAME, ST_FORMAT, ST_LATE, ST_DISABLED, ST_FLUSH)
 CHIP_DROPS = (ST_VETO, ST_PIXEL)
 
-# Drops whose count also sets stat_drop: every kind up to revision 2
-DROP_FLAG = CHIP_DROPS + PORT_DROPS
+# Drops whose count also sets stat_drop: from revision 3 only the records lost
+# for lack of room or time
+DROP_FLAG = (ST_FULL, ST_LATE)
 
 MASK32 = 0xFFFF_FFFF
 HALF = 1 << 31

@@ -34,10 +34,6 @@ step model_tests python3 -m pytest -q tests
 # RTL, bench, coverage and mutants
 step function signoff run signoff/evb.toml --only lock,design,bench,coverage,mutants --out "$out/ci-function"
 
-# revision 3's patched copy of the sources, and its bench beside the base one
-step rev3_sources make rev3-sources
-step rev3_function signoff run signoff/evb_rev3.toml --only lock,design,bench --out "$out/ci-rev3-function"
-
 # flow through placement with its own checks, then equivalence
 step flow make FLOW_DIR="$flow" ci-flow
 step equivalence make FLOW_DIR="$flow" equivalence

@@ -116,6 +116,20 @@ fails = "bench:run/test=errors"
 patch = "tests/cases/checks/early_fragment_uncounted.patch"
 fails = "bench:run/test=errors"
 
+# Revision 3's rule: the design revision reads 3, a crosstalk veto leaves
+# stat_drop alone, and a late pulse on every port sets it
+[[fault]]
+patch = "tests/cases/checks/revision_still_2.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/checks/veto_sets_drop.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/checks/late_port2_not_flagged.patch"
+fails = "bench"
+
 # The spare-cell list, written straight after the last stage
 [[rebuilt]]
 committed = "doc/tables/spare_cells.txt"

@@ -316,7 +316,7 @@ def test_link_errors_are_counted():
     assert result.status[m.port_word(2, m.ST_FORMAT)] == 1
     assert result.status[m.port_word(3, m.ST_FRAME)] == 2
     assert result.status[m.ST_SENT] == 1
-    assert result.flags == {"drop": True, "error": True}
+    assert result.flags == {"drop": False, "error": True}
 
 
 def test_full_queue_drops_pulses():
@@ -390,8 +390,8 @@ def run_cycles(model, cycles, writes=None):
 
 
 def test_design_revision_in_status_word_0():
-    assert m.REVISION == 2
-    assert idle_model(100).status_words()[m.ST_LINKS] >> 10 == 2
+    assert m.REVISION == 3
+    assert idle_model(100).status_words()[m.ST_LINKS] >> 10 == 3
 
 
 def test_timeout_sets_error_flag():
@@ -466,8 +466,8 @@ def test_disable_keeps_a_set_flag_and_sets_nothing_after_a_clear(clear_cycle):
 
 RECEIVE_ERRORS = ("parity", "frame", "format")
 
-# Losses whose count sets stat_drop: every kind in revision 2
-DROP_FLAG_LOSSES = ("parity", "frame", "format", "full", "late", "disabled", "pixel", "veto", "flush")
+# Losses whose count sets stat_drop: from revision 3 only a full queue and a late pulse
+DROP_FLAG_LOSSES = ("full", "late")
 
 
 def lone_loss(kind):
