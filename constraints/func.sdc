@@ -1,7 +1,10 @@
 # EVB functional mode
 
 # Core clock
-create_clock -name clk_core -period 10.0 [get_ports clk_core]
+# The grade sets the period: 10.0 ns for 100 MHz, 9.0 ns for 111 MHz. The
+# same layout serves both, and every bound below is one core period.
+set core_period $::env(CORE_PERIOD_NS)
+create_clock -name clk_core -period $core_period [get_ports clk_core]
 
 # Board clocks
 foreach port {0 1 2 3} {
@@ -57,8 +60,8 @@ foreach port {0 1 2 3} {
 # every core cycle during a flush, and one core period keeps its bits from
 # arriving out of order.
 foreach port {0 1 2 3} {
-    set_max_delay 10.0 -ignore_clock_latency -from [get_clocks rx_clk$port] -to [get_clocks clk_core]
-    set_max_delay 10.0 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks rx_clk$port]
+    set_max_delay $core_period -ignore_clock_latency -from [get_clocks rx_clk$port] -to [get_clocks clk_core]
+    set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks rx_clk$port]
     set_false_path -hold -from [get_clocks rx_clk$port] -to [get_clocks clk_core]
     set_false_path -hold -from [get_clocks clk_core] -to [get_clocks rx_clk$port]
 }
@@ -67,7 +70,7 @@ foreach port {0 1 2 3} {
 # rst_n asserts asynchronously and every domain releases it through its own
 # synchronizer, so the pin has no clock. The bound keeps it within one core
 # period of every reset synchronizer.
-set_max_delay 10.0 -ignore_clock_latency -from [get_ports rst_n]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 
 # DAQ link
@@ -87,7 +90,7 @@ set_multicycle_path -hold -1 -to $daq
 # scan_in reaches only the scan data pin of each chain's first flop, which
 # ignores it while scan_en is low. The shift mode times it, and here it is
 # bounded like an asynchronous input, so that no endpoint is left untimed.
-set_max_delay 10.0 -ignore_clock_latency -from [get_ports scan_in*]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports scan_in*]
 set_false_path -hold -from [get_ports scan_in*]
 
 # Status and scan outputs
@@ -95,4 +98,4 @@ set_false_path -hold -from [get_ports scan_in*]
 # logic on the board, with no clock beside them. scan_out shows the last flop
 # of each chain, which only the tester reads, and only in shift. Both get a
 # bound of one core period from their flops and no window.
-set_max_delay 10.0 -ignore_clock_latency -to [get_ports [list stat_link* stat_drop stat_error scan_out*]]
+set_max_delay $core_period -ignore_clock_latency -to [get_ports [list stat_link* stat_drop stat_error scan_out*]]

@@ -23,6 +23,10 @@ set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
+# The status and reset bounds below are one core period of the grade (10.0 or
+# 9.0 ns), which the shift clock does not change.
+set core_period $::env(CORE_PERIOD_NS)
+
 # Tester drivers and loads
 set_driving_cell -lib_cell sg13g2_buf_2 -pin X [all_inputs]
 set_load 10.0 [all_outputs]
@@ -40,12 +44,12 @@ set_output_delay -clock clk_core -min 0.0 $tester_out
 # Reset
 # In test mode rst_n reaches every flop's clear directly, and the tester
 # changes it only while the clock is stopped. The bound keeps its assertion
-# within a quarter of the shift period of every flop, and of the enables of
-# the clock gates, which open while rst_n is low.
-set_max_delay 10.0 -ignore_clock_latency -from [get_ports rst_n]
+# within a core period of every flop, and of the enables of the clock gates,
+# which open while rst_n is low.
+set_max_delay $core_period -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 
 # Status pins
 # stat_link, stat_drop and stat_error are quasi-static flags read by slow
 # logic, with no clock beside them, in this mode as in normal operation.
-set_max_delay 10.0 -ignore_clock_latency -to [get_ports [list stat_link* stat_drop stat_error]]
+set_max_delay $core_period -ignore_clock_latency -to [get_ports [list stat_link* stat_drop stat_error]]
