@@ -170,15 +170,23 @@ model:
 ci:
 	bash scripts/ci.sh
 
-# Whole sign-off: the layout to GDS, its sign-off run, its hand-off views
-# from sign-off's extraction and the project's own checks. Once the GDS is
-# built every later step runs, and any of them failing fails the target.
+# Whole sign-off: the layout to GDS once, then at each grade its sign-off
+# run, its hand-off views from sign-off's extraction and the project's own
+# checks, with the constraints read at the grade's core period. Once the GDS
+# is built every later step runs, and any of them failing fails the target.
+GRADES = evb:10.0:views:signoff evb_111:9.0:views_111:signoff_111
 SIGNOFF_OUT = build/signoff/evb
 signoff:
 	$(MAKE) FLOW_DIR=build/flow gds spare-list
-	signoff run signoff/evb.toml --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS); status=$$?; \
-	$(MAKE) FLOW_DIR=build/flow SIGNOFF_OUT=$(SIGNOFF_OUT) views || status=1; \
-	FLOW_DIR=build/flow SIGNOFF_OUT=$(SIGNOFF_OUT) CHECKS_OUT=build/checks/signoff bash scripts/signoff_checks.sh || status=1; \
+	status=0; \
+	for grade in $(GRADES); do \
+	  IFS=: read name period views checks <<< "$$grade"; \
+	  signoff run signoff/$$name.toml --out build/signoff/$$name $(SIGNOFF_ARGS) || status=1; \
+	  $(MAKE) FLOW_DIR=build/flow SIGNOFF_OUT=build/signoff/$$name VIEW_PERIOD_NS=$$period \
+	    VIEWS=build/flow/$$views VIEW_WORK=build/flow/$${views}_work views || status=1; \
+	  FLOW_DIR=build/flow SIGNOFF_OUT=build/signoff/$$name CHECKS_OUT=build/checks/$$checks CORE_PERIOD_NS=$$period \
+	    bash scripts/signoff_checks.sh || status=1; \
+	done; \
 	exit $$status
 
 clean-flow:

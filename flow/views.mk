@@ -4,10 +4,16 @@
 # receive arcs are padded to its timing, so the views follow a sign-off run
 # on the same layout (SIGNOFF_OUT).
 SIGNOFF_OUT ?= build/signoff/evb
-VIEWS = $(FLOW_DIR)/views
-VIEW_WORK = $(FLOW_DIR)/views_work
+VIEWS ?= $(FLOW_DIR)/views
+VIEW_WORK ?= $(FLOW_DIR)/views_work
 export VIEW_DIR = $(VIEWS)
 export VIEW_WORK
+
+# One layout serves both grades, and each grade has views of its own. The
+# sessions read the constraints at VIEW_PERIOD_NS, which no stage hashes, so
+# that a grade's views never rebuild the layout.
+VIEW_PERIOD_NS ?= $(CORE_PERIOD_NS)
+export VIEW_PERIOD_NS
 
 # Corners of the views and sign-off's names for them
 export VIEW_CORNER_NAMES = slow:slow_1p08V_125C typ:typ_1p20V_25C fast:fast_1p32V_m40C

@@ -1,6 +1,7 @@
 # Hand-off views of the final layout, one part a session (VIEW_PART)
 
 set part $::env(VIEW_PART)
+set ::env(CORE_PERIOD_NS) $::env(VIEW_PERIOD_NS)
 if {$part in {liberty padding}} {
     set corner $::env(VIEW_CORNER)
     set timing_corners [list $corner]

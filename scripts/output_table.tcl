@@ -3,7 +3,6 @@
 source [file join [file dirname [info script]] load_layout.tcl]
 
 set window 1.5
-set daq_margin 3.5
 
 # The table measures the window itself, so the clock uncertainty is left
 # out and the outputs count from the falling edge of tx_clk at its pin.
@@ -46,6 +45,11 @@ set fall_at [expr {($fall_early + $fall_late) / 2 - $period}]
 set low_time [expr {$rise_at - $fall_at}]
 set high_time [expr {$period - $low_time}]
 
+# The DAQ samples on the rising edge of tx_clk, half a period from the
+# falling edge that the window is centred on: 3.5 ns each side at 10 ns,
+# 3.0 ns at 9.0 ns.
+set daq_margin [format %.3f [expr {$period / 2 - $window}]]
+
 # DAQ capture on the rising edge
 set setup_margin [expr {$low_time - [tcl::mathfunc::max {*}$latest]}]
 set hold_margin [expr {$high_time + [tcl::mathfunc::min {*}$earliest]}]
@@ -61,7 +65,7 @@ foreach row $rows { puts $csv [join $row ,] }
 close $csv
 
 set text [open $stem.txt w]
-puts $text "DAQ outputs at $corner ([file tail $layout], parasitics $parasitics, 5% derates, 10 pF)"
+puts $text "DAQ outputs at $corner, tx_clk period [format_ns $period] ns ([file tail $layout], parasitics $parasitics, 5% derates, 10 pF)"
 puts $text "change = output edge at its pin minus the falling edge of tx_clk at its pin, window +-$window ns"
 puts $text "input nets, clk_core included: the pad's Liberty pin capacitance and the wires read, $port_nets"
 puts $text ""

@@ -1,6 +1,7 @@
 # Read-back of the hand-off views, one part a session (VIEW_READBACK)
 
 set part $::env(VIEW_READBACK)
+set ::env(CORE_PERIOD_NS) $::env(VIEW_PERIOD_NS)
 set views $::env(VIEW_DIR)
 set out_dir $::env(READBACK_OUT)
 set signoff $::env(SIGNOFF_OUT)
