@@ -71,6 +71,40 @@ DROP_FLAG = (ST_FULL, ST_LATE)
 MASK32 = 0xFFFF_FFFF
 HALF = 1 << 31
 
+# board time: timestamps count 10 ns ticks at every grade, and a record takes
+# 8 cycles of the 20 ns board clock
+TICK_NS = 10.0
+RECORD_NS = 160.0
+
+# Boards send a marker at least every 0.95 ms, and the host keeps the time-out
+# at 1 ms whatever the core period.
+MARKER_INTERVAL_NS = 950_000.0
+TIMEOUT_NS = 1_000_000.0
+
+
+# host rules for a core period
+
+def window_floor(crosstalk, period_ns):
+    """Smallest WINDOW_TIME that holds a readout neighbor crosstalk ticks late, with one record of
+    the same board between them: the pulse time and two record times are board time, the crossing
+    jitter and one merge decision are 8 core cycles."""
+    period_ps = round(period_ns * 1000)
+    board_ps = round(TICK_NS * 1000) * crosstalk + 2 * round(RECORD_NS * 1000)
+    return max(-(-board_ps // period_ps) + 8, crosstalk + 40)
+
+
+def crosstalk_limit(window, period_ns):
+    """Largest CROSSTALK_TIME that window still covers at this core period."""
+    period_ps = round(period_ns * 1000)
+    spare_ps = period_ps * (window - 8) - 2 * round(RECORD_NS * 1000)
+    return min(spare_ps // round(TICK_NS * 1000), window - 40)
+
+
+def link_timeout(period_ns):
+    """LINK_TIMEOUT that keeps the time-out at 1 ms, above the boards' marker interval."""
+    period_ps = round(period_ns * 1000)
+    return -(-round(TIMEOUT_NS * 1000) // period_ps)
+
 
 def port_word(port, offset):
     return 8 + 8 * port + (offset - 8)

@@ -1,15 +1,18 @@
 #!/usr/bin/env python3
-"""Writes the top-level testbench's cases into tests/cases."""
+"""Writes the top-level testbench's cases into tests/cases, or a grade's folder below it."""
 
 import argparse
 import math
 import sys
+from concurrent.futures import ProcessPoolExecutor
 from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 
 import evb_model as m  # noqa: E402
-from evb_stimulus import CASES, Ambiguous, Case, EXPECT_OPTIONAL, build_expected, write_case  # noqa: E402
+import evb_stimulus as stimulus  # noqa: E402
+from evb_stimulus import core_ns  # noqa: E402
+from evb_stimulus import Ambiguous, Case, EXPECT_OPTIONAL, build_expected, write_case  # noqa: E402
 from evb_stimulus import (EVENT_FIRST, EVENT_FRAME, EVENT_LAST, EVENT_RESET, LOSS_DISABLED,  # noqa: E402
                           LOSS_FLUSH, LOSS_FORMAT, LOSS_FRAME, LOSS_FULL, LOSS_LATE, LOSS_PARITY, LOSS_PIXEL,
                           LOSS_VETO)
@@ -25,8 +28,12 @@ def case(function):
     return function
 
 
-SWEEP_NS = 10_500.0
 LINK_TIMEOUT = 20_000
+
+
+def sweep_ns():
+    """From rst_n to past the map sweep."""
+    return core_ns(1050)
 
 
 
@@ -58,7 +65,15 @@ def early(test, port, word, edge, nibbles=16):
 
 
 def after_sweep(test):
-    return test.ready_ns + SWEEP_NS
+    return test.ready_ns + sweep_ns()
+
+
+# Where the chip's slot is shorter than the boards' 40 ns per record, board 3
+# holds back its records this long after the map sweep, well inside the
+# time-out, and the other queues build the backlog that the measured stretch
+# drains.
+HOLD_NS = 30_000.0
+BACKLOG_MEASURE = (200, 3800)
 
 
 @case
@@ -68,11 +83,15 @@ def case_workload():
     rng = test.rng
     test.opening([m.register_write(m.LINK_TIMEOUT, LINK_TIMEOUT)])
     count = 1200
+    backlog = core_ns(m.SLOT_CYCLES) < m.RECORD_NS / 4
     for step in range(count):
         for port in range(4):
-            test.pulse_now(port, rng.randrange(1024), rng.randrange(1, 1 << 16))
+            at = None
+            if backlog and port == 3 and step == 0:
+                at = after_sweep(test) + HOLD_NS
+            test.pulse_now(port, rng.randrange(1024), rng.randrange(1, 1 << 16), at)
     test.finish()
-    test.measure = (400, 4 * count - 400)
+    test.measure = BACKLOG_MEASURE if backlog else (400, 4 * count - 400)
     return test
 
 
@@ -129,7 +148,7 @@ def play_events(test, events, ports=range(4), delay_ns=300.0, marker_ns=1000.0, 
                 continue
             if previous is not None and not m.before(previous, stamp):
                 stamp = (previous + 1) & m.MASK32
-            seen_ns = ((stamp - test.base) & m.MASK32) * 10.0 + delay_ns
+            seen_ns = ((stamp - test.base) & m.MASK32) * m.TICK_NS + delay_ns
             while test.link_free[port] + marker_ns < seen_ns:
                 test.marker(port, test.link_free[port] + marker_ns)
             test.pulse(port, stamp, pixel, height, seen_ns, label=str(number))
@@ -232,7 +251,7 @@ def case_resets():
     # rst_n stepped across port 2's record k and the cycles of its queue write
     for step in range(11):
         start = epoch_start()
-        busy = start + SWEEP_NS - 2000
+        busy = start + sweep_ns() - 2000
         if step < 10:
             traffic(test, range(4), busy, busy + 4500)
             target = [item for item in test.sends if item.port == 2 and item.begin_ns >= busy + 4000][0]
@@ -249,12 +268,12 @@ def case_resets():
 
     # rst_n stepped by one core cycle from the write of port 2's record through
     # the write pointer's crossing, the head load and the pop pointer's way back
-    for step in range(18):
+    for step in range(math.ceil(180.0 / stimulus.CORE_NS)):
         start = epoch_start()
-        busy = start + SWEEP_NS - 2000
+        busy = start + sweep_ns() - 2000
         traffic(test, range(4), busy, busy + 4500)
         target = [item for item in test.sends if item.port == 2 and item.begin_ns >= busy + 4000][0]
-        reset_at = clear_release(test, target.begin_ns + (9.75 + 0.5 * step) * test.boards[2].period)
+        reset_at = clear_release(test, target.begin_ns + (9.75 + step * stimulus.CORE_NS / 20.0) * test.boards[2].period)
         test.link_free = [min(free, reset_at) for free in test.link_free]
         test.reset(reset_at, RESET_MIN_NS)
 
@@ -263,24 +282,24 @@ def case_resets():
     # waits for the map sweep, so it is consumed within a few cycles of the
     # sweep's end at every timing, and the steps start once it has been
     # consumed at all of them.
-    for step in range(HANDSHAKE_STEPS):
+    for step in range(handshake_steps()):
         start = epoch_start()
         write = test.config(m.register_write(m.CONTROL, 0x10F), test.link_free[0])
         release = test.resets[-1][0] + test.resets[-1][1]
-        reset_at = clear_release(test, release + SWEEP_END_NS + 10 * step)
+        reset_at = clear_release(test, release + core_ns(1034) + core_ns(step))
         test.markers(reset_at - 200, 300.0, start_ns=write.begin_ns)
         test.link_free = [min(free, reset_at) for free in test.link_free]
         test.reset(reset_at, RESET_MIN_NS)
 
     # final epoch: each port reset alone, then all four together, each followed by a record right after
     start = epoch_start()
-    at = start + SWEEP_NS
+    at = start + sweep_ns()
     traffic(test, range(4), at, at + 1000)
     at += 1500
     for bits in (0x1, 0x2, 0x4, 0x8, 0xF):
         write = test.config(m.register_write(m.CONTROL, bits << 8 | 0xF), at)
         traffic(test, range(1, 4), at - 600, at + 1500)
-        done = write.begin_ns + 7.5 * test.boards[0].period + PORT_RESET_NS
+        done = write.begin_ns + 7.5 * test.boards[0].period + port_reset_ns()
         for port in range(4):
             if bits >> port & 1:
                 test.pulse_now(port, lone_pixel(rng, port), 99, done + 300 * port, back=10)
@@ -301,11 +320,11 @@ def case_resets():
     return test
 
 
-# The handshake steps start 10,340 ns after the release before them, where
-# every timing has consumed the write, and 48 steps reach past the end of the
-# port reset.
-SWEEP_END_NS = 10_340.0
-HANDSHAKE_STEPS = 48
+# The handshake steps start 1,034 core cycles after the release before them,
+# where every timing has consumed the write, and 480 ns of steps reach past the
+# end of the port reset.
+def handshake_steps():
+    return math.ceil(480.0 / stimulus.CORE_NS)
 
 
 def clear_release(test, reset_at):
@@ -327,7 +346,8 @@ def clear_release(test, reset_at):
 
 # slowest end of a port reset after its write's last beat: crossing and decision,
 # then 560 core cycles and 8 receive cycles
-PORT_RESET_NS = 200.0 + 80.0 + 5600.0 + 8 * 20.002 + 20.0
+def port_reset_ns():
+    return 200.0 + core_ns(8) + core_ns(560) + 8 * 20.002 + 20.0
 
 
 @case
@@ -339,7 +359,7 @@ def case_port_reset():
     start = test.ready_ns + 400
 
     # queues filled during the sweep; port 2 mixes in markers, which are never counted
-    stop = start + SWEEP_NS + 9000
+    stop = start + sweep_ns() + 9000
     for port in (1, 3):
         traffic(test, [port], start, stop)
     at = start
@@ -369,7 +389,7 @@ def case_port_reset():
     test.pulse_now(0, lone_pixel(rng, 0), 7, None)
     test.markers(quiet + 4000, 400.0, ports=[1, 2, 3], start_ns=quiet + 1600)
     released = min(item.begin_ns for item in test.sends if item.port == 3 and item.begin_ns >= quiet + 1600)
-    done = max(write.begin_ns, released + 200) + 7.5 * test.boards[0].period + PORT_RESET_NS
+    done = max(write.begin_ns, released + 200) + 7.5 * test.boards[0].period + port_reset_ns()
     test.config(m.map_write(812, m.map_entry(12, 25, enable=False)), done)
     test.markers(done + 1000, 400.0, ports=[0, 1, 2, 3], start_ns=quiet + 4000)
     for pixel in (808, 812):
@@ -443,8 +463,40 @@ def case_window():
     for number in range(17):
         one, two = physical[number % len(physical)]
         pair(number % 4, one, two, 10 + number, 20 + number, rng.randrange(17))
+
+    # At a core period below 10 ns the host's floor on WINDOW_TIME lies above
+    # the register's, and the farthest neighbor that the rule allows is tried
+    # at the floor and at the largest CROSSTALK_TIME of the largest window.
+    crosstalk = m.RESET_VALUES[m.CROSSTALK_TIME]
+    floor = m.window_floor(crosstalk, stimulus.CORE_NS)
+    if floor > crosstalk + 40:
+        quiet = farthest_neighbor(test, quiet, floor, crosstalk, 940, 944)
+        largest = 4 * m.WINDOW_DEPTH
+        limit = m.crosstalk_limit(largest, stimulus.CORE_NS)
+        quiet = farthest_neighbor(test, quiet, largest, limit, 950, 954)
     test.finish()
     return test
+
+
+def farthest_neighbor(test, quiet, window, crosstalk, first_pixel, second_pixel):
+    """Pulses A, B and C on one board, A and C readout neighbors crosstalk ticks apart, with C's record
+    starting the pulse time plus two record times after A's. The other boards' floors lie past C, so
+    no merge wait hides the distance, and the larger C must veto A while A is still in the window."""
+    test.config(m.register_write(m.WINDOW_TIME, window), None)
+    test.config(m.register_write(m.CROSSTALK_TIME, crosstalk), None)
+    readout_pair(test, first_pixel, second_pixel)
+    quiet = max(quiet, max(test.link_free) + 1500)
+    test.markers(quiet - 600, 500.0, start_ns=quiet - 1900)
+    stamp = test.stamp(quiet, 100)
+    for port in (0, 2, 3):
+        test.marker(port, quiet - 300, (stamp + crosstalk + 12) & m.MASK32)
+    reach = crosstalk * m.TICK_NS + 2 * m.RECORD_NS
+    test.pulse(1, stamp, first_pixel, 20, quiet)
+    test.pulse(1, (stamp + crosstalk // 2) & m.MASK32, filler(3), 10, quiet + reach - m.RECORD_NS)
+    test.pulse(1, (stamp + crosstalk) & m.MASK32, second_pixel, 70, quiet + reach)
+    quiet = max(test.link_free) + 1500
+    test.markers(quiet, 500.0, start_ns=quiet - 1400)
+    return quiet
 
 
 @case
@@ -454,7 +506,7 @@ def case_merge():
                 boards=[m.Board(-50, 0.0), m.Board(-50, 4.3), m.Board(-50, 9.1), m.Board(-50, 15.6)])
     rng = test.rng
     test.opening([m.register_write(m.LINK_TIMEOUT, 500)])
-    start = test.ready_ns + SWEEP_NS
+    start = test.ready_ns + sweep_ns()
 
     # Port 0 has no floor while its first configuration record waits for the
     # sweep, and its first pulse is older than every other port's. The board
@@ -523,7 +575,7 @@ def case_merge():
     test.pulse(1, (base + (1 << 31) + 90) & m.MASK32, lone_pixel(rng, 1), 9, at + 300)
     for port in range(4):
         test.marker(port, at + 1000, (base + (1 << 31) + 200) & m.MASK32)
-    test.base = (base + (1 << 31) + 300 - int((at + 1200) // 10)) & m.MASK32
+    test.base = (base + (1 << 31) + 300 - int((at + 1200) // m.TICK_NS)) & m.MASK32
 
     # every link times out, then one board returns with a pulse older than the reference
     at = max(test.link_free) + 200
@@ -541,18 +593,19 @@ def case_status_phase():
     test = Case("status_phase", seed=91)
     rng = test.rng
     test.opening([m.register_write(m.LINK_TIMEOUT, LINK_TIMEOUT)])
-    at = test.ready_ns + SWEEP_NS + 2000
+    at = test.ready_ns + sweep_ns() + 2000
     test.markers(at, 500.0)
     for probe in range(24):
         port = (0, 3, 1, 2)[probe % 4]
         # other boards step their floors past the probe first, so it never waits in the merge
-        send_at = at + 2500 + rng.randrange(8) * 10
+        send_at = at + 2500 + core_ns(rng.randrange(8))
         test.markers(send_at, 500.0, ports=[other for other in range(4) if other != port], start_ns=at)
         stamp = test.stamp(send_at, 200)
         test.pulse(port, stamp, lone_pixel(rng, port), 100 + probe, send_at, probe=True)
         at = send_at + 500
     test.markers(at + 2000, 500.0, start_ns=at)
-    test.probe = (64, 10_500, 120_000 + 80_000 + (8 + 64) * 10_000)
+    core_ps = round(stimulus.CORE_NS * 1000)
+    test.probe = (64, core_ps + 500, 120_000 + core_ps * 8 + (8 + 64) * core_ps)
     test.finish()
     return test
 
@@ -583,7 +636,7 @@ def case_link_stop():
     first_timeout = 2500
     test.opening([m.register_write(m.LINK_TIMEOUT, first_timeout)], first_marker=False)
     release = test.resets[-1][0] + test.resets[-1][1]
-    timeout_ns = release + first_timeout * 10.0
+    timeout_ns = release + core_ns(first_timeout)
     alive(test, [0, 1, 2], timeout_ns + 1800, start_ns=test.ready_ns + 200)
     test.watch(WATCH_TIMEOUT, 0xF, test.ready_ns + 1000, timeout_ns + 1500, falls=1)
     test.trial(TRIAL_FIRST, FIRST_GROUP, 3, release, timeout_ns + 1500, first_timeout)
@@ -640,14 +693,14 @@ def case_link_stop():
     timeout_write(test)
 
     # exact-cycle meetings and a record's arrival across the time-out window
-    meet_sweep(test, TRIAL_DISABLE, 0, 1, DISABLE_SWEEP)
-    meet_sweep(test, TRIAL_PORT_RESET, 1, 2, RESET_SWEEP)
-    meet_sweep(test, TRIAL_FLAG_CLEAR, 2, 3, CLEAR_SWEEP)
+    meet_sweep(test, TRIAL_DISABLE, 0, 1, disable_sweep())
+    meet_sweep(test, TRIAL_PORT_RESET, 1, 2, reset_sweep())
+    meet_sweep(test, TRIAL_FLAG_CLEAR, 2, 3, clear_sweep())
     for port in range(4):
-        arrival_sweep(test, 3 + port, port, ARRIVAL_SWEEP[port])
-    meet_sweep(test, TRIAL_CLEAR_SET, 7, 2, CLEAR_SET_SWEEP)
-    meet_sweep(test, TRIAL_DISABLE_SET, DISABLE_SET_GROUP, 3, DISABLE_SET_SWEEP)
-    meet_sweep(test, TRIAL_TIMEOUT_WRITE, 8, 1, TIMEOUT_WRITE_SWEEP)
+        arrival_sweep(test, 3 + port, port, arrival_sweep_settings()[port])
+    meet_sweep(test, TRIAL_CLEAR_SET, 7, 2, clear_set_sweep())
+    meet_sweep(test, TRIAL_DISABLE_SET, DISABLE_SET_GROUP, 3, disable_set_sweep())
+    meet_sweep(test, TRIAL_TIMEOUT_WRITE, 8, 1, timeout_write_sweep())
 
     at = max(test.link_free) + 400
     test.config(m.register_write(m.LINK_TIMEOUT, STOP_TIMEOUT), at)
@@ -671,7 +724,7 @@ def timeout_in_traffic(test, port):
     traffic(test, range(4), start, start + 2000)
     quiet = test.link_free[port]
     traffic(test, others, start, quiet + 1500)
-    back = quiet + STOP_TIMEOUT * 10.0 + 2000
+    back = quiet + core_ns(STOP_TIMEOUT) + 2000
     alive(test, others, back + 3000, start_ns=max(test.link_free[other] for other in others))
     test.watch(WATCH_TIMEOUT, 0xF, start, back - 200, falls=1)
     test.pin_checks.append((back - 600, 0x20 | 0xF & ~(1 << port), 0x2F))
@@ -692,7 +745,7 @@ def leave_without_flag(test):
     test.config(m.register_write(m.CONTROL, 0x00D), None)
     traffic(test, range(4), start + 1000, start + 2500)
     quiet = max(test.link_free)
-    enable_at = quiet + 3 * STOP_TIMEOUT * 10.0
+    enable_at = quiet + 3 * core_ns(STOP_TIMEOUT)
     alive(test, [0, 2, 3], enable_at - 200, start_ns=quiet)
     test.pin_checks.append((enable_at - 1000, 0x0D, 0x2F))
     enable = test.config(m.register_write(m.CONTROL, 0x00F), enable_at)
@@ -719,7 +772,7 @@ def leave_without_flag(test):
         alive(test, range(4), start + 1000, start_ns=start)
         quiet = test.link_free[port]
         write = test.config(m.register_write(m.CONTROL, control), max(test.link_free[0], quiet + 300))
-        back = write.begin_ns + PORT_RESET_NS + 4 * STOP_TIMEOUT * 10.0
+        back = write.begin_ns + port_reset_ns() + 4 * core_ns(STOP_TIMEOUT)
         alive(test, others, back + 2000, start_ns=start + 1000)
         test.pin_checks.append((back - 1000, 0xF & ~(1 << port), 0x2F))
         alive(test, [port], back + 2000, start_ns=back)
@@ -736,7 +789,7 @@ def timeout_behind(test, port):
     alive(test, range(4), at + 1000, start_ns=at)
     quiet = test.link_free[port]
     held = test.stamp(quiet + 500)
-    back = quiet + STOP_TIMEOUT * 10.0 + 3000
+    back = quiet + core_ns(STOP_TIMEOUT) + 3000
     alive(test, others, back + 600, start_ns=quiet)
     test.watch(WATCH_TIMEOUT, 0xF, quiet, back - 200, falls=1)
     test.pulse(port, held, lone_pixel(test.rng, port), 5, back)
@@ -758,10 +811,10 @@ def enable_before_timeout(test, port):
     alive(test, range(4), at + 1000, start_ns=at)
     quiet = test.link_free[port]
     disable = test.config(m.register_write(m.CONTROL, 0x00F & ~(1 << port)), quiet + 200)
-    enable_at = quiet + STOP_TIMEOUT * 10.0 - 700
+    enable_at = quiet + core_ns(STOP_TIMEOUT) - 700
     alive(test, others, enable_at - 200, start_ns=disable.begin_ns + 400)
     enable = test.config(m.register_write(m.CONTROL, 0x00F), enable_at)
-    end = quiet + STOP_TIMEOUT * 10.0 + 2000
+    end = quiet + core_ns(STOP_TIMEOUT) + 2000
     alive(test, others, end, start_ns=enable.begin_ns + 200)
     test.watch(WATCH_QUIET, 0xF, at, disable.begin_ns + 800, falls=1)
     test.pin_checks.append((disable.begin_ns + 1000, 0x0F & ~(1 << port), 0x2F))
@@ -790,16 +843,36 @@ def timeout_write(test):
 
 
 # Sweeps: the first LINK_TIMEOUT, the number of trials, when the other request
-# starts on port 0's link and how long a trial lasts, in ns from its start
-DISABLE_SWEEP = (94, 12, 2200, 4000)
-RESET_SWEEP = (94, 12, 2200, 9400)
-CLEAR_SWEEP = (94, 12, 2200, 4000)
-CLEAR_SET_SWEEP = (94, 12, 2200, 4000)
+# starts on port 0's link and how long a trial lasts, in ns from its start.
+# The port's last marker starts 1,200 ns into the trial, so the first
+# LINK_TIMEOUT lies 6 cycles short of the request's distance from it.
+def meet_first(request_ns, before=6):
+    return round((request_ns - 1200) / stimulus.CORE_NS) - before
+
+
+def disable_sweep():
+    return (meet_first(2200), 12, 2200, 4000)
+
+
+def reset_sweep():
+    return (meet_first(2200), 12, 2200, 9400)
+
+
+def clear_sweep():
+    return (meet_first(2200), 12, 2200, 4000)
+
+
+def clear_set_sweep():
+    return (meet_first(2200), 12, 2200, 4000)
+
 
 # The LINK_TIMEOUT write sweep writes the swept value at the time of the
 # disable sweep's request, on the same port, after a first value that lets
 # no port time out before it
-TIMEOUT_WRITE_SWEEP = (94, 12, 2200, 4000)
+def timeout_write_sweep():
+    return (meet_first(2200), 12, 2200, 4000)
+
+
 WRITE_FIRST_TIMEOUT = 1000
 FIRST_GROUP = 9
 
@@ -811,19 +884,32 @@ CLEAR_SET_WATCH_NS = 2200
 # The disable sweep with the flag already set by a refused write, and a
 # FLAG_CLEAR written right behind the disable. It runs until the disabled
 # port's time-out comes a few cycles after the clear.
-DISABLE_SET_SWEEP = (97, 28, 2200, 4000)
+def disable_set_sweep():
+    return (meet_first(2200, before=3), 28, 2200, 4000)
+
+
 DISABLE_SET_GROUP = 14
+
 
 # Arrival sweeps: the first LINK_TIMEOUT, the number of trials, when the
 # second record starts on the port's link and how long a trial lasts. The
 # first, a marker, starts 1200 ns before it, so the last nibbles are 120
-# core cycles apart and the trials take that interval from LINK_TIMEOUT + 8
-# down to LINK_TIMEOUT - 3.
-ARRIVAL_SWEEP = [(112, 12, 1800, 3000)] * 4
+# core cycles apart at 10 ns and the trials take that interval from
+# LINK_TIMEOUT + 8 down to LINK_TIMEOUT - 3.
+def arrival_sweep_settings():
+    return [(round(1200 / stimulus.CORE_NS) - 8, 12, 1800, 3000)] * 4
+
+
+def phase_step_ns():
+    """Trials start on a multiple of both the board and the core period, so every trial meets every
+    clock at the same phase."""
+    core_ps = round(stimulus.CORE_NS * 1000)
+    return math.lcm(20_000, core_ps) / 1000
 
 
 def trial_start(test):
-    return math.ceil((max(test.link_free) + 400) / 20.0) * 20.0
+    step = phase_step_ns()
+    return math.ceil((max(test.link_free) + 400) / step) * step
 
 
 def on_time(test, port, word, at_ns):
@@ -903,7 +989,7 @@ def drift_section(test):
     """Arrival trials on every port with both crossings moving against clk_core."""
     test.opening()
     alive(test, range(4), after_sweep(test) + 1000, start_ns=test.ready_ns + 600)
-    core_period = 10.0 * (1 + test.core_ppm * 1e-6)
+    core_period = stimulus.CORE_NS * (1 + test.core_ppm * 1e-6)
     for port in range(4):
         board = test.boards[port]
         apart = DRIFT_RECORDS * board.period / core_period
@@ -967,12 +1053,12 @@ def case_config():
     """Defaults before the map is loaded, a map write right after reset, refused values, FLAG_CLEAR."""
     test = Case("config", seed=111)
     rng = test.rng
-    test.base = (-int((test.ready_ns + SWEEP_NS + 400) // 10)) & m.MASK32
+    test.base = (-int((test.ready_ns + sweep_ns() + 400) // m.TICK_NS)) & m.MASK32
     test.config(m.map_write(1023, m.map_entry(31, 31, enable=False)))
     test.config(m.map_write(36, m.map_entry(4, 1, neighbor=0, neighbor_valid=True)))
     test.config(m.register_write(m.LINK_TIMEOUT, LINK_TIMEOUT))
     test.opening()
-    at = test.ready_ns + SWEEP_NS
+    at = test.ready_ns + sweep_ns()
 
     # Pulses near time 0 next to pixel 0, with its readout neighbor and equal zero heights,
     # would meet an unwritten window entry as if it held a record.
@@ -1078,18 +1164,32 @@ def case_test_mode():
     """Records through every port with test_mode high and scan_en low."""
     test = Case("test_mode", seed=131, test_mode=True)
     test.opening([m.register_write(m.LINK_TIMEOUT, LINK_TIMEOUT)])
-    at = test.ready_ns + SWEEP_NS
+    at = test.ready_ns + sweep_ns()
     test.markers(at, 500.0)
     traffic(test, range(4), at, at + 1500)
     test.finish()
     return test
 
 
-# Boards without a frequency offset for the stat_drop sweeps. Port 2's
-# edges fall exactly 10 ns after port 1's, so a loss moved from port 1 to
+# Boards without a frequency offset for the stat_drop sweeps. At 10 ns port
+# 2's edges fall exactly 10 ns after port 1's, so a loss moved from port 1 to
 # port 2 and back, 10 ns later each time, reaches the pins one core cycle
-# later in each trial.
+# later in each trial. At another core period ports 1 to 3 start records a
+# third of a board cycle apart, so that every core cycle holds a record start
+# of one of them, at least 1 ns from its edges.
 DROP_SWEEP_BOARDS = [m.Board(0.0, 1.3), m.Board(0.0, 3.8), m.Board(0.0, 13.8), m.Board(0.0, 8.8)]
+THIRDS_BOARDS = [m.Board(0.0, 1.3), m.Board(0.0, 3.0), m.Board(0.0, 10.0), m.Board(0.0, 17.0)]
+
+# A record is written to its queue on the rising edge 2.5 board cycles after
+# the falling edge of its last nibble, 205 ns after the record starts, and
+# the first core edge after that write starts its crossing.
+WRITE_AFTER_NS = 205.0
+
+
+def drop_sweep_boards():
+    return DROP_SWEEP_BOARDS if stimulus.CORE_NS == 10.0 else THIRDS_BOARDS
+
+
 ERROR_BOARDS = [m.Board(50, 0.0), m.Board(-30, 3.1), m.Board(20, 7.7), m.Board(-50, 12.9)]
 
 # Sweeps of a loss against a FLAG_CLEAR: the clear starts on port 0's link
@@ -1118,7 +1218,7 @@ MARKER_NS = 400
 @case
 def case_errors():
     """Parity, frame, format and full-queue drops with their counts, and stat_drop for every kind of loss."""
-    test = Case("errors", seed=121, boards=DROP_SWEEP_BOARDS)
+    test = Case("errors", seed=121, boards=drop_sweep_boards())
     rng = test.rng
 
     # Port 0 resets itself by a write that waits at its head for the map sweep,
@@ -1128,7 +1228,7 @@ def case_errors():
     release = test.resets[-1][0] + test.resets[-1][1]
     test.config(m.register_write(m.CONTROL, 0x10F), test.ready_ns + 600)
     test.pulse_now(0, lone_pixel(rng, 0), 40, None)
-    done = release + SWEEP_NS + PORT_RESET_NS
+    done = release + sweep_ns() + port_reset_ns()
     test.pulse_now(3, lone_pixel(rng, 3), 41, test.ready_ns + 600)
     alive(test, range(1, 4), done, start_ns=test.ready_ns + 600)
     alive(test, [0], done, start_ns=test.ready_ns + 1400)
@@ -1338,22 +1438,46 @@ def drop_window_trial(test, loss, port, falling=False):
     test.drop_trial(loss, port, start + WATCH_FROM_NS, start + length, items[offset, event_port], source)
 
 
+def sweep_loss(test, start, first_offset, step):
+    """Port and start offset of a sweep's loss, one core cycle later than the first trial's per step."""
+    if stimulus.CORE_NS == 10.0:
+        return 1 + step % 2, first_offset + 10 * step
+
+    def begin_of(port, offset):
+        board = test.boards[port]
+        return board.quarter(4 * board.first_cycle_at(start + offset))
+
+    period = stimulus.CORE_NS
+    first_write = begin_of(1, first_offset) + WRITE_AFTER_NS
+    edge = period / 2 + (math.ceil((first_write - period / 2) / period) + step) * period
+    best = None
+    for port in (1, 2, 3):
+        for offset in range(int(edge - period - WRITE_AFTER_NS - start) - 25, int(edge - WRITE_AFTER_NS - start) + 1):
+            write = begin_of(port, offset) + WRITE_AFTER_NS
+            margin = min(write - (edge - period), edge - write)
+            if margin > 0 and (best is None or margin > best[0] + 1e-9):
+                best = (margin, port, offset)
+    if best is None or best[0] < 1.0:
+        raise Ambiguous(f"{test.name}: no record start for sweep step {step}")
+    return best[1], best[2]
+
+
 def drop_sweep_trial(test, group, step):
     """One trial of a sweep: a FLAG_CLEAR at the same time in every trial, and a late pulse or a parity
-    error 10 ns later from trial to trial, on ports 1 and 2 in turn. The parity sweep sets the flag
-    first with a late pulse on port 3."""
+    error one core cycle later from trial to trial, on ports 1 and 2 in turn at 10 ns and on the port
+    whose edge fits the cycle otherwise. The parity sweep sets the flag first with a late pulse on
+    port 3."""
     start = trial_start(test)
-    port = 1 + step % 2
     clear = m.register_write(m.FLAG_CLEAR, 0)
     plan = {(200, 0): lambda at: on_time(test, 0, clear, at),
             (CLEAR_AT_NS, 0): lambda at: on_time(test, 0, clear, at)}
     if group == LATE_SWEEP_GROUP:
-        offset = LATE_SWEEP_AT_NS + 10 * step
+        port, offset = sweep_loss(test, start, LATE_SWEEP_AT_NS, step)
         plan[offset, port] = lambda at: test.pulse(port, test.stamp(start, 2000), lone_pixel(test.rng, port), 7, at)
         watch = 1000
         loss = LOSS_LATE
     else:
-        offset = PARITY_SWEEP_AT_NS + 10 * step
+        port, offset = sweep_loss(test, start, PARITY_SWEEP_AT_NS, step)
         plan[600, 3] = lambda at: test.pulse(3, test.stamp(start, 2000), lone_pixel(test.rng, 3), 6, at)
         plan[offset, port] = lambda at: test.send(port, m.pulse(test.stamp(at, 30), lone_pixel(test.rng, port), 7)
                                                   ^ 1 << 40, at)
@@ -1361,18 +1485,19 @@ def drop_sweep_trial(test, group, step):
         loss = LOSS_PARITY
     items = plan_records(test, start, DROP_SWEEP_NS, plan, {})
     record = items[offset, port]
-    if abs(record.begin_ns - start - offset - DROP_SWEEP_BOARDS[1].phase_ns) > 1e-6:
+    board = test.boards[port]
+    if abs(record.begin_ns - board.quarter(4 * board.first_cycle_at(start + offset))) > 1e-6:
         raise Ambiguous(f"{test.name}: sweep record on port {port} starts {record.begin_ns - start:.1f} ns into "
                         f"its trial, not on the edge after {offset}")
     test.drop_trial(loss, port, start + watch, start + DROP_SWEEP_NS, record, sweep=group, step=step)
 
 
-def add_counts(test):
+def add_counts(test, directory):
     """Counts of records that the model never sees, added to the expected status words."""
     extra = getattr(test, "extra_counts", {})
     if not extra:
         return
-    path = CASES / test.name / "status.hex"
+    path = directory / test.name / "status.hex"
     lines = path.read_text().splitlines(keepends=True)
     header = sum(1 for line in lines if line.startswith("//"))
     for index, count in extra.items():
@@ -1382,17 +1507,31 @@ def add_counts(test):
     path.write_text("".join(lines))
 
 
+def make(name, period_ns, directory):
+    stimulus.set_core_period(period_ns)
+    built = BUILDERS[name]()
+    events, status, nominal = write_case(built, directory)
+    add_counts(built, directory)
+    optional = sum(1 for event in events if event[0] & EXPECT_OPTIONAL)
+    return (f"{name}: {len(built.sends)} records sent, {len(events)} expected ({optional} optional), "
+            f"{built.end_ns / 1000:.1f} us")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("names", nargs="*", help="cases to write (default: all)")
+    parser.add_argument("--core-period-ns", type=float, default=10.0,
+                        help="clk_core period of the grade (default 10.0)")
+    parser.add_argument("--out", type=Path,
+                        help="folder for the cases (default tests/cases, or tests/cases/grade_N for N MHz)")
+    parser.add_argument("--jobs", type=int, default=1, help="cases built side by side")
     arguments = parser.parse_args()
-    for name in arguments.names or list(BUILDERS):
-        built = BUILDERS[name]()
-        events, status, nominal = write_case(built)
-        add_counts(built)
-        optional = sum(1 for event in events if event[0] & EXPECT_OPTIONAL)
-        print(f"{name}: {len(built.sends)} records sent, {len(events)} expected ({optional} optional), "
-              f"{built.end_ns / 1000:.1f} us")
+    directory = arguments.out or stimulus.grade_folder(arguments.core_period_ns)
+    names = arguments.names or list(BUILDERS)
+    with ProcessPoolExecutor(max_workers=max(1, arguments.jobs)) as pool:
+        jobs = [pool.submit(make, name, arguments.core_period_ns, directory) for name in names]
+        for job in jobs:
+            print(job.result(), flush=True)
 
 
 if __name__ == "__main__":
