@@ -30,6 +30,7 @@ step() {
 
 # reference model
 step model_tests python3 -m pytest -q tests
+step cases python3 scripts/check_cases.py --jobs 12
 
 # RTL, bench, coverage and mutants
 step function signoff run signoff/evb.toml --only lock,design,bench,coverage,mutants --out "$out/ci-function"

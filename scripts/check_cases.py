@@ -1,0 +1,83 @@
+#!/usr/bin/env python3
+"""Regenerates the testbench cases of every grade and compares them with the committed ones byte for byte."""
+
+import argparse
+import subprocess
+import sys
+from pathlib import Path
+
+ROOT = Path(__file__).resolve().parents[1]
+CASES = ROOT / "tests" / "cases"
+
+# core period of each grade and the folder that holds its committed cases
+GRADES = {10.0: CASES, 9.0: CASES / "grade_111"}
+
+
+def case_files(folder):
+    """Every generated file below folder, by relative path. The bad-input scripts and the other
+    grades' folders are not generated there."""
+    files = {}
+    for path in sorted(folder.rglob("*")):
+        if not path.is_file():
+            continue
+        relative = path.relative_to(folder)
+        if relative.parts[0] == "checks" or relative.parts[0].startswith("grade_"):
+            continue
+        files[relative.as_posix()] = path
+    return files
+
+
+def compare(committed, built):
+    """Differences between two case folders, one line each."""
+    expected = case_files(committed)
+    found = case_files(built)
+    problems = []
+    for name in sorted(expected.keys() - found.keys()):
+        problems.append(f"missing: {name} is committed but was not generated")
+    for name in sorted(found.keys() - expected.keys()):
+        problems.append(f"extra: {name} was generated but is not committed")
+    for name in sorted(expected.keys() & found.keys()):
+        old = expected[name].read_bytes()
+        new = found[name].read_bytes()
+        if old != new:
+            at = next((index for index, (a, b) in enumerate(zip(old, new)) if a != b), min(len(old), len(new)))
+            problems.append(f"differs: {name} from byte {at} ({len(old)} bytes committed, {len(new)} generated)")
+    if not expected:
+        problems.append(f"no committed cases in {committed}")
+    return problems
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--out", type=Path, default=ROOT / "build" / "gen_cases")
+    parser.add_argument("--jobs", type=int, default=12)
+    parser.add_argument("--period", type=float, action="append", choices=sorted(GRADES),
+                        help="grade to check, by core period in ns (default: every grade)")
+    parser.add_argument("--built", type=Path,
+                        help="compare this folder with the grade's cases instead of regenerating them")
+    arguments = parser.parse_args()
+    periods = arguments.period or sorted(GRADES, reverse=True)
+
+    failed = False
+    for period in periods:
+        built = arguments.built
+        if built is None:
+            built = arguments.out / f"{period:.1f}"
+            subprocess.run(["rm", "-rf", str(built)], check=True)
+            command = [sys.executable, str(ROOT / "model" / "make_cases.py"), "--core-period-ns", str(period),
+                       "--out", str(built), "--jobs", str(arguments.jobs)]
+            if subprocess.run(command, cwd=ROOT).returncode != 0:
+                print(f"{period:.1f} ns: generator failed")
+                failed = True
+                continue
+        problems = compare(GRADES[period], built)
+        for line in problems:
+            print(f"{period:.1f} ns: {line}")
+        print(f"{period:.1f} ns: {len(case_files(GRADES[period]))} files, "
+              f"{'differ' if problems else 'identical'} ({GRADES[period].relative_to(ROOT)})")
+        failed |= bool(problems)
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
