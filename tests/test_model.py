@@ -24,8 +24,21 @@ def opening(config=()):
     return sends
 
 
+# Core periods of the two grades. Tests that take the grade fixture run at
+# both, since their outcome must not depend on the core clock.
+PERIODS = [10.0, 9.0]
+core_period = [10.0]
+
+
+@pytest.fixture(params=PERIODS, ids=["10ns", "9ns"])
+def grade(request):
+    core_period[0] = request.param
+    yield request.param
+    core_period[0] = 10.0
+
+
 def run(sends, end_ns, timing=m.NOMINAL):
-    return m.simulate(sends, BOARDS, end_ns, timing)
+    return m.simulate(sends, BOARDS, end_ns, timing, core_period_ns=core_period[0])
 
 
 def accounting(result, sends):
@@ -85,6 +98,7 @@ def random_traffic(seed, count=60):
     return sends
 
 
+@pytest.mark.usefixtures("grade")
 @pytest.mark.parametrize("seed", [1, 2, 3])
 def test_merge_releases_in_time_order(seed):
     sends = random_traffic(seed)
@@ -96,6 +110,7 @@ def test_merge_releases_in_time_order(seed):
     assert all(fate in ("sent", "marker") for fate in result.fates.values())
 
 
+@pytest.mark.usefixtures("grade")
 def test_equal_stamps_go_in_port_order():
     sends = opening()
     for port in (3, 1, 2, 0):
@@ -106,6 +121,7 @@ def test_equal_stamps_go_in_port_order():
     assert [event["port"] for event in result.events] == [0, 1, 2, 3]
 
 
+@pytest.mark.usefixtures("grade")
 def test_marker_floor_releases_and_empty_port_holds():
     sends = [m.Send(port, m.marker(stamp_at(0)), 200.0) for port in range(3)]
     sends.append(m.Send(0, m.pulse(stamp_at(3000), 10, 5), START))
@@ -117,6 +133,7 @@ def test_marker_floor_releases_and_empty_port_holds():
     assert len(later.events) == 1
 
 
+@pytest.mark.usefixtures("grade")
 def test_port_without_floor_holds_behind_configuration():
     # BASE lies in the half before 0, so a floor of 0 would not hold the other ports
     sends = [m.Send(0, m.register_write(m.LINK_TIMEOUT, 5000), 0.0)]
@@ -128,6 +145,7 @@ def test_port_without_floor_holds_behind_configuration():
     assert result.status[m.ST_WRITES] == 1
 
 
+@pytest.mark.usefixtures("grade")
 def test_timed_out_port_returns_late():
     config = [m.register_write(m.LINK_TIMEOUT, 2000)]
     sends = opening(config)
@@ -136,7 +154,8 @@ def test_timed_out_port_returns_late():
         for port in range(3):
             sends.append(m.Send(port, m.pulse(stamp_at(time), 10 + 100 * port, 7), time))
     sends.append(m.Send(3, m.pulse(stamp_at(START), 500, 9), START + 30_000))
-    sends.append(m.Send(3, m.pulse(stamp_at(START + 35_000), 502, 9), START + 36_000))
+    # one board cycle ahead of the other boards' next pulses, so that it reaches its head first at any core period
+    sends.append(m.Send(3, m.pulse(stamp_at(START + 35_000), 502, 9), START + 35_980))
     for port in range(4):
         sends.append(m.Send(port, m.marker(stamp_at(START + 60_000)), START + 60_000))
     result = run(sends, START + 70_000)
@@ -147,6 +166,7 @@ def test_timed_out_port_returns_late():
     assert len(stamps) == 121
 
 
+@pytest.mark.usefixtures("grade")
 def test_reference_follows_markers_across_half_range():
     sends = opening()
     first = stamp_at(1000)
@@ -171,6 +191,7 @@ def test_reference_follows_markers_across_half_range():
     assert [event["stamp"] for event in result.events] == [first, late]
 
 
+@pytest.mark.usefixtures("grade")
 def test_configuration_is_outside_the_merge():
     sends = opening()
     for port in range(4):
@@ -201,6 +222,7 @@ def pair_case(first_height, second_height, gap_ticks, crosstalk=8):
     return run(sends, START + 3000)
 
 
+@pytest.mark.usefixtures("grade")
 def test_veto_takes_the_smaller_height():
     result = pair_case(500, 200, 3)
     assert [m.fields(event["word"])["height"] for event in result.events] == [500]
@@ -209,16 +231,19 @@ def test_veto_takes_the_smaller_height():
     assert [m.fields(event["word"])["height"] for event in result.events] == [500]
 
 
+@pytest.mark.usefixtures("grade")
 def test_equal_heights_veto_the_newer():
     result = pair_case(300, 300, 2)
     assert [event["port"] for event in result.events] == [1]
 
 
+@pytest.mark.usefixtures("grade")
 def test_crosstalk_limit_is_inclusive():
     assert len(pair_case(300, 200, 8).events) == 1
     assert len(pair_case(300, 200, 9).events) == 2
 
 
+@pytest.mark.usefixtures("grade")
 def test_coincidence_numbers():
     sends = opening()
     pixels = [40, 41, 73, 200, 201]
@@ -226,14 +251,16 @@ def test_coincidence_numbers():
         time = START + 40 * index
         sends.append(m.Send(index % 4, m.pulse(stamp_at(2000) + (0 if index < 3 else 100) + index, pixel, 50),
                             time))
+    # markers soon enough that pixel 73 meets both entries within WINDOW_TIME at either core period
     for port in range(4):
-        sends.append(m.Send(port, m.marker(stamp_at(5000)), START + 800))
+        sends.append(m.Send(port, m.marker(stamp_at(5000)), START + 400))
     result = run(sends, START + 3000)
     numbers = {event["word"] >> 22 & 0x3FF: event["number"] for event in result.events}
     assert numbers == {40: 1, 41: 1, 73: 1, 200: 2, 201: 2}
     assert result.status[m.ST_NUMBERS] == 2
 
 
+@pytest.mark.usefixtures("grade")
 def test_disabled_pixel_and_port():
     config = [m.map_write(5, m.map_entry(5, 0, enable=False)), m.register_write(m.CONTROL, 0x00B)]
     sends = opening(config)
@@ -249,6 +276,7 @@ def test_disabled_pixel_and_port():
     assert result.status[m.ST_LINKS] & 0xFF == 0xBB
 
 
+@pytest.mark.usefixtures("grade")
 def test_window_time_applies_on_an_empty_window():
     config = [m.register_write(m.WINDOW_TIME, 48)]
     sends = opening(config)
@@ -299,6 +327,7 @@ def test_pairs_a_quarter_window_apart(window, apart, vetoed):
 
 # receive errors and accounting
 
+@pytest.mark.usefixtures("grade")
 def test_link_errors_are_counted():
     sends = opening()
     good = m.pulse(stamp_at(2000), 1, 1)
@@ -319,6 +348,7 @@ def test_link_errors_are_counted():
     assert result.flags == {"drop": False, "error": True}
 
 
+@pytest.mark.usefixtures("grade")
 def test_full_queue_drops_pulses():
     sends = [m.Send(port, m.marker(stamp_at(0)), 200.0) for port in range(3)]
     for step in range(530):
@@ -334,6 +364,7 @@ def test_full_queue_drops_pulses():
     assert found == counted
 
 
+@pytest.mark.usefixtures("grade")
 def test_port_reset_flushes_and_refuses():
     sends = opening()
     for step in range(60):
@@ -349,6 +380,7 @@ def test_port_reset_flushes_and_refuses():
     assert result.status[m.port_word(2, m.ST_TAKEN)] == result.status[m.ST_SENT]
 
 
+@pytest.mark.usefixtures("grade")
 @pytest.mark.parametrize("seed", [4, 5])
 def test_accounting_holds_under_errors(seed):
     rng = random.Random(seed)
@@ -361,6 +393,7 @@ def test_accounting_holds_under_errors(seed):
     assert found == counted
 
 
+@pytest.mark.usefixtures("grade")
 def test_ordered_traffic_does_not_depend_on_timing():
     sends = random_traffic(9, 30)
     outcomes = []
@@ -435,6 +468,7 @@ def test_disabled_port_and_port_reset_set_no_flag():
     assert not model.flags["error"]
 
 
+@pytest.mark.usefixtures("grade")
 def test_timeout_flag_stays_after_return():
     config = [m.register_write(m.LINK_TIMEOUT, 300)]
     sends = opening(config)
@@ -541,3 +575,107 @@ def test_flag_clear_in_the_cycle_of_a_full_queue_drop():
     model.accept(m.Arrival(0.0, 2, "record", m.pulse(stamp_at(2000), 9, 1)))
     model.apply_config(m.register_write(m.FLAG_CLEAR, 0), 1)
     assert model.flags == {"drop": True, "error": False}
+
+
+# host rules of the two grades
+
+@pytest.mark.parametrize("period, floor, limit, timeout", [(10.0, 48, 56, 100_000), (9.0, 53, 47, 111_112)])
+def test_host_rules_of_each_grade(period, floor, limit, timeout):
+    assert m.window_floor(8, period) == floor
+    assert m.crosstalk_limit(4 * m.WINDOW_DEPTH, period) == limit
+    assert m.window_floor(limit, period) <= 4 * m.WINDOW_DEPTH < m.window_floor(limit + 1, period)
+    assert m.link_timeout(period) == timeout
+    assert m.link_timeout(period) * period > m.MARKER_INTERVAL_NS
+
+    # pulse time and two record times in board time, crossing jitter and one merge decision in core cycles
+    reach = 8 * m.TICK_NS + 2 * m.RECORD_NS + 8 * period
+    assert floor * period >= reach > (floor - 1) * period
+
+
+def farthest_neighbor(window, offset_ns):
+    """A and C readout neighbors 8 ticks apart on board 1, B between them, and C's record starting the pulse
+    time plus two record times after A's. Board 0 sends a record with C's timestamp at the same time as C,
+    which goes first, so C also waits one merge decision. The other floors lie past C."""
+    start = START + offset_ns
+    stamp = stamp_at(start) - 100
+    config = [m.register_write(m.WINDOW_TIME, window),
+              m.map_write(940, m.map_entry(12, 29, neighbor=944, neighbor_valid=True))]
+    sends = opening(config)
+    sends.append(m.Send(0, m.marker(stamp + 8), start - 300))
+    for port in (2, 3):
+        sends.append(m.Send(port, m.marker(stamp + 30), start - 300))
+    sends.append(m.Send(1, m.pulse(stamp, 940, 20), start))
+    sends.append(m.Send(1, m.pulse(stamp + 4, 300, 10), start + 240))
+    sends.append(m.Send(1, m.pulse(stamp + 8, 944, 70), start + 400))
+    sends.append(m.Send(0, m.pulse(stamp + 8, 600, 10), start + 400))
+    for port in range(4):
+        sends.append(m.Send(port, m.marker(stamp + 300), start + 1200))
+    result = run(sends, start + 4000)
+    first = len(config) + 7
+    merged = {send: cycle for cycle, _, _, send in result.model.released}
+    return result.fates[first], merged[first + 2] - merged[first]
+
+
+@pytest.mark.usefixtures("grade")
+def test_farthest_neighbor_is_vetoed_at_the_grades_floor():
+    """The model has no crossing jitter, so the floor must leave its 4 cycles spare. The register's own
+    floor of 48 leaves them at 10 ns but not at 9 ns."""
+    floor = m.window_floor(8, core_period[0])
+    trials = [farthest_neighbor(floor, offset) for offset in range(20)]
+    assert all(fate == "veto" for fate, _ in trials)
+    widest = max(apart for _, apart in trials)
+    assert floor - widest >= 4
+    assert (48 - widest >= 4) == (core_period[0] == 10.0)
+
+
+# the case set of each grade
+
+@pytest.fixture
+def case_period(grade):
+    import evb_stimulus
+    evb_stimulus.set_core_period(grade)
+    yield grade
+    evb_stimulus.set_core_period(10.0)
+
+
+def test_workload_measures_the_chip_on_a_backlog(case_period):
+    """Across the measured stretch the nominal model releases one record every 4 core cycles."""
+    import evb_stimulus
+    import make_cases
+    case = make_cases.case_workload()
+    result, _ = evb_stimulus.run_epoch(case, 0, case.sends, 0.0, case.end_ns, m.NOMINAL)
+    cycles = [event["cycle"] for event in result.events]
+    first, last = case.measure
+    assert len(cycles) == 4800
+    assert cycles[last] - cycles[first] == m.SLOT_CYCLES * (last - first)
+    boards_ns = (last - first) * m.RECORD_NS / 4
+    assert (case_period < 10.0) == ((cycles[last] - cycles[first]) * case_period < boards_ns)
+
+
+def cases_check():
+    sys.path.insert(0, str(Path(__file__).resolve().parents[1] / "scripts"))
+    import check_cases
+    return check_cases
+
+
+@pytest.mark.parametrize("fault", ["byte", "missing", "extra"])
+def test_case_check_fails_on_a_changed_missing_or_extra_file(tmp_path, fault):
+    check = cases_check()
+    committed = check.GRADES[9.0]
+    built = tmp_path / "built"
+    for name, path in check.case_files(committed).items():
+        (built / name).parent.mkdir(parents=True, exist_ok=True)
+        (built / name).write_bytes(path.read_bytes())
+    assert check.compare(committed, built) == []
+    target = built / "window" / "rx1.hex"
+    if fault == "byte":
+        data = bytearray(target.read_bytes())
+        data[200] ^= 1
+        target.write_bytes(bytes(data))
+    elif fault == "missing":
+        target.unlink()
+    else:
+        (built / "window" / "rx4.hex").write_text("0\n")
+    problems = check.compare(committed, built)
+    assert len(problems) == 1 and problems[0].startswith({"byte": "differs", "missing": "missing",
+                                                          "extra": "extra"}[fault])
