@@ -120,7 +120,7 @@ Output link
 Every output record is sent as four 16-bit beats, bits 63:48 first, with
 ``tx_valid`` high on all four. ``tx_data`` and ``tx_valid`` change on the
 falling edge of ``tx_clk`` and the DAQ captures them on its rising edge.
-``tx_clk`` runs at 100 MHz whenever ``clk_core`` runs. Records follow each
+``tx_clk`` runs at the ``clk_core`` frequency whenever ``clk_core`` runs. Records follow each
 other with no gap, and ``tx_valid`` is low between records only while the
 EVB has nothing to send, which happens only when a status record cannot start
 because an event record falls due within 4 cycles.
@@ -224,7 +224,7 @@ At the pins, the outcome for a record near the time-out is given by the
 interval between the last nibbles of two successive records of port N, the
 first of them a time marker (taken from the queue as soon as it reaches the
 head), captured by falling ``rx_clkN`` edges Δ apart. With Δ in core cycles
-of 10 ns, the port does not time out for Δ ≤ ``LINK_TIMEOUT`` + 1, and it
+(10 ns, or 9.0 ns at the 111 MHz grade), the port does not time out for Δ ≤ ``LINK_TIMEOUT`` + 1, and it
 times out, sets the flag and drops ``stat_link[N]`` for Δ ≥
 ``LINK_TIMEOUT`` + 5. In between either outcome is allowed, because each of
 the two records crosses into the core clock with up to two cycles of
@@ -283,7 +283,8 @@ inside a window after the loss's pin event, and the windows do not depend on
 the revision.
 The pin event is the falling ``rx_clkN`` edge that takes the last nibble of
 the record named in the table, unless the table names another edge. A window
-is given in core cycles of 10 ns and includes both ends. It is two cycles
+is given in core cycles and includes both ends (see 111 MHz grade for its
+length in ns). It is two cycles
 wide because the record or its error event crosses into ``clk_core`` with up
 to two cycles of uncertainty (the synchronizer's cycle and the phase of
 ``rx_clkN`` against ``clk_core``), as for the Link time-out flag. Each
@@ -351,8 +352,8 @@ found in the window last.
      - 0 to 2
 
 For example, a board whose queue is full sends a pulse whose last nibble is
-taken at time t, and ``stat_drop`` rises at a ``clk_core`` edge between
-t + 90 ns and t + 110 ns.
+taken at time t, and at 10 ns ``stat_drop`` rises at a ``clk_core`` edge
+between t + 90 ns and t + 110 ns.
 
 The windows of the late pulse, the disabled port, the veto and the disabled
 pixel hold for a pulse that is released or dropped as soon as it reaches its
@@ -632,12 +633,14 @@ range, changes nothing and is counted as refused.
      - ``WINDOW_TIME``
      - 7:0
      - 64
-     - ``CROSSTALK_TIME`` + 40 to 4 x ``WINDOW_DEPTH`` core cycles
+     - ``CROSSTALK_TIME`` + 40 to 4 x ``WINDOW_DEPTH`` core cycles, the
+       first bound compared as a number with ``CROSSTALK_TIME``
    * - 0x002
      - ``CROSSTALK_TIME``
      - 7:0
      - 8
-     - 0 to ``WINDOW_TIME`` - 40 ticks
+     - 0 to ``WINDOW_TIME`` - 40 ticks, compared as a number with
+       ``WINDOW_TIME``
    * - 0x003
      - ``COINCIDENCE_TIME``
      - 7:0
@@ -655,8 +658,12 @@ range, changes nothing and is counted as refused.
      - any write clears ``stat_drop`` and ``stat_error``
 
 The lower bound on ``WINDOW_TIME`` keeps a readout neighbor in reach when one
-other record of the same board is sent between the two: two record times of
-16 core cycles each, 4 cycles of crossing jitter and 4 cycles of merge wait.
+other record of the same board is sent between the two: the pulse time of up
+to ``CROSSTALK_TIME`` ticks, two record times of 160 ns each, 4 core cycles of
+crossing jitter and 4 core cycles of merge wait. The register adds the two
+values as numbers, which matches that sum only while a tick and a core cycle
+are both 10 ns. At the 111 MHz grade the host keeps a higher floor (see 111
+MHz grade).
 
 Pixel map
 ---------
@@ -768,3 +775,117 @@ Where requests meet
      - either outcome within the window of Link time-out flag; the flag rises
        in the cycle in which ``stat_link[N]`` falls if and only if the port
        times out
+
+111 MHz grade
+-------------
+
+One layout is signed off at two grades: ``clk_core`` at 10 ns (100 MHz) and
+at 9.0 ns (111 MHz). The pins, the boards and the records are the same at
+both. Timestamps count the boards' 10 ns ticks at both grades, and the board
+links keep their 20 ns clocks and 160 ns per record. Everything that this
+document counts in core cycles keeps its count, so its length in time
+follows the grade.
+
+.. list-table:: Core-cycle figures at each grade
+   :header-rows: 1
+
+   * - figure
+     - core cycles
+     - at 10 ns
+     - at 9.0 ns
+   * - ``LINK_TIMEOUT`` at its reset value
+     - 100,000
+     - 1.0 ms
+     - 0.9 ms
+   * - ``WINDOW_TIME`` at its reset value
+     - 64
+     - 640 ns
+     - 576 ns
+   * - ``WINDOW_TIME`` range
+     - 4 to 96
+     - 40 to 960 ns
+     - 36 to 864 ns
+   * - output slot (one record or status record)
+     - 4
+     - 40 ns
+     - 36 ns
+   * - ``stat_drop`` windows (see Drop flag), earliest and latest
+     - 7 to 9, up to 18 to 20
+     - 70 to 90 ns, up to 180 to 200 ns
+     - 63 to 81 ns, up to 162 to 180 ns
+   * - queue head to first output beat
+     - 7 + ``WINDOW_TIME``
+     - 710 ns at ``WINDOW_TIME`` 64
+     - 639 ns at ``WINDOW_TIME`` 64
+   * - map sweep after ``rst_n``
+     - 1,024
+     - 10.24 us
+     - 9.22 us
+   * - port reset, core part
+     - at most 560
+     - 5.6 us
+     - 5.04 us
+
+The receive latency stays 3 cycles of the board clock (60 ns) from the last
+input beat to the queue write. The ``stat_drop`` windows start with that
+receive side, so at 9.0 ns a window can lie up to 5 ns (about 0.6 core
+cycle) later than its count in core cycles gives. The testbench at 9.0 ns
+measured the full-queue window at 9.64 to 10.02 cycles and the late-pulse
+window at 15.96 to 16.52 cycles, inside the counts of the table.
+
+Host rules
+~~~~~~~~~~
+
+Two register values are checked by the chip against the tick and core-cycle
+counts as plain numbers, which is only exact at 10 ns, and one reset value
+is sized for 10 ns. The host therefore writes them at start-up for the
+grade.
+
+A readout neighbor C that is ``CROSSTALK_TIME`` (X) ticks after pulse A on
+the same board, with one record of that board between them, can start its
+record 10 X + 320 ns after A's. It then needs up to 8 more core cycles of
+crossing jitter and merge wait before it reaches the window, while A leaves
+the window ``WINDOW_TIME`` (W) core cycles after it entered. At a core period
+T in ns the window holds A long enough when::
+
+    W x T ≥ 10 X + 320 + 8 T
+
+so the smallest ``WINDOW_TIME`` is ceil((10 X + 320) / T) + 8, and the
+largest ``CROSSTALK_TIME`` for a given W is floor((T (W - 8) - 320) / 10).
+At 10 ns this is exactly the register's own rule (W ≥ X + 40). At 9.0 ns it
+is stricter. With X at 8 a neighbor can reach the window 472 ns after A, and
+W at the register's floor of 48 lets A leave after 432 ns, so the veto is
+lost. The floor at 9.0 ns is 53 (477 ns).
+
+.. list-table:: Host rules at each grade
+   :header-rows: 1
+
+   * - register
+     - at 10 ns
+     - at 9.0 ns
+   * - ``LINK_TIMEOUT``
+     - 100,000 (the reset value, 1.0 ms)
+     - 111,112 (1.0 ms)
+   * - smallest ``WINDOW_TIME`` at ``CROSSTALK_TIME`` 8
+     - 48
+     - 53
+   * - largest ``CROSSTALK_TIME`` at ``WINDOW_TIME`` 64 (reset)
+     - 24
+     - 18
+   * - largest ``CROSSTALK_TIME`` at ``WINDOW_TIME`` 96
+     - 56
+     - 47
+
+The boards send a time marker at least every 0.95 ms while idle. At 9.0 ns
+the reset value of ``LINK_TIMEOUT`` times a port out after 0.9 ms, between
+two markers of a healthy board, so the host writes 111,112 before it relies
+on ``stat_link`` or ``stat_error``. The reset values of ``WINDOW_TIME`` (64)
+and ``CROSSTALK_TIME`` (8) meet the rule at both grades.
+
+DAQ timing
+~~~~~~~~~~
+
+The output data still change within 1.5 ns of the falling edge of
+``tx_clk``, which now has a 9.0 ns period. Half a period less that window
+leaves the DAQ nominally 3.0 ns on each side of its rising capture edge at
+9.0 ns, against 3.5 ns at 10 ns.

@@ -36,9 +36,11 @@ unit reorders fields. The queue stores bits 63:32 in ``u_ram_hi`` and bits
 
 Three facts about records shape the design:
 
-* Timestamps count 10 ns ticks, the same period as the core clock, so a
-  time in ticks and a delay in core cycles can be added directly. They wrap
-  at 2^32 and are compared by serial-number arithmetic.
+* Timestamps count the boards' 10 ns ticks at every grade. They wrap at 2^32
+  and are compared by serial-number arithmetic. A time in ticks and a delay
+  in core cycles add directly only at the 10 ns grade. At 9.0 ns a tick is
+  1.11 core cycles, so every sum of the two (the window reach below) is
+  first taken to ns.
 * A time marker carries only a time. It advances its port in the merge and
   never reaches the output.
 * A configuration record (type 2 or 3, port 0 only) carries data where a
@@ -539,52 +541,79 @@ Smallest WINDOW_TIME
 ~~~~~~~~~~~~~~~~~~~~
 
 Readout neighbors are read by the same board, so their records reach the
-window at least one record time (16 cycles) apart, and further apart when
-other pulses of that board come between them. The window must still hold the
-first when the second arrives. We size it for one record of the same board
+window at least one record time (160 ns, 8 board clock cycles) apart, and
+further apart when other pulses of that board come between them. The window
+must still hold the first when the second arrives. We size it for one record of the same board
 between the two. Take pulses A, B and C on one board, A and C readout
 neighbors with C at most ``CROSSTALK_TIME`` ticks after A. The board sends
 each record once its pulse is seen and the link is free, so C's record starts
 at most ``CROSSTALK_TIME`` plus two record times after A's. Adding the
 crossing jitter between the two records and the merge wait of C at its head,
-C reaches the window at most this long after A:
+C reaches the window at most this long after A. The first two terms are
+board time and the last two core cycles of period T:
 
 .. list-table::
    :header-rows: 1
 
    * - term
-     - core cycles
-   * - pulse time between A and C (ticks are 10 ns, one core cycle each)
-     - ``CROSSTALK_TIME``
+     - time
+     - at 10 ns
+     - at 9.0 ns
+   * - pulse time between A and C (X = ``CROSSTALK_TIME``)
+     - 10 X ns
+     - X cycles
+     - 1.11 X cycles
    * - two record times (A's record, then B's, ahead of C's)
-     - 32
+     - 320 ns
+     - 32 cycles
+     - 35.6 cycles
    * - crossing jitter (synchronizer sampling and write phase)
-     - 4
+     - 4 T
+     - 4 cycles
+     - 4 cycles
    * - merge wait (one decision)
-     - 4
-   * - smallest ``WINDOW_TIME``
-     - ``CROSSTALK_TIME`` + 40
+     - 4 T
+     - 4 cycles
+     - 4 cycles
 
-The register refuses a smaller value. With the reset values
-(``CROSSTALK_TIME`` 8, ``WINDOW_TIME`` 64) the margin is 16 cycles. The
+A stays in the window for ``WINDOW_TIME`` (W) cycles, so the reach holds when
+W T ≥ 10 X + 320 + 8 T. That gives the rule of each grade:
+
+* smallest ``WINDOW_TIME``: ceil((10 X + 320) / T) + 8
+* largest ``CROSSTALK_TIME``: floor((T (W - 8) - 320) / 10)
+
+At 10 ns the two reduce to W ≥ X + 40, which the register enforces: it
+refuses a ``WINDOW_TIME`` below ``CROSSTALK_TIME`` + 40 and a
+``CROSSTALK_TIME`` above ``WINDOW_TIME`` - 40. The same netlist serves the
+9.0 ns grade, where the register's check is too weak and the host applies
+the rule itself. There the floor for ``CROSSTALK_TIME`` 8 is
+ceil(400 / 9) + 8 = 53 cycles (477 ns against 472 ns of reach), where the
+register's 48 cycles would hold A for only 432 ns, and the largest
+``CROSSTALK_TIME`` is 47 at ``WINDOW_TIME`` 96 and 18 at 64. The EVB
+interface, 111 MHz grade, gives the values that the host writes.
+
+With the reset values (``CROSSTALK_TIME`` 8, ``WINDOW_TIME`` 64) the margin
+is 160 ns (16 cycles) at 10 ns and 104 ns (11.6 cycles) at 9.0 ns. The
 largest ``WINDOW_TIME`` is 96 at depth 24, so the largest ``CROSSTALK_TIME``
-is 96 - 40 = 56 ticks.
+is 96 - 40 = 56 ticks at 10 ns and 47 ticks at 9.0 ns.
 
 At the smallest ``WINDOW_TIME`` this gives full reach for a neighbor pair
 with at most one record of the same board between them, at any rate. It does
 not cover two or more such records between them at full rate. With A, B1, B2
-and C on one board within the crosstalk time, C can arrive 48 cycles plus
-jitter after A. By then A has been released, because the window keeps a
-record only ``WINDOW_TIME`` cycles. A may still be compared while its storage
+and C on one board within the crosstalk time, C can arrive three record times
+(48 cycles at 10 ns) plus jitter after A. By then A has been released,
+because the window keeps a record only ``WINDOW_TIME`` cycles. A may still be compared while its storage
 is not reused, but only to veto C, so the pair is missed whenever A is the
 smaller pulse. At lower rates the storage lasts longer and the released entry
 still catches C when C is the smaller.
 
-Every 16 cycles of ``WINDOW_TIME`` above the smallest value add one more
-record of reach. With k records of the same board between the pair, full
-reach needs ``WINDOW_TIME`` of at least ``CROSSTALK_TIME`` + 16 (k + 1) + 8.
-With ``CROSSTALK_TIME`` at 8 that is two records between the pair at the reset
-value of 64, and four at the largest value of 96.
+Every record time (16 cycles at 10 ns, 17.8 at 9.0 ns) of ``WINDOW_TIME``
+above the smallest value adds one more record of reach. With k records of
+the same board between the pair, full reach needs W T ≥ 10 X + 160 (k + 1) +
+8 T, which at 10 ns is ``CROSSTALK_TIME`` + 16 (k + 1) + 8. With
+``CROSSTALK_TIME`` at 8 that is two records between the pair at the reset
+value of 64, and four at the largest value of 96, at 10 ns. At 9.0 ns it is
+one record at 64 and three at 96.
 
 Status records
 --------------
