@@ -759,6 +759,44 @@ timestamp compare can no longer tell earlier from later (EVB interface,
 Merge rules). A single port can be reset alone through ``PORT_RESET`` (EVB
 interface, Resets), which keeps every counter.
 
+Start-up settings by grade
+--------------------------
+
+One layout is signed off at two grades, with ``clk_core`` at 10 ns (100 MHz)
+and at 9.0 ns (111 MHz). Three registers count core cycles or are checked
+against them, so after the map sweep the host writes them on port 0 for the
+grade before it relies on the status pins (EVB interface, 111 MHz grade):
+
+.. list-table::
+   :header-rows: 1
+
+   * - register
+     - 100 MHz
+     - 111 MHz
+   * - ``LINK_TIMEOUT``
+     - 100,000 (the reset value, 1.0 ms)
+     - 111,112 (1.0 ms)
+   * - ``WINDOW_TIME``
+     - 48 to 96, reset value 64
+     - 53 to 96 at ``CROSSTALK_TIME`` 8, reset value 64
+   * - ``CROSSTALK_TIME``
+     - at most ``WINDOW_TIME`` - 40, reset value 8
+     - at most floor((9 (``WINDOW_TIME`` - 8) - 320) / 10), 18 at
+       ``WINDOW_TIME`` 64 and 47 at 96, reset value 8
+
+The boards send a time marker at least every 0.95 ms while idle. At 111 MHz
+the reset value of ``LINK_TIMEOUT`` lasts only 0.9 ms, so a healthy idle board
+would time out and set ``stat_error`` between two markers. The write of
+111,112 keeps the time-out at 1.0 ms.
+
+The chip refuses a ``WINDOW_TIME`` below ``CROSSTALK_TIME`` + 40, which is
+exactly the neighbor reach at 10 ns. At 9.0 ns that check lets through
+values that lose a crosstalk veto (``CROSSTALK_TIME`` 8 with ``WINDOW_TIME``
+48 to 52), so the host must keep to the 111 MHz column itself. The reset
+values of both registers are inside the rule at both grades. When the host
+changes both, it writes ``WINDOW_TIME`` first when raising the window and
+``CROSSTALK_TIME`` first when lowering it, so the chip accepts each write.
+
 Test pins
 ---------
 
