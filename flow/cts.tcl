@@ -287,15 +287,43 @@ foreach port {0 1 2 3} {
 # same net, starts from a sharp edge. The tree builder puts them at their
 # sinks' centre, which was 250 um from the mux on port 1 and added 0.09 ns
 # to that port's capture clock.
+#
+# On ports 0 and 3, whose queue write sides reach furthest east, the tree
+# builder put the first buffer at the mux itself and had it drive one trunk
+# buffer at the sinks' centre (385 um east of the mux on port 3), which drove
+# the branches back west. That level made port 3's mean arrival the latest of
+# the four ports, furthest from its capture flops. The trunk's loads go onto
+# the first buffer, and the trunk is taken out. The first buffer keeps its
+# own cell, since the trunk's larger one would load the mux and slow the
+# capture branch.
 foreach port {0 1 2 3} {
     set mux [$block findInst u_core.u_clocks.u_rx_clock_mux$port.u_cell]
     lassign [$mux getLocation] x y
     set x [expr {$x + [[$mux getMaster] getWidth]}]
     foreach iterm [[[$mux findITerm X] getNet] getITerms] {
         set inst [$iterm getInst]
-        if {$inst ne $mux && [string match sg13g2_buf_* [[$inst getMaster] getName]]} {
-            $inst setLocation $x $y
+        if {$inst eq $mux || ![string match sg13g2_buf_* [[$inst getMaster] getName]]} continue
+        set built_at [lmap value [$inst getLocation] { expr {$value / 1000.0} }]
+        $inst setLocation $x $y
+
+        set output [[$inst findITerm X] getNet]
+        set loads [lmap load [$output getITerms] { expr {[$load isInputSignal] ? $load : [continue]} }]
+        if {[llength $loads] != 1} continue
+        set trunk [[lindex $loads 0] getInst]
+        set trunk_master [[$trunk getMaster] getName]
+        if {![string match sg13g2_buf_* $trunk_master]} continue
+        set trunk_net [[$trunk findITerm X] getNet]
+        set moved 0
+        foreach load [$trunk_net getITerms] {
+            if {![$load isInputSignal]} continue
+            $load disconnect
+            $load connect $output
+            incr moved
         }
+        set trunk_at [lmap value [$trunk getLocation] { expr {$value / 1000.0} }]
+        utl::info FLW 78 "port $port: trunk [$trunk getName] ($trunk_master, at $trunk_at) taken out under [$inst getName] (built at $built_at), $moved loads moved"
+        odb::dbInst_destroy $trunk
+        odb::dbNet_destroy $trunk_net
     }
 }
 
