@@ -58,15 +58,21 @@ def main():
     arguments = parser.parse_args()
     periods = arguments.period or sorted(GRADES, reverse=True)
 
+    # both grades side by side, since each waits on its slowest case
     failed = False
+    running = {}
     for period in periods:
-        built = arguments.built
-        if built is None:
+        if arguments.built is None:
             built = arguments.out / f"{period:.1f}"
             subprocess.run(["rm", "-rf", str(built)], check=True)
             command = [sys.executable, str(ROOT / "model" / "make_cases.py"), "--core-period-ns", str(period),
                        "--out", str(built), "--jobs", str(arguments.jobs)]
-            if subprocess.run(command, cwd=ROOT).returncode != 0:
+            running[period] = subprocess.Popen(command, cwd=ROOT)
+    for period in periods:
+        built = arguments.built
+        if built is None:
+            built = arguments.out / f"{period:.1f}"
+            if running[period].wait() != 0:
                 print(f"{period:.1f} ns: generator failed")
                 failed = True
                 continue
