@@ -111,6 +111,20 @@ export SPARE_GRID = 6 7
 export SPARE_MARGIN = 20
 export SPARE_MAX_DISTANCE = 500
 export SPARE_PREFIX = u_spare
+# Release 2.0's group centres (um, in its numbering), which later bases keep.
+# Global placement leaves a box of SPARE_RESERVE (um) free at each, and the
+# groups go there instead of onto the grid. The box is the group with about
+# 30 um on every side, since placed cells overlap a blockage's edge by some
+# microns and each receive-domain register keeps spares SPARE_MARGIN away.
+# Without it the 9.0 ns netlist's placement left no room in four of release
+# 2.0's grid cells on the west side.
+export SPARE_PLACES = 534.24 697.41 756.00 697.41 1063.68 636.93 1337.28 546.21 1161.60 875.07 1337.28 875.07 \
+                      1610.40 875.07 1884.00 875.07 540.00 1249.29 809.76 1211.49 1063.68 1211.49 1337.28 1203.93 \
+                      1610.40 1203.93 1884.00 1203.93 1161.60 1529.01 1337.28 1529.01 1610.40 1529.01 1884.00 1529.01 \
+                      643.68 1816.29 844.32 1850.31 1063.68 1850.31 1316.16 1857.87 1884.00 1857.87 1161.60 2186.73 \
+                      1337.28 2186.73 1610.40 2186.73 1884.00 2186.73 681.12 2424.87 1161.60 2526.93 1337.28 2515.59 \
+                      1827.84 1532.79
+export SPARE_RESERVE = 90 72
 export SPARE_KEEPOUT = u_core.u_rx* u_balance_rx_* u_core.u_clocks.*mux*
 export SPARE_BANDS = output u_core.u_framer.tx_*,u_core.u_tx_*,u_core.u_clocks.u_tx_*,u_pad_tx_*
 export SPARE_UNITS = u_core.u_queue0 u_core.u_queue1 u_core.u_queue2 u_core.u_queue3 u_core.u_merger u_core.u_map \
@@ -212,7 +226,7 @@ FLOORPLAN_VARS = TECH_LEF CELL_LEF PAD_LEF MACRO_LEF SITE MIN_ROUTING_LAYER MAX_
 SCAN_VARS = SCAN_ENABLE_PORT
 STITCH_VARS = SCAN_CHAINS $(PLACE_VARS)
 PDN_VARS = RING_WIDTH RING_SPACING STRAP_WIDTH STRAP_PITCH SRAM_STRAP_WIDTH SRAM_STRAP_PITCH PAD_STRAP_WIDTH
-PLACE_VARS = CORE_PERIOD_NS SLOW_LIB WIRE_RC KEEP_INSTANCES TREE_ROOT_STAGES LAYOUT_DONT_USE PHYSICAL_CELLS PLACE_DENSITY PLACE_SEED
+PLACE_VARS = CORE_PERIOD_NS SPARE_PLACES SPARE_RESERVE SLOW_LIB WIRE_RC KEEP_INSTANCES TREE_ROOT_STAGES LAYOUT_DONT_USE PHYSICAL_CELLS PLACE_DENSITY PLACE_SEED
 SPARE_VARS = SPARE_CELLS SPARE_FLOPS SPARE_TIE SPARE_TIE_LOADS SPARE_ROWS SPARE_GRID SPARE_MARGIN SPARE_MAX_DISTANCE SPARE_PREFIX \
              SPARE_KEEPOUT SPARE_BANDS SPARE_UNITS REVISION_TIES REVISION_BITS QUEUE_RAM SCAN_ENABLE_PORT
 LATE_VARS = CORE_PERIOD_NS SLOW_LIB FAST_LIB WIRE_RC KEEP_INSTANCES TREE_ROOT_STAGES LAYOUT_DONT_USE

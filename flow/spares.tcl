@@ -426,7 +426,22 @@ foreach center $register_centers {
 
 set group_centers {}
 set empty {}
-for {set row 0} {$row < $grid_rows} {incr row} {
+if {[llength $::env(SPARE_PLACES)] > 0} {
+    foreach blockage [$block getBlockages] {
+        odb::dbBlockage_destroy $blockage
+    }
+    foreach {x y} $::env(SPARE_PLACES) {
+        set x [expr {round($x * $dbu)}]
+        set y [expr {round($y * $dbu)}]
+        set place [nearest_place $footprint $group_width $group_height $x $y \
+            [list [expr {$x - $group_width}] [expr {$y - $group_height}] [expr {$x + $group_width}] [expr {$y + $group_height}]] 1]
+        if {$place eq ""} {
+            utl::error FLW 110 [format "no room for the spare group kept at (%.2f, %.2f)" [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+        }
+        add_group {*}$place
+    }
+}
+for {set row 0} {[llength $::env(SPARE_PLACES)] == 0 && $row < $grid_rows} {incr row} {
     for {set column 0} {$column < $columns} {incr column} {
         if {![dict exists $occupied $column,$row]} {
             continue
