@@ -293,9 +293,10 @@ foreach port {0 1 2 3} {
 # buffer at the sinks' centre (385 um east of the mux on port 3), which drove
 # the branches back west. That level made port 3's mean arrival the latest of
 # the four ports, furthest from its capture flops. The trunk's loads go onto
-# the first buffer, and the trunk is taken out. The first buffer keeps its
-# own cell, since the trunk's larger one would load the mux and slow the
-# capture branch.
+# the first buffer, which takes the trunk's cell, and the trunk is taken
+# out. The larger cell loads the mux and slows the capture branch by about
+# 37 ps at slow, which the trim takes up, and it brings the tree's mean
+# arrival nearer the capture flops than the first buffer's own cell does.
 foreach port {0 1 2 3} {
     set mux [$block findInst u_core.u_clocks.u_rx_clock_mux$port.u_cell]
     lassign [$mux getLocation] x y
@@ -322,6 +323,7 @@ foreach port {0 1 2 3} {
         }
         set trunk_at [lmap value [$trunk getLocation] { expr {$value / 1000.0} }]
         utl::info FLW 78 "port $port: trunk [$trunk getName] ($trunk_master, at $trunk_at) taken out under [$inst getName] (built at $built_at), $moved loads moved"
+        $inst swapMaster [$trunk getMaster]
         odb::dbInst_destroy $trunk
         odb::dbNet_destroy $trunk_net
     }
