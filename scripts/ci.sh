@@ -34,6 +34,7 @@ step cases python3 scripts/check_cases.py --jobs 12
 
 # RTL, bench, coverage and mutants
 step function signoff run signoff/evb.toml --only lock,design,bench,coverage,mutants --out "$out/ci-function"
+step function_111 signoff run signoff/evb_111.toml --only lock,design,bench --out "$out/ci-function-111"
 
 # flow through placement with its own checks, then equivalence
 step flow make FLOW_DIR="$flow" ci-flow
@@ -41,6 +42,7 @@ step equivalence make FLOW_DIR="$flow" equivalence
 
 # constraints on the placed design
 step early signoff run signoff/evb.toml --early "$flow/6_dplace.def" --out "$out/ci-early"
+step early_111 signoff run signoff/evb_111.toml --early "$flow/6_dplace.def" --out "$out/ci-early-111"
 
 # spare groups on the placed design, and that their check still fails on a
 # group taken out
