@@ -132,6 +132,15 @@ fails = "bench"
 patch = "tests/cases/checks/late_port2_not_flagged.patch"
 fails = "bench"
 
+# Slack that the layout keeps at this grade, every mode and corner
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.05
+
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.05
+
 # The spare-cell list, written straight after the last stage
 [[rebuilt]]
 committed = "doc/tables/spare_cells.txt"

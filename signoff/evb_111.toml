@@ -114,11 +114,11 @@ fails = "bench"
 # written, and a cut fragment that goes uncounted
 [[fault]]
 patch = "tests/cases/checks/early_record_written.patch"
-fails = "bench:run/test=errors"
+fails = "bench:run/test=errors,cases=grade_111"
 
 [[fault]]
 patch = "tests/cases/checks/early_fragment_uncounted.patch"
-fails = "bench:run/test=errors"
+fails = "bench:run/test=errors,cases=grade_111"
 
 # Revision 3's rule: the design revision reads 3, a crosstalk veto leaves
 # stat_drop alone, and a late pulse on every port sets it
@@ -133,6 +133,15 @@ fails = "bench"
 [[fault]]
 patch = "tests/cases/checks/late_port2_not_flagged.patch"
 fails = "bench"
+
+# Slack that the layout keeps at this grade, every mode and corner
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.05
+
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.05
 
 # The spare-cell list, written straight after the last stage
 [[rebuilt]]
