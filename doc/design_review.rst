@@ -872,3 +872,120 @@ two DEFs, which is where R10's count comes from.
 Not read for this reading: the bench, model and case patches beyond the drop
 words and the revision, and the interface's windows table against the bench
 code that measures it.
+
+Release 3.0 (the 111 MHz grade)
+-------------------------------
+
+Release 3.0 signs off one new base layout at 100 MHz and at 111 MHz. Before
+the work started, the request was read against the specification, the
+interface, the constraints, the case generator and the locked limits and
+testbench, and seven findings shaped it (T1 to T7). Three more came out of
+the layout trials of run 022 and the first sign-off runs (T8 to T10).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 27 32
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - T1
+     - Shift's ``rst_n`` and status bounds were 10.0 ns, written as a
+       quarter of the shift period, while the 111 MHz limits hold every
+       ``set_max_delay`` of both modes to 9.0 ns.
+     - high
+     - Both constraint files read the grade's core period from
+       ``CORE_PERIOD_NS``, and every bound in both modes is one core
+       period. Shift's clock stays at 40 ns.
+     - ``sdc``, ``constrained`` and ``exceptions`` of both configurations
+       (``max_delays_ns`` 10 and 9 in the record rows, run 022);
+       ``scripts/exception_cover.py`` in both modes at both periods, no
+       fault (run 022).
+   * - T2
+     - At 9.0 ns the boards deliver a record at most every 40 ns, which is
+       4.44 core cycles, so a workload at full rate measures the boards and
+       not the chip's four cycles a record. The 10 ns workload case run at
+       9.0 ns reads 4.255 cycles a record.
+     - high
+     - The 9.0 ns workload case holds board 3 back for 30 us after the map
+       sweep, well inside its time-out, while the other queues fill, and
+       the measured stretch lies inside the drain.
+     - ``test=workload`` on the 9.0 ns set (``bench_cycles_per_record`` 4,
+       evb_111 record rows, run 022); model tests
+       ``test_workload_measures_the_chip_on_a_backlog`` at both periods.
+   * - T3
+     - The case generator used 10.0 for core cycles and for 10 ns ticks
+       alike, so a 9.0 ns set would have kept 10 ns waits, sweeps, probe
+       bounds and test-mode clocks, and its sweeps would not have met
+       ``clk_core`` at one phase.
+     - high
+     - The generator takes the core period (``--core-period-ns``). Every
+       core-cycle figure follows it, timestamps stay ticks, and trials
+       start on a common multiple of the board and core periods.
+     - ``scripts/check_cases.py`` in CI: the generator at 10.0 ns writes
+       the locked cases byte for byte, and at 9.0 ns the committed 9.0 ns
+       set; seen to fail on a changed byte, a missing and an extra file.
+   * - T4
+     - The chip's floor ``WINDOW_TIME`` ≥ ``CROSSTALK_TIME`` + 40 adds
+       ticks to core cycles. At 9.0 ns with ``CROSSTALK_TIME`` 8 and
+       ``WINDOW_TIME`` 48 a neighbour can reach the window 472 ns after the
+       pulse, which leaves after 432 ns, and its veto is lost.
+     - high
+     - No RTL change, since one netlist serves both grades. The
+       specification (Smallest WINDOW_TIME) derives each grade's floor and
+       largest ``CROSSTALK_TIME`` as host rules: 53 at ``CROSSTALK_TIME`` 8
+       and 9.0 ns.
+     - ``test=window`` on the 9.0 ns set, with the farthest neighbour at
+       ``WINDOW_TIME`` 53 and ``CROSSTALK_TIME`` 8 and at 96 and 47, each
+       vetoed; model tests of the rules at both periods.
+   * - T5
+     - ``LINK_TIMEOUT`` resets to 100,000 cycles, 0.9 ms at 111 MHz, so a
+       board that sends a marker every 0.95 ms would time out.
+     - medium
+     - The host writes 111,112 at 111 MHz (interface, 111 MHz grade;
+       integration notes, Start-up settings by grade).
+     - Model test of the host rules only. No bench run has a 0.95 ms
+       marker gap, which is too long for a bench run; the time-out itself
+       is covered at 9.0 ns by ``test=link_stop`` on the 9.0 ns set.
+   * - T6
+     - The locked cases must not change, and the 111 MHz bench needs its
+       own expected results.
+     - high
+     - The 9.0 ns set stands in ``tests/cases/grade_111`` with the same
+       twelve names, and ``design_111.json`` gives each bench run
+       ``+cases=tests/cases/grade_111``.
+     - ``lock``, ``design`` and ``bench`` of both configurations in CI.
+   * - T7
+     - Every earlier release was signed off against a lock that has since
+       gained a limits file and revision 3's testbench and cases, so none
+       passes today's ``lock``.
+     - low
+     - The README says so; the other checks of those releases are
+       unaffected.
+     - Not run on the old commits in this release.
+   * - T8
+     - On release 2.0's flow at 9.0 ns, port 3's receive tree hung on a
+       trunk buffer at its sinks' centre, 385 um east of its mux, and
+       sign-off's ``clocks`` margin on its capture flops read 27 ps.
+     - medium
+     - The trunk is taken out and the first buffer at the mux takes its
+       cell (``flow/cts.tcl``).
+     - ``clocks`` of both configurations: 106 / 98 / 105 / 105 ps on the
+       candidate (run 022).
+   * - T9
+     - The same flow placed 29 spare groups, not release 2.0's 31, since
+       four west grid cells had no room on the new netlist's placement.
+     - medium
+     - Global placement keeps room at release 2.0's 31 places and the
+       groups go there. The unit rule adds one beside the map unit.
+     - ``rebuilt`` (the spare list) and the own check on the spares
+       (farthest register 339.1 um from a group).
+   * - T10
+     - The errors run's faults name the run ``test=errors``, which the
+       111 MHz bench calls ``test=errors,cases=grade_111``, so at that
+       grade the faults would have named no run.
+     - low
+     - ``signoff/evb_111.toml`` names the grade's run.
+     - ``faults`` of evb_111, 8 of 8 (run 022).

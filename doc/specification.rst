@@ -2135,3 +2135,101 @@ release 2.0, and the per-port and output tables and all clock tables but that
 one line are equal line for line (run 020). No cell is added, moved, resized
 or removed, and 26 nets are rerouted. Every figure is in the README's targets
 table beside release 2.0's.
+
+Release 3.0 and the 111 MHz grade
+---------------------------------
+
+Release 3.0 is a new base layout with revision 3's function in the sources.
+The same final database is signed off at two grades, 100 MHz with
+``clk_core`` at 10 ns and 111 MHz with ``clk_core`` at 9.0 ns. The boards,
+their 50 MHz links, scan shift at 25 MHz and every pin are the same at both
+grades, and only what the host writes at start-up differs (EVB interface,
+111 MHz grade). Both constraint files read the core period from
+``CORE_PERIOD_NS``, which each sign-off configuration sets, and the layout is
+closed at 9.0 ns, so the 10 ns grade gains a nanosecond on every core path.
+
+Why a faster grade
+~~~~~~~~~~~~~~~~~~
+
+At 10 ns the DAQ link carries exactly the boards' full rate (Throughput). A
+backlog in the queues never drains while every port is busy, and no status
+record can leave. At 9.0 ns the same four cycles a record take 36 ns against
+the boards' 40 ns, so one slot in ten is free and a backlog drains by one
+record every 360 ns, a full 512-record queue in about 184 us. The workload
+case of the 9.0 ns set measures this on a backlog and reads 4.0 cycles a
+record, the same figure as at 10 ns.
+
+Core timing budget at 9.0 ns
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The RTL is unchanged, so every register-to-register path has a nanosecond
+less. With the 5% derate and the 0.3 ns setup uncertainty, the map SRAM's
+clock-to-output of about 7.25 ns at slow becomes 7.61 ns, which leaves about
+1.0 ns for its output wire and the setup of ``map_word`` beside the macro.
+The queue SRAMs' 6.56 ns becomes 6.89 ns, and ``read_data`` beside each
+macro has about 1.7 ns. Paths that start from registers have the full
+8.7 ns less the clock-to-output of a flop. The table gives the long paths on
+the release layout at slow (run 022, own timing on sign-off's parasitics).
+
+.. list-table:: Long paths at slow, slack in ns
+   :header-rows: 1
+
+   * - path
+     - 10 ns
+     - 9.0 ns
+   * - map SRAM read into ``map_word``
+     - +1.467
+     - +0.467
+   * - queue SRAM read into ``read_data``, worst port
+     - +1.631
+     - +0.631
+   * - merger head compare, ``in_record`` to ``pair_b_first``
+     - +1.501
+     - +0.501
+   * - window entry compare flags
+     - +1.658
+     - +0.658
+   * - DAQ output
+     - +0.147
+     - +0.147
+
+The DAQ outputs are compared with the falling edge of ``tx_clk`` that their
+own ``clk_core`` edge makes (Output timing budget), so their slack does not
+depend on the period and they stay the worst ends at both grades. The DAQ
+samples on the rising edge of ``tx_clk``, half a period from the centre of
+the ±1.5 ns window, which leaves it a nominal 3.0 ns each side at 9.0 ns
+against 3.5 ns at 10 ns. The output table gives the margins at both grades.
+
+Every ``set_max_delay`` is one core period of the grade: the queue
+crossings, ``rst_n``, ``scan_in`` and the status and scan outputs in func,
+and ``rst_n`` and the status outputs in shift. Shift's reset bound was 10 ns
+before, and it is now the grade's period too, although the shift clock stays
+at 40 ns.
+
+Layout changes
+~~~~~~~~~~~~~~
+
+The outline, pad ring and pin order, SRAM places, clock structure with its
+capture branches and trim, and the revision ties are release 2.0's. No RTL
+change and no multicycle path was needed, and synthesis simply targets 9.0
+ns. Two steps of the flow changed, each for a reason found in run 022:
+
+* The spare groups stand at release 2.0's 31 places. Global placement keeps
+  a 90 x 72 um box free at each, and the groups go there instead of onto the
+  grid. Without it, four west grid cells had no room left on the 9.0 ns
+  netlist's placement. The unit rule adds one group beside the map unit,
+  whose registers now lie away from the kept places, so the base has 32.
+* Where the tree builder hangs a receive tree on one trunk buffer driven by
+  the first buffer at the mux (ports 0 and 3), the trunk is taken out, its
+  loads move to the first buffer and that buffer takes the trunk's cell.
+  Those trees lose a level that doubled back west, and port 3's mean clock
+  arrival moves toward its capture flops. Sign-off's ``clocks`` margin on
+  the capture flops rose from 27 ps to about 100 ps on port 3.
+
+Power and IR drop
+~~~~~~~~~~~~~~~~~
+
+Power on the workload rises with the core clock, while the pads, which take
+most of it, follow the data rate. Sign-off reads 71.4 mW at 100 MHz and
+74.6 mW at 111 MHz on the candidate (run 022). The static IR drop is judged
+at 111 MHz, the larger current, against the 3% limit.

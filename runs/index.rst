@@ -228,3 +228,11 @@ Run records
      - none
      - 0 (density included)
      - 2,051,621
+   * - `022 <022-release-3.0-trials.rst>`_
+     - release 3.0 trials: release 2.0's flow at 9.0 ns on the merged sources, the receive trees' trunk buffers taken out, the spare groups held at release 2.0's places; the candidate at both grades
+     - +0.147 (both grades)
+     - 0
+     - +0.091
+     - 11 gcell edges one track over at global route, cleared
+     - 0 (trial 1, density included)
+     - 712,216 (cells)
