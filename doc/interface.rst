@@ -876,7 +876,8 @@ lost. The floor at 9.0 ns is 53 (477 ns).
      - 56
      - 47
 
-The boards send a time marker at least every 0.95 ms while idle. At 9.0 ns
+An idle board may space its time markers up to the 1.0 ms that the reset
+value allows at 10 ns, for example 0.95 ms apart. At 9.0 ns
 the reset value of ``LINK_TIMEOUT`` times a port out after 0.9 ms, between
 two markers of a healthy board, so the host writes 111,112 before it relies
 on ``stat_link`` or ``stat_error``. The reset values of ``WINDOW_TIME`` (64)
