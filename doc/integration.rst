@@ -7,11 +7,77 @@ time-ordered stream to the DAQ on a 16-bit SDR link with a forwarded clock.
 These notes are for whoever places it on a board and connects the boards and
 the DAQ. Every pin, record and register is given in the EVB interface, and
 the budgets behind the figures here are in the EVB specification. The
-figures at the pins below name their run. Most are from release 1.1 (run
-014, commit 714177f); release 1.2 (run 017, commit 69bfd62), the revision 1
+figures at the pins below name their run. Release 3.0's are in the next
+section. Most of the others are from release 1.1 (run 014, commit 714177f); release 1.2 (run 017, commit 69bfd62), the revision 1
 layout, gave the same per-port, output and clock tables, power and IR drop,
 as the next section says, and both passed sign-off and every one of the
 project's own checks, with sign-off's parasitics.
+
+Release 3.0
+-----------
+
+Release 3.0 is a new base layout whose sources hold revision 3, and status
+word 0 reads 3. The same layout is signed off at two grades, with
+``clk_core`` and ``tx_clk`` at 10 ns (100 MHz) and at 9.0 ns (111 MHz). The
+boards, their links, scan shift and every pin are unchanged, and so are the
+die, pad ring, pad order, bond pads, supply pads and the places of the nine
+SRAMs, so the pad list under Pads still holds. The grade is a matter of the
+clock that the board supplies and of three registers that the host writes
+at start-up (Start-up settings by grade). The GDS, netlists, timing models
+and SPEF differ from release 2.0's throughout, because the design was
+synthesized, placed and routed again.
+
+The integrator takes the views of the 100 MHz grade from
+``build/flow/views`` and those of the 111 MHz grade from
+``build/flow/views_111`` (``make signoff``). Both hold the same GDS, LEF and
+netlists. Their constraint files are the project's, which read the core
+period from the environment variable ``CORE_PERIOD_NS`` (10.0 or 9.0), and
+their timing models were made with it set for the grade.
+
+The release run gave these figures on the one layout, at slow unless
+named. The full tables are in ``doc/tables``, the output table at each
+grade.
+
+.. list-table:: Release 3.0 at the pins
+   :header-rows: 1
+
+   * - figure
+     - 100 MHz
+     - 111 MHz
+   * - per-port input spread, ports 0 to 3
+     - 0.579 / 0.575 / 0.579 / 0.569 ns
+     - the same
+   * - per-port input spread, typical / fast, worst port
+     - 0.451 / 0.273 ns (port 0)
+     - the same
+   * - DAQ outputs against tx_clk's falling edge, slow / fast
+     - -0.133 to +1.053 / -0.042 to +0.667 ns
+     - the same
+   * - tx_clk high, DAQ margins before and after its rising edge
+     - 4.181 ns, 4.766 / 4.048 ns
+     - 3.681 ns, 4.266 / 3.548 ns
+   * - clk_core skew / latest insertion
+     - 0.284 / 2.755 ns
+     - the same
+   * - rx_clk skew / latest insertion, worst port
+     - 0.273 ns (port 1) / 2.616 ns (port 3)
+     - the same
+   * - power on the workload
+     - 71.4 mW
+     - 74.6 mW
+
+The board-edge range under Clocks was measured again on release 3.0 (run
+022). At its sharper end (1.22 / 0.94 ns at slow) the worst port's spread
+reads 0.791, 0.556 and 0.353 ns at slow, typical and fast, and at its slower
+end (2.20 / 1.72 ns) 1.070, 0.519 and 0.330 ns, within 25 ps of release
+1.1's figures below. Slow still meets 0.6 ns only near the design edge.
+
+The spare cells stand in release 2.0's 31 groups at release 2.0's places,
+plus one group beside the map unit, 32 in all with every spare free
+(Spare-cell map). Revision 3's metal-only stage and its configuration are
+not part of release 3.0, since its function is in the sources. A metal
+revision of release 3.0 starts from release 3.0's final database, with that
+stage taken from commit cdfc7e3 (Metal-only changes).
 
 Revision 3 (release 2.1)
 ------------------------
@@ -330,9 +396,9 @@ Spare-cell map
 The list of spare cells is written from the final layout straight after the
 last stage (``scripts/spare_list.py``, ``reports/spare_cells.txt``), and
 ``make views`` copies it to ``evb_chip_spares.txt`` among the views. The
-committed copies (``doc/tables/spare_cells.txt`` for release 2.0,
-``doc/tables/spare_cells_rev3.txt`` for revision 3) must equal the built
-lists, which sign-off checks. The list opens with two comment lines and has
+committed copy (``doc/tables/spare_cells.txt``, release 3.0's) must equal
+the built list, which sign-off checks. Release 2.0's and revision 3's lists
+are in commit cdfc7e3. The list opens with two comment lines and has
 one line for each spare cell, with the columns below. Its closing comment
 lines count the groups (complete ones among them), the cells and tie cells,
 the spares in use and those free, and name the ``clk_core`` register
@@ -460,7 +526,10 @@ Metal-only changes
 A metal-only change of release 2.0 is a scripted stage on release 2.0's
 final database, with its own reference netlist, sign-off configuration and
 checks. Revision 3 (``eco/rev3.mk``) is the first, and the section Revision
-3 (release 2.1) gives its change and results.
+3 (release 2.1) gives its change and results. The files named below are in
+commit cdfc7e3. Release 3.0 holds revision 3 in its sources and left them
+out, so a metal revision of release 3.0 brings them over and starts from
+release 3.0's final database and settings.
 
 The stage (``flow/eco_revision.tcl``) reads ``build/flow/final.odb`` and
 records the master, place and orientation of every cell. It re-ties the
@@ -675,7 +744,7 @@ Clocks
      - notes
    * - ``clk_core``
      - in
-     - 100 MHz, at most 25 MHz for scan shift
+     - 100 MHz or 111 MHz by grade, at most 25 MHz for scan shift
      - a 50% duty cycle at the pin, because ``tx_clk``'s duty cycle follows
        it one for one
    * - ``rx_clk0`` to ``rx_clk3``
@@ -686,7 +755,7 @@ Clocks
        below
    * - ``tx_clk``
      - out
-     - 100 MHz whenever ``clk_core`` runs
+     - the frequency of ``clk_core`` whenever it runs
      - ``clk_core`` inverted, forwarded with the data
 
 The receive clocks are asynchronous to ``clk_core`` and to each other. The
@@ -784,9 +853,10 @@ grade before it relies on the status pins (EVB interface, 111 MHz grade):
      - at most floor((9 (``WINDOW_TIME`` - 8) - 320) / 10), 18 at
        ``WINDOW_TIME`` 64 and 47 at 96, reset value 8
 
-The boards send a time marker at least every 0.95 ms while idle. At 111 MHz
-the reset value of ``LINK_TIMEOUT`` lasts only 0.9 ms, so a healthy idle board
-would time out and set ``stat_error`` between two markers. The write of
+An idle board may space its time markers up to the 1.0 ms that the reset
+value allows at 100 MHz, for example 0.95 ms apart. At 111 MHz the reset
+value of ``LINK_TIMEOUT`` lasts only 0.9 ms, so such a board would time out
+and set ``stat_error`` between two markers. The write of
 111,112 keeps the time-out at 1.0 ms.
 
 The chip refuses a ``WINDOW_TIME`` below ``CROSSTALK_TIME`` + 40, which is
@@ -859,7 +929,12 @@ behind them come out in the status records on the DAQ link.
 Hand-off views
 --------------
 
-``make views`` builds the hand-off views into ``build/flow/views``, or for
+``make views`` builds the hand-off views into ``build/flow/views``. On
+release 3.0, ``make signoff`` builds them once for each grade, into
+``build/flow/views`` at 10 ns and ``build/flow/views_111`` at 9.0 ns, with
+``VIEWS``, ``VIEW_WORK``, ``SIGNOFF_OUT`` and the grade's core period
+``VIEW_PERIOD_NS`` set. For earlier releases, in a checkout of their commit,
+it builds them into ``build/flow/views``, or for
 release 1.2, in a checkout of commit 69bfd62, with ``FLOW_DIR=build/rev1/flow``
 into ``build/rev1/flow/views`` from the revision 1 database and its sign-off
 run. It runs

@@ -45,6 +45,12 @@ no tags.
      - revision 3 by metal alone on release 2.0; SIGNOFF PASS for release
        2.0 (32 checks, ``lock`` checked) and revision 3 (33 checks); own
        checks 19 of 19 and 22 of 23 (one clock table line)
+   * - 3.0
+     - 25b058d
+     - `023 <023-release-3.0.rst>`_
+     - new base with revision 3 in the sources, closed at 9.0 ns; one layout
+       SIGNOFF PASS at 100 MHz and at 111 MHz (32 checks each, ``lock``
+       checked); views read back and own checks 19 of 19 at each grade
 
 Run records
 -----------
@@ -235,4 +241,12 @@ Run records
      - +0.091
      - 11 gcell edges one track over at global route, cleared
      - 0 (trial 1, density included)
+     - 712,216 (cells)
+   * - `023 <023-release-3.0.rst>`_
+     - release 3.0 from a fresh clone: one layout, SIGNOFF PASS at 100 MHz and at 111 MHz with ``lock``, views read back and own checks 19 of 19 at each grade
+     - +0.147 (both grades)
+     - 0
+     - +0.091
+     - none left after detailed routing
+     - 0 (density included)
      - 712,216 (cells)

@@ -1,0 +1,14 @@
+Timing and spare-cell tables
+============================
+
+These files are generated and committed as written. The per-port
+(``port_skew_*``), output (``output_table_*``) and clock tree
+(``clock_tree_*``) tables at slow, typical and fast come from
+``scripts/port_skew.tcl``, ``scripts/output_table.tcl`` and
+``scripts/clock_tree.tcl``, which the project's own checks
+(``scripts/signoff_checks.sh``) run on the final layout with sign-off's
+parasitics. The copies here are release 3.0's, from its release run (run
+023). The output tables are given at 100 MHz and, with the suffix ``_111``,
+at 111 MHz. The per-port and clock tree tables are the same at both grades.
+``spare_cells.txt`` is written by ``scripts/spare_list.py`` straight after
+the last stage, and ``pad_list.txt`` by ``scripts/pad_table.py``.
