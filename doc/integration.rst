@@ -83,7 +83,9 @@ Revision 3 (release 2.1)
 ------------------------
 
 Release 2.1 is revision 3 of the chip, the first metal revision of release
-2.0, built from commit cdfc7e3 (run 021). Only the metal and via layers of
+2.0, built from commit cdfc7e3 (run 021). The files and build folders that
+this section names are those of that commit, since release 3.0 holds
+revision 3 in its sources. Only the metal and via layers of
 release 2.0's final layout change, so the die, pad ring, pad order, bond
 pads, power grid, placement and clock tree are release 2.0's and the pad list
 under Pads still holds. The per-port and output tables, power and IR drop
