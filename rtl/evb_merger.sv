@@ -89,6 +89,10 @@ module evb_merger (
   logic                        consume;
   logic                        advance;
   logic                        merged_clk;
+  logic [PORTS-1:0]            in_steady;
+  logic [PORTS-1:0]            in_fresh;
+  logic [PORTS-1:0]            timed_last;
+  logic [PORTS-1:0]            floor_fresh;
 
   // Input registers
   // A popped head is still shown for one more cycle and a port reset takes
@@ -99,11 +103,34 @@ module evb_merger (
     if (!rst_n) begin
       in_valid <= '0;
       in_present <= '0;
-      in_record <= '0;
+      in_steady <= '0;
+      in_fresh <= '0;
     end else begin
       in_valid <= head_valid & ~cancel;
       in_present <= head_valid;
-      in_record <= head_record;
+      in_steady <= head_valid & ~head_pop;
+      in_fresh <= ~in_steady;
+    end
+  end
+
+  // The queue changes its head only after a pop or while it shows none, so
+  // a head that stayed valid and unpopped is already in its copy here.
+  for (genvar port = 0; port < PORTS; port++) begin : g_copy
+    logic copy_clk;
+
+    evb_clock_gate u_copy_gate (
+      .clk(clk),
+      .enable(!in_steady[port] || !rst_n),
+      .scan_en(scan_en),
+      .gated_clk(copy_clk)
+    );
+
+    always_ff @(posedge copy_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        in_record[port] <= '0;
+      end else begin
+        in_record[port] <= head_record[port];
+      end
     end
   end
 
@@ -121,22 +148,67 @@ module evb_merger (
   // Keys and the six pairwise compares
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      key <= '0;
       key_valid <= '0;
       key_stale <= '0;
-      key_low <= '0;
       candidate <= '0;
       config_waiting <= 1'b0;
-      config_data <= '0;
+      timed_last <= '0;
+      floor_fresh <= '0;
     end else begin
-      key <= key_next;
       key_valid <= key_valid_next;
       candidate <= in_pulse & ~cancel;
       config_waiting <= in_config && !cancel[0];
-      config_data <= in_record[0][63:32];
+      timed_last <= in_timed;
+      floor_fresh <= floor_load;
       for (int port = 0; port < PORTS; port++) begin
-        key_low[port] <= in_record[port][31:0];
         key_stale[port] <= !in_pulse[port] && key_valid_next[port] && ref_valid && earlier(key_next[port], ref_time);
+      end
+    end
+  end
+
+  // A key can only change after its copy, its floor or its timed flag has
+  // changed, and the low half and the configuration data only after the copy.
+  for (genvar port = 0; port < PORTS; port++) begin : g_key
+    logic key_clk;
+    logic low_clk;
+
+    evb_clock_gate u_key_gate (
+      .clk(clk),
+      .enable(in_fresh[port] || floor_fresh[port] || (in_timed[port] != timed_last[port]) || !rst_n),
+      .scan_en(scan_en),
+      .gated_clk(key_clk)
+    );
+
+    always_ff @(posedge key_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        key[port] <= '0;
+      end else begin
+        key[port] <= key_next[port];
+      end
+    end
+
+    evb_clock_gate u_low_gate (
+      .clk(clk),
+      .enable(in_fresh[port] || !rst_n),
+      .scan_en(scan_en),
+      .gated_clk(low_clk)
+    );
+
+    always_ff @(posedge low_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        key_low[port] <= '0;
+      end else begin
+        key_low[port] <= in_record[port][31:0];
+      end
+    end
+
+    if (port == 0) begin : g_config
+      always_ff @(posedge low_clk or negedge rst_n) begin
+        if (!rst_n) begin
+          config_data <= '0;
+        end else begin
+          config_data <= in_record[0][63:32];
+        end
       end
     end
   end
@@ -289,16 +361,31 @@ module evb_merger (
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         timed_out[port] <= 1'b0;
-        empty_count[port] <= '0;
       end else if (port_reset[port] || port_reset_busy[port]) begin
         timed_out[port] <= 1'b1;
-        empty_count[port] <= '0;
       end else if (in_present[port]) begin
         timed_out[port] <= 1'b0;
-        empty_count[port] <= '0;
       end else if (empty_count[port] >= link_timeout) begin
         timed_out[port] <= 1'b1;
-      end else begin
+      end
+    end
+
+    // A count at zero stays there while its port has a head or is in reset
+    logic count_clk;
+
+    evb_clock_gate u_count_gate (
+      .clk(clk),
+      .enable((empty_count[port] != 24'd0) || !(port_reset[port] || port_reset_busy[port] || in_present[port]) || !rst_n),
+      .scan_en(scan_en),
+      .gated_clk(count_clk)
+    );
+
+    always_ff @(posedge count_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        empty_count[port] <= '0;
+      end else if (port_reset[port] || port_reset_busy[port] || in_present[port]) begin
+        empty_count[port] <= '0;
+      end else if (empty_count[port] < link_timeout) begin
         empty_count[port] <= empty_count[port] + 24'd1;
       end
     end

@@ -109,6 +109,8 @@ module evb_queue (
   logic        first_from_second;
   logic        second_load;
   logic        head_clk;
+  logic        fetch_clk;
+  logic        pop_clk;
   logic        first_clk;
   logic        second_clk;
   logic [63:0] first_record;
@@ -318,17 +320,38 @@ module evb_queue (
     end
   end
 
-  always_ff @(posedge clk_core or negedge core_rst_n) begin
+  evb_clock_gate u_fetch_gate (
+    .clk(clk_core),
+    .enable(read_issue || drain_done || !core_rst_n),
+    .scan_en(scan_en),
+    .gated_clk(fetch_clk)
+  );
+
+  always_ff @(posedge fetch_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       fetch_pointer <= '0;
+    end else if (drain_done) begin
+      fetch_pointer <= '0;
+    end else begin
+      fetch_pointer <= fetch_pointer + {9'd0, read_issue};
+    end
+  end
+
+  evb_clock_gate u_pop_gate (
+    .clk(clk_core),
+    .enable(pop || drain_done || !core_rst_n),
+    .scan_en(scan_en),
+    .gated_clk(pop_clk)
+  );
+
+  always_ff @(posedge pop_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
       pop_pointer <= '0;
       pop_gray <= '0;
     end else if (drain_done) begin
-      fetch_pointer <= '0;
       pop_pointer <= '0;
       pop_gray <= '0;
     end else begin
-      fetch_pointer <= fetch_pointer + {9'd0, read_issue};
       pop_pointer <= pop_pointer + {9'd0, pop};
       pop_gray <= to_gray(pop_pointer + {9'd0, pop});
     end

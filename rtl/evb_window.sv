@@ -39,6 +39,8 @@ module evb_window #(
   logic [9:0]       broadcast_pixel;
   logic [15:0]      broadcast_height;
   logic             gather_clk;
+  logic             write_slot_clk;
+  logic             oldest_slot_clk;
   logic             gather_valid;
   logic [21:0]      gather_map;
   logic             gather_enabled;
@@ -167,6 +169,7 @@ module evb_window #(
       .number_load(number_load[slot]),
       .number_value(next_number),
       .leave(leave[slot]),
+      .compare_load(broadcast_valid),
       .stored(stored[slot]),
       .live(live[slot]),
       .vetoed(vetoed[slot]),
@@ -248,21 +251,41 @@ module evb_window #(
   assign release_vetoed = oldest_vetoed || oldest_veto_now;
   assign release_record = {oldest_entry_time, oldest_pixel, oldest_height, (oldest_number_now ? next_number : oldest_number), 2'b00};
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  evb_clock_gate u_write_slot_gate (
+    .clk(clk),
+    .enable(accept || !rst_n),
+    .scan_en(scan_en),
+    .gated_clk(write_slot_clk)
+  );
+
+  always_ff @(posedge write_slot_clk or negedge rst_n) begin
     if (!rst_n) begin
       write_slot <= DEPTH'(1);
-      oldest_slot <= DEPTH'(1);
-      last_number <= '0;
     end else begin
-      if (accept) begin
-        write_slot <= {write_slot[DEPTH-2:0], write_slot[DEPTH-1]};
-      end
-      if (release_valid) begin
-        oldest_slot <= {oldest_slot[DEPTH-2:0], oldest_slot[DEPTH-1]};
-      end
-      if (give_number) begin
-        last_number <= next_number;
-      end
+      write_slot <= {write_slot[DEPTH-2:0], write_slot[DEPTH-1]};
+    end
+  end
+
+  evb_clock_gate u_oldest_slot_gate (
+    .clk(clk),
+    .enable(release_valid || !rst_n),
+    .scan_en(scan_en),
+    .gated_clk(oldest_slot_clk)
+  );
+
+  always_ff @(posedge oldest_slot_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      oldest_slot <= DEPTH'(1);
+    end else begin
+      oldest_slot <= {oldest_slot[DEPTH-2:0], oldest_slot[DEPTH-1]};
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      last_number <= '0;
+    end else if (give_number) begin
+      last_number <= next_number;
     end
   end
 

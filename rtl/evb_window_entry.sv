@@ -26,6 +26,7 @@ module evb_window_entry (
   input  logic        number_load,
   input  logic [3:0]  number_value,
   input  logic        leave,
+  input  logic        compare_load,
   output logic        stored,
   output logic        live,
   output logic        vetoed,
@@ -40,6 +41,7 @@ module evb_window_entry (
 );
 
   logic        data_clk;
+  logic        state_clk;
   logic [4:0]  x;
   logic [4:0]  y;
   logic [9:0]  neighbor;
@@ -82,7 +84,17 @@ module evb_window_entry (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // State and compare flags
+  // The flags are only read in the gather cycle, which follows a cycle with
+  // compare_load, and the state changes only on the four requests.
+  evb_clock_gate u_state_gate (
+    .clk(clk),
+    .enable(write || leave || veto || number_load || compare_load || !rst_n),
+    .scan_en(scan_en),
+    .gated_clk(state_clk)
+  );
+
+  always_ff @(posedge state_clk or negedge rst_n) begin
     if (!rst_n) begin
       stored <= 1'b0;
       live <= 1'b0;
@@ -115,7 +127,7 @@ module evb_window_entry (
   assign dy = {1'b0, broadcast_y} - {1'b0, y};
   assign physical_neighbors = (pixel != broadcast_pixel) && ((dx == 6'd0) || (dx == 6'd1) || (dx == 6'h3f)) && ((dy == 6'd0) || (dy == 6'd1) || (dy == 6'h3f));
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge state_clk or negedge rst_n) begin
     if (!rst_n) begin
       crosstalk_pair <= 1'b0;
       coincidence_pair <= 1'b0;
