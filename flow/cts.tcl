@@ -18,8 +18,16 @@ set db [ord::get_db]
 # from its first gate, in signal order, before the tree is built.
 proc stage_in_order {stage} {
     set cells [lmap inst [get_cells $stage.*] { sta::sta_to_db_inst $inst }]
-    set ties [lsort [lmap inst $cells { expr {[string match sg13g2_tie* [[$inst getMaster] getName]] ? $inst : [continue]} }]]
-    set gates [lmap inst $cells { expr {[string match sg13g2_tie* [[$inst getMaster] getName]] ? [continue] : $inst} }]
+    set ties {}
+    set gates {}
+    foreach inst $cells {
+        if {[string match sg13g2_tie* [[$inst getMaster] getName]]} {
+            lappend ties $inst
+        } else {
+            lappend gates $inst
+        }
+    }
+    set ties [lsort $ties]
     set ordered {}
     foreach gate $gates {
         foreach iterm [$gate getITerms] {
@@ -308,7 +316,12 @@ foreach port {0 1 2 3} {
         $inst setLocation $x $y
 
         set output [[$inst findITerm X] getNet]
-        set loads [lmap load [$output getITerms] { expr {[$load isInputSignal] ? $load : [continue]} }]
+        set loads {}
+        foreach load [$output getITerms] {
+            if {[$load isInputSignal]} {
+                lappend loads $load
+            }
+        }
         if {[llength $loads] != 1} continue
         set trunk [[lindex $loads 0] getInst]
         set trunk_master [[$trunk getMaster] getName]

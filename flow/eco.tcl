@@ -324,7 +324,13 @@ foreach port {0 1 2 3} {
     }
     # A trimmed cell that grows can push a chain buffer beside it aside when
     # the rows are legalized
-    if {[llength [lmap name $names { expr {$name in $trims ? $name : [continue]} }]] > 0} {
+    set trimmed 0
+    foreach name $names {
+        if {$name in $trims} {
+            incr trimmed
+        }
+    }
+    if {$trimmed > 0} {
         foreach inst [$block getInsts] {
             if {[string match rx_capture_clock${port}_*_buffer [$inst getName]]} {
                 lappend branch_cells [$inst getName]

@@ -278,7 +278,12 @@ for {set bit 0} {$bit < $::env(REVISION_BITS)} {incr bit} {
         }
         dict set pair $polarity [list $inst $net [expr {[llength [$net getITerms]] > 1}]]
     }
-    set used [lmap polarity {high low} { expr {[lindex [dict get $pair $polarity] 2] ? $polarity : [continue]} }]
+    set used {}
+    foreach polarity {high low} {
+        if {[lindex [dict get $pair $polarity] 2]} {
+            lappend used $polarity
+        }
+    }
     if {[llength $used] != 1} {
         utl::error FLW 103 "revision bit $bit has [llength $used] tie cells with loads"
     }
@@ -496,7 +501,12 @@ foreach unit $::env(SPARE_UNITS) {
     if {[dict exists $beside $unit]} {
         continue
     }
-    set centers [lmap inst $registers center $register_centers { expr {[unit_of [$inst getName]] eq $unit ? $center : [continue]} }]
+    set centers {}
+    foreach inst $registers center $register_centers {
+        if {[unit_of [$inst getName]] eq $unit} {
+            lappend centers $center
+        }
+    }
     set densest ""
     set most -1
     foreach center $centers {
