@@ -819,8 +819,16 @@ the pin starts a reset. The sequence after power-up is:
    Registers and Pixel map). All ports are enabled after reset, and
    ``LINK_TIMEOUT`` is 100,000 core cycles (1 ms).
 
-While idle, every board must send a time marker at least once every
-``LINK_TIMEOUT`` core cycles, or its port times out and leaves the merge.
+Every board must start each record, pulse or marker, at most 81.5 us of
+board time after the timestamp of its previous record (EVB interface,
+Records), so an idle board sends a marker at least that often, stamped with
+the time of its first nibble. The bound is the same at 100 and 111 MHz. A
+longer gap does not time the port out, but the merge waits for the quiet
+board while the busy ports' queues fill, and they lose records. With markers
+0.95 ms apart each port at full rate drops about 5,425 of the 5,937 records
+that it sends between two markers, and a board that sends one pulse every
+200 us and no markers costs each of three busy ports about 738 records per
+gap. The time-out only takes a board that has stopped out of the merge.
 
 The host must apply ``rst_n`` again when the boards restart their time base,
 and after all links have been down for more than 2^31 ticks (about 21 s).
@@ -855,11 +863,10 @@ grade before it relies on the status pins (EVB interface, 111 MHz grade):
      - at most floor((9 (``WINDOW_TIME`` - 8) - 320) / 10), 18 at
        ``WINDOW_TIME`` 64 and 47 at 96, reset value 8
 
-An idle board may space its time markers up to the 1.0 ms that the reset
-value allows at 100 MHz, for example 0.95 ms apart. At 111 MHz the reset
-value of ``LINK_TIMEOUT`` lasts only 0.9 ms, so such a board would time out
-and set ``stat_error`` between two markers. The write of
-111,112 keeps the time-out at 1.0 ms.
+The write of 111,112 keeps the time-out at 1.0 ms at 111 MHz, so a board
+that stops leaves the merge after the same time at both grades. Boards that
+keep the 81.5 us record gap (see Reset and start) are far inside either
+value and never time out.
 
 The chip refuses a ``WINDOW_TIME`` below ``CROSSTALK_TIME`` + 40, which is
 exactly the neighbor reach at 10 ns. At 9.0 ns that check lets through

@@ -232,10 +232,10 @@ uncertainty (the synchronizer's cycle and the phase of ``rx_clkN`` against
 ``clk_core``). Whenever the port times out, the flag rises in the cycle in
 which ``stat_link[N]`` falls, and ``stat_link[N]`` rises again when the next
 record reaches the head, so a record just inside the window gives a drop of
-one cycle. A board must therefore send its markers at most
-``LINK_TIMEOUT`` + 1 core cycles apart, measured on ``clk_core``, and the DAQ
-sets ``LINK_TIMEOUT`` above the boards' marker interval by their oscillator
-tolerance.
+one cycle. A live board that keeps the record gap (see Records) sends far
+more often than that, so ``LINK_TIMEOUT`` only sets how long a board that has
+stopped holds the merge before its port leaves it. The DAQ sets it well
+above the record gap, to 1.0 ms at both grades (see 111 MHz grade).
 
 Where a ``CONTROL`` write or a ``FLAG_CLEAR`` meets a time-out, the outcome
 is fixed by the core clock edges at which each shows at the pins. Let F be
@@ -465,9 +465,21 @@ exclusive OR of all 64 bits is zero.
 Timestamps count a 100 MHz board time base (one tick is 10 ns) and wrap at
 2^32. Times are compared by serial-number arithmetic: a is earlier than b when
 (b - a) mod 2^32 lies in 1 to 2^31 - 1. Each board must send its records in
-timestamp order and must send a time marker at least once every
-``LINK_TIMEOUT`` + 1 core cycles, measured on ``clk_core``, while it has no
-pulses to send (see Link time-out flag for the window behind that bound).
+timestamp order, and must start each record (pulse or marker) at most 81.5 us
+of board time after the timestamp of its previous record, at both grades.
+A board with no pulses to send keeps to that gap with markers. If it stamps
+each marker with the time of its first nibble, it sends them at most 81.5 us
+apart.
+
+The gap matters because a port's floor holds every later pulse of the other
+ports until its next record arrives (see Merge rules). A port at full rate
+fills its 512 places in 81.92 us and then drops pulses as full-queue drops.
+With markers 0.95 ms apart, for example, each of three busy ports receives
+about 5,937 records between two markers and drops about 5,425 of them. The
+EVB specification derives the gap (Merge rules, Record gap). It is not the
+time-out. A board that keeps the gap never comes near ``LINK_TIMEOUT``,
+which only decides when a board that has stopped leaves the merge (see Link
+time-out flag).
 
 Merge rules
 -----------
@@ -876,12 +888,12 @@ lost. The floor at 9.0 ns is 53 (477 ns).
      - 56
      - 47
 
-An idle board may space its time markers up to the 1.0 ms that the reset
-value allows at 10 ns, for example 0.95 ms apart. At 9.0 ns
-the reset value of ``LINK_TIMEOUT`` times a port out after 0.9 ms, between
-two markers of a healthy board, so the host writes 111,112 before it relies
-on ``stat_link`` or ``stat_error``. The reset values of ``WINDOW_TIME`` (64)
-and ``CROSSTALK_TIME`` (8) meet the rule at both grades.
+The boards' record gap (see Records) is the same at both grades, since the
+core cycles in its bound move it by only 18 ns between the two periods. It
+lies far inside either value of ``LINK_TIMEOUT``, so a live board never times
+out. At 9.0 ns the host still writes 111,112, so that a board that stops
+leaves the merge after the same 1.0 ms at both grades. The reset values of
+``WINDOW_TIME`` (64) and ``CROSSTALK_TIME`` (8) meet the rule at both grades.
 
 DAQ timing
 ~~~~~~~~~~

@@ -335,8 +335,13 @@ of it.
 
 Marker absorption takes no decision. A port whose board is idle sends
 markers, which the merger's input registers absorb into the floor at one
-every two cycles, so an idle board never takes capacity from three busy
-ones.
+every two cycles, so the markers themselves use no merge capacity. The idle
+board can still cost the busy ones records. Its floor holds every later
+pulse of the other ports until its next record arrives (see Order), and a
+busy port's 512 places fill in 81.92 us at full rate. With markers 0.95 ms
+apart, each of three busy ports would receive about 5,937 records between two
+markers and drop about 5,425 of them as full-queue drops. That is why the
+boards keep to the record gap derived in Merge rules, Record gap.
 
 Note that the output link's capacity is exactly the sum of four boards at
 full rate on nominal clocks. A board oscillator that runs faster than the
@@ -455,10 +460,74 @@ Link timeout
 A port whose queue stays empty for ``LINK_TIMEOUT`` core cycles is timed out
 and leaves the merge, so a board that stops cannot stop the other three. It
 rejoins as soon as its queue holds a record, and keeps its floor meanwhile
-(see Floors). Boards must send a marker at
-least once every ``LINK_TIMEOUT`` + 1 cycles while idle, so a live board never
-times out. The interface derives that bound from the crossing (EVB interface,
-Link time-out flag), and from revision 1 a time-out also sets ``stat_error``.
+(see Floors). The time-out is the bound for liveness only. A board that keeps
+the record gap (below) sends far more often than the host's ``LINK_TIMEOUT``
+of 1.0 ms at either grade, so a live board never times out, and the time-out
+only decides how long a stopped board holds the merge. The window of the
+time-out at the pins is in the EVB interface, Link time-out flag, and from
+revision 1 a time-out also sets ``stat_error``.
+
+Record gap
+~~~~~~~~~~
+
+Every board must start each record, pulse or marker, at most 81.5 us of board
+time after the timestamp of its previous record. For a board that stamps each
+marker with the time of its first nibble, that is 81.5 us between the starts
+of two markers. The rule is the same at both grades, and a board that breaks
+it costs the other ports records, counted as full-queue drops.
+
+The bound comes from one quiet board Q and three busy ones. Once Q's last
+record, with timestamp s, has been taken, Q's floor holds every pulse after s
+on the other ports until Q's next record, which starts at s + G, reaches the
+merger. A busy board B sends one record every 160 ns, and in the worst case
+each pulse is stamped with its own start, so B's first held pulse can start
+at s. Its 513th held pulse starts at s + 81.92 us, and it is written into the
+queue 200 ns after its start (last nibble at 150 ns, write 2.5 board cycles
+later), just as Q's record is. B loses nothing if, by that write, one of its
+held records has been popped and the pop pointer has crossed back. From the
+write of Q's record that takes at most:
+
+.. list-table:: Q's record to the first pop seen by B's receive side
+   :header-rows: 1
+
+   * - step
+     - worst case
+   * - write pointer crossing (3 cycles), conversion, SRAM read, output
+       register and head load
+     - 7 core cycles
+   * - merger input register, keys and compares, decision and pop
+       register, for the first of the three busy ports
+     - 3 core cycles
+   * - two more decisions, when B is popped third
+     - 8 core cycles
+   * - pop pointer to B's receive side: phase, two-stage synchronizer with
+       one cycle for metastability, conversion, and the write that uses it
+     - 5 board cycles (100 ns)
+   * - oscillator tolerance, 100 ppm on each of Q and B over 81.92 us
+     - 16 ns
+
+So G may be at most 81.92 us - 18 T - 116 ns for a core period T, which is
+81.62 us at 10 ns and 81.64 us at 9.0 ns. The rule takes 81.5 us at both
+grades, so a board needs no knowledge of the grade, and it leaves 124 ns at
+10 ns, most of a record time.
+
+The bound holds from one gap to the next only if the backlog drains inside
+it. When Q's record arrives, the three busy queues hold up to 3 x 512 records
+that are not after Q's new floor. The merger releases them at one a slot, in
+3 x 512 x 40 ns = 61.4 us at 10 ns (55.3 us at 9.0 ns), so they have all left
+well before the next 512 records have arrived 81.92 us later, and every gap
+starts with only the records that Q's floor holds.
+
+Above the rule the outcome soon becomes certain. At G = 82.0 us, B's first
+held pulse starts by s + 170 ns (one tick after s, plus a record time), so
+its 513th is written by s + 82.29 us, while the first pop can reach any
+receive side only 6 + 3 core cycles and 60 ns after Q's write at s + 82.2
+us. Between 81.5 and 82.0 us either outcome is allowed, since the crossings'
+timing decides it. The model test ``test_record_gap_band`` runs three busy
+ports against a quiet board that sends markers or pulses at both edges of
+that band at both grades. A board that sends one pulse every 200 us, which
+the time-out allows, costs each busy port about 738 of its 1,250 records per
+gap (``test_pulse_every_200_us_overflows_busy_ports``).
 
 Disabled ports
 ~~~~~~~~~~~~~~

@@ -76,10 +76,13 @@ HALF = 1 << 31
 TICK_NS = 10.0
 RECORD_NS = 160.0
 
-# Boards send a marker at least every 0.95 ms, and the host keeps the time-out
-# at 1 ms whatever the core period.
-MARKER_INTERVAL_NS = 950_000.0
+# Record gap: a board starts each record at most this long after the timestamp
+# of its previous record, in board time. The host keeps the time-out at 1 ms
+# whatever the core period, far above the gap.
+RECORD_GAP_NS = 81_500.0
 TIMEOUT_NS = 1_000_000.0
+BOARD_CYCLE_NS = 20.0
+BOARD_PPM = 100.0
 
 
 # host rules for a core period
@@ -98,6 +101,20 @@ def crosstalk_limit(window, period_ns):
     period_ps = round(period_ns * 1000)
     spare_ps = period_ps * (window - 8) - 2 * round(RECORD_NS * 1000)
     return min(spare_ps // round(TICK_NS * 1000), window - 40)
+
+
+def record_gap_bound(period_ns):
+    """Longest record gap of a quiet board that loses nothing on three busy ones: a queue's 512 record
+    times, less the quiet record's crossing to its head (7 core cycles), three merge decisions (11), the
+    pop pointer's return to the receive side (5 board cycles) and both boards' oscillator tolerance."""
+    fill_ns = QUEUE_RECORDS * RECORD_NS
+    tolerance_ns = 2 * BOARD_PPM * 1e-6 * fill_ns
+    return fill_ns - 18 * period_ns - 5 * BOARD_CYCLE_NS - tolerance_ns
+
+
+def backlog_drain_ns(period_ns):
+    """Time to release three full queues, one record a slot."""
+    return 3 * QUEUE_RECORDS * SLOT_CYCLES * period_ns
 
 
 def link_timeout(period_ns):

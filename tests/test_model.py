@@ -585,7 +585,7 @@ def test_host_rules_of_each_grade(period, floor, limit, timeout):
     assert m.crosstalk_limit(4 * m.WINDOW_DEPTH, period) == limit
     assert m.window_floor(limit, period) <= 4 * m.WINDOW_DEPTH < m.window_floor(limit + 1, period)
     assert m.link_timeout(period) == timeout
-    assert m.link_timeout(period) * period > m.MARKER_INTERVAL_NS
+    assert m.link_timeout(period) * period > m.RECORD_GAP_NS
 
     # pulse time and two record times in board time, crossing jitter and one merge decision in core cycles
     reach = 8 * m.TICK_NS + 2 * m.RECORD_NS + 8 * period
@@ -626,6 +626,59 @@ def test_farthest_neighbor_is_vetoed_at_the_grades_floor():
     widest = max(apart for _, apart in trials)
     assert floor - widest >= 4
     assert (48 - widest >= 4) == (core_period[0] == 10.0)
+
+
+# record gap
+
+# No loss at or below the low edge, which is the boards' rule, and loss at or
+# above the high edge. Between the two the outcome is free, as the crossings'
+# timing decides it.
+GAP_BAND_NS = (m.RECORD_GAP_NS, 82_000.0)
+
+
+@pytest.mark.parametrize("period", PERIODS)
+def test_record_gap_rule_of_each_grade(period):
+    assert m.RECORD_GAP_NS <= m.record_gap_bound(period) < m.RECORD_GAP_NS + m.RECORD_NS
+    assert m.backlog_drain_ns(period) < m.RECORD_GAP_NS
+
+
+def quiet_board(gap_ns, gaps, kind):
+    """Board 0 starts each record gap_ns after the timestamp of its last one. Boards 1 to 3 send at full
+    rate, each pulse stamped with its own start, so their queues fill as fast as a board can fill them."""
+    sends = opening()
+    stop = START + gap_ns * gaps
+    time = START
+    while time <= stop:
+        stamp = stamp_at(time)
+        word = m.marker(stamp) if kind == m.MARKER else m.pulse(stamp, 900, 5)
+        sends.append(m.Send(0, word, time))
+        time = (stamp - BASE) * m.TICK_NS + gap_ns
+    for port in (1, 2, 3):
+        time = START - 1000
+        while time < stop:
+            sends.append(m.Send(port, m.pulse(stamp_at(time), 64 * port + 1, 5), time))
+            time += m.RECORD_NS
+    for port in range(4):
+        sends.append(m.Send(port, m.marker(stamp_at(stop + 5000)), stop + 5000))
+    return run(sends, stop + 80_000), sends
+
+
+@pytest.mark.usefixtures("grade")
+@pytest.mark.parametrize("kind", [m.MARKER, m.PULSE], ids=["markers", "pulses"])
+@pytest.mark.parametrize("gap_ns, lost", [(GAP_BAND_NS[0], False), (GAP_BAND_NS[1], True)])
+def test_record_gap_band(kind, gap_ns, lost):
+    result, sends = quiet_board(gap_ns, 3, kind)
+    full = [result.status[m.port_word(port, m.ST_FULL)] for port in (1, 2, 3)]
+    assert any(full) == lost
+    pulses = sum(1 for item in sends if item.kind == m.PULSE)
+    assert result.status[m.ST_SENT] + sum(full) == pulses
+
+
+@pytest.mark.usefixtures("grade")
+def test_pulse_every_200_us_overflows_busy_ports():
+    """Well inside the time-out, yet each busy port gets 1,250 records a gap for its 512 places."""
+    result, _ = quiet_board(200_000.0, 2, m.PULSE)
+    assert [result.status[m.port_word(port, m.ST_FULL)] for port in (1, 2, 3)] == [2 * 738] * 3
 
 
 # the case set of each grade
