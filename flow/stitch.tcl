@@ -231,6 +231,32 @@ for {set chain 0} {$chain < $chains} {incr chain} {
         utl::error FLW 67 "quarter $chain of clk_core holds synchronizers alone"
     }
     set core [linsert [lreplace $core $first $first] 0 [lindex $core $first]]
+
+    # The pad shows the chain's last flop in normal operation too, into the
+    # board's 10 pF, so the chain ends on a spare flop of its quarter, which
+    # holds still. The one that adds the least wire between the last flop
+    # and the pad is taken.
+    lassign [center_of [$::block findInst u_pad_scan_out_$chain]] pad_x pad_y
+    set spare -1
+    set added 0
+    set index 0
+    foreach unit $core {
+        set inst [lindex $unit 2 0]
+        if {$index > 0 && [string match $::env(SPARE_PREFIX)_* [$inst getName]]} {
+            lassign $unit x y
+            lassign [lindex $core end] last_x last_y
+            set wire [expr {abs($x - $last_x) + abs($y - $last_y) + abs($x - $pad_x) + abs($y - $pad_y)}]
+            if {$spare < 0 || $wire < $added} {
+                set spare $index
+                set added $wire
+            }
+        }
+        incr index
+    }
+    if {$spare < 0} {
+        utl::error FLW 68 "quarter $chain of clk_core holds no spare flop to end its chain on"
+    }
+    set core [linsert [lreplace $core $spare $spare] end [lindex $core $spare]]
     foreach unit $core {
         foreach inst [lindex $unit 2] {
             lappend order $inst clk_core
