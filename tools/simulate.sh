@@ -1,5 +1,6 @@
 #!/usr/bin/env bash
-# Simulator run for the check benches: simulate.sh [--gates] [--define NAME]... FILES.f TOP SEED [+PLUSARG]...
+# Simulator run for the check benches:
+# simulate.sh [--gates] [--define NAME]... [--random-start MODULE:SEED] FILES.f TOP SEED [+PLUSARG]...
 set -euo pipefail
 
 options=()
@@ -10,6 +11,12 @@ while [ $# -gt 0 ] && [[ $1 == --* ]]; do
             ;;
         --define)
             options+=(-D "$2")
+            shift
+            ;;
+        --random-start)
+            # Every register of MODULE from a random two-state value drawn
+            # with SEED, in place of X
+            options+=("--two-state=random:${2#*:}" --two-state-module "${2%%:*}")
             shift
             ;;
         *)
@@ -34,5 +41,8 @@ for word in "$@"; do
     fi
 done
 
-# Four states, every register and memory from X
-exec "${SIM_TOOL:-poppy}" sim -f "$files" --top "$top" --seed "$seed" --threads 1 --build-threads 2 "${options[@]}" "$@"
+# Four states, every register and memory from X unless --random-start is
+# given. SIM_BUILD_THREADS lowers the build's threads where several runs go
+# side by side.
+exec "${SIM_TOOL:-poppy}" sim -f "$files" --top "$top" --seed "$seed" --threads 1 \
+    --build-threads "${SIM_BUILD_THREADS:-2}" "${options[@]}" "$@"
