@@ -36,6 +36,11 @@ step cases python3 scripts/check_cases.py --jobs 12
 step function signoff run signoff/evb.toml --only lock,design,bench,coverage,mutants --out "$out/ci-function"
 step function_111 signoff run signoff/evb_111.toml --only lock,design,bench --out "$out/ci-function-111"
 
+# every port against release 3.0's RTL, cycle for cycle at both grades, and
+# that the comparison still fails on an output one cycle late
+step pins python3 scripts/compare_pins.py --out build/ci/pins
+step pins_bad_input python3 tests/cases/checks/bad_pins.py --out build/ci/bad_pins
+
 # flow through placement with its own checks, then equivalence
 step flow make FLOW_DIR="$flow" ci-flow
 step equivalence make FLOW_DIR="$flow" equivalence

@@ -58,6 +58,11 @@ step reset_x_rtl python3 scripts/reset_x.py
 step reset_x_final python3 scripts/reset_x.py --netlist "$flow/final.v"
 step reset_x_bad_input python3 tests/cases/checks/bad_reset.py --netlist "$flow/1_synth.v"
 
+# every port against release 3.0's RTL, cycle for cycle at this grade, and
+# that the comparison still fails on an output one cycle late
+step pins python3 scripts/compare_pins.py --period-ns "${CORE_PERIOD_NS:-10.0}" --out "$out/pins"
+step pins_bad_input python3 tests/cases/checks/bad_pins.py --period-ns "${CORE_PERIOD_NS:-10.0}" --out "$out/bad_pins"
+
 # latencies, utilization and the floorplan rules
 step latency python3 scripts/latency.py
 step floorplan python3 scripts/check_floorplan.py --def "$flow/final.def" --netlist "$flow/1_synth.v"
