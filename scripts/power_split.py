@@ -531,7 +531,7 @@ def main():
     lines = []
     title = arguments.title or f"Power of {name}"
     lines += [title, "=" * len(title), ""]
-    lines.append(f"Configuration {name}: {run_text}.")
+    lines.append(f"Written by scripts/power_split.py from sign-off's power report. Configuration {name}: {run_text}.")
     lines.append(f"Workload {figures['workload_ns'] / 1000.0:.1f} us. Total {total:.3f} mW, pads {pads:.3f} mW, "
                  f"core {total - pads:.3f} mW (total minus pads).")
     lines.append(f"Sign-off's own groups of the core: clock {figures['clock_power_mw']:.3f}, sequential "

@@ -12,3 +12,9 @@ parasitics. The copies here are release 3.0's, from its release run (run
 at 111 MHz. The per-port and clock tree tables are the same at both grades.
 ``spare_cells.txt`` is written by ``scripts/spare_list.py`` straight after
 the last stage, and ``pad_list.txt`` by ``scripts/pad_table.py``.
+
+The power tables (``power_3.0_*``) split sign-off's power figure by group of
+cells and by unit. They are written by ``scripts/power_split.py`` from one
+sign-off run's power report and the final netlist, and named by release,
+grade, corner and, for the marker-only case, ``idle``. Run 024 made them on
+release 3.0's layout.
