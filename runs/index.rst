@@ -250,3 +250,11 @@ Run records
      - none left after detailed routing
      - 0 (density included)
      - 712,216 (cells)
+   * - `024 <024-power-3.0.rst>`_
+     - power of release 3.0 split by group of cells and by unit: workload at typical and fast and the idle case at typical, at both grades (71.4 mW at 100 MHz typical, core 18.2 mW, DAQ pads 53.1 mW)
+     - not timed (release 3.0's layout)
+     -
+     -
+     -
+     -
+     - 712,216 (cells, unchanged)
