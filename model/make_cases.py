@@ -95,6 +95,34 @@ def case_workload():
     return test
 
 
+IDLE_GAPS = 5
+
+
+def case_idle():
+    """Markers only, each board starting every marker one record gap after the timestamp of its last, for the
+    idle power figure. No configuration is written, since that would be a record of another kind."""
+    test = Case("workload", seed=12)
+    first = test.ready_ns + 200.0
+    end = first + IDLE_GAPS * m.RECORD_GAP_NS
+    for port in range(4):
+        board = test.boards[port]
+        at = first
+        while True:
+            begin = test.begin_ns(port, at)
+            if begin > end:
+                break
+            stamp = test.stamp(begin)
+            test.marker(port, at, stamp)
+            stamp_ns = ((stamp - test.base) & m.MASK32) * m.TICK_NS
+            limit = stamp_ns + m.RECORD_GAP_NS
+            at = limit - board.period
+            while test.begin_ns(port, at) > limit:
+                at -= board.period
+    test.settle_ns = end - 2500.0
+    test.end_ns = end
+    return test
+
+
 # Pixel plan for random traffic. Lone pulses use rows that no other board's lone
 # pulses touch, crosstalk pairs sit in rows 16 and 18, clusters in rows 22 to 29.
 LONE_ROWS = [(0, 4, 8, 12), (2, 6, 10, 14), (0, 4, 8, 12), (2, 6, 10, 14)]
@@ -1509,7 +1537,11 @@ def add_counts(test, directory):
 
 def make(name, period_ns, directory):
     stimulus.set_core_period(period_ns)
-    built = BUILDERS[name]()
+    if name == "idle":
+        stimulus.set_options("--idle")
+        built = case_idle()
+    else:
+        built = BUILDERS[name]()
     events, status, nominal = write_case(built, directory)
     add_counts(built, directory)
     optional = sum(1 for event in events if event[0] & EXPECT_OPTIONAL)
@@ -1525,9 +1557,16 @@ def main():
     parser.add_argument("--out", type=Path,
                         help="folder for the cases (default tests/cases, or tests/cases/grade_N for N MHz)")
     parser.add_argument("--jobs", type=int, default=1, help="cases built side by side")
+    parser.add_argument("--idle", action="store_true",
+                        help="write only the marker-only workload for the idle power figure, into tests/cases/idle "
+                             "or tests/cases/idle_N for N MHz")
     arguments = parser.parse_args()
-    directory = arguments.out or stimulus.grade_folder(arguments.core_period_ns)
-    names = arguments.names or list(BUILDERS)
+    if arguments.idle:
+        directory = arguments.out or stimulus.idle_folder(arguments.core_period_ns)
+        names = ["idle"]
+    else:
+        directory = arguments.out or stimulus.grade_folder(arguments.core_period_ns)
+        names = arguments.names or list(BUILDERS)
     with ProcessPoolExecutor(max_workers=max(1, arguments.jobs)) as pool:
         jobs = [pool.submit(make, name, arguments.core_period_ns, directory) for name in names]
         for job in jobs:

@@ -12,16 +12,19 @@ CASES = ROOT / "tests" / "cases"
 # core period of each grade and the folder that holds its committed cases
 GRADES = {10.0: CASES, 9.0: CASES / "grade_111"}
 
+# the marker-only workload of each grade, for the idle power figure
+IDLE = {10.0: CASES / "idle", 9.0: CASES / "idle_111"}
+
 
 def case_files(folder):
-    """Every generated file below folder, by relative path. The bad-input scripts and the other
-    grades' folders are not generated there."""
+    """Every generated file below folder, by relative path. The bad-input scripts and the folders of the
+    other grades and of the idle workloads are not generated there."""
     files = {}
     for path in sorted(folder.rglob("*")):
         if not path.is_file():
             continue
         relative = path.relative_to(folder)
-        if relative.parts[0] == "checks" or relative.parts[0].startswith("grade_"):
+        if relative.parts[0] == "checks" or relative.parts[0].startswith(("grade_", "idle")):
             continue
         files[relative.as_posix()] = path
     return files
@@ -58,29 +61,32 @@ def main():
     arguments = parser.parse_args()
     periods = arguments.period or sorted(GRADES, reverse=True)
 
-    # both grades side by side, since each waits on its slowest case
+    # every set side by side, since each waits on its slowest case
+    sets = [(period, [], GRADES[period], f"{period:.1f}") for period in periods]
+    if arguments.built is None:
+        sets += [(period, ["--idle"], IDLE[period], f"idle_{period:.1f}") for period in periods]
     failed = False
     running = {}
-    for period in periods:
+    for period, options, committed, name in sets:
         if arguments.built is None:
-            built = arguments.out / f"{period:.1f}"
+            built = arguments.out / name
             subprocess.run(["rm", "-rf", str(built)], check=True)
-            command = [sys.executable, str(ROOT / "model" / "make_cases.py"), "--core-period-ns", str(period),
-                       "--out", str(built), "--jobs", str(arguments.jobs)]
-            running[period] = subprocess.Popen(command, cwd=ROOT)
-    for period in periods:
+            command = [sys.executable, str(ROOT / "model" / "make_cases.py"), *options, "--core-period-ns",
+                       str(period), "--out", str(built), "--jobs", str(arguments.jobs)]
+            running[name] = subprocess.Popen(command, cwd=ROOT)
+    for period, options, committed, name in sets:
         built = arguments.built
         if built is None:
-            built = arguments.out / f"{period:.1f}"
-            if running[period].wait() != 0:
-                print(f"{period:.1f} ns: generator failed")
+            built = arguments.out / name
+            if running[name].wait() != 0:
+                print(f"{period:.1f} ns: generator failed for {committed.relative_to(ROOT)}")
                 failed = True
                 continue
-        problems = compare(GRADES[period], built)
+        problems = compare(committed, built)
         for line in problems:
             print(f"{period:.1f} ns: {line}")
-        print(f"{period:.1f} ns: {len(case_files(GRADES[period]))} files, "
-              f"{'differ' if problems else 'identical'} ({GRADES[period].relative_to(ROOT)})")
+        print(f"{period:.1f} ns: {len(case_files(committed))} files, "
+              f"{'differ' if problems else 'identical'} ({committed.relative_to(ROOT)})")
         failed |= bool(problems)
     return 1 if failed else 0
 

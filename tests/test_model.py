@@ -705,6 +705,22 @@ def test_workload_measures_the_chip_on_a_backlog(case_period):
     assert (case_period < 10.0) == ((cycles[last] - cycles[first]) * case_period < boards_ns)
 
 
+def test_idle_workload_sends_markers_at_the_record_gap(case_period):
+    """Every record is a marker, each starts within one board cycle below the gap after the last one's
+    timestamp, and the run ends before any board's next marker would be due."""
+    import make_cases
+    case = make_cases.case_idle()
+    assert case.sends and all(item.kind == m.MARKER for item in case.sends)
+    for port in range(4):
+        sends = [item for item in case.sends if item.port == port]
+        stamps_ns = [((m.fields(item.word)["stamp"] - case.base) & m.MASK32) * m.TICK_NS for item in sends]
+        assert all(stamp_ns <= item.begin_ns for stamp_ns, item in zip(stamps_ns, sends))
+        gaps = [item.begin_ns - stamp_ns for stamp_ns, item in zip(stamps_ns, sends[1:])]
+        assert len(gaps) == make_cases.IDLE_GAPS
+        assert all(m.RECORD_GAP_NS - case.boards[port].period < gap <= m.RECORD_GAP_NS for gap in gaps)
+        assert case.end_ns <= stamps_ns[-1] + m.RECORD_GAP_NS
+
+
 def cases_check():
     sys.path.insert(0, str(Path(__file__).resolve().parents[1] / "scripts"))
     import check_cases
@@ -712,15 +728,16 @@ def cases_check():
 
 
 @pytest.mark.parametrize("fault", ["byte", "missing", "extra"])
-def test_case_check_fails_on_a_changed_missing_or_extra_file(tmp_path, fault):
+@pytest.mark.parametrize("cases, test", [("grade", "window"), ("idle", "workload")])
+def test_case_check_fails_on_a_changed_missing_or_extra_file(tmp_path, fault, cases, test):
     check = cases_check()
-    committed = check.GRADES[9.0]
+    committed = {"grade": check.GRADES, "idle": check.IDLE}[cases][9.0]
     built = tmp_path / "built"
     for name, path in check.case_files(committed).items():
         (built / name).parent.mkdir(parents=True, exist_ok=True)
         (built / name).write_bytes(path.read_bytes())
     assert check.compare(committed, built) == []
-    target = built / "window" / "rx1.hex"
+    target = built / test / "rx1.hex"
     if fault == "byte":
         data = bytearray(target.read_bytes())
         data[200] ^= 1
@@ -728,7 +745,17 @@ def test_case_check_fails_on_a_changed_missing_or_extra_file(tmp_path, fault):
     elif fault == "missing":
         target.unlink()
     else:
-        (built / "window" / "rx4.hex").write_text("0\n")
+        (built / test / "rx4.hex").write_text("0\n")
     problems = check.compare(committed, built)
     assert len(problems) == 1 and problems[0].startswith({"byte": "differs", "missing": "missing",
                                                           "extra": "extra"}[fault])
+
+
+def test_case_sets_do_not_overlap():
+    check = cases_check()
+    folders = list(check.GRADES.values()) + list(check.IDLE.values())
+    owned = [path for folder in folders for path in check.case_files(folder).values()]
+    assert len(owned) == len(set(owned))
+    assert all(check.case_files(folder) for folder in folders)
+    generated = {path for path in check.CASES.rglob("*.hex")}
+    assert generated == set(owned)
