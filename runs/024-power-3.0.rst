@@ -194,6 +194,13 @@ power of their 64 clocked flops. The fast corner raises every unit by 19 to 34%,
 order. At 111 MHz the merger reads 4.01 mW and the window 3.46 mW on the
 workload.
 
+Each table also splits every unit by group of cells. At 100 MHz typical the
+merger's registers take 2.85 mW on the workload and 2.89 mW idle, its clock
+buffers 0.63 mW and its logic only 0.23 mW. The window's registers take
+2.18 mW (1.56 mW idle) and each queue's about 0.71 mW, which is more than
+its two SRAMs (0.20 mW). So the registers that are clocked in every cycle,
+with the merger's first, are where clock gating can recover core power.
+
 The split puts the cells that the tools named (27,520 of 37,150) in a
 unit by tracing them to the named registers they feed, so a unit's figure
 is an attribution, not a hierarchy total. Each table lists its method counts

@@ -500,11 +500,13 @@ def main():
 
     by_group = {}
     by_unit = {}
+    by_unit_group = defaultdict(lambda: defaultdict(float))
     other_list = defaultdict(lambda: [0, 0.0])
     for instance in instances:
         row = rows[instance]
         add(by_group, group_of(instance), row)
         add(by_unit, unit_of[instance], row)
+        by_unit_group[unit_of[instance]][group_of(instance)] += row[4] * 1000.0
         if unit_of[instance] == "other":
             pattern = re.sub(r"\d+", "N", instance) + f" ({other_reason.get(instance, '')})"
             other_list[pattern][0] += 1
@@ -583,6 +585,17 @@ def main():
                  "when they clock several units. Logic feeding one unit goes to it and reset buffers feeding "
                  "several go to clocks and resets. Other logic feeding several units goes to the one unit among "
                  "them that also drives it, else to the one unit that drives it, else to other.")
+    lines.append("")
+    core_groups = GROUPS[3:]
+    header = ["", "SRAM mW", "clock mW", "registers mW", "logic mW"]
+    body = [[unit] + [f"{by_unit_group[unit][group]:.3f}" for group in core_groups]
+            for unit in UNITS if unit in by_unit and unit != "pads"]
+    widths = [max(len(row[index]) for row in [header] + body) for index in range(len(header))]
+    rule = "  ".join("=" * width for width in widths)
+    lines += ["Each unit by group of cells", "", rule]
+    for row in [header, None] + body + [None]:
+        lines.append(rule if row is None else "  ".join(cell.ljust(width) if index == 0 else cell.rjust(width)
+                                                        for index, (cell, width) in enumerate(zip(row, widths))))
     lines.append("")
     lines.append("Instances by method:")
     lines.append("")
