@@ -391,7 +391,7 @@ foreach inst [$block getInsts] {
 }
 set rounds 0
 set router "unchanged since 10_route"
-if {$setup_ends + $short_setups + $short_holds + $limits + [llength $trims] > 0} {
+if {$setup_ends + $short_setups + $short_holds + $limits + [llength $trims] > 0 || $::env(RESIZE_PATHS) > 0} {
     remove_fillers
     global_route -start_incremental
 
@@ -401,6 +401,49 @@ if {$setup_ends + $short_setups + $short_holds + $limits + [llength $trims] > 0}
     foreach name $trims {
         dict set cells $name [list trimmed]
     }
+
+    # Power recovery
+    # Cells on paths with slack at the closing period take smaller sizes,
+    # down to RESIZE_SETUP_MARGIN at slow. The DAQ branch, the receive units
+    # with their capture branches and balancing stages, the spares and the
+    # revision ties are held for the step.
+    set resize_held {}
+    foreach inst [$block getInsts] {
+        if {[$inst isDoNotTouch]} {
+            continue
+        }
+        foreach pattern $::env(RESIZE_HELD) {
+            if {[string match $pattern [$inst getName]]} {
+                $inst setDoNotTouch 1
+                lappend resize_held $inst
+                break
+            }
+        }
+    }
+    repair_timing -recover_power $::env(RESIZE_PATHS) -setup_margin $::env(RESIZE_SETUP_MARGIN)
+    foreach inst $resize_held {
+        $inst setDoNotTouch 0
+    }
+    set resize_report [open $report_dir/11_eco_resize.txt w]
+    puts $resize_report "Cells resized by the power recovery ([llength $resize_held] cells held for it), at a setup margin of $::env(RESIZE_SETUP_MARGIN) ns"
+    set downsized 0
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $cells $name] && [lindex [dict get $cells $name] 0] ni [list trimmed [[$inst getMaster] getName]]} {
+            puts $resize_report "$name [lindex [dict get $cells $name] 0] [[$inst getMaster] getName]"
+            incr downsized
+        }
+    }
+    puts $resize_report "resized: $downsized"
+    close $resize_report
+    lassign [list [failing_ends max] [failing_ends min] [limit_faults]] setup_ends hold_ends limits
+    set short_holds 0
+    set short_setups 0
+    dict for {scene figures} [scene_timing] {
+        incr short_holds [lindex $figures 1]
+        incr short_setups [lindex $figures 3]
+    }
+
     if {$limits > 0} {
         repair_design
     }
