@@ -60,6 +60,12 @@ step reset_x_bad_input python3 tests/cases/checks/bad_reset.py --netlist "$flow/
 
 # every port against release 3.0's RTL, cycle for cycle at this grade, and
 # that the comparison still fails on an output one cycle late
+# power by group of cells and by unit, read from sign-off's report before a
+# later run empties its folder, and that the split fails on a bad report
+step power_split python3 scripts/power_split.py "$report" "$flow/final.v" --out "$out/power_split.txt"
+step power_split_bad_input python3 tests/cases/checks/bad_power_split.py --signoff "$report" --netlist "$flow/final.v" \
+    --work "$out/bad_power_split"
+
 step pins python3 scripts/compare_pins.py --period-ns "${CORE_PERIOD_NS:-10.0}" --out "$out/pins"
 step pins_bad_input python3 tests/cases/checks/bad_pins.py --period-ns "${CORE_PERIOD_NS:-10.0}" --out "$out/bad_pins"
 
