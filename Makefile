@@ -175,6 +175,9 @@ ci:
 # checks, with the constraints read at the grade's core period. Once the GDS
 # is built every later step runs, and any of them failing fails the target.
 GRADES = evb:10.0:views:signoff evb_111:9.0:views_111:signoff_111
+# Power measurements beside sign-off: the workload at the fast corner and the
+# marker-only case at typical, at each grade, each split straight after its run
+POWER_MEASURES = evb_power_fast evb_111_power_fast evb_power_idle evb_111_power_idle
 SIGNOFF_OUT = build/signoff/evb
 signoff:
 	$(MAKE) FLOW_DIR=build/flow gds spare-list
@@ -186,6 +189,12 @@ signoff:
 	    VIEWS=build/flow/$$views VIEW_WORK=build/flow/$${views}_work views || status=1; \
 	  FLOW_DIR=build/flow SIGNOFF_OUT=build/signoff/$$name CHECKS_OUT=build/checks/$$checks CORE_PERIOD_NS=$$period \
 	    bash scripts/signoff_checks.sh || status=1; \
+	done; \
+	for measure in $(POWER_MEASURES); do \
+	  signoff run signoff/$$measure.toml --only power --out build/signoff/$$measure $(SIGNOFF_ARGS) || status=1; \
+	  mkdir -p build/checks/power; \
+	  python3 scripts/power_split.py build/signoff/$$measure build/flow/final.v --title "$$measure" \
+	    --out build/checks/power/$$measure.txt || status=1; \
 	done; \
 	exit $$status
 
