@@ -141,6 +141,13 @@ min = 0.05
 figure = "hold_slack_ns"
 min = 0.05
 
+# Core power on the workload at typical, every instance but the pads, held
+# at release 4.0's figure (release 3.0: 18.19 mW)
+[[goal]]
+figure = "core_power_mw"
+value = "power_mw - pad_power_mw"
+max = 14.78
+
 # The spare-cell list, written straight after the last stage
 [[rebuilt]]
 committed = "doc/tables/spare_cells.txt"
