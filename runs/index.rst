@@ -258,3 +258,11 @@ Run records
      -
      -
      - 712,216 (cells, unchanged)
+   * - `025 <025-power-recovery.rst>`_
+     - release 4.0 power trials judged by sign-off's power, slack and clocks checks: clock gates in the RTL, scan chains ending on a spare flop, power recovery in the last stage at 0.12 ns (at 0.3 ns taken back), a clock tree without buf_16 (dropped); core 14.775 mW at 100 MHz and 15.394 mW at 111 MHz against 18.186 and 18.936 mW
+     - +0.166 (step C2, both grades)
+     - 0
+     - +0.086
+     - not read
+     - not run
+     - not read
