@@ -1056,10 +1056,10 @@ Scan and clock gating
 Every flop is a scan flop, in four chains. Chain N starts at ``scan_in[N]``,
 runs through port N's falling-edge capture flops, then its rising-edge
 receive flops, then a lockup latch (``sg13g2_dllrq_1``, transparent while the
-receive clock is low), then a quarter of the core flops, and ends at
-``scan_out[N]``. The falling-edge flops come first, because a chain that ran
-from rising-edge flops into falling-edge flops would shift two places in one
-cycle. The lockup latch covers the skew between the receive tree and the
+receive clock is low), then a quarter of the core flops, and ends on a
+spare flop of that quarter at ``scan_out[N]``. The falling-edge flops come
+first, because a chain that ran from rising-edge flops into falling-edge
+flops would shift two places in one cycle. The lockup latch covers the skew between the receive tree and the
 core tree, which carry the same clock in shift. No chain ends on the first
 stage of a synchronizer. As stitched, the four chains hold 1,602, 1,602,
 1,602 and 1,601 of the 6,407 flops, about 64 us a load at 25 MHz. The scan
@@ -1068,10 +1068,18 @@ of its seven bad netlists (run 014). In shift at slow the setup slack is
 +3.818 ns and the hold slack +0.174 ns, and at fast the hold slack is +0.020
 ns, into a queue SRAM's address from its write pointer (run 014).
 
+The ``scan_out`` pad shows the chain's last flop in normal operation too,
+into 10 pF. A spare flop's D is tied low, so it holds still while
+``scan_en`` is low, and the stitch takes the spare flop that adds the least
+wire and stops if a quarter has none. When the clock-gated netlist's chains
+ended on DAQ output flops, three ``scan_out`` pads toggled with the DAQ data
+and took 6.7 mW (run 025).
+
 Clock gates are ``sg13g2_slgcp_1`` behind ``evb_clock_gate``, with the test
 enable on ``scan_en``, so every gate is open during shift. They gate every
 register group that does not load every cycle: the window entries, the
-configuration registers, the framer and the status counters.
+configuration registers, the framer and the status counters, and from
+release 4.0 also the registers that Power, Clock gates lists.
 
 Floorplan
 ---------
@@ -1328,6 +1336,233 @@ check is static with ideal supplies at the six pad pins of each rail, and it
 leaves out the pads' own current and IOVdd and IOVss, which feed no logic
 cell or macro. The activity comes from a simulation without cell delays, so
 glitch power is not in the figure.
+
+Power
+-----
+
+Every power figure in the documents is sign-off's own ``power`` check on a
+final layout: the final netlist, switching activity from the testbench's
+sustained run (``test=workload``) and parasitics extracted by sign-off, at
+the typical corner unless named. The activity comes from a simulation
+without cell delays, so glitch power is not included. ``power_mw`` counts
+every instance, pads included, and ``pad_power_mw`` the pad cells alone. At
+the fast corner the SRAMs' power comes from the kit's -55 C view, the only
+fast view it has. ``scripts/power_split.py`` splits a run's report by group
+of cells and by unit. Release 3.0's tables are
+``doc/tables/power_3.0_*.txt`` (run 024), and release 4.0's release run
+will write ``power_4.0_*.txt`` beside them.
+
+Pads
+~~~~
+
+The 18 DAQ output pads (``tx_data``, ``tx_valid`` and ``tx_clk``) take most
+of the chip's power, because each swings 10 pF to the 3.3 V ring supply.
+``tx_clk`` alone takes C V² f = 10 pF x (3.3 V)² x 100 MHz = 10.9 mW
+(12.1 mW at 111 MHz), and a data line takes half of that for each transition
+that it makes per cycle on average. Release 3.0's DAQ pads switch 46.7 mW at
+100 MHz, which puts the 17 data and valid lines at about 0.39 transitions a
+cycle, and their internal power adds 6.4 mW. So the DAQ pads take 53.1 of
+the chip's 71.4 mW (74%, run 024). That figure follows the records and
+status words on the link, and no change inside the core can lower it
+without changing the pins. The receive pads take 0.03 mW. The status and
+scan outputs are quiet in normal operation, and for ``scan_out`` that holds
+only because every chain ends on a spare flop (Scan and clock gating).
+
+Core budget
+~~~~~~~~~~~
+
+Core power is the total less the pads, ``power_mw - pad_power_mw``. A goal
+on the total would be three quarters pads, so a saving of 1.8 mW in the
+core would show as 2.5%, and the core is therefore judged alone. Release 3.0
+takes 18.19 mW of core at 100 MHz and 18.94 mW at 111 MHz (run 024). Release
+4.0 must take at least 10% off with the function, the pins and every timing
+target unchanged, which is at most 16.37 mW at 100 MHz and 17.04 mW at
+111 MHz. Its layout reached 14.775 and 15.394 mW (run 025), 18.8% and 18.7%
+less, and sign-off's goal ``core_power_mw`` holds it at 14.78 mW in
+``signoff/evb.toml`` and 15.40 mW in ``signoff/evb_111.toml``.
+
+In release 3.0 the registers took 10.18 mW and the clock network 5.11 mW of
+the core, nearly all of it internal power on clock pins whatever the data
+did. A ``clk_core`` flop on an ungated clock drew about 4.0 uW and a gated
+one 0.37 uW, and 1,699 ungated flops drew 6.80 mW. That is where the budget
+was found: gating the registers that loaded their own value in most cycles
+(see Clock gates below) took the core to 14.93 mW. Logic takes about
+1.7 mW, and most of its cells are already at the smallest size, so the
+last stage's power recovery gains little (0.026 mW).
+
+The SRAMs are enabled only for an access, so their share is set by the
+access rate: each queue writes both halves of a record once and reads them
+once, and the map is read once for each pulse. They take 1.21 mW on the workload at
+full rate and 0.54 mW in the marker-only case (run 024), so they keep their
+design.
+
+Breakdown
+~~~~~~~~~
+
+The tables give release 3.0 from run 024 and release 4.0 from run 025's
+layout, at typical on the workload. The grades run different workload cases
+(the 111 MHz case starts on a backlog and runs longer), so the two grades
+are not compared unit for unit.
+
+.. list-table:: Power by group of cells (mW)
+   :header-rows: 1
+
+   * - group
+     - 3.0, 100 MHz
+     - 4.0, 100 MHz
+     - 3.0, 111 MHz
+     - 4.0, 111 MHz
+   * - clock network
+     - 5.113
+     - 4.779
+     - 5.531
+     - 5.240
+   * - registers
+     - 10.180
+     - 7.032
+     - 10.783
+     - 7.472
+   * - logic
+     - 1.683
+     - 1.755
+     - 1.593
+     - 1.654
+   * - SRAM macros
+     - 1.210
+     - 1.209
+     - 1.029
+     - 1.028
+   * - core
+     - 18.186
+     - 14.775
+     - 18.936
+     - 15.394
+   * - pads
+     - 53.215
+     - 53.132
+     - 55.672
+     - 55.587
+   * - total (``power_mw``)
+     - 71.401
+     - 67.907
+     - 74.608
+     - 70.981
+
+.. list-table:: Core power by unit (mW)
+   :header-rows: 1
+
+   * - unit
+     - 3.0, 100 MHz
+     - 4.0, 100 MHz
+     - 3.0, 111 MHz
+     - 4.0, 111 MHz
+   * - merger
+     - 3.707
+     - 1.547
+     - 4.013
+     - 2.015
+   * - window
+     - 3.408
+     - 2.570
+     - 3.456
+     - 2.392
+   * - queues 0 to 3, together
+     - 4.788
+     - 4.373
+     - 4.930
+     - 4.455
+   * - clocks and resets
+     - 2.636
+     - 2.549
+     - 2.893
+     - 2.794
+   * - receive ports 0 to 3, together
+     - 1.734
+     - 1.727
+     - 1.739
+     - 1.732
+   * - map
+     - 0.557
+     - 0.583
+     - 0.455
+     - 0.485
+   * - framer
+     - 0.547
+     - 0.576
+     - 0.576
+     - 0.605
+   * - status
+     - 0.443
+     - 0.412
+     - 0.476
+     - 0.442
+   * - spares and ties
+     - 0.276
+     - 0.339
+     - 0.307
+     - 0.373
+   * - configuration
+     - 0.056
+     - 0.064
+     - 0.061
+     - 0.070
+   * - other
+     - 0.033
+     - 0.036
+     - 0.031
+     - 0.033
+
+A unit's figure is an attribution: the split gives each cell that the tools
+named to the named registers that it feeds, so it is not a hierarchy total.
+"Clocks and resets" is the ``clk_core`` tree above the units' leaves, the
+clock muxes, the balancing stage on ``clk_core`` and the reset
+synchronizers. After the gates the 707 ``clk_core`` flops still on ungated
+clocks draw 2.98 mW and the 5,103 gated ones 2.20 mW.
+
+Clock gates
+~~~~~~~~~~~
+
+A gate's enable is the condition under which its register's value can
+change. In every cycle with the enable low, the register would have loaded
+the value that it already holds, so the gate changes no register's value in
+any cycle, and every output pin stays as it was, cycle for cycle. An enable
+that is right only in most cycles is not allowed, however rare the case
+that it misses. For example, the merger's copy of a port's head loads only
+after the head was popped or was not valid in the last cycle, since the
+queue changes its head only then, and a key loads only after its copy, its
+floor or its timed flag has changed.
+
+The gated groups of release 4.0 are the merger's head copies, keys, low
+halves, configuration data and empty counts, each window entry's state and
+compare flags (one gate an entry), the window's two slot pointers, and each
+queue's fetch and pop pointers. Each of their enables is also high while
+its reset is asserted, as in the gates that were there before.
+
+Sign-off's ``equiv`` compares the netlist only with the RTL of the same
+release, and the bench accepts a window of cycles for some outputs, so
+neither would see an output moved by one cycle. ``scripts/compare_pins.py``
+therefore simulates release 3.0's RTL (commit 25b058d) and the new RTL under
+the locked testbench on all twelve runs and the idle case at each grade (28
+runs), records every change of every ``evb_chip`` port with its time, and
+fails on any difference. It runs in CI and in the project's own checks after
+sign-off, and it fails on a copy of the RTL in which ``stat_drop`` rises one
+cycle late (``tests/cases/checks/stat_drop_one_cycle_late.patch``). That
+copy differs on 6 of the 28 runs, and the locked bench still passes 4 of
+them.
+
+Power recovery
+~~~~~~~~~~~~~~
+
+The last stage downsizes cells on paths with more than
+``RESIZE_SETUP_MARGIN`` (0.12 ns) of setup slack at slow and 9.0 ns, before
+its final repairs, and lists every resized cell in
+``reports/11_eco_resize.txt``. The margin must lie under the worst setup
+slack, which is the DAQ outputs' 0.166 ns, because otherwise the whole step
+is taken back (run 025). The DAQ branch, the receive units with their
+capture branches and balancing stages, the clock muxes, the spares and the
+revision ties are held out of it, since their timing is closed to their own
+budgets (Input timing budget, Output timing budget) and the spare and tie
+cells must stay as listed.
 
 Input timing budget
 -------------------
