@@ -675,9 +675,102 @@ ring.
 The core grid assumes every supply pad bonded, six Vdd and six Vss pads
 sharing the load, and the east side's two pad-ring pairs feed its 18
 outputs, which switch 16 mA each into 10 pF. On the sustained workload the
-chip takes 73.0 mW at the typical corner, 55.2 mW of it in the pads, and the
-static drop in the core is 1.25 mV on VDD and 1.52 mV on VSS (0.104% and
-0.126%, run 014).
+chip took 73.0 mW at the typical corner in release 1.1, 55.2 mW of it in the
+pads, and the static drop in the core was 1.25 mV on VDD and 1.52 mV on VSS
+(0.104% and 0.126%, run 014). Release 3.0's drop is 0.102% on VDD and 0.110%
+on VSS at 100 MHz and 0.108% and 0.116% at 111 MHz (run 023).
+
+Power
+~~~~~
+
+The table gives the chip's power for supply and package planning, as
+sign-off's power check reads it on the final layout with every output into
+10 pF (EVB specification, Power). The typical corner is 1.2 V on the core
+and 3.3 V on the ring at 25 C, and the fast corner, the largest, is 1.32 V
+and 3.6 V at -40 C. The workload is the testbench's sustained run, all four
+ports at full rate. Release 3.0's figures are run 024's. Release 4.0's
+typical workload figures are from its layout trials (run 025), and its fast
+and idle figures will follow from its release run.
+
+.. list-table:: Power by release (mW)
+   :header-rows: 1
+
+   * - case and corner
+     - grade
+     - 3.0 total
+     - 3.0 pads
+     - 3.0 core
+     - 4.0 total
+     - 4.0 pads
+     - 4.0 core
+   * - workload, typical
+     - 100 MHz
+     - 71.401
+     - 53.215
+     - 18.186
+     - 67.907
+     - 53.132
+     - 14.775
+   * - workload, typical
+     - 111 MHz
+     - 74.608
+     - 55.672
+     - 18.936
+     - 70.981
+     - 55.587
+     - 15.394
+   * - workload, fast
+     - 100 MHz
+     - 86.428
+     - 63.845
+     - 22.583
+     -
+     -
+     -
+   * - workload, fast
+     - 111 MHz
+     - 90.274
+     - 66.792
+     - 23.482
+     -
+     -
+     -
+   * - idle, typical
+     - 100 MHz
+     - 44.060
+     - 28.599
+     - 15.460
+     -
+     -
+     -
+   * - idle, typical
+     - 111 MHz
+     - 48.535
+     - 31.774
+     - 16.761
+     -
+     -
+     -
+
+The largest figure so far, release 3.0 at the fast corner and 111 MHz, is
+23.5 mW of core, 17.8 mA at 1.32 V, and 66.8 mW of pads, 18.6 mA at 3.6 V
+if all of it is taken from the ring. Until the release run gives release
+4.0's fast figures, supplies should be planned with release 3.0's. Nearly
+all the pad power is in the 18 DAQ outputs, so a lighter load on the DAQ
+link takes less.
+
+The idle case sends only time markers, one from each board every 81.5 us,
+so no event record leaves. The DAQ link is still busy, because status
+records go out whenever it would be idle, and the pads take more than half
+of the workload figure. The idle figure is therefore not a standby figure.
+The chip has no low-power state, and nothing was measured with ``clk_core``
+stopped.
+
+The ``scan_out`` pads hold still in normal operation, because each scan
+chain ends on a spare flop whose D is tied low. A metal fix that takes one
+of those four spare flops would put its data on a ``scan_out`` pad, and
+with 10 pF on the pin a toggling ``scan_out`` takes about as much as a DAQ
+data line.
 
 Pads
 ----
