@@ -942,13 +942,17 @@ the layout trials of run 022 and the first sign-off runs (T8 to T10).
        vetoed; model tests of the rules at both periods.
    * - T5
      - ``LINK_TIMEOUT`` resets to 100,000 cycles, 0.9 ms at 111 MHz, so a
-       board that sends a marker every 0.95 ms would time out.
+       board that sent a marker every 0.95 ms, as the interface then
+       allowed, would time out.
      - medium
      - The host writes 111,112 at 111 MHz (interface, 111 MHz grade;
-       integration notes, Start-up settings by grade).
-     - Model test of the host rules only. No bench run has a 0.95 ms
-       marker gap, which is too long for a bench run; the time-out itself
-       is covered at 9.0 ns by ``test=link_stop`` on the 9.0 ns set.
+       integration notes, Start-up settings by grade), so a stopped board
+       leaves the merge after 1.0 ms at both grades. Since release 4.0 every
+       board keeps the 81.5 us record gap (P1), far inside either value, and
+       the time-out only bounds how long a stopped board holds the merge.
+     - Model test of the host rules, and P1's model tests of the record gap
+       at both grades. The time-out itself is covered at 9.0 ns by
+       ``test=link_stop`` on the 9.0 ns set.
    * - T6
      - The locked cases must not change, and the 111 MHz bench needs its
        own expected results.
@@ -989,3 +993,128 @@ the layout trials of run 022 and the first sign-off runs (T8 to T10).
      - low
      - ``signoff/evb_111.toml`` names the grade's run.
      - ``faults`` of evb_111, 8 of 8 (run 022).
+
+Release 4.0 (core power)
+------------------------
+
+Release 4.0 takes core power out of release 3.0 with the same function,
+pins and targets. P1 to P5 came from reading the change against the
+specification, the interface, the sign-off configurations and run 024's
+power report before the RTL was changed. P6 and P7 came out of the layout
+trials of run 025.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 27 32
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - P1
+     - The interface let an idle board space its markers up to
+       ``LINK_TIMEOUT`` + 1 core cycles (1.0 ms at the reset value), for
+       example 0.95 ms apart. The quiet
+       board's floor holds every later pulse of the other ports until its
+       next record, and a busy port's 512 places fill in 81.92 us. With
+       markers 0.95 ms apart each of three busy ports drops about 5,425 of
+       the 5,937 records that it sends in a gap. Throughput said that an
+       idle board never takes capacity from busy ones.
+     - high
+     - Every board starts each record at most 81.5 us of board time after
+       the timestamp of its previous one, at both grades (specification,
+       Record gap, derived as 81.62 us at 10 ns and 81.64 us at 9.0 ns, with
+       the three full queues drained in 61.4 and 55.3 us). The link time-out
+       is the bound for liveness only.
+     - Model tests at both core periods: ``test_record_gap_band`` (no
+       full-queue drop at 81.5 us, drops at 82.0 us, for a quiet board of
+       markers and of pulses), the rule against the derived bound and the
+       drain, and ``test_pulse_every_200_us_overflows_busy_ports``. The
+       locked bench has no run with such a gap.
+   * - P2
+     - A power figure from another source than sign-off's check cannot be
+       held to a goal. An estimate of the SRAMs at about 5 mW against the
+       1.21 mW that sign-off measured (run 024) shows how far apart they
+       lie. Sign-off's own figure also has limits that a reader must
+       know: no glitch power, since the activity comes from a simulation
+       without cell delays, and the SRAMs' fast-corner power from the kit's
+       -55 C view.
+     - medium
+     - Every power figure in the documents is sign-off's ``power`` check on
+       the final netlist with the workload's activity and extracted
+       parasitics, named by its run, and the specification (Power) says
+       that ``power_mw`` counts every instance, pads included, and what the
+       figure leaves out.
+     - ``power`` of both configurations. ``scripts/power_split.py``, whose
+       groups equal sign-off's own to the last digit in all six runs of
+       run 024, fails on a bad report (``bad_power_split.py``).
+   * - P3
+     - The DAQ pads take 53.2 of release 3.0's 71.4 mW (74%). A goal on the
+       total would let a 10% cut of the core (1.8 mW) read as 2.5%, and a
+       change in the pads' activity would hide or fake a core saving.
+     - medium
+     - The goal is on core power, ``power_mw - pad_power_mw``: at most
+       14.78 mW in ``signoff/evb.toml`` and 15.40 mW in
+       ``signoff/evb_111.toml``, the figures that run 025 reached. No goal
+       holds the pads, so a rise there (P6) shows only in the total and the
+       split.
+     - ``goals`` of both configurations, in the release run.
+   * - P4
+     - The receive side meets its 0.585 ns spread goal by 6 ps on ports 0
+       and 2 in release 3.0, and the DAQ outputs have the worst setup slack
+       (+0.147 ns). A sizing step that reached a capture branch, a
+       balancing stage or the DAQ branch would move the spread, the
+       ``clocks`` margins or the output window. A spare or revision tie
+       that it resized would no longer match the committed spare list.
+     - high
+     - The clock gates stay out of the receive units and the DAQ branch.
+       The power recovery holds the DAQ branch, the receive units with
+       their capture branches and balancing stages, the clock muxes, the
+       spares and the revision ties (``RESIZE_HELD``), and lists every
+       resized cell.
+     - ``slack`` and ``clocks`` of both configurations on every trial of
+       run 025. The per-port and output tables of the own checks and the
+       ``rebuilt`` check of the spare list (672 cells at the same places),
+       in the release run.
+   * - P5
+     - The clock gates must leave every output as it was, cycle for cycle.
+       Sign-off's ``equiv`` compares the new netlist only with the new RTL,
+       and the bench accepts a window of cycles for some outputs: an RTL
+       whose ``stat_drop`` rises one cycle late passes 4 of the 6 bench runs
+       on which its pins differ.
+     - high
+     - Each enable is the condition under which its register can change
+       (specification, Power, Clock gates). ``scripts/compare_pins.py``
+       simulates 25b058d's RTL and the new RTL on every bench run and the
+       idle case at each grade and fails on any difference in the changes
+       of any port or their times.
+     - The pin comparison in CI and the own checks: 28 of 28 runs identical
+       (run 025). It fails on ``stat_drop_one_cycle_late.patch`` (6 of 28
+       runs differ), and ``bad_pins.py`` sees it fail on a missing
+       reference commit, a missing run, a missing RTL file and a time-out.
+       It covers the bench's runs, not every input sequence.
+   * - P6
+     - A ``scan_out`` pad shows the last flop of its chain in normal
+       operation too, into 10 pF. On the clock-gated netlist the stitch
+       ended three chains on ``tx_data[3]``, ``tx_data[12]`` and
+       ``tx_data[15]``, and the pads rose from 53.2 to 59.9 mW (run 025,
+       step A).
+     - medium
+     - Each chain ends on a spare flop of its quarter, whose D is tied low,
+       and the stitch stops if a quarter has none. A metal fix that takes
+       one of these four flops would make its pad toggle again, which the
+       integration notes say.
+     - ``power`` of both configurations: pads 53.132 mW at 100 MHz on step
+       B's layout (run 025). The scan shift check of the own checks, which
+       shifts through every chain, in the release run.
+   * - P7
+     - The capture flops move by a row or two with every new placement. On
+       step A's layout port 1's spread at slow read 0.587 ns, over the
+       0.585 ns goal.
+     - medium
+     - None in the flow. On step B's layout port 1 reads 0.557 ns, and the
+       capture trim kept both of its margins at 0.015 ns or more on every
+       port. Open, listed in the README.
+     - The per-port table of the own checks and sign-off's ``clocks``
+       check, in the release run.
