@@ -17,4 +17,9 @@ The power tables (``power_3.0_*``) split sign-off's power figure by group of
 cells and by unit. They are written by ``scripts/power_split.py`` from one
 sign-off run's power report and the final netlist, and named by release,
 grade, corner and, for the marker-only case, ``idle``. Run 024 made them on
-release 3.0's layout.
+release 3.0's layout. Release 4.0's tables (``power_4.0_*``) will be copied
+from its release run (run 026), in which ``make signoff`` writes the split
+of each grade's typical workload to ``build/checks/signoff/power_split.txt``
+and ``build/checks/signoff_111/power_split.txt``, and of the four power
+measurements at the fast corner and in the idle case to
+``build/checks/power/*.txt``.
