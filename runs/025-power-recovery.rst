@@ -4,13 +4,13 @@ Run 025: power recovery trials for release 4.0
 Release 4.0 is to take core power out of release 3.0 without changing the
 function, a pin or any target. Run 024 showed where release 3.0 spends it:
 18.19 mW of core at 100 MHz typical, of which 10.18 mW in registers and
-5.11 mW in the clock network, with 1,699 ``clk_core`` flops on ungated
-clocks drawing 6.80 mW (4.0 uW each) against 1.53 mW for the 4,093 gated
-ones (0.37 uW each). The 10% target is 16.37 mW at 100 MHz and 17.04 mW at
+5.11 mW in the clock network. Counted on its report, the 1,699 ``clk_core``
+flops on ungated clocks drew 6.80 mW (4.0 uW each) against 1.53 mW for the
+4,093 gated ones (0.37 uW each). The 10% target is 16.37 mW at 100 MHz and 17.04 mW at
 111 MHz (EVB specification, Power).
 
-Every trial ran in the working checkout. Step A was built from synthesis and
-the others from the floorplan, each to the final database, and each layout
+Every trial ran in the working checkout. Steps A and D were built from
+synthesis and the others from the floorplan, each to the final database, and each layout
 was then judged by sign-off's own checks at both grades:
 
 .. code-block:: text
@@ -68,7 +68,7 @@ the total rose to 74.86 mW and the pads to 59.928 mW.
 Step B: scan chains end on a spare flop
 ---------------------------------------
 
-The pads had grown by 6.7 mW with no change at the pins. A ``scan_out`` pad
+The pads had grown by 6.7 mW with nothing changed on the DAQ link. A ``scan_out`` pad
 shows the last flop of its chain in normal operation too, into 10 pF. On
 step A's netlist the stitching ended three chains on DAQ output flops
 (``tx_data[3]``, ``tx_data[12]`` and ``tx_data[15]``), so those three pads
@@ -158,7 +158,7 @@ Figures
 
 The setup and hold figures are the same at both grades, since the worst
 setup end is a DAQ output, timed against ``tx_clk``. On step C2's layout
-sign-off read:
+sign-off read at 100 MHz:
 
 .. code-block:: text
 
@@ -168,7 +168,10 @@ sign-off read:
    PASS  power        7 of 7 items passed, 179 s
    figures: power_mw=67.907 period_ns=10 setup_slack_ns=0.16592 hold_slack_ns=0.086374
 
-   PASS  power        7 of 7 items passed, 169 s
+At 111 MHz the same four checks passed, with these figures:
+
+.. code-block:: text
+
    figures: power_mw=70.981 period_ns=9 setup_slack_ns=0.16592 hold_slack_ns=0.086374
 
 Against release 3.0 the total fell from 71.401 to 67.907 mW at 100 MHz and
@@ -233,7 +236,7 @@ What failed or went unchecked
   Nothing in the flow holds the spread against a new placement, so this
   stays an open item.
 - The spread and the ``clocks`` margins were not read out for step C2, whose
-  ``clocks`` check passed. The receive side is held by the power recovery.
+  ``clocks`` check passed. The power recovery holds the receive side's cells.
 - Only ``power``, ``slack`` and ``clocks`` (and ``electrical`` for C2) ran on
   the trials. No bench, equivalence, DRC, LVS, IR drop or own checks ran on
   these layouts, and no fast-corner or idle figure of release 4.0 was taken.
