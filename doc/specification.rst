@@ -1371,9 +1371,9 @@ only because every chain ends on a spare flop (Scan and clock gating).
 Core budget
 ~~~~~~~~~~~
 
-Core power is the total less the pads, ``power_mw - pad_power_mw``. A goal
-on the total would be three quarters pads, so a saving of 1.8 mW in the
-core would show as 2.5%, and the core is therefore judged alone. Release 3.0
+Core power is the total less the pads, ``power_mw - pad_power_mw``. The
+total is three quarters pads, so a saving of 1.8 mW in the core would show
+as 2.5% of it, and the core is therefore judged alone. Release 3.0
 takes 18.19 mW of core at 100 MHz and 18.94 mW at 111 MHz (run 024). Release
 4.0 must take at least 10% off with the function, the pins and every timing
 target unchanged, which is at most 16.37 mW at 100 MHz and 17.04 mW at
@@ -1392,9 +1392,9 @@ last stage's power recovery gains little (0.026 mW).
 
 The SRAMs are enabled only for an access, so their share is set by the
 access rate: each queue writes both halves of a record once and reads them
-once, and the map is read once for each pulse. They take 1.21 mW on the workload at
-full rate and 0.54 mW in the marker-only case (run 024), so they keep their
-design.
+once, and the map is read once for each pulse. They take 1.21 mW on the
+workload at full rate and 0.54 mW in the marker-only case (run 024), so
+they keep their design.
 
 Breakdown
 ~~~~~~~~~

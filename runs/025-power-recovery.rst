@@ -60,7 +60,7 @@ condition under which the register can change:
        (oldest slot)
    * - queue fetch and pop pointers
      - 30 a queue
-     - a read issue, a pop or the end of a port reset drain
+     - ``read_issue``, a pop or the end of a port reset drain
 
 The first layout with the gates read 14.933 mW of core power at 100 MHz, but
 the total rose to 74.86 mW and the pads to 59.928 mW.
