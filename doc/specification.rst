@@ -1378,7 +1378,7 @@ takes 18.19 mW of core at 100 MHz and 18.94 mW at 111 MHz (run 024). Release
 4.0 must take at least 10% off with the function, the pins and every timing
 target unchanged, which is at most 16.37 mW at 100 MHz and 17.04 mW at
 111 MHz. Its layout reached 14.775 and 15.394 mW (run 025), 18.8% and 18.7%
-less, and sign-off's goal ``core_power_mw`` holds it at 14.78 mW in
+less, and sign-off's goal ``core_power_mw`` holds it to at most 14.78 mW in
 ``signoff/evb.toml`` and 15.40 mW in ``signoff/evb_111.toml``.
 
 In release 3.0 the registers took 10.18 mW and the clock network 5.11 mW of
