@@ -2,6 +2,7 @@ name,figure,value
 evb,bench_cycles_per_record,4
 evb,cell_area_um2,722685
 evb,core_area_um2,3.76948e+06
+evb,core_power_mw,14.7754
 evb,die_area_um2,7.34466e+06
 evb,excepted_endpoints,13646
 evb,exceptions,17
@@ -17,6 +18,7 @@ evb,wire_length_um,2.32317e+06
 evb_111,bench_cycles_per_record,4
 evb_111,cell_area_um2,722685
 evb_111,core_area_um2,3.76948e+06
+evb_111,core_power_mw,15.3939
 evb_111,die_area_um2,7.34466e+06
 evb_111,excepted_endpoints,13646
 evb_111,exceptions,17
