@@ -688,9 +688,8 @@ sign-off's power check reads it on the final layout with every output into
 10 pF (EVB specification, Power). The typical corner is 1.2 V on the core
 and 3.3 V on the ring at 25 C, and the fast corner, the largest, is 1.32 V
 and 3.6 V at -40 C. The workload is the testbench's sustained run, all four
-ports at full rate. Release 3.0's figures are run 024's. Release 4.0's
-typical workload figures are from its layout trials (run 025), and its fast
-and idle figures will follow from its release run.
+ports at full rate. Release 3.0's figures are run 024's and release 4.0's
+are its release run's (run 026).
 
 .. list-table:: Power by release (mW)
    :header-rows: 1
@@ -724,40 +723,49 @@ and idle figures will follow from its release run.
      - 86.428
      - 63.845
      - 22.583
-     -
-     -
-     -
+     - 82.164
+     - 63.744
+     - 18.419
    * - workload, fast
      - 111 MHz
      - 90.274
      - 66.792
      - 23.482
-     -
-     -
-     -
+     - 85.848
+     - 66.690
+     - 19.157
    * - idle, typical
      - 100 MHz
      - 44.060
      - 28.599
      - 15.460
-     -
-     -
-     -
+     - 42.962
+     - 28.599
+     - 14.362
    * - idle, typical
      - 111 MHz
      - 48.535
      - 31.774
      - 16.761
-     -
-     -
-     -
+     - 47.314
+     - 31.774
+     - 15.540
 
-The largest figure so far, release 3.0 at the fast corner and 111 MHz, is
-23.5 mW of core, 17.8 mA at 1.32 V, and 66.8 mW of pads, 18.6 mA at 3.6 V
-if all of it is taken from the ring. Until the release run gives release
-4.0's fast figures, supplies should be planned with release 3.0's. Nearly
-all the pad power is in the 18 DAQ outputs, so a lighter load on the DAQ
-link takes less.
+The largest figure of release 4.0, at the fast corner and 111 MHz, is
+19.2 mW of core, 14.5 mA at 1.32 V, and 66.7 mW of pads, 18.5 mA at 3.6 V
+if all of it is taken from the ring (release 3.0: 23.5 mW and 17.8 mA of
+core). Nearly all the pad power is in the 18 DAQ outputs, so a lighter load
+on the DAQ link takes less.
+
+The idle figure fell less than the workload's, 1.1 to 1.2 mW of core, and
+the merger takes more than in release 3.0 (4.46 against 3.48 mW at
+100 MHz, run 026 against run 024). While a queue shows no head, the
+merger's gate on its copy opens in every cycle, since it opens whenever the
+head is popped or not valid, and so do the gates behind it. Between markers
+every queue is empty, so in the idle case those registers load every cycle
+and the gates and their flags come on top. An enable taken from the queue's
+own head load would keep that gate shut; it was not tried for this
+release.
 
 The idle case sends only time markers, one from each board every 81.5 us,
 so no event record leaves. The DAQ link is still busy, because status
