@@ -51,6 +51,13 @@ no tags.
      - new base with revision 3 in the sources, closed at 9.0 ns; one layout
        SIGNOFF PASS at 100 MHz and at 111 MHz (32 checks each, ``lock``
        checked); views read back and own checks 19 of 19 at each grade
+   * - 4.0
+     - 631163c
+     - `026 <026-release-4.0.rst>`_
+     - core power 18.8% below release 3.0 at both grades; one layout
+       SIGNOFF PASS at 100 MHz and at 111 MHz (32 checks each, ``lock`` and
+       the core-power goal checked); views read back and own checks 23 of 23
+       at each grade
 
 Run records
 -----------
@@ -266,3 +273,11 @@ Run records
      - not read
      - not run
      - not read
+   * - `026 <026-release-4.0.rst>`_
+     - release 4.0 from a fresh clone: one layout, SIGNOFF PASS at 100 MHz and at 111 MHz with ``lock`` and the core-power goal, views read back and own checks 23 of 23 at each grade; core 14.775 and 15.394 mW (an earlier start failed only ``record`` on a missing ``core_power_mw`` row)
+     - +0.166 (both grades)
+     - 0
+     - +0.086
+     - 6 gcell edges one track over at global route; 0 router violations
+     - 0 (density included)
+     - 722,685 (cells)
