@@ -1001,7 +1001,8 @@ Release 4.0 takes core power out of release 3.0 with the same function,
 pins and targets. P1 to P5 came from reading the change against the
 specification, the interface, the sign-off configurations and run 024's
 power report before the RTL was changed. P6 and P7 came out of the layout
-trials of run 025.
+trials of run 025, and P8 out of the release run's idle measurement (run
+026).
 
 .. list-table::
    :header-rows: 1
@@ -1118,3 +1119,18 @@ trials of run 025.
        port. Open, listed in the README.
      - The per-port table of the own checks and sign-off's ``clocks``
        check, in the release run.
+   * - P8
+     - In the idle case (markers only) the merger takes 4.46 mW at 100 MHz
+       against release 3.0's 3.48 mW, and the core falls by 7% only. The
+       gate on a queue head's copy opens whenever the head is popped or not
+       valid, so while every queue is empty between markers the copies,
+       keys and low halves load in every cycle, with the new gates and
+       flags on top.
+     - low
+     - None in release 4.0: the targets are on the workload, where the
+       head of each port changes about once in 16 core cycles at full rate,
+       so the gate is mostly shut. An exact enable from
+       the queue's own head load would keep the gate shut while a queue is
+       empty; it was not tried. Open, listed in the README.
+     - ``signoff/evb_power_idle.toml`` and ``evb_111_power_idle.toml`` with
+       their splits, in the release run (run 026).

@@ -1349,8 +1349,8 @@ every instance, pads included, and ``pad_power_mw`` the pad cells alone. At
 the fast corner the SRAMs' power comes from the kit's -55 C view, the only
 fast view it has. ``scripts/power_split.py`` splits a run's report by group
 of cells and by unit. Release 3.0's tables are
-``doc/tables/power_3.0_*.txt`` (run 024), and release 4.0's release run
-will write ``power_4.0_*.txt`` beside them.
+``doc/tables/power_3.0_*.txt`` (run 024) and release 4.0's
+``doc/tables/power_4.0_*.txt`` (run 026).
 
 Pads
 ~~~~
@@ -1377,8 +1377,8 @@ as 2.5% of it, and the core is therefore judged alone. Release 3.0
 takes 18.19 mW of core at 100 MHz and 18.94 mW at 111 MHz (run 024). Release
 4.0 must take at least 10% off with the function, the pins and every timing
 target unchanged, which is at most 16.37 mW at 100 MHz and 17.04 mW at
-111 MHz. Its layout reached 14.775 and 15.394 mW (run 025), 18.8% and 18.7%
-less, and sign-off's goal ``core_power_mw`` holds it to at most 14.78 mW in
+111 MHz. Its layout reached 14.775 and 15.394 mW (run 025, and the same in
+its release run, run 026), 18.8% and 18.7% less, and sign-off's goal ``core_power_mw`` holds it to at most 14.78 mW in
 ``signoff/evb.toml`` and 15.40 mW in ``signoff/evb_111.toml``.
 
 In release 3.0 the registers took 10.18 mW and the clock network 5.11 mW of
@@ -1399,8 +1399,9 @@ they keep their design.
 Breakdown
 ~~~~~~~~~
 
-The tables give release 3.0 from run 024 and release 4.0 from run 025's
-layout, at typical on the workload. The grades run different workload cases
+The tables give release 3.0 from run 024 and release 4.0 from its release
+run (run 026, the layout of run 025's last step), at typical on the
+workload. The grades run different workload cases
 (the 111 MHz case starts on a backlog and runs longer), so the two grades
 are not compared unit for unit.
 

@@ -7,8 +7,8 @@ These files are generated and committed as written. The per-port
 ``scripts/port_skew.tcl``, ``scripts/output_table.tcl`` and
 ``scripts/clock_tree.tcl``, which the project's own checks
 (``scripts/signoff_checks.sh``) run on the final layout with sign-off's
-parasitics. The copies here are release 3.0's, from its release run (run
-023). The output tables are given at 100 MHz and, with the suffix ``_111``,
+parasitics. The copies here are release 4.0's, from its release run (run
+026). The output tables are given at 100 MHz and, with the suffix ``_111``,
 at 111 MHz. The per-port and clock tree tables are the same at both grades.
 ``spare_cells.txt`` is written by ``scripts/spare_list.py`` straight after
 the last stage, and ``pad_list.txt`` by ``scripts/pad_table.py``.
@@ -17,7 +17,7 @@ The power tables (``power_3.0_*``) split sign-off's power figure by group of
 cells and by unit. They are written by ``scripts/power_split.py`` from one
 sign-off run's power report and the final netlist, and named by release,
 grade, corner and, for the marker-only case, ``idle``. Run 024 made them on
-release 3.0's layout. Release 4.0's tables (``power_4.0_*``) will be copied
+release 3.0's layout. Release 4.0's tables (``power_4.0_*``) are copied
 from its release run (run 026), in which ``make signoff`` writes the split
 of each grade's typical workload to ``build/checks/signoff/power_split.txt``
 and ``build/checks/signoff_111/power_split.txt``, and of the four power
