@@ -87,12 +87,12 @@ $(FLOW_DIR)/4_pdn.odb: $(STAMPS)/pdn
 	$(call layout,flow/pdn.tcl,$(LOGS)/4_pdn.log)
 
 $(STAMPS)/gplace: $(FLOW_DIR)/4_pdn.odb FORCE
-	$(call stamp,$(FLOW_DIR)/4_pdn.odb flow/place.tcl $(LAYOUT_COMMON),$(PLACE_VARS))
+	$(call stamp,$(FLOW_DIR)/4_pdn.odb flow/place.tcl flow/strip.tcl $(LAYOUT_COMMON),$(PLACE_VARS))
 $(FLOW_DIR)/5_gplace.odb: $(STAMPS)/gplace
 	$(call layout,flow/place.tcl,$(LOGS)/5_gplace.log)
 
 $(STAMPS)/dplace: $(FLOW_DIR)/5_gplace.odb FORCE
-	$(call stamp,$(FLOW_DIR)/5_gplace.odb flow/detail.tcl flow/spares.tcl $(LAYOUT_COMMON),$(PLACE_VARS) $(SPARE_VARS))
+	$(call stamp,$(FLOW_DIR)/5_gplace.odb flow/detail.tcl flow/spares.tcl flow/strip.tcl $(LAYOUT_COMMON),$(PLACE_VARS) $(SPARE_VARS))
 $(FLOW_DIR)/6_dplace.odb: $(STAMPS)/dplace
 	$(call layout,flow/detail.tcl,$(LOGS)/6_dplace.log)
 
@@ -104,7 +104,7 @@ $(FLOW_DIR)/7_stitch.odb: $(STAMPS)/stitch
 	$(call layout,flow/stitch.tcl,$(LOGS)/7_stitch.log)
 
 $(STAMPS)/cts: $(FLOW_DIR)/7_stitch.odb FORCE
-	$(call stamp,$(FLOW_DIR)/7_stitch.odb flow/cts.tcl $(ROUTE_COMMON),$(CTS_VARS))
+	$(call stamp,$(FLOW_DIR)/7_stitch.odb flow/cts.tcl flow/strip.tcl $(ROUTE_COMMON),$(CTS_VARS))
 $(FLOW_DIR)/8_cts.odb: $(STAMPS)/cts
 	$(call layout,flow/cts.tcl,$(LOGS)/8_cts.log)
 
@@ -114,7 +114,7 @@ $(FLOW_DIR)/9_groute.odb: $(STAMPS)/groute
 	$(call layout,flow/groute.tcl,$(LOGS)/9_groute.log)
 
 $(STAMPS)/route: $(FLOW_DIR)/9_groute.odb FORCE
-	$(call stamp,$(FLOW_DIR)/9_groute.odb flow/route.tcl $(ROUTE_COMMON),$(ROUTE_VARS))
+	$(call stamp,$(FLOW_DIR)/9_groute.odb flow/route.tcl flow/strip.tcl $(ROUTE_COMMON),$(ROUTE_VARS))
 $(FLOW_DIR)/10_route.odb: $(STAMPS)/route
 	$(call layout,flow/route.tcl,$(LOGS)/10_route.log)
 
@@ -136,7 +136,7 @@ ECO_SPEF_DIR ?= $(RCX_DIR)
 export ECO_SPEF_DIR
 ECO_SPEFS = $(foreach corner,$(filter-out slow fast typ,$(SIGNOFF_CORNERS)),$(ECO_SPEF_DIR)/$(corner).spef)
 $(STAMPS)/final: $(FLOW_DIR)/10_route.odb $(ECO_SPEFS) FORCE
-	$(call stamp,$(FLOW_DIR)/10_route.odb flow/eco.tcl $(ROUTE_COMMON) $(ECO_SPEFS),$(ECO_VARS))
+	$(call stamp,$(FLOW_DIR)/10_route.odb flow/eco.tcl flow/strip.tcl $(ROUTE_COMMON) $(ECO_SPEFS),$(ECO_VARS))
 $(FLOW_DIR)/final.odb: $(STAMPS)/final
 	$(call layout,flow/eco.tcl,$(LOGS)/final.log)
 

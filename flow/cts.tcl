@@ -10,80 +10,16 @@ set_dont_use $::env(LAYOUT_DONT_USE)
 set block [ord::get_db_block]
 set db [ord::get_db]
 
-# Balancing stages in one row
+source $::env(FLOW_SCRIPTS)/strip.tcl
+set strip [strip_plan]
+
+# The clk_core stage in one row
 #
 # Placement pulls the last cells of the clk_core stage toward the thousands
 # of sinks on its output, and the stage then drives long wires with its
-# small cells (about 0.4 ns lost at slow). Each stage is set out in one row
-# from its first gate, in signal order, before the tree is built.
-proc stage_in_order {stage} {
-    set cells [lmap inst [get_cells $stage.*] { sta::sta_to_db_inst $inst }]
-    set ties {}
-    set gates {}
-    foreach inst $cells {
-        if {[string match sg13g2_tie* [[$inst getMaster] getName]]} {
-            lappend ties $inst
-        } else {
-            lappend gates $inst
-        }
-    }
-    set ties [lsort $ties]
-    set ordered {}
-    foreach gate $gates {
-        foreach iterm [$gate getITerms] {
-            if {[$iterm isInputSignal] && [[driver_of [$iterm getNet]] getInst] ni $cells} { set first $gate }
-        }
-    }
-    if {![info exists first]} {
-        utl::error FLW 70 "balancing stage $stage has no gate driven from outside it"
-    }
-    set gate $first
-    while {$gate ne ""} {
-        lappend ordered $gate
-        set output ""
-        foreach iterm [$gate getITerms] {
-            if {[$iterm isOutputSignal]} { set output [$iterm getNet] }
-        }
-        set gate ""
-        foreach load [$output getITerms] {
-            if {[$load isInputSignal] && [$load getInst] in $gates} { set gate [$load getInst] }
-        }
-    }
-    if {[llength $ordered] != [llength $gates]} {
-        utl::error FLW 77 "balancing stage $stage is not one chain of gates"
-    }
-    return [concat $ties $ordered]
-}
-
-# Receive stages, clock muxes and capture flops by their pads
-#
-# The pad's falling delay grows with the wire that it drives, and it lies in
-# both the data and the capture clock path, where the 5% derates take it
-# twice. Each receive stage therefore starts at the core edge level with its
-# own pad, the clock mux follows its port's clock stage in the same row, and
-# the port's ten capture flops sit in a block at the core edge among the
-# port's pads. The last cell of a data stage is an inv_4 that drives the wire
-# to its two flops.
-set core [$block getCoreArea]
-set core_x [$core xMin]
-set core_y [$core yMin]
-set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
-proc row_y {y} {
-    return [expr {$::core_y + round(double($y - $::core_y) / $::row_height) * $::row_height}]
-}
-proc pad_level {stage_cells} {
-    foreach inst $stage_cells {
-        foreach iterm [$inst getITerms] {
-            if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
-            set driver [driver_of [$iterm getNet]]
-            if {$driver ne "" && [string match sg13g2_IOPad* [[[$driver getInst] getMaster] getName]]} {
-                set box [$driver getBBox]
-                return [row_y [expr {([$box yMin] + [$box yMax]) / 2}]]
-            }
-        }
-    }
-    utl::error FLW 84 "no pad drives [[lindex $stage_cells 0] getName]"
-}
+# small cells (about 0.4 ns lost at slow). The stage is set out in one row
+# from its first gate, in signal order, before the tree is built. The
+# receive stages were fixed in the receive strip before placement.
 proc place_row {cells x y} {
     foreach inst $cells {
         $inst setLocation $x $y
@@ -91,44 +27,22 @@ proc place_row {cells x y} {
     }
     return $x
 }
-
-set capture_flops {}
-set pad_levels {}
-foreach stage [lsort -unique [lmap inst [get_cells $::env(KEEP_INSTANCES)] { lindex [split [get_full_name $inst] .] 0 }]] {
-    set cells [stage_in_order $stage]
-    if {$stage in $::env(TREE_ROOT_STAGES)} {
-        lassign [[lindex $cells [llength [lsearch -all -glob [lmap inst $cells { [$inst getMaster] getName }] sg13g2_tie*]]] getLocation] x y
-        place_row $cells $x $y
-        continue
-    }
-    set y [pad_level $cells]
-    set x [place_row $cells $core_x $y]
-    if {![regexp {^u_balance_rx_(clk|data|frame)(\d)} $stage -> kind port]} {
-        utl::error FLW 85 "balancing stage $stage belongs to no receive port"
-    }
-    dict lappend pad_levels $port $y
-    foreach iterm [[$block findNet $stage.out] getITerms] {
-        if {![$iterm isInputSignal]} continue
-        set load [$iterm getInst]
-        if {$kind eq "clk"} {
-            if {![string match *u_rx_clock_mux* [$load getName]]} {
-                utl::error FLW 86 "clock stage $stage drives [$load getName], not its clock mux"
-            }
-            place_row [list $load] $x $y
-        } else {
-            dict lappend capture_flops $port $load
-        }
-    }
+foreach stage $::env(TREE_ROOT_STAGES) {
+    set cells [strip_stage_order $stage]
+    lassign [[lindex $cells [llength [lsearch -all -glob [lmap inst $cells { [$inst getMaster] getName }] sg13g2_tie*]]] getLocation] x y
+    place_row $cells $x $y
 }
-dict for {port flops} $capture_flops {
-    if {[llength $flops] != 10} {
-        utl::error FLW 87 "port $port has [llength $flops] capture flops, not 10"
-    }
-    set levels [dict get $pad_levels $port]
-    set y [row_y [expr {[tcl::mathop::+ {*}$levels] / [llength $levels] - 2 * $row_height}]]
-    foreach {first second} [lsort -command {apply {{a b} { string compare [$a getName] [$b getName] }}} $flops] {
-        place_row [list $first $second] $core_x $y
-        incr y $row_height
+
+# Capture flops of each port, on its data and frame stages' outputs
+set capture_flops {}
+foreach port {0 1 2 3} {
+    foreach stage [list u_balance_rx_frame$port u_balance_rx_data${port}_0 u_balance_rx_data${port}_1 \
+                       u_balance_rx_data${port}_2 u_balance_rx_data${port}_3] {
+        foreach iterm [[$block findNet $stage.out] getITerms] {
+            if {[$iterm isInputSignal]} {
+                dict lappend capture_flops $port [$iterm getInst]
+            }
+        }
     }
 }
 detailed_placement
@@ -280,52 +194,58 @@ report_cts -out_file $report_dir/8_cts_tree.txt
 
 # Each mux's clk_core input gets a buffer of its own where the tree builder
 # hung it on a leaf with other loads, so that shift timing of one port does
-# not move with another's wiring
+# not move with another's wiring. It takes its site in the strip.
 foreach port {0 1 2 3} {
     set pin [[$block findInst u_core.u_clocks.u_rx_clock_mux$port.u_cell] findITerm A1]
     if {[llength [[$pin getNet] getITerms]] > 2} {
         lassign [[$pin getInst] getLocation] x y
         insert_buffer -buffer_cell $::env(MUX_CORE_BUFFER) -load_pins [get_pins u_core.u_clocks.u_rx_clock_mux$port.u_cell/A1] \
             -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] -buffer_name rx_clock_mux${port}_core -net_name rx_clock_mux${port}_core
+        set buffer [[driver_of [$pin getNet]] getInst]
+        utl::info FLW 131 "port $port: mux clk_core input buffered by [$buffer getName]"
+        strip_fill_site $strip $port rx_clock_mux${port}_core $buffer
     }
 }
 
-# The tree's first buffers on each mux output go beside the mux, so that
-# the mux drives a short wire and the capture branch, which hangs on the
-# same net, starts from a sharp edge. The tree builder puts them at their
-# sinks' centre, which was 250 um from the mux on port 1 and added 0.09 ns
-# to that port's capture clock.
+# First buffer of each receive tree
 #
-# On ports 0 and 3, whose queue write sides reach furthest east, the tree
-# builder put the first buffer at the mux itself and had it drive one trunk
-# buffer at the sinks' centre (385 um east of the mux on port 3), which drove
-# the branches back west. That level made port 3's mean arrival the latest of
-# the four ports, furthest from its capture flops. The trunk's loads go onto
-# the first buffer, which takes the trunk's cell, and the trunk is taken
-# out. The larger cell loads the mux and slows the capture branch by about
-# 37 ps at slow, which the trim takes up, and it brings the tree's mean
-# arrival nearer the capture flops than the first buffer's own cell does.
+# The tree builder puts one buffer on each mux output. On ports whose queue
+# write sides reach far east it puts that buffer at the mux and has it drive
+# one trunk buffer at the sinks' centre (385 um east of the mux on port 3 in
+# release 3.0's trials), which drives the branches back west and adds a
+# level to the whole tree. The trunk's loads go onto the first buffer and
+# the trunk is taken out, on every port that has one.
+#
+# The first buffer's cell and place set the edge at the mux output, where
+# the capture branch starts, and the start of every tree path, so both are
+# fixed: RX_FIRST_BUFFER on its site beside the mux. The tree builder's own
+# choice followed the netlist (sg13g2_buf_8 on port 1 and the trunk's
+# sg13g2_buf_16 on the others in release 4.0).
 foreach port {0 1 2 3} {
     set mux [$block findInst u_core.u_clocks.u_rx_clock_mux$port.u_cell]
-    lassign [$mux getLocation] x y
-    set x [expr {$x + [[$mux getMaster] getWidth]}]
+    set first {}
     foreach iterm [[[$mux findITerm X] getNet] getITerms] {
-        set inst [$iterm getInst]
-        if {$inst eq $mux || ![string match sg13g2_buf_* [[$inst getMaster] getName]]} continue
-        set built_at [lmap value [$inst getLocation] { expr {$value / 1000.0} }]
-        $inst setLocation $x $y
-
-        set output [[$inst findITerm X] getNet]
-        set loads {}
-        foreach load [$output getITerms] {
-            if {[$load isInputSignal]} {
-                lappend loads $load
-            }
+        if {[$iterm isInputSignal]} {
+            lappend first [$iterm getInst]
         }
-        if {[llength $loads] != 1} continue
-        set trunk [[lindex $loads 0] getInst]
+    }
+    if {[llength $first] != 1 || ![string match sg13g2_buf_* [[[lindex $first 0] getMaster] getName]]} {
+        utl::error FLW 129 "port $port: the tree builder put [llength $first] cells on the mux output, not one buffer"
+    }
+    set inst [lindex $first 0]
+    set built_at [lmap value [$inst getLocation] { expr {$value / 1000.0} }]
+    set built_master [[$inst getMaster] getName]
+
+    set output [[$inst findITerm X] getNet]
+    set loads {}
+    foreach load [$output getITerms] {
+        if {[$load isInputSignal]} {
+            lappend loads $load
+        }
+    }
+    set trunk [[lindex $loads 0] getInst]
+    if {[llength $loads] == 1 && [string match sg13g2_buf_* [[$trunk getMaster] getName]]} {
         set trunk_master [[$trunk getMaster] getName]
-        if {![string match sg13g2_buf_* $trunk_master]} continue
         set trunk_net [[$trunk findITerm X] getNet]
         set moved 0
         foreach load [$trunk_net getITerms] {
@@ -336,24 +256,23 @@ foreach port {0 1 2 3} {
         }
         set trunk_at [lmap value [$trunk getLocation] { expr {$value / 1000.0} }]
         utl::info FLW 78 "port $port: trunk [$trunk getName] ($trunk_master, at $trunk_at) taken out under [$inst getName] (built at $built_at), $moved loads moved"
-        $inst swapMaster [$trunk getMaster]
         odb::dbInst_destroy $trunk
         odb::dbNet_destroy $trunk_net
     }
+    $inst swapMaster [$db findMaster $::env(RX_FIRST_BUFFER)]
+    strip_fill_site $strip $port rx_tree_root$port $inst
+    $inst setDoNotTouch 1
+    set fanout 0
+    foreach load [$output getITerms] {
+        incr fanout [$load isInputSignal]
+    }
+    utl::info FLW 130 "port $port: first buffer [$inst getName] ($built_master at $built_at as built) now $::env(RX_FIRST_BUFFER) on its site, fanout $fanout"
 }
 
+# Capture branches on their sites in the strip
 set branch_objects {}
 dict for {port branch} $capture_branches {
     lassign $branch root pins
-    set xs {}
-    set ys {}
-    foreach pin $pins {
-        lassign [[$pin getInst] getLocation] x y
-        lappend xs $x
-        lappend ys $y
-    }
-    set x [expr {round([tcl::mathop::+ {*}$xs] / [llength $xs])}]
-    set y [expr {round([tcl::mathop::+ {*}$ys] / [llength $ys])}]
     set input $root
     set stage 0
     foreach master $::env(CAPTURE_BUFFERS) {
@@ -362,8 +281,7 @@ dict for {port branch} $capture_branches {
         set buffer [odb::dbInst_create $block [$db findMaster $master] rx_capture_clock${port}_${stage}_buffer]
         [$buffer findITerm A] connect $input
         [$buffer findITerm X] connect $net
-        $buffer setLocation $x $y
-        $buffer setPlacementStatus PLACED
+        strip_fill_site $strip $port rx_capture_clock${port}_${stage}_buffer $buffer
         lappend branch_objects $buffer $net
         set input $net
         incr stage
@@ -377,14 +295,14 @@ dict for {port branch} $capture_branches {
     set buffer [odb::dbInst_create $block [$db findMaster $::env(CAPTURE_RISE_BUFFER)] rx_capture_clock${port}_rise_buffer]
     [$buffer findITerm A] connect $input
     [$buffer findITerm X] connect $net
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
+    strip_fill_site $strip $port rx_capture_clock${port}_rise_buffer $buffer
     lappend branch_objects $buffer $net
     foreach pin [lrange $pins 0 end-1] { $pin connect $net }
 }
 foreach object $branch_objects {
     $object setDoNotTouch 1
 }
+strip_block $strip
 detailed_placement
 
 # The tree builder can leave a clock of ten registers or fewer with no

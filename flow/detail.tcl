@@ -9,6 +9,11 @@ set_dont_use $::env(LAYOUT_DONT_USE)
 # Spare cells and revision ties, fixed in place before legalization
 source $::env(FLOW_SCRIPTS)/spares.tcl
 
+# The spare step clears every blockage, and the strip's go back
+source $::env(FLOW_SCRIPTS)/strip.tcl
+set strip [strip_plan]
+strip_block $strip
+
 estimate_parasitics -placement
 # scan_en and test_mode are held by case analysis in the constraints, and
 # still need their buffer trees.

@@ -22,6 +22,8 @@ foreach mode {shift func} {
 protect_pad_paths
 set_dont_use $::env(LAYOUT_DONT_USE)
 set block [ord::get_db_block]
+source $::env(FLOW_SCRIPTS)/strip.tcl
+set strip [strip_plan]
 
 # Parasitics
 #
@@ -393,6 +395,7 @@ set rounds 0
 set router "unchanged since 10_route"
 if {$setup_ends + $short_setups + $short_holds + $limits + [llength $trims] > 0 || $::env(RESIZE_PATHS) > 0} {
     remove_fillers
+    strip_block $strip
     global_route -start_incremental
 
     # Only the repairs that something needs, and only new and resized cells
@@ -508,6 +511,7 @@ if {$setup_ends + $short_setups + $short_holds + $limits + [llength $trims] > 0 
         incr rounds
     }
     set router [detailed_route_num_drvs]
+    strip_unblock $strip
     filler_placement $::env(FILL_CELLS)
     global_connect
 }

@@ -7,6 +7,12 @@ read_constraints
 protect_pad_paths
 set_dont_use $::env(LAYOUT_DONT_USE)
 
+# Receive strip, fixed before anything else is placed
+source $::env(FLOW_SCRIPTS)/strip.tcl
+set strip [strip_plan]
+strip_place $strip
+utl::info FLW 128 "receive strip: [strip_block $strip] blockages over its free sites"
+
 # Room for the spare groups at their kept places, freed again when the
 # groups go in at detailed placement
 set block [ord::get_db_block]

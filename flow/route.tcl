@@ -14,6 +14,9 @@ set_dont_use $::env(LAYOUT_DONT_USE)
 
 # Fill cells go in before the route, so that the router sees them. Decap
 # cells are left out, because they break rule M1.b next to some cells.
+# The receive strip's free sites take fill cells like the rest of the rows.
+source $::env(FLOW_SCRIPTS)/strip.tcl
+strip_unblock [strip_plan]
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose -report_file_name $report_dir/10_route_placement.txt
