@@ -36,6 +36,7 @@ module evb_core #(
   logic [3:0]        format_error;
   logic [3:0]        head_valid;
   logic [3:0][63:0]  head_record;
+  logic [3:0]        head_fresh;
   logic [3:0]        head_pop;
   logic [3:0]        port_reset;
   logic [3:0]        port_reset_busy;
@@ -165,6 +166,7 @@ module evb_core #(
     .scan_en(scan_en),
     .head_valid(head_valid[0]),
     .head_record(head_record[0]),
+    .head_fresh(head_fresh[0]),
     .head_pop(head_pop[0]),
     .port_reset(port_reset[0]),
     .port_reset_busy(port_reset_busy[0]),
@@ -189,6 +191,7 @@ module evb_core #(
     .scan_en(scan_en),
     .head_valid(head_valid[1]),
     .head_record(head_record[1]),
+    .head_fresh(head_fresh[1]),
     .head_pop(head_pop[1]),
     .port_reset(port_reset[1]),
     .port_reset_busy(port_reset_busy[1]),
@@ -213,6 +216,7 @@ module evb_core #(
     .scan_en(scan_en),
     .head_valid(head_valid[2]),
     .head_record(head_record[2]),
+    .head_fresh(head_fresh[2]),
     .head_pop(head_pop[2]),
     .port_reset(port_reset[2]),
     .port_reset_busy(port_reset_busy[2]),
@@ -237,6 +241,7 @@ module evb_core #(
     .scan_en(scan_en),
     .head_valid(head_valid[3]),
     .head_record(head_record[3]),
+    .head_fresh(head_fresh[3]),
     .head_pop(head_pop[3]),
     .port_reset(port_reset[3]),
     .port_reset_busy(port_reset_busy[3]),
@@ -255,6 +260,7 @@ module evb_core #(
     .scan_en(scan_en),
     .head_valid(head_valid),
     .head_record(head_record),
+    .head_fresh(head_fresh),
     .head_pop(head_pop),
     .port_reset(port_reset),
     .port_reset_busy(port_reset_busy),

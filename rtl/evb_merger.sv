@@ -14,6 +14,7 @@ module evb_merger (
   input  logic             scan_en,
   input  logic [3:0]       head_valid,
   input  logic [3:0][63:0] head_record,
+  input  logic [3:0]       head_fresh,
   output logic [3:0]       head_pop,
   input  logic [3:0]       port_reset,
   input  logic [3:0]       port_reset_busy,
@@ -89,7 +90,6 @@ module evb_merger (
   logic                        consume;
   logic                        advance;
   logic                        merged_clk;
-  logic [PORTS-1:0]            in_steady;
   logic [PORTS-1:0]            in_fresh;
   logic [PORTS-1:0]            timed_last;
   logic [PORTS-1:0]            floor_fresh;
@@ -103,35 +103,36 @@ module evb_merger (
     if (!rst_n) begin
       in_valid <= '0;
       in_present <= '0;
-      in_steady <= '0;
       in_fresh <= '0;
     end else begin
       in_valid <= head_valid & ~cancel;
       in_present <= head_valid;
-      in_steady <= head_valid & ~head_pop;
-      in_fresh <= ~in_steady;
+      in_fresh <= head_fresh;
     end
   end
 
-  // The queue changes its head only after a pop or while it shows none, so
-  // a head that stayed valid and unpopped is already in its copy here.
+  // A queue's head register changes only at an edge after which the queue
+  // raises head_fresh, so the copy loads only then and idle ports hold still.
   for (genvar port = 0; port < PORTS; port++) begin : g_copy
-    logic copy_clk;
+    logic        copy_clk;
+    logic [63:0] copy;
 
     evb_clock_gate u_copy_gate (
       .clk(clk),
-      .enable(!in_steady[port] || !rst_n),
+      .enable(head_fresh[port] || !rst_n),
       .scan_en(scan_en),
       .gated_clk(copy_clk)
     );
 
     always_ff @(posedge copy_clk or negedge rst_n) begin
       if (!rst_n) begin
-        in_record[port] <= '0;
+        copy <= '0;
       end else begin
-        in_record[port] <= head_record[port];
+        copy <= head_record[port];
       end
     end
+
+    assign in_record[port] = copy;
   end
 
   // Read side: markers and a disabled port's pulses are taken here
@@ -169,8 +170,10 @@ module evb_merger (
   // A key can only change after its copy, its floor or its timed flag has
   // changed, and the low half and the configuration data only after the copy.
   for (genvar port = 0; port < PORTS; port++) begin : g_key
-    logic key_clk;
-    logic low_clk;
+    logic        key_clk;
+    logic        low_clk;
+    logic [31:0] high_word;
+    logic [31:0] low_word;
 
     evb_clock_gate u_key_gate (
       .clk(clk),
@@ -181,9 +184,9 @@ module evb_merger (
 
     always_ff @(posedge key_clk or negedge rst_n) begin
       if (!rst_n) begin
-        key[port] <= '0;
+        high_word <= '0;
       end else begin
-        key[port] <= key_next[port];
+        high_word <= key_next[port];
       end
     end
 
@@ -196,11 +199,14 @@ module evb_merger (
 
     always_ff @(posedge low_clk or negedge rst_n) begin
       if (!rst_n) begin
-        key_low[port] <= '0;
+        low_word <= '0;
       end else begin
-        key_low[port] <= in_record[port][31:0];
+        low_word <= in_record[port][31:0];
       end
     end
+
+    assign key[port] = high_word;
+    assign key_low[port] = low_word;
 
     if (port == 0) begin : g_config
       always_ff @(posedge low_clk or negedge rst_n) begin

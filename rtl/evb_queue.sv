@@ -21,6 +21,7 @@ module evb_queue (
   input  logic        scan_en,
   output logic        head_valid,
   output logic [63:0] head_record,
+  output logic        head_fresh,
   input  logic        head_pop,
   input  logic        port_reset,
   output logic        port_reset_busy,
@@ -402,6 +403,14 @@ module evb_queue (
       head_record <= '0;
     end else begin
       head_record <= head_from_first ? first_record : read_data;
+    end
+  end
+
+  always_ff @(posedge clk_core or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      head_fresh <= 1'b0;
+    end else begin
+      head_fresh <= head_load;
     end
   end
 
