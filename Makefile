@@ -178,6 +178,10 @@ GRADES = evb:10.0:views:signoff evb_111:9.0:views_111:signoff_111
 # Power measurements beside sign-off: the workload at the fast corner and the
 # marker-only case at typical, at each grade, each split straight after its run
 POWER_MEASURES = evb_power_fast evb_111_power_fast evb_power_idle evb_111_power_idle
+# Bounds on the marker-only runs at typical, mW: the core at most, the merger
+# below (specification, Power). The measurements run with --only power, so a
+# goal in their configurations would never be judged.
+IDLE_BOUNDS = evb_power_idle:12.92:3.48 evb_111_power_idle:13.98:3.87
 SIGNOFF_OUT = build/signoff/evb
 signoff:
 	$(MAKE) FLOW_DIR=build/flow gds spare-list
@@ -195,6 +199,13 @@ signoff:
 	  mkdir -p build/checks/power; \
 	  python3 scripts/power_split.py build/signoff/$$measure build/flow/final.v --title "$$measure" \
 	    --out build/checks/power/$$measure.txt || status=1; \
+	done; \
+	for bound in $(IDLE_BOUNDS); do \
+	  IFS=: read measure core merger <<< "$$bound"; \
+	  python3 scripts/power_bound.py build/checks/power/$$measure.txt --core-max $$core --unit-below merger=$$merger \
+	    | tee build/checks/power/$$measure.bound.txt || status=1; \
+	  python3 tests/cases/checks/bad_power_bound.py --split build/checks/power/$$measure.txt \
+	    --work build/checks/power/bad_$$measure || status=1; \
 	done; \
 	exit $$status
 
