@@ -1529,9 +1529,12 @@ the value that it already holds, so the gate changes no register's value in
 any cycle, and every output pin stays as it was, cycle for cycle. An enable
 that is right only in most cycles is not allowed, however rare the case
 that it misses. For example, the merger's copy of a port's head loads only
-after the head was popped or was not valid in the last cycle, since the
-queue changes its head only then, and a key loads only after its copy, its
-floor or its timed flag has changed.
+in the cycle after the queue loaded its head register, which the queue
+shows on ``head_fresh``, and a key loads only after its copy, its floor or
+its timed flag has changed. Release 4.0 opened the copy whenever the head
+had been popped or not valid in the last cycle, which was also exact but
+let an idle port's copy, key and low half load in every cycle between its
+markers (run 027).
 
 The gated groups of release 4.0 are the merger's head copies, keys, low
 halves, configuration data and empty counts, each window entry's state and

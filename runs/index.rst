@@ -281,3 +281,11 @@ Run records
      - 6 gcell edges one track over at global route; 0 router violations
      - 0 (density included)
      - 722,685 (cells)
+   * - `027 <027-idle-enables.rst>`_
+     - the merger's copy gate on the queue's head load (06c38c7), measured on its own layout before the other changes of release 4.1: idle core 10.969 / 11.777 mW and merger 1.205 / 1.337 mW at 100 / 111 MHz, workload core 14.410 / 14.619 mW
+     - +0.150 (111 MHz)
+     - 0
+     - +0.088
+     - not read
+     - not run
+     - not read
