@@ -54,8 +54,9 @@ bounds of 12.92 and 13.98 mW, and the merger is now well below release
 3.0's figures. The workload gains too, because a port's copy no longer loads
 in the cycles in which its queue is empty between bursts. The keys, low
 halves and configuration data now load once per record, so no further
-enable was added for them: in the idle split the merger's 1.205 mW is
-mostly its clock gates and the registers on ungated clocks.
+enable was added for them. In the idle split the merger's 1.205 mW is
+0.886 mW in registers, 0.290 mW in its clock network and 0.029 mW in
+logic.
 
 At 111 MHz the same layout read setup +0.150 ns and hold +0.088 ns, and the
 ``clocks`` check passed with per-port spreads of 0.484 / 0.519 / 0.445 /
