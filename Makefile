@@ -109,7 +109,7 @@ $(FLOW_DIR)/8_cts.odb: $(STAMPS)/cts
 	$(call layout,flow/cts.tcl,$(LOGS)/8_cts.log)
 
 $(STAMPS)/groute: $(FLOW_DIR)/8_cts.odb FORCE
-	$(call stamp,$(FLOW_DIR)/8_cts.odb flow/groute.tcl $(ROUTE_COMMON),$(GROUTE_VARS))
+	$(call stamp,$(FLOW_DIR)/8_cts.odb flow/groute.tcl flow/strip.tcl $(ROUTE_COMMON),$(GROUTE_VARS))
 $(FLOW_DIR)/9_groute.odb: $(STAMPS)/groute
 	$(call layout,flow/groute.tcl,$(LOGS)/9_groute.log)
 

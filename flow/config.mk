@@ -150,18 +150,27 @@ export TX_LEAF_BUFFER = sg13g2_buf_4
 # of their clock's mean arrival, then the falling-edge inverter beside a
 # buffer for the rising-edge flops. A stronger second buffer leaves port 2
 # both margins of the trim above 15 ps, where two buf_2 left 14.6 ps of
-# spread margin on release 1.1's layout.
+# spread margin on release 1.1's layout. The inverter and the rising-edge
+# buffer start at the sizes that the trim chose on most ports of the
+# receive strip's first layouts, and the trim keeps them where it can.
 export CAPTURE_BUFFERS = sg13g2_buf_2 sg13g2_buf_8
-export CAPTURE_RISE_BUFFER = sg13g2_buf_4
+export CAPTURE_FALL_INVERTER = sg13g2_inv_4
+export CAPTURE_RISE_BUFFER = sg13g2_buf_8
 export MUX_CORE_BUFFER = sg13g2_buf_4
 # Each receive tree's first buffer, beside its mux in the receive strip.
 # Release 4.0's tree builder gave three ports the trunk's sg13g2_buf_16 and
 # port 1 its own sg13g2_buf_8.
 export RX_FIRST_BUFFER = sg13g2_buf_16
+# Cells of the receive trees' levels below the first buffer, the last for
+# every deeper level
+export RX_TREE_CELLS = sg13g2_buf_8 sg13g2_buf_4
 # Hold into the SRAMs needs a margin of 0.1 ns to survive routing.
 export HOLD_SLACK_MARGIN = 0.1
 
 # Routing
+# Layers of the receive strip's own nets and of the receive trees
+export STRIP_ROUTING_LAYERS = Metal3-Metal4
+export RX_TREE_ROUTING_LAYERS = Metal4-Metal5
 # Shares of each layer's tracks that global routing keeps back for the
 # detailed router, the most on Metal2, which carries the pin access.
 export ROUTE_LAYER_ADJUSTMENTS = Metal1 0.8 Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15
@@ -210,6 +219,15 @@ export BOND_PAD_SLOW_PF = 0.123
 export CAPTURE_SPREAD_LIMIT = 0.6
 export CAPTURE_CLOCK_LIMIT = 0.6
 export CAPTURE_MARGIN = 0.015
+# The tree trim sizes each receive tree's second level from these cells to
+# bring sign-off's distance of the capture flops from their clock's mean
+# arrival to RX_TREE_DISTANCE (ns), 155 ps inside the bound, in the middle of
+# what the tree builder's own trees gave
+export RX_TREE_DISTANCE = 0.445
+export RX_TREE_TRIM_CELLS = sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
+# The sizes that the trim starts from are held where both margins allow, the
+# clock margin against sign-off's goal of 27 ps
+export CAPTURE_HELD_CLOCK_MARGIN = 0.027
 # The router's timer passes the falling edges of the edge-balancing stages
 # faster than the timer of sign-off and of the per-port table, so both
 # figures come out low. On release 1.1's final layout with sign-off's
@@ -246,7 +264,7 @@ STRIP_VARS = RX_FIRST_BUFFER MUX_CORE_BUFFER CAPTURE_BUFFERS CAPTURE_CHAIN_BUFFE
 SPARE_VARS = SPARE_CELLS SPARE_FLOPS SPARE_TIE SPARE_TIE_LOADS SPARE_ROWS SPARE_GRID SPARE_MARGIN SPARE_MAX_DISTANCE SPARE_PREFIX \
              SPARE_KEEPOUT SPARE_BANDS SPARE_UNITS REVISION_TIES REVISION_BITS QUEUE_RAM SCAN_ENABLE_PORT
 LATE_VARS = CORE_PERIOD_NS SLOW_LIB FAST_LIB WIRE_RC KEEP_INSTANCES TREE_ROOT_STAGES LAYOUT_DONT_USE
-CTS_VARS = $(LATE_VARS) $(STRIP_VARS) SPARE_PREFIX SPARE_FLOPS LAYOUT_CTS_ARGS CTS_CLUSTER_SIZE CTS_MAX_SKEW TX_LEAVES TX_ROOT_BUFFER TX_LEAF_BUFFER CAPTURE_BUFFERS CAPTURE_RISE_BUFFER MUX_CORE_BUFFER HOLD_SLACK_MARGIN TREE_ROOT_STAGES
-GROUTE_VARS = $(LATE_VARS) ROUTE_LAYER_ADJUSTMENTS GROUTE_ITERATIONS ANTENNA_CELL ANTENNA_MARGIN HOLD_SLACK_MARGIN MIN_ROUTING_LAYER MAX_ROUTING_LAYER
-ROUTE_VARS = $(LATE_VARS) $(STRIP_VARS) LAYOUT_ROUTE_ARGS FILL_CELLS ROUTE_ITERATIONS ROUTE_TIME_LIMIT RCX_RULES MIN_ROUTING_LAYER MAX_ROUTING_LAYER
-ECO_VARS = $(ROUTE_VARS) ECO_HOLD_MARGIN ECO_SETUP_MARGIN RESIZE_PATHS RESIZE_SETUP_MARGIN RESIZE_HELD ECO_ANTENNA_ROUNDS CAPTURE_INVERTERS CAPTURE_RISE_BUFFERS CAPTURE_CHAIN_BUFFERS BOND_PAD_SLOW_PF CAPTURE_SPREAD_LIMIT CAPTURE_CLOCK_LIMIT CAPTURE_MARGIN CAPTURE_SPREAD_OFFSET CAPTURE_CLOCK_OFFSET LAYOUT_HOLD_ARGS SIGNOFF_CORNERS RC_CORNER_SCALES ANTENNA_CELL ANTENNA_MARGIN PHYSICAL_CELLS
+CTS_VARS = $(LATE_VARS) $(STRIP_VARS) RX_TREE_CELLS CAPTURE_FALL_INVERTER SPARE_PREFIX SPARE_FLOPS LAYOUT_CTS_ARGS CTS_CLUSTER_SIZE CTS_MAX_SKEW TX_LEAVES TX_ROOT_BUFFER TX_LEAF_BUFFER CAPTURE_BUFFERS CAPTURE_RISE_BUFFER MUX_CORE_BUFFER HOLD_SLACK_MARGIN TREE_ROOT_STAGES
+GROUTE_VARS = $(LATE_VARS) STRIP_ROUTING_LAYERS RX_TREE_ROUTING_LAYERS ROUTE_LAYER_ADJUSTMENTS GROUTE_ITERATIONS ANTENNA_CELL ANTENNA_MARGIN HOLD_SLACK_MARGIN MIN_ROUTING_LAYER MAX_ROUTING_LAYER
+ROUTE_VARS = $(LATE_VARS) $(STRIP_VARS) STRIP_ROUTING_LAYERS RX_TREE_ROUTING_LAYERS LAYOUT_ROUTE_ARGS FILL_CELLS ROUTE_ITERATIONS ROUTE_TIME_LIMIT RCX_RULES MIN_ROUTING_LAYER MAX_ROUTING_LAYER
+ECO_VARS = $(ROUTE_VARS) ECO_HOLD_MARGIN ECO_SETUP_MARGIN RESIZE_PATHS RESIZE_SETUP_MARGIN RESIZE_HELD ECO_ANTENNA_ROUNDS CAPTURE_INVERTERS CAPTURE_RISE_BUFFERS CAPTURE_CHAIN_BUFFERS BOND_PAD_SLOW_PF CAPTURE_SPREAD_LIMIT CAPTURE_CLOCK_LIMIT CAPTURE_MARGIN CAPTURE_HELD_CLOCK_MARGIN RX_TREE_DISTANCE RX_TREE_TRIM_CELLS CAPTURE_SPREAD_OFFSET CAPTURE_CLOCK_OFFSET LAYOUT_HOLD_ARGS SIGNOFF_CORNERS RC_CORNER_SCALES ANTENNA_CELL ANTENNA_MARGIN PHYSICAL_CELLS

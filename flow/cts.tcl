@@ -269,6 +269,43 @@ foreach port {0 1 2 3} {
     utl::info FLW 130 "port $port: first buffer [$inst getName] ($built_master at $built_at as built) now $::env(RX_FIRST_BUFFER) on its site, fanout $fanout"
 }
 
+# Receive tree cells
+#
+# Below the first buffer the tree builder picks each buffer's cell to level
+# its own tree, and on two netlists of the same design it chose cells from
+# sg13g2_buf_1 to sg13g2_buf_16 on the second level and moved each port's
+# mean sink arrival by up to 55 ps, which sign-off's clock check takes in
+# full. Each level of a receive tree takes one cell of RX_TREE_CELLS, the
+# last for every deeper level, so the tree's delay follows its wires alone.
+proc tree_levels {net level} {
+    set counts {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {![string match sg13g2_buf_* [[$inst getMaster] getName]] || [$inst isDoNotTouch]} continue
+        set cells $::env(RX_TREE_CELLS)
+        set master [lindex $cells [expr {min($level, [llength $cells] - 1)}]]
+        if {[[$inst getMaster] getName] ne $master} {
+            $inst swapMaster [$::db findMaster $master]
+        }
+        dict incr counts $level
+        dict for {deeper count} [tree_levels [[$inst findITerm X] getNet] [expr {$level + 1}]] {
+            dict incr counts $deeper $count
+        }
+    }
+    return $counts
+}
+foreach port {0 1 2 3} {
+    set mux [$block findInst u_core.u_clocks.u_rx_clock_mux$port.u_cell]
+    foreach iterm [[[$mux findITerm X] getNet] getITerms] {
+        if {[$iterm isInputSignal]} {
+            set first [$iterm getInst]
+        }
+    }
+    set counts [tree_levels [[$first findITerm X] getNet] 0]
+    utl::info FLW 132 "port $port: receive tree below the first buffer, buffers by level: [join [lmap {level count} $counts { list $count }] { / }]"
+}
+
 # Capture branches on their sites in the strip
 set branch_objects {}
 dict for {port branch} $capture_branches {
@@ -290,6 +327,7 @@ dict for {port branch} $capture_branches {
     # The ECO stage sizes the inverter and the rising-edge buffer
     set inverter_pin [lindex $pins end]
     $inverter_pin connect $input
+    [$inverter_pin getInst] swapMaster [$db findMaster $::env(CAPTURE_FALL_INVERTER)]
     set net [odb::dbNet_create $block rx_capture_clock${port}_rise]
     $net setSigType CLOCK
     set buffer [odb::dbInst_create $block [$db findMaster $::env(CAPTURE_RISE_BUFFER)] rx_capture_clock${port}_rise_buffer]

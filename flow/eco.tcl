@@ -262,6 +262,71 @@ proc sweep_pairs {port measure} {
     return $measured
 }
 
+# Receive tree trim
+#
+# Sign-off's clock check follows the mean arrival of the whole receive tree,
+# and the tree builder's second level changes with the placement (four to
+# six buffers under the first buffer, with three to seven loads each), which
+# moved a port's mean by up to 25 ps between two netlists with the capture
+# branch held. Each port's second-level buffers are sized one step at a time,
+# the step that brings the capture flops' distance from the mean nearest
+# RX_TREE_DISTANCE (sign-off's figure, less the timer's offset) first, until
+# no step brings it nearer. The capture trim below then starts from that tree.
+proc tree_mids {port} {
+    set mux [$::block findInst u_core.u_clocks.u_rx_clock_mux$port.u_cell]
+    set mids {}
+    foreach iterm [[[$mux findITerm X] getNet] getITerms] {
+        set first [$iterm getInst]
+        if {![$iterm isInputSignal] || [string match rx_capture_clock* [$first getName]]} continue
+        foreach load [[[$first findITerm X] getNet] getITerms] {
+            if {[$load isInputSignal] && [string match sg13g2_buf_* [[[$load getInst] getMaster] getName]]} {
+                lappend mids [[$load getInst] getName]
+            }
+        }
+    }
+    return [lsort $mids]
+}
+
+set tree_report [open $report_dir/11_eco_tree_trim.txt w]
+puts $tree_report "Receive tree trim at slow: the capture flops' distance from their clock's mean arrival, ns, timed and"
+puts $tree_report "with $::env(CAPTURE_CLOCK_OFFSET) added, against RX_TREE_DISTANCE $::env(RX_TREE_DISTANCE), and the second-level buffers resized"
+set tree_trims {}
+set target [expr {$::env(RX_TREE_DISTANCE) - $::env(CAPTURE_CLOCK_OFFSET)}]
+set sizes $::env(RX_TREE_TRIM_CELLS)
+foreach port {0 1 2 3} {
+    set sinks [clock_sinks rx_clk$port]
+    set mids [tree_mids $port]
+    set start [clock_distance $sinks $port]
+    set error [expr {abs($start - $target)}]
+    while {1} {
+        set best ""
+        foreach mid $mids {
+            set master [[[$block findInst $mid] getMaster] getName]
+            set index [lsearch -exact $sizes $master]
+            foreach step {-1 1} {
+                set other [lindex $sizes [expr {$index + $step}]]
+                if {$index < 0 || $index + $step < 0 || $other eq ""} continue
+                replace_cell $mid $other
+                set moved [expr {abs([clock_distance $sinks $port] - $target)}]
+                replace_cell $mid $master
+                if {$moved < $error - 0.0005 && ($best eq "" || $moved < [lindex $best 2])} {
+                    set best [list $mid $other $moved]
+                }
+            }
+        }
+        if {$best eq ""} break
+        lassign $best mid other error
+        replace_cell $mid $other
+        dict set tree_trims $mid $other
+    }
+    set end [clock_distance $sinks $port]
+    puts $tree_report [format "port %d: %d second-level buffers, distance %.3f before and %.3f after, %s" $port [llength $mids] \
+        [expr {$start + $::env(CAPTURE_CLOCK_OFFSET)}] [expr {$end + $::env(CAPTURE_CLOCK_OFFSET)}] \
+        [join [lmap mid $mids { format "%s %s" $mid [[[$block findInst $mid] getMaster] getName] }] ", "]]
+}
+close $tree_report
+set trims [dict keys $tree_trims]
+
 set distances {}
 foreach port {0 1 2 3} {
     dict set distances $port [sweep_pairs $port [list clock_distance [clock_sinks rx_clk$port]]]
@@ -292,14 +357,13 @@ foreach scene {slow shift_slow} {
     read_spef -corner $scene $bond_spef
 }
 
-set trims {}
-set branch_cells {}
 set short_ports {}
 set trim_report [open $report_dir/11_eco_capture_trim.txt w]
 puts $trim_report "Margins at slow for each last chain buffer, falling-edge capture inverter (rows) and rising-edge capture buffer (columns), ns:"
 puts $trim_report "per-port spread (bond pads added) against $::env(CAPTURE_SPREAD_LIMIT), then the capture flops' distance"
 puts $trim_report "from their clock's mean arrival against $::env(CAPTURE_CLOCK_LIMIT), with $::env(CAPTURE_SPREAD_OFFSET) and $::env(CAPTURE_CLOCK_OFFSET) added"
-puts $trim_report "to the timed figures. The choice with the largest smaller margin is taken."
+puts $trim_report "to the timed figures. The sizes as they came in are held where the spread margin is at least $::env(CAPTURE_MARGIN)"
+puts $trim_report "and the clock margin at least $::env(CAPTURE_HELD_CLOCK_MARGIN), else the choice with the largest smaller margin is taken."
 foreach port {0 1 2 3} {
     set names [trim_cells $port]
     set before [lmap name $names { [[$block findInst $name] getMaster] getName }]
@@ -314,6 +378,18 @@ foreach port {0 1 2 3} {
             set best $choice
         }
     }
+
+    # The sizes that the clock tree stage gave are kept wherever both
+    # margins allow, so that a new placement does not move the port's
+    # figures by a size step
+    set sizes_held 0
+    if {[dict exists $margins $before]} {
+        lassign [dict get $margins $before] spread_margin clock_margin
+        if {$spread_margin >= $::env(CAPTURE_MARGIN) && $clock_margin >= $::env(CAPTURE_HELD_CLOCK_MARGIN)} {
+            set best $before
+            set sizes_held 1
+        }
+    }
     foreach name [lrange $names 1 end] {
         [$block findInst $name] setDoNotTouch 0
     }
@@ -324,24 +400,8 @@ foreach port {0 1 2 3} {
     foreach name [lrange $names 1 end] {
         [$block findInst $name] setDoNotTouch 1
     }
-    # A trimmed cell that grows can push a chain buffer beside it aside when
-    # the rows are legalized
-    set trimmed 0
-    foreach name $names {
-        if {$name in $trims} {
-            incr trimmed
-        }
-    }
-    if {$trimmed > 0} {
-        foreach inst [$block getInsts] {
-            if {[string match rx_capture_clock${port}_*_buffer [$inst getName]]} {
-                lappend branch_cells [$inst getName]
-            }
-        }
-    }
-
     lassign [dict get $margins $best] spread_margin clock_margin
-    puts $trim_report "\nport $port: [join $before { and }] before, [join $best { and }] chosen, margins [format %.3f $spread_margin] (spread) and [format %.3f $clock_margin] (clock)"
+    puts $trim_report "\nport $port: [join $before { and }] before, [join $best { and }] [expr {$sizes_held ? "held" : "chosen"}], margins [format %.3f $spread_margin] (spread) and [format %.3f $clock_margin] (clock)"
     if {min($spread_margin, $clock_margin) < $::env(CAPTURE_MARGIN)} {
         lappend short_ports $port
         puts $trim_report "port $port: no choice leaves $::env(CAPTURE_MARGIN) on both margins"
@@ -396,6 +456,7 @@ set router "unchanged since 10_route"
 if {$setup_ends + $short_setups + $short_holds + $limits + [llength $trims] > 0 || $::env(RESIZE_PATHS) > 0} {
     remove_fillers
     strip_block $strip
+    strip_routing $strip
     global_route -start_incremental
 
     # Only the repairs that something needs, and only new and resized cells
@@ -521,7 +582,7 @@ check_placement -verbose -report_file_name $report_dir/final_placement.txt
 set changed {}
 dict for {name state} $held {
     set inst [$block findInst $name]
-    if {$name ni $trims && $name ni $branch_cells && ($inst eq "NULL"
+    if {$name ni $trims && ($inst eq "NULL"
         || [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getPlacementStatus]] ne $state)} {
         lappend changed $name
         puts "dont_touch cell $name: [dict get $held $name] before, [expr {$inst eq "NULL" ? "removed" : [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getPlacementStatus]]}] now"
@@ -555,7 +616,8 @@ dict for {name cell} $cells {
 set file [open $report_dir/final.txt w]
 puts $file "parasitics $source"
 puts $file "before: $setup_ends setup ends, $hold_ends hold ends, $limits limit faults (over all scenes)"
-puts $file "capture cells trimmed: [llength $trims]"
+puts $file "receive tree buffers resized: [dict size $tree_trims]"
+puts $file "capture cells trimmed: [expr {[llength $trims] - [dict size $tree_trims]}]"
 puts $file "capture ports short of the margin: [expr {[llength $short_ports] > 0 ? [join $short_ports {, }] : "none"}]"
 puts $file "register and macro hold ends under $::env(ECO_HOLD_MARGIN) ns: $short_holds (over all scenes)"
 puts $file "cells added: [tcl::mathop::+ 0 {*}[dict values $added]] ([join [lmap {master count} $added { list $master $count }] {, }])"

@@ -14,6 +14,8 @@ set_dont_use $::env(LAYOUT_DONT_USE)
 
 # Signals on Metal1 to Metal5, TopMetal1 and TopMetal2 hold the grid alone
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+source $::env(FLOW_SCRIPTS)/strip.tcl
+strip_routing [strip_plan]
 foreach {layer share} $::env(ROUTE_LAYER_ADJUSTMENTS) {
     set_global_routing_layer_adjustment $layer $share
 }

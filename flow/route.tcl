@@ -16,12 +16,14 @@ set_dont_use $::env(LAYOUT_DONT_USE)
 # cells are left out, because they break rule M1.b next to some cells.
 # The receive strip's free sites take fill cells like the rest of the rows.
 source $::env(FLOW_SCRIPTS)/strip.tcl
-strip_unblock [strip_plan]
+set strip [strip_plan]
+strip_unblock $strip
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose -report_file_name $report_dir/10_route_placement.txt
 
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+strip_routing $strip
 detailed_route -output_drc $report_dir/10_route_drc.rpt -droute_end_iter $::env(ROUTE_ITERATIONS) \
     {*}$::env(LAYOUT_ROUTE_ARGS) -verbose 1
 

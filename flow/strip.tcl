@@ -313,3 +313,71 @@ proc strip_block {plan} {
     }
     return $count
 }
+
+# Routing layers
+#
+# Of two layouts with the same cells in the strip, the router took a mux
+# output on Metal2 and Metal3 in one and on Metal4 and Metal5 in the other,
+# and put 31 um of a frame stage's output on Metal2 in one only, which moved
+# that port's capture clock and its frame data by 11 and 12 ps at slow. The
+# nets between the strip's cells and from the pads keep to
+# STRIP_ROUTING_LAYERS, and the nets of each receive tree from the first
+# buffer down keep to RX_TREE_ROUTING_LAYERS, so that only their lengths
+# can change between layouts.
+proc strip_routing {plan} {
+    set block [ord::get_db_block]
+    set boxes [strip_boxes $plan]
+    set cells {}
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isCore] || [$inst getPlacementStatus] ne "LOCKED"} continue
+        set box [$inst getBBox]
+        foreach outer $boxes {
+            if {[strip_inside [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] $outer]} {
+                dict set cells $inst 1
+                break
+            }
+        }
+    }
+    set strip_nets {}
+    set roots {}
+    dict for {inst -} $cells {
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] ni {SIGNAL CLOCK}} continue
+            set inside 1
+            foreach pin [$net getITerms] {
+                set other [$pin getInst]
+                if {![dict exists $cells $other] && ![string match sg13g2_IOPad* [[$other getMaster] getName]]} {
+                    set inside 0
+                }
+            }
+            if {$inside} {
+                dict set strip_nets [$net getName] $net
+            }
+        }
+    }
+    dict for {port entry} $plan {
+        set mux [$block findInst u_core.u_clocks.u_rx_clock_mux$port.u_cell]
+        foreach iterm [[[$mux findITerm X] getNet] getITerms] {
+            set inst [$iterm getInst]
+            if {[$iterm isInputSignal] && ![string match rx_capture_clock* [$inst getName]]} {
+                lappend roots [[$inst findITerm X] getNet]
+            }
+        }
+    }
+    set tree_nets {}
+    while {[llength $roots] > 0} {
+        set net [lindex $roots 0]
+        set roots [lrange $roots 1 end]
+        dict set tree_nets [$net getName] $net
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {[$iterm isInputSignal] && [string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+                lappend roots [[$inst findITerm X] getNet]
+            }
+        }
+    }
+    set_net_routing -layers $::env(STRIP_ROUTING_LAYERS) [get_nets [dict keys $strip_nets]]
+    set_net_routing -layers $::env(RX_TREE_ROUTING_LAYERS) [get_nets [dict keys $tree_nets]]
+    utl::info FLW 133 "routing layers set on [dict size $strip_nets] strip nets and [dict size $tree_nets] receive tree nets"
+}
