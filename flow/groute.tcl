@@ -32,6 +32,16 @@ repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 detailed_placement
 global_route -end_incremental
 
+# Receive tree trim on the global routes, so that the last stage's trim on
+# extracted wires has little left to change
+source $::env(FLOW_SCRIPTS)/capture.tcl
+set block [ord::get_db_block]
+estimate_parasitics -global_routing
+global_route -start_incremental
+tree_trim $report_dir/9_groute_tree_trim.txt
+detailed_placement
+global_route -end_incremental
+
 # Antennas
 # The diode cell is on the dont_use list of every other step, so only this
 # repair places it.
