@@ -79,6 +79,7 @@ def read_def(path):
             "master": words[2],
             "at": (int(placed[2]), int(placed[3])) if placed else None,
             "orient": placed[4] if placed else None,
+            "status": placed[1] if placed else None,
         }
     design["components"] = components
     # Port nets can stand among the special nets, so both sections are read
@@ -325,6 +326,178 @@ def check_scan(check, design, masters):
     check.item("scan/chains", not faults, "; ".join(faults[:4]) or "four chains of " + ", ".join(str(lengths[chain]) for chain in range(4)) + " flops")
 
 
+def pin_centre(paths, macro, pin):
+    """Centre (x, y) in um of a pin's first shape in a macro's own frame."""
+    for path in paths:
+        text = Path(path).read_text(errors="replace")
+        body = re.search(rf"^MACRO\s+{macro}\b(.*?)^END\s+{macro}\b", text, re.M | re.S)
+        if not body:
+            continue
+        shapes = re.search(rf"^\s*PIN\s+{pin}\b(.*?)^\s*END\s+{pin}\b", body[1], re.M | re.S)
+        rect = shapes and re.search(r"RECT\s+([-\d.]+)\s+([-\d.]+)\s+([-\d.]+)\s+([-\d.]+)", shapes[1])
+        if rect:
+            x0, y0, x1, y1 = (float(value) for value in rect.groups())
+            return (x0 + x1) / 2, (y0 + y1) / 2
+    return None
+
+
+def transformed(point, size, orient):
+    """A point of a macro's frame in the placed cell's frame, for the DEF orientations."""
+    x, y = point
+    width, height = size
+    return {"N": (x, y), "S": (width - x, height - y), "FN": (width - x, y), "FS": (x, height - y),
+            "W": (height - y, x), "E": (y, width - x), "FW": (y, x), "FE": (height - y, width - x)}[orient]
+
+
+def check_strip(check, design, masters, settings, lef_paths):
+    """The receive strip: every cell at the place that its port's pads give, fixed, and no other cell inside."""
+    units = design["units"]
+    components, nets = design["components"], design["nets"]
+    rows = design["rows"]
+    levels = sorted({y for _, y, _, _ in rows})
+    row_height = min(upper - lower for lower, upper in zip(levels, levels[1:]))
+    core_x, core_y = min(x for x, _, _, _ in rows), levels[0]
+    try:
+        listed = {name: settings[name].split() for name in ("RX_FIRST_BUFFER", "MUX_CORE_BUFFER", "CAPTURE_BUFFERS",
+                  "CAPTURE_CHAIN_BUFFERS", "CAPTURE_INVERTERS", "CAPTURE_RISE_BUFFER", "CAPTURE_RISE_BUFFERS", "FILL_CELLS")}
+    except KeyError as missing:
+        return check.item("strip", False, f"the settings lack {missing}")
+    pad_pin = pin_centre(lef_paths, "sg13g2_IOPadIn", "p2c")
+    if pad_pin is None:
+        return check.item("strip", False, "no p2c pin of sg13g2_IOPadIn in the LEF")
+
+    def width(master):
+        return round(masters[master][0] * units)
+
+    def row_of(y):
+        return core_y + round((y - core_y) / row_height) * row_height
+
+    pins_of = {}
+    driver = {}
+    for net, connections in nets.items():
+        for inst, pin in connections:
+            pins_of[inst, pin] = net
+            if inst in components and masters[components[inst]["master"]][3].get(pin) == "OUTPUT":
+                driver[net] = inst
+    loads = {net: [inst for inst, pin in connections if inst in components
+                   and masters[components[inst]["master"]][3].get(pin) == "INPUT"] for net, connections in nets.items()}
+
+    def stage_order(stage):
+        cells = sorted(name for name in components if name.startswith(stage + "."))
+        ties = [name for name in cells if components[name]["master"].startswith("sg13g2_tie")]
+        gates = [name for name in cells if name not in ties]
+        first = [gate for gate in gates if any(driver.get(pins_of.get((gate, pin))) not in gates and
+                 pin in masters[components[gate]["master"]][3] and masters[components[gate]["master"]][3][pin] == "INPUT"
+                 and driver.get(pins_of.get((gate, pin))) not in ties and pins_of.get((gate, pin)) in driver
+                 for pin in masters[components[gate]["master"]][3])]
+        ordered = first[:1]
+        while ordered:
+            outputs = [pins_of.get((ordered[-1], pin)) for pin, way in masters[components[ordered[-1]]["master"]][3].items() if way == "OUTPUT"]
+            following = [load for net in outputs for load in loads.get(net, []) if load in gates and load not in ordered]
+            if not following:
+                break
+            ordered.append(following[0])
+        return ties + ordered, (pins_of.get((ordered[0], "A")) if ordered else None)
+
+    for port in range(4):
+        expected = {}
+        boxes = []
+        faults = []
+        pad_levels = []
+        capture = []
+        stages = [f"u_balance_rx_clk{port}"] + [f"u_balance_rx_data{port}_{bit}" for bit in (3, 2, 1, 0)] + [f"u_balance_rx_frame{port}"]
+        for stage in stages:
+            cells, entry = stage_order(stage)
+            pad = driver.get(entry)
+            if not cells or pad is None or not components[pad]["master"].startswith("sg13g2_IOPad"):
+                faults.append(f"{stage} has no gate driven by a pad")
+                continue
+            size = masters[components[pad]["master"]][:2]
+            y = row_of(components[pad]["at"][1] + round(transformed(pad_pin, size, components[pad]["orient"])[1] * units))
+            pad_levels.append(y)
+            x = core_x
+            for cell in cells:
+                expected[cell] = (x, y)
+                x += width(components[cell]["master"])
+            if stage.startswith(f"u_balance_rx_clk{port}"):
+                mux = f"u_core.u_clocks.u_rx_clock_mux{port}.u_cell"
+                expected[mux] = (x, y)
+                x += width(components[mux]["master"]) if mux in components else 0
+                output = pins_of.get((mux, "X"))
+                first = [load for load in loads.get(output, []) if not load.startswith("rx_capture_clock")
+                         and components[load]["master"].startswith("sg13g2_buf_")]
+                if f"rx_capture_clock{port}_0_buffer" in components and len(first) != 1:
+                    faults.append(f"the mux output drives {len(first)} tree buffers, not one")
+                for load in first:
+                    expected[load] = (x, y)
+                    if components[load]["master"] != listed["RX_FIRST_BUFFER"][0]:
+                        faults.append(f"first buffer {load} is {components[load]['master']}, not {listed['RX_FIRST_BUFFER'][0]}")
+                x += max(width(master) for master in listed["RX_FIRST_BUFFER"])
+                core_buffer = driver.get(pins_of.get((mux, "A1")))
+                if core_buffer and core_buffer.startswith(f"rx_clock_mux{port}_core"):
+                    expected[core_buffer] = (x, y)
+                x += max(width(master) for master in listed["MUX_CORE_BUFFER"])
+            else:
+                capture += loads.get(f"{stage}.out", [])
+            boxes.append((core_x, y, x, y + row_height))
+        if len(capture) != 10 or len(pad_levels) != 6:
+            check.item(f"strip/port{port}", False, "; ".join(faults + [f"{len(capture)} capture flops, not 10"]))
+            continue
+
+        bottom = row_of(sum(pad_levels) // len(pad_levels) - 2 * row_height)
+        right = core_x
+        row = 0
+        flops = sorted(capture)
+        for first, second in zip(flops[0::2], flops[1::2]):
+            row += row == 3
+            x = core_x
+            for flop in (first, second):
+                expected[flop] = (x, bottom + row * row_height)
+                x += width(components[flop]["master"])
+            right = max(right, x)
+            row += 1
+        x = core_x
+        chain = listed["CAPTURE_BUFFERS"]
+        for stage, master in enumerate(chain):
+            choices = [master] + (listed["CAPTURE_CHAIN_BUFFERS"] if stage == len(chain) - 1 else [])
+            name = f"rx_capture_clock{port}_{stage}_buffer"
+            if name in components:
+                expected[name] = (x, bottom + 3 * row_height)
+            x += max(width(choice) for choice in choices)
+        inverter = f"u_core.u_rx{port}.u_fall_clock.u_cell"
+        expected[inverter] = (x, bottom + 3 * row_height)
+        x += max(width(choice) for choice in listed["CAPTURE_INVERTERS"] + [components[inverter]["master"]])
+        name = f"rx_capture_clock{port}_rise_buffer"
+        if name in components:
+            expected[name] = (x, bottom + 3 * row_height)
+        x += max(width(choice) for choice in listed["CAPTURE_RISE_BUFFER"] + listed["CAPTURE_RISE_BUFFERS"])
+        boxes.append((core_x, bottom, max(right, x), bottom + 6 * row_height))
+
+        for name, place in sorted(expected.items()):
+            component = components.get(name)
+            if component is None or component["at"] is None:
+                faults.append(f"{name} is not placed")
+            elif component["at"] != place:
+                faults.append(f"{name} at ({component['at'][0] / units:.2f}, {component['at'][1] / units:.2f}), "
+                              f"not at ({place[0] / units:.2f}, {place[1] / units:.2f})")
+            elif component["status"] not in ("FIXED", "FIRM"):
+                faults.append(f"{name} is {component['status']}, not fixed")
+        check.item(f"strip/port{port}/places", not faults,
+                   "; ".join(faults[:3]) or f"{len(expected)} cells at the places that the port's pads give, fixed")
+
+        intruders = []
+        for name, component in components.items():
+            if name in expected or component["at"] is None or masters[component["master"]][2] != "CORE":
+                continue
+            if component["master"] in listed["FILL_CELLS"]:
+                continue
+            x0, y0, x1, y1 = box_of(component, masters, units)
+            if any(x0 < b1 and b0 < x1 and y0 < c1 and c0 < y1 for b0, c0, b1, c1 in boxes):
+                intruders.append(name)
+        check.item(f"strip/port{port}/keep_out", not intruders,
+                   f"{len(intruders)} other cells inside the strip" + (f", such as {intruders[0]}" if intruders else ""))
+
+
 def check_layers(check, design, settings):
     low, high = settings.get("MIN_ROUTING_LAYER"), settings.get("MAX_ROUTING_LAYER")
     check.item("routing/settings", (low, high) == (SIGNAL_LAYERS[0], SIGNAL_LAYERS[-1]),
@@ -344,8 +517,9 @@ def main():
 
     platform = Path(os.environ["FLOW_HOME"]) / "platforms/ihp-sg13g2/lef"
     srams = Path(os.environ["PDK_ROOT"]) / "ihp-sg13g2/libs.ref/sg13g2_sram/lef"
-    masters = read_lef([platform / "sg13g2_stdcell.lef", platform / "sg13g2_io.lef", platform / "bondpad_70x70.lef",
-                        srams / f"{QUEUE_RAM}.lef", srams / f"{MAP_RAM}.lef"])
+    lef_paths = [platform / "sg13g2_stdcell.lef", platform / "sg13g2_io.lef", platform / "bondpad_70x70.lef",
+                 srams / f"{QUEUE_RAM}.lef", srams / f"{MAP_RAM}.lef"]
+    masters = read_lef(lef_paths)
     design = read_def(args.layout)
     settings = read_settings(args.settings)
     unknown = sorted({component["master"] for component in design["components"].values()} - masters.keys())
@@ -357,6 +531,7 @@ def main():
     if core:
         check_macros(check, design, masters, settings, core)
     check_pads(check, design, masters)
+    check_strip(check, design, masters, settings, lef_paths)
     check_scan(check, design, masters)
     check_layers(check, design, settings)
 

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Bad copies of a placed DEF (a flipped SRAM, a pad on the wrong side), and the floorplan check run on them."""
+"""Bad copies of a placed DEF (a flipped SRAM, a pad on the wrong side, a receive strip cell moved, a foreign cell in the strip), and the floorplan check run on them."""
 
 import argparse
 import re
@@ -34,10 +34,27 @@ def pad_on_wrong_side(text):
     return text
 
 
+def moved_capture_flop(text):
+    (start, end), place = placement(text, "u_core.u_rx1.fall_data[2]$_DFF_PN0_")
+    shifted = re.sub(r"\(\s*(-?\d+)", lambda m: f"( {int(m[1]) + 480}", place, count=1)
+    return text[:start] + shifted + text[end:]
+
+
+def cell_in_strip(text):
+    """A logic gate of the core on the site beside port 0's clock mux, which the strip keeps for the tree's first buffer."""
+    _, mux = placement(text, "u_core.u_clocks.u_rx_clock_mux0.u_cell")
+    x, y, orient = re.search(r"\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\w+)", mux).groups()
+    name = re.search(r"^\s*-\s+(_\d+_)\s+sg13g2_(?:nand2|nor2)_1\s", text, re.M)[1]
+    (start, end), _ = placement(text, name.replace("\\", ""))
+    return text[:start] + f"PLACED ( {int(x) + 4800} {y} ) {orient}" + text[end:]
+
+
 # Each bad copy must fail the check, on the item that its fault breaks
 CASES = {
     "flipped_sram": (flipped_sram, r"macros/queue_orientation\s+FAIL"),
     "pad_on_wrong_side": (pad_on_wrong_side, r"pads/east/side\s+FAIL"),
+    "moved_capture_flop": (moved_capture_flop, r"strip/port1/places\s+FAIL"),
+    "cell_in_strip": (cell_in_strip, r"strip/port0/keep_out\s+FAIL"),
 }
 
 
