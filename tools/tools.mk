@@ -34,6 +34,8 @@ export LAYOUT_ROUTE_ARGS = -droute_time_limit $(ROUTE_TIME_LIMIT)
 # without this it also pads ends that meet it narrowly (1,118 buffers
 # against 13 on release 1.1's routed layout)
 export LAYOUT_HOLD_ARGS = -hold_missed_only
+# Procedures over the router's own commands, which the layout scripts source
+export LAYOUT_HOOKS = tools/layout_hooks.tcl
 
 # Layout stage: $(call layout,script,log)
 define layout
