@@ -109,12 +109,12 @@ $(FLOW_DIR)/8_cts.odb: $(STAMPS)/cts
 	$(call layout,flow/cts.tcl,$(LOGS)/8_cts.log)
 
 $(STAMPS)/groute: $(FLOW_DIR)/8_cts.odb FORCE
-	$(call stamp,$(FLOW_DIR)/8_cts.odb flow/groute.tcl flow/strip.tcl flow/capture.tcl $(ROUTE_COMMON),$(GROUTE_VARS))
+	$(call stamp,$(FLOW_DIR)/8_cts.odb flow/groute.tcl flow/strip.tcl flow/capture.tcl $(LAYOUT_HOOKS) $(ROUTE_COMMON),$(GROUTE_VARS))
 $(FLOW_DIR)/9_groute.odb: $(STAMPS)/groute
 	$(call layout,flow/groute.tcl,$(LOGS)/9_groute.log)
 
 $(STAMPS)/route: $(FLOW_DIR)/9_groute.odb FORCE
-	$(call stamp,$(FLOW_DIR)/9_groute.odb flow/route.tcl flow/strip.tcl $(ROUTE_COMMON),$(ROUTE_VARS))
+	$(call stamp,$(FLOW_DIR)/9_groute.odb flow/route.tcl flow/strip.tcl $(LAYOUT_HOOKS) $(ROUTE_COMMON),$(ROUTE_VARS))
 $(FLOW_DIR)/10_route.odb: $(STAMPS)/route
 	$(call layout,flow/route.tcl,$(LOGS)/10_route.log)
 
@@ -136,7 +136,7 @@ ECO_SPEF_DIR ?= $(RCX_DIR)
 export ECO_SPEF_DIR
 ECO_SPEFS = $(foreach corner,$(filter-out slow fast typ,$(SIGNOFF_CORNERS)),$(ECO_SPEF_DIR)/$(corner).spef)
 $(STAMPS)/final: $(FLOW_DIR)/10_route.odb $(ECO_SPEFS) FORCE
-	$(call stamp,$(FLOW_DIR)/10_route.odb flow/eco.tcl flow/strip.tcl flow/capture.tcl $(ROUTE_COMMON) $(ECO_SPEFS),$(ECO_VARS))
+	$(call stamp,$(FLOW_DIR)/10_route.odb flow/eco.tcl flow/strip.tcl flow/capture.tcl $(LAYOUT_HOOKS) $(ROUTE_COMMON) $(ECO_SPEFS),$(ECO_VARS))
 $(FLOW_DIR)/final.odb: $(STAMPS)/final
 	$(call layout,flow/eco.tcl,$(LOGS)/final.log)
 

@@ -377,7 +377,8 @@ proc strip_routing {plan} {
             }
         }
     }
-    set_net_routing -layers $::env(STRIP_ROUTING_LAYERS) [get_nets [dict keys $strip_nets]]
-    set_net_routing -layers $::env(RX_TREE_ROUTING_LAYERS) [get_nets [dict keys $tree_nets]]
+    source $::env(LAYOUT_HOOKS)
+    keep_net_layers $::env(STRIP_ROUTING_LAYERS) [get_nets [dict keys $strip_nets]]
+    keep_net_layers $::env(RX_TREE_ROUTING_LAYERS) [get_nets [dict keys $tree_nets]]
     utl::info FLW 133 "routing layers set on [dict size $strip_nets] strip nets and [dict size $tree_nets] receive tree nets"
 }
