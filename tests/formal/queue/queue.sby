@@ -20,6 +20,9 @@
 # asserting that every register and gate latch of the old copy equals its
 # counterpart in the new one. The base case depth is set so that the bad
 # patches reach their counterexamples (the deepest is at step 41).
+#
+# Merger. queue_head_fresh and queue_head_hold in queue_miter.sv are the
+# properties that the merger's proof assumes of each queue.
 
 [options]
 mode prove
