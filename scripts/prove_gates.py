@@ -108,6 +108,9 @@ def proof_length(run_folder, job):
     frames = re.findall(r"engine_\d+: (\d+) :", text)
     if "Property proved" in text or ("pdr" in text and frames):
         return f"pdr frame {frames[-1]}" if frames else "pdr"
+    failed = re.findall(r"failed assertion .* step (\d+)", text)
+    if failed:
+        return f"counterexample at step {min(map(int, failed))}"
     reached = re.findall(r"Checking assertions in step (\d+)", text)
     return f"step {max(map(int, reached))} reached" if reached else "-"
 
@@ -133,8 +136,13 @@ def run_job(folder, job, timeout):
     command = [tool, "-f", job.name]
     start = time.monotonic()
     with log.open("w") as stream:
-        process = subprocess.Popen(command, cwd=folder, stdout=stream, stderr=subprocess.STDOUT,
-                                   start_new_session=True)
+        try:
+            process = subprocess.Popen(command, cwd=folder, stdout=stream, stderr=subprocess.STDOUT,
+                                       start_new_session=True)
+        except OSError as error:
+            stream.write(f"{tool} could not start: {error}\n")
+            return {"job": name, "engine": engine_of(job), "result": "ERROR", "length": "-", "seconds": 0.0,
+                    "counterexample": False, "log": str(log)}
         try:
             process.wait(timeout=timeout)
             result = read_status(run_folder) or "ERROR"

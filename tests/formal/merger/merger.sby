@@ -1,3 +1,5 @@
+# Merger of release 3.0 against the new merger, by k-induction
+
 [options]
 mode prove
 depth 6
@@ -6,6 +8,8 @@ depth 6
 smtbmc yices
 
 [script]
+# Both RTLs, each with its clock gates as black boxes. The RTL's own
+# concurrent assertions are left to the simulations.
 read_slang --ignore-assertions --blackboxed-module evb_clock_gate --top evb_merger old_pkg.sv gate_stub.sv old_merger.sv
 rename evb_merger evb_merger_old
 read_slang --ignore-assertions --blackboxed-module evb_clock_gate --top evb_merger new_pkg.sv gate_stub.sv new_merger.sv
@@ -16,6 +20,8 @@ proc
 flatten
 script merger_state.ys
 opt_clean
+
+# Gated registers become registers on clk with their gate's enable
 write_rtlil gated.il
 exec -expect-return 0 -- python3 gate_enable.py gated.il enabled.il
 design -reset

@@ -4,6 +4,7 @@ module merger_miter (
   input logic         clk,
   input logic [3:0]   head_valid,
   input logic [255:0] head_record,
+  input logic [3:0]   head_fresh,
   input logic [3:0]   port_reset,
   input logic [3:0]   port_reset_busy,
   input logic [3:0]   port_enable,
@@ -72,6 +73,7 @@ module merger_miter (
     .scan_en(scan_en),
     .head_valid(head_valid),
     .head_record(head_record),
+    .head_fresh(head_fresh),
     .head_pop(new_head_pop),
     .port_reset(port_reset),
     .port_reset_busy(port_reset_busy),
@@ -94,48 +96,56 @@ module merger_miter (
     .disabled_inc(new_disabled_inc)
   );
 
-  // Queue head holds while it is valid and not popped
-  logic [3:0]   held = '0;
+  // The queue's head register changes only at an edge after which the queue
+  // raises head_fresh, and it shares the core reset, so it reads 0 in reset
   logic [255:0] record_last;
 
   always_ff @(posedge clk) begin
-    held <= head_valid & ~new_head_pop;
     record_last <= head_record;
   end
 
   always_comb begin
+    if (!started) begin
+      assume (head_record == '0);
+    end
     for (int port = 0; port < 4; port++) begin
-      if (started && held[port]) begin
-        assume (head_record[port * 64 +: 64] == record_last[port * 64 +: 64]);
+      if (started && head_record[port * 64 +: 64] != record_last[port * 64 +: 64]) begin
+        assume (head_fresh[port]);
       end
     end
   end
 
-  // Control outputs in every cycle, data outputs when they are read
+  // Every output in every cycle, data included, which is more than the
+  // readers need: none of them is then asked to prove when it reads
   always_comb begin
     if (started) begin
       assert (new_head_pop == old_head_pop);
       assert (new_lookup_valid == old_lookup_valid);
+      assert (new_lookup_pixel == old_lookup_pixel);
       assert (new_config_valid == old_config_valid);
+      assert (new_config_record == old_config_record);
       assert (new_merged_valid == old_merged_valid);
+      assert (new_merged_record == old_merged_record);
       assert (new_ref_valid == old_ref_valid);
+      assert (new_ref_time == old_ref_time);
       assert (new_port_active == old_port_active);
       assert (new_timeout_inc == old_timeout_inc);
       assert (new_taken_inc == old_taken_inc);
       assert (new_late_inc == old_late_inc);
       assert (new_disabled_inc == old_disabled_inc);
-      if (old_lookup_valid) begin
-        assert (new_lookup_pixel == old_lookup_pixel);
-      end
-      if (old_config_valid) begin
-        assert (new_config_record == old_config_record);
-      end
-      if (old_merged_valid) begin
-        assert (new_merged_record == old_merged_record);
-      end
-      if (old_ref_valid) begin
-        assert (new_ref_time == old_ref_time);
-      end
+    end
+  end
+
+  // Spacing of merged_valid for the window, at least one 4-cycle slot
+  logic [2:0] merged_before = '0;
+
+  always_ff @(posedge clk) begin
+    merged_before <= {merged_before[1:0], new_merged_valid};
+  end
+
+  always_comb begin
+    if (started) begin
+      assert (!(new_merged_valid && merged_before != '0));
     end
   end
 
