@@ -41,6 +41,11 @@ step function_111 signoff run signoff/evb_111.toml --only lock,design,bench --ou
 step pins python3 scripts/compare_pins.py --out build/ci/pins
 step pins_bad_input python3 tests/cases/checks/bad_pins.py --out build/ci/bad_pins
 
+# clock gates of the merger, queue and window proven against release 3.0's
+# units, and that each proof still fails on its bad patches
+step gate_proofs python3 scripts/prove_gates.py --out build/ci/formal
+step gate_proofs_bad_input python3 scripts/prove_gates.py --bad --out build/ci/formal
+
 # flow through placement with its own checks, then equivalence
 step flow make FLOW_DIR="$flow" ci-flow
 step equivalence make FLOW_DIR="$flow" equivalence
