@@ -92,10 +92,13 @@ def prepare(unit, reference_rtl, new_rtl, folder, patch=None):
 # Runs
 def read_status(run_folder):
     status = run_folder / "status"
-    if not status.is_file():
-        return None
-    words = status.read_text().split()
-    return words[0] if words and words[0] in RESULTS else None
+    if status.is_file():
+        words = status.read_text().split()
+        return words[0] if words and words[0] in RESULTS else None
+
+    # eqy leaves a file named after its result
+    found = [result for result in RESULTS if (run_folder / result).is_file()]
+    return found[0] if len(found) == 1 else None
 
 
 def proof_length(run_folder, job):
@@ -164,13 +167,9 @@ def run_job(folder, job, timeout):
 
 # Report
 def table(rows, columns):
-    widths = [max(len(str(row.get(key, ""))) for row in rows + [dict(zip([c[0] for c in columns],
-                                                                          [c[1] for c in columns]))])
-              for key, _ in columns]
-    lines = ["  ".join(title.ljust(width) for (_, title), width in zip(columns, widths))]
-    for row in rows:
-        lines.append("  ".join(str(row.get(key, "")).ljust(width) for (key, _), width in zip(columns, widths)))
-    return "\n".join(lines)
+    cells = [[title for _, title in columns]] + [[str(row.get(key, "")) for key, _ in columns] for row in rows]
+    widths = [max(len(line[index]) for line in cells) for index in range(len(columns))]
+    return "\n".join("  ".join(cell.ljust(width) for cell, width in zip(line, widths)).rstrip() for line in cells)
 
 
 def write_summary(out, name, lines, rows):
