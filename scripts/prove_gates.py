@@ -221,7 +221,15 @@ def main():
                 for patch in patches:
                     folder = work / mode / unit / patch.stem
                     prepare(unit, reference_rtl, new_rtl, folder, patch)
-                    tasks += [(unit, patch.stem, folder, folder / job.name) for job in jobs]
+                    # A "# Jobs:" line in the patch's header names the jobs that it is aimed at
+                    named = re.search(r"^# Jobs:(.*)$", patch.read_text().split("\n---", 1)[0], re.M)
+                    aimed = jobs
+                    if named:
+                        aimed = [job for job in jobs if job.stem in named.group(1).split()]
+                        unknown = set(named.group(1).split()) - {job.stem for job in jobs}
+                        if unknown or not aimed:
+                            raise CheckError(f"{patch.name} names no job or unknown jobs {sorted(unknown)}")
+                    tasks += [(unit, patch.stem, folder, folder / job.name) for job in aimed]
             else:
                 folder = work / mode / unit
                 prepare(unit, reference_rtl, new_rtl, folder)
