@@ -19,8 +19,8 @@ set site_width [lindex [dict get $row_segments [lindex [dict keys $row_segments]
 #
 # A register or clock gate belongs to clk_core when its clock pin leads back,
 # through buffers, inverters and clock gates, to the balancing stage behind
-# the clk_core pad, and to a receive clock when it leads to a receive clock
-# mux.
+# the clk_core pad, and to receive port N (rxN) when it leads to that port's
+# receive clock mux.
 proc clock_domain {inst} {
     set net [[$inst findITerm CLK] getNet]
     while {$net ne "NULL"} {
@@ -33,8 +33,8 @@ proc clock_domain {inst} {
         if {[lindex [split $name .] 0] in $::env(TREE_ROOT_STAGES)} {
             return core
         }
-        if {[regexp {u_rx_clock_mux\d+\.} $name]} {
-            return receive
+        if {[regexp {u_rx_clock_mux(\d+)\.} $name -> port]} {
+            return rx$port
         }
         set master [[$source getMaster] getName]
         if {[regexp {^sg13g2_(buf|inv)_} $master]} {
@@ -55,6 +55,7 @@ proc center_of {inst} {
 
 set registers {}
 set receive_cells {}
+set receive_registers [dict create]
 set flop_masters [dict create]
 set clock_loads [dict create]
 foreach inst [$block getInsts] {
@@ -63,8 +64,11 @@ foreach inst [$block getInsts] {
         continue
     }
     set domain [clock_domain $inst]
-    if {$domain eq "receive"} {
+    if {[regexp {^rx(\d+)$} $domain -> port]} {
         lappend receive_cells $inst
+        if {$master ne "sg13g2_slgcp_1"} {
+            dict lappend receive_registers $port $inst
+        }
     } elseif {$domain eq "core" && $master ne "sg13g2_slgcp_1"} {
         lappend registers $inst
         dict incr flop_masters $master
@@ -352,12 +356,19 @@ set group_height [expr {$::env(SPARE_ROWS) * $row_height}]
 
 # One group with its origin at (x, y): cells named by group, kind and count,
 # gate inputs and flop D on the group's tie cells, and the flops on the
-# clock, reset and scan enable of the core flops. SCD reads the flop's own Q
+# clock and reset of the core flops, or on those given, and on the scan
+# enable. A group given its own name is left out of the core groups' list.
+# SCD reads the flop's own Q
 # until the chains are stitched. Gates and ties are dont_touch at once, the
 # flops only once the tree is built, since the tree builder can't hang a
 # dont_touch sink.
-proc add_group {x y} {
-    set prefix [format "%s_%02d" $::env(SPARE_PREFIX) [llength $::group_centers]]
+proc add_group {x y {prefix ""} {clock_net ""} {reset_net ""}} {
+    set core_group [expr {$prefix eq ""}]
+    if {$core_group} {
+        set prefix [format "%s_%02d" $::env(SPARE_PREFIX) [llength $::group_centers]]
+        set clock_net $::clock_net
+        set reset_net $::reset_net
+    }
     set insts {}
     set rows {}
     set kinds [dict create]
@@ -369,7 +380,9 @@ proc add_group {x y} {
         lappend rows $member_row
     }
     place_cells $insts $rows $x $y
-    lappend ::group_centers [list [expr {$x + $::group_width / 2}] [expr {$y + $::group_height / 2}] $prefix]
+    if {$core_group} {
+        lappend ::group_centers [list [expr {$x + $::group_width / 2}] [expr {$y + $::group_height / 2}] $prefix]
+    }
 
     set ties {}
     set gates {}
@@ -382,8 +395,8 @@ proc add_group {x y} {
             set q_net [odb::dbNet_create $::block [$inst getName]_q]
             [$inst findITerm Q] connect $q_net
             [$inst findITerm SCD] connect $q_net
-            [$inst findITerm CLK] connect $::clock_net
-            [$inst findITerm RESET_B] connect $::reset_net
+            [$inst findITerm CLK] connect $clock_net
+            [$inst findITerm RESET_B] connect $reset_net
             [$inst findITerm SCE] connect $::enable_net
             lappend loads [$inst findITerm D]
         } else {
@@ -593,6 +606,274 @@ set worst [expr {$worst / $dbu}]
 set worst_register [[lindex $registers $index] getName]
 set group [llength $group_centers]
 
+# Receive groups
+#
+# Each port gets a group in its own receive clock domain, so that a metal
+# fix in the deserializer or the queue write side finds gates and flops
+# there. The flops hang on the port's clock mux output ahead of the tree,
+# which then balances them with the port's receive registers (the capture
+# flops leave that net only at the clock tree stage), and take the port's
+# synchronized reset. The group goes to the legal place off the keep-outs
+# whose farthest receive register of the port is nearest. Capture flops
+# count at the core's west edge, level with their port's pads, where the
+# clock tree stage sets them.
+#
+# Port 0's registers span nearly 1,000 um, from the capture flops to the
+# Gray counts beside the core-side synchronizers, and the middle of its SRAM
+# channel is full of receive registers. Where one group can't reach every
+# register within SPARE_MAX_DISTANCE, a second group goes to the legal place
+# nearest to the farthest register, and the first serves the registers that
+# the second does not reach.
+proc pad_level_of {flop} {
+    set nets [list [[$flop findITerm D] getNet]]
+    while {[llength $nets] > 0} {
+        set nets [lassign $nets net]
+        set driver [driver_of $net]
+        if {$driver eq ""} {
+            continue
+        }
+        set inst [$driver getInst]
+        if {[string match sg13g2_IOPad* [[$inst getMaster] getName]]} {
+            return [lindex [center_of $inst] 1]
+        }
+        if {![string match u_balance_rx_* [$inst getName]]} {
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+                lappend nets [$iterm getNet]
+            }
+        }
+    }
+    return ""
+}
+
+# Farthest point from the nearest of some centres, and its index
+proc reach_of {centers points} {
+    set worst 0.0
+    set worst_index 0
+    set index 0
+    foreach point $points {
+        lassign $point x y
+        set nearest Inf
+        foreach center $centers {
+            set nearest [expr {min($nearest, hypot([lindex $center 0] - $x, [lindex $center 1] - $y))}]
+        }
+        if {$nearest > $worst} {
+            set worst $nearest
+            set worst_index $index
+        }
+        incr index
+    }
+    return [list $worst $worst_index]
+}
+
+# Convex hull, on which the farthest point from any place lies
+proc hull_of {points} {
+    set sorted [lsort -unique [lsort -real -index 1 [lsort -real -index 0 $points]]]
+    set sorted [lsort -real -index 0 [lsort -real -index 1 $sorted]]
+    if {[llength $sorted] < 3} {
+        return $sorted
+    }
+    set hull {}
+    foreach pass {lower upper} {
+        set chain {}
+        foreach point [expr {$pass eq "lower" ? $sorted : [lreverse $sorted]}] {
+            while {[llength $chain] >= 2} {
+                lassign [lindex $chain end-1] ax ay
+                lassign [lindex $chain end] bx by
+                lassign $point cx cy
+                if {($bx - $ax) * ($cy - $ay) - ($by - $ay) * ($cx - $ax) > 0} {
+                    break
+                }
+                set chain [lrange $chain 0 end-1]
+            }
+            lappend chain $point
+        }
+        lappend hull {*}[lrange $chain 0 end-1]
+    }
+    return $hull
+}
+
+# The legal place, off the keep-outs and within SPARE_SEARCH of the point
+# nearest to the farthest of the points, whose farthest point is nearest
+proc receive_place {points} {
+    set hull [hull_of $points]
+    set xs [lmap point $hull { lindex $point 0 }]
+    set ys [lmap point $hull { lindex $point 1 }]
+    set x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2.0}]
+    set y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2.0}]
+    set radius [lindex [reach_of [list [list $x $y]] $hull] 0]
+    set step [expr {50.0 * $::dbu}]
+    while {$step >= $::dbu} {
+        set moved 0
+        foreach {dx dy} {1 0 -1 0 0 1 0 -1 1 1 -1 -1 1 -1 -1 1} {
+            set distance [lindex [reach_of [list [list [expr {$x + $dx * $step}] [expr {$y + $dy * $step}]]] $hull] 0]
+            if {$distance < $radius} {
+                set radius $distance
+                set x [expr {$x + $dx * $step}]
+                set y [expr {$y + $dy * $step}]
+                set moved 1
+            }
+        }
+        if {!$moved} {
+            set step [expr {$step / 2}]
+        }
+    }
+
+    set search [expr {$::env(SPARE_SEARCH) * $::dbu}]
+    set rows [lsort -integer [dict keys $::row_segments]]
+    set x_origin [lindex [dict get $::row_segments [lindex $rows 0]] 0 0]
+    set candidates {}
+    foreach row_y $rows {
+        set center_y [expr {$row_y + $::group_height / 2.0}]
+        if {abs($center_y - $y) > $search} {
+            continue
+        }
+        set first [expr {int(ceil(($x - $search - $::group_width / 2.0 - $x_origin) / double($::site_width)))}]
+        for {set column $first} {1} {incr column 4} {
+            set site_x [expr {$x_origin + $column * $::site_width}]
+            set center_x [expr {$site_x + $::group_width / 2.0}]
+            if {$center_x > $x + $search} {
+                break
+            }
+            lappend candidates [list [lindex [reach_of [list [list $center_x $center_y]] $hull] 0] $site_x $row_y]
+        }
+    }
+    foreach candidate [lsort -real -index 0 $candidates] {
+        lassign $candidate distance site_x row_y
+        if {[fits $::footprint $site_x $row_y 1]} {
+            return [list $site_x $row_y]
+        }
+    }
+    return ""
+}
+
+proc center_at {place} {
+    lassign $place site_x row_y
+    return [list [expr {$site_x + $::group_width / 2.0}] [expr {$row_y + $::group_height / 2.0}]]
+}
+
+# Root of a reset net, through buffers and inverters
+proc reset_root {net} {
+    while {1} {
+        set driver [driver_of $net]
+        if {$driver eq ""} {
+            return $net
+        }
+        set inst [$driver getInst]
+        if {![regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]]} {
+            return $net
+        }
+        set net [[$inst findITerm A] getNet]
+    }
+}
+
+# Of the reset nets that the registers share behind one root, the one whose
+# driver lies nearest to (x, y)
+proc nearest_reset {registers root x y} {
+    set chosen ""
+    set nearest Inf
+    foreach inst $registers {
+        set net [[$inst findITerm RESET_B] getNet]
+        if {[[reset_root $net] getName] ne $root} {
+            continue
+        }
+        lassign [center_of [[driver_of $net] getInst]] driver_x driver_y
+        set distance [expr {hypot($driver_x - $x, $driver_y - $y)}]
+        if {$distance < $nearest} {
+            set nearest $distance
+            set chosen $net
+        }
+    }
+    return $chosen
+}
+
+set limit [expr {$::env(SPARE_MAX_DISTANCE) * $dbu}]
+set receive_report {}
+set receive_worst [dict create]
+foreach port [lsort -integer [dict keys $receive_registers]] {
+    set mux [$block findInst u_core.u_clocks.u_rx_clock_mux$port.u_cell]
+    if {$mux eq "NULL"} {
+        utl::error FLW 111 "no receive clock mux for port $port"
+    }
+    set port_clock [[$mux findITerm X] getNet]
+    set port_registers [dict get $receive_registers $port]
+    set roots [dict create]
+    foreach inst $port_registers {
+        dict incr roots [[reset_root [[$inst findITerm RESET_B] getNet]] getName]
+    }
+    set root [lindex [lsort -stride 2 -index 1 -integer -decreasing $roots] 0]
+
+    # Receive registers, the capture flops at the west edge
+    set captured {}
+    set levels {}
+    foreach inst $port_registers {
+        set level [pad_level_of $inst]
+        if {$level ne ""} {
+            dict set captured $inst 1
+            lappend levels $level
+        }
+    }
+    set points {}
+    foreach inst $port_registers {
+        if {[dict exists $captured $inst]} {
+            lappend points [list [expr {[$core xMin] + [[$inst getMaster] getWidth] / 2}] \
+                [expr {[tcl::mathop::+ {*}$levels] / double([llength $levels])}]]
+        } else {
+            lappend points [center_of $inst]
+        }
+    }
+
+    # One group, or two where one can't reach
+    set places [list [receive_place $points]]
+    if {[lindex $places 0] eq "" || [lindex [reach_of [list [center_at [lindex $places 0]]] $points] 0] > $limit} {
+        if {[lindex $places 0] eq ""} {
+            set index [lindex [reach_of [list [lindex [hull_of $points] 0]] $points] 1]
+        } else {
+            set index [lindex [reach_of [list [center_at [lindex $places 0]]] $points] 1]
+        }
+        lassign [lindex $points $index] x y
+        set far_place [nearest_place $footprint $group_width $group_height $x $y \
+            [list [expr {$x - $limit}] [expr {$y - $limit}] [expr {$x + $limit}] [expr {$y + $limit}]] 1]
+        if {$far_place eq ""} {
+            utl::error FLW 112 [format "no room for a receive spare group of port %d within %s um of (%.2f, %.2f)" $port \
+                $::env(SPARE_MAX_DISTANCE) [expr {$x / $dbu}] [expr {$y / $dbu}]]
+        }
+        set rest {}
+        foreach point $points {
+            if {[lindex [reach_of [list [center_at $far_place]] [list $point]] 0] > $limit} {
+                lappend rest $point
+            }
+        }
+        set places [list [receive_place $rest] $far_place]
+    }
+    if {[lindex $places 0] eq ""} {
+        utl::error FLW 112 [format "no room for a receive spare group of port %d within %s um of its registers' middle" $port \
+            $::env(SPARE_SEARCH)]
+    }
+
+    set port_groups {}
+    foreach place $places {
+        lassign [center_at $place] center_x center_y
+        set prefix $::env(SPARE_PREFIX)_rx${port}_[llength $port_groups]
+        set port_reset [nearest_reset $port_registers $root $center_x $center_y]
+        add_group {*}$place $prefix $port_clock $port_reset
+        lappend port_groups [list $center_x $center_y]
+        lappend receive_report [format "%s at (%.2f, %.2f): clock %s, reset %s (behind %s)" $prefix \
+            [expr {$center_x / $dbu}] [expr {$center_y / $dbu}] [$port_clock getName] [$port_reset getName] $root]
+    }
+    lassign [reach_of $port_groups $points] worst_distance index
+    set worst_distance [expr {$worst_distance / $dbu}]
+    set worst_name [string map {\\ {}} [[lindex $port_registers $index] getName]]
+    dict set receive_worst $port [list $worst_distance $worst_name]
+    lappend receive_report [format "port %d: %d groups, %d receive registers (%d capture flops counted at the west edge), farthest %.1f um, %s (limit %s um)" \
+        $port [llength $port_groups] [llength $port_registers] [dict size $captured] $worst_distance $worst_name $::env(SPARE_MAX_DISTANCE)]
+}
+if {[dict size $receive_registers] == 0} {
+    utl::error FLW 113 "no receive register was found"
+}
+
 set file [open $report_dir/6_dplace_spares.txt w]
 puts $file "spare groups: $group on a grid of $columns x $grid_rows over the core ([format %.1f [expr {$pitch_x / $dbu}]] x [format %.1f [expr {$pitch_y / $dbu}]] um)"
 puts $file "cells a group: [llength $member_rows] ([expr {[llength $member_rows] - $tie_count}] spares and $tie_count ties), in $::env(SPARE_ROWS) rows of [format %.2f [expr {$group_width / double($dbu)}]] um"
@@ -607,6 +888,9 @@ foreach group_center $group_centers {
     lassign $group_center x y prefix
     puts $file [format "%s at (%.2f, %.2f)" $prefix [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
 }
+foreach line $receive_report {
+    puts $file "receive $line"
+}
 foreach line $revision_report {
     puts $file "revision $line"
 }
@@ -618,4 +902,12 @@ utl::info FLW 107 [format "%d spare groups, farthest clk_core register %.1f um a
 if {$worst > $::env(SPARE_MAX_DISTANCE)} {
     utl::error FLW 108 [format "clk_core register %s lies %.1f um from the nearest spare group, over %s um" \
         [string map {\\ {}} $worst_register] $worst $::env(SPARE_MAX_DISTANCE)]
+}
+dict for {port figures} $receive_worst {
+    lassign $figures worst_distance worst_name
+    utl::info FLW 114 [format "port %d's receive spare groups, farthest receive register %.1f um away (%s)" $port $worst_distance $worst_name]
+    if {$worst_distance > $::env(SPARE_MAX_DISTANCE)} {
+        utl::error FLW 115 [format "port %d's receive register %s lies %.1f um from its nearest spare group, over %s um" \
+            $port $worst_name $worst_distance $::env(SPARE_MAX_DISTANCE)]
+    }
 }

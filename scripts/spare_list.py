@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Spare-cell list of a placed DEF, with each group's reach to the clk_core registers."""
+"""Spare-cell list of a placed DEF, with each group's reach to the registers of its clock domain."""
 
 import argparse
 import heapq
@@ -27,14 +27,16 @@ def read_settings(path):
 
 
 def clock_root(flop, components, net_of, driver, roots):
-    """'core' or 'receive' for a register, by its clock pin's path back through buffers, inverters and clock gates."""
+    """'core' or 'rxN' (receive port N) for a register, by its clock pin's path back through buffers, inverters and
+    clock gates."""
     net = net_of.get((flop, "CLK"))
     while net in driver:
         inst, _ = driver[net]
         if inst.split(".")[0] in roots:
             return "core"
-        if re.search(r"u_rx_clock_mux\d+\.", inst):
-            return "receive"
+        port = re.search(r"u_rx_clock_mux(\d+)\.", inst)
+        if port:
+            return f"rx{port[1]}"
         master = components[inst]["master"]
         if re.match(r"sg13g2_(buf|inv)_", master):
             net = net_of.get((inst, "A"))
@@ -55,6 +57,18 @@ def center(component, masters, units):
 
 def unit_of(name):
     return ".".join(name.split(".")[:2])
+
+
+def group_of(name, prefix):
+    """A spare cell's group: its number for a clk_core group, 'rxN' for port N's receive group, else None."""
+    match = re.match(rf"{re.escape(prefix)}_(\d+|rx\d+)_", name)
+    if not match:
+        return None
+    return match[1] if match[1].startswith("rx") else int(match[1])
+
+
+def group_order(group):
+    return (1, int(group[2:])) if isinstance(group, str) else (0, group)
 
 
 def main():
@@ -96,9 +110,9 @@ def main():
     # with every input of its gates and the flops' D on a tie cell
     spares = {}
     for name, component in components.items():
-        match = re.match(rf"{re.escape(prefix)}_(\d+)_", name)
-        if match:
-            spares[name] = int(match[1])
+        group = group_of(name, prefix)
+        if group is not None:
+            spares[name] = group
     if not spares:
         sys.exit(f"spare_list: no cell named {prefix}_* in {args.layout}")
     groups = {}
@@ -143,7 +157,7 @@ def main():
         sys.exit(f"spare_list: {len(used)} spares are in use, such as {sorted(used)[0]}, and no --used list names them")
 
     complete = {}
-    for group, names in sorted(groups.items()):
+    for group, names in sorted(groups.items(), key=lambda item: group_order(item[0])):
         found = Counter(components[name]["master"] for name in names)
         missing = content - found
         in_use = [name for name in names if name in used]
@@ -163,36 +177,54 @@ def main():
                       f"in use {', '.join(in_use[:3])}" if in_use else "", f"unplaced {', '.join(unplaced[:3])}" if unplaced else ""]
             print(f"spare_list: group {group} is incomplete: {'; '.join(filter(None, faults))}", file=sys.stderr)
 
-    # clk_core registers, spares aside
-    registers = {}
+    # Registers of each clock domain, spares aside
+    domains = {}
     for name, component in components.items():
         if name in spares or component["at"] is None or not component["master"].startswith("sg13g2_sdf"):
             continue
-        if clock_root(name, components, net_of, driver, roots) == "core":
-            registers[name] = center(component, masters, units)
+        domain = clock_root(name, components, net_of, driver, roots)
+        if domain:
+            domains.setdefault(domain, {})[name] = center(component, masters, units)
+    registers = domains.get("core", {})
     if not registers:
         sys.exit(f"spare_list: no clk_core register found in {args.layout}")
-    if not complete:
-        sys.exit(f"spare_list: no complete spare group in {args.layout}")
+    core_complete = {group: place for group, place in complete.items() if isinstance(group, int)}
+    if not core_complete:
+        sys.exit(f"spare_list: no complete clk_core spare group in {args.layout}")
+    ports = sorted(int(domain[2:]) for domain in domains if domain.startswith("rx"))
+    if not ports:
+        sys.exit(f"spare_list: no receive register found in {args.layout}")
 
-    # Reach of the complete groups
+    # Reach of the complete clk_core groups
     worst, worst_register, worst_group = -1.0, None, None
     distances = []
     for name, (x, y) in registers.items():
-        distance, group = min((math.hypot(x - gx, y - gy), group) for group, (gx, gy) in complete.items())
+        distance, group = min((math.hypot(x - gx, y - gy), group) for group, (gx, gy) in core_complete.items())
         distances.append(distance)
         if distance > worst:
             worst, worst_register, worst_group = distance, name, group
     typical = sorted(distances)[int(0.95 * (len(distances) - 1))]
 
+    # Reach of each port's complete receive group to the port's registers
+    receive_reach = {}
+    for port in ports:
+        place = complete.get(f"rx{port}")
+        port_registers = domains[f"rx{port}"]
+        if place is None:
+            receive_reach[port] = (math.inf, None, len(port_registers))
+            continue
+        distance, name = max((math.hypot(x - place[0], y - place[1]), name) for name, (x, y) in port_registers.items())
+        receive_reach[port] = (distance, name, len(port_registers))
+
     # Nearest unit of each spare cell, by the prefixes of its nearest registers
     lines = [f"# Spare cells of {args.layout}, written by scripts/spare_list.py",
              "# cell type x_um y_um group unit state function (location is the cell's lower-left corner)"]
-    register_items = list(registers.items())
-    for name in sorted(spares, key=lambda name: (spares[name], name)):
+    register_items = {domain: list(members.items()) for domain, members in domains.items()}
+    for name in sorted(spares, key=lambda name: (group_order(spares[name]), name)):
         component = components[name]
         x, y = center(component, masters, units)
-        nearest = heapq.nsmallest(NEAREST_REGISTERS, register_items, key=lambda item: (item[1][0] - x) ** 2 + (item[1][1] - y) ** 2)
+        domain = spares[name] if isinstance(spares[name], str) else "core"
+        nearest = heapq.nsmallest(NEAREST_REGISTERS, register_items.get(domain, register_items["core"]), key=lambda item: (item[1][0] - x) ** 2 + (item[1][1] - y) ** 2)
         unit = Counter(unit_of(register) for register, _ in nearest).most_common(1)[0][0]
         at_x, at_y = (value / units for value in component["at"])
         state = f"used {functions[name]}" if name in used else "free"
@@ -208,6 +240,9 @@ def main():
                f"({100.0 * (len(spares) - ties) / placed:.2f}% without the ties)",
                f"farthest clk_core register from a complete group: {worst:.1f} um, {worst_register} (group {worst_group}), "
                f"over {len(registers)} registers, 95% of them within {typical:.1f} um"]
+    for port, (distance, name, count) in receive_reach.items():
+        summary.append(f"farthest port {port} receive register from a complete group rx{port}: " +
+                       (f"{distance:.1f} um, {name}, over {count} registers" if name else f"no such group, {count} registers"))
     lines += [f"# {line}" for line in summary]
     text = "\n".join(lines) + "\n"
     if args.out:
@@ -220,7 +255,7 @@ def main():
     failed = False
     if args.placed_as:
         earlier = read_def(args.placed_as)["components"]
-        before = {name for name in earlier if re.match(rf"{re.escape(prefix)}_\d+_", name)}
+        before = {name for name in earlier if group_of(name, prefix) is not None}
         moved = sorted(name for name in before & spares.keys()
                        if (earlier[name]["at"], earlier[name]["orient"]) != (components[name]["at"], components[name]["orient"]))
         gone = sorted(before - spares.keys())
@@ -232,6 +267,16 @@ def main():
             failed = True
     if args.max_distance is not None and worst > args.max_distance:
         print(f"FAIL: {worst_register} lies {worst:.1f} um from the nearest complete spare group, over {args.max_distance:g} um")
+        failed = True
+    for port, (distance, name, count) in receive_reach.items():
+        if args.max_distance is None or distance <= args.max_distance:
+            continue
+        if name:
+            print(f"FAIL: {name} lies {distance:.1f} um from port {port}'s complete receive spare group, "
+                  f"over {args.max_distance:g} um")
+        else:
+            print(f"FAIL: port {port} has no complete receive spare group, so its {count} receive registers lie "
+                  f"over {args.max_distance:g} um from one")
         failed = True
     return 1 if failed else 0
 
