@@ -29,7 +29,7 @@ GROUPS = [
 
 UNITS = [f"receive port {port}" for port in range(4)] + [f"queue {port}" for port in range(4)] + [
     "merger", "map", "window", "framer", "configuration", "status", "clocks and resets", "spares and ties",
-    "other", "pads"]
+    "receive spares and ties", "other", "pads"]
 
 UNIT_PREFIXES = [(f"u_core.u_rx{port}.", f"receive port {port}") for port in range(4)] + [
     (f"u_core.u_queue{port}.", f"queue {port}") for port in range(4)] + [
@@ -43,6 +43,7 @@ UNIT_PREFIXES = [(f"u_core.u_rx{port}.", f"receive port {port}") for port in ran
     ("u_core.u_status.", "status"),
     ("u_core.u_clocks.", "clocks and resets"),
     ("u_balance_clk_core.", "clocks and resets"),
+    ("u_spare_rx", "receive spares and ties"),
     ("u_spare_", "spares and ties"),
 ]
 BALANCE_RX = re.compile(r"u_balance_rx_(?:data|frame|clk)(\d)[._]")
@@ -579,7 +580,8 @@ def main():
     core = total - pads
     lines += table("By unit (share of the core)", UNITS, by_unit, core)
     lines.append("Named instances go to the unit in their name (the RTL hierarchy under u_core, the balancing "
-                 "stages of each receive port, u_spare_* and the revision ties, with the tx_clk inverter in the "
+                 "stages of each receive port, u_spare_* and the revision ties (the receive clocks' groups u_spare_rx* "
+                 "on a line of their own), with the tx_clk inverter in the "
                  "framer). Cells that the tools named are traced forward through unnamed cells to the named cells "
                  "that they feed. Clock buffers go to the unit whose registers they clock, or to clocks and resets "
                  "when they clock several units. Logic feeding one unit goes to it and reset buffers feeding "

@@ -60,15 +60,15 @@ def unit_of(name):
 
 
 def group_of(name, prefix):
-    """A spare cell's group: its number for a clk_core group, 'rxN' for port N's receive group, else None."""
-    match = re.match(rf"{re.escape(prefix)}_(\d+|rx\d+)_", name)
+    """A spare cell's group: its number for a clk_core group, 'rxN_M' for port N's receive group M, else None."""
+    match = re.match(rf"{re.escape(prefix)}_(\d+|rx\d+_\d+)_", name)
     if not match:
         return None
     return match[1] if match[1].startswith("rx") else int(match[1])
 
 
 def group_order(group):
-    return (1, int(group[2:])) if isinstance(group, str) else (0, group)
+    return (1, *map(int, group[2:].split("_"))) if isinstance(group, str) else (0, group)
 
 
 def main():
@@ -205,16 +205,17 @@ def main():
             worst, worst_register, worst_group = distance, name, group
     typical = sorted(distances)[int(0.95 * (len(distances) - 1))]
 
-    # Reach of each port's complete receive group to the port's registers
+    # Reach of each port's complete receive groups to the port's registers
     receive_reach = {}
     for port in ports:
-        place = complete.get(f"rx{port}")
+        places = [place for group, place in complete.items() if isinstance(group, str) and group.startswith(f"rx{port}_")]
         port_registers = domains[f"rx{port}"]
-        if place is None:
-            receive_reach[port] = (math.inf, None, len(port_registers))
+        if not places:
+            receive_reach[port] = (math.inf, None, len(port_registers), 0)
             continue
-        distance, name = max((math.hypot(x - place[0], y - place[1]), name) for name, (x, y) in port_registers.items())
-        receive_reach[port] = (distance, name, len(port_registers))
+        distance, name = max((min(math.hypot(x - gx, y - gy) for gx, gy in places), name)
+                             for name, (x, y) in port_registers.items())
+        receive_reach[port] = (distance, name, len(port_registers), len(places))
 
     # Nearest unit of each spare cell, by the prefixes of its nearest registers
     lines = [f"# Spare cells of {args.layout}, written by scripts/spare_list.py",
@@ -223,7 +224,7 @@ def main():
     for name in sorted(spares, key=lambda name: (group_order(spares[name]), name)):
         component = components[name]
         x, y = center(component, masters, units)
-        domain = spares[name] if isinstance(spares[name], str) else "core"
+        domain = spares[name].split("_")[0] if isinstance(spares[name], str) else "core"
         nearest = heapq.nsmallest(NEAREST_REGISTERS, register_items.get(domain, register_items["core"]), key=lambda item: (item[1][0] - x) ** 2 + (item[1][1] - y) ** 2)
         unit = Counter(unit_of(register) for register, _ in nearest).most_common(1)[0][0]
         at_x, at_y = (value / units for value in component["at"])
@@ -240,9 +241,9 @@ def main():
                f"({100.0 * (len(spares) - ties) / placed:.2f}% without the ties)",
                f"farthest clk_core register from a complete group: {worst:.1f} um, {worst_register} (group {worst_group}), "
                f"over {len(registers)} registers, 95% of them within {typical:.1f} um"]
-    for port, (distance, name, count) in receive_reach.items():
-        summary.append(f"farthest port {port} receive register from a complete group rx{port}: " +
-                       (f"{distance:.1f} um, {name}, over {count} registers" if name else f"no such group, {count} registers"))
+    for port, (distance, name, count, found) in receive_reach.items():
+        summary.append(f"farthest port {port} receive register from its {found} complete receive groups: " +
+                       (f"{distance:.1f} um, {name}, over {count} registers" if name else f"none, {count} registers"))
     lines += [f"# {line}" for line in summary]
     text = "\n".join(lines) + "\n"
     if args.out:
@@ -268,11 +269,11 @@ def main():
     if args.max_distance is not None and worst > args.max_distance:
         print(f"FAIL: {worst_register} lies {worst:.1f} um from the nearest complete spare group, over {args.max_distance:g} um")
         failed = True
-    for port, (distance, name, count) in receive_reach.items():
+    for port, (distance, name, count, found) in receive_reach.items():
         if args.max_distance is None or distance <= args.max_distance:
             continue
         if name:
-            print(f"FAIL: {name} lies {distance:.1f} um from port {port}'s complete receive spare group, "
+            print(f"FAIL: {name} lies {distance:.1f} um from port {port}'s nearest complete receive spare group, "
                   f"over {args.max_distance:g} um")
         else:
             print(f"FAIL: port {port} has no complete receive spare group, so its {count} receive registers lie "

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Copies of a placed DEF with a spare group taken out or cut short, and the spare list run on them."""
+"""Copies of a placed DEF with a spare group taken out or cut short, on clk_core or on a receive clock, and the spare
+list run on them."""
 
 import argparse
 import re
@@ -73,14 +74,29 @@ def main():
         print("0 passed, 1 failed")
         return 1
 
-    cases = {"group_removed": members, "flop_removed": flops[:1]}
+    # A port's receive groups: the port with the fewest, so that taking out
+    # its group leaves it with none, which must fail at any distance
+    receive = {}
+    for name, port, index, master in re.findall(rf"^\s*-\s+({re.escape(prefix)}_rx(\d+)_(\d+)_\S+)\s+(\S+)", components, re.M):
+        receive.setdefault(int(port), {}).setdefault(int(index), []).append((name, master))
+    if not receive:
+        print(f"bad_spares: no receive spare group in {args.layout}")
+        print("0 passed, 1 failed")
+        return 1
+    port = min(receive, key=lambda port: (len(receive[port]), port))
+    port_cells = [cell for cells in receive[port].values() for cell in cells]
+    port_flops = [next(name for name, master in cells if master == flop) for cells in receive[port].values()]
+
+    cases = {"group_removed": (members, reach, f"group {group}"), "flop_removed": (flops[:1], reach, f"group {group}"),
+             "receive_group_removed": ([name for name, _ in port_cells], limit, f"port {port}'s receive groups"),
+             "receive_flop_removed": (port_flops, limit, f"a flop of each of port {port}'s receive groups")}
     misses = 0
-    for name, removed in cases.items():
+    for name, (removed, bound, what) in cases.items():
         bad = OUT / f"{name}.def"
         bad.write_text(without(text, removed))
-        run = spare_list(bad, args.settings, reach, name, *used)
+        run = spare_list(bad, args.settings, bound, name, *used)
         caught = run.returncode == 1 and re.search(r"^FAIL: .* over ", run.stdout, re.M)
-        print(f"{name} (group {group}, {len(removed)} cells, limit {reach:.1f} um): {'fails as it should' if caught else 'MISSED'} "
+        print(f"{name} ({what}, {len(removed)} cells, limit {bound:.1f} um): {'fails as it should' if caught else 'MISSED'} "
               f"(exit {run.returncode}, log {OUT / name}.log)")
         misses += not caught
         bad.unlink()
