@@ -358,10 +358,9 @@ set group_height [expr {$::env(SPARE_ROWS) * $row_height}]
 # gate inputs and flop D on the group's tie cells, and the flops on the
 # clock and reset of the core flops, or on those given, and on the scan
 # enable. A group given its own name is left out of the core groups' list.
-# SCD reads the flop's own Q
-# until the chains are stitched. Gates and ties are dont_touch at once, the
-# flops only once the tree is built, since the tree builder can't hang a
-# dont_touch sink.
+# SCD reads the flop's own Q until the chains are stitched. Gates and ties
+# are dont_touch at once, the flops only once the tree is built, since the
+# tree builder can't hang a dont_touch sink.
 proc add_group {x y {prefix ""} {clock_net ""} {reset_net ""}} {
     set core_group [expr {$prefix eq ""}]
     if {$core_group} {
@@ -827,12 +826,12 @@ foreach port [lsort -integer [dict keys $receive_registers]] {
 
     # One group, or two where one can't reach
     set places [list [receive_place $points]]
-    if {[lindex $places 0] eq "" || [lindex [reach_of [list [center_at [lindex $places 0]]] $points] 0] > $limit} {
-        if {[lindex $places 0] eq ""} {
-            set index [lindex [reach_of [list [lindex [hull_of $points] 0]] $points] 1]
-        } else {
-            set index [lindex [reach_of [list [center_at [lindex $places 0]]] $points] 1]
-        }
+    if {[lindex $places 0] eq ""} {
+        utl::error FLW 112 [format "no room for a receive spare group of port %d within %s um of its registers' middle" $port \
+            $::env(SPARE_SEARCH)]
+    }
+    lassign [reach_of [list [center_at [lindex $places 0]]] $points] distance index
+    if {$distance > $limit} {
         lassign [lindex $points $index] x y
         set far_place [nearest_place $footprint $group_width $group_height $x $y \
             [list [expr {$x - $limit}] [expr {$y - $limit}] [expr {$x + $limit}] [expr {$y + $limit}]] 1]
@@ -846,11 +845,14 @@ foreach port [lsort -integer [dict keys $receive_registers]] {
                 lappend rest $point
             }
         }
-        set places [list [receive_place $rest] $far_place]
-    }
-    if {[lindex $places 0] eq ""} {
-        utl::error FLW 112 [format "no room for a receive spare group of port %d within %s um of its registers' middle" $port \
-            $::env(SPARE_SEARCH)]
+        set places [list $far_place]
+        if {[llength $rest] > 0} {
+            set places [linsert $places 0 [receive_place $rest]]
+        }
+        if {[lindex $places 0] eq ""} {
+            utl::error FLW 112 [format "no room for a receive spare group of port %d within %s um of the registers that its other group can't reach" \
+                $port $::env(SPARE_SEARCH)]
+        }
     }
 
     set port_groups {}
