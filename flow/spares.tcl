@@ -803,6 +803,8 @@ foreach port [lsort -integer [dict keys $receive_registers]] {
         dict incr roots [[reset_root [[$inst findITerm RESET_B] getNet]] getName]
     }
     set root [lindex [lsort -stride 2 -index 1 -integer -decreasing $roots] 0]
+    set root_driver [driver_of [$block findNet $root]]
+    set root_source [expr {$root_driver eq "" ? $root : [string map {\\ {}} [[$root_driver getInst] getName]]}]
 
     # Receive registers, the capture flops at the west edge
     set captured {}
@@ -863,13 +865,13 @@ foreach port [lsort -integer [dict keys $receive_registers]] {
         add_group {*}$place $prefix $port_clock $port_reset
         lappend port_groups [list $center_x $center_y]
         lappend receive_report [format "%s at (%.2f, %.2f): clock %s, reset %s (behind %s)" $prefix \
-            [expr {$center_x / $dbu}] [expr {$center_y / $dbu}] [$port_clock getName] [$port_reset getName] $root]
+            [expr {$center_x / $dbu}] [expr {$center_y / $dbu}] [$port_clock getName] [$port_reset getName] $root_source]
     }
     lassign [reach_of $port_groups $points] worst_distance index
     set worst_distance [expr {$worst_distance / $dbu}]
     set worst_name [string map {\\ {}} [[lindex $port_registers $index] getName]]
     dict set receive_worst $port [list $worst_distance $worst_name]
-    lappend receive_report [format "port %d: %d groups, %d receive registers (%d capture flops counted at the west edge), farthest %.1f um, %s (limit %s um)" \
+    lappend receive_report [format "port %d: groups %d, receive registers %d (%d capture flops counted at the west edge), farthest %.1f um, %s (limit %s um)" \
         $port [llength $port_groups] [llength $port_registers] [dict size $captured] $worst_distance $worst_name $::env(SPARE_MAX_DISTANCE)]
 }
 if {[dict size $receive_registers] == 0} {
