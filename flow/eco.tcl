@@ -22,6 +22,9 @@ foreach mode {shift func} {
 protect_pad_paths
 set_dont_use $::env(LAYOUT_DONT_USE)
 set block [ord::get_db_block]
+source $::env(FLOW_SCRIPTS)/strip.tcl
+set strip [strip_plan]
+source $::env(FLOW_SCRIPTS)/capture.tcl
 
 # Parasitics
 #
@@ -123,46 +126,6 @@ set timing_before [scene_timing]
 # receive input gets its bond pad at slow from a small SPEF of its own. The
 # clock check sees bare port nets, so the distances are timed first.
 
-# {early late} of one transition at a pin from one edge of a clock at slow,
-# or an empty list where the timer has none
-proc edge_times {pin clock edge transition} {
-    set text [quiet_text [list report_arrival -scene slow -digits 6 [get_pins $pin]]]
-    foreach line [split $text "\n"] {
-        if {[regexp {^\((\S+) ([\^v])\) r (\S+):(\S+) f (\S+):(\S+)$} [string trim $line] -> name mark rise_early rise_late fall_early fall_late]
-            && $name eq $clock && ($mark eq "^") == ($edge eq "rise")} {
-            set pair [expr {$transition eq "rise" ? [list $rise_early $rise_late] : [list $fall_early $fall_late]}]
-            if {"---" in $pair} { return {} }
-            return $pair
-        }
-    }
-    return {}
-}
-proc edge_arrival {pin clock edge transition} {
-    set pair [edge_times $pin $clock $edge $transition]
-    if {$pair eq ""} {
-        utl::error FLW 83 "$pin has no $transition arrival from the $edge edge of $clock"
-    }
-    return $pair
-}
-
-# Capture flops of a port, each with the pad of its data input
-proc capture_flops {port} {
-    set flops {}
-    foreach {stage pad} [list u_balance_rx_frame$port u_pad_rx_frame$port/pad \
-                             u_balance_rx_data${port}_0 u_pad_rx_data${port}_0/pad u_balance_rx_data${port}_1 u_pad_rx_data${port}_1/pad \
-                             u_balance_rx_data${port}_2 u_pad_rx_data${port}_2/pad u_balance_rx_data${port}_3 u_pad_rx_data${port}_3/pad] {
-        foreach iterm [[$::block findNet $stage.out] getITerms] {
-            if {[$iterm isInputSignal]} {
-                lappend flops [[$iterm getInst] getName] $pad
-            }
-        }
-    }
-    if {[llength $flops] != 20} {
-        utl::error FLW 89 "port $port has [expr {[llength $flops] / 2}] capture flop and edge pairs, not 10"
-    }
-    return $flops
-}
-
 proc port_spread {port} {
     set clock rx_clk$port
     set lows {}
@@ -181,49 +144,6 @@ proc port_spread {port} {
         }
     }
     return [expr {[tcl::mathfunc::max {*}$highs] - [tcl::mathfunc::min {*}$lows]}]
-}
-
-# Register clock pins of a clock in func, each with the clock edge that makes
-# its active edge. Macros and clock gates are no sinks of the tree.
-proc clock_sinks {clock} {
-    set sinks {}
-    foreach {edge option} {rise -rise_clock fall -fall_clock} {
-        foreach pin [all_registers $option [get_clocks $clock] -clock_pins] {
-            set cell [$pin instance]
-            if {[[[sta::sta_to_db_inst $cell] getMaster] isBlock]} continue
-            set gate 0
-            foreach output [get_pins -of_objects $cell -filter "direction == output"] {
-                if {[sta::is_clock $output]} { set gate 1 }
-            }
-            if {!$gate} {
-                dict set sinks [get_full_name $pin] $edge
-            }
-        }
-    }
-    return $sinks
-}
-
-# Largest distance of a capture flop's clock arrival from the mean over the
-# clock's sinks. As in sign-off's check, each arrival lies midway between
-# early and late and counts from its own clock edge.
-proc clock_distance {sinks port} {
-    set clock rx_clk$port
-    set half_period [expr {[get_property [get_clocks $clock] period] / 2.0}]
-    set arrivals {}
-    dict for {pin edge} $sinks {
-        set pair [edge_times $pin $clock $edge rise]
-        if {$pair eq ""} {
-            set pair [edge_arrival $pin $clock $edge fall]
-        }
-        dict set arrivals $pin [expr {[tcl::mathop::+ {*}$pair] / 2.0 - ($edge eq "fall" ? $half_period : 0.0)}]
-    }
-    set mean [expr {[tcl::mathop::+ {*}[dict values $arrivals]] / [dict size $arrivals]}]
-    set distance 0.0
-    foreach {flop pad} [capture_flops $port] {
-        set arrival [dict get $arrivals [get_full_name [get_pins $flop/CLK]]]
-        set distance [expr {max($distance, abs($arrival - $mean))}]
-    }
-    return $distance
 }
 
 # Cells of a port's capture branch that the trim sizes: the falling-edge
@@ -260,6 +180,10 @@ proc sweep_pairs {port measure} {
     return $measured
 }
 
+# Receive tree trim, as on the global routes
+set tree_trims [tree_trim $report_dir/11_eco_tree_trim.txt]
+set trims [dict keys $tree_trims]
+
 set distances {}
 foreach port {0 1 2 3} {
     dict set distances $port [sweep_pairs $port [list clock_distance [clock_sinks rx_clk$port]]]
@@ -290,14 +214,13 @@ foreach scene {slow shift_slow} {
     read_spef -corner $scene $bond_spef
 }
 
-set trims {}
-set branch_cells {}
 set short_ports {}
 set trim_report [open $report_dir/11_eco_capture_trim.txt w]
 puts $trim_report "Margins at slow for each last chain buffer, falling-edge capture inverter (rows) and rising-edge capture buffer (columns), ns:"
 puts $trim_report "per-port spread (bond pads added) against $::env(CAPTURE_SPREAD_LIMIT), then the capture flops' distance"
 puts $trim_report "from their clock's mean arrival against $::env(CAPTURE_CLOCK_LIMIT), with $::env(CAPTURE_SPREAD_OFFSET) and $::env(CAPTURE_CLOCK_OFFSET) added"
-puts $trim_report "to the timed figures. The choice with the largest smaller margin is taken."
+puts $trim_report "to the timed figures. The sizes as they came in are held where the spread margin is at least $::env(CAPTURE_MARGIN)"
+puts $trim_report "and the clock margin at least $::env(CAPTURE_HELD_CLOCK_MARGIN), else the choice with the largest smaller margin is taken."
 foreach port {0 1 2 3} {
     set names [trim_cells $port]
     set before [lmap name $names { [[$block findInst $name] getMaster] getName }]
@@ -312,6 +235,18 @@ foreach port {0 1 2 3} {
             set best $choice
         }
     }
+
+    # The sizes that the clock tree stage gave are kept wherever both
+    # margins allow, so that a new placement does not move the port's
+    # figures by a size step
+    set sizes_held 0
+    if {[dict exists $margins $before]} {
+        lassign [dict get $margins $before] spread_margin clock_margin
+        if {$spread_margin >= $::env(CAPTURE_MARGIN) && $clock_margin >= $::env(CAPTURE_HELD_CLOCK_MARGIN)} {
+            set best $before
+            set sizes_held 1
+        }
+    }
     foreach name [lrange $names 1 end] {
         [$block findInst $name] setDoNotTouch 0
     }
@@ -322,24 +257,8 @@ foreach port {0 1 2 3} {
     foreach name [lrange $names 1 end] {
         [$block findInst $name] setDoNotTouch 1
     }
-    # A trimmed cell that grows can push a chain buffer beside it aside when
-    # the rows are legalized
-    set trimmed 0
-    foreach name $names {
-        if {$name in $trims} {
-            incr trimmed
-        }
-    }
-    if {$trimmed > 0} {
-        foreach inst [$block getInsts] {
-            if {[string match rx_capture_clock${port}_*_buffer [$inst getName]]} {
-                lappend branch_cells [$inst getName]
-            }
-        }
-    }
-
     lassign [dict get $margins $best] spread_margin clock_margin
-    puts $trim_report "\nport $port: [join $before { and }] before, [join $best { and }] chosen, margins [format %.3f $spread_margin] (spread) and [format %.3f $clock_margin] (clock)"
+    puts $trim_report "\nport $port: [join $before { and }] before, [join $best { and }] [expr {$sizes_held ? "held" : "chosen"}], margins [format %.3f $spread_margin] (spread) and [format %.3f $clock_margin] (clock)"
     if {min($spread_margin, $clock_margin) < $::env(CAPTURE_MARGIN)} {
         lappend short_ports $port
         puts $trim_report "port $port: no choice leaves $::env(CAPTURE_MARGIN) on both margins"
@@ -393,6 +312,8 @@ set rounds 0
 set router "unchanged since 10_route"
 if {$setup_ends + $short_setups + $short_holds + $limits + [llength $trims] > 0 || $::env(RESIZE_PATHS) > 0} {
     remove_fillers
+    strip_block $strip
+    strip_routing $strip
     global_route -start_incremental
 
     # Only the repairs that something needs, and only new and resized cells
@@ -508,6 +429,7 @@ if {$setup_ends + $short_setups + $short_holds + $limits + [llength $trims] > 0 
         incr rounds
     }
     set router [detailed_route_num_drvs]
+    strip_unblock $strip
     filler_placement $::env(FILL_CELLS)
     global_connect
 }
@@ -517,7 +439,7 @@ check_placement -verbose -report_file_name $report_dir/final_placement.txt
 set changed {}
 dict for {name state} $held {
     set inst [$block findInst $name]
-    if {$name ni $trims && $name ni $branch_cells && ($inst eq "NULL"
+    if {$name ni $trims && ($inst eq "NULL"
         || [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getPlacementStatus]] ne $state)} {
         lappend changed $name
         puts "dont_touch cell $name: [dict get $held $name] before, [expr {$inst eq "NULL" ? "removed" : [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getPlacementStatus]]}] now"
@@ -551,7 +473,8 @@ dict for {name cell} $cells {
 set file [open $report_dir/final.txt w]
 puts $file "parasitics $source"
 puts $file "before: $setup_ends setup ends, $hold_ends hold ends, $limits limit faults (over all scenes)"
-puts $file "capture cells trimmed: [llength $trims]"
+puts $file "receive tree buffers resized: [dict size $tree_trims]"
+puts $file "capture cells trimmed: [expr {[llength $trims] - [dict size $tree_trims]}]"
 puts $file "capture ports short of the margin: [expr {[llength $short_ports] > 0 ? [join $short_ports {, }] : "none"}]"
 puts $file "register and macro hold ends under $::env(ECO_HOLD_MARGIN) ns: $short_holds (over all scenes)"
 puts $file "cells added: [tcl::mathop::+ 0 {*}[dict values $added]] ([join [lmap {master count} $added { list $master $count }] {, }])"

@@ -14,6 +14,8 @@ set_dont_use $::env(LAYOUT_DONT_USE)
 
 # Signals on Metal1 to Metal5, TopMetal1 and TopMetal2 hold the grid alone
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+source $::env(FLOW_SCRIPTS)/strip.tcl
+strip_routing [strip_plan]
 foreach {layer share} $::env(ROUTE_LAYER_ADJUSTMENTS) {
     set_global_routing_layer_adjustment $layer $share
 }
@@ -27,6 +29,16 @@ global_route -start_incremental
 repair_design
 repair_timing -setup
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+detailed_placement
+global_route -end_incremental
+
+# Receive tree trim on the global routes, so that the last stage's trim on
+# extracted wires has little left to change
+source $::env(FLOW_SCRIPTS)/capture.tcl
+set block [ord::get_db_block]
+estimate_parasitics -global_routing
+global_route -start_incremental
+tree_trim $report_dir/9_groute_tree_trim.txt
 detailed_placement
 global_route -end_incremental
 

@@ -14,11 +14,16 @@ set_dont_use $::env(LAYOUT_DONT_USE)
 
 # Fill cells go in before the route, so that the router sees them. Decap
 # cells are left out, because they break rule M1.b next to some cells.
+# The receive strip's free sites take fill cells like the rest of the rows.
+source $::env(FLOW_SCRIPTS)/strip.tcl
+set strip [strip_plan]
+strip_unblock $strip
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose -report_file_name $report_dir/10_route_placement.txt
 
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+strip_routing $strip
 detailed_route -output_drc $report_dir/10_route_drc.rpt -droute_end_iter $::env(ROUTE_ITERATIONS) \
     {*}$::env(LAYOUT_ROUTE_ARGS) -verbose 1
 
