@@ -192,8 +192,10 @@ export RCX_RULES = $(PLATFORM_DIR)/rcx_patterns.rules
 # Every register or macro hold end under this margin is padded. Sign-off
 # is to read 0.05 ns at least, and on release 1.1 the stage's own extraction
 # read hold up to 0.038 ns better than sign-off at the register and macro
-# ends that sign-off put under 0.3 ns.
-export ECO_HOLD_MARGIN = 0.09
+# ends that sign-off put under 0.3 ns. On the receive strip's layout of
+# release 4.1's netlist, a map SRAM data input padded to 0.09 ns read 0.061
+# ns after the stage's own reroute and 0.037 ns at sign-off.
+export ECO_HOLD_MARGIN = 0.12
 export ECO_ANTENNA_ROUNDS = 3
 # Register ends under this setup margin at slow are repaired, for release
 # 1.1's func setup of +0.155 ns with room for the changes that hold padding
