@@ -942,9 +942,11 @@ We planned about 1.2 ns at slow for the ``clk_core`` pad and its balancing
 stage, which left about 2.3 ns for a tree that spans the 2.30 mm core height.
 The first tree put pad and stage at 1.76 ns and the latest flop at 3.94 ns,
 because placement had drawn the stage's last two inverters up to 162 um
-toward the 6,400 sinks on its output. The clock tree stage now sets every
-balancing stage out in one row before the tree is built, the ``clk_core``
-stage from its first gate, and pad and stage took 1.27 ns (run 004). The
+toward the 6,400 sinks on its output. The clock tree stage now sets the
+``clk_core`` stage out in one row from its first gate before the tree is
+built, and pad and stage took 1.27 ns (run 004). The receive stages are
+fixed in the receive strip before global placement (Release 4.1, Receive
+strip). The
 receive stages start at the core edge level with their own pads, with the
 clock mux right after each clock stage and the capture flops among the
 port's pads, because the pad's falling delay grows with the wire that it
@@ -1061,8 +1063,11 @@ spare flop of that quarter at ``scan_out[N]``. The falling-edge flops come
 first, because a chain that ran from rising-edge flops into falling-edge
 flops would shift two places in one cycle. The lockup latch covers the skew between the receive tree and the
 core tree, which carry the same clock in shift. No chain ends on the first
-stage of a synchronizer. As stitched, the four chains hold 1,602, 1,602,
-1,602 and 1,601 of the 6,407 flops, about 64 us a load at 25 MHz. The scan
+stage of a synchronizer. As stitched in release 1.1, the four chains hold
+1,602, 1,602, 1,602 and 1,601 of the 6,407 flops, about 64 us a load at 25
+MHz. Release 4.1's chains hold 1,627, 1,624, 1,625 and 1,626 flops, with the
+receive spare flops ahead of each lockup latch (Release 4.1,
+Receive-domain spare groups). The scan
 shift check passed on all four chains of the final netlist and failed on each
 of its seven bad netlists (run 014). In shift at slow the setup slack is
 +3.818 ns and the hold slack +0.174 ns, and at fast the hold slack is +0.020
@@ -1552,7 +1557,9 @@ fails on any difference. It runs in CI and in the project's own checks after
 sign-off, and it fails on a copy of the RTL in which ``stat_drop`` rises one
 cycle late (``tests/cases/checks/stat_drop_one_cycle_late.patch``). That
 copy differs on 6 of the 28 runs, and the locked bench still passes 4 of
-them.
+them. The comparison covers the bench's runs, not every input sequence.
+From release 4.1 the gated units are also proven equal to release 3.0's for
+every input sequence (Release 4.1, Gate proofs).
 
 Power recovery
 ~~~~~~~~~~~~~~
@@ -1961,7 +1968,9 @@ The one survivor is a lost reset on ``u_core.u_window.broadcast_height``,
 which is always loaded before it is read. The four-state reset check reads
 every register while ``rst_n`` is held and fails on that mutant, but sign-off
 counts only the testbench, and the written proof that it changes no output
-with ``scan_en`` low is in the design review.
+with ``scan_en`` low is in the design review. Release 4.1 proves it formally,
+together with the same property of mutant 31 (Release 4.1, Mutants 7 and
+31).
 
 Sign-off names
 --------------
@@ -2251,13 +2260,16 @@ tie cells are dont_touch as soon as they are placed, the flops only once the
 clock tree is built, because the tree builder cannot hang a dont_touch sink.
 A fix that takes a spare flop therefore finds a balanced clock leaf, a reset
 and a scan enable already in place and changes only the wires of D and Q.
-Revision 1's register had none of that (Gate patch). There are no spare
-flops on the receive clocks.
+Revision 1's register had none of that (Gate patch). Up to release 4.0
+there were no spare flops on the receive clocks. Release 4.1 adds groups in
+every receive domain (Release 4.1, Receive-domain spare groups).
 
 On the final layout ``scripts/spare_list.py`` writes the list of spare
 cells, fails if a spare cell has moved, gone or been added since detailed
 placement, and fails if a ``clk_core`` register lies farther than 500 um
-from a complete group (every cell present, placed and tied).
+from a complete group (every cell present, placed and tied). From release
+4.1 it also holds every receive register to 500 um from a complete group of
+its own port.
 
 In the release run (run 019) the step placed 31 groups: 651 cells with their
 tie cells (527 spares and 124 ties), 1.80% of the 36,088 placed cells, or
@@ -2541,3 +2553,387 @@ Power on the workload rises with the core clock, while the pads, which take
 most of it, follow the data rate. Sign-off reads 71.4 mW at 100 MHz and
 74.6 mW at 111 MHz on the candidate (run 022). The static IR drop is judged
 at 111 MHz, the larger current, against the 3% limit.
+
+Release 4.1
+-----------
+
+Release 4.1 is a new base layout with release 4.0's function, pins and
+targets. It proves release 4.0's clock gates formally, keeps the merger's
+head copies shut while their queues are idle, holds each port's receive front
+end at places that follow from the pad ring, and adds spare groups in every
+receive clock domain. The outline, the pad ring and pin order, the SRAM
+places, the ``clk_core`` tree with its tx branch, the ``clk_core`` spare
+places and the revision ties are release 4.0's.
+
+Idle enable of the head copies
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The clock-gate rule is the one of Power, Clock gates: a gate's enable is the
+exact condition under which its register can change. Release 4.1 changes one
+enable under that rule. The merger's copy of a port's head now loads only in
+the cycle after the queue has loaded its head register, which the queue shows
+on its new output ``head_fresh``. Release 4.0 opened the same gate whenever
+the head had been popped or not valid, which was also exact. An idle queue
+shows no head between its markers, however, and its copy, key and low half
+then loaded in every cycle. The keys and low halves still follow the copy.
+Nothing of a port now loads between two of its records, and the
+configuration data loads once a record as well. Each port's copy, key and low half are now declared
+inside their generate block, which removes the simulator's MULTIDRIVEN
+warnings on ``in_record``, ``key`` and ``key_low``.
+
+In the marker-only case (``power_mw - pad_power_mw`` at typical) the core
+must take at most 12.92 mW at 100 MHz and 13.98 mW at 111 MHz, 10% below
+release 4.0's 14.362 and 15.540 mW, and the merger's line of the power split
+must lie below release 3.0's 3.48 and 3.87 mW. Sign-off runs these cases
+with its power check alone, which judges no goal. ``make signoff``
+therefore checks both idle runs against these bounds with ``scripts/power_bound.py``, which
+is seen to fail with a bound just below the figure. On its own layout the
+change took the idle core to 10.969 and 11.777 mW and the merger to 1.205
+and 1.337 mW (run 027). The workload goal of each grade is the figure that
+the final layout reaches, and it may exceed release 4.0's 14.78 and 15.40 mW
+only by the receive spare groups' own power in the split.
+
+Gate proofs
+~~~~~~~~~~~
+
+Up to release 4.0 the gates were checked by simulation alone, through the
+pin comparison with release 3.0 on the bench's runs (Power, Clock gates). We
+now prove, for each unit that release 4.0 gated, that release 3.0's unit
+(commit 25b058d) and the new unit give the same outputs in every cycle after
+reset for every input sequence, with ``scan_en`` low. Each
+proof is a miter that holds both units on shared inputs and asserts the
+comparison. Every result must be unbounded, by k-induction or by PDR.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - outputs compared
+     - engine
+   * - ``evb_merger``
+     - all 14 outputs in every cycle, the data outputs
+       (``lookup_pixel``, ``config_record``, ``merged_record``,
+       ``ref_time``) included
+     - k-induction, closes at length 2, base case to depth 6
+   * - ``evb_queue``
+     - ``head_valid``, ``port_reset_busy``, the six count increments and the
+       drain pop in every step, ``head_record`` while ``head_valid`` is high,
+       and the type bits that the flush count reads on a drain pop
+     - k-induction, closes at length 1, base case to depth 44
+   * - ``evb_window`` with its ``WINDOW_DEPTH`` entries
+     - all ten outputs in every cycle, ``release_record`` and
+       ``oldest_time`` included
+     - signal correspondence, then PDR (frame 7)
+
+The merger and the window agree on their data outputs in every cycle, so
+their readers need no read condition of their own. The queue's head record
+is compared only while it is valid at the output, but the proof's invariant
+holds both copies' head registers equal in every step. Inside the window an
+entry's compare flags (``crosstalk_pair``, ``coincidence_pair``,
+``smaller``) now load on a gated clock, while release 3.0 loaded them every
+cycle, so after a write the new entry holds a flag that the old one
+recomputes. The window is therefore proven as one unit with its entries, and
+the flags are held equal only with ``gather_valid``, since the window reads
+them only under ``accept``.
+
+Each induction is strengthened by invariants, which are asserted and
+therefore proven with the outputs. In the merger every register that both copies have is
+equal, and the registers of the new merger alone (``in_fresh``,
+``timed_last``, ``floor_fresh``) are plain delays that the induction window
+already covers. In the queue every register and gate latch of the old copy
+equals its partner in the new one (the latches after the first
+``clk_core`` edge), and the new pop pointer's Gray copy is the Gray code of
+the pointer. In the window every register pair is equal, the flags as
+above.
+
+**Clock gates.** The merger and window proofs run on one clock. There the
+latch of ``sg13g2_slgcp_1`` is transparent while the clock is low and the
+gated flop samples on the rising edge, so a gated register loads at exactly
+the edges whose cycle has the enable high, with ``scan_en`` low. The merger's
+job reads the gate wrapper as a black box and moves each gated register onto
+the clock with the gate's enable as its load enable. It stops if a gated
+clock drives anything but a register's clock pin, if a gate sits on another
+gated clock, or if it finds no gated register. A change of the gating
+style cannot pass unseen that way. The window's jobs replace the wrapper with a
+formal model (``clk && (enable || scan_en)``) and tie the clock high, so
+every gated clock net carries its load enable, and they stop if any flop or
+latch is left that the map does not take. The queue has two clocks, and
+its gate is modelled as the kit's cell, a latch open while ``CLK`` is low and an
+AND gate, and every gated flop runs on its real gated clock.
+
+**Clocks and resets of the queue.** ``rx_clk`` and ``clk_core`` are free
+inputs that the solver may toggle in any step, so every order of edges of
+the two asynchronous clocks is covered, simultaneous edges included.
+``rx_rst_n`` and ``core_rst_n`` are asserted until each clock has had a
+rising edge and are free afterwards, each on its own. The synchronizers are
+plain flops. Metastability is not modelled, since the proof compares two
+queues whose synchronizers are the same, and the crossings are judged by
+sign-off's clock-domain check. The merger is reset in the first cycle only,
+and the window's ``rst_n`` is low in the first cycle and free afterwards.
+
+**SRAM.** The queue's macros are not modelled. Each macro returns a free
+value in every step, the same value in both copies, which covers any
+contents and any read timing. This is sound because the proof shows in every
+step that both copies drive the same write enable, write address, write
+data, read enable and read address to each macro, and the copies share their
+clocks. The read data register and its gate in ``evb_queue_ram`` are real
+logic, and the pointers have their real widths.
+
+**Assumptions.** Where a gate relies on what another unit drives, that
+property is an assumption of this unit's proof and an assertion proven on
+the unit that drives it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - assumption
+     - assumed by
+     - proven by
+   * - a port's ``head_record`` changes only at an edge after which that
+       port's ``head_fresh`` is high
+     - merger
+     - queue, property ``queue_head_fresh``
+   * - ``head_record`` is 0 while the core is in reset
+     - merger
+     - structure: the queue's head register clears on ``core_rst_n``,
+       which is the merger's ``rst_n``
+   * - ``merged_valid`` is never high in two consecutive cycles
+     - window, job ``entry_y_reset`` alone
+     - merger: ``merged_valid`` never rises within 3 cycles of its last
+       pulse
+   * - ``scan_en`` is low
+     - every unit
+     - none, since it defines functional mode (``test_mode`` reaches none
+       of these units), and shift is checked by the scan shift simulation
+
+The queue also proves ``queue_head_hold`` (a valid head that is not popped
+keeps its value), which the merger's proof does not need. ``head_fresh`` is
+a new port with no counterpart in release 3.0, and the merger's proof takes
+it as the queue guarantees it. Every other input of every unit is free in every cycle.
+
+While the merger's proof still assumed the stronger head hold, a key gate
+enable without ``in_fresh`` passed. That term is redundant for the queue
+as it is built. The term stays. Under the weaker assumption that the proof
+now makes, the key gate needs it, and the proof fails on that patch.
+
+**Faults that must fail.** Each unit carries patches with a deliberate fault
+(``bad_*.patch`` beside its jobs), and each must give a counterexample.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - fault
+     - counterexample
+   * - merger
+     - ``merged_valid`` one register late
+     - step 4
+   * - merger
+     - the key gate's enable without ``in_fresh``
+     - step 4
+   * - merger
+     - a decision slot of three cycles instead of four
+     - step 4
+   * - queue
+     - ``head_valid`` one register late
+     - step 37
+   * - queue
+     - ``head_fresh`` one register late
+     - step 37
+   * - queue
+     - the pop pointer's gate without ``drain_done``
+     - step 41
+   * - queue
+     - the fetch pointer's gate without ``read_issue``
+     - step 33
+   * - window
+     - ``release_valid`` one register late
+     - step 4
+   * - window
+     - an entry's state gate without ``compare_load``
+     - step 3
+
+**Where it runs.** ``scripts/prove_gates.py`` takes release 3.0's RTL from
+git, prepares both copies beside each unit's jobs and runs them, four at a
+time with a limit of 600 s each. It fails on a missing unit, a missing
+reference commit, a missing tool, a job that is not in prove mode, a
+time-out and every result but PASS. With ``--bad`` it passes only when every
+patch gives a counterexample. CI runs both as the steps ``gate_proofs`` and
+``gate_proofs_bad_input``, and the project's own checks after sign-off run
+them again at each grade. On the release 4.1 sources the five jobs pass in
+59 s with four at a time (merger 36 s, queue 50 s, the window's three jobs
+23 to 53 s), and the nine bad runs fail as they must in about a minute.
+
+The equivalence checker was tried first, on the merger, and could not serve.
+It pairs registers by name and structure, so a gated register whose old
+design reloads every cycle is left without a partner, and it takes no
+assumption on the inputs, so it reports differences from head records that
+no queue drives. The tools folder's README gives its result and names the
+tools that run the proofs.
+
+Mutants 7 and 31
+~~~~~~~~~~~~~~~~
+
+Sign-off's mutants 7 and 31 each take the reset off one window register:
+``u_core.u_window.broadcast_height`` and ``g_entry[4].u_entry.y``. Neither
+reaches an output with ``scan_en`` low, which up to release 4.0 rested on a
+written argument alone. Two more window jobs now prove it, each comparing
+the current RTL with a copy in which that one flop has lost its reset and
+starts from a free value.
+
+.. list-table::
+   :header-rows: 1
+
+   * - job
+     - mutant
+     - proven
+     - result
+   * - ``broadcast_height_reset``
+     - 7
+     - every output equal in every cycle, with ``broadcast_height`` equal
+       from its first load on
+     - PASS, frame 8
+   * - ``entry_y_reset``
+     - 31
+     - every output equal in every cycle, with entry 4's ``y`` equal while
+       the entry is stored, given the merger's record spacing
+     - PASS, frame 7
+
+Without that relaxation each job fails in the reset cycle, which shows that
+the copy really starts from a free value. Both mutants still survive
+sign-off's mutant count, which counts bench runs alone, and these proofs do
+not change that count.
+
+Receive strip
+~~~~~~~~~~~~~
+
+Up to release 4.0 the clock tree stage placed the capture flops and
+balancing stages after global placement, and legalization then moved them
+among cells already there. The per-port spread and sign-off's ``clocks``
+margin moved with every placement (port 0's margin read 37 and 79 ps on two
+layouts from one synthesis, run 025). The layout now places each port's
+receive front end before global placement, at places derived from the pad
+ring alone, and fixes it there (``flow/strip.tcl``).
+
+.. list-table:: Places in the receive strip
+   :header-rows: 1
+
+   * - cells
+     - place
+   * - each balancing stage of a data, frame or clock pad, tie cells first
+       and then its gates in signal order
+     - from the core's west edge, in the row level with the centre of its
+       own pad
+   * - the port's clock mux
+     - right after the clock stage, in the same row
+   * - sites for the receive tree's first buffer and the mux's
+       ``clk_core`` buffer
+     - after the mux, in the same row
+   * - the ten capture flops, in pairs by name
+     - a block of six rows at the core's west edge, around the mean level
+       of the port's six pads, falling-edge flops below and
+       rising-edge flops above
+   * - the falling-edge capture inverter, with sites for the capture
+       branch's chain and its rising-edge buffer
+     - the block's middle row
+
+A site for a cell that a later stage creates or resizes is as wide as the
+widest cell that the stage may choose. Placement blockages cover every free
+site of the strip, and global placement and legalization put no other
+cell there. The spare step clears every blockage, detailed placement then
+puts the strip's back, and the routing stage lifts them just before the fill
+cells go in.
+
+The clock tree stage puts its cells on the reserved sites: the capture
+branch's buffers, the rising-edge buffer and the mux's ``clk_core`` buffer
+where the tree builder hung that input on a shared leaf. The first buffer of
+each receive tree takes ``RX_FIRST_BUFFER`` (``sg13g2_buf_16``) on its site,
+on every port, and is dont_touch, after a trunk buffer below it is taken out
+as in release 3.0. In release 4.0 the tree builder's choice followed the
+netlist. Below the first buffer each level of a receive tree takes one cell
+(``RX_TREE_CELLS``, ``sg13g2_buf_8`` on the second level and
+``sg13g2_buf_4`` below), since the tree builder's own choice ranged from
+``buf_1`` to ``buf_16`` and moved a port's mean sink arrival by up to 55 ps
+between two netlists. The nets among the strip's cells and from the pads are
+routed on Metal3 and Metal4 (``STRIP_ROUTING_LAYERS``), and the receive
+tree nets from the first buffer down on Metal4 and Metal5
+(``RX_TREE_ROUTING_LAYERS``), because the router had put one mux output on
+different layers in two layouts and moved a capture clock by 11 ps.
+
+Sign-off's ``clocks`` margin follows the mean arrival of the whole receive
+tree, and the second level of a tree still changes with placement. The tree
+trim therefore sizes each port's second-level buffers one step at a time
+(``sg13g2_buf_2`` to ``buf_16``) to bring the capture flops' distance from
+their clock's mean arrival to 0.445 ns (``RX_TREE_DISTANCE``), 155 ps inside
+sign-off's 0.6 ns. It runs on the global routes and again on the extracted
+wires of the last stage. The capture trim then keeps the inverter and
+rising-edge buffer that the clock tree stage gave wherever the spread margin
+is at least 15 ps and the clock margin at least 27 ps, and chooses as before
+(Release 2.0, Last repair stage) only where they are not.
+
+The floorplan check in CI holds each port's balancing stages, clock mux,
+capture flops, capture branch, first tree buffer and mux buffer at the
+places that its pads give, fixed, with the first buffer's cell, and finds no
+other cell but fill inside the strip. Its bad input moves a capture flop by
+one site and puts a core gate on the first buffer's site, and both fail.
+
+The strip was tested by building trial layouts from two netlists, release
+4.0's and the release 4.1 sources'. With the strip, the fixed tree cells and
+routing layers, each port's spread moved by at most 8 ps between the two and
+sign-off's ``clocks`` margin by at most 11 ps, against up to 50 ps before.
+With the tree trim on the global routes as well, the ``clocks`` margin moved
+by at most 7 ps. The goal is 10 ps for both, with every port meeting the
+0.585 ns spread goal at slow and the 27 ps ``clocks`` goal on both layouts.
+These trial figures are from the commits that made the changes, and the
+release layout is judged by its own run.
+
+Receive-domain spare groups
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every port now has a spare group in its own receive clock domain, so that a
+metal fix in the deserializer or the queue write side finds gates and flops
+there (EVB design review, Release 2.0, M7). A receive group holds exactly a
+``clk_core`` group's 21 cells (Release 2.0, Spare cells). A fix takes the
+same cells in either domain, for example an XOR for parity or a Gray code and
+the multiplexer for the deserializer.
+
+The group's two flops hang on the port's mux output net (``u_rx_clock_muxN``)
+before the tree is built, so the tree builder balances them with the port's
+receive registers, and after the tree each hangs on an ``rx_clkN`` leaf
+buffer. Their reset is the port's synchronized reset, from the reset net
+nearest the group, which traces back to the port's reset bypass mux, and
+their scan enable is the core groups' ``scan_en`` net. They become
+dont_touch after the tree, as the core spares do.
+
+A group keeps the core groups' keep-outs, so it never stands in the strip
+west of the queue column, on a capture branch or within 20 um
+(``SPARE_MARGIN``) of a receive register, clock gate, balancing stage or
+mux. Among the legal places within 250 um (``SPARE_SEARCH``) of the point
+nearest to the port's farthest register, the step takes the one whose
+farthest receive register is nearest, with the capture flops counted at the
+core's west edge. Every receive register must lie within 500 um of a
+complete group of its own port. Where one group cannot reach them all, a
+second group goes beside the farthest register, and the first serves the
+rest. Ports 0 and 3 need two. Port 0's receive registers run about 960 um
+from the capture flops to the Gray counts beside the core synchronizers, the
+best single point lies 483 um from the farthest register even without the
+keep-outs, and the middle of the channel is full of receive registers. The
+groups are named ``u_spare_rxN_M`` (port N, group M), and the six groups
+hold 126 cells, 12 of them flops.
+
+The stitch takes the new flops into their port's receive part, so they lie
+ahead of the lockup latch, and every chain still ends on the same
+``clk_core`` spare flop, so the ``scan_out`` pads still hold still. The
+chains grew from 1,623, 1,622, 1,623 and 1,622 to 1,627, 1,624, 1,625 and
+1,626 flops.
+
+The spare list (``scripts/spare_list.py``) names each receive group by port
+and index, gives each port's farthest receive register, and fails if a port
+has no complete receive group or a receive register lies more than 500 um
+from its nearest one. Its bad input takes a port's receive groups out, or a
+flop of each, and both fail. The power split reports the receive groups and
+their ties as a unit of their own. On the first layout with these groups,
+placed without the strip, the farthest receive registers lay 339.2, 339.8,
+458.6 and 396.7 um from their groups, and the groups and ties took 0.027 mW.
+Port 2 has the least margin, and a placement that put a register beyond
+500 um would give it a second group by the same rule.
