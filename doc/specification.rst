@@ -2668,7 +2668,7 @@ the two asynchronous clocks is covered, simultaneous edges included.
 rising edge and are free afterwards, each on its own. The synchronizers are
 plain flops. Metastability is not modelled, since the proof compares two
 queues whose synchronizers are the same, and the crossings are judged by
-sign-off's clock-domain check. The merger is reset in the first cycle only,
+sign-off's ``crossings`` check. The merger is reset in the first cycle only,
 and the window's ``rst_n`` is low in the first cycle and free afterwards.
 
 **SRAM.** The queue's macros are not modelled. Each macro returns a free
