@@ -707,7 +707,8 @@ diode serves a long new wire into D. These answers rest on reading alone.
      - Open for the layout. The integration notes limit metal fixes to the
        core domain (Release 2.0, Metal-only changes); spare flops on the
        receive clocks, stitched ahead of each port's lockup latch, were not
-       added, since the receive bands are kept clear of spares.
+       added, since the receive bands are kept clear of spares. Release 4.1
+       adds them (Release 4.1, Q4).
      - None.
 
 Not read for this reading: the testbench, model and case changes beyond the
@@ -1094,7 +1095,8 @@ trials of run 025, and P8 out of the release run's idle measurement (run
        (run 025). It fails on ``stat_drop_one_cycle_late.patch`` (6 of 28
        runs differ), and ``bad_pins.py`` sees it fail on a missing
        reference commit, a missing run, a missing RTL file and a time-out.
-       It covers the bench's runs, not every input sequence.
+       It covers the bench's runs, not every input sequence. Release 4.1
+       proves the gates for every input sequence (Q1).
    * - P6
      - A ``scan_out`` pad shows the last flop of its chain in normal
        operation too, into 10 pF. On the clock-gated netlist the stitch
@@ -1116,7 +1118,8 @@ trials of run 025, and P8 out of the release run's idle measurement (run
      - medium
      - None in the flow. On step B's layout port 1 reads 0.557 ns, and the
        capture trim kept both of its margins at 0.015 ns or more on every
-       port. Open, listed in the README.
+       port. Open, listed in the README. Release 4.1 holds the receive side
+       in place (Q3).
      - The per-port table of the own checks and sign-off's ``clocks``
        check, in the release run.
    * - P8
@@ -1131,6 +1134,139 @@ trials of run 025, and P8 out of the release run's idle measurement (run
        head of each port changes about once in 16 core cycles at full rate,
        so the gate is mostly shut. An exact enable from
        the queue's own head load would keep the gate shut while a queue is
-       empty; it was not tried. Open, listed in the README.
+       empty; it was not tried. Open, listed in the README. Release 4.1 takes
+       the enable from the queue's head load (Q2).
      - ``signoff/evb_power_idle.toml`` and ``evb_111_power_idle.toml`` with
        their splits, in the release run (run 026).
+
+Release 4.1
+-----------
+
+Release 4.1 is a new base layout with release 4.0's function, pins and
+targets. Q1 to Q5 are the weaknesses that release 4.0 left open (P5, P7,
+P8, M7 and the simulator's warning on the merger). Q6 and Q7 came out of
+writing the gate proofs, Q8 out of the first layout with the receive spare
+groups, Q9 out of the proofs' own limits, and Q10 out of the first release
+candidate's sign-off run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 27 32
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - Q1
+     - The clock gates rest on properties that only the pin comparison
+       checks, for example that a queue changes its head only after a pop or
+       while it shows none. The comparison covers the bench's runs and the
+       idle case, not every input sequence, and an enable that misses a case
+       that no bench run reaches would pass it (P5).
+     - high
+     - Release 3.0's merger, queue and window are proven equal to the new
+       ones at their outputs in every cycle, for every input sequence, by
+       unbounded proofs (specification, Release 4.1, Gate proofs). Each
+       assumption of one unit is proven on the unit that drives it.
+     - ``gate_proofs`` in CI and in the own checks: five jobs PASS in 59 s.
+       ``gate_proofs_bad_input``: each of the nine bad patches gives a
+       counterexample.
+   * - Q2
+     - Idle, the merger took 4.46 mW at 100 MHz against release 3.0's
+       3.48 mW, and the core fell by 7% only, because the copy gate opened
+       whenever a queue showed no head (P8).
+     - medium
+     - The copy gate opens on the queue's ``head_fresh`` alone, which the
+       gate proofs cover like every other enable. The idle bounds are in the
+       specification (Release 4.1, Idle enable of the head copies).
+     - ``scripts/power_bound.py`` on both idle runs in ``make signoff``,
+       seen to fail with a bound just below the figure. On its own layout
+       the idle core read 10.969 and 11.777 mW and the merger 1.205 and
+       1.337 mW (run 027).
+   * - Q3
+     - The capture flops and balancing stages were legalized among other
+       cells after global placement, and the receive trees' cells and
+       layers followed the netlist. Port 1's spread read 0.587 ns on one
+       trial layout, over the 0.585 ns goal, and port 0's ``clocks`` margin
+       read 37 and 79 ps on two layouts from one synthesis (P7, run 025).
+     - medium
+     - The receive strip: each port's front end placed from the pad ring
+       and fixed before global placement, reserved sites for the cells of
+       the clock tree stage, the first tree buffer's cell and place held,
+       one cell per tree level, fixed routing layers and the tree trim
+       (specification, Release 4.1, Receive strip).
+     - The floorplan check in CI, which fails on a capture flop moved by one
+       site and on a core gate on a first buffer's site. Trial layouts from
+       release 4.0's and the new netlist: spread moved by 8 ps at most and
+       the ``clocks`` margin by 7 ps at most. The per-port table and
+       ``clocks`` of the release run.
+   * - Q4
+     - A metal fix in a receive domain had no spare flop, and a core spare
+       moved onto a receive tree would sit past the lockup latch (Release
+       2.0, M7).
+     - low
+     - Each port has spare groups on its own ``rx_clkN`` tree and reset,
+       stitched ahead of its lockup latch, two on ports 0 and 3
+       (specification, Release 4.1, Receive-domain spare groups).
+     - ``rebuilt`` (the spare list) and the spare list's reach lines, whose
+       bad input without a port's groups, or without a flop of each, fails.
+       The scan shift check through every chain, in the release run.
+   * - Q5
+     - Verilator warned MULTIDRIVEN on the merger's ``in_record``, ``key``
+       and ``key_low``, whose ports were written by one gated process each.
+     - low
+     - Each port's copy, key and low half are declared inside its generate
+       block.
+     - The bench build, with no such warning, and the pin comparison, 28 of
+       28 runs identical (run 027).
+   * - Q6
+     - With the merger's proof assuming that a head holds while it is valid
+       and not popped, the patch that drops ``in_fresh`` from the key gate's
+       enable passed. The term is redundant for the queue as built, and the
+       bad patch showed nothing.
+     - low
+     - The merger's proof assumes only the weaker property that a head
+       changes just before ``head_fresh``, which the queue proves. The term
+       stays in the RTL.
+     - ``gate_proofs_bad_input``: the patch gives a counterexample at step
+       4.
+   * - Q7
+     - The window is proven at ``WINDOW_DEPTH`` 24, which the miter sets by
+       hand. Nothing checks it against the depth that ``evb_core``
+       instantiates, so a change of depth would leave the proof on a window
+       that the chip no longer has.
+     - medium
+     - None. Open, and stated with the window's jobs.
+     - None.
+   * - Q8
+     - On the first layout with receive groups, port 2's farthest receive
+       register lay 458.6 um from its group, 41 um inside the 500 um spare
+       distance. A placement that moves it further has no group in reach.
+     - low
+     - The spare step adds a second group beside the farthest register
+       wherever one group cannot reach every register, as it does on ports
+       0 and 3, and stops if that group finds no room.
+     - The spare list, which fails on a receive register over 500 um from
+       a complete group of its port, in the release run.
+   * - Q9
+     - The proofs leave some things unchecked. The queue's synchronizers are
+       plain flops, so metastability is outside the proof. The RTL's own
+       assertions are not read by any job, and the queue's reachability
+       (cover) run is not committed, since the runner takes prove jobs
+       alone. Mutants 7 and 31 still survive sign-off's mutant count.
+     - low
+     - The crossings are judged by sign-off's ``crossings`` check. Every bad
+       patch must give a counterexample, which shows that each proof can
+       fail. The lost resets of mutants 7 and 31 are proven to reach no
+       output (specification, Release 4.1, Mutants 7 and 31), which does not
+       change the count.
+     - ``crossings`` of sign-off, ``gate_proofs`` and ``gate_proofs_bad_input``.
+       The cover run reached all nine covers by step 51, outside CI.
+   * - Q10
+     - The first release candidate's sign-off read hold at +0.037 ns at the
+       map SRAM's data end, against the 0.050 ns goal.
+     - high
+     - The last stage's hold margin (``ECO_HOLD_MARGIN``) was raised from
+       0.09 to 0.12 ns.
+     - Run 028.
