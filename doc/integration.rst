@@ -7,11 +7,32 @@ time-ordered stream to the DAQ on a 16-bit SDR link with a forwarded clock.
 These notes are for whoever places it on a board and connects the boards and
 the DAQ. Every pin, record and register is given in the EVB interface, and
 the budgets behind the figures here are in the EVB specification. The
-figures at the pins below name their run. Release 3.0's are in the next
-section. Most of the others are from release 1.1 (run 014, commit 714177f); release 1.2 (run 017, commit 69bfd62), the revision 1
+figures at the pins below name their run. Release 4.1's changes come
+first, and release 3.0's figures follow in their own section. Most of the others are from release 1.1 (run 014, commit 714177f); release 1.2 (run 017, commit 69bfd62), the revision 1
 layout, gave the same per-port, output and clock tables, power and IR drop,
 as the next section says, and both passed sign-off and every one of the
 project's own checks, with sign-off's parasitics.
+
+Release 4.1
+-----------
+
+Release 4.1 is a new base layout with release 4.0's function, and status
+word 0 still reads revision 3. Nothing changes at the pins. The die, pad
+ring, pad order, bond pads and supply pads, the constraints at both grades
+and the timing budgets at the pins are release 4.0's, so the pad list under
+Pads and the limits of the per-port, output and clock tables still hold.
+The tables themselves are measured again on release 4.1's layout in its
+release run. Inside the chip, each port's receive front end now stands at
+places that follow from its pads, the merger's head copies stay shut while
+their queues are idle, and every receive clock domain has spare cells of
+its own (Spare-cell map). The GDS, netlists, timing models and SPEF differ
+from release 4.0's throughout.
+
+The scan chains grow by the receive spare flops, which sit in each port's
+receive part ahead of its lockup latch. They hold 1,627, 1,624, 1,625 and
+1,626 flops (release 4.0: 1,623, 1,622, 1,623 and 1,622), and each still ends
+on the same ``clk_core`` spare flop, so a tester's pattern length grows by at
+most four shift cycles.
 
 Release 3.0
 -----------
@@ -74,7 +95,8 @@ end (2.20 / 1.72 ns) 1.070, 0.519 and 0.330 ns, within 25 ps of release
 
 The spare cells stand in release 2.0's 31 groups at release 2.0's places,
 plus one group beside the map unit, 32 in all with every spare free
-(Spare-cell map). Revision 3's metal-only stage and its configuration are
+(Spare-cell map). Release 4.1 keeps those places and adds groups in the
+receive domains. Revision 3's metal-only stage and its configuration are
 not part of release 3.0, since its function is in the sources. A metal
 revision of release 3.0 starts from release 3.0's final database, with that
 stage taken from commit cdfc7e3 (Metal-only changes).
@@ -404,7 +426,8 @@ are in commit cdfc7e3. The list opens with two comment lines and has
 one line for each spare cell, with the columns below. Its closing comment
 lines count the groups (complete ones among them), the cells and tie cells,
 the spares in use and those free, and name the ``clk_core`` register
-farthest from a complete group.
+farthest from a complete group and, for each port, the receive register
+farthest from a complete receive group of that port.
 
 .. list-table::
    :header-rows: 1
@@ -415,8 +438,9 @@ farthest from a complete group.
    * - cell
      - instance name, ``u_spare_GG_KIND_N`` for cell N (counted from 0) of
        its kind in group GG (both inverters are of kind ``inv``, so the type
-       tells them apart)
-     - ``u_spare_04_a22oi_1``
+       tells them apart), or ``u_spare_rxP_M_KIND_N`` in receive group M of
+       port P
+     - ``u_spare_04_a22oi_1``, ``u_spare_rx0_1_xor2_0``
    * - type
      - kit cell
      - ``sg13g2_a22oi_1``
@@ -424,11 +448,11 @@ farthest from a complete group.
      - lower-left corner of the cell in die coordinates, um
      -
    * - group
-     - group number
-     - ``4``
+     - group number, or ``rxP_M`` for a receive group
+     - ``4``, ``rx0_1``
    * - unit
-     - the unit of most of the eight ``clk_core`` registers nearest to the
-       cell
+     - the unit of most of the eight registers of the group's own clock
+       domain nearest to the cell
      - ``u_core.u_merger``
    * - state, function
      - ``free``, or ``used`` followed by the function that a metal change
@@ -459,10 +483,39 @@ least one group beside them:
 - the framer and the status block
 
 The configuration block and the rest of the core logic take the groups of
-the grid around them. The receive front ends have none. Every ``clk_core``
-register must lie within 500 um of a complete group (``SPARE_MAX_DISTANCE``,
-center to center), and the project's own checks fail on the final layout
-otherwise.
+the grid around them. Every ``clk_core`` register must lie within 500 um of
+a complete group (``SPARE_MAX_DISTANCE``, center to center), and the
+project's own checks fail on the final layout otherwise.
+
+From release 4.1 each port also has spare groups in its own receive clock
+domain, with the same 21 cells as a core group.
+
+.. list-table:: Receive spare groups
+   :header-rows: 1
+
+   * - item
+     - receive group of port P
+   * - names
+     - ``u_spare_rxP_0`` and, where one group cannot reach every receive
+       register of the port, ``u_spare_rxP_1`` (ports 0 and 3)
+   * - clock
+     - ``rx_clkP``, from a leaf of the port's receive tree, which balances
+       the flops with the port's receive registers
+   * - reset
+     - the port's synchronized ``rst_n``, behind its reset bypass mux (a
+       port reset drives no asynchronous reset)
+   * - scan
+     - chain P, in the port's receive part ahead of the lockup latch, with
+       the same ``scan_en`` as the core groups
+   * - place
+     - off the receive strip, capture branches and every receive register,
+       clock gate, balancing stage and mux by 20 um, with every receive
+       register of the port within 500 um of a complete group of its own
+
+Each receive group is a separate domain. A fix in the deserializer or the
+queue write side of port P takes cells of port P's groups, and a fix in the
+core takes core groups, since a flop of one domain on another's tree would
+break both its timing and its place in the chain.
 
 A fix takes a spare cell's inputs off its tie cell and connects them by
 metal. The spare cells and their tie nets are dont_touch in the database,
@@ -613,13 +666,15 @@ failed the bench ("status word 0 08f0 gives design revision 2, expected 3").
 The held-wire check kept 1,496 clock, 7,967 receive-band and 104 DAQ output
 nets unchanged, and all nine tables were equal line for line.
 
-Two limits apply to any metal fix. Spare flops exist on ``clk_core`` only,
-and no spare group stands in the receive strip, so a fix in a receive clock
-domain has no spare flop. A core spare moved onto a receive tree by metal
-would stay in the core part of its scan chain past the lockup latch. In
-shift its clock would then come from another branch than its neighbors'
-with no lockup latch between them (EVB design review, Release 2.0, M7).
-Metal fixes are therefore limited to the ``clk_core`` domain. A functional
+Two limits apply to any metal fix. Up to release 4.0 spare flops exist on
+``clk_core`` only, and no spare group stands in the receive strip, so a fix
+in a receive clock domain has no spare flop. A core spare moved onto a
+receive tree by metal would stay in the core part of its scan chain past
+the lockup latch. In shift its clock would then come from another branch
+than its neighbors' with no lockup latch between them (EVB design review,
+Release 2.0, M7). Metal fixes of those releases are therefore limited to the
+``clk_core`` domain. From release 4.1 a fix in a receive domain takes the
+spares of its own port's receive groups (Spare-cell map). A functional
 metal fix must also re-tie the revision in the same change, to a number that
 no release has used. Otherwise the chip still reads its old revision, the
 bench, the equivalence proof and the RTL check all pass, and software cannot
@@ -763,9 +818,13 @@ the merger takes more than in release 3.0 (4.46 against 3.48 mW at
 merger's gate on its copy opens in every cycle, since it opens whenever the
 head is popped or not valid, and so do the gates behind it. Between markers
 every queue is empty, so in the idle case those registers load every cycle
-and the gates and their flags come on top. An enable taken from the queue's
-own head load would keep that gate shut; it was not tried for this
-release.
+and the gates and their flags come on top. Release 4.1 takes that enable
+from the queue's own head load, and on its own layout the idle core took
+10.969 mW at 100 MHz and 11.777 mW at 111 MHz, the merger 1.205 and
+1.337 mW (EVB specification, Release 4.1, run 027). Release 4.1's own
+figures at each case and corner come from its release run. Its receive
+spare groups and their ties took 0.027 mW on the workload at 100 MHz on the
+first layout that held them.
 
 The idle case sends only time markers, one from each board every 81.5 us,
 so no event record leaves. The DAQ link is still busy, because status
