@@ -2577,17 +2577,18 @@ the head had been popped or not valid, which was also exact. An idle queue
 shows no head between its markers, however, and its copy, key and low half
 then loaded in every cycle. The keys and low halves still follow the copy.
 Nothing of a port now loads between two of its records, and the
-configuration data loads once a record as well. Each port's copy, key and low half are now declared
-inside their generate block, which removes the simulator's MULTIDRIVEN
-warnings on ``in_record``, ``key`` and ``key_low``.
+configuration data loads once a record as well. Each port's copy, key and
+low half are now declared inside their generate block, which removes the
+simulator's MULTIDRIVEN warnings on ``in_record``, ``key`` and ``key_low``.
 
 In the marker-only case (``power_mw - pad_power_mw`` at typical) the core
 must take at most 12.92 mW at 100 MHz and 13.98 mW at 111 MHz, 10% below
 release 4.0's 14.362 and 15.540 mW, and the merger's line of the power split
 must lie below release 3.0's 3.48 and 3.87 mW. Sign-off runs these cases
-with its power check alone, which judges no goal. ``make signoff``
-therefore checks both idle runs against these bounds with ``scripts/power_bound.py``, which
-is seen to fail with a bound just below the figure. On its own layout the
+with its power check alone, where a goal would never be judged.
+``make signoff`` therefore checks both idle runs against these bounds with
+``scripts/power_bound.py``, which is seen to fail with a bound just below
+the figure. On its own layout the
 change took the idle core to 10.969 and 11.777 mW and the merger to 1.205
 and 1.337 mW (run 027). The workload goal of each grade is the figure that
 the final layout reaches, and it may exceed release 4.0's 14.78 and 15.40 mW
@@ -2596,13 +2597,13 @@ only by the receive spare groups' own power in the split.
 Gate proofs
 ~~~~~~~~~~~
 
-Up to release 4.0 the gates were checked by simulation alone, through the
-pin comparison with release 3.0 on the bench's runs (Power, Clock gates). We
-now prove, for each unit that release 4.0 gated, that release 3.0's unit
-(commit 25b058d) and the new unit give the same outputs in every cycle after
-reset for every input sequence, with ``scan_en`` low. Each
-proof is a miter that holds both units on shared inputs and asserts the
-comparison. Every result must be unbounded, by k-induction or by PDR.
+Up to release 4.0 the gates were checked by simulation alone, through the pin
+comparison with release 3.0 on the bench's runs (Power, Clock gates). We now
+prove, for each unit that release 4.0 gated, that release 3.0's unit (commit
+25b058d) and the new unit give the same outputs in every cycle after reset for
+every input sequence, with ``scan_en`` low. Each proof is a miter that holds
+both units on shared inputs and asserts the comparison. Every result must be
+unbounded, by k-induction or by PDR.
 
 .. list-table::
    :header-rows: 1
@@ -2636,15 +2637,14 @@ recomputes. The window is therefore proven as one unit with its entries, and
 the flags are held equal only with ``gather_valid``, since the window reads
 them only under ``accept``.
 
-Each induction is strengthened by invariants, which are asserted and
-therefore proven with the outputs. In the merger every register that both copies have is
+Each induction is strengthened by invariants, which are asserted and therefore
+proven with the outputs. In the merger every register that both copies have is
 equal, and the registers of the new merger alone (``in_fresh``,
 ``timed_last``, ``floor_fresh``) are plain delays that the induction window
 already covers. In the queue every register and gate latch of the old copy
-equals its partner in the new one (the latches after the first
-``clk_core`` edge), and the new pop pointer's Gray copy is the Gray code of
-the pointer. In the window every register pair is equal, the flags as
-above.
+equals its partner in the new one (the latches after the first ``clk_core``
+edge), and the new pop pointer's Gray copy is the Gray code of the pointer. In
+the window every register pair is equal, the flags as above.
 
 **Clock gates.** The merger and window proofs run on one clock. There the
 latch of ``sg13g2_slgcp_1`` is transparent while the clock is low and the
@@ -2653,13 +2653,14 @@ the edges whose cycle has the enable high, with ``scan_en`` low. The merger's
 job reads the gate wrapper as a black box and moves each gated register onto
 the clock with the gate's enable as its load enable. It stops if a gated
 clock drives anything but a register's clock pin, if a gate sits on another
-gated clock, or if it finds no gated register. A change of the gating
-style cannot pass unseen that way. The window's jobs replace the wrapper with a
-formal model (``clk && (enable || scan_en)``) and tie the clock high, so
-every gated clock net carries its load enable, and they stop if any flop or
-latch is left that the map does not take. The queue has two clocks, and
-its gate is modelled as the kit's cell, a latch open while ``CLK`` is low and an
-AND gate, and every gated flop runs on its real gated clock.
+gated clock, or if it finds no gated register, so a change of the gating
+style stops the job rather than passing unseen. The window's jobs replace
+the wrapper with a formal model (``clk && (enable || scan_en)``) and tie the
+clock high. Every gated clock net then carries its load enable, and the jobs
+stop if any flop or latch is left that the map does not take. The queue has
+two clocks. Its gate is modelled as the kit's cell, a latch open while
+``CLK`` is low and an AND gate, and every gated flop runs on its real gated
+clock.
 
 **Clocks and resets of the queue.** ``rx_clk`` and ``clk_core`` are free
 inputs that the solver may toggle in any step, so every order of edges of
@@ -2671,13 +2672,13 @@ queues whose synchronizers are the same, and the crossings are judged by
 sign-off's ``crossings`` check. The merger is reset in the first cycle only,
 and the window's ``rst_n`` is low in the first cycle and free afterwards.
 
-**SRAM.** The queue's macros are not modelled. Each macro returns a free
-value in every step, the same value in both copies, which covers any
-contents and any read timing. This is sound because the proof shows in every
-step that both copies drive the same write enable, write address, write
-data, read enable and read address to each macro, and the copies share their
-clocks. The read data register and its gate in ``evb_queue_ram`` are real
-logic, and the pointers have their real widths.
+**SRAM.** The contents of the queue's macros are not modelled. Each macro
+returns a free value in every step, the same value in both copies, which
+covers any contents and any read timing. This is sound because the proof shows
+in every step that both copies drive the same write enable, write address,
+write data, read enable and read address to each macro, and the copies share
+their clocks. The read data register and its gate in ``evb_queue_ram`` are
+real logic, and the pointers have their real widths.
 
 **Assumptions.** Where a gate relies on what another unit drives, that
 property is an assumption of this unit's proof and an assertion proven on
@@ -2709,7 +2710,8 @@ the unit that drives it.
 The queue also proves ``queue_head_hold`` (a valid head that is not popped
 keeps its value), which the merger's proof does not need. ``head_fresh`` is
 a new port with no counterpart in release 3.0, and the merger's proof takes
-it as the queue guarantees it. Every other input of every unit is free in every cycle.
+it as the queue guarantees it. Every other input of every unit is free in
+every cycle.
 
 While the merger's proof still assumed the stronger head hold, a key gate
 enable without ``in_fresh`` passed. That term is redundant for the queue
@@ -2882,10 +2884,11 @@ The strip was tested by building trial layouts from two netlists, release
 routing layers, each port's spread moved by at most 8 ps between the two and
 sign-off's ``clocks`` margin by at most 11 ps, against up to 50 ps before.
 With the tree trim on the global routes as well, the ``clocks`` margin moved
-by at most 7 ps. The goal is 10 ps for both, with every port meeting the
-0.585 ns spread goal at slow and the 27 ps ``clocks`` goal on both layouts.
-These trial figures are from the commits that made the changes, and the
-release layout is judged by its own run.
+by at most 7 ps. The test asks for at most 10 ps of movement in both
+figures, and for every port to meet the 0.585 ns spread goal at slow and the
+27 ps ``clocks`` goal on both layouts. These trial figures come from the
+commits that made the changes, which give the movements alone. The release
+layout is judged by its own run.
 
 Receive-domain spare groups
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -2914,26 +2917,26 @@ farthest receive register is nearest, with the capture flops counted at the
 core's west edge. Every receive register must lie within 500 um of a
 complete group of its own port. Where one group cannot reach them all, a
 second group goes beside the farthest register, and the first serves the
-rest. Ports 0 and 3 need two. Port 0's receive registers run about 960 um
-from the capture flops to the Gray counts beside the core synchronizers, the
-best single point lies 483 um from the farthest register even without the
-keep-outs, and the middle of the channel is full of receive registers. The
-groups are named ``u_spare_rxN_M`` (port N, group M), and the six groups
-hold 126 cells, 12 of them flops.
+rest. The groups are named ``u_spare_rxN_M`` (port N, group M). On the
+first layout with these groups, placed without the strip, ports 0 and 3
+needed two. Port 0's receive registers run about 960 um from the capture
+flops to the Gray counts beside the core synchronizers, the best single
+point lies 483 um from the farthest register even without the keep-outs,
+and the middle of the channel is full of receive registers. There the six
+groups held 126 cells, 12 of them flops.
 
 The stitch takes the new flops into their port's receive part, so they lie
 ahead of the lockup latch, and every chain still ends on the same
-``clk_core`` spare flop, so the ``scan_out`` pads still hold still. The
-chains grew from 1,623, 1,622, 1,623 and 1,622 to 1,627, 1,624, 1,625 and
-1,626 flops.
+``clk_core`` spare flop, so the ``scan_out`` pads still hold still. With
+six groups the chains grew from 1,623, 1,622, 1,623 and 1,622 to 1,627,
+1,624, 1,625 and 1,626 flops.
 
 The spare list (``scripts/spare_list.py``) names each receive group by port
 and index, gives each port's farthest receive register, and fails if a port
-has no complete receive group or a receive register lies more than 500 um
-from its nearest one. Its bad input takes a port's receive groups out, or a
-flop of each, and both fail. The power split reports the receive groups and
-their ties as a unit of their own. On the first layout with these groups,
-placed without the strip, the farthest receive registers lay 339.2, 339.8,
-458.6 and 396.7 um from their groups, and the groups and ties took 0.027 mW.
-Port 2 has the least margin, and a placement that put a register beyond
-500 um would give it a second group by the same rule.
+has no complete receive group or a receive register lies more than 500 um from
+its nearest one. Its bad input takes a port's receive groups out, or a flop of
+each, and both fail. The power split reports the receive groups and their ties
+as a unit of their own. On that first layout the farthest receive registers
+lay 339.2, 339.8, 458.6 and 396.7 um from their groups, and the groups and
+ties took 0.027 mW. Port 2 has the least margin, and a placement that put a
+register beyond 500 um would give it a second group by the same rule.
