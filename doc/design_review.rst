@@ -1207,8 +1207,10 @@ candidate's sign-off run.
        2.0, M7).
      - low
      - Each port has spare groups on its own ``rx_clkN`` tree and reset,
-       stitched ahead of its lockup latch, two on ports 0 and 3
-       (specification, Release 4.1, Receive-domain spare groups).
+       stitched ahead of its lockup latch, and a second group where one
+       cannot reach every receive register (ports 0 and 3 on the first
+       layout with them; specification, Release 4.1, Receive-domain spare
+       groups).
      - ``rebuilt`` (the spare list) and the spare list's reach lines, whose
        bad input without a port's groups, or without a flop of each, fails.
        The scan shift check through every chain, in the release run.

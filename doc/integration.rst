@@ -29,10 +29,12 @@ its own (Spare-cell map). The GDS, netlists, timing models and SPEF differ
 from release 4.0's throughout.
 
 The scan chains grow by the receive spare flops, which sit in each port's
-receive part ahead of its lockup latch. They hold 1,627, 1,624, 1,625 and
-1,626 flops (release 4.0: 1,623, 1,622, 1,623 and 1,622), and each still ends
-on the same ``clk_core`` spare flop, so a tester's pattern length grows by at
-most four shift cycles.
+receive part ahead of its lockup latch. With the six receive groups of the
+first layout that held them, the chains hold 1,627, 1,624, 1,625 and 1,626
+flops (release 4.0: 1,623, 1,622, 1,623 and 1,622), and a tester's pattern
+grows by four shift cycles. A release layout that needs more receive
+groups adds two flops a group to its port's chain. Each chain still ends on
+the same ``clk_core`` spare flop.
 
 Release 3.0
 -----------
@@ -497,7 +499,8 @@ domain, with the same 21 cells as a core group.
      - receive group of port P
    * - names
      - ``u_spare_rxP_0`` and, where one group cannot reach every receive
-       register of the port, ``u_spare_rxP_1`` (ports 0 and 3)
+       register of the port, ``u_spare_rxP_1`` (ports 0 and 3 on the first
+       layout with these groups)
    * - clock
      - ``rx_clkP``, from a leaf of the port's receive tree, which balances
        the flops with the port's receive registers
