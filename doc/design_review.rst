@@ -1199,8 +1199,9 @@ candidate's sign-off run.
      - The floorplan check in CI, which fails on a capture flop moved by one
        site and on a core gate on a first buffer's site. Trial layouts from
        release 4.0's and the new netlist: spread moved by 8 ps at most and
-       the ``clocks`` margin by 7 ps at most. The per-port table and
-       ``clocks`` of the release run.
+       the ``clocks`` margin by 11 ps, and by 7 ps once the tree trim also
+       ran on the global routes. The per-port table and ``clocks`` of the
+       release run.
    * - Q4
      - A metal fix in a receive domain had no spare flop, and a core spare
        moved onto a receive tree would sit past the lockup latch (Release
@@ -1220,8 +1221,8 @@ candidate's sign-off run.
      - low
      - Each port's copy, key and low half are declared inside its generate
        block.
-     - The bench build, with no such warning, and the pin comparison, 28 of
-       28 runs identical (run 027).
+     - The bench's Verilator build, which no longer warns, and the pin
+       comparison, 28 of 28 runs identical (run 027).
    * - Q6
      - With the merger's proof assuming that a head holds while it is valid
        and not popped, the patch that drops ``in_fresh`` from the key gate's
