@@ -142,11 +142,12 @@ figure = "hold_slack_ns"
 min = 0.05
 
 # Core power on the workload at typical, every instance but the pads, held
-# at release 4.0's figure (release 3.0: 18.19 mW)
+# at release 4.1's figure, receive spare groups included (release 4.0:
+# 14.78 mW, release 3.0: 18.19 mW)
 [[goal]]
 figure = "core_power_mw"
 value = "power_mw - pad_power_mw"
-max = 14.78
+max = 14.59
 
 # The spare-cell list, written straight after the last stage
 [[rebuilt]]

@@ -144,11 +144,12 @@ figure = "hold_slack_ns"
 min = 0.05
 
 # Core power on the workload at typical, every instance but the pads, held
-# at release 4.0's figure (release 3.0: 18.94 mW)
+# at release 4.1's figure, receive spare groups included (release 4.0:
+# 15.40 mW, release 3.0: 18.94 mW)
 [[goal]]
 figure = "core_power_mw"
 value = "power_mw - pad_power_mw"
-max = 15.40
+max = 14.79
 
 # The spare-cell list, written straight after the last stage
 [[rebuilt]]
