@@ -1198,9 +1198,9 @@ candidate's sign-off run.
        (specification, Release 4.1, Receive strip).
      - The floorplan check in CI, which fails on a capture flop moved by one
        site and on a core gate on a first buffer's site. Trial layouts from
-       release 4.0's and the new netlist: spread moved by 8 ps at most and
-       the ``clocks`` margin by 11 ps, and by 7 ps once the tree trim also
-       ran on the global routes. The per-port table and ``clocks`` of the
+       release 4.0's and the new netlist on the final flow: spread moved by
+       6 ps at most and the ``clocks`` margin by 9.0 ps, with every port
+       within the goals (run 028). The per-port table and ``clocks`` of the
        release run.
    * - Q4
      - A metal fix in a receive domain had no spare flop, and a core spare
@@ -1209,9 +1209,9 @@ candidate's sign-off run.
      - low
      - Each port has spare groups on its own ``rx_clkN`` tree and reset,
        stitched ahead of its lockup latch, and a second group where one
-       cannot reach every receive register (ports 0 and 3 on the first
-       layout with them; specification, Release 4.1, Receive-domain spare
-       groups).
+       cannot reach every receive register (port 0 in release 4.1, ports 0
+       and 3 on the first layout with them; specification, Release 4.1,
+       Receive-domain spare groups).
      - ``rebuilt`` (the spare list) and the spare list's reach lines, whose
        bad input without a port's groups, or without a flop of each, fails.
        The scan shift check through every chain, in the release run.
@@ -1245,11 +1245,13 @@ candidate's sign-off run.
    * - Q8
      - On the first layout with receive groups, port 2's farthest receive
        register lay 458.6 um from its group, 41 um inside the 500 um spare
-       distance. A placement that moves it further has no group in reach.
+       distance, and on release 4.1's layout port 3's lies 468.2 um from
+       its group (run 028). A placement that moves it further has no group
+       in reach.
      - low
      - The spare step adds a second group beside the farthest register
-       wherever one group cannot reach every register, as it does on ports
-       0 and 3, and stops if that group finds no room.
+       wherever one group cannot reach every register, as it does on port
+       0 in release 4.1, and stops if that group finds no room.
      - The spare list, which fails on a receive register over 500 um from
        a complete group of its port, in the release run.
    * - Q9
@@ -1271,5 +1273,8 @@ candidate's sign-off run.
        map SRAM's data end, against the 0.050 ns goal.
      - high
      - The last stage's hold margin (``ECO_HOLD_MARGIN``) was raised from
-       0.09 to 0.12 ns.
-     - Run 028.
+       0.09 to 0.12 ns, since the end came out of the stage's reroute
+       0.029 ns under its padded margin and sign-off's extraction put 12 fF
+       less on the flop's long net (run 028).
+     - ``goals`` (hold at least 0.050 ns): the candidate read +0.113 ns
+       (run 028), and the release run judges it again.

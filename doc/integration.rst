@@ -29,11 +29,11 @@ its own (Spare-cell map). The GDS, netlists, timing models and SPEF differ
 from release 4.0's throughout.
 
 The scan chains grow by the receive spare flops, which sit in each port's
-receive part ahead of its lockup latch. With the six receive groups of the
-first layout that held them, the chains hold 1,627, 1,624, 1,625 and 1,626
-flops (release 4.0: 1,623, 1,622, 1,623 and 1,622), and a tester's pattern
-grows by four shift cycles. A release layout that needs more receive
-groups adds two flops a group to its port's chain. Each chain still ends on
+receive part ahead of its lockup latch. Release 4.1 has five receive
+groups (two on port 0), and its chains hold 1,626, 1,624, 1,624 and 1,624
+flops (release 4.0: 1,623, 1,622, 1,623 and 1,622), so a tester's pattern
+grows by three shift cycles. A layout that needs more receive groups adds
+two flops a group to its port's chain. Each chain still ends on
 the same ``clk_core`` spare flop.
 
 Release 3.0
@@ -499,8 +499,7 @@ domain, with the same 21 cells as a core group.
      - receive group of port P
    * - names
      - ``u_spare_rxP_0`` and, where one group cannot reach every receive
-       register of the port, ``u_spare_rxP_1`` (ports 0 and 3 on the first
-       layout with these groups)
+       register of the port, ``u_spare_rxP_1`` (port 0 in release 4.1)
    * - clock
      - ``rx_clkP``, from a leaf of the port's receive tree, which balances
        the flops with the port's receive registers
@@ -826,8 +825,8 @@ from the queue's own head load, and on its own layout the idle core took
 10.969 mW at 100 MHz and 11.777 mW at 111 MHz, the merger 1.205 and
 1.337 mW (EVB specification, Release 4.1, run 027). Release 4.1's own
 figures at each case and corner come from its release run. Its receive
-spare groups and their ties took 0.027 mW on the workload at 100 MHz on the
-first layout that held them.
+spare groups and their ties take 0.023 mW on the workload at 100 MHz
+(run 028).
 
 The idle case sends only time markers, one from each board every 81.5 us,
 so no event record leaves. The DAQ link is still busy, because status

@@ -2883,12 +2883,14 @@ The strip was tested by building trial layouts from two netlists, release
 4.0's and the release 4.1 sources'. With the strip, the fixed tree cells and
 routing layers, each port's spread moved by at most 8 ps between the two and
 sign-off's ``clocks`` margin by at most 11 ps, against up to 50 ps before.
-With the tree trim on the global routes as well, the ``clocks`` margin moved
-by at most 7 ps. The test asks for at most 10 ps of movement in both
-figures, and for every port to meet the 0.585 ns spread goal at slow and the
-27 ps ``clocks`` goal on both layouts. These trial figures come from the
-commits that made the changes, which give the movements alone. The release
-layout is judged by its own run.
+With the tree trim on the global routes as well, and the last stage's hold
+margin at 0.12 ns, the spread moved by at most 6 ps and the ``clocks``
+margin by at most 9.0 ps (port 0 in both), with the spread at slow at most
+0.575 ns and the ``clocks`` margin at least 140.9 ps on every port of both
+layouts (run 028). The test asks for at most 10 ps of movement in both
+figures, and for every port to meet the 0.585 ns spread goal at slow and
+the 27 ps ``clocks`` goal on both layouts. The release layout is judged by
+its own run.
 
 Receive-domain spare groups
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -2923,20 +2925,23 @@ needed two. Port 0's receive registers run about 960 um from the capture
 flops to the Gray counts beside the core synchronizers, the best single
 point lies 483 um from the farthest register even without the keep-outs,
 and the middle of the channel is full of receive registers. There the six
-groups held 126 cells, 12 of them flops.
+groups held 126 cells, 12 of them flops. On release 4.1's own placement,
+with the strip, only port 0 needs two, so the five groups hold 105 cells, 10
+of them flops (run 028).
 
 The stitch takes the new flops into their port's receive part, so they lie
 ahead of the lockup latch, and every chain still ends on the same
-``clk_core`` spare flop, so the ``scan_out`` pads still hold still. With
-six groups the chains grew from 1,623, 1,622, 1,623 and 1,622 to 1,627,
-1,624, 1,625 and 1,626 flops.
+``clk_core`` spare flop, so the ``scan_out`` pads still hold still. On
+release 4.1's layout the chains hold 1,626, 1,624, 1,624 and 1,624 flops
+(release 4.0: 1,623, 1,622, 1,623 and 1,622).
 
 The spare list (``scripts/spare_list.py``) names each receive group by port
 and index, gives each port's farthest receive register, and fails if a port
 has no complete receive group or a receive register lies more than 500 um from
 its nearest one. Its bad input takes a port's receive groups out, or a flop of
 each, and both fail. The power split reports the receive groups and their ties
-as a unit of their own. On that first layout the farthest receive registers
-lay 339.2, 339.8, 458.6 and 396.7 um from their groups, and the groups and
-ties took 0.027 mW. Port 2 has the least margin, and a placement that put a
-register beyond 500 um would give it a second group by the same rule.
+as a unit of their own. On release 4.1's layout the farthest receive
+registers lie 360.5, 346.2, 435.2 and 468.2 um from their groups, and the
+groups and their ties take 0.023 mW on the workload (run 028). Port 3 has
+the least margin, and a placement that put a register beyond 500 um would
+give it a second group by the same rule.

@@ -289,3 +289,11 @@ Run records
      - not read
      - not run
      - not read
+   * - `028 <028-release-4.1-candidate.rst>`_
+     - release 4.1's receive strip (two layouts from release 4.0's and the new netlist: spread moved 6 ps and ``clocks`` 9.0 ps at most), receive spare groups, the first candidate's hold of +0.037 ns and the hold margin of 0.12 ns; the candidate read by ``clocks``, ``slack``, ``power`` and ``goals`` at both grades and written as record rows
+     - +0.157 (both grades)
+     - 0
+     - +0.113
+     - not read
+     - not run
+     - 729,708 (cells)
