@@ -1245,7 +1245,7 @@ candidate's sign-off run.
    * - Q8
      - On the first layout with receive groups, port 2's farthest receive
        register lay 458.6 um from its group, 41 um inside the 500 um spare
-       distance, and on release 4.1's layout port 3's lies 468.2 um from
+       distance, and on release 4.1's layout port 3's lies 470.3 um from
        its group (run 028). A placement that moves it further has no group
        in reach.
      - low

@@ -2941,7 +2941,7 @@ has no complete receive group or a receive register lies more than 500 um from
 its nearest one. Its bad input takes a port's receive groups out, or a flop of
 each, and both fail. The power split reports the receive groups and their ties
 as a unit of their own. On release 4.1's layout the farthest receive
-registers lie 360.5, 346.2, 435.2 and 468.2 um from their groups, and the
+registers lie 360.4, 344.9, 434.6 and 470.3 um from their groups, and the
 groups and their ties take 0.023 mW on the workload (run 028). Port 3 has
 the least margin, and a placement that put a register beyond 500 um would
 give it a second group by the same rule.

@@ -150,8 +150,10 @@ and written into ``runs/signoff.csv`` with ``--record`` (``design``,
      - the same
 
 On this placement port 0 needs two receive groups and ports 1 to 3 one
-each, 105 cells with 10 flops. The farthest receive registers lie 360.5,
-346.2, 435.2 and 468.2 um from their groups, and the chains hold 1,626,
+each, 105 cells with 10 flops. The spare list puts the farthest receive
+registers 360.4, 344.9, 434.6 and 470.3 um from their groups (the spare
+step's own report, on the placed design, read 360.5, 346.2, 435.2 and
+468.2 um), and the chains hold 1,626,
 1,624, 1,624 and 1,624 flops. The ``clocks`` margins equal those of the
 strip's trial layout of the same netlist at 4 threads. The goals of both
 configurations were set at these core figures, 14.59 and 14.79 mW. Release

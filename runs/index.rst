@@ -58,6 +58,14 @@ no tags.
        SIGNOFF PASS at 100 MHz and at 111 MHz (32 checks each, ``lock`` and
        the core-power goal checked); views read back and own checks 23 of 23
        at each grade
+   * - 4.1
+     - 22f6b51
+     - `029 <029-release-4.1.rst>`_
+     - clock gates proven against release 3.0, idle core 23% below release
+       4.0, receive strip and receive spare groups; one layout SIGNOFF PASS
+       at 100 MHz and at 111 MHz (32 checks each, ``lock`` and the
+       core-power goal checked); views read back and own checks 25 of 25
+       at each grade, idle bounds met
 
 Run records
 -----------
@@ -296,4 +304,12 @@ Run records
      - +0.113
      - not read
      - not run
+     - 729,708 (cells)
+   * - `029 <029-release-4.1.rst>`_
+     - release 4.1 (commit 22f6b51) from a fresh clone, 103 min 49 s: one layout, SIGNOFF PASS at 100 MHz and at 111 MHz (32 checks each, ``lock``, ``rebuilt``, ``goals``, ``faults`` and ``record`` included), views read back and own checks 25 of 25 at each grade with the gate proofs, idle bounds met (core 11.087 / 11.894 mW, merger 1.222 / 1.356 mW)
+     - +0.157 (both grades)
+     - 0
+     - +0.113
+     - not read
+     - 0 (density included)
      - 729,708 (cells)
