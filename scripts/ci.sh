@@ -42,9 +42,11 @@ step pins python3 scripts/compare_pins.py --out build/ci/pins
 step pins_bad_input python3 tests/cases/checks/bad_pins.py --out build/ci/bad_pins
 
 # clock gates of the merger, queue and window proven against release 3.0's
-# units, and that each proof still fails on its bad patches
+# units at the chip's window depth, and that each proof still fails on its
+# bad patches and on a miter at another depth
 step gate_proofs python3 scripts/prove_gates.py --out build/ci/formal
 step gate_proofs_bad_input python3 scripts/prove_gates.py --bad --out build/ci/formal
+step gate_proofs_depth_bad_input python3 tests/cases/checks/bad_window_depth.py --out build/ci/bad_window_depth
 
 # flow through placement with its own checks, then equivalence
 step flow make FLOW_DIR="$flow" ci-flow

@@ -19,6 +19,9 @@ FORMAL = ROOT / "tests/formal"
 REFERENCE = "25b058d"
 UNITS = ["merger", "queue", "window"]
 TOOLS = {".sby": "sby", ".eqy": "eqy"}
+# Unit parameters taken from the chip's own elaboration, never from the job
+DESIGN_PARAMETERS = {"window": ["WINDOW_DEPTH"]}
+ENTRY_WIRE = re.compile(r"(?:^|/)(u_core\.u_window|reference|candidate)\.g_entry\[(\d+)\]\.")
 RESULTS = ("PASS", "FAIL", "UNKNOWN", "ERROR", "TIMEOUT")
 
 
@@ -45,6 +48,90 @@ def extract_reference(commit, work):
         tar.extractall(folder, filter="data")
     archive.unlink()
     return folder / "rtl"
+
+
+def kit_liberty():
+    """Liberty views of the cells that evb_chip instantiates, so that the chip elaborates with them as black boxes."""
+    flow_home = os.environ.get("FLOW_HOME")
+    pdk_root = os.environ.get("PDK_ROOT")
+    if not flow_home or not pdk_root:
+        raise CheckError("FLOW_HOME and PDK_ROOT must be set to read the kit's cells")
+    cells = Path(flow_home) / "platforms/ihp-sg13g2/lib"
+    srams = Path(pdk_root) / "ihp-sg13g2/libs.ref/sg13g2_sram/lib"
+    views = [cells / "sg13g2_stdcell_slow_1p08V_125C.lib", cells / "sg13g2_io_slow_1p08V_3p0V_125C.lib",
+             srams / "RM_IHPSG13_2P_512x32_c2_bm_bist_slow_1p08V_125C.lib",
+             srams / "RM_IHPSG13_1P_1024x32_c2_bm_bist_slow_1p08V_125C.lib"]
+    missing = [str(view) for view in views if not view.is_file()]
+    if missing:
+        raise CheckError(f"missing kit views: {', '.join(missing)}")
+    return views
+
+
+def entry_counts(command, folder, listing):
+    """Window entries per instance, from a yosys run that lists the entries' wires into LISTING."""
+    run = subprocess.run(["yosys", "-q", "-p", command], cwd=folder, capture_output=True, text=True)
+    if run.returncode != 0 or not listing.is_file():
+        raise CheckError(f"elaboration in {folder} failed: {(run.stdout + run.stderr).strip()[-400:]}")
+    indices = {}
+    for line in listing.read_text().splitlines():
+        found = ENTRY_WIRE.search(line)
+        if found:
+            indices.setdefault(found.group(1), set()).add(int(found.group(2)))
+    counts = {}
+    for instance, seen in indices.items():
+        if seen != set(range(len(seen))):
+            raise CheckError(f"{instance} in {folder} has entries {sorted(seen)}, not 0 to {len(seen) - 1}")
+        counts[instance] = len(seen)
+    return counts
+
+
+def design_parameters(new_rtl, work):
+    """WINDOW_DEPTH as the chip builds it: the number of window entries in evb_chip."""
+    sources = sorted(str(path) for path in new_rtl.glob("*.sv"))
+    if not sources:
+        raise CheckError(f"{new_rtl} holds no RTL")
+    work.mkdir(parents=True, exist_ok=True)
+    listing = work / "chip_entries.txt"
+    listing.unlink(missing_ok=True)
+    command = (f"read_liberty -lib {' '.join(map(str, kit_liberty()))}; "
+               f"read_slang --ignore-assertions {' '.join(sources)} --top evb_chip; "
+               f"tee -q -o {listing} select -list w:u_core.u_window.g_entry*")
+    counts = entry_counts(command, work, listing)
+    if "u_core.u_window" not in counts:
+        raise CheckError("evb_chip elaborates with no window entry")
+    return {"WINDOW_DEPTH": counts["u_core.u_window"]}
+
+
+def set_parameters(folder, names, values):
+    """Append the design's value of each parameter to every read_slang line of the unit's jobs."""
+    overrides = " ".join(f"-G {name}={values[name]}" for name in names)
+    for job in folder.iterdir():
+        if job.suffix not in TOOLS:
+            continue
+        lines = job.read_text().splitlines()
+        reads = [index for index, line in enumerate(lines) if line.lstrip().startswith("read_slang")]
+        if not reads:
+            raise CheckError(f"{job.name} has no read_slang line to take {', '.join(names)}")
+        for index in reads:
+            lines[index] = f"{lines[index]} {overrides}"
+        job.write_text("\n".join(lines) + "\n")
+
+
+def miter_depth(folder, job):
+    """Window entries of the reference and the candidate as the job itself elaborates its miter."""
+    setup = subprocess.run(["sby", "--setup", "-f", job.name], cwd=folder, capture_output=True, text=True)
+    source = folder / job.stem / "src"
+    if setup.returncode != 0 or not source.is_dir():
+        raise CheckError(f"sby --setup of {job.name} failed: {(setup.stdout + setup.stderr).strip()[-400:]}")
+    script = re.search(r"^\[script\](.*?)(?=^\[|\Z)", job.read_text(), re.S | re.M)
+    reads = [line.strip() for line in script.group(1).splitlines() if line.strip().startswith("read_slang")] \
+        if script else []
+    if not reads:
+        raise CheckError(f"{job.name} has no read_slang line")
+    listing = source / "miter_entries.txt"
+    listing.unlink(missing_ok=True)
+    command = f"{'; '.join(reads)}; tee -q -o miter_entries.txt select -list w:reference.g_entry* w:candidate.g_entry*"
+    return entry_counts(command, source, listing)
 
 
 def unit_folders(required):
@@ -76,10 +163,12 @@ def bounded_reason(job):
     return None
 
 
-def prepare(unit, reference_rtl, new_rtl, folder, patch=None):
+def prepare(unit, reference_rtl, new_rtl, folder, parameters, patch=None):
     """WORK/<unit>/ with old/rtl, new/rtl (patched for a bad run) and a copy of the unit folder."""
     shutil.rmtree(folder, ignore_errors=True)
     shutil.copytree(FORMAL / unit, folder)
+    if unit in DESIGN_PARAMETERS:
+        set_parameters(folder, DESIGN_PARAMETERS[unit], parameters)
     shutil.copytree(reference_rtl, folder / "old/rtl")
     shutil.copytree(new_rtl, folder / "new/rtl")
     if patch is not None:
@@ -179,6 +268,7 @@ def write_summary(out, name, lines, rows):
 
 
 def main():
+    global FORMAL
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--reference", default=REFERENCE, help="commit of release 3.0's RTL")
     parser.add_argument("--new", default=str(ROOT / "rtl"), help="folder of the new RTL (default rtl/)")
@@ -187,14 +277,17 @@ def main():
     parser.add_argument("--timeout", type=float, default=600, help="seconds a job")
     parser.add_argument("--bad", action="store_true", help="run the bad_*.patch faults, each of which must fail")
     parser.add_argument("--work", help="work folder (default under --out)")
+    parser.add_argument("--formal", default=str(FORMAL), help="folder of the unit folders (default tests/formal)")
     parser.add_argument("--out", default=str(ROOT / "build/checks/formal"))
     arguments = parser.parse_args()
 
+    FORMAL = Path(arguments.formal).resolve()
     start = time.monotonic()
     out = Path(arguments.out).resolve()
     work = Path(arguments.work).resolve() if arguments.work else out / "work"
     mode = "bad" if arguments.bad else "proof"
     problems = []
+    depths = []
 
     # Units, jobs and both RTLs
     tasks = []
@@ -208,6 +301,7 @@ def main():
             raise CheckError(f"new RTL folder {new_rtl} does not exist")
         shutil.rmtree(work / mode, ignore_errors=True)
         reference_rtl = extract_reference(arguments.reference, work)
+        parameters = design_parameters(new_rtl, work)
         for unit in units:
             jobs = job_files(unit)
             for job in jobs:
@@ -220,7 +314,7 @@ def main():
                     problems.append(f"tests/formal/{unit} holds no bad_*.patch")
                 for patch in patches:
                     folder = work / mode / unit / patch.stem
-                    prepare(unit, reference_rtl, new_rtl, folder, patch)
+                    prepare(unit, reference_rtl, new_rtl, folder, parameters, patch)
                     # A "# Jobs:" line in the patch's header names the jobs that it is aimed at
                     named = re.search(r"^# Jobs:(.*)$", patch.read_text().split("\n---", 1)[0], re.M)
                     aimed = jobs
@@ -232,8 +326,17 @@ def main():
                     tasks += [(unit, patch.stem, folder, folder / job.name) for job in aimed]
             else:
                 folder = work / mode / unit
-                prepare(unit, reference_rtl, new_rtl, folder)
-                tasks += [(unit, "", folder, folder / job.name) for job in jobs]
+                prepare(unit, reference_rtl, new_rtl, folder, parameters)
+                for job in jobs:
+                    if unit == "window":
+                        counts = miter_depth(folder, folder / job.name)
+                        depth = parameters["WINDOW_DEPTH"]
+                        wrong = {name: count for name, count in counts.items() if count != depth}
+                        if wrong or set(counts) != {"reference", "candidate"}:
+                            problems.append(f"window/{job.name} proves {counts} entries, evb_chip has {depth}")
+                            continue
+                        depths.append(f"window/{job.stem} {depth}")
+                    tasks.append((unit, "", folder, folder / job.name))
     except CheckError as error:
         print(f"prove_gates: FAIL, {error}")
         write_summary(out, mode, [f"prove_gates: FAIL, {error}"], [])
@@ -241,6 +344,8 @@ def main():
 
     print(f"prove_gates: {mode} runs of {len(tasks)} jobs in {', '.join(units)}, reference {arguments.reference}, "
           f"new RTL {new_rtl}, {arguments.jobs} at once, {arguments.timeout:g} s each")
+    print(f"prove_gates: design parameters {', '.join(f'{name} {value}' for name, value in parameters.items())}"
+          + (f"; entries in the miter: {', '.join(depths)}" if depths else ""))
 
     # Every job
     def one(task):

@@ -69,10 +69,12 @@ step power_split_bad_input python3 tests/cases/checks/bad_power_split.py --signo
 step pins python3 scripts/compare_pins.py --period-ns "${CORE_PERIOD_NS:-10.0}" --out "$out/pins"
 step pins_bad_input python3 tests/cases/checks/bad_pins.py --period-ns "${CORE_PERIOD_NS:-10.0}" --out "$out/bad_pins"
 
-# the clock gates proven against release 3.0's units, and every bad patch
-# caught (the proofs do not depend on the grade)
+# the clock gates proven against release 3.0's units at the chip's window
+# depth, and every bad patch and a miter at another depth caught (the proofs
+# do not depend on the grade)
 step gate_proofs python3 scripts/prove_gates.py --out "$out/formal" --work "$out/formal_work"
 step gate_proofs_bad_input python3 scripts/prove_gates.py --bad --out "$out/formal" --work "$out/formal_work"
+step gate_proofs_depth_bad_input python3 tests/cases/checks/bad_window_depth.py --out "$out/bad_window_depth"
 
 # latencies, utilization and the floorplan rules
 step latency python3 scripts/latency.py

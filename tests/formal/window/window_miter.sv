@@ -4,7 +4,7 @@
 // inputs rather than assumed, so that every reachable state obeys them.
 
 module window_miter #(
-  parameter int WINDOW_DEPTH = 24,
+  parameter int WINDOW_DEPTH,
   parameter bit HEIGHT_AFTER_LOAD = 1'b0,
   parameter int Y_AFTER_WRITE_SLOT = -1,
   parameter bit MERGED_SPACING = 1'b0
