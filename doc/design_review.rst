@@ -1235,13 +1235,19 @@ candidate's sign-off run.
      - ``gate_proofs_bad_input``: the patch gives a counterexample at step
        4.
    * - Q7
-     - The window is proven at ``WINDOW_DEPTH`` 24, which the miter sets by
-       hand. Nothing checks it against the depth that ``evb_core``
-       instantiates, so a change of depth would leave the proof on a window
-       that the chip no longer has.
+     - The window was proven at ``WINDOW_DEPTH`` 24, which the miter set by
+       hand. Nothing checked it against the depth that ``evb_core``
+       instantiates, so a change of depth would have left the proof on a
+       window that the chip no longer has.
      - medium
-     - None. Open, and stated with the window's jobs.
-     - None.
+     - The miter's depth has no default. ``scripts/prove_gates.py``
+       elaborates ``evb_chip``, counts the entries of ``u_core.u_window``
+       and passes the count to every window job, then elaborates each job's
+       own miter before its proof and fails a job whose copies hold another
+       depth (commit e242c4f).
+     - ``gate_proofs`` (its log names the depth, 24, for each window job)
+       and ``gate_proofs_depth_bad_input`` in CI and in the own checks: a
+       miter fixed at 16 entries fails all three window jobs.
    * - Q8
      - On the first layout with receive groups, port 2's farthest receive
        register lay 458.6 um from its group, 41 um inside the 500 um spare
