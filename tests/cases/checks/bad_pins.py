@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
-"""Bad inputs to the pin comparison (an output one cycle late, a missing reference, run, file or time), each of which
-must fail it for its own reason."""
+"""Bad inputs to the pin comparison (an output one cycle late, sign-off's surviving mutant 8, a missing reference, run,
+file or time), each of which must fail it for its own reason."""
 
 import argparse
 import json
@@ -13,6 +13,7 @@ from pathlib import Path
 ROOT = Path(__file__).resolve().parents[3]
 SCRIPT = ROOT / "scripts/compare_pins.py"
 FAULT = ROOT / "tests/cases/checks/stat_drop_one_cycle_late.patch"
+MUTANT_8 = ROOT / "tests/cases/checks/count_gate_clock_inverted.patch"
 
 
 def main():
@@ -42,6 +43,9 @@ def main():
         "stat_drop_late": ([*grade, "--patch", str(FAULT)],
                            r"^compare_pins: \S+ DIFFERS: first difference stat_drop at [\d.]+ ns: 1 in the "
                            r"reference, 0 in the new RTL$"),
+        "mutant_8": ([*grade, "--only", "link_stop", "--patch", str(MUTANT_8)],
+                     r"^compare_pins: \S+/link_stop DIFFERS: first difference stat_link\[0\] at [\d.]+ ns: 1111 in "
+                     r"the reference, 1110 in the new RTL$"),
         "missing_reference": ([*grade, "--reference", "0" * 40],
                               r"^compare_pins: FAIL, reference commit 0{40} is not in the repository$"),
         "missing_run": (["--design", str(extra_run), "--only", "no_such_case"],
