@@ -313,3 +313,11 @@ Run records
      - not read
      - 0 (density included)
      - 729,708 (cells)
+   * - `030 <030-shift-reset-path.rst>`_
+     - release 4.1 rebuilt from 961af2b (final DEF byte for byte) and read by sign-off's ``slack`` at both grades. Shift-mode ``rst_n`` to the window gates +1.788 / +0.788 ns against release 4.0's +4.156 / +3.156 ns, traced to a reset tree 36 levels deep that no repair revisited (fix for the next base layout, about 2.4 ns, open). Board-edge range, worst port 0.804 / 0.562 / 0.357 ns at 0.04 pF and 1.034 / 0.493 / 0.312 ns at 0.25 pF
+     - +0.157 (both grades)
+     - 0
+     - +0.113
+     - not read
+     - not run
+     - 729,708 (cells, unchanged)
