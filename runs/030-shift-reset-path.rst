@@ -111,9 +111,11 @@ The reset tree is made by the placer's timing-driven repair, about 1,000
 ``rebuffer`` cells below the mux in both releases. Synthesis leaves it as
 two levels of six to eight buffers. Up to the stitched layout the flow times
 the func mode alone. There the tree starts at the synchronizer's
-``released`` flop and has most of a clock period, so its depth costs
-nothing. The shift bound from the pin is first timed at the clock tree
-stage, and its repair works only on ends that fail:
+``released`` flop, which needs neither the pad nor its 2.8 ns to the mux, so
+even release 4.1's tree leaves +2.66 ns at 9.0 ns in func (entry 19's gate,
+final layout, sign-off's parasitics) and its depth costs nothing. The shift
+bound from the pin is first timed at the clock tree stage, and its repair
+works only on ends that fail:
 
 .. list-table:: Worst shift-mode ``rst_n`` slack at slow through the flow, at the flow's 9.0 ns
    :header-rows: 1
