@@ -1147,7 +1147,8 @@ targets. Q1 to Q5 are the weaknesses that release 4.0 left open (P5, P7,
 P8, M7 and the simulator's warning on the merger). Q6 and Q7 came out of
 writing the gate proofs, Q8 out of the first layout with the receive spare
 groups, Q9 out of the proofs' own limits, and Q10 out of the first release
-candidate's sign-off run.
+candidate's sign-off run. Q11 and Q12 came out of reading release 4.1's
+sign-off reports again for its hand-off documents (runs 029 and 030).
 
 .. list-table::
    :header-rows: 1
@@ -1265,7 +1266,7 @@ candidate's sign-off run.
        plain flops, so metastability is outside the proof. The RTL's own
        assertions are not read by any job, and the queue's reachability
        (cover) run is not committed, since the runner takes prove jobs
-       alone. Mutants 7 and 31 still survive sign-off's mutant count.
+       alone. Mutant 7 still survives sign-off's mutant count (Q11).
      - low
      - The crossings are judged by sign-off's ``crossings`` check. Every bad
        patch must give a counterexample, which shows that each proof can
@@ -1284,3 +1285,37 @@ candidate's sign-off run.
        less on the flop's long net (run 028).
      - ``goals`` (hold at least 0.050 ns): the candidate read +0.113 ns
        (run 028), and the release run judges it again.
+   * - Q11
+     - The documents of releases 4.0 and 4.1 named mutants 7 and 31 as the
+       survivors of sign-off's draw, as in release 2.0 (run 019). From
+       release 4.0 on, sign-off's own list reads otherwise at both grades
+       (runs 026 and 029). Mutant 31 (``g_entry[4].u_entry.y`` never reset)
+       is proven equivalent, and the second survivor is mutant 8, the clock
+       pin of port 0's empty-count gate inverted
+       (``u_core.u_merger.g_port[0].u_count_gate.u_cell``). No test of the
+       project caught mutant 8. Its count runs a cycle ahead, so port 0
+       times out a cycle early, which the testbench's time-out checks
+       accept.
+     - medium
+     - The pin comparison with release 3.0 catches mutant 8: four of its 28
+       runs differ at ``stat_link[0]`` (``merge`` and ``link_stop`` at both
+       grades). ``bad_pins.py`` applies the mutant as a patch and must see
+       ``link_stop`` differ. The documents now name mutants 7 and 8. The
+       draw and the design are unchanged, so sign-off still counts 28 of 30.
+     - ``pins_bad_input`` in CI and in the own checks, at each grade.
+   * - Q12
+     - In scan shift, setup from ``rst_n`` to the window entries' clock
+       gates fell from +4.156 ns in release 4.0 to +1.788 ns at 100 MHz and
+       +0.788 ns at 111 MHz. The reset tree below the core reset bypass mux
+       is 36 levels deep against 16, and entry 19's path holds 33 buffers
+       (4.68 ns) where release 4.0's held 12 (2.29 ns). The flow times shift
+       first at the clock tree stage, whose repair touches failing ends
+       only. Release 4.0's tree was rebuilt there only because 526 reset
+       ends failed (run 030).
+     - low
+     - None on this layout, since the fix moves it. For the next base layout
+       the tree below the mux is removed by name after detailed placement
+       and buffered again, and the stitch stage times shift. The expected
+       gain is about 2.4 ns.
+     - Open. Sign-off's ``slack`` in shift, which meets the goal at both
+       grades (run 030).
