@@ -17,6 +17,13 @@ ring. The RTL top ``evb_chip`` holds the pads and the edge-balancing stages,
 and the core ``evb_core`` holds everything else. At about 27,000 standard
 cells and nine SRAM macros a flat run takes minutes, and the receive logic
 must sit at its pads anyway, so a partition edge would only add budgets.
+One layout is signed off at two grades, with ``clk_core`` at 10 ns (100 MHz)
+and at 9.0 ns (111 MHz), and carries spare cells and a design revision on
+tie cells so that a later fix can be made in metal alone.
+
+This document describes the chip as release 4.1 builds it (commit 22f6b51,
+release run 029). Figures are that run's unless another run is named. The
+Change history at the end says what each release changed and why.
 
 Everything that can be seen at the pins (pins, record formats, registers,
 the pixel map, status words and the outcome where requests meet) is given in
@@ -105,9 +112,8 @@ within the allowed range, so ``WINDOW_DEPTH`` is 24, and the core is derived
 from the depth-24 netlist (see Floorplan). The count stays about 4,000 cells
 under the plan because ``evb_config`` (249 cells against 2,000) and the
 receive front ends (180 cells each against 1,200) came out far smaller than
-planned. Nothing was added to make up the difference. The netlist that was
-of releases 1.0 and 1.1 has 26,927 cells, 25,353 of them logic cells (runs 012
-and 014).
+planned. Nothing was added to make up the difference. Release 4.1's netlist
+has 27,044 cells, 25,501 of them logic cells (run 029).
 
 At full rate the window takes one record a slot of 40 ns, so its 24 entries
 span 960 ns, and ``WINDOW_TIME`` can be set up to 4 x 24 = 96 core cycles.
@@ -117,7 +123,8 @@ insertion adds, kit cells are used only behind wrappers: ``evb_queue_ram``
 and ``evb_map_ram`` for the SRAMs, ``evb_sync`` for every two-stage
 synchronizer, ``evb_reset_sync`` for the reset synchronizers,
 ``evb_clock_gate`` (``sg13g2_slgcp_1``), ``evb_clock_mux``,
-``evb_clock_inv`` and ``evb_edge_balance``.
+``evb_clock_inv``, ``evb_edge_balance`` and ``evb_revision`` (the tie cells
+of the design revision).
 
 evb_rx
 ~~~~~~
@@ -161,6 +168,10 @@ reads still in flight. The 512 records of a full queue include those held in
 the registers, because the pop pointer, not the read pointer, goes back to
 the write side.
 
+The output ``head_fresh`` is a register that is high in the cycle after the
+queue has loaded its head register. The merger's copy of the head loads on
+it alone (see Scan and clock gating).
+
 The port reset handshake also lives here (see Resets).
 
 evb_merger
@@ -185,7 +196,12 @@ head refills, so this runs at one record every two cycles, eight times a
 board's full rate.
 
 The merger also keeps the time reference, the floors and a timeout counter
-for each port, and hands configuration records to ``evb_config``.
+for each port, and hands configuration records to ``evb_config``. A port
+that was in the merge in the last cycle (``port_active``, which also drives
+``stat_link``) and is timed out now has just timed out, so
+``timeout_inc = port_active & timed_out`` is high for exactly that cycle. A
+port reset or a disable takes the port out of ``port_active`` before
+``timed_out`` can rise, so neither reaches it.
 
 evb_config
 ~~~~~~~~~~
@@ -235,6 +251,46 @@ copy in the release cycle cancels the load, and a status record takes that
 slot, so the link does not go idle for it. ``evb_status`` holds the counters,
 the sticky flags and the status pins.
 
+``stat_error`` is set by a receive error (parity, frame or format), a refused
+configuration write and a link time-out. The status block registers the OR
+of the four ports' ``timeout_inc`` once (``timeout_seen``), as it registers
+every count request, and takes it into ``stat_error`` beside the receive
+errors. ``timeout_seen`` therefore sets ``stat_error`` at the same edge at
+which ``stat_link`` falls, two edges after the time-out, and a
+``FLAG_CLEAR`` of that cycle loses against it as against any other error.
+
+``stat_drop`` is set only by a record dropped for a full queue (the count
+requests of status word 9 + 8N) and by a late pulse (status word 13 + 8N),
+on any port. Crosstalk vetoes and masked pixels are counted in their own
+words but leave the flag alone, because they occur within the first second
+of a TES run and would make the flag useless to the DAQ as an alarm for lost
+data. Its next state is the OR of those eight words' registered count
+requests (``count_inc``) and the hold term ``stat_drop & !flag_clear``. The windows of both flags at the pins, and
+the design revisions that follow each rule, are given in the EVB interface
+(Status pins, Link time-out flag and Drop flag).
+
+evb_revision
+~~~~~~~~~~~~
+
+Status word 0 carries the design revision in bits 15:10, so that DAQ
+software can tell which rules for ``stat_error`` and ``stat_drop`` a chip
+follows. Release 4.1 reads 3. ``evb_revision`` holds a tie-high cell
+(``u_high``, ``sg13g2_tiehi``) and a tie-low cell (``u_low``,
+``sg13g2_tielo``) for each of the six bits, and each bit reads one of its two
+cells as the package constant ``DESIGN_REVISION`` selects. The constant is 3
+unless the define ``EVB_DESIGN_REVISION`` sets another value, as the
+reference netlist and the bench of a metal revision do.
+
+The cells are instantiated rather than inferred so that a net from a cell
+carries each bit. A constant would be folded into the status multiplexer,
+and metal could not change it. Synthesis keeps the twelve cells because
+their masters are on the flow's keep list (``SYNTH_KEEP_MASTERS``), which
+marks them dont_touch as it does the pads and clock gates. The ties reach
+status word 0 through the status multiplexer and the framer's send register,
+with no flop of their own, so the first status record after ``rst_n``
+already carries the revision. How the layout places the partners and how a
+bit is re-tied is described in Spare cells, Revision ties.
+
 evb_clocks
 ~~~~~~~~~~
 
@@ -252,8 +308,9 @@ Receive latency
 
 The limit is 6 ``rx_clkN`` cycles from the last input beat to the queue
 write. The plan takes 3, and the latency probe bench (``scripts/latency.py``)
-measured 3 on the RTL (runs 007 and 012). It counts whole receive cycles, and the write edge
-comes 2.5 cycles after the falling edge that takes the last nibble.
+measured 3 on the RTL (runs 007 and 029). It counts whole receive cycles, and
+the write edge comes 2.5 cycles after the falling edge that takes the last
+nibble.
 
 .. list-table::
    :header-rows: 1
@@ -282,8 +339,8 @@ Core latency
 The limit is 8 core cycles plus ``WINDOW_TIME`` (W) from the queue head to
 the first output beat. The RTL takes 7 + W, and the latency probe bench
 measured 71 core cycles at a ``WINDOW_TIME`` of 64, on the 24 lone pulses of
-the ``status_phase`` case (runs 007 and 012). The table gives the cycle in which each register
-holds the record.
+the ``status_phase`` case (runs 007 and 029). The table gives the cycle in
+which each register holds the record.
 
 .. list-table::
    :header-rows: 1
@@ -317,9 +374,12 @@ queue macro gives data 6.62 ns after its clock and the map macro 7.32 ns
 (kit datasheets), which leaves no room for logic in the same 10 ns cycle, so
 both outputs are registered beside their macros. The spare cycle (8 + W
 against 7 + W) was kept for one added stage where the routed design might
-need it. It was not needed, since the worst register-to-register setup path
-at slow has 0.71 ns to spare on routed wires (run 005), so the RTL keeps 7 + W. The DAQ aligns records at a fixed offset, so
-the latency must never vary with load. That is why a status record never
+need it. It was not needed. The worst register-to-register setup path at
+slow had 0.71 ns to spare on routed wires at 10 ns (run 005), and on release
+4.1's layout it has +1.185 ns at 10 ns and +0.185 ns at 9.0 ns, from a
+merger head copy to a pairwise compare (run 029). The RTL therefore keeps
+7 + W. The DAQ aligns records at a fixed offset, so the latency must never
+vary with load. That is why a status record never
 delays an event record (see Status records).
 
 Throughput
@@ -351,7 +411,8 @@ about 0.8 s and then count overflows. Real traffic has gaps and markers, and
 the queues absorb the difference. The sustained testbench run
 (``test=workload``) drives all four ports at full rate on nominal clocks and
 must report ``FIGURE cycles_per_record`` of 4.0 or less. It reported 4.0 on
-the RTL in runs 007 and 008.
+the RTL in runs 007 and 008, and 4.0 at both grades in run 029 (at 9.0 ns on
+a backlog, see Grades).
 
 Merge rules
 -----------
@@ -464,8 +525,8 @@ rejoins as soon as its queue holds a record, and keeps its floor meanwhile
 the record gap (below) sends far more often than the host's ``LINK_TIMEOUT``
 of 1.0 ms at either grade, so a live board never times out, and the time-out
 only decides how long a stopped board holds the merge. The window of the
-time-out at the pins is in the EVB interface, Link time-out flag, and from
-revision 1 a time-out also sets ``stat_error``.
+time-out at the pins is in the EVB interface, Link time-out flag. A time-out
+also sets ``stat_error`` (see evb_framer and evb_status).
 
 Record gap
 ~~~~~~~~~~
@@ -698,6 +759,7 @@ or waiting in the window for its release. When there is none, the time is the
 reference. Every later output is at or after either, so output timestamps
 never decrease. While the reference is not valid, the time is zero and bit 2
 is set. The status words are listed in the EVB interface, Status records.
+Word 0 carries the design revision in bits 15:10 (see evb_revision).
 
 Drop accounting
 ---------------
@@ -880,7 +942,7 @@ The testbench run ``test=test_mode`` holds ``test_mode`` high and
 ``clk_core`` through its mux and every reset bypasses its synchronizer. The
 boards send in step with ``clk_core``, and the run checks that the records of
 every port pass the merge and the window as in normal operation. It passed in
-run 008.
+runs 008 and 029.
 
 Clocks and modes
 ----------------
@@ -894,7 +956,7 @@ Clocks and modes
      - contents
    * - ``clk_core``
      - pad ``clk_core``, through its edge-balancing stage
-     - 10 ns in func, 40 ns in shift
+     - 10 ns in func (9.0 ns at the 111 MHz grade), 40 ns in shift
      - all logic except the receive front ends
    * - ``rx_clk0`` to ``rx_clk3``
      - pad ``rx_clkN``, edge-balancing stage, ``evb_clock_mux``
@@ -902,13 +964,13 @@ Clocks and modes
      - capture, deserializer, queue write side
    * - ``tx_clk``
      - generated from ``clk_core`` by ``evb_clock_inv``, on port ``tx_clk``
-     - 10 ns
+     - that of ``clk_core``
      - forwarded with the output data
 
 The receive clocks are asynchronous to ``clk_core`` and to each other. Every
 path between them passes through an ``evb_sync`` (Gray pointers, handshakes
 and error events all cross this way) and is constrained as asynchronous with a
-maximum delay of 10 ns, one core period. A Gray pointer can change once a core
+maximum delay of one core period. A Gray pointer can change once a core
 cycle while a queue is flushed, so that bound keeps its bits from arriving out
 of order at the far end. Setup uncertainty is 0.3 ns and hold uncertainty 50
 ps.
@@ -927,7 +989,9 @@ The corners are ``slow_1p08V_125C``, ``typ_1p20V_25C`` and
 with 5% OCV. The kit gives the SRAMs a fast view only at -55 C
 (``fast_1p32V_m55C``), so the fast corner uses that view for the nine
 macros. Their hold figures at the fast corner therefore rest on a colder
-characterization than the standard cells'.
+characterization than the standard cells'. Every figure in this document
+that rests on SRAM timing or power comes from the kit's Liberty views of the
+macros.
 
 Clock trees
 ~~~~~~~~~~~
@@ -942,18 +1006,16 @@ We planned about 1.2 ns at slow for the ``clk_core`` pad and its balancing
 stage, which left about 2.3 ns for a tree that spans the 2.30 mm core height.
 The first tree put pad and stage at 1.76 ns and the latest flop at 3.94 ns,
 because placement had drawn the stage's last two inverters up to 162 um
-toward the 6,400 sinks on its output. The clock tree stage now sets the
-``clk_core`` stage out in one row from its first gate before the tree is
-built, and pad and stage took 1.27 ns (run 004). The receive stages are
-fixed in the receive strip before global placement (Release 4.1, Receive
-strip). The
-receive stages start at the core edge level with their own pads, with the
-clock mux right after each clock stage and the capture flops among the
-port's pads, because the pad's falling delay grows with the wire that it
-drives (run 013). The output of the ``clk_core`` stage is left free for the
-tree builder, while the stages' own wires stay protected. Since run 010 the
-``clk_core`` stage has one NAND4 and NOR4 pair instead of two, which takes
-about 0.45 ns off every core clock path at slow.
+toward the 6,400 sinks on its output. The clock tree stage therefore sets
+the ``clk_core`` stage out in one row from its first gate before the tree is
+built, and pad and stage took 1.27 ns (run 004). The output of the
+``clk_core`` stage is left free for the tree builder, while the stage's own
+wires stay protected. Since run 010 the ``clk_core`` stage has one NAND4 and
+NOR4 pair instead of two, which takes about 0.45 ns off every core clock
+path at slow. The receive balancing stages, clock muxes and capture flops
+stand in the receive strip, level with their own pads (see Floorplan,
+Receive strip), because the pad's falling delay grows with the wire that it
+drives (run 013).
 
 The tree builder follows ``clk_core`` through the four receive clock muxes
 whatever their select, so the chip has one tree. Each receive tree is rooted
@@ -961,35 +1023,64 @@ at its mux output and spans its port's deserializer and queue write side.
 The tree builder balances the receive flops against the core flops for
 shift on the ``clk_core`` side, by the level at which it hangs each mux's
 ``clk_core`` input, so the balance adds nothing to a board clock's path. A
-mux input that shares a leaf with other loads gets a buffer of its own.
+mux input that shares a leaf with other loads gets a buffer of its own, on
+a site that the receive strip keeps for it.
+
+The tree is built from buffers only, because with inverters the rising and
+the falling edge of a board clock passed the tree by different transitions
+(run 010), and with a skew bound of 0.4 ns (``CTS_MAX_SKEW``). Under 0.2 ns
+the tree builder levelled the receive trees with delay cells, which the
+capture branches no longer need.
 
 Each port's ten capture flops hang on a branch of their own beside the
 receive tree, because the capture clock's whole path from the pad counts
 twice in the per-port spread through the derates (run 013). The clock tree
 stage takes them off the mux output while the tree is built and then hangs
-them on two ``sg13g2_buf_2`` at the mux output, followed by the
-falling-edge capture inverter (``u_core.u_rxN.u_fall_clock``) beside a
-buffer for the five rising-edge flops. At slow the branch takes about 0.4 ns
-below the mux where the tree takes about 0.7 ns. It cannot be shorter,
-because sign-off's clock check holds the falling-edge capture flops within
-0.6 ns of their clock's mean arrival, and at the mux the falling edge comes
-about 0.35 ns before the rising one that clocks the other 160 flops.
+them on a chain of an ``sg13g2_buf_2`` and an ``sg13g2_buf_8``
+(``CAPTURE_BUFFERS``) at the mux output, followed by the falling-edge
+capture inverter (``u_core.u_rxN.u_fall_clock``) beside a buffer for the
+five rising-edge flops, all on sites that the receive strip keeps. Two
+``sg13g2_buf_2`` left port 2 only 14.6 ps of spread margin on release 1.1's
+layout, hence the stronger second buffer. At slow the branch takes about
+0.4 ns below the mux where the tree takes about 0.7 ns. It cannot be
+shorter, because sign-off's ``clocks`` check holds the falling-edge capture
+flops within 0.6 ns of their clock's mean arrival, and at the mux the
+falling edge comes about 0.35 ns before the rising one that clocks the other
+160 flops. The last repair stage sizes the inverter and the rising-edge
+buffer against both margins (see Timing closure, Last repair stage).
 
-The ECO stage sizes the inverter and the rising-edge buffer of each port,
-which set the two capture windows against each other. It times the per-port
-spread at slow, as the specification's table does and with the bond pads
-added, for each of five sizes of both, and keeps the pair with the smallest
-spread. The choice and the spread of every pair are written to
-``reports/11_eco_capture_trim.txt``. Release 2.0 weighs a second margin in
-this choice (Release 2.0, Last repair stage).
+Every buffer on a mux output stands beside its mux. The tree builder placed
+the first buffers at the centre of their sinks, 250 um from the mux on port
+1, and the mux then drove a long wire with a slow edge into the capture
+branch. Placing them beside the mux took 0.09 ns off port 1's capture clock
+(run 018). The first buffer of each receive tree is ``RX_FIRST_BUFFER``
+(``sg13g2_buf_16``) on its reserved site, on every port, and is dont_touch.
+Where the tree builder hangs a receive tree on one trunk buffer driven by
+the first buffer, the trunk is taken out, its loads move to the first
+buffer and that buffer takes the trunk's cell. Such a trunk doubled back
+west, and taking it out moved the port's mean clock arrival toward its
+capture flops (run 022). Below the first buffer each level of a receive tree
+takes one cell (``RX_TREE_CELLS``, ``sg13g2_buf_8`` on the second level and
+``sg13g2_buf_4`` below), since the tree builder's own choice ranged from
+``buf_1`` to ``buf_16`` and moved a port's mean sink arrival by up to 55 ps
+between two netlists. The receive tree nets from the first buffer down are
+routed on Metal4 and Metal5 (``RX_TREE_ROUTING_LAYERS``), because the router
+had put one mux output on different layers in two layouts and moved a
+capture clock by 11 ps (run 028).
 
-The tree is built from buffers only, because with inverters the rising and
-the falling edge of a board clock passed the tree by different transitions
-(run 010), and with a skew bound of 0.4 ns. Under 0.2 ns the tree builder
-levelled the receive trees with delay cells, which the capture branches no
-longer need.
+Sign-off's ``clocks`` margin follows the mean arrival of the whole receive
+tree, and the second level of a tree still changes with placement. The tree
+trim therefore sizes each port's second-level buffers one step at a time
+(``sg13g2_buf_2`` to ``buf_16``) to bring the capture flops' distance from
+their clock's mean arrival to 0.445 ns (``RX_TREE_DISTANCE``), 155 ps inside
+sign-off's 0.6 ns. It runs on the global routes and again on the extracted
+wires of the last stage (``reports/9_groute_tree_trim.txt`` and
+``reports/11_eco_tree_trim.txt``). The trim times the slow corner only. On
+release 4.1's layout port 0's second-level buffers are already at their
+largest, so its trim stops at 0.458 ns, while ports 1 to 3 reach 0.444 to
+0.447 ns (run 029).
 
-.. list-table:: Clock trees as signed off (run 014, sign-off's parasitics), insertion from the clock's own pad pin, ns
+.. list-table:: Clock trees of release 4.1 (run 029, sign-off's parasitics), insertion from the clock's own pad pin, ns
    :header-rows: 1
 
    * - clock
@@ -1000,46 +1091,50 @@ longer need.
      - insertion, fast
      - limit, skew and insertion
    * - ``clk_core``
-     - 5,727
-     - 0.288
-     - 2.390 to 2.679
-     - 0.104
-     - 1.008 to 1.112
+     - 5,808
+     - 0.311
+     - 2.668 to 2.979
+     - 0.133
+     - 1.105 to 1.238
      - 0.6, 3.5
    * - ``rx_clk0``
-     - 170
-     - 0.303
-     - 2.322 to 2.625
-     - 0.143
-     - 0.944 to 1.087
+     - 174
+     - 0.199
+     - 2.280 to 2.479
+     - 0.142
+     - 0.923 to 1.065
      - 0.5, 3.5
    * - ``rx_clk1``
-     - 170
-     - 0.326
-     - 2.345 to 2.672
-     - 0.168
-     - 0.946 to 1.114
+     - 172
+     - 0.195
+     - 2.286 to 2.481
+     - 0.109
+     - 0.924 to 1.034
      - 0.5, 3.5
    * - ``rx_clk2``
-     - 170
-     - 0.254
-     - 2.332 to 2.586
-     - 0.119
-     - 0.942 to 1.061
+     - 172
+     - 0.231
+     - 2.289 to 2.520
+     - 0.132
+     - 0.925 to 1.057
      - 0.5, 3.5
    * - ``rx_clk3``
-     - 170
-     - 0.331
-     - 2.283 to 2.614
-     - 0.165
-     - 0.926 to 1.091
+     - 172
+     - 0.176
+     - 2.285 to 2.460
+     - 0.126
+     - 0.925 to 1.051
      - 0.5, 3.5
 
+The flop counts include the spare flops of each domain (see Spare cells).
 The falling-edge capture flops count from the falling clock edge. Each
-receive clock's earliest flops are its capture flops, on their branch about
-0.3 ns ahead of the rest of the tree at slow. The latest ``clk_core`` flop
-is 2.679 ns from its pad at slow, 0.31 ns earlier than in release 1.0,
-because the tree bound went from 0.2 to 0.4 ns (run 013).
+receive clock's earliest flops are its capture flops, on their branch ahead
+of the rest of the tree, and sign-off's ``clocks`` check reads them 0.443
+to 0.459 ns before their clock's mean arrival at slow. The tables at every
+corner, with the SRAM clock pins, are in ``doc/tables/clock_tree_*.txt``.
+The ``clk_core`` tree is not held between netlists as the receive trees
+are: its insertion read 2.979 ns on release 4.1's netlist and 3.145 ns on
+release 4.0's in the receive strip's trial layouts (run 028).
 
 The ``tx_data`` and ``tx_valid`` flops and the tx_clk driver (18 clock pins)
 hang on one branch of their own, so the output window sees the tree only
@@ -1052,39 +1147,218 @@ builder balances the rest of the tree against it. Its buffers are named
 ``tx_clock_leaf_2_buffer``, apart from the nets that they drive, because a
 netlist reader refuses a cell and a net of one name (run 006).
 
+Grades
+------
+
+One final database is signed off at two grades: 100 MHz with ``clk_core``
+and ``tx_clk`` at 10 ns, and 111 MHz with both at 9.0 ns. The boards, their
+50 MHz links, scan shift at 25 MHz and every pin are the same at both
+grades, and only what the host writes at start-up differs: ``LINK_TIMEOUT``,
+``WINDOW_TIME`` and ``CROSSTALK_TIME`` (EVB interface, 111 MHz grade; EVB
+integration notes, Start-up settings by grade). The chip's own check on
+``WINDOW_TIME`` is the 10 ns rule and lets through values that lose a
+crosstalk veto at 9.0 ns (see Window rules, Smallest WINDOW_TIME).
+
+.. list-table::
+   :header-rows: 1
+
+   * - grade
+     - sign-off configuration
+     - limits
+     - ``clk_core`` and ``tx_clk``
+     - testbench cases
+   * - 100 MHz
+     - ``signoff/evb.toml``
+     - ``signoff/evb.limits.toml``
+     - 10 ns
+     - ``tests/cases``
+   * - 111 MHz
+     - ``signoff/evb_111.toml``
+     - ``signoff/evb_111.limits.toml``
+     - 9.0 ns
+     - ``tests/cases/grade_111``
+
+Both constraint files read the core period from ``CORE_PERIOD_NS``, which
+each configuration's modes set, and every ``set_max_delay`` of both modes is
+one core period of the grade: the queue crossings, ``rst_n``, ``scan_in``
+and the status and scan outputs in func, and ``rst_n`` and the status
+outputs in shift. The shift clock stays at 40 ns. The layout is closed at
+9.0 ns, so the 10 ns grade gains a nanosecond on every core path. The
+111 MHz bench runs the locked testbench on the second case set, which the
+same generator writes at a 9.0 ns core period, and CI checks that the
+generator writes both sets byte for byte (``scripts/check_cases.py``). Hold,
+the per-port, output and clock tables and the DAQ's output window do not
+depend on the core period, so both grades read the same. The setup paths
+and the DAQ's margins do.
+
+Why a faster grade
+~~~~~~~~~~~~~~~~~~
+
+At 10 ns the DAQ link carries exactly the boards' full rate (Throughput). A
+backlog in the queues never drains while every port is busy, and no status
+record can leave. At 9.0 ns the same four cycles a record take 36 ns against
+the boards' 40 ns, so one slot in ten is free and a backlog drains by one
+record every 360 ns, a full 512-record queue in about 184 us. The workload
+case of the 9.0 ns set measures this on a backlog and reads 4.0 cycles a
+record, the same figure as at 10 ns.
+
+Core timing budget at 9.0 ns
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The RTL is the same at both grades, so every register-to-register path has a
+nanosecond less at 9.0 ns. With the 5% derate and the 0.3 ns setup
+uncertainty, the map SRAM's clock-to-output of about 7.25 ns at slow becomes
+7.61 ns, which leaves about 1.0 ns for its output wire and the setup of
+``map_word`` beside the macro. The queue SRAMs' 6.56 ns becomes 6.89 ns, and
+``read_data`` beside each macro has about 1.7 ns. Paths that start from
+registers have the full 8.7 ns less the clock-to-output of a flop. No RTL
+change and no multicycle path was needed, and synthesis simply targets
+9.0 ns. The table gives the long paths on release 3.0's layout at slow (run
+022, own timing on sign-off's parasitics).
+
+.. list-table:: Long paths at slow on release 3.0's layout, slack in ns
+   :header-rows: 1
+
+   * - path
+     - 10 ns
+     - 9.0 ns
+   * - map SRAM read into ``map_word``
+     - +1.467
+     - +0.467
+   * - queue SRAM read into ``read_data``, worst port
+     - +1.631
+     - +0.631
+   * - merger head compare, ``in_record`` to ``pair_b_first``
+     - +1.501
+     - +0.501
+   * - window entry compare flags
+     - +1.658
+     - +0.658
+   * - DAQ output
+     - +0.147
+     - +0.147
+
+On release 4.1's layout the worst register-to-register path is a merger
+head copy to a pairwise compare (``g_copy[0].copy[5]`` to
+``pair_b_first[1]``), with +1.185 ns at 10 ns and +0.185 ns at 9.0 ns, and
+the worst functional end is the DAQ output ``tx_data[11]`` with +0.157 ns at
+both grades (run 029). The DAQ outputs are compared with the falling edge of
+``tx_clk`` that their own ``clk_core`` edge makes (Output timing budget), so
+their slack does not depend on the period and they stay the worst ends at
+both grades. The DAQ samples on the rising edge of ``tx_clk``, half a period
+from the centre of the ±1.5 ns window, which leaves it a nominal 3.0 ns each
+side at 9.0 ns against 3.5 ns at 10 ns.
+
 Scan and clock gating
 ---------------------
 
 Every flop is a scan flop, in four chains. Chain N starts at ``scan_in[N]``,
 runs through port N's falling-edge capture flops, then its rising-edge
-receive flops, then a lockup latch (``sg13g2_dllrq_1``, transparent while the
-receive clock is low), then a quarter of the core flops, and ends on a
-spare flop of that quarter at ``scan_out[N]``. The falling-edge flops come
-first, because a chain that ran from rising-edge flops into falling-edge
-flops would shift two places in one cycle. The lockup latch covers the skew between the receive tree and the
-core tree, which carry the same clock in shift. No chain ends on the first
-stage of a synchronizer. As stitched in release 1.1, the four chains hold
-1,602, 1,602, 1,602 and 1,601 of the 6,407 flops, about 64 us a load at 25
-MHz. Release 4.1's chains hold 1,627, 1,624, 1,625 and 1,626 flops, with the
-receive spare flops ahead of each lockup latch (Release 4.1,
-Receive-domain spare groups). The scan
-shift check passed on all four chains of the final netlist and failed on each
-of its seven bad netlists (run 014). In shift at slow the setup slack is
-+3.818 ns and the hold slack +0.174 ns, and at fast the hold slack is +0.020
-ns, into a queue SRAM's address from its write pointer (run 014).
+receive flops and the spare flops of port N's receive spare groups, then a
+lockup latch (``sg13g2_dllrq_1``, transparent while the receive clock is
+low), then a quarter of the core flops, and ends on a ``clk_core`` spare flop
+of that quarter at ``scan_out[N]``. The falling-edge flops come first,
+because a chain that ran from rising-edge flops into falling-edge flops
+would shift two places in one cycle. The lockup latch covers the skew
+between the receive tree and the core tree, which carry the same clock in
+shift. No chain ends on the first stage of a synchronizer.
+
+.. list-table:: Scan chains of release 4.1 (run 029)
+   :header-rows: 1
+
+   * - chain
+     - falling-edge flops
+     - receive flops and receive spares
+     - ``clk_core`` flops
+     - total
+   * - 0
+     - 5
+     - 169
+     - 1,452
+     - 1,626
+   * - 1
+     - 5
+     - 167
+     - 1,452
+     - 1,624
+   * - 2
+     - 5
+     - 167
+     - 1,452
+     - 1,624
+   * - 3
+     - 5
+     - 167
+     - 1,452
+     - 1,624
+
+The 6,498 flops take 1,626 shift cycles a load, 65 us at 25 MHz. Port 0 has
+two receive spare groups and the other ports one (see Spare cells), hence
+its longer chain. The receive spare flops make a tester's pattern three
+shift cycles longer than release 4.0's, whose longest chain held 1,623
+flops. The scan shift check passed on all four chains of the
+final netlist and failed on each of its seven bad netlists (run 029). In
+shift at slow the setup slack is +1.788 ns at 100 MHz and +0.788 ns at
+111 MHz, from ``rst_n`` to a window entry's clock gate, since the bound on
+``rst_n`` in shift is one core period of the grade (see Grades). The hold
+slack is +0.208 ns at slow, from ``scan_en`` to a queue synchronizer, and
++0.113 ns at fast, from ``u_core.u_rx0.shift[24]`` to queue 0's SRAM data
+input (run 029). The shift setup from ``rst_n`` was +4.156 ns in release 4.0
+(run 026), and the cause of the longer path in release 4.1 was not traced.
 
 The ``scan_out`` pad shows the chain's last flop in normal operation too,
 into 10 pF. A spare flop's D is tied low, so it holds still while
-``scan_en`` is low, and the stitch takes the spare flop that adds the least
-wire and stops if a quarter has none. When the clock-gated netlist's chains
-ended on DAQ output flops, three ``scan_out`` pads toggled with the DAQ data
-and took 6.7 mW (run 025).
+``scan_en`` is low, and the stitch takes the ``clk_core`` spare flop that
+adds the least wire and stops if a quarter has none. When the clock-gated
+netlist's chains ended on DAQ output flops, three ``scan_out`` pads toggled
+with the DAQ data and took 6.7 mW (run 025).
 
 Clock gates are ``sg13g2_slgcp_1`` behind ``evb_clock_gate``, with the test
 enable on ``scan_en``, so every gate is open during shift. They gate every
-register group that does not load every cycle: the window entries, the
-configuration registers, the framer and the status counters, and from
-release 4.0 also the registers that Power, Clock gates lists.
+register group that does not load every cycle:
+
+* the window entries' data, state and compare flags (``crosstalk_pair``,
+  ``coincidence_pair``, ``smaller``), one gate an entry, and the window's
+  two slot pointers
+* the merger's head copies, keys, low halves, configuration data and empty
+  counts
+* each queue's fetch and pop pointers
+* the configuration registers, the framer and the status counters
+
+Each enable is also high while its register's reset is asserted.
+
+Gate enables
+~~~~~~~~~~~~
+
+A gate's enable is the exact condition under which its register's value can
+change. In every cycle with the enable low, the register would have loaded
+the value that it already holds, so the gate changes no register's value in
+any cycle, and every output pin stays as it was without the gate, cycle for
+cycle. An enable that is right only in most cycles is not allowed, however
+rare the case that it misses. For example, a key of the merger loads only
+after its head copy, its floor or its timed flag has changed. Every enable
+is proven to meet this rule against release 3.0's units (see
+Verification, Gate proofs), and the pin comparison checks it on the bench's
+runs (see Verification, Pin comparison).
+
+Idle enable of the head copies
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The merger's copy of a port's head loads only in the cycle after the queue
+has loaded its head register, which the queue shows on ``head_fresh``. The
+copy then equals the queue's head of the cycle before in every cycle. The
+keys and low halves follow the copy, and the configuration data loads once a
+record, so nothing of a port loads between two of its records. Each port's
+copy, key and low half are declared inside their generate block, which
+keeps the simulator free of MULTIDRIVEN warnings on ``in_record``, ``key``
+and ``key_low``.
+
+A copy gate that opens whenever the head has been popped or was not valid in
+the last cycle is also exact, but an idle queue shows no head between its
+markers, so its copy, key and low half would load in every cycle. Release
+4.0 had that enable, and in the marker-only case its merger took 4.459 mW at
+100 MHz and 4.953 mW at 111 MHz (run 026). The idle bounds in Power,
+Measurements and bounds hold the merger far below that.
 
 Floorplan
 ---------
@@ -1157,28 +1431,29 @@ supply pads were cut, is 22 cells and 743 um2 smaller, which does not move
 the outline. The utilization is the one that run 002 reports for the placed
 design, counted as above.
 
-The clock trees, timing repair and tie cells then add cells, so the design
-that was signed off fills more of the same core:
+The clock trees, timing repair, spare cells and tie cells then add cells, so
+the design that is signed off fills more of the same core:
 
-.. list-table:: Placed and routed design (run 014)
+.. list-table:: Placed and routed design of release 4.1 (run 029)
    :header-rows: 1
 
    * - quantity
      - value
+   * - cells synthesized
+     - 27,044
    * - cells placed, as sign-off counts them
-     - 35,125
+     - 38,815, of them 777 spare and tie cells
    * - cell area
-     - 692,437 um2
+     - 729,708 um2
    * - cells and SRAMs over the core
-     - 2,037,821 um2, 54.1%
+     - 2,075,092 um2, 55.0%
    * - wire length, vias
-     - 2.178 m, 263,174
+     - 2.357 m, 284,117
    * - router violations
      - 0
 
-The utilization of 54.3% against 51.97% at the floorplan is the growth from
-placement to the final layout. The routed design still has no router
-violation.
+The utilization of 55.0% against 51.97% at the floorplan is the growth from
+placement to the final layout.
 
 The queue column puts a floor under the core height. Each of the four bands
 holds two queue SRAMs (439.54 um) and the channel between them (100 um),
@@ -1197,7 +1472,7 @@ the LEF) face a channel of about 100 um between them. The channel carries the
 write data from the west and the read data to the head register at its east
 end. A strip of 70 um between the west core edge and the SRAM column holds
 each port's capture flops, balancing stages and clock mux, level with its
-pads.
+pads (see Receive strip).
 
 East of the SRAM column the merger sits at mid-height, about equally far from
 the four heads. The map SRAM lies north of the center in R0, so its pins face
@@ -1234,7 +1509,70 @@ detailed router finishes them with no violation.
 Signals route on Metal1 to Metal5. TopMetal1 and TopMetal2 carry only the
 supply grid. The port terminals at the bond pads are drawn on Metal5, since
 on TopMetal2 they counted as signals on a grid layer (run 006), and the
-routing check of run 014 found no signal above Metal5.
+routing check of run 029 found no signal above Metal5. The receive strip's
+own nets and the receive trees keep fixed layers (see Receive strip and
+Clock trees).
+
+Receive strip
+~~~~~~~~~~~~~
+
+Each port's receive front end is placed before global placement, at places
+derived from the pad ring alone, and fixed there (``flow/strip.tcl``). Left
+to placement and legalization, the capture flops and balancing stages moved
+among the cells already placed, and the per-port spread and sign-off's
+``clocks`` margin moved with every placement (port 0's margin read 37 and
+79 ps on two layouts from one synthesis, run 025).
+
+.. list-table:: Places in the receive strip
+   :header-rows: 1
+
+   * - cells
+     - place
+   * - each balancing stage of a data, frame or clock pad, tie cells first
+       and then its gates in signal order
+     - from the core's west edge, in the row level with the centre of its
+       own pad
+   * - the port's clock mux
+     - right after the clock stage, in the same row
+   * - sites for the receive tree's first buffer and the mux's
+       ``clk_core`` buffer
+     - after the mux, in the same row
+   * - the ten capture flops, in pairs by name
+     - a block of six rows at the core's west edge, around the mean level
+       of the port's six pads, falling-edge flops below and
+       rising-edge flops above
+   * - the falling-edge capture inverter, with sites for the capture
+       branch's chain and its rising-edge buffer
+     - the block's middle row
+
+A site for a cell that a later stage creates or resizes is as wide as the
+widest cell that the stage may choose. Placement blockages cover every free
+site of the strip, so global placement and legalization put no other cell
+there. The spare step clears every blockage, detailed placement then puts
+the strip's back, and the routing stage lifts them just before the fill
+cells go in. The clock tree stage puts its cells on the reserved sites: the
+capture branch's buffers, the rising-edge buffer, the first tree buffer and
+the mux's ``clk_core`` buffer where the tree builder hung that input on a
+shared leaf. The nets among the strip's cells and from the pads are routed
+on Metal3 and Metal4 (``STRIP_ROUTING_LAYERS``).
+
+The floorplan check in CI holds each port's balancing stages, clock mux,
+capture flops, capture branch, first tree buffer and mux buffer at the
+places that its pads give, fixed, with the first buffer's cell, and finds no
+other cell but fill inside the strip. Its bad input moves a capture flop by
+one site and puts a core gate on the first buffer's site, and both fail.
+
+The strip, with the fixed tree cells, routing layers and tree trim of Clock
+trees, must hold each port's spread and sign-off's ``clocks`` margin within
+10 ps between layouts of two netlists on the same flow, and every port must
+meet the 0.585 ns spread goal at slow and the 27 ps ``clocks`` goal on both
+layouts. Trial layouts of release 4.0's netlist and release 4.1's moved by
+at most 6 ps of spread and 9.0 ps of ``clocks`` margin (port 0 in both),
+with the spread at slow at most 0.575 ns and the ``clocks`` margin at least
+140.9 ps on every port of both layouts (run 028). Before the strip, the same
+two netlists moved the margin by up to 50 ps. Release 4.1's layout reads
+the same ``clocks`` margins as the trial layout of its netlist, 140.9,
+155.8, 154.1 and 157.4 ps on ports 0 to 3 (runs 028 and 029).
 
 Pad ring
 ~~~~~~~~
@@ -1298,6 +1636,241 @@ empty. The east side carries, from south to north, ``tx_data[15]`` to
 carries ``rst_n``, ``clk_core``, ``test_mode`` and ``scan_en`` from west to
 east, and the south side the scan and status pins.
 
+Spare cells
+-----------
+
+A later fix should be possible by a change of metal and vias alone. The
+layout therefore carries spare groups of gates and flops in every clock
+domain, placed, tied off, clocked, reset and stitched into the scan chains,
+and a design revision on tie cells that metal can swap (see evb_revision).
+A fix that takes a spare flop finds a balanced clock leaf, a reset and a
+scan enable already in place and changes only the wires of D and Q.
+Revision 1's single new register, drawn into filler space without that
+preparation, took three trials before its clock leaf left skew and hold as
+they were (run 016; see Change history, Revision 1).
+
+A spare group holds what revision 1 needed, with some room for a different
+fix. Every group holds the same 21 cells, whatever its clock domain. The
+gates are at drive 1 or 2, the drives that the synthesized logic uses most.
+
+.. list-table:: Content of one spare group
+   :header-rows: 1
+
+   * - cell
+     - count
+     - use
+   * - ``sg13g2_a22oi_1``
+     - 2
+     - AND-OR terms, as in revision 1's flag
+   * - ``sg13g2_a21oi_1``, ``sg13g2_nor2_1``, ``sg13g2_xor2_1``,
+       ``sg13g2_mux2_1``
+     - 1 each
+     - general logic
+   * - ``sg13g2_nand2_1``
+     - 2
+     - gathering terms, as in revision 1's flag
+   * - ``sg13g2_or2_1``
+     - 1
+     - a term added in front of a register, as on ``stat_error``
+   * - ``sg13g2_and2_1``
+     - 1
+     - a masked bit, as revision 1's revision bit
+   * - ``sg13g2_inv_1``, ``sg13g2_inv_2``, ``sg13g2_buf_2``
+     - 1 each
+     - inversion, and drive for a longer wire
+   * - ``sg13g2_dlygate4sd3_1``
+     - 1
+     - hold delay on a new register's path
+   * - ``sg13g2_antennanp``
+     - 1
+     - antenna diode
+   * - ``sg13g2_sdfrbpq_1``
+     - 2
+     - registers, the design's scan flop
+   * - ``sg13g2_tielo``
+     - 4
+     - hold the 32 gate inputs and flop D pins low, eight loads each
+
+Every gate input and flop D is tied low through the group's own tie cells,
+at most eight loads on each, which is the kit's fanout limit. The groups
+hold no tie-high cell. A gate that a fix needs can often be made from
+another, for example an ``a22oi`` with both inputs of each pair joined is a
+NOR2, as revision 3 used it. The spare step runs in the detailed placement
+stage before
+legalization. It puts a group's cells on three rows, the widest first onto
+the row that is shortest so far, and fixes them. It checks that the spare
+flop is the scan flop that most of the design uses and stops if not. Gates
+and tie cells are dont_touch as soon as they are placed, the flops only once
+the clock tree is built, because the tree builder cannot hang a dont_touch
+sink. Until the chains are stitched each spare flop's scan input reads its
+own output.
+
+Release 4.1 has 37 groups: 32 on ``clk_core`` (672 cells) and five in the
+receive domains (105 cells). With their ties they are 777 cells (629 spares
+and 148 ties), 2.00% of the 38,815 placed cells, or 1.62% without the ties
+(run 029). ``doc/tables/spare_cells.txt`` lists every cell with its place.
+
+Spare groups on clk_core
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every ``clk_core`` register must lie within ``SPARE_MAX_DISTANCE`` (500 um,
+centre to centre) of a complete group. No group may stand in the keep-outs:
+the whole strip west of the queue column, every register and clock gate on a
+receive clock, the receive front ends, their balancing stages and the clock
+muxes, and the box around the DAQ output flops, the tx_clk stage and the tx
+pads, each grown by 20 um (``SPARE_MARGIN``). Those cells are timed to their
+own budgets (Input timing budget, Output timing budget), and a metal change
+must leave their wires as they are.
+
+The groups stand at fixed places (``SPARE_PLACES``), and global placement
+keeps a 90 x 72 um box free at each (``SPARE_RESERVE``), so that a new
+netlist keeps the places of the last base layout. The 31 places come from
+release 2.0, where the spare step cut the core into a grid of 6 columns and
+7 rows (``SPARE_GRID``, about 273 x 328 um a cell) and put one group into
+every grid cell that holds ``clk_core`` registers, as near its centre as
+the keep-outs allow and wholly inside it. Without the kept boxes, four west
+grid cells had no room left on the 9.0 ns netlist's placement (run 022).
+Where a receive register of the new placement lies within ``SPARE_MARGIN``
+of a kept box, the step takes the nearest place that keeps the margin. In
+release 4.1 that moved group 18, beside queue 1, two rows (7.56 um) below
+its kept place (643.68, 1816.29), because ``u_core.u_rx1.shift[51]`` lay
+16.3 um above the kept footprint (run 029).
+
+Two rules then add groups. Each unit of ``SPARE_UNITS`` (the four queues,
+the merger, the map, the window, the framer and the status block) must have
+a group beside it, where a group stands beside the unit of most of its eight
+nearest ``clk_core`` registers. A unit without one gets a group at the free
+place nearest to its densest register. This rule adds the 32nd group, beside
+the map unit, whose registers lie away from the kept places. Every
+``clk_core`` register farther than 500 um from a group gets a group at the
+free place nearest to it, the farthest register first, and the step stops if
+one is still out of reach. The queue registers that placement puts beside
+the capture strip lie farthest, because no group may stand in the strip. The
+step reports the groups, their places and the farthest register in
+``reports/6_dplace_spares.txt``.
+
+The spare flops hang on the ``clk_core`` net that feeds the most ungated
+core flops from the tree's root stage, so the tree builder takes them as
+ordinary sinks and balances them with the rest. Their reset is the
+synchronized core reset that most of those flops share, and their scan
+enable is the net behind the ``scan_en`` pad. The stitch takes them into the
+core part of the chains like any other flop, and every chain ends on one of
+them (see Scan and clock gating).
+
+In release 4.1 the ``clk_core`` register farthest from a complete group lies
+377.9 um away (``u_core.u_queue1.pop_pointer[7]``), and 95% of the 5,744 lie
+within 188.7 um (run 029). When the groups were first added, the 62 spare
+flops cost 0.22 mW of clock power on the workload (5.28 mW, against 5.06 mW
+for the same flow without spares) and 0.019 ns of ``clk_core`` skew at slow
+(0.323 against 0.304 ns), both measured by sign-off and
+``scripts/clock_tree.tcl`` (release 2.0, runs 018 and 019).
+
+Receive-domain spare groups
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every port has spare groups in its own receive clock domain, so that a metal
+fix in the deserializer or the queue write side finds gates and flops there
+(EVB design review, Release 2.0, M7). A fix takes the same cells in either
+domain, for example an XOR for parity or a Gray code and the multiplexer for
+the deserializer.
+
+The group's two flops hang on the port's mux output net
+(``u_rx_clock_muxN``) before the tree is built, so the tree builder balances
+them with the port's receive registers, and after the tree each hangs on an
+``rx_clkN`` leaf buffer. Their reset is the port's synchronized reset, from
+the reset net nearest the group, which traces back to the port's reset
+bypass mux, and their scan enable is the core groups' ``scan_en`` net. They
+become dont_touch after the tree, as the core spares do. The stitch takes
+them into their port's receive part, ahead of the lockup latch.
+
+A receive group keeps the core groups' keep-outs, so it never stands in the
+strip west of the queue column, on a capture branch or within 20 um
+(``SPARE_MARGIN``) of a receive register, clock gate, balancing stage or
+mux. Among the legal places within 250 um (``SPARE_SEARCH``) of the point
+nearest to the port's farthest register, the step takes the one whose
+farthest receive register is nearest, with the capture flops counted at the
+core's west edge. Every receive register must lie within 500 um of a
+complete group of its own port. Where one group cannot reach them all, a
+second group goes beside the farthest register, and the first serves the
+rest. The groups are named ``u_spare_rxN_M`` (port N, group M).
+
+Port 0's receive registers run about 960 um from the capture flops to the
+Gray counts beside the core synchronizers, and the middle of the channel is
+full of receive registers. On release 4.1's placement port 0 needs two
+groups and ports 1 to 3 one each, so the five groups hold 105 cells, 10 of
+them flops (run 029). On the first layout with these groups, placed without
+the receive strip, ports 0 and 3 needed two, since the best single point
+for port 0 lay 483 um from its farthest register even without the keep-outs,
+and the six groups held 126 cells, 12 of them flops (run 028).
+
+.. list-table:: Receive registers farthest from their port's spare groups (run 029)
+   :header-rows: 1
+
+   * - port
+     - groups
+     - farthest receive register
+     - distance
+   * - 0
+     - 2
+     - ``u_core.u_rx0.shift[66]``
+     - 360.4 um
+   * - 1
+     - 1
+     - ``u_core.u_queue1.u_pop_sync.stage[6]``
+     - 344.9 um
+   * - 2
+     - 1
+     - ``u_core.u_queue2.event_gray[2][0]``
+     - 434.6 um
+   * - 3
+     - 1
+     - ``u_core.u_queue3.event_gray[0][2]``
+     - 470.3 um
+
+Port 3 has the least margin, 30 um inside the 500 um rule. A placement that
+put a receive register beyond 500 um would give its port a second group by
+the same rule. The receive groups and their ties take 0.023 mW on the
+workload (run 029), and the power split reports them as a unit of their
+own.
+
+Spare list
+~~~~~~~~~~
+
+On the final layout ``scripts/spare_list.py`` writes the list of spare
+cells. It fails if a spare cell has moved, gone or been added since detailed
+placement, if a ``clk_core`` register lies farther than 500 um from a
+complete group (every cell present, placed and tied), if a port has no
+complete receive group, and if a receive register lies farther than 500 um
+from a complete group of its own port. It names each receive group by port
+and index and gives each port's farthest receive register. Its bad inputs
+move a cell, remove a flop or a group, and take out a port's receive groups
+or a flop of each, and every one must fail. Sign-off's ``rebuilt`` check
+compares the list with the committed ``doc/tables/spare_cells.txt``.
+
+Revision ties
+~~~~~~~~~~~~~
+
+The spare step also places the twelve cells of ``evb_revision``. It finds
+both cells of every bit, adds a cell that synthesis left out, and gives the
+output of the unused cell a net of its own. It stops unless exactly one cell
+of each bit has loads. The pair is then placed side by side on one row, at
+the free place nearest to where global placement put the cell in use and no
+more than 50 um from it in either direction, and fixed there. Both cells and
+both nets are dont_touch, so no repair buffers or clones a revision net, and
+the last repair stage stops if any dont_touch cell has changed master or
+place. The EVB integration notes list the twelve cells and how a bit is
+re-tied (Revision ties, Metal-only changes).
+
+Keeping a tie cell does not prove that every gate reading the bit takes it
+from the tie's net. Only the equivalence proof of a re-tied layout shows
+that. Revision 3 re-tied bit 0 alone (release 2.1, run 021), and a scratch
+run on release 2.0 re-tied all six bits (2 to 61) once, with sign-off's
+``equiv`` passing against the RTL at 61 and failing on exactly the six
+revision bits against the unchanged layout (run 018; EVB design review,
+Release 2.0, M3). That scratch run is not part of ``make signoff``. A
+functional metal fix must re-tie the revision as well, which only the fix's
+own sign-off configuration enforces.
+
 Power grid and IR drop
 ----------------------
 
@@ -1317,27 +1890,34 @@ it. Spread evenly over the core, it drops about 2.4 mV along the TopMetal1
 straps to the core center (0.021 ohm/sq, 6 um wide, 100 um pitch).
 
 Sign-off's static IR check, with the activity of the sustained workload
-(``test=workload``), gives these figures on the signed-off layout:
+(``test=workload``), gives these figures on release 4.1's layout. The drop
+is judged at both grades, and the 111 MHz grade draws the larger current.
 
-.. list-table:: Power and static IR drop (run 014)
+.. list-table:: Power and static IR drop (run 029)
    :header-rows: 1
 
    * - figure
-     - value
+     - 100 MHz
+     - 111 MHz
    * - power on the workload, at the typical corner
-     - 73.0 mW
+     - 67.7 mW
+     - 70.4 mW
    * - of which in the pads
-     - 55.2 mW
+     - 53.1 mW
+     - 55.6 mW
    * - drop on VDD
-     - 1.25 mV (0.104%)
+     - 1.02 mV (0.085%)
+     - 1.09 mV (0.091%)
    * - drop on VSS
-     - 1.52 mV (0.126%)
+     - 1.01 mV (0.084%)
+     - 1.06 mV (0.089%)
    * - limit per rail
      - 3%
+     - 3%
 
-The core takes the remaining 17.8 mW, about 15 mA at 1.2 V, which is below
-the 40 mA of the plan, and the drop came out below the planned 2.4 mV. The
-check is static with ideal supplies at the six pad pins of each rail, and it
+The core takes the remaining 14.6 mW at 100 MHz, about 12 mA at 1.2 V, which
+is far below the 40 mA of the plan, and the drop came out below the planned
+2.4 mV. The check is static with ideal supplies at the six pad pins of each rail, and it
 leaves out the pads' own current and IOVdd and IOVss, which feed no logic
 cell or macro. The activity comes from a simulation without cell delays, so
 glitch power is not in the figure.
@@ -1353,8 +1933,9 @@ without cell delays, so glitch power is not included. ``power_mw`` counts
 every instance, pads included, and ``pad_power_mw`` the pad cells alone. At
 the fast corner the SRAMs' power comes from the kit's -55 C view, the only
 fast view it has. ``scripts/power_split.py`` splits a run's report by group
-of cells and by unit. Release 3.0's tables are
-``doc/tables/power_3.0_*.txt`` (run 024) and release 4.0's
+of cells and by unit. Release 4.1's tables are ``doc/tables/power_4.1_*.txt``
+(run 029), and those of releases 3.0 and 4.0, which the bounds below refer
+to, are ``doc/tables/power_3.0_*.txt`` (run 024) and
 ``doc/tables/power_4.0_*.txt`` (run 026).
 
 Pads
@@ -1364,10 +1945,10 @@ The 18 DAQ output pads (``tx_data``, ``tx_valid`` and ``tx_clk``) take most
 of the chip's power, because each swings 10 pF to the 3.3 V ring supply.
 ``tx_clk`` alone takes C V² f = 10 pF x (3.3 V)² x 100 MHz = 10.9 mW
 (12.1 mW at 111 MHz), and a data line takes half of that for each transition
-that it makes per cycle on average. Release 3.0's DAQ pads switch 46.7 mW at
+that it makes per cycle on average. Release 4.1's DAQ pads switch 46.7 mW at
 100 MHz, which puts the 17 data and valid lines at about 0.39 transitions a
 cycle, and their internal power adds 6.4 mW. So the DAQ pads take 53.1 of
-the chip's 71.4 mW (74%, run 024). That figure follows the records and
+the chip's 67.7 mW (78%, run 029). That figure follows the records and
 status words on the link, and no change inside the core can lower it
 without changing the pins. The receive pads take 0.03 mW. The status and
 scan outputs are quiet in normal operation, and for ``scan_out`` that holds
@@ -1378,37 +1959,93 @@ Core budget
 
 Core power is the total less the pads, ``power_mw - pad_power_mw``. The
 total is three quarters pads, so a saving of 1.8 mW in the core would show
-as 2.5% of it, and the core is therefore judged alone. Release 3.0
-takes 18.19 mW of core at 100 MHz and 18.94 mW at 111 MHz (run 024). Release
-4.0 must take at least 10% off with the function, the pins and every timing
+as 2.5% of it, and the core is therefore judged alone. Release 3.0 took
+18.19 mW of core at 100 MHz and 18.94 mW at 111 MHz (run 024). Release 4.0
+had to take at least 10% off with the function, the pins and every timing
 target unchanged, which is at most 16.37 mW at 100 MHz and 17.04 mW at
-111 MHz. Its layout reached 14.775 and 15.394 mW (run 025, and the same in
-its release run, run 026), 18.8% and 18.7% less, and sign-off's goal ``core_power_mw`` holds it to at most 14.78 mW in
-``signoff/evb.toml`` and 15.40 mW in ``signoff/evb_111.toml``.
+111 MHz, and reached 14.775 and 15.394 mW (runs 025 and 026), 18.8% and 18.7%
+less. Release 4.1 keeps that function, those pins and targets, and its
+workload goal at each grade is the figure that its final layout reaches. It
+may exceed release 4.0's 14.78 and 15.40 mW only by the receive spare
+groups' own power in the split. Release 4.1 takes 14.582 mW at 100 MHz and
+14.784 mW at 111 MHz on the workload (run 029), and sign-off's goal
+``core_power_mw`` holds it to at most 14.59 mW in ``signoff/evb.toml`` and
+14.79 mW in ``signoff/evb_111.toml``.
 
 In release 3.0 the registers took 10.18 mW and the clock network 5.11 mW of
 the core, nearly all of it internal power on clock pins whatever the data
-did. A ``clk_core`` flop on an ungated clock drew about 4.0 uW and a gated
-one 0.37 uW, and 1,699 ungated flops drew 6.80 mW. That is where the budget
-was found: gating the registers that loaded their own value in most cycles
-(see Clock gates below) took the core to 14.93 mW. Logic takes about
-1.7 mW, and most of its cells are already at the smallest size, so the
-last stage's power recovery gains little (0.026 mW).
+did. That is where the budget was found (see Clock gates below). Logic takes
+about 1.7 mW, and most of its cells are already at the smallest size, so the
+last stage's power recovery gains little (0.026 mW in release 4.0, run 025).
 
 The SRAMs are enabled only for an access, so their share is set by the
 access rate: each queue writes both halves of a record once and reads them
-once, and the map is read once for each pulse. They take 1.21 mW on the
-workload at full rate and 0.54 mW in the marker-only case (run 024), so
-they keep their design.
+once, and the map is read once for each pulse. They took 1.21 mW on the
+workload at full rate and 0.54 mW in the marker-only case in release 3.0
+(run 024), and 1.21 mW on the workload in release 4.1 (run 029), so they keep
+their design.
+
+Measurements and bounds
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Besides the power check of each grade's sign-off, four configurations are
+power measurements, not sign-off levels. ``signoff/evb_power_fast.toml`` and
+``signoff/evb_111_power_fast.toml`` take the workload at the fast corner,
+and ``signoff/evb_power_idle.toml`` and ``signoff/evb_111_power_idle.toml``
+the marker-only case (``tests/cases/idle`` and ``tests/cases/idle_111``) at
+typical. Each includes its grade's configuration and adds only ``[power]``.
+``make signoff`` runs each with ``--only power`` after both grades and splits
+its report by group of cells and by unit.
+
+In the marker-only case the core must take at most 12.92 mW at 100 MHz and
+13.98 mW at 111 MHz, 10% below release 4.0's 14.362 and 15.540 mW (run 026),
+and the merger's line of the power split must lie below release 3.0's 3.48
+and 3.87 mW (run 024). A goal in a ``--only power`` configuration is never
+judged, so ``make signoff`` checks both idle runs against these bounds with
+``scripts/power_bound.py``, which is seen to fail on six bad inputs of each
+run, a bound just below the figure among them.
+
+.. list-table:: Power of release 4.1 at typical unless named (run 029), mW
+   :header-rows: 1
+
+   * - case
+     - 100 MHz, total
+     - 100 MHz, core
+     - 111 MHz, total
+     - 111 MHz, core
+   * - workload
+     - 67.713
+     - 14.582
+     - 70.371
+     - 14.784
+   * - workload, fast corner
+     - 81.923
+     - 18.179
+     - 85.100
+     - 18.409
+   * - marker-only (idle)
+     - 39.686
+     - 11.087 (merger 1.222)
+     - 43.668
+     - 11.894 (merger 1.356)
+   * - idle bound
+     -
+     - 12.92 (merger below 3.48)
+     -
+     - 13.98 (merger below 3.87)
+
+The idle core is 22.8% and 23.5% below release 4.0's. On the layout of run
+027, where the head copies' idle enable was first measured, the idle core
+took 10.969 and 11.777 mW and the merger 1.205 and 1.337 mW.
 
 Breakdown
 ~~~~~~~~~
 
-The tables give release 3.0 from run 024 and release 4.0 from its release
-run (run 026, the layout of run 025's last step), at typical on the
-workload. The grades run different workload cases
-(the 111 MHz case starts on a backlog and runs longer), so the two grades
-are not compared unit for unit.
+The tables give release 3.0 from run 024, release 4.0 from its release run
+(run 026, the layout of run 025's last step) and release 4.1 from its
+release run (run 029), at typical on the workload. The grades run different
+workload cases (the 111 MHz case starts on a backlog and runs longer), so
+the two grades are not compared unit for unit.
 
 .. list-table:: Power by group of cells (mW)
    :header-rows: 1
@@ -1416,43 +2053,59 @@ are not compared unit for unit.
    * - group
      - 3.0, 100 MHz
      - 4.0, 100 MHz
+     - 4.1, 100 MHz
      - 3.0, 111 MHz
      - 4.0, 111 MHz
+     - 4.1, 111 MHz
    * - clock network
      - 5.113
      - 4.779
+     - 4.651
      - 5.531
      - 5.240
+     - 4.942
    * - registers
      - 10.180
      - 7.032
+     - 6.967
      - 10.783
      - 7.472
+     - 7.158
    * - logic
      - 1.683
      - 1.755
+     - 1.754
      - 1.593
      - 1.654
+     - 1.655
    * - SRAM macros
      - 1.210
      - 1.209
+     - 1.210
      - 1.029
+     - 1.028
      - 1.028
    * - core
      - 18.186
      - 14.775
+     - 14.582
      - 18.936
      - 15.394
+     - 14.784
    * - pads
      - 53.215
      - 53.132
+     - 53.132
      - 55.672
+     - 55.587
      - 55.587
    * - total (``power_mw``)
      - 71.401
      - 67.907
+     - 67.713
      - 74.608
      - 70.981
+     - 70.371
 
 .. list-table:: Core power by unit (mW)
    :header-rows: 1
@@ -1460,106 +2113,114 @@ are not compared unit for unit.
    * - unit
      - 3.0, 100 MHz
      - 4.0, 100 MHz
+     - 4.1, 100 MHz
      - 3.0, 111 MHz
      - 4.0, 111 MHz
+     - 4.1, 111 MHz
    * - merger
      - 3.707
      - 1.547
+     - 1.387
      - 4.013
      - 2.015
+     - 1.452
    * - window
      - 3.408
      - 2.570
+     - 2.633
      - 3.456
      - 2.392
+     - 2.458
    * - queues 0 to 3, together
      - 4.788
      - 4.373
+     - 4.425
      - 4.930
      - 4.455
+     - 4.510
    * - clocks and resets
      - 2.636
      - 2.549
+     - 2.428
      - 2.893
      - 2.794
+     - 2.651
    * - receive ports 0 to 3, together
      - 1.734
      - 1.727
+     - 1.697
      - 1.739
      - 1.732
+     - 1.702
    * - map
      - 0.557
      - 0.583
+     - 0.580
      - 0.455
      - 0.485
+     - 0.481
    * - framer
      - 0.547
      - 0.576
+     - 0.537
      - 0.576
      - 0.605
+     - 0.563
    * - status
      - 0.443
      - 0.412
+     - 0.479
      - 0.476
      - 0.442
+     - 0.516
    * - spares and ties
      - 0.276
      - 0.339
+     - 0.295
      - 0.307
      - 0.373
+     - 0.327
+   * - receive spares and ties
+     -
+     -
+     - 0.023
+     -
+     -
+     - 0.023
    * - configuration
      - 0.056
      - 0.064
+     - 0.057
      - 0.061
      - 0.070
+     - 0.063
    * - other
      - 0.033
      - 0.036
+     - 0.038
      - 0.031
      - 0.033
+     - 0.036
 
 A unit's figure is an attribution: the split gives each cell that the tools
 named to the named registers that it feeds, so it is not a hierarchy total.
 "Clocks and resets" is the ``clk_core`` tree above the units' leaves, the
 clock muxes, the balancing stage on ``clk_core`` and the reset
-synchronizers. After the gates the 707 ``clk_core`` flops still on ungated
-clocks draw 2.98 mW and the 5,103 gated ones 2.20 mW.
+synchronizers. Releases 3.0 and 4.0 had no receive spare groups.
 
 Clock gates
 ~~~~~~~~~~~
 
-A gate's enable is the condition under which its register's value can
-change. In every cycle with the enable low, the register would have loaded
-the value that it already holds, so the gate changes no register's value in
-any cycle, and every output pin stays as it was, cycle for cycle. An enable
-that is right only in most cycles is not allowed, however rare the case
-that it misses. For example, the merger's copy of a port's head loads only
-in the cycle after the queue loaded its head register, which the queue
-shows on ``head_fresh``, and a key loads only after its copy, its floor or
-its timed flag has changed. Release 4.0 opened the copy whenever the head
-had been popped or not valid in the last cycle, which was also exact but
-let an idle port's copy, key and low half load in every cycle between its
-markers (run 027).
-
-The gated groups of release 4.0 are the merger's head copies, keys, low
-halves, configuration data and empty counts, each window entry's state and
-compare flags (one gate an entry), the window's two slot pointers, and each
-queue's fetch and pop pointers. Each of their enables is also high while
-its reset is asserted, as in the gates that were there before.
-
-Sign-off's ``equiv`` compares the netlist only with the RTL of the same
-release, and the bench accepts a window of cycles for some outputs, so
-neither would see an output moved by one cycle. ``scripts/compare_pins.py``
-therefore simulates release 3.0's RTL (commit 25b058d) and the new RTL under
-the locked testbench on all twelve runs and the idle case at each grade (28
-runs), records every change of every ``evb_chip`` port with its time, and
-fails on any difference. It runs in CI and in the project's own checks after
-sign-off, and it fails on a copy of the RTL in which ``stat_drop`` rises one
-cycle late (``tests/cases/checks/stat_drop_one_cycle_late.patch``). That
-copy differs on 6 of the 28 runs, and the locked bench still passes 4 of
-them. The comparison covers the bench's runs, not every input sequence.
-From release 4.1 the gated units are also proven equal to release 3.0's for
-every input sequence (Release 4.1, Gate proofs).
+The clock gates of Scan and clock gating carry most of the saving from
+release 3.0. There a ``clk_core`` flop on an ungated clock drew about
+4.0 uW and a gated one 0.37 uW, and 1,699 ungated flops drew 6.80 mW (run
+024). Gating the registers that loaded their own value in most cycles took
+the core to 14.93 mW at 100 MHz (run 025). After the gates of release 4.0
+the 707 ``clk_core`` flops still on ungated clocks draw 2.98 mW and the
+5,103 gated ones 2.20 mW (run 025). On the workload release 4.1's core is
+1.3% and 4.0% below release 4.0's at 100 and 111 MHz, receive spares
+included (run 029), while the idle enable of the head copies takes about a
+quarter off the idle core (see Measurements and bounds).
 
 Power recovery
 ~~~~~~~~~~~~~~
@@ -1568,12 +2229,13 @@ The last stage downsizes cells on paths with more than
 ``RESIZE_SETUP_MARGIN`` (0.12 ns) of setup slack at slow and 9.0 ns, before
 its final repairs, and lists every resized cell in
 ``reports/11_eco_resize.txt``. The margin must lie under the worst setup
-slack, which is the DAQ outputs' 0.166 ns, because otherwise the whole step
-is taken back (run 025). The DAQ branch, the receive units with their
-capture branches and balancing stages, the clock muxes, the spares and the
-revision ties are held out of it, since their timing is closed to their own
-budgets (Input timing budget, Output timing budget) and the spare and tie
-cells must stay as listed.
+slack, which is the DAQ outputs' (0.166 ns in release 4.0 and 0.157 ns in
+release 4.1), because otherwise the whole step is taken back (run 025). The
+DAQ branch, the receive units with their capture branches and balancing
+stages, the clock muxes, the spares and the revision ties are held out of it
+(``RESIZE_HELD``), since their timing is closed to their own budgets (Input
+timing budget, Output timing budget) and the spare and tie cells must stay
+as listed.
 
 Input timing budget
 -------------------
@@ -1646,7 +2308,7 @@ branches of their own take about 0.4 ns off that path (Clock trees), and
 every receive stage now starts at its own pad, so that each pad drives a
 short wire (run 013).
 
-.. list-table:: Input spread per port, sign-off's parasitics and the bond pad, 5% derates, ns (run 014)
+.. list-table:: Input spread per port of release 4.1, sign-off's parasitics and the bond pad, 5% derates, ns (run 029)
    :header-rows: 1
 
    * - port
@@ -1654,29 +2316,33 @@ short wire (run 013).
      - typical
      - fast
    * - 0
-     - 0.581
-     - 0.427
-     - 0.255
+     - 0.569
+     - 0.452
+     - 0.274
    * - 1
-     - 0.570
-     - 0.434
-     - 0.259
+     - 0.572
+     - 0.456
+     - 0.276
    * - 2
-     - 0.585
-     - 0.439
-     - 0.264
+     - 0.575
+     - 0.458
+     - 0.277
    * - 3
      - 0.571
-     - 0.435
-     - 0.261
+     - 0.455
+     - 0.275
    * - limit
      - 0.60
      - 0.60
      - 0.60
 
-Every port meets the limit at every corner, with 15 ps to spare at slow,
-0.16 ns at typical and 0.34 ns at fast. In release 1.0 ports 0 and 2 missed
-it at slow by 9 and 12 ps (run 012).
+Every port meets the limit at every corner, with 25 ps to spare at slow,
+0.142 ns at typical and 0.323 ns at fast. Every port also meets 0.585 ns at
+slow, release 1.1's worst port, which later releases keep as a goal. The
+per-port tables at every corner, with the capacitance of every
+port net, are in ``doc/tables/port_skew_*.txt``. Release 1.0 missed the
+limit at slow on ports 0 and 2, by 9 and 12 ps (run 012), which the capture
+branches mended.
 
 The spread was also measured at other edges, by changing the capacitance
 that the table scripts add to each input net (``EVB_BOND_PAD_PF``). With
@@ -1686,7 +2352,9 @@ spread stays within 0.6 ns at typical and fast from the one end to the other
 (worst 0.544 and 0.525 ns at typical, 0.344 and 0.332 ns at fast), and with
 no capacitance added it reaches 0.617 ns at typical. At slow it stays above
 0.6 ns at both ends (0.78 and 1.09 ns), so the slow corner meets the limit
-only near the stated edge (run 013).
+only near the stated edge (run 013). Release 3.0's layout read 0.791 and
+1.070 ns at slow at the two ends (run 022). The sweep was not repeated on
+release 4.1's layout.
 
 .. list-table:: Worst port at three board edges, ns (release 1.1 layout, sign-off's parasitics)
    :header-rows: 1
@@ -1846,7 +2514,7 @@ The output table reports the pin window, ``tx_clk``'s high and low times and
 the DAQ's margin on each side, at every corner. On the signed-off layout it
 gives the following, into 10 pF with 5% derates:
 
-.. list-table:: Output window, planned and measured (run 014, sign-off's parasitics), ns
+.. list-table:: Output window of release 4.1 at 100 MHz, planned and measured (run 029, sign-off's parasitics), ns
    :header-rows: 1
 
    * - figure
@@ -1858,36 +2526,43 @@ gives the following, into 10 pF with 5% derates:
      - limit
    * - latest change after tx_clk's falling edge
      - +1.13
-     - +1.045
-     - +0.831
+     - +1.043
+     - +0.827
      - +0.75
-     - +0.667
+     - +0.662
      - +1.5
    * - earliest change
      - -0.06
-     - -0.119
-     - -0.054
+     - -0.120
+     - -0.055
      - -0.04
-     - -0.037
+     - -0.040
      - -1.5
    * - ``tx_clk`` high / low at the pin
      - 4.8 / 5.2
-     - 4.178 / 5.822
-     - 4.330 / 5.670
+     - 4.222 / 5.778
+     - 4.355 / 5.645
      - 4.7 / 5.3
-     - 4.433 / 5.567
+     - 4.448 / 5.552
      -
    * - DAQ margin before / after its capture edge
      - 4.0 / 4.7
-     - 4.777 / 4.059
-     - 4.839 / 4.277
+     - 4.735 / 4.102
+     - 4.818 / 4.301
      - 4.5 / 4.5
-     - 4.900 / 4.394
+     - 4.890 / 4.409
      - 3.5
 
-At slow the measured window is centered about 0.46 ns late and has 0.455 ns
+At slow the measured window is centered about 0.46 ns late and has 0.457 ns
 to spare. The board driver does not enter it, since ``tx_clk`` and the data
-leave through the same kind of pad from the same clock branch.
+leave through the same kind of pad from the same clock branch. The window
+itself does not depend on the core period, but the DAQ's margins do, since
+its capture edge lies half a period from the window's centre. At 111 MHz the
+DAQ keeps 4.235 / 3.602 ns at slow, 4.318 / 3.801 ns at typical and
+4.390 / 3.909 ns at fast before and after its capture edge, against the
+3.0 ns that half of the 9.0 ns period less 1.5 ns leaves (run 029). Every
+output's window at each corner and grade is in
+``doc/tables/output_table_*.txt``.
 
 Status pins
 ~~~~~~~~~~~
@@ -1896,6 +2571,101 @@ Status pins
 at most once a core cycle, and are read by slow logic on the board, so they
 are timed as asynchronous outputs with a bounded maximum delay of one core
 period and no clock relation.
+
+Timing closure
+--------------
+
+Last repair stage
+~~~~~~~~~~~~~~~~~
+
+The last repair stage (``flow/eco.tcl``) times wires extracted by the open
+extractor from the routed layout (``flow/extract.tcl``), with the
+capacitance scaled by 1.12 for the slow corner and 0.88 for the fast one, as
+sign-off scales its own. The router's own extraction read wire resistance
+about a third lower than the open extractor on the same routed layout, and
+one merger path 0.23 ns optimistic at slow, so repairs on those wires would
+leave ends that sign-off fails (run 018).
+
+Every register and macro end whose hold slack lies under 0.12 ns
+(``ECO_HOLD_MARGIN``) in any scene is padded, and only those ends. We want
+sign-off to read at least 0.05 ns there. On release 1.1 the stage's
+extraction read hold up to 0.038 ns better than sign-off at the ends that
+sign-off put under 0.3 ns, and on the first release 4.1 candidate a map SRAM
+data input padded to the earlier margin of 0.09 ns read 0.061 ns after the
+stage's own reroute and 0.037 ns at sign-off, whose extraction put 12 fF
+less on the flop's long output net (run 028). Without the restriction to the
+ends that miss the margin, the repair padded 1,118 ends on release 1.1's
+routed layout, where 13 cells met the margin. Register ends under 0.2 ns of
+setup slack at slow (``ECO_SETUP_MARGIN``) are repaired too, because the
+earlier stages repaired on estimated wires, and release 1.1's functional
+setup slack of +0.155 ns left little room for the delay that hold padding
+and the trims add. Paths from and to board ports keep the budgets of their
+constraints and are left out of both repairs. On release 4.1 the stage
+padded the ends under 0.12 ns with 357 cells (335 of them
+``sg13g2_buf_1``), and sign-off read the worst hold end at +0.113 ns and the
+worst setup end at +0.157 ns (run 029). Hold and setup before and after the
+repairs are written to ``reports/11_eco_hold.txt``.
+
+The capture trim sizes each port's falling-edge capture inverter and
+rising-edge buffer, which set the two capture windows against each other,
+and weighs two margins. The per-port spread must stay within the
+specification's 0.6 ns, and sign-off's ``clocks`` check holds the capture
+flops within 0.6 ns of their clock's mean arrival. The falling-edge flops
+lie farthest from that mean, so a size that narrows the spread can push them
+out of the clock check. For each port the stage measures both figures at
+slow for every choice of the inverter (five sizes, ``CAPTURE_INVERTERS``),
+the rising-edge buffer (five sizes, ``CAPTURE_RISE_BUFFERS``) and the last
+buffer of the branch's chain (``sg13g2_buf_2``, ``buf_4`` or ``buf_8``), 75
+choices for each port. The spread is timed as the per-port table times it,
+with the bond pads added, and the distance as sign-off's check takes it,
+each arrival midway between early and late and counted from its own clock
+edge.
+
+The router's timer reads both figures low against the timer of sign-off and
+of the per-port table. On release 1.1's final layout with sign-off's
+parasitics the latter read the spread 0.018 to 0.038 ns higher (median
+0.034) and the distance 0.007 to 0.009 ns higher (median 0.008), so the trim
+adds the medians (run 018). These offsets were not measured again. On
+release 3.0 the trim's estimates put ports 0 and 2 1 to 2 ps over the
+0.585 ns spread goal, where the per-port table read 0.579 ns on both (run
+022).
+
+The trim keeps the sizes that the clock tree stage gave (``sg13g2_inv_4``,
+``sg13g2_buf_8`` and a chain ending in ``sg13g2_buf_8``) wherever the spread
+margin is at least 15 ps and the clock margin at least 27 ps
+(``CAPTURE_HELD_CLOCK_MARGIN``), because a change of size moved the margins
+between netlists (run 028). Elsewhere it takes the choice whose smaller
+margin is the largest, warns when that margin is under 15 ps and lists such
+a port in ``reports/final.txt``. The margins of every choice are written to
+``reports/11_eco_capture_trim.txt``.
+
+.. list-table:: Capture trim of release 4.1 at slow, ps (run 029)
+   :header-rows: 1
+
+   * - port
+     - sizes
+     - spread margin, stage / sign-off
+     - clock margin, stage / sign-off
+   * - 0
+     - held
+     - 26 / 31
+     - 142 / 140.9
+   * - 1
+     - held
+     - 20 / 28
+     - 153 / 155.8
+   * - 2
+     - held
+     - 20 / 25
+     - 155 / 154.1
+   * - 3
+     - held
+     - 25 / 29
+     - 156 / 157.4
+
+The stage records every dont_touch cell before it starts and stops if one
+has changed master or place at the end. The trimmed capture cells and the
+resized second-level receive tree buffers are the only exceptions.
 
 Verification
 ------------
@@ -1927,7 +2697,8 @@ The testbench has twelve runs, each named by its plusarg:
    * - ``test=status_phase``
      - lone pulses at every phase of the status stream, for the fixed latency
    * - ``test=link_stop``
-     - board clocks stopped mid-record and returning
+     - board clocks stopped mid-record and returning, and the time-out flag
+       on ``stat_error``
    * - ``test=config``
      - register and map writes, refused values and writes during the map sweep
    * - ``test=errors``
@@ -1938,39 +2709,305 @@ The testbench has twelve runs, each named by its plusarg:
      - neighbor pairs at full rate, enough to carry status word 4 past 2^14
 
 Every run compares the output with its expected records and status words,
-and asserts that no DAQ output changes while ``tx_clk`` is high. In the
-release 1.1 run (run 014) all twelve runs passed on the RTL in 10.5 s, and the
-gate simulation passed 24 of 24 on the synthesized and final netlists:
+and asserts that no DAQ output changes while ``tx_clk`` is high. The same
+twelve runs use the 9.0 ns case set at the 111 MHz grade (see Grades). In
+release 4.1's run (run 029) all twelve runs passed on the RTL in 15.7 s at
+100 MHz and 18.5 s at 111 MHz, and the gate simulation passed 24 of 24 on
+the synthesized and final netlists, each from three random start states and
+from all ones:
 
-.. list-table:: Function checks on the final bench (run 014)
+.. list-table:: Function checks of release 4.1 (run 029, the same at both grades)
    :header-rows: 1
 
    * - figure
      - value
      - the specification's limit
    * - line coverage
-     - 100% (629 of 629)
+     - 100% (669 of 669)
      - 90%
    * - branch coverage
-     - 100% (225 of 225)
+     - 100% (245 of 245)
      - 90%
    * - mutants caught, all
-     - 29 of 30
+     - 28 of 30 (4 more proven equivalent)
      - 85%
    * - mutants caught, control logic
-     - 20 of 20
+     - 20 of 20 (3 more proven equivalent)
      - 70%
    * - planted faults caught
-     - 4 of 4
+     - 8 of 8
      -
 
-The one survivor is a lost reset on ``u_core.u_window.broadcast_height``,
-which is always loaded before it is read. The four-state reset check reads
-every register while ``rst_n`` is held and fails on that mutant, but sign-off
-counts only the testbench, and the written proof that it changes no output
-with ``scan_en`` low is in the design review. Release 4.1 proves it formally,
-together with the same property of mutant 31 (Release 4.1, Mutants 7 and
-31).
+The planted faults are a window register without its reset
+(``window_broadcast_reset``, caught by the four-state reset check), a
+fragment left uncounted and a record written before the receive side is
+ready, status word 0 still reading revision 2, a late pulse on port 2 that
+does not set ``stat_drop``, a link time-out that does not set
+``stat_error``, a veto that sets ``stat_drop``, and the DAQ outputs
+launched on the wrong edge. Each is a patch in ``tests/cases/checks`` that
+sign-off applies to a copy, and each must fail.
+
+The two survivors of the mutant check in run 029 are mutant 7, a lost reset
+on ``u_core.u_window.broadcast_height``, and mutant 8, which sign-off
+describes as ``u_core.u_status.g_word[10].g_counter.u_gate.clk inverted at
+pin CLK of u_core.u_merger.g_port[0].u_count_gate.u_cell``
+(``rtl/evb_clock_gate.sv`` line 10). Mutant 7 is always loaded before it is
+read, the four-state reset check reads every register while ``rst_n`` is
+held and fails on it, and a proof shows that it reaches no output with
+``scan_en`` low (see Mutants 7 and 31). Sign-off counts only the testbench,
+so it still survives. Mutant 8 has neither a bench case that catches it nor
+a proof, and stays open. Mutant 31 survived the mutant check of release 2.0
+(run 019), and the check of releases 4.0 and 4.1 proves it equivalent (runs
+026 and 029).
+
+Pin comparison
+~~~~~~~~~~~~~~
+
+Sign-off's ``equiv`` compares the netlist only with the RTL of the same
+release, and the bench accepts a window of cycles for some outputs, so
+neither would see an output moved by one cycle. ``scripts/compare_pins.py``
+therefore simulates release 3.0's RTL (commit 25b058d) and the current RTL
+under the locked testbench on all twelve runs and the idle case at each
+grade (28 runs), records every change of every ``evb_chip`` port with its
+time, and fails on any difference. It runs in CI and in the project's own
+checks after sign-off, and it fails on a copy of the RTL in which
+``stat_drop`` rises one cycle late
+(``tests/cases/checks/stat_drop_one_cycle_late.patch``). That copy differs
+on 6 of the 28 runs, and the locked bench still passes 4 of them. The
+comparison covers the bench's runs, not every input sequence, which the gate
+proofs below cover.
+
+Gate proofs
+~~~~~~~~~~~
+
+The pin comparison covers the bench's runs only. The gate proofs show, for
+the merger, the queue and the window, whose gates of Scan and clock gating
+came after release 3.0, that release 3.0's unit (commit 25b058d) and the
+current unit give the same outputs in every cycle after reset for every
+input sequence, with ``scan_en`` low. Each proof is a miter that holds both
+units on shared inputs and asserts the comparison. Every result must be
+unbounded, by k-induction or by PDR.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - outputs compared
+     - engine
+   * - ``evb_merger``
+     - all 14 outputs in every cycle, the data outputs
+       (``lookup_pixel``, ``config_record``, ``merged_record``,
+       ``ref_time``) included
+     - k-induction, closes at length 2, base case to depth 6
+   * - ``evb_queue``
+     - ``head_valid``, ``port_reset_busy``, the six count increments and the
+       drain pop in every step, ``head_record`` while ``head_valid`` is high,
+       and the type bits that the flush count reads on a drain pop
+     - k-induction, closes at length 1, base case to depth 44
+   * - ``evb_window`` with its ``WINDOW_DEPTH`` entries
+     - all ten outputs in every cycle, ``release_record`` and
+       ``oldest_time`` included
+     - signal correspondence, then PDR (frame 7)
+
+The merger and the window agree on their data outputs in every cycle, so
+their readers need no read condition of their own. The queue's head record
+is compared only while it is valid at the output, but the proof's invariant
+holds both copies' head registers equal in every step. Inside the window an
+entry's compare flags (``crosstalk_pair``, ``coincidence_pair``,
+``smaller``) now load on a gated clock, while release 3.0 loaded them every
+cycle, so after a write the new entry holds a flag that the old one
+recomputes. The window is therefore proven as one unit with its entries, and
+the flags are held equal only with ``gather_valid``, since the window reads
+them only under ``accept``.
+
+Each induction is strengthened by invariants, which are asserted and therefore
+proven with the outputs. In the merger every register that both copies have is
+equal, and the registers of the new merger alone (``in_fresh``,
+``timed_last``, ``floor_fresh``) are plain delays that the induction window
+already covers. In the queue every register and gate latch of the old copy
+equals its partner in the new one (the latches after the first ``clk_core``
+edge), and the new pop pointer's Gray copy is the Gray code of the pointer. In
+the window every register pair is equal, the flags as above.
+
+**Clock gates.** The merger and window proofs run on one clock. There the
+latch of ``sg13g2_slgcp_1`` is transparent while the clock is low and the
+gated flop samples on the rising edge, so a gated register loads at exactly
+the edges whose cycle has the enable high, with ``scan_en`` low. The merger's
+job reads the gate wrapper as a black box and moves each gated register onto
+the clock with the gate's enable as its load enable. It stops if a gated
+clock drives anything but a register's clock pin, if a gate sits on another
+gated clock, or if it finds no gated register, so a change of the gating
+style stops the job rather than passing unseen. The window's jobs replace
+the wrapper with a formal model (``clk && (enable || scan_en)``) and tie the
+clock high. Every gated clock net then carries its load enable, and the jobs
+stop if any flop or latch is left that the map does not take. The queue has
+two clocks. Its gate is modelled as the kit's cell, a latch open while
+``CLK`` is low and an AND gate, and every gated flop runs on its real gated
+clock.
+
+**Clocks and resets of the queue.** ``rx_clk`` and ``clk_core`` are free
+inputs that the solver may toggle in any step, so every order of edges of
+the two asynchronous clocks is covered, simultaneous edges included.
+``rx_rst_n`` and ``core_rst_n`` are asserted until each clock has had a
+rising edge and are free afterwards, each on its own. The synchronizers are
+plain flops. Metastability is not modelled, since the proof compares two
+queues whose synchronizers are the same, and the crossings are judged by
+sign-off's ``crossings`` check. The merger is reset in the first cycle only,
+and the window's ``rst_n`` is low in the first cycle and free afterwards.
+
+**SRAM.** The contents of the queue's macros are not modelled. Each macro
+returns a free value in every step, the same value in both copies, which
+covers any contents and any read timing. This is sound because the proof shows
+in every step that both copies drive the same write enable, write address,
+write data, read enable and read address to each macro, and the copies share
+their clocks. The read data register and its gate in ``evb_queue_ram`` are
+real logic, and the pointers have their real widths.
+
+**Assumptions.** Where a gate relies on what another unit drives, that
+property is an assumption of this unit's proof and an assertion proven on
+the unit that drives it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - assumption
+     - assumed by
+     - proven by
+   * - a port's ``head_record`` changes only at an edge after which that
+       port's ``head_fresh`` is high
+     - merger
+     - queue, property ``queue_head_fresh``
+   * - ``head_record`` is 0 while the core is in reset
+     - merger
+     - structure: the queue's head register clears on ``core_rst_n``,
+       which is the merger's ``rst_n``
+   * - ``merged_valid`` is never high in two consecutive cycles
+     - window, job ``entry_y_reset`` alone
+     - merger: ``merged_valid`` never rises within 3 cycles of its last
+       pulse
+   * - ``scan_en`` is low
+     - every unit
+     - none, since it defines functional mode (``test_mode`` reaches none
+       of these units), and shift is checked by the scan shift simulation
+
+The queue also proves ``queue_head_hold`` (a valid head that is not popped
+keeps its value), which the merger's proof does not need. ``head_fresh`` is
+a new port with no counterpart in release 3.0, and the merger's proof takes
+it as the queue guarantees it. Every other input of every unit is free in
+every cycle.
+
+The ``in_fresh`` term of the merger's key gate enable is redundant for the
+queue as it is built, and a proof that assumed the stronger head hold passed
+without it. The term stays, because under the weaker assumption that the
+proof makes the key gate needs it, and the proof fails on that patch.
+
+**Faults that must fail.** Each unit carries patches with a deliberate fault
+(``bad_*.patch`` beside its jobs), and each must give a counterexample.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - fault
+     - counterexample
+   * - merger
+     - ``merged_valid`` one register late
+     - step 4
+   * - merger
+     - the key gate's enable without ``in_fresh``
+     - step 4
+   * - merger
+     - a decision slot of three cycles instead of four
+     - step 4
+   * - queue
+     - ``head_valid`` one register late
+     - step 37
+   * - queue
+     - ``head_fresh`` one register late
+     - step 37
+   * - queue
+     - the pop pointer's gate without ``drain_done``
+     - step 41
+   * - queue
+     - the fetch pointer's gate without ``read_issue``
+     - step 33
+   * - window
+     - ``release_valid`` one register late
+     - step 4
+   * - window
+     - an entry's state gate without ``compare_load``
+     - step 3
+
+**Where it runs.** ``scripts/prove_gates.py`` takes release 3.0's RTL from
+git, prepares both copies beside each unit's jobs and runs them, four at a
+time with a limit of 600 s each. It fails on a missing unit, a missing
+reference commit, a missing tool, a job that is not in prove mode, a
+time-out and every result but PASS. With ``--bad`` it passes only when every
+patch gives a counterexample. CI runs both as the steps ``gate_proofs`` and
+``gate_proofs_bad_input``, and the project's own checks after sign-off run
+them again at each grade. In run 029 the five jobs passed in 42 s with four
+at a time (merger 25.5 s, queue 30.8 s, the window's three jobs 18.2 to
+32.4 s), and the nine bad runs failed as they must in 41 s.
+
+The equivalence checker was tried first, on the merger, and could not serve.
+It pairs registers by name and structure, so a gated register whose old
+design reloads every cycle is left without a partner, and it takes no
+assumption on the inputs, so it reports differences from head records that
+no queue drives. The tools folder's README gives its result and names the
+tools that run the proofs.
+
+The proofs leave some things unchecked. They model the queue's
+synchronizers as plain flops, read none of the RTL's own assertions, and
+prove the window at a ``WINDOW_DEPTH`` of 24 that the window's miter sets by
+hand, with nothing checking it against ``evb_core`` (EVB design review, Q7
+and Q9).
+
+Mutants 7 and 31
+~~~~~~~~~~~~~~~~
+
+Sign-off's mutants 7 and 31 each take the reset off one window register:
+``u_core.u_window.broadcast_height`` and ``g_entry[4].u_entry.y``. Neither
+reaches an output with ``scan_en`` low, and two more window jobs prove it,
+each comparing
+the current RTL with a copy in which that one flop has lost its reset and
+starts from a free value.
+
+.. list-table::
+   :header-rows: 1
+
+   * - job
+     - mutant
+     - proven
+     - result
+   * - ``broadcast_height_reset``
+     - 7
+     - every output equal in every cycle, with ``broadcast_height`` equal
+       from its first load on
+     - PASS, frame 8
+   * - ``entry_y_reset``
+     - 31
+     - every output equal in every cycle, with entry 4's ``y`` equal while
+       the entry is stored, given the merger's record spacing
+     - PASS, frame 7
+
+Without that relaxation each job fails in the reset cycle, which shows that
+the copy really starts from a free value. The proofs do not change
+sign-off's mutant count, which counts bench runs alone.
+
+
+Own checks and misses
+~~~~~~~~~~~~~~~~~~~~~
+
+``make signoff`` runs sign-off at each grade and then the project's own
+checks on the final layout (``scripts/signoff_checks.sh``): the per-port,
+output and clock tables at every corner, the scan shift check, the
+four-state reset check on the RTL and the final netlist, the power split,
+the pin comparison, the gate proofs, the latency probes, the floorplan
+rules, the spare list and the IR drop, each with a bad input where it
+judges a figure. Release 4.1 passes all 25 at each grade (run 029). A miss
+of the project's own checks stands in ``signoff/pending`` under a key
+without a colon, with its figure, for as long as it lasts, and sign-off reads
+such rows as the project's own. Release 4.1 has none.
 
 Sign-off names
 --------------
