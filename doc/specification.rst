@@ -265,9 +265,10 @@ on any port. Crosstalk vetoes and masked pixels are counted in their own
 words but leave the flag alone, because they occur within the first second
 of a TES run and would make the flag useless to the DAQ as an alarm for lost
 data. Its next state is the OR of those eight words' registered count
-requests (``count_inc``) and the hold term ``stat_drop & !flag_clear``. The windows of both flags at the pins, and
-the design revisions that follow each rule, are given in the EVB interface
-(Status pins, Link time-out flag and Drop flag).
+requests (``count_inc``) and the hold term ``stat_drop & !flag_clear``. The
+windows of both flags at the pins, and the design revisions that follow each
+rule, are given in the EVB interface (Status pins, Link time-out flag and
+Drop flag).
 
 evb_revision
 ~~~~~~~~~~~~
@@ -403,8 +404,8 @@ apart, each of three busy ports would receive about 5,937 records between two
 markers and drop about 5,425 of them as full-queue drops. That is why the
 boards keep to the record gap derived in Merge rules, Record gap.
 
-Note that the output link's capacity is exactly the sum of four boards at
-full rate on nominal clocks. A board oscillator that runs faster than the
+Note that at 100 MHz the output link's capacity is exactly the sum of four
+boards at full rate on nominal clocks. A board oscillator that runs faster than the
 core clock by 100 ppm sends that much more than the output can carry, so a
 port held at full rate without a gap will fill its 512-record queue after
 about 0.8 s and then count overflows. Real traffic has gaps and markers, and
@@ -1917,8 +1918,8 @@ is judged at both grades, and the 111 MHz grade draws the larger current.
 
 The core takes the remaining 14.6 mW at 100 MHz, about 12 mA at 1.2 V, which
 is far below the 40 mA of the plan, and the drop came out below the planned
-2.4 mV. The check is static with ideal supplies at the six pad pins of each rail, and it
-leaves out the pads' own current and IOVdd and IOVss, which feed no logic
+2.4 mV. The check is static with ideal supplies at the six pad pins of each
+rail, and it leaves out the pads' own current and IOVdd and IOVss, which feed no logic
 cell or macro. The activity comes from a simulation without cell delays, so
 glitch power is not in the figure.
 
@@ -2774,13 +2775,12 @@ checks after sign-off, and it fails on a copy of the RTL in which
 ``stat_drop`` rises one cycle late
 (``tests/cases/checks/stat_drop_one_cycle_late.patch``). That copy differs
 on 6 of the 28 runs, and the locked bench still passes 4 of them. The
-comparison covers the bench's runs, not every input sequence, which the gate
-proofs below cover.
+comparison covers the bench's runs, not every input sequence.
 
 Gate proofs
 ~~~~~~~~~~~
 
-The pin comparison covers the bench's runs only. The gate proofs show, for
+The gate proofs cover every input sequence. They show, for
 the merger, the queue and the window, whose gates of Scan and clock gating
 came after release 3.0, that release 3.0's unit (commit 25b058d) and the
 current unit give the same outputs in every cycle after reset for every
@@ -3022,22 +3022,64 @@ and every other check by the sign-off command.
 The design is flat, so the whole 3% IR budget belongs to this level, and
 flat timing across a hierarchy does not apply.
 
+Change history
+--------------
+
+A release is named by its commit and its release run. The run records in
+``runs/`` give each release's figures in full, and the EVB integration
+notes say how each release is built from its own commit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - release
+     - commit
+     - release run
+     - change
+   * - 1.0
+     - b8484e8
+     - 012
+     - first release
+   * - 1.1
+     - 714177f
+     - 014
+     - capture branches of their own, per-port spread met
+   * - 1.2 (revision 1)
+     - 69bfd62
+     - 017
+     - link time-out sets ``stat_error``, design revision in status word 0,
+       as an ECO on release 1.1
+   * - 2.0
+     - 90b1281
+     - 019
+     - second base layout with spare cells and the revision on tie cells
+   * - 2.1 (revision 3)
+     - cdfc7e3
+     - 021
+     - ``stat_drop`` set only by full-queue drops and late pulses, by metal
+       and vias on release 2.0
+   * - 3.0
+     - 25b058d
+     - 023
+     - revision 3 in the sources, one layout at 100 MHz and 111 MHz
+   * - 4.0
+     - 631163c
+     - 026
+     - clock gates and power recovery, core power 18.8% below release 3.0
+   * - 4.1
+     - 22f6b51
+     - 029
+     - idle enable of the head copies, gate proofs, receive strip and
+       receive spare groups
+
 RTL freeze
-----------
+~~~~~~~~~~
 
 The RTL was frozen at commit 57fe4c6 ("Give each balancing stage its own tie
 cells and keep the reset bypass a cell"). From there on an RTL change needs a
 reason from a report, a review or a failing test, written in its commit and
-in a run record.
-
-One change has been made since. With the board driver at ``sg13g2_buf_2``
-and the bond pad on every port net, the frozen stages gave a per-port spread
-of 1.25 to 1.31 ns at slow on the run 007 layout, so ``evb_edge_balance``
-was retuned and takes its kind as a parameter (commit f76a5f4, run 010).
-Nothing else in the RTL changed, and the bench reaches every line and branch
-of it.
-
-The frozen outline is the one of run 002 and later runs:
+in a run record. The frozen outline is the one of run 002 and every later
+run:
 
 .. list-table::
    :header-rows: 1
@@ -3055,396 +3097,125 @@ The frozen outline is the one of run 002 and later runs:
      - 2298.24
      - 3.770
 
+.. list-table:: RTL changes since the freeze, with the runs that built them first and released them
+   :header-rows: 1
+
+   * - commit
+     - runs
+     - change
+   * - f76a5f4
+     - 010, 012
+     - ``evb_edge_balance`` retuned for the buf_2 board edge and the bond
+       pad, with its kind as a parameter. The frozen stages gave a per-port
+       spread of 1.25 to 1.31 ns at slow on the run 007 layout.
+   * - 33eaca3
+     - 018, 019
+     - revision 1 merged into the sources as released in release 1.2
+   * - ac9b01d
+     - 018, 019
+     - the design revision on tie cells (``evb_revision``), reading 2
+   * - d2615e0
+     - 022, 023
+     - revision 3 merged into the sources as released in release 2.1,
+       reading 3
+   * - 2252da0
+     - 025, 026
+     - release 4.0's clock gates, each enable the condition under which its
+       register can change, so that every pin stays as in release 3.0 cycle
+       for cycle
+   * - 06c38c7
+     - 027, 029
+     - the merger's head copies opened on the queue's new ``head_fresh``,
+       and the merger's per-port registers moved into their generate blocks
+
+The gate proofs hold every enable of 2252da0 and 06c38c7 against release
+3.0's units (Verification, Gate proofs).
+
+Release 1.0
+~~~~~~~~~~~
+
+Release 1.0 passed sign-off with 29 checks and the project's own checks 16
+of 17 (run 012). The miss was the per-port spread at slow, 0.609 and
+0.612 ns on ports 0 and 2 against 0.6, with the capture flops on the
+receive trees about 1.2 ns of clock path below the pad. Its GDS holds its
+write dates, so a rebuild of b8484e8 gives another checksum.
+
+Release 1.1
+~~~~~~~~~~~
+
+Release 1.1 took the capture flops off the receive trees onto branches of
+their own at the mux outputs, started every receive stage at its own pad,
+set the tree's skew bound back from 0.2 to 0.4 ns, and trimmed the capture
+cells by the spread (run 013). The spread at slow came to 0.570 to
+0.585 ns, the latest ``clk_core`` flop moved 0.31 ns earlier to 2.679 ns,
+and sign-off passed with ``lock`` and the own checks 17 of 17 (run 014). The
+GDS is written without dates from this release on. Its chains held 1,602,
+1,602, 1,602 and 1,601 of 6,407 flops, and 29 of 30 mutants were caught.
+
 Revision 1
-----------
+~~~~~~~~~~
 
 Revision 1 (release 1.2) adds one rule to the status pins: a link time-out
 of a port in the merge also sets ``stat_error``, and status word 0 bits 15:10
-carry the design revision, 1 from now on. The EVB interface gives the rule at
-the pins (Link time-out flag). It needs no new register in the register map,
-and every other behaviour of release 1.1 stays as it was. This section
-describes release 1.2 as it was built from commit 69bfd62. Release 2.0 holds
-the same function in its sources (see Release 2.0).
+carry the design revision, 1 from then on. It was made as an ECO on release
+1.1's final database, with release 1.1's RTL, constraints and layout
+scripts left as they were. The RTL change was two patches in ``eco/`` (the
+flag and the revision) and the model and bench changes two more, applied to
+a copy of the sources whose synthesis was the reference of the equivalence
+check. The layout change was a gate patch drawn by hand into runs of filler
+cells: four gates and a register for the flag and one gate for the revision
+bit, which synthesis had folded into the status logic as a constant. The
+register joined scan chain 2 after ``stat_error``. Its clock leaf took three
+trials, since the nearest leaf of any depth raised ``clk_core``'s skew to
+0.646 ns and the nearest leaf of the right depth, which clocked two queue 2
+SRAMs 1 mm away, missed hold into their address pins by 0.163 ns (run 016).
 
-RTL
-~~~
-
-In the merger a port that was in the merge in the last cycle
-(``port_active``, which also drives ``stat_link``) and is timed out now has
-just timed out, so ``timeout_inc = port_active & timed_out`` is high for
-exactly that cycle. A port reset or a disable takes the port out of
-``port_active`` before ``timed_out`` can rise, so neither reaches it. The
-status block registers the OR of the four ports once (``timeout_seen``), as
-it registers every count request, and takes it into ``stat_error`` beside the
-receive errors. ``timeout_seen`` then sets ``stat_error`` at the same edge
-at which ``stat_link`` falls, two edges after the time-out, and a
-``FLAG_CLEAR`` of that cycle loses against it as against any other error.
-The revision is a package constant in the top six bits of word 0.
-
-Release 1.1's RTL, constraints and layout scripts are not edited. The RTL
-change is two patches in ``eco/`` (the flag and the revision), and the model
-and testbench changes two more, which make applies in the order of
-``eco/series`` to a copy of the sources in ``build/rev1/src``. That copy is
-synthesized with release 1.1's settings, and its netlist is the reference of
-sign-off's equivalence check on the patched layout.
-
-Gate patch
-~~~~~~~~~~
-
-The ECO starts from release 1.1's final database (``final.odb`` of the last
-repair stage), so the capture trims and repairs of release 1.1 are kept, and
-``flow/eco_rev1.tcl`` adds the patch to it by hand rather than by copying the
-resynthesized cones. The flag takes four gates and the register: two
-AND-OR-inverts on the Q nets of ``port_active`` and ``timed_out`` of two
-ports each, a NAND that gathers them, the register, and an OR in front of
-``stat_error``'s D pin. The revision takes one gate. Bit 10 of the selected
-status word reaches ``send_record[16]`` inverted, as input A1 of the o21ai
-that picks it or the event record's bit, so an AND of A1 with the existing
-decode of a status index other than 0 sets the bit in word 0 alone. The
-script finds that decode by evaluating the cells behind the index register.
-
-Every gate takes the run of filler cells nearest to the registers it taps,
-and only those fillers go; new fillers close what is left of the run. The
-new register joins scan chain 2 right after ``stat_error``. Its clock comes
-from a leaf of the clk_core tree with room for one more load (the kit's
-fanout limit is 8) that lies as many stages deep as ``stat_error``'s own and
-clocks no SRAM, the one whose sinks lie nearest to the gates that feed the
-register, and the register sits among those sinks so that its clock wire
-stays short. Its reset and scan enable come from the nearest leaves of their
-trees by the same rule. Two earlier tries show why. The nearest clock leaf
-of any depth, three stages shallower, clocked the register 0.36 ns early and
-raised clk_core's skew to 0.646 ns at slow. The nearest leaf of the right
-depth beside ``stat_error`` clocked two queue 2 SRAMs 1 mm away, and the
-wire to the register slowed it enough to miss hold into their address pins
-by 0.163 ns at slow and left a clock slew of 198 ps at the register.
-
-From the patch on every start cell is locked and ``dont_touch``, so repairs
-can only add cells. A register pin of the patch that misses the hold margin
-would get a delay cell in front of it; none does. Only the nets whose pins
-changed lose their wires and are routed again. The stage then times the
-whole design on its own extraction and stops on any failing end, and the
-wires of every clock, receive-band and DAQ output net are compared with the
-start (``scripts/compare_wires.py``).
-
-Result
-~~~~~~
-
-The release 1.2 run (run 017) signed off both configurations from one
-``make signoff``: release 1.1 as before, and revision 1 with its ``frozen``
-table (no start cell moved, resized or removed, the clock tree changed only
-by the new sink) and its goals (6 cells added against at most 10, 28 nets
-rerouted against at most 28, 21 of them whose pins changed and 7 that the
-router moved). Equivalence with the patched RTL's synthesis is proved
-register by register. Setup, hold and every per-port, output and clock table
-are those of release 1.1, but for 0.38 ns less shift-mode slack on the
-``stat_error`` pin, whose net now also reaches the new register, and one
-more flop on clk_core. The revision 1 bench adds its cases to
-``test=link_stop`` and stays at twelve runs; the design review lists what
-it covers (Revision 1).
+The release run signed off release 1.1 and revision 1 from one ``make
+signoff`` (run 017). Revision 1 added 6 cells against at most 10 and
+rerouted 28 nets against at most 28, moved no start cell, and left every
+table as release 1.1's but for 0.38 ns less shift-mode slack on the
+``stat_error`` pin and one more flop on ``clk_core``. The revision 1 bench
+added its cases to ``test=link_stop`` and stayed at twelve runs, and the EVB
+design review lists what it covers (Revision 1). The patch series, gate
+patch stage and configuration are in commit 69bfd62 only. Revision 1's
+function is part of the sources since release 2.0.
 
 Release 2.0
------------
-
-Release 2.0 is a second base layout with exactly the function of revision 1.
-Status word 0 reads revision 2 (EVB interface, Status pins).
-
-Release 1.2 was made as an ECO on release 1.1's database. Its RTL lived in
-patches beside the frozen sources, and its gates were drawn by hand into
-filler runs. A second fix made that way would stack another patch series and
-another hand-drawn patch on top, with no help from the layout. There were no
-spare cells, and the revision field came out of synthesis as constants folded
-into the status logic, so revision 1 needed a gate to set one bit. Its one new
-register took three trials before its clock leaf left skew and hold as they
-were (run 016). We therefore start again from the sources with revision 1 in
-them, and add what later fixes need to be made in metal alone: revision ties
-that a change of metal and vias can swap, and spare cells on a grid over the
-core. The layout flow also changes in its last repair stage and at the roots
-of the receive trees.
-
-The Revision 1 section above describes release 1.2 as it was built. Its RTL
-change is now part of the sources, exactly as released, and its patch
-series, gate patch stage, design script and sign-off configuration are not
-part of this checkout. Release 1.2 builds from its release commit 69bfd62.
-For later revisions the metal-only stage described in the EVB integration
-notes (Metal-only changes) takes the place of the gate patch, but it changes
-only connections and wires.
-
-Sources
-~~~~~~~
-
-The link time-out flag is in ``evb_merger`` and ``evb_status`` as the
-Revision 1 section describes it. The design revision now comes from
-``evb_revision``, which holds a tie-high cell (``u_high``, ``sg13g2_tiehi``)
-and a tie-low cell (``u_low``, ``sg13g2_tielo``) for each of its six bits.
-Each bit reads one of its two cells, as the package constant
-``DESIGN_REVISION`` selects. The constant is 2 unless the define
-``EVB_DESIGN_REVISION`` sets another value, as the reference netlist and
-the bench of a metal revision do.
-
-The cells are instantiated rather than inferred so that a net from a cell
-carries each bit. A constant would be folded into the status multiplexer, and
-metal could not change it. Synthesis keeps the twelve cells because their
-masters are on the flow's keep list (``SYNTH_KEEP_MASTERS``), which marks them
-dont_touch as it does the pads and clock gates. The ties reach status word 0
-through the status multiplexer and the framer's send register, with no flop of
-their own, so the first status record after ``rst_n`` already carries the
-revision. Note that keeping a tie cell does not prove that every gate reading
-the bit takes it from the tie's net. Only the equivalence proof of a re-tied
-layout shows that. The revision 3 trial re-ties bit 0 alone, and a scratch
-run re-tied all six bits (2 to 61) once, with sign-off's ``equiv`` passing
-against the RTL at 61 and failing on exactly the six revision bits against
-the unchanged layout (run 018; EVB design review, Release 2.0, M3).
-
-The partners are placed by the spare step, which runs in the detailed
-placement stage before legalization. It finds both cells of every bit, adds a
-cell that synthesis left out, and gives the output of the unused cell a net of
-its own. It stops unless exactly one cell of each bit has loads. The pair is
-then placed side by side on one row, at the free place nearest to where global
-placement put the cell in use and no more than 50 um from it in either
-direction, and fixed there. Both cells and both nets are dont_touch, so no
-repair buffers or clones a revision net, and the last repair stage stops if
-any dont_touch cell has changed master or place. The EVB integration notes
-list the twelve cells and how a bit is re-tied (Revision ties).
-
-Spare cells
 ~~~~~~~~~~~
 
-A spare group holds what revision 1 needed, with some room for a different
-fix. Revision 1's gate patch took two ``sg13g2_a22oi_1`` and an
-``sg13g2_nand2_1`` for the flag, an ``sg13g2_or2_1`` in front of
-``stat_error``, an ``sg13g2_and2_1`` for the revision bit and one register,
-and its first trial added two hold delay cells (run 016). Every group holds
-those cells, a second NAND and scan flop, a few general gates, and an antenna
-diode for a long new wire. The gates are at drive 1 or 2, the drives that
-the synthesized logic uses most.
+Release 2.0 is a second base layout with exactly the function of revision 1,
+with the revision on tie cells (reading 2). A second fix made as revision 1
+was would have stacked another patch series and another hand-drawn patch on
+the first, with no help from the layout, so release 2.0 started again from
+the sources and added what metal-only fixes need: the revision ties and 31
+spare groups on a grid over the core (Spare cells). The last repair stage
+moved to the open extractor, padded hold only where it missed its margin of
+then 0.09 ns, and weighed sign-off's ``clocks`` margin beside the spread in
+the capture trim, and every buffer on a receive mux output moved beside its
+mux (Timing closure, Clock trees). The trials are in run 018. For later
+revisions the metal-only stage of the EVB integration notes (Metal-only
+changes) takes the place of a gate patch, and it changes only connections
+and wires.
 
-.. list-table:: Content of one spare group
-   :header-rows: 1
-
-   * - cell
-     - count
-     - use
-   * - ``sg13g2_a22oi_1``
-     - 2
-     - AND-OR terms, as in revision 1's flag
-   * - ``sg13g2_a21oi_1``, ``sg13g2_nor2_1``, ``sg13g2_xor2_1``,
-       ``sg13g2_mux2_1``
-     - 1 each
-     - general logic
-   * - ``sg13g2_nand2_1``
-     - 2
-     - gathering terms, as in revision 1's flag
-   * - ``sg13g2_or2_1``
-     - 1
-     - a term added in front of a register, as on ``stat_error``
-   * - ``sg13g2_and2_1``
-     - 1
-     - a masked bit, as revision 1's revision bit
-   * - ``sg13g2_inv_1``, ``sg13g2_inv_2``, ``sg13g2_buf_2``
-     - 1 each
-     - inversion, and drive for a longer wire
-   * - ``sg13g2_dlygate4sd3_1``
-     - 1
-     - hold delay on a new register's path
-   * - ``sg13g2_antennanp``
-     - 1
-     - antenna diode
-   * - ``sg13g2_sdfrbpq_1``
-     - 2
-     - registers, the design's scan flop
-   * - ``sg13g2_tielo``
-     - 4
-     - hold the 32 gate inputs and flop D pins low, eight loads each
-
-Every gate input and flop D is tied low through the group's own tie cells,
-at most eight loads on each, which is the kit's fanout limit. The group's
-21 cells go on three rows, the widest first onto the row that is shortest so
-far, and are fixed before legalization. The spare step checks that the
-spare flop is the scan flop that most of the design uses and stops if not.
-
-The spare step cuts the core into a grid of 6 columns and 7 rows
-(``SPARE_GRID``), about 273 x 328 um a cell. Every grid cell that holds
-``clk_core`` registers gets one group where the keep-outs leave room, as near
-its center as they allow and wholly inside it. The keep-outs are the whole
-strip west of the queue column, every register and clock gate on a receive
-clock, the receive front ends, their balancing stages and the clock muxes, and
-the box around the DAQ output flops, the tx_clk stage and the tx pads. Each is
-grown by 20 um (``SPARE_MARGIN``). Those cells are timed to their own budgets
-(Input timing budget, Output timing budget), and a metal change must leave
-their wires as they are.
-
-Two rules then add groups. Each unit of ``SPARE_UNITS`` (the four queues,
-the merger, the map, the window, the framer and the status block) must have
-a group beside it, where a group stands beside the unit of most of its eight
-nearest ``clk_core`` registers. A unit without one gets a group at the free
-place nearest to its densest register. Every ``clk_core`` register must
-also lie within ``SPARE_MAX_DISTANCE`` (500 um, center to center) of a group.
-A register farther away gets a group at the free place nearest to it, the
-farthest register first, and the step stops if one is still out of reach.
-The queue registers that placement puts beside the capture strip lie
-farthest, because no group may stand in the strip. The step reports the
-groups, their places and the farthest register in
-``reports/6_dplace_spares.txt``.
-
-The spare flops hang on the ``clk_core`` net that feeds the most ungated
-core flops from the tree's root stage, so the tree builder takes them as
-ordinary sinks and balances them with the rest. Their reset is the
-synchronized core reset that most of those flops share, and their scan
-enable is the net behind the ``scan_en`` pad. Until the chains are stitched
-each flop's scan input reads its own output, and the stitching then takes
-the spares into the core part of the chains like any other flop. Gates and
-tie cells are dont_touch as soon as they are placed, the flops only once the
-clock tree is built, because the tree builder cannot hang a dont_touch sink.
-A fix that takes a spare flop therefore finds a balanced clock leaf, a reset
-and a scan enable already in place and changes only the wires of D and Q.
-Revision 1's register had none of that (Gate patch). Up to release 4.0
-there were no spare flops on the receive clocks. Release 4.1 adds groups in
-every receive domain (Release 4.1, Receive-domain spare groups).
-
-On the final layout ``scripts/spare_list.py`` writes the list of spare
-cells, fails if a spare cell has moved, gone or been added since detailed
-placement, and fails if a ``clk_core`` register lies farther than 500 um
-from a complete group (every cell present, placed and tied). From release
-4.1 it also holds every receive register to 500 um from a complete group of
-its own port.
-
-In the release run (run 019) the step placed 31 groups: 651 cells with their
-tie cells (527 spares and 124 ties), 1.80% of the 36,088 placed cells, or
-1.46% without the ties. The ``clk_core`` register farthest from a complete
-group lies 323.8 um away (``u_core.u_queue1.event_inc[1]``, a queue
-synchronizer that placement puts beside the capture strip), and 95% of the
-5,728 lie within 184 um. The 62 spare flops cost 0.22 mW of clock power on
-the workload (5.28 mW, against 5.06 mW for the same flow without spares) and
-0.019 ns of ``clk_core`` skew at slow (0.323 against 0.304 ns), both
-measured by sign-off and ``scripts/clock_tree.tcl`` (runs 018 and 019).
-
-Last repair stage
-~~~~~~~~~~~~~~~~~
-
-The last repair stage (``flow/eco.tcl``) now times wires extracted by the
-open extractor from the routed layout (``flow/extract.tcl``), with the
-capacitance scaled by 1.12 for the slow corner and 0.88 for the fast one, as
-sign-off scales its own. The router's own extraction read wire resistance
-about a third lower than the open extractor on the same routed layout, and
-one merger path 0.23 ns optimistic at slow. Repairs on those wires would
-leave ends that sign-off fails.
-
-Every register and macro end whose hold slack lies under 0.09 ns
-(``ECO_HOLD_MARGIN``) in any scene is padded. We want sign-off to read at
-least 0.05 ns there, and on release 1.1 the stage's extraction read hold up
-to 0.038 ns better than sign-off at the ends that sign-off put under 0.3 ns.
-The repair pads only the ends that miss the margin. Without that it padded
-1,118 ends on release 1.1's routed layout, where 13 cells met the margin.
-Register ends under 0.2 ns of setup slack (``ECO_SETUP_MARGIN``) are
-repaired too, because the earlier stages repaired on estimated wires, and
-release 1.1's functional setup slack of +0.155 ns left little room for the
-delay that hold padding and the trim add. Paths from and to board ports keep
-the budgets of their constraints and are left out of both repairs.
-
-The capture trim now weighs two margins. The per-port spread must stay within
-the specification's 0.6 ns, and sign-off's clock check holds the capture flops
-within 0.6 ns of their clock's mean arrival (Clock trees). The falling-edge
-flops lie farthest from that mean, so a size that narrows the spread can push
-them out of the clock check. For each port the stage measures both figures at
-slow for every choice of the falling-edge inverter (five sizes), the
-rising-edge buffer (five sizes) and the last buffer of the branch's chain
-(``sg13g2_buf_2``, ``buf_4`` or ``buf_8``), 75 choices for each port. The
-spread is timed as the per-port table times it, with the bond pads added, and
-the distance as sign-off's check takes it, each arrival midway between early
-and late and counted from its own clock edge. The router's timer reads both
-figures low against the timer of sign-off and of the per-port table. On
-release 1.1's final layout with sign-off's parasitics the latter read the
-spread 0.018 to 0.038 ns higher (median 0.034) and the distance 0.007 to 0.009
-ns higher (median 0.008), so the trim adds the medians. It keeps the choice
-whose smaller margin is the largest, warns when that margin is under 15 ps and
-lists such a port in ``reports/final.txt``. Each branch's chain now starts as
-an ``sg13g2_buf_2`` followed by an ``sg13g2_buf_8``, because two
-``sg13g2_buf_2`` left port 2 only 14.6 ps of spread margin on release 1.1's
-layout. The margins of every choice are written to
-``reports/11_eco_capture_trim.txt``, and hold and setup before and after the
-repairs to ``reports/11_eco_hold.txt``.
-
-The stage records every dont_touch cell before it starts and stops if one
-has changed master or place at the end. The trimmed cells, and the chain
-buffers that legalization pushes aside when a trimmed cell grows, are the
-only exceptions.
-
-.. list-table:: Capture trim in run 019: sizes chosen and the stage's estimate of both margins at slow, ps
-   :header-rows: 1
-
-   * - port
-     - inverter, rising-edge buffer, chain's last buffer
-     - spread margin
-     - clock margin
-   * - 0
-     - ``inv_2``, ``buf_16``, ``buf_2``
-     - 22
-     - 24
-   * - 1
-     - ``inv_4``, ``buf_16``, ``buf_8``
-     - 25
-     - 90
-   * - 2
-     - ``inv_4``, ``buf_8``, ``buf_8``
-     - 15
-     - 136
-   * - 3
-     - ``inv_2``, ``buf_16``, ``buf_4``
-     - 22
-     - 22
-
-Sign-off read the spread margins as 28, 25, 21 and 27 ps and the clock
-margins as 28, 93, 138 and 23 ps. In the same run the stage padded 12 hold
-ends under 0.09 ns at fast with six ``sg13g2_buf_1`` and resized seven
-cells, and sign-off read the worst register or macro hold end at +0.091 ns
-and the worst register setup end at +0.186 ns.
-
-Receive tree roots
-~~~~~~~~~~~~~~~~~~
-
-Each port's capture branch hangs on the mux output net together with the
-receive tree's first buffers. The tree builder placed those buffers at the
-center of their sinks, 250 um from the mux on port 1, and the mux then
-drove a long wire with a slow edge into the capture branch. The clock tree
-stage now places every buffer on the mux output beside the mux, which took
-0.09 ns off port 1's capture clock.
-
-Result
-~~~~~~
-
-Release 2.0's figures, each against release 1.2's, are in the README's
-targets table and in run 019, and its per-port, output and clock tables in
-``doc/tables``. Every figure meets its limit. Func setup (+0.158 ns), hold
-(+0.091 ns), the per-port spread at slow (at most 0.579 ns) and the smaller of
-each port's two margins (at least 21 ps) meet release 1.1's figures as goals.
-Sign-off's clock margin on port 3 (23 ps) stays under release 1.1's 27 ps,
-for the reason given in the README's open items.
+In the release run (run 019) the groups took 651 cells (527 spares and 124
+ties), 1.80% of the 36,088 placed cells, the farthest ``clk_core`` register
+lay 323.8 um from a group (``u_core.u_queue1.event_inc[1]``), func setup was
++0.158 ns and hold +0.091 ns, and the spread at slow at most 0.579 ns.
+Sign-off's ``clocks`` margin on port 3 (23 ps) stayed under release 1.1's
+27 ps. A metal-only revision 3 trial passed sign-off on the same layout.
 
 Revision 3
-----------
-
-Revision 3 (release 2.1) narrows the rule for ``stat_drop``. Up to revision 2
-every counted drop sets it, so crosstalk vetoes and masked pixels set it
-within the first second of a TES run and the DAQ cannot use it as an alarm for
-lost data. From revision 3 only a record dropped for a full queue (status word
-9 + 8N) and a late pulse (status word 13 + 8N) set it. Every drop is still
-counted in its own word, receive errors still set ``stat_error``, and the flag
-keeps its pipeline and its clears. The EVB interface gives the rule and its
-windows at the pins (Drop flag). The revision reads 3.
-
-The change is made on release 2.0's final layout by metal and vias alone. The
-sources stay release 2.0's. The RTL change, one constant for the drop words
-and the revision, lives as a patch with the model, case and bench patches, and
-the patched copy is the reference of the changed layout.
-
-Gate patch
 ~~~~~~~~~~
 
-In release 2.0's netlist the flag's next state is a NAND4 over four active-low
-terms that OR the drop words, with the hold term (``stat_drop & !flag_clear``)
-merged into one of them. No net in that cone carries the new set of words
-alone, so the cut is the flag register's D pin itself, and ten gates of one
-spare group make the whole next state again:
+Revision 3 (release 2.1) narrowed ``stat_drop`` to records lost to a full
+queue and late pulses, as evb_framer and evb_status describe, because every
+counted drop set it within the first second of a TES run. It was made on
+release 2.0's final layout by metal and vias alone, with the sources left as
+release 2.0's and the RTL change as a patch whose copy was the reference of
+the changed layout. No net of release 2.0's flag cone carried the new set of
+words alone, so the cut was the flag register's D pin, and ten gates of one
+spare group (group 11, 137 um from the flag register) made the whole next
+state again:
 
 .. code-block:: text
 
@@ -3459,526 +3230,72 @@ spare group make the whole next state again:
    next_low      = A21OI(stat_drop, clear_low, loss_0123)  a21oi
    next          = NAND2(next_low, loss_low_4567)          nand2
 
-A spare ``a22oi`` with both inputs of each pair joined is a NOR2, since the
-groups hold no tie-high cell. The stage finds the flag register from the net
-of its output and the inputs from their registers' nets, so no name that
-synthesis gave a gate is used. It takes the nearest group with every gate free
-(group 11, 137 um from the flag register) and takes each input from the copy
-of its register's output, the net itself or a buffer's copy, with a pin
-nearest that group. ``count_inc[9]``'s register stands 1.1 mm away, and its
-buffered copy already runs to the old cone, so the branch starts there. The
-eight gates of the old cone stay where they are and are left driving the old
-next-state net, which has no load. The EVB integration notes list the spares
-and the old gates (Revision 3).
-
-Routing
-~~~~~~~
-
-Nets that lose a pin are routed anew. A net that only gains a load keeps its
-wires for the router, because in the first trial every such net was routed
-anew and the long new routes ran beside clock-tree wires. Most of the count
-requests then keep their wires and gain a branch. The router still routes
-``count_inc[25]`` and ``count_inc[29]`` anew to the group, and this moves the
-earliest queue SRAM clock arrival at slow by 0.05 ps, across the rounding of
-the clock table (run 020). The new paths into the flag keep at least +0.36 ns
-of hold at fast, so no spare delay cell is wired in, and no net breaks the
-antenna rule, so no spare diode is needed.
-
-Result
-~~~~~~
-
-Sign-off reads func setup +0.158 ns and hold +0.091 ns on revision 3, as on
-release 2.0, and the per-port and output tables and all clock tables but that
-one line are equal line for line (run 020). No cell is added, moved, resized
-or removed, and 26 nets are rerouted. Every figure is in the README's targets
-table beside release 2.0's.
+The stage found the flag register and its inputs by their nets, took each
+input from the copy of its register's output with a pin nearest the group,
+and left the eight gates of the old cone driving a next-state net without
+load. Nets that lost a pin were routed anew, while nets that only gained a
+load kept their wires, since routing them anew in the first trial ran long
+new routes beside clock-tree wires (run 020). No cell was added, moved,
+resized or removed, 26 nets were rerouted, func setup and hold stayed at
++0.158 and +0.091 ns, and one line of the clock table moved by 0.05 ps
+across its rounding, which ``signoff/pending`` listed in that release (run
+021). The metal-only stage and its configuration are in commit cdfc7e3, and
+its hold-delay and diode branches were never exercised.
 
 Release 3.0 and the 111 MHz grade
----------------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Release 3.0 is a new base layout with revision 3's function in the sources.
-The same final database is signed off at two grades, 100 MHz with
-``clk_core`` at 10 ns and 111 MHz with ``clk_core`` at 9.0 ns. The boards,
-their 50 MHz links, scan shift at 25 MHz and every pin are the same at both
-grades, and only what the host writes at start-up differs (EVB interface,
-111 MHz grade). Both constraint files read the core period from
-``CORE_PERIOD_NS``, which each sign-off configuration sets, and the layout is
-closed at 9.0 ns, so the 10 ns grade gains a nanosecond on every core path.
+Release 3.0 is a new base layout with revision 3's function in the sources,
+signed off at two grades from one final database (Grades). No RTL change and
+no multicycle path was needed for 9.0 ns. Two layout steps changed, each for
+a reason found in run 022: the spare groups were held at release 2.0's 31
+places while the new netlist was placed, with one more beside the map unit,
+and the receive trees of ports 0 and 3 lost their trunk buffer, which raised
+sign-off's ``clocks`` margin on port 3 from 27 ps to about 100 ps. Shift's
+reset bound went from 10 ns to the grade's period. The candidate took
+71.4 mW at 100 MHz and 74.6 mW at 111 MHz (run 022), and the release run
+passed 32 checks and 19 own checks at each grade (run 023). Release 3.0's
+power was split by unit in run 024.
 
-Why a faster grade
-~~~~~~~~~~~~~~~~~~
-
-At 10 ns the DAQ link carries exactly the boards' full rate (Throughput). A
-backlog in the queues never drains while every port is busy, and no status
-record can leave. At 9.0 ns the same four cycles a record take 36 ns against
-the boards' 40 ns, so one slot in ten is free and a backlog drains by one
-record every 360 ns, a full 512-record queue in about 184 us. The workload
-case of the 9.0 ns set measures this on a backlog and reads 4.0 cycles a
-record, the same figure as at 10 ns.
-
-Core timing budget at 9.0 ns
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~
-
-The RTL is unchanged, so every register-to-register path has a nanosecond
-less. With the 5% derate and the 0.3 ns setup uncertainty, the map SRAM's
-clock-to-output of about 7.25 ns at slow becomes 7.61 ns, which leaves about
-1.0 ns for its output wire and the setup of ``map_word`` beside the macro.
-The queue SRAMs' 6.56 ns becomes 6.89 ns, and ``read_data`` beside each
-macro has about 1.7 ns. Paths that start from registers have the full
-8.7 ns less the clock-to-output of a flop. The table gives the long paths on
-the release layout at slow (run 022, own timing on sign-off's parasitics).
-
-.. list-table:: Long paths at slow, slack in ns
-   :header-rows: 1
-
-   * - path
-     - 10 ns
-     - 9.0 ns
-   * - map SRAM read into ``map_word``
-     - +1.467
-     - +0.467
-   * - queue SRAM read into ``read_data``, worst port
-     - +1.631
-     - +0.631
-   * - merger head compare, ``in_record`` to ``pair_b_first``
-     - +1.501
-     - +0.501
-   * - window entry compare flags
-     - +1.658
-     - +0.658
-   * - DAQ output
-     - +0.147
-     - +0.147
-
-The DAQ outputs are compared with the falling edge of ``tx_clk`` that their
-own ``clk_core`` edge makes (Output timing budget), so their slack does not
-depend on the period and they stay the worst ends at both grades. The DAQ
-samples on the rising edge of ``tx_clk``, half a period from the centre of
-the ±1.5 ns window, which leaves it a nominal 3.0 ns each side at 9.0 ns
-against 3.5 ns at 10 ns. The output table gives the margins at both grades.
-
-Every ``set_max_delay`` is one core period of the grade: the queue
-crossings, ``rst_n``, ``scan_in`` and the status and scan outputs in func,
-and ``rst_n`` and the status outputs in shift. Shift's reset bound was 10 ns
-before, and it is now the grade's period too, although the shift clock stays
-at 40 ns.
-
-Layout changes
-~~~~~~~~~~~~~~
-
-The outline, pad ring and pin order, SRAM places, clock structure with its
-capture branches and trim, and the revision ties are release 2.0's. No RTL
-change and no multicycle path was needed, and synthesis simply targets 9.0
-ns. Two steps of the flow changed, each for a reason found in run 022:
-
-* The spare groups stand at release 2.0's 31 places. Global placement keeps
-  a 90 x 72 um box free at each, and the groups go there instead of onto the
-  grid. Without it, four west grid cells had no room left on the 9.0 ns
-  netlist's placement. The unit rule adds one group beside the map unit,
-  whose registers now lie away from the kept places, so the base has 32.
-* Where the tree builder hangs a receive tree on one trunk buffer driven by
-  the first buffer at the mux (ports 0 and 3), the trunk is taken out, its
-  loads move to the first buffer and that buffer takes the trunk's cell.
-  Those trees lose a level that doubled back west, and port 3's mean clock
-  arrival moves toward its capture flops. Sign-off's ``clocks`` margin on
-  the capture flops rose from 27 ps to about 100 ps on port 3.
-
-Power and IR drop
-~~~~~~~~~~~~~~~~~
-
-Power on the workload rises with the core clock, while the pads, which take
-most of it, follow the data rate. Sign-off reads 71.4 mW at 100 MHz and
-74.6 mW at 111 MHz on the candidate (run 022). The static IR drop is judged
-at 111 MHz, the larger current, against the 3% limit.
-
-Release 4.1
------------
-
-Release 4.1 is a new base layout with release 4.0's function, pins and
-targets. It proves release 4.0's clock gates formally, keeps the merger's
-head copies shut while their queues are idle, holds each port's receive front
-end at places that follow from the pad ring, and adds spare groups in every
-receive clock domain. The outline, the pad ring and pin order, the SRAM
-places, the ``clk_core`` tree with its tx branch, the ``clk_core`` spare
-places and the revision ties are release 4.0's.
-
-Idle enable of the head copies
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
-
-The clock-gate rule is the one of Power, Clock gates: a gate's enable is the
-exact condition under which its register can change. Release 4.1 changes one
-enable under that rule. The merger's copy of a port's head now loads only in
-the cycle after the queue has loaded its head register, which the queue shows
-on its new output ``head_fresh``. Release 4.0 opened the same gate whenever
-the head had been popped or not valid, which was also exact. An idle queue
-shows no head between its markers, however, and its copy, key and low half
-then loaded in every cycle. The keys and low halves still follow the copy.
-Nothing of a port now loads between two of its records, and the
-configuration data loads once a record as well. Each port's copy, key and
-low half are now declared inside their generate block, which removes the
-simulator's MULTIDRIVEN warnings on ``in_record``, ``key`` and ``key_low``.
-
-In the marker-only case (``power_mw - pad_power_mw`` at typical) the core
-must take at most 12.92 mW at 100 MHz and 13.98 mW at 111 MHz, 10% below
-release 4.0's 14.362 and 15.540 mW, and the merger's line of the power split
-must lie below release 3.0's 3.48 and 3.87 mW. Sign-off runs these cases
-with its power check alone, where a goal would never be judged.
-``make signoff`` therefore checks both idle runs against these bounds with
-``scripts/power_bound.py``, which is seen to fail with a bound just below
-the figure. On its own layout the
-change took the idle core to 10.969 and 11.777 mW and the merger to 1.205
-and 1.337 mW (run 027). The workload goal of each grade is the figure that
-the final layout reaches, and it may exceed release 4.0's 14.78 and 15.40 mW
-only by the receive spare groups' own power in the split.
-
-Gate proofs
+Release 4.0
 ~~~~~~~~~~~
 
-Up to release 4.0 the gates were checked by simulation alone, through the pin
-comparison with release 3.0 on the bench's runs (Power, Clock gates). We now
-prove, for each unit that release 4.0 gated, that release 3.0's unit (commit
-25b058d) and the new unit give the same outputs in every cycle after reset for
-every input sequence, with ``scan_en`` low. Each proof is a miter that holds
-both units on shared inputs and asserts the comparison. Every result must be
-unbounded, by k-induction or by PDR.
+Release 4.0 took core power out of release 3.0 with the same function, pins
+and targets. Run 024 found 10.18 mW of release 3.0's 18.19 mW core in
+registers, most of it on ungated clocks, so clock gates went onto the
+merger's, window's and queues' registers that loaded their own value in
+most cycles, every scan chain was made to end on a spare flop after three
+``scan_out`` pads had toggled with the DAQ data, and the last stage gained
+power recovery (run 025). The core took 14.775 mW at 100 MHz and 15.394 mW
+at 111 MHz, 18.8% and 18.7% below release 3.0 against the 10% asked, with
+every pin the same as release 3.0's cycle for cycle on the bench's runs
+(run 026). Its head copies loaded in every idle cycle, which release 4.1
+mended, and its chains held 1,623, 1,622, 1,623 and 1,622 flops.
 
-.. list-table::
-   :header-rows: 1
+Release 4.1
+~~~~~~~~~~~
 
-   * - unit
-     - outputs compared
-     - engine
-   * - ``evb_merger``
-     - all 14 outputs in every cycle, the data outputs
-       (``lookup_pixel``, ``config_record``, ``merged_record``,
-       ``ref_time``) included
-     - k-induction, closes at length 2, base case to depth 6
-   * - ``evb_queue``
-     - ``head_valid``, ``port_reset_busy``, the six count increments and the
-       drain pop in every step, ``head_record`` while ``head_valid`` is high,
-       and the type bits that the flush count reads on a drain pop
-     - k-induction, closes at length 1, base case to depth 44
-   * - ``evb_window`` with its ``WINDOW_DEPTH`` entries
-     - all ten outputs in every cycle, ``release_record`` and
-       ``oldest_time`` included
-     - signal correspondence, then PDR (frame 7)
+Release 4.1 is a new base layout with release 4.0's function, pins and
+targets. The outline, pad ring and pin order, SRAM places, ``clk_core``
+tree with its tx branch, ``clk_core`` spare places and revision ties are
+release 4.0's, except that spare group 18 stands two rows lower (Spare
+cells). It made four changes:
 
-The merger and the window agree on their data outputs in every cycle, so
-their readers need no read condition of their own. The queue's head record
-is compared only while it is valid at the output, but the proof's invariant
-holds both copies' head registers equal in every step. Inside the window an
-entry's compare flags (``crosstalk_pair``, ``coincidence_pair``,
-``smaller``) now load on a gated clock, while release 3.0 loaded them every
-cycle, so after a write the new entry holds a flag that the old one
-recomputes. The window is therefore proven as one unit with its entries, and
-the flags are held equal only with ``gather_valid``, since the window reads
-them only under ``accept``.
+* the merger's head copies load on the queue's ``head_fresh`` alone, which
+  took the idle core 22.8% and 23.5% below release 4.0 (run 027; Scan and
+  clock gating, Idle enable of the head copies)
+* release 3.0's merger, queue and window are proven equal to the gated
+  ones at their outputs for every input sequence, and mutants 7 and 31 are
+  proven to reach no output (Verification)
+* each port's receive front end stands in the receive strip, with one cell
+  per tree level, a ``sg13g2_buf_16`` first buffer on every port where
+  release 4.0's tree builder gave three ports the trunk's ``buf_16`` and
+  port 1 a ``buf_8``, fixed layers and the tree trim, so that the spread
+  and ``clocks`` margin move by less than 10 ps between netlists (run 028;
+  Floorplan, Receive strip)
+* every receive domain has spare groups of its own (Spare cells)
 
-Each induction is strengthened by invariants, which are asserted and therefore
-proven with the outputs. In the merger every register that both copies have is
-equal, and the registers of the new merger alone (``in_fresh``,
-``timed_last``, ``floor_fresh``) are plain delays that the induction window
-already covers. In the queue every register and gate latch of the old copy
-equals its partner in the new one (the latches after the first ``clk_core``
-edge), and the new pop pointer's Gray copy is the Gray code of the pointer. In
-the window every register pair is equal, the flags as above.
-
-**Clock gates.** The merger and window proofs run on one clock. There the
-latch of ``sg13g2_slgcp_1`` is transparent while the clock is low and the
-gated flop samples on the rising edge, so a gated register loads at exactly
-the edges whose cycle has the enable high, with ``scan_en`` low. The merger's
-job reads the gate wrapper as a black box and moves each gated register onto
-the clock with the gate's enable as its load enable. It stops if a gated
-clock drives anything but a register's clock pin, if a gate sits on another
-gated clock, or if it finds no gated register, so a change of the gating
-style stops the job rather than passing unseen. The window's jobs replace
-the wrapper with a formal model (``clk && (enable || scan_en)``) and tie the
-clock high. Every gated clock net then carries its load enable, and the jobs
-stop if any flop or latch is left that the map does not take. The queue has
-two clocks. Its gate is modelled as the kit's cell, a latch open while
-``CLK`` is low and an AND gate, and every gated flop runs on its real gated
-clock.
-
-**Clocks and resets of the queue.** ``rx_clk`` and ``clk_core`` are free
-inputs that the solver may toggle in any step, so every order of edges of
-the two asynchronous clocks is covered, simultaneous edges included.
-``rx_rst_n`` and ``core_rst_n`` are asserted until each clock has had a
-rising edge and are free afterwards, each on its own. The synchronizers are
-plain flops. Metastability is not modelled, since the proof compares two
-queues whose synchronizers are the same, and the crossings are judged by
-sign-off's ``crossings`` check. The merger is reset in the first cycle only,
-and the window's ``rst_n`` is low in the first cycle and free afterwards.
-
-**SRAM.** The contents of the queue's macros are not modelled. Each macro
-returns a free value in every step, the same value in both copies, which
-covers any contents and any read timing. This is sound because the proof shows
-in every step that both copies drive the same write enable, write address,
-write data, read enable and read address to each macro, and the copies share
-their clocks. The read data register and its gate in ``evb_queue_ram`` are
-real logic, and the pointers have their real widths.
-
-**Assumptions.** Where a gate relies on what another unit drives, that
-property is an assumption of this unit's proof and an assertion proven on
-the unit that drives it.
-
-.. list-table::
-   :header-rows: 1
-
-   * - assumption
-     - assumed by
-     - proven by
-   * - a port's ``head_record`` changes only at an edge after which that
-       port's ``head_fresh`` is high
-     - merger
-     - queue, property ``queue_head_fresh``
-   * - ``head_record`` is 0 while the core is in reset
-     - merger
-     - structure: the queue's head register clears on ``core_rst_n``,
-       which is the merger's ``rst_n``
-   * - ``merged_valid`` is never high in two consecutive cycles
-     - window, job ``entry_y_reset`` alone
-     - merger: ``merged_valid`` never rises within 3 cycles of its last
-       pulse
-   * - ``scan_en`` is low
-     - every unit
-     - none, since it defines functional mode (``test_mode`` reaches none
-       of these units), and shift is checked by the scan shift simulation
-
-The queue also proves ``queue_head_hold`` (a valid head that is not popped
-keeps its value), which the merger's proof does not need. ``head_fresh`` is
-a new port with no counterpart in release 3.0, and the merger's proof takes
-it as the queue guarantees it. Every other input of every unit is free in
-every cycle.
-
-While the merger's proof still assumed the stronger head hold, a key gate
-enable without ``in_fresh`` passed. That term is redundant for the queue
-as it is built. The term stays. Under the weaker assumption that the proof
-now makes, the key gate needs it, and the proof fails on that patch.
-
-**Faults that must fail.** Each unit carries patches with a deliberate fault
-(``bad_*.patch`` beside its jobs), and each must give a counterexample.
-
-.. list-table::
-   :header-rows: 1
-
-   * - unit
-     - fault
-     - counterexample
-   * - merger
-     - ``merged_valid`` one register late
-     - step 4
-   * - merger
-     - the key gate's enable without ``in_fresh``
-     - step 4
-   * - merger
-     - a decision slot of three cycles instead of four
-     - step 4
-   * - queue
-     - ``head_valid`` one register late
-     - step 37
-   * - queue
-     - ``head_fresh`` one register late
-     - step 37
-   * - queue
-     - the pop pointer's gate without ``drain_done``
-     - step 41
-   * - queue
-     - the fetch pointer's gate without ``read_issue``
-     - step 33
-   * - window
-     - ``release_valid`` one register late
-     - step 4
-   * - window
-     - an entry's state gate without ``compare_load``
-     - step 3
-
-**Where it runs.** ``scripts/prove_gates.py`` takes release 3.0's RTL from
-git, prepares both copies beside each unit's jobs and runs them, four at a
-time with a limit of 600 s each. It fails on a missing unit, a missing
-reference commit, a missing tool, a job that is not in prove mode, a
-time-out and every result but PASS. With ``--bad`` it passes only when every
-patch gives a counterexample. CI runs both as the steps ``gate_proofs`` and
-``gate_proofs_bad_input``, and the project's own checks after sign-off run
-them again at each grade. On the release 4.1 sources the five jobs pass in
-59 s with four at a time (merger 36 s, queue 50 s, the window's three jobs
-23 to 53 s), and the nine bad runs fail as they must in about a minute.
-
-The equivalence checker was tried first, on the merger, and could not serve.
-It pairs registers by name and structure, so a gated register whose old
-design reloads every cycle is left without a partner, and it takes no
-assumption on the inputs, so it reports differences from head records that
-no queue drives. The tools folder's README gives its result and names the
-tools that run the proofs.
-
-Mutants 7 and 31
-~~~~~~~~~~~~~~~~
-
-Sign-off's mutants 7 and 31 each take the reset off one window register:
-``u_core.u_window.broadcast_height`` and ``g_entry[4].u_entry.y``. Neither
-reaches an output with ``scan_en`` low, which up to release 4.0 rested on a
-written argument alone. Two more window jobs now prove it, each comparing
-the current RTL with a copy in which that one flop has lost its reset and
-starts from a free value.
-
-.. list-table::
-   :header-rows: 1
-
-   * - job
-     - mutant
-     - proven
-     - result
-   * - ``broadcast_height_reset``
-     - 7
-     - every output equal in every cycle, with ``broadcast_height`` equal
-       from its first load on
-     - PASS, frame 8
-   * - ``entry_y_reset``
-     - 31
-     - every output equal in every cycle, with entry 4's ``y`` equal while
-       the entry is stored, given the merger's record spacing
-     - PASS, frame 7
-
-Without that relaxation each job fails in the reset cycle, which shows that
-the copy really starts from a free value. Both mutants still survive
-sign-off's mutant count, which counts bench runs alone, and these proofs do
-not change that count.
-
-Receive strip
-~~~~~~~~~~~~~
-
-Up to release 4.0 the clock tree stage placed the capture flops and
-balancing stages after global placement, and legalization then moved them
-among cells already there. The per-port spread and sign-off's ``clocks``
-margin moved with every placement (port 0's margin read 37 and 79 ps on two
-layouts from one synthesis, run 025). The layout now places each port's
-receive front end before global placement, at places derived from the pad
-ring alone, and fixes it there (``flow/strip.tcl``).
-
-.. list-table:: Places in the receive strip
-   :header-rows: 1
-
-   * - cells
-     - place
-   * - each balancing stage of a data, frame or clock pad, tie cells first
-       and then its gates in signal order
-     - from the core's west edge, in the row level with the centre of its
-       own pad
-   * - the port's clock mux
-     - right after the clock stage, in the same row
-   * - sites for the receive tree's first buffer and the mux's
-       ``clk_core`` buffer
-     - after the mux, in the same row
-   * - the ten capture flops, in pairs by name
-     - a block of six rows at the core's west edge, around the mean level
-       of the port's six pads, falling-edge flops below and
-       rising-edge flops above
-   * - the falling-edge capture inverter, with sites for the capture
-       branch's chain and its rising-edge buffer
-     - the block's middle row
-
-A site for a cell that a later stage creates or resizes is as wide as the
-widest cell that the stage may choose. Placement blockages cover every free
-site of the strip, and global placement and legalization put no other
-cell there. The spare step clears every blockage, detailed placement then
-puts the strip's back, and the routing stage lifts them just before the fill
-cells go in.
-
-The clock tree stage puts its cells on the reserved sites: the capture
-branch's buffers, the rising-edge buffer and the mux's ``clk_core`` buffer
-where the tree builder hung that input on a shared leaf. The first buffer of
-each receive tree takes ``RX_FIRST_BUFFER`` (``sg13g2_buf_16``) on its site,
-on every port, and is dont_touch, after a trunk buffer below it is taken out
-as in release 3.0. In release 4.0 the tree builder's choice followed the
-netlist. Below the first buffer each level of a receive tree takes one cell
-(``RX_TREE_CELLS``, ``sg13g2_buf_8`` on the second level and
-``sg13g2_buf_4`` below), since the tree builder's own choice ranged from
-``buf_1`` to ``buf_16`` and moved a port's mean sink arrival by up to 55 ps
-between two netlists. The nets among the strip's cells and from the pads are
-routed on Metal3 and Metal4 (``STRIP_ROUTING_LAYERS``), and the receive
-tree nets from the first buffer down on Metal4 and Metal5
-(``RX_TREE_ROUTING_LAYERS``), because the router had put one mux output on
-different layers in two layouts and moved a capture clock by 11 ps.
-
-Sign-off's ``clocks`` margin follows the mean arrival of the whole receive
-tree, and the second level of a tree still changes with placement. The tree
-trim therefore sizes each port's second-level buffers one step at a time
-(``sg13g2_buf_2`` to ``buf_16``) to bring the capture flops' distance from
-their clock's mean arrival to 0.445 ns (``RX_TREE_DISTANCE``), 155 ps inside
-sign-off's 0.6 ns. It runs on the global routes and again on the extracted
-wires of the last stage. The capture trim then keeps the inverter and
-rising-edge buffer that the clock tree stage gave wherever the spread margin
-is at least 15 ps and the clock margin at least 27 ps, and chooses as before
-(Release 2.0, Last repair stage) only where they are not.
-
-The floorplan check in CI holds each port's balancing stages, clock mux,
-capture flops, capture branch, first tree buffer and mux buffer at the
-places that its pads give, fixed, with the first buffer's cell, and finds no
-other cell but fill inside the strip. Its bad input moves a capture flop by
-one site and puts a core gate on the first buffer's site, and both fail.
-
-The strip was tested by building trial layouts from two netlists, release
-4.0's and the release 4.1 sources'. With the strip, the fixed tree cells and
-routing layers, each port's spread moved by at most 8 ps between the two and
-sign-off's ``clocks`` margin by at most 11 ps, against up to 50 ps before.
-With the tree trim on the global routes as well, and the last stage's hold
-margin at 0.12 ns, the spread moved by at most 6 ps and the ``clocks``
-margin by at most 9.0 ps (port 0 in both), with the spread at slow at most
-0.575 ns and the ``clocks`` margin at least 140.9 ps on every port of both
-layouts (run 028). The test asks for at most 10 ps of movement in both
-figures, and for every port to meet the 0.585 ns spread goal at slow and
-the 27 ps ``clocks`` goal on both layouts. The release layout is judged by
-its own run.
-
-Receive-domain spare groups
-~~~~~~~~~~~~~~~~~~~~~~~~~~~
-
-Every port now has a spare group in its own receive clock domain, so that a
-metal fix in the deserializer or the queue write side finds gates and flops
-there (EVB design review, Release 2.0, M7). A receive group holds exactly a
-``clk_core`` group's 21 cells (Release 2.0, Spare cells). A fix takes the
-same cells in either domain, for example an XOR for parity or a Gray code and
-the multiplexer for the deserializer.
-
-The group's two flops hang on the port's mux output net (``u_rx_clock_muxN``)
-before the tree is built, so the tree builder balances them with the port's
-receive registers, and after the tree each hangs on an ``rx_clkN`` leaf
-buffer. Their reset is the port's synchronized reset, from the reset net
-nearest the group, which traces back to the port's reset bypass mux, and
-their scan enable is the core groups' ``scan_en`` net. They become
-dont_touch after the tree, as the core spares do.
-
-A group keeps the core groups' keep-outs, so it never stands in the strip
-west of the queue column, on a capture branch or within 20 um
-(``SPARE_MARGIN``) of a receive register, clock gate, balancing stage or
-mux. Among the legal places within 250 um (``SPARE_SEARCH``) of the point
-nearest to the port's farthest register, the step takes the one whose
-farthest receive register is nearest, with the capture flops counted at the
-core's west edge. Every receive register must lie within 500 um of a
-complete group of its own port. Where one group cannot reach them all, a
-second group goes beside the farthest register, and the first serves the
-rest. The groups are named ``u_spare_rxN_M`` (port N, group M). On the
-first layout with these groups, placed without the strip, ports 0 and 3
-needed two. Port 0's receive registers run about 960 um from the capture
-flops to the Gray counts beside the core synchronizers, the best single
-point lies 483 um from the farthest register even without the keep-outs,
-and the middle of the channel is full of receive registers. There the six
-groups held 126 cells, 12 of them flops. On release 4.1's own placement,
-with the strip, only port 0 needs two, so the five groups hold 105 cells, 10
-of them flops (run 028).
-
-The stitch takes the new flops into their port's receive part, so they lie
-ahead of the lockup latch, and every chain still ends on the same
-``clk_core`` spare flop, so the ``scan_out`` pads still hold still. On
-release 4.1's layout the chains hold 1,626, 1,624, 1,624 and 1,624 flops
-(release 4.0: 1,623, 1,622, 1,623 and 1,622).
-
-The spare list (``scripts/spare_list.py``) names each receive group by port
-and index, gives each port's farthest receive register, and fails if a port
-has no complete receive group or a receive register lies more than 500 um from
-its nearest one. Its bad input takes a port's receive groups out, or a flop of
-each, and both fail. The power split reports the receive groups and their ties
-as a unit of their own. On release 4.1's layout the farthest receive
-registers lie 360.4, 344.9, 434.6 and 470.3 um from their groups, and the
-groups and their ties take 0.023 mW on the workload (run 028). Port 3 has
-the least margin, and a placement that put a register beyond 500 um would
-give it a second group by the same rule.
+The first candidate read +0.037 ns of hold at a map SRAM data input, so the
+last stage's hold margin went from 0.09 to 0.12 ns (run 028). The release
+run passed 32 checks and 25 own checks at each grade, and the idle bounds
+(run 029).
