@@ -1337,10 +1337,11 @@ the value that it already holds, so the gate changes no register's value in
 any cycle, and every output pin stays as it was without the gate, cycle for
 cycle. An enable that is right only in most cycles is not allowed, however
 rare the case that it misses. For example, a key of the merger loads only
-after its head copy, its floor or its timed flag has changed. Every enable
-is proven to meet this rule against release 3.0's units (see
-Verification, Gate proofs), and the pin comparison checks it on the bench's
-runs (see Verification, Pin comparison).
+after its head copy, its floor or its timed flag has changed. The enables
+of the merger, the queue and the window, which release 3.0 did not have, are
+proven to meet this rule against release 3.0's units (see Verification, Gate
+proofs), and the pin comparison checks every pin against release 3.0 on the
+bench's runs (see Verification, Pin comparison).
 
 Idle enable of the head copies
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1443,7 +1444,7 @@ the design that is signed off fills more of the same core:
    * - cells synthesized
      - 27,044
    * - cells placed, as sign-off counts them
-     - 38,815, of them 777 spare and tie cells
+     - 38,815, of them 777 spare cells and their ties
    * - cell area
      - 729,708 um2
    * - cells and SRAMs over the core
@@ -1697,8 +1698,7 @@ at most eight loads on each, which is the kit's fanout limit. The groups
 hold no tie-high cell. A gate that a fix needs can often be made from
 another, for example an ``a22oi`` with both inputs of each pair joined is a
 NOR2, as revision 3 used it. The spare step runs in the detailed placement
-stage before
-legalization. It puts a group's cells on three rows, the widest first onto
+stage before legalization. It puts a group's cells on three rows, the widest first onto
 the row that is shortest so far, and fixes them. It checks that the spare
 flop is the scan flop that most of the design uses and stops if not. Gates
 and tie cells are dont_touch as soon as they are placed, the flops only once
@@ -1706,10 +1706,10 @@ the clock tree is built, because the tree builder cannot hang a dont_touch
 sink. Until the chains are stitched each spare flop's scan input reads its
 own output.
 
-Release 4.1 has 37 groups: 32 on ``clk_core`` (672 cells) and five in the
-receive domains (105 cells). With their ties they are 777 cells (629 spares
-and 148 ties), 2.00% of the 38,815 placed cells, or 1.62% without the ties
-(run 029). ``doc/tables/spare_cells.txt`` lists every cell with its place.
+Release 4.1 has 37 groups, 32 on ``clk_core`` (672 cells with their ties)
+and five in the receive domains (105 cells). Together they are 777 cells
+(629 spares and 148 ties), 2.00% of the 38,815 placed cells, or 1.62%
+without the ties (run 029). ``doc/tables/spare_cells.txt`` lists every cell with its place.
 
 Spare groups on clk_core
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -3251,8 +3251,9 @@ no multicycle path was needed for 9.0 ns. Two layout steps changed, each for
 a reason found in run 022: the spare groups were held at release 2.0's 31
 places while the new netlist was placed, with one more beside the map unit,
 and the receive trees of ports 0 and 3 lost their trunk buffer, which raised
-sign-off's ``clocks`` margin on port 3 from 27 ps to about 100 ps. Shift's
-reset bound went from 10 ns to the grade's period. The candidate took
+sign-off's ``clocks`` margin on port 3 from release 2.0's 23 ps to 104.5 ps
+in the release run (run 023). Shift's reset bound went from 10 ns to the grade's period.
+The candidate took
 71.4 mW at 100 MHz and 74.6 mW at 111 MHz (run 022), and the release run
 passed 32 checks and 19 own checks at each grade (run 023). Release 3.0's
 power was split by unit in run 024.
