@@ -2291,8 +2291,8 @@ its two capture flops, so that the wire to them does not slow the last NOR,
 and every receive stage starts next to its own pad. The ``clk_core`` stage
 sets ``tx_clk``'s duty cycle and starts every core clock path. It keeps one
 NAND4 and NOR4 pair, which leaves the tester inputs' hold in shift 0.17 ns at
-slow and ``tx_clk`` high for 4.18 ns of its 10 ns at the pin (see Output
-timing budget).
+slow (run 010; +0.208 ns from ``scan_en`` in run 029) and ``tx_clk`` high
+for 4.22 ns of its 10 ns at the pin (run 029, see Output timing budget).
 
 Spread
 ~~~~~~
