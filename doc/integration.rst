@@ -453,7 +453,8 @@ Output timing budget).
 The latency from the queue head to the first output beat is fixed at 7 +
 ``WINDOW_TIME`` core cycles, so the DAQ can align records at a fixed offset.
 The latency probes of the project's own checks read 71 core cycles at
-``WINDOW_TIME`` 64, against the specification's 72. From a record's last
+``WINDOW_TIME`` 64, against the specification's limit of 8 +
+``WINDOW_TIME``. From a record's last
 input beat to its first output beat the bench run ``test=status_phase``
 measured 815.51 to 824.90 ns at 100 MHz and 738.59 to 747.24 ns at 111 MHz,
 both at ``WINDOW_TIME`` 64. The spread of about one core cycle comes from
@@ -528,7 +529,7 @@ Its closing comment lines count the groups (complete ones among them), the
 cells and tie cells, the spares in use and those free, and name the
 ``clk_core`` register farthest from a complete group and, for each port, the
 receive register farthest from a complete receive group of that port. On
-release 4.1 they read:
+release 4.1 (run 029) they read:
 
 .. code-block:: text
 
@@ -824,13 +825,13 @@ Hand-off views
 ``make signoff`` builds the hand-off views once for each grade, into
 ``build/flow/views`` at 10 ns and ``build/flow/views_111`` at 9.0 ns, with
 ``VIEWS``, ``VIEW_WORK``, ``SIGNOFF_OUT`` and the grade's core period
-``VIEW_PERIOD_NS`` set. ``make views`` builds them into ``build/flow/views``
-after a sign-off run. The views are made after the sign-off run, because
-they take the signed-off database and sign-off's own extraction, and ``make
-signoff`` makes them between the sign-off command and the project's own
-checks. It then reads every view back beside the source that it came from
-and writes the result to ``readback.txt`` in the same folder. Any
-disagreement fails the target. None of the views is committed.
+``VIEW_PERIOD_NS`` set, and ``make views`` builds them into
+``build/flow/views`` after a sign-off run. The views take the signed-off
+database and sign-off's own extraction, so ``make signoff`` makes them
+between the sign-off command and the project's own checks. It then reads
+every view back beside the source that it came from and writes the result
+to ``readback.txt`` in the same folder. Any disagreement fails the target.
+None of the views is committed.
 
 In run 029 the two folders hold the same GDS, abstract, netlists, timing
 models, constraint files and spare list, byte for byte. Only the SPEF files
@@ -1113,7 +1114,8 @@ merger's copy of a queue head loads only when the queue has loaded a new
 head (the queue's ``head_fresh``), so an idle port's copy, key and low half
 hold still and the idle core falls by about a quarter. Release 3.0's
 merger, queue and window are proven equal to the new ones at their outputs
-in every cycle by unbounded formal proofs, in CI. Every receive clock domain
+in every cycle by unbounded formal proofs, in CI (``scripts/prove_gates.py``,
+``tests/formal``). Every receive clock domain
 has spare groups of its own (EVB specification, Release 4.1).
 
 The scan chains grow by the receive spare flops, which sit in each port's
@@ -1168,9 +1170,14 @@ boards, their links, scan shift and every pin are unchanged. The grade is a
 matter of the clock that the board supplies and of three registers that the
 host writes at start-up (Start-up settings by grade).
 
-Each grade has its own sign-off configuration and limits, and scan shift
-stays at 40 ns in both. The 111 MHz bench runs the locked testbench on a
-second case set that the same generator writes at a 9.0 ns core period. The
+Each grade has its own sign-off configuration and limits
+(``signoff/evb.toml`` against ``signoff/evb.limits.toml``, and
+``signoff/evb_111.toml`` against ``signoff/evb_111.limits.toml``). The
+constraints read the core period from ``CORE_PERIOD_NS``, every
+``set_max_delay`` of both modes is one core period, and scan shift stays at
+40 ns. The 111 MHz bench runs the locked testbench on a second case set
+(``tests/cases/grade_111``) that the same generator writes at a 9.0 ns core
+period, and CI checks that the generator writes both sets byte for byte. The
 integrator takes the views of each grade from its own folder (Hand-off
 views), and their timing models were made with the grade's core period.
 
