@@ -1028,13 +1028,12 @@ Release history
 
 A release is named by its commit and its release run, and the repository
 holds no release tags. The die (run 002), pad ring, pad order, bond pads and
-supply pads have not changed since run 007, before release 1.0, so the pad list
-under Pads holds for every release, and the nine SRAMs have stood at the
-same places since release 1.1. The table gives what changed at the pins or
-in the views. The GDS, netlists, timing models and SPEF of every
-base layout (releases 1.0, 1.1, 2.0, 3.0, 4.0 and 4.1) differ from those of
-the release before throughout, because the design was placed and routed
-again.
+supply pads have not changed since run 007, before release 1.0, so the pad
+list under Pads holds for every release, and the nine SRAMs have stood at
+the same places since release 1.1. The table gives what changed at the pins
+or in the views. The GDS, netlists, timing models and SPEF of every base
+layout (releases 1.0, 1.1, 2.0, 3.0, 4.0 and 4.1) differ from those of the
+release before throughout, because the design was placed and routed again.
 
 .. list-table:: Releases
    :header-rows: 1
@@ -1055,7 +1054,7 @@ again.
      - 026
      - 3
      - none at the pins; new base layout, less core power, ``scan_out``
-       pads still in normal operation
+       pads hold still in normal operation
    * - 3.0
      - 25b058d
      - 023
@@ -1092,10 +1091,10 @@ again.
      - 0
      - first release
 
-Status word 0 carries the design revision in bits 15:10. DAQ software must
-test for a revision of at least a number, never for one revision alone: the
-time-out flag holds from revision 1 and the revision 3 drop rule from
-revision 3 (EVB interface, Status pins).
+Status word 0 carries the design revision in bits 15:10. DAQ software
+should handle the time-out flag for any revision of 1 or more and the
+revision 3 drop rule for any revision of 3 or more, and never test for one
+revision alone (EVB interface, Status pins).
 
 Release 4.1
 ~~~~~~~~~~~
@@ -1114,8 +1113,8 @@ merger's copy of a queue head loads only when the queue has loaded a new
 head (the queue's ``head_fresh``), so an idle port's copy, key and low half
 hold still and the idle core falls by about a quarter. Release 3.0's
 merger, queue and window are proven equal to the new ones at their outputs
-in every cycle by unbounded formal proofs, in CI (``scripts/prove_gates.py``,
-``tests/formal``). Every receive clock domain
+in every cycle by unbounded formal proofs, in CI
+(``scripts/prove_gates.py``, ``tests/formal``). Every receive clock domain
 has spare groups of its own (EVB specification, Release 4.1).
 
 The scan chains grow by the receive spare flops, which sit in each port's
@@ -1216,9 +1215,9 @@ software must change are given in the EVB interface (Drop flag).
 The RTL change stands in two patches in ``eco/``, which make applies with
 the model, case and bench patches in the order of ``eco/series`` to a copy
 of the sources in ``build/rev3/src``, while the sources in ``rtl/`` stay
-release 2.0's. The layout change is the metal-only
-stage (``flow/eco_revision.tcl``) with the logic of
-``flow/eco_drop_rule.tcl``, both set up in ``eco/rev3.mk``. The stage cuts
+release 2.0's. The layout change is the metal-only stage
+(``flow/eco_revision.tcl``) with the logic of ``flow/eco_drop_rule.tcl``,
+both set up in ``eco/rev3.mk``. The stage cuts
 the D pin of the flag register ``u_core.u_status.stat_drop$_DFF_PN0_`` and
 builds the new next state from ten gates of spare group 11, 136.7 um from
 the register, and it re-ties the revision from 2 to 3. The gate equations
@@ -1292,6 +1291,7 @@ The new paths into the flag keep at least 7.09 ns of setup at slow and
 0.366 ns of hold at fast (the stage's estimate before routing was
 0.386 ns), so no delay cell was wired, and no changed net broke the antenna
 rule. The committed spare list equals the built one.
+
 The project's own checks passed 22 of 23. The held-wire check kept 1,496
 clock, 7,967 receive-band and 104 DAQ output nets unchanged, and eight of
 the nine tables equal release 2.0's. The ninth, the clock tree table at
@@ -1300,11 +1300,11 @@ slow, reads 2.515 ns for 2.514 ns at the earliest queue SRAM clock pin of
 2.51453 ns, across the rounding point, because the new routes of two count
 requests replace old wires beside three clock-tree nets of that pin's path.
 The skew, insertion and limit columns are unchanged, and the line stands in
-that commit's ``signoff/pending``. Besides the changed
-nets the router moved the wires of ``u_core.u_merger.port_active[0]``,
-whose pins stay as they were and whose timing sign-off's slack check covers
-(EVB design review, Release 2.1 (revision 3)). The trials, the checks and
-every path's slack are in the run records of runs 019 to 021.
+that commit's ``signoff/pending``. Besides the changed nets the router moved
+the wires of ``u_core.u_merger.port_active[0]``, whose pins stay as they
+were and whose timing sign-off's slack check covers (EVB design review,
+Release 2.1 (revision 3)). The trials, the checks and every path's slack are
+in the run records of runs 019 to 021.
 
 Release 2.0
 ~~~~~~~~~~~
