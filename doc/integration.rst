@@ -237,39 +237,44 @@ spread (data pad-to-D minus clock pad-to-CK) within the specification's
      - 0.275
 
 The input window of 3.0 ns on each side of an edge is met with at least
-2.126 ns of setup slack and 2.050 ns of hold slack at slow (sign-off's slack
-on every rx arc, as the views' read-back lists it), so the spread limit is
-the tighter one (EVB specification, Input timing budget).
+2.126 ns of setup slack (``u_core.u_rx1.fall_data[3]``, from
+``rx_data1[3]``) and 2.050 ns of hold slack (``u_core.u_rx2.rise_data[1]``,
+from ``rx_data2[1]``) at slow, as sign-off timed every rx capture end at
+both grades. The spread limit is therefore the tighter one (EVB
+specification, Input timing budget).
 
 A board whose edge is sharper or slower than the design edge widens the
-spread. The two ends of the measured range were set by changing the
-capacitance that the table scripts add at each pad pin, 0.04 and 0.25 pF in
-place of the bond pad's 0.11 pF. No release 4.1 run has measured them. The
-table gives release 3.0's figures (run 022) with release 1.1's (run 014) in
-parentheses, and release 4.1's at the design edge.
+spread. Run 030 measured the two ends of the range on release 4.1's layout,
+rebuilt byte for byte, with sign-off's parasitics. It changed the
+capacitance that the table scripts add at each pad pin to 0.04 and 0.25 pF
+in place of the bond pad's 0.11 pF, as runs 013 and 022 did on releases 1.1
+and 3.0. Port 2 is the worst port at every corner and at both ends.
 
-.. list-table:: Input spread of the worst port over the board-edge range, ns
+.. list-table:: Input spread of the worst port over the board-edge range, ns (release 3.0, run 022, in parentheses)
    :header-rows: 1
 
    * - edge at the pad pin, slow, rising / falling
      - slow
      - typical
      - fast
-   * - 1.22 / 0.94 ns (sharper end, release 3.0, run 022)
-     - 0.791 (0.776)
-     - 0.556 (0.544)
-     - 0.353 (0.344)
-   * - 1.54 / 1.20 ns (the design edge, release 4.1, run 029)
+   * - 1.218 / 0.940 ns (0.04 pF, sharper end, run 030)
+     - 0.804 (0.791)
+     - 0.562 (0.556)
+     - 0.357 (0.353)
+   * - 1.544 / 1.199 ns (the design edge, run 029)
      - 0.575
      - 0.458
      - 0.277
-   * - 2.20 / 1.72 ns (slower end, release 3.0, run 022)
-     - 1.070 (1.091)
-     - 0.519 (0.525)
-     - 0.330 (0.332)
+   * - 2.196 / 1.718 ns (0.25 pF, slower end, run 030)
+     - 1.034 (1.070)
+     - 0.493 (0.519)
+     - 0.312 (0.330)
 
-On both earlier releases the spread stayed within 0.6 ns at typical and fast
-over the whole range, and at slow it met the limit only near the design edge.
+At typical the ends give edges of 0.772 / 0.558 ns and 1.338 / 0.979 ns, and
+at fast 0.487 / 0.376 ns and 0.808 / 0.631 ns. The spread stays within
+0.6 ns at typical and fast over the whole range, and at slow it meets the
+limit only near the design edge, as on earlier releases. Release 1.1 read
+0.776 and 1.091 ns at slow at the two ends (run 014).
 
 Inside the chip ``clk_core`` reaches its 5,808 flops 2.668 to 2.979 ns after
 its pad pin at slow (skew 0.311 ns), and each receive clock reaches its flops
@@ -1423,6 +1428,13 @@ the grade matters. Release 1.2 kept release 1.1's, and release 2.1 release
      - 0.451 / 0.273 (port 0)
      - 0.450 / 0.273
      - 0.439 / 0.264
+   * - worst-port spread at the sharper and slower ends of the board-edge
+       range, slow / typical / fast, ns
+     - 0.804 / 0.562 / 0.357 and 1.034 / 0.493 / 0.312 (run 030)
+     - not measured
+     - 0.791 / 0.556 / 0.353 and 1.070 / 0.519 / 0.330 (run 022)
+     - not measured
+     - 0.776 / 0.544 / 0.344 and 1.091 / 0.525 / 0.332
    * - DAQ outputs against tx_clk's falling edge, slow / fast, ns
      - -0.120 to +1.043 / -0.040 to +0.662
      - -0.123 to +1.034 / -0.037 to +0.663
@@ -1485,9 +1497,9 @@ the grade matters. Release 1.2 kept release 1.1's, and release 2.1 release
      - 7b85816f...442d0
 
 Release 2.0's ``clk_core`` tree held 5,790 flops, 62 of them spares. The
-board-edge range under Clocks was measured on releases 1.1 (run 013 and run
-014) and 3.0 (run 022), and release 3.0's ends came within 25 ps of release
-1.1's.
+board-edge range was measured on the layouts of releases 1.1 (runs 013 and
+014), 3.0 (run 022) and 4.1 (run 030). Release 3.0's ends came within 25 ps
+of release 1.1's, and release 4.1's within 36 ps of release 3.0's.
 
 Building an earlier release
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
