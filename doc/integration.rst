@@ -739,7 +739,8 @@ extraction, and on a new path into the cut whose hold is still under the
 target. It lists the changed nets, the spares used with their functions and
 the old gates left in place in ``reports/eco_revision.txt``, the spares alone
 in ``reports/spares_used.txt`` and the new paths' slack in
-``reports/eco_paths.txt``.
+``reports/eco_paths.txt``. Revision 3 needed neither a delay cell nor a
+diode, so those two branches of the stage have never been exercised.
 
 The reference is a copy of the release's sources in the fix's build folder,
 patched by the RTL, model, case and bench patches that ``eco/series`` lists
@@ -796,9 +797,9 @@ itself altered. The table comparison (``scripts/compare_tables.py``)
 compares the per-port, output and clock tree tables at slow, typical and
 fast, nine in all, line by line with the base layout's, and fails on any
 difference or a missing table. Each check is also run on a bad input and
-must fail on it. ``make signoff`` runs the revision's stage, its sign-off
-run, its views and these checks after the release's own, and fails if any
-of them fails.
+must fail on it. In commit cdfc7e3 ``make signoff`` runs revision 3's
+stage, its sign-off run, its views and these checks after release 2.0's own,
+and fails if any of them fails. A fix of release 4.1 is set up the same way.
 
 Three rules apply to every metal fix:
 
