@@ -705,10 +705,10 @@ diode serves a long new wire into D. These answers rest on reading alone.
        neighbors with no latch between.
      - low
      - Open for the layout. The integration notes limit metal fixes to the
-       core domain (Release 2.0, Metal-only changes); spare flops on the
-       receive clocks, stitched ahead of each port's lockup latch, were not
-       added, since the receive bands are kept clear of spares. Release 4.1
-       adds them (Release 4.1, Q4).
+       core domain (Spare cells and metal-only changes, Metal-only
+       changes); spare flops on the receive clocks, stitched ahead of each
+       port's lockup latch, were not added, since the receive bands are kept
+       clear of spares. Release 4.1 adds them (Release 4.1, Q4).
      - None.
 
 Not read for this reading: the testbench, model and case changes beyond the
@@ -1087,8 +1087,8 @@ trials of run 025, and P8 out of the release run's idle measurement (run
        on which its pins differ.
      - high
      - Each enable is the condition under which its register can change
-       (specification, Power, Clock gates). ``scripts/compare_pins.py``
-       simulates 25b058d's RTL and the new RTL on every bench run and the
+       (specification, Scan and clock gating, Gate enables).
+       ``scripts/compare_pins.py`` simulates 25b058d's RTL and the new RTL on every bench run and the
        idle case at each grade and fails on any difference in the changes
        of any port or their times.
      - The pin comparison in CI and the own checks: 28 of 28 runs identical
@@ -1168,7 +1168,7 @@ sign-off reports again for its hand-off documents (runs 029 and 030).
      - high
      - Release 3.0's merger, queue and window are proven equal to the new
        ones at their outputs in every cycle, for every input sequence, by
-       unbounded proofs (specification, Release 4.1, Gate proofs). Each
+       unbounded proofs (specification, Verification, Gate proofs). Each
        assumption of one unit is proven on the unit that drives it.
      - ``gate_proofs`` in CI and in the own checks: five jobs PASS in 59 s.
        ``gate_proofs_bad_input``: each of the nine bad patches gives a
@@ -1180,7 +1180,7 @@ sign-off reports again for its hand-off documents (runs 029 and 030).
      - medium
      - The copy gate opens on the queue's ``head_fresh`` alone, which the
        gate proofs cover like every other enable. The idle bounds are in the
-       specification (Release 4.1, Idle enable of the head copies).
+       specification (Scan and clock gating, Idle enable of the head copies).
      - ``scripts/power_bound.py`` on both idle runs in ``make signoff``,
        seen to fail with a bound just below the figure. On its own layout
        the idle core read 10.969 and 11.777 mW and the merger 1.205 and
@@ -1196,7 +1196,7 @@ sign-off reports again for its hand-off documents (runs 029 and 030).
        and fixed before global placement, reserved sites for the cells of
        the clock tree stage, the first tree buffer's cell and place held,
        one cell per tree level, fixed routing layers and the tree trim
-       (specification, Release 4.1, Receive strip).
+       (specification, Floorplan, Receive strip).
      - The floorplan check in CI, which fails on a capture flop moved by one
        site and on a core gate on a first buffer's site. Trial layouts from
        release 4.0's and the new netlist on the final flow: spread moved by
@@ -1211,7 +1211,7 @@ sign-off reports again for its hand-off documents (runs 029 and 030).
      - Each port has spare groups on its own ``rx_clkN`` tree and reset,
        stitched ahead of its lockup latch, and a second group where one
        cannot reach every receive register (port 0 in release 4.1, ports 0
-       and 3 on the first layout with them; specification, Release 4.1,
+       and 3 on the first layout with them; specification, Spare cells,
        Receive-domain spare groups).
      - ``rebuilt`` (the spare list) and the spare list's reach lines, whose
        bad input without a port's groups, or without a flop of each, fails.
@@ -1271,7 +1271,7 @@ sign-off reports again for its hand-off documents (runs 029 and 030).
      - The crossings are judged by sign-off's ``crossings`` check. Every bad
        patch must give a counterexample, which shows that each proof can
        fail. The lost resets of mutants 7 and 31 are proven to reach no
-       output (specification, Release 4.1, Mutants 7 and 31), which does not
+       output (specification, Verification, Mutants 7 and 31), which does not
        change the count.
      - ``crossings`` of sign-off, ``gate_proofs`` and ``gate_proofs_bad_input``.
        The cover run reached all nine covers by step 51, outside CI.

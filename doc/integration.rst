@@ -13,9 +13,11 @@ specification.
 The notes describe release 4.1, built from commit 22f6b51, whose views the
 integrator receives. Its release run (run 029) built the layout from a fresh
 clone, passed sign-off at both grades, read every view back and passed all
-25 of the project's own checks at each grade. Every figure below comes from
-that run's sign-off reports, views and own checks unless it names another
-release and run. Earlier releases, and what an integrator of one of them
+25 of the project's own checks at each grade. Every measured figure below
+comes from that run's sign-off reports, views and own checks unless it names
+another release and run. Rules and bounds at the pins (supply ranges, reset
+length, record gap, register ranges, the DAQ window) are the EVB interface's
+and specification's, derived there and not measured. Earlier releases, and what an integrator of one of them
 must know, are in Release history at the end.
 
 Supplies and pads
@@ -93,9 +95,9 @@ group of four at each end of its signal pads.
 
 The list below gives every pad in the order of the EVB interface, Pins (west
 from north to south, east from south to north, north and south from west to
-east), with the center of its bond pad in die coordinates. It was written by
-``scripts/pad_table.py`` from the final DEF of run 007, and the same script
-gives the same list, line for line, from release 4.1's final DEF (run 029).
+east), with the center of its bond pad in die coordinates. It is written by
+``scripts/pad_table.py`` from release 4.1's final DEF (run 029), and the
+final DEF of run 007 gave the same list line for line.
 
 .. include:: tables/pad_list.txt
    :literal:
@@ -164,8 +166,8 @@ has no low-power state, and nothing was measured with ``clk_core`` stopped.
 In the idle case the merger takes 1.222 mW at 100 MHz and 1.356 mW at
 111 MHz, since its copy of a queue head loads only when the queue has loaded
 a new head. Both idle cores meet the bounds of the EVB specification
-(Release 4.1), 12.92 and 13.98 mW, and both mergers stay below release 3.0's
-3.48 and 3.87 mW. The receive spare groups and their ties take 0.023 mW on
+(Power, Measurements and bounds), 12.92 and 13.98 mW, and both mergers stay
+below release 3.0's 3.48 and 3.87 mW (run 024). The receive spare groups and their ties take 0.023 mW on
 the workload at typical at either grade.
 
 The ``scan_out`` pads hold still in normal operation, because each scan
@@ -274,7 +276,7 @@ At typical the ends give edges of 0.772 / 0.558 ns and 1.338 / 0.979 ns, and
 at fast 0.487 / 0.376 ns and 0.808 / 0.631 ns. The spread stays within
 0.6 ns at typical and fast over the whole range, and at slow it meets the
 limit only near the design edge, as on earlier releases. Release 1.1 read
-0.776 and 1.091 ns at slow at the two ends (run 014).
+0.776 and 1.091 ns at slow at the two ends (run 013).
 
 Inside the chip ``clk_core`` reaches its 5,808 flops 2.668 to 2.979 ns after
 its pad pin at slow (skew 0.311 ns), and each receive clock reaches its flops
@@ -477,8 +479,12 @@ synchronizer. ``stat_link[N]`` is high while port N takes part in the merge.
 by a write to ``FLAG_CLEAR`` (EVB interface, Status pins). Release 4.1 reads
 revision 3 in status word 0, so ``stat_error`` is also set by a link time-out
 and ``stat_drop`` only by records lost to a full queue or arriving late
-(EVB interface, Drop flag). The counters behind them come out in the status
-records on the DAQ link.
+(EVB interface, Drop flag). An enabled port with no board times out
+``LINK_TIMEOUT`` cycles after ``rst_n`` and sets ``stat_error``, so the DAQ
+software should disable unused ports before it clears the flags. The
+counters behind the flags come out in the status records on the DAQ link,
+and bits 15:10 of status word 0 carry the design revision, so software must
+mask them when it compares the whole word.
 
 Spare cells and metal-only changes
 ----------------------------------
@@ -722,25 +728,29 @@ final database and settings.
 
 The stage reads ``build/flow/final.odb`` and records the master, place and
 orientation of every cell. It re-ties the revision bits and, when
-``ECO_LOGIC`` names a script, wires that logic change from free spare cells.
-It takes the nearest spare group in which every gate that the change needs
-is free, and takes each input from the copy of its register's output (the
-net itself or a buffer's copy) that has a pin nearest the group. A net that
-lost a pin loses its wires and is routed anew. A net that only gained loads
-keeps its wires, and the router adds branches to them, because new trees ran
-beside clock-tree wires and changed the clock table (run 020). No cell is
-added, moved, resized or removed, so the stage runs no repair and places no
-filler. It estimates the hold of the new paths before routing and wires the
-group's hold delay cell in front of a cut D pin whose hold is under
-``ECO_HOLD_TARGET`` (0.05 ns) plus a 0.03 ns allowance, and a spare diode on
-a net that breaks the antenna rule. It stops on any change of a cell, on a
-router or antenna violation, on a failing end in any scene on its own
-extraction, and on a new path into the cut whose hold is still under the
-target. It lists the changed nets, the spares used with their functions and
-the old gates left in place in ``reports/eco_revision.txt``, the spares alone
-in ``reports/spares_used.txt`` and the new paths' slack in
-``reports/eco_paths.txt``. Revision 3 needed neither a delay cell nor a
-diode, so those two branches of the stage have never been exercised.
+``ECO_LOGIC`` names a script, runs that script to wire the logic change from
+free spare cells with the stage's helpers. Revision 3's script
+(``flow/eco_drop_rule.tcl`` in cdfc7e3) takes the nearest spare group in
+which every gate that the change needs is free, and takes each input from
+the copy of its register's output (the net itself or a buffer's copy) that
+has a pin nearest the group. It estimates the hold of the new paths before
+routing and wires the group's hold delay cell in front of the cut D pin when
+that hold is under ``ECO_HOLD_TARGET`` (0.05 ns) plus a 0.03 ns allowance.
+A fix's own script must make the same choices and the same hold estimate,
+since the stage does not. The stage then routes. A net that lost a pin loses
+its wires and is routed anew. A net that only gained loads keeps its wires,
+and the router adds branches to them, because new trees ran beside
+clock-tree wires and changed the clock table (run 020). No cell is added,
+moved, resized or removed, so the stage runs no repair and places no filler.
+It puts a spare diode on a net that breaks the antenna rule. It stops on any
+change of a cell, on a router or antenna violation, on a failing end in any
+scene on its own extraction, and on a new path into the cut whose hold is
+still under the target. It lists the changed nets, the spares used with
+their functions and the old gates left in place in
+``reports/eco_revision.txt``, the spares alone in ``reports/spares_used.txt``
+and the new paths' slack in ``reports/eco_paths.txt``. Revision 3 needed
+neither a delay cell nor a diode, so the delay-cell branch of its script and
+the stage's diode branch have never been exercised.
 
 The reference is a copy of the release's sources in the fix's build folder,
 patched by the RTL, model, case and bench patches that ``eco/series`` lists
@@ -768,13 +778,14 @@ configuration takes the specification's limits and adds:
        ``cells_removed`` at most 0
      - no cell changes
    * - goal
-     - ``nets_rerouted`` at most the nets whose pins the stage changes plus
-       ten (36 for revision 3)
+     - ``nets_rerouted`` at most a bound set for the fix (36 for revision 3,
+       the nets whose pins its stage changed plus ten)
      - the changed nets and a few wires that the router may move beside
        them
    * - goal
-     - ``setup_slack_ns`` within 3 ps of the base layout's and
-       ``hold_slack_ns`` at least 0.050 (0.155 and 0.050 for revision 3)
+     - ``setup_slack_ns`` and ``hold_slack_ns`` at least bounds set for the
+       fix (revision 3: 0.155 ns, within 3 ps of release 2.0's +0.158 ns,
+       and 0.050 ns)
      - setup as before, and hold at the stage's own target
    * - fault
      - the revision still reads its start, and each behaviour that the fix
@@ -1037,9 +1048,10 @@ holds no release tags. The die (run 002), pad ring, pad order, bond pads and
 supply pads have not changed since run 007, before release 1.0, so the pad
 list under Pads holds for every release, and the nine SRAMs have stood at
 the same places since release 1.1. The table gives what changed at the pins
-or in the views. The GDS, netlists, timing models and SPEF of every base
-layout (releases 1.0, 1.1, 2.0, 3.0, 4.0 and 4.1) differ from those of the
-release before throughout, because the design was placed and routed again.
+or in the views. The GDS, netlists, timing models and SPEF of every release
+that was placed and routed again (1.0, 1.1, 2.0, 3.0, 4.0 and 4.1) differ
+from those of the release before throughout. Release 2.0 was the second base
+layout. Release 1.1 moved the capture branches on release 1.0's floorplan.
 
 .. list-table:: Releases
    :header-rows: 1
@@ -1053,38 +1065,38 @@ release before throughout, because the design was placed and routed again.
      - 22f6b51
      - 029
      - 3
-     - none at the pins; new base layout, scan chains three flops longer,
+     - none at the pins. New base layout, scan chains three flops longer,
        receive spare groups in the spare list
    * - 4.0
      - 631163c
      - 026
      - 3
-     - none at the pins; new base layout, less core power, ``scan_out``
+     - none at the pins. New base layout, less core power, ``scan_out``
        pads hold still in normal operation
    * - 3.0
      - 25b058d
      - 023
      - 3
-     - revision 3's rules in the sources; new base layout signed off at
+     - revision 3's rules in the sources. New base layout signed off at
        100 and 111 MHz, views for each grade
    * - 2.1 (revision 3)
      - cdfc7e3
      - 021
      - 3
      - ``stat_drop`` set only by records lost to a full queue or arriving
-       late; metal and via layers of release 2.0's layout
+       late, by the metal and via layers of release 2.0's layout
    * - 2.0
      - 90b1281
      - 019
      - 2
-     - revision 1's rules; new base layout with spare cells and revision
+     - revision 1's rules. New base layout with spare cells and revision
        ties, spare list among the views
    * - 1.2 (revision 1)
      - 69bfd62
      - 017
      - 1
      - a link time-out sets ``stat_error``, design revision in status word
-       0; ECO of six cells on release 1.1's layout
+       0, by an ECO of six cells on release 1.1's layout
    * - 1.1
      - 714177f
      - 014
@@ -1121,7 +1133,7 @@ hold still and the idle core falls by about a quarter. Release 3.0's
 merger, queue and window are proven equal to the new ones at their outputs
 in every cycle by unbounded formal proofs, in CI
 (``scripts/prove_gates.py``, ``tests/formal``). Every receive clock domain
-has spare groups of its own (EVB specification, Release 4.1).
+has spare groups of its own (EVB specification, Spare cells).
 
 The scan chains grow by the receive spare flops, which sit in each port's
 receive part ahead of its lockup latch. With five receive groups the chains
@@ -1131,8 +1143,9 @@ needs more receive groups adds two flops a group to its port's chain. Each
 chain still ends on the same ``clk_core`` spare flop.
 
 On the trial layout of run 027 the idle core took 10.969 mW at 100 MHz and
-11.777 mW at 111 MHz, with the merger at 1.205 and 1.337 mW. Run 029's
-figures under Power replace them.
+11.777 mW at 111 MHz, with the merger at 1.205 and 1.337 mW (EVB
+specification, Power, Measurements and bounds). Run 029's figures under
+Power replace them.
 
 Release 4.0
 ~~~~~~~~~~~
@@ -1143,9 +1156,11 @@ registers that loaded their own value in most cycles, each scan chain ends
 on a spare flop, and the last layout stage downsizes cells on paths with
 slack to spare. On the workload at typical the core took 14.775 mW at
 100 MHz and 15.394 mW at 111 MHz, against release 3.0's 18.19 and 18.94 mW,
-18.8% and 18.7% less (run 026). One layout is signed off at both grades.
+18.8% and 18.7% less (run 026; EVB specification, Power). One layout is
+signed off at both grades.
 
-Its idle core fell by only 1.1 to 1.2 mW, and its merger took more than
+The idle figure fell less than the workload's. Its idle core fell by only
+1.1 to 1.2 mW, and its merger took more than
 release 3.0's (4.46 against 3.48 mW at 100 MHz, run 026 against run 024).
 While a queue shows no head, the merger's gate on its copy opens in every
 cycle, since it opens whenever the head is popped or not valid, and so do
@@ -1178,13 +1193,14 @@ host writes at start-up (Start-up settings by grade).
 Each grade has its own sign-off configuration and limits
 (``signoff/evb.toml`` against ``signoff/evb.limits.toml``, and
 ``signoff/evb_111.toml`` against ``signoff/evb_111.limits.toml``). The
-constraints read the core period from ``CORE_PERIOD_NS``, every
-``set_max_delay`` of both modes is one core period, and scan shift stays at
-40 ns. The 111 MHz bench runs the locked testbench on a second case set
+constraints read the core period from ``CORE_PERIOD_NS``, which each
+configuration's modes set, every ``set_max_delay`` of both modes is one core
+period, and scan shift stays at 40 ns. The 111 MHz bench runs the locked testbench on a second case set
 (``tests/cases/grade_111``) that the same generator writes at a 9.0 ns core
 period, and CI checks that the generator writes both sets byte for byte. The
 integrator takes the views of each grade from its own folder (Hand-off
-views), and their timing models were made with the grade's core period.
+views). Release 3.0's timing models were made with the grade's core period
+set; release 4.1's are byte for byte the same at both grades (run 029).
 
 The outline, pad ring and pin order, SRAM places, clock structure, spare
 groups and revision ties are release 2.0's, with two changes for which run
@@ -1223,10 +1239,14 @@ the model, case and bench patches in the order of ``eco/series`` to a copy
 of the sources in ``build/rev3/src``, while the sources in ``rtl/`` stay
 release 2.0's. The layout change is the metal-only stage
 (``flow/eco_revision.tcl``) with the logic of ``flow/eco_drop_rule.tcl``,
-both set up in ``eco/rev3.mk``. The stage cuts
-the D pin of the flag register ``u_core.u_status.stat_drop$_DFF_PN0_`` and
-builds the new next state from ten gates of spare group 11, 136.7 um from
-the register, and it re-ties the revision from 2 to 3. The gate equations
+both set up in ``eco/rev3.mk``. The RTL change sets the drop words of the
+status block to the full-queue and late words of each port and the design
+revision to 3. The stage finds the flag register
+``u_core.u_status.stat_drop$_DFF_PN0_`` from the net of its output, cuts its
+D pin, leaves the old next-state net on the old gates, and builds the new
+next state from ten gates of spare group 11, 136.7 um from the register.
+Only ``count_inc[9]``, whose register stands 1.1 mm away, is taken from a
+buffer's copy. The stage also re-ties the revision from 2 to 3. The gate equations
 are in the EVB specification (Revision 3). All count requests below are
 ``u_core.u_status.count_inc[...]``, the registered requests of the status
 words, and the new nets are named ``u_core.u_status.drop_rule_*``.
@@ -1272,7 +1292,8 @@ words, and the new nets are named ``u_core.u_status.drop_rule_*``.
      - ``sg13g2_nand2_1``
      - the flag's next state, into the register's D pin
 
-The other 517 spares are free, and with them the 124 tie cells. Group 11
+The other 517 spares are free, and with them the 124 tie cells. They stand
+in the 30 complete groups and in group 11. Group 11
 keeps its XOR, multiplexer, buffer, hold delay cell, antenna diode, both
 scan flops and its four tie cells, but no NOR2, NAND2, AND2, OR2, A21OI,
 A22OI or inverter, so a later change in the status block takes the next
@@ -1290,8 +1311,10 @@ inputs come from ``_40740_`` (``sg13g2_and4_1``, net ``_20707_``),
 Revision 3 passed sign-off with 33 checks and its views were read back (run
 021). Equivalence proved the layout against the patched RTL, and failed on
 the stage without the spare wiring. The bench passed 19 of 19 runs at the
-new revision and failed on each of the three planted RTL faults. Func setup
-and hold read +0.158 and +0.091 ns, as on release 2.0, no cell was added,
+new revision and failed on each of the three planted RTL faults. ``frozen``
+found no change of base layers, ports, placement, clock tree, pins, pin
+order or outline against release 2.0's final DEF. Func setup and hold read
++0.158 and +0.091 ns, as on release 2.0, no cell was added,
 moved, resized or removed, and 26 nets were rerouted against a bound of 36.
 The new paths into the flag keep at least 7.09 ns of setup at slow and
 0.366 ns of hold at fast (the stage's estimate before routing was
@@ -1303,14 +1326,57 @@ clock, 7,967 receive-band and 104 DAQ output nets unchanged, and eight of
 the nine tables equal release 2.0's. The ninth, the clock tree table at
 slow, reads 2.515 ns for 2.514 ns at the earliest queue SRAM clock pin of
 ``clk_core`` (queue 2, upper RAM). The arrival moves from 2.51448 to
-2.51453 ns, across the rounding point, because the new routes of two count
-requests replace old wires beside three clock-tree nets of that pin's path.
+2.51453 ns, a shift of 0.05 ps on a value that lay 0.02 ps under the
+rounding point, because the new routes of ``count_inc[25]`` and
+``count_inc[29]`` to group 11 replace old wires beside three clock-tree nets
+of that pin's path. Joining their guides with the gcells of their old wires
+did not keep the router on them (run 020).
 The skew, insertion and limit columns are unchanged, and the line stands in
 that commit's ``signoff/pending``. Besides the changed nets the router moved
 the wires of ``u_core.u_merger.port_active[0]``, whose pins stay as they
 were and whose timing sign-off's slack check covers (EVB design review,
-Release 2.1 (revision 3)). The trials, the checks and every path's slack are
-in the run records of runs 019 to 021.
+Release 2.1 (revision 3)). It is not a clock, receive-band or DAQ output
+net, so the held-wire check does not hold it. The trials and the checks are
+in the run records of runs 019 to 021. The stage wrote the slack of every
+new path into the flag on its own extraction (``reports/eco_paths.txt``),
+and the shift mode gave the same hold and 30 ns more setup.
+
+.. list-table:: Revision 3's new paths into the flag's D pin
+   :header-rows: 1
+
+   * - start register
+     - setup at slow (ns)
+     - hold at fast (ns)
+   * - ``u_core.u_status.stat_drop``
+     - 8.060
+     - 0.491
+   * - ``u_core.u_config.flag_clear``
+     - 8.085
+     - 0.366
+   * - ``count_inc[9]`` (by ``net2236``)
+     - 7.092
+     - 0.737
+   * - ``count_inc[13]``
+     - 8.090
+     - 0.396
+   * - ``count_inc[17]``
+     - 7.928
+     - 0.459
+   * - ``count_inc[21]``
+     - 8.000
+     - 0.429
+   * - ``count_inc[25]``
+     - 7.989
+     - 0.476
+   * - ``count_inc[29]``
+     - 8.075
+     - 0.445
+   * - ``count_inc[33]``
+     - 7.758
+     - 0.531
+   * - ``count_inc[37]``
+     - 8.040
+     - 0.468
 
 Release 2.0
 ~~~~~~~~~~~
@@ -1324,11 +1390,14 @@ pins physically. The floorplan, pad ring and power grid are built by release
 1.1's scripts with release 1.1's settings. DAQ software that tests for
 revision 1 alone must test for a revision of 1 or more. The views are built
 into ``build/flow/views``. Release 2.0's and revision 3's spare lists are in
-commit cdfc7e3.
+commit cdfc7e3. Run 019 compares each line of release 2.0's tables with
+release 1.1's (``runs/019-tables-against-1.1.txt``).
 
 In run 019 a trial of the metal-only stage, which then only re-tied bit 0
 (revision 2 to 3), passed sign-off with 32 checks. ``frozen`` found no
-change, one net was rerouted against the trial's bound of 10, and the
+change of base layers, ports, placement, clock tree, pins, pin order or
+outline, no cell was added, moved, resized or removed, one net was rerouted
+against the trial's bound of 10, and the
 planted fault failed the bench ("status word 0 08f0 gives design revision
 2, expected 3"). The held-wire check kept the same 1,496 clock, 7,967
 receive-band and 104 DAQ output nets, and all nine tables were equal line
@@ -1343,8 +1412,9 @@ release 1.1's layout. The integrator takes its views from
 ``make signoff``, or after a revision 1 sign-off run by ``make rev1-gds``
 and ``make FLOW_DIR=build/rev1/flow views``.
 
-Sign-off's ``frozen`` check found no change of ports, pins, pin order,
-outline or placement. The per-port input tables, the DAQ output tables and
+The pad ring, pad order, bond pads, die, abstract and supply pads are
+release 1.1's, and sign-off's ``frozen`` check found no change of ports,
+pins, pin order, outline or placement. The per-port input tables, the DAQ output tables and
 the clock trees are equal to release 1.1's line for line (run 017), but for
 one more flop on ``clk_core`` and 1 ps on its earliest SRAM clock pin. Power
 and IR drop are release 1.1's. The GDS (sha256 ab30596b...5c8f5), the
@@ -1374,11 +1444,11 @@ ports 0 and 2 (0.609 and 0.612 ns, run 012), and its timing models were not
 padded. Release 1.1 moved the capture branches, padded the rx arcs of the
 models to sign-off and wrote the GDS without dates. On release 1.0's layout
 a raw model read the input window optimistic by up to 24.5 ps at slow,
-15.3 ps at typical and 6.7 ps at fast. On release 1.1 (run 014) the padding
+15.3 ps at typical and 6.7 ps at fast (run 012). On release 1.1 (run 014) the padding
 came to 16 to 25 ps on hold and 3 to 16 ps on setup at slow, 7 to 16 and 3
 to 7 ps at typical, and 7 to 8 and 4 to 7 ps at fast. The tx arcs read 365
 to 390, 226 to 241 and 146 to 157 ps pessimistic at slow, typical and fast,
-and the rx arcs 0.5 to 1.5 ps. A parent timing with the slow model saw
+and the rx arcs 0.5 to 1.5, 0.5 to 1.4 and 0.5 to 1.5 ps. A parent timing with the slow model saw
 -0.243 ns of setup on the DAQ outputs where sign-off found +0.152 ns, and
 outputs changing -0.516 to +1.443 ns about ``tx_clk``'s falling edge
 instead of -0.112 to +1.048 ns. The SPEF files held 333.125, 297.433 and
@@ -1435,7 +1505,7 @@ the grade matters. Release 1.2 kept release 1.1's, and release 2.1 release
      - not measured
      - 0.791 / 0.556 / 0.353 and 1.070 / 0.519 / 0.330 (run 022)
      - not measured
-     - 0.776 / 0.544 / 0.344 and 1.091 / 0.525 / 0.332
+     - 0.776 / 0.544 / 0.344 and 1.091 / 0.525 / 0.332 (run 013)
    * - DAQ outputs against tx_clk's falling edge, slow / fast, ns
      - -0.120 to +1.043 / -0.040 to +0.662
      - -0.123 to +1.034 / -0.037 to +0.663
@@ -1444,7 +1514,7 @@ the grade matters. Release 1.2 kept release 1.1's, and release 2.1 release
      - -0.119 to +1.045 / -0.039 to +0.667
    * - tx_clk high, DAQ margins before / after, 100 MHz, ns
      - 4.222, 4.735 / 4.102
-     - 4.213, 4.753 / 4.090
+     - 4.213 (output table of run 026, commit 293b0c3), 4.753 / 4.090
      - 4.181, 4.766 / 4.048
      - 4.176, 4.782 / 4.040
      - 4.178, 4.777 / 4.059
@@ -1469,7 +1539,7 @@ the grade matters. Release 1.2 kept release 1.1's, and release 2.1 release
    * - power on the workload, typical, of which pads, mW
      - 67.7, 53.1
      - 67.9, 53.1
-     - 71.4, 53.2
+     - 71.4, 53.2 (run 024)
      - 74.4, 56.1
      - 73.0, 55.2
    * - power on the workload, typical, 111 MHz, mW
@@ -1498,8 +1568,8 @@ the grade matters. Release 1.2 kept release 1.1's, and release 2.1 release
      - 7b85816f...442d0
 
 Release 2.0's ``clk_core`` tree held 5,790 flops, 62 of them spares. The
-board-edge range was measured on the layouts of releases 1.1 (runs 013 and
-014), 3.0 (run 022) and 4.1 (run 030). Release 3.0's ends came within 25 ps
+board-edge range was measured on the layouts of releases 1.1 (run 013),
+3.0 (run 022) and 4.1 (run 030). Release 3.0's ends came within 25 ps
 of release 1.1's, and release 4.1's within 36 ps of release 3.0's.
 
 Building an earlier release

@@ -163,11 +163,11 @@ sends 0b000010 there, and revision 3 sends 0b000011).
      - as in revision 1
      - every counted drop
    * - 3
-     - first metal revision of 2.0
+     - 2.1 (the first metal revision of 2.0), 3.0, 4.0, 4.1
      - as in revision 1
      - a full-queue drop or a late pulse, on any port
    * - 4 and on
-     - later metal revisions of 2.0
+     - later metal revisions of any release
      - as in revision 1, unless the integration notes list a change for
        that revision
      - as in revision 3, unless the integration notes list a change for
@@ -175,7 +175,9 @@ sends 0b000010 there, and revision 3 sends 0b000011).
 
 Release 2.0 is a new base layout with exactly the function of revision 1.
 Its revision comes from tie cells that a change of the metal layers alone
-can swap, so later fixes of release 2.0 read 3 and on. Every rule marked
+can swap, so later fixes of release 2.0 read 3 and on. Releases 3.0, 4.0
+and 4.1 hold revision 3 in their sources, so a metal fix of one of them reads
+4 or more (EVB integration notes, Metal-only changes). Every rule marked
 revision 1 in this document holds for revision 2, and for later revisions
 unless the integration notes say otherwise. Revision 3 changes only the
 rule for ``stat_drop``. Software should therefore enable its handling of the
