@@ -22,7 +22,8 @@ and at 9.0 ns (111 MHz), and carries spare cells and a design revision on
 tie cells so that a later fix can be made in metal alone.
 
 This document describes the chip as release 4.1 builds it (commit 22f6b51,
-release run 029). Figures are that run's unless another run is named. The
+release run 029). Measured figures are that run's unless another release
+or run is named, and derived figures are derived here. The
 Change history at the end says what each release changed and why.
 
 Everything that can be seen at the pins (pins, record formats, registers,
@@ -1010,8 +1011,8 @@ because placement had drawn the stage's last two inverters up to 162 um
 toward the 6,400 sinks on its output. The clock tree stage therefore sets
 the ``clk_core`` stage out in one row from its first gate before the tree is
 built, and pad and stage took 1.27 ns (run 004). The output of the
-``clk_core`` stage is left free for the tree builder, while the stage's own
-wires stay protected. Since run 010 the ``clk_core`` stage has one NAND4 and
+``clk_core`` stage is left free for the tree builder, while the wires of
+every balancing stage stay protected. Since run 010 the ``clk_core`` stage has one NAND4 and
 NOR4 pair instead of two, which takes about 0.45 ns off every core clock
 path at slow. The receive balancing stages, clock muxes and capture flops
 stand in the receive strip, level with their own pads (see Floorplan,
@@ -1042,11 +1043,12 @@ them on a chain of an ``sg13g2_buf_2`` and an ``sg13g2_buf_8``
 capture inverter (``u_core.u_rxN.u_fall_clock``) beside a buffer for the
 five rising-edge flops, all on sites that the receive strip keeps. Two
 ``sg13g2_buf_2`` left port 2 only 14.6 ps of spread margin on release 1.1's
-layout, hence the stronger second buffer. At slow the branch takes about
-0.4 ns below the mux where the tree takes about 0.7 ns. It cannot be
+layout (run 018), hence the stronger second buffer. At slow the branch takes
+about 0.4 ns below the mux where the tree takes about 0.7 ns (release 1.1,
+run 013). It cannot be
 shorter, because sign-off's ``clocks`` check holds the falling-edge capture
 flops within 0.6 ns of their clock's mean arrival, and at the mux the
-falling edge comes about 0.35 ns before the rising one that clocks the other
+falling edge comes about 0.35 ns (run 013) before the rising one that clocks the other
 160 flops. The last repair stage sizes the inverter and the rising-edge
 buffer against both margins (see Timing closure, Last repair stage).
 
@@ -1054,13 +1056,13 @@ Every buffer on a mux output stands beside its mux. The tree builder placed
 the first buffers at the centre of their sinks, 250 um from the mux on port
 1, and the mux then drove a long wire with a slow edge into the capture
 branch. Placing them beside the mux took 0.09 ns off port 1's capture clock
-(run 018). The first buffer of each receive tree is ``RX_FIRST_BUFFER``
-(``sg13g2_buf_16``) on its reserved site, on every port, and is dont_touch.
-Where the tree builder hangs a receive tree on one trunk buffer driven by
-the first buffer, the trunk is taken out, its loads move to the first
-buffer and that buffer takes the trunk's cell. Such a trunk doubled back
-west, and taking it out moved the port's mean clock arrival toward its
-capture flops (run 022). Below the first buffer each level of a receive tree
+(run 018). Where the tree builder hangs a receive tree on one trunk buffer
+driven by the first buffer, the trunk is taken out and its loads move to the
+first buffer, on every port that has one. Such a trunk doubled back west,
+and taking it out moved the port's mean clock arrival toward its capture
+flops (run 022). Then the first buffer of each receive tree takes
+``RX_FIRST_BUFFER`` (``sg13g2_buf_16``) on its reserved site, on every port,
+and is dont_touch. In release 3.0 it took the removed trunk's cell instead. Below the first buffer each level of a receive tree
 takes one cell (``RX_TREE_CELLS``, ``sg13g2_buf_8`` on the second level and
 ``sg13g2_buf_4`` below), since the tree builder's own choice ranged from
 ``buf_1`` to ``buf_16`` and moved a port's mean sink arrival by up to 55 ps
@@ -1077,9 +1079,9 @@ their clock's mean arrival to 0.445 ns (``RX_TREE_DISTANCE``), 155 ps inside
 sign-off's 0.6 ns. It runs on the global routes and again on the extracted
 wires of the last stage (``reports/9_groute_tree_trim.txt`` and
 ``reports/11_eco_tree_trim.txt``). The trim times the slow corner only. On
-release 4.1's layout port 0's second-level buffers are already at their
-largest, so its trim stops at 0.458 ns, while ports 1 to 3 reach 0.444 to
-0.447 ns (run 029).
+release 4.1's layout port 0's trim stops at 0.458 ns with three of its four
+second-level buffers at ``sg13g2_buf_16`` and the fourth at ``buf_8``, while
+ports 1 to 3 reach 0.444 to 0.447 ns (run 029).
 
 .. list-table:: Clock trees of release 4.1 (run 029, sign-off's parasitics), insertion from the clock's own pad pin, ns
    :header-rows: 1
@@ -1190,7 +1192,9 @@ same generator writes at a 9.0 ns core period, and CI checks that the
 generator writes both sets byte for byte (``scripts/check_cases.py``). Hold,
 the per-port, output and clock tables and the DAQ's output window do not
 depend on the core period, so both grades read the same. The setup paths
-and the DAQ's margins do.
+and the DAQ's margins do. Power on the workload rises with the core clock,
+while the pads, which take most of it, follow the data rate (core 14.582
+against 14.784 mW, pads 53.1 against 55.6 mW, run 029).
 
 Why a faster grade
 ~~~~~~~~~~~~~~~~~~
@@ -1305,7 +1309,13 @@ shift at slow the setup slack is +1.788 ns at 100 MHz and +0.788 ns at
 slack is +0.208 ns at slow, from ``scan_en`` to a queue synchronizer, and
 +0.113 ns at fast, from ``u_core.u_rx0.shift[24]`` to queue 0's SRAM data
 input (run 029). The shift setup from ``rst_n`` was +4.156 ns in release 4.0
-(run 026), and the cause of the longer path in release 4.1 was not traced.
+(run 026). Release 4.1's path is longer because the reset tree below the
+core reset bypass mux is 36 levels deep against 16, and entry 19's path
+passes 33 buffers (4.68 ns) where release 4.0's passed 12 (2.29 ns). The
+layout flow first times shift at the clock tree stage, whose repair touches
+failing ends only, and in release 4.1 no shift end failed there (run 030).
+A reset tree built on purpose after detailed placement should win about
+2.4 ns on the next base layout.
 
 The ``scan_out`` pad shows the chain's last flop in normal operation too,
 into 10 pF. A spare flop's D is tied low, so it holds still while
@@ -1567,12 +1577,15 @@ one site and puts a core gate on the first buffer's site, and both fail.
 The strip, with the fixed tree cells, routing layers and tree trim of Clock
 trees, must hold each port's spread and sign-off's ``clocks`` margin within
 10 ps between layouts of two netlists on the same flow, and every port must
-meet the 0.585 ns spread goal at slow and the 27 ps ``clocks`` goal on both
+meet the 0.585 ns spread goal at slow and the 27 ps ``clocks`` goal (release
+1.1's figures, run 014) on both
 layouts. Trial layouts of release 4.0's netlist and release 4.1's moved by
 at most 6 ps of spread and 9.0 ps of ``clocks`` margin (port 0 in both),
 with the spread at slow at most 0.575 ns and the ``clocks`` margin at least
-140.9 ps on every port of both layouts (run 028). Before the strip, the same
-two netlists moved the margin by up to 50 ps. Release 4.1's layout reads
+140.9 ps on every port of both layouts (run 028). With the strip's places
+alone, before the fixed tree cells, layers and trim, the same two netlists
+kept the spread within 7 ps but moved the margin by +53 ps on port 1 and
+-50 ps on port 2 (run 028). Release 4.1's layout reads
 the same ``clocks`` margins as the trial layout of its netlist, 140.9,
 155.8, 154.1 and 157.4 ps on ports 0 to 3 (runs 028 and 029).
 
@@ -2035,7 +2048,8 @@ run, a bound just below the figure among them.
      -
      - 13.98 (merger below 3.87)
 
-The idle core is 22.8% and 23.5% below release 4.0's. On the layout of run
+The idle core is 22.8% and 23.5% below release 4.0's (run 029 against run
+026). On the layout of run
 027, where the head copies' idle enable was first measured, the idle core
 took 10.969 and 11.777 mW and the merger 1.205 and 1.337 mW.
 
@@ -2354,8 +2368,9 @@ spread stays within 0.6 ns at typical and fast from the one end to the other
 no capacitance added it reaches 0.617 ns at typical. At slow it stays above
 0.6 ns at both ends (0.78 and 1.09 ns), so the slow corner meets the limit
 only near the stated edge (run 013). Release 3.0's layout read 0.791 and
-1.070 ns at slow at the two ends (run 022). The sweep was not repeated on
-release 4.1's layout.
+1.070 ns at slow at the two ends (run 022), and release 4.1's layout 0.804
+and 1.034 ns (port 2, run 030), with 0.562 and 0.493 ns at typical and
+0.357 and 0.312 ns at fast.
 
 .. list-table:: Worst port at three board edges, ns (release 1.1 layout, sign-off's parasitics)
    :header-rows: 1
@@ -2505,10 +2520,12 @@ The rising edge of ``tx_clk`` at the pin comes from the falling edge of
 The ``clk_core`` stage was first set for a sharp board edge, and gave
 ``tx_clk`` 4.86 ns high at slow (run 007). With the buf_2 edge the pad's
 falling delay grew, and the stage was cut to one NAND4 and NOR4 pair to give
-the tester inputs hold in shift (run 010), so ``tx_clk`` is now high for
-about 4.2 ns at slow and 4.4 ns at fast. The DAQ keeps more than 4.0 ns on
-each side of its capture edge at every corner, against the 3.5 ns derived
-above. These figures take ``clk_core`` at 50% at its pin. A duty error of the
+the tester inputs hold in shift (run 010), so at 100 MHz ``tx_clk`` is now
+high for about 4.2 ns at slow and 4.4 ns at fast, and the DAQ keeps more
+than 4.0 ns on each side of its capture edge at every corner, against the
+3.5 ns derived above. At 111 MHz ``tx_clk`` is high for 3.722 ns at slow
+and 3.948 ns at fast, and the DAQ keeps at least 3.602 ns against 3.0 ns
+(run 029). These figures take ``clk_core`` at 50% at its pin. A duty error of the
 source passes to ``tx_clk`` one for one.
 
 The output table reports the pin window, ``tx_clk``'s high and low times and
@@ -2596,14 +2613,14 @@ data input padded to the earlier margin of 0.09 ns read 0.061 ns after the
 stage's own reroute and 0.037 ns at sign-off, whose extraction put 12 fF
 less on the flop's long output net (run 028). Without the restriction to the
 ends that miss the margin, the repair padded 1,118 ends on release 1.1's
-routed layout, where 13 cells met the margin. Register ends under 0.2 ns of
+routed layout, where 13 cells met the margin (run 018). Register ends under 0.2 ns of
 setup slack at slow (``ECO_SETUP_MARGIN``) are repaired too, because the
 earlier stages repaired on estimated wires, and release 1.1's functional
-setup slack of +0.155 ns left little room for the delay that hold padding
+setup slack of +0.155 ns (run 014) left little room for the delay that hold padding
 and the trims add. Paths from and to board ports keep the budgets of their
 constraints and are left out of both repairs. On release 4.1 the stage
-padded the ends under 0.12 ns with 357 cells (335 of them
-``sg13g2_buf_1``), and sign-off read the worst hold end at +0.113 ns and the
+added 357 cells, 348 hold buffers and 9 setup buffers, 335 of them
+``sg13g2_buf_1`` (its report ``reports/final.txt``), and sign-off read the worst hold end at +0.113 ns and the
 worst setup end at +0.157 ns (run 029). Hold and setup before and after the
 repairs are written to ``reports/11_eco_hold.txt``.
 
@@ -2756,10 +2773,17 @@ pin CLK of u_core.u_merger.g_port[0].u_count_gate.u_cell``
 read, the four-state reset check reads every register while ``rst_n`` is
 held and fails on it, and a proof shows that it reaches no output with
 ``scan_en`` low (see Mutants 7 and 31). Sign-off counts only the testbench,
-so it still survives. Mutant 8 has neither a bench case that catches it nor
-a proof, and stays open. Mutant 31 survived the mutant check of release 2.0
-(run 019), and the check of releases 4.0 and 4.1 proves it equivalent (runs
-026 and 029).
+so it still survives. Mutant 8 inverts the clock of port 0's empty-count
+gate, so the count loads on the falling edge, runs a cycle ahead of the
+rising-edge logic that reads it, and port 0 times out a cycle early. The
+testbench's time-out checks accept that, but the pin comparison below sees
+``stat_link[0]`` fall a cycle early in four of its 28 runs (``merge`` and
+``link_stop`` at both grades), and ``tests/cases/checks/bad_pins.py`` applies
+the mutant (``count_gate_clock_inverted.patch``) and must see it differ.
+Mutant 31 survived the mutant check of release 2.0 (run 019), and the check
+of releases 4.0 and 4.1 proves it equivalent (runs 026 and 029). The
+documents of releases 4.0 and 4.1 still named mutants 7 and 31 as the
+survivors (EVB design review, Q11).
 
 Pin comparison
 ~~~~~~~~~~~~~~
@@ -2938,9 +2962,18 @@ proof makes the key gate needs it, and the proof fails on that patch.
      - an entry's state gate without ``compare_load``
      - step 3
 
-**Where it runs.** ``scripts/prove_gates.py`` takes release 3.0's RTL from
-git, prepares both copies beside each unit's jobs and runs them, four at a
-time with a limit of 600 s each. It fails on a missing unit, a missing
+**Where it runs.** Each unit's jobs, miter and bad patches stand in
+``tests/formal/<unit>`` (``merger``, ``queue``, ``window``).
+``scripts/prove_gates.py`` takes release 3.0's RTL from git, prepares both
+copies beside each unit's jobs and runs them, four at a time with a limit of
+600 s each. The window is proven at the depth that the chip builds. The
+script elaborates ``evb_chip``, counts the entries of ``u_core.u_window``
+(24) and passes the count to every window job as ``WINDOW_DEPTH``, which the
+miter does not default. Before each window proof it elaborates that job's
+own miter and fails the job if either copy holds another number of entries.
+``tests/cases/checks/bad_window_depth.py`` fixes the miter at 16 entries and
+must see all three window jobs fail (CI step
+``gate_proofs_depth_bad_input``). It fails on a missing unit, a missing
 reference commit, a missing tool, a job that is not in prove mode, a
 time-out and every result but PASS. With ``--bad`` it passes only when every
 patch gives a counterexample. CI runs both as the steps ``gate_proofs`` and
@@ -2957,10 +2990,10 @@ no queue drives. The tools folder's README gives its result and names the
 tools that run the proofs.
 
 The proofs leave some things unchecked. They model the queue's
-synchronizers as plain flops, read none of the RTL's own assertions, and
-prove the window at a ``WINDOW_DEPTH`` of 24 that the window's miter sets by
-hand, with nothing checking it against ``evb_core`` (EVB design review, Q7
-and Q9).
+synchronizers as plain flops and read none of the RTL's own assertions, and
+the queue's reachability (cover) run is not part of the check (EVB design
+review, Q9). Up to commit e242c4f the window's depth was set by hand in its
+miter (Q7).
 
 Mutants 7 and 31
 ~~~~~~~~~~~~~~~~
@@ -3004,7 +3037,9 @@ output and clock tables at every corner, the scan shift check, the
 four-state reset check on the RTL and the final netlist, the power split,
 the pin comparison, the gate proofs, the latency probes, the floorplan
 rules, the spare list and the IR drop, each with a bad input where it
-judges a figure. Release 4.1 passes all 25 at each grade (run 029). A miss
+judges a figure. Release 4.1 passed all 25 at each grade (run 029). The
+window depth's bad input was added after that run, so the checks now hold
+26 steps, and the pin comparison's bad inputs now include mutant 8. A miss
 of the project's own checks stands in ``signoff/pending`` under a key
 without a colon, with its figure, for as long as it lasts, and sign-off reads
 such rows as the project's own. Release 4.1 has none.
@@ -3230,8 +3265,10 @@ state again:
    next_low      = A21OI(stat_drop, clear_low, loss_0123)  a21oi
    next          = NAND2(next_low, loss_low_4567)          nand2
 
-The stage found the flag register and its inputs by their nets, took each
-input from the copy of its register's output with a pin nearest the group,
+The stage found the flag register and its inputs by their nets, took the
+nearest group with every gate free, took each input from the copy of its
+register's output (the net itself or a buffer's copy) with a pin nearest
+the group,
 and left the eight gates of the old cone driving a next-state net without
 load. Nets that lost a pin were routed anew, while nets that only gained a
 load kept their wires, since routing them anew in the first trial ran long
@@ -3239,8 +3276,9 @@ new routes beside clock-tree wires (run 020). No cell was added, moved,
 resized or removed, 26 nets were rerouted, func setup and hold stayed at
 +0.158 and +0.091 ns, and one line of the clock table moved by 0.05 ps
 across its rounding, which ``signoff/pending`` listed in that release (run
-021). The metal-only stage and its configuration are in commit cdfc7e3, and
-its hold-delay and diode branches were never exercised.
+021). The EVB integration notes list the spares and the old gates (Revision
+3 (release 2.1)). The metal-only stage and its configuration are in commit
+cdfc7e3, and its hold-delay and diode branches were never exercised.
 
 Release 3.0 and the 111 MHz grade
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -3251,9 +3289,10 @@ no multicycle path was needed for 9.0 ns. Two layout steps changed, each for
 a reason found in run 022: the spare groups were held at release 2.0's 31
 places while the new netlist was placed, with one more beside the map unit,
 and the receive trees of ports 0 and 3 lost their trunk buffer, which raised
-sign-off's ``clocks`` margin on port 3 from release 2.0's 23 ps to 104.5 ps
-in the release run (run 023). Shift's reset bound went from 10 ns to the grade's period.
-The candidate took
+sign-off's ``clocks`` margin on port 3 from 27 ps on the first candidate
+(run 022; release 2.0 read 23 ps) to 104.5 ps in the release run (run 023).
+Shift's reset bound went from 10 ns to the grade's period. The candidate
+took
 71.4 mW at 100 MHz and 74.6 mW at 111 MHz (run 022), and the release run
 passed 32 checks and 19 own checks at each grade (run 023). Release 3.0's
 power was split by unit in run 024.
@@ -3283,8 +3322,9 @@ release 4.0's, except that spare group 18 stands two rows lower (Spare
 cells). It made four changes:
 
 * the merger's head copies load on the queue's ``head_fresh`` alone, which
-  took the idle core 22.8% and 23.5% below release 4.0 (run 027; Scan and
-  clock gating, Idle enable of the head copies)
+  took the idle core 22.8% and 23.5% below release 4.0 (run 029, first
+  measured in run 027, see Scan and clock gating, Idle enable of the head
+  copies)
 * release 3.0's merger, queue and window are proven equal to the gated
   ones at their outputs for every input sequence, and mutants 7 and 31 are
   proven to reach no output (Verification)
@@ -3300,3 +3340,9 @@ The first candidate read +0.037 ns of hold at a map SRAM data input, so the
 last stage's hold margin went from 0.09 to 0.12 ns (run 028). The release
 run passed 32 checks and 25 own checks at each grade, and the idle bounds
 (run 029).
+
+After the release, and with its layout unchanged, the gate proofs took the
+window's depth from the chip (commit e242c4f), the pin comparison's bad
+inputs took mutant 8 (commit 255ecaf), and the shift-mode reset path was
+traced (run 030). A rebuild from the later sources gave run 029's final DEF
+and GDS byte for byte (run 031).
