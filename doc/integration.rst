@@ -729,7 +729,7 @@ final database and settings.
 The stage reads ``build/flow/final.odb`` and records the master, place and
 orientation of every cell. It re-ties the revision bits and, when
 ``ECO_LOGIC`` names a script, runs that script to wire the logic change from
-free spare cells with the stage's helpers. Revision 3's script
+free spare cells with the stage's procedures. Revision 3's script
 (``flow/eco_drop_rule.tcl`` in cdfc7e3) takes the nearest spare group in
 which every gate that the change needs is free, and takes each input from
 the copy of its register's output (the net itself or a buffer's copy) that
