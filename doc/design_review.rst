@@ -931,14 +931,14 @@ the layout trials of run 022 and the first sign-off runs (T8 to T10).
    * - T4
      - The chip's floor ``WINDOW_TIME`` ≥ ``CROSSTALK_TIME`` + 40 adds
        ticks to core cycles. At 9.0 ns with ``CROSSTALK_TIME`` 8 and
-       ``WINDOW_TIME`` 48 a neighbour can reach the window 472 ns after the
+       ``WINDOW_TIME`` 48 a neighbor can reach the window 472 ns after the
        pulse, which leaves after 432 ns, and its veto is lost.
      - high
      - No RTL change, since one netlist serves both grades. The
        specification (Smallest WINDOW_TIME) derives each grade's floor and
        largest ``CROSSTALK_TIME`` as host rules: 53 at ``CROSSTALK_TIME`` 8
        and 9.0 ns.
-     - ``test=window`` on the 9.0 ns set, with the farthest neighbour at
+     - ``test=window`` on the 9.0 ns set, with the farthest neighbor at
        ``WINDOW_TIME`` 53 and ``CROSSTALK_TIME`` 8 and at 96 and 47, each
        vetoed; model tests of the rules at both periods.
    * - T5
@@ -972,7 +972,7 @@ the layout trials of run 022 and the first sign-off runs (T8 to T10).
      - Not run on the old commits in this release.
    * - T8
      - On release 2.0's flow at 9.0 ns, port 3's receive tree hung on a
-       trunk buffer at its sinks' centre, 385 um east of its mux, and
+       trunk buffer at its sinks' center, 385 um east of its mux, and
        sign-off's ``clocks`` margin on its capture flops read 27 ps.
      - medium
      - The trunk is taken out and the first buffer at the mux takes its
@@ -1118,7 +1118,7 @@ trials of run 025, and P8 out of the release run's idle measurement (run
      - medium
      - None in the flow. On step B's layout port 1 reads 0.557 ns, and the
        capture trim kept both of its margins at 0.015 ns or more on every
-       port. Open, listed in the README. Release 4.1 holds the receive side
+       port. Open in release 4.0. Release 4.1 holds the receive side
        in place (Q3).
      - The per-port table of the own checks and sign-off's ``clocks``
        check, in the release run.
@@ -1134,7 +1134,7 @@ trials of run 025, and P8 out of the release run's idle measurement (run
        head of each port changes about once in 16 core cycles at full rate,
        so the gate is mostly shut. An exact enable from
        the queue's own head load would keep the gate shut while a queue is
-       empty; it was not tried. Open, listed in the README. Release 4.1 takes
+       empty; it was not tried. Open in release 4.0. Release 4.1 takes
        the enable from the queue's head load (Q2).
      - ``signoff/evb_power_idle.toml`` and ``evb_111_power_idle.toml`` with
        their splits, in the release run (run 026).
@@ -1170,7 +1170,8 @@ sign-off reports again for its hand-off documents (runs 029 and 030).
        ones at their outputs in every cycle, for every input sequence, by
        unbounded proofs (specification, Verification, Gate proofs). Each
        assumption of one unit is proven on the unit that drives it.
-     - ``gate_proofs`` in CI and in the own checks: five jobs PASS in 59 s.
+     - ``gate_proofs`` in CI and in the own checks: five jobs PASS in 42 s
+       (run 029).
        ``gate_proofs_bad_input``: each of the nine bad patches gives a
        counterexample.
    * - Q2
@@ -1311,7 +1312,8 @@ sign-off reports again for its hand-off documents (runs 029 and 030).
        (4.68 ns) where release 4.0's held 12 (2.29 ns). The flow times shift
        first at the clock tree stage, whose repair touches failing ends
        only. Release 4.0's tree was rebuilt there only because 526 reset
-       ends failed (run 030).
+       ends failed on the stitched layout and 531 shift ends at the clock
+       tree stage (run 030).
      - low
      - None on this layout, since the fix moves it. For the next base layout
        the tree below the mux is removed by name after detailed placement

@@ -307,7 +307,7 @@ the pin starts a reset. The sequence after power-up is:
    100 MHz). Pulses and configuration records that arrive meanwhile wait in
    the queues.
 5. Send the settings as register and map writes on port 0 (EVB interface,
-   Registers and Pixel map), starting with those of the grade (Start-up
+   sections Registers and Pixel map), starting with those of the grade (Start-up
    settings by grade). All ports are enabled after reset, and
    ``LINK_TIMEOUT`` is 100,000 core cycles (1 ms at 100 MHz).
 
@@ -554,7 +554,7 @@ release 4.1 (run 029) they read:
    # farthest port 3 receive register from its 1 complete receive groups: 470.3 um, u_core.u_queue3.event_gray[0][2]$_DFFE_PN0P_, over 170 registers
 
 Each group holds 21 cells on three adjacent rows. The EVB specification
-lists the content and why (Release 2.0, Spare cells).
+lists the content and why (Spare cells).
 
 .. list-table:: Cells of one spare group
    :header-rows: 1
@@ -1065,7 +1065,7 @@ layout. Release 1.1 moved the capture branches on release 1.0's floorplan.
      - 22f6b51
      - 029
      - 3
-     - none at the pins. New base layout, scan chains three flops longer,
+     - none at the pins. New base layout, longest scan chain three flops longer,
        receive spare groups in the spare list
    * - 4.0
      - 631163c
@@ -1137,8 +1137,8 @@ has spare groups of its own (EVB specification, Spare cells).
 
 The scan chains grow by the receive spare flops, which sit in each port's
 receive part ahead of its lockup latch. With five receive groups the chains
-hold 1,626, 1,624, 1,624 and 1,624 flops (release 4.0: 1,623, 1,622, 1,623
-and 1,622), so a tester's pattern grows by three shift cycles. A layout that
+hold 1,626, 1,624, 1,624 and 1,624 flops (release 4.0, run 026: 1,623,
+1,622, 1,623 and 1,622), so a tester's pattern grows by three shift cycles. A layout that
 needs more receive groups adds two flops a group to its port's chain. Each
 chain still ends on the same ``clk_core`` spare flop.
 
@@ -1172,8 +1172,8 @@ Release 3.0's power splits (run 024) and release 4.0's (run 026) are in
 ``doc/tables`` (``power_3.0_*.txt`` and ``power_4.0_*.txt``), with the total,
 the pads and the core of every case. The largest figure of release 4.0, at
 the fast corner and 111 MHz, was 19.2 mW of core, 14.5 mA at 1.32 V, and
-66.7 mW of pads, 18.5 mA at 3.6 V (release 3.0: 23.5 mW and 17.8 mA of
-core).
+66.7 mW of pads, 18.5 mA at 3.6 V (release 3.0, run 024: 23.5 mW and
+17.8 mA of core).
 
 Release 3.0
 ~~~~~~~~~~~
@@ -1200,7 +1200,8 @@ period, and scan shift stays at 40 ns. The 111 MHz bench runs the locked testben
 period, and CI checks that the generator writes both sets byte for byte. The
 integrator takes the views of each grade from its own folder (Hand-off
 views). Release 3.0's timing models were made with the grade's core period
-set; release 4.1's are byte for byte the same at both grades (run 029).
+set, while release 4.1's are byte for byte the same at both grades (run
+029).
 
 The outline, pad ring and pin order, SRAM places, clock structure, spare
 groups and revision ties are release 2.0's, with two changes for which run
@@ -1425,7 +1426,7 @@ view, but their timing-model padding was not tabled against sign-off.
 The behaviour at the pins changes in two places, both in the EVB interface:
 
 - ``stat_error`` is also set when a port in the merge times out, in the
-  cycle in which its ``stat_link`` falls (Link time-out flag). An enabled
+  cycle in which its ``stat_link`` falls (Link time-out flag (revision 1)). An enabled
   port with no board sets it ``LINK_TIMEOUT`` cycles after ``rst_n``, so the
   DAQ software should disable unused ports before it clears the flags.
 - Bits 15:10 of status word 0 carry the design revision: 0 in releases 1.0
@@ -1567,7 +1568,8 @@ the grade matters. Release 1.2 kept release 1.1's, and release 2.1 release
      - 3427ffa7...12bffae
      - 7b85816f...442d0
 
-Release 2.0's ``clk_core`` tree held 5,790 flops, 62 of them spares. The
+Release 2.0's ``clk_core`` tree held 5,790 flops, 62 of them spares (run
+019). The
 board-edge range was measured on the layouts of releases 1.1 (run 013),
 3.0 (run 022) and 4.1 (run 030). Release 3.0's ends came within 25 ps
 of release 1.1's, and release 4.1's within 36 ps of release 3.0's.

@@ -28,9 +28,8 @@ Change history at the end says what each release changed and why.
 
 Everything that can be seen at the pins (pins, record formats, registers,
 the pixel map, status words and the outcome where requests meet) is given in
-the EVB interface. This document gives the internal plan: units and
-pipelines, the budgets, the reasons behind the rules, resets, clocking, test,
-floorplan and power. Where the two seem to differ, the EVB interface is the
+the EVB interface. This document gives the internal plan and the reasons
+behind its rules. Where the two seem to differ, the EVB interface is the
 contract and this document is corrected.
 
 Records
@@ -155,7 +154,9 @@ write pointer and the pop pointer are 10-bit binary counters with Gray
 copies, and each Gray copy crosses to the other side through an
 ``evb_sync``. The core side keeps a third pointer for its SRAM reads. The
 write side sees the queue full at 512 records by its synchronized pop
-pointer, so it can only under-estimate free space.
+pointer, so it can only under-estimate free space. The BIST inputs of every
+SRAM are tied off with ``BIST_EN`` low, and ``A_DLY`` and ``B_DLY`` are tied
+high as the datasheet requires, so the chip has no memory test.
 
 The read side keeps the oldest record in the head register and reads up to
 two more ahead into two prefetch registers. The SRAM output is registered
@@ -268,8 +269,8 @@ of a TES run and would make the flag useless to the DAQ as an alarm for lost
 data. Its next state is the OR of those eight words' registered count
 requests (``count_inc``) and the hold term ``stat_drop & !flag_clear``. The
 windows of both flags at the pins, and the design revisions that follow each
-rule, are given in the EVB interface (Status pins, Link time-out flag and
-Drop flag).
+rule, are given in the EVB interface (Status pins, Link time-out flag
+(revision 1) and Drop flag).
 
 evb_revision
 ~~~~~~~~~~~~
@@ -527,7 +528,8 @@ rejoins as soon as its queue holds a record, and keeps its floor meanwhile
 the record gap (below) sends far more often than the host's ``LINK_TIMEOUT``
 of 1.0 ms at either grade, so a live board never times out, and the time-out
 only decides how long a stopped board holds the merge. The window of the
-time-out at the pins is in the EVB interface, Link time-out flag. A time-out
+time-out at the pins is in the EVB interface, Link time-out flag (revision
+1). A time-out
 also sets ``stat_error`` (see evb_framer and evb_status).
 
 Record gap
@@ -914,7 +916,9 @@ case is a full queue:
      - 520
      - 5
 
-That is 530 core cycles with a 50 MHz receive clock. The request's rise and
+That is 530 core cycles with a 50 MHz receive clock, so the limit of 560
+core cycles plus 8 receive cycles leaves 30 core and 3 receive cycles of
+margin. The request's rise and
 its acknowledge (about 4 receive cycles and 5 core cycles) overlap the drain,
 so they lengthen the reset only when the queue is nearly empty, and it is
 then far shorter. A unit simulation of the queue on the simulator, outside
@@ -1053,7 +1057,7 @@ falling edge comes about 0.35 ns (run 013) before the rising one that clocks the
 buffer against both margins (see Timing closure, Last repair stage).
 
 Every buffer on a mux output stands beside its mux. The tree builder placed
-the first buffers at the centre of their sinks, 250 um from the mux on port
+the first buffers at the center of their sinks, 250 um from the mux on port
 1, and the mux then drove a long wire with a slow edge into the capture
 branch. Placing them beside the mux took 0.09 ns off port 1's capture clock
 (run 018). Where the tree builder hangs a receive tree on one trunk buffer
@@ -1251,7 +1255,7 @@ both grades (run 029). The DAQ outputs are compared with the falling edge of
 ``tx_clk`` that their own ``clk_core`` edge makes (Output timing budget), so
 their slack does not depend on the period and they stay the worst ends at
 both grades. The DAQ samples on the rising edge of ``tx_clk``, half a period
-from the centre of the ±1.5 ns window, which leaves it a nominal 3.0 ns each
+from the center of the ±1.5 ns window, which leaves it a nominal 3.0 ns each
 side at 9.0 ns against 3.5 ns at 10 ns.
 
 Scan and clock gating
@@ -1542,7 +1546,7 @@ among the cells already placed, and the per-port spread and sign-off's
      - place
    * - each balancing stage of a data, frame or clock pad, tie cells first
        and then its gates in signal order
-     - from the core's west edge, in the row level with the centre of its
+     - from the core's west edge, in the row level with the center of its
        own pad
    * - the port's clock mux
      - right after the clock stage, in the same row
@@ -1728,7 +1732,7 @@ Spare groups on clk_core
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 Every ``clk_core`` register must lie within ``SPARE_MAX_DISTANCE`` (500 um,
-centre to centre) of a complete group. No group may stand in the keep-outs:
+center to center) of a complete group. No group may stand in the keep-outs:
 the whole strip west of the queue column, every register and clock gate on a
 receive clock, the receive front ends, their balancing stages and the clock
 muxes, and the box around the DAQ output flops, the tx_clk stage and the tx
@@ -1741,7 +1745,7 @@ keeps a 90 x 72 um box free at each (``SPARE_RESERVE``), so that a new
 netlist keeps the places of the last base layout. The 31 places come from
 release 2.0, where the spare step cut the core into a grid of 6 columns and
 7 rows (``SPARE_GRID``, about 273 x 328 um a cell) and put one group into
-every grid cell that holds ``clk_core`` registers, as near its centre as
+every grid cell that holds ``clk_core`` registers, as near its center as
 the keep-outs allow and wholly inside it. Without the kept boxes, four west
 grid cells had no room left on the 9.0 ns netlist's placement (run 022).
 Where a receive register of the new placement lies within ``SPARE_MARGIN``
@@ -2434,9 +2438,9 @@ the pad cell's ESD diodes and its own pad metal.
      - Metal2 plate, 4,900 um2 at 18.1 aF/um2 (0.089), and edge, 280 um at
        44.7 aF/um for Metal2 and 41.8 aF/um for TopMetal2 (0.024)
      - 0.11
-   * - terminal, routed wire, neighbours
+   * - terminal, routed wire, neighbors
      - the terminal is the bond pad's own Metal5, there is no wire, and the
-       neighbouring bond pads couple below 1 fF
+       neighboring bond pads couple below 1 fF
      - 0
    * - on the die
      -
@@ -2575,7 +2579,7 @@ At slow the measured window is centered about 0.46 ns late and has 0.457 ns
 to spare. The board driver does not enter it, since ``tx_clk`` and the data
 leave through the same kind of pad from the same clock branch. The window
 itself does not depend on the core period, but the DAQ's margins do, since
-its capture edge lies half a period from the window's centre. At 111 MHz the
+its capture edge lies half a period from the window's center. At 111 MHz the
 DAQ keeps 4.235 / 3.602 ns at slow, 4.318 / 3.801 ns at typical and
 4.390 / 3.909 ns at fast before and after its capture edge, against the
 3.0 ns that half of the 9.0 ns period less 1.5 ns leaves (run 029). Every
@@ -3316,10 +3320,11 @@ Release 4.1
 ~~~~~~~~~~~
 
 Release 4.1 is a new base layout with release 4.0's function, pins and
-targets. The outline, pad ring and pin order, SRAM places, ``clk_core``
-tree with its tx branch, ``clk_core`` spare places and revision ties are
-release 4.0's, except that spare group 18 stands two rows lower (Spare
-cells). It made four changes:
+targets. The outline, pad ring and pin order, SRAM places, the tx branch of
+the ``clk_core`` tree, the ``clk_core`` spare places and the revision ties
+are release 4.0's, except that spare group 18 stands two rows lower (Spare
+cells). The rest of the ``clk_core`` tree was built again, with its
+insertion at 2.979 ns against 2.912 ns (run 029). It made four changes:
 
 * the merger's head copies load on the queue's ``head_fresh`` alone, which
   took the idle core 22.8% and 23.5% below release 4.0 (run 029, first

@@ -147,7 +147,8 @@ All at slow unless named, from this run's sign-off reports and own checks.
 Idle core power fell by 22.8% at 100 MHz and 23.5% at 111 MHz against
 release 4.0, and the merger is well below release 3.0's 3.48 and 3.87 mW.
 On the workload the core is 1.3% and 4.0% below release 4.0 with the
-receive spares in. The hold margin's 357 padding cells and the spares cost
+receive spares in. The last stage's 357 added cells (348 hold and 9 setup
+buffers) and the spares cost
 less than the merger's idle enable saved, so the goals were set at these
 figures.
 

@@ -144,7 +144,8 @@ onto the pad side of ``rst_n`` (28 levels to the receive 3 synchronizer). On
 the stitched layout 526 reset ends failed the shift bound, and 531 shift
 ends failed at the clock tree stage, so its repair rebuilt the reset network
 along with the rest (2,278 buffers removed over the design). It cut the tree
-below the core mux to 14 levels. Release 4.0's +4.156 ns was a side effect
+below the core mux to 14 levels at that stage, and 16 on the final database.
+Release 4.0's +4.156 ns was a side effect
 of that repair. In release 4.1 the pad side stayed at 13 levels up to the
 stitched layout, every shift end met the bound by +0.304 ns before the
 repair, and the repair never touched the reset tree. Its work on func paths
@@ -248,5 +249,5 @@ receive 0 and 1 synchronizers and a scan-enable net with queue 1's pointer
 flops there, but the total distance did not change, so the place does not
 explain the loss. The 111 MHz path was read from sign-off's report alone,
 and shift was read at slow only. The reset's hold is a false path and was
-not looked at. No other sign-off check ran, and the session's own timing
-scripts are not kept in the repository.
+not looked at. No other sign-off check ran, and the timing scripts of this
+trace are not kept in the repository.

@@ -43,7 +43,7 @@ Rebuilds
 Both builds give run 029's final DEF (sha256 ac62f566...b670daf0) and GDS
 byte for byte, so release 4.1's layout is unchanged by this work. The
 synthesized netlist has 26,984 standard cells, 6,424 of them flops, as in
-run 029. Run 030 also rebuilt 961af2b to the final database on its own
+run 029, whose sign-off counts 27,044 with the 60 signal pad cells. Run 030 also rebuilt 961af2b to the final database on its own
 cores and read it with sign-off's ``slack`` check at both grades.
 
 CI time
@@ -93,8 +93,8 @@ The largest steps on f06f5c7, in seconds:
    gate_proofs_depth_bad_input    1   a window miter fixed at 16 entries
    spares, floorplan              1, 1
 
-CI stays well inside the 20 minutes that the requirements aim at, so its
-steps still run one after the other. The case generator takes almost half
+CI stays well inside 20 minutes, so its steps still run one after the
+other. The case generator takes almost half
 of it, because it writes both case sets again and compares them byte for
 byte.
 

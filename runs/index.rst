@@ -322,7 +322,7 @@ Run records
      - not run
      - 729,708 (cells, unchanged)
    * - `031 <031-rebuild-and-ci-time.rst>`_
-     - release 4.1 rebuilt from 961af2b and from f06f5c7 with empty build folders, synthesis to GDS: final DEF and GDS (1c0f740e...c29aef2f41b7a) byte for byte run 029's. CI on fresh clones with an empty HOME, 17 of 17 steps: 12 min 41 s (e242c4f) and 10 min 58 s (f06f5c7) on 11 cores
+     - release 4.1 rebuilt from 961af2b and from f06f5c7 with empty build folders, synthesis to GDS, gives final DEF and GDS (1c0f740e...c29aef2f41b7a) byte for byte run 029's. CI on fresh clones with an empty HOME, 17 of 17 steps: 12 min 41 s (e242c4f) and 10 min 58 s (f06f5c7) on 11 cores
      - not read
      - not read
      - not read
