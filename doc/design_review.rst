@@ -229,10 +229,17 @@ and a row says so where the RTL needed nothing beyond that.
      - A record whose last beat arrives less than three edges before the board
        stops its clock is neither written nor counted.
      - low
-     - The partial record is counted as a frame error when the clock returns.
-       Settled in the interface before the RTL.
+     - The board starts its next record on the first rising edge after the
+       clock returns (EVB interface, Receive links). The deserializer keeps
+       the partial record and adds every nibble that follows, so the partial
+       record is then counted as a frame error. If the clock stopped high
+       after the 15th nibble, the falling nibble that comes first completes
+       the record, and it is checked like any other record. A whole record
+       whose clock stops before it is written is written when the clock
+       returns, with no frame error.
      - ``test=link_stop``, port 1 stops its clock nine nibbles into a record
-       for 400 cycles and then sends its next record. Passes.
+       for 400 cycles and then sends its next record from the first rising
+       edge after the clock returns. Passes.
    * - R17
      - Fillers only between supply pads leave gaps in which the pad ring's
        rails are open.

@@ -81,8 +81,8 @@ each clock edge, center-aligned: data and frame are valid from 3.0 ns before
 to 3.0 ns after every edge. A record is sent as 16 nibbles, most significant
 nibble first, starting on a rising edge, so one record takes 8 ``rx_clkN``
 cycles (160 ns). ``rx_frameN`` is high with the first nibble of a record and
-low with the other fifteen. Between records the board holds ``rx_frameN`` low,
-and the data nibbles are ignored.
+low with the other fifteen. Between records the board holds ``rx_frameN``
+low, and after a whole record the data nibbles are ignored.
 
 .. list-table:: Receive errors
    :header-rows: 1
@@ -110,9 +110,13 @@ A record with several faults is counted once, under the first that applies
 in the table's order (a parity error with a nonzero reserved field counts as a
 parity error).
 
-A board that stops its clock in the middle of a record leaves the partial
-record in the deserializer. It is counted as a frame error when the board
-starts its next record.
+A board that stops its clock in the middle of a record must start its next
+record on the first rising edge after the clock returns, because the
+deserializer keeps the partial record and adds every nibble that follows. The
+partial record is then counted as a frame error. If the clock stopped high
+after the 15th nibble, the falling nibble that comes first completes the
+record, and it is checked like any other record. A whole record whose clock
+stops before it is written is written when the clock returns, with no error.
 
 Output link
 ~~~~~~~~~~~
@@ -199,13 +203,13 @@ as ``stat_link[N]`` falls, two core cycles after the edge at which the port
 times out. It stays set when the board returns, until ``rst_n`` or a
 ``FLAG_CLEAR``.
 
-* A port times out when no record has reached its queue head for
-  ``LINK_TIMEOUT`` core cycles. It sets the flag if it was enabled, not in
-  port reset and not timed out in the cycle before, however short that time
-  was. A port that is behind (see Merge rules) counts as in the merge here,
-  as it does for ``stat_link``. A disabled port that is enabled while its
-  count, which runs while it is disabled, is close to ``LINK_TIMEOUT`` sets
-  the flag when the count runs out.
+* A port times out when its queue has stayed empty for ``LINK_TIMEOUT``
+  core cycles. It sets the flag if it was enabled, not in port reset and not
+  timed out in the cycle before, however short that time was. A port that
+  is behind (see Merge rules) counts as in the merge here, as it does for
+  ``stat_link``. A disabled port that is enabled while its count, which runs
+  while it is disabled, is close to ``LINK_TIMEOUT`` sets the flag when the
+  count runs out.
 * A ``LINK_TIMEOUT`` write at or below a port's present count times it out
   one edge after the write takes effect, so ``stat_link[N]`` falls one cycle
   after it would for a disable written at the same time, and the flag is set
@@ -352,6 +356,9 @@ found in the window last.
      - last nibble of the pulse
      - 18 to 20
      - 0 to 2
+
+``stat_error`` rises for a parity, frame or format error in that error's
+window of the table, at every revision.
 
 For example, a board whose queue is full sends a pulse whose last nibble is
 taken at time t, and at 10 ns ``stat_drop`` rises at a ``clk_core`` edge
@@ -502,8 +509,8 @@ out and not behind (see below).
 * While a configuration record is at port 0's head, port 0 holds the merge
   by its floor, so no other port overtakes the pulses queued behind that
   record.
-* Pulses with equal timestamps on several ports are released in port order,
-  port 0 first.
+* Pulses with equal timestamps at the heads of several ports are released in
+  port order, port 0 first.
 * The time reference is the latest timestamp released, with a valid bit that
   only ``rst_n`` clears. It also moves forward, never back, to the earliest
   head or floor over the ports in the merge, so that markers keep it within
@@ -541,18 +548,22 @@ exactly ``WINDOW_TIME`` core cycles later, unless it is vetoed.
 
 * A pulse entering the window is compared with every entry that has not yet
   been released, and with released entries whose storage has not been reused.
+  A released entry is not compared with the record that overwrites it.
 * Two pulses are readout neighbors when the map gives either one the other's
   pixel as its readout neighbor (with the neighbor-valid bit set). If their
   timestamps differ by no more than ``CROSSTALK_TIME`` ticks, the one with
   the smaller pulse height is vetoed: it is never sent and is counted once.
   With equal heights the newer pulse is vetoed. A released entry can only
-  veto the newer pulse, since it has already been sent.
+  veto the newer pulse, since it has already been sent. A vetoed pulse takes
+  part in no later compare, and a new pulse that is vetoed still vetoes the
+  smaller entries it is compared with in the same cycle.
 * Two pulses are physical neighbors when their map coordinates differ by at
   most one in x and in y and their pixels differ. If their timestamps differ
   by no more than ``COINCIDENCE_TIME`` ticks and neither is vetoed, they belong
   to one coincidence. The new pulse takes the number of the oldest matching
-  entry that has one. If none has a number, the next free number (1 to 15,
-  wrapping and skipping 0) is given to the new pulse and to every matching
+  entry that has one. If none has a number, the next value of a counter that
+  runs from 1 to 15, wrapping and skipping 0 (an older cluster in the window
+  may hold the same number), is given to the new pulse and to every matching
   entry that is still in the window. Released entries take no part in
   coincidences.
 * A veto or coincidence number aimed at the entry that leaves the window in
@@ -670,6 +681,9 @@ range, changes nothing and is counted as refused.
      - none
      - none
      - any write clears ``stat_drop`` and ``stat_error``
+
+A range applies to the whole data word, so data with bits set above a field
+is out of range. ``CONTROL`` ignores bits other than 3:0 and 11:8.
 
 The lower bound on ``WINDOW_TIME`` keeps a readout neighbor in reach when one
 other record of the same board is sent between the two: the pulse time of up

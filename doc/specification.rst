@@ -430,7 +430,7 @@ A pulse is released when its timestamp is not after any other port's key in
 the merge. Each board sends in timestamp order, so a port's key is a lower
 bound on everything that port will still deliver. That is why an empty port
 with no floor holds the merge: nothing is known about its next record. Equal
-timestamps go in port order, so the output is the same on every run.
+timestamps at the heads of several ports go in port order.
 
 Floors
 ~~~~~~
@@ -648,9 +648,9 @@ Coincidence numbering
 A photon that spreads over neighboring pixels gives pulses with nearby
 coordinates and times. The new pulse takes the number of the oldest matching
 entry that has one, so a growing cluster keeps one number. Otherwise it takes
-the next free number, 1 to 15 with 0 skipped, and gives it to the matching
-entries still in the window. Numbers wrap, and the DAQ tells clusters apart by
-time.
+the next value of a counter that runs from 1 to 15, wrapping and skipping 0
+(an older cluster in the window may hold the same number), and gives it to the
+matching entries still in the window. The DAQ tells clusters apart by time.
 
 Timed release and the release-versus-update case
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -929,8 +929,11 @@ When a pop and the reset meet on the same head, the pop wins and the pulse
 is not flushed. A pulse already past the head is not affected.
 
 A board that stops its clock leaves its port empty, and the port times out.
-The partial record left in the deserializer is counted as a frame error when
-the board starts its next record.
+The deserializer keeps a partial record and adds every nibble that follows,
+so the board must start its next record on the first rising edge after the
+clock returns, and the partial record is then counted as a frame error. If
+the clock stopped high after the 15th nibble, the falling nibble that comes
+first completes the record, and it is checked like any other record.
 
 Test mode
 ~~~~~~~~~
