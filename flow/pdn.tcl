@@ -9,7 +9,7 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE
 add_pdn_ring -grid core -layers {TopMetal2 TopMetal1} \
     -widths $::env(RING_WIDTH) -spacings $::env(RING_SPACING) \
-    -core_offsets $::env(RING_SPACING) -connect_to_pads
+    -core_offsets $::env(RING_CORE_OFFSET) -connect_to_pads
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins -extend_to_core_ring
 add_pdn_stripe -grid core -layer TopMetal1 -width $::env(STRAP_WIDTH) \
     -pitch $::env(STRAP_PITCH) -offset [expr {$::env(STRAP_PITCH) / 2.0}] -extend_to_core_ring
