@@ -65,6 +65,10 @@ step spares_bad_input python3 tests/cases/checks/bad_spares.py --def "$flow/6_dp
 step floorplan python3 scripts/check_floorplan.py --def "$flow/6_dplace.def" --netlist "$flow/1_synth.v"
 step floorplan_bad_input python3 tests/cases/checks/bad_floorplan.py --def "$flow/6_dplace.def" --netlist "$flow/1_synth.v"
 
+# the check of the space beside wide TopMetal2 lines finds the misses drawn
+# in small layouts (the check itself reads the GDS in make signoff)
+step wide_space_bad_input python3 tests/cases/checks/bad_wide_space.py --work build/ci/bad_wide_space
+
 if [ "$failed" -gt 0 ]; then
     echo "failed: ${failures[*]}"
 fi

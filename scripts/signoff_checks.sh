@@ -103,6 +103,12 @@ if [ -n "${TABLES_REFERENCE:-}" ]; then
         --tables "$out/tables"
 fi
 
+# the kit's recommended space beside a wide TopMetal2 line (TM2.bR), which
+# sign-off's DRC leaves out, read on the final GDS, and that the check still
+# finds the misses drawn in small layouts
+step wide_space python3 scripts/wide_space.py --gds "$flow/final.gds" --report "$out/wide_space.txt"
+step wide_space_bad_input python3 tests/cases/checks/bad_wide_space.py --work "$out/bad_wide_space"
+
 # static drop per rail, as sign-off reports it, against the specification's 3%
 step ir_drop python3 scripts/ir_drop.py "$report/report.json" --limit 3.0
 
