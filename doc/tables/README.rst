@@ -7,8 +7,8 @@ These files are generated and committed as written. The per-port
 ``scripts/port_skew.tcl``, ``scripts/output_table.tcl`` and
 ``scripts/clock_tree.tcl``, which the project's own checks
 (``scripts/signoff_checks.sh``) run on the final layout with sign-off's
-parasitics. The copies here are release 4.1's, from its release run (run
-029). The output tables are given at 100 MHz and, with the suffix ``_111``,
+parasitics. The copies here are release 4.2's, from its release run (run
+033). The output tables are given at 100 MHz and, with the suffix ``_111``,
 at 111 MHz. The per-port and clock tree tables are the same at both grades.
 ``spare_cells.txt`` is written by ``scripts/spare_list.py`` straight after
 the last stage, and ``pad_list.txt`` by ``scripts/pad_table.py``.
@@ -24,4 +24,6 @@ and ``build/checks/signoff_111/power_split.txt``, and of the four power
 measurements at the fast corner and in the idle case to
 ``build/checks/power/*.txt``. Release 4.1's tables (``power_4.1_*``) come
 from its release run (run 029) in the same way, and its power split names
-the receive spare groups and their ties as a unit of their own.
+the receive spare groups and their ties as a unit of their own. Release
+4.2's tables (``power_4.2_*``) come from its release run (run 033) in the
+same way.
