@@ -1328,3 +1328,39 @@ sign-off reports again for its hand-off documents (runs 029 and 030).
        gain is about 2.4 ns.
      - Open. Sign-off's ``slack`` in shift, which meets the goal at both
        grades (run 030).
+
+Release 4.2
+-----------
+
+Release 4.2 is release 4.1 with the core ring's lines 5 um apart. S1 was
+reported against release 4.1's GDS (commit 5794181) from a DRC run that
+included the kit's recommended rules, which sign-off's DRC leaves out.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 27 32
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - The core ring drew its VDD and VSS lines 10 um wide and 4 um apart,
+       since one setting gave both the space between the lines and the
+       inner line's offset from the core. Along the north and south sides
+       both lines are on TopMetal2 and run 1,668 um side by side, which
+       breaks the kit's recommended rule TM2.bR (5.0 um beside a line wider
+       than 5.0 um over a run of more than 50.0 um) at (1200.72, 365.78)
+       and (1200.72, 2696.02). Sign-off passed release 4.1, and the kit's
+       deck run on its TopMetal2 table alone finds neither gap (run 032).
+     - medium
+     - The inner line keeps its 4 um offset from the core
+       (``RING_CORE_OFFSET``) and the lines stand 5 um apart
+       (``RING_SPACING``), so the outer VDD line moves 1 um out
+       (specification, Power grid and IR drop).
+     - ``wide_space`` in the own checks, on the final GDS: both gaps on
+       release 4.1's GDS, none on release 4.2's (run 032), and none in the
+       release run at either grade (run 033). ``wide_space_bad_input`` in
+       CI and in the own checks: nine drawn layouts, four of them with a
+       miss.

@@ -10,12 +10,14 @@ the boards and the DAQ. Every pin, record and register is given in the EVB
 interface, and the budgets behind the figures here are in the EVB
 specification.
 
-The notes describe release 4.1, built from commit 22f6b51, whose views the
-integrator receives. Its release run (run 029) built the layout from a fresh
+The notes describe release 4.2, built from commit 6c573e4, whose views the
+integrator receives. Its release run (run 033) built the layout from a fresh
 clone, passed sign-off at both grades, read every view back and passed all
-25 of the project's own checks at each grade. Every measured figure below
-comes from that run's sign-off reports, views and own checks unless it names
-another release and run. Rules and bounds at the pins (supply ranges, reset
+28 of the project's own checks at each grade. Release 4.2 is release 4.1
+with the core ring's two lines 5 um apart, and its pins, netlist,
+placement, scan chains and spare groups are release 4.1's (Release 4.2
+below). Every measured figure below comes from run 033's sign-off reports,
+views and own checks unless it names another release and run. Rules and bounds at the pins (supply ranges, reset
 length, record gap, register ranges, the DAQ window) are the EVB interface's
 and specification's, derived there and not measured. Earlier releases, and what an integrator of one of them
 must know, are in Release history at the end.
@@ -34,18 +36,18 @@ which switch 16 mA each into 10 pF. On the sustained workload at the typical
 corner the static drop in the core stays far inside the specification's 3%
 on each rail:
 
-.. list-table:: Static IR drop on the workload, typical (run 029)
+.. list-table:: Static IR drop on the workload, typical (run 033)
    :header-rows: 1
 
    * - grade
      - VDD
      - VSS
    * - 100 MHz
-     - 1.02 mV (0.085%)
+     - 1.03 mV (0.086%)
      - 1.01 mV (0.084%)
    * - 111 MHz
-     - 1.09 mV (0.091%)
-     - 1.06 mV (0.089%)
+     - 1.10 mV (0.092%)
+     - 1.06 mV (0.088%)
 
 Pads
 ~~~~
@@ -96,8 +98,8 @@ group of four at each end of its signal pads.
 The list below gives every pad in the order of the EVB interface, Pins (west
 from north to south, east from south to north, north and south from west to
 east), with the center of its bond pad in die coordinates. It is written by
-``scripts/pad_table.py`` from release 4.1's final DEF (run 029), and the
-final DEF of run 007 gave the same list line for line.
+``scripts/pad_table.py`` from release 4.2's final DEF (run 033), and the
+final DEFs of runs 007 and 029 gave the same list line for line.
 
 .. include:: tables/pad_list.txt
    :literal:
@@ -112,7 +114,7 @@ sign-off's power check reads it on the final layout with every output into
 3.6 V at -40 C. The workload is the testbench's sustained run, with all four
 ports at full rate. The core figure is the total less the pads.
 
-.. list-table:: Power in mW (run 029)
+.. list-table:: Power in mW (run 033)
    :header-rows: 1
 
    * - case and corner
@@ -122,34 +124,34 @@ ports at full rate. The core figure is the total less the pads.
      - core
    * - workload, typical
      - 100 MHz
-     - 67.713
+     - 67.705
      - 53.132
-     - 14.582
+     - 14.574
    * - workload, typical
      - 111 MHz
-     - 70.371
+     - 70.363
      - 55.587
-     - 14.784
+     - 14.776
    * - workload, fast
      - 100 MHz
-     - 81.923
+     - 81.913
      - 63.744
-     - 18.179
+     - 18.169
    * - workload, fast
      - 111 MHz
-     - 85.100
+     - 85.089
      - 66.690
-     - 18.409
+     - 18.399
    * - idle, typical
      - 100 MHz
-     - 39.686
+     - 39.678
      - 28.599
-     - 11.087
+     - 11.079
    * - idle, typical
      - 111 MHz
-     - 43.668
+     - 43.660
      - 31.774
-     - 11.894
+     - 11.886
 
 The largest figure, at the fast corner and 111 MHz, is 18.4 mW of core,
 13.9 mA at 1.32 V, and 66.7 mW of pads, 18.5 mA at 3.6 V if all of it is
@@ -163,7 +165,7 @@ go out whenever it would be idle, and the pads take more than half of the
 workload figure. The idle figure is therefore not a standby figure. The chip
 has no low-power state, and nothing was measured with ``clk_core`` stopped.
 
-In the idle case the merger takes 1.222 mW at 100 MHz and 1.356 mW at
+In the idle case the merger takes 1.223 mW at 100 MHz and 1.357 mW at
 111 MHz, since its copy of a queue head loads only when the queue has loaded
 a new head. Both idle cores meet the bounds of the EVB specification
 (Power, Measurements and bounds), 12.92 and 13.98 mW, and both mergers stay
@@ -177,7 +179,8 @@ of those four spare flops would put its data on a ``scan_out`` pad, and with
 line.
 
 The splits of every case by group of cells and by unit are in
-``doc/tables`` (``power_4.1_*.txt``), beside those of releases 3.0 and 4.0.
+``doc/tables`` (``power_4.2_*.txt``), beside those of releases 3.0, 4.0 and
+4.1.
 
 Clocks
 ------
@@ -214,7 +217,7 @@ designers should aim at that edge. At that edge every port keeps its input
 spread (data pad-to-D minus clock pad-to-CK) within the specification's
 0.6 ns at every corner:
 
-.. list-table:: Input spread at the design edge, ns (run 029)
+.. list-table:: Input spread at the design edge, ns (run 033)
    :header-rows: 1
 
    * - corner
@@ -224,22 +227,22 @@ spread (data pad-to-D minus clock pad-to-CK) within the specification's
      - port 3
    * - slow
      - 0.569
-     - 0.572
-     - 0.575
-     - 0.571
+     - 0.570
+     - 0.574
+     - 0.570
    * - typical
      - 0.452
-     - 0.456
-     - 0.458
-     - 0.455
+     - 0.454
+     - 0.457
+     - 0.454
    * - fast
      - 0.274
-     - 0.276
+     - 0.275
      - 0.277
      - 0.275
 
 The input window of 3.0 ns on each side of an edge is met with at least
-2.126 ns of setup slack (``u_core.u_rx1.fall_data[3]``, from
+2.125 ns of setup slack (``u_core.u_rx1.fall_data[3]``, from
 ``rx_data1[3]``) and 2.050 ns of hold slack (``u_core.u_rx2.rise_data[1]``,
 from ``rx_data2[1]``) at slow, as sign-off timed every rx capture end at
 both grades. The spread limit is therefore the tighter one (EVB
@@ -247,7 +250,9 @@ specification, Input timing budget).
 
 A board whose edge is sharper or slower than the design edge widens the
 spread. Run 030 measured the two ends of the range on release 4.1's layout,
-rebuilt byte for byte, with sign-off's parasitics. It changed the
+rebuilt byte for byte, with sign-off's parasitics. They were not measured
+on release 4.2, whose spread at the design edge lies within 2 ps of release
+4.1's on every port and corner. It changed the
 capacitance that the table scripts add at each pad pin to 0.04 and 0.25 pF
 in place of the bond pad's 0.11 pF, as runs 013 and 022 did on releases 1.1
 and 3.0. Port 2 is the worst port at every corner and at both ends.
@@ -263,7 +268,7 @@ and 3.0. Port 2 is the worst port at every corner and at both ends.
      - 0.804 (0.791)
      - 0.562 (0.556)
      - 0.357 (0.353)
-   * - 1.544 / 1.199 ns (the design edge, run 029)
+   * - 1.544 / 1.199 ns (the design edge, release 4.1, run 029)
      - 0.575
      - 0.458
      - 0.277
@@ -278,9 +283,9 @@ at fast 0.487 / 0.376 ns and 0.808 / 0.631 ns. The spread stays within
 limit only near the design edge, as on earlier releases. Release 1.1 read
 0.776 and 1.091 ns at slow at the two ends (run 013).
 
-Inside the chip ``clk_core`` reaches its 5,808 flops 2.668 to 2.979 ns after
-its pad pin at slow (skew 0.311 ns), and each receive clock reaches its flops
-2.280 to 2.520 ns after its pad pin (skew at most 0.231 ns, on port 2),
+Inside the chip ``clk_core`` reaches its 5,808 flops 2.668 to 2.975 ns after
+its pad pin at slow (skew 0.307 ns), and each receive clock reaches its flops
+2.280 to 2.510 ns after its pad pin (skew at most 0.221 ns, on port 2),
 against the specification's 3.5 ns of insertion and 0.6 and 0.5 ns of skew.
 The full tables at each corner are ``doc/tables/clock_tree_*.txt``.
 
@@ -382,7 +387,7 @@ receive spare flops, a lockup latch and a quarter of the core flops, and
 ends on a ``clk_core`` spare flop at ``scan_out[N]``. A tester's pattern
 takes as many shift cycles as the longest chain.
 
-.. list-table:: Scan chains (run 029)
+.. list-table:: Scan chains (runs 029 and 033)
    :header-rows: 1
 
    * - chain
@@ -426,7 +431,7 @@ skew that the board adds between ``tx_clk`` and the data lines comes out of
 the DAQ's margin. The outputs change as follows (the output tables in
 ``doc/tables``):
 
-.. list-table:: DAQ outputs at the pins (run 029)
+.. list-table:: DAQ outputs at the pins (run 033)
    :header-rows: 1
 
    * - figure
@@ -434,7 +439,7 @@ the DAQ's margin. The outputs change as follows (the output tables in
      - typical
      - fast
    * - change after ``tx_clk``'s falling edge, either grade
-     - -0.120 to +1.043 ns
+     - -0.121 to +1.042 ns
      - -0.055 to +0.827 ns
      - -0.040 to +0.662 ns
    * - ``tx_clk`` high / low at the pin, 100 MHz
@@ -442,17 +447,17 @@ the DAQ's margin. The outputs change as follows (the output tables in
      - 4.355 / 5.645 ns
      - 4.448 / 5.552 ns
    * - DAQ margin before / after its capture edge, 100 MHz
-     - 4.735 / 4.102 ns
-     - 4.818 / 4.301 ns
-     - 4.890 / 4.409 ns
+     - 4.736 / 4.101 ns
+     - 4.818 / 4.300 ns
+     - 4.890 / 4.408 ns
    * - ``tx_clk`` high / low at the pin, 111 MHz
      - 3.722 / 5.278 ns
      - 3.855 / 5.145 ns
      - 3.948 / 5.052 ns
    * - DAQ margin before / after its capture edge, 111 MHz
-     - 4.235 / 3.602 ns
-     - 4.318 / 3.801 ns
-     - 4.390 / 3.909 ns
+     - 4.236 / 3.601 ns
+     - 4.318 / 3.800 ns
+     - 4.390 / 3.908 ns
 
 These take ``clk_core`` at a 50% duty cycle at its pin (EVB specification,
 Output timing budget).
@@ -476,7 +481,7 @@ change at most once a core cycle and are timed as asynchronous outputs with
 no clock relation, so they must be read by slow logic or through a
 synchronizer. ``stat_link[N]`` is high while port N takes part in the merge.
 ``stat_drop`` and ``stat_error`` are sticky and are cleared by ``rst_n`` and
-by a write to ``FLAG_CLEAR`` (EVB interface, Status pins). Release 4.1 reads
+by a write to ``FLAG_CLEAR`` (EVB interface, Status pins). Release 4.2 reads
 revision 3 in status word 0, so ``stat_error`` is also set by a link time-out
 and ``stat_drop`` only by records lost to a full queue or arriving late
 (EVB interface, Drop flag). An enabled port with no board times out
@@ -491,7 +496,7 @@ Spare cells and metal-only changes
 
 The chip carries spare cells and a design revision on tie cells, so that a
 later fix can be made by a change of the metal and via layers alone. Release
-4.1 has 37 spare groups: 32 on ``clk_core`` and five in the receive clock
+4.2 has release 4.1's 37 spare groups, at the same places: 32 on ``clk_core`` and five in the receive clock
 domains, one for each of ports 1 to 3 and two for port 0. Every spare is
 free.
 
@@ -540,13 +545,13 @@ Its closing comment lines count the groups (complete ones among them), the
 cells and tie cells, the spares in use and those free, and name the
 ``clk_core`` register farthest from a complete group and, for each port, the
 receive register farthest from a complete receive group of that port. On
-release 4.1 (run 029) they read:
+release 4.2 (run 033) they read:
 
 .. code-block:: text
 
    # groups 37 (37 complete), cells 777 (629 spares and 148 ties)
    # spares in use 0, free 629
-   # placed standard cells 38815, spares 2.00% of them (1.62% without the ties)
+   # placed standard cells 38824, spares 2.00% of them (1.62% without the ties)
    # farthest clk_core register from a complete group: 377.9 um, u_core.u_queue1.pop_pointer[7]$_DFF_PN0_ (group 18), over 5744 registers, 95% of them within 188.7 um
    # farthest port 0 receive register from its 2 complete receive groups: 360.4 um, u_core.u_rx0.shift[66]$_DFF_PN0_, over 170 registers
    # farthest port 1 receive register from its 1 complete receive groups: 344.9 um, u_core.u_queue1.u_pop_sync.stage[6]$_DFF_PN0_, over 170 registers
@@ -611,8 +616,8 @@ least one group beside them:
 The configuration block and the rest of the core logic take the groups of
 the grid around them. Every ``clk_core`` register must lie within 500 um of
 a complete group (``SPARE_MAX_DISTANCE``, center to center), and the
-project's own checks fail on the final layout otherwise. Release 4.1's 32
-groups are release 2.0's 31 and one beside the map unit. Thirty-one of them
+project's own checks fail on the final layout otherwise. The 32 groups of
+releases 4.1 and 4.2 are release 2.0's 31 and one beside the map unit. Thirty-one of them
 stand at release 4.0's places cell for cell, and group 18, beside queue 1,
 stands two rows (7.56 um) lower, because a receive register of the new
 placement lay inside its keep-out (run 029).
@@ -627,7 +632,8 @@ same 21 cells as a core group.
      - receive group of port P
    * - names
      - ``u_spare_rxP_0`` and, where one group cannot reach every receive
-       register of the port, ``u_spare_rxP_1`` (port 0 in release 4.1)
+       register of the port, ``u_spare_rxP_1`` (port 0 in releases 4.1 and
+       4.2)
    * - clock
      - ``rx_clkP``, from a leaf of the port's receive tree, which balances
        the flops with the port's receive registers
@@ -664,7 +670,7 @@ Revision ties
 Each bit of the design revision has a tie-high and a tie-low cell, side by
 side on one row, and exactly one of them drives the bit. Bit N stands in
 status word 0 bit 10 + N, which a status record carries in bit 16 + N.
-Release 4.1 reads revision 3, so bits 0 and 1 are driven by their tie-high
+Release 4.2 reads revision 3, so bits 0 and 1 are driven by their tie-high
 cells, as in its final netlist.
 
 .. list-table::
@@ -673,7 +679,7 @@ cells, as in its final netlist.
    * - revision bit
      - tie-high cell
      - tie-low cell
-     - drives the bit in release 4.1 (revision 3)
+     - drives the bit in releases 4.1 and 4.2 (revision 3)
      - drives the bit in release 2.0 (revision 2)
    * - 0
      - ``u_core.u_status.u_revision.g_bit[0].u_high``
@@ -718,12 +724,12 @@ cell moves. For example, revision 3 moved bit 0's net from
 Metal-only changes
 ~~~~~~~~~~~~~~~~~~
 
-A metal-only fix of release 4.1 is a scripted stage on release 4.1's final
+A metal-only fix of release 4.2 is a scripted stage on release 4.2's final
 database, with its own reference netlist, sign-off configuration and checks.
 The stage and its configuration were written for revision 3 of release 2.0
 and are kept in commit cdfc7e3 (``flow/eco_revision.tcl``, ``eco/rev3.mk``,
 ``signoff/evb_rev3.toml``). Release 3.0 took revision 3 into its sources and
-left them out, so a fix brings them over and points them at release 4.1's
+left them out, so a fix brings them over and points them at release 4.2's
 final database and settings.
 
 The stage reads ``build/flow/final.odb`` and records the master, place and
@@ -810,7 +816,7 @@ fast, nine in all, line by line with the base layout's, and fails on any
 difference or a missing table. Each check is also run on a bad input and
 must fail on it. In commit cdfc7e3 ``make signoff`` runs revision 3's
 stage, its sign-off run, its views and these checks after release 2.0's own,
-and fails if any of them fails. A fix of release 4.1 is set up the same way.
+and fails if any of them fails. A fix of release 4.2 is set up the same way.
 
 Three rules apply to every metal fix:
 
@@ -833,7 +839,7 @@ Three rules apply to every metal fix:
   its spares and wires stay, and is judged against that layout.
 
 Each functional metal revision is listed in these notes with its change.
-Release 4.1 has none. The only metal revision so far is revision 3 of
+Release 4.2 has none. The only metal revision so far is revision 3 of
 release 2.0 (Revision 3 (release 2.1)).
 
 Hand-off views
@@ -850,7 +856,7 @@ every view back beside the source that it came from and writes the result
 to ``readback.txt`` in the same folder. Any disagreement fails the target.
 None of the views is committed.
 
-In run 029 the two folders hold the same GDS, abstract, netlists, timing
+In run 033 the two folders hold the same GDS, abstract, netlists, timing
 models, constraint files and spare list, byte for byte. Only the SPEF files
 differ, in their date line. The constraint files are the project's, which
 read the core period from the environment variable ``CORE_PERIOD_NS`` (10.0
@@ -912,26 +918,26 @@ or 9.0), so a parent that reads them sets it for the grade.
      - not read back, but the project's own checks run the same script on
        the same DEF with the distance bound and against the placed DEF
 
-The read-back of run 029 passes for every view at both grades, and its last
+The read-back of run 033 passes for every view at both grades, and its last
 line reads ``READBACK PASS: every view agrees with its source``. The figures
 that an integrator may want to check a delivery against are:
 
-.. list-table:: Views of release 4.1 (run 029)
+.. list-table:: Views of release 4.2 (run 033)
    :header-rows: 1
 
    * - item
      - value
    * - GDS sha256
-     - 1c0f740e08c216aceba4555885c4cecaad06c8ddc918e6b8278c29aef2f41b7a
+     - aaa68cb13001ab60d6e4be807f4edfaa4b8688e7888c01b3ae754594132a5588
    * - abstract
      - 2,401 x 3,059 um, 64 pins, 84 pin shapes, one on each bond pad
        (north 12, west 28, south 18, east 26)
    * - netlist
-     - 38,908 instances without physical cells, 136,062 signal connections
+     - 38,917 instances without physical cells, 136,080 signal connections
    * - netlist for simulation
-     - 38,871 instances (the 37 antenna diodes left out)
+     - 38,880 instances (the 37 antenna diodes left out)
    * - SPEF
-     - 38,546 nets, 358.435, 320.031 and 281.627 pF of wire at slow,
+     - 38,555 nets, 358.579, 320.160 and 281.741 pF of wire at slow,
        typical and fast
    * - timing models
      - 114 arcs at each corner, 40 rx setup, 40 rx hold, 17 tx setup and 17
@@ -950,7 +956,7 @@ The timing models cannot match sign-off exactly. The read-back therefore
 allows a model to be pessimistic, within a bound for each pin class, and
 never optimistic, arc by arc at every corner.
 
-.. list-table:: Timing model against sign-off, slack difference (run 029)
+.. list-table:: Timing model against sign-off, slack difference (run 033)
    :header-rows: 1
 
    * - pins
@@ -962,9 +968,9 @@ never optimistic, arc by arc at every corner.
    * - ``tx_data``, ``tx_valid``
      - 460 ps
      - none allowed
-     - 392.5 to 416.7 ps pessimistic
-     - 241.9 to 256.3 ps pessimistic
-     - 155.8 to 166.1 ps pessimistic
+     - 392.3 to 416.5 ps pessimistic
+     - 241.7 to 256.1 ps pessimistic
+     - 155.7 to 166.0 ps pessimistic
    * - ``rx_data``, ``rx_frame``, each capture edge
      - 10 ps
      - none allowed
@@ -978,15 +984,15 @@ output flops and ``tx_clk`` share. With the ``sg13g2_buf_2`` at the
 ``clk_core`` pin, that shared path also holds the board driver's own delay
 (0.57 ns at slow on release 1.1, run 014). A parent that times with the slow
 model therefore sees a setup slack of -0.235 ns on the DAQ outputs, where
-sign-off found +0.157 ns, and the outputs change -0.520 to +1.435 ns about
-``tx_clk``'s falling edge instead of -0.120 to +1.043 ns. That setup miss is
+sign-off found +0.158 ns, and the outputs change -0.520 to +1.435 ns about
+``tx_clk``'s falling edge instead of -0.121 to +1.042 ns. That setup miss is
 pessimism of the model and not a fault of the chip. The figures in DAQ link
 above are sign-off's.
 
 The router's timer, which writes the models, gives the RC-loaded nets inside
 the receive balancing stages a different slew from sign-off's timer. A raw
 model therefore reads the input window optimistic by an amount that differs
-from arc to arc, on release 4.1 up to 15.3 ps at slow, 11.9 ps at typical
+from arc to arc, on release 4.2 up to 15.3 ps at slow, 12.0 ps at typical
 and 6.6 ps at fast. ``make views`` times each rx setup and hold arc (one port
 and one edge of its clock) against sign-off's slack on the same layout and
 corner. It raises that arc's constraint tables by the optimism plus half a
@@ -994,7 +1000,7 @@ picosecond, rounded up to whole picoseconds, and lists the padding at the
 head of the model. The padding is measured at every build, so it follows the
 layout.
 
-.. list-table:: Padding of the rx arcs, ps (run 029)
+.. list-table:: Padding of the rx arcs, ps (run 033)
    :header-rows: 1
 
    * - arcs
@@ -1049,8 +1055,8 @@ supply pads have not changed since run 007, before release 1.0, so the pad
 list under Pads holds for every release, and the nine SRAMs have stood at
 the same places since release 1.1. The table gives what changed at the pins
 or in the views. The GDS, netlists, timing models and SPEF of every release
-that was placed and routed again (1.0, 1.1, 2.0, 3.0, 4.0 and 4.1) differ
-from those of the release before throughout. Release 2.0 was the second base
+that was placed and routed again (1.0, 1.1, 2.0, 3.0, 4.0, 4.1 and 4.2)
+differ from those of the release before throughout. Release 2.0 was the second base
 layout. Release 1.1 moved the capture branches on release 1.0's floorplan.
 
 .. list-table:: Releases
@@ -1061,6 +1067,12 @@ layout. Release 1.1 moved the capture branches on release 1.0's floorplan.
      - release run
      - revision
      - change at the pins or in the views
+   * - 4.2
+     - 6c573e4
+     - 033
+     - 3
+     - none at the pins. The core ring's outer line 1 um further out,
+       clock trees and wires built again on release 4.1's placement
    * - 4.1
      - 22f6b51
      - 029
@@ -1114,6 +1126,29 @@ should handle the time-out flag for any revision of 1 or more and the
 revision 3 drop rule for any revision of 3 or more, and never test for one
 revision alone (EVB interface, Status pins).
 
+Release 4.2
+~~~~~~~~~~~
+
+Release 4.2 is release 4.1 with the core ring's two lines 5 um apart in
+place of 4 um. Nothing changes at the pins, in the netlist or in the
+placement, so the pad list, scan chains, spare map and revision ties are
+release 4.1's. Release 4.1's ring breaks the kit's recommended rule TM2.bR
+(5.0 um beside a TopMetal2 line wider than 5.0 um over a run of more than
+50.0 um) along the north and south sides, at (1200.72, 365.78) and
+(1200.72, 2696.02), where its two 10 um lines run 1,668 um side by side
+4 um apart. Sign-off's DRC, which leaves the kit's recommended rules out,
+passed it. Release 4.2's outer VDD line stands 1 um further out, and the
+project's own check of the rule finds no miss on its GDS (run 033; EVB
+specification, Power grid and IR drop). Whoever holds release 4.1's GDS
+should take release 4.2's.
+
+The clock trees, the last stage's repairs and the wires were built again,
+so the GDS, netlists, timing models and SPEF differ from release 4.1's.
+The figures at the pins moved by a few picoseconds: the spread by at most
+2 ps, the DAQ window by 1 ps, the ``clk_core`` insertion from 2.979 to
+2.975 ns, and the worst hold end from +0.113 to +0.105 ns (Figures by
+release).
+
 Release 4.1
 ~~~~~~~~~~~
 
@@ -1122,8 +1157,7 @@ targets, and status word 0 still reads revision 3. Nothing changes at the
 pins. The die, pad ring, pad order, bond pads and supply pads, the
 constraints at both grades and the timing budgets at the pins are release
 4.0's, so the limits of the per-port, output and clock tables still hold.
-The tables themselves were measured again in run 029 and are the figures of
-these notes. Inside the chip, each port's receive front end stands in a
+The tables themselves were measured again in run 029. Inside the chip, each port's receive front end stands in a
 strip placed from its pads and fixed before global placement, with its tree
 cells, layers and mean arrival held, so the per-port spread and sign-off's
 ``clocks`` margin move by less than 10 ps between netlists (run 028). The
@@ -1144,8 +1178,8 @@ chain still ends on the same ``clk_core`` spare flop.
 
 On the trial layout of run 027 the idle core took 10.969 mW at 100 MHz and
 11.777 mW at 111 MHz, with the merger at 1.205 and 1.337 mW (EVB
-specification, Power, Measurements and bounds). Run 029's figures under
-Power replace them.
+specification, Power, Measurements and bounds). Run 029 measured them again
+on release 4.1's layout (11.087 and 11.894 mW, merger 1.222 and 1.356 mW).
 
 Release 4.0
 ~~~~~~~~~~~
@@ -1483,18 +1517,21 @@ the grade matters. Release 1.2 kept release 1.1's, and release 2.1 release
    :header-rows: 1
 
    * - figure
+     - 4.2 (run 033)
      - 4.1 (run 029)
      - 4.0 (run 026)
      - 3.0 (run 023)
      - 2.0 (run 019)
      - 1.1 (run 014)
    * - per-port input spread, ports 0 to 3, ns
+     - 0.569 / 0.570 / 0.574 / 0.570
      - 0.569 / 0.572 / 0.575 / 0.571
      - 0.570 / 0.557 / 0.576 / 0.569
      - 0.579 / 0.575 / 0.579 / 0.569
      - 0.572 / 0.575 / 0.579 / 0.573
      - 0.581 / 0.570 / 0.585 / 0.571
    * - per-port input spread, typical / fast, worst port, ns
+     - 0.457 / 0.277
      - 0.458 / 0.277
      - 0.438 / 0.265
      - 0.451 / 0.273 (port 0)
@@ -1502,36 +1539,42 @@ the grade matters. Release 1.2 kept release 1.1's, and release 2.1 release
      - 0.439 / 0.264
    * - worst-port spread at the sharper and slower ends of the board-edge
        range, slow / typical / fast, ns
+     - not measured
      - 0.804 / 0.562 / 0.357 and 1.034 / 0.493 / 0.312 (run 030)
      - not measured
      - 0.791 / 0.556 / 0.353 and 1.070 / 0.519 / 0.330 (run 022)
      - not measured
      - 0.776 / 0.544 / 0.344 and 1.091 / 0.525 / 0.332 (run 013)
    * - DAQ outputs against tx_clk's falling edge, slow / fast, ns
+     - -0.121 to +1.042 / -0.040 to +0.662
      - -0.120 to +1.043 / -0.040 to +0.662
      - -0.123 to +1.034 / -0.037 to +0.663
      - -0.133 to +1.053 / -0.042 to +0.667
      - -0.137 to +1.042 / -0.043 to +0.666
      - -0.119 to +1.045 / -0.039 to +0.667
    * - tx_clk high, DAQ margins before / after, 100 MHz, ns
+     - 4.222, 4.736 / 4.101
      - 4.222, 4.735 / 4.102
      - 4.213 (output table of run 026, commit 293b0c3), 4.753 / 4.090
      - 4.181, 4.766 / 4.048
      - 4.176, 4.782 / 4.040
      - 4.178, 4.777 / 4.059
    * - tx_clk high, DAQ margins before / after, 111 MHz, ns
+     - 3.722, 4.236 / 3.601
      - 3.722, 4.235 / 3.602
      - 3.713, 4.253 / 3.590
      - 3.681, 4.266 / 3.548
      - no grade
      - no grade
    * - clk_core skew / latest insertion, ns
+     - 0.307 / 2.975
      - 0.311 / 2.979
      - 0.314 / 2.912
      - 0.284 / 2.755
      - 0.323 / 2.740
      - 0.288 / 2.679
    * - rx_clk skew / latest insertion, worst port, ns
+     - 0.221 / 2.510 (port 2)
      - 0.231 / 2.520 (port 2)
      - 0.313 / 2.667 (port 0)
      - 0.273 (port 1) / 2.616 (port 3)
@@ -1539,29 +1582,34 @@ the grade matters. Release 1.2 kept release 1.1's, and release 2.1 release
      - 0.331 / 2.672
    * - power on the workload, typical, of which pads, mW
      - 67.7, 53.1
+     - 67.7, 53.1
      - 67.9, 53.1
      - 71.4, 53.2 (run 024)
      - 74.4, 56.1
      - 73.0, 55.2
    * - power on the workload, typical, 111 MHz, mW
      - 70.4
+     - 70.4
      - 71.0
      - 74.6
      - no grade
      - no grade
    * - static IR drop, VDD / VSS
+     - 0.086% / 0.084%
      - 0.085% / 0.084%
      - 0.092% / 0.123%
      - 0.102% / 0.110%
      - 0.111% / 0.103%
      - 0.104% / 0.126% (1.25 / 1.52 mV)
    * - static IR drop, VDD / VSS, 111 MHz
+     - 0.092% / 0.088%
      - 0.091% / 0.089%
      - 0.099% / 0.135%
      - 0.108% / 0.116%
      - no grade
      - no grade
    * - GDS sha256
+     - aaa68cb1...32a5588
      - 1c0f740e...2f41b7a
      - 04befddc...fffdf4
      - 853b0565...f839ce6
@@ -1571,13 +1619,15 @@ the grade matters. Release 1.2 kept release 1.1's, and release 2.1 release
 Release 2.0's ``clk_core`` tree held 5,790 flops, 62 of them spares (run
 019). The
 board-edge range was measured on the layouts of releases 1.1 (run 013),
-3.0 (run 022) and 4.1 (run 030). Release 3.0's ends came within 25 ps
-of release 1.1's, and release 4.1's within 36 ps of release 3.0's.
+3.0 (run 022) and 4.1 (run 030), and not on release 4.2. Release 3.0's
+ends came within 25 ps of release 1.1's, and release 4.1's within 36 ps of
+release 3.0's.
 
 Building an earlier release
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-HEAD builds release 4.1. Release 4.0 builds from commit 631163c, release 3.0
+HEAD builds release 4.2. Release 4.1 builds from commit 22f6b51, release
+4.0 from commit 631163c, release 3.0
 from commit 25b058d, and every earlier release from its own commit in the
 table above, in a clone beside this checkout so that sign-off finds the
 locked limits. For example, this builds release 3.0 as run 023 did:

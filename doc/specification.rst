@@ -21,10 +21,15 @@ One layout is signed off at two grades, with ``clk_core`` at 10 ns (100 MHz)
 and at 9.0 ns (111 MHz), and carries spare cells and a design revision on
 tie cells so that a later fix can be made in metal alone.
 
-This document describes the chip as release 4.1 builds it (commit 22f6b51,
-release run 029). Measured figures are that run's unless another release
-or run is named, and derived figures are derived here. The
-Change history at the end says what each release changed and why.
+This document describes the chip as release 4.2 builds it (commit 6c573e4,
+release run 033). Release 4.2 is release 4.1 (commit 22f6b51, release run
+029) with the core ring's two lines 5 um apart (Power grid and IR drop). Its
+netlist, floorplan, placement, scan chains and spare groups are release
+4.1's, and its clock trees, repairs and wires were built again. Figures of
+the netlist and the placement name run 029, and run 033 read them again
+unchanged. Figures of the routed layout are run 033's unless another release
+or run is named, and derived figures are derived here. The Change history at
+the end says what each release changed and why.
 
 Everything that can be seen at the pins (pins, record formats, registers,
 the pixel map, status words and the outcome where requests meet) is given in
@@ -112,8 +117,9 @@ within the allowed range, so ``WINDOW_DEPTH`` is 24, and the core is derived
 from the depth-24 netlist (see Floorplan). The count stays about 4,000 cells
 under the plan because ``evb_config`` (249 cells against 2,000) and the
 receive front ends (180 cells each against 1,200) came out far smaller than
-planned. Nothing was added to make up the difference. Release 4.1's netlist
-has 27,044 cells, 25,501 of them logic cells (run 029).
+planned. Nothing was added to make up the difference. Release 4.2's netlist,
+which is release 4.1's, has 27,044 cells, 25,501 of them logic cells (runs
+029 and 033).
 
 At full rate the window takes one record a slot of 40 ns, so its 24 entries
 span 960 ns, and ``WINDOW_TIME`` can be set up to 4 x 24 = 96 core cycles.
@@ -277,7 +283,7 @@ evb_revision
 
 Status word 0 carries the design revision in bits 15:10, so that DAQ
 software can tell which rules for ``stat_error`` and ``stat_drop`` a chip
-follows. Release 4.1 reads 3. ``evb_revision`` holds a tie-high cell
+follows. Releases 4.1 and 4.2 read 3. ``evb_revision`` holds a tie-high cell
 (``u_high``, ``sg13g2_tiehi``) and a tie-low cell (``u_low``,
 ``sg13g2_tielo``) for each of the six bits, and each bit reads one of its two
 cells as the package constant ``DESIGN_REVISION`` selects. The constant is 3
@@ -379,8 +385,8 @@ both outputs are registered beside their macros. The spare cycle (8 + W
 against 7 + W) was kept for one added stage where the routed design might
 need it. It was not needed. The worst register-to-register setup path at
 slow had 0.71 ns to spare on routed wires at 10 ns (run 005), and on release
-4.1's layout it has +1.185 ns at 10 ns and +0.185 ns at 9.0 ns, from a
-merger head copy to a pairwise compare (run 029). The RTL therefore keeps
+4.2's layout it has +1.187 ns at 10 ns and +0.187 ns at 9.0 ns, from a
+merger head copy to a pairwise compare (run 033). The RTL therefore keeps
 7 + W. The DAQ aligns records at a fixed offset, so the latency must never
 vary with load. That is why a status record never
 delays an event record (see Status records).
@@ -1086,11 +1092,11 @@ their clock's mean arrival to 0.445 ns (``RX_TREE_DISTANCE``), 155 ps inside
 sign-off's 0.6 ns. It runs on the global routes and again on the extracted
 wires of the last stage (``reports/9_groute_tree_trim.txt`` and
 ``reports/11_eco_tree_trim.txt``). The trim times the slow corner only. On
-release 4.1's layout port 0's trim stops at 0.458 ns with three of its four
+release 4.2's layout port 0's trim stops at 0.460 ns with three of its four
 second-level buffers at ``sg13g2_buf_16`` and the fourth at ``buf_8``, while
-ports 1 to 3 reach 0.444 to 0.447 ns (run 029).
+ports 1 to 3 reach 0.444 to 0.447 ns (run 033).
 
-.. list-table:: Clock trees of release 4.1 (run 029, sign-off's parasitics), insertion from the clock's own pad pin, ns
+.. list-table:: Clock trees of release 4.2 (run 033, sign-off's parasitics), insertion from the clock's own pad pin, ns
    :header-rows: 1
 
    * - clock
@@ -1102,38 +1108,38 @@ ports 1 to 3 reach 0.444 to 0.447 ns (run 029).
      - limit, skew and insertion
    * - ``clk_core``
      - 5,808
-     - 0.311
-     - 2.668 to 2.979
-     - 0.133
-     - 1.105 to 1.238
+     - 0.307
+     - 2.668 to 2.975
+     - 0.134
+     - 1.103 to 1.237
      - 0.6, 3.5
    * - ``rx_clk0``
      - 174
-     - 0.199
-     - 2.280 to 2.479
-     - 0.142
-     - 0.923 to 1.065
+     - 0.196
+     - 2.280 to 2.476
+     - 0.139
+     - 0.923 to 1.062
      - 0.5, 3.5
    * - ``rx_clk1``
      - 172
      - 0.195
-     - 2.286 to 2.481
+     - 2.284 to 2.479
      - 0.109
-     - 0.924 to 1.034
+     - 0.924 to 1.033
      - 0.5, 3.5
    * - ``rx_clk2``
      - 172
-     - 0.231
-     - 2.289 to 2.520
-     - 0.132
-     - 0.925 to 1.057
+     - 0.221
+     - 2.289 to 2.510
+     - 0.126
+     - 0.925 to 1.051
      - 0.5, 3.5
    * - ``rx_clk3``
      - 172
-     - 0.176
+     - 0.175
      - 2.285 to 2.460
-     - 0.126
-     - 0.925 to 1.051
+     - 0.125
+     - 0.925 to 1.050
      - 0.5, 3.5
 
 The flop counts include the spare flops of each domain (see Spare cells).
@@ -1200,8 +1206,8 @@ generator writes both sets byte for byte (``scripts/check_cases.py``). Hold,
 the per-port, output and clock tables and the DAQ's output window do not
 depend on the core period, so both grades read the same. The setup paths
 and the DAQ's margins do. Power on the workload rises with the core clock,
-while the pads, which take most of it, follow the data rate (core 14.582
-against 14.784 mW, pads 53.1 against 55.6 mW, run 029).
+while the pads, which take most of it, follow the data rate (core 14.574
+against 14.776 mW, pads 53.1 against 55.6 mW, run 033).
 
 Why a faster grade
 ~~~~~~~~~~~~~~~~~~
@@ -1250,11 +1256,11 @@ change and no multicycle path was needed, and synthesis simply targets
      - +0.147
      - +0.147
 
-On release 4.1's layout the worst register-to-register path is a merger
-head copy to a pairwise compare (``g_copy[0].copy[5]`` to
-``pair_b_first[1]``), with +1.185 ns at 10 ns and +0.185 ns at 9.0 ns, and
-the worst functional end is the DAQ output ``tx_data[11]`` with +0.157 ns at
-both grades (run 029). The DAQ outputs are compared with the falling edge of
+On release 4.2's layout the worst register-to-register path is a merger
+head copy to a pairwise compare (``g_copy[3].copy[5]`` to
+``pair_b_first[4]``), with +1.187 ns at 10 ns and +0.187 ns at 9.0 ns, and
+the worst functional end is the DAQ output ``tx_data[11]`` with +0.158 ns at
+both grades (run 033). The DAQ outputs are compared with the falling edge of
 ``tx_clk`` that their own ``clk_core`` edge makes (Output timing budget), so
 their slack does not depend on the period and they stay the worst ends at
 both grades. The DAQ samples on the rising edge of ``tx_clk``, half a period
@@ -1275,7 +1281,7 @@ would shift two places in one cycle. The lockup latch covers the skew
 between the receive tree and the core tree, which carry the same clock in
 shift. No chain ends on the first stage of a synchronizer.
 
-.. list-table:: Scan chains of release 4.1 (run 029)
+.. list-table:: Scan chains of releases 4.1 and 4.2 (runs 029 and 033)
    :header-rows: 1
 
    * - chain
@@ -1309,19 +1315,20 @@ two receive spare groups and the other ports one (see Spare cells), hence
 its longer chain. The receive spare flops make a tester's pattern three
 shift cycles longer than release 4.0's, whose longest chain held 1,623
 flops. The scan shift check passed on all four chains of the
-final netlist and failed on each of its seven bad netlists (run 029). In
-shift at slow the setup slack is +1.788 ns at 100 MHz and +0.788 ns at
+final netlist and failed on each of its seven bad netlists (run 033). In
+shift at slow the setup slack is +1.831 ns at 100 MHz and +0.831 ns at
 111 MHz, from ``rst_n`` to a window entry's clock gate, since the bound on
 ``rst_n`` in shift is one core period of the grade (see Grades). The hold
-slack is +0.208 ns at slow, from ``scan_en`` to a queue synchronizer, and
-+0.113 ns at fast, from ``u_core.u_rx0.shift[24]`` to queue 0's SRAM data
-input (run 029). The shift setup from ``rst_n`` was +4.156 ns in release 4.0
-(run 026). Release 4.1's path is longer because the reset tree below the
+slack is +0.267 ns at slow, from a queue's Gray count to its synchronizer,
+and +0.105 ns at fast, from ``u_core.u_rx3.shift[31]`` to queue 3's SRAM data
+input (run 033). The shift setup from ``rst_n`` was +4.156 ns in release 4.0
+(run 026). Release 4.1's path was longer because the reset tree below the
 core reset bypass mux is 36 levels deep against 16, and entry 19's path
-passes 33 buffers (4.68 ns) where release 4.0's passed 12 (2.29 ns). The
+passed 33 buffers (4.68 ns) where release 4.0's passed 12 (2.29 ns). The
 layout flow first times shift at the clock tree stage, whose repair touches
 failing ends only, and in release 4.1 no shift end failed there (run 030).
-A reset tree built on purpose after detailed placement should win about
+Release 4.2 keeps release 4.1's placement, and with it that reset tree. A
+reset tree built on purpose after detailed placement should win about
 2.4 ns on the next base layout.
 
 The ``scan_out`` pad shows the chain's last flop in normal operation too,
@@ -1453,7 +1460,7 @@ design, counted as above.
 The clock trees, timing repair, spare cells and tie cells then add cells, so
 the design that is signed off fills more of the same core:
 
-.. list-table:: Placed and routed design of release 4.1 (run 029)
+.. list-table:: Placed and routed design of release 4.2 (run 033)
    :header-rows: 1
 
    * - quantity
@@ -1461,17 +1468,17 @@ the design that is signed off fills more of the same core:
    * - cells synthesized
      - 27,044
    * - cells placed, as sign-off counts them
-     - 38,815, of them 777 spare cells and their ties
+     - 38,824, of them 777 spare cells and their ties
    * - cell area
-     - 729,708 um2
+     - 729,978 um2
    * - cells and SRAMs over the core
-     - 2,075,092 um2, 55.0%
+     - 2,075,362 um2, 55.1%
    * - wire length, vias
-     - 2.357 m, 284,117
+     - 2.357 m, 283,861
    * - router violations
      - 0
 
-The utilization of 55.0% against 51.97% at the floorplan is the growth from
+The utilization of 55.1% against 51.97% at the floorplan is the growth from
 placement to the final layout.
 
 The queue column puts a floor under the core height. Each of the four bands
@@ -1528,7 +1535,7 @@ detailed router finishes them with no violation.
 Signals route on Metal1 to Metal5. TopMetal1 and TopMetal2 carry only the
 supply grid. The port terminals at the bond pads are drawn on Metal5, since
 on TopMetal2 they counted as signals on a grid layer (run 006), and the
-routing check of run 029 found no signal above Metal5. The receive strip's
+routing check of run 033 found no signal above Metal5. The receive strip's
 own nets and the receive trees keep fixed layers (see Receive strip and
 Clock trees).
 
@@ -1592,9 +1599,11 @@ with the spread at slow at most 0.575 ns and the ``clocks`` margin at least
 140.9 ps on every port of both layouts (run 028). With the strip's places
 alone, before the fixed tree cells, layers and trim, the same two netlists
 kept the spread within 7 ps but moved the margin by +53 ps on port 1 and
--50 ps on port 2 (run 028). Release 4.1's layout reads
+-50 ps on port 2 (run 028). Release 4.1's layout read
 the same ``clocks`` margins as the trial layout of its netlist, 140.9,
-155.8, 154.1 and 157.4 ps on ports 0 to 3 (runs 028 and 029).
+155.8, 154.1 and 157.4 ps on ports 0 to 3 (runs 028 and 029), and release
+4.2's, with release 4.1's netlist and placement and its trees built again,
+reads 141.0, 154.5, 157.0 and 157.3 ps (run 033).
 
 Pad ring
 ~~~~~~~~
@@ -1726,10 +1735,10 @@ the clock tree is built, because the tree builder cannot hang a dont_touch
 sink. Until the chains are stitched each spare flop's scan input reads its
 own output.
 
-Release 4.1 has 37 groups, 32 on ``clk_core`` (672 cells with their ties)
-and five in the receive domains (105 cells). Together they are 777 cells
-(629 spares and 148 ties), 2.00% of the 38,815 placed cells, or 1.62%
-without the ties (run 029). ``doc/tables/spare_cells.txt`` lists every cell with its place.
+Releases 4.1 and 4.2 have 37 groups, 32 on ``clk_core`` (672 cells with
+their ties) and five in the receive domains (105 cells). Together they are
+777 cells (629 spares and 148 ties), 2.00% of release 4.2's 38,824 placed
+cells, or 1.62% without the ties (run 033). ``doc/tables/spare_cells.txt`` lists every cell with its place.
 
 Spare groups on clk_core
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1851,7 +1860,7 @@ and the six groups held 126 cells, 12 of them flops (run 028).
 Port 3 has the least margin, 30 um inside the 500 um rule. A placement that
 put a receive register beyond 500 um would give its port a second group by
 the same rule. The receive groups and their ties take 0.023 mW on the
-workload (run 029), and the power split reports them as a unit of their
+workload (runs 029 and 033), and the power split reports them as a unit of their
 own.
 
 Spare list
@@ -1900,6 +1909,15 @@ a 100 um pitch), Metal1 rails along the rows, and Metal5 straps over each
 SRAM down to its Metal4 supply pins (``VDD!``, ``VDDARRAY!``, ``VSS!``). It is
 fed only from the supply pads.
 
+The ring is two lines 10 um wide, VSS inside and 4 um from the core, VDD
+outside and 5 um from VSS. Its north and south sides are on TopMetal2 and
+its west and east sides on TopMetal1. On TopMetal2 the two lines run about
+1,668 um side by side, so the space between them keeps the kit's
+recommended rule TM2.bR: at least 5.0 um beside a line wider than 5.0 um
+where the parallel run is more than 50.0 um. Sign-off's DRC leaves the
+kit's recommended rules out, so an own check reads TM2.bR on the final GDS
+(Verification, Own checks and misses).
+
 The design is flat, so the whole static IR-drop limit of 3% per rail belongs
 to this level, and no share is kept for a parent. By the same token, the
 check of flat timing across a hierarchy does not apply. At the slow corner 3%
@@ -1911,10 +1929,10 @@ it. Spread evenly over the core, it drops about 2.4 mV along the TopMetal1
 straps to the core center (0.021 ohm/sq, 6 um wide, 100 um pitch).
 
 Sign-off's static IR check, with the activity of the sustained workload
-(``test=workload``), gives these figures on release 4.1's layout. The drop
+(``test=workload``), gives these figures on release 4.2's layout. The drop
 is judged at both grades, and the 111 MHz grade draws the larger current.
 
-.. list-table:: Power and static IR drop (run 029)
+.. list-table:: Power and static IR drop (run 033)
    :header-rows: 1
 
    * - figure
@@ -1927,11 +1945,11 @@ is judged at both grades, and the 111 MHz grade draws the larger current.
      - 53.1 mW
      - 55.6 mW
    * - drop on VDD
-     - 1.02 mV (0.085%)
-     - 1.09 mV (0.091%)
+     - 1.03 mV (0.086%)
+     - 1.10 mV (0.092%)
    * - drop on VSS
      - 1.01 mV (0.084%)
-     - 1.06 mV (0.089%)
+     - 1.06 mV (0.088%)
    * - limit per rail
      - 3%
      - 3%
@@ -1954,9 +1972,10 @@ without cell delays, so glitch power is not included. ``power_mw`` counts
 every instance, pads included, and ``pad_power_mw`` the pad cells alone. At
 the fast corner the SRAMs' power comes from the kit's -55 C view, the only
 fast view it has. ``scripts/power_split.py`` splits a run's report by group
-of cells and by unit. Release 4.1's tables are ``doc/tables/power_4.1_*.txt``
-(run 029), and those of releases 3.0 and 4.0, which the bounds below refer
-to, are ``doc/tables/power_3.0_*.txt`` (run 024) and
+of cells and by unit. Release 4.2's tables are ``doc/tables/power_4.2_*.txt``
+(run 033). Those of release 4.1 are ``doc/tables/power_4.1_*.txt`` (run
+029), and those of releases 3.0 and 4.0, which the bounds below refer to,
+are ``doc/tables/power_3.0_*.txt`` (run 024) and
 ``doc/tables/power_4.0_*.txt`` (run 026).
 
 Pads
@@ -1966,10 +1985,10 @@ The 18 DAQ output pads (``tx_data``, ``tx_valid`` and ``tx_clk``) take most
 of the chip's power, because each swings 10 pF to the 3.3 V ring supply.
 ``tx_clk`` alone takes C V² f = 10 pF x (3.3 V)² x 100 MHz = 10.9 mW
 (12.1 mW at 111 MHz), and a data line takes half of that for each transition
-that it makes per cycle on average. Release 4.1's DAQ pads switch 46.7 mW at
+that it makes per cycle on average. Release 4.2's DAQ pads switch 46.7 mW at
 100 MHz, which puts the 17 data and valid lines at about 0.39 transitions a
 cycle, and their internal power adds 6.4 mW. So the DAQ pads take 53.1 of
-the chip's 67.7 mW (78%, run 029). That figure follows the records and
+the chip's 67.7 mW (78%, run 033). That figure follows the records and
 status words on the link, and no change inside the core can lower it
 without changing the pins. The receive pads take 0.03 mW. The status and
 scan outputs are quiet in normal operation, and for ``scan_out`` that holds
@@ -1988,10 +2007,11 @@ target unchanged, which is at most 16.37 mW at 100 MHz and 17.04 mW at
 less. Release 4.1 keeps that function, those pins and targets, and its
 workload goal at each grade is the figure that its final layout reaches. It
 may exceed release 4.0's 14.78 and 15.40 mW only by the receive spare
-groups' own power in the split. Release 4.1 takes 14.582 mW at 100 MHz and
+groups' own power in the split. Release 4.1 took 14.582 mW at 100 MHz and
 14.784 mW at 111 MHz on the workload (run 029), and sign-off's goal
-``core_power_mw`` holds it to at most 14.59 mW in ``signoff/evb.toml`` and
-14.79 mW in ``signoff/evb_111.toml``.
+``core_power_mw`` holds the core to at most 14.59 mW in ``signoff/evb.toml``
+and 14.79 mW in ``signoff/evb_111.toml``. Release 4.2 takes 14.574 and
+14.776 mW under the same goals (run 033).
 
 In release 3.0 the registers took 10.18 mW and the clock network 5.11 mW of
 the core, nearly all of it internal power on clock pins whatever the data
@@ -2003,7 +2023,7 @@ The SRAMs are enabled only for an access, so their share is set by the
 access rate: each queue writes both halves of a record once and reads them
 once, and the map is read once for each pulse. They took 1.21 mW on the
 workload at full rate and 0.54 mW in the marker-only case in release 3.0
-(run 024), and 1.21 mW on the workload in release 4.1 (run 029), so they keep
+(run 024), and 1.21 mW on the workload in release 4.2 (run 033), so they keep
 their design.
 
 Measurements and bounds
@@ -2026,7 +2046,7 @@ judged, so ``make signoff`` checks both idle runs against these bounds with
 ``scripts/power_bound.py``, which is seen to fail on six bad inputs of each
 run, a bound just below the figure among them.
 
-.. list-table:: Power of release 4.1 at typical unless named (run 029), mW
+.. list-table:: Power of release 4.2 at typical unless named (run 033), mW
    :header-rows: 1
 
    * - case
@@ -2035,30 +2055,31 @@ run, a bound just below the figure among them.
      - 111 MHz, total
      - 111 MHz, core
    * - workload
-     - 67.713
-     - 14.582
-     - 70.371
-     - 14.784
+     - 67.705
+     - 14.574
+     - 70.363
+     - 14.776
    * - workload, fast corner
-     - 81.923
-     - 18.179
-     - 85.100
-     - 18.409
+     - 81.913
+     - 18.169
+     - 85.089
+     - 18.399
    * - marker-only (idle)
-     - 39.686
-     - 11.087 (merger 1.222)
-     - 43.668
-     - 11.894 (merger 1.356)
+     - 39.678
+     - 11.079 (merger 1.223)
+     - 43.660
+     - 11.886 (merger 1.357)
    * - idle bound
      -
      - 12.92 (merger below 3.48)
      -
      - 13.98 (merger below 3.87)
 
-The idle core is 22.8% and 23.5% below release 4.0's (run 029 against run
-026). On the layout of run
-027, where the head copies' idle enable was first measured, the idle core
-took 10.969 and 11.777 mW and the merger 1.205 and 1.337 mW.
+The idle core is 22.9% and 23.5% below release 4.0's (run 033 against run
+026). Release 4.1's idle core took 11.087 and 11.894 mW, the merger 1.222
+and 1.356 mW (run 029). On the layout of run 027, where the head copies'
+idle enable was first measured, the idle core took 10.969 and 11.777 mW and
+the merger 1.205 and 1.337 mW.
 
 Breakdown
 ~~~~~~~~~
@@ -2067,7 +2088,9 @@ The tables give release 3.0 from run 024, release 4.0 from its release run
 (run 026, the layout of run 025's last step) and release 4.1 from its
 release run (run 029), at typical on the workload. The grades run different
 workload cases (the 111 MHz case starts on a backlog and runs longer), so
-the two grades are not compared unit for unit.
+the two grades are not compared unit for unit. Release 4.2's split lies
+within 0.008 mW of release 4.1's on every group at both grades (run 033,
+``doc/tables/power_4.2_*.txt``).
 
 .. list-table:: Power by group of cells (mW)
    :header-rows: 1
@@ -2239,9 +2262,9 @@ release 3.0. There a ``clk_core`` flop on an ungated clock drew about
 024). Gating the registers that loaded their own value in most cycles took
 the core to 14.93 mW at 100 MHz (run 025). After the gates of release 4.0
 the 707 ``clk_core`` flops still on ungated clocks draw 2.98 mW and the
-5,103 gated ones 2.20 mW (run 025). On the workload release 4.1's core is
-1.3% and 4.0% below release 4.0's at 100 and 111 MHz, receive spares
-included (run 029), while the idle enable of the head copies takes about a
+5,103 gated ones 2.20 mW (run 025). On the workload release 4.2's core is
+1.4% and 4.0% below release 4.0's at 100 and 111 MHz, receive spares
+included (run 033), while the idle enable of the head copies takes about a
 quarter off the idle core (see Measurements and bounds).
 
 Power recovery
@@ -2312,8 +2335,9 @@ its two capture flops, so that the wire to them does not slow the last NOR,
 and every receive stage starts next to its own pad. The ``clk_core`` stage
 sets ``tx_clk``'s duty cycle and starts every core clock path. It keeps one
 NAND4 and NOR4 pair, which leaves the tester inputs' hold in shift 0.17 ns at
-slow (run 010; +0.208 ns from ``scan_en`` in run 029) and ``tx_clk`` high
-for 4.22 ns of its 10 ns at the pin (run 029, see Output timing budget).
+slow (run 010; +0.208 ns from ``scan_en`` on release 4.1's layout, run 029)
+and ``tx_clk`` high for 4.22 ns of its 10 ns at the pin (run 033, see Output
+timing budget).
 
 Spread
 ~~~~~~
@@ -2330,7 +2354,7 @@ branches of their own take about 0.4 ns off that path (Clock trees), and
 every receive stage now starts at its own pad, so that each pad drives a
 short wire (run 013).
 
-.. list-table:: Input spread per port of release 4.1, sign-off's parasitics and the bond pad, 5% derates, ns (run 029)
+.. list-table:: Input spread per port of release 4.2, sign-off's parasitics and the bond pad, 5% derates, ns (run 033)
    :header-rows: 1
 
    * - port
@@ -2342,24 +2366,24 @@ short wire (run 013).
      - 0.452
      - 0.274
    * - 1
-     - 0.572
-     - 0.456
-     - 0.276
+     - 0.570
+     - 0.454
+     - 0.275
    * - 2
-     - 0.575
-     - 0.458
+     - 0.574
+     - 0.457
      - 0.277
    * - 3
-     - 0.571
-     - 0.455
+     - 0.570
+     - 0.454
      - 0.275
    * - limit
      - 0.60
      - 0.60
      - 0.60
 
-Every port meets the limit at every corner, with 25 ps to spare at slow,
-0.142 ns at typical and 0.323 ns at fast. Every port also meets 0.585 ns at
+Every port meets the limit at every corner, with 26 ps to spare at slow,
+0.143 ns at typical and 0.323 ns at fast. Every port also meets 0.585 ns at
 slow, release 1.1's worst port, which later releases keep as a goal. The
 per-port tables at every corner, with the capacitance of every
 port net, are in ``doc/tables/port_skew_*.txt``. Release 1.0 missed the
@@ -2377,7 +2401,9 @@ no capacitance added it reaches 0.617 ns at typical. At slow it stays above
 only near the stated edge (run 013). Release 3.0's layout read 0.791 and
 1.070 ns at slow at the two ends (run 022), and release 4.1's layout 0.804
 and 1.034 ns (port 2, run 030), with 0.562 and 0.493 ns at typical and
-0.357 and 0.312 ns at fast.
+0.357 and 0.312 ns at fast. The two ends were not measured on release 4.2,
+whose spread at the stated edge lies within 2 ps of release 4.1's on every
+port and corner (runs 029 and 033).
 
 .. list-table:: Worst port at three board edges, ns (release 1.1 layout, sign-off's parasitics)
    :header-rows: 1
@@ -2531,15 +2557,15 @@ the tester inputs hold in shift (run 010), so at 100 MHz ``tx_clk`` is now
 high for about 4.2 ns at slow and 4.4 ns at fast, and the DAQ keeps more
 than 4.0 ns on each side of its capture edge at every corner, against the
 3.5 ns derived above. At 111 MHz ``tx_clk`` is high for 3.722 ns at slow
-and 3.948 ns at fast, and the DAQ keeps at least 3.602 ns against 3.0 ns
-(run 029). These figures take ``clk_core`` at 50% at its pin. A duty error of the
+and 3.948 ns at fast, and the DAQ keeps at least 3.601 ns against 3.0 ns
+(run 033). These figures take ``clk_core`` at 50% at its pin. A duty error of the
 source passes to ``tx_clk`` one for one.
 
 The output table reports the pin window, ``tx_clk``'s high and low times and
 the DAQ's margin on each side, at every corner. On the signed-off layout it
 gives the following, into 10 pF with 5% derates:
 
-.. list-table:: Output window of release 4.1 at 100 MHz, planned and measured (run 029, sign-off's parasitics), ns
+.. list-table:: Output window of release 4.2 at 100 MHz, planned and measured (run 033, sign-off's parasitics), ns
    :header-rows: 1
 
    * - figure
@@ -2551,14 +2577,14 @@ gives the following, into 10 pF with 5% derates:
      - limit
    * - latest change after tx_clk's falling edge
      - +1.13
-     - +1.043
+     - +1.042
      - +0.827
      - +0.75
      - +0.662
      - +1.5
    * - earliest change
      - -0.06
-     - -0.120
+     - -0.121
      - -0.055
      - -0.04
      - -0.040
@@ -2572,20 +2598,20 @@ gives the following, into 10 pF with 5% derates:
      -
    * - DAQ margin before / after its capture edge
      - 4.0 / 4.7
-     - 4.735 / 4.102
-     - 4.818 / 4.301
+     - 4.736 / 4.101
+     - 4.818 / 4.300
      - 4.5 / 4.5
-     - 4.890 / 4.409
+     - 4.890 / 4.408
      - 3.5
 
-At slow the measured window is centered about 0.46 ns late and has 0.457 ns
+At slow the measured window is centered about 0.46 ns late and has 0.458 ns
 to spare. The board driver does not enter it, since ``tx_clk`` and the data
 leave through the same kind of pad from the same clock branch. The window
 itself does not depend on the core period, but the DAQ's margins do, since
 its capture edge lies half a period from the window's center. At 111 MHz the
-DAQ keeps 4.235 / 3.602 ns at slow, 4.318 / 3.801 ns at typical and
-4.390 / 3.909 ns at fast before and after its capture edge, against the
-3.0 ns that half of the 9.0 ns period less 1.5 ns leaves (run 029). Every
+DAQ keeps 4.236 / 3.601 ns at slow, 4.318 / 3.800 ns at typical and
+4.390 / 3.908 ns at fast before and after its capture edge, against the
+3.0 ns that half of the 9.0 ns period less 1.5 ns leaves (run 033). Every
 output's window at each corner and grade is in
 ``doc/tables/output_table_*.txt``.
 
@@ -2625,10 +2651,10 @@ setup slack at slow (``ECO_SETUP_MARGIN``) are repaired too, because the
 earlier stages repaired on estimated wires, and release 1.1's functional
 setup slack of +0.155 ns (run 014) left little room for the delay that hold padding
 and the trims add. Paths from and to board ports keep the budgets of their
-constraints and are left out of both repairs. On release 4.1 the stage
-added 357 cells, 348 hold buffers and 9 setup buffers, 335 of them
-``sg13g2_buf_1`` (its report ``reports/final.txt``), and sign-off read the worst hold end at +0.113 ns and the
-worst setup end at +0.157 ns (run 029). Hold and setup before and after the
+constraints and are left out of both repairs. On release 4.2 the stage
+added 359 cells, 350 hold buffers and 9 setup buffers, 340 of them
+``sg13g2_buf_1`` (its report ``reports/final.txt``), and sign-off read the worst hold end at +0.105 ns and the
+worst setup end at +0.158 ns (run 033). Hold and setup before and after the
 repairs are written to ``reports/11_eco_hold.txt``.
 
 The capture trim sizes each port's falling-edge capture inverter and
@@ -2664,7 +2690,7 @@ margin is the largest, warns when that margin is under 15 ps and lists such
 a port in ``reports/final.txt``. The margins of every choice are written to
 ``reports/11_eco_capture_trim.txt``.
 
-.. list-table:: Capture trim of release 4.1 at slow, ps (run 029)
+.. list-table:: Capture trim of release 4.2 at slow, ps (run 033)
    :header-rows: 1
 
    * - port
@@ -2674,19 +2700,19 @@ a port in ``reports/final.txt``. The margins of every choice are written to
    * - 0
      - held
      - 26 / 31
-     - 142 / 140.9
+     - 140 / 141.0
    * - 1
      - held
-     - 20 / 28
-     - 153 / 155.8
+     - 24 / 30
+     - 153 / 154.5
    * - 2
      - held
-     - 20 / 25
-     - 155 / 154.1
+     - 20 / 26
+     - 155 / 157.0
    * - 3
      - held
-     - 25 / 29
-     - 156 / 157.4
+     - 25 / 30
+     - 156 / 157.3
 
 The stage records every dont_touch cell before it starts and stops if one
 has changed master or place at the end. The trimmed capture cells and the
@@ -3043,13 +3069,33 @@ checks on the final layout (``scripts/signoff_checks.sh``): the per-port,
 output and clock tables at every corner, the scan shift check, the
 four-state reset check on the RTL and the final netlist, the power split,
 the pin comparison, the gate proofs, the latency probes, the floorplan
-rules, the spare list and the IR drop, each with a bad input where it
-judges a figure. Release 4.1 passed all 25 at each grade (run 029). The
-window depth's bad input was added after that run, so the checks now hold
-26 steps, and the pin comparison's bad inputs now include mutant 8. A miss
-of the project's own checks stands in ``signoff/pending`` under a key
-without a colon, with its figure, for as long as it lasts, and sign-off reads
-such rows as the project's own. Release 4.1 has none.
+rules, the spare list, the space beside wide TopMetal2 lines and the IR
+drop, each with a bad input where it judges a figure. Release 4.2 passed
+all 28 at each grade (run 033). A miss of the project's own checks stands in
+``signoff/pending`` under a key without a colon, with its figure, for as
+long as it lasts, and sign-off reads such rows as the project's own.
+Release 4.2 has none.
+
+Sign-off's DRC runs the kit's deck without its recommended rules, so
+``scripts/wide_space.py`` reads the recommended rule TM2.bR on the final
+GDS: at least 5.0 um of space beside a TopMetal2 line wider than 5.0 um,
+where the parallel run is more than 50.0 um. It merges the TopMetal2 shapes
+that do not touch the seal ring, finds the parts of lines wider than 5.0 um
+by shrinking them by half that width and growing them back, and takes every
+gap of less than 5.0 um between any TopMetal2 edge and an edge of such a
+part, facing each other. Gaps that touch are merged, and a gap longer than
+50.0 um along its run is a miss. The check stops with an error on a layout
+without TopMetal2 or with the kit's inductor marker, inside which the rule
+does not apply. On release 4.1's GDS it finds the two gaps between the ring
+lines, at (1200.72, 365.78) and (1200.72, 2696.02), 4.0 um wide and
+1,668.16 um long, and on release 4.2's none (run 032). Its bad input
+(``tests/cases/checks/bad_wide_space.py``) draws nine small layouts, four
+with a miss, four that keep the rule or fall outside it and one without
+TopMetal2, and expects each verdict and place. It runs in CI and in the own
+checks. The kit's deck, run on its TopMetal2 table alone with its
+recommended rules, reports no TM2.bR marker on release 4.1's GDS, since its
+separation check is shielded and each wide part's own edge lies on the
+edge it shields (run 032).
 
 Sign-off names
 --------------
@@ -3113,6 +3159,11 @@ notes say how each release is built from its own commit.
      - 029
      - idle enable of the head copies, gate proofs, receive strip and
        receive spare groups
+   * - 4.2
+     - 6c573e4
+     - 033
+     - the core ring's lines 5 um apart, the kit's recommended TM2.bR
+       kept and read by an own check
 
 RTL freeze
 ~~~~~~~~~~
@@ -3354,3 +3405,26 @@ window's depth from the chip (commit e242c4f), the pin comparison's bad
 inputs took mutant 8 (commit 255ecaf), and the shift-mode reset path was
 traced (run 030). A rebuild from the later sources gave run 029's final DEF
 and GDS byte for byte (run 031).
+
+Release 4.2
+~~~~~~~~~~~
+
+Release 4.1's core ring drew its two lines 10 um wide and 4 um apart, since
+one setting gave both the space between the lines and the inner line's
+offset from the core. Along the north and south sides, where both lines are
+on TopMetal2, the 4 um gap runs 1,668 um and breaks the kit's recommended
+rule TM2.bR, which sign-off's DRC does not run. Release 4.2 sets the offset
+apart (``RING_CORE_OFFSET``, 4 um) and puts the lines 5 um apart
+(``RING_SPACING``), so the inner VSS line keeps its place and the outer VDD
+line moves 1 um out (Power grid and IR drop). The own check of the rule
+finds both gaps on release 4.1's GDS and none on release 4.2's (run 032).
+
+The function, pins, netlist, floorplan, placement, scan chains and spare
+groups are release 4.1's. From the clock tree stage on the layout differs
+(that stage's timing reports are the first that differ from release 4.1's),
+so the clock trees, the repairs and the wires are new: the
+last stage added 359 cells against 357, the ``clk_core`` insertion is
+2.975 ns against 2.979 ns, the spread moved by at most 2 ps and the
+``clocks`` margins by at most 2.9 ps, and the worst hold end is +0.105 ns
+against +0.113 ns (run 033). The release run passed 32 checks and 28 own
+checks at each grade, and the idle bounds (run 033).

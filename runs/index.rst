@@ -66,6 +66,14 @@ no tags.
        at 100 MHz and at 111 MHz (32 checks each, ``lock`` and the
        core-power goal checked); views read back and own checks 25 of 25
        at each grade, idle bounds met
+   * - 4.2
+     - 6c573e4
+     - `033 <033-release-4.2.rst>`_
+     - the core ring's lines 5 um apart, the kit's recommended TM2.bR kept
+       and read by an own check; one layout SIGNOFF PASS at 100 MHz and at
+       111 MHz (32 checks each, ``lock``, ``rebuilt`` and ``record``
+       checked); views read back and own checks 28 of 28 at each grade,
+       idle bounds met
 
 Run records
 -----------
@@ -329,3 +337,19 @@ Run records
      - not read
      - not run
      - 729,708 (cells, unchanged)
+   * - `032 <032-ring-space-candidate.rst>`_
+     - the kit's recommended TM2.bR broken by the core ring's TopMetal2 lines, 10 um wide and 4 um apart over 1,668 um, at (1200.72, 365.78) and (1200.72, 2696.02) on release 4.1's GDS; an own check (``scripts/wide_space.py``) finds both, the kit's deck on its TopMetal2 table neither. Lines 5 um apart with the inner line's offset kept: placement unchanged, trees and wires new, no miss. Candidate at 100 MHz: 30 checks passed, ``rebuilt`` failed on the spare list's cell count, own checks 28 of 28; record rows written at both grades
+     - +0.158 (both grades)
+     - 0
+     - +0.105
+     - not read
+     - 0 (density included)
+     - 729,978 (cells)
+   * - `033 <033-release-4.2.rst>`_
+     - release 4.2 (commit 6c573e4) from a fresh clone, 109 min 19 s: one layout, the final DEF and GDS of run 032, SIGNOFF PASS at 100 MHz and at 111 MHz (32 checks each, ``lock``, ``rebuilt``, ``goals``, ``faults`` and ``record`` included), views read back and own checks 28 of 28 at each grade with ``wide_space`` (no miss), idle bounds met (core 11.079 / 11.886 mW, merger 1.223 / 1.357 mW)
+     - +0.158 (both grades)
+     - 0
+     - +0.105
+     - not read
+     - 0 (density included)
+     - 729,978 (cells)
