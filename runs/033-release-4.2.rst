@@ -153,7 +153,16 @@ The netlist, placement, scan chains (1,626 / 1,624 / 1,624 / 1,624 flops)
 and spare groups are release 4.1's. Every figure of the routed layout moved
 by a few picoseconds or microwatts, and the hold end by 8 ps.
 
-Not run in this run: the CI steps on this commit (the own checks ran the
-pin comparison, the gate proofs and the new bad layouts), the board-edge
-range (last measured on release 4.1, run 030), and nothing outside ``make
-signoff``.
+CI
+--
+
+After the records were committed, ``.ci/run`` ran on a fresh clone of
+93bd94b with an empty HOME and build folder, on 11 cores. It passed 18 of
+18 steps, ``wide_space_bad_input`` among them, in 17 min 23 s with the
+package install. The largest steps were the case generator (600 s), sign-off's
+function checks (108 s), the gate proofs (54 s, and 55 s for their bad
+patches) and the pin comparison (48 s, and 30 s for its bad inputs).
+
+Not run: CI on 6c573e4 itself (the own checks ran the pin comparison, the
+gate proofs and the new bad layouts on it), and the board-edge range (last
+measured on release 4.1, run 030).
