@@ -99,7 +99,6 @@ Candidate sign-off
 
 .. code-block:: text
 
-   N/A   lock         there is no ../shared/lock, so nothing was compared
    FAIL  rebuilt      0 of 1 items passed, 0 s
            fail doc/tables/spare_cells.txt: differs from build/flow/reports/spare_cells.txt
    PASS  drc          3 of 3 items passed, 2000 s
